@@ -78,6 +78,33 @@ The FIFO read side keeps its write-pointer synchronizer out of reset and waits t
 
 The first word of a symbol is readable in the core domain 284 core cycles after `lane_start` when the first active index is 74 (the default map). Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 185 core cycles, against the specification's budget of 320. It includes the start crossing, the 132-stage pipeline and the FIFO crossing.
 
+## Resources by group
+
+`flow/lane_breakdown.py` counts the flip-flops and LUTs of the four lanes by group from the netlist of `synth_ecp5 -nowidelut`. A flip-flop belongs to the group of the register it holds, and a LUT, carry or distributed-RAM cell to the group of the nearest flip-flop, block RAM or multiplier that its output reaches. LUT positions count a CCU2C or a DPR16X4 as two. The table below is the unit at commit `3ff7e8d`, whose RTL is that of `1119b3d`.
+
+| Group | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | LUT positions |
+|---|---|---|---|---|---|
+| snapshot between the passes | 12,486 | 1,324 | 804 | 0 | 2,932 |
+| measured list | 3,472 | 1,671 | 72 | 96 | 2,007 |
+| first trimmed-mean pass | 2,688 | 5,208 | 828 | 0 | 6,864 |
+| second trimmed-mean pass | 3,761 | 3,937 | 1,236 | 0 | 6,409 |
+| interpolation window | 3,592 | 1,851 | 80 | 0 | 2,011 |
+| observation, residuals, store candidate | 3,193 | 2,171 | 1,296 | 0 | 4,763 |
+| measurement | 1,064 | 2,039 | 64 | 0 | 2,167 |
+| delays of bin, store and control fields | 11,180 | 428 | 180 | 0 | 788 |
+| tracker | 1,662 | 851 | 300 | 0 | 1,451 |
+| hot spread | 1,016 | 462 | 216 | 0 | 894 |
+| equalizer | 5,709 | 5,069 | 815 | 0 | 6,699 |
+| state RAM and clear sweep | 581 | 160 | 48 | 0 | 256 |
+| registers and table ports | 129 | 544 | 6 | 0 | 556 |
+| other | 7 | 4 | 0 | 0 | 4 |
+| lane top | 222 | 123 | 72 | 0 | 267 |
+| reorder | 1 | 9 | 0 | 0 | 9 |
+| fifo | 672 | 504 | 92 | 0 | 688 |
+| total | 51,435 | 26,355 | 6,109 | 96 | 38,765 |
+
+The seven-cycle copy of the 33 candidates between the two passes of the trimmed mean holds a quarter of the flip-flops (2,815 per lane). The other large groups are the pipeline delays of the control fields (573 per lane up to the measurement and 603 after it), the bin (360 to stage 12), the interpolated channel (296) and the window of previous stores (666). The two passes of the trimmed mean take a third of the LUT positions, most of it in their adder trees over the 33 candidates.
+
 ## Resources and timing
 
 The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, and the unit must reach a third more, 102.4 MHz for the lane clock and 136.5 MHz for the core clock, so that the full device can take the margin back. The routed figures of this code (commit `8015865`, seed 1) are these.
