@@ -22,14 +22,17 @@ module fft_delay #(
     assign dout = stages[LENGTH-1];
 
   end else begin : g_ring
-    // the read trails the write by LENGTH - 2 entries, plus the memory and output registers
-    localparam int TRAIL = LENGTH - 2;
+    // the read trails the write by TRAIL entries, plus the memory register and the
+    // output stages. block ram gets a second output stage, because its slow clock to
+    // output leaves too little of the cycle for a route to loads placed away from it.
+    localparam int OUT_STAGES = (LENGTH >= 100) ? 2 : 1;
+    localparam int TRAIL = LENGTH - 1 - OUT_STAGES;
     localparam int ADDR_WIDTH = $clog2(TRAIL + 1);
 
     logic [ADDR_WIDTH-1:0] write_addr;
     logic [ADDR_WIDTH-1:0] read_addr;
     logic [WIDTH-1:0]      read_data;
-    logic [WIDTH-1:0]      out_q;
+    logic [WIDTH-1:0]      out_q [OUT_STAGES];
 
     if (LENGTH >= 100) begin : g_block
       (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] ring [2**ADDR_WIDTH];
@@ -46,10 +49,11 @@ module fft_delay #(
     always_ff @(posedge clk) begin
       write_addr <= rst ? '0 : write_addr + 1'b1;
       read_addr  <= write_addr + ADDR_WIDTH'(1 - TRAIL);
-      out_q      <= read_data;
+      out_q[0]   <= read_data;
+      for (int i = 1; i < OUT_STAGES; i++) out_q[i] <= out_q[i-1];
     end
 
-    assign dout = out_q;
+    assign dout = out_q[OUT_STAGES-1];
   end
 
 endmodule

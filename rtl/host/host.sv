@@ -448,22 +448,37 @@ module host
 
   assign params_next = {a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset};
 
-  // port status fields
+  // port status fields; those read by the host are copied into local flops first,
+  // because the ports sit at the far edge of the die from the read mux
   logic [3:0]       desc_valid;
   logic [3:0]       present, locked, clean, in_reset, framing_error;
   logic [3:0][27:0] taps;
   logic [3:0][19:0] slots;
+  logic [3:0]       status_valid;
+  logic [23:0]      status_symbol;
+  logic             status_flywheel;
+  logic [3:0][11:0] status_high_water;
 
   assign desc_valid = desc.valid;
 
   for (genvar p = 0; p < 4; p++) begin : status
-    assign present[p]       = port_status[p].clock_present;
-    assign locked[p]        = port_status[p].locked;
-    assign clean[p]         = port_status[p].window_clean;
-    assign in_reset[p]      = port_status[p].in_reset;
     assign framing_error[p] = port_status[p].framing_error;
-    assign taps[p]          = port_status[p].tap;
-    assign slots[p]         = {port_status[p].slot_delay, port_status[p].bit_offset};
+
+    always_ff @(posedge core_clk) begin
+      present[p]  <= port_status[p].clock_present;
+      locked[p]   <= port_status[p].locked;
+      clean[p]    <= port_status[p].window_clean;
+      in_reset[p] <= port_status[p].in_reset;
+      taps[p]     <= port_status[p].tap;
+      slots[p]    <= {port_status[p].slot_delay, port_status[p].bit_offset};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    status_valid      <= desc.valid;
+    status_symbol     <= {desc.bank, desc.valid, desc.index};
+    status_flywheel   <= flywheel_locked;
+    status_high_water <= fifo_high_water;
   end
 
   // clear-on-read counters; a word counts as read once the sck side starts
@@ -548,23 +563,23 @@ module host
   always_comb
     case (op_addr[2:0])
       3'd0:    port_word = {25'd0, window_offset[port_select]};
-      3'd1:    port_word = {27'd0, desc_valid[port_select], in_reset[port_select],
+      3'd1:    port_word = {27'd0, status_valid[port_select], in_reset[port_select],
                             clean[port_select], locked[port_select], present[port_select]};
       3'd2:    port_word = {16'd0, counter[COUNT_INVALID + 32'(port_select)]};
       3'd3:    port_word = {16'd0, counter[COUNT_FRAMING + 32'(port_select)]};
       3'd4:    port_word = {20'd0, flagged[port_select]};
       3'd5:    port_word = {4'd0, taps[port_select]};
       3'd6:    port_word = {12'd0, slots[port_select]};
-      default: port_word = {20'd0, fifo_high_water[port_select]};
+      default: port_word = {20'd0, status_high_water[port_select]};
     endcase
 
   always_comb
     case (op_addr[4:0])
       5'h00:   general_word = ID_WORD;
       5'h01:   general_word = VERSION_WORD;
-      5'h02:   general_word = {14'd0, desc_valid, in_reset, present, locked,
-                               flywheel_locked, pll_locked_sync};
-      5'h03:   general_word = {8'd0, desc.bank, desc.valid, desc.index};
+      5'h02:   general_word = {14'd0, status_valid, in_reset, present, locked,
+                               status_flywheel, pll_locked_sync};
+      5'h03:   general_word = {8'd0, status_symbol};
       5'h04:   general_word = {16'd0, counter[COUNT_MISSING]};
       5'h05:   general_word = {16'd0, counter[COUNT_STRAY]};
       5'h06:   general_word = {27'd0, host_error, read_late_sync, write_dropped_sync};

@@ -121,7 +121,8 @@ module lane_unit
 
   // decode
   control_t [MEASURE:3] control;
-  late_t    [OUTPUT:MEASURE+1] late;
+  late_t    late_measure, late_store;
+  late_t    [OUTPUT:STORE+1] late;
 
   always_ff @(posedge clk) begin
     control[3].live         <= live_s2;
@@ -138,18 +139,23 @@ module lane_unit
     control[3].tv           <= state_s2[1];
     control[3].f            <= state_s2[0];
     for (int s = 4; s <= MEASURE; s++) control[s] <= control[s-1];
-    late[MEASURE+1].live   <= control[MEASURE].live;
-    late[MEASURE+1].first  <= control[MEASURE].first;
-    late[MEASURE+1].last   <= control[MEASURE].last;
-    late[MEASURE+1].valid  <= control[MEASURE].valid;
-    late[MEASURE+1].active <= control[MEASURE].active;
-    late[MEASURE+1].pilot  <= control[MEASURE].pilot;
-    late[MEASURE+1].gv     <= control[MEASURE].gv;
-    for (int s = MEASURE + 2; s <= OUTPUT; s++) late[s] <= late[s-1];
+    late_measure.live   <= control[MEASURE].live;
+    late_measure.first  <= control[MEASURE].first;
+    late_measure.last   <= control[MEASURE].last;
+    late_measure.valid  <= control[MEASURE].valid;
+    late_measure.active <= control[MEASURE].active;
+    late_measure.pilot  <= control[MEASURE].pilot;
+    late_measure.gv     <= control[MEASURE].gv;
+    late[STORE+1] <= late_store;
+    for (int s = STORE + 2; s <= OUTPUT; s++) late[s] <= late[s-1];
   end
 
+  lane_delay_ram #(.WIDTH($bits(late_t)), .DEPTH(STORE - MEASURE - 1)) u_late (
+    .clk(clk), .d(late_measure), .q(late_store)
+  );
+
   // previous stores around the index
-  localparam int WINDOW_G = MEASURE - 2;
+  localparam int WINDOW_G = INTERP + 7;
   logic [WINDOW_G-1:0][35:0] window_g;
   logic [WINDOW_G-1:0]       window_use;
 
@@ -386,31 +392,33 @@ module lane_unit
     logic        clear;
   } entry_t;
 
-  logic [10:0] produce_index, produce_count, center_index, center_count;
+  logic [10:0] produce_index, produce_count, ahead_index, ahead_count;
   logic        restart;
 
   assign produce_index = first_pipe[MEASURE] ? 11'd0 : produce_count;
-  assign center_index  = first_pipe[CENTER] ? 11'd0 : center_count;
 
-  // distance bounds of the next centre, registered ahead of the candidate masks
-  logic signed [12:0] lower, upper;
-
-  always_ff @(posedge clk) begin
-    logic [10:0] next;
-    next  = first_pipe[CENTER-1] ? 11'd0 : live_pipe[CENTER] ? center_index + 1'b1 : center_count;
-    lower <= 13'(next) - 13'sd64;
-    upper <= 13'(next) + 13'sd64;
-  end
-  assign restart       = live_pipe[MEASURE] && first_pipe[MEASURE];
+  // the count runs three stages ahead of the centre, so the distance bounds are
+  // registered before the candidate flags that use them
+  assign ahead_index = first_pipe[CENTER-3] ? 11'd0 : ahead_count;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       produce_count <= '0;
-      center_count  <= '0;
+      ahead_count   <= '0;
     end else begin
-      if (live_pipe[MEASURE]) produce_count <= produce_index + 1'b1;
-      if (live_pipe[CENTER])  center_count  <= center_index + 1'b1;
+      if (live_pipe[MEASURE])  produce_count <= produce_index + 1'b1;
+      if (live_pipe[CENTER-3]) ahead_count   <= ahead_index + 1'b1;
     end
+
+  // distance bounds of the next centre, and of the one after it
+  logic signed [12:0] lower, upper, lower_ahead, upper_ahead;
+
+  always_ff @(posedge clk) begin
+    lower_ahead <= 13'(ahead_index) - 13'sd64;
+    upper_ahead <= 13'(ahead_index) + 13'sd64;
+    lower       <= lower_ahead;
+    upper       <= upper_ahead;
+  end
 
   entry_t      queue [64];
   entry_t      queue_head;
@@ -429,7 +437,7 @@ module lane_unit
   logic          full;
   entry_t [15:0] below;
   logic   [15:0] below_valid, below_tail;
-  logic          self_measured, pop, load, queue_ready;
+  logic          self_measured, pop, load;
   entry_t        popped;
 
   // the centre index is measured exactly when it heads the upper register
@@ -440,13 +448,57 @@ module lane_unit
     else     measured_pipe <= {measured_pipe[CENTER-1:MEASURE+1], has_m_s24};
 
   assign self_measured = measured_pipe[CENTER];
-  assign pop           = live_pipe[CENTER] && self_measured;
-  assign load          = queue_ready && (!full || pop);
 
   always_comb begin
     popped = '0;
     for (int p = 0; p < 17; p++) if (head[p]) popped = popped | above[p];
   end
+
+  // next state of the list controls
+  logic        pop_next, load_next, ready_next, full_next;
+  logic [4:0]  count_next;
+  logic [16:0] head_next, tail_next;
+  logic [15:0] below_tail_next;
+
+  always_comb begin
+    pop_next        = live_pipe[CENTER-1] && measured_pipe[CENTER-1];
+    count_next      = above_count - 5'(pop) + 5'(load);
+    full_next       = count_next == 5'd17;
+    ready_next      = (queue_write + 7'(has_m_s24)) != (queue_read + 7'(load));
+    head_next       = pop ? {head[15:0], head[16]} : head;
+    tail_next       = load ? {tail[15:0], tail[16]} : tail;
+    below_tail_next = pop ? {below_tail[14:0], below_tail[15]} : below_tail;
+    if (restart) begin
+      full_next       = 1'b0;
+      ready_next      = has_m_s24;
+      head_next       = 17'd1;
+      tail_next       = 17'd1;
+      below_tail_next = 16'd1;
+    end
+    load_next = ready_next && (!full_next || pop_next);
+  end
+
+  // the controls are registered a cycle ahead, and the slot enables once per slot, so no
+  // gate sits between a control flop and the 33 slots
+  logic [16:0] above_write, above_pop;
+  logic [15:0] below_write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      restart     <= 1'b0;
+      pop         <= 1'b0;
+      load        <= 1'b0;
+      above_write <= '0;
+      above_pop   <= '0;
+      below_write <= '0;
+    end else begin
+      restart     <= live_pipe[MEASURE-1] && first_pipe[MEASURE-1];
+      pop         <= pop_next;
+      load        <= load_next;
+      above_write <= load_next ? tail_next : '0;
+      above_pop   <= pop_next ? head_next : '0;
+      below_write <= pop_next ? below_tail_next : '0;
+    end
 
   // a new symbol starts from empty lists; in steady state they are already empty above
   always_ff @(posedge clk or posedge rst)
@@ -460,42 +512,79 @@ module lane_unit
       below_tail  <= 16'd1;
       queue_write <= '0;
       queue_read  <= '0;
-      queue_ready <= 1'b0;
-    end else if (restart) begin
-      above_valid <= '0;
-      head        <= 17'd1;
-      tail        <= 17'd1;
-      above_count <= '0;
-      full        <= 1'b0;
-      below_valid <= '0;
-      below_tail  <= 16'd1;
-      queue_write <= 7'(has_m_s24);
-      queue_read  <= '0;
-      queue_ready <= has_m_s24;
     end else begin
-      logic [4:0] count;
-      if (has_m_s24) queue_write <= queue_write + 1'b1;
-      if (load)      queue_read  <= queue_read + 1'b1;
-      queue_ready <= (queue_write + 7'(has_m_s24)) != (queue_read + 7'(load));
-      count = above_count - 5'(pop) + 5'(load);
-      above_count <= count;
-      full        <= count == 5'd17;
-      for (int p = 0; p < 17; p++) begin
-        if (load && tail[p])     above_valid[p] <= 1'b1;
-        else if (pop && head[p]) above_valid[p] <= 1'b0;
-      end
-      if (pop)  head <= {head[15:0], head[16]};
-      if (load) tail <= {tail[15:0], tail[16]};
-      if (pop) begin
-        below_valid <= below_valid | below_tail;
-        below_tail  <= {below_tail[14:0], below_tail[15]};
+      head        <= head_next;
+      tail        <= tail_next;
+      below_tail  <= below_tail_next;
+      full        <= full_next;
+      if (restart) begin
+        above_valid <= '0;
+        above_count <= '0;
+        below_valid <= '0;
+        queue_write <= 7'(has_m_s24);
+        queue_read  <= '0;
+      end else begin
+        if (has_m_s24) queue_write <= queue_write + 1'b1;
+        if (load)      queue_read  <= queue_read + 1'b1;
+        above_count <= count_next;
+        above_valid <= (above_valid & ~above_pop) | above_write;
+        below_valid <= below_valid | below_write;
       end
     end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 17; p++) if (load && tail[p]) above[p] <= queue_head;
-    for (int q = 0; q < 16; q++) if (pop && below_tail[q]) below[q] <= popped;
+    for (int p = 0; p < 17; p++) if (above_write[p]) above[p] <= queue_head;
+    for (int q = 0; q < 16; q++) if (below_write[q]) below[q] <= popped;
   end
+
+  // whether each upper entry would be near as the newest lower one, so a pop needs no
+  // comparator behind the head select
+  logic [16:0] above_low, above_low_kept;
+  logic        popped_low;
+
+  // flags of the slot loaded in the last cycle come from one pair of flops beside the
+  // queue head, so its comparison does not fan out to all seventeen slots
+  logic [16:0] loaded;
+  logic        head_low, head_near, loaded_low, loaded_near;
+
+  assign head_low  = signed'({2'b0, queue_head.index}) >= lower_ahead;
+  assign head_near = signed'({2'b0, queue_head.index}) <= upper;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) loaded <= '0;
+    else     loaded <= above_write;
+
+  always_ff @(posedge clk) begin
+    loaded_low  <= head_low;
+    loaded_near <= head_near && !restart;
+    for (int p = 0; p < 17; p++)
+      above_low_kept[p] <= !above_write[p] && signed'({2'b0, above[p].index}) >= lower_ahead;
+  end
+
+  assign above_low  = above_low_kept | (loaded & {17{loaded_low}});
+  assign popped_low = |(head & above_low);
+
+  // candidate flags for the next centre, kept with the slots
+  logic [15:0] below_near;
+  logic [16:0] above_near, above_near_kept;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      below_near      <= '0;
+      above_near_kept <= '0;
+    end else if (restart) begin
+      below_near      <= '0;
+      above_near_kept <= '0;
+    end else begin
+      for (int q = 0; q < 16; q++)
+        below_near[q] <= below_write[q] ? popped_low
+                                        : below_valid[q] && signed'({2'b0, below[q].index}) >= lower;
+      for (int p = 0; p < 17; p++)
+        above_near_kept[p] <= !above_write[p] && above_valid[p] && !above_pop[p]
+                              && signed'({2'b0, above[p].index}) <= upper;
+    end
+
+  assign above_near = above_near_kept | (loaded & {17{loaded_near}});
 
   // candidates: the sixteen on each side within 64 of the centre, snapshot for both passes;
   // above, the centre itself is left out, or else the seventeenth entry of a full register
@@ -508,13 +597,12 @@ module lane_unit
     logic [16:0] skip;
     skip = self_measured ? head : full ? {head[0], head[16:1]} : 17'd0;
     for (int q = 0; q < 16; q++) begin
-      near = below_valid[q] && signed'({2'b0, below[q].index}) >= lower;
-      snap_member[q] <= near;
-      snap_clear[q]  <= near && below[q].clear;
-      snap_mu[q]     <= near ? below[q].mu : 11'd0;
+      snap_member[q] <= below_near[q];
+      snap_clear[q]  <= below_near[q] && below[q].clear;
+      snap_mu[q]     <= below_near[q] ? below[q].mu : 11'd0;
     end
     for (int p = 0; p < 17; p++) begin
-      near = above_valid[p] && !skip[p] && signed'({2'b0, above[p].index}) <= upper;
+      near = above_near[p] && !skip[p];
       snap_member[16+p] <= near;
       snap_clear[16+p]  <= near && above[p].clear;
       snap_mu[16+p]     <= near ? above[p].mu : 11'd0;
@@ -589,24 +677,31 @@ module lane_unit
   logic [SLOTS-1:0]       snap_member_p8, snap_clear_p8;
   logic              use_clear_p8;
 
-  lane_delay #(.WIDTH(SLOTS * 13), .DEPTH(7)) u_snap (
-    .clk(clk), .d({snap_mu, snap_member, snap_clear}), .q({snap_mu_p8, snap_member_p8, snap_clear_p8})
+  // the copy waits seven cycles in block RAM rather than in 3,000 flops per lane
+  lane_delay_ram #(.WIDTH(33 * 13), .DEPTH(7)) u_snap (
+    .clk(clk),
+    .d({snap_mu[32:0], snap_member[32:0], snap_clear[32:0]}),
+    .q({snap_mu_p8[32:0], snap_member_p8[32:0], snap_clear_p8[32:0]})
   );
+
+  assign snap_mu_p8[SLOTS-1:33]     = '0;
+  assign snap_member_p8[SLOTS-1:33] = '0;
+  assign snap_clear_p8[SLOTS-1:33]  = '0;
   lane_delay #(.WIDTH(1), .DEPTH(4)) u_clear_p8 (.clk(clk), .d(use_clear_p4), .q(use_clear_p8));
 
-  logic [SLOTS-1:0][10:0] kept_mu;
+  logic [SLOTS-1:0][10:0] snap_mu_p9, kept_mu;
   logic [SLOTS-1:0]       kept;
-  logic [SLOTS-1:0]       keep;
 
-  always_comb
-    for (int j = 0; j < SLOTS; j++)
-      keep[j] = (use_clear_p8 ? snap_clear_p8[j] : snap_member_p8[j]) && 12'(snap_mu_p8[j]) <= threshold_p8;
-
+  // the kept flag is registered alone and masks its value after the register, so the
+  // comparison drives one flop rather than the reset of eleven
   always_ff @(posedge clk)
     for (int j = 0; j < SLOTS; j++) begin
-      kept[j]    <= keep[j];
-      kept_mu[j] <= keep[j] ? snap_mu_p8[j] : 11'd0;
+      kept[j]       <= (use_clear_p8 ? snap_clear_p8[j] : snap_member_p8[j]) && 12'(snap_mu_p8[j]) <= threshold_p8;
+      snap_mu_p9[j] <= snap_mu_p8[j];
     end
+
+  always_comb
+    for (int j = 0; j < SLOTS; j++) kept_mu[j] = kept[j] ? snap_mu_p9[j] : 11'd0;
 
   logic [8:0][12:0] sum4;
   logic [8:0][2:0]  count4;
@@ -781,19 +876,19 @@ module lane_unit
 
   lane_delay_ram #(.WIDTH(36), .DEPTH(STORE - 16)) u_y_e0 (.clk(clk), .d({y_re_s16, y_im_s16}), .q(y_e0));
   lane_delay_ram #(.WIDTH(36), .DEPTH(STORE - MEASURE)) u_galt_e0 (.clk(clk), .d(galt_s24), .q(galt_e0));
-  lane_delay_ram #(.WIDTH(36), .DEPTH(STORE - MEASURE)) u_gold_e0 (.clk(clk), .d(window_g[MEASURE - 3]), .q(gold_e0));
+  lane_delay_ram #(.WIDTH(36), .DEPTH(STORE - 20)) u_gold_e0 (.clk(clk), .d(window_g[17]), .q(gold_e0));
 
   logic        take_alt;
   logic [35:0] g_new;
   logic        gv_new;
 
   always_comb begin
-    if (late[STORE].pilot && !late[STORE].gv) take_alt = 1'b1;
-    else if (late[STORE].pilot && use_int_e0)   take_alt = release_e0;
-    else if (late[STORE].pilot)                  take_alt = !f_new_e0 && !release_e0;
+    if (late_store.pilot && !late_store.gv) take_alt = 1'b1;
+    else if (late_store.pilot && use_int_e0)   take_alt = release_e0;
+    else if (late_store.pilot)                  take_alt = !f_new_e0 && !release_e0;
     else                                            take_alt = 1'b0;
     g_new  = take_alt ? galt_e0 : gold_e0;
-    gv_new = late[STORE].gv || late[STORE].pilot;
+    gv_new = late_store.gv || late_store.pilot;
   end
 
   // indices reach the store in order from 0
@@ -803,11 +898,11 @@ module lane_unit
     if (rst)                     index_count <= '0;
     else if (live_pipe[STORE])   index_count <= index_at_store + 1'b1;
 
-  assign index_at_store = late[STORE].first ? 11'd0 : index_count;
+  assign index_at_store = late_store.first ? 11'd0 : index_count;
 
   assign state_we    = live_pipe[STORE];
   assign state_waddr = index_at_store;
-  assign state_wdata = late[STORE].valid && !clearing ? {g_new, gv_new, t_new_e0, tv_new_e0, f_new_e0} : '0;
+  assign state_wdata = late_store.valid && !clearing ? {g_new, gv_new, t_new_e0, tv_new_e0, f_new_e0} : '0;
 
   // equalizer
   logic signed [17:0] g_re_e1, g_im_e1, y_re_e1, y_im_e1;
@@ -882,13 +977,21 @@ module lane_unit
     p_im_e4  <= p_im_e3;
   end
 
-  // sigma is one more than the position of the highest one above bit 16
+  // sigma is one more than the position of the highest one above bit 16, and the first
+  // shift is that position, so it is registered beside sigma
+  logic [4:0] early_e5;
+
   always_ff @(posedge clk) begin
-    logic [4:0] sigma;
+    logic [4:0] sigma, early;
     sigma = 5'd0;
+    early = 5'd0;
     for (int k = 0; k < 19; k++)
-      if (p_mag_e4[17 + k]) sigma = 5'(k + 1);
+      if (p_mag_e4[17 + k]) begin
+        sigma = 5'(k + 1);
+        early = 5'(k);
+      end
     sigma_e5 <= sigma;
+    early_e5 <= early;
     p_re_e5  <= p_re_e4;
     p_im_e5  <= p_im_e4;
   end
@@ -898,10 +1001,8 @@ module lane_unit
   logic [4:0]         sigma_e6, sigma_e7;
 
   always_ff @(posedge clk) begin
-    logic [4:0] early;
-    early = sigma_e5 == 5'd0 ? 5'd0 : sigma_e5 - 5'd1;
-    p_re_e6  <= 20'(p_re_e5 >>> early);
-    p_im_e6  <= 20'(p_im_e5 >>> early);
+    p_re_e6  <= 20'(p_re_e5 >>> early_e5);
+    p_im_e6  <= 20'(p_im_e5 >>> early_e5);
     sigma_e6 <= sigma_e5;
   end
 
@@ -976,8 +1077,8 @@ module lane_unit
   logic signed [35:0] x_re_e15, x_im_e15, x_re_e16, x_im_e16, x_re_e17, x_im_e17;
   logic [5:0]         right_e15;
   logic [2:0]         right_e16;
-  logic [3:0]         left_e15, left_e16, left_e17, left_e18;
-  logic               round_e15, round_e16, round_e17, round_e18;
+  logic [3:0]         left_e15, left_e16, left_e17;
+  logic               round_e15, round_e16, round_e17;
 
   always_ff @(posedge clk) begin
     x_re_e15  <= pn_re_e14 * signed'({1'b0, exp_e14});
@@ -989,25 +1090,25 @@ module lane_unit
     {right_e15, left_e15, round_e15} <= {right_e14, left_e14, round_e14};
     {right_e16, left_e16, round_e16} <= {right_e15[2:0], left_e15, round_e15};
     {left_e17, round_e17}            <= {left_e16, round_e16};
-    {left_e18, round_e18}            <= {left_e17, round_e17};
   end
-
-  // every value beyond 14 bits saturates the same way after rounding or left shift
-  function automatic logic signed [13:0] sat14(input logic signed [35:0] v);
-    if (v[35:13] == {23{v[35]}}) return v[13:0];
-    else                         return {v[35], {13{!v[35]}}};
-  endfunction
 
   function automatic logic [11:0] sat12(input logic signed [25:0] v);
     if (v[25:11] == {15{v[25]}}) return v[11:0];
     else                         return {v[25], {11{!v[25]}}};
   endfunction
 
-  logic signed [13:0] x_re_e18, x_im_e18;
+  // the 14-bit clip is resolved after the shift rather than before it: a value beyond 14 bits
+  // saturates the same way after rounding or a left shift of up to 12
+  logic signed [25:0] x_re_e18, x_im_e18;
+  logic               wide_re_e18, wide_im_e18, negative_re_e18, negative_im_e18;
 
   always_ff @(posedge clk) begin
-    x_re_e18 <= sat14(x_re_e17);
-    x_im_e18 <= sat14(x_im_e17);
+    x_re_e18 <= round_e17 ? (26'(signed'(x_re_e17[13:0])) + 26'sd1) >>> 1 : 26'(signed'(x_re_e17[13:0])) <<< left_e17;
+    x_im_e18 <= round_e17 ? (26'(signed'(x_im_e17[13:0])) + 26'sd1) >>> 1 : 26'(signed'(x_im_e17[13:0])) <<< left_e17;
+    wide_re_e18     <= x_re_e17[35:13] != {23{x_re_e17[35]}};
+    wide_im_e18     <= x_im_e17[35:13] != {23{x_im_e17[35]}};
+    negative_re_e18 <= x_re_e17[35];
+    negative_im_e18 <= x_im_e17[35];
   end
 
   logic [11:0] x_re_e19, x_im_e19;
@@ -1016,8 +1117,8 @@ module lane_unit
   lane_delay #(.WIDTH(6), .DEPTH(19 - 9)) u_llr (.clk(clk), .d(llr_e9), .q(llr_e19));
 
   always_ff @(posedge clk) begin
-    x_re_e19 <= round_e18 ? sat12((26'(x_re_e18) + 26'sd1) >>> 1) : sat12(26'(x_re_e18) <<< left_e18);
-    x_im_e19 <= round_e18 ? sat12((26'(x_im_e18) + 26'sd1) >>> 1) : sat12(26'(x_im_e18) <<< left_e18);
+    x_re_e19 <= wide_re_e18 ? {negative_re_e18, {11{!negative_re_e18}}} : sat12(x_re_e18);
+    x_im_e19 <= wide_im_e18 ? {negative_im_e18, {11{!negative_im_e18}}} : sat12(x_im_e18);
   end
 
   logic gv_e2, gv_e3, gv_e4, gv_e5, f_e2, f_e3, f_e4, shown_e5, gv_e19, f_e19;

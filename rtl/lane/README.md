@@ -31,6 +31,8 @@ The state of index *i* is therefore written 112 cycles after it is read. The sam
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices enter a list in index order as they leave stage 24. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 68 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and copied once, so that both passes of the trimmed mean work on the same snapshot. The list is cleared when index 0 of the next symbol enters it.
 
+Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The snapshot therefore only combines each slot's flag with the mask of the centre's own entry.
+
 ## State after a device reset
 
 A device reset leaves the state RAMs as they were, while the model starts the first symbol after the reset from an empty state. Every lane therefore writes index 0 to 2,047 of its own state RAM to zero, the entry that an invalid symbol writes, one index per lane cycle from the release of `lane_rst`. The sweep takes 2,048 lane cycles (27 µs) and ends well before the first lane start, which comes at least 86 µs after the first strobe. The pipeline's own state write is not used during the sweep. A lane start that arrives while any lane is still clearing sets `hazard_error`.
@@ -107,18 +109,26 @@ The seven-cycle copy of the 33 candidates between the two passes of the trimmed 
 
 ## Resources and timing
 
-The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, and the unit must reach a third more, 102.4 MHz for the lane clock and 136.5 MHz for the core clock, so that the full device can take the margin back. The routed figures of this code (commit `8015865`, seed 1) are these.
+The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, 76.8 MHz for the lane clock and 102.4 MHz for the core clock. The unit must reach a third more, 102.4 MHz and 136.5 MHz, so that the full device can take the margin back, and the achieved figures are compared with that bar by hand. The table gives the routed figures of the lane files at commit `9455370`.
 
-| Figure | Speed 8 | Speed 7 |
-|---|---|---|
-| lane clock Fmax (bar 102.4 MHz) | 114.30 MHz | 98.54 MHz |
-| core clock Fmax (bar 136.5 MHz) | 216.17 MHz | 184.06 MHz |
-| TRELLIS_COMB | 42,591 | 42,591 |
-| TRELLIS_FF | 51,435 | 51,435 |
-| DP16KD | 102 | 102 |
-| MULT18X18D | 56 | 56 |
+| Clock | Bar | Speed 8, seed 1 | Speed 8, seed 2 | Speed 7, seed 1 | Speed 7, seed 2 |
+|---|---|---|---|---|---|
+| lane | 102.4 MHz | 130.24 MHz | 133.48 MHz | 107.46 MHz | 115.39 MHz |
+| core | 136.5 MHz | 234.36 MHz | 222.47 MHz | 191.72 MHz | 186.81 MHz |
 
-The lane clock misses its bar on speed 7. The four lanes spread over about 43,000 LUT positions, so most of the delay of a lane path is routing, and the slowest path on speed 7 is the LOG's 36-bit leading-one search (10.15 ns over 12 LUT levels). Commits `6ca77f3` to `9455370` split that search over two cycles, clip the output word after its shift, register the first normalization shift and register every control of the reference list a cycle ahead. With them the unit reached 107.5 and 115.4 MHz on speed 7 and 130.2 and 133.5 MHz on speed 8 (seeds 1 and 2), for about 2,300 more LUTs and 430 more flip-flops. They were withdrawn, because with them no seed of the full device met every clock on speed 8, and they wait for a lower flip-flop count.
+No run reports a hold violation.
+
+| Resource | Used |
+|---|---|
+| TRELLIS_COMB | 44,929 |
+| TRELLIS_FF | 51,866 |
+| TRELLIS_RAMW | 96 |
+| DP16KD | 102 |
+| MULT18X18D | 56 |
+
+The four lanes spread over about 45,000 LUT positions, so most of the delay of a lane path is routing (5 to 7 ns of 7.5 to 9.5 ns). Logic that drives a wide fanout is therefore kept to a few levels. The reference list controls and distance flags are registered a cycle ahead, as described under Operation, and the second pass of the trimmed mean registers each kept flag alone and masks the value after the register. The LOG finds the group of six bits that holds the leading one in its first cycle and the bit within the group in its second. The output word applies the 14-bit clip after the rounding or left shift, which is equivalent for every left shift up to 12, and the first normalization shift is registered beside sigma.
+
+The slowest lane path on speed 7 seed 1 runs from the measured flag of stage 24 through the queue occupancy comparison to the write enable of an upper slot (9.31 ns, 7.16 ns of it routing). On speed 7 seed 2 it is the combinational MULT18X18D of *Y*·conj(*G*) (8.67 ns).
 
 The candidate snapshot is carried in flip-flops for the seven cycles between the two passes of the trimmed mean. A version that kept it and the other short wide delays in distributed RAM (624 TRELLIS_DPR16X4) could not be placed, because the heap placer found no legal site for some flip-flops.
 
