@@ -35,6 +35,13 @@ MISSING_COUNT = 0x4
 STRAY_COUNT = 0x5
 RELOCK_COUNT = 0x7
 
+# link figures of the full-length case
+LINK_PAIRS = 16
+PAIR_RATE = 409.6e6
+SYMBOL_SECONDS = 45e-6
+FIFO_DEPTH = 2048
+STROBE_TO_HEADER = 8713
+
 
 def window_register(port):
     return 0x20 + 8 * port
@@ -418,6 +425,107 @@ def compare_bins(case, folder, symbols):
     return errors
 
 
+def link_figures(folder, scenario):
+    """Words, rates, FIFO high water and strobe-to-header of every frame, each against its limit."""
+    symbols = int(scenario.get("symbols", 32))
+    events = read_events(folder)
+    errors = []
+
+    # frames and headers of every group
+    timing = {g: [] for g in range(PORTS)}
+    for line in (folder / "link.txt").read_text().splitlines():
+        fields = line.split()
+        values = dict(zip(fields[2::2], fields[3::2]))
+        timing[int(fields[1])].append({key: float(value) for key, value in values.items()})
+    words = {}
+    for group in range(PORTS):
+        if len(timing[group]) < symbols:
+            raise ValueError(f"group {group}: {len(timing[group])} frames in link.txt of {symbols}")
+        recorded = vectors.read_words(folder / f"frames{group}.txt")
+        if len(recorded) < symbols * link.SLOTS:
+            raise ValueError(f"frames{group}.txt holds {len(recorded)} words, {symbols * link.SLOTS} needed")
+        words[group] = recorded[:symbols * link.SLOTS].reshape(symbols, link.SLOTS)
+
+    # every active subcarrier once per symbol, in index order
+    active = np.zeros((PORTS, symbols), dtype=np.int64)
+    ordered = 0
+    for group in range(PORTS):
+        maps, _ = generator.symbol_maps(generator.port_config(scenario, group))
+        for n in range(symbols):
+            frame = words[group][n]
+            header = link.parse_header(frame[1])
+            indices = np.nonzero((maps[n] & 3) >= 2)[0]
+            count = header["active"]
+            active[group, n] = count
+            if frame[0] != link.SYNC or header["symbol"] != n or header["port"] != group:
+                errors.append(f"group {group} symbol {n}: header {frame[0]:08x} {frame[1]:08x}")
+            if count != len(indices):
+                errors.append(f"group {group} symbol {n}: {count} words, the map has {len(indices)} active")
+                continue
+            idle = int(np.sum(frame[2:link.SLOTS - count] != link.IDLE))
+            if idle:
+                errors.append(f"group {group} symbol {n}: {idle} slots ahead of the words are not idle")
+            if not header["valid"]:
+                continue
+            flags = frame[link.SLOTS - count:] & 1
+            pilots = ((maps[n][indices] >> 2) & 3) == n % 4
+            wrong = np.nonzero(flags != pilots)[0]
+            ordered += not len(wrong)
+            if len(wrong):
+                j = int(wrong[0])
+                errors.append(f"group {group} symbol {n}: pilot flags out of index order from word {j} "
+                              f"(index {indices[j]}), {len(wrong)} words")
+
+    # strobe to header
+    counts = np.array([[int(f["header_cycle"] - f["strobe_cycle"]) for f in timing[g][:symbols]]
+                       for g in range(PORTS)])
+    for group, n in zip(*np.nonzero(counts != STROBE_TO_HEADER)):
+        errors.append(f"group {group} symbol {n}: strobe to header {counts[group, n]} cycles, "
+                      f"{STROBE_TO_HEADER} specified")
+    if counts.max() > 2 * SYMBOL_CORE:
+        errors.append(f"strobe to header {counts.max()} cycles exceeds two symbols")
+
+    # rates against the link
+    periods = np.diff([[f["header_time"] for f in timing[g][:symbols]] for g in range(PORTS)], axis=1) * 1e-12
+    capacity = LINK_PAIRS * PAIR_RATE
+    payload = active * 32 / SYMBOL_SECONDS
+    total = (active + 2) * 32 / SYMBOL_SECONDS
+    worst = int(np.argmax(total.sum(axis=0)))
+    if total.sum(axis=0)[worst] > capacity:
+        errors.append(f"symbol {worst}: {total.sum(axis=0)[worst] / 1e9:.4f} Gb/s with headers exceeds the "
+                      f"{capacity / 1e9:.4f} Gb/s link")
+
+    # output FIFO high water
+    marks = {int(e[1]): int(e[2]) for e in events if e[0] == "high_water"}
+    for group in range(PORTS):
+        mark = marks.get(group)
+        if mark is None:
+            errors.append(f"port {group}: no FIFO high water recorded")
+        elif mark > FIFO_DEPTH:
+            errors.append(f"port {group}: FIFO high water {mark} exceeds the depth of {FIFO_DEPTH}")
+        elif mark == 0 and active[group].any():
+            errors.append(f"port {group}: FIFO high water 0 with words sent")
+
+    # figures
+    rows = []
+    print(f"{folder.name}: port  words per symbol  payload Gb/s  with headers Gb/s  FIFO high water")
+    for group in range(PORTS):
+        low, high = active[group].min(), active[group].max()
+        spread = f"{low}" if low == high else f"{low} to {high}"
+        print(f"{folder.name}: {group:4d}  {spread:>16}  {payload[group].mean() / 1e9:12.4f}  "
+              f"{total[group].mean() / 1e9:17.4f}  {marks.get(group, '?'):>15}")
+        for n in range(symbols):
+            rows.append(f"{group} {n} {active[group, n]} {counts[group, n]}")
+    print(f"{folder.name}: all ports {payload.sum(axis=0).mean() / 1e9:.4f} Gb/s payload, "
+          f"{total.sum(axis=0).max() / 1e9:.4f} Gb/s with headers at most, link {capacity / 1e9:.4f} Gb/s "
+          f"(frame period {periods.min() * 1e6:.4f} to {periods.max() * 1e6:.4f} us)")
+    print(f"{folder.name}: strobe to header {counts.min()} to {counts.max()} cycles over {counts.size} frames "
+          f"(symbols 0 to {symbols - 1}, groups 0 to {PORTS - 1})")
+    print(f"{folder.name}: pilot flags in index order in {ordered} valid frames of {counts.size}")
+    (folder / "link_figures.txt").write_text("".join(f"{row}\n" for row in rows))
+    return errors
+
+
 def plant(case, folder):
     """The model's own frames pass the frame check, and the same frames with one bit flipped fail it."""
     planted = BUILD / f"{folder.name}_planted"
@@ -456,6 +564,9 @@ def run_case(case, variant, timeout, check_only):
         scenario = plan(case, folder)
         code, wall = simulate(folder, timeout, binary)
     symbols, errors, counts, events = check(case, folder, scenario)
+    scenario = scenario or generator.load_scenario(vectors.find_case(case))
+    if scenario.get("tb_link_checks"):
+        errors += link_figures(folder, scenario)
     if code:
         errors.insert(0, f"simulation exited with {code}, see {folder / 'sim.log'}")
     report(name, folder, errors, counts, events, wall)
