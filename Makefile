@@ -48,7 +48,7 @@ pnr-grid: synth
 pnr-%:
 	$(MAKE) pnr timing crossings placement SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
-release: ci model-tests-all stats tb-long tb-x coverage gate pnr-grid
+release: ci model-tests-all stats tb-long tb-full tb-x coverage gate pnr-grid
 	$(MAKE) bitstream SPEED=8 SEED=1
 	$(MAKE) bitstream SPEED=7 SEED=1
 

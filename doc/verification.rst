@@ -151,6 +151,36 @@ The output FIFO high-water marks are printed for every run. The model's own chec
 requires the checker to pass them, flips bit 8 of the last word of the last valid
 frame of group 0, and requires the checker to report exactly that word.
 
+Link figures
+~~~~~~~~~~~~
+
+A case with ``tb_link_checks`` also measures the link from the recorded frames and
+judges every figure against its limit. Any failure fails the run.
+
+================================  =====================================================
+Figure                            Limit
+================================  =====================================================
+words per symbol                  *A* of every header equal to the active count of the
+                                  scenario's map for that port and symbol, and every
+                                  slot from 2 to 2,303 − *A* idle
+index order                       in every valid frame, the pilot flag of word *j*
+                                  equal to the pilot bit of the *j*-th active index
+                                  of the map, so a lost, repeated or reordered word
+                                  shows apart from the model comparison
+link rate                         the sum over the four groups of (*A* + 2) · 32 bits
+                                  per 45 µs symbol at most 6.5536 Gb/s (16 pairs at
+                                  409.6 Mb/s) in every symbol
+output FIFO high water            recorded for every port, above 0 and at most the
+                                  2,048 words of the specification's Output FIFO depth
+strobe to header                  8,713 core cycles in every frame of every group (the
+                                  specification's Schedule, counted at the pins)
+================================  =====================================================
+
+The script prints the words per symbol, payload rate, rate with headers and high
+water of every port, the link total and the measured frame period, and writes the
+words and strobe-to-header count of every frame to ``link_figures.txt`` in the run
+folder. A missing file, a short frame record or an unparsed line fails the run.
+
 Cases
 ~~~~~
 
@@ -174,6 +204,7 @@ Key                             Meaning
                                 ``pll-write`` or ``pll-read``) of a device reset in
                                 mid-traffic
 ``tb_lock_timeout_us``          time allowed for the ports to lock (150)
+``tb_link_checks``              measure and check the link figures (false)
 ==============================  =====================================================
 
 ============  ========  ==================================================================
@@ -201,6 +232,11 @@ tb_reset_pin  3 + 6     reset pin asserted in the 21st word of a map-write burst
                         symbol 2, then a whole run again (DR-5)
 tb_reset_pll  3 + 6     reference stopped for 5 µs, so the PLL unlocks, in the dummy
                         cycles of a read (DR-5)
+tb_full       100       1,900 active subcarriers on every port from maps loaded at boot
+                        (indices 0 to 1,899, 148 to 2,047, two bands of 950 and 60 to
+                        1,959), one to three drifting carriers per port, clock offsets
+                        of +20, −15, +10 and −20 ppm with phase wander, *W* of 56 and 60
+                        on the two fast clocks, link figures
 ============  ========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
@@ -211,7 +247,9 @@ Running
 ~~~~~~~
 
 ``make tb-ci`` builds the testbench and runs ``tb_ci`` with the planted bit flip,
-``make tb-long`` runs the review cases, and ``make tb-CASE`` runs one case.
+``make tb-long`` runs the review cases, ``make tb-full`` runs the full-length case
+``tb_full`` (part of ``make release``, not of ``make ci``), and ``make tb-CASE`` runs
+one case.
 ``python3 tb/top/run.py CASE --check-only`` checks an earlier run again. The run
 folder ``build/tb/CASE`` holds the vectors, ``plan.txt``, ``sim.log``,
 ``events.txt`` (strobes, placement, sample 0, windows, reads and flags),

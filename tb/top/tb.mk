@@ -5,6 +5,7 @@ TB_SOURCES  := $(TB_RTL) $(TB_CELLS) tb/top/tb_top.sv
 TB_CONFIG   := $(sort $(wildcard rtl/*/*.vlt))
 TB_CI       := tb_ci
 TB_LONG     := tb_dr2 tb_dr3 tb_dr4 tb_dr6 tb_dr7 tb_dr8 tb_dr11 tb_dr12 tb_dr18 tb_reset_pin tb_reset_pll
+TB_FULL     := tb_full
 
 TB_VERILATOR = verilator --binary --timing -j 15 -O3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
   -Itb/top -CFLAGS -O2 -o Vtb_top
@@ -20,7 +21,7 @@ $(TB_DIR)/obj_late/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/
 	$(TB_VERILATOR) -DTB_LANE_LATE --Mdir $(TB_DIR)/obj_late $(TB_CONFIG) $(TB_SOURCES) \
 	  > $(TB_DIR)/build_late.log 2>&1 || (tail -40 $(TB_DIR)/build_late.log; exit 1)
 
-.PHONY: tb-build tb-ci tb-long tb-x
+.PHONY: tb-build tb-ci tb-long tb-full tb-x
 tb-build: $(TB_DIR)/obj/Vtb_top $(TB_DIR)/obj_late/Vtb_top
 
 tb-ci: $(TB_DIR)/obj/Vtb_top
@@ -28,6 +29,9 @@ tb-ci: $(TB_DIR)/obj/Vtb_top
 
 tb-long: tb-build
 	python3 tb/top/run.py $(TB_LONG)
+
+tb-full: $(TB_DIR)/obj/Vtb_top
+	python3 tb/top/run.py $(TB_FULL)
 
 tb-%: tb-build
 	python3 tb/top/run.py $*

@@ -63,6 +63,7 @@ The full-size work runs outside CI from a clean checkout:
 | `make release` | everything below, then the bitstreams |
 | `make pnr-grid` | place and route at speed 8 and 7 on seeds 1 to 4, with timing, crossing and placement reports |
 | `make tb-long` | every top-level review case |
+| `make tb-full` | the full-length top-level case: 100 symbols, 1,900 active subcarriers on every port, link figures |
 | `make coverage` | line coverage of `rtl/` by the top-level cases, against 90 % |
 | `make gate` | top-level smoke test on the synthesized netlist |
 | `make tb-x` | four-state run in Icarus after reset |
