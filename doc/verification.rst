@@ -260,6 +260,7 @@ The design runs at 60 to 90 simulated µs per second on one thread, and slower w
 Verilator's ``--threads``. The build takes about 40 s per variant, ``tb_ci``
 (0.89 ms) about 14 s with its checks, and the longest case, ``tb_dr6`` (3.1 ms),
 about 50 s. All review cases together take about 6 minutes one after another.
+``tb_full`` (4.87 ms) took 51 to 70 s of simulation at ``b133174``.
 
 Four-state check
 ~~~~~~~~~~~~~~~~

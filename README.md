@@ -94,6 +94,7 @@ lane unit out of context.
 | Ingress statistics | false flags 0.39 % and MER loss 0.017 dB met; flag latency and release missed (see below) | `runs/model-statistics.md` |
 | Word widths | frozen, fixed-point MER 31.04 dB against 31.10 dB in floating point | specification, Word widths |
 | Whole main path at full size, four ports | built, bit-exact with the model on every top-level case | `runs/tb-cases.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact at `b133174`, 5.40 Gb/s payload and 5.41 Gb/s with headers of the 6.55 Gb/s link, FIFO high water 882 of 2,048, strobe-to-header 8,713 cycles on all 400 frames | `runs/tb-full-length.md` |
 | Line coverage of `rtl/` by the top-level cases | 96.1 % at `4b7df9a` (bar 90 %) | `runs/tb-cases.md` |
 | Four-state run after reset | no unknown control output at `4b7df9a` | `make tb-x` |
 | Gate-level smoke test on the synthesized netlist | passes at `4b7df9a`, every link word of three symbols equal to the RTL run | `make gate` |
