@@ -165,8 +165,9 @@ words per symbol                  *A* of every header equal to the active count 
                                   slot from 2 to 2,303 − *A* idle
 index order                       in every valid frame, the pilot flag of word *j*
                                   equal to the pilot bit of the *j*-th active index
-                                  of the map, so a lost, repeated or reordered word
-                                  shows apart from the model comparison
+                                  of the map, so a lost or repeated word shows apart
+                                  from the model comparison (a swap of two data words
+                                  shows only in that comparison)
 link rate                         the sum over the four groups of (*A* + 2) · 32 bits
                                   per 45 µs symbol at most 6.5536 Gb/s (16 pairs at
                                   409.6 Mb/s) in every symbol

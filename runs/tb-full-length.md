@@ -92,7 +92,8 @@ offset sweeps the capture edges through the core edges (one crossing every 244 Â
 run relies on the testbench's placement by data, as `tb_dr11` does. The payload check
 cannot fail on a well-formed frame, because 2,304 slots every 4,608 core cycles fill
 the link exactly, so it guards the header's word count rather than the link. The
-high water is the design's own register, read through a probe, and not a count kept
+order check sees a lost, repeated or shifted word through the pilot flags, but a swap
+of two data words shows only in the model comparison. The high water is the design's own register, read through a probe, and not a count kept
 by the testbench. The late lane-start variant, missing and stray strobes, outages and
 map updates were not part of this case, and `make coverage` and the gate-level run do
 not include it.
