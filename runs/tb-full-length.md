@@ -4,9 +4,9 @@ The case `tb_full` runs 100 symbols on all four ports with 1,900 active subcarri
 each, from maps that the host port loads at boot (indices 0 to 1,899, 148 to 2,047, two
 bands of 950, and 60 to 1,959 with profile 8 on its lower half). Each port carries one
 to three drifting carriers, and every forwarded clock has a frequency offset (+20, −15,
-+10 and −20 ppm) and a sinusoidal phase wander (0.3 to 0.5 ns). The boot writes 168,
-168, 216 and 992 map entries on ports 0 to 3, the window registers of ports 0 and 2
-(*W* = 56 and 60) and the lane registers.
++10 and −20 ppm) and a sinusoidal phase wander (0.2 to 0.5 ns). The boot writes 168,
+168, 216 and 992 map entries on ports 0 to 3, the window registers of the four ports
+(*W* = 56, 64, 60 and 64) and the lane registers.
 
 It was run with
 
