@@ -63,6 +63,7 @@ The full-size work runs outside CI from a clean checkout:
 | `make release` | everything below, then the bitstreams |
 | `make pnr-grid` | place and route at speed 8 and 7 on seeds 1 to 4, with timing, crossing and placement reports |
 | `make tb-long` | every top-level review case |
+| `make tb-full` | the full-length top-level case: 100 symbols, 1,900 active subcarriers on every port, link figures |
 | `make coverage` | line coverage of `rtl/` by the top-level cases, against 90 % |
 | `make gate` | top-level smoke test on the synthesized netlist |
 | `make tb-x` | four-state run in Icarus after reset |
@@ -93,6 +94,7 @@ lane unit out of context.
 | Ingress statistics | false flags 0.39 % and MER loss 0.017 dB met; flag latency and release missed (see below) | `runs/model-statistics.md` |
 | Word widths | frozen, fixed-point MER 31.04 dB against 31.10 dB in floating point | specification, Word widths |
 | Whole main path at full size, four ports | built, bit-exact with the model on every top-level case | `runs/tb-cases.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact at `b133174`, 5.40 Gb/s payload and 5.41 Gb/s with headers of the 6.55 Gb/s link, FIFO high water 882 of 2,048, strobe-to-header 8,713 cycles on all 400 frames | `runs/tb-full-length.md` |
 | Line coverage of `rtl/` by the top-level cases | 96.1 % at `4b7df9a` (bar 90 %) | `runs/tb-cases.md` |
 | Four-state run after reset | no unknown control output at `4b7df9a` | `make tb-x` |
 | Gate-level smoke test on the synthesized netlist | passes at `4b7df9a`, every link word of three symbols equal to the RTL run | `make gate` |
