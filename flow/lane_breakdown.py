@@ -17,7 +17,7 @@ GROUPS = [
     ("measured list", r"queue|above|below|head|tail|full|popped|produce_|center_|lower|upper|"
                       r"restart|measured_pipe|self_measured|pop|load|near_|slot_|list_"),
     ("first trimmed-mean pass", r"all4|clear4|all12|clear12|s1_|c1_|exists_p4|use_clear_p4|rcp1|"
-                                r"product1|m1_p7|threshold|run_|running_"),
+                                r"product1|m1_p7|threshold|run_|range_|sequence_|self_entry|hi$|lo$|hi_|lo_"),
     ("second trimmed-mean pass", r"kept|sum4|count4|sum12|count12|s2_|c2_|rcp2|empty2|product2|"
                                  r"r_t0|has_r_t0|u_m1|m1_p|u_exists|exists_p|u_clear_p8|use_clear_p8|keep"),
     ("interpolation window", r"window_|select_|g_left|g_right|has_left|has_right|gint_re|gint_im|"
@@ -72,8 +72,11 @@ def main():
     parser.add_argument("--unmatched", action="store_true", help="list the register names left in other")
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as handle:
-        design = json.load(handle)
+    try:
+        with open(arguments.netlist) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"lane_breakdown: {error}")
     if arguments.top not in design.get("modules", {}):
         sys.exit(f"lane_breakdown: module {arguments.top} not in {arguments.netlist}")
     module = design["modules"][arguments.top]

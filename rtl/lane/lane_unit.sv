@@ -39,8 +39,9 @@ module lane_unit
   localparam int INTERP   = 11;
   localparam int RESIDUAL = 14;
   localparam int MEASURE  = 24;
-  localparam int CENTER   = 92;
-  localparam int TRACK    = CENTER + 15;
+  localparam int RUN      = MEASURE + 65;
+  localparam int CENTER   = RUN + 6;
+  localparam int TRACK    = CENTER + 8;
   localparam int STORE    = TRACK + 5;
   localparam int OUTPUT   = STORE + 20;
 
@@ -441,11 +442,11 @@ module lane_unit
   entry_t        popped;
 
   // the centre index is measured exactly when it heads the upper register
-  logic [CENTER:MEASURE+1] measured_pipe;
+  logic [RUN+64:MEASURE+1] measured_pipe;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) measured_pipe <= '0;
-    else     measured_pipe <= {measured_pipe[CENTER-1:MEASURE+1], has_m_s24};
+    else     measured_pipe <= {measured_pipe[RUN+63:MEASURE+1], has_m_s24};
 
   assign self_measured = measured_pipe[CENTER];
 
@@ -586,7 +587,7 @@ module lane_unit
 
   assign above_near = above_near_kept | (loaded & {17{loaded_near}});
 
-  // candidates: the sixteen on each side within 64 of the centre, snapshot for both passes;
+  // candidates: the sixteen on each side within 64 of the centre, copied for the second pass;
   // above, the centre itself is left out, or else the seventeenth entry of a full register
   localparam int SLOTS = 36;
   logic [SLOTS-1:0][10:0] snap_mu;
@@ -614,40 +615,122 @@ module lane_unit
     end
   end
 
-  // first pass, over every candidate and over the unflagged ones
-  logic [8:0][12:0] all4, clear4;
-  logic [8:0][2:0]  all4_count, clear4_count;
-  logic [2:0][14:0] all12, clear12;
-  logic [2:0][4:0]  all12_count, clear12_count;
+  // first pass as running sums over the measured sequence. For the centre c, with B the
+  // count of measured indices below c and A those up to c, the candidates are the
+  // sequence positions [lo, hi) without the centre itself, where lo = max(B - 16, Lb),
+  // hi = min(A + 16, Ha), Lb counts the indices below c - 64 and Ha those up to c + 64.
+  // Both bounds move by one position at most per index, so one entry enters and one
+  // leaves the sums per cycle. The counts run from the moment index 0 is measured, 65
+  // cycles before it reaches the centre, so the upper bound has filled by then.
+  logic [8:0] run_high, run_above, run_below, run_low, run_written;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 9; g++) begin
-      all4[g]         <= 13'(snap_mu[4*g]) + 13'(snap_mu[4*g+1]) + 13'(snap_mu[4*g+2]) + 13'(snap_mu[4*g+3]);
-      clear4[g]       <= (snap_clear[4*g]   ? 13'(snap_mu[4*g])   : 13'd0) + (snap_clear[4*g+1] ? 13'(snap_mu[4*g+1]) : 13'd0)
-                       + (snap_clear[4*g+2] ? 13'(snap_mu[4*g+2]) : 13'd0) + (snap_clear[4*g+3] ? 13'(snap_mu[4*g+3]) : 13'd0);
-      all4_count[g]   <= 3'(snap_member[4*g]) + 3'(snap_member[4*g+1]) + 3'(snap_member[4*g+2]) + 3'(snap_member[4*g+3]);
-      clear4_count[g] <= 3'(snap_clear[4*g]) + 3'(snap_clear[4*g+1]) + 3'(snap_clear[4*g+2]) + 3'(snap_clear[4*g+3]);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run_high  <= '0;
+      run_above <= '0;
+      run_below <= '0;
+      run_low   <= '0;
+    end else if (restart) begin
+      run_high  <= 9'(has_m_s24);
+      run_above <= '0;
+      run_below <= '0;
+      run_low   <= '0;
+    end else begin
+      run_high  <= run_high + 9'(has_m_s24);
+      run_above <= run_above + 9'(measured_pipe[RUN-1]);
+      run_below <= run_above;
+      run_low   <= run_low + 9'(measured_pipe[RUN+64]);
     end
-    for (int h = 0; h < 3; h++) begin
-      all12[h]         <= 15'(all4[3*h]) + 15'(all4[3*h+1]) + 15'(all4[3*h+2]);
-      clear12[h]       <= 15'(clear4[3*h]) + 15'(clear4[3*h+1]) + 15'(clear4[3*h+2]);
-      all12_count[h]   <= 5'(all4_count[3*h]) + 5'(all4_count[3*h+1]) + 5'(all4_count[3*h+2]);
-      clear12_count[h] <= 5'(clear4_count[3*h]) + 5'(clear4_count[3*h+1]) + 5'(clear4_count[3*h+2]);
+
+  assign run_written = restart ? 9'd0 : run_high;
+
+  logic [11:0] sequence_hi [512];
+  logic [11:0] sequence_lo [512];
+  logic [11:0] sequence_self [512];
+
+  always_ff @(posedge clk)
+    if (has_m_s24) begin
+      sequence_hi[run_written]   <= {m_s24[15:5], clear_s24};
+      sequence_lo[run_written]   <= {m_s24[15:5], clear_s24};
+      sequence_self[run_written] <= {m_s24[15:5], clear_s24};
     end
+
+  // bounds, one cycle after the counts
+  logic [8:0]  hi, lo, hi_target, lo_target;
+  logic        hi_moves, lo_moves;
+  logic [11:0] hi_entry, lo_entry, self_entry, self_entry_q;
+
+  always_comb begin
+    hi_target = run_high - run_above >= 9'd16 ? run_above + 9'd16 : run_high;
+    lo_target = run_below - run_low >= 9'd16 ? run_below - 9'd16 : run_low;
   end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hi       <= '0;
+      lo       <= '0;
+      hi_moves <= 1'b0;
+      lo_moves <= 1'b0;
+    end else if (restart) begin
+      hi       <= '0;
+      lo       <= '0;
+      hi_moves <= 1'b0;
+      lo_moves <= 1'b0;
+    end else begin
+      hi       <= hi_target;
+      lo       <= lo_target;
+      hi_moves <= hi_target != hi;
+      lo_moves <= lo_target != lo;
+    end
+
+  always_ff @(posedge clk) begin
+    hi_entry     <= sequence_hi[hi];
+    lo_entry     <= sequence_lo[lo];
+    self_entry   <= sequence_self[run_below];
+    self_entry_q <= self_entry;
+  end
+
+  // sums over [lo, hi), the centre included
+  logic [16:0] range_sum, range_clear_sum;
+  logic [5:0]  range_count, range_clear_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      range_sum         <= '0;
+      range_clear_sum   <= '0;
+      range_clear_count <= '0;
+    end else if (restart) begin
+      range_sum         <= '0;
+      range_clear_sum   <= '0;
+      range_clear_count <= '0;
+    end else begin
+      logic [11:0] enter, leave;
+      enter = hi_moves ? hi_entry : 12'd0;
+      leave = lo_moves ? lo_entry : 12'd0;
+      range_sum         <= range_sum + 17'(enter[11:1]) - 17'(leave[11:1]);
+      range_clear_sum   <= range_clear_sum + (enter[0] ? 17'(enter[11:1]) : 17'd0)
+                                           - (leave[0] ? 17'(leave[11:1]) : 17'd0);
+      range_clear_count <= range_clear_count + 6'(enter[0]) - 6'(leave[0]);
+    end
+
+  always_ff @(posedge clk) range_count <= 6'(hi - lo);
+
+  // the centre's own entry leaves the sums
   logic [16:0] s1_p4;
   logic [5:0]  c1_p4;
   logic        exists_p4, use_clear_p4;
 
   always_ff @(posedge clk) begin
+    logic        self, self_clear;
     logic [16:0] s_all, s_clear;
     logic [5:0]  c_all, c_clear;
     logic        pick_clear;
-    s_all   = 17'(all12[0]) + 17'(all12[1]) + 17'(all12[2]);
-    s_clear = 17'(clear12[0]) + 17'(clear12[1]) + 17'(clear12[2]);
-    c_all   = 6'(all12_count[0]) + 6'(all12_count[1]) + 6'(all12_count[2]);
-    c_clear = 6'(clear12_count[0]) + 6'(clear12_count[1]) + 6'(clear12_count[2]);
+    self       = measured_pipe[RUN+2];
+    self_clear = self && self_entry_q[0];
+    s_all      = range_sum - (self ? 17'(self_entry_q[11:1]) : 17'd0);
+    s_clear    = range_clear_sum - (self_clear ? 17'(self_entry_q[11:1]) : 17'd0);
+    c_all      = range_count - 6'(self);
+    c_clear    = range_clear_count - 6'(self_clear);
     pick_clear = c_clear >= 6'd2;
     s1_p4        <= pick_clear ? s_clear : s_all;
     c1_p4        <= pick_clear ? c_clear : c_all;
@@ -672,21 +755,10 @@ module lane_unit
     threshold_p8 <= 12'(m1_p7) + 12'(params.trim);
   end
 
-  // second pass on the same candidates
-  logic [SLOTS-1:0][10:0] snap_mu_p8;
-  logic [SLOTS-1:0]       snap_member_p8, snap_clear_p8;
-  logic              use_clear_p8;
+  // second pass on the candidates of the centre, which the list holds now that the
+  // threshold is ready
+  logic use_clear_p8;
 
-  // the copy waits seven cycles in block RAM rather than in 3,000 flops per lane
-  lane_delay_ram #(.WIDTH(33 * 13), .DEPTH(7)) u_snap (
-    .clk(clk),
-    .d({snap_mu[32:0], snap_member[32:0], snap_clear[32:0]}),
-    .q({snap_mu_p8[32:0], snap_member_p8[32:0], snap_clear_p8[32:0]})
-  );
-
-  assign snap_mu_p8[SLOTS-1:33]     = '0;
-  assign snap_member_p8[SLOTS-1:33] = '0;
-  assign snap_clear_p8[SLOTS-1:33]  = '0;
   lane_delay #(.WIDTH(1), .DEPTH(4)) u_clear_p8 (.clk(clk), .d(use_clear_p4), .q(use_clear_p8));
 
   logic [SLOTS-1:0][10:0] snap_mu_p9, kept_mu;
@@ -696,8 +768,8 @@ module lane_unit
   // comparison drives one flop rather than the reset of eleven
   always_ff @(posedge clk)
     for (int j = 0; j < SLOTS; j++) begin
-      kept[j]       <= (use_clear_p8 ? snap_clear_p8[j] : snap_member_p8[j]) && 12'(snap_mu_p8[j]) <= threshold_p8;
-      snap_mu_p9[j] <= snap_mu_p8[j];
+      kept[j]       <= (use_clear_p8 ? snap_clear[j] : snap_member[j]) && 12'(snap_mu[j]) <= threshold_p8;
+      snap_mu_p9[j] <= snap_mu[j];
     end
 
   always_comb
