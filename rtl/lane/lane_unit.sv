@@ -621,7 +621,9 @@ module lane_unit
   // hi = min(A + 16, Ha), Lb counts the indices below c - 64 and Ha those up to c + 64.
   // Both bounds move by one position at most per index, so one entry enters and one
   // leaves the sums per cycle. The counts run from the moment index 0 is measured, 65
-  // cycles before it reaches the centre, so the upper bound has filled by then.
+  // cycles before it reaches the centre, so the upper bound has filled by then. A lane start
+  // may follow the last word of a symbol closely, so the lower count, which looks 65 stages
+  // behind, starts again only when index 0 reaches the running stage.
   logic [8:0] run_high, run_above, run_below, run_low, run_written;
 
   always_ff @(posedge clk or posedge rst)
@@ -639,7 +641,7 @@ module lane_unit
       run_high  <= run_high + 9'(has_m_s24);
       run_above <= run_above + 9'(measured_pipe[RUN-1]);
       run_below <= run_above;
-      run_low   <= run_low + 9'(measured_pipe[RUN+64]);
+      run_low   <= first_pipe[RUN-1] && live_pipe[RUN-1] ? 9'd0 : run_low + 9'(measured_pipe[RUN+64]);
     end
 
   assign run_written = restart ? 9'd0 : run_high;
