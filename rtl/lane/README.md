@@ -66,11 +66,13 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | state RAM, {G, GV, T, TV, F} | 2,048 × 55 | 7 | per lane |
 | output FIFO | 2,048 × 32 | 4 | per lane |
 | delay lines (bin, store, store candidate, tracker fields) | 4 × 512 × 36 | 4 | per lane |
+| delay line of the control fields after the measurement | 512 × 7 | 1 | per lane |
+| measured sequence, three copies | 3 × 512 × 12 | 3 | per lane |
 | measured list queue | 64 × 23 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
 
-The unit uses 102 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
+The unit uses 118 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
 
 ## Clock crossings
 
@@ -86,34 +88,42 @@ The FIFO read side keeps its write-pointer synchronizer out of reset and waits t
 
 ## Latency
 
-The first word of a symbol is readable in the core domain 284 core cycles after `lane_start` when the first active index is 74 (the default map). Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 185 core cycles, against the specification's budget of 320. It includes the start crossing, the 132-stage pipeline and the FIFO crossing.
+The first word of a symbol is readable in the core domain 280 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures at `186e61e`. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 181 core cycles, against the specification's budget of 320. It includes the start crossing, the 128-stage pipeline and the FIFO crossing.
 
 ## Resources by group
 
-`flow/lane_breakdown.py` counts the flip-flops and LUTs of the four lanes by group from the netlist of `synth_ecp5 -nowidelut`. A flip-flop belongs to the group of the register it holds, and a LUT, carry or distributed-RAM cell to the group of the nearest flip-flop, block RAM or multiplier that its output reaches. LUT positions count a CCU2C or a DPR16X4 as two. The table below is the unit at commit `3ff7e8d`, whose RTL is that of `1119b3d`.
+`flow/lane_breakdown.py` counts the flip-flops and LUTs of the four lanes by group from the netlist of `synth_ecp5 -nowidelut`. A flip-flop belongs to the group of the register it holds, and a LUT, carry or distributed-RAM cell to the group of the nearest flip-flop, block RAM or multiplier that its output reaches. LUT positions count a CCU2C or a DPR16X4 as two. The table gives the four lanes at three commits: `3ff7e8d` (the RTL of `1119b3d`), `ccfe60b` and `186e61e`, the current code.
 
-| Group | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | LUT positions |
+| Group | FF at `3ff7e8d` | LUT pos. at `3ff7e8d` | FF at `ccfe60b` | LUT pos. at `ccfe60b` | FF at `186e61e` | LUT pos. at `186e61e` |
+|---|---|---|---|---|---|---|
+| candidates between the passes | 12,486 | 2,932 | 3,713 | 1,857 | 2,671 | 1,579 |
+| measured list | 3,472 | 2,007 | 4,206 | 4,881 | 4,474 | 4,838 |
+| first trimmed-mean pass | 2,688 | 6,864 | 2,689 | 6,866 | 929 | 2,196 |
+| second trimmed-mean pass | 3,761 | 6,409 | 2,315 | 6,972 | 2,344 | 7,366 |
+| interpolation window | 3,592 | 2,011 | 3,041 | 2,017 | 3,029 | 2,007 |
+| observation, residuals, store candidate | 3,193 | 4,763 | 3,193 | 4,763 | 3,193 | 4,763 |
+| measurement | 1,064 | 2,167 | 713 | 1,723 | 726 | 1,734 |
+| delays of bin, store and control fields | 11,180 | 788 | 9,746 | 789 | 9,749 | 788 |
+| tracker | 1,662 | 1,451 | 1,660 | 1,444 | 1,660 | 1,450 |
+| hot spread | 1,016 | 894 | 1,016 | 908 | 1,016 | 908 |
+| equalizer | 5,709 | 6,699 | 5,616 | 6,691 | 5,565 | 6,426 |
+| state RAM and clear sweep | 581 | 256 | 584 | 250 | 584 | 251 |
+| registers and table ports | 129 | 556 | 129 | 184 | 130 | 186 |
+| other | 7 | 4 | 200 | 559 | 251 | 812 |
+| lane top | 222 | 267 | 222 | 264 | 222 | 268 |
+| reorder | 1 | 9 | 1 | 9 | 1 | 9 |
+| fifo | 672 | 688 | 672 | 695 | 672 | 700 |
+| total | 51,435 | 38,765 | 39,716 | 40,872 | 37,216 | 36,281 |
+
+At `3ff7e8d` the seven-cycle copy of the 33 candidates between the two passes of the trimmed mean held a quarter of the flip-flops (2,815 per lane), and the two passes took a third of the LUT positions, most of it in their adder trees over the 33 candidates. The changes since then, by group:
+
+| Commit | Change | Groups it shrinks | Flip-flops | LUT positions | Block RAM |
 |---|---|---|---|---|---|
-| snapshot between the passes | 12,486 | 1,324 | 804 | 0 | 2,932 |
-| measured list | 3,472 | 1,671 | 72 | 96 | 2,007 |
-| first trimmed-mean pass | 2,688 | 5,208 | 828 | 0 | 6,864 |
-| second trimmed-mean pass | 3,761 | 3,937 | 1,236 | 0 | 6,409 |
-| interpolation window | 3,592 | 1,851 | 80 | 0 | 2,011 |
-| observation, residuals, store candidate | 3,193 | 2,171 | 1,296 | 0 | 4,763 |
-| measurement | 1,064 | 2,039 | 64 | 0 | 2,167 |
-| delays of bin, store and control fields | 11,180 | 428 | 180 | 0 | 788 |
-| tracker | 1,662 | 851 | 300 | 0 | 1,451 |
-| hot spread | 1,016 | 462 | 216 | 0 | 894 |
-| equalizer | 5,709 | 5,069 | 815 | 0 | 6,699 |
-| state RAM and clear sweep | 581 | 160 | 48 | 0 | 256 |
-| registers and table ports | 129 | 544 | 6 | 0 | 556 |
-| other | 7 | 4 | 0 | 0 | 4 |
-| lane top | 222 | 123 | 72 | 0 | 267 |
-| reorder | 1 | 9 | 0 | 0 | 9 |
-| fifo | 672 | 504 | 92 | 0 | 688 |
-| total | 51,435 | 26,355 | 6,109 | 96 | 38,765 |
+| `ccfe60b` | copy between the passes and the control fields after the measurement in block RAM, channel store for the state write from the last window tap | candidates −8,773, delays −1,434, window −551 | 51,435 to 39,716 | 38,765 to 40,872 | 102 to 154 |
+| `ccfe60b` | speed 7 changes returned (list controls a cycle ahead, split LOG search, output clip after the shift, registered first shift) | measured list +734 flip-flops and +2,874 LUT positions | included above | included above | |
+| `b5e958e`, `186e61e` | first pass as running sums, second pass on the live candidates, copy removed | first pass −1,760 flip-flops and −4,670 LUT positions, candidates −1,042 and −278 | 39,716 to 37,216 | 40,872 to 36,281 | 154 to 118 |
 
-The seven-cycle copy of the 33 candidates between the two passes of the trimmed mean holds a quarter of the flip-flops (2,815 per lane). The other large groups are the pipeline delays of the control fields (573 per lane up to the measurement and 603 after it), the bin (360 to stage 12), the interpolated channel (296) and the window of previous stores (666). The two passes of the trimmed mean take a third of the LUT positions, most of it in their adder trees over the 33 candidates.
+The first pass now costs a counter, three sequence copies and four accumulators per lane in place of four adder trees over 33 candidates. The largest groups left are the pipeline delays of the bin and the control fields up to the measurement (9,749 flip-flops in all), the second pass (7,366 LUT positions) and the equalizer.
 
 ## Resources and timing
 
