@@ -46,7 +46,7 @@ pnr-grid: synth
 	$(MAKE) -j 8 $(foreach speed,$(SPEEDS),$(foreach seed,$(SEEDS),pnr-$(speed)-$(seed)))
 
 pnr-%:
-	$(MAKE) pnr timing crossings placement SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+	$(MAKE) pnr timing crossings interfaces placement SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 release: ci model-tests-all stats tb-long tb-x coverage gate pnr-grid
 	$(MAKE) bitstream SPEED=8 SEED=1

@@ -19,8 +19,8 @@ TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
 STAMP     := $(PYTHON) flow/stamp.py
 
-.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing crossings placement sim-primitives \
-        flow-cases flow-checks FORCE
+.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing crossings interfaces placement \
+        sim-primitives flow-cases flow-checks FORCE
 .DELETE_ON_ERROR:
 
 # lint
@@ -98,6 +98,9 @@ timing: $(RUN)/routed.json
 crossings: $(RUN)/routed.json
 	$(PYTHON) flow/check_crossings.py $(RUN)/report.json flow/clock_domains.csv flow/crossings.csv
 
+interfaces: $(RUN)/routed.json
+	$(PYTHON) flow/interface_timing.py $(RUN)/report.json $(RUN)/routed.json
+
 placement: $(RUN)/placement.png
 
 $(RUN)/placement.png: $(RUN)/routed.json flow/placement.py
@@ -140,6 +143,8 @@ flow-cases:
 	  tests/cases/crossings_bad.csv
 	$(PYTHON) flow/expect_failure.py tests/cases/timing_bad.expect -- \
 	  $(PYTHON) flow/timing_report.py tests/cases/timing_bad.json tests/cases/timing_bad.log
+	$(PYTHON) flow/expect_failure.py tests/cases/interface_bad.expect -- \
+	  $(PYTHON) flow/interface_timing.py tests/cases/interface_bad_report.json tests/cases/interface_bad_routed.json
 
 flow-checks: check-pins flow-cases
 
