@@ -56,6 +56,20 @@ def clock(fmax, name, errors):
         return float("nan")
 
 
+def pin_path(report, source, destination, errors):
+    for path in report.get("critical_paths", []):
+        if path.get("from", "").endswith(source) and path.get("to", "").endswith(destination):
+            try:
+                steps = path["path"]
+                delay = sum(float(step["delay"]) for step in steps)
+                return delay, steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
+            except (KeyError, IndexError, TypeError, ValueError) as problem:
+                errors.append(f"unparsed path {source} -> {destination}: {problem!r}")
+                return float("nan"), "?", "?"
+    errors.append(f"report has no path {source} -> {destination}")
+    return float("nan"), "?", "?"
+
+
 def route_wires(netnames, name, errors):
     routing = netnames.get(name, {}).get("attributes", {}).get("ROUTING")
     if not routing:
@@ -138,6 +152,9 @@ def main():
         second_arrival = max((figure[1] for _, figure in second), default=float("nan"))
         print("symbol strobe (ns)")
         print(f"pad to first flop {pad[0]:.3f} to {pad[1]:.3f}, first to second flop {second_arrival:.3f}")
+        worst = pin_path(report, "<async>", "posedge $glbnet$core_clk", errors)
+        if worst[1] != "strobe$tr_io":
+            errors.append(f"worst pin path into the core starts at {worst[1]}, not the strobe pin")
     else:
         errors.append(f"strobe pad drives {len(first)} loads, expected one synchronizer flop")
 
@@ -161,10 +178,16 @@ def main():
     select = [figure for _, figure in timings.loads("qspi_cs_n$tr_io", "O")]
     outputs = [timings.sink(f"qspi_io[{line}]$tr_io", "I") for line in range(4)]
     enables = [timings.sink(f"qspi_io[{line}]$tr_io", "T") for line in range(4)]
-    print(f"io pad to sck flop {min(f[0] for f in inputs):.3f} to {max(f[1] for f in inputs):.3f}"
-          if inputs else "io pad to sck flop: none")
-    print(f"cs_n pad to sck flop {max(f[1] for f in select):.3f}" if select else "cs_n pad to sck flop: none")
+    print(f"io pad to first sck flop {min(f[0] for f in inputs):.3f} to {max(f[1] for f in inputs):.3f}"
+          if inputs else "io pad to first sck flop: none")
+    print(f"cs_n pad to first sck flop {max(f[1] for f in select):.3f}" if select else "cs_n pad to first sck flop: none")
     print(f"sck flop to io pad {max(f[1] for f in outputs):.3f}, enable to io pad {max(f[1] for f in enables):.3f}")
+    sck = "$glbnet$qspi_sck$TRELLIS_IO_IN"
+    for label, source, destination in (("pin to sck rise", "<async>", f"posedge {sck}"),
+                                       ("sck rise to pin", f"posedge {sck}", "<async>"),
+                                       ("sck fall to pin", f"negedge {sck}", "<async>")):
+        delay, start, end = pin_path(report, source, destination, errors)
+        print(f"worst {label} {delay:.3f}, {start} to {end}")
 
     for line in errors:
         print(f"FAIL {line}")
