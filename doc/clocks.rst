@@ -122,14 +122,14 @@ SCK does not run outside a transaction.
 Crossings
 ---------
 
-Every crossing of the datapath is listed in the specification (Clock crossings) and
-again in ``flow/crossings.csv``, which ``flow/check_crossings.py`` compares with the
-routed design. Every pair of clock domains that nextpnr reports must match a row of
-the list, and the routed delay of each must be within one period of the destination
-clock. nextpnr ignores ``set_false_path``, so this check is what bounds the
-synchronized paths.
+Every crossing of the datapath is listed in the specification (Clock crossings) with
+its method, and again in ``flow/crossings.csv``, which ``flow/check_crossings.py``
+compares with the routed design. Every pair of clock domains that nextpnr reports must
+match a row of the list, and the longest routed path of each pair must be shorter
+than one period of the destination clock. nextpnr ignores ``set_false_path``, so this
+check is what bounds the synchronized paths.
 
-The reset structure adds two crossings of its own, and the list carries them too.
+The reset structure adds crossings of its own, and the list carries them too.
 
 ========  ========  ===================  ================================================
 From      To        Signals              Method
@@ -139,7 +139,60 @@ lane      core      device reset,        asserted asynchronously, released throu
                                          the edge clock is stopped
 lane      sck       device reset         asynchronous level on the SCK side, released
                                          while SCK is idle
+lane      eclk      ECLKSYNCB STOP,      STOP is sampled on the edge clock inside the
+                    CLKDIVF reset        ECLKSYNCB; the reset is released eight lane
+                                         cycles before STOP falls
 ========  ========  ===================  ================================================
+
+Routed bounds
+~~~~~~~~~~~~~
+
+The table gives, for every pair of domains, the longest routed path that nextpnr
+reports between them, clock to output and setup included, on the place and route of
+commit ``1119b3d``. Columns name the speed grade and seed. The capture rows give the
+worst of the four ports. Because the figure is the longest path of the pair, it bounds
+every crossing of that pair, not only the path it names. The figures come from
+``flow/check_crossings.py``, except the lane to edge clock row, which nextpnr reports
+as a path to an asynchronous endpoint (``Max delay`` line of its log) and which the
+check therefore does not see.
+
+=========  =========  ==================================  ======  ======  ======  ======  ======  =======
+From       To         Longest path on 8/1                 8/1     8/3     8/4     7/1     7/3     Bound
+=========  =========  ==================================  ======  ======  ======  ======  ======  =======
+capture    core       FIFO write pointer, port 1          3.033   1.646   2.297   2.791   1.709   9.766
+core       capture    port reset, port 1                  2.499   2.613   1.920   2.407   2.696   4.883
+core       lane       tracker and equalizer registers     1.415   2.517   2.731   1.528   2.327   13.021
+lane       core       gearing reset at an ODDRX2F         4.250   3.573   4.344   5.062   3.928   9.766
+sck        core       held host word to map write data    5.001   4.920   4.522   5.249   5.186   9.766
+core       sck        read data held for the SCK side     1.546   1.506   1.582   1.714   1.731   20.000
+lane       sck        device reset                        2.212   2.832   3.548   3.361   3.059   20.000
+lane       eclk       ECLKSYNCB STOP of bank 3            3.41    3.19    2.36    4.47    3.37    104.2
+=========  =========  ==================================  ======  ======  ======  ======  ======  =======
+
+All figures are in ns. Every run meets its bounds, and the check passed on all five.
+The bound of the lane to edge clock row is the eight lane cycles between the release
+of the gearing reset and the fall of STOP. The SCK side has paths to both edges of
+SCK, and the table gives the longer.
+
+The crossings through dual-clock block RAM (reorder buffer bins and map entries,
+core to lane) have no fabric path between the clocks. Their write and read are kept
+apart by the schedule (specification, Schedule, and interface manual, Map banks).
+
+The crossings of each pair are these, with the pair's figure as their bound:
+
+* capture to core: the raw words, whose Gray write pointer is the path above, and the
+  clock-present divider;
+* core to capture: the port reset and the DELAYF load, move and direction;
+* core to lane: the lane start, the symbol descriptor, the tracker and equalizer
+  registers and the read pointer of each lane's output FIFO;
+* lane to core: the subcarrier words (Gray write pointer), the flagged counts, the
+  lane hazard flag (DESIGN_ERROR.LANE_HAZARD, a sticky level through two core flops),
+  and the device and gearing resets;
+* SCK to core: the host writes, the read address and commit bit, and the host error
+  flags;
+* core to SCK: the read data and acknowledge, the core ready level and the read
+  pointer of the write FIFO;
+* lane to SCK: the device reset.
 
 Status pins
 -----------
