@@ -36,7 +36,7 @@ strobe.
 | `tests/cases` | scenarios and bad inputs that the project writes |
 | `tests/model` | model tests (pytest) |
 | `constraints` | generated LPF with every pin, standard and clock |
-| `flow` | synthesis, place and route, and the pin, timing, crossing and planted-fault checks |
+| `flow` | synthesis, place and route, and the pin, timing, crossing, interface and planted-fault checks |
 | `runs` | run records |
 
 ## Build and test
@@ -100,7 +100,8 @@ lane unit out of context.
 | Pins and standards | every port placed and checked against the Trellis database | `doc/pins.rst` |
 | Place and route, speed 8 | every clock met on the committed seed 1 and on seeds 3 and 4 at `1119b3d`, whose RTL is the head's (core 107.4, 117.4 and 110.1 MHz, lane 89.4 MHz or more, worst slack 0.455 ns or more, no hold violation), seed 2 not placed; this is the release bar | `runs/pnr-1119b3d.md` |
 | Place and route, speed 7 | not closed: core 92.5 and 94.1 MHz, lane 87.8 and 91.5 MHz at `1119b3d` (seeds 1 and 3) | `runs/pnr-1119b3d.md`, `runs/pnr-3e1636e.md` |
-| Clock crossings | listed and bounded in the routed delays on every speed 8 seed that met timing | `runs/pnr-1119b3d.md` |
+| Clock crossings | listed and bounded in the routed delays on speed 8 seeds 1, 3 and 4 and speed 7 seeds 1 and 3 at `1119b3d` | `doc/clocks.rst`, `runs/interfaces-1119b3d.md` |
+| Interface timing budgets | written for every external interface, routed figures of `1119b3d`, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
 | Bitstream | packs with ecppack on speed 8 seeds 1, 3 and 4 of `1119b3d` | `runs/pnr-1119b3d.md` |
 | Host ingress report every 16 symbols | not built | |
 
@@ -155,9 +156,14 @@ lane unit out of context.
 6. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
    that symbol's header already sent as valid, and its frame is cut short by the next
    header. The specification states this, and the scheduler unit testbench covers it.
-7. **Not checked for lack of data.** The DELAYF tap size (25 ps) and range, the X1
-   input rate limit, the QSPI clock-to-output time and the skew between banks 2 and 3
-   are assumed in the interface budgets.
+7. **Interface figures assumed for lack of data.** The DELAYF tap size (25 ps), the
+   IDDRX1F setup and hold and its highest X1 rate, the skew between banks 2 and 3, the
+   I/O buffer delays, the SCK clock tree delay and the digitizer and decoder figures
+   are assumed in the interface budgets, because no public figure was found. With
+   them, host read data is valid 10.9 ns after the SCK fall, so above 35 MHz the host
+   must take read data on the falling edge of SCK (interface manual, Host port,
+   Timing). Driving IO and its enable from registers in the I/O cells would remove up
+   to 4.4 ns of routing from that figure.
 8. **LVDS25 is written as LVDS.** nextpnr knows no `LVDS25` type and its bitstream
    writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
    LVDS.
