@@ -131,6 +131,10 @@ def main():
         for wire, _ in route_wires(netnames, f"eclk_bank{bank}$eclk{bank}_0", errors):
             if wire.endswith("/ECLKA_IOLOGIC"):
                 eclk_tiles[wire.rsplit("/", 1)[0]] = bank
+    clkop = dict(route_wires(netnames, "clocks.clkop", errors))
+    for bank, tile in ((2, "X126/Y46"), (3, "X126/Y47")):
+        if "G_JURCPLL0CLKOP" not in clkop.get(f"{tile}/JECLKI0", ""):
+            errors.append(f"CLKOP does not reach the bank {bank} ECLKSYNCB at {tile} on its dedicated wire")
     print("output link (ns)")
     print(f"{'bank':5s} {'pins':>5s} {'core-ODDR':>9s} {'slack':>7s} {'gear reset':>10s}")
     for bank in (2, 3):
