@@ -140,8 +140,8 @@ lane      core      device reset,        asserted asynchronously, released throu
 lane      sck       device reset         asynchronous level on the SCK side, released
                                          while SCK is idle
 lane      eclk      ECLKSYNCB STOP,      STOP is sampled on the edge clock inside the
-                    CLKDIVF reset        ECLKSYNCB; the reset is released eight lane
-                                         cycles before STOP falls
+                    CLKDIVF reset        ECLKSYNCB, and the reset is released eight
+                                         lane cycles before STOP falls
 ========  ========  ===================  ================================================
 
 Routed bounds

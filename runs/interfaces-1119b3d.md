@@ -53,8 +53,8 @@ seed 1, 4.47 ns on speed 7 seed 1) comes from the `Max delay` line of the log.
 | rows | 17 | 18 in `flow/crossings.csv`, lane to edge clock in the documents only |
 
 The new script was seen to fail on its bad case in `make flow-cases`
-(`expect_failure: tests/cases/interface_bad.expect failed as expected (7 lines)`,
-214 errors in all), and on a report cut to its first 100,000 bytes it stops with
+(`expect_failure: tests/cases/interface_bad.expect failed as expected (8 lines)`,
+215 errors in all), and on a report cut to its first 100,000 bytes it stops with
 `cannot run` and status 2.
 
 Not checked: no public ECP5 figure was found for the DELAYF tap, the IDDRX1F setup,
