@@ -253,3 +253,14 @@ list it.
      - Top-level cases with the reset pin and a PLL unlock in mid-traffic, bit-exact
        after the reset. Lane unit testbench: state written before a reset does not
        reach the first symbol after it.
+   * - DR-28
+     - serious
+     - Host read data at 50 MHz, taken by the host on the rising edge of SCK, has 10 ns
+       from the falling edge that launches it but needs 13.9 ns: 10.9 ns to valid
+       output (routed 4.41 ns on speed 7 seed 3 of ``1119b3d``, with the SCK clock
+       tree and the I/O buffers assumed) plus 1.0 ns of board and 2.0 ns of host
+       setup.
+     - The interface manual requires the host to take read data on the falling edge
+       above 35 MHz. Registers in the I/O cells for IO and its enable would shorten
+       the path and are not built.
+     - Host port budget (interface manual, Host port, Timing). No bench measurement.
