@@ -7,7 +7,7 @@ by step and reported only faults it could show. The table keeps every fault, its
 severity, the fix or the reason for none, and the test or run that covers it. Rows
 DR-1 to DR-13 come from that review. Rows DR-14 to DR-17 were found while the
 specification was written, rows DR-18 to DR-21 come from a second reading of the
-plan, and rows DR-22 onwards were found by the model statistics and the testbenches. A row whose test is not yet built says so, and the README's known issues
+plan, and rows DR-22 onwards were found by the model statistics, the testbenches and the interface budgets. A row whose test is not yet built says so, and the README's known issues
 list it.
 
 .. list-table::
