@@ -168,11 +168,10 @@ def main():
     fabric = [wire for wire, _ in wires if FABRIC_WIRE.match(wire.rsplit("/", 1)[-1])]
     pll = cells.get("clocks.pll", {}).get("attributes", {}).get("NEXTPNR_BEL", "?")
     print("reference")
-    print(f"pad to PLL {pll}: {len(pips)} pips, {len(fabric)} general routing wires, "
-          f"ends at {wires[-1][0] if wires else '?'}")
+    print(f"pad to PLL {pll} CLKI: {len(pips)} pips, {len(fabric)} general routing wires")
     if fabric:
         errors.append(f"reference route uses general routing: {' '.join(fabric)}")
-    if wires and not wires[-1][0].endswith("CLKI_PLL") and not any(w.endswith("CLKI_PLL") for w, _ in wires):
+    if wires and not any(wire.endswith("/CLKI_PLL") for wire, _ in wires):
         errors.append("reference route does not reach the PLL CLKI")
 
     # host port
