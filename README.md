@@ -61,7 +61,7 @@ The full-size work runs outside CI from a clean checkout:
 | Command | Work |
 |---|---|
 | `make release` | everything below, then the bitstreams |
-| `make pnr-grid` | place and route at speed 8 and 7 on seeds 1 to 4, with timing, crossing and placement reports |
+| `make pnr-grid` | place and route at speed 8 and 7 on seeds 1 to 4, with timing, crossing, interface and placement reports |
 | `make tb-long` | every top-level review case |
 | `make coverage` | line coverage of `rtl/` by the top-level cases, against 90 % |
 | `make gate` | top-level smoke test on the synthesized netlist |
