@@ -97,3 +97,14 @@ of two data words shows only in the model comparison. The high water is the desi
 by the testbench. The late lane-start variant, missing and stray strobes, outages and
 map updates were not part of this case, and `make coverage` and the gate-level run do
 not include it.
+
+## Rerun at commit 186e61e
+
+After the lane rebuild (first pass as running sums, 128-stage pipeline), `make tb-full`
+was run again in the working checkout at `186e61e`, with the default Verilator build,
+on a machine busy with eight place-and-route runs. It passed with the same checks:
+every slot of the 400 frames equal to the model, 1,900 words per symbol on every port,
+5.4044 Gb/s payload and 5.4101 Gb/s with headers, and a strobe-to-header count of
+8,713 cycles on every frame. The FIFO high water rose by two or three words on each
+port (884, 786, 799 and 844), because the lane pipeline is four lane cycles shorter and
+the first words of a symbol arrive earlier. The run simulated 4,874.9 µs in 220.4 s.
