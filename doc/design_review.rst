@@ -7,7 +7,11 @@ by step and reported only faults it could show. The table keeps every fault, its
 severity, the fix or the reason for none, and the test or run that covers it. Rows
 DR-1 to DR-13 come from that review. Rows DR-14 to DR-17 were found while the
 specification was written, rows DR-18 to DR-21 come from a second reading of the
-plan, and rows DR-22 onwards were found by the model statistics and the testbenches. A row whose test is not yet built says so, and the README's known issues
+plan, and rows DR-22 to DR-27 were found by the model statistics and the testbenches.
+Rows DR-28 onwards come from a review of the rebuilt neighbourhood reference (running
+first pass, second pass on the live candidate list), made with only the requirements
+and the Lane section of the specification, with the lane notes' account of the
+pipeline. A row whose test is not yet built says so, and the README's known issues
 list it.
 
 .. list-table::
@@ -253,3 +257,36 @@ list it.
      - Top-level cases with the reset pin and a PLL unlock in mid-traffic, bit-exact
        after the reset. Lane unit testbench: state written before a reset does not
        reach the first symbol after it.
+   * - DR-28
+     - minor
+     - The four counts restart when index 0 reaches stage 24, but *Lb* counts the
+       measured flags at stage 154, 26 stages after the last word leaves. If index 0
+       of a symbol is issued in the cycle after the previous symbol's last word
+       (2,176 cycles after its index 0) and index 2,047 was measured, that flag
+       reaches stage 154 one cycle after the restart. *Lb* then runs one ahead for
+       the whole symbol, so every centre whose lower side is bound by distance loses
+       its lowest candidate, and with index 0 unmeasured entry 0 leaves the sums
+       before it is written. The schedule leaves 1,280 cycles after the last word,
+       so only a lane start outside the schedule reaches this case.
+     - *Lb* must stay at zero until index 0 reaches the running stage, because its
+       flags belong to the previous symbol until then. Every count restarts at
+       index 0 whether or not index 0 is measured.
+     - Lane unit testbench, directed case with a lane start right after the previous
+       symbol's last word and index 2,047 measured (not yet built).
+   * - DR-29
+     - minor
+     - The lane notes give the number of candidates as hi − lo. With every index
+       measured and the centre at 100, *B* = 100, *A* = 101, *Lb* = 35 and
+       *Ha* = 165, so lo = 84 and hi = 117. That is 33 entries but 32 candidates,
+       because a measured centre lies inside [lo, hi), and RCP has no entry 33.
+     - *c*\ :sub:`1` is hi − lo less one when the centre is measured, and the clear
+       count loses the centre's clear bit in the same way.
+     - Lane unit testbench, directed case with every index of a stretch measured
+       (not yet built).
+   * - DR-30
+     - minor
+     - The Lane section says that the state is written 112 lane cycles after the
+       read, while the lane notes write it at stage 108 of a 128-stage pipeline. A
+       read-after-write window taken from the specification is four cycles too long.
+     - The Lane section gives 108 cycles.
+     - Specification, Lane.
