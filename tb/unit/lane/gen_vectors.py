@@ -2,6 +2,7 @@
 """Stimulus and expected results for the lane testbench, from the lane model."""
 
 import argparse
+import json
 import sys
 from pathlib import Path
 
@@ -10,7 +11,8 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
-from kinvara.lane import LaneParams, LaneState, process_symbol  # noqa: E402
+from kinvara import lane  # noqa: E402
+from kinvara.lane import RCP, LaneParams, LaneState, process_symbol  # noqa: E402
 
 SIZE = 2048
 PORTS = 4
@@ -97,21 +99,66 @@ def scenario(symbols, seed, reset_symbol=-1, reset_valid=False):
             maps.append(entry)
             banks.append(bank)
             bins.append((re, im))
-        yield n, valid, banks, maps, bins
+        yield n, valid, banks, maps, bins, 0
 
 
-def write(out, symbols, seed, reset_symbol=-1, params=LaneParams(), reset_valid=False):
+def case_map(ranges):
+    entry = np.zeros(SIZE, dtype=np.int64)
+    for part in ranges:
+        index = np.arange(part["first"], part["last"] + 1)
+        if part["type"] == "unused":
+            entry[index] = 1
+        else:
+            entry[index] = (10 << 4) | (((index + part.get("phase", 0)) % 4) << 2) | 2
+    return entry
+
+
+def case_scenario(case):
+    rng = np.random.default_rng(case["seed"])
+    h = [channel(rng) for _ in range(PORTS)]
+    pilots = pilot_values() / np.sqrt(2)
+    rms = 517.0
+    noise = rms / 10 ** (30 / 20)
+    maps = {name: case_map(ranges) for name, ranges in case["maps"].items()}
+    starts = {start["symbol"]: start["after"] for start in case.get("early_starts", [])}
+
+    for s in range(case["symbols"]):
+        n = FIRST_SYMBOL + s
+        valid = [s != 0] * PORTS
+        entries, banks, bins = [], [], []
+        for p in range(PORTS):
+            # each map change moves the port to its other bank
+            changes = [change for change in case["ports"][p] if change["from"] <= s]
+            entry = maps[changes[-1]["map"]]
+            phase = (entry >> 2) & 3
+            kind = entry & 3
+            data = (rng.choice([-3, -1, 1, 3], SIZE) + 1j * rng.choice([-3, -1, 1, 3], SIZE)) / np.sqrt(10)
+            x = np.where(kind >= 2, np.where(phase == n % 4, pilots, data), 0)
+            y = rms * h[p] * x + noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
+            for tone in case.get("tones", []):
+                if tone["port"] == p and tone["start"] <= s <= tone["end"]:
+                    index = np.arange(tone["first"], tone["last"] + 1)
+                    y[index] += rms * 10 ** (tone["db"] / 20) * np.exp(2j * np.pi * rng.random(len(index)))
+            re = np.clip(np.round(y.real), -131072, 131071).astype(np.int64)
+            im = np.clip(np.round(y.imag), -131072, 131071).astype(np.int64)
+            entries.append(entry)
+            banks.append((len(changes) - 1) & 1)
+            bins.append((re, im))
+        yield n, valid, banks, entries, bins, starts.get(s, 0)
+
+
+def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
     states = [LaneState() for _ in range(PORTS)]
     lines = [f"symbols {symbols} {reset_symbol} {params.a_on} {params.a_off} {params.k_s} {params.k_f} "
              f"{params.trim} {params.noise_bias} {params.llr_offset}"]
     words_total = 0
-    for n, valid, banks, maps, bins in scenario(symbols, seed, reset_symbol, reset_valid):
+    for n, valid, banks, maps, bins, after in source:
         # the lanes clear their state after a device reset
         if reset_symbol >= 0 and n == FIRST_SYMBOL + reset_symbol + 1:
             states = [LaneState() for _ in range(PORTS)]
         valid_mask = sum(1 << p for p in range(PORTS) if valid[p])
         bank_mask = sum(banks[p] << p for p in range(PORTS))
-        lines.append(f"symbol {n} {valid_mask} {bank_mask}")
+        lines.append(f"symbol {n} {valid_mask} {bank_mask}" + (f" {after}" if after else ""))
         for p in range(PORTS):
             re, im = bins[p]
             words, trace = process_symbol(states[p], re, im, maps[p], n, valid[p], params)
@@ -130,6 +177,92 @@ def write(out, symbols, seed, reset_symbol=-1, params=LaneParams(), reset_valid=
     return words_total
 
 
+def sequence_reference(m, previous_flag, trim, nearest=(16, 16), reach=(64, 64), lower_ahead=0,
+                       fallback=True, centre_counted=False):
+    position = np.nonzero(m >= 0)[0]
+    if not len(position):
+        return np.full(SIZE, -1, dtype=np.int64)
+    index = np.arange(SIZE)
+    measured = m >= 0
+
+    # candidate bounds from counts of measured indices, as the running first pass forms them
+    below = np.searchsorted(position, index, side="left")
+    upto = np.searchsorted(position, index, side="right")
+    far_below = np.searchsorted(position, index - reach[0], side="left")
+    far_above = np.searchsorted(position, index + reach[1], side="right")
+    lo = np.maximum(below - nearest[0], far_below + lower_ahead)
+    hi = np.minimum(upto + nearest[1], far_above)
+    lo = np.minimum(lo, hi)
+    number = lo[:, None] + np.arange(nearest[0] + nearest[1] + 1)[None, :]
+    present = (number < hi[:, None]) & ~(measured[:, None] & (number == below[:, None]))
+    chosen = position[np.clip(number, 0, len(position) - 1)]
+
+    # two passes of the trimmed mean
+    clear = present & ~previous_flag[chosen]
+    mu = np.where(present, m[chosen] >> 5, 0)
+    member = clear
+    if fallback:
+        member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
+    c1 = member.sum(axis=1)
+    exists = c1 >= 2
+    divisor = np.minimum(c1 + (measured if centre_counted else 0), len(RCP) - 1)
+    m1 = lane.trimmed_mean((mu * member).sum(axis=1), np.where(exists, divisor, 1))
+    kept = member & (mu <= (m1 + trim)[:, None])
+    c2 = np.minimum(kept.sum(axis=1), len(RCP) - 1)
+    m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), m1)
+    return np.where(exists, m2 << 5, -1)
+
+
+VARIANTS = [
+    ("bounds from counts", {}, False, False),
+    ("reach 63 below", {"reach": (63, 64)}, True, False),
+    ("reach 65 below", {"reach": (65, 64)}, True, False),
+    ("reach 63 above", {"reach": (64, 63)}, True, False),
+    ("reach 65 above", {"reach": (64, 65)}, True, False),
+    ("15 nearest below", {"nearest": (15, 16)}, True, False),
+    ("17 nearest below", {"nearest": (17, 16)}, True, False),
+    ("15 nearest above", {"nearest": (16, 15)}, True, False),
+    ("17 nearest above", {"nearest": (16, 17)}, True, False),
+    ("no fall back to every candidate", {"fallback": False}, True, False),
+    ("measured centre in the count", {"centre_counted": True}, True, False),
+    ("lower count one ahead after an early start", {"lower_ahead": 1}, True, True),
+]
+
+
+def run_case(case, params, reference=None, early_only=False):
+    early = {start["symbol"] for start in case.get("early_starts", [])}
+    model_reference = lane.reference
+    states = [LaneState() for _ in range(PORTS)]
+    results = []
+    try:
+        for s, (n, valid, banks, maps, bins, after) in enumerate(case_scenario(case)):
+            use = reference is not None and (not early_only or s in early)
+            lane.reference = reference if use else model_reference
+            for p in range(PORTS):
+                words, trace = process_symbol(states[p], bins[p][0], bins[p][1], maps[p], n, valid[p], params)
+                results.append((words, np.stack([trace[name].astype(np.int64)
+                                                 for name in ("g_re", "g_im", "gv", "t", "tv", "f")])))
+    finally:
+        lane.reference = model_reference
+    return results
+
+
+def separation(case, params):
+    """Every wrong reference must change a word or a state entry of the case, the right one none."""
+    expected = run_case(case, params)
+    failed = False
+    for name, options, differs, early_only in VARIANTS:
+        def reference(m, previous_flag, trim, options=options):
+            return sequence_reference(m, previous_flag, trim, **options)
+        got = run_case(case, params, reference, early_only)
+        states = sum(int((a[1] != b[1]).any(axis=0).sum()) for a, b in zip(expected, got))
+        words = sum(int((a[0] != b[0]).sum()) for a, b in zip(expected, got))
+        wrong = (states + words > 0) != differs
+        failed |= wrong
+        print(f"{name}: {states} state entries and {words} words differ{'  FAIL' if wrong else ''}")
+    return not failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
@@ -138,11 +271,22 @@ def main():
     parser.add_argument("--reset", type=int, default=-1, help="symbol in which the device is reset")
     parser.add_argument("--reset-valid", action="store_true", help="the symbol after the device reset is valid")
     parser.add_argument("--registers", action="store_true", help="tracker and equalizer registers off their defaults")
+    parser.add_argument("--case", help="directed case file, checked against wrong references first")
     args = parser.parse_args()
     params = LaneParams()
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000)
-    total = write(args.out, args.symbols, args.seed, args.reset, params, args.reset_valid)
+
+    if args.case:
+        case = json.loads(Path(args.case).read_text())
+        if not separation(case, params):
+            sys.exit("directed case does not separate every wrong reference")
+        total = write(args.out, case["symbols"], case_scenario(case), params=params)
+        print(f"{case['symbols']} symbols, {total} words")
+        return
+
+    source = scenario(args.symbols, args.seed, args.reset, args.reset_valid)
+    total = write(args.out, args.symbols, source, args.reset, params)
     print(f"{args.symbols} symbols, {total} words")
 
 

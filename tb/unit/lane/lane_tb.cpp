@@ -34,6 +34,7 @@ struct Symbol {
   int index = 0;
   int valid = 0;
   int banks = 0;
+  long after = 0;
   PortSymbol port[kPorts];
 };
 
@@ -60,8 +61,12 @@ std::vector<Symbol> load(const char* path, int& reset_symbol, long* registers) {
   in.ignore(1 << 20, '\n');
   std::vector<Symbol> symbols(count);
   for (auto& symbol : symbols) {
-    in >> word >> symbol.index >> symbol.valid >> symbol.banks;
-    in.ignore(1 << 20, '\n');
+    // an optional fifth field starts the lanes that many core cycles after the previous start
+    std::string line;
+    std::getline(in, line);
+    std::istringstream fields(line);
+    fields >> word >> symbol.index >> symbol.valid >> symbol.banks;
+    if (!(fields >> symbol.after)) symbol.after = 0;
     for (auto& port : symbol.port) {
       port.bins = read_hex_line(in);
       auto map = read_hex_line(in);
@@ -103,7 +108,8 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   const char* vectors = argc > 1 ? argv[1] : "vectors.txt";
   // mode 1 plants a wrong expected word, mode 2 restarts the lanes early in one symbol,
-  // mode 3 starts the lanes while they clear their state after the device reset
+  // mode 3 starts the lanes while they clear their state after the device reset,
+  // mode 4 plants a wrong expected state entry
   int mode = argc > 2 ? std::atoi(argv[2]) : 0;
   int reset_symbol = -1;
   long registers[7];
@@ -112,6 +118,7 @@ int main(int argc, char** argv) {
   int stats_expected = int(symbols.size()) - (reset_symbol < 0 ? 0 : 1);
 
   if (mode == 1) symbols[3].port[1].words[100] ^= 1u << 20;
+  if (mode == 4 && symbols.size() > 10) symbols[10].port[0].state[0] ^= 1u << 2;
 
   auto dut = std::make_unique<Vlane_top>();
   auto& syms = *dut->rootp->vlSymsp;
@@ -143,6 +150,7 @@ int main(int argc, char** argv) {
   int stats_seen = 0;
   std::vector<long> state_writes(kPorts, 0);
   int state_symbol[kPorts] = {0, 0, 0, 0};
+  std::vector<long> first_write(symbols.size(), -1), last_write(symbols.size(), -1);
 
   dut->core_rst = 1;
   dut->lane_rst = 1;
@@ -195,6 +203,10 @@ int main(int argc, char** argv) {
           continue;
         }
         uint64_t want = symbols[state_symbol[p]].port[p].state[address[p]];
+        if (p == 0) {
+          if (state_writes[p] == 0) first_write[state_symbol[p]] = lane_cycle;
+          last_write[state_symbol[p]] = lane_cycle;
+        }
         state_checked++;
         if (data[p] != want && state_mismatches++ < 10)
           std::printf("symbol %d port %d index %u: state %014llx, model %014llx\n", state_symbol[p], p,
@@ -233,6 +245,8 @@ int main(int argc, char** argv) {
       for (size_t s = 0; s < symbols.size(); s++) {
         long base = kFirstStart + long(s) * kSymbolCycles;
         const Symbol& symbol = symbols[s];
+        long start = mode == 3 && int(s) == reset_symbol + 1 ? reset_cycle + 1000 : base;
+        if (symbol.after > 0) start = base - kSymbolCycles + symbol.after;
         long offset = core_cycle - (base - kSymbolCycles + 300);
         if (offset >= 0 && offset < kSize) {
           dut->rb_we = 0xF;
@@ -249,7 +263,7 @@ int main(int argc, char** argv) {
           set_bits(d, 48, 4, symbol.banks);
           for (int p = 0; p < kPorts; p++) set_bits(d, 12 * p, 12, symbol.port[p].words.size());
         }
-        if (core_cycle == base - 10) {
+        if (core_cycle == start - 10) {
           for (int p = 0; p < kPorts; p++) {
             int bank = (symbol.banks >> p) & 1;
             for (int i = 0; i < kSize; i++) map_memory[p][bank][i] = symbol.port[p].map[i];
@@ -261,7 +275,6 @@ int main(int argc, char** argv) {
             expected_flags[p].push_back(flags);
           }
         }
-        long start = mode == 3 && int(s) == reset_symbol + 1 ? reset_cycle + 1000 : base;
         if (core_cycle == start || (mode == 2 && s == 2 && core_cycle == base + 40)) {
           dut->lane_start = 1;
           start_cycle = core_cycle;
@@ -297,6 +310,11 @@ int main(int argc, char** argv) {
   std::printf("flagged counts %d symbols, mismatches %ld\n", stats_seen, flag_mismatches);
   std::printf("first word of symbol 1 readable %ld core cycles after lane_start\n", first_word_latency);
   std::printf("state entries checked %ld, mismatches %ld\n", state_checked, state_mismatches);
+  // both writes are at the same stage, so their distance is that of the two issues
+  for (size_t s = 1; s < symbols.size(); s++)
+    if (symbols[s].after > 0)
+      std::printf("symbol %zu: index 0 issued %ld lane cycles after index 2047 of symbol %zu\n", s,
+                  first_write[s] - last_write[s - 1], s - 1);
   std::printf("fifo high water %llu %llu %llu %llu, hazard %d\n",
               (unsigned long long)(dut->fifo_high_water & 0xFFF),
               (unsigned long long)((dut->fifo_high_water >> 12) & 0xFFF),

@@ -9,6 +9,7 @@ python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors.txt" "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reset.txt" --reset 12 "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reset_valid.txt" --reset 12 --reset-valid "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_registers.txt" --registers --seed 2 "$@"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reference.txt" --case "$root/tests/cases/lane_reference.json"
 
 verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module lane_top -Mdir "$out/obj" \
@@ -41,6 +42,22 @@ grep -qx PASS "$out/early.log"
 echo "registers off their defaults"
 "$sim" "$out/vectors_registers.txt" 0 | tee "$out/registers.log"
 grep -qx PASS "$out/registers.log"
+
+# band edges, dense and sparse measured indices, flagged neighbourhoods, map swaps and
+# lane starts right after the previous symbol's last word
+echo "directed reference case"
+"$sim" "$out/vectors_reference.txt" 0 | tee "$out/reference.log"
+grep -qx PASS "$out/reference.log"
+gap=$(sed -n 's/^symbol 10: index 0 issued \([0-9]*\) lane cycles.*/\1/p' "$out/reference.log")
+if [ -z "$gap" ] || [ "$gap" -gt 132 ]; then
+  echo "FAIL: symbol 10 does not start within three cycles of the previous last word"; exit 1
+fi
+
+echo "planted state entry"
+if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
+  echo "FAIL: planted state entry not caught"; exit 1
+fi
+grep -E "state [0-9a-f]+, model" "$out/reference_planted.log"
 
 echo "device reset in mid-symbol"
 "$sim" "$out/vectors_reset.txt" 0 | tee "$out/reset.log"
