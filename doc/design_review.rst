@@ -271,8 +271,12 @@ list it.
      - *Lb* must stay at zero until index 0 reaches the running stage, because its
        flags belong to the previous symbol until then. Every count restarts at
        index 0 whether or not index 0 is measured.
-     - Lane unit testbench, directed case with a lane start right after the previous
-       symbol's last word and index 2,047 measured (not yet built).
+     - Lane unit testbench, directed reference case (``cc10701``): index 0 issued 130
+       and 132 cycles after the previous index 2,047, which is measured on three
+       ports, with index 0 unmeasured on two, bit-exact. The model with *Lb* one
+       ahead changes 97 state entries of the case. With the start moved to 129
+       cycles (run by hand, not kept) the lane raises its hazard flag, so two cycles
+       after the last word is the earliest start it accepts.
    * - DR-29
      - minor
      - The lane notes give the number of candidates as hi − lo. With every index
@@ -280,13 +284,16 @@ list it.
        *Ha* = 165, so lo = 84 and hi = 117. That is 33 entries but 32 candidates,
        because a measured centre lies inside [lo, hi), and RCP has no entry 33.
      - *c*\ :sub:`1` is hi − lo less one when the centre is measured, and the clear
-       count loses the centre's clear bit in the same way.
-     - Lane unit testbench, directed case with every index of a stretch measured
-       (not yet built).
+       count loses the centre's clear bit in the same way. The sentence in the lane
+       notes is still to be corrected.
+     - Lane unit testbench, directed reference case (``cc10701``) with 201 and 248
+       measured indices in a row, bit-exact. The model that counts a measured
+       centre changes 5,908 state entries of the case.
    * - DR-30
      - minor
      - The Lane section says that the state is written 112 lane cycles after the
        read, while the lane notes write it at stage 108 of a 128-stage pipeline. A
        read-after-write window taken from the specification is four cycles too long.
      - The Lane section gives 108 cycles.
-     - Specification, Lane.
+     - Specification, Lane. A probe in the lane testbench at ``cc10701`` (not kept)
+       saw the state of index 0 written 108 lane cycles after its map read.
