@@ -289,8 +289,11 @@ Testbench                      Content
                                model, saturation corners, fixed latency, four-state run
 ``tb/unit/lane/run.sh``        20 to 24 symbols bit-exact with the lane model (words,
                                every state write and the flagged counts), registers off
-                               their defaults, device resets, early lane start,
-                               four-state run
+                               their defaults, device resets, early lane start, a
+                               directed reference case (band edges, dense and sparse
+                               measured indices, flagged neighbourhoods, map swaps,
+                               starts two cycles after the last word) that eleven
+                               wrong references each change, four-state run
 ``tb/unit/host``               scheduler (flywheel, schedule, relock), framer (frames for
                                *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
                                accesses, resets in traffic, counters, commits while the
