@@ -45,12 +45,13 @@ SPEEDS ?= 8 7
 pnr-grid: synth
 	$(MAKE) -j 8 $(foreach speed,$(SPEEDS),$(foreach seed,$(SEEDS),pnr-$(speed)-$(seed)))
 
+# the placement picture is drawn for every routed run, the bitstream only behind the checks
 pnr-%:
-	$(MAKE) pnr timing crossings interfaces placement SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+	$(MAKE) pnr placement SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+	$(MAKE) timing crossings interfaces bitstream SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 release: ci model-tests-all stats tb-long tb-full tb-x coverage gate pnr-grid
-	$(MAKE) bitstream SPEED=8 SEED=1
-	$(MAKE) bitstream SPEED=7 SEED=1
+	@echo "release: every check passed"
 
 # release checks outside CI
 coverage:

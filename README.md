@@ -60,7 +60,7 @@ The full-size work runs outside CI from a clean checkout:
 
 | Command | Work |
 |---|---|
-| `make release` | everything below, then the bitstreams |
+| `make release` | everything below |
 | `make pnr-grid` | place and route at speed 8 and 7 on seeds 1 to 4, with timing, crossing, interface and placement reports |
 | `make tb-long` | every top-level review case |
 | `make tb-full` | the full-length top-level case: 100 symbols, 1,900 active subcarriers on every port, link figures |
