@@ -283,12 +283,12 @@ list it.
      - *Lb* stays at zero until index 0 reaches the running stage, because its flags
        belong to the previous symbol until then (commit ``186e61e``). Every count
        restarts at index 0 whether or not index 0 is measured.
-     - Lane unit testbench, directed reference case (``cc10701``): index 0 issued 130
-       and 132 cycles after the previous index 2,047, which is measured on three
-       ports, with index 0 unmeasured on two, bit-exact. The model with *Lb* one
-       ahead changes 97 state entries of the case. With the start moved to 129
-       cycles (run by hand, not kept) the lane raises its hazard flag, so two cycles
-       after the last word is the earliest start it accepts.
+     - Lane unit testbench, directed reference case: index 0 issued 131 and 133
+       cycles after the previous index 2,047, which is measured on three ports, with
+       index 0 unmeasured on two, bit-exact. The model with *Lb* one ahead changes 97
+       state entries of the case. At ``cc10701``, one pipeline stage shorter, the
+       lane raised its hazard flag for a start at 129 cycles (run by hand, not kept),
+       so the case starts at the earliest gap the lane accepts.
    * - DR-30
      - minor
      - The lane notes give the number of candidates as hi − lo. With every index
@@ -304,8 +304,10 @@ list it.
    * - DR-31
      - minor
      - The Lane section says that the state is written 112 lane cycles after the
-       read, while the lane notes write it at stage 108 of a 128-stage pipeline. A
+       read, while the lane notes wrote it at stage 108 of a 128-stage pipeline. A
        read-after-write window taken from the specification is four cycles too long.
-     - The Lane section gives 108 cycles.
+     - The Lane section gives the RTL's delay, 109 cycles since the sequence reads
+       were registered a second time.
      - Specification, Lane. A probe in the lane testbench at ``cc10701`` (not kept)
-       saw the state of index 0 written 108 lane cycles after its map read.
+       saw the state of index 0 written 108 lane cycles after its map read. The 109
+       cycles of the present RTL come from its stage constants and were not probed.

@@ -40,7 +40,7 @@ module lane_unit
   localparam int RESIDUAL = 14;
   localparam int MEASURE  = 24;
   localparam int RUN      = MEASURE + 65;
-  localparam int CENTER   = RUN + 6;
+  localparam int CENTER   = RUN + 7;
   localparam int TRACK    = CENTER + 8;
   localparam int STORE    = TRACK + 5;
   localparam int OUTPUT   = STORE + 20;
@@ -659,8 +659,8 @@ module lane_unit
 
   // bounds, one cycle after the counts
   logic [8:0]  hi, lo, hi_target, lo_target;
-  logic        hi_moves, lo_moves;
-  logic [11:0] hi_entry, lo_entry, self_entry, self_entry_q;
+  logic        hi_moves, lo_moves, hi_moves_q, lo_moves_q;
+  logic [11:0] hi_entry, lo_entry, hi_entry_q, lo_entry_q, self_entry, self_entry_q, self_entry_r;
 
   always_comb begin
     hi_target = run_high - run_above >= 9'd16 ? run_above + 9'd16 : run_high;
@@ -685,12 +685,26 @@ module lane_unit
       lo_moves <= lo_target != lo;
     end
 
+  // the block RAM outputs are registered in the fabric before the sums, because their
+  // clock to output takes half the lane cycle
   always_ff @(posedge clk) begin
     hi_entry     <= sequence_hi[hi];
     lo_entry     <= sequence_lo[lo];
     self_entry   <= sequence_self[run_below];
+    hi_entry_q   <= hi_entry;
+    lo_entry_q   <= lo_entry;
     self_entry_q <= self_entry;
+    self_entry_r <= self_entry_q;
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hi_moves_q <= 1'b0;
+      lo_moves_q <= 1'b0;
+    end else begin
+      hi_moves_q <= hi_moves && !restart;
+      lo_moves_q <= lo_moves && !restart;
+    end
 
   // sums over [lo, hi), the centre included
   logic [16:0] range_sum, range_clear_sum;
@@ -707,15 +721,20 @@ module lane_unit
       range_clear_count <= '0;
     end else begin
       logic [11:0] enter, leave;
-      enter = hi_moves ? hi_entry : 12'd0;
-      leave = lo_moves ? lo_entry : 12'd0;
+      enter = hi_moves_q ? hi_entry_q : 12'd0;
+      leave = lo_moves_q ? lo_entry_q : 12'd0;
       range_sum         <= range_sum + 17'(enter[11:1]) - 17'(leave[11:1]);
       range_clear_sum   <= range_clear_sum + (enter[0] ? 17'(enter[11:1]) : 17'd0)
                                            - (leave[0] ? 17'(leave[11:1]) : 17'd0);
       range_clear_count <= range_clear_count + 6'(enter[0]) - 6'(leave[0]);
     end
 
-  always_ff @(posedge clk) range_count <= 6'(hi - lo);
+  logic [5:0] range_count_q;
+
+  always_ff @(posedge clk) begin
+    range_count_q <= 6'(hi - lo);
+    range_count   <= range_count_q;
+  end
 
   // the centre's own entry leaves the sums
   logic [16:0] s1_p4;
@@ -727,10 +746,10 @@ module lane_unit
     logic [16:0] s_all, s_clear;
     logic [5:0]  c_all, c_clear;
     logic        pick_clear;
-    self       = measured_pipe[RUN+2];
-    self_clear = self && self_entry_q[0];
-    s_all      = range_sum - (self ? 17'(self_entry_q[11:1]) : 17'd0);
-    s_clear    = range_clear_sum - (self_clear ? 17'(self_entry_q[11:1]) : 17'd0);
+    self       = measured_pipe[RUN+3];
+    self_clear = self && self_entry_r[0];
+    s_all      = range_sum - (self ? 17'(self_entry_r[11:1]) : 17'd0);
+    s_clear    = range_clear_sum - (self_clear ? 17'(self_entry_r[11:1]) : 17'd0);
     c_all      = range_count - 6'(self);
     c_clear    = range_clear_count - 6'(self_clear);
     pick_clear = c_clear >= 6'd2;

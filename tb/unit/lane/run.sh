@@ -49,7 +49,7 @@ echo "directed reference case"
 "$sim" "$out/vectors_reference.txt" 0 | tee "$out/reference.log"
 grep -qx PASS "$out/reference.log"
 gap=$(sed -n 's/^symbol 10: index 0 issued \([0-9]*\) lane cycles.*/\1/p' "$out/reference.log")
-if [ -z "$gap" ] || [ "$gap" -gt 132 ]; then
+if [ -z "$gap" ] || [ "$gap" -gt 133 ]; then
   echo "FAIL: symbol 10 does not start within three cycles of the previous last word"; exit 1
 fi
 

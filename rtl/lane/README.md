@@ -6,7 +6,7 @@ The lane unit holds the four lanes of the receiver: channel estimator, ingress t
 
 A lane start from the scheduler crosses into the lane domain through a toggle synchronizer. When it arrives, the symbol descriptor and the lane registers are sampled, since the core holds them from one decision point to the next. The sequencer then issues index 0 to 2,047, one per lane cycle. For index *i* it reads bin (*i* + 1,024) mod 2,048 from reorder bank *n* mod 2, the map entry of the symbol's bank and the state of *i*. Map data comes back one lane cycle after `map_raddr`.
 
-Every index passes through a fixed pipeline of 128 lane cycles. The neighbourhood steps need state and measurements from both sides of the index, so the pipeline keeps sliding windows rather than reading ahead in the RAMs. The stages below count lane cycles from the cycle the index is issued.
+Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhood steps need state and measurements from both sides of the index, so the pipeline keeps sliding windows rather than reading ahead in the RAMs. The stages below count lane cycles from the cycle the index is issued.
 
 | Stage | Step |
 |---|---|
@@ -19,23 +19,23 @@ Every index passes through a fixed pipeline of 128 lane cycles. The neighbourhoo
 | 15 to 19 | store candidate, *Z* on a load and the smoothed store otherwise |
 | 17 to 23 | powers and logarithms |
 | 24 | measurement, own or interpolated choice, entry into the measured sequence and list |
-| 89 to 92 | first pass of the trimmed mean as running sums |
-| 93 to 96 | first mean *M*1 and the threshold of the second pass |
-| 95 | centre of the reference, candidates taken from the measured list |
-| 96 to 103 | second pass, reference *R* |
-| 103 to 108 | tracker update with both forgetting factors |
-| 105 to 112 | hot measurements and their spread over ±3 |
-| 108 | channel store update and state write |
-| 109 to 127 | equalizer, normalization, weight and LLR scale |
-| 128 | output word into the FIFO |
+| 89 to 93 | first pass of the trimmed mean as running sums |
+| 94 to 97 | first mean *M*1 and the threshold of the second pass |
+| 96 | centre of the reference, candidates taken from the measured list |
+| 97 to 104 | second pass, reference *R* |
+| 104 to 109 | tracker update with both forgetting factors |
+| 106 to 113 | hot measurements and their spread over ±3 |
+| 109 | channel store update and state write |
+| 110 to 128 | equalizer, normalization, weight and LLR scale |
+| 129 | output word into the FIFO |
 
-The state of index *i* is therefore written 108 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next.
+The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next.
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
-The first pass keeps its four figures (sum and count over every candidate and over the clear ones) as running sums. For the centre *c*, let *B* be the number of measured indices below *c*, *A* the number up to and including *c*, *Lb* the number below *c* − 64 and *Ha* the number up to *c* + 64. The candidates are then the sequence numbers from lo = max(*B* − 16, *Lb*) up to but excluding hi = min(*A* + 16, *Ha*), without the centre's own entry at *B* when *c* is measured. Each of the four counts grows by at most one per index, so lo and hi move by at most one position per index, and one entry enters and one leaves the sums in each cycle. The counts come from the measured flags of the pipeline (stage 24 for *Ha*, the centre for *A* and *B*, 65 stages behind it for *Lb*), not from the entries, so no RAM read lies in the loop. Three copies of the sequence in block RAM (512 × 12 each) return the entry at the old hi, the entry at the old lo and the centre's own entry, which is subtracted after the sums. The counts start from zero when index 0 is measured, 65 cycles before it reaches the running stage, so hi has advanced over the first candidates above index 0 by then, one per cycle. Between symbols the pipeline is empty for more than 1,000 cycles, so no entry of one symbol reaches the sums of the next. The number of candidates is hi − lo, less one when the centre is measured, because the centre lies inside [lo, hi) and its own entry is taken off the sums and the clear count. The sums stay within 17 bits because [lo, hi) never holds more than 33 entries. The first mean and the threshold *M*1 + TRIM follow in four more cycles and are ready when the centre reaches the list, six stages later.
+The first pass keeps its four figures (sum and count over every candidate and over the clear ones) as running sums. For the centre *c*, let *B* be the number of measured indices below *c*, *A* the number up to and including *c*, *Lb* the number below *c* − 64 and *Ha* the number up to *c* + 64. The candidates are then the sequence numbers from lo = max(*B* − 16, *Lb*) up to but excluding hi = min(*A* + 16, *Ha*), without the centre's own entry at *B* when *c* is measured. Each of the four counts grows by at most one per index, so lo and hi move by at most one position per index, and one entry enters and one leaves the sums in each cycle. The counts come from the measured flags of the pipeline (stage 24 for *Ha*, the centre for *A* and *B*, 65 stages behind it for *Lb*), not from the entries, so no RAM read lies in the loop. Three copies of the sequence in block RAM (512 × 12 each) return the entry at the old hi, the entry at the old lo and the centre's own entry, which is subtracted after the sums. The RAM outputs are registered in the fabric before they reach the sums, because the clock to output of a block RAM takes about half a lane cycle. The counts start from zero when index 0 is measured, 65 cycles before it reaches the running stage, so hi has advanced over the first candidates above index 0 by then, one per cycle. Between symbols the pipeline is empty for more than 1,000 cycles, so no entry of one symbol reaches the sums of the next. The number of candidates is hi − lo, less one when the centre is measured, because the centre lies inside [lo, hi) and its own entry is taken off the sums and the clear count. The sums stay within 17 bits because [lo, hi) never holds more than 33 entries. The first mean and the threshold *M*1 + TRIM follow in four more cycles and are ready when the centre reaches the list, seven stages after the running stage.
 
-The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 71 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass and its *μ* is at most the threshold. The list is cleared when index 0 of the next symbol enters it.
+The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass and its *μ* is at most the threshold. The list is cleared when index 0 of the next symbol enters it.
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
 
@@ -88,7 +88,7 @@ The FIFO read side keeps its write-pointer synchronizer out of reset and waits t
 
 ## Latency
 
-The first word of a symbol is readable in the core domain 280 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures at `186e61e`. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 181 core cycles, against the specification's budget of 320. It includes the start crossing, the 128-stage pipeline and the FIFO crossing.
+The first word of a symbol is readable in the core domain 281 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 182 core cycles, against the specification's budget of 320. It includes the start crossing, the 129-stage pipeline and the FIFO crossing.
 
 ## Resources by group
 
