@@ -98,12 +98,17 @@ def banks(signal):
     return swaps & 1
 
 
+def lost_spans(config):
+    """Clock outages and framing faults, both of which cost the port its lock."""
+    return list(config.get("outages", [])) + list(config.get("framing_faults", []))
+
+
 def outage_symbols(config):
     """Symbols that an outage must invalidate, and those that it may."""
     count = int(config["symbols"])
     must = np.zeros(count, dtype=bool)
     may = np.zeros(count, dtype=bool)
-    for outage in config.get("outages", []):
+    for outage in lost_spans(config):
         start, stop = int(outage["from"]), int(outage["to"])
         must[max(start, 0):min(stop, count)] = True
         may[max(start - 1, 0):min(stop + 10, count)] = True
@@ -115,7 +120,7 @@ def expected_valid(config):
     count = int(config["symbols"])
     valid = np.ones(count, dtype=bool)
     resync = int(config.get("resync", 3))
-    for outage in config.get("outages", []):
+    for outage in lost_spans(config):
         start, stop = int(outage["from"]), int(outage["to"])
         valid[max(start - 1, 0):min(stop + resync, count)] = False
     return valid

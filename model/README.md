@@ -55,6 +55,7 @@ The timing keys of a port only steer the testbench and the valid bits, and leave
 | `skew` | 0 0 0 0 | slots by which each pair leads |
 | `bit_offset` | 0 | bits by which the serial stream is shifted against the capture word |
 | `outages` | none | list of `from` and `to`, the clock being absent from the strobe of symbol `from` to that of `to` |
+| `framing_faults` | none | list of `from`, `to` and `pair`, the framing bit of that pair being inverted from the strobe of symbol `from` to that of `to` |
 
 The channel is applied per symbol in the frequency domain, so every echo must lie within the part of the prefix ahead of the window (192 + W − `delay` samples). The fixed gain that sets the RMS level is computed from the signal and the starting noise, so ingress and noise steps change the level.
 
@@ -82,7 +83,7 @@ Both map banks of every port hold the default map after configuration, and bank 
 
 ## Checking a simulation
 
-`python3 -m kinvara.vectors check CASE RECORDED` compares the frames that a simulation recorded in `RECORDED/framesG.txt` (same format as above, whole frames from symbol 0) with the model. The model is rerun with the valid bit of every recorded header, and with the sample-0 indices of `RECORDED/sample0_G.txt` (stream sample of sample 0, one decimal line per symbol) where that file exists, so that clock drift and the resynchronization time of a port are taken from the simulation. The checker then requires every symbol of an outage to be invalid and every symbol outside the outage, the symbol before it and the ten after it to be valid. It prints each mismatch and exits with 1 on any error, a missing file or a partial frame.
+`python3 -m kinvara.vectors check CASE RECORDED` compares the frames that a simulation recorded in `RECORDED/framesG.txt` (same format as above, whole frames from symbol 0) with the model. The model is rerun with the valid bit of every recorded header, and with the sample-0 indices of `RECORDED/sample0_G.txt` (stream sample of sample 0, one decimal line per symbol) where that file exists, so that clock drift and the resynchronization time of a port are taken from the simulation. The checker then requires every symbol of an outage or a framing fault to be invalid, and every other symbol to be valid except the one before the outage or fault and the ten after it. It prints each mismatch and exits with 1 on any error, a missing file or a partial frame.
 
 ## Tests
 
