@@ -21,6 +21,11 @@
   wire              probe_hazard         = 1'b0;
   wire [11:0]       probe_high_water [4] = '{default: '0};
 
+  // the timed status read of a port reset runs in the RTL cases only
+  wire              probe_host_fetch     = 1'b0;
+  wire [23:0]       probe_host_address   = '0;
+  wire [3:0]        probe_desc_valid     = '0;
+
   // The lock bits of the ports lose their names in synthesis, so every port takes the
   // registered AND of the four from the output pin, one core cycle late.
   assign probe_locked = {4{dut.ports_locked}};

@@ -18,6 +18,9 @@
   wire [3:0]        probe_rb_we = dut.rb_we;
   wire [11:0]       probe_rb_addr [4];
   wire [35:0]       probe_rb_data [4];
+  wire              probe_host_fetch   = dut.registers.state == dut.registers.READ_SELECT;
+  wire [23:0]       probe_host_address = dut.registers.op_addr;
+  wire [3:0]        probe_desc_valid   = dut.desc.valid;
 
   for (genvar port = 0; port < 4; port++) begin : g_probe
     assign probe_locked[port]         = dut.g_port[port].front.locked;

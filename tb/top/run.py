@@ -163,8 +163,59 @@ def plan(case, folder):
     reads = scenario.get("tb_reads", []) + [[int(scenario.get("symbols", 32)) - 1, f"{HOST_ERRORS:06x}"]]
     for symbol, address in reads:
         lines.append(f"host {int(symbol)} r {int(address, 16):06x} 1")
+    lines = with_host_steps(lines, scenario) + fault_lines(scenario)
     (folder / "plan.txt").write_text("\n".join(lines) + "\n")
     return scenario
+
+
+# host steps: plan letter of each operation
+STEP_OPS = {"read": "r", "write": "w", "late": "l", "cut": "c", "command": "u"}
+PORT_STATUS = 0x21
+
+
+def host_step_lines(scenario):
+    """Plan lines of the scenario's host steps, numbered from 1, each with its symbol."""
+    steps = []
+    for number, step in enumerate(scenario.get("tb_host_steps", []), 1):
+        symbol, op = int(step["symbol"]), step["op"]
+        if op == "wait":
+            steps.append((symbol, f"host {symbol} b {MAP_STATUS:06x} {int(step['ports'])}"))
+            continue
+        address = int(step["address"], 16)
+        data = [int(word, 16) for word in step.get("data", [])]
+        count = int(step.get("count", len(step.get("expect", [])) or 1)) if op in ("read", "late") else len(data)
+        steps.append((symbol, f"step {number} {symbol} {STEP_OPS[op]} {address:06x} {count} "
+                              f"{int(step.get('cut_nibbles', 0))}" + "".join(f" {word:x}" for word in data)))
+    return steps
+
+
+def with_host_steps(lines, scenario):
+    """Host steps placed ahead of the first planned access of the same or a later symbol."""
+    def symbol_of(line):
+        return int(line.split()[1]) if line.startswith("host ") else None
+
+    places = []
+    for symbol, line in host_step_lines(scenario):
+        place = next((k for k, planned in enumerate(lines)
+                      if symbol_of(planned) is not None and symbol_of(planned) >= symbol), len(lines))
+        places.append((place, line))
+    merged = list(lines)
+    for place, line in reversed(sorted(places, key=lambda item: item[0])):
+        merged.insert(place, line)
+    return merged
+
+
+def fault_lines(scenario):
+    """Framing faults of every port and the status read around a port reset."""
+    lines = []
+    for port in range(PORTS):
+        for fault in generator.port_config(scenario, port).get("framing_faults", []):
+            lines.append(f"framing {port} {int(fault['from'])} {int(fault['to'])} {int(fault.get('pair', 0))}")
+    reset_read = scenario.get("tb_port_reset_read")
+    if reset_read:
+        port = int(reset_read["port"])
+        lines.append(f"port_reset_read {port} {PORT_STATUS + 8 * port:06x} {len(reset_read['after'])}")
+    return lines
 
 
 def simulate(folder, timeout, binary):
@@ -296,7 +347,8 @@ def check_segment(case, folder, scenario, symbols, events):
     # an expected value applies to every read of its address, a list to the reads in turn
     expected_reads = {HOST_ERRORS: 0}
     expected_reads.update({int(a, 16): v for a, v in scenario.get("tb_expect", {}).items()})
-    reads = [(int(e[1], 16), int(e[2], 16), int(e[6])) for e in events if e[0] == "read"]
+    reads = [(int(e[1], 16), int(e[2], 16), int(e[6])) for e in events
+             if e[0] == "read" and "step" not in e]
     written = {}
     for line in (folder.parent if folder.name == "after_reset" else folder).joinpath("plan.txt").read_text().splitlines():
         fields = line.split()
@@ -327,6 +379,9 @@ def check_segment(case, folder, scenario, symbols, events):
         if isinstance(want, list) and turn.get(address, -1) + 1 < len(want):
             errors.append(f"{turn.get(address, -1) + 1} reads of {address:06x}, {len(want)} expected")
 
+    errors += check_host_steps(folder, scenario, events)
+    errors += check_port_reset(folder, scenario, events, valid)
+
     # the model with the observed valid bits and sample 0
     model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
     if model_symbols < symbols:
@@ -346,6 +401,92 @@ def check_segment(case, folder, scenario, symbols, events):
                   f"of {in_words.sum()}")
     errors += model_errors
     return model_symbols, errors, counts
+
+
+def check_host_steps(folder, scenario, events):
+    """Words of every host step read against the scenario, and every step run."""
+    errors = []
+    words = {}
+    done = set()
+    for e in events:
+        if e[0] in ("read", "write") and "step" in e:
+            number = int(e[e.index("step") + 1])
+            done.add(number)
+            if e[0] == "read":
+                words.setdefault(number, []).append(int(e[2], 16))
+    for number, step in enumerate(scenario.get("tb_host_steps", []), 1):
+        if step["op"] == "wait":
+            continue
+        if number not in done:
+            errors.append(f"host step {number} ({step['op']} {step['address']}) was not run")
+            continue
+        if step["op"] in ("read", "late"):
+            want = [int(word, 16) for word in step["expect"]]
+            have = words.get(number, [])
+            if have != want:
+                errors.append(f"host step {number} ({step['op']} {step['address']}) read "
+                              f"{' '.join(f'{w:08x}' for w in have)}, expected {' '.join(f'{w:08x}' for w in want)}")
+    if scenario.get("tb_host_steps"):
+        print(f"{folder.name}: host steps, {len(done)} run and {len(words)} reads checked")
+    return errors
+
+
+def check_port_reset(folder, scenario, events, valid):
+    """Resynchronization after a framing fault, and the status reads around its port reset."""
+    errors = []
+    for port in range(PORTS):
+        for fault in generator.port_config(scenario, port).get("framing_faults", []):
+            stop = int(fault["to"])
+            back = next((n for n in range(stop, len(valid[port])) if valid[port][n]), None)
+            print(f"{folder.name}: port {port} framing broken from the strobe of symbol {fault['from']} to that of "
+                  f"{stop}, valid again from symbol "
+                  + (f"{back} ({back - stop} symbols after clean framing)" if back is not None else "none"))
+
+    spec = scenario.get("tb_port_reset_read")
+    if not spec:
+        return errors
+    port = int(spec["port"])
+    records = {e[1]: e for e in events if e[0] == "port_reset_read"}
+    fields = {}
+    for phase in ("during", "after"):
+        e = records.get(phase)
+        if e is None:
+            errors.append(f"no status read {phase} the port reset of port {port}")
+            continue
+        at = e.index("words")
+        values = dict(zip(e[2:at:2], (int(v) for v in e[3:at:2])))
+        have = [int(word, 16) for word in e[at + 1:]]
+        want = [int(word, 16) for word in spec[phase]]
+        fields[phase] = values
+        print(f"{folder.name}: status read {phase} the port reset, fetch at cycle {values['fetch']}, reset cycles "
+              f"{values['reset_first']} to {values['reset_last']}, words "
+              + " ".join(f"{w:08x}" for w in have))
+        if have != want:
+            errors.append(f"status read {phase} the port reset of port {port} returned "
+                          f"{' '.join(f'{w:08x}' for w in have)}, expected {' '.join(f'{w:08x}' for w in want)}")
+        if values["fetch"] < 0:
+            errors.append(f"status read {phase} the port reset: no fetch seen")
+    if "during" in fields and fields["during"]["in_reset"] != 1:
+        errors.append("status read during the port reset fetched after the reset had ended")
+    if "after" in fields:
+        last = fields["after"]["reset_last"]
+        if fields["after"]["fetch"] - last != 1:
+            errors.append(f"status read after the port reset fetched {fields['after']['fetch'] - last} cycles after "
+                          f"the last cycle of the reset, not in the first cycle after it")
+
+    # INVALID_COUNT read later holds the invalid decisions since the read after the reset
+    strobes = {int(e[1]): int(e[3]) for e in events if e[0] == "strobe"}
+    counter = 0x22 + 8 * port
+    if "after" in fields:
+        first = max(n for n, cycle in strobes.items() if cycle <= fields["after"]["fetch"])
+        for e in events:
+            if e[0] == "read" and "step" not in e and int(e[1], 16) == counter and int(e[6]) >= 0:
+                symbol = int(e[6])
+                want = sum(1 for n in range(first, symbol) if not valid[port][n])
+                if int(e[2], 16) != want:
+                    errors.append(f"INVALID_COUNT {port} read in symbol {symbol} returned {int(e[2], 16)}, "
+                                  f"{want} invalid headers from symbol {first}")
+    return errors
 
 
 def report(case, folder, errors, counts, events, wall=None):

@@ -18,6 +18,10 @@ module tb_top;
   localparam logic [7:0]  FRAMING   = 8'b1110_1000;
   localparam logic [31:0] ID_WORD   = 32'h4B4E_5641;
 
+  // a late read needs an acknowledge slower than five SCK cycles, so its clock runs
+  // well above the 50 MHz limit of the host port
+  localparam real LATE_SCK_HALF = 3500.0;
+
   // board
   logic        ref_clk = 1'b0;
   logic        reset_n = 1'b0;
@@ -90,6 +94,10 @@ module tb_top;
   int     reset_symbol = -1;
   bit     dump_bins = 1'b0;
   int     reset_kind = 0;
+  int     framing_count = 0;
+  int     framing_port [8], framing_from [8], framing_to [8], framing_pair [8];
+  int     reset_read_port = -1;
+  int     reset_read_address, reset_read_count;
 
   typedef struct {
     int              symbol;
@@ -98,6 +106,9 @@ module tb_top;
     int              address;
     int              count;
     logic [31:0]     data [$];
+    int              step;
+    byte             op;
+    int              cut_nibbles;
   } access_t;
   access_t host_plan [$];
 
@@ -163,6 +174,9 @@ module tb_top;
         access.read      = (op == "r" || op == "b");
         access.wait_idle = (op == "b");
         access.data  = {};
+        access.step  = 0;
+        access.op    = 0;
+        access.cut_nibbles = 0;
         if (op == "w")
           for (int k = 0; k < access.count; k++) begin
             logic [31:0] word;
@@ -170,6 +184,27 @@ module tb_top;
             access.data.push_back(word);
           end
         host_plan.push_back(access);
+      end else if (key == "step") begin
+        code = $fscanf(fd, "%d %d %s %h %d %d", access.step, access.symbol, op, access.address, access.count,
+                       access.cut_nibbles);
+        if (code != 6 || !(op inside {"r", "w", "l", "c", "u"})) $fatal(1, "bad step line in %s", path);
+        access.op        = op.getc(0);
+        access.read      = (op == "r" || op == "l");
+        access.wait_idle = 1'b0;
+        access.data      = {};
+        if (!access.read)
+          for (int k = 0; k < access.count; k++) begin
+            logic [31:0] word;
+            code = $fscanf(fd, "%h", word);
+            access.data.push_back(word);
+          end
+        host_plan.push_back(access);
+      end else if (key == "framing") begin
+        code = $fscanf(fd, "%d %d %d %d", framing_port[framing_count], framing_from[framing_count],
+                       framing_to[framing_count], framing_pair[framing_count]);
+        framing_count++;
+      end else if (key == "port_reset_read") begin
+        code = $fscanf(fd, "%d %h %d", reset_read_port, reset_read_address, reset_read_count);
       end else $fatal(1, "unknown plan key %s", key);
     end
     $fclose(fd);
@@ -237,8 +272,19 @@ module tb_top;
     return wander_ps[port] * $sin(6.283185307179586 * t / wander_period[port]);
   endfunction
 
+  // framing bit of one pair inverted from the strobe of one symbol to that of another
+  function automatic bit framing_broken(int port, int pair, real t);
+    if (!grid_known) return 1'b0;
+    for (int k = 0; k < framing_count; k++)
+      if (framing_port[k] == port && (pair < 0 || framing_pair[k] == pair)
+          && t >= strobe_time(framing_from[k]) && t < strobe_time(framing_to[k]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   for (genvar port = 0; port < PORTS; port++) begin : g_digitizer
     logic [3:0] pending = '0;
+    bit         framing_faulty = 1'b0;
 
     initial begin
       real    origin, half, t, restart;
@@ -298,6 +344,12 @@ module tb_top;
               2: slot_byte[d] = {value[13:7],  FRAMING[7 - ((slot + lead[port][d]) % 8)]};
               default: slot_byte[d] = {value[6:0], FRAMING[7 - ((slot + lead[port][d]) % 8)]};
             endcase
+            if (framing_broken(port, d, t)) slot_byte[d][0] = ~slot_byte[d][0];
+          end
+          if (framing_broken(port, -1, t) != framing_faulty) begin
+            framing_faulty = !framing_faulty;
+            if (framing_faulty) $fdisplay(events_fd, "framing %0d broken slot %0d cycle %0d", port, slot, core_cycle);
+            else $fdisplay(events_fd, "framing %0d clean slot %0d cycle %0d", port, slot, core_cycle);
           end
           index = slot + lead_min[port] - stream_offset[port];
           ring_index[port][slot % RING] = index;
@@ -569,6 +621,8 @@ module tb_top;
   endtask
 
   logic [31:0] last_read = '0;
+  logic [31:0] read_words [$];
+  bit          bus_busy = 1'b0;
 
   // the poll calls the bus task instead of itself, because Verilator does not see a
   // recursive task write qspi_cs_n and then evaluates logic fed by it late
@@ -592,7 +646,13 @@ module tb_top;
   task automatic host_transfer(access_t access);
     logic [31:0] word;
     logic [7:0]  command;
-    command = access.read ? 8'h0B : 8'h02;
+    real         normal_half;
+    if (bus_busy) $fdisplay(events_fd, "error two host accesses at once, cycle %0d", core_cycle);
+    bus_busy = 1'b1;
+    read_words = {};
+    normal_half = sck_half;
+    if (access.op == "l") sck_half = LATE_SCK_HALF;
+    command = access.read ? 8'h0B : access.op == "u" ? 8'h03 : 8'h02;
     qspi_cs_n = 1'b0;
     for (int k = 1; k >= 0; k--) sck_out(command[4*k +: 4]);
     for (int k = 5; k >= 0; k--) sck_out(access.address[4*k +: 4]);
@@ -608,16 +668,25 @@ module tb_top;
           word[4*k +: 4] = nibble;
         end
         if (abort_access) break;
-        $fdisplay(events_fd, "read %06x %08x cycle %0d symbol %0d", access.address + w, word, core_cycle,
-                  access.symbol);
+        $fdisplay(events_fd, "read %06x %08x cycle %0d symbol %0d%s", access.address + w, word, core_cycle,
+                  access.symbol, access.step > 0 ? $sformatf(" step %0d", access.step) : "");
         last_read = word;
+        read_words.push_back(word);
       end
     end else
+      // the last word of a cut write stops after its first few nibbles
       foreach (access.data[w])
-        for (int k = 7; k >= 0; k--) sck_out(access.data[w][4*k +: 4]);
+        for (int k = 7; k >= 0; k--)
+          if (w + 1 < access.data.size() || access.cut_nibbles == 0 || k >= 8 - access.cut_nibbles)
+            sck_out(access.data[w][4*k +: 4]);
     host_drive = 1'b0;
     #(sck_half);
     qspi_cs_n = 1'b1;
+    sck_half = normal_half;
+    bus_busy = 1'b0;
+    if (!access.read && access.step > 0)
+      $fdisplay(events_fd, "write %06x step %0d cycle %0d symbol %0d", access.address, access.step, core_cycle,
+                access.symbol);
     #(4.0 * sck_half);
   endtask
 
@@ -648,6 +717,70 @@ module tb_top;
     $fdisplay(events_fd, "boot accesses done cycle %0d", core_cycle);
     @(posedge probe_core_reset);
     boot_done = 1'b0;
+  end
+
+  // port status around a port reset: one read while the reset is asserted, which also
+  // gives the cycles from chip select to the fetch, and one fetched in the first cycle after it
+  longint reset_first_edge = -1, reset_last_edge = -1;
+  bit     reset_sampled = 1'b0;
+  bit     fetch_armed = 1'b0;
+  longint fetch_edge = -1;
+  bit     fetch_in_reset, fetch_valid;
+
+  // edges are numbered by the core cycle count that they complete
+  always @(posedge probe_core_clk)
+    if (reset_read_port >= 0) begin
+      if (probe_status[reset_read_port].in_reset) begin
+        if (!reset_sampled) reset_first_edge = core_cycle + 1;
+        reset_last_edge = core_cycle + 1;
+      end
+      reset_sampled = probe_status[reset_read_port].in_reset;
+      if (fetch_armed && probe_host_fetch && probe_host_address == 24'(reset_read_address)) begin
+        fetch_armed    = 1'b0;
+        fetch_edge     = core_cycle + 1;
+        fetch_in_reset = probe_status[reset_read_port].in_reset;
+        fetch_valid    = probe_desc_valid[reset_read_port];
+      end
+    end
+
+  task automatic timed_status_read(string phase, longint start_edge, output longint fetch);
+    access_t access;
+    string   words;
+    access.symbol  = -4;
+    access.read    = 1'b1;
+    access.address = reset_read_address;
+    access.count   = reset_read_count;
+    access.data    = {};
+    if (core_cycle > start_edge)
+      $fdisplay(events_fd, "error status read %s due at cycle %0d, already %0d", phase, start_edge, core_cycle);
+    while (core_cycle < start_edge) begin
+      @(posedge probe_core_clk);
+      #(1000.0);
+    end
+    fetch_edge  = -1;
+    fetch_armed = 1'b1;
+    host_transfer(access);
+    fetch = fetch_edge;
+    words = "";
+    foreach (read_words[k]) words = {words, $sformatf(" %08x", read_words[k])};
+    $fdisplay(events_fd, "port_reset_read %s port %0d start %0d fetch %0d reset_first %0d reset_last %0d %s%s",
+              phase, reset_read_port, start_edge, fetch, reset_first_edge, reset_last_edge,
+              $sformatf("in_reset %0d valid %0d words", fetch_in_reset, fetch_valid), words);
+  endtask
+
+  initial begin
+    longint start, fetch;
+    wait (grid_known);
+    if (reset_read_port >= 0) begin
+      do @(posedge probe_core_clk); while (!probe_status[reset_read_port].in_reset);
+      #(1000.0);
+      start = core_cycle + 1;
+      timed_status_read("during", start, fetch);
+
+      // the reset is released after 1,024 cycles with the clock present
+      if (fetch >= 0) timed_status_read("after", reset_first_edge + 1024 - (fetch - start), fetch);
+      else $fdisplay(events_fd, "error no fetch seen for the status read during the port reset");
+    end
   end
 
   // map updates from just after D of symbol n-1 to D of symbol n
