@@ -380,6 +380,7 @@ def check_segment(case, folder, scenario, symbols, events):
             errors.append(f"{turn.get(address, -1) + 1} reads of {address:06x}, {len(want)} expected")
 
     errors += check_host_steps(folder, scenario, events)
+    errors += check_first_read(scenario, events)
     errors += check_port_reset(folder, scenario, events, valid)
 
     # the model with the observed valid bits and sample 0
@@ -429,6 +430,20 @@ def check_host_steps(folder, scenario, events):
     if scenario.get("tb_host_steps"):
         print(f"{folder.name}: host steps, {len(done)} run and {len(words)} reads checked")
     return errors
+
+
+def check_first_read(scenario, events):
+    """The identity read that starts in the first core cycle out of reset, when the scenario names its word."""
+    words = {"identity": ID_WORD, "not-ready": NOT_READY}
+    name = scenario.get("tb_first_read")
+    if name is None:
+        return []
+    first = [int(e[2], 16) for e in events if e[0] == "read" and int(e[6]) == -2 and int(e[1], 16) == ID_ADDRESS]
+    if not first:
+        return ["no identity read right after the reset"]
+    if first[0] != words[name]:
+        return [f"identity read right after the reset returned {first[0]:08x}, expected the {name} word"]
+    return []
 
 
 def check_port_reset(folder, scenario, events, valid):
