@@ -4,7 +4,8 @@ TB_CELLS    := $(filter-out %_tb.sv,$(sort $(wildcard tb/primitives/*.sv)))
 TB_SOURCES  := $(TB_RTL) $(TB_CELLS) tb/top/tb_top.sv
 TB_CONFIG   := $(sort $(wildcard rtl/*/*.vlt))
 TB_CI       := tb_ci
-TB_LONG     := tb_dr2 tb_dr3 tb_dr4 tb_dr6 tb_dr7 tb_dr8 tb_dr11 tb_dr12 tb_dr18 tb_reset_pin tb_reset_pll
+TB_LONG     := tb_dr2 tb_dr3 tb_dr4 tb_dr6 tb_dr7 tb_dr8 tb_dr11 tb_dr12 tb_dr18 tb_reset_pin tb_reset_pll \
+               tb_framing_loss tb_host_errors
 
 TB_VERILATOR = verilator --binary --timing -j 15 -O3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
   -Itb/top -CFLAGS -O2 -o Vtb_top
