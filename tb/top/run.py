@@ -214,7 +214,8 @@ def fault_lines(scenario):
     reset_read = scenario.get("tb_port_reset_read")
     if reset_read:
         port = int(reset_read["port"])
-        lines.append(f"port_reset_read {port} {PORT_STATUS + 8 * port:06x} {len(reset_read['after'])}")
+        lines.append(f"port_reset_read {port} {PORT_STATUS + 8 * port:06x} {len(reset_read['during'])} "
+                     f"{len(reset_read['after'])}")
     return lines
 
 
@@ -446,6 +447,16 @@ def check_first_read(scenario, events):
     return []
 
 
+def expected_status_word(word, address, events):
+    """A word of the scenario, "any", or "before" for the last read of that address before the port reset."""
+    if word == "any":
+        return None
+    if word == "before":
+        earlier = [int(e[2], 16) for e in events if e[0] == "read" and int(e[1], 16) == address and int(e[6]) >= 0]
+        return earlier[-1] if earlier else -1
+    return int(word, 16)
+
+
 def check_port_reset(folder, scenario, events, valid):
     """Resynchronization after a framing fault, and the status reads around its port reset."""
     errors = []
@@ -471,14 +482,15 @@ def check_port_reset(folder, scenario, events, valid):
         at = e.index("words")
         values = dict(zip(e[2:at:2], (int(v) for v in e[3:at:2])))
         have = [int(word, 16) for word in e[at + 1:]]
-        want = [int(word, 16) for word in spec[phase]]
+        earlier = events[:events.index(e)]
+        want = [expected_status_word(word, PORT_STATUS + 8 * port + k, earlier) for k, word in enumerate(spec[phase])]
+        have = [h if w is not None else None for h, w in zip(have, want)] + have[len(want):]
         fields[phase] = values
         print(f"{folder.name}: status read {phase} the port reset, fetch at cycle {values['fetch']}, reset cycles "
-              f"{values['reset_first']} to {values['reset_last']}, words "
-              + " ".join(f"{w:08x}" for w in have))
+              f"{values['reset_first']} to {values['reset_last']}, words " + " ".join(e[at + 1:]))
         if have != want:
-            errors.append(f"status read {phase} the port reset of port {port} returned "
-                          f"{' '.join(f'{w:08x}' for w in have)}, expected {' '.join(f'{w:08x}' for w in want)}")
+            errors.append(f"status read {phase} the port reset of port {port} returned {' '.join(e[at + 1:])}, "
+                          f"expected {' '.join('-' if w is None else f'{w:08x}' for w in want)}")
         if values["fetch"] < 0:
             errors.append(f"status read {phase} the port reset: no fetch seen")
     if "during" in fields and fields["during"]["in_reset"] != 1:

@@ -97,7 +97,7 @@ module tb_top;
   int     framing_count = 0;
   int     framing_port [8], framing_from [8], framing_to [8], framing_pair [8];
   int     reset_read_port = -1;
-  int     reset_read_address, reset_read_count;
+  int     reset_read_address, reset_read_during, reset_read_after;
 
   typedef struct {
     int              symbol;
@@ -204,7 +204,7 @@ module tb_top;
                        framing_to[framing_count], framing_pair[framing_count]);
         framing_count++;
       end else if (key == "port_reset_read") begin
-        code = $fscanf(fd, "%d %h %d", reset_read_port, reset_read_address, reset_read_count);
+        code = $fscanf(fd, "%d %h %d %d", reset_read_port, reset_read_address, reset_read_during, reset_read_after);
       end else $fatal(1, "unknown plan key %s", key);
     end
     $fclose(fd);
@@ -743,13 +743,13 @@ module tb_top;
       end
     end
 
-  task automatic timed_status_read(string phase, longint start_edge, output longint fetch);
+  task automatic timed_status_read(string phase, int count, longint start_edge, output longint fetch);
     access_t access;
     string   words;
     access.symbol  = -4;
     access.read    = 1'b1;
     access.address = reset_read_address;
-    access.count   = reset_read_count;
+    access.count   = count;
     access.data    = {};
     if (core_cycle > start_edge)
       $fdisplay(events_fd, "error status read %s due at cycle %0d, already %0d", phase, start_edge, core_cycle);
@@ -775,10 +775,10 @@ module tb_top;
       do @(posedge probe_core_clk); while (!probe_status[reset_read_port].in_reset);
       #(1000.0);
       start = core_cycle + 1;
-      timed_status_read("during", start, fetch);
+      timed_status_read("during", reset_read_during, start, fetch);
 
       // the reset is released after 1,024 cycles with the clock present
-      if (fetch >= 0) timed_status_read("after", reset_first_edge + 1024 - (fetch - start), fetch);
+      if (fetch >= 0) timed_status_read("after", reset_read_after, reset_first_edge + 1024 - (fetch - start), fetch);
       else $fdisplay(events_fd, "error no fetch seen for the status read during the port reset");
     end
   end
