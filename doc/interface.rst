@@ -64,8 +64,9 @@ Cycle         Content
 ============  ==========================================================================
 
 The address increments after every data word, so a burst covers consecutive word
-addresses. Any other command code is ignored until CS_N rises. The target drives IO
-only during the data cycles of a read and releases it as soon as CS_N rises.
+addresses. Any other command code is ignored until CS_N rises, and it sets no error
+bit. The target drives IO only during the data cycles of a read and releases it as
+soon as CS_N rises.
 
 Timing
 ~~~~~~
@@ -123,8 +124,10 @@ request of a command every write of an earlier command has been applied.
 
 A word that is not ready in time is replaced by the not-ready word ``0x4E524459``,
 HOST_ERROR.READ_LATE is set, and the rest of the command returns the not-ready word.
-A read command whose command byte finds the core not ready returns the not-ready
-word in every data word and makes no request.
+A word replaced in this way does not count as read, so a clear-on-read register that
+the core fetched for it keeps its value. A read command whose command byte finds the
+core not ready returns the not-ready word in every data word, makes no request and
+sets no error bit.
 
 A read of word *k* counts as a read once the host has clocked the first nibble of
 word *k*. Only then does a clear-on-read register lose the value it returned. The
@@ -141,7 +144,8 @@ Addresses are word addresses. Every register is 32 bits wide, and unused bits re
 0. Access types are R (read only), RW (read and write), RC (read, cleared by the
 read), W1C (write 1 to clear) and W (write only). Writes to R or RC registers and
 to addresses not listed here are ignored and set HOST_ERROR.BAD_WRITE. Reads of
-addresses not listed return 0. Reset values are those after the core reset.
+addresses not listed return 0 and set no error bit. Reset values are those after the
+core reset.
 
 =========================  ===================  ======  ==========  ================================
 Address                    Name                 Access  Reset       Content
@@ -403,7 +407,15 @@ device          reset_n or PLL unlock        everything below, the SCK side of t
 core            device reset, released on    registers, counters, flywheel, descriptor,
                 the core clock               framer, map bank selection, read handshake
                                              engine, write FIFO read side
+port *p*        device reset, or loss of     capture domain and deframer of port *p*, its
+                clock or framing on port     capture FIFO pointers
+                *p*
 ==============  ===========================  ===============================================
+
+The port reset is released after 1,024 consecutive core cycles with the port's clock
+present, as the specification's Acquisition section states, so a loss of framing with
+the clock running holds it for exactly 1,024 cycles. It leaves every register of the
+host port alone.
 
 CS_N ends a transaction and clears only the state of that transaction. It never
 clears the request toggle, the held address or data, or the FIFO pointer.
@@ -419,6 +431,9 @@ host, core reset  read words return ``0x4E524459``, write words dropped and flag
 lane read port    answers from the banks as usual, because it has no reset
 output link       data pairs send 0, the clock pair runs
 strobe            ignored, the flywheel is unlocked
+digitizer *p*,    slots discarded, every symbol whose decision point falls in the
+port reset        reset marked invalid in its header and counted in INVALID_COUNT
+                  *p*, the other ports and the host port unaffected
 ================  ===================================================================
 
 The first access after each reset sees the following.
@@ -441,6 +456,16 @@ The first access after each reset sees the following.
   READ_LATE is set.
 * The first strobe after the core reset locks the flywheel, and no symbol is
   scheduled before it.
+* During a port reset PORT_STATUS *p* reads CLOCK_PRESENT as the clock is, IN_RESET
+  set, and LOCKED and WINDOW_CLEAN clear. A read served by the core in the first core
+  cycle after the port reset ends finds IN_RESET clear and LOCKED and WINDOW_CLEAN
+  still clear, because acquisition has only begun. VALID is that of the current
+  descriptor in both cases. INVALID_COUNT *p* and FRAMING_ERRORS *p* keep their
+  counts through the port reset. A loss of framing counts its errored slots up to and
+  including the fourth, and none after it, because errors count only while the port
+  is locked. ALIGN_TAPS *p* and ALIGN_SLOTS *p* hold the taps, offsets and delays of
+  the lost lock through the reset. The taps read 0 once the eye scan loads the
+  DELAYFs, and the offsets and delays change at the next lock.
 
 
 Requests that meet
