@@ -169,7 +169,7 @@ def plan(case, folder):
 
 
 # host steps: plan letter of each operation
-STEP_OPS = {"read": "r", "write": "w", "late": "l", "cut": "c", "command": "u"}
+STEP_OPS = {"read": "r", "write": "w", "late": "l", "fast": "f", "cut": "c", "command": "u"}
 PORT_STATUS = 0x21
 
 

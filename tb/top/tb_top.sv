@@ -18,9 +18,9 @@ module tb_top;
   localparam logic [7:0]  FRAMING   = 8'b1110_1000;
   localparam logic [31:0] ID_WORD   = 32'h4B4E_5641;
 
-  // a late read needs an acknowledge slower than five SCK cycles, so its clock runs
-  // well above the 50 MHz limit of the host port
-  localparam real LATE_SCK_HALF = 3500.0;
+  // Late reads and a full write FIFO clock SCK far above the 50 MHz limit of the host
+  // port, because at that limit the core answers every read and drains every write in time.
+  localparam real FAST_SCK_HALF = 1500.0;
 
   // board
   logic        ref_clk = 1'b0;
@@ -187,7 +187,7 @@ module tb_top;
       end else if (key == "step") begin
         code = $fscanf(fd, "%d %d %s %h %d %d", access.step, access.symbol, op, access.address, access.count,
                        access.cut_nibbles);
-        if (code != 6 || !(op inside {"r", "w", "l", "c", "u"})) $fatal(1, "bad step line in %s", path);
+        if (code != 6 || !(op inside {"r", "w", "l", "f", "c", "u"})) $fatal(1, "bad step line in %s", path);
         access.op        = op.getc(0);
         access.read      = (op == "r" || op == "l");
         access.wait_idle = 1'b0;
@@ -651,7 +651,7 @@ module tb_top;
     bus_busy = 1'b1;
     read_words = {};
     normal_half = sck_half;
-    if (access.op == "l") sck_half = LATE_SCK_HALF;
+    if (access.op == "l" || access.op == "f") sck_half = FAST_SCK_HALF;
     command = access.read ? 8'h0B : access.op == "u" ? 8'h03 : 8'h02;
     qspi_cs_n = 1'b0;
     for (int k = 1; k >= 0; k--) sck_out(command[4*k +: 4]);
