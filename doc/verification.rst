@@ -42,7 +42,10 @@ eye has edges for the scan to find. Each pair can have its own further delay, a 
 can lead the others by whole slots, and the slot boundary can be shifted against the
 clock by a number of bits. The framing
 bit is generated from the wire slot count, so the pattern runs on without a break
-whatever data is sent.
+whatever data is sent. A framing fault inverts the framing bit of one pair in every
+slot from the strobe of one symbol to that of another, while the clock and the data
+run on. The inverted pattern follows no rotation of the pattern, so the port declares
+loss of framing at the fourth errored slot and its scans fail until the fault ends.
 
 The strobe is a 100 ns pulse every 45 µs. The first one is placed in the middle of
 a core cycle, 4.9 ns from the sampling edge, once
@@ -56,9 +59,26 @@ leaves reset, reads of that register until it answers, the lane and window regis
 and the map entries that differ from the reset map, with the commit, a read-back of
 every register written, and finally a read of the host error register. Every map
 access follows the update sequence of the interface manual, so it first reads
-MAP_STATUS until the BUSY bits of its ports are clear. A map update of symbol *n* starts 4,808 core cycles after the strobe of
-symbol *n* − 1, just after that symbol's decision point, and must end before the
-decision point of symbol *n*.
+MAP_STATUS until the BUSY bits of its ports are clear. A map update of symbol *n*
+starts 4,808 core cycles after the strobe of symbol *n* − 1, just after that symbol's
+decision point, and must end before the decision point of symbol *n*.
+
+A scenario can add host steps, which run in order with the plan. A step belongs to a
+symbol as a map update does (symbol −2 is right after reset, −1 is the boot) and
+goes ahead of the plan's own accesses of that symbol. Besides reads and writes, a
+step can clock SCK at 333 MHz (a late read, or a burst that fills the write FIFO),
+cut the last word of a write after some nibbles, or send the unknown command code
+``0x03``. The 333 MHz clock is far beyond the 50 MHz limit on purpose, because at the
+limit the core answers every read and drains every write in time.
+
+A scenario can also read a port's status around its port reset. Once the port reset
+is asserted after the first strobe, the host model starts a read of PORT_STATUS and
+the words after it, one nanosecond after a core edge, and records the core edge at
+which the host port takes the value of PORT_STATUS. That read falls in the port
+reset and gives the cycles from the start of a read to that edge. A second read,
+started on the same phase, is timed by it so that the value is taken in the first
+core cycle after the port reset, 1,024 cycles after its first cycle. The testbench
+records the last cycle of the reset and the cycle of the read.
 
 Placement of sample 0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -124,9 +144,9 @@ strobe to header                  one count over every frame of every group (DR-
                                   variant and on both sides of a device reset
 words                             every slot of every frame equal to the model, run
                                   with the recorded valid bits and sample 0
-valid bits                        set outside outages, clear within them, and set
-                                  again from the tenth symbol after the clock returns
-                                  (DR-6, DR-8)
+valid bits                        set outside outages and framing faults, clear
+                                  within them, and set again from the tenth symbol
+                                  after the clock or the framing returns (DR-6, DR-8)
 sample 0                          equal to the intended sample in every valid symbol,
                                   or within the drift of the clock when it has a
                                   frequency offset or wander
@@ -142,7 +162,17 @@ words outside frames              idle only
 host reads                        every register written at boot reads back its
                                   value, host error register 0 at the end of boot and
                                   of the run, identity or the not-ready word right
-                                  after reset, counters as the scenario expects
+                                  after reset (the not-ready word where the scenario
+                                  says so), counters as the scenario expects
+host steps                        every step run, every word a step reads equal to
+                                  the scenario's
+port reset reads                  the words read during the port reset and in the
+                                  first cycle after it equal to the scenario's (or to
+                                  the last read of the register before the reset),
+                                  the second read's value taken exactly one cycle
+                                  after the last cycle of the reset, and a later
+                                  INVALID_COUNT equal to the invalid headers since
+                                  the second read
 ================================  =====================================================
 
 The output FIFO high-water marks are printed for every run. The model's own checker
@@ -174,38 +204,124 @@ Key                             Meaning
                                 ``pll-write`` or ``pll-read``) of a device reset in
                                 mid-traffic
 ``tb_lock_timeout_us``          time allowed for the ports to lock (150)
+``framing_faults``              per port, ``from``, ``to`` and ``pair`` of a framing
+                                fault (also read by the model's valid-bit rules)
+``tb_host_steps``               host steps, each with ``symbol``, ``op`` (``read``,
+                                ``write``, ``late``, ``fast``, ``cut``, ``command`` or
+                                ``wait``), ``address``, ``data``, ``expect`` and
+                                ``cut_nibbles``
+``tb_port_reset_read``          ``port``, and the words expected ``during`` the port
+                                reset and ``after`` it (a word, ``any`` or
+                                ``before``)
+``tb_first_read``               word of the identity read right after reset
+                                (``not-ready`` or ``identity``)
 ==============================  =====================================================
 
-============  ========  ==================================================================
-Case          Symbols   Content
-============  ========  ==================================================================
-tb_ci         16        one missing and one stray strobe, pair delays up to 1.1 ns on
-                        port 0, phase wander on port 1, a
-                        15 ppm clock with a leading pair and a bit offset on port 2, a
-                        one-symbol clock outage on port 3, identity read right after reset
-tb_dr2        8         head exclusion of 256 indices, a 1,000-subcarrier band on the
-                        upper half only, all 2,048 active (DR-2)
-tb_dr3        8         ports 0 and 1 at *W* = 127 with a 64-sample delay, ports 2 and 3
-                        at *W* = 0 (DR-3)
-tb_dr4        8         band edges at bins 1,098 and 950 (DR-4)
-tb_dr6        66        port 2 clock stopped for 50 symbols and restarted at a new phase,
-                        with wander and drift on other ports (DR-6)
-tb_dr7        12        partial map updates in four consecutive symbols (DR-7)
-tb_dr8        36        port 1 clock stopped for 20 symbols (DR-8)
-tb_dr11       32        three ports resynchronized at different times, two ports at
-                        ±20 ppm, and the late lane-start variant (DR-11)
-tb_dr12       12        one missing and one stray strobe, counters read back (DR-12)
-tb_dr18       8         1,200 active subcarriers at indices 0 to 1,199 on port 0, the top
-                        1,200 on port 1, two separate bands on port 2 (DR-18)
-tb_reset_pin  3 + 6     reset pin asserted in the 21st word of a map-write burst after
-                        symbol 2, then a whole run again (DR-5)
-tb_reset_pll  3 + 6     reference stopped for 5 µs, so the PLL unlocks, in the dummy
-                        cycles of a read (DR-5)
-============  ========  ==================================================================
+================  ========  ==================================================================
+Case              Symbols   Content
+================  ========  ==================================================================
+tb_ci             16        one missing and one stray strobe, pair delays up to 1.1 ns on
+                            port 0, phase wander on port 1, a
+                            15 ppm clock with a leading pair and a bit offset on port 2, a
+                            one-symbol clock outage on port 3, identity read right after
+                            reset, which must return the not-ready word
+tb_dr2            8         head exclusion of 256 indices, a 1,000-subcarrier band on the
+                            upper half only, all 2,048 active (DR-2)
+tb_dr3            8         ports 0 and 1 at *W* = 127 with a 64-sample delay, ports 2 and 3
+                            at *W* = 0 (DR-3)
+tb_dr4            8         band edges at bins 1,098 and 950 (DR-4)
+tb_dr6            66        port 2 clock stopped for 50 symbols and restarted at a new phase,
+                            with wander and drift on other ports (DR-6)
+tb_dr7            12        partial map updates in four consecutive symbols (DR-7)
+tb_dr8            36        port 1 clock stopped for 20 symbols (DR-8)
+tb_dr11           32        three ports resynchronized at different times, two ports at
+                            ±20 ppm, and the late lane-start variant (DR-11)
+tb_dr12           12        one missing and one stray strobe, counters read back (DR-12)
+tb_dr18           8         1,200 active subcarriers at indices 0 to 1,199 on port 0, the top
+                            1,200 on port 1, two separate bands on port 2 (DR-18)
+tb_reset_pin      3 + 6     reset pin asserted in the 21st word of a map-write burst after
+                            symbol 2, then a whole run again (DR-5)
+tb_reset_pll      3 + 6     reference stopped for 5 µs, so the PLL unlocks, in the dummy
+                            cycles of a read (DR-5)
+tb_framing_loss   24        framing bit of pair 1 of port 2 inverted from symbol 5 to symbol
+                            9 with its clock running, status reads of port 2 during its port
+                            reset and in the first cycle after it, INVALID_COUNT and
+                            FRAMING_ERRORS read in symbol 20, a narrowband carrier, wander
+                            on port 1 and −10 ppm on port 3
+tb_host_errors    8         every host error of the list below that no other case provokes,
+                            map updates of port 0 in symbol 3 and of port 1 in symbol 4, one
+                            missing strobe
+================  ========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
 lane cycle after the pulse synchronizer would give it, as a slow core-to-lane path
 would.
+
+The reads of tb_framing_loss expect the following. During the port reset,
+PORT_STATUS 2 is ``0x19`` (CLOCK_PRESENT, IN_RESET and VALID, the descriptor of symbol
+3 being valid), INVALID_COUNT 2 is 0, FRAMING_ERRORS 2 is 4 and ALIGN_TAPS 2 and
+ALIGN_SLOTS 2 equal their reads in symbol 4. In the first cycle after the reset,
+PORT_STATUS 2 is ``0x01`` (VALID clear, because symbol 4 was decided after the loss),
+INVALID_COUNT 2 is 1 and FRAMING_ERRORS 2 is 0, having been read during the reset. In
+symbol 20 FRAMING_ERRORS 2 is 0 and INVALID_COUNT 2 counts the invalid headers from
+symbol 5 on.
+
+Host errors
+~~~~~~~~~~~
+
+Every error condition of the interface manual is listed below with the case that
+provokes it at the top level. In tb_host_errors every flag is read after the step
+that sets it, is seen at least once to stay set through a write of 0 or of 1 to
+another bit, and is cleared by a write of 1 to its own bit.
+
+=============================  ====================================  ==================
+Condition                      Outcome checked                       Case
+=============================  ====================================  ==================
+write before the core is       word dropped, WRITE_DROPPED, A_ON at  tb_host_errors
+ready (command byte before     its reset value
+ready, right after reset)
+read before the core is        the not-ready word, no error bit      tb_ci, tb_reset_pin,
+ready (right after reset)                                            tb_reset_pll
+write FIFO full                WRITE_DROPPED after a 32-word map     tb_host_errors
+                               burst at 333 MHz
+write seen not ready at its    not reachable at the top level, see   host unit
+last cycle                     below                                 testbench
+read word late at its load     not-ready word in both words,         tb_host_errors
+cycle                          READ_LATE, STROBE_MISSING not
+                               cleared, at 333 MHz
+read outstanding at a core     not reachable at the top level, see   host unit
+reset                          below                                 testbench
+map entry write to a port in   refused, MAP_REFUSED bit and count,   tb_host_errors
+its copy after a swap          entry and ACTIVE_COUNT unchanged
+                               after the copy
+commit naming a port in its    COMMIT_REFUSED bit and count, the     tb_host_errors
+copy                           other port of the mask pending
+map entry read of a port in    the not-ready word, another port      tb_host_errors
+its copy                       answers
+map write held at the          refused like any write to a busy      none
+decision point and applied     port, not provoked at that instant
+after the swap
+write to an unlisted address   BAD_WRITE, the address reads 0        tb_host_errors
+write to an R register         BAD_WRITE, ID unchanged               tb_host_errors
+write to an RC register        BAD_WRITE, STROBE_MISSING keeps 1     tb_host_errors
+                               and is cleared by its next read
+read of an unlisted address    0 in three register addresses and     tb_host_errors
+                               past the map, no error bit
+unknown command code           ignored, A_ON unchanged, no error     tb_host_errors
+                               bit
+write word cut by CS_N         earlier word applied, cut word        tb_host_errors
+                               discarded, no error bit
+device reset during a          transaction abandoned, the run        tb_reset_pin,
+transaction                    continues after the reset             tb_reset_pll
+=============================  ====================================  ==================
+
+Two conditions cannot arise at the top level. The core reset comes only with the
+device reset, which also clears the SCK side and ends the command, so no write can
+find the core ready at its command byte and not ready at its last cycle, and no read
+request can be outstanding when a core reset begins. The host unit testbench drives
+the core reset alone and covers both. The map write at the decision point needs the
+write to reach the core within the four cycles held after the decision pulse, which
+the host model does not aim for.
 
 Running
 ~~~~~~~
