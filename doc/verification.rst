@@ -337,7 +337,9 @@ model's format.
 The design runs at 60 to 90 simulated µs per second on one thread, and slower with
 Verilator's ``--threads``. The build takes about 40 s per variant, ``tb_ci``
 (0.89 ms) about 14 s with its checks, and the longest case, ``tb_dr6`` (3.1 ms),
-about 50 s. All review cases together take about 6 minutes one after another.
+about 50 s. All review cases, tb_framing_loss and tb_host_errors included, took
+4 min 48 s one after another with both builds at ``6f5bec2`` (top-level cases
+record).
 
 Four-state check
 ~~~~~~~~~~~~~~~~

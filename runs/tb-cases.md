@@ -82,3 +82,82 @@ checkout at `4b7df9a`, whose RTL is that of `1119b3d`. All 13 cases passed, the
 strobe-to-header count was 8,713 core cycles in every case, tb_dr18 held 1,200 words
 on port 0, and line coverage was 1,781 of 1,854 lines (96.1 %), with the same four
 lowest files as at `b02db4f`. `make tb-x` and `make gate` were run at the same commit.
+
+## Framing loss and host errors, commit 6f5bec2
+
+Two cases were added to the release list: `tb_framing_loss`, in which the framing bit
+of pair 1 of port 2 is inverted from the strobe of symbol 5 to that of symbol 9 while
+its clock runs on, and `tb_host_errors`, which provokes the host errors of the
+interface manual that no other case reaches. `make tb-long` and `make tb-ci` were run
+at `6f5bec2`, whose RTL is that of `4b7df9a`, with the Verilator build at `-j 4`
+given on the command line. `make tb-long` took 4 min 48 s with both builds, on a
+machine at a load average of 25.
+
+| Case | Simulated | Wall | Result | Strobe to header (core cycles) |
+|---|---|---|---|---|
+| tb_framing_loss | 1,246 µs | 15.5 s | pass | 8,713 |
+| tb_host_errors | 525 µs | 6.7 s | pass | 8,713 |
+
+The other eleven review cases and the late lane-start variant of tb_dr11 passed with
+the same count, and tb_ci passed with its planted bit flip reported. tb_ci,
+tb_reset_pin and tb_reset_pll now require the not-ready word from the identity read
+right after reset, and returned it.
+
+In tb_framing_loss the first inverted slot left the pins at cycle 31,084, one cycle
+after the strobe of symbol 5, and port 2 was in its port reset from cycle 31,101 to
+32,124, 1,024 cycles. The read during the reset took PORT_STATUS at cycle 31,121 and
+the timed read at cycle 32,125, the first cycle after the reset:
+
+```
+status read during the port reset, fetch at cycle 31121, reset cycles 31101 to 31238, words 00000019 00000000 00000004 00000000 052a54a9 00000249
+status read after the port reset, fetch at cycle 32125, reset cycles 31101 to 32124, words 00000001 00000001 00000000
+port 2 framing broken from the strobe of symbol 5 to that of 9, valid again from symbol 11 (2 symbols after clean framing)
+```
+
+Port 2's headers carry the valid bit clear from symbol 4, whose decision point came
+after the loss, to symbol 10. The port locked again at cycle 56,445, 67.7 µs after the
+framing was clean, and symbol 11 was the first valid one. Its words were equal to the
+model from then on, and ports 0, 1 and 3 stayed valid and bit-exact throughout.
+INVALID_COUNT 2 read 6 in symbol 20, the invalid headers of symbols 5 to 10.
+
+In tb_host_errors all 49 host steps ran and the 33 reads among them returned the
+expected words. At 333 MHz SCK the 32-word burst overran the write FIFO from word 21
+on. A run by hand with new values in that burst showed words 21, 24, 26 and 29
+dropped. The committed burst rewrites the entries with their own values, so it checks
+the flag and not which words were lost.
+
+The first run of tb_framing_loss failed on one read, because an expectation of
+`tb_expect` given as a plain value applies to every read of the address, and the
+status read during the port reset took FRAMING_ERRORS 2 before it was cleared:
+
+```
+tb_framing_loss: read 000033 returned 00000004, expected 00000000
+```
+
+The expectation was given as a list, which applies only to the reads of the plan, and
+the case passed.
+
+Every new check was seen to fail on a bad input, run by hand at `6f5bec2`. The inputs
+are copies of the cases with one expectation or key changed, or a copy of a run
+folder with its events changed, checked with `--check-only` unless a simulation is
+named.
+
+| Check | Bad input | Result |
+|---|---|---|
+| host step words | HOST_ERROR after the write to an unlisted address expected 0 | FAIL, step 28 read 00000010 |
+| host step words, simulation | the late read run at 50 MHz | FAIL, 4 reads differ, the first returning 00000001 00000000 |
+| status read after the port reset | PORT_STATUS 2 expected 0x09 (IN_RESET set) | FAIL |
+| read in the first cycle | events with that read one cycle later | FAIL, 2 cycles after the last cycle of the reset |
+| words against the values before the reset | ALIGN_TAPS 2 changed in the events | FAIL |
+| INVALID_COUNT against the headers | 5 in place of 6 in the events | FAIL |
+| valid bits of a framing fault | fault declared from symbol 12 to 14 | FAIL, 9 symbols |
+| status reads present, simulation | reads aimed at port 1, which never resets | FAIL, no read during or after the reset |
+| identity read right after reset | tb_ci expecting the identity | FAIL |
+| model rule for framing faults | framing faults left out of the rule | 2 model tests fail |
+
+Not run or not checked: line coverage (`make coverage`), the gate-level run, whose
+new probes are tied off and were checked only by its probe list, and the four-state
+run. The map write that reaches the core in the four cycles after a decision pulse is
+not provoked. ALIGN_TAPS reading 0 once the scan loads the DELAYFs is stated in the
+interface manual and not checked. The late read and the full write FIFO need SCK at
+333 MHz, far beyond the 50 MHz limit, because at the limit neither can happen.
