@@ -155,9 +155,15 @@ named.
 | identity read right after reset | tb_ci expecting the identity | FAIL |
 | model rule for framing faults | framing faults left out of the rule | 2 model tests fail |
 
-Not run or not checked: line coverage (`make coverage`), the gate-level run, whose
-new probes are tied off and were checked only by its probe list, and the four-state
-run. The map write that reaches the core in the four cycles after a decision pulse is
+Line coverage was run over the same fourteen cases at `4643ba2`, whose testbench and
+RTL equal `6f5bec2`, through `tb/coverage/coverage.py` with its Verilator builds at
+`-j 4` (7 min 2 s). Every case passed, and 1,801 of 1,854 lines of `rtl/` were reached
+(97.1 %, against 96.1 % at `4b7df9a`). `qspi_target.sv` rose from 92.4 % to 100 % and
+`port_deframer.sv` from 91.9 % to 95.9 %. The lowest files are now `scheduler.sv`
+(90.2 %) and `lane_fifo.sv` (91.2 %).
+
+Not run or not checked: the gate-level run, whose new probes are tied off and were
+checked only against its probe list, and the four-state run. The map write that reaches the core in the four cycles after a decision pulse is
 not provoked. ALIGN_TAPS reading 0 once the scan loads the DELAYFs is stated in the
 interface manual and not checked. The late read and the full write FIFO need SCK at
 333 MHz, far beyond the 50 MHz limit, because at the limit neither can happen.
