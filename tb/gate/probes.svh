@@ -21,10 +21,12 @@
   wire              probe_hazard         = 1'b0;
   wire [11:0]       probe_high_water [4] = '{default: '0};
 
-  // the timed status read of a port reset runs in the RTL cases only
+  // the timed status read and map write run in the RTL cases only
   wire              probe_host_fetch     = 1'b0;
   wire [23:0]       probe_host_address   = '0;
   wire [3:0]        probe_desc_valid     = '0;
+  wire              probe_decision       = 1'b0;
+  wire              probe_host_staged    = 1'b0;
 
   // The lock bits of the ports lose their names in synthesis, so every port takes the
   // registered AND of the four from the output pin, one core cycle late.

@@ -21,6 +21,8 @@
   wire              probe_host_fetch   = dut.registers.state == dut.registers.READ_SELECT;
   wire [23:0]       probe_host_address = dut.registers.op_addr;
   wire [3:0]        probe_desc_valid   = dut.desc.valid;
+  wire              probe_decision     = dut.decision;
+  wire              probe_host_staged  = dut.registers.staged;
 
   for (genvar port = 0; port < 4; port++) begin : g_probe
     assign probe_locked[port]         = dut.g_port[port].front.locked;

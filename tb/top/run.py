@@ -211,6 +211,9 @@ def fault_lines(scenario):
     for port in range(PORTS):
         for fault in generator.port_config(scenario, port).get("framing_faults", []):
             lines.append(f"framing {port} {int(fault['from'])} {int(fault['to'])} {int(fault.get('pair', 0))}")
+    held = scenario.get("tb_held_write")
+    if held:
+        lines.append(f"held_write {int(held['symbol'])} {held['address']} {held['data']}")
     reset_read = scenario.get("tb_port_reset_read")
     if reset_read:
         port = int(reset_read["port"])
@@ -383,6 +386,7 @@ def check_segment(case, folder, scenario, symbols, events):
     errors += check_host_steps(folder, scenario, events)
     errors += check_first_read(scenario, events)
     errors += check_port_reset(folder, scenario, events, valid)
+    errors += check_held_write(folder, scenario, events)
 
     # the model with the observed valid bits and sample 0
     model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
@@ -514,6 +518,21 @@ def check_port_reset(folder, scenario, events, valid):
                     errors.append(f"INVALID_COUNT {port} read in symbol {symbol} returned {int(e[2], 16)}, "
                                   f"{want} invalid headers from symbol {first}")
     return errors
+
+
+def check_held_write(folder, scenario, events):
+    """The timed map write reached the core in the four cycles held from the decision pulse."""
+    if not scenario.get("tb_held_write"):
+        return []
+    record = next((e for e in events if e[0] == "held_write"), None)
+    if record is None:
+        return ["the held map write was not run"]
+    decision, staged = int(record[2]), int(record[4])
+    print(f"{folder.name}: map write taken from the FIFO {staged - decision} cycles after the decision pulse")
+    if staged < 0 or not 0 <= staged - decision <= 3:
+        return [f"the held map write reached the core {staged - decision} cycles after the decision pulse, "
+                f"outside the four held cycles"]
+    return []
 
 
 def report(case, folder, errors, counts, events, wall=None):

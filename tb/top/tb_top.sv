@@ -98,6 +98,9 @@ module tb_top;
   int     framing_port [8], framing_from [8], framing_to [8], framing_pair [8];
   int     reset_read_port = -1;
   int     reset_read_address, reset_read_during, reset_read_after;
+  int     held_write_symbol = -1;
+  int     held_write_address;
+  logic [31:0] held_write_data;
 
   typedef struct {
     int              symbol;
@@ -203,6 +206,8 @@ module tb_top;
         code = $fscanf(fd, "%d %d %d %d", framing_port[framing_count], framing_from[framing_count],
                        framing_to[framing_count], framing_pair[framing_count]);
         framing_count++;
+      end else if (key == "held_write") begin
+        code = $fscanf(fd, "%d %h %h", held_write_symbol, held_write_address, held_write_data);
       end else if (key == "port_reset_read") begin
         code = $fscanf(fd, "%d %h %d %d", reset_read_port, reset_read_address, reset_read_during, reset_read_after);
       end else $fatal(1, "unknown plan key %s", key);
@@ -780,6 +785,56 @@ module tb_top;
       // the reset is released after 1,024 cycles with the clock present
       if (fetch >= 0) timed_status_read("after", reset_read_after, reset_first_edge + 1024 - (fetch - start), fetch);
       else $fdisplay(events_fd, "error no fetch seen for the status read during the port reset");
+    end
+  end
+
+  // map write that reaches the core in the cycles held after a decision pulse
+  longint first_decision_edge = -1;
+  bit     staged_armed = 1'b0, staged_before = 1'b0;
+  longint staged_edge = -1;
+
+  always @(posedge probe_core_clk)
+    if (held_write_symbol >= 0) begin
+      if (probe_decision && first_decision_edge < 0 && grid_known) first_decision_edge = core_cycle + 1;
+      if (staged_armed && probe_host_staged && !staged_before) begin
+        staged_armed = 1'b0;
+        staged_edge  = core_cycle + 1;
+      end
+      staged_before = probe_host_staged;
+    end
+
+  task automatic timed_write(longint start_edge, int address, logic [31:0] data, output longint staged);
+    access_t access;
+    access.symbol  = -4;
+    access.read    = 1'b0;
+    access.address = address;
+    access.count   = 1;
+    access.data    = {data};
+    if (core_cycle > start_edge)
+      $fdisplay(events_fd, "error held write due at cycle %0d, already %0d", start_edge, core_cycle);
+    while (core_cycle < start_edge) begin
+      @(posedge probe_core_clk);
+      #(1000.0);
+    end
+    staged_edge  = -1;
+    staged_armed = 1'b1;
+    host_transfer(access);
+    repeat (16) @(posedge probe_core_clk);
+    staged = staged_edge;
+  endtask
+
+  // HOST_ERROR written with 0 changes nothing and gives the cycles from the start of a
+  // write to the cycle in which the core takes it
+  initial begin
+    longint start, staged, decision;
+    wait (grid_known);
+    if (held_write_symbol >= 0) begin
+      wait (first_decision_edge >= 0);
+      start = first_decision_edge + 1000;
+      timed_write(start, 6, 32'h0, staged);
+      decision = first_decision_edge + longint'(SYMBOL_CORE) * held_write_symbol;
+      if (staged >= 0) timed_write(decision + 1 - (staged - start), held_write_address, held_write_data, staged);
+      $fdisplay(events_fd, "held_write decision %0d staged %0d", decision, staged);
     end
   end
 
