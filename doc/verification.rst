@@ -80,6 +80,13 @@ started on the same phase, is timed by it so that the value is taken in the firs
 core cycle after the port reset, 1,024 cycles after its first cycle. The testbench
 records the last cycle of the reset and the cycle of the read.
 
+A map write can be timed in the same way into the four cycles that the core holds
+after a decision pulse. A write of 0 to HOST_ERROR, 1,000 cycles after the first
+decision pulse, gives the cycles from the start of a write to the cycle in which the
+core takes it from the write FIFO. The timed write is then started so that the core
+takes it one cycle after the decision pulse of the scenario's symbol, and the
+testbench records that cycle.
+
 Placement of sample 0
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -173,6 +180,8 @@ port reset reads                  the words read during the port reset and in th
                                   after the last cycle of the reset, and a later
                                   INVALID_COUNT equal to the invalid headers since
                                   the second read
+held map write                    taken from the write FIFO within the four cycles
+                                  from the decision pulse
 ================================  =====================================================
 
 The output FIFO high-water marks are printed for every run. The model's own checker
@@ -215,6 +224,9 @@ Key                             Meaning
                                 ``before``)
 ``tb_first_read``               word of the identity read right after reset
                                 (``not-ready`` or ``identity``)
+``tb_held_write``               ``symbol``, ``address`` and ``data`` of the map write
+                                timed into the cycles held after that symbol's
+                                decision pulse
 ==============================  =====================================================
 
 ================  ========  ==================================================================
@@ -249,8 +261,9 @@ tb_framing_loss   24        framing bit of pair 1 of port 2 inverted from symbol
                             FRAMING_ERRORS read in symbol 20, a narrowband carrier, wander
                             on port 1 and −10 ppm on port 3
 tb_host_errors    8         every host error of the list below that no other case provokes,
-                            map updates of port 0 in symbol 3 and of port 1 in symbol 4, one
-                            missing strobe
+                            map updates of port 0 in symbol 3 and of port 1 in symbol 4, a
+                            map write held at the decision point of symbol 4, one missing
+                            strobe
 ================  ========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
@@ -298,9 +311,9 @@ commit naming a port in its    COMMIT_REFUSED bit and count, the     tb_host_err
 copy                           other port of the mask pending
 map entry read of a port in    the not-ready word, another port      tb_host_errors
 its copy                       answers
-map write held at the          refused like any write to a busy      none
-decision point and applied     port, not provoked at that instant
-after the swap
+map write held at the          taken one cycle after the pulse of    tb_host_errors
+decision point and applied     port 1's swap, refused, counted,
+after the swap                 entry and ACTIVE_COUNT unchanged
 write to an unlisted address   BAD_WRITE, the address reads 0        tb_host_errors
 write to an R register         BAD_WRITE, ID unchanged               tb_host_errors
 write to an RC register        BAD_WRITE, STROBE_MISSING keeps 1     tb_host_errors
@@ -319,9 +332,7 @@ Two conditions cannot arise at the top level. The core reset comes only with the
 device reset, which also clears the SCK side and ends the command, so no write can
 find the core ready at its command byte and not ready at its last cycle, and no read
 request can be outstanding when a core reset begins. The host unit testbench drives
-the core reset alone and covers both. The map write at the decision point needs the
-write to reach the core within the four cycles held after the decision pulse, which
-the host model does not aim for.
+the core reset alone and covers both.
 
 Running
 ~~~~~~~
