@@ -167,3 +167,41 @@ checked only against its probe list, and the four-state run. The map write that 
 not provoked. ALIGN_TAPS reading 0 once the scan loads the DELAYFs is stated in the
 interface manual and not checked. The late read and the full write FIFO need SCK at
 333 MHz, far beyond the 50 MHz limit, because at the limit neither can happen.
+
+## Held map write, commit 54d7882
+
+tb_host_errors gained a map write to port 1's entry 700 timed into the four cycles
+that the core holds after the decision pulse of symbol 4, at which port 1 swaps.
+`make tb-long` (5 min 12 s with both builds) and `make tb-ci` were run at `54d7882`,
+and every case passed with the strobe-to-header count of 8,713 cycles. tb_ci's planted
+bit flip was reported.
+
+| Case | Simulated | Wall | Result | Strobe to header (core cycles) |
+|---|---|---|---|---|
+| tb_framing_loss | 1,246 µs | 21.5 s | pass | 8,713 |
+| tb_host_errors | 525 µs | 8.3 s | pass | 8,713 |
+
+tb_framing_loss gave the same cycles and words as at `6f5bec2`. In tb_host_errors the
+core took the write from its FIFO at cycle 31,209, one cycle after the decision pulse
+at 31,208, held it through the swap and refused it. HOST_ERROR read `0x4`,
+MAP_REFUSED 1, and the entry and ACTIVE_COUNT 1 (1,898 in both banks) were unchanged
+after the copy. All 54 host steps ran and their 37 reads returned the expected words.
+
+```
+tb_host_errors: map write taken from the FIFO 1 cycles after the decision pulse
+tb_host_errors: host steps, 54 run and 37 reads checked
+```
+
+The check of the held write was seen to fail on two bad inputs at `63d1f31`, whose
+testbench equals `54d7882`.
+
+| Bad input | Result |
+|---|---|
+| events with the write taken 4 cycles after the pulse | FAIL, outside the four held cycles |
+| the write timed into symbol 5, where no port swaps (simulation) | FAIL, HOST_ERROR 0, MAP_REFUSED 0, entry 0x01, inactive count 1,897 |
+
+Line coverage over the fourteen cases at `54d7882`, run as before (7 min 2 s), gave
+the same figures: 1,801 of 1,854 lines (97.1 %), every case passing. The held write
+reaches no line that the other steps had not reached. The map write that reaches the
+core just before a decision pulse, and so joins the new bank, is still provoked only
+by the ordinary updates, which end long before the pulse.
