@@ -26,6 +26,8 @@ class LaneParams:
     trim: int = 64
     noise_bias: int = 853
     llr_offset: int = 2048
+    a_track: int = 2500
+    track_hold: int = 0
 
 
 class LaneState:
@@ -36,13 +38,14 @@ class LaneState:
         self.t = np.zeros(SIZE, dtype=np.int64)
         self.tv = np.zeros(SIZE, dtype=bool)
         self.f = np.zeros(SIZE, dtype=bool)
+        self.h = np.zeros(SIZE, dtype=np.int64)
 
     def clear(self):
         self.__init__()
 
     def copy(self):
         other = LaneState()
-        for name in ("g_re", "g_im", "gv", "t", "tv", "f"):
+        for name in ("g_re", "g_im", "gv", "t", "tv", "f", "h"):
             setattr(other, name, getattr(self, name).copy())
         return other
 
@@ -224,13 +227,21 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.tv = old.tv | update
     state.f = flag
 
-    # spread of a hot measurement to its neighbours
-    hot = np.where(update & (m >= r + params.a_on), m, -1)
-    nearby = hot.copy()
+    # hot measurements and the tracks they lead
+    hot = update & (m >= r + params.a_on)
+    lead = update & ~old.f & (hot | ((old.h > 0) & (m >= r + params.a_track)))
+    source = np.where(hot | lead, m, -1)
+
+    # spread to the neighbours
+    nearby = source.copy()
+    led = lead.copy()
     for offset in range(1, SPREAD + 1):
-        nearby[offset:] = np.maximum(nearby[offset:], hot[:-offset])
-        nearby[:-offset] = np.maximum(nearby[:-offset], hot[offset:])
+        nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
+        nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
+        led[offset:] |= lead[:-offset]
+        led[:-offset] |= lead[offset:]
     shown = flag | (nearby >= 0)
+    state.h = np.where(led, params.track_hold, np.maximum(old.h - 1, 0))
 
     # channel store
     z_re = sat(2 * (y_re * s_re + y_im * s_im), 18)
@@ -261,5 +272,5 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
 
 
 def state_trace(state):
-    return {"t": state.t.copy(), "tv": state.tv.copy(), "f": state.f.copy(),
+    return {"t": state.t.copy(), "tv": state.tv.copy(), "f": state.f.copy(), "h": state.h.copy(),
             "g_re": state.g_re.copy(), "g_im": state.g_im.copy(), "gv": state.gv.copy()}
