@@ -27,7 +27,7 @@ class LaneParams:
     noise_bias: int = 853
     llr_offset: int = 2048
     a_track: int = 2500
-    track_hold: int = 0
+    track_hold: int = 2
 
 
 class LaneState:

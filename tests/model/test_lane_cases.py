@@ -3,10 +3,11 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from kinvara import frontend, generator, receiver
+from kinvara import frontend, generator, lane, receiver
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 IMPAIRED_DB = 15.0
+FLAG_DELAY = 4
 RELEASE = 16
 FALSE_FLAG = 0.01
 MER_LOSS_DB = 0.5
@@ -53,6 +54,20 @@ def assert_released(flags, last):
     late = {k: delay for k, delay in release_delays(flags, last).items()
             if delay is None or delay > RELEASE}
     assert not late, f"released later than {RELEASE} symbols: {late}"
+
+
+def late_onsets(scenario, params):
+    signal = generator.generate_port(scenario, 0, True)
+    data = receiver.scenario_inputs(scenario, [signal] * receiver.PORTS)[0]
+    output = receiver.run_port(0, data, params, keep_trace=True)
+    shown = np.array([trace["flag"] for trace in output.traces])
+    impaired = inr_db(signal) >= IMPAIRED_DB
+    onset = impaired.copy()
+    onset[1:] &= ~impaired[:-1]
+    assert onset.sum() > 10, "too few onsets"
+    count = shown.shape[0]
+    return [(int(n), int(k)) for n, k in zip(*np.nonzero(onset))
+            if n + FLAG_DELAY <= count and not shown[n:n + FLAG_DELAY, k].any()]
 
 
 def words_iq(words):
@@ -109,6 +124,13 @@ def test_drifting_carrier_leaves_no_trail(port):
             if (signal.maps[n, k] >> 2) & 3 != n % 4 and signal.maps[n, k] & 3 >= 2]
     loss = mer_db(clean_signal, clean_output, data) - mer_db(signal, output, data)
     assert loss < MER_LOSS_DB, f"MER {loss:.2f} dB below the ingress-free run"
+
+
+def test_drifting_weak_carrier_is_followed():
+    scenario = case("lane_track")
+    assert late_onsets(scenario, lane.LaneParams(track_hold=0)), "the lane without tracks flags every onset"
+    late = late_onsets(scenario, receiver.lane_params(scenario))
+    assert not late, f"onsets flagged later than {FLAG_DELAY} symbols (symbol, index): {late}"
 
 
 @pytest.mark.parametrize("port", [0, pytest.param(3, marks=pytest.mark.slow)])

@@ -40,6 +40,7 @@ class State:
         self.t = [0] * SIZE
         self.tv = [False] * SIZE
         self.f = [False] * SIZE
+        self.h = [0] * SIZE
 
 
 def interpolated(old, i):
@@ -111,6 +112,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
     r = [reference(m, old, i, params.trim) for i in range(SIZE)]
     release = [False] * SIZE
     hot = [False] * SIZE
+    lead = [False] * SIZE
     for i in range(SIZE):
         if m[i] is None or r[i] is None:
             continue
@@ -127,12 +129,16 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         state.t[i] = r[i] if release[i] else (fast if state.f[i] else slow)
         state.tv[i] = True
         hot[i] = m[i] >= r[i] + params.a_on
+        tracked = old.h[i] > 0 and m[i] >= r[i] + params.a_track
+        lead[i] = not old.f[i] and (hot[i] or tracked)
 
-    # spread
+    # spread and track count
     floor = [None] * SIZE
     for i in range(SIZE):
-        near = [m[j] for j in range(max(i - 3, 0), min(i + 3, SIZE - 1) + 1) if hot[j]]
+        window = range(max(i - 3, 0), min(i + 3, SIZE - 1) + 1)
+        near = [m[j] for j in window if hot[j] or lead[j]]
         floor[i] = max(near) if near else None
+        state.h[i] = params.track_hold if any(lead[j] for j in window) else max(old.h[i] - 1, 0)
 
     # channel store
     for i in range(SIZE):
@@ -202,6 +208,7 @@ def compare(re, im, maps, valid, params=lane.LaneParams()):
         assert trace["r"].tolist() == [-1 if value is None else value for value in r], f"R of symbol {n}"
         assert model.t.tolist() == spec.t and model.tv.tolist() == spec.tv, f"T of symbol {n}"
         assert model.f.tolist() == spec.f, f"F of symbol {n}"
+        assert model.h.tolist() == spec.h, f"H of symbol {n}"
         assert model.gv.tolist() == spec.gv, f"GV of symbol {n}"
         assert list(zip(model.g_re.tolist(), model.g_im.tolist())) == spec.g, f"G of symbol {n}"
 
