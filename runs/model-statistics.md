@@ -102,3 +102,68 @@ Every multiplier input stays within 18 bits. Bins and store are saturated to 18 
 ## Not covered
 
 Map changes, outages and noise steps were left to the lane scenario tests, which pass on the revised lane. Profiles other than 10, SNRs below 30 dB and narrowband ingress wider than two subcarriers were not run, and the sweep used one start index only. The accuracy of the LLR scale was not judged. The lane RTL was not compared with the revised model in this run.
+
+## Tracks of hot clusters
+
+The lane at `93bcd66` follows a hot cluster from symbol to symbol (specification, Lane, Hot spread and tracks). Each index keeps a two-bit track count *H*. An index whose previous flag is clear leads when it is hot, or when its *H* is not zero and its measurement is at least R + A_TRACK (2,500, 7.3 dB). A lead is spread over ±3 like a hot index, and every index within three of a lead gets *H* = 2. The option `--track-hold 0` gives the earlier lane, and at `bfd7a5d`, where that was the default, the statistics equal those above in every figure. Both rows of each scenario below were run at `93bcd66`, on the same 100 port runs.
+
+```
+cd model
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4 --track-hold 0
+```
+
+```
+all scenarios (seeds 1 2 3 4 5)
+  flag latency  12 of 8504 onsets late (1 seen by the own pilot)  FAIL
+  release       1 of 4159 ends late, worst 23 symbols  FAIL
+                30 of 4235 late against the last impaired symbol (1 after the ingress left)
+  false flags   137799 of 27103470 clean subcarrier-symbols, 0.508 %  pass
+  MER           30.75 dB against 30.77 dB without ingress, loss 0.017 dB over 20327448 words  pass
+```
+
+| Scenario | Lane | Late onsets | Late ends | Late against last impaired | False flags | MER loss |
+|---|---|---|---|---|---|---|
+| stats_drift | no tracks | 4 of 3,338 | 0 of 944 | 7 of 944 | 0.382 % | 0.020 dB |
+| stats_drift | tracks | 0 | 0 | 7 | 0.503 % | 0.020 dB |
+| stats_fast | no tracks | 35 of 2,635 | 0 of 2,580 | 10 of 2,625 | 0.391 % | 0.013 dB |
+| stats_fast | tracks | 9 | 0 | 10 | 0.511 % | 0.013 dB |
+| stats_mixed | no tracks | 1 of 2,218 | 0 of 450 | 6 of 451 | 0.366 % | 0.015 dB |
+| stats_mixed | tracks | 1 | 0 | 6 | 0.482 % | 0.015 dB |
+| stats_onset | no tracks | 0 of 232 | 1 of 165 | 5 of 195 | 0.424 % | 0.023 dB |
+| stats_onset | tracks | 0 | 1 | 5 | 0.561 % | 0.023 dB |
+| stats_weak | no tracks | 2 of 81 | 0 of 20 | 2 of 20 | 0.362 % | 0.002 dB |
+| stats_weak | tracks | 2 | 0 | 2 | 0.487 % | 0.002 dB |
+| all | no tracks | 42 of 8,504 | 1 of 4,159 | 30 of 4,235 | 0.385 % | 0.017 dB |
+| all | tracks | 12 | 1 | 30 | 0.508 % | 0.017 dB |
+
+The ingress-free runs flag 0.504 % of the active subcarrier-symbols with tracks, against 0.384 % without. The MER changes only in the fifth decimal.
+
+### Trials
+
+The rule was first tried on stats_fast and stats_drift with seeds 1 and 2, and every row below was then run on all five scenarios with seeds 1 to 5. The rows with an option were run at `93bcd66`. The others were run with a trial copy of the lane on the model of `3ff7e8d`, which was not committed, and give the same figures as `93bcd66` for the kept rule.
+
+| Rule | Late onsets | Late ends | Late against last impaired | False flags |
+|---|---|---|---|---|
+| no tracks (`--track-hold 0`) | 42 | 1 | 30 | 0.385 % |
+| every hot or tracked index leads, A_TRACK 3,000 (trial copy) | 16 | 4 | 63 | 0.433 % |
+| the same, and a confirmed track keeps its flag for one symbol after its last lead (trial copy) | 8 | 16 | 441 | 0.479 % |
+| flagged indices never lead, A_TRACK 3,000 (`--a-track 3000`) | 19 | 1 | 30 | 0.429 % |
+| kept rule with a hold of one symbol (`--track-hold 1`) | 16 | 1 | 30 | 0.441 % |
+| kept rule | 12 | 1 | 30 | 0.508 % |
+| kept rule with a hold of three symbols (`--track-hold 3`) | 10 | 1 | 31 | 0.614 % |
+| kept rule with A_TRACK 2,000 (`--a-track 2000`) | 9 | 1 | 32 | 0.760 % |
+| kept rule, and a lead that moved since the last symbol flags one to three indices ahead of it in the next symbol (trial copy) | 12 | 1 | 37 | 0.539 % |
+| kept rule, and a confirmed track keeps its flag for one symbol after its last lead (trial copy) | 7 | 3 | 94 | 0.618 % |
+
+The MER loss was 0.017 dB in every row. When every hot index could lead, the pilots next to a 40 dB carrier at rest kept its track alive after the carrier ended, because their stores held its leakage (as in the late release above). The release then became late at three more ends, two in stats_mixed at index 1,305 and 1,306 of seed 3, port 3, and one in stats_onset at index 1,503 of seed 5, port 1. An index whose previous flag is set therefore never leads, and the release figures came back to those of the lane without tracks. Flagging ahead of a moving lead, which extends the spread along the drift, changed no late onset and raised the false flags, and why it missed was not traced. Keeping a track's flag after its last lead removed a few more misses, but it delayed releases, so neither was kept. A hold of two symbols and A_TRACK 2,500 were kept because they remove most of the misses while the false flags stay near half of the 1 % limit.
+
+### What stays late
+
+* 9 are on the 20 dB carrier of stats_fast port 0, which drifts +0.5 subcarrier per symbol. It is seen at R + 10 to 25 dB in three symbols of every eight, when a pilot lies within one index of it. In the other five its nearest pilots lie about two indices away, where its INR is 3 to 5 dB, and they measure it mostly between R − 12 and R + 10 dB. Five onsets at the start of such a stretch (seeds 2 and 4) were flagged after four or five symbols, because the track ran out after two symbols without a lead. Four onsets at symbols 137 and 139 (seeds 1 and 3) fall in the last three symbols before the carrier ends at symbol 140, and they were never flagged.
+* 1 is at index 1,319 of stats_mixed, seed 2, port 3, in symbol 143, the last symbol of the 40 dB carrier drifting 0.12. Its skirt reached 16 dB there. The own pilot measured R + 4,145, just below A_ON, and the hot pilots next to the carrier had their flags set, so they led no track.
+* 2 are at index 1,000 of the 17 dB narrowband carrier at rest in stats_weak, port 2 (seeds 3 and 5). Its power varies from symbol to symbol, and at the visits of its own pilot it was 0 and 9 dB, so no index measured it hot within four symbols.
+
+### Not run, and failures
+
+The top-level testbench on the CI case (`make tb-ci`) was run at `93bcd66` against RTL that has no track count, and it fails (`tb_ci: FAIL (43 errors)`), with mismatched words in all four groups. The same recorded run passes the check (`tb_ci: PASS (0 errors)`) against the model with `track_hold` 0. The lane unit testbench, the other top-level cases, the word widths (`--widths`) and the single-carrier sweep were not run with tracks.
