@@ -94,6 +94,7 @@ class FloatLane:
         self.t = np.zeros(lane.SIZE)
         self.tv = np.zeros(lane.SIZE, dtype=bool)
         self.f = np.zeros(lane.SIZE, dtype=bool)
+        self.h = np.zeros(lane.SIZE, dtype=np.int64)
 
     def reference(self, m):
         params = self.params
@@ -157,13 +158,19 @@ class FloatLane:
         g = np.where(smooth, self.g + (z - self.g) / 4, g)
         self.g = np.where(pilot & release & use_int, g_int, g)
         self.gv = self.gv | load
-        self.f = flag
 
-        hot = np.where(update & (m >= r + params.a_on), m, -1.0)
-        nearby = hot.copy()
+        hot = update & (m >= r + params.a_on)
+        lead = update & ~self.f & (hot | ((self.h > 0) & (m >= r + params.a_track)))
+        source = np.where(hot | lead, m, -1.0)
+        nearby = source.copy()
+        led = lead.copy()
         for offset in range(1, lane.SPREAD + 1):
-            nearby[offset:] = np.maximum(nearby[offset:], hot[:-offset])
-            nearby[:-offset] = np.maximum(nearby[:-offset], hot[offset:])
+            nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
+            nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
+            led[offset:] |= lead[:-offset]
+            led[:-offset] |= lead[offset:]
+        self.h = np.where(led, params.track_hold, np.maximum(self.h - 1, 0))
+        self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)
 
