@@ -166,4 +166,4 @@ The MER loss was 0.017 dB in every row. When every hot index could lead, the pil
 
 ### Not run, and failures
 
-The top-level testbench on the CI case (`make tb-ci`) was run at `93bcd66` against RTL that has no track count, and it fails (`tb_ci: FAIL (43 errors)`), with mismatched words in all four groups. The same recorded run passes the check (`tb_ci: PASS (0 errors)`) against the model with `track_hold` 0. The lane unit testbench, the other top-level cases, the word widths (`--widths`) and the single-carrier sweep were not run with tracks.
+The top-level testbench on the CI case (`make tb-ci`) was run at `93bcd66` against RTL that has no track count, and it fails (`tb_ci: FAIL (43 errors)`), with mismatched words in all four groups. The same recorded run passes the check (`tb_ci: PASS (0 errors)`) against the model with `track_hold` 0. The word widths were compared at `85c9add`, where the floating-point lane keeps the same tracks (`--widths --seeds 1 2`, with and without `--track-hold 0`). Every MER and every largest value stayed as in the Word widths section, and with ingress 0.159 % of the flags differ from the floating-point lane, against 0.107 % without tracks. The lane unit testbench, the other top-level cases and the single-carrier sweep were not run with tracks.
