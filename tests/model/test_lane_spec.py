@@ -232,7 +232,8 @@ def test_lane_follows_specification_at_full_scale():
     maps[8:] = 0
     maps[8:, [100, 300, 302, 600]] = 1
     maps[8:, 700:760] = 2 | (np.arange(700, 760) % 4) << 2
-    compare(re, im, maps, np.ones(count, dtype=bool), lane.LaneParams(a_on=1500, a_off=700, k_f=1, trim=20))
+    compare(re, im, maps, np.ones(count, dtype=bool),
+            lane.LaneParams(a_on=1500, a_off=700, k_f=1, trim=20, a_track=1000, track_hold=3))
 
 
 def test_tie_between_residuals_keeps_own_store():
