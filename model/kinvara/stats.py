@@ -161,15 +161,20 @@ class FloatLane:
 
         hot = update & (m >= r + params.a_on)
         lead = update & ~self.f & (hot | ((self.h > 0) & (m >= r + params.a_track)))
+        held = lead & (self.h > 0)
         source = np.where(hot | lead, m, -1.0)
         nearby = source.copy()
         led = lead.copy()
+        kept = held.copy()
         for offset in range(1, lane.SPREAD + 1):
             nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
             nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
             led[offset:] |= lead[:-offset]
             led[:-offset] |= lead[offset:]
-        self.h = np.where(led, params.track_hold, np.maximum(self.h - 1, 0))
+            kept[offset:] |= held[:-offset]
+            kept[:-offset] |= held[offset:]
+        self.h = np.where(kept, params.track_hold,
+                          np.where(led, params.track_start, np.maximum(self.h - 1, 0)))
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)

@@ -128,7 +128,8 @@ def test_drifting_carrier_leaves_no_trail(port):
 
 def test_drifting_weak_carrier_is_followed():
     scenario = case("lane_track")
-    assert late_onsets(scenario, lane.LaneParams(track_hold=0)), "the lane without tracks flags every onset"
+    assert late_onsets(scenario, lane.LaneParams(track_start=0, track_hold=0)), \
+        "the lane without tracks flags every onset"
     late = late_onsets(scenario, receiver.lane_params(scenario))
     assert not late, f"onsets flagged later than {FLAG_DELAY} symbols (symbol, index): {late}"
 

@@ -113,6 +113,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
     release = [False] * SIZE
     hot = [False] * SIZE
     lead = [False] * SIZE
+    held = [False] * SIZE
     for i in range(SIZE):
         if m[i] is None or r[i] is None:
             continue
@@ -131,6 +132,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         hot[i] = m[i] >= r[i] + params.a_on
         tracked = old.h[i] > 0 and m[i] >= r[i] + params.a_track
         lead[i] = not old.f[i] and (hot[i] or tracked)
+        held[i] = lead[i] and old.h[i] > 0
 
     # spread and track count
     floor = [None] * SIZE
@@ -138,7 +140,12 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         window = range(max(i - 3, 0), min(i + 3, SIZE - 1) + 1)
         near = [m[j] for j in window if hot[j] or lead[j]]
         floor[i] = max(near) if near else None
-        state.h[i] = params.track_hold if any(lead[j] for j in window) else max(old.h[i] - 1, 0)
+        if any(held[j] for j in window):
+            state.h[i] = params.track_hold
+        elif any(lead[j] for j in window):
+            state.h[i] = params.track_start
+        else:
+            state.h[i] = max(old.h[i] - 1, 0)
 
     # channel store
     for i in range(SIZE):
@@ -233,7 +240,7 @@ def test_lane_follows_specification_at_full_scale():
     maps[8:, [100, 300, 302, 600]] = 1
     maps[8:, 700:760] = 2 | (np.arange(700, 760) % 4) << 2
     compare(re, im, maps, np.ones(count, dtype=bool),
-            lane.LaneParams(a_on=1500, a_off=700, k_f=1, trim=20, a_track=1000, track_hold=3))
+            lane.LaneParams(a_on=1500, a_off=700, k_f=1, trim=20, a_track=1000, track_start=2))
 
 
 def test_tie_between_residuals_keeps_own_store():
