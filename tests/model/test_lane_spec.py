@@ -40,6 +40,7 @@ class State:
         self.t = [0] * SIZE
         self.tv = [False] * SIZE
         self.f = [False] * SIZE
+        self.h = [0] * SIZE
 
 
 def interpolated(old, i):
@@ -111,6 +112,8 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
     r = [reference(m, old, i, params.trim) for i in range(SIZE)]
     release = [False] * SIZE
     hot = [False] * SIZE
+    lead = [False] * SIZE
+    held = [False] * SIZE
     for i in range(SIZE):
         if m[i] is None or r[i] is None:
             continue
@@ -127,12 +130,22 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         state.t[i] = r[i] if release[i] else (fast if state.f[i] else slow)
         state.tv[i] = True
         hot[i] = m[i] >= r[i] + params.a_on
+        tracked = old.h[i] > 0 and m[i] >= r[i] + params.a_track
+        lead[i] = not old.f[i] and (hot[i] or tracked)
+        held[i] = lead[i] and old.h[i] > 0
 
-    # spread
+    # spread and track count
     floor = [None] * SIZE
     for i in range(SIZE):
-        near = [m[j] for j in range(max(i - 3, 0), min(i + 3, SIZE - 1) + 1) if hot[j]]
+        window = range(max(i - 3, 0), min(i + 3, SIZE - 1) + 1)
+        near = [m[j] for j in window if hot[j] or lead[j]]
         floor[i] = max(near) if near else None
+        if any(held[j] for j in window):
+            state.h[i] = params.track_hold
+        elif any(lead[j] for j in window):
+            state.h[i] = params.track_start
+        else:
+            state.h[i] = max(old.h[i] - 1, 0)
 
     # channel store
     for i in range(SIZE):
@@ -202,6 +215,7 @@ def compare(re, im, maps, valid, params=lane.LaneParams()):
         assert trace["r"].tolist() == [-1 if value is None else value for value in r], f"R of symbol {n}"
         assert model.t.tolist() == spec.t and model.tv.tolist() == spec.tv, f"T of symbol {n}"
         assert model.f.tolist() == spec.f, f"F of symbol {n}"
+        assert model.h.tolist() == spec.h, f"H of symbol {n}"
         assert model.gv.tolist() == spec.gv, f"GV of symbol {n}"
         assert list(zip(model.g_re.tolist(), model.g_im.tolist())) == spec.g, f"G of symbol {n}"
 
@@ -225,7 +239,8 @@ def test_lane_follows_specification_at_full_scale():
     maps[8:] = 0
     maps[8:, [100, 300, 302, 600]] = 1
     maps[8:, 700:760] = 2 | (np.arange(700, 760) % 4) << 2
-    compare(re, im, maps, np.ones(count, dtype=bool), lane.LaneParams(a_on=1500, a_off=700, k_f=1, trim=20))
+    compare(re, im, maps, np.ones(count, dtype=bool),
+            lane.LaneParams(a_on=1500, a_off=700, k_f=1, trim=20, a_track=1000, track_start=2))
 
 
 def test_tie_between_residuals_keeps_own_store():
