@@ -166,7 +166,7 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
             # reorder buffer order: bin b holds index (b + 1024) mod 2048
             order = (np.arange(SIZE) + 1024) % SIZE
             packed_bins = ((re[order] & 0x3FFFF) << 18) | (im[order] & 0x3FFFF)
-            state = ((trace["g_re"] & 0x3FFFF) << 37) | ((trace["g_im"] & 0x3FFFF) << 19) \
+            state = (trace["h"] << 55) | ((trace["g_re"] & 0x3FFFF) << 37) | ((trace["g_im"] & 0x3FFFF) << 19) \
                 | (trace["gv"].astype(np.int64) << 18) | (trace["t"] << 2) \
                 | (trace["tv"].astype(np.int64) << 1) | trace["f"].astype(np.int64)
             lines.append(" ".join(f"{int(v):x}" for v in packed_bins))
@@ -241,7 +241,7 @@ def run_case(case, params, reference=None, early_only=False):
             for p in range(PORTS):
                 words, trace = process_symbol(states[p], bins[p][0], bins[p][1], maps[p], n, valid[p], params)
                 results.append((words, np.stack([trace[name].astype(np.int64)
-                                                 for name in ("g_re", "g_im", "gv", "t", "tv", "f")])))
+                                                 for name in ("g_re", "g_im", "gv", "t", "tv", "f", "h")])))
     finally:
         lane.reference = model_reference
     return results
