@@ -26,7 +26,7 @@ class LaneParams:
     trim: int = 64
     noise_bias: int = 853
     llr_offset: int = 2048
-    a_track: int = 2500
+    a_track: int = 1800
     track_start: int = 1
     track_hold: int = 3
 
@@ -228,26 +228,24 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.tv = old.tv | update
     state.f = flag
 
-    # hot measurements and the tracks they start or continue
+    # hot measurements and the tracks they start or carry on
     hot = update & (m >= r + params.a_on)
-    lead = update & ~old.f & (hot | ((old.h > 0) & (m >= r + params.a_track)))
-    held = lead & (old.h > 0)
+    tracked = old.h > 0
+    lead = update & ~old.f & (hot | (tracked & (m >= r + params.a_track)))
+    count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), old.h)
+    count = np.where(lead, count, -1)
     source = np.where(hot | lead, m, -1)
 
     # spread to the neighbours
     nearby = source.copy()
-    led = lead.copy()
-    kept = held.copy()
+    carried = count.copy()
     for offset in range(1, SPREAD + 1):
         nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
         nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
-        led[offset:] |= lead[:-offset]
-        led[:-offset] |= lead[offset:]
-        kept[offset:] |= held[:-offset]
-        kept[:-offset] |= held[offset:]
+        carried[offset:] = np.maximum(carried[offset:], count[:-offset])
+        carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
     shown = flag | (nearby >= 0)
-    state.h = np.where(kept, params.track_hold,
-                       np.where(led, params.track_start, np.maximum(old.h - 1, 0)))
+    state.h = np.where(carried >= 0, carried, np.maximum(old.h - 1, 0))
 
     # channel store
     z_re = sat(2 * (y_re * s_re + y_im * s_im), 18)

@@ -160,21 +160,19 @@ class FloatLane:
         self.gv = self.gv | load
 
         hot = update & (m >= r + params.a_on)
-        lead = update & ~self.f & (hot | ((self.h > 0) & (m >= r + params.a_track)))
-        held = lead & (self.h > 0)
+        tracked = self.h > 0
+        lead = update & ~self.f & (hot | (tracked & (m >= r + params.a_track)))
+        count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), self.h)
+        count = np.where(lead, count, -1)
         source = np.where(hot | lead, m, -1.0)
         nearby = source.copy()
-        led = lead.copy()
-        kept = held.copy()
+        carried = count.copy()
         for offset in range(1, lane.SPREAD + 1):
             nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
             nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
-            led[offset:] |= lead[:-offset]
-            led[:-offset] |= lead[offset:]
-            kept[offset:] |= held[:-offset]
-            kept[:-offset] |= held[offset:]
-        self.h = np.where(kept, params.track_hold,
-                          np.where(led, params.track_start, np.maximum(self.h - 1, 0)))
+            carried[offset:] = np.maximum(carried[offset:], count[:-offset])
+            carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
+        self.h = np.where(carried >= 0, carried, np.maximum(self.h - 1, 0))
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)

@@ -112,8 +112,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
     r = [reference(m, old, i, params.trim) for i in range(SIZE)]
     release = [False] * SIZE
     hot = [False] * SIZE
-    lead = [False] * SIZE
-    held = [False] * SIZE
+    count = [None] * SIZE
     for i in range(SIZE):
         if m[i] is None or r[i] is None:
             continue
@@ -130,22 +129,21 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         state.t[i] = r[i] if release[i] else (fast if state.f[i] else slow)
         state.tv[i] = True
         hot[i] = m[i] >= r[i] + params.a_on
-        tracked = old.h[i] > 0 and m[i] >= r[i] + params.a_track
-        lead[i] = not old.f[i] and (hot[i] or tracked)
-        held[i] = lead[i] and old.h[i] > 0
+        if old.f[i]:
+            continue
+        if hot[i]:
+            count[i] = params.track_hold if old.h[i] > 0 else params.track_start
+        elif old.h[i] > 0 and m[i] >= r[i] + params.a_track:
+            count[i] = old.h[i]
 
     # spread and track count
     floor = [None] * SIZE
     for i in range(SIZE):
         window = range(max(i - 3, 0), min(i + 3, SIZE - 1) + 1)
-        near = [m[j] for j in window if hot[j] or lead[j]]
+        near = [m[j] for j in window if hot[j] or count[j] is not None]
         floor[i] = max(near) if near else None
-        if any(held[j] for j in window):
-            state.h[i] = params.track_hold
-        elif any(lead[j] for j in window):
-            state.h[i] = params.track_start
-        else:
-            state.h[i] = max(old.h[i] - 1, 0)
+        counts = [count[j] for j in window if count[j] is not None]
+        state.h[i] = max(counts) if counts else max(old.h[i] - 1, 0)
 
     # channel store
     for i in range(SIZE):
