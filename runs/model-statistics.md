@@ -105,65 +105,66 @@ Map changes, outages and noise steps were left to the lane scenario tests, which
 
 ## Tracks of hot clusters
 
-The lane at `93bcd66` follows a hot cluster from symbol to symbol (specification, Lane, Hot spread and tracks). Each index keeps a two-bit track count *H*. An index whose previous flag is clear leads when it is hot, or when its *H* is not zero and its measurement is at least R + A_TRACK (2,500, 7.3 dB). A lead is spread over ±3 like a hot index, and every index within three of a lead gets *H* = 2. The option `--track-hold 0` gives the earlier lane, and at `bfd7a5d`, where that was the default, the statistics equal those above in every figure. Both rows of each scenario below were run at `93bcd66`, on the same 100 port runs.
+The lane at `148ecc4` follows a hot cluster from symbol to symbol (specification, Lane, Hot spread and tracks). Each index keeps a two-bit track count *H*. An index whose previous flag is clear leads when it is hot, or when its *H* is not zero and its measurement is at least R + A_TRACK (1,800, 5.3 dB). A hot lead writes 1 into the counts within three to start a track, or 3 to renew one, and a lead below A_ON carries its own count on. Every lead is spread over ±3 like a hot index. The options `--track-start 0 --track-hold 0` give the lane without tracks, and both rows of each scenario below were run at `148ecc4` on the same 100 port runs. At `bfd7a5d`, where the tracks were an option that was off by default, the statistics equal those of the earlier lane in every figure.
 
 ```
 cd model
 python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4
-python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4 --track-hold 0
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4 --track-start 0 --track-hold 0
 ```
 
 ```
 all scenarios (seeds 1 2 3 4 5)
-  flag latency  12 of 8504 onsets late (1 seen by the own pilot)  FAIL
+  flag latency  2 of 8504 onsets late (0 seen by the own pilot)  FAIL
   release       1 of 4159 ends late, worst 23 symbols  FAIL
-                30 of 4235 late against the last impaired symbol (1 after the ingress left)
-  false flags   137799 of 27103470 clean subcarrier-symbols, 0.508 %  pass
+                34 of 4235 late against the last impaired symbol (1 after the ingress left)
+  false flags   155342 of 27103470 clean subcarrier-symbols, 0.573 %  pass
   MER           30.75 dB against 30.77 dB without ingress, loss 0.017 dB over 20327448 words  pass
 ```
 
 | Scenario | Lane | Late onsets | Late ends | Late against last impaired | False flags | MER loss |
 |---|---|---|---|---|---|---|
 | stats_drift | no tracks | 4 of 3,338 | 0 of 944 | 7 of 944 | 0.382 % | 0.020 dB |
-| stats_drift | tracks | 0 | 0 | 7 | 0.503 % | 0.020 dB |
+| stats_drift | tracks | 0 | 0 | 8 | 0.568 % | 0.020 dB |
 | stats_fast | no tracks | 35 of 2,635 | 0 of 2,580 | 10 of 2,625 | 0.391 % | 0.013 dB |
-| stats_fast | tracks | 9 | 0 | 10 | 0.511 % | 0.013 dB |
+| stats_fast | tracks | 0 | 0 | 10 | 0.592 % | 0.013 dB |
 | stats_mixed | no tracks | 1 of 2,218 | 0 of 450 | 6 of 451 | 0.366 % | 0.015 dB |
-| stats_mixed | tracks | 1 | 0 | 6 | 0.482 % | 0.015 dB |
+| stats_mixed | tracks | 0 | 0 | 9 | 0.545 % | 0.015 dB |
 | stats_onset | no tracks | 0 of 232 | 1 of 165 | 5 of 195 | 0.424 % | 0.023 dB |
-| stats_onset | tracks | 0 | 1 | 5 | 0.561 % | 0.023 dB |
+| stats_onset | tracks | 0 | 1 | 5 | 0.619 % | 0.023 dB |
 | stats_weak | no tracks | 2 of 81 | 0 of 20 | 2 of 20 | 0.362 % | 0.002 dB |
-| stats_weak | tracks | 2 | 0 | 2 | 0.487 % | 0.002 dB |
+| stats_weak | tracks | 2 | 0 | 2 | 0.543 % | 0.002 dB |
 | all | no tracks | 42 of 8,504 | 1 of 4,159 | 30 of 4,235 | 0.385 % | 0.017 dB |
-| all | tracks | 12 | 1 | 30 | 0.508 % | 0.017 dB |
+| all | tracks | 2 | 1 | 34 | 0.573 % | 0.017 dB |
 
-The ingress-free runs flag 0.504 % of the active subcarrier-symbols with tracks, against 0.384 % without. The MER changes only in the fifth decimal.
+The ingress-free runs flag 0.566 % of the active subcarrier-symbols with tracks, against 0.384 % without. The MER changes only in the fifth decimal. The four more releases that are late against the last impaired symbol (stats_drift seed 3 port 1, stats_mixed seed 1 ports 0 and 3, seed 5 port 0) are on subcarriers that still carry 11.5 to 14.8 dB of ingress in the 16 symbols after it, and none of them adds a late end.
 
 ### Trials
 
-The rule was first tried on stats_fast and stats_drift with seeds 1 and 2, and every row below was then run on all five scenarios with seeds 1 to 5. The rows with an option were run at `93bcd66`. The others were run with a trial copy of the lane on the model of `3ff7e8d`, which was not committed, and give the same figures as `93bcd66` for the kept rule.
+The first rules were tried on stats_fast and stats_drift with seeds 1 and 2, and every row below was then run on all five scenarios with seeds 1 to 5. Rows with a commit were run with the lane of that commit and the options shown. The others were run with a trial copy of the lane that was not committed, which gives the committed figures for the rules that were kept.
 
 | Rule | Late onsets | Late ends | Late against last impaired | False flags |
 |---|---|---|---|---|
-| no tracks (`--track-hold 0`) | 42 | 1 | 30 | 0.385 % |
-| every hot or tracked index leads, A_TRACK 3,000 (trial copy) | 16 | 4 | 63 | 0.433 % |
+| no tracks (`148ecc4`, `--track-start 0 --track-hold 0`) | 42 | 1 | 30 | 0.385 % |
+| every lead writes 2, any index can lead, A_TRACK 3,000 (trial copy) | 16 | 4 | 63 | 0.433 % |
 | the same, and a confirmed track keeps its flag for one symbol after its last lead (trial copy) | 8 | 16 | 441 | 0.479 % |
-| flagged indices never lead, A_TRACK 3,000 (`--a-track 3000`) | 19 | 1 | 30 | 0.429 % |
-| kept rule with a hold of one symbol (`--track-hold 1`) | 16 | 1 | 30 | 0.441 % |
-| kept rule | 12 | 1 | 30 | 0.508 % |
-| kept rule with a hold of three symbols (`--track-hold 3`) | 10 | 1 | 31 | 0.614 % |
-| kept rule with A_TRACK 2,000 (`--a-track 2000`) | 9 | 1 | 32 | 0.760 % |
-| kept rule, and a lead that moved since the last symbol flags one to three indices ahead of it in the next symbol (trial copy) | 12 | 1 | 37 | 0.539 % |
-| kept rule, and a confirmed track keeps its flag for one symbol after its last lead (trial copy) | 7 | 3 | 94 | 0.618 % |
+| every lead writes 2, flagged indices never lead, A_TRACK 2,500 (`93bcd66`) | 12 | 1 | 30 | 0.508 % |
+| the same with A_TRACK 3,000, 2,000 (`93bcd66`, `--a-track`) | 19, 9 | 1, 1 | 30, 32 | 0.429, 0.760 % |
+| the same with a count of 1 or 3 (`93bcd66`, `--track-hold`) | 16, 10 | 1, 1 | 30, 31 | 0.441, 0.614 % |
+| the same, and a lead that moved since the last symbol flags one to three indices ahead of it in the next symbol (trial copy) | 12 | 1 | 37 | 0.539 % |
+| the same, and a confirmed track keeps its flag for one symbol after its last lead (trial copy) | 7 | 3 | 94 | 0.618 % |
+| a lead writes 1 to start a track and 3 to continue it, A_TRACK 2,500 (`bb40ea0`) | 10 | 1 | 31 | 0.475 % |
+| the same with A_TRACK 2,200, 2,000 (`bb40ea0`, `--a-track`) | 7, 3 | 2, 2 | 33, 34 | 0.617, 0.846 % |
+| only a hot lead renews, A_TRACK 1,800 (`148ecc4`, kept) | 2 | 1 | 34 | 0.573 % |
+| the same with A_TRACK 2,500, 2,000, 1,500 (`148ecc4`, `--a-track`) | 11, 3, 2 | 1, 1, 1 | 30, 32, 34 | 0.442, 0.519, 0.760 % |
+| the same with a renewed count of 2 (`148ecc4`, `--track-hold 2`) | 7 | 1 | 33 | 0.567 % |
 
-The MER loss was 0.017 dB in every row. When every hot index could lead, the pilots next to a 40 dB carrier at rest kept its track alive after the carrier ended, because their stores held its leakage (as in the late release above). The release then became late at three more ends, two in stats_mixed at index 1,305 and 1,306 of seed 3, port 3, and one in stats_onset at index 1,503 of seed 5, port 1. An index whose previous flag is set therefore never leads, and the release figures came back to those of the lane without tracks. Flagging ahead of a moving lead, which extends the spread along the drift, changed no late onset and raised the false flags, and why it missed was not traced. Keeping a track's flag after its last lead removed a few more misses, but it delayed releases, so neither was kept. A hold of two symbols and A_TRACK 2,500 were kept because they remove most of the misses while the false flags stay near half of the 1 % limit.
+The MER loss was 0.017 dB in every row. When every hot index could lead, the pilots next to a 40 dB carrier at rest kept its track alive after the carrier ended, because their stores held its leakage (as in the late release above). The release then became late at three more ends, two in stats_mixed at index 1,305 and 1,306 of seed 3, port 3, and one in stats_onset at index 1,503 of seed 5, port 1. An index whose previous flag is set therefore never leads. Flagging ahead of a moving lead, which extends the spread along the drift, changed no late onset and raised the false flags, and why it missed was not traced. Keeping a track's flag after its last lead removed a few more misses but delayed releases. When any lead renewed the track, a threshold low enough to follow the weak carrier let leads on noise and on leaky stores renew it as well, and at A_TRACK 2,200 a release in stats_mixed (seed 3, port 3) became late again. With only hot leads renewing, noise can keep a track only while it leads in every symbol, and A_TRACK could go down to 1,800 with every release as before. A_TRACK 1,500 gains nothing more and costs 0.19 % of false flags.
 
 ### What stays late
 
-* 9 are on the 20 dB carrier of stats_fast port 0, which drifts +0.5 subcarrier per symbol. It is seen at R + 10 to 25 dB in three symbols of every eight, when a pilot lies within one index of it. In the other five its nearest pilots lie about two indices away, where its INR is 3 to 5 dB, and they measure it mostly between R − 12 and R + 10 dB. Five onsets at the start of such a stretch (seeds 2 and 4) were flagged after four or five symbols, because the track ran out after two symbols without a lead. Four onsets at symbols 137 and 139 (seeds 1 and 3) fall in the last three symbols before the carrier ends at symbol 140, and they were never flagged.
-* 1 is at index 1,319 of stats_mixed, seed 2, port 3, in symbol 143, the last symbol of the 40 dB carrier drifting 0.12. Its skirt reached 16 dB there. The own pilot measured R + 4,145, just below A_ON, and the hot pilots next to the carrier had their flags set, so they led no track.
-* 2 are at index 1,000 of the 17 dB narrowband carrier at rest in stats_weak, port 2 (seeds 3 and 5). Its power varies from symbol to symbol, and at the visits of its own pilot it was 0 and 9 dB, so no index measured it hot within four symbols.
+Both late onsets are at index 1,000 of the 17 dB narrowband carrier at rest in stats_weak, port 2, at symbol 41 of seed 3 and symbol 81 of seed 5, and both are flagged after seven symbols, as before the tracks. The power of the carrier changes from symbol to symbol. At the visits of its own pilot (symbols 40 and 44, and 80 and 84) its INR was 0 to 10 dB. The own pilot measured it at most 11 dB above R and the pilots next to it 9 dB or less, all below A_ON (12.6 dB), so no index was hot and no track started. Flagging it in time would need a measurement of the subcarrier between the visits of its pilot.
 
 ### Not run, and failures
 
-The top-level testbench on the CI case (`make tb-ci`) was run at `93bcd66` against RTL that has no track count, and it fails (`tb_ci: FAIL (43 errors)`), with mismatched words in all four groups. The same recorded run passes the check (`tb_ci: PASS (0 errors)`) against the model with `track_hold` 0. The word widths were compared at `85c9add`, where the floating-point lane keeps the same tracks (`--widths --seeds 1 2`, with and without `--track-hold 0`). Every MER and every largest value stayed as in the Word widths section, and with ingress 0.159 % of the flags differ from the floating-point lane, against 0.107 % without tracks. The lane unit testbench, the other top-level cases and the single-carrier sweep were not run with tracks.
+The top-level testbench on the CI case (`make tb-ci`) was run against RTL that has no track count, at `93bcd66`, and it failed (`tb_ci: FAIL (43 errors)`). The same recorded frames were checked again (`tb/top/run.py --check-only tb_ci`) against the model of `148ecc4`. They fail (`tb_ci: FAIL (44 errors)`, mismatched words in all four groups) and pass against the same model with `track_start` and `track_hold` 0 (`tb_ci: PASS (0 errors)`). The word widths were compared at `148ecc4`, where the floating-point lane keeps the same tracks (`--widths --seeds 1 2`, with and without the tracks). Every MER and every largest value stayed as in the Word widths section, and with ingress 0.193 % of the flags differ from the floating-point lane, against 0.107 % without tracks. The lane unit testbench, the other top-level cases and the single-carrier sweep were not run with tracks.
