@@ -107,24 +107,22 @@ lane unit out of context.
 
 ## Known issues
 
-1. **Flag latency target not met.** In the model statistics 12 of 8,504 onsets are
-   flagged later than four symbols (seeds 1 to 5, five scenarios, commit `93bcd66`),
+1. **Flag latency target not met.** In the model statistics 2 of 8,504 onsets are
+   flagged later than four symbols (seeds 1 to 5, five scenarios, commit `148ecc4`),
    the best of four attempts: the first register defaults (1,335 late), tuned
    registers (4,077 late), the present reference with the hot spread (42 late) and
-   tracks that follow a hot cluster from symbol to symbol (12 late, with false flags
-   rising from 0.385 to 0.508 %). 9 of the 12 are on a 20 dB carrier drifting +0.5
-   subcarrier per symbol. In five symbols of every eight it lies about two indices
-   from the nearest pilots, which measure it in the noise, so its track runs out
-   before a pilot comes close again. One is in the last symbol of a 40 dB carrier,
-   whose neighbouring pilots were already flagged and led no track, and two are on a
-   17 dB narrowband carrier at rest that was weak at each visit of its own pilot.
-   Extending the flag along the drift gained nothing, and holding it after the last
-   lead delayed releases (Ingress statistics of the lane model, Tracks of hot
-   clusters). A decision-directed measurement on data tones was ruled out, because a
-   15 dB carrier raises the decision error of a 1024-QAM tone at 30 dB SNR by only
-   3.4 dB. The target stays listed as not met. The lane RTL does not yet keep the
-   track count, so its flag bit and noise floor differ from the model next to a
-   track, and the top-level CI case fails against it at `93bcd66`.
+   tracks that follow a hot cluster from symbol to symbol (2 late, with false flags
+   rising from 0.385 to 0.573 % and the late releases unchanged). Both are on a 17 dB
+   narrowband carrier at rest whose power varies from symbol to symbol. It was weak
+   at every visit of its own pilot within the four symbols and no neighbour measured
+   it hot, so no track started. Extending the flag along the drift gained nothing,
+   and holding it after a track's last lead delayed releases (Ingress statistics of
+   the lane model, Tracks of hot clusters). A decision-directed measurement on data
+   tones, which could find such a carrier between pilot visits, was ruled out,
+   because a 15 dB carrier raises the decision error of a 1024-QAM tone at 30 dB SNR
+   by only 3.4 dB. The target stays listed as not met. The lane RTL does not yet keep
+   the track count, so its flag bit and noise floor differ from the model next to a
+   track, and the top-level CI case fails against the model of `148ecc4`.
 2. **Release target missed by one event.** One of 4,159 ingress ends is released
    after 23 symbols instead of 16. The subcarriers two to five indices from a 40 dB
    carrier at rest took its leakage into their channel stores while it stayed below
