@@ -48,7 +48,7 @@ module lane_unit
   localparam int STATE_BITS = 57;
 
   // hot cluster tracks
-  localparam logic [16:0] A_TRACK     = 17'd2500;
+  localparam logic [16:0] A_TRACK     = 17'd1800;
   localparam logic [1:0]  TRACK_START = 2'd1;
   localparam logic [1:0]  TRACK_HOLD  = 2'd3;
 
@@ -131,7 +131,6 @@ module lane_unit
   late_t    late_measure, late_store;
   late_t    [OUTPUT:STORE+1] late;
   logic     use_int_s25, use_int_e0;
-  logic [1:0] h_s25, h_e0;
 
   always_ff @(posedge clk) begin
     control[3].live         <= live_s2;
@@ -156,13 +155,12 @@ module lane_unit
     late_measure.active <= control[MEASURE].active;
     late_measure.pilot  <= control[MEASURE].pilot;
     late_measure.gv     <= control[MEASURE].gv;
-    h_s25               <= control[MEASURE].h;
     late[STORE+1] <= late_store;
     for (int s = STORE + 2; s <= OUTPUT; s++) late[s] <= late[s-1];
   end
 
-  lane_delay_ram #(.WIDTH($bits(late_t) + 3), .DEPTH(STORE - MEASURE - 1)) u_late (
-    .clk(clk), .d({late_measure, use_int_s25, h_s25}), .q({late_store, use_int_e0, h_e0})
+  lane_delay_ram #(.WIDTH($bits(late_t) + 1), .DEPTH(STORE - MEASURE - 1)) u_late (
+    .clk(clk), .d({late_measure, use_int_s25}), .q({late_store, use_int_e0})
   );
 
   // previous stores around the index
@@ -856,19 +854,25 @@ module lane_unit
   logic        has_m_t0;
 
   logic [15:0] t_t0;
-  logic        tv_t0, f_t0, tracked_t0, f_t4;
+  logic        tv_t0, f_t0, f_t4;
+  logic [1:0]  h_t0, h_e0;
 
   lane_delay_ram #(.WIDTH(36), .DEPTH(TRACK - MEASURE)) u_track (
     .clk(clk),
-    .d({has_m_s24, m_s24, control[MEASURE].t, control[MEASURE].tv, control[MEASURE].f, |control[MEASURE].h}),
-    .q({has_m_t0, m_t0, t_t0, tv_t0, f_t0, tracked_t0})
+    .d({has_m_s24, m_s24, control[MEASURE].t, control[MEASURE].tv, control[MEASURE].f, control[MEASURE].h[0]}),
+    .q({has_m_t0, m_t0, t_t0, tv_t0, f_t0, h_t0[0]})
   );
+  lane_delay_ram #(.WIDTH(1), .DEPTH(TRACK - MEASURE)) u_track_h (
+    .clk(clk), .d(control[MEASURE].h[1]), .q(h_t0[1])
+  );
+  lane_delay #(.WIDTH(2), .DEPTH(STORE - TRACK)) u_h_e0 (.clk(clk), .d(h_t0), .q(h_e0));
   lane_delay #(.WIDTH(1), .DEPTH(4)) u_f_t4 (.clk(clk), .d(f_t0), .q(f_t4));
 
   logic [15:0]        prior_t1, r_t1;
   logic signed [17:0] diff_t1;
   logic [16:0]        r_on_t1, r_off_t1, r_track_t1;
-  logic               f_t1, tracked_t1;
+  logic               f_t1;
+  logic [1:0]         h_t1;
   logic               update_t1;
 
   always_ff @(posedge clk) begin
@@ -883,7 +887,7 @@ module lane_unit
     m_t1      <= m_t0;
     r_track_t1 <= 17'(r_t0) + A_TRACK;
     f_t1       <= f_t0;
-    tracked_t1 <= tracked_t0;
+    h_t1       <= h_t0;
   end
 
   logic [15:0]        prior_t2, r_t2;
@@ -960,11 +964,11 @@ module lane_unit
   end
 
   // a hot or leading measurement flags its neighbours within three and sets their noise
-  // floor; an unflagged measurement leads when it is hot or continues a track above the
-  // lower threshold, and every index within three of a lead starts or holds a track
+  // floor; an unflagged measurement leads when it is hot or carries a live track above the
+  // lower threshold, and every index within three of a lead takes the largest lead count
   logic [16:0]      hot_t2;
-  logic             lead_t2, held_t2;
-  logic [5:0]       lead_window, held_window;
+  logic [1:0]       count_t2;
+  logic [5:0][1:0]  count_window;
   logic [6:0][16:0] hot_window;
   logic [3:0][16:0] hot_pair;
   logic [1:0][16:0] hot_quad;
@@ -975,14 +979,13 @@ module lane_unit
   endfunction
 
   always_ff @(posedge clk) begin
-    logic hot, lead;
-    hot  = update_t1 && 17'(m_t1) >= r_on_t1;
-    lead = update_t1 && !f_t1 && (hot || (tracked_t1 && 17'(m_t1) >= r_track_t1));
-    hot_t2      <= hot || lead ? {1'b1, m_t1} : 17'd0;
-    lead_t2     <= lead;
-    held_t2     <= lead && tracked_t1;
-    lead_window <= {lead_window[4:0], lead_t2};
-    held_window <= {held_window[4:0], held_t2};
+    logic hot, lead, tracked;
+    hot     = update_t1 && 17'(m_t1) >= r_on_t1;
+    tracked = h_t1 != 2'd0;
+    lead    = update_t1 && !f_t1 && (hot || (tracked && 17'(m_t1) >= r_track_t1));
+    hot_t2       <= hot || lead ? {1'b1, m_t1} : 17'd0;
+    count_t2     <= !lead ? 2'd0 : !hot ? h_t1 : tracked ? TRACK_HOLD : TRACK_START;
+    count_window <= {count_window[4:0], count_t2};
     hot_window <= {hot_window[5:0], hot_t2};
     hot_pair   <= {hot_window[6], larger(hot_window[5], hot_window[4]),
                    larger(hot_window[3], hot_window[2]), larger(hot_window[1], hot_window[0])};
@@ -1021,13 +1024,14 @@ module lane_unit
 
   assign state_we    = live_pipe[STORE];
   assign state_waddr = index_at_store;
-  // leads of the index and the three on each side, from stage TRACK + 2 to TRACK + 8
-  logic [1:0] h_new;
+  // lead counts of the index and the three on each side, from stage TRACK + 2 to
+  // TRACK + 8; a lead's count is never zero
+  logic [1:0] carried, h_new;
 
   always_comb begin
-    if (held_t2 || |held_window)      h_new = TRACK_HOLD;
-    else if (lead_t2 || |lead_window) h_new = TRACK_START;
-    else                              h_new = h_e0 == 2'd0 ? 2'd0 : h_e0 - 2'd1;
+    carried = count_t2;
+    for (int k = 0; k < 6; k++) if (count_window[k] > carried) carried = count_window[k];
+    h_new = carried != 2'd0 ? carried : h_e0 == 2'd0 ? 2'd0 : h_e0 - 2'd1;
   end
 
   assign state_wdata = late_store.valid && !clearing ? {h_new, g_new, gv_new, t_new_e0, tv_new_e0, f_new_e0} : '0;
