@@ -24,12 +24,12 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 96 | centre of the reference, candidates taken from the measured list |
 | 97 to 104 | second pass, reference *R* |
 | 104 to 109 | tracker update with both forgetting factors |
-| 106 to 113 | hot measurements and their spread over ±3 |
+| 106 to 113 | hot and leading measurements, their spread over ±3, lead counts |
 | 109 | channel store update and state write |
 | 110 to 128 | equalizer, normalization, weight and LLR scale |
 | 129 | output word into the FIFO |
 
-The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next.
+The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next. The track count *H* of index *i* is written with the rest of its state from the lead counts of indices *i* − 3 to *i* + 3, which a window of registers holds from stage 106 to stage 112 as index *i* reaches the store.
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
@@ -63,16 +63,17 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | Memory | Size | EBR | Count |
 |---|---|---|---|
 | reorder buffer | 2 × 2,048 × 36 | 8 | per lane |
-| state RAM, {G, GV, T, TV, F} | 2,048 × 55 | 7 | per lane |
+| state RAM, {H, G, GV, T, TV, F} | 2,048 × 57 | 7 | per lane |
 | output FIFO | 2,048 × 32 | 4 | per lane |
 | delay lines (bin, store, store candidate, tracker fields) | 4 × 512 × 36 | 4 | per lane |
 | delay line of the control fields after the measurement | 512 × 7 | 1 | per lane |
 | measured sequence, three copies | 3 × 512 × 12 | 3 | per lane |
+| delay line of the track count's upper bit to the tracker | 512 × 1 | 1 | per lane |
 | measured list queue | 64 × 23 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
 
-The unit uses 118 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
+The unit uses 122 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
 
 ## Clock crossings
 
@@ -92,38 +93,40 @@ The first word of a symbol is readable in the core domain 281 core cycles after 
 
 ## Resources by group
 
-`flow/lane_breakdown.py` counts the flip-flops and LUTs of the four lanes by group from the netlist of `synth_ecp5 -nowidelut`. A flip-flop belongs to the group of the register it holds, and a LUT, carry or distributed-RAM cell to the group of the nearest flip-flop, block RAM or multiplier that its output reaches. LUT positions count a CCU2C or a DPR16X4 as two. The table gives the four lanes at three commits: `3ff7e8d` (the RTL of `1119b3d`), `ccfe60b` and `186e61e`, the current code.
+`flow/lane_breakdown.py` counts the flip-flops and LUTs of the four lanes by group from the netlist of `synth_ecp5 -nowidelut`. A flip-flop belongs to the group of the register it holds, and a LUT, carry or distributed-RAM cell to the group of the nearest flip-flop, block RAM or multiplier that its output reaches. LUT positions count a CCU2C or a DPR16X4 as two. The table gives the four lanes at three commits: `3ff7e8d` (the RTL of `1119b3d`), `ccfe60b` and `8551497`, the current code.
 
-| Group | FF at `3ff7e8d` | LUT pos. at `3ff7e8d` | FF at `ccfe60b` | LUT pos. at `ccfe60b` | FF at `186e61e` | LUT pos. at `186e61e` |
+| Group | FF at `3ff7e8d` | LUT pos. at `3ff7e8d` | FF at `ccfe60b` | LUT pos. at `ccfe60b` | FF at `8551497` | LUT pos. at `8551497` |
 |---|---|---|---|---|---|---|
-| candidates between the passes | 12,486 | 2,932 | 3,713 | 1,857 | 2,671 | 1,579 |
-| measured list | 3,472 | 2,007 | 4,206 | 4,881 | 4,474 | 4,838 |
-| first trimmed-mean pass | 2,688 | 6,864 | 2,689 | 6,866 | 929 | 2,196 |
-| second trimmed-mean pass | 3,761 | 6,409 | 2,315 | 6,972 | 2,344 | 7,366 |
-| interpolation window | 3,592 | 2,011 | 3,041 | 2,017 | 3,029 | 2,007 |
+| candidates between the passes | 12,486 | 2,932 | 3,713 | 1,857 | 2,654 | 1,416 |
+| measured list | 3,472 | 2,007 | 4,206 | 4,881 | 4,492 | 4,983 |
+| first trimmed-mean pass | 2,688 | 6,864 | 2,689 | 6,866 | 1,102 | 2,257 |
+| second trimmed-mean pass | 3,761 | 6,409 | 2,315 | 6,972 | 2,346 | 7,378 |
+| interpolation window | 3,592 | 2,011 | 3,041 | 2,017 | 3,028 | 2,012 |
 | observation, residuals, store candidate | 3,193 | 4,763 | 3,193 | 4,763 | 3,193 | 4,763 |
-| measurement | 1,064 | 2,167 | 713 | 1,723 | 726 | 1,734 |
-| delays of bin, store and control fields | 11,180 | 788 | 9,746 | 789 | 9,749 | 788 |
-| tracker | 1,662 | 1,451 | 1,660 | 1,444 | 1,660 | 1,450 |
-| hot spread | 1,016 | 894 | 1,016 | 908 | 1,016 | 908 |
-| equalizer | 5,709 | 6,699 | 5,616 | 6,691 | 5,565 | 6,426 |
-| state RAM and clear sweep | 581 | 256 | 584 | 250 | 584 | 251 |
-| registers and table ports | 129 | 556 | 129 | 184 | 130 | 186 |
-| other | 7 | 4 | 200 | 559 | 251 | 812 |
-| lane top | 222 | 267 | 222 | 264 | 222 | 268 |
+| measurement | 1,064 | 2,167 | 713 | 1,723 | 732 | 1,792 |
+| delays of bin, store and control fields | 11,180 | 788 | 9,746 | 789 | 9,948 | 824 |
+| tracker | 1,662 | 1,451 | 1,660 | 1,444 | 1,660 | 1,446 |
+| hot spread | 1,016 | 894 | 1,016 | 908 | 1,016 | 828 |
+| equalizer | 5,709 | 6,699 | 5,616 | 6,691 | 5,569 | 6,499 |
+| state RAM and clear sweep | 581 | 256 | 584 | 250 | 600 | 322 |
+| registers and table ports | 129 | 556 | 129 | 184 | 130 | 184 |
+| other | 7 | 4 | 200 | 559 | 395 | 937 |
+| lane top | 222 | 267 | 222 | 264 | 222 | 261 |
 | reorder | 1 | 9 | 1 | 9 | 1 | 9 |
-| fifo | 672 | 688 | 672 | 695 | 672 | 700 |
-| total | 51,435 | 38,765 | 39,716 | 40,872 | 37,216 | 36,281 |
+| fifo | 672 | 688 | 672 | 695 | 672 | 693 |
+| total | 51,435 | 38,765 | 39,716 | 40,872 | 37,760 | 36,604 |
 
 At `3ff7e8d` the seven-cycle copy of the 33 candidates between the two passes of the trimmed mean held a quarter of the flip-flops (2,815 per lane), and the two passes took a third of the LUT positions, most of it in their adder trees over the 33 candidates. The changes since then, by group:
 
-| Commit | Change | Groups it shrinks | Flip-flops | LUT positions | Block RAM |
+| Commit | Change | Groups it changes | Flip-flops | LUT positions | Block RAM |
 |---|---|---|---|---|---|
 | `ccfe60b` | copy between the passes and the control fields after the measurement in block RAM, channel store for the state write from the last window tap | candidates −8,773, delays −1,434, window −551 | 51,435 to 39,716 | 38,765 to 40,872 | 102 to 154 |
 | `ccfe60b` | speed 7 changes returned (list controls a cycle ahead, split LOG search, output clip after the shift, registered first shift) | measured list +734 flip-flops and +2,874 LUT positions | included above | included above | |
 | `b5e958e`, `186e61e` | first pass as running sums, second pass on the live candidates, copy removed | first pass −1,760 flip-flops and −4,670 LUT positions, candidates −1,042 and −278 | 39,716 to 37,216 | 40,872 to 36,281 | 154 to 118 |
+| `9760863` | sequence reads registered in the fabric before the sums | first pass +173 flip-flops | | | |
+| `9c7682b`, `8551497` | track count *H* in the state, lead counts over ±3 | delays +199 (the count along the pipeline), other +144 (lead count window) | 37,216 to 37,760 with the row above | 36,281 to 36,604 with the row above | 118 to 122 |
 
-The first pass now costs a counter, three sequence copies and four accumulators per lane in place of four adder trees over 33 candidates. The largest groups left are the pipeline delays of the bin and the control fields up to the measurement (9,749 flip-flops in all), the second pass (7,366 LUT positions) and the equalizer.
+The first pass now costs a counter, three sequence copies and four accumulators per lane in place of four adder trees over 33 candidates. The largest groups left are the pipeline delays of the bin and the control fields up to the measurement (9,948 flip-flops in all), the second pass (7,378 LUT positions) and the equalizer.
 
 ## Resources and timing
 
