@@ -123,9 +123,10 @@ lane unit out of context.
    the lane model, Tracks of hot clusters). A decision-directed measurement on data
    tones, which could find such a carrier between pilot visits, was ruled out,
    because a 15 dB carrier raises the decision error of a 1024-QAM tone at 30 dB SNR
-   by only 3.4 dB. The target stays listed as not met. The lane RTL does not yet keep
-   the track count, so its flag bit and noise floor differ from the model next to a
-   track, and the top-level CI case fails against the model of `148ecc4`.
+   by only 3.4 dB. The target stays listed as not met. The lane RTL keeps the track
+   count from `8551497` on and is bit-exact with this model in the lane testbench and
+   every top-level case. A_TRACK and the track counts were tuned on the same 100 port
+   runs that judge them, with nothing held out.
 2. **Release target missed by one event.** One of 4,159 ingress ends is released
    after 23 symbols instead of 16. The subcarriers two to five indices from a 40 dB
    carrier at rest took its leakage into their channel stores while it stayed below
