@@ -531,10 +531,13 @@ The first access after each reset sees the following.
 * The first strobe after the core reset locks the flywheel, and no symbol is
   scheduled before it.
 * During a port reset PORT_STATUS *p* reads CLOCK_PRESENT as the clock is, IN_RESET
-  set, and LOCKED and WINDOW_CLEAN clear. A read served by the core in the first core
-  cycle after the port reset ends finds IN_RESET clear and LOCKED and WINDOW_CLEAN
-  still clear, because acquisition has only begun. VALID is that of the current
-  descriptor in both cases. INVALID_COUNT *p* and FRAMING_ERRORS *p* keep their
+  set, and LOCKED and WINDOW_CLEAN clear. The host copies the port status, the
+  symbol descriptor, the flywheel lock and the FIFO high water into its own flops
+  every core cycle before its read mux, so a read returns them as they were one core
+  cycle earlier. A read served by the core in the first core cycle after the port
+  reset ends therefore still finds IN_RESET set, and one served a cycle later finds it
+  clear. LOCKED and WINDOW_CLEAN stay clear in both, because acquisition has only
+  begun. VALID is that of the descriptor one cycle earlier. INVALID_COUNT *p* and FRAMING_ERRORS *p* keep their
   counts through the port reset. A loss of framing counts its errored slots up to and
   including the fourth, and none after it, because errors count only while the port
   is locked. ALIGN_TAPS *p* and ALIGN_SLOTS *p* hold the taps, offsets and delays of

@@ -311,7 +311,8 @@ The reads of tb_framing_loss expect the following. During the port reset,
 PORT_STATUS 2 is ``0x19`` (CLOCK_PRESENT, IN_RESET and VALID, the descriptor of symbol
 3 being valid), INVALID_COUNT 2 is 0, FRAMING_ERRORS 2 is 4 and ALIGN_TAPS 2 and
 ALIGN_SLOTS 2 equal their reads in symbol 4. In the first cycle after the reset,
-PORT_STATUS 2 is ``0x01`` (VALID clear, because symbol 4 was decided after the loss),
+PORT_STATUS 2 is ``0x09`` (IN_RESET still set, because the host reads its copy of
+the previous cycle, and VALID clear, because symbol 4 was decided after the loss),
 INVALID_COUNT 2 is 1 and FRAMING_ERRORS 2 is 0, having been read during the reset. In
 symbol 20 FRAMING_ERRORS 2 is 0 and INVALID_COUNT 2 counts the invalid headers from
 symbol 5 on.

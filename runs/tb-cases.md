@@ -205,3 +205,19 @@ the same figures: 1,801 of 1,854 lines (97.1 %), every case passing. The held wr
 reaches no line that the other steps had not reached. The map write that reaches the
 core just before a decision pulse, and so joins the new bank, is still provoked only
 by the ordinary updates, which end long before the pulse.
+
+## Merge with the host status copies, commit 8551497
+
+The framing-loss case was written against the host of `1119b3d`. When it met the host
+status copies of `c45d5c6` (returned at `ccfe60b`), `make tb-long` at `8551497` failed
+it with one error, all other cases passing:
+
+```
+tb_framing_loss: status read after the port reset of port 2 returned 00000009 00000001 00000000, expected 00000001 00000001 00000000
+```
+
+The host now reads its own copy of the port status, taken one core cycle earlier, so
+a read served in the first cycle after the port reset still sees IN_RESET. The copies
+stay, because they carry the read mux's speed 7 timing, and the interface manual
+(Resets, port reset) now states the one-cycle lag and this outcome. The case expects
+`0x09`, and it passes at the commit that makes both changes.
