@@ -314,38 +314,39 @@ issues list it.
        cycles of the present RTL come from its stage constants and were not probed.
    * - DR-32
      - serious
-     - Noise alone on a run of unused tones. Every index of the run is measured in
-       every symbol, and the trimmed reference lies about 0.31 log\ :sub:`2` units
-       below the mean of *m*, so a noise measurement reaches *R* + A_TRACK with
-       probability 0.22 and *R* + A_ON with probability 0.0014. A track then finds a
-       lead among the seven indices in its reach in 83 % of symbols and grows from
-       each one. A track started by one hot noise measurement in a run of 64 unused
-       tones lives 47 symbols on average, and the count of 3 left by a carrier at
-       rest that ends in a run of 24 outlives 16 symbols in 88 % of trials, which
-       holds the flags of the active subcarriers within three of the run past the
-       release target. With 45 exclusion runs of 10 tones in a band of 1,450 active
-       subcarriers, 1.11 % of the active words on noise carry the ingress flag
-       (0.50 % without tracks). In the active band a track dies as the section says
-       (1.9 symbols on average from one hot measurement). These figures come from a
-       simulation of the section's rules written for the review and not kept, with
-       Gaussian noise, the pilot residual taken as Gaussian at 1.07 times the noise
-       power, and 300 symbols of one seed.
-     - Proposed, not yet made in the specification, model or RTL: a measurement below
-       A_ON leads only at an active pilot, and an unused tone leads only when hot.
-       An unused tone sees a drifting carrier in its own bin in every symbol and
-       needs no track. The same simulation then gives 0.74 % with the 45 runs.
-     - Model tests of the tracks on noise: false flags with 45 exclusion runs, and
-       the life of a track among unused tones. Not yet built.
+     - Noise alone on runs of unused tones. Every index of a run is measured in every
+       symbol, and the trimmed reference lies about 0.31 log\ :sub:`2` units below
+       the mean of *m*, so a noise measurement reaches *R* + A_TRACK with probability
+       0.22 and *R* + A_ON with probability 0.0014. A track then finds a lead among
+       the seven indices in its reach in 83 % of symbols and grows from each one,
+       whereas in the active band it reaches about two pilots a symbol and dies in two
+       symbols on average. In a run of 24 unused tones, 10 of 78 tracks started by
+       one hot noise measurement and renewed by none are still alive 16 symbols later.
+       With 45 runs of 10 unused tones in a band of 1,450 active subcarriers, the
+       model flags 1.40 to 1.84 % of the clean subcarrier-symbols (seeds 1 to 5),
+       against 0.68 to 0.87 % without tracks and the 1 % target.
+     - None adopted, so the fault is open. Two rules were tried on copies of the
+       model. With unused tones leading only when hot, the runs still give 1.19 to
+       1.33 %, because the pilots next to them are measured against a reference drawn
+       mostly from unused tones and lead with probability 0.26. With a lead below A_ON
+       carrying *H* − 1, they give 0.96 to 1.12 % and the statistics run has 9 late
+       onsets instead of 2. The lane without tracks is itself close to the target on
+       such a map.
+     - Model tests of the tracks: a track from one hot measurement among unused tones
+       dies within 16 symbols, and the runs of ``lane_unused_runs`` keep false flags
+       below 1 %. Both fail against the model.
    * - DR-33
      - minor
      - Two carriers five indices apart. Carrier *A* renewed its track in symbol
-       *n* − 1, so the previous *H* is 3 at indices 97 to 103, and a weak carrier
-       *B* left 1 at 104 to 110. In symbol *n* no index near *A* leads and the pilot
-       at 105 leads below A_ON with its count of 1. Indices 102 and 103 then write
-       1, where with no lead nearby they would write 2, so a measurement of *A* at
-       103 that reaches *R* + A_TRACK in symbol *n* + 2 no longer leads. A weaker
-       lead shortens the three symbols that the section grants after a renewal.
+       *n* − 1, so the previous *H* is 3 at indices 997 to 1,003, and a weak carrier
+       *B* left 1 at 1,004 to 1,010. In symbol *n* no index near *A* leads and the
+       pilot at 1,005 leads below A_ON with its count of 1. Indices 1,002 and 1,003
+       then write 1, where with no lead nearby they would write 2, so a measurement of
+       *A* at 1,003 that reaches *R* + A_TRACK in symbol *n* + 2 no longer leads. A
+       weaker lead shortens the three symbols that the section grants after a
+       renewal.
      - Proposed, not yet made: *H* is the larger of max(*H* − 1, 0) and the largest
        count of the leading indices within three. The own previous *H* is already
-       read for every index, so the loop gains no recurrence.
-     - Directed model test of the two tracks. Not yet built.
+       read for every index, so the loop gains no recurrence. On a copy of the model
+       the statistics run is unchanged (2 late onsets, 0.573 % false flags).
+     - Directed model test of the two tracks, which fails against the model.

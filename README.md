@@ -179,3 +179,15 @@ lane unit out of context.
    wider than one subcarrier. The accuracy of the LLR scale was not judged.
 10. **Gate-level run** covers only the three-symbol smoke case.
 11. **Host ingress report** every 16 symbols is not built.
+12. **Tracks live on in runs of unused tones.** Every index of such a run is measured
+    in every symbol, so a track started by one hot noise measurement finds a lead
+    below A_ON in most symbols and outlives the release budget. With 45 runs of 10
+    unused tones the model flags 1.40 to 1.84 % of clean subcarrier-symbols, and the
+    model tests `test_track_on_unused_tones_dies_on_noise` and
+    `test_runs_of_unused_tones_keep_false_flags_low` fail. No rule tried meets both
+    this and the flag latency of the statistics run (design review DR-32).
+13. **A weaker lead shortens a renewed track.** The track count takes the largest
+    count of the leads within three even when that is below its own count less one,
+    so `test_weaker_lead_keeps_a_renewed_track` fails. The fix changes no figure of
+    the statistics run and is not yet made in the specification, model or RTL (design
+    review DR-33).
