@@ -168,3 +168,26 @@ Both late onsets are at index 1,000 of the 17 dB narrowband carrier at rest in s
 ### Not run, and failures
 
 The top-level testbench on the CI case (`make tb-ci`) was run against RTL that has no track count, at `93bcd66`, and it failed (`tb_ci: FAIL (43 errors)`). The same recorded frames were checked again (`tb/top/run.py --check-only tb_ci`) against the model of `148ecc4`. They fail (`tb_ci: FAIL (44 errors)`, mismatched words in all four groups) and pass against the same model with `track_start` and `track_hold` 0 (`tb_ci: PASS (0 errors)`). The word widths were compared at `148ecc4`, where the floating-point lane keeps the same tracks (`--widths --seeds 1 2`, with and without the tracks). Every MER and every largest value stayed as in the Word widths section, and with ingress 0.193 % of the flags differ from the floating-point lane, against 0.107 % without tracks. The lane unit testbench, the other top-level cases and the single-carrier sweep were not run with tracks.
+
+## Tracks on runs of unused tones
+
+The five statistics scenarios use the default map, whose only unused tones are the two guard runs of 20. A map with many runs of unused tones was not among them. Every index of such a run is measured in every symbol, and a noise measurement reaches R + A_TRACK with probability 0.20 in the model, so a track there finds a lead among the seven indices in its reach in most symbols and does not die on noise. The case `lane_unused_runs` puts 45 runs of 10 unused tones into the band (1,450 active subcarriers, 72 symbols, no ingress) and counts the shown flags of port 0 from symbol 8 on. Two rules were tried on copies of `model/kinvara/lane.py` at `8551497` that were not kept, and the statistics run was repeated on each (`python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 2`).
+
+```
+tracks as specified, lane_unused_runs seed 3
+  AssertionError: 1.54% of clean subcarriers flagged
+lead below A_ON carries H - 1 (trial copy), all scenarios
+  flag latency  9 of 8504 onsets late (1 seen by the own pilot)  FAIL
+  false flags   131334 of 27103470 clean subcarrier-symbols, 0.485 %  pass
+```
+
+| Lane | lane_unused_runs, seeds 1 to 5 | Late onsets | Late ends | False flags |
+|---|---|---|---|---|
+| no tracks | 0.68 to 0.87 % | 42 | 1 | 0.385 % |
+| tracks as specified (`8551497`) | 1.40 to 1.84 % | 2 | 1 | 0.573 % |
+| *H* is never below its own *H* − 1 (trial copy) | not run | 2 | 1 | 0.573 % |
+| the same, and an unused tone leads only when hot (trial copy) | 1.19 to 1.33 % | 2 | 1 | 0.563 % |
+| a lead below A_ON carries *H* − 1 (trial copy) | 0.96 to 1.12 % | 9 | 1 | 0.485 % |
+| the same, and an unused tone leads only when hot (trial copy) | 0.92 to 1.08 % | 9 | 1 | 0.484 % |
+
+Keeping unused tones from leading below A_ON is not enough, because the pilots next to a run are measured against a reference drawn mostly from unused tones, whose measurements lack the error of a store. Those pilots sit 454 above R on average against 204 for the unused tones, and they reach R + A_TRACK with probability 0.26 and A_ON with probability 0.003. A decaying count brings the runs close to the target but gives back seven of the late onsets that the tracks removed. No rule was adopted. The false-flag figure of the map is 0.68 to 0.87 % even without tracks, so the hot spread alone leaves little margin on it. The lane RTL, other maps with runs of unused tones and other ports were not run.
