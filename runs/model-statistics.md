@@ -171,7 +171,7 @@ The top-level testbench on the CI case (`make tb-ci`) was run against RTL that h
 
 ## Tracks on runs of unused tones
 
-The five statistics scenarios use the default map, whose only unused tones are the two guard runs of 20. A map with many runs of unused tones was not among them. Every index of such a run is measured in every symbol, and a noise measurement reaches R + A_TRACK with probability 0.20 in the model, so a track there finds a lead among the seven indices in its reach in most symbols and does not die on noise. The case `lane_unused_runs` puts 45 runs of 10 unused tones into the band (1,450 active subcarriers, 72 symbols, no ingress) and counts the shown flags of port 0 from symbol 8 on. Two rules were tried on copies of `model/kinvara/lane.py` at `8551497` that were not kept, and the statistics run was repeated on each (`python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 2`).
+The five statistics scenarios use the default map, whose only unused tones are the two guard runs of 20. A map with many runs of unused tones was not among them. Every index of such a run is measured in every symbol, and a noise measurement reaches R + A_TRACK with probability 0.20 in the model, so a track there finds a lead among the seven indices in its reach in most symbols and does not die on noise. The case `lane_unused_runs` puts 45 runs of 10 unused tones into the band (1,450 active subcarriers, 72 symbols, no ingress) and counts the shown flags of port 0 from symbol 8 on. Three rules were tried, alone or together, on copies of `model/kinvara/lane.py` at `8551497` that were not kept, and the statistics run was repeated on each (`python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 2`).
 
 ```
 tracks as specified, lane_unused_runs seed 3
