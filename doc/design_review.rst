@@ -11,9 +11,10 @@ plan, and rows DR-22 to DR-28 were found by the model statistics, the testbenche
 the interface budgets. Rows DR-29 onwards come from a review of the rebuilt
 neighbourhood reference (running first pass, second pass on the live candidate list),
 made with only the requirements and the Lane section of the specification, with the
-lane notes' account of the pipeline. A row whose test is not yet built says so, and
-the README's known issues
-list it.
+lane notes' account of the pipeline. Rows DR-32 onwards come from a review of the
+hot-cluster tracks made with only the requirements and the Lane section of the
+specification. A row whose test is not yet built says so, and the README's known
+issues list it.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +312,41 @@ list it.
      - Specification, Lane. A probe in the lane testbench at ``cc10701`` (not kept)
        saw the state of index 0 written 108 lane cycles after its map read. The 109
        cycles of the present RTL come from its stage constants and were not probed.
+   * - DR-32
+     - serious
+     - Noise alone on runs of unused tones. Every index of a run is measured in every
+       symbol, and the trimmed reference lies about 0.31 log\ :sub:`2` units below
+       the mean of *m*, so a noise measurement reaches *R* + A_TRACK with probability
+       0.22 and *R* + A_ON with probability 0.0014. A track then finds a lead among
+       the seven indices in its reach in 83 % of symbols and grows from each one,
+       whereas in the active band it reaches about two pilots a symbol and dies in two
+       symbols on average. In a run of 24 unused tones, 10 of 78 tracks started by
+       one hot noise measurement and renewed by none are still alive 16 symbols later.
+       With 45 runs of 10 unused tones in a band of 1,450 active subcarriers, the
+       model flags 1.40 to 1.84 % of the clean subcarrier-symbols (seeds 1 to 5),
+       against 0.68 to 0.87 % without tracks and the 1 % target.
+     - None adopted, so the fault is open. Two rules were tried on copies of the
+       model. With unused tones leading only when hot, the runs still give 1.19 to
+       1.33 %, because the pilots next to them are measured against a reference drawn
+       mostly from unused tones and lead with probability 0.26. With a lead below A_ON
+       carrying *H* − 1, they give 0.96 to 1.12 % and the statistics run has 9 late
+       onsets instead of 2. The lane without tracks is itself close to the target on
+       such a map.
+     - Model tests of the tracks: a track from one hot measurement among unused tones
+       dies within 16 symbols, and the runs of ``lane_unused_runs`` keep false flags
+       below 1 %. Both fail against the model.
+   * - DR-33
+     - minor
+     - Two carriers five indices apart. Carrier *A* renewed its track in symbol
+       *n* − 1, so the previous *H* is 3 at indices 997 to 1,003, and a weak carrier
+       *B* left 1 at 1,004 to 1,010. In symbol *n* no index near *A* leads and the
+       pilot at 1,005 leads below A_ON with its count of 1. Indices 1,002 and 1,003
+       then write 1, where with no lead nearby they would write 2, so a measurement of
+       *A* at 1,003 that reaches *R* + A_TRACK in symbol *n* + 2 no longer leads. A
+       weaker lead shortens the three symbols that the section grants after a
+       renewal.
+     - Proposed, not yet made: *H* is the larger of max(*H* − 1, 0) and the largest
+       count of the leading indices within three. The own previous *H* is already
+       read for every index, so the loop gains no recurrence. On a copy of the model
+       the statistics run is unchanged (2 late onsets, 0.573 % false flags).
+     - Directed model test of the two tracks, which fails against the model.
