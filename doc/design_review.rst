@@ -334,7 +334,8 @@ issues list it.
        such a map.
      - Model tests of the tracks: a track from one hot measurement among unused tones
        dies within 16 symbols, and the runs of ``lane_unused_runs`` keep false flags
-       below 1 %. Both fail against the model.
+       below 1 %. Both fail against the model and are kept as strict expected
+       failures, so CI reports them and fails once they pass.
    * - DR-33
      - minor
      - Two carriers five indices apart. Carrier *A* renewed its track in symbol
@@ -345,8 +346,10 @@ issues list it.
        *A* at 1,003 that reaches *R* + A_TRACK in symbol *n* + 2 no longer leads. A
        weaker lead shortens the three symbols that the section grants after a
        renewal.
-     - Proposed, not yet made: *H* is the larger of max(*H* − 1, 0) and the largest
-       count of the leading indices within three. The own previous *H* is already
-       read for every index, so the loop gains no recurrence. On a copy of the model
-       the statistics run is unchanged (2 late onsets, 0.573 % false flags).
-     - Directed model test of the two tracks, which fails against the model.
+     - *H* is the larger of max(*H* − 1, 0) and the largest count of the leading
+       indices within three, in the specification, the model and the RTL. The own
+       previous *H* is already read for every index, so the loop gains no recurrence.
+       On a copy of the model the statistics run was unchanged (2 late onsets,
+       0.573 % false flags), and the release run repeats the statistics.
+     - Directed model test of the two tracks, which passes with the fix. Lane unit
+       testbench bit-exact with the fixed model.

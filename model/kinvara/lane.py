@@ -245,7 +245,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
         carried[offset:] = np.maximum(carried[offset:], count[:-offset])
         carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
     shown = flag | (nearby >= 0)
-    state.h = np.where(carried >= 0, carried, np.maximum(old.h - 1, 0))
+    state.h = np.maximum(carried, np.maximum(old.h - 1, 0))
 
     # channel store
     z_re = sat(2 * (y_re * s_re + y_im * s_im), 18)

@@ -172,7 +172,7 @@ class FloatLane:
             nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
             carried[offset:] = np.maximum(carried[offset:], count[:-offset])
             carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
-        self.h = np.where(carried >= 0, carried, np.maximum(self.h - 1, 0))
+        self.h = np.maximum(carried, np.maximum(self.h - 1, 0))
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)

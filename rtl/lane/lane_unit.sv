@@ -1025,13 +1025,13 @@ module lane_unit
   assign state_we    = live_pipe[STORE];
   assign state_waddr = index_at_store;
   // lead counts of the index and the three on each side, from stage TRACK + 2 to
-  // TRACK + 8; a lead's count is never zero
-  logic [1:0] carried, h_new;
+  // TRACK + 8, against the own count less one
+  logic [1:0] h_new;
 
   always_comb begin
-    carried = count_t2;
-    for (int k = 0; k < 6; k++) if (count_window[k] > carried) carried = count_window[k];
-    h_new = carried != 2'd0 ? carried : h_e0 == 2'd0 ? 2'd0 : h_e0 - 2'd1;
+    h_new = h_e0 == 2'd0 ? 2'd0 : h_e0 - 2'd1;
+    if (count_t2 > h_new) h_new = count_t2;
+    for (int k = 0; k < 6; k++) if (count_window[k] > h_new) h_new = count_window[k];
   end
 
   assign state_wdata = late_store.valid && !clearing ? {h_new, g_new, gv_new, t_new_e0, tv_new_e0, f_new_e0} : '0;

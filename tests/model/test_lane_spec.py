@@ -143,7 +143,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         near = [m[j] for j in window if hot[j] or count[j] is not None]
         floor[i] = max(near) if near else None
         counts = [count[j] for j in window if count[j] is not None]
-        state.h[i] = max(counts) if counts else max(old.h[i] - 1, 0)
+        state.h[i] = max(counts + [max(old.h[i] - 1, 0)])
 
     # channel store
     for i in range(SIZE):

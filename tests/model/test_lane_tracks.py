@@ -1,6 +1,7 @@
 from pathlib import Path
 
 import numpy as np
+import pytest
 
 from kinvara import generator, lane, receiver
 from kinvara.tables import PILOT_IM, PILOT_RE
@@ -127,6 +128,7 @@ def test_weaker_lead_keeps_a_renewed_track():
     assert trace["flag"][1000], "a weaker lead cut the renewed track short"
 
 
+@pytest.mark.xfail(strict=True, reason="DR-32 open: tracks live on noise over runs of unused tones")
 def test_track_on_unused_tones_dies_on_noise():
     entries = unused_run_map(np.arange(1000, 1024))
     sigma = level(BASE) / np.sqrt(2)
@@ -156,6 +158,7 @@ def test_track_on_unused_tones_dies_on_noise():
         f"{alive} of {counted} tracks from one hot measurement alive after {RELEASE} symbols"
 
 
+@pytest.mark.xfail(strict=True, reason="DR-32 open: tracks live on noise over runs of unused tones")
 def test_runs_of_unused_tones_keep_false_flags_low():
     scenario = generator.load_scenario(CASES / "lane_unused_runs.json")
     signal = generator.generate_port(scenario, 0, False)

@@ -185,10 +185,7 @@ lane unit out of context.
     below A_ON in most symbols and outlives the release budget. With 45 runs of 10
     unused tones the model flags 1.40 to 1.84 % of clean subcarrier-symbols, and the
     model tests `test_track_on_unused_tones_dies_on_noise` and
-    `test_runs_of_unused_tones_keep_false_flags_low` fail. No rule tried meets both
-    this and the flag latency of the statistics run (design review DR-32).
-13. **A weaker lead shortens a renewed track.** The track count takes the largest
-    count of the leads within three even when that is below its own count less one,
-    so `test_weaker_lead_keeps_a_renewed_track` fails. The fix changes no figure of
-    the statistics run and is not yet made in the specification, model or RTL (design
-    review DR-33).
+    `test_runs_of_unused_tones_keep_false_flags_low` fail. They stay in as expected
+    failures (strict, so CI fails once they pass). No rule tried meets both this and
+    the flag latency of the statistics run (design review DR-32). Without tracks the
+    same map gives 0.68 to 0.87 %, close to the 1 % target.
