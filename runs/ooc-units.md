@@ -70,3 +70,39 @@ routing). Seeds 3 and 4 were not run.
 
 These lane changes were withdrawn at commit `4b7df9a`, because at `3e1636e`, which
 carried them, no speed 8 seed of the full device met every clock (`pnr-3e1636e.md`).
+
+## Lane unit after its rebuild, commits 186e61e to 741fdd7
+
+The lanes were rebuilt for size (lane unit notes, Resources by group): the first pass
+of the trimmed mean became running sums over the measured sequence, the second pass
+works on the live candidates, and the withdrawn speed 7 changes of `9455370` returned.
+Each commit below was placed and routed out of context from a clean clone with
+`make ooc UNIT=lane_top SPEED=<grade> SEED=1`, both grades side by side, on a machine
+busy with full-device runs.
+
+| Commit | Lane, speed 8 | Lane, speed 7 | Core, speed 8 | Core, speed 7 | Limiting lane path |
+|---|---|---|---|---|---|
+| `186e61e` | 105.78 | 89.80 | 244.98 | 207.04 | sequence RAM output (4.26 ns and 5.05 ns clock to output) through the running sum |
+| `8551497` | 127.42 | 109.46 | 247.16 | 201.01 | combinational MULT18X18D of *Y*·conj(*G*) |
+| `741fdd7` | 131.79 | 117.32 | 238.61 | 201.21 | measured flag of stage 24 to an upper slot's write enable (8.52 ns, 6.18 ns routing, speed 7) |
+
+The bars are 102.4 MHz for the lane clock and 136.5 MHz for the core clock. At
+`186e61e` the running sum took the block RAM's output straight into its adder:
+
+```
+clk-to-q  5.05  5.05 Source g_lane[3].u_lane.sequence_hi.0.0.DOB6
+...
+setup     0.00 11.14 ... range_sum ... TRELLIS_FF_Q.D
+```
+
+Commit `9760863` registers the three sequence outputs in the fabric before the sums,
+one stage more in the pipeline, and the lane clock rose to 127.4 and 109.5 MHz at
+`8551497`, which also carries the track count. Commit `741fdd7` changes only the track
+count's write (the larger of the own count less one and the lead counts). At
+`741fdd7` both clocks meet their bars on both grades with no hold violation
+(worst setup slack 5.43 ns on speed 8 and 4.50 ns on speed 7). The unit holds 40,669
+TRELLIS_COMB, 37,760 TRELLIS_FF, 122 DP16KD and 56 MULT18X18D.
+
+Only seed 1 was run at each commit. The speed 8 seed 1 figure at `8551497` was first
+printed by the placer as 92.12 MHz before routing, and the routed figure is the one
+given.

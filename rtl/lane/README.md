@@ -130,28 +130,26 @@ The first pass now costs a counter, three sequence copies and four accumulators 
 
 ## Resources and timing
 
-The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, 76.8 MHz for the lane clock and 102.4 MHz for the core clock. The unit must reach a third more, 102.4 MHz and 136.5 MHz, so that the full device can take the margin back, and the achieved figures are compared with that bar by hand. The table gives the routed figures of the lane files at commit `9455370`.
+The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, 76.8 MHz for the lane clock and 102.4 MHz for the core clock. The unit must reach a third more, 102.4 MHz and 136.5 MHz, so that the full device can take the margin back, and the achieved figures are compared with that bar by hand. The table gives the routed figures of commit `741fdd7`, seed 1.
 
-| Clock | Bar | Speed 8, seed 1 | Speed 8, seed 2 | Speed 7, seed 1 | Speed 7, seed 2 |
-|---|---|---|---|---|---|
-| lane | 102.4 MHz | 130.24 MHz | 133.48 MHz | 107.46 MHz | 115.39 MHz |
-| core | 136.5 MHz | 234.36 MHz | 222.47 MHz | 191.72 MHz | 186.81 MHz |
+| Clock | Bar | Speed 8 | Speed 7 |
+|---|---|---|---|
+| lane | 102.4 MHz | 131.79 MHz | 117.32 MHz |
+| core | 136.5 MHz | 238.61 MHz | 201.21 MHz |
 
 No run reports a hold violation.
 
 | Resource | Used |
 |---|---|
-| TRELLIS_COMB | 44,929 |
-| TRELLIS_FF | 51,866 |
+| TRELLIS_COMB | 40,669 |
+| TRELLIS_FF | 37,760 |
 | TRELLIS_RAMW | 96 |
-| DP16KD | 102 |
+| DP16KD | 122 |
 | MULT18X18D | 56 |
 
-The four lanes spread over about 45,000 LUT positions, so most of the delay of a lane path is routing (5 to 7 ns of 7.5 to 9.5 ns). Logic that drives a wide fanout is therefore kept to a few levels. The reference list controls and distance flags are registered a cycle ahead, as described under Operation, and the second pass of the trimmed mean registers each kept flag alone and masks the value after the register. The LOG finds the group of six bits that holds the leading one in its first cycle and the bit within the group in its second. The output word applies the 14-bit clip after the rounding or left shift, which is equivalent for every left shift up to 12, and the first normalization shift is registered beside sigma.
+Most of the delay of a lane path is routing, so logic that drives a wide fanout is kept to a few levels. The reference list controls and distance flags are registered a cycle ahead, as described under Operation, and the second pass of the trimmed mean registers each kept flag alone and masks the value after the register. The outputs of the three sequence RAMs are registered in the fabric before the running sums, because a block RAM's clock to output (4.3 ns on speed 8, 5.1 ns on speed 7) left too little of the cycle for the adder. The LOG finds the group of six bits that holds the leading one in its first cycle and the bit within the group in its second. The output word applies the 14-bit clip after the rounding or left shift, which is equivalent for every left shift up to 12, and the first normalization shift is registered beside sigma.
 
-The slowest lane path on speed 7 seed 1 runs from the measured flag of stage 24 through the queue occupancy comparison to the write enable of an upper slot (9.31 ns, 7.16 ns of it routing). On speed 7 seed 2 it is the combinational MULT18X18D of *Y*·conj(*G*) (8.67 ns).
-
-The candidate snapshot is carried in flip-flops for the seven cycles between the two passes of the trimmed mean. A version that kept it and the other short wide delays in distributed RAM (624 TRELLIS_DPR16X4) could not be placed, because the heap placer found no legal site for some flip-flops.
+The slowest lane path on speed 7 runs from the measured flag of stage 24 through the queue occupancy comparison to the write enable of an upper slot (8.52 ns, 6.18 ns of it routing).
 
 ## Checks
 
