@@ -39,26 +39,30 @@ Unit placement
 
 The table gives the cells of each unit, their centre and the span of the middle 80 %
 of them in tiles (X from the left edge, Y from the top, 127 × 96 tiles), as placed on
-speed 8 seed 1 of commit ``1119b3d``, which met every clock.
+speed 8 seed 1 of commit ``741fdd7``, which met every clock. Cells that belong to no
+unit (5,639, mostly the global clock and reset nets' buffers and the top-level
+gearing) are left out.
 
 ============  ======  ========  ==========  ==========
 Unit          Cells   Centre    X span      Y span
 ============  ======  ========  ==========  ==========
-port 0        2,457   16, 17    7 to 29     9 to 26
-port 1        2,660   17, 13    3 to 72     3 to 36
-port 2        2,419   9, 61     3 to 16     48 to 87
-port 3        2,389   6, 76     2 to 13     66 to 88
-FFT pair 0    8,906   31, 52    19 to 41    33 to 69
-FFT pair 1    8,714   23, 42    7 to 46     28 to 62
-lanes         90,826  74, 49    30 to 115   8 to 87
-scheduler     372     93, 25    83 to 111   13 to 35
-framer        1,540   116, 33   99 to 124   24 to 45
-host          3,582   70, 30    9 to 94     23 to 39
+port 0        2,549   8, 34     2 to 15     26 to 43
+port 1        2,482   8, 12     3 to 15     3 to 23
+port 2        2,529   18, 58    10 to 26    48 to 72
+port 3        2,482   13, 82    4 to 22     59 to 92
+FFT pair 0    8,849   34, 48    18 to 58    31 to 68
+FFT pair 1    8,903   24, 72    5 to 52     51 to 91
+lanes         74,976  78, 45    38 to 117   8 to 85
+scheduler     405     97, 45    85 to 107   40 to 52
+framer        1,577   113, 46   103 to 122  29 to 53
+host          3,761   68, 41    36 to 94    37 to 47
 ============  ======  ========  ==========  ==========
 
-The lanes fill most of the device's LUT positions between them and set the size of the
-die in use. The symbol buffers of a port lie between its front end and the FFT pair
-that reads them, which is why the window registers its buffer write twice.
+The lanes fill the right two thirds of the die between the FFT pairs and the framer,
+and every port now stays within 26 columns of its pins. The symbol buffers of a port
+lie between its front end and the FFT pair that reads them, which is why the window
+registers its buffer write twice. Against ``1119b3d`` the lanes hold 15,850 fewer
+cells, and port 1, whose span then reached column 72, keeps to columns 3 to 15.
 
 Registered boundaries
 ---------------------
@@ -94,10 +98,8 @@ clock-enables and resets. When it succeeds, it can still put a single flop far f
 every cell it connects to. On commit ``3e1636e`` (79 % of the flip-flops) a capture
 flop of port 3 was placed at (87,86) while the flop that feeds it sat at (2,64), and
 the first output flop of an FFT delay line at (89,86), 76 columns from its RAM at
-(13,22). A register on
-each side of a boundary does not help against such a placement, and the remedy is a
-lower flip-flop count. That commit's extra registers (host status copies, a second
-output flop on the FFT delay lines) and lane timing changes were therefore withdrawn. The lanes hold most of it, and their snapshot between the two
-passes of the trimmed mean alone takes about 12,000 flip-flops (33 candidates of 13
-bits, seven stages deep, in each of four lanes). Every full run is made on
-four seeds.
+(13,22). A register on each side of a boundary does not help against such a
+placement, and the remedy was a lower flip-flop count. The rebuilt lanes (lane unit
+notes, Resources by group) brought the device from 78 % to 63 % of its flip-flops and
+from 75 % to 73 % of its LUT positions at ``741fdd7``, and the withdrawn registers
+returned with them. Every full run is made on four seeds.
