@@ -605,6 +605,8 @@ module host
   logic       read_busy;
   logic [1:0] read_port;
 
+  // READ_DATA always follows READ_SELECT and READ_RETURN follows READ_DATA, so the two
+  // mux stages load in every cycle and need no enable across their 98 flops
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       general_late  <= '0;
@@ -616,17 +618,16 @@ module host
       read_busy     <= 1'b0;
       read_port     <= '0;
     end else begin
+      general_late  <= general_word;
+      port_late     <= port_word;
+      general_group <= op_addr[23:5] == '0;
+      port_group    <= op_addr[23:6] == '0 && op_addr[5];
+      select_word   <= general_group ? general_late : port_group ? port_late : '0;
       if (state == READ_SELECT) begin
-        general_late  <= general_word;
-        port_late     <= port_word;
-        general_group <= op_addr[23:5] == '0;
-        port_group    <= op_addr[23:6] == '0 && op_addr[5];
         read_from_map <= op_map;
         read_busy     <= busy[op_port];
         read_port     <= op_port;
       end
-      if (state == READ_DATA)
-        select_word <= general_group ? general_late : port_group ? port_late : '0;
     end
 
   // held read data and handshake, cleared by the device reset only
