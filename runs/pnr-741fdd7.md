@@ -14,7 +14,7 @@ release checks.
 | capture, lowest of four | 204.8 | 452.9 | 453.3 | | 366.6 | 354.1 | | 369.7 | |
 | sck | 50.0 | 165.6 | 184.6 | | 178.1 | 162.3 | | 159.2 | |
 | worst setup slack (ns) | | 1.230 | 1.747 | | 0.615 | −0.124 | | 0.265 | |
-| SA placement / routing (s) | | 742 / 1,211 | / 1,498 | | / 1,351 | / 1,603 | | / 1,357 | |
+| SA placement / routing (s) | | 742 / 1,211 | 816 / 1,498 | | 779 / 1,351 | 548 / 1,603 | | 1,001 / 1,357 | |
 
 No routed run reported a hold violation, and the crossing check passed on every
 routed run. Speed 8 met every clock on seeds 1, 2 and 4, and speed 7 on seed 3. The
