@@ -149,7 +149,7 @@ Routed bounds
 
 The table gives, for every pair of domains, the longest routed path that nextpnr
 reports between them, clock to output and setup included, on the place and route of
-commit ``1119b3d``. Columns name the speed grade and seed. The capture rows give the
+commit ``741fdd7``. Columns name the speed grade and seed. The capture rows give the
 worst of the four ports. Because the figure is the longest path of the pair, it bounds
 every crossing of that pair, not only the path it names. The figures come from
 ``flow/check_crossings.py``, except the lane to edge clock row, which nextpnr reports
@@ -157,19 +157,20 @@ as a path to an asynchronous endpoint (``Max delay`` line of its log) and which 
 check therefore does not see.
 
 =========  =========  ==================================  ======  ======  ======  ======  ======  =======
-From       To         Longest path on 8/1                 8/1     8/3     8/4     7/1     7/3     Bound
+From       To         Longest path on 8/1                 8/1     8/2     8/4     7/1     7/3     Bound
 =========  =========  ==================================  ======  ======  ======  ======  ======  =======
-capture    core       FIFO write pointer, port 1          3.033   1.646   2.297   2.791   1.709   9.766
-core       capture    port reset, port 1                  2.499   2.613   1.920   2.407   2.696   4.883
-core       lane       tracker and equalizer registers     1.415   2.517   2.731   1.528   2.327   13.021
-lane       core       gearing reset at an ODDRX2F         4.250   3.573   4.344   5.062   3.928   9.766
-sck        core       held host word to map write data    5.001   4.920   4.522   5.249   5.186   9.766
-core       sck        read data held for the SCK side     1.546   1.506   1.582   1.714   1.731   20.000
-lane       sck        device reset                        2.212   2.832   3.548   3.361   3.059   20.000
-lane       eclk       ECLKSYNCB STOP of bank 3            3.41    3.19    2.36    4.47    3.37    104.2
+capture    core       FIFO write pointer, port 1          1.668   1.668   1.620   1.824   1.571   9.766
+core       capture    DELAYF move, port 3                 2.388   2.271   2.024   2.594   2.194   4.883
+core       lane       symbol descriptor                   2.003   2.228   2.442   2.238   1.818   13.021
+lane       core       device reset                        4.168   6.577   6.540   3.983   3.810   9.766
+sck        core       held host word to map write data    4.862   4.565   4.539   4.891   5.811   9.766
+core       sck        read data held for the SCK side     1.713   1.489   1.546   1.812   1.815   20.000
+lane       sck        device reset                        4.151   5.068   4.667   4.519   3.578   20.000
+lane       eclk       CLKDIVF reset                       1.76    1.61    1.36    2.16    3.64    104.2
 =========  =========  ==================================  ======  ======  ======  ======  ======  =======
 
 All figures are in ns. Every run meets its bounds, and the check passed on all five.
+Run 7/1 misses its core clock target (101.1 MHz), but every path here meets its bound.
 The bound of the lane to edge clock row is the eight lane cycles between the release
 of the gearing reset and the fall of STOP. The SCK side has paths to both edges of
 SCK, and the table gives the longer.
