@@ -80,15 +80,15 @@ Parameter                           Value       Basis
 SCK frequency                       ≤ 50 MHz    requirement, and the read response under
                                                 `Reads`_
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
-IO and CS_N setup before SCK rise   ≥ 3.0 ns    derived below
+IO and CS_N setup before SCK rise   ≥ 4.0 ns    derived below
 IO hold after SCK rise              ≥ 1.1 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 3.0 ns setup
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 4.0 ns setup
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
 IO valid after SCK fall             ≤ 11.8 ns   derived below, read data
 IO held after SCK fall              ≥ 3.8 ns    derived below, read data
-IO released after CS_N rise         ≤ 12.3 ns   derived below, partly assumed
+IO released after CS_N rise         ≤ 13.6 ns   derived below, partly assumed
 ==================================  ==========  ===========================================
 
 Read data must be taken on the falling edge of SCK that ends the cycle, half a cycle
@@ -96,9 +96,10 @@ after the usual mode 0 point, whenever SCK runs above 33 MHz. A host that sample
 the rising edge has 10 ns from the fall at 50 MHz, and the read data needs 14.8 ns.
 
 The budget uses the routed figures of ``flow/interface_timing.py`` on the place and
-route of commit ``741fdd7`` (runs 8/1, 8/2, 8/4, 7/1 and 7/3, speed grade and seed).
-nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
-so those are assumed, as no public ECP5 figure for them was found.
+route of commit ``741fdd7`` (runs 8/1, 8/2, 8/4, 7/1, 7/3 and 7/4, speed grade and
+seed). Runs 8/3 and 7/2 were stopped before routing finished and were not read.
+nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK, so
+those are assumed, as no public ECP5 figure for them was found.
 
 .. list-table::
    :header-rows: 1
@@ -117,28 +118,28 @@ so those are assumed, as no public ECP5 figure for them was found.
      - 1.5 to 2.5 ns
      - assumed
    * - input pin to SCK flip-flop
-     - 1.912 to 3.974 ns
-     - routed, 7/3 at the first load and 7/1 through the command decode
+     - 1.912 to 4.921 ns
+     - routed, 7/3 at the first load and 7/4 through one LUT
    * - SCK fall to IO, read data
-     - ≤ 3.559 ns
-     - routed, 8/4, the IO flip-flop on the falling edge to the buffer
+     - ≤ 4.373 ns
+     - routed, 7/4, the IO flip-flop on the falling edge to the buffer
    * - SCK fall to IO, output enable
-     - ≤ 5.255 ns
-     - routed, 8/4, through the enable gate to the buffer's tristate input
+     - ≤ 5.288 ns
+     - routed, 7/4, through the enable gate to the buffer's tristate input
    * - IO and CS_N setup at the pins
-     - 3.0 ns
-     - derived, 1.0 + 3.974 − 2.0
+     - 4.0 ns
+     - derived, 1.0 + 4.921 − 2.0
    * - IO hold at the pins
      - 1.1 ns
      - derived, 4.0 − 1.0 − 1.912
    * - IO valid after SCK fall
      - 11.8 ns
-     - derived, 4.0 + 5.255 + 2.5 for the first nibble, whose enable comes last
-       (10.06 ns for the later nibbles)
+     - derived, 4.0 + 5.288 + 2.5 for the first nibble, whose enable comes last
+       (10.87 ns for the later nibbles)
    * - IO held after SCK fall
      - 3.8 ns
-     - derived, 2.0 + 0.395 (flip-flop clock to output, routed, speed 8) + 1.5, rounded
-       down
+     - derived, 2.0 + 0.395 + 1.5, rounded down, where 0.395 ns is the flip-flop clock
+       to output on speed 8 (routed)
    * - board delay, SCK out and IO back
      - 1.0 ns
      - assumed
@@ -152,12 +153,12 @@ so those are assumed, as no public ECP5 figure for them was found.
      - 5.2 ns setup, 2.8 ns hold margin
      - derived, 20 − 14.8 and 3.8 − 1.0, at 50 MHz
    * - IO released after CS_N rise
-     - 12.3 ns
-     - derived, 1.0 + 3.430 (routed, 8/4, CS_N to the clear of the enable) + 5.369
+     - 13.6 ns
+     - derived, 1.0 + 4.341 (routed, 7/4, CS_N to the clear of the enable) + 5.661
        + 2.5. nextpnr does not time the clear to the output, so it is assumed equal
-       to the routed enable path from SCK rise (8/4).
+       to the routed enable path from SCK rise (7/4).
 
-The SCK side reaches 159.1 MHz or more on every run (7/3), so its internal paths
+The SCK side reaches 146.2 MHz or more on every run (7/4), so its internal paths
 limit nothing. The 50 MHz limit comes from the read response time given under
 `Reads`_. The device reset ends with the gearing start of the clock and reset plan,
 at most 35 lane cycles (456 ns) after reset_n rises, or after the PLL locks again.
