@@ -156,24 +156,25 @@ every crossing of that pair, not only the path it names. The figures come from
 as a path to an asynchronous endpoint (``Max delay`` line of its log) and which the
 check therefore does not see.
 
-=========  =========  ==================================  ======  ======  ======  ======  ======  =======
-From       To         Longest path on 8/1                 8/1     8/2     8/4     7/1     7/3     Bound
-=========  =========  ==================================  ======  ======  ======  ======  ======  =======
-capture    core       FIFO write pointer, port 1          1.668   1.668   1.620   1.824   1.571   9.766
-core       capture    DELAYF move, port 3                 2.388   2.271   2.024   2.594   2.194   4.883
-core       lane       symbol descriptor                   2.003   2.228   2.442   2.238   1.818   13.021
-lane       core       device reset                        4.168   6.577   6.540   3.983   3.810   9.766
-sck        core       held host word to map write data    4.862   4.565   4.539   4.891   5.811   9.766
-core       sck        read data held for the SCK side     1.713   1.489   1.546   1.812   1.815   20.000
-lane       sck        device reset                        4.151   5.068   4.667   4.519   3.578   20.000
-lane       eclk       CLKDIVF reset                       1.76    1.61    1.36    2.16    3.64    104.2
-=========  =========  ==================================  ======  ======  ======  ======  ======  =======
+=========  =========  ==================================  ======  ======  ======  ======  ======  ======  =======
+From       To         Longest path on 8/1                 8/1     8/2     8/4     7/1     7/3     7/4     Bound
+=========  =========  ==================================  ======  ======  ======  ======  ======  ======  =======
+capture    core       FIFO write pointer, port 1          1.668   1.668   1.620   1.824   1.571   1.830   9.766
+core       capture    DELAYF move, port 3                 2.388   2.271   2.024   2.594   2.194   2.435   4.883
+core       lane       symbol descriptor                   2.003   2.228   2.442   2.238   1.818   2.841   13.021
+lane       core       device reset                        4.168   6.577   6.540   3.983   3.810   7.138   9.766
+sck        core       held host word to map write data    4.862   4.565   4.539   4.891   5.811   5.376   9.766
+core       sck        read data held for the SCK side     1.713   1.489   1.546   1.812   1.815   1.783   20.000
+lane       sck        device reset                        4.151   5.068   4.667   4.519   3.578   5.348   20.000
+lane       eclk       CLKDIVF reset                       1.76    1.61    1.36    2.16    3.64    1.57    104.2
+=========  =========  ==================================  ======  ======  ======  ======  ======  ======  =======
 
-All figures are in ns. Every run meets its bounds, and the check passed on all five.
-Run 7/1 misses its core clock target (101.1 MHz), but every path here meets its bound.
-The bound of the lane to edge clock row is the eight lane cycles between the release
-of the gearing reset and the fall of STOP. The SCK side has paths to both edges of
-SCK, and the table gives the longer.
+All figures are in ns. Every run meets its bounds, and the check passed on all six.
+Runs 7/1 and 7/4 miss their core clock target (101.1 and 93.9 MHz), but every path
+here meets its bound. Runs 8/3 and 7/2 were stopped before routing finished and were
+not read. The bound of the lane to edge clock row is the eight lane cycles between the
+release of the gearing reset and the fall of STOP. The SCK side has paths to both
+edges of SCK, and the table gives the longer.
 
 The crossings through dual-clock block RAM (reorder buffer bins and map entries,
 core to lane) have no fabric path between the clocks. Their write and read are kept
