@@ -169,10 +169,10 @@ lane unit out of context.
    IDDRX1F setup and hold and its highest X1 rate, the skew between banks 2 and 3, the
    I/O buffer delays, the SCK clock tree delay and the digitizer and decoder figures
    are assumed in the interface budgets, because no public figure was found. With
-   them, host read data is valid 10.9 ns after the SCK fall, so above 35 MHz the host
-   must take read data on the falling edge of SCK (interface manual, Host port,
-   Timing). Driving IO and its enable from registers in the I/O cells would remove up
-   to 4.4 ns of routing from that figure.
+   them, host read data is valid 11.8 ns after the SCK fall (`741fdd7`, speed 7
+   seed 4), so above 33 MHz the host must take read data on the falling edge of SCK
+   (interface manual, Host port, Timing). Driving IO and its enable from registers in
+   the I/O cells would remove up to 5.3 ns of routing from that figure.
 8. **LVDS25 is written as LVDS.** nextpnr knows no `LVDS25` type and its bitstream
    writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
    LVDS.

@@ -9,12 +9,12 @@ release checks.
 
 | Clock | Target (MHz) | 8/1 | 8/2 | 8/3 | 8/4 | 7/1 | 7/2 | 7/3 | 7/4 |
 |---|---|---|---|---|---|---|---|---|---|
-| core | 102.4 | 117.18 | 124.73 | stopped | 109.30 | 101.13 | stopped | 105.27 | see below |
-| lane | 76.8 | 124.18 | 90.11 | | 91.57 | 104.69 | | 80.34 | |
-| capture, lowest of four | 204.8 | 452.9 | 453.3 | | 366.6 | 354.1 | | 369.7 | |
-| sck | 50.0 | 165.6 | 184.6 | | 178.1 | 162.3 | | 159.2 | |
-| worst setup slack (ns) | | 1.230 | 1.747 | | 0.615 | −0.124 | | 0.265 | |
-| SA placement / routing (s) | | 742 / 1,211 | 816 / 1,498 | | 779 / 1,351 | 548 / 1,603 | | 1,001 / 1,357 | |
+| core | 102.4 | 117.18 | 124.73 | stopped | 109.30 | 101.13 | stopped | 105.27 | 93.91 |
+| lane | 76.8 | 124.18 | 90.11 | | 91.57 | 104.69 | | 80.34 | 80.10 |
+| capture, lowest of four | 204.8 | 452.9 | 453.3 | | 366.6 | 354.1 | | 369.7 | 348.0 |
+| sck | 50.0 | 165.6 | 184.6 | | 178.1 | 162.3 | | 159.2 | 146.2 |
+| worst setup slack (ns) | | 1.230 | 1.747 | | 0.615 | −0.124 | | 0.265 | −0.884 |
+| SA placement / routing (s) | | 742 / 1,211 | 816 / 1,498 | | 779 / 1,351 | 548 / 1,603 | | 1,001 / 1,357 | 875 / 2,671 |
 
 No routed run reported a hold violation, and the crossing check passed on every
 routed run. Speed 8 met every clock on seeds 1, 2 and 4, and speed 7 on seed 3. The
@@ -22,8 +22,10 @@ device holds 60,811 TRELLIS_COMB (73 %), 52,765 TRELLIS_FF (63 %), 172 DP16KD (8
 and 96 MULT18X18D, against 62,804, 65,895 and 152 at `1119b3d`. Every run was placed.
 Speed 8 seed 3 and speed 7 seed 2 were stopped while routing, after about 2,100 s of
 the router with 221,000 and 208,000 arcs left and overuse no longer falling, to give
-their cores to the next commit. Speed 7 seed 4 was still routing when this record was
-written, with 19,000 arcs left.
+their cores to the next commit. Speed 7 seed 4 missed the core clock (93.91 MHz) on
+port 3's window start comparison, whose logic the placer put mid-die: 9.15 ns of the
+10.65 ns path is routing, from the window input at (9,85) to (55,56) and back to
+(19,85).
 
 Speed 7 seed 1, the committed seed, missed the core clock by 0.124 ns on the host's
 read return:
