@@ -89,25 +89,7 @@ module symbol_window
   logic        first_sample;
   logic        clean_start, clean_sample, clean_lost;
 
-  // the start comparison is made on the next values of the count and the start, so the
-  // decision of the first sample takes a registered flag
-  logic at_start;
-
-  assign first_sample = in_valid && count_valid && !strobe_pending && at_start;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) at_start <= 1'b0;
-    else begin
-      logic [11:0] index_next;
-      logic [8:0]  start_next;
-      index_next = next_index;
-      if (in_valid) begin
-        if (strobe_pending)        index_next = 12'd1;
-        else if (next_index != '1) index_next = next_index + 1'b1;
-      end
-      start_next = in_strobe ? 9'(WINDOW_BASE) + 9'(in_offset) : window_start;
-      at_start <= index_next == 12'(start_next);
-    end
+  assign first_sample = in_valid && count_valid && !strobe_pending && next_index == 12'(window_start);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

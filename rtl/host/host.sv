@@ -605,8 +605,6 @@ module host
   logic       read_busy;
   logic [1:0] read_port;
 
-  // READ_DATA always follows READ_SELECT and READ_RETURN follows READ_DATA, so the two
-  // mux stages load in every cycle and need no enable across their 98 flops
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       general_late  <= '0;
@@ -618,16 +616,17 @@ module host
       read_busy     <= 1'b0;
       read_port     <= '0;
     end else begin
-      general_late  <= general_word;
-      port_late     <= port_word;
-      general_group <= op_addr[23:5] == '0;
-      port_group    <= op_addr[23:6] == '0 && op_addr[5];
-      select_word   <= general_group ? general_late : port_group ? port_late : '0;
       if (state == READ_SELECT) begin
+        general_late  <= general_word;
+        port_late     <= port_word;
+        general_group <= op_addr[23:5] == '0;
+        port_group    <= op_addr[23:6] == '0 && op_addr[5];
         read_from_map <= op_map;
         read_busy     <= busy[op_port];
         read_port     <= op_port;
       end
+      if (state == READ_DATA)
+        select_word <= general_group ? general_late : port_group ? port_late : '0;
     end
 
   // held read data and handshake, cleared by the device reset only
@@ -649,35 +648,17 @@ module host
       end
     end
 
-  // the negated snapshot is taken from the held read data a cycle after the return, so
-  // the read mux does not run into its adder; the commit of that word comes with the
-  // next request of the burst, at least three core cycles after the return
-  logic returned;
-
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      returned         <= 1'b0;
       snapshot_valid   <= 1'b0;
       snapshot_counter <= '0;
       snapshot_fall    <= '0;
       snapshot_rise    <= '0;
-    end else begin
-      returned <= state == READ_RETURN;
-      if (state == READ_RETURN)
-        {snapshot_valid, snapshot_counter} <= counter_of(op_addr);
-      else if (commit_now)
-        snapshot_valid <= 1'b0;
-      if (returned) begin
-        snapshot_fall <= 16'd0 - read_data[15:0];
-        snapshot_rise <= 16'd1 - read_data[15:0];
-      end
-    end
-
-`ifndef SYNTHESIS
-  always @(posedge core_clk)
-    if (!core_rst && returned)
-      assert (!(start_read && read_commit) && commit_select == '0)
-        else $error("counter commit in the cycle after a read return, before its snapshot");
-`endif
+    end else if (state == READ_RETURN) begin
+      {snapshot_valid, snapshot_counter} <= counter_of(op_addr);
+      snapshot_fall                      <= 16'd0 - return_word[15:0];
+      snapshot_rise                      <= 16'd1 - return_word[15:0];
+    end else if (commit_now)
+      snapshot_valid <= 1'b0;
 
 endmodule
