@@ -80,31 +80,32 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 ## Status
 
-The figures below come from the runs in `runs/`, each of which names its commit:
-`63669af` for the statistics, `4b7df9a` (the head's RTL) for the top-level cases,
-coverage, the four-state and gate-level runs and CI, `1119b3d`, whose RTL is the
-head's, for the place and route that met every clock on three seeds, `3e1636e` for the
-place and route of the withdrawn speed 7 changes, and `8015865` and `9455370` for the
-lane unit out of context.
+Release 1.0 is commit `741fdd7`. Every figure below comes from its release run
+(`runs/release-1.0.md`), made from a clean clone of that commit, unless a row names
+another run. The head's sources are those of `741fdd7`, and the commits after it
+changed documents and run records only, or were withdrawn.
 
-| Area | State | Source |
+| Area | State at `741fdd7` | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans | written | `doc/` |
-| Fixed-point model, bit-exact at every unit boundary | done | `model/`, `tests/model` |
-| Ingress statistics | false flags 0.39 % and MER loss 0.017 dB met; flag latency and release missed (see below) | `runs/model-statistics.md` |
-| Word widths | frozen, fixed-point MER 31.04 dB against 31.10 dB in floating point | specification, Word widths |
-| Whole main path at full size, four ports | built, bit-exact with the model on every top-level case | `runs/tb-cases.md` |
-| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact at `b133174`, 5.40 Gb/s payload and 5.41 Gb/s with headers of the 6.55 Gb/s link, FIFO high water 882 of 2,048, strobe-to-header 8,713 cycles on all 400 frames | `runs/tb-full-length.md` |
-| Line coverage of `rtl/` by the top-level cases | 96.1 % at `4b7df9a` (bar 90 %) | `runs/tb-cases.md` |
-| Four-state run after reset | no unknown control output at `4b7df9a` | `make tb-x` |
-| Gate-level smoke test on the synthesized netlist | passes at `4b7df9a`, every link word of three symbols equal to the RTL run | `make gate` |
-| Planted faults | 5 of 5 active rows caught, one row removed with its logic | `flow/faults/table.tsv` |
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33 | `doc/` |
+| Fixed-point model, bit-exact at every unit boundary | done, with hot-cluster tracks | `model/`, `tests/model` |
+| Ingress statistics (seeds 1 to 5, five scenarios) | false flags 0.573 % and MER loss 0.017 dB met, flag latency (2 of 8,504 late) and release (1 of 4,159 late) missed | `runs/model-statistics.md` |
+| Word widths | frozen, every MER and largest value unchanged with the tracks | specification, Word widths |
+| Top-level cases, four ports at full size | all 14 review cases and the late variant bit-exact, strobe-to-header 8,713 core cycles | `runs/tb-cases.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, strobe-to-header 8,713 cycles on all 400 frames | `runs/tb-full-length.md`, `runs/release-1.0.md` |
+| Line coverage of `rtl/` by the top-level cases | 97.5 % (bar 90 %) | `runs/release-1.0.md` |
+| Four-state run after reset | no unknown control output | `runs/release-1.0.md` |
+| Gate-level smoke test on the synthesized netlist | passes, 0 of 6,912 words per group differ from the RTL run | `runs/release-1.0.md` |
+| Planted faults | 5 of 5 active rows caught | `flow/faults/table.tsv` |
 | Pins and standards | every port placed and checked against the Trellis database | `doc/pins.rst` |
-| Place and route, speed 8 | every clock met on the committed seed 1 and on seeds 3 and 4 at `1119b3d`, whose RTL is the head's (core 107.4, 117.4 and 110.1 MHz, lane 89.4 MHz or more, worst slack 0.455 ns or more, no hold violation), seed 2 not placed; this is the release bar | `runs/pnr-1119b3d.md` |
-| Place and route, speed 7 | not closed: core 92.5 and 94.1 MHz, lane 87.8 and 91.5 MHz at `1119b3d` (seeds 1 and 3) | `runs/pnr-1119b3d.md`, `runs/pnr-3e1636e.md` |
-| Clock crossings | listed and bounded in the routed delays on speed 8 seeds 1, 3 and 4 and speed 7 seeds 1 and 3 at `1119b3d` | `doc/clocks.rst`, `runs/interfaces-1119b3d.md` |
-| Interface timing budgets | written for every external interface, routed figures of `1119b3d`, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
-| Bitstream | packs with ecppack on speed 8 seeds 1, 3 and 4 of `1119b3d` | `runs/pnr-1119b3d.md` |
+| Lane unit out of context | lane clock 131.8 and 117.3 MHz, core clock 238.6 and 201.2 MHz on speeds 8 and 7, above the bars of 102.4 and 136.5 MHz | `runs/ooc-units.md` |
+| Device | 60,811 TRELLIS_COMB (73 %), 52,765 TRELLIS_FF (63 %), 172 DP16KD, 96 MULT18X18D | `runs/pnr-741fdd7.md` |
+| Place and route, speed 8 | every clock met, hold included, on the committed seed 1 (core 117.2 MHz, worst slack 1.230 ns) and on seeds 2 and 4; seed 3 stopped while routing | `runs/pnr-741fdd7.md` |
+| Place and route, speed 7 | not closed: every clock met on seed 3 only (core 105.3 MHz), the committed seed 1 misses the core clock by 0.124 ns (101.1 MHz), seed 4 reaches 93.9 MHz, seed 2 stopped while routing | `runs/pnr-741fdd7.md`, `runs/pnr-8db3be5.md` |
+| Clock crossings | listed, synchronized, and bounded in the routed delays of six runs | `doc/clocks.rst`, `runs/interfaces-741fdd7.md` |
+| Interface timing budgets | written for every external interface, routed figures of six runs, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
+| Bitstream | packs on every routed run | `runs/release-1.0.md` |
+| CI from a clean checkout | see `runs/ci-clean-checkout.md` | |
 | Host ingress report every 16 symbols | not built | |
 
 
@@ -137,31 +138,34 @@ lane unit out of context.
    the hot threshold too (`runs/model-statistics.md`). Against the last impaired
    symbol instead of the end of the ingress, 30 of 4,235 are late, 29 of them
    subcarriers that still carry 10 to 14 dB of ingress.
-3. **Speed 8 has little placement margin.** At `1119b3d` seed 2 could not be placed
-   on either grade, because the static placer's legaliser must pack 78 % of the
-   flip-flops with compatible clocks, clock-enables and resets. Commit `3e1636e` added
-   registers and lane timing changes for speed 7 (flip-flops 79 %), and on it no seed
-   met every clock at speed 8: single flops were put far from every cell they connect
-   to, one router run did not converge and one seed was not placed. Those changes were
-   withdrawn at `4b7df9a`. Any growth of the design must come with a lower flip-flop
-   count, starting with the lanes' snapshot between the two trimmed-mean passes
-   (about 12,000 flip-flops). A region constraint for the capture logic, tried
-   against a capture flop placed mid-die on one speed 7 run, made the legalisation
-   too slow to finish and is not used (Floorplan, Known placement hazards).
-4. **Speed grade 7 not closed.** At `1119b3d` the core clock reached 92.5 and 94.1 MHz
-   and the lane clock 87.8 and 91.5 MHz (seeds 1 and 3) against 102.4 and 76.8 MHz;
-   seed 2 was not placed and seed 4 was stopped while routing. The core paths were the
-   host's read mux decode and an FFT delay-line RAM read, each placed across the die,
-   and the lane unit alone reaches 98.5 MHz on speed 7 against its bar of 102.4 MHz.
-   The withdrawn changes of `3e1636e` met the lane clock on every routed seed (90.2 and
-   103.9 MHz) and the lane bar out of context (107.5 MHz or more), and they wait for
-   the lower flip-flop count of known issue 3.
-5. **Lane larger than estimated.** The four lanes take 42,591 TRELLIS_COMB and
-   51,435 flip-flops out of context against 34,400 LUTs estimated, because the
-   reference over the 16 nearest measured indices on each side needs a list of 33
-   candidates, two trimmed-mean passes per lane and a snapshot carried between them.
-   The whole device uses 75 % of its LUT positions and 78 % of its flip-flops
-   (`1119b3d`).
+3. **Not every seed routes.** At `741fdd7` speed 8 seed 3 and speed 7 seed 2 were
+   stopped after about 2,100 s of routing with more than 200,000 arcs left and the
+   overuse no longer falling, and at `8db3be5` six of eight runs behaved the same way.
+   The device is at 73 % of its LUT positions, and the static placer leaves some seeds
+   with more demand in the middle of the die than the router can resolve. Every run
+   was placed. The requirement that all four seeds of each grade are placed, routed and
+   reported is therefore not met.
+4. **Speed grade 7 not closed after three attempts.** The best run, `741fdd7`, met
+   every clock on seed 3 (core 105.3 MHz) but not on the committed seed 1, which missed
+   the core clock by 0.124 ns (101.1 MHz) on the host's read return, placed across the
+   die from the map RAMs by the left edge. Seed 4 reached 93.9 MHz on port 3's window
+   start comparison, placed mid-die. The attempts were `1119b3d` (92.5 and 94.1 MHz,
+   limited by the host read mux and an FFT delay line, both fixed since),
+   `741fdd7` after the lane rebuild, and `8db3be5`, whose host and window changes met
+   speed 8 seed 2 but missed speed 7 seed 2 (95.9 MHz) on a symbol buffer block RAM
+   placed at the far edge from its port and its FFT, while six runs did not converge
+   in routing; those changes were withdrawn. What limits speed 7 is the distance the
+   placer puts between block RAMs or the host's read logic and the logic they feed,
+   with a block RAM clock to output of 5.05 ns. A fabric register on the symbol
+   buffer's read data and the lane unit's margin (117.3 MHz against 102.4 MHz out of
+   context) are the starting points of a fourth attempt.
+5. **LUT positions above the aim.** The lanes were rebuilt to 37,760 flip-flops and
+   36,604 LUT positions (from 51,435 and 38,765, lane unit notes, Resources by group),
+   which brought the device to 63 % of its flip-flops, under the aim of 65 %, and to
+   73 % of its LUT positions, above the aim of 70 %. The requirements estimate 34,400
+   LUTs for the estimator, tracker and equalizer of the four lanes. The largest lane
+   groups left are the pipeline delays of the bin and the control fields and the
+   second pass of the trimmed mean over 33 candidates.
 6. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
    that symbol's header already sent as valid, and its frame is cut short by the next
    header. The specification states this, and the scheduler unit testbench covers it.
@@ -189,3 +193,14 @@ lane unit out of context.
     failures (strict, so CI fails once they pass). No rule tried meets both this and
     the flag latency of the statistics run (design review DR-32). Without tracks the
     same map gives 0.68 to 0.87 %, close to the 1 % target.
+13. **Checks with known blind spots.** The full-length run's payload check cannot
+    fail on a well-formed frame, because the slots of a frame fill the link exactly,
+    and its index-order check compares pilot flags, so a swap of two data words shows
+    only in the model comparison. The crossing check bounds each pair of clock
+    domains by its longest path rather than each crossing. The state-write delay of
+    109 lane cycles comes from the RTL's stage constants and was probed only at the
+    earlier 108 (DR-31).
+14. **Not checked.** A digitizer DC offset that is hot at the DC bin in every symbol
+    would flag the six subcarriers around it through the hot spread in every symbol;
+    no case or statistic covers it. The interface manual does not state the fixed
+    latency of the output cells, which the specification refers to.
