@@ -191,3 +191,12 @@ lead below A_ON carries H - 1 (trial copy), all scenarios
 | the same, and an unused tone leads only when hot (trial copy) | 0.92 to 1.08 % | 9 | 1 | 0.484 % |
 
 Keeping unused tones from leading below A_ON is not enough, because the pilots next to a run are measured against a reference drawn mostly from unused tones, whose measurements lack the error of a store. Those pilots sit 454 above R on average against 204 for the unused tones, and they reach R + A_TRACK with probability 0.26 and A_ON with probability 0.003. A decaying count brings the runs close to the target but gives back seven of the late onsets that the tracks removed. No rule was adopted. The false-flag figure of the map is 0.68 to 0.87 % even without tracks, so the hot spread alone leaves little margin on it. The lane RTL, other maps with runs of unused tones and other ports were not run.
+
+## Release run at commit 741fdd7
+
+`make stats` in the release run of `741fdd7`, whose track count also keeps its own
+count less one against a weaker lead nearby (DR-33), gave the figures of `148ecc4`
+unchanged: 2 of 8,504 onsets late, 1 of 4,159 ends late (34 of 4,235 against the last
+impaired symbol), false flags 0.573 % of 27,103,470 clean subcarrier-symbols and an
+MER loss of 0.017 dB. The command exits with 1, because the flag latency and release
+targets are missed.

@@ -221,3 +221,15 @@ a read served in the first cycle after the port reset still sees IN_RESET. The c
 stay, because they carry the read mux's speed 7 timing, and the interface manual
 (Resets, port reset) now states the one-cycle lag and this outcome. The case expects
 `0x09`, and it passes at the commit that makes both changes.
+
+## Release run at commit 741fdd7
+
+The release run of `741fdd7` (release record) ran every top-level case from a clean
+clone, after the lane rebuild, the hot-cluster tracks and the host status copies.
+`tb_ci`, all 13 review and top-level cases of the release list and the late lane-start
+variant of tb_dr11 passed, each bit-exact with the model, with a strobe-to-header
+count of 8,713 core cycles on every symbol. `tb_full` passed with the figures of the
+full-length record. Line coverage over the 14 cases was 1,952 of 2,003 lines of
+`rtl/` (97.5 %). The lowest files were `scheduler.sv` (90.2 %), `lane_fifo.sv`
+(91.2 %), `host.sv` (95.5 %) and `port_deframer.sv` (95.9 %). The four-state run and
+the gate-level smoke test passed.
