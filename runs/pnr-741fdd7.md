@@ -53,6 +53,8 @@ are in the record of that commit.
 
 ![placement, speed 8 seed 1](pnr-741fdd7-speed8-seed1.png)
 
+![placement, speed 7 seed 1](pnr-741fdd7-speed7-seed1.png)
+
 Colours: ports 0 to 3 red, orange, yellow and lime at the left edge, FFT 0 green, FFT 1
 cyan, lanes blue, framer purple, host magenta.
 
