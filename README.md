@@ -52,9 +52,8 @@ cell-model tests, the top-level testbench on the short CI case (bit-exact agains
 model, with a planted mismatch that must be caught), synthesis of the whole design
 with `synth_ecp5 -nowidelut`, the pin check, packing for `--85k --package CABGA756`,
 the flow checks on their bad inputs and the planted-fault run. `.ci/run` installs
-pytest, NumPy and docutils with pip and runs `make ci`. It took 11 min 34 s at
-`4b7df9a` in a clean checkout with an empty HOME, on a machine busy with other
-runs (`runs/ci-clean-checkout.md`).
+pytest, NumPy and docutils with pip and runs `make ci`. It took 11 min 18 s at
+`a8b1d05` in a clean checkout with an empty HOME (`runs/ci-clean-checkout.md`).
 
 The full-size work runs outside CI from a clean checkout:
 
@@ -105,7 +104,7 @@ changed documents and run records only, or were withdrawn.
 | Clock crossings | listed, synchronized, and bounded in the routed delays of six runs | `doc/clocks.rst`, `runs/interfaces-741fdd7.md` |
 | Interface timing budgets | written for every external interface, routed figures of six runs, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
 | Bitstream | packs on every routed run | `runs/release-1.0.md` |
-| CI from a clean checkout | see `runs/ci-clean-checkout.md` | |
+| CI from a clean checkout | passes in 11 min 18 s at `a8b1d05`, whose sources are those of `741fdd7` | `runs/ci-clean-checkout.md` |
 | Host ingress report every 16 symbols | not built | |
 
 

@@ -22,3 +22,18 @@ planted unreset register is still caught.
 Both passing runs ran on a machine busy with place and route, so the times are upper
 figures. In the passing runs the planted-fault step took about 1.5 minutes, synthesis
 about 6 minutes and the top-level CI case 17 s of simulation.
+
+## Run at commit a8b1d05
+
+`.ci/run` ran in a fresh clone of `a8b1d05` (the sources of release 1.0 at `741fdd7`,
+with later documents and records) with an empty HOME, on an otherwise idle machine:
+
+```
+HOME=/var/cache/cihome3 bash .ci/run
+...
+ci: every check passed
+```
+
+It passed in 678 s (11 min 18 s), with the lane unit testbench's directed reference
+case and the model tests of the tracks included (63 passed, 2 strict expected failures
+of DR-32).
