@@ -141,9 +141,11 @@ changed documents and run records only, or were withdrawn.
    stopped after about 2,100 s of routing with more than 200,000 arcs left and the
    overuse no longer falling, and at `8db3be5` six of eight runs behaved the same way.
    The device is at 73 % of its LUT positions, and the static placer leaves some seeds
-   with more demand in the middle of the die than the router can resolve. Every run
-   was placed. The requirement that all four seeds of each grade are placed, routed and
-   reported is therefore not met.
+   with more demand than the router can resolve. Every run was placed. The router
+   prints no per-net figure before it finishes, and the runs were stopped, so the
+   congested nets were not identified, and no fix for them was tried. The requirement
+   that all four seeds of each grade are placed, routed and reported is therefore not
+   met.
 4. **Speed grade 7 not closed after three attempts.** The best run, `741fdd7`, met
    every clock on seed 3 (core 105.3 MHz) but not on the committed seed 1, which missed
    the core clock by 0.124 ns (101.1 MHz) on the host's read return, placed across the
