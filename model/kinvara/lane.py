@@ -141,6 +141,26 @@ def reference(m, previous_flag, trim):
     return np.where(exists, m2 << 5, -1)
 
 
+def spread_and_track(update, m, r, old_f, old_h, params):
+    """Noise floor from the hot and leading measurements within SPREAD, -1 where none,
+    and the new track counts."""
+    hot = update & (m >= r + params.a_on)
+    tracked = old_h > 0
+    lead = update & ~old_f & (hot | (tracked & (m >= r + params.a_track)))
+    count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), old_h)
+    count = np.where(lead, count, -1)
+    source = np.where(hot | lead, m, -1)
+
+    nearby = source.copy()
+    carried = count.copy()
+    for offset in range(1, SPREAD + 1):
+        nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
+        nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
+        carried[offset:] = np.maximum(carried[offset:], count[:-offset])
+        carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
+    return nearby, np.maximum(carried, np.maximum(old_h - 1, 0))
+
+
 def equalize(y_re, y_im, g_re, g_im, t, tv, params):
     l_g = lg(g_re * g_re + g_im * g_im) - STORE_LOG
     q = l_g - (t + params.noise_bias)
@@ -228,24 +248,9 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.tv = old.tv | update
     state.f = flag
 
-    # hot measurements and the tracks they start or carry on
-    hot = update & (m >= r + params.a_on)
-    tracked = old.h > 0
-    lead = update & ~old.f & (hot | (tracked & (m >= r + params.a_track)))
-    count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), old.h)
-    count = np.where(lead, count, -1)
-    source = np.where(hot | lead, m, -1)
-
-    # spread to the neighbours
-    nearby = source.copy()
-    carried = count.copy()
-    for offset in range(1, SPREAD + 1):
-        nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
-        nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
-        carried[offset:] = np.maximum(carried[offset:], count[:-offset])
-        carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
+    # hot measurements, the tracks they start or carry on, and their spread
+    nearby, state.h = spread_and_track(update, m, r, old.f, old.h, params)
     shown = flag | (nearby >= 0)
-    state.h = np.maximum(carried, np.maximum(old.h - 1, 0))
 
     # channel store
     z_re = sat(2 * (y_re * s_re + y_im * s_im), 18)

@@ -159,20 +159,7 @@ class FloatLane:
         self.g = np.where(pilot & release & use_int, g_int, g)
         self.gv = self.gv | load
 
-        hot = update & (m >= r + params.a_on)
-        tracked = self.h > 0
-        lead = update & ~self.f & (hot | (tracked & (m >= r + params.a_track)))
-        count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), self.h)
-        count = np.where(lead, count, -1)
-        source = np.where(hot | lead, m, -1.0)
-        nearby = source.copy()
-        carried = count.copy()
-        for offset in range(1, lane.SPREAD + 1):
-            nearby[offset:] = np.maximum(nearby[offset:], source[:-offset])
-            nearby[:-offset] = np.maximum(nearby[:-offset], source[offset:])
-            carried[offset:] = np.maximum(carried[offset:], count[:-offset])
-            carried[:-offset] = np.maximum(carried[:-offset], count[offset:])
-        self.h = np.maximum(carried, np.maximum(self.h - 1, 0))
+        nearby, self.h = lane.spread_and_track(update, m, r, self.f, self.h, params)
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)

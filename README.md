@@ -81,8 +81,10 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 Release 1.0 is commit `741fdd7`. Every figure below comes from its release run
 (`runs/release-1.0.md`), made from a clean clone of that commit, unless a row names
-another run. The head's sources are those of `741fdd7`, and the commits after it
-changed documents and run records only, or were withdrawn.
+another run. The head's RTL, testbenches, cases and flow are those of `741fdd7`. The
+commits after it changed documents and run records, or were withdrawn, except one that
+moved the lane model's track and spread rule into a function that the statistics'
+floating-point lane shares, with unchanged results.
 
 | Area | State at `741fdd7` | Source |
 |---|---|---|

@@ -1,9 +1,12 @@
 # Release 1.0, commit 741fdd7
 
-Release 1.0 is commit `741fdd7`. Its RTL, testbenches, cases, model and flow are
-those of the head at the time of writing, whose later commits changed only documents
-and run records (and withdrew the RTL changes tried after it, see the record of
-`8db3be5`).
+Release 1.0 is commit `741fdd7`. Its RTL, testbenches, cases and flow are those of
+the head at the time of writing, whose later commits changed documents and run
+records, withdrew the RTL changes tried after it (record of `8db3be5`), and moved the
+lane model's track and spread rule into one function that the statistics'
+floating-point lane also calls. That move left the model tests, the lane testbench,
+`tb_ci` and a statistics run of stats_fast with seed 1 (with and without `--widths`)
+unchanged.
 
 ## How it was run
 
