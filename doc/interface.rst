@@ -227,7 +227,7 @@ core reset.
 Address                    Name                 Access  Reset       Content
 =========================  ===================  ======  ==========  ================================
 0x000000                   ID                   R       0x4B4E5641  device identifier
-0x000001                   VERSION              R       0x00010000  register map version 1.0
+0x000001                   VERSION              R       0x00010001  register map version 1.1
 0x000002                   STATUS               R       \-          live status
 0x000003                   SYMBOL_INDEX         R       0           descriptor of the last decision
 0x000004                   STROBE_MISSING       RC      0           missing strobes
@@ -235,12 +235,14 @@ Address                    Name                 Access  Reset       Content
 0x000006                   HOST_ERROR           W1C     0           host port errors
 0x000007                   STROBE_RELOCK        RC      0           flywheel relocks
 0x000008                   DESIGN_ERROR         W1C     0           internal schedule errors
+0x000009                   REPORT_STATUS        R       0           last complete ingress report
 0x000010                   A_ON                 RW      4,300       tracker threshold, Q6.10
 0x000011                   A_OFF                RW      3,800       release threshold, Q6.10
 0x000012                   K_SHIFT              RW      0x00000003  forgetting shifts
 0x000013                   TRIM                 RW      64          reference trim, Q6.5
 0x000014                   NOISE_BIAS           RW      853         noise bias, Q6.10
 0x000015                   LLR_OFFSET           RW      2,048       LLR scale offset
+0x000016                   REPORT_MIN           RW      4           report threshold, symbols
 0x000018                   MAP_COMMIT           W       0           commit mask, reads pending mask
 0x000019                   MAP_STATUS           R       0x000000F0  bank, busy and pending bits
 0x00001A + *p*             ACTIVE_COUNT *p*     R       0           active entry counts
@@ -255,9 +257,12 @@ Address                    Name                 Access  Reset       Content
 0x000027 + 8\ *p*          FIFO_HIGH_WATER *p*  R       \-          lane output FIFO high water
 0x100000 + 0x10000\ *p*    MAP_ENTRY *p*, *i*   RW      kept        entry *i* of the inactive bank
 + *i*
+0x200000 + 0x100\ *p*      REPORT *p* *b* *w*   R       kept        word *w* of bank *b* of port
++ 0x80\ *b* + *w*                                                       *p*'s ingress report
 =========================  ===================  ======  ==========  ================================
 
-Port *p* runs from 0 to 3 and index *i* from 0 to 2,047.
+Port *p* runs from 0 to 3, index *i* from 0 to 2,047, bank *b* from 0 to 1 and word
+*w* from 0 to 127.
 
 Counters (the RC registers) are 16 bits wide, count up and stop at 65,535.
 
@@ -332,6 +337,11 @@ write applied before the pulse is taken at that decision and a later one at the
 next. The lanes never see a set of parameters that mixes writes from both sides of
 one decision.
 
+REPORT_MIN holds in bits 4:0 the smallest report count *C* at which an index is
+impaired. A written value of 0 is stored as 1, and one above 16 as 16, so the
+register reads 1 to 16. It is copied into the lane parameters like the six above, and
+the report uses the copy taken with the report symbol's descriptor.
+
 Map registers
 ~~~~~~~~~~~~~
 
@@ -375,6 +385,55 @@ ALIGN_TAPS holds the DELAYF tap of pair *d* in bits 7\ *d* + 6 to 7\ *d*. ALIGN_
 holds the bit offset of pair *d* in bits 3\ *d* + 2 to 3\ *d* and its slot delay in
 bits 2\ *d* + 13 to 2\ *d* + 12.
 
+
+Ingress report
+--------------
+
+Every 16 symbols each port writes an ingress report, whose words and rules are given
+in the specification's Ingress report section. The host reads it through the REPORT
+window and REPORT_STATUS.
+
+REPORT_STATUS
+~~~~~~~~~~~~~
+
+=======  ========  ================================================================
+Bits     Field     Meaning
+=======  ========  ================================================================
+11:0     SEQUENCE  sequence number *n* >> 4 of the last complete report, whose bank
+                   is SEQUENCE[0]
+16       BUSY      a report is being written
+17       READY     a report has completed since the core reset
+=======  ========  ================================================================
+
+BUSY is set within four core cycles of the report start toggle's arrival, before
+any word of the new report is written. It is cleared, SEQUENCE takes the new number
+and READY is set, all in one core cycle, after the last header of the four ports is
+written.
+
+Read procedure
+~~~~~~~~~~~~~~
+
+1. Read REPORT_STATUS. Go on only if READY is set and BUSY is clear, and take
+   *b* = SEQUENCE[0].
+2. For each port, read words 0 and 1 of bank *b*, then the 2·min(FOUND, 63) entry
+   words that follow. One burst per port is enough.
+3. Read REPORT_STATUS again. Keep the report only if it equals the first read.
+
+A report whose bank was being rewritten while it was read is always rejected in step
+3, because the rewrite sets BUSY before its first word and raises SEQUENCE after its
+last. A report that was complete when step 1 read it can be read for about 1.41 ms,
+until the report of two periods later starts. A report of the period in between
+also sets BUSY for about 28 µs, and a second read of REPORT_STATUS in that time
+rejects an intact report, which the host then reads again. The header's INDEX gives
+the report symbol, and INDEX >> 4 equals SEQUENCE.
+
+Reads of the REPORT window take the same read cycles as registers. The RAM output
+is registered beside the block RAM and again before the read mux, inside the four
+core cycles in which the core answers a request. Writes to the window are ignored
+and set HOST_ERROR.BAD_WRITE.
+
+At configuration every report word is 0. No reset clears the report RAMs, so READY
+tells whether the words belong to a report completed since the core reset.
 
 Map banks
 ---------
@@ -577,6 +636,27 @@ read during a core reset                    the not-ready word
 parameter write and decision                applies from the next decision at least four
                                             cycles after the write reaches the core
 host read and host write in the core        served one at a time, a pending read first
+report read and rewrite of its bank         the read returns a mix of the old and new
+                                            report, and the read procedure rejects it,
+                                            because REPORT_STATUS differs between its
+                                            two reads
+report read of the bank not being written   unaffected; the words are those of the
+                                            complete report
+REPORT_MIN write in mid-period              applies to the report of the first report
+                                            symbol whose decision comes at least four
+                                            cycles after the write reaches the core
+REPORT_MIN write during the report          the report being written keeps the value
+symbol's sweep                              taken with its descriptor; the write applies
+                                            from the next period's report
+report read in the first core cycle after   the not-ready word, as every read before
+the core reset                              the core is ready; afterwards REPORT_STATUS
+                                            reads 0 until the next report done, and the
+                                            report words are those left before the reset
+report read in the first core cycle after   the words as they stand; a port reset does not
+a port reset                                touch the report RAM or REPORT_STATUS
+report while a port is in reset             the port still writes its header and
+                                            entries; a report symbol marked invalid gives
+                                            FOUND 0 and COVERED 0
 device reset during a transaction           the transaction is abandoned; CS_N must be high
                                             when the reset ends, or the rest of the
                                             transaction is taken as a new one

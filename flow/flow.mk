@@ -19,7 +19,7 @@ TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
 STAMP     := $(PYTHON) flow/stamp.py
 
-.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing crossings interfaces placement \
+.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing crossings interfaces placement breakdown \
         sim-primitives flow-cases flow-checks FORCE
 .DELETE_ON_ERROR:
 
@@ -133,6 +133,21 @@ $(OOC)/routed.json: $(OOC)/inputs.sha256
 	test -s $(OOC)/clocks.sdc
 	nextpnr-ecp5 $(OOC_FLAGS) --json $(OOC)/$(UNIT).json --sdc $(OOC)/clocks.sdc --write $@ \
 	  --report $(OOC)/report.json -l $(OOC)/nextpnr.log
+
+# resources of the lanes by group and of the host unit, each synthesized alone
+BREAKDOWN        := $(BUILD)/breakdown
+BREAKDOWN_SYNTH   = read_slang -D SYNTHESIS --top $(1) $(CELLS_BB) $(RTL); \
+                    synth_ecp5 -top $(1) -nowidelut -json $(BREAKDOWN)/$(1).json
+
+breakdown: $(BREAKDOWN)/lane_top.json $(BREAKDOWN)/host.json
+	$(PYTHON) flow/lane_breakdown.py $(BREAKDOWN)/lane_top.json
+	$(PYTHON) flow/lane_breakdown.py --whole --top host $(BREAKDOWN)/host.json
+
+$(BREAKDOWN)/inputs.sha256: FORCE
+	@$(STAMP) $@ --text "$(call BREAKDOWN_SYNTH,lane_top) $(TOOLS)" $(RTL) $(TABLES)
+
+$(BREAKDOWN)/%.json: $(BREAKDOWN)/inputs.sha256
+	yosys -q -l $(BREAKDOWN)/$*.log -p "$(call BREAKDOWN_SYNTH,$*)"
 
 # checks run on the bad inputs kept in tests/cases; each must fail with its expected lines
 flow-cases:

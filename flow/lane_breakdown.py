@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flip-flops and LUTs of the lane unit by group, from a netlist of synth_ecp5.
+"""Flip-flops, LUTs and block RAM of the lane unit by group, from a netlist of synth_ecp5.
 
 Flip-flops are grouped by the name of the register they hold. A LUT, carry or
 distributed-RAM cell counts towards the group of the nearest flip-flop, block RAM or
@@ -42,6 +42,10 @@ GROUPS = [
     ("registers and table ports", r"params|index$|gain_log_address|wlog_address|exp_address"),
 ]
 
+# the lane groups of the ingress detector and noise tracker
+TRACKER = ["measurement", "measured list", "first trimmed-mean pass", "second trimmed-mean pass",
+           "hot spread", "tracker", "state RAM and clear sweep"]
+
 PATTERNS = [(name, re.compile(r"^(?:" + pattern + r")")) for name, pattern in GROUPS]
 LANE = re.compile(r"g_lane\[(\d)\]\.u_lane\.(.*)$")
 
@@ -70,6 +74,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="lane_top")
     parser.add_argument("--unmatched", action="store_true", help="list the register names left in other")
+    parser.add_argument("--whole", action="store_true", help="one line for the whole module, without groups")
     arguments = parser.parse_args()
 
     try:
@@ -97,8 +102,17 @@ def main():
                     if isinstance(bit, int):
                         readers[bit].append(cell_name)
 
+    cells = collections.Counter(cell["type"] for cell in module["cells"].values())
+    if arguments.whole:
+        positions = cells["LUT4"] + 2 * cells["CCU2C"] + 2 * cells["TRELLIS_DPR16X4"] + cells["PFUMX"]
+        print("| Module | TRELLIS_FF | LUT positions | DP16KD |")
+        print("|---|---|---|---|")
+        print(f"| {arguments.top} | {cells['TRELLIS_FF']:,} | {positions:,} | {cells['DP16KD']:,} |")
+        return
+
     sink_group = {}
     flops = collections.Counter()
+    blocks = collections.Counter()
     unmatched = collections.Counter()
     for cell_name, cell in module["cells"].items():
         kind = cell["type"]
@@ -112,6 +126,8 @@ def main():
             name = public.get(q, cell_name)
         group = group_of(name)
         sink_group[cell_name] = group
+        if kind == "DP16KD":
+            blocks[group] += 1
         if kind == "TRELLIS_FF":
             flops[group] += 1
             if group == "other" and arguments.unmatched:
@@ -150,23 +166,28 @@ def main():
 
     order = [name for name, _ in GROUPS] + ["other", "lane top", "reorder", "fifo", "tables"]
     total = collections.Counter()
-    print("| Group | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | LUT positions |")
-    print("|---|---|---|---|---|---|")
+    tracker = collections.Counter()
+    print("| Group | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | LUT positions | DP16KD |")
+    print("|---|---|---|---|---|---|---|")
     for group in order:
         counts = luts.get(group, collections.Counter())
         positions = counts["LUT4"] + 2 * counts["CCU2C"] + 2 * counts["TRELLIS_DPR16X4"] + counts["PFUMX"]
-        if not flops[group] and not positions:
+        if not flops[group] and not positions and not blocks[group]:
             continue
         print(f"| {group} | {flops[group]:,} | {counts['LUT4']:,} | {counts['CCU2C']:,} | "
-              f"{counts['TRELLIS_DPR16X4']:,} | {positions:,} |")
-        total["ff"] += flops[group]
-        total["lut"] += counts["LUT4"]
-        total["ccu"] += counts["CCU2C"]
-        total["dpr"] += counts["TRELLIS_DPR16X4"]
-        total["pos"] += positions
-    print(f"| total | {total['ff']:,} | {total['lut']:,} | {total['ccu']:,} | {total['dpr']:,} | {total['pos']:,} |")
+              f"{counts['TRELLIS_DPR16X4']:,} | {positions:,} | {blocks[group]:,} |")
+        for key, value in (("ff", flops[group]), ("lut", counts["LUT4"]), ("ccu", counts["CCU2C"]),
+                           ("dpr", counts["TRELLIS_DPR16X4"]), ("pos", positions), ("ebr", blocks[group])):
+            total[key] += value
+            if group in TRACKER:
+                tracker[key] += value
+    print(f"| total | {total['ff']:,} | {total['lut']:,} | {total['ccu']:,} | {total['dpr']:,} | {total['pos']:,} "
+          f"| {total['ebr']:,} |")
+    print(f"| ingress detector and noise tracker | {tracker['ff']:,} | {tracker['lut']:,} | {tracker['ccu']:,} "
+          f"| {tracker['dpr']:,} | {tracker['pos']:,} | {tracker['ebr']:,} |")
 
-    cells = collections.Counter(cell["type"] for cell in module["cells"].values())
+    if total["ebr"] != cells["DP16KD"]:
+        sys.exit(f"lane_breakdown: {total['ebr']} block RAMs grouped of {cells['DP16KD']}")
     if total["ff"] != cells["TRELLIS_FF"]:
         sys.exit(f"lane_breakdown: {total['ff']} flip-flops grouped of {cells['TRELLIS_FF']}")
     if arguments.unmatched:
