@@ -24,9 +24,9 @@ GROUPS = [
                              r"has_int_s14"),
     ("observation, residuals, store candidate", r"zt_|zu_|z_re|z_im|gt_|negate|gu_|e_own|e_int|sq_|"
                                                 r"dz_|step_|smooth_|power_|gcand_s19"),
-    ("measurement", r"u_log_own|u_log_int|log_own|log_int|log_address|log_data|m_s24|has_m_s24|"
+    ("measurement", r"u_log_table|u_log_own|u_log_int|log_own|log_int|log_address|log_data|m_s24|has_m_s24|"
                     r"use_int_s24|clear_s24|galt_s24"),
-    ("delays of bin, store and control fields", r"control|late|live_pipe|first_pipe|y_s2|y_re_s|y_im_s|"
+    ("delays of bin, store and control fields", r"control|late|u_late|live_pipe|first_pipe|y_s2|y_re_s|y_im_s|"
                                                 r"u_y12|u_gint23|u_gcand23|gint_s23|gcand_s23|has_int_s23|"
                                                 r"u_y_e0|u_galt_e0|u_gold_e0|u_track|u_delay|map_s2|"
                                                 r"state_s2|live_s|first_s|last_s|valid_s|pre_s|pim_s|u_pn|"
@@ -43,7 +43,7 @@ GROUPS = [
 ]
 
 # the lane groups of the ingress detector and noise tracker
-TRACKER = ["measurement", "measured list", "first trimmed-mean pass", "second trimmed-mean pass",
+TRACKER = ["measurement", "measured list", "snapshot between the passes", "first trimmed-mean pass", "second trimmed-mean pass",
            "hot spread", "tracker", "state RAM and clear sweep"]
 
 PATTERNS = [(name, re.compile(r"^(?:" + pattern + r")")) for name, pattern in GROUPS]

@@ -13,6 +13,10 @@ T_MAX = 65535
 STORE_LOG = 4096
 LAMBDA_UNIT = 6656
 
+PERIOD = 16
+REPORT_ENTRIES = 63
+REPORT_WORDS = 128
+
 EXCLUDED, UNUSED, ACTIVE = 0, 1, 2
 OWN, INTERPOLATED = 0, 1
 
@@ -29,6 +33,7 @@ class LaneParams:
     a_track: int = 1800
     track_start: int = 1
     track_hold: int = 3
+    report_min: int = 4
 
 
 class LaneState:
@@ -40,13 +45,14 @@ class LaneState:
         self.tv = np.zeros(SIZE, dtype=bool)
         self.f = np.zeros(SIZE, dtype=bool)
         self.h = np.zeros(SIZE, dtype=np.int64)
+        self.count = np.zeros(SIZE, dtype=np.int64)
 
     def clear(self):
         self.__init__()
 
     def copy(self):
         other = LaneState()
-        for name in ("g_re", "g_im", "gv", "t", "tv", "f", "h"):
+        for name in ("g_re", "g_im", "gv", "t", "tv", "f", "h", "count"):
             setattr(other, name, getattr(self, name).copy())
         return other
 
@@ -252,6 +258,9 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     nearby, state.h = spread_and_track(update, m, r, old.f, old.h, params)
     shown = flag | (nearby >= 0)
 
+    # report count, restarted by the first symbol of a period
+    state.count = np.where(symbol_index % PERIOD == 0, 0, old.count) + shown
+
     # channel store
     z_re = sat(2 * (y_re * s_re + y_im * s_im), 18)
     z_im = sat(2 * (y_im * s_re - y_re * s_im), 18)
@@ -282,4 +291,41 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
 
 def state_trace(state):
     return {"t": state.t.copy(), "tv": state.tv.copy(), "f": state.f.copy(), "h": state.h.copy(),
+            "count": state.count.copy(),
             "g_re": state.g_re.copy(), "g_im": state.g_im.copy(), "gv": state.gv.copy()}
+
+
+def report_min_register(value):
+    """REPORT_MIN as stored from a host write of value."""
+    return min(max(value & 31, 1), PERIOD)
+
+
+def covered_symbols(previous, symbol_index, valid):
+    """Symbols that the report counts cover after this one."""
+    if not valid:
+        return 0
+    return 1 if symbol_index % PERIOD == 0 else previous + 1
+
+
+def report_ranges(impaired):
+    """First index and length of every maximal run of impaired indices."""
+    edges = np.diff(np.concatenate(([0], impaired.astype(np.int64), [0])))
+    starts = np.nonzero(edges == 1)[0]
+    stops = np.nonzero(edges == -1)[0]
+    return list(zip(starts.tolist(), (stops - starts).tolist()))
+
+
+def report_words(state, shown, symbol_index, covered, report_min, port):
+    """Header and stored entries of the report written in a report symbol, as 32-bit words;
+    words past the stored entries keep an earlier report's content and are not given."""
+    impaired = state.count >= report_min
+    ranges = report_ranges(impaired)
+    found = len(ranges)
+    words = [(symbol_index & 0xFFFF) | (port << 16),
+             found | (covered << 16) | (int(found > REPORT_ENTRIES) << 31)]
+    for first, length in ranges[:REPORT_ENTRIES]:
+        span = slice(first, first + length)
+        flagged = int(shown[span].any())
+        words.append(first | ((length & 0xFFF) << 16) | (flagged << 31))
+        words.append(int(state.t[span].max()) | (int(state.count[span].max()) << 16))
+    return np.array(words, dtype=np.int64)

@@ -30,6 +30,7 @@ class PortOutput:
     words: list = field(default_factory=list)
     traces: list = field(default_factory=list)
     frames: list = field(default_factory=list)
+    reports: dict = field(default_factory=dict)
 
 
 def reorder(re, im):
@@ -37,7 +38,8 @@ def reorder(re, im):
     return index_order(*natural_order(re, im))
 
 
-def run_port(port, data, params=lane.LaneParams(), keep_trace=False):
+def run_port(port, data, params=lane.LaneParams(), keep_trace=False, report_min=None):
+    """report_min, when given, is the REPORT_MIN taken with each symbol's descriptor."""
     count = len(data.valid)
     output = PortOutput()
     state = lane.LaneState()
@@ -54,9 +56,14 @@ def run_port(port, data, params=lane.LaneParams(), keep_trace=False):
     bins_re, bins_im = fft2048(re, im)
     y_re, y_im = reorder(bins_re, bins_im)
 
+    covered = 0
     for n in range(count):
         words, trace = lane.process_symbol(state, y_re[n], y_im[n], data.maps[n], n,
                                            bool(valid[n]), params)
+        covered = lane.covered_symbols(covered, n, bool(valid[n]))
+        if n % lane.PERIOD == lane.PERIOD - 1:
+            threshold = params.report_min if report_min is None else int(report_min[n])
+            output.reports[n >> 4] = lane.report_words(state, trace["flag"], n, covered, threshold, port)
         output.bins_re.append(bins_re[n])
         output.bins_im.append(bins_im[n])
         output.words.append(words)
@@ -66,8 +73,8 @@ def run_port(port, data, params=lane.LaneParams(), keep_trace=False):
     return output
 
 
-def run(inputs, params=lane.LaneParams(), keep_trace=False):
-    return [run_port(port, data, params, keep_trace) for port, data in enumerate(inputs)]
+def run(inputs, params=lane.LaneParams(), keep_trace=False, report_min=None):
+    return [run_port(port, data, params, keep_trace, report_min) for port, data in enumerate(inputs)]
 
 
 def frames(outputs):

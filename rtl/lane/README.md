@@ -128,6 +128,19 @@ At `3ff7e8d` the seven-cycle copy of the 33 candidates between the two passes of
 
 The first pass now costs a counter, three sequence copies and four accumulators per lane in place of four adder trees over 33 candidates. The largest groups left are the pipeline delays of the bin and the control fields up to the measurement (9,948 flip-flops in all), the second pass (7,378 LUT positions) and the equalizer.
 
+## Ingress report growth
+
+The ingress report may grow the ingress detector and noise tracker and the host unit, together, by less than a tenth of each resource. The detector and tracker are the lane groups of the measurement, the measured list, the snapshot between the passes, both trimmed-mean passes, the hot spread, the tracker, and the state RAM with its clear sweep. `make breakdown` synthesizes `lane_top` and `host` alone and prints these groups and their total with `flow/lane_breakdown.py`. The baseline is commit `3e1142d`, whose RTL is that of release 1.0 (`741fdd7`).
+
+| Unit | Flip-flops | LUT positions | Block RAM |
+|---|---|---|---|
+| ingress detector and noise tracker, four lanes | 14,597 | 20,396 | 44 |
+| host unit | 1,415 | 2,317 | 8 |
+| both, baseline at `3e1142d` | 16,012 | 22,713 | 52 |
+| growth allowed, less than | 1,601 | 2,271 | 5.2 |
+
+The four report RAMs fit, because the baseline holds more than 41 block RAMs.
+
 ## Resources and timing
 
 The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, 76.8 MHz for the lane clock and 102.4 MHz for the core clock. The unit must reach a third more, 102.4 MHz and 136.5 MHz, so that the full device can take the margin back, and the achieved figures are compared with that bar by hand. The table gives the routed figures of commit `741fdd7`, seed 1.
