@@ -18,6 +18,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from kinvara import fft, frontend, generator, link, receiver, vectors  # noqa: E402
 
+import reports  # noqa: E402
+
 SYMBOL = 2304
 SYMBOL_CORE = 4608
 PORTS = 4
@@ -34,6 +36,7 @@ MAP_STATUS = 0x19
 MISSING_COUNT = 0x4
 STRAY_COUNT = 0x5
 RELOCK_COUNT = 0x7
+REPORT_MIN = 0x16
 
 # link figures of the full-length case
 LINK_PAIRS = 16
@@ -106,6 +109,8 @@ def host_plan(folder, scenario):
             raise ValueError(f"unknown host line {line}")
     # every map access waits until the ports it names are no longer busy with a bank copy
     boot = [a for a in accesses if a[0] < 0]
+    if "report_min" in scenario.get("registers", {}):
+        boot.insert(0, (-1, "w", REPORT_MIN, [int(scenario["registers"]["report_min"])]))
     boot.insert(0, (-1, "w", SHIFTS, [shifts["k_f"] << 4 | shifts["k_s"]]))
     boot.insert(0, (-1, "b", MAP_STATUS, 0xF))
     boot.insert(0, (-2, "r", ID_ADDRESS, 1))
@@ -170,13 +175,20 @@ def plan(case, folder):
     reads = scenario.get("tb_reads", []) + [[int(scenario.get("symbols", 32)) - 1, f"{HOST_ERRORS:06x}"]]
     for symbol, address in reads:
         lines.append(f"host {int(symbol)} r {int(address, 16):06x} 1")
-    lines = with_host_steps(lines, scenario) + fault_lines(scenario)
+    lines = with_host_steps(lines, scenario) + fault_lines(scenario) + reports.plan_lines(scenario, segments(scenario))
     (folder / "plan.txt").write_text("\n".join(lines) + "\n")
     return scenario
 
 
+def segments(scenario):
+    """Symbols of each segment of the run, two when a device reset cuts it."""
+    symbols = int(scenario.get("symbols", 32))
+    reset = scenario.get("tb_device_reset")
+    return [int(reset["symbol"]), symbols] if reset else [symbols]
+
+
 # host steps: plan letter of each operation
-STEP_OPS = {"read": "r", "write": "w", "late": "l", "fast": "f", "cut": "c", "command": "u"}
+STEP_OPS = {"read": "r", "write": "w", "late": "l", "fast": "f", "cut": "c", "command": "u", "pause": "p"}
 PORT_STATUS = 0x21
 
 
@@ -187,6 +199,9 @@ def host_step_lines(scenario):
         symbol, op = int(step["symbol"]), step["op"]
         if op == "wait":
             steps.append((symbol, f"host {symbol} b {MAP_STATUS:06x} {int(step['ports'])}"))
+            continue
+        if op == "pause":
+            steps.append((symbol, f"step {number} {symbol} p 000000 {int(step['cycles'])} 0"))
             continue
         address = int(step["address"], 16)
         data = [int(word, 16) for word in step.get("data", [])]
@@ -224,9 +239,14 @@ def fault_lines(scenario):
     reset_read = scenario.get("tb_port_reset_read")
     if reset_read:
         port = int(reset_read["port"])
-        lines.append(f"port_reset_read {port} {PORT_STATUS + 8 * port:06x} {len(reset_read['during'])} "
+        lines.append(f"port_reset_read {port} {reset_read_address(reset_read):06x} {len(reset_read['during'])} "
                      f"{len(reset_read['after'])}")
     return lines
+
+
+def reset_read_address(spec):
+    """PORT_STATUS of the port, or the first address that the scenario names."""
+    return int(spec.get("address", f"{PORT_STATUS + 8 * int(spec['port']):06x}"), 16)
 
 
 def simulate(folder, timeout, binary):
@@ -278,12 +298,13 @@ def check(case, folder, scenario=None):
     symbols = int(scenario.get("symbols", 32))
     reset = scenario.get("tb_device_reset")
     if not reset:
-        model_symbols, segment_errors, counts = check_segment(case, folder, scenario, symbols, everything)
+        model_symbols, segment_errors, counts, _ = check_segment(case, folder, scenario, symbols, everything)
         return model_symbols, errors + segment_errors, counts, everything
     split = next((k for k, e in enumerate(everything) if e[0] == "segment"), len(everything))
-    _, first_errors, first_counts = check_segment(case, folder, scenario, int(reset["symbol"]), everything[:split])
-    model_symbols, second_errors, counts = check_segment(case, folder / "after_reset", scenario, symbols,
-                                                         everything[split:])
+    _, first_errors, first_counts, left = check_segment(case, folder, scenario, int(reset["symbol"]),
+                                                        everything[:split])
+    model_symbols, second_errors, counts, _ = check_segment(case, folder / "after_reset", scenario, symbols,
+                                                            everything[split:], 1, left)
     errors += [f"before the reset: {line}" for line in first_errors] + second_errors
     if first_counts != counts:
         errors.append(f"strobe-to-header {sorted(first_counts)} before the reset, {sorted(counts)} after it")
@@ -292,8 +313,18 @@ def check(case, folder, scenario=None):
     return model_symbols, errors, counts, everything
 
 
-def check_segment(case, folder, scenario, symbols, events):
+def report_context(folder, scenario, symbols, events, images=None, plant=False):
+    """The model's reports of a segment, or None when the case reads none."""
+    if not reports.wanted(scenario):
+        return None
+    plan_folder = folder.parent if folder.name == "after_reset" else folder
+    plan = (plan_folder / "plan.txt").read_text().splitlines()
+    return reports.context(scenario, folder, plan, events, symbols, images, plant)
+
+
+def check_segment(case, folder, scenario, symbols, events, segment=0, images=None):
     errors = []
+    context = report_context(folder, scenario, symbols, events, images)
     configs = [{**TB_DEFAULTS, **generator.port_config(scenario, port)} for port in range(PORTS)]
 
     # link schedule, strobe-to-header count
@@ -359,7 +390,7 @@ def check_segment(case, folder, scenario, symbols, events):
     expected_reads = {HOST_ERRORS: 0}
     expected_reads.update({int(a, 16): v for a, v in scenario.get("tb_expect", {}).items()})
     reads = [(int(e[1], 16), int(e[2], 16), int(e[6])) for e in events
-             if e[0] == "read" and "step" not in e]
+             if e[0] == "read" and "step" not in e and int(e[6]) != -5]
     written = {}
     for line in (folder.parent if folder.name == "after_reset" else folder).joinpath("plan.txt").read_text().splitlines():
         fields = line.split()
@@ -392,8 +423,10 @@ def check_segment(case, folder, scenario, symbols, events):
 
     errors += check_host_steps(folder, scenario, events)
     errors += check_first_read(scenario, events)
-    errors += check_port_reset(folder, scenario, events, valid)
+    errors += check_port_reset(folder, scenario, events, valid, context)
     errors += check_held_write(folder, scenario, events)
+    if context is not None:
+        errors += reports.check(context, scenario, segments(scenario), segment, events)
 
     # the model with the observed valid bits and sample 0
     model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
@@ -413,7 +446,7 @@ def check_segment(case, folder, scenario, symbols, events):
                   f"idle {(wrong & ~in_words)[:, 2:].sum()}, subcarrier words {(wrong & in_words).sum()} "
                   f"of {in_words.sum()}")
     errors += model_errors
-    return model_symbols, errors, counts
+    return model_symbols, errors, counts, context.final if context is not None else None
 
 
 def check_host_steps(folder, scenario, events):
@@ -428,7 +461,7 @@ def check_host_steps(folder, scenario, events):
             if e[0] == "read":
                 words.setdefault(number, []).append(int(e[2], 16))
     for number, step in enumerate(scenario.get("tb_host_steps", []), 1):
-        if step["op"] == "wait":
+        if step["op"] in ("wait", "pause"):
             continue
         if number not in done:
             errors.append(f"host step {number} ({step['op']} {step['address']}) was not run")
@@ -458,17 +491,23 @@ def check_first_read(scenario, events):
     return []
 
 
-def expected_status_word(word, address, events):
-    """A word of the scenario, "any", or "before" for the last read of that address before the port reset."""
+def expected_status_word(word, address, events, context=None, cycle=None):
+    """A word of the scenario, "any", "before" for the last read of that address before the port reset, or
+    "report" for the REPORT window word that the model's reports leave at that cycle."""
     if word == "any":
         return None
+    if word == "report":
+        if context is None:
+            raise ValueError("a report word expected without the model's reports")
+        want = reports.expected_word(context, address, cycle)
+        return -1 if want is None else want
     if word == "before":
         earlier = [int(e[2], 16) for e in events if e[0] == "read" and int(e[1], 16) == address and int(e[6]) >= 0]
         return earlier[-1] if earlier else -1
     return int(word, 16)
 
 
-def check_port_reset(folder, scenario, events, valid):
+def check_port_reset(folder, scenario, events, valid, context=None):
     """Resynchronization after a framing fault, and the status reads around its port reset."""
     errors = []
     for port in range(PORTS):
@@ -494,7 +533,8 @@ def check_port_reset(folder, scenario, events, valid):
         values = dict(zip(e[2:at:2], (int(v) for v in e[3:at:2])))
         have = [int(word, 16) for word in e[at + 1:]]
         earlier = events[:events.index(e)]
-        want = [expected_status_word(word, PORT_STATUS + 8 * port + k, earlier) for k, word in enumerate(spec[phase])]
+        want = [expected_status_word(word, reset_read_address(spec) + k, earlier, context, values["fetch"])
+                for k, word in enumerate(spec[phase])]
         have = [h if w is not None else None for h, w in zip(have, want)] + have[len(want):]
         fields[phase] = values
         print(f"{folder.name}: status read {phase} the port reset, fetch at cycle {values['fetch']}, reset cycles "
@@ -737,6 +777,40 @@ def plant(case, folder):
     return not clean and len(flipped) == 1 and bool(caught)
 
 
+def plant_reports(case, folder):
+    """Every report read of a run fails when bit 0 of FOUND is flipped in every report of the model."""
+    scenario = generator.load_scenario(vectors.find_case(case))
+    if not reports.wanted(scenario):
+        return True
+    events = read_events(folder)
+    counts = segments(scenario)
+    split = next((k for k, e in enumerate(events) if e[0] == "segment"), len(events))
+    parts = [(folder, events[:split]), (folder / "after_reset", events[split:])][:len(counts)]
+    images = None
+    missed = []
+    caught = 0
+    for segment, ((where, part), symbols) in enumerate(zip(parts, counts)):
+        context = report_context(where, scenario, symbols, part, images, plant=True)
+        errors = reports.check(context, scenario, counts, segment, part, quiet=True)
+        for _, sequence, mode in (item for item in reports.procedures(scenario, counts) if item[0] == segment):
+            label = f"report {sequence} ({mode})"
+            if any(line.startswith(label) and "word 1" in line for line in errors):
+                caught += 1
+            else:
+                missed.append(label)
+        if scenario.get("tb_port_reset_read") and segment == 0:
+            frames = [vectors.read_words(where / f"frames{g}.txt").reshape(-1, link.SLOTS) for g in range(PORTS)]
+            valid = [[link.parse_header(frame[1])["valid"] for frame in group] for group in frames]
+            if any("port reset" in line for line in check_port_reset(where, scenario, part, valid, context)):
+                caught += 1
+            else:
+                missed.append("report words read around the port reset")
+        images = context.final
+    print(f"{folder.name}: bit 0 of FOUND flipped in every report of the model, {caught} report reads fail"
+          + (f", not caught by {', '.join(missed)}" if missed else ""))
+    return not missed and caught > 0
+
+
 def run_case(case, variant, timeout, check_only):
     name = Path(case).stem + (f"_{variant}" if variant else "")
     folder = BUILD / name
@@ -766,6 +840,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="wall seconds per simulation")
     parser.add_argument("--check-only", action="store_true", help="check an earlier run again")
     parser.add_argument("--plant", action="store_true", help="also show that a flipped bit fails the check")
+    parser.add_argument("--plant-report", action="store_true",
+                        help="only show that a flipped bit in the model's reports fails the report check")
     args = parser.parse_args()
 
     failed = 0
@@ -783,6 +859,9 @@ def main():
                     failed += 1
             if args.plant and not plant(case, folder):
                 print(f"{Path(case).stem}: FAIL (the planted bit flip was not caught)")
+                failed += 1
+            if (args.plant or args.plant_report) and not plant_reports(case, folder):
+                print(f"{Path(case).stem}: FAIL (the planted report bit was not caught)")
                 failed += 1
         except (OSError, ValueError, IndexError, subprocess.TimeoutExpired) as error:
             print(f"{Path(case).stem}: FAIL ({error})")

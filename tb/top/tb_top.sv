@@ -101,6 +101,8 @@ module tb_top;
   int     held_write_symbol = -1;
   int     held_write_address;
   logic [31:0] held_write_data;
+  int     report_count = 0;
+  int     report_segment [32], report_number [32], report_mode [32];
 
   typedef struct {
     int              symbol;
@@ -122,6 +124,15 @@ module tb_top;
     if (index < 0 || index >= stream_length[port]) return '0;
     base = (longint'(port) * MAX_SAMPLES + index) * 4;
     return {stream[base][7:1], stream[base + 1][7:1], stream[base + 2][7:1], stream[base + 3][7:1]};
+  endfunction
+
+  // read procedures of the ingress report
+  typedef enum int {NORMAL, BEFORE, BUSY, STRADDLE, LEFT} report_mode_t;
+  localparam string MODE_NAMES [5] = '{"normal", "before", "busy", "straddle", "left"};
+
+  function automatic int mode_number(string name);
+    foreach (MODE_NAMES[k]) if (name == MODE_NAMES[k]) return k;
+    return -1;
   endfunction
 
   task automatic read_plan(string path);
@@ -190,12 +201,12 @@ module tb_top;
       end else if (key == "step") begin
         code = $fscanf(fd, "%d %d %s %h %d %d", access.step, access.symbol, op, access.address, access.count,
                        access.cut_nibbles);
-        if (code != 6 || !(op inside {"r", "w", "l", "f", "c", "u"})) $fatal(1, "bad step line in %s", path);
+        if (code != 6 || !(op inside {"r", "w", "l", "f", "c", "u", "p"})) $fatal(1, "bad step line in %s", path);
         access.op        = op.getc(0);
         access.read      = (op == "r" || op == "l");
         access.wait_idle = 1'b0;
         access.data      = {};
-        if (!access.read)
+        if (!access.read && op != "p")
           for (int k = 0; k < access.count; k++) begin
             logic [31:0] word;
             code = $fscanf(fd, "%h", word);
@@ -208,6 +219,11 @@ module tb_top;
         framing_count++;
       end else if (key == "held_write") begin
         code = $fscanf(fd, "%d %h %h", held_write_symbol, held_write_address, held_write_data);
+      end else if (key == "report") begin
+        code = $fscanf(fd, "%d %d %s", report_segment[report_count], report_number[report_count], op);
+        report_mode[report_count] = mode_number(op);
+        if (code != 3 || report_count == 32 || report_mode[report_count] < 0) $fatal(1, "bad report line in %s", path);
+        report_count++;
       end else if (key == "port_reset_read") begin
         code = $fscanf(fd, "%d %h %d %d", reset_read_port, reset_read_address, reset_read_during, reset_read_after);
       end else $fatal(1, "unknown plan key %s", key);
@@ -561,10 +577,19 @@ module tb_top;
       if (int'(probe_high_water[port]) > high_water[port]) high_water[port] = int'(probe_high_water[port]);
   end
 
-  // lane start time from the first strobe
+  // lane start time from the first strobe, the lane start of symbol n falling in symbol n + 1
+  longint lane_start_cycle [MAX_SYMBOLS];
   always @(posedge probe_lane_clk)
-    if (probe_lane_start && grid_known)
-      $fdisplay(events_fd, "lane_start cycle %0d after %0.0f", core_cycle, $realtime - strobe_time0);
+    if (probe_lane_start && grid_known) begin
+      if (current_symbol >= 1 && current_symbol <= MAX_SYMBOLS) lane_start_cycle[current_symbol - 1] = core_cycle;
+      $fdisplay(events_fd, "lane_start cycle %0d after %0.0f symbol %0d", core_cycle, $realtime - strobe_time0,
+                current_symbol - 1);
+    end
+
+  // decision point of symbol n, at count 192 of symbol n + 1
+  always @(posedge probe_core_clk)
+    if (probe_decision && flywheel_seen)
+      $fdisplay(events_fd, "decision %0d cycle %0d", current_symbol - 1, core_cycle + 1);
 
   // strobe pin, missing and stray strobes
   task automatic strobe_pulse(real at);
@@ -627,11 +652,26 @@ module tb_top;
 
   logic [31:0] last_read = '0;
   logic [31:0] read_words [$];
+  longint      read_cycles [$];
   bit          bus_busy = 1'b0;
+  longint      transfer_start = -1;
+  longint      transfer_fetch = -1;
+  int          fetch_watch = -1;
+
+  // first core fetch of the address that a transfer starts at
+  always @(posedge probe_core_clk)
+    if (fetch_watch >= 0 && transfer_fetch < 0 && probe_host_fetch && probe_host_address == 24'(fetch_watch))
+      transfer_fetch = core_cycle + 1;
 
   // the poll calls the bus task instead of itself, because Verilator does not see a
   // recursive task write qspi_cs_n and then evaluates logic fed by it late
   task automatic host_access(access_t access);
+    if (access.op == "p") begin
+      repeat (access.count) @(posedge probe_core_clk);
+      $fdisplay(events_fd, "pause step %0d cycle %0d", access.step, core_cycle);
+      return;
+    end
+
     // MAP_STATUS read until the BUSY bits of the named ports clear
     if (access.wait_idle) begin
       access_t status_read;
@@ -652,9 +692,14 @@ module tb_top;
     logic [31:0] word;
     logic [7:0]  command;
     real         normal_half;
-    if (bus_busy) $fdisplay(events_fd, "error two host accesses at once, cycle %0d", core_cycle);
+    // the report reads share the bus with the plan, so a transfer waits for the one under way
+    while (bus_busy) @(posedge probe_core_clk);
     bus_busy = 1'b1;
+    transfer_start = core_cycle;
+    transfer_fetch = -1;
+    fetch_watch    = access.address;
     read_words = {};
+    read_cycles = {};
     normal_half = sck_half;
     if (access.op == "l" || access.op == "f") sck_half = FAST_SCK_HALF;
     command = access.read ? 8'h0B : access.op == "u" ? 8'h03 : 8'h02;
@@ -677,6 +722,10 @@ module tb_top;
                   access.symbol, access.step > 0 ? $sformatf(" step %0d", access.step) : "");
         last_read = word;
         read_words.push_back(word);
+        read_cycles.push_back(core_cycle);
+
+        // a report burst runs on over the entries that its header announces
+        if (access.op == "R" && w == 1) access.count = 2 + 2 * (word[10:0] > 11'd63 ? 63 : int'(word[10:0]));
       end
     end else
       // the last word of a cut write stops after its first few nibbles
@@ -688,11 +737,14 @@ module tb_top;
     #(sck_half);
     qspi_cs_n = 1'b1;
     sck_half = normal_half;
-    bus_busy = 1'b0;
+    fetch_watch = -1;
     if (!access.read && access.step > 0)
       $fdisplay(events_fd, "write %06x step %0d cycle %0d symbol %0d", access.address, access.step, core_cycle,
                 access.symbol);
     #(4.0 * sck_half);
+
+    // released only now, so the caller takes its words before another transfer starts
+    bus_busy = 1'b0;
   endtask
 
   // before the strobe, the first access starts with the first core cycle out of reset
@@ -782,7 +834,9 @@ module tb_top;
       start = core_cycle + 1;
       timed_status_read("during", reset_read_during, start, fetch);
 
-      // the reset is released after 1,024 cycles with the clock present
+      // the reset is released after 1,024 cycles with the clock present, and the delay to the fetch
+      // counts from the transfer's own start, which another transfer on the bus can hold back
+      start = transfer_start;
       if (fetch >= 0) timed_status_read("after", reset_read_after, reset_first_edge + 1024 - (fetch - start), fetch);
       else $fdisplay(events_fd, "error no fetch seen for the status read during the port reset");
     end
@@ -837,6 +891,132 @@ module tb_top;
       $fdisplay(events_fd, "held_write decision %0d staged %0d", decision, staged);
     end
   end
+
+  // ingress reports, read by the procedure of the interface manual
+  localparam int REPORT_STATUS = 24'h000009;
+  localparam int REPORT_WINDOW = 24'h200000;
+  longint status_fetch_delay = -1;
+  int     report_pending = 0;
+
+  task automatic wait_cycle(longint cycle);
+    while (core_cycle < cycle) @(posedge probe_core_clk);
+    #(1000.0);
+  endtask
+
+  function automatic access_t report_access(int address, int count, byte op);
+    access_t access;
+    access.symbol      = -5;
+    access.read        = 1'b1;
+    access.wait_idle   = 1'b0;
+    access.address     = address;
+    access.count       = count;
+    access.data        = {};
+    access.step        = 0;
+    access.op          = op;
+    access.cut_nibbles = 0;
+    return access;
+  endfunction
+
+  task automatic report_status_read(int tag, string step, output logic [31:0] value);
+    host_transfer(report_access(REPORT_STATUS, 1, 0));
+    value = read_words.size() ? read_words[0] : 'x;
+    if (status_fetch_delay < 0 && transfer_fetch >= 0) status_fetch_delay = transfer_fetch - transfer_start;
+    $fdisplay(events_fd, "report_status %0d %s %08x start %0d fetch %0d", tag, step, value, transfer_start,
+              transfer_fetch);
+  endtask
+
+  // header, then the entries that the header announces, in one burst
+  task automatic report_burst(int tag, int port, int bank);
+    host_transfer(report_access(REPORT_WINDOW + 'h100 * port + 'h80 * bank, 2, "R"));
+    foreach (read_words[w])
+      $fdisplay(events_fd, "report_word %0d %0d %0d %0d %08x cycle %0d", tag, port, bank, w, read_words[w],
+                read_cycles[w]);
+  endtask
+
+  // The mode and sequence number are read from the plan by tag, because Verilator gave every forked
+  // call the mode argument of the last one.
+  task automatic report_procedure(int tag);
+    logic [31:0] first, last;
+    int          symbol, bank;
+    longint      next_start;
+    symbol = 16 * report_number[tag] + 15;
+    bank   = report_number[tag] % 2;
+
+    // words left in the banks, read once early in the run with no check of the status
+    if (report_mode[tag] == LEFT) begin
+      while (current_symbol < 2) @(posedge probe_core_clk);
+      repeat (1000) @(posedge probe_core_clk);
+      report_status_read(tag, "first", first);
+      for (int port = 0; port < PORTS; port++) report_burst(tag, port, bank);
+      $fdisplay(events_fd, "report_read %0d sequence %0d mode %s bank %0d accepted 0", tag,
+                report_number[tag], MODE_NAMES[report_mode[tag]], bank);
+      return;
+    end
+
+    // status polled from about the report done until the report is complete
+    if (symbol + 1 >= MAX_SYMBOLS) $fatal(1, "report %0d lies beyond %0d symbols", report_number[tag], MAX_SYMBOLS);
+    while (current_symbol <= symbol + 1 || lane_start_cycle[symbol] < 0) @(posedge probe_core_clk);
+    wait_cycle(lane_start_cycle[symbol] + 3000);
+    for (int tries = 0; ; tries++) begin
+      report_status_read(tag, "first", first);
+      if (first[17] && !first[16] && first[11:0] == 12'(report_number[tag])) break;
+      if (tries == 20) begin
+        $fdisplay(events_fd, "error report %0d never complete, REPORT_STATUS %08x", report_number[tag], first);
+        break;
+      end
+      repeat (500) @(posedge probe_core_clk);
+    end
+    if (first[17] && !first[16]) bank = int'(first[0]);
+
+    // a straddling read takes its bank across the rewrite by the report of two periods later,
+    // whose four headers are written last, about 2,890 cycles after its lane start
+    next_start = lane_start_cycle[symbol] + 16 * SYMBOL_CORE;
+    for (int port = 0; port < PORTS; port++) begin
+      if (report_mode[tag] == STRADDLE) wait_cycle(next_start + 16 * SYMBOL_CORE - 500 + 1250 * port);
+      report_burst(tag, port, bank);
+    end
+
+    // last status read just before the next report sets BUSY, or well inside its BUSY
+    if (report_mode[tag] == BEFORE || report_mode[tag] == BUSY) begin
+      if (status_fetch_delay < 0) $fdisplay(events_fd, "error no fetch seen for a REPORT_STATUS read");
+      wait_cycle(next_start + (report_mode[tag] == BEFORE ? -24 : 1000) - status_fetch_delay);
+    end
+    report_status_read(tag, "last", last);
+    $fdisplay(events_fd, "report_read %0d sequence %0d mode %s bank %0d accepted %0d", tag, report_number[tag],
+              MODE_NAMES[report_mode[tag]], bank, first == last && first[17] && !first[16]);
+  endtask
+
+  // procedures of each segment start with its grid
+  initial forever begin
+    int mine;
+    wait (grid_known);
+    mine = epoch;
+    for (int n = 0; n < MAX_SYMBOLS; n++) lane_start_cycle[n] = -1;
+    for (int k = 0; k < report_count; k++)
+      if (report_segment[k] == mine - 1) begin
+        report_pending++;
+        fork
+          automatic int tag = k;
+          begin
+            report_procedure(tag);
+            report_pending--;
+          end
+        join_none
+      end
+    wait (epoch != mine);
+  end
+
+  task automatic wait_reports();
+    real limit;
+    limit = $realtime + 40.0 * SYMBOL_PS;
+    while (report_pending > 0) begin
+      if ($realtime > limit) begin
+        $fdisplay(events_fd, "error %0d report reads unfinished", report_pending);
+        return;
+      end
+      #(1.0e6);
+    end
+  endtask
 
   // map updates from just after D of symbol n-1 to D of symbol n
   localparam int UPDATE_START = 4800 + 8;
@@ -1041,6 +1221,7 @@ module tb_top;
 
     place_grid();
     wait_frames(frame_limit);
+    wait_reports();
     close_segment(folder, frame_limit);
 
     if (reset_symbol >= 0) begin
@@ -1060,6 +1241,7 @@ module tb_top;
       frame_limit = symbols;
       place_grid();
       wait_frames(symbols);
+      wait_reports();
       close_segment({folder, "/after_reset"}, symbols);
     end
 
