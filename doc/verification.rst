@@ -16,6 +16,7 @@ File                        Content
 ``tb/top/tb_top.sv``        testbench module ``tb_top``
 ``tb/top/probes.svh``       internal signals that the testbench watches
 ``tb/top/run.py``           vectors, plan, simulation and checks of one or more cases
+``tb/top/reports.py``       model reports, bank contents and checks of the report reads
 ``tb/top/tb.mk``            build and run targets
 ``tb/top/tb_xcheck.sv``     four-state check after reset, for Icarus
 ``tests/cases/tb_*.json``   scenarios of this testbench
@@ -67,15 +68,21 @@ A scenario can add host steps, which run in order with the plan. A step belongs 
 symbol as a map update does (symbol −2 is right after reset, −1 is the boot) and
 goes ahead of the plan's own accesses of that symbol. Besides reads and writes, a
 step can clock SCK at 333 MHz (a late read, or a burst that fills the write FIFO),
-cut the last word of a write after some nibbles, or send the unknown command code
-``0x03``. The 333 MHz clock is far beyond the 50 MHz limit on purpose, because at the
-limit the core answers every read and drains every write in time.
+cut the last word of a write after some nibbles, send the unknown command code
+``0x03``, or pause for a number of core cycles before the next step. The 333 MHz
+clock is far beyond the 50 MHz limit on purpose, because at the limit the core
+answers every read and drains every write in time.
+
+The plan, the host steps and the report reads share the bus. A transfer that finds
+another under way waits for its end, so a timed access that is held back shows as a
+late fetch in its own check.
 
 A scenario can also read a port's status around its port reset. Once the port reset
-is asserted after the first strobe, the host model starts a read of PORT_STATUS and
-the words after it, one nanosecond after a core edge, and records the core edge at
-which the host port takes the value of PORT_STATUS. That read falls in the port
-reset and gives the cycles from the start of a read to that edge. A second read,
+is asserted after the first strobe, the host model starts a read of PORT_STATUS (or
+of another address that the scenario names) and the words after it, one nanosecond
+after a core edge, and records the core edge at which the host port takes the first
+word. That read falls in the port reset and gives the cycles from the start of its
+transfer to that edge. A second read,
 started on the same phase, is timed by it so that the value is taken in the first
 core cycle after the port reset, 1,024 cycles after its first cycle. The testbench
 records the last cycle of the reset and the cycle of the read.
@@ -86,6 +93,59 @@ decision pulse, gives the cycles from the start of a write to the cycle in which
 core takes it from the write FIFO. The timed write is then started so that the core
 takes it one cycle after the decision pulse of the scenario's symbol, and the
 testbench records that cycle.
+
+Ingress reports
+~~~~~~~~~~~~~~~
+
+The host model reads the reports that a case names by the read procedure of the
+interface manual. A read polls REPORT_STATUS from 3,000 core cycles after the lane
+start of the report symbol, every 500 cycles and at most 21 times, until READY is set,
+BUSY is clear and SEQUENCE is the report's. It then reads one burst per port from
+word 0 of bank SEQUENCE[0], whose length the host sets to 2 + 2·min(FOUND, 63) words
+as word 1 arrives, and reads REPORT_STATUS again. The report is accepted when both
+status words are equal. A report that is never found complete is an error, and its
+bank is read all the same, so that the words are compared too.
+
+A read has one of these modes.
+
+============  ========================================================================
+Mode          Timing and required outcome
+============  ========================================================================
+normal        read as soon as the report is complete, accepted
+before        last REPORT_STATUS fetched 24 cycles before the lane start of the next
+              report symbol (at most 100 allowed), accepted
+busy          last REPORT_STATUS fetched 1,000 cycles after that lane start, inside
+              the next report's BUSY, rejected with BUSY set and SEQUENCE unchanged
+straddle      the bursts start 500 cycles before the lane start of the report symbol
+              two periods later, and 1,250 cycles apart, so that port 0 reads before
+              the rewrite of the bank and port 3 after its headers, rejected
+left          after a device reset, 1,000 cycles after the strobe of symbol 2, with
+              no status check
+============  ========================================================================
+
+The expected words come from the model, run again on each segment of the run with
+the recorded valid bits and sample 0. Every report RAM word is 0 at configuration,
+a report overwrites its header and stored entries in bank (*n* >> 4) mod 2 of each
+port, and no reset clears a bank, so the testbench keeps an image of every bank and
+carries it across a device reset. The words of a normal, before or busy read must
+equal the image after the report, and each port must read exactly the entries that
+the model's header announces. Every word of a straddling read must equal the word of
+the old or the new report, with at least one of each. A left read must find
+REPORT_STATUS 0 and the words of the last reports before the reset.
+
+The model takes REPORT_MIN with each symbol's descriptor. Its value is the last one
+written at boot (the scenario's ``report_min`` register, or 4), changed by a host
+step write that reaches the core at least four cycles before the decision pulse of
+the symbol. The testbench records every decision pulse and the rise of CS_N after
+each write, and a write reaches the core between 2 cycles before and 12 cycles after
+that rise. A write whose window holds a decision pulse fails the run, because the
+rule cannot tell which descriptor takes it. A step marked ``in_sweep`` must be written
+within 2,731 core cycles (2,048 lane cycles) after the lane start of a report symbol.
+
+A read around a port reset can expect ``report`` for a word of the REPORT window,
+which is the word of the bank image at the cycle of its fetch. A fetch within 300
+cycles of a report done (taken as 2,890 cycles after the lane start) cannot be judged
+and fails.
 
 Placement of sample 0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -182,13 +242,20 @@ port reset reads                  the words read during the port reset and in th
                                   the second read
 held map write                    taken from the write FIFO within the four cycles
                                   from the decision pulse
+ingress reports                   every report read finished, with the outcome that
+                                  its mode requires and its words equal to the model's
+                                  reports, or to a mix of two when straddling, and every
+                                  step marked ``in_sweep`` written in a report sweep
 ================================  =====================================================
 
 The output FIFO high-water marks are printed for every run. The model's own checker
 (``kinvara.vectors check``) applies the valid-bit rules and compares the words. With
 ``--plant``, the script also writes the model's frames in place of the recorded ones,
 requires the checker to pass them, flips bit 8 of the last word of the last valid
-frame of group 0, and requires the checker to report exactly that word.
+frame of group 0, and requires the checker to report exactly that word. For a case
+that reads reports, ``--plant`` (or ``--plant-report`` alone) also checks the reads
+again against model reports whose FOUND has bit 0 flipped, and requires every report
+read, and a report word read around a port reset, to fail at word 1.
 
 Link figures
 ~~~~~~~~~~~~
@@ -247,61 +314,88 @@ Key                             Meaning
 ``framing_faults``              per port, ``from``, ``to`` and ``pair`` of a framing
                                 fault (also read by the model's valid-bit rules)
 ``tb_host_steps``               host steps, each with ``symbol``, ``op`` (``read``,
-                                ``write``, ``late``, ``fast``, ``cut``, ``command`` or
-                                ``wait``), ``address``, ``data``, ``expect`` and
-                                ``cut_nibbles``
-``tb_port_reset_read``          ``port``, and the words expected ``during`` the port
-                                reset and ``after`` it (a word, ``any`` or
-                                ``before``)
+                                ``write``, ``late``, ``fast``, ``cut``, ``command``,
+                                ``wait`` or ``pause``), ``address``, ``data``,
+                                ``expect``, ``cut_nibbles``, ``cycles`` and
+                                ``in_sweep``
+``tb_port_reset_read``          ``port``, the ``address`` read (PORT_STATUS of the
+                                port), and the words expected ``during`` the port
+                                reset and ``after`` it (a word, ``any``, ``before``
+                                or ``report``)
 ``tb_first_read``               word of the identity read right after reset
                                 (``not-ready`` or ``identity``)
 ``tb_held_write``               ``symbol``, ``address`` and ``data`` of the map write
                                 timed into the cycles held after that symbol's
                                 decision pulse
 ``tb_link_checks``              measure and check the link figures (false)
+``tb_reports``                  report reads, each ``sequence``, ``mode`` (normal)
+                                and ``segment`` (0, or 1 after a device reset), or
+                                ``all`` for a normal read of every report
+``registers.report_min``        REPORT_MIN written at boot, also taken by the model
 ==============================  =====================================================
 
-================  ========  ==================================================================
-Case              Symbols   Content
-================  ========  ==================================================================
-tb_ci             16        one missing and one stray strobe, pair delays up to 1.1 ns on
-                            port 0, phase wander on port 1, a
-                            15 ppm clock with a leading pair and a bit offset on port 2, a
-                            one-symbol clock outage on port 3, identity read right after
-                            reset, which must return the not-ready word
-tb_dr2            8         head exclusion of 256 indices, a 1,000-subcarrier band on the
-                            upper half only, all 2,048 active (DR-2)
-tb_dr3            8         ports 0 and 1 at *W* = 127 with a 64-sample delay, ports 2 and 3
-                            at *W* = 0 (DR-3)
-tb_dr4            8         band edges at bins 1,098 and 950 (DR-4)
-tb_dr6            66        port 2 clock stopped for 50 symbols and restarted at a new phase,
-                            with wander and drift on other ports (DR-6)
-tb_dr7            12        partial map updates in four consecutive symbols (DR-7)
-tb_dr8            36        port 1 clock stopped for 20 symbols (DR-8)
-tb_dr11           32        three ports resynchronized at different times, two ports at
-                            ±20 ppm, and the late lane-start variant (DR-11)
-tb_dr12           12        one missing and one stray strobe, counters read back (DR-12)
-tb_dr18           8         1,200 active subcarriers at indices 0 to 1,199 on port 0, the top
-                            1,200 on port 1, two separate bands on port 2 (DR-18)
-tb_reset_pin      3 + 6     reset pin asserted in the 21st word of a map-write burst after
-                            symbol 2, then a whole run again (DR-5)
-tb_reset_pll      3 + 6     reference stopped for 5 µs, so the PLL unlocks, in the dummy
-                            cycles of a read (DR-5)
-tb_framing_loss   24        framing bit of pair 1 of port 2 inverted from symbol 5 to symbol
-                            9 with its clock running, status reads of port 2 during its port
-                            reset and in the first cycle after it, INVALID_COUNT and
-                            FRAMING_ERRORS read in symbol 20, a narrowband carrier, wander
-                            on port 1 and −10 ppm on port 3
-tb_host_errors    8         every host error of the list below that no other case provokes,
-                            map updates of port 0 in symbol 3 and of port 1 in symbol 4, a
-                            map write held at the decision point of symbol 4, one missing
-                            strobe
-tb_full           100       1,900 active subcarriers on every port from maps loaded at boot
-                            (indices 0 to 1,899, 148 to 2,047, two bands of 950 and 60 to
-                            1,959), one to three drifting carriers per port, clock offsets
-                            of +20, −15, +10 and −20 ppm with phase wander, *W* of 56 and 60
-                            on the two fast clocks, link figures
-================  ========  ==================================================================
+====================  ===========  ==================================================================
+Case                  Symbols      Content
+====================  ===========  ==================================================================
+tb_ci                 16           one missing and one stray strobe, pair delays up to 1.1 ns on
+                                   port 0, phase wander on port 1, a
+                                   15 ppm clock with a leading pair and a bit offset on port 2, a
+                                   one-symbol clock outage on port 3, identity read right after
+                                   reset, which must return the not-ready word
+tb_dr2                8            head exclusion of 256 indices, a 1,000-subcarrier band on the
+                                   upper half only, all 2,048 active (DR-2)
+tb_dr3                8            ports 0 and 1 at *W* = 127 with a 64-sample delay, ports 2 and 3
+                                   at *W* = 0 (DR-3)
+tb_dr4                8            band edges at bins 1,098 and 950 (DR-4)
+tb_dr6                66           port 2 clock stopped for 50 symbols and restarted at a new phase,
+                                   with wander and drift on other ports (DR-6)
+tb_dr7                12           partial map updates in four consecutive symbols (DR-7)
+tb_dr8                36           port 1 clock stopped for 20 symbols (DR-8)
+tb_dr11               32           three ports resynchronized at different times, two ports at
+                                   ±20 ppm, and the late lane-start variant (DR-11)
+tb_dr12               12           one missing and one stray strobe, counters read back (DR-12)
+tb_dr18               8            1,200 active subcarriers at indices 0 to 1,199 on port 0, the top
+                                   1,200 on port 1, two separate bands on port 2 (DR-18)
+tb_reset_pin          3 + 6        reset pin asserted in the 21st word of a map-write burst after
+                                   symbol 2, then a whole run again (DR-5)
+tb_reset_pll          3 + 6        reference stopped for 5 µs, so the PLL unlocks, in the dummy
+                                   cycles of a read (DR-5)
+tb_framing_loss       24           framing bit of pair 1 of port 2 inverted from symbol 5 to symbol
+                                   9 with its clock running, status reads of port 2 during its port
+                                   reset and in the first cycle after it, INVALID_COUNT and
+                                   FRAMING_ERRORS read in symbol 20, a narrowband carrier, wander
+                                   on port 1 and −10 ppm on port 3
+tb_host_errors        8            every host error of the list below that no other case provokes,
+                                   map updates of port 0 in symbol 3 and of port 1 in symbol 4, a
+                                   map write held at the decision point of symbol 4, one missing
+                                   strobe
+tb_full               100          1,900 active subcarriers on every port from maps loaded at boot
+                                   (indices 0 to 1,899, 148 to 2,047, two bands of 950 and 60 to
+                                   1,959), one to three drifting carriers per port, clock offsets
+                                   of +20, −15, +10 and −20 ppm with phase wander, *W* of 56 and 60
+                                   on the two fast clocks, link figures, a read of each of its six
+                                   reports
+tb_report_dense       20           REPORT_MIN 16 and unused tones with carriers of 30 dB INR: on port
+                                   0 every other index impaired from 4 to 298 (145 ranges of one
+                                   index, overflow), on port 1 every index impaired, on port 2
+                                   ranges at 0 to 4 and 2,043 to 2,047, on port 3 113 ranges of
+                                   seven indices (overflow)
+tb_report_periods     52           three report periods with one to three drifting carriers per
+                                   port, reads of report 0 just before and inside the BUSY of
+                                   report 1, and a read of report 0 across its rewrite by report 2
+tb_report_outage      36           clock outages on port 1 from symbol 5 to 8, on port 2 from 14 to
+                                   18 (over report symbol 15 and period start 16) and on port 3
+                                   from 23 to 26, every report read
+tb_report_min         36           REPORT_MIN written 0, 0x31 and 4 at boot, 2 in symbol 8 and 12
+                                   in the sweep of report symbol 15, every report read
+tb_report_port_reset  24           framing of port 2 broken from symbol 20 to 22, words 0 to 7 of
+                                   port 2's report 0 read during the port reset and in the first
+                                   cycle after it
+tb_report_core_reset  19 + 28      report 0 read, the reset pin asserted in a map-write burst,
+                                   REPORT_STATUS read in the first core cycle after the core reset
+                                   (the not-ready word), both banks read at symbol 2 (status 0,
+                                   words of the report before the reset), report 0 read again
+====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
 lane cycle after the pulse synchronizer would give it, as a slow core-to-lane path
@@ -375,13 +469,15 @@ the core reset alone and covers both.
 Running
 ~~~~~~~
 
-``make tb-ci`` builds the testbench and runs ``tb_ci`` with the planted bit flip,
-``make tb-long`` runs the review cases, ``make tb-full`` runs the full-length case
+``make tb-ci`` builds the testbench and runs ``tb_ci`` and ``tb_report_dense`` with
+the planted bit flips, ``make tb-long`` runs the review cases and the other report
+cases, ``make tb-full`` runs the full-length case
 ``tb_full`` (part of ``make release``, not of ``make ci``), and ``make tb-CASE`` runs
 one case.
 ``python3 tb/top/run.py CASE --check-only`` checks an earlier run again. The run
 folder ``build/tb/CASE`` holds the vectors, ``plan.txt``, ``sim.log``,
-``events.txt`` (strobes, placement, sample 0, windows, reads and flags),
+``events.txt`` (strobes, placement, sample 0, windows, decisions, lane starts, reads,
+report reads and flags),
 ``link.txt`` (one line per frame) and the recorded frames and sample 0 in the
 model's format.
 
