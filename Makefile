@@ -17,6 +17,7 @@ model-tests-all:
 
 stats:
 	cd model && $(PYTHON) -m kinvara.stats --seeds 1 2 3 4 5 --jobs 8
+	cd model && $(PYTHON) -m kinvara.report_stats --seeds 1 2 3 4 5 --jobs 8
 
 # unit testbenches
 unit-tests:
