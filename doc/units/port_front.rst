@@ -28,7 +28,7 @@ Port               Width  Clock       Meaning
 ``symbol_strobe``  1      core        one cycle at flywheel count 0 of every symbol
 ``window_offset``  7      core        *W*, taken at every strobe
 ``buffer_raddr``   11     core        FFT read address
-``buffer_rdata``   28     core        {I, Q} of that address, one cycle later
+``buffer_rdata``   28     core        {I, Q} of that address, two cycles later
 ``status``         54     core        ``port_status_t``, see `Status`_
 =================  =====  ==========  =================================================
 

@@ -134,7 +134,14 @@ module symbol_window
   always_ff @(posedge clk)
     if (write_enable) buffer[write_address] <= write_data;
 
-  always_ff @(posedge clk) buffer_rdata <= buffer[buffer_raddr];
+  // the read data is registered again beside the block ram, because its clock to output
+  // leaves too little of the cycle for the route to the fft
+  logic [27:0] buffer_read;
+
+  always_ff @(posedge clk) begin
+    buffer_read  <= buffer[buffer_raddr];
+    buffer_rdata <= buffer_read;
+  end
 
 `ifndef SYNTHESIS
   // every fft read of a symbol must find its address written by that symbol's window

@@ -42,24 +42,30 @@ module fft_pair #(
     end
   end
 
-  // input sample, zero between frames
-  logic                taking, take_port;
-  logic                mark_input;
-  logic [1:0]          tag_input;
+  // input sample, zero between frames; the buffer answers two cycles after its address
+  logic                reading_q, taking, take_port_q, take_port;
+  logic                start_q2, mark_input;
+  logic [1:0]          tag_q, tag_input;
   logic signed [13:0]  input_re, input_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_q    <= 1'b0;
+      start_q2   <= 1'b0;
+      reading_q  <= 1'b0;
       taking     <= 1'b0;
       mark_input <= 1'b0;
     end else begin
       start_q    <= start;
-      taking     <= reading;
-      mark_input <= start_q;
+      start_q2   <= start_q;
+      reading_q  <= reading;
+      taking     <= reading_q;
+      mark_input <= start_q2;
     end
-    take_port <= read_port;
-    tag_input <= {read_port, read_bank};
+    take_port_q <= read_port;
+    take_port   <= take_port_q;
+    tag_q       <= {read_port, read_bank};
+    tag_input   <= tag_q;
     if (!taking) {input_re, input_im} <= '0;
     else if (take_port) {input_re, input_im} <= rdata_b;
     else {input_re, input_im} <= rdata_a;

@@ -6,7 +6,7 @@ module fft_pair_tb #(
   localparam int PERIOD      = 4608;
   localparam int READ_A      = 2720;
   localparam int READ_B      = 4768;
-  localparam int LATENCY     = 2084;
+  localparam int LATENCY     = 2085;
   localparam int LATENCY_MAX = 2096;
   localparam int SYMBOLS     = FRAMES / 2;
 
@@ -17,7 +17,7 @@ module fft_pair_tb #(
 
   logic        start_a, start_b, bank_a, bank_b;
   logic [10:0] raddr;
-  logic [27:0] rdata_a, rdata_b;
+  logic [27:0] rdata_a, rdata_b, read_a, read_b;
   logic [1:0]  rb_we;
   logic [11:0] rb_addr;
   logic [35:0] rb_data;
@@ -66,8 +66,10 @@ module fft_pair_tb #(
     cycle <= schedule_on ? cycle + 1 : 0;
     if (due_a) symbol_a <= offset_a / period;
     if (due_b) symbol_b <= offset_b / period;
-    rdata_a <= frames_in[(2 * symbol_a) * SIZE + int'(raddr)];
-    rdata_b <= frames_in[(2 * symbol_b + 1) * SIZE + int'(raddr)];
+    read_a  <= frames_in[(2 * symbol_a) * SIZE + int'(raddr)];
+    read_b  <= frames_in[(2 * symbol_b + 1) * SIZE + int'(raddr)];
+    rdata_a <= read_a;
+    rdata_b <= read_b;
   end
 
   // reorder writes against the model

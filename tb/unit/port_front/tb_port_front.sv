@@ -266,14 +266,16 @@ module tb_port_front;
 
   logic [27:0] read_data [MAX_SYMBOLS][FFT_SIZE];
   bit          clean [MAX_SYMBOLS];
-  int          pending_symbol [2] = '{-1, -1};
-  int          pending_address [2] = '{0, 0};
+  int          pending_symbol [3] = '{-1, -1, -1};
+  int          pending_address [3] = '{0, 0, 0};
   int          compared = 0;
   int          window_errors = 0;
 
-  // an address is presented for one cycle and its data is taken two edges later
+  // an address is presented for one cycle and its data is taken three edges later
   always @(posedge core_clk) begin
-    if (pending_symbol[1] >= 0) read_data[pending_symbol[1]][pending_address[1]] = buffer_rdata;
+    if (pending_symbol[2] >= 0) read_data[pending_symbol[2]][pending_address[2]] = buffer_rdata;
+    pending_symbol[2]  = pending_symbol[1];
+    pending_address[2] = pending_address[1];
     pending_symbol[1]  = pending_symbol[0];
     pending_address[1] = pending_address[0];
     pending_symbol[0]  = -1;

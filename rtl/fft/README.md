@@ -8,15 +8,15 @@ specification (FFT, Arithmetic), and the output is bit-exact to `fft2048` in the
 ## Operation
 
 A start reads addresses 0 to 2,047 of the port's symbol buffer, one per cycle. The address is 0
-in the cycle after the start, and `raddr` is shared by both buffers. The read data arrives one
-cycle after its address and enters the pipeline, while zeros enter it between frames. Port B
+in the cycle after the start, and `raddr` is shared by both buffers. The read data arrives two
+cycles after its address, from the buffer's block RAM and the register beside it, and enters the
+pipeline, while zeros enter it between frames. Port B
 starts in the cycle in which port A presents address 2,047, so the two frames are back to back.
 The port and bank are taken with the start and travel with the frame.
 
 The bins leave in bit-reversed order. Output position t carries bin bitrev11(t) and is written
-with `rb_we[port]` at `rb_addr` = {bank, bitrev11(t)}. The latency Lf is 2,084 cycles, counted
-from the cycle in which the read data of address 0 is on `rdata` to the cycle in which `rb_we`
-first rises. Any frame spacing of 2,048 cycles or more is allowed.
+with `rb_we[port]` at `rb_addr` = {bank, bitrev11(t)}. The latency Lf is 2,085 cycles, counted
+from the cycle after address 0 is presented on `raddr` to the cycle in which `rb_we` first rises. Any frame spacing of 2,048 cycles or more is allowed.
 
 `schedule_error` is set, and held until reset, by a start while a frame is still being read
 (addresses 0 to 2,046 presented) or by both starts in one cycle. A start always restarts the
@@ -57,7 +57,8 @@ read, and port A wins when both arrive together.
 
 Every butterfly stage adds its delay plus one cycle, and every twiddle stage five cycles (two
 input registers, the product register, the sum and the rounding). Lf is therefore
-1 + 2,047 + 11 + 5 × 5 = 2,084, the first cycle being the input register, and the budget of the
+2 + 2,047 + 11 + 5 × 5 = 2,085, the first two cycles being the symbol buffer's output register
+and the input register, and the budget of the
 specification is 2,096. Each stage keeps its own sample count, restarted by a frame mark one cycle
 ahead of the first sample, so a frame needs no alignment to the one before it.
 
