@@ -313,15 +313,22 @@ module lane_unit
     e_int_im <= sat18(22'(y_im_s16) - 22'(gu_int_im >>> 2));
   end
 
-  // powers
-  logic [34:0] sq_own_re, sq_own_im, sq_int_re, sq_int_im;
+  // powers, each product registered in its multiplier cell
+  logic [34:0]        sq_own_re, sq_own_im, sq_int_re, sq_int_im;
+  // the top bits of a nonnegative product are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] square [4];
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    sq_own_re <= 35'(e_own_re * e_own_re);
-    sq_own_im <= 35'(e_own_im * e_own_im);
-    sq_int_re <= 35'(e_int_re * e_int_re);
-    sq_int_im <= 35'(e_int_im * e_int_im);
-  end
+  dsp_product u_sq_own_re (.clk(clk), .a(e_own_re), .b(e_own_re), .product(square[0]));
+  dsp_product u_sq_own_im (.clk(clk), .a(e_own_im), .b(e_own_im), .product(square[1]));
+  dsp_product u_sq_int_re (.clk(clk), .a(e_int_re), .b(e_int_re), .product(square[2]));
+  dsp_product u_sq_int_im (.clk(clk), .a(e_int_im), .b(e_int_im), .product(square[3]));
+
+  assign sq_own_re = 35'(square[0]);
+  assign sq_own_im = 35'(square[1]);
+  assign sq_int_re = 35'(square[2]);
+  assign sq_int_im = 35'(square[3]);
 
   // smoothed store candidate
   logic signed [18:0] dz_re, dz_im;
@@ -775,13 +782,19 @@ module lane_unit
   logic [16:0] s1_p5;
   logic [15:0] rcp1_p5;
   logic [32:0] product1_p6;
+  // the top bits of a nonnegative product are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] mean1_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0] m1_p7;
   logic [11:0] threshold_p8;
+
+  dsp_product u_mean1 (.clk(clk), .a({1'b0, s1_p5}), .b({2'b0, rcp1_p5}), .product(mean1_product));
+  assign product1_p6 = 33'(mean1_product);
 
   always_ff @(posedge clk) begin
     s1_p5        <= s1_p4;
     rcp1_p5      <= rcp_table[c1_p4];
-    product1_p6  <= 33'(s1_p5 * rcp1_p5);
     m1_p7        <= 11'((product1_p6 + 33'd16384) >> 15);
     threshold_p8 <= 12'(m1_p7) + 12'(params.trim);
   end
@@ -836,14 +849,20 @@ module lane_unit
   logic [15:0] rcp2_p13;
   logic        empty2_p13, empty2_p14;
   logic [32:0] product2_p14;
+  // the top bits of a nonnegative product are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] mean2_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] r_t0;
   logic        has_r_t0;
+
+  dsp_product u_mean2 (.clk(clk), .a({1'b0, s2_p13}), .b({2'b0, rcp2_p13}), .product(mean2_product));
+  assign product2_p14 = 33'(mean2_product);
 
   always_ff @(posedge clk) begin
     s2_p13       <= s2_p12;
     rcp2_p13     <= rcp_table[c2_p12];
     empty2_p13   <= c2_p12 == 6'd0;
-    product2_p14 <= 33'(s2_p13 * rcp2_p13);
     empty2_p14   <= empty2_p13;
     r_t0         <= {empty2_p14 ? m1_p14 : 11'((product2_p14 + 33'd16384) >> 15), 5'd0};
     has_r_t0     <= exists_p14;
@@ -1070,16 +1089,21 @@ module lane_unit
   lane_delay #(.WIDTH(1), .DEPTH(3)) u_tv_e11 (.clk(clk), .d(tv_e8), .q(tv_e11));
 
   logic [34:0]        gsq_re, gsq_im;
+  // the top bits of a nonnegative product are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] gsq_re_product, gsq_im_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [35:0] yg_rr, yg_ii, yg_ir, yg_ri;
 
-  always_ff @(posedge clk) begin
-    gsq_re <= 35'(g_re_e1 * g_re_e1);
-    gsq_im <= 35'(g_im_e1 * g_im_e1);
-    yg_rr  <= y_re_e1 * g_re_e1;
-    yg_ii  <= y_im_e1 * g_im_e1;
-    yg_ir  <= y_im_e1 * g_re_e1;
-    yg_ri  <= y_re_e1 * g_im_e1;
-  end
+  dsp_product u_gsq_re (.clk(clk), .a(g_re_e1), .b(g_re_e1), .product(gsq_re_product));
+  dsp_product u_gsq_im (.clk(clk), .a(g_im_e1), .b(g_im_e1), .product(gsq_im_product));
+  dsp_product u_yg_rr (.clk(clk), .a(y_re_e1), .b(g_re_e1), .product(yg_rr));
+  dsp_product u_yg_ii (.clk(clk), .a(y_im_e1), .b(g_im_e1), .product(yg_ii));
+  dsp_product u_yg_ir (.clk(clk), .a(y_im_e1), .b(g_re_e1), .product(yg_ir));
+  dsp_product u_yg_ri (.clk(clk), .a(y_re_e1), .b(g_im_e1), .product(yg_ri));
+
+  assign gsq_re = 35'(gsq_re_product);
+  assign gsq_im = 35'(gsq_im_product);
 
   logic [35:0]        gpow_e3;
   logic signed [36:0] p_re_e3, p_im_e3;
@@ -1212,9 +1236,10 @@ module lane_unit
   logic [3:0]         left_e15, left_e16, left_e17;
   logic               round_e15, round_e16, round_e17;
 
+  dsp_product u_x_re (.clk(clk), .a(pn_re_e14), .b({1'b0, exp_e14}), .product(x_re_e15));
+  dsp_product u_x_im (.clk(clk), .a(pn_im_e14), .b({1'b0, exp_e14}), .product(x_im_e15));
+
   always_ff @(posedge clk) begin
-    x_re_e15  <= pn_re_e14 * signed'({1'b0, exp_e14});
-    x_im_e15  <= pn_im_e14 * signed'({1'b0, exp_e14});
     x_re_e16  <= x_re_e15 >>> {right_e15[5:3], 3'd0};
     x_im_e16  <= x_im_e15 >>> {right_e15[5:3], 3'd0};
     x_re_e17  <= x_re_e16 >>> right_e16;

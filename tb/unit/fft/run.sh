@@ -8,7 +8,7 @@ build=build/fft/unit
 rm -rf "$build"
 mkdir -p "$build"
 
-rtl=(rtl/fft/fft_delay.sv rtl/fft/fft_butterfly.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_twiddle.sv
+rtl=(rtl/fft/fft_delay.sv rtl/fft/fft_butterfly.sv rtl/common/dsp_product.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_twiddle.sv
      rtl/fft/fft_twiddle_rom.sv rtl/fft/fft_twiddle_lut.sv rtl/fft/fft_pair.sv)
 models=(tb/primitives/MULT18X18D.sv)
 
@@ -16,10 +16,10 @@ python3 tb/unit/fft/make_vectors.py "$build/vectors"
 python3 tb/unit/fft/make_vectors.py "$build/planted" --plant > /dev/null
 frames=$(cat "$build/vectors/frames.txt")
 
-verilator --lint-only -Wall --top-module fft_pair rtl/fft/fft.vlt "${models[@]}" "${rtl[@]}"
+verilator --lint-only -Wall --top-module fft_pair rtl/common/common.vlt rtl/fft/fft.vlt "${models[@]}" "${rtl[@]}"
 
 verilator --binary --timing -O2 --top-module fft_pair_tb -GFRAMES="$frames" -Mdir "$build/obj" \
-  -o fft_pair_tb rtl/fft/fft.vlt "${models[@]}" "${rtl[@]}" tb/unit/fft/fft_pair_tb.sv \
+  -o fft_pair_tb rtl/common/common.vlt rtl/fft/fft.vlt "${models[@]}" "${rtl[@]}" tb/unit/fft/fft_pair_tb.sv \
   > "$build/verilate.log" 2>&1 || { cat "$build/verilate.log"; exit 1; }
 
 # the symbol period of the specification, then frames back to back, then a gap of four cycles

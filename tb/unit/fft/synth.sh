@@ -13,7 +13,7 @@ cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$build/yosys.log" -p "
   read_slang --top fft_pair $cells_bb rtl/fft/fft_delay.sv rtl/fft/fft_butterfly.sv \
-    rtl/fft/fft_multiplier.sv rtl/fft/fft_twiddle.sv rtl/fft/fft_twiddle_rom.sv rtl/fft/fft_twiddle_lut.sv \
+    rtl/common/dsp_product.sv rtl/fft/fft_multiplier.sv rtl/fft/fft_twiddle.sv rtl/fft/fft_twiddle_rom.sv rtl/fft/fft_twiddle_lut.sv \
     rtl/fft/fft_pair.sv
   synth_ecp5 -top fft_pair -nowidelut -json $build/fft_pair.json
   tee -q -o $build/stat.txt stat

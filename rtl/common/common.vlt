@@ -1,0 +1,2 @@
+`verilator_config
+lint_off -rule PINMISSING -file "*common/dsp_product.sv"
