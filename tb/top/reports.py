@@ -195,9 +195,9 @@ def lengths(label, words, images):
     return errors
 
 
-def check(ctx, scenario, segments, segment, events, quiet=False):
+def check(ctx, scenario, segments, segment, events, name="", quiet=False):
     """Every read procedure of the segment against the model and the outcome its mode requires."""
-    say = (lambda text: None) if quiet else print
+    say = (lambda text: None) if quiet else (lambda text: print(f"{name}: {text}"))
     errors = list(ctx.errors)
     runs = parse(events)
     chosen = [(tag, item) for tag, item in enumerate(procedures(scenario, segments)) if item[0] == segment]

@@ -426,7 +426,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     errors += check_port_reset(folder, scenario, events, valid, context)
     errors += check_held_write(folder, scenario, events)
     if context is not None:
-        errors += reports.check(context, scenario, segments(scenario), segment, events)
+        errors += reports.check(context, scenario, segments(scenario), segment, events, folder.name)
 
     # the model with the observed valid bits and sample 0
     model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
