@@ -787,6 +787,7 @@ def plant_reports(case, folder):
     split = next((k for k, e in enumerate(events) if e[0] == "segment"), len(events))
     parts = [(folder, events[:split]), (folder / "after_reset", events[split:])][:len(counts)]
     images = None
+    written = set()
     missed = []
     caught = 0
     for segment, ((where, part), symbols) in enumerate(zip(parts, counts)):
@@ -794,6 +795,10 @@ def plant_reports(case, folder):
         errors = reports.check(context, scenario, counts, segment, part, quiet=True)
         for _, sequence, mode in (item for item in reports.procedures(scenario, counts) if item[0] == segment):
             label = f"report {sequence} ({mode})"
+
+            # a bank that no earlier report wrote still holds the zeros of configuration
+            if mode == "left" and not any(earlier % 2 == sequence % 2 for earlier in written):
+                continue
             if any(line.startswith(label) and "word 1" in line for line in errors):
                 caught += 1
             else:
@@ -806,6 +811,7 @@ def plant_reports(case, folder):
             else:
                 missed.append("report words read around the port reset")
         images = context.final
+        written = set(context.after)
     print(f"{folder.name}: bit 0 of FOUND flipped in every report of the model, {caught} report reads fail"
           + (f", not caught by {', '.join(missed)}" if missed else ""))
     return not missed and caught > 0
