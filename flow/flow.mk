@@ -75,12 +75,15 @@ $(BUILD)/pack/pack.ok: $(BUILD)/pack/inputs.sha256
 
 # place and route, one folder per speed grade and seed
 RUN        := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
-PNR_FLAGS  := $(PART) --speed $(SPEED) --lpf $(LPF) --placer static --seed $(SEED) --detailed-timing-report
+ROUTER     ?= router1
+REGIONS    ?=
+PNR_FLAGS  := $(PART) --speed $(SPEED) --lpf $(LPF) --placer static --seed $(SEED) --detailed-timing-report \
+              --router $(ROUTER) $(if $(REGIONS),--pre-place $(REGIONS))
 
 pnr: $(RUN)/routed.json
 
 $(RUN)/inputs.sha256: FORCE | $(BUILD)/synth/kinvara.json
-	@$(STAMP) $@ --text "$(PNR_FLAGS) $(TOOLS)" $(BUILD)/synth/kinvara.json $(LPF)
+	@$(STAMP) $@ --text "$(PNR_FLAGS) $(TOOLS)" $(BUILD)/synth/kinvara.json $(LPF) $(REGIONS)
 
 # nextpnr exits with 1 when a clock misses its target but still writes its results;
 # its status is kept and judged by the timing target, so the report is always read
