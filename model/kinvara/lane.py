@@ -146,7 +146,10 @@ def spread_and_track(update, m, r, old_f, old_h, params):
     and the new track counts."""
     hot = update & (m >= r + params.a_on)
     tracked = old_h > 0
-    lead = update & ~old_f & (hot | (tracked & (m >= r + params.a_track)))
+
+    # only a track that a second hot measurement renewed takes leads below A_ON
+    renewed = old_h > params.track_start
+    lead = update & ~old_f & (hot | (renewed & (m >= r + params.a_track)))
     count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), old_h)
     count = np.where(lead, count, -1)
     source = np.where(hot | lead, m, -1)

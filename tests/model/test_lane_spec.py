@@ -133,7 +133,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
             continue
         if hot[i]:
             count[i] = params.track_hold if old.h[i] > 0 else params.track_start
-        elif old.h[i] > 0 and m[i] >= r[i] + params.a_track:
+        elif old.h[i] > params.track_start and m[i] >= r[i] + params.a_track:
             count[i] = old.h[i]
 
     # spread and track count

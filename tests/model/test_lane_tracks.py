@@ -1,7 +1,6 @@
 from pathlib import Path
 
 import numpy as np
-import pytest
 
 from kinvara import generator, lane, receiver
 from kinvara.tables import PILOT_IM, PILOT_RE
@@ -97,6 +96,37 @@ def test_unmeasured_index_loses_its_track():
     assert not trace["flag"].any()
 
 
+def test_started_track_takes_no_lead_below_a_on():
+    entries = unused_run_map()
+    state = lane.LaneState()
+    re, im = flat_symbol({1030: BASE + 6000})
+    lane.process_symbol(state, re, im, entries, 0, True)
+    assert state.h[1027:1034].tolist() == [1] * 7
+
+    re, im = flat_symbol({1032: BASE + 2500})
+    _, trace = lane.process_symbol(state, re, im, entries, 1, True)
+    assert trace["m"][1032] - trace["r"][1032] in range(1800, 4300)
+    assert not trace["flag"].any()
+    assert not state.h.any()
+
+
+def test_second_hot_measurement_renews_the_track():
+    entries = unused_run_map()
+    state = lane.LaneState()
+    re, im = flat_symbol({1030: BASE + 6000})
+    lane.process_symbol(state, re, im, entries, 0, True)
+    re, im = flat_symbol({1032: BASE + 6000})
+    lane.process_symbol(state, re, im, entries, 1, True)
+    assert state.h[1029:1036].tolist() == [3] * 7
+
+    # leads below A_ON carry the renewed track on
+    for n, index in ((2, 1034), (3, 1036), (4, 1038)):
+        re, im = flat_symbol({index: BASE + 2500})
+        _, trace = lane.process_symbol(state, re, im, entries, n, True)
+        assert trace["flag"][index - 3:index + 4].all(), f"no lead at {index} in symbol {n}"
+        assert state.h[index - 3:index + 4].tolist() == [3] * 7
+
+
 def pilot_symbol(state, n, raised=None, run=np.arange(990, 1070)):
     """Every index of the run is a pilot, with its residual against the store as asked."""
     entries = np.zeros(SIZE, dtype=np.int64)
@@ -114,21 +144,20 @@ def test_weaker_lead_keeps_a_renewed_track():
     state.h[997:1004] = 3
     state.h[1004:1011] = 1
 
-    # only the weak carrier leads, with its count of 1
+    # the weak carrier's track is only started, so its measurement does not lead
     re, im, entries = pilot_symbol(state, 0, {1005: BASE + 2500})
     _, trace = lane.process_symbol(state, re, im, entries, 0, True)
     assert trace["m"][1005] - trace["r"][1005] in range(1800, 4300)
-    re, im, entries = pilot_symbol(state, 1)
-    lane.process_symbol(state, re, im, entries, 1, True)
+    assert not trace["flag"].any()
+    assert state.h[997:1004].tolist() == [2] * 7 and not state.h[1004:].any()
 
-    # the renewed track still holds a lead at 1003 two symbols later
-    re, im, entries = pilot_symbol(state, 2, {1003: BASE + 2500})
-    _, trace = lane.process_symbol(state, re, im, entries, 2, True)
+    # the renewed track still holds a lead at 1003 in the next symbol
+    re, im, entries = pilot_symbol(state, 1, {1003: BASE + 2500})
+    _, trace = lane.process_symbol(state, re, im, entries, 1, True)
     assert trace["m"][1003] - trace["r"][1003] in range(1800, 4300)
     assert trace["flag"][1000], "a weaker lead cut the renewed track short"
 
 
-@pytest.mark.xfail(strict=True, reason="DR-32 open: tracks live on noise over runs of unused tones")
 def test_track_on_unused_tones_dies_on_noise():
     entries = unused_run_map(np.arange(1000, 1024))
     sigma = level(BASE) / np.sqrt(2)
@@ -158,7 +187,6 @@ def test_track_on_unused_tones_dies_on_noise():
         f"{alive} of {counted} tracks from one hot measurement alive after {RELEASE} symbols"
 
 
-@pytest.mark.xfail(strict=True, reason="DR-32 open: tracks live on noise over runs of unused tones")
 def test_runs_of_unused_tones_keep_false_flags_low():
     scenario = generator.load_scenario(CASES / "lane_unused_runs.json")
     signal = generator.generate_port(scenario, 0, False)
