@@ -33,6 +33,7 @@ DEFAULTS = {
     "noise_step": [],
     "delay": 0,
     "window": 64,
+    "dc_offset": None,
 }
 
 
@@ -277,6 +278,12 @@ def generate_port(scenario, port, with_ingress=True):
     # fixed gain set by the clean signal and baseline noise
     expected = np.mean(np.abs(points[first:first + count] * channel[first:first + count]) ** 2) + baseline
     gain = FULL_SCALE * 10.0 ** (config["level_dbfs"] / 20.0) / np.sqrt(expected)
+
+    # digitizer offset in LSBs, counted with the ingress
+    offset = config["dc_offset"]
+    if offset and with_ingress:
+        begin = (first + offset.get("start", -first)) * SYMBOL
+        ingress[max(begin, 0):] += (offset.get("i", 0.0) + 1j * offset.get("q", 0.0)) / gain
     composite = gain * (signal + noise + ingress)
     i = np.rint(composite.real)
     q = np.rint(composite.imag)

@@ -39,10 +39,13 @@ A scenario is a small JSON file in `tests/cases`. Every key is optional. A key a
 | `noise_step` | none | list of `symbol` and `db`, the noise level from that symbol relative to the start |
 | `registers` | specification defaults | lane registers by name (`a_on`, `a_off`, `k_s`, `k_f`, `trim`, `noise_bias`, `llr_offset`) |
 | `strobe` | none | `missing` (list of symbols) and `stray` (list of `symbol` and `cycle`) |
+| `dc_offset` | none | digitizer offset, `i` and `q` in LSBs of the 14-bit samples, from the prefix of symbol `start` (from the first sample otherwise) |
 
 The default map has active indices 74 to 1,973 (pilot phase i mod 4, profile 10), unused indices 54 to 73 and 1,974 to 1,993, and every other index excluded. A range is `first`, `last` (inclusive), `type` (`active`, `unused` or `excluded`), and for active ranges an optional `phase` (i mod 4 otherwise) and `profile` (10 otherwise). Profiles of odd size use a rectangular constellation with one more bit on I than on Q.
 
 An ingress carrier has `index` (position in subcarrier index units, fractional allowed), `inr_db`, `start` and `end` symbols (end exclusive, absent for no end), `drift` in subcarriers per symbol, `kind` (`cw` or `narrowband`) and, for `narrowband`, `bandwidth` in subcarriers. The power is the carrier's total power over the noise power in one subcarrier, taken at the starting noise level. A carrier switches on and off at the start of a symbol's prefix, and its phase is continuous while it drifts.
+
+A DC offset lands in FFT bin 0, that is index 1,024. It is added to the samples with the ingress and left out with it, so the statistics count it as ingress of index 1,024 and the ingress-free run has no offset.
 
 The timing keys of a port only steer the testbench and the valid bits, and leave the samples alone.
 
