@@ -9,6 +9,7 @@ NEAREST = 16
 REACH = 64
 SPAN = 8
 SPREAD = 3
+DC = SIZE // 2
 T_MAX = 65535
 STORE_LOG = 4096
 LAMBDA_UNIT = 6656
@@ -144,6 +145,8 @@ def reference(m, previous_flag, trim):
 def spread_and_track(update, m, r, old_f, old_h, params):
     """Noise floor from the hot and leading measurements within SPREAD, -1 where none,
     and the new track counts."""
+    # a digitizer offset lands in bin 0 alone, so the DC index spreads nothing and leads no track
+    update = update & (np.arange(SIZE) != DC)
     hot = update & (m >= r + params.a_on)
     tracked = old_h > 0
 
