@@ -964,8 +964,8 @@ module lane_unit
   end
 
   // a hot or leading measurement flags its neighbours within three and sets their noise
-  // floor; an unflagged measurement leads when it is hot or carries a live track above the
-  // lower threshold, and every index within three of a lead takes the largest lead count
+  // floor; an unflagged measurement leads when it is hot or carries a renewed track above
+  // the lower threshold, and every index within three of a lead takes the largest lead count
   logic [16:0]      hot_t2;
   logic [1:0]       count_t2;
   logic [5:0][1:0]  count_window;
@@ -978,11 +978,19 @@ module lane_unit
     return a > b ? a : b;
   endfunction
 
+  // index 1,024 is FFT bin 0, where a digitizer offset sits, and takes no part
+  logic dc_t1;
+
+  lane_delay #(.WIDTH(1), .DEPTH(TRACK + 1 - (CENTER - 3))) u_dc_t1 (
+    .clk(clk), .d(ahead_index == 11'd1024), .q(dc_t1)
+  );
+
   always_ff @(posedge clk) begin
-    logic hot, lead, tracked;
-    hot     = update_t1 && 17'(m_t1) >= r_on_t1;
+    logic hot, lead, tracked, renewed;
+    hot     = update_t1 && !dc_t1 && 17'(m_t1) >= r_on_t1;
     tracked = h_t1 != 2'd0;
-    lead    = update_t1 && !f_t1 && (hot || (tracked && 17'(m_t1) >= r_track_t1));
+    renewed = h_t1 > TRACK_START;
+    lead    = update_t1 && !dc_t1 && !f_t1 && (hot || (renewed && 17'(m_t1) >= r_track_t1));
     hot_t2       <= hot || lead ? {1'b1, m_t1} : 17'd0;
     count_t2     <= !lead ? 2'd0 : !hot ? h_t1 : tracked ? TRACK_HOLD : TRACK_START;
     count_window <= {count_window[4:0], count_t2};
