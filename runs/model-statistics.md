@@ -200,3 +200,97 @@ unchanged: 2 of 8,504 onsets late, 1 of 4,159 ends late (34 of 4,235 against the
 impaired symbol), false flags 0.573 % of 27,103,470 clean subcarrier-symbols and an
 MER loss of 0.017 dB. The command exits with 1, because the flag latency and release
 targets are missed.
+
+## Tracks renewed by a second hot measurement
+
+The scenario `stats_unused_runs` puts the map of `lane_unused_runs` (45 runs of 10 unused tones, 1,450 active subcarriers) under the statistics, with SNR 32 dB, two echoes and one or two drifting carriers on every port, so that false flags, flag latency and release are judged on such a map with every run of `make stats`. On it the tracks of `6b4420b` flag 1.338 % of the clean subcarrier-symbols (seeds 1 to 5), against 0.656 % without tracks.
+
+The cause is the one of DR-32. Over a run every index is measured in every symbol, so noise leads below A_ON somewhere among the seven indices that a track reaches in most symbols, and a track started by one hot noise measurement is carried on indefinitely. The pilots of this map also sit higher above their reference (454 log units on average, against 309 in the default map), because the reference is drawn mostly from unused tones, so a pilot is hot by noise about twice as often (0.0025 per measurement, against 0.0014) and starts twice as many tracks.
+
+Three rules were tried, each on a copy of `spread_and_track` in the lane of `6b4420b` that was not committed, except the third, which is `00ed73b`.
+
+1. Density. An unused tone leads below A_ON only at the index phase of the symbol (*i* mod 4 = *n* mod 4), which gives a run of unused tones the density of a pilot band. The map still gave 1.01 to 1.07 % per seed, because the higher hot rate of its pilots starts more tracks, and each track still lived a few symbols on pilot leads.
+2. Renewed tracks carry. A lead below A_ON still flags its neighbours but carries the count only when it is 2 or more, so a track of one hot measurement ends after one symbol. This met the target on the statistics (0.86 to 0.92 % per seed), but the case `lane_unused_runs` (port 0, 72 symbols, no ingress, counted from symbol 8), where the stores are young in a larger share of the symbols, gave 0.96 to 1.20 % on seeds 1 to 5.
+3. Renewed tracks lead (kept, `00ed73b`). A measurement below A_ON leads only where the previous *H* is 2 or more, so a track of one hot measurement takes no lead below A_ON at all, and only a second hot measurement within three renews it. The tracks then cost almost no false flags on any map. `lane_unused_runs` gives 0.69 to 0.94 % on seeds 1 to 5, against 0.68 to 0.87 % without tracks.
+
+Side trials on the same copy: keeping a lead below A_ON from writing its count outside the indices that already hold a track, alone and with unused tones leading only when hot, and rule 2 combined with rule 1 or with unused tones leading only when hot.
+
+| Rule (seeds 1 to 5) | Late onsets, five scenarios | Late onsets, stats_unused_runs | Late ends | Late against last impaired | False flags, five scenarios | False flags, stats_unused_runs (per seed) | MER loss |
+|---|---|---|---|---|---|---|---|
+| no tracks (`6b4420b`, `--track-start 0 --track-hold 0`) | 42 | 47 | 2 | 40 | 0.385 % | 0.656 % (0.63 to 0.67) | 0.016 dB |
+| tracks of `6b4420b` | 2 | 4 | 2 | 53 | 0.573 % | 1.338 % (1.31 to 1.36) | 0.016 dB |
+| 1, density (trial copy) | 2 | 4 | 2 | 46 | 0.564 % | 1.046 % (1.01 to 1.07) | 0.016 dB |
+| 2, renewed tracks carry (trial copy) | 4 | 10 | 2 | 50 | 0.488 % | 0.889 % (0.86 to 0.92) | 0.016 dB |
+| 3, renewed tracks lead (`00ed73b`) | 10 | 13 | 2 | 48 | 0.388 % | 0.675 % (0.65 to 0.69) | 0.016 dB |
+| containment (trial copy) | 3 | 9 | 2 | 49 | 0.527 % | 1.023 % | 0.016 dB |
+| containment, unused tones lead only when hot (trial copy) | 3 | 10 | 2 | 43 | 0.525 % | 0.923 % (0.89 to 0.95) | 0.016 dB |
+| 2, unused tones lead only when hot (trial copy) | 4 | 11 | 2 | 44 | 0.487 % | 0.839 % (0.81 to 0.86) | 0.016 dB |
+| 2 and 1 (trial copy) | 4 | 11 | 2 | 45 | 0.487 % | 0.850 % (0.82 to 0.87) | 0.016 dB |
+
+Rule 3 was kept because it alone meets the false-flag target with margin on both the statistics and the directed case. It gives back 17 of the 83 late onsets that the tracks had removed. The rule and its settings (A_TRACK 1,800, counts 1 and 3) were then frozen and judged once on seeds 6 to 10, on which nothing had been tuned.
+
+| Lane | Seeds | Late onsets | Late ends | Late against last impaired | False flags, five scenarios | False flags, stats_unused_runs (per seed) | MER loss |
+|---|---|---|---|---|---|---|---|
+| tracks of `6b4420b` | 1 to 5 | 6 of 11,363 | 2 of 6,146 | 53 | 0.573 % | 1.338 % (1.31 to 1.36) | 0.016 dB |
+| tracks of `6b4420b` | 6 to 10 | 11 of 11,259 | 4 of 6,136 | 57 | 0.583 % | 1.287 % (1.26 to 1.31) | 0.016 dB |
+| renewed tracks lead, `00ed73b` | 1 to 5 | 23 of 11,363 | 2 of 6,146 | 48 | 0.388 % | 0.675 % (0.65 to 0.69) | 0.016 dB |
+| renewed tracks lead, `00ed73b` | 6 to 10 | 18 of 11,259 | 4 of 6,136 | 56 | 0.402 % | 0.667 % (0.64 to 0.70) | 0.016 dB |
+
+On seeds 6 to 10 the five earlier scenarios have 7 late onsets with either lane, and the extra late onsets of the kept rule are all in `stats_unused_runs` (11 against 4).
+
+```
+stats_unused_runs (seeds 1 2 3 4 5), c17b582
+  flag latency  13 of 2859 onsets late (3 seen by the own pilot)  FAIL
+  release       1 of 1987 ends late, worst 31 symbols  FAIL
+                16 of 1987 late against the last impaired symbol (0 after the ingress left)
+  false flags   28402 of 4210237 clean subcarrier-symbols, 0.675 %  pass
+  MER           31.01 dB against 31.02 dB without ingress, loss 0.014 dB over 3157655 words  pass
+```
+
+Most onsets that the kept rule flags late, and the tracks of `6b4420b` in time, lie at the edge of a carrier's life or spectrum. Of the 23 on seeds 1 to 5, ten are indices 359 and 360 under the 20 dB carrier drifting +0.5 per symbol in the last three symbols before it ends (`stats_fast` port 0, seeds 1 and 3, and `stats_unused_runs` port 0, seeds 1, 3 and 5). The renewed track there has decayed to 1 after a symbol without a lead, so the pilot two indices from the carrier no longer leads. Seven are indices 697 to 711 of `stats_unused_runs` port 2, 6 to 9 indices from its 40 dB narrowband carrier, at 15 to 18.5 dB. Three are indices 155, 156 and 176 of `stats_drift` port 3, near its 40 dB narrowband carrier. The others are index 1,319 of `stats_mixed` in the last symbol of its 40 dB carrier and the two onsets of `stats_weak` that the tracks never reached. The late end of `stats_unused_runs` (seed 3, port 2, index 734, 31 symbols) is a store that took the leakage of the 40 dB carrier at rest next to it, as in known issue 2, and is late without tracks as well.
+
+The DR-32 model tests now pass and are ordinary tests, and tests of the rule were added: a track of one hot measurement takes no lead below A_ON, a second hot measurement renews it, and the DR-33 test now checks its renewed track in the symbol after the weak lead. The floating-point lane of the statistics calls the same function. The case `lane_unused_runs` was run on seeds 1 to 5 with the same trial copies.
+
+## Digitizer DC offset
+
+A DC offset of the digitizer lands in FFT bin 0, index 1,024, and nowhere else, because the window holds exactly 2,048 samples. The generator option `dc_offset` adds it to the samples of a port with the ingress, so the statistics count index 1,024 as impaired and its neighbours as clean. The scenario `stats_dc_offset` gives every port an offset of about 33 dB over the noise of a bin: port 0 from the start over the default map, port 1 from symbol 40 over the default map, port 2 from the start with index 1,024 alone unused, and port 3 from symbol 40 with indices 1,020 to 1,029 unused.
+
+Over the default map, an offset present from the start enters the store of index 1,024 at its first pilot visit. Its pilot value is the same in every visit, so the residual never shows it, and the offset flags nothing. An offset that starts later is seen at the next pilot visit, sets the flag and freezes the store, and from then on index 1,024 is hot at every visit of its pilot. Every fourth symbol the spread then flagged indices 1,021 to 1,027 and set their noise floor to the power of the offset. With index 1,024 unused it is measured and hot in every symbol, so its six active neighbours were flagged in every symbol (seed 1, symbols 50 to 159) with a floor 33 dB up, which weights their words towards zero. An unused run around DC keeps the spread off active subcarriers.
+
+The DC index is therefore never hot and never leads, while its own flag works as before (specification, Lane, Hot spread and tracks). A real carrier near DC is still flagged through its own measurements at the neighbouring indices. The model tests cover the DC rule with a directed symbol, the top-level case `dc_offset` (port 0 with index 1,024 unused, and a carrier crossing DC on port 1), and a check that the rule fails the old lane.
+
+| Port of stats_dc_offset (seeds 1 to 5) | False flags before (`be0ef15`) | After (`3eb343a`) | MER loss before | After |
+|---|---|---|---|---|
+| 0, default map, offset from the start | 0.423 % | 0.422 % | 0.004 dB | 0.004 dB |
+| 1, default map, offset from symbol 40 | 0.433 % | 0.369 % | 2.412 dB | 0.004 dB |
+| 2, index 1,024 unused | 0.703 % | 0.386 % | 5.579 dB | 0.003 dB |
+| 3, indices 1,020 to 1,029 unused | 0.383 % | 0.383 % | 0.024 dB | 0.024 dB |
+| all ports | 0.487 % | 0.390 % | 2.677 dB | 0.008 dB |
+
+On seeds 6 to 10 the scenario lost 2.670 dB of MER at `be0ef15` and 0.008 dB at `c17b582`. The rule changed no other scenario by more than 0.001 % of false flags.
+
+## Statistics at c17b582
+
+The statistics command of `make stats` was run with `--jobs 6` at `c17b582`, whose lane has both rules, and on seeds 6 to 10 as well. It exits with 1 because the flag latency and release targets are missed.
+
+```
+all scenarios (seeds 1 2 3 4 5)
+  flag latency  26 of 13063 onsets late (6 seen by the own pilot)  FAIL
+  release       3 of 7401 ends late, worst 31 symbols  FAIL
+                50 of 7477 late against the last impaired symbol (1 after the ingress left)
+  false flags   155410 of 36946117 clean subcarrier-symbols, 0.421 %  pass
+  MER           30.81 dB against 30.83 dB without ingress, loss 0.015 dB over 27709248 words  pass
+```
+
+| Scenario | Late onsets, seeds 1 to 5 | Seeds 6 to 10 | Late ends, 1 to 5 | 6 to 10 | False flags, 1 to 5 | 6 to 10 | MER loss, 1 to 5 | 6 to 10 |
+|---|---|---|---|---|---|---|---|---|
+| stats_dc_offset | 3 of 1,700 | 8 of 1,700 | 1 of 1,255 | 0 of 1,255 | 0.390 % | 0.394 % | 0.008 dB | 0.008 dB |
+| stats_drift | 3 of 3,338 | 0 of 3,314 | 0 of 944 | 0 of 935 | 0.384 % | 0.395 % | 0.020 dB | 0.019 dB |
+| stats_fast | 4 of 2,635 | 5 of 2,635 | 0 of 2,580 | 0 of 2,580 | 0.395 % | 0.402 % | 0.013 dB | 0.014 dB |
+| stats_mixed | 1 of 2,218 | 2 of 2,220 | 0 of 450 | 1 of 450 | 0.367 % | 0.382 % | 0.015 dB | 0.017 dB |
+| stats_onset | 0 of 232 | 0 of 231 | 1 of 165 | 2 of 165 | 0.427 % | 0.452 % | 0.023 dB | 0.023 dB |
+| stats_unused_runs | 13 of 2,859 | 11 of 2,771 | 1 of 1,987 | 1 of 1,986 | 0.675 % | 0.667 % | 0.014 dB | 0.012 dB |
+| stats_weak | 2 of 81 | 0 of 88 | 0 of 20 | 0 of 20 | 0.365 % | 0.379 % | 0.002 dB | 0.002 dB |
+| all | 26 of 13,063 | 26 of 12,959 | 3 of 7,401 | 4 of 7,391 | 0.421 % | 0.431 % | 0.015 dB | 0.015 dB |
+
+The lane testbench (`tb/unit/lane/run.sh`) passes at `c17b582`. The RTL of `6f603bb` fails against the vectors of the new model (200 words and 499 state entries of the random case), so the testbench sees the track rule. The random and directed cases of the testbench hold no hot DC index, so the DC rule was checked once with a copy of `lane_reference` that adds a tone at index 1,024 on every port: bit-exact, and with the DC compare one stage late 14 state entries differ. That copy was not committed. The top-level testbench was not run on `dc_offset` or on any other case, and the word widths (`--widths`) were not compared again.
