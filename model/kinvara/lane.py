@@ -9,6 +9,7 @@ NEAREST = 16
 REACH = 64
 SPAN = 8
 SPREAD = 3
+DC = SIZE // 2
 T_MAX = 65535
 STORE_LOG = 4096
 LAMBDA_UNIT = 6656
@@ -150,9 +151,14 @@ def reference(m, previous_flag, trim):
 def spread_and_track(update, m, r, old_f, old_h, params):
     """Noise floor from the hot and leading measurements within SPREAD, -1 where none,
     and the new track counts."""
+    # a digitizer offset lands in bin 0 alone, so the DC index spreads nothing and leads no track
+    update = update & (np.arange(SIZE) != DC)
     hot = update & (m >= r + params.a_on)
     tracked = old_h > 0
-    lead = update & ~old_f & (hot | (tracked & (m >= r + params.a_track)))
+
+    # only a track that a second hot measurement renewed takes leads below A_ON
+    renewed = old_h > params.track_start
+    lead = update & ~old_f & (hot | (renewed & (m >= r + params.a_track)))
     count = np.where(hot, np.where(tracked, params.track_hold, params.track_start), old_h)
     count = np.where(lead, count, -1)
     source = np.where(hot | lead, m, -1)
