@@ -325,17 +325,16 @@ issues list it.
        With 45 runs of 10 unused tones in a band of 1,450 active subcarriers, the
        model flags 1.40 to 1.84 % of the clean subcarrier-symbols (seeds 1 to 5),
        against 0.68 to 0.87 % without tracks and the 1 % target.
-     - None adopted, so the fault is open. Two rules were tried on copies of the
-       model. With unused tones leading only when hot, the runs still give 1.19 to
-       1.33 %, because the pilots next to them are measured against a reference drawn
-       mostly from unused tones and lead with probability 0.26. With a lead below A_ON
-       carrying *H* − 1, they give 0.96 to 1.12 % and the statistics run has 9 late
-       onsets instead of 2. The lane without tracks is itself close to the target on
-       such a map.
+     - Fixed at ``00ed73b``. A measurement below A_ON leads only where the previous
+       *H* is 2 or more, so a track started by one hot measurement takes no lead below
+       A_ON, and only a second hot measurement within three renews it. The map gives
+       0.65 to 0.69 % per seed (seeds 1 to 5) and 0.64 to 0.70 % (seeds 6 to 10).
+       Flag latency pays for it, with 23 late onsets of 11,363 instead of 6 (Ingress
+       statistics of the lane model, Tracks renewed by a second hot measurement).
      - Model tests of the tracks: a track from one hot measurement among unused tones
-       dies within 16 symbols, and the runs of ``lane_unused_runs`` keep false flags
-       below 1 %. Both fail against the model and are kept as strict expected
-       failures, so CI reports them and fails once they pass.
+       dies within 16 symbols, the runs of ``lane_unused_runs`` keep false flags below
+       1 %, and a track of one hot measurement takes no lead below A_ON. The
+       statistics scenario ``stats_unused_runs`` runs the map with every ``make stats``.
    * - DR-33
      - minor
      - Two carriers five indices apart. Carrier *A* renewed its track in symbol

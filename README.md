@@ -112,33 +112,33 @@ floating-point lane shares, with unchanged results.
 
 ## Known issues
 
-1. **Flag latency target not met.** In the model statistics 2 of 8,504 onsets are
-   flagged later than four symbols (seeds 1 to 5, five scenarios, commit `148ecc4`),
-   the best of four attempts: the first register defaults (1,335 late), tuned
-   registers (4,077 late), the present reference with the hot spread (42 late) and
-   tracks that follow a hot cluster from symbol to symbol (2 late, with false flags
-   rising from 0.385 to 0.573 % and the late releases unchanged). Both are on a 17 dB
-   narrowband carrier at rest whose power varies from symbol to symbol. It was weak
-   at every visit of its own pilot within the four symbols and no neighbour measured
-   it hot, so no track started. Extending the flag along the drift gained nothing,
-   and holding it after a track's last lead delayed releases (Ingress statistics of
-   the lane model, Tracks of hot clusters). A decision-directed measurement on data
-   tones, which could find such a carrier between pilot visits, was ruled out,
-   because a 15 dB carrier raises the decision error of a 1024-QAM tone at 30 dB SNR
-   by only 3.4 dB. The target stays listed as not met. The lane RTL keeps the track
-   count from `8551497` on and is bit-exact with this model in the lane testbench and
-   every top-level case. A_TRACK and the track counts were tuned on the same 100 port
-   runs that judge them, with nothing held out.
-2. **Release target missed by one event.** One of 4,159 ingress ends is released
-   after 23 symbols instead of 16. The subcarriers two to five indices from a 40 dB
-   carrier at rest took its leakage into their channel stores while it stayed below
-   the onset threshold (about 8 dB above the noise), so after the carrier ended the
+1. **Flag latency target not met.** In the model statistics 26 of 13,063 onsets are
+   flagged later than four symbols (seeds 1 to 5, seven scenarios, commit `c17b582`),
+   and 26 of 12,959 on seeds 6 to 10, on which nothing was tuned. Five attempts were
+   made: the first register defaults (1,335 late of 8,504), tuned registers (4,077),
+   the present reference with the hot spread (42), tracks that follow a hot cluster
+   from symbol to symbol (2 of 8,504, but 1.34 % false flags on a map with runs of
+   unused tones), and the kept rule, in which only a track renewed by a second hot
+   measurement leads below A_ON. The false-flag target takes precedence, so the kept
+   rule gives back some latency. Most late onsets lie at the edge of a carrier's life
+   or spectrum: the last symbols of a 20 dB carrier drifting +0.5 subcarrier per symbol,
+   and subcarriers 6 to 9 indices from a 40 dB narrowband carrier at 15 to 18.5 dB
+   (Ingress statistics of the lane model, Tracks renewed by a second hot measurement).
+   A decision-directed measurement on data tones, which could find a weak carrier
+   between pilot visits, was ruled out, because a 15 dB carrier raises the decision
+   error of a 1024-QAM tone at 30 dB SNR by only 3.4 dB. The lane RTL is bit-exact
+   with this model in the lane testbench.
+2. **Release target missed by a few events.** 3 of 7,401 ingress ends are released
+   late (seeds 1 to 5, `c17b582`, worst 31 symbols), and 4 of 7,391 on seeds 6 to 10.
+   Each is a store that took the leakage of a 40 dB carrier at rest, as in the first
+   analysis at `148ecc4`: the subcarriers two to five indices from the carrier took
+   its leakage into their channel stores while it stayed below the onset threshold (about 8 dB above the noise), so after the carrier ended the
    own and the interpolated residual both stayed high until the stores recovered at a
    quarter per pilot visit. Gating the store update with the shown flag (flag or hot
    spread) was tried in the model and changed nothing, because that leakage is below
    the hot threshold too (`runs/model-statistics.md`). Against the last impaired
-   symbol instead of the end of the ingress, 30 of 4,235 are late, 29 of them
-   subcarriers that still carry 10 to 14 dB of ingress.
+   symbol instead of the end of the ingress, 50 of 7,477 are late at `c17b582`, all
+   but one on subcarriers that still carry ingress.
 3. **Not every seed routes.** At `741fdd7` speed 8 seed 3 and speed 7 seed 2 were
    stopped after about 2,100 s of routing with more than 200,000 arcs left and the
    overuse no longer falling, and at `8db3be5` six of eight runs behaved the same way.
@@ -187,23 +187,12 @@ floating-point lane shares, with unchanged results.
    wider than one subcarrier. The accuracy of the LLR scale was not judged.
 10. **Gate-level run** covers only the three-symbol smoke case.
 11. **Host ingress report** every 16 symbols is not built.
-12. **Tracks live on in runs of unused tones.** Every index of such a run is measured
-    in every symbol, so a track started by one hot noise measurement finds a lead
-    below A_ON in most symbols and outlives the release budget. With 45 runs of 10
-    unused tones the model flags 1.40 to 1.84 % of clean subcarrier-symbols, and the
-    model tests `test_track_on_unused_tones_dies_on_noise` and
-    `test_runs_of_unused_tones_keep_false_flags_low` fail. They stay in as expected
-    failures (strict, so CI fails once they pass). No rule tried meets both this and
-    the flag latency of the statistics run (design review DR-32). Without tracks the
-    same map gives 0.68 to 0.87 %, close to the 1 % target.
-13. **Checks with known blind spots.** The full-length run's payload check cannot
+12. **Checks with known blind spots.** The full-length run's payload check cannot
     fail on a well-formed frame, because the slots of a frame fill the link exactly,
     and its index-order check compares pilot flags, so a swap of two data words shows
     only in the model comparison. The crossing check bounds each pair of clock
     domains by its longest path rather than each crossing. The state-write delay of
     109 lane cycles comes from the RTL's stage constants and was probed only at the
     earlier 108 (DR-31).
-14. **Not checked.** A digitizer DC offset that is hot at the DC bin in every symbol
-    would flag the six subcarriers around it through the hot spread in every symbol;
-    no case or statistic covers it. The interface manual does not state the fixed
-    latency of the output cells, which the specification refers to.
+13. **Not checked.** The interface manual does not state the fixed latency of the
+    output cells, which the specification refers to.
