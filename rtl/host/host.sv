@@ -35,11 +35,17 @@ module host
   input  logic                 underrun,
   input  logic                 hazard_error,
   input  logic [3:0][11:0]     fifo_high_water,
-  input  logic [1:0]           schedule_error
+  input  logic [1:0]           schedule_error,
+
+  output logic [7:0]           report_address,
+  input  logic [3:0][31:0]     report_data,
+  input  logic                 report_ready,
+  input  logic                 report_busy,
+  input  logic [11:0]          report_sequence
 );
 
   localparam logic [31:0] ID_WORD        = 32'h4B4E_5641;
-  localparam logic [31:0] VERSION_WORD   = 32'h0001_0000;
+  localparam logic [31:0] VERSION_WORD   = 32'h0001_0001;
   localparam logic [31:0] NOT_READY_WORD = 32'h4E52_4459;
   localparam int          COPY_WAIT      = 512;
   localparam int          ENTRIES        = 2048;
@@ -147,6 +153,10 @@ module host
   logic        start_read, start_write;
 
   assign read_map = map_address(read_addr[23:18], read_addr[15:11]);
+
+  // the report RAMs take the held address straight from the sck side, one cycle ahead of
+  // the map reads, so that their data can be registered twice before READ_RETURN
+  assign report_address = read_addr[7:0];
 
   // the next write waits decoded in a register
   logic        staged;
@@ -385,6 +395,7 @@ module host
   logic [2:0]  k_s, k_f;
   logic [10:0] trim;
   logic [3:0][11:0] flagged;
+  logic [4:0]  report_min;
 
   logic register_write;
   assign register_write = state == WRITE_APPLY && !op_map;
@@ -394,7 +405,7 @@ module host
     known_write = 1'b0;
     case (op_addr)
       24'h000006, 24'h000008, 24'h000010, 24'h000011, 24'h000012, 24'h000013,
-      24'h000014, 24'h000015, 24'h000018, 24'h000020, 24'h000028, 24'h000030,
+      24'h000014, 24'h000015, 24'h000016, 24'h000018, 24'h000020, 24'h000028, 24'h000030,
       24'h000038: known_write = 1'b1;
       default:    known_write = 1'b0;
     endcase
@@ -409,6 +420,7 @@ module host
       trim          <= DEFAULT_TRIM;
       noise_bias    <= DEFAULT_NOISE_BIAS;
       llr_offset    <= DEFAULT_LLR_OFFSET;
+      report_min    <= DEFAULT_REPORT_MIN;
       window_offset <= {4{DEFAULT_WINDOW}};
       host_error    <= '0;
       design_error  <= '0;
@@ -422,6 +434,7 @@ module host
           24'h000013: trim       <= op_data[10:0];
           24'h000014: noise_bias <= op_data[15:0];
           24'h000015: llr_offset <= op_data[15:0];
+          24'h000016: report_min <= op_data[4:0] == 5'd0 ? 5'd1 : op_data[4:0] > 5'd16 ? 5'd16 : op_data[4:0];
           24'h000020: window_offset[0] <= op_data[6:0];
           24'h000028: window_offset[1] <= op_data[6:0];
           24'h000030: window_offset[2] <= op_data[6:0];
@@ -446,7 +459,7 @@ module host
 
   assign design_event = {schedule_error, hazard_error, underrun};
 
-  assign params_next = {a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset};
+  assign params_next = {report_min, a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset};
 
   // port status fields; those read by the host are copied into local flops first,
   // because the ports sit at the far edge of the die from the read mux
@@ -458,6 +471,7 @@ module host
   logic [23:0]      status_symbol;
   logic             status_flywheel;
   logic [3:0][11:0] status_high_water;
+  logic [13:0]      status_report;
 
   assign desc_valid = desc.valid;
 
@@ -479,6 +493,7 @@ module host
     status_symbol     <= {desc.bank, desc.valid, desc.index};
     status_flywheel   <= flywheel_locked;
     status_high_water <= fifo_high_water;
+    status_report     <= {report_ready, report_busy, report_sequence};
   end
 
   // clear-on-read counters; a word counts as read once the sck side starts
@@ -554,7 +569,7 @@ module host
   // read mux, in two register stages
   logic [31:0] general_word, port_word;
   logic [31:0] general_late, port_late;
-  logic        port_group, general_group;
+  logic        port_group, general_group, report_group;
   logic [31:0] select_word;
   logic [1:0]  port_select;
 
@@ -585,12 +600,14 @@ module host
       5'h06:   general_word = {27'd0, host_error, read_late_sync, write_dropped_sync};
       5'h07:   general_word = {16'd0, counter[COUNT_RELOCK]};
       5'h08:   general_word = {28'd0, design_error};
+      5'h09:   general_word = {14'd0, status_report[13:12], 4'd0, status_report[11:0]};
       5'h10:   general_word = {16'd0, a_on};
       5'h11:   general_word = {16'd0, a_off};
       5'h12:   general_word = {25'd0, k_f, 1'b0, k_s};
       5'h13:   general_word = {21'd0, trim};
       5'h14:   general_word = {16'd0, noise_bias};
       5'h15:   general_word = {16'd0, llr_offset};
+      5'h16:   general_word = {27'd0, report_min};
       5'h18:   general_word = {28'd0, pending};
       5'h19:   general_word = {20'd0, map_bank, busy, pending};
       5'h1A:   general_word = {4'd0, inactive_count[0], 4'd0, map_active[0]};
@@ -611,6 +628,7 @@ module host
       port_late     <= '0;
       general_group <= 1'b0;
       port_group    <= 1'b0;
+      report_group  <= 1'b0;
       select_word   <= '0;
       read_from_map <= 1'b0;
       read_busy     <= 1'b0;
@@ -621,12 +639,14 @@ module host
         port_late     <= port_word;
         general_group <= op_addr[23:5] == '0;
         port_group    <= op_addr[23:6] == '0 && op_addr[5];
+        report_group  <= op_addr[23:10] == 14'h0800;
         read_from_map <= op_map;
         read_busy     <= busy[op_port];
         read_port     <= op_port;
       end
       if (state == READ_DATA)
-        select_word <= general_group ? general_late : port_group ? port_late : '0;
+        select_word <= general_group ? general_late : port_group ? port_late :
+                       report_group  ? report_data[op_addr[9:8]] : '0;
     end
 
   // held read data and handshake, cleared by the device reset only

@@ -30,7 +30,13 @@ module lane_top
   output logic [3:0][11:0]  flagged_count,
   output logic              stats_update,
   output logic [3:0][11:0]  fifo_high_water,
-  output logic              hazard_error
+  output logic              hazard_error,
+
+  input  logic [7:0]        report_address,
+  output logic [3:0][31:0]  report_data,
+  output logic              report_ready,
+  output logic              report_busy,
+  output logic [11:0]       report_sequence
 );
 
   // lane start crossing; desc and params are held by the core around it
@@ -45,15 +51,27 @@ module lane_top
   logic [3:0]   valid, bank;
   lane_params_t params_q;
 
+  // report period: the count restarts in its first symbol and the last is the report symbol
+  logic        period_first, report, report_start;
+  logic [11:0] report_number;
+
+  assign report_start = start && desc.index[3:0] == 4'hF;
+
   always_ff @(posedge lane_clk or posedge lane_rst)
     if (lane_rst) begin
-      phase <= '0;
-      valid <= '0;
-      bank  <= '0;
+      phase         <= '0;
+      valid         <= '0;
+      bank          <= '0;
+      period_first  <= 1'b0;
+      report        <= 1'b0;
+      report_number <= '0;
     end else if (start) begin
-      phase <= desc.index[1:0];
-      valid <= desc.valid;
-      bank  <= desc.bank;
+      phase        <= desc.index[1:0];
+      valid        <= desc.valid;
+      bank         <= desc.bank;
+      period_first <= desc.index[3:0] == 4'h0;
+      report       <= desc.index[3:0] == 4'hF;
+      if (report_start) report_number <= desc.index[15:4];
     end
 
   always_ff @(posedge lane_clk) if (start) params_q <= params;
@@ -63,7 +81,7 @@ module lane_top
   logic        live, busy, hazard_lane;
   logic [10:0] prbs;
   logic        pilot_re_neg, pilot_im_neg;
-  logic [3:0]  word_last, clearing;
+  logic [3:0]  word_last, clearing, report_written;
   logic        symbol_done;
 
   function automatic logic [10:0] prbs_step(input logic [10:0] r);
@@ -116,6 +134,16 @@ module lane_top
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     logic [35:0] bin_data;
+    logic        report_live, report_last, report_impaired, report_flag;
+    logic [10:0] report_index;
+    logic [4:0]  report_count;
+    logic [15:0] report_power;
+    logic [4:0]  covered;
+
+    // symbols of the period that the counts cover
+    always_ff @(posedge lane_clk or posedge lane_rst)
+      if (lane_rst)   covered <= '0;
+      else if (start) covered <= !desc.valid[p] ? 5'd0 : desc.index[3:0] == 4'h0 ? 5'd1 : covered + 5'd1;
 
     lane_reorder u_reorder (
       .core_clk(core_clk), .core_rst(core_rst),
@@ -129,13 +157,24 @@ module lane_top
       .clk(lane_clk), .rst(lane_rst),
       .index(index), .live(live), .first(index == 11'd0), .last(index == 11'd2047),
       .pilot_re_neg(pilot_re_neg), .pilot_im_neg(pilot_im_neg),
-      .symbol_valid(valid[p]), .symbol_phase(phase), .params(params_q),
+      .symbol_valid(valid[p]), .symbol_phase(phase), .period_first(period_first), .params(params_q),
       .bin_data(bin_data), .map_data(map_rdata[p]),
       .gain_log_address(gain_log_address[p]), .gain_log_data(gain_log_data[p]),
       .wlog_address(wlog_address[p]), .wlog_data(wlog_data[p]),
       .exp_address(exp_address[p]), .exp_data(exp_data[p]),
       .word_we(word_we[p]), .word(word[p]), .word_flag(word_flag[p]), .word_last(word_last[p]),
-      .clearing(clearing[p])
+      .clearing(clearing[p]),
+      .report_live(report_live), .report_last(report_last), .report_index(report_index),
+      .report_impaired(report_impaired), .report_count(report_count), .report_flag(report_flag),
+      .report_power(report_power)
+    );
+
+    lane_report #(.PORT(2'(p))) u_report (
+      .lane_clk(lane_clk), .lane_rst(lane_rst),
+      .report(report), .sequence_number(report_number), .covered(covered),
+      .live(report_live), .last(report_last), .index(report_index), .impaired(report_impaired),
+      .count(report_count), .flag(report_flag), .power(report_power), .written(report_written[p]),
+      .core_clk(core_clk), .read_address(report_address), .read_data(report_data[p])
     );
 
     lane_fifo u_fifo (
@@ -197,6 +236,32 @@ module lane_top
       stats_update <= stats_core;
       if (stats_core) flagged_count <= flagged_held;
     end
+
+  // report start and done; the number is held from one report start to the next and
+  // taken by the core with the done toggle
+  logic report_start_core, report_done_core;
+
+  pulse_sync u_report_start (
+    .src_clk(lane_clk), .src_rst(lane_rst), .src_pulse(report_start),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(report_start_core)
+  );
+
+  pulse_sync u_report_done (
+    .src_clk(lane_clk), .src_rst(lane_rst), .src_pulse(&report_written),
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_pulse(report_done_core)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      report_ready    <= 1'b0;
+      report_busy     <= 1'b0;
+      report_sequence <= '0;
+    end else if (report_done_core) begin
+      report_ready    <= 1'b1;
+      report_busy     <= 1'b0;
+      report_sequence <= report_number;
+    end else if (report_start_core)
+      report_busy <= 1'b1;
 
   // hazards, sticky in both domains
   logic hazard_sync;

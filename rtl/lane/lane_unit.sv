@@ -14,6 +14,7 @@ module lane_unit
   input  logic         pilot_im_neg,
   input  logic         symbol_valid,
   input  logic [1:0]   symbol_phase,
+  input  logic         period_first,
   input  lane_params_t params,
 
   input  logic [35:0]  bin_data,
@@ -33,7 +34,15 @@ module lane_unit
   output logic [31:0]  word,
   output logic         word_flag,
   output logic         word_last,
-  output logic         clearing
+  output logic         clearing,
+
+  output logic         report_live,
+  output logic         report_last,
+  output logic [10:0]  report_index,
+  output logic         report_impaired,
+  output logic [4:0]   report_count,
+  output logic         report_flag,
+  output logic [15:0]  report_power
 );
 
   localparam int INTERP   = 11;
@@ -45,7 +54,7 @@ module lane_unit
   localparam int STORE    = TRACK + 5;
   localparam int OUTPUT   = STORE + 20;
 
-  localparam int STATE_BITS = 57;
+  localparam int STATE_BITS = 62;
 
   // hot cluster tracks
   localparam logic [16:0] A_TRACK     = 17'd1800;
@@ -159,8 +168,13 @@ module lane_unit
     for (int s = STORE + 2; s <= OUTPUT; s++) late[s] <= late[s-1];
   end
 
-  lane_delay_ram #(.WIDTH($bits(late_t) + 1), .DEPTH(STORE - MEASURE - 1)) u_late (
-    .clk(clk), .d({late_measure, use_int_s25}), .q({late_store, use_int_e0})
+  // the report count rides with the late fields from the stage they start at
+  logic [4:0] count_s25, count_e0;
+
+  lane_delay #(.WIDTH(5), .DEPTH(MEASURE + 1 - 2)) u_report_count (.clk(clk), .d(state_s2[61:57]), .q(count_s25));
+
+  lane_delay_ram #(.WIDTH($bits(late_t) + 6), .DEPTH(STORE - MEASURE - 1)) u_late (
+    .clk(clk), .d({late_measure, use_int_s25, count_s25}), .q({late_store, use_int_e0, count_e0})
   );
 
   // previous stores around the index
@@ -1034,7 +1048,35 @@ module lane_unit
     for (int k = 0; k < 6; k++) if (count_window[k] > h_new) h_new = count_window[k];
   end
 
-  assign state_wdata = late_store.valid && !clearing ? {h_new, g_new, gv_new, t_new_e0, tv_new_e0, f_new_e0} : '0;
+  // report count: the word's ingress flag counted over the period, restarted by its first
+  // symbol; the comparison with REPORT_MIN is split around the increment
+  logic       flag_e0, impaired_e0;
+  logic [4:0] count_base, count_new, report_min_less;
+
+  always_ff @(posedge clk) report_min_less <= params.report_min - 5'd1;
+
+  always_comb begin
+    flag_e0 = f_new_e0 || hot_t2[16] || hot_window[0][16] || hot_window[1][16] || hot_window[2][16] ||
+              hot_window[3][16] || hot_window[4][16] || hot_window[5][16];
+    count_base  = period_first ? 5'd0 : count_e0;
+    count_new   = count_base + 5'(flag_e0);
+    impaired_e0 = late_store.valid && !clearing &&
+                  (count_base >= params.report_min || (flag_e0 && count_base == report_min_less));
+  end
+
+  assign state_wdata = late_store.valid && !clearing ?
+                       {count_new, h_new, g_new, gv_new, t_new_e0, tv_new_e0, f_new_e0} : '0;
+
+  // range coder inputs, one stage after the state write
+  always_ff @(posedge clk) begin
+    report_index    <= index_at_store;
+    report_impaired <= impaired_e0;
+    report_count    <= count_new;
+    report_flag     <= flag_e0;
+  end
+
+  assign report_live = live_pipe[STORE+1];
+  assign report_last = late[STORE+1].last;
 
   // equalizer
   logic signed [17:0] g_re_e1, g_im_e1, y_re_e1, y_im_e1;
@@ -1049,6 +1091,8 @@ module lane_unit
     f_e1  <= f_new_e0;
     gv_e1 <= gv_new;
   end
+
+  assign report_power = t_e1;
 
   // noise, with the store's quarter-LSB offset of 4,096 folded in
   logic [15:0] t_e2, t_e3, t_e4, floor_e5;

@@ -220,7 +220,7 @@ module scheduler
       relock_index      <= '0;
       relock_index_next <= '0;
       desc              <= '0;
-      params            <= {DEFAULT_A_ON, DEFAULT_A_OFF, DEFAULT_K_S, DEFAULT_K_F, DEFAULT_TRIM,
+      params            <= {DEFAULT_REPORT_MIN, DEFAULT_A_ON, DEFAULT_A_OFF, DEFAULT_K_S, DEFAULT_K_F, DEFAULT_TRIM,
                             DEFAULT_NOISE_BIAS, DEFAULT_LLR_OFFSET};
     end else begin
       decision_delay <= {decision_delay[CAPTURE_DELAY-2:0], decision};

@@ -135,6 +135,10 @@ module kinvara_top
   logic [3:0][31:0] word_data;
   logic [3:0][11:0] flagged_count, fifo_high_water;
   logic             stats_update, hazard_error;
+  logic [7:0]       report_address;
+  logic [3:0][31:0] report_data;
+  logic             report_ready, report_busy;
+  logic [11:0]      report_sequence;
 
   lane_top lanes (
     .core_clk        (core_clk),
@@ -156,7 +160,12 @@ module kinvara_top
     .flagged_count   (flagged_count),
     .stats_update    (stats_update),
     .fifo_high_water (fifo_high_water),
-    .hazard_error    (hazard_error)
+    .hazard_error    (hazard_error),
+    .report_address  (report_address),
+    .report_data     (report_data),
+    .report_ready    (report_ready),
+    .report_busy     (report_busy),
+    .report_sequence (report_sequence)
   );
 
   // framer and link
@@ -222,7 +231,12 @@ module kinvara_top
     .underrun        (underrun),
     .hazard_error    (hazard_error),
     .fifo_high_water (fifo_high_water),
-    .schedule_error  (schedule_error)
+    .schedule_error  (schedule_error),
+    .report_address  (report_address),
+    .report_data     (report_data),
+    .report_ready    (report_ready),
+    .report_busy     (report_busy),
+    .report_sequence (report_sequence)
   );
 
   for (genvar line = 0; line < 4; line++) begin : g_io

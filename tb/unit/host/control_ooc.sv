@@ -34,7 +34,12 @@ module control_ooc
   input  logic                 stats_update,
   input  logic                 hazard_error,
   input  logic [3:0][11:0]     fifo_high_water,
-  input  logic [1:0]           schedule_error
+  input  logic [1:0]           schedule_error,
+  output logic [7:0]           report_address,
+  input  logic [3:0][31:0]     report_data,
+  input  logic                 report_ready,
+  input  logic                 report_busy,
+  input  logic [11:0]          report_sequence
 );
 
   logic decision, header_start, flywheel_locked;

@@ -34,8 +34,30 @@ module host_tb;
   logic underrun = 1'b0, hazard_error = 1'b0;
   logic [3:0][11:0] fifo_high_water = '0;
   logic [1:0] schedule_error = '0;
+  logic [7:0] report_address;
+  logic [3:0][31:0] report_data;
+  logic report_ready = 1'b0, report_busy = 1'b0;
+  logic [11:0] report_sequence = '0;
 
   host dut (.*);
+
+  // report RAMs as the lanes hold them, read data registered at the RAM and beside it
+  logic [31:0] report_memory [4][256];
+  logic [3:0][31:0] report_word;
+
+  function automatic logic [31:0] report_pattern(input int p, input int address);
+    return {8'(p), 8'(address), 16'(32'h5A3C * (p + 1) + address)};
+  endfunction
+
+  initial
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 256; a++) report_memory[p][a] = report_pattern(p, a);
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 4; p++) begin
+      report_word[p] <= report_memory[p][report_address];
+      report_data[p] <= report_word[p];
+    end
 
   always #4.8828125 core_clk = ~core_clk;
   always #6.5104167 lane_clk = ~lane_clk;
@@ -321,14 +343,64 @@ module host_tb;
     write_words(24'h000010, list);
     read_words(24'h000010, 6, words);
     foreach (list[k]) expect_word($sformatf("parameter %0d", k), words[k], list[k]);
-    if (params_next != {16'd1000, 16'd500, 3'd2, 3'd5, 11'd77, 16'd900, 16'd1999})
+    if (params_next != {DEFAULT_REPORT_MIN, 16'd1000, 16'd500, 3'd2, 3'd5, 11'd77, 16'd900, 16'd1999})
       fail("params_next does not follow the registers");
     read_words(24'h000000, 3, words);
     expect_word("burst ID", words[0], ID_WORD);
-    expect_word("burst VERSION", words[1], 32'h0001_0000);
+    expect_word("burst VERSION", words[1], 32'h0001_0001);
     write_word(24'h000028, 32'd100);
     wait_core(12);
     if (window_offset[1] != 7'd100 || window_offset[0] != DEFAULT_WINDOW) fail("window offset");
+
+    // REPORT_MIN is stored within 1 to 16 and goes to the lane parameters
+    read_word(24'h000016, word);
+    expect_word("REPORT_MIN after reset", word, {27'd0, DEFAULT_REPORT_MIN});
+    list = {32'd0, 32'd1, 32'd9, 32'd16, 32'd17, 32'd31, 32'hFFFF_FFE5, 32'h0000_0020, 32'd7};
+    foreach (list[k]) begin
+      logic [4:0] stored;
+      stored = list[k][4:0] == 5'd0 ? 5'd1 : list[k][4:0] > 5'd16 ? 5'd16 : list[k][4:0];
+      write_word(24'h000016, list[k]);
+      read_word(24'h000016, word);
+      expect_word($sformatf("REPORT_MIN after writing %h", list[k]), word, {27'd0, stored});
+      if (params_next.report_min != stored) fail("params_next.report_min does not follow REPORT_MIN");
+    end
+    read_word(24'h000006, word);
+    expect_word("HOST_ERROR after REPORT_MIN writes", word, 32'h0);
+
+    // REPORT_STATUS follows the lanes' status, and the REPORT window reads every port and bank
+    report_sequence = 12'hABC;
+    report_busy = 1'b1;
+    wait_core(4);
+    read_word(24'h000009, word);
+    expect_word("REPORT_STATUS busy", word, 32'h0001_0ABC);
+    report_busy = 1'b0;
+    report_ready = 1'b1;
+    report_sequence = 12'h5A7;
+    wait_core(4);
+    read_word(24'h000009, word);
+    expect_word("REPORT_STATUS ready", word, 32'h0002_05A7);
+    read_words(24'h200000 + 24'h100 * 2 + 24'h80 + 24'd125, 6, words);
+    for (int k = 0; k < 6; k++) begin
+      int address;
+      address = 24'h200000 + 24'h100 * 2 + 24'h80 + 125 + k;
+      expect_word($sformatf("REPORT word at %h", address), words[k],
+                  report_pattern((address >> 8) & 3, address & 8'hFF));
+    end
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 2; b++) begin
+        read_words(24'h200000 + 24'(24'h100 * p + 24'h80 * b), 2, words);
+        expect_word($sformatf("REPORT port %0d bank %0d word 0", p, b), words[0], report_pattern(p, 128 * b));
+        expect_word($sformatf("REPORT port %0d bank %0d word 1", p, b), words[1], report_pattern(p, 128 * b + 1));
+      end
+    read_word(24'h200400, word);
+    expect_word("read past the REPORT window", word, 32'h0);
+    write_word(24'h200105, 32'h1234_5678);
+    read_word(24'h000006, word);
+    expect_word("HOST_ERROR after a REPORT write", word, 32'h0000_0010);
+    read_word(24'h200105, word);
+    expect_word("REPORT word after a write", word, report_pattern(1, 5));
+    write_word(24'h000006, 32'h0000_0010);
+    write_word(24'h000016, {27'd0, DEFAULT_REPORT_MIN});
 
     // clear-on-read counters: one core read per word sent, none after a chip-select rise
     pulse_missing(5);
@@ -475,7 +547,7 @@ module host_tb;
     expect_word("HOST_ERROR after a late read", word, 32'h2);
     read_words(24'h000000, 2, words);
     expect_word("ID after the late read", words[0], ID_WORD);
-    expect_word("VERSION after the late read", words[1], 32'h0001_0000);
+    expect_word("VERSION after the late read", words[1], 32'h0001_0001);
 
     // device reset in a read's dummy cycles, then in a map write burst
     outputs_expected = 1'b0;

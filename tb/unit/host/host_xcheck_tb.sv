@@ -35,6 +35,10 @@ module host_xcheck_tb;
   logic underrun = 1'b0, hazard_error = 1'b0;
   logic [3:0][11:0] fifo_high_water = '0;
   logic [1:0] schedule_error = '0;
+  logic [7:0] report_address;
+  logic [3:0][31:0] report_data = '0;
+  logic report_ready = 1'b0, report_busy = 1'b0;
+  logic [11:0] report_sequence = '0;
 
   host dut (.*);
 

@@ -150,12 +150,14 @@ def case_scenario(case):
 def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
     states = [LaneState() for _ in range(PORTS)]
     lines = [f"symbols {symbols} {reset_symbol} {params.a_on} {params.a_off} {params.k_s} {params.k_f} "
-             f"{params.trim} {params.noise_bias} {params.llr_offset}"]
+             f"{params.trim} {params.noise_bias} {params.llr_offset} {params.report_min}"]
     words_total = 0
+    covered = [0] * PORTS
     for n, valid, banks, maps, bins, after in source:
-        # the lanes clear their state after a device reset
+        # the lanes clear their state and covered counts after a device reset
         if reset_symbol >= 0 and n == FIRST_SYMBOL + reset_symbol + 1:
             states = [LaneState() for _ in range(PORTS)]
+            covered = [0] * PORTS
         valid_mask = sum(1 << p for p in range(PORTS) if valid[p])
         bank_mask = sum(banks[p] << p for p in range(PORTS))
         lines.append(f"symbol {n} {valid_mask} {bank_mask}" + (f" {after}" if after else ""))
@@ -163,16 +165,21 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
             re, im = bins[p]
             words, trace = process_symbol(states[p], re, im, maps[p], n, valid[p], params)
             words_total += len(words)
+            covered[p] = lane.covered_symbols(covered[p], n, valid[p])
+            report = []
+            if n % lane.PERIOD == lane.PERIOD - 1:
+                report = lane.report_words(states[p], trace["flag"], n, covered[p], params.report_min, p)
             # reorder buffer order: bin b holds index (b + 1024) mod 2048
             order = (np.arange(SIZE) + 1024) % SIZE
             packed_bins = ((re[order] & 0x3FFFF) << 18) | (im[order] & 0x3FFFF)
-            state = (trace["h"] << 55) | ((trace["g_re"] & 0x3FFFF) << 37) | ((trace["g_im"] & 0x3FFFF) << 19) \
+            state = (trace["count"] << 57) | (trace["h"] << 55) | ((trace["g_re"] & 0x3FFFF) << 37) | ((trace["g_im"] & 0x3FFFF) << 19) \
                 | (trace["gv"].astype(np.int64) << 18) | (trace["t"] << 2) \
                 | (trace["tv"].astype(np.int64) << 1) | trace["f"].astype(np.int64)
             lines.append(" ".join(f"{int(v):x}" for v in packed_bins))
             lines.append(" ".join(f"{int(v):x}" for v in maps[p]))
             lines.append(f"{len(words):x} " + " ".join(f"{int(v):x}" for v in words))
             lines.append(" ".join(f"{int(v):x}" for v in state))
+            lines.append(f"{len(report):x} " + " ".join(f"{int(v):x}" for v in report))
     Path(out).write_text("\n".join(lines) + "\n")
     return words_total
 
@@ -275,7 +282,8 @@ def main():
     args = parser.parse_args()
     params = LaneParams()
     if args.registers:
-        params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000)
+        params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
+                            report_min=2)
 
     if args.case:
         case = json.loads(Path(args.case).read_text())

@@ -1,5 +1,6 @@
 // Lane unit testbench: drives reorder writes, maps and lane starts from the vector file
-// and checks every output word, the state written back and the flagged counts.
+// and checks every output word, the state written back, the flagged counts and the
+// report RAM writes.
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -15,6 +16,7 @@
 #include "verilated.h"
 
 #define STATE(p, name) syms.TOP__lane_top__DOT__g_lane__BRA__##p##__KET____DOT__u_lane.name
+#define REPORT(p, name) dut->rootp->lane_top__DOT__g_lane__BRA__##p##__KET____DOT__u_report__DOT__##name
 
 namespace {
 
@@ -28,6 +30,7 @@ struct PortSymbol {
   std::vector<uint32_t> map;
   std::vector<uint32_t> words;
   std::vector<uint64_t> state;
+  std::vector<uint32_t> report;
 };
 
 struct Symbol {
@@ -57,7 +60,7 @@ std::vector<Symbol> load(const char* path, int& reset_symbol, long* registers) {
   std::string word;
   int count = 0;
   in >> word >> count >> reset_symbol;
-  for (int k = 0; k < 7; k++) in >> registers[k];
+  for (int k = 0; k < 8; k++) in >> registers[k];
   in.ignore(1 << 20, '\n');
   std::vector<Symbol> symbols(count);
   for (auto& symbol : symbols) {
@@ -78,6 +81,12 @@ std::vector<Symbol> load(const char* path, int& reset_symbol, long* registers) {
       }
       port.words.assign(words.begin() + 1, words.end());
       port.state = read_hex_line(in);
+      auto report = read_hex_line(in);
+      if (report.empty() || report.size() != report[0] + 1) {
+        std::fprintf(stderr, "bad report line in %s\n", path);
+        std::exit(2);
+      }
+      port.report.assign(report.begin() + 1, report.end());
       if (port.bins.size() != kSize || port.map.size() != kSize || port.state.size() != kSize) {
         std::fprintf(stderr, "short symbol in %s\n", path);
         std::exit(2);
@@ -109,28 +118,36 @@ int main(int argc, char** argv) {
   const char* vectors = argc > 1 ? argv[1] : "vectors.txt";
   // mode 1 plants a wrong expected word, mode 2 restarts the lanes early in one symbol,
   // mode 3 starts the lanes while they clear their state after the device reset,
-  // mode 4 plants a wrong expected state entry
+  // mode 4 plants a wrong expected state entry, mode 5 a wrong expected report word
   int mode = argc > 2 ? std::atoi(argv[2]) : 0;
   int reset_symbol = -1;
-  long registers[7];
+  long registers[8];
   auto symbols = load(vectors, reset_symbol, registers);
   long reset_cycle = reset_symbol < 0 ? -1 : kFirstStart + long(reset_symbol) * kSymbolCycles + 1500;
   int stats_expected = int(symbols.size()) - (reset_symbol < 0 ? 0 : 1);
 
   if (mode == 1) symbols[3].port[1].words[100] ^= 1u << 20;
   if (mode == 4 && symbols.size() > 10) symbols[10].port[0].state[0] ^= 1u << 2;
+  if (mode == 5)
+    for (auto& symbol : symbols)
+      if (symbol.port[2].report.size() > 2) {
+        symbol.port[2].report[2] ^= 1u << 31;
+        break;
+      }
 
   auto dut = std::make_unique<Vlane_top>();
   auto& syms = *dut->rootp->vlSymsp;
 
   uint32_t map_memory[kPorts][2][kSize] = {};
   std::deque<uint32_t> expected[kPorts];
+  std::deque<std::pair<uint32_t, uint32_t>> report_expected[kPorts];
   std::vector<int> expected_flags[kPorts];
   std::mt19937 random(7);
 
-  // a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset
+  // a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset, report_min
   {
     uint32_t* p = dut->params.data();
+    set_bits(p, 81, 5, registers[7]);
     set_bits(p, 65, 16, registers[0]);
     set_bits(p, 49, 16, registers[1]);
     set_bits(p, 46, 3, registers[2]);
@@ -144,8 +161,8 @@ int main(int argc, char** argv) {
   long core_cycle = 0, lane_cycle = 0;
   long core_time = 0, lane_time = 7;
   const long core_period = 30, lane_period = 40;
-  long mismatches = 0, state_mismatches = 0, flag_mismatches = 0;
-  long checked = 0, state_checked = 0;
+  long mismatches = 0, state_mismatches = 0, flag_mismatches = 0, report_mismatches = 0;
+  long checked = 0, state_checked = 0, report_checked = 0, reports = 0;
   long start_cycle = -1, first_word_latency = -1;
   int stats_seen = 0;
   std::vector<long> state_writes(kPorts, 0);
@@ -209,12 +226,33 @@ int main(int argc, char** argv) {
         }
         state_checked++;
         if (data[p] != want && state_mismatches++ < 10)
-          std::printf("symbol %d port %d index %u: state %014llx, model %014llx\n", state_symbol[p], p,
+          std::printf("symbol %d port %d index %u: state %016llx, model %016llx\n", state_symbol[p], p,
                       address[p], (unsigned long long)data[p], (unsigned long long)want);
         if (++state_writes[p] == kSize) {
           state_writes[p] = 0;
           state_symbol[p]++;
         }
+      }
+      // report RAM write of the coming edge, entries in index order and then the header
+      const bool report_we[kPorts] = {REPORT(0, write_enable) != 0, REPORT(1, write_enable) != 0,
+                                      REPORT(2, write_enable) != 0, REPORT(3, write_enable) != 0};
+      const uint32_t report_address[kPorts] = {REPORT(0, write_address), REPORT(1, write_address),
+                                               REPORT(2, write_address), REPORT(3, write_address)};
+      const uint32_t report_data[kPorts] = {REPORT(0, write_data), REPORT(1, write_data),
+                                            REPORT(2, write_data), REPORT(3, write_data)};
+      for (int p = 0; p < kPorts; p++) {
+        if (!report_we[p]) continue;
+        if (report_expected[p].empty()) {
+          if (report_mismatches++ < 10)
+            std::printf("port %d: unexpected report write %03x %08x\n", p, report_address[p], report_data[p]);
+          continue;
+        }
+        auto want = report_expected[p].front();
+        report_expected[p].pop_front();
+        report_checked++;
+        if ((report_address[p] != want.first || report_data[p] != want.second) && report_mismatches++ < 10)
+          std::printf("port %d: report write %03x %08x, model %03x %08x\n", p, report_address[p], report_data[p],
+                      want.first, want.second);
       }
       lane_cycle++;
       lane_time += lane_period;
@@ -233,6 +271,7 @@ int main(int argc, char** argv) {
         for (int p = 0; p < kPorts; p++) {
           expected[p].clear();
           expected_flags[p].erase(expected_flags[p].begin() + reset_symbol);
+          report_expected[p].clear();
           state_writes[p] = 0;
           state_symbol[p] = reset_symbol + 1;
         }
@@ -273,6 +312,13 @@ int main(int argc, char** argv) {
               flags += (w >> 1) & 1;
             }
             expected_flags[p].push_back(flags);
+            const auto& report = symbol.port[p].report;
+            if (report.empty()) continue;
+            if (p == 0) reports++;
+            uint32_t base = ((symbol.index >> 4) & 1) * 128;
+            for (size_t w = 2; w < report.size(); w++) report_expected[p].emplace_back(base + w, report[w]);
+            report_expected[p].emplace_back(base, report[0]);
+            report_expected[p].emplace_back(base + 1, report[1]);
           }
         }
         if (core_cycle == start || (mode == 2 && s == 2 && core_cycle == base + 40)) {
@@ -304,12 +350,15 @@ int main(int argc, char** argv) {
     dut->eval();
   }
 
-  long left = 0;
+  long left = 0, report_left = 0;
   for (int p = 0; p < kPorts; p++) left += expected[p].size();
+  for (int p = 0; p < kPorts; p++) report_left += report_expected[p].size();
   std::printf("words checked %ld, mismatches %ld, words missing %ld\n", checked, mismatches, left);
   std::printf("flagged counts %d symbols, mismatches %ld\n", stats_seen, flag_mismatches);
   std::printf("first word of symbol 1 readable %ld core cycles after lane_start\n", first_word_latency);
   std::printf("state entries checked %ld, mismatches %ld\n", state_checked, state_mismatches);
+  std::printf("report symbols %ld, report words checked %ld, mismatches %ld, missing %ld\n", reports,
+              report_checked, report_mismatches, report_left);
   // both writes are at the same stage, so their distance is that of the two issues
   for (size_t s = 1; s < symbols.size(); s++)
     if (symbols[s].after > 0)
@@ -334,7 +383,7 @@ int main(int argc, char** argv) {
     return pass ? 0 : 1;
   }
   bool pass = !asserted && mismatches == 0 && left == 0 && flag_mismatches == 0 && stats_seen == stats_expected &&
-              state_mismatches == 0 && !dut->hazard_error;
+              state_mismatches == 0 && report_mismatches == 0 && report_left == 0 && !dut->hazard_error;
   std::printf("%s\n", pass ? "PASS" : "FAIL");
   dut->final();
   return pass ? 0 : 1;

@@ -22,6 +22,10 @@ module lane_x_tb;
   logic              stats_update;
   logic [3:0][11:0]  fifo_high_water;
   logic              hazard_error;
+  logic [7:0]        report_address = '0;
+  logic [3:0][31:0]  report_data;
+  logic              report_ready, report_busy;
+  logic [11:0]       report_sequence;
   int                errors = 0, words = 0;
 
   always #4.8828125 core_clk = ~core_clk;
@@ -42,7 +46,8 @@ module lane_x_tb;
     // concatenation of these outputs when every part was known
     if ($isunknown(map_raddr) || $isunknown(map_rbank) || $isunknown(word_empty) ||
         $isunknown(flagged_count) || $isunknown(stats_update) || $isunknown(fifo_high_water) ||
-        $isunknown(hazard_error)) begin
+        $isunknown(hazard_error) || $isunknown(report_ready) || $isunknown(report_busy) ||
+        $isunknown(report_sequence) || $isunknown(report_data)) begin
       $display("unknown control output %s", when);
       errors++;
     end
@@ -55,7 +60,8 @@ module lane_x_tb;
     repeat (2) @(posedge core_clk);
     check("after reset");
 
-    desc.index = 16'd3;
+    // a report symbol, so that the range coder writes its header
+    desc.index = 16'd15;
     desc.valid = 4'b0000;
     @(posedge core_clk) lane_start <= 1'b1;
     @(posedge core_clk) lane_start <= 1'b0;
@@ -69,6 +75,10 @@ module lane_x_tb;
       errors++;
     end
     if (stats_update !== 1'b0 || flagged_count !== '0) errors++;
+    if (report_ready !== 1'b1 || report_busy !== 1'b0 || report_sequence !== 12'd0) begin
+      $display("report status %b %b %0d after the report symbol", report_ready, report_busy, report_sequence);
+      errors++;
+    end
     $display("%s", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end

@@ -8,7 +8,7 @@ mkdir -p "$out"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors.txt" "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reset.txt" --reset 12 "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reset_valid.txt" --reset 12 --reset-valid "$@"
-python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_registers.txt" --registers --seed 2 "$@"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_registers.txt" --registers --seed 2 --symbols 28 "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reference.txt" --case "$root/tests/cases/lane_reference.json"
 
 verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
@@ -16,7 +16,7 @@ verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
   -GTABLE_DIR="\"$root/rtl/tables\"" \
   "$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv" \
   "$root/rtl/lane/lane_delay.sv" "$root/rtl/lane/lane_delay_ram.sv" "$root/rtl/lane/lane_rom.sv" "$root/rtl/lane/lane_log.sv" \
-  "$root/rtl/lane/lane_reorder.sv" "$root/rtl/lane/lane_fifo.sv" "$root/rtl/lane/lane_unit.sv" \
+  "$root/rtl/lane/lane_reorder.sv" "$root/rtl/lane/lane_fifo.sv" "$root/rtl/lane/lane_unit.sv" "$root/rtl/lane/lane_report.sv" \
   "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_tb.cpp" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
@@ -59,6 +59,12 @@ if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
 fi
 grep -E "state [0-9a-f]+, model" "$out/reference_planted.log"
 
+echo "planted report word"
+if "$sim" "$vectors" 5 > "$out/report_planted.log"; then
+  echo "FAIL: planted report word not caught"; exit 1
+fi
+grep -E "report write [0-9a-f]+ [0-9a-f]+, model" "$out/report_planted.log"
+
 echo "device reset in mid-symbol"
 "$sim" "$out/vectors_reset.txt" 0 | tee "$out/reset.log"
 grep -qx PASS "$out/reset.log"
@@ -76,18 +82,29 @@ grep -qx PASS "$out/clearing.log"
 # four-state run in Icarus, and once more with the reset of the map bank register removed
 echo "four-state run"
 rtl=("$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv"
-     "$root"/rtl/lane/lane_{delay,delay_ram,rom,log,reorder,fifo,unit}.sv)
+     "$root"/rtl/lane/lane_{delay,delay_ram,rom,log,reorder,fifo,unit,report}.sv)
 iverilog -g2012 -DTABLE_DIR="\"$root/rtl/tables\"" -o "$out/x.out" -s lane_x_tb \
   "${rtl[@]}" "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_x_tb.sv" 2> "$out/x_build.log"
 vvp -n "$out/x.out" | tee "$out/x.log"
 grep -qx PASS "$out/x.log"
 
-sed 's/      bank  <= .0;//' "$root/rtl/lane/lane_top.sv" > "$out/lane_top_planted.sv"
+sed 's/      bank *<= .0;//' "$root/rtl/lane/lane_top.sv" > "$out/lane_top_planted.sv"
 iverilog -g2012 -DTABLE_DIR="\"$root/rtl/tables\"" -o "$out/x_planted.out" -s lane_x_tb \
   "${rtl[@]}" "$out/lane_top_planted.sv" "$root/tb/unit/lane/lane_x_tb.sv" 2> "$out/x_build.log"
 if vvp -n "$out/x_planted.out" | tee "$out/x_planted.log" | grep -qx PASS; then
   echo "FAIL: unknown map bank after reset not caught"; exit 1
 fi
 head -1 "$out/x_planted.log"
+
+# range coder alone: every index impaired, none, 1,024 ranges, 62 to 64 ranges, a close at
+# index 2,046 followed by the end of the sweep, and random counts, with the bank read back
+echo "range coder cases"
+python3 "$root/tb/unit/lane/report_vectors.py" "$out/report_vectors.txt"
+iverilog -g2012 -o "$out/report.vvp" -s report_tb "$root/rtl/lane/lane_report.sv" "$root/tb/unit/lane/report_tb.sv"
+vvp -n "$out/report.vvp" +vectors="$out/report_vectors.txt" | tee "$out/report.log" | tail -2
+grep -qx PASS "$out/report.log"
+if vvp -n "$out/report.vvp" +vectors="$out/report_vectors.txt" +plant=1 | grep -qx PASS; then
+  echo "FAIL: planted report word not caught"; exit 1
+fi
 
 echo "lane testbench PASS"

@@ -169,7 +169,7 @@ module scheduler_tb;
 
   initial begin
     if ($value$plusargs("plant=%d", plant)) $display("planted mismatch %0d", plant);
-    params_next = {DEFAULT_A_ON, DEFAULT_A_OFF, DEFAULT_K_S, DEFAULT_K_F, DEFAULT_TRIM,
+    params_next = {DEFAULT_REPORT_MIN, DEFAULT_A_ON, DEFAULT_A_OFF, DEFAULT_K_S, DEFAULT_K_F, DEFAULT_TRIM,
                    DEFAULT_NOISE_BIAS, DEFAULT_LLR_OFFSET};
     port_status = '0;
     port_status[0].window_clean = 1'b1;
