@@ -154,8 +154,9 @@ module host
 
   assign read_map = map_address(read_addr[23:18], read_addr[15:11]);
 
-  // the report RAMs take the held address straight from the sck side, one cycle ahead of
-  // the map reads, so that their data can be registered twice before READ_RETURN
+  // map and report reads take the held address straight from the sck side, so that the RAM
+  // is read at the edge that starts the read and its data is registered beside the RAM and
+  // again here before READ_RETURN
   assign report_address = read_addr[7:0];
 
   // the next write waits decoded in a register
@@ -196,12 +197,10 @@ module host
       host_access    <= '0;
       host_store     <= '0;
     end else begin
-      // the inactive bank of a port is the host's in these cycles, decided one ahead
+      // the inactive bank of a port is the host's write in these cycles, decided one ahead
       host_access <= '0;
       host_store  <= '0;
-      if (start_read && read_map)
-        host_access <= (4'(1) << read_addr[17:16]) & ~busy;
-      else if (start_write)
+      if (start_write)
         host_access <= staged_port & ~busy;
       else if (state == WRITE_WAIT) begin
         host_access <= op_map_port & ~busy;
@@ -311,7 +310,7 @@ module host
     assign host_op    = host_access[p];
     assign host_write = host_store[p];
 
-    assign inactive_addr  = host_op ? op_index : copy_write_addr;
+    assign inactive_addr  = host_op ? op_index : busy[p] ? copy_write_addr : read_addr[10:0];
     assign inactive_we    = host_write || (copy_write && copy_mask[p]);
     assign inactive_wdata = host_write ? op_data[7:0] : active_rdata;
 
@@ -621,6 +620,7 @@ module host
   logic       read_from_map;
   logic       read_busy;
   logic [1:0] read_port;
+  logic [7:0] map_entry;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -633,6 +633,7 @@ module host
       read_from_map <= 1'b0;
       read_busy     <= 1'b0;
       read_port     <= '0;
+      map_entry     <= '0;
     end else begin
       if (state == READ_SELECT) begin
         general_late  <= general_word;
@@ -644,15 +645,17 @@ module host
         read_busy     <= busy[op_port];
         read_port     <= op_port;
       end
-      if (state == READ_DATA)
+      if (state == READ_DATA) begin
         select_word <= general_group ? general_late : port_group ? port_late :
                        report_group  ? report_data[op_addr[9:8]] : '0;
+        map_entry   <= inactive_entry[read_port];
+      end
     end
 
   // held read data and handshake, cleared by the device reset only
   logic [31:0] return_word;
   assign return_word = !read_from_map ? select_word :
-                       read_busy      ? NOT_READY_WORD : {24'd0, inactive_entry[read_port]};
+                       read_busy      ? NOT_READY_WORD : {24'd0, map_entry};
 
   always_ff @(posedge core_clk or posedge dev_rst_core)
     if (dev_rst_core) begin
