@@ -13,6 +13,7 @@ import re
 import sys
 
 GROUPS = [
+    ("ingress report", r"report_|u_report_count|count_s25|count_base|count_new|flag_e0|impaired_e0"),
     ("snapshot between the passes", r"u_snap|snap_"),
     ("measured list", r"queue|above|below|head|tail|full|popped|produce_|center_|lower|upper|"
                       r"restart|measured_pipe|self_measured|pop|load|near_|slot_|list_"),
@@ -44,9 +45,11 @@ GROUPS = [
 
 # the lane groups of the ingress detector and noise tracker
 TRACKER = ["measurement", "measured list", "snapshot between the passes", "first trimmed-mean pass", "second trimmed-mean pass",
-           "hot spread", "tracker", "state RAM and clear sweep"]
+           "hot spread", "tracker", "state RAM and clear sweep", "ingress report"]
 
 PATTERNS = [(name, re.compile(r"^(?:" + pattern + r")")) for name, pattern in GROUPS]
+# the coder, report RAM, covered counts and report toggles sit beside the lanes in lane_top
+REPORT = re.compile(r"u_report|report_|covered")
 LANE = re.compile(r"g_lane\[(\d)\]\.u_lane\.(.*)$")
 
 SINKS = {"TRELLIS_FF", "DP16KD", "MULT18X18D"}
@@ -61,6 +64,8 @@ def group_of(name):
         for unit in ("u_reorder", "u_fifo", "g_tables"):
             if unit in name:
                 return unit.lstrip("ug_")
+        if REPORT.search(name):
+            return "ingress report"
         return "lane top"
     local = match.group(2).lstrip("\\")
     for group, pattern in PATTERNS:
@@ -164,7 +169,7 @@ def main():
             group = group_of(public.get(cell["connections"].get(OUTPUTS[cell["type"]][0], [None])[0], cell_name))
         luts[group][cell["type"]] += 1
 
-    order = [name for name, _ in GROUPS] + ["other", "lane top", "reorder", "fifo", "tables"]
+    order = [name for name, _ in GROUPS[1:]] + ["ingress report", "other", "lane top", "reorder", "fifo", "tables"]
     total = collections.Counter()
     tracker = collections.Counter()
     print("| Group | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | LUT positions | DP16KD |")
