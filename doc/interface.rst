@@ -242,7 +242,7 @@ Address                    Name                 Access  Reset       Content
 0x000013                   TRIM                 RW      64          reference trim, Q6.5
 0x000014                   NOISE_BIAS           RW      853         noise bias, Q6.10
 0x000015                   LLR_OFFSET           RW      2,048       LLR scale offset
-0x000016                   REPORT_MIN           RW      4           report threshold, symbols
+0x000016                   REPORT_MIN           RW      6           report threshold, symbols
 0x000018                   MAP_COMMIT           W       0           commit mask, reads pending mask
 0x000019                   MAP_STATUS           R       0x000000F0  bank, busy and pending bits
 0x00001A + *p*             ACTIVE_COUNT *p*     R       0           active entry counts

@@ -34,7 +34,7 @@ class LaneParams:
     a_track: int = 1800
     track_start: int = 1
     track_hold: int = 3
-    report_min: int = 4
+    report_min: int = 6
 
 
 class LaneState:

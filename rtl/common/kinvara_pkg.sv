@@ -38,7 +38,7 @@ package kinvara_pkg;
   localparam logic [15:0] DEFAULT_NOISE_BIAS = 16'd853;
   localparam logic [15:0] DEFAULT_LLR_OFFSET = 16'd2048;
   localparam logic [6:0]  DEFAULT_WINDOW     = 7'd64;
-  localparam logic [4:0]  DEFAULT_REPORT_MIN = 5'd4;
+  localparam logic [4:0]  DEFAULT_REPORT_MIN = 5'd6;
 
   typedef struct packed {
     logic [4:0]  report_min;

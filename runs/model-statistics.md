@@ -294,3 +294,33 @@ all scenarios (seeds 1 2 3 4 5)
 | all | 26 of 13,063 | 26 of 12,959 | 3 of 7,401 | 4 of 7,391 | 0.421 % | 0.431 % | 0.015 dB | 0.015 dB |
 
 The lane testbench (`tb/unit/lane/run.sh`) passes at `c17b582`. The RTL of `6f603bb` fails against the vectors of the new model (200 words and 499 state entries of the random case), so the testbench sees the track rule. The random and directed cases of the testbench hold no hot DC index, so the DC rule was checked once with a copy of `lane_reference` that adds a tone at index 1,024 on every port: bit-exact, and with the DC compare one stage late 14 state entries differ. That copy was not committed. The top-level testbench was not run on `dc_offset` or on any other case, and the word widths (`--widths`) were not compared again.
+
+## Report threshold
+
+`python3 -m kinvara.report_stats` (a step of `make stats`) ran every scenario with and without ingress on seeds 1 to 5 at `10839be`, with `--jobs 4`. It counts the ranges in the reports of the ingress-free run from the second report on, and whether each carrier of a scenario appears in the first and the second report after its onset, for every REPORT_MIN from 1 to 16.
+
+| REPORT_MIN | False ranges per port and report | Carriers in the first report | Carriers in the second report |
+|---|---|---|---|
+| 1 | 15.548 | 218 of 255 | 250 of 255 |
+| 3 | 11.066 | 174 of 255 | 250 of 255 |
+| 4 | 9.556 | 166 of 255 | 250 of 255 |
+| 5 | 0.391 | 154 of 255 | 244 of 255 |
+| 6 | 0.095 | 150 of 255 | 239 of 255 |
+| 7 | 0.070 | 148 of 255 | 239 of 255 |
+| 8 | 0.050 | 114 of 255 | 232 of 255 |
+| 12 | 0.004 | 58 of 255 | 192 of 255 |
+| 16 | 0.001 | 0 of 255 | 152 of 255 |
+
+The false ranges fall by a factor of 24 from 4 to 5. A pilot whose noise measurement is hot once sets its flag until its next visit four symbols later, where it is released, so a clean subcarrier reaches a count of exactly 4 far more often than 5. REPORT_MIN 6 was made the default (model, RTL reset value, interface manual): about one false range in ten reports of a port, and 239 of the 255 carriers in the second report after their onset.
+
+| Scenario, REPORT_MIN 6 | False ranges per port and report | First report | Second report |
+|---|---|---|---|
+| stats_dc_offset | 0.067 | 15 of 20 | 20 of 20 |
+| stats_drift | 0.100 | 25 of 40 | 35 of 40 |
+| stats_fast | 0.067 | 20 of 30 | 30 of 30 |
+| stats_mixed | 0.100 | 21 of 45 | 43 of 45 |
+| stats_onset | 0.081 | 31 of 45 | 41 of 45 |
+| stats_unused_runs | 0.178 | 25 of 40 | 40 of 40 |
+| stats_weak | 0.069 | 13 of 35 | 30 of 35 |
+
+The 16 carriers missed in the second report were not traced one by one. The count of an index needs six flagged symbols in one period, which a carrier drifting by one or more subcarriers per symbol gives an index only through the spread of seven, and a carrier that ends early in a period leaves too few. Seeds 6 to 10 were not run for the report.
