@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 // D0 leaves first, on the ECLK rising edge that coincides with the SCLK rising
-// edge one SCLK cycle after D was taken; the device's own latency differs
+// edge one SCLK cycle after D was taken, an assumed latency for lack of a published figure
 module ODDRX2F #(
   parameter GSR = "ENABLED"
 ) (

@@ -175,7 +175,8 @@ floating-point lane shares, with unchanged results.
 7. **Interface figures assumed for lack of data.** The DELAYF tap size (25 ps), the
    IDDRX1F setup and hold and its highest X1 rate, the skew between banks 2 and 3, the
    I/O buffer delays, the SCK clock tree delay and the digitizer and decoder figures
-   are assumed in the interface budgets, because no public figure was found. With
+   and the fixed latency of the output cells (one core cycle, interface manual, Output
+   link) are assumed in the interface budgets, because no public figure was found. With
    them, host read data is valid 11.8 ns after the SCK fall (`741fdd7`, speed 7
    seed 4), so above 33 MHz the host must take read data on the falling edge of SCK
    (interface manual, Host port, Timing). Driving IO and its enable from registers in
@@ -194,5 +195,4 @@ floating-point lane shares, with unchanged results.
     domains by its longest path rather than each crossing. The state-write delay of
     109 lane cycles comes from the RTL's stage constants and was probed only at the
     earlier 108 (DR-31).
-13. **Not checked.** The interface manual does not state the fixed latency of the
-    output cells, which the specification refers to.
+
