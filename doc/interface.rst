@@ -408,7 +408,9 @@ Bits     Field     Meaning
 BUSY is set within four core cycles of the report start toggle's arrival, before
 any word of the new report is written. It is cleared, SEQUENCE takes the new number
 and READY is set, all in one core cycle, after the last header of the four ports is
-written.
+written. The host reads REPORT_STATUS from its own copy, taken every core cycle like
+the port status, so a read returns the three fields as they were one core cycle
+earlier and never a mix of two cycles.
 
 Read procedure
 ~~~~~~~~~~~~~~
@@ -593,7 +595,7 @@ The first access after each reset sees the following.
   scheduled before it.
 * During a port reset PORT_STATUS *p* reads CLOCK_PRESENT as the clock is, IN_RESET
   set, and LOCKED and WINDOW_CLEAN clear. The host copies the port status, the
-  symbol descriptor, the flywheel lock and the FIFO high water into its own flops
+  symbol descriptor, the flywheel lock, the FIFO high water and REPORT_STATUS into its own flops
   every core cycle before its read mux, so a read returns them as they were one core
   cycle earlier. A read served by the core in the first core cycle after the port
   reset ends therefore still finds IN_RESET set, and one served a cycle later finds it

@@ -1,6 +1,6 @@
 # Lane unit
 
-The lane unit holds the four lanes of the receiver: channel estimator, ingress tracker and equalizer with LLR scaling, one lane per port. One sequencer drives all four in lockstep, so they share the index, the pilot sequence and the map read address. Each lane has its own reorder buffer, state RAM and output FIFO. The arithmetic is the Lane section of the Kinvara receiver specification, and the unit is bit-exact to the lane model in `model/kinvara/lane.py`.
+The lane unit holds the four lanes of the receiver: channel estimator, ingress tracker and equalizer with LLR scaling, one lane per port. One sequencer drives all four in lockstep, so they share the index, the pilot sequence and the map read address. Each lane has its own reorder buffer, state RAM, output FIFO and ingress report RAM. The arithmetic is the Lane section of the Kinvara receiver specification, and the unit is bit-exact to the lane model in `model/kinvara/lane.py`.
 
 ## Operation
 
@@ -25,7 +25,8 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 97 to 104 | second pass, reference *R* |
 | 104 to 109 | tracker update with both forgetting factors |
 | 106 to 113 | hot and leading measurements, their spread over ±3, lead counts |
-| 109 | channel store update and state write |
+| 109 | channel store update, report count and state write |
+| 110 | range coder (report symbols only) |
 | 110 to 128 | equalizer, normalization, weight and LLR scale |
 | 129 | output word into the FIFO |
 
@@ -38,6 +39,14 @@ The first pass keeps its four figures (sum and count over every candidate and ov
 The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass and its *μ* is at most the threshold. The list is cleared when index 0 of the next symbol enters it.
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
+
+The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
+
+The range coder of each lane (`lane_report`) takes the count, the flag, *T* and the impaired bit one stage after the state write, in index order, and works only in the report symbol (*n* mod 16 = 15). It keeps the open range (first index, flagged, largest *T* and largest *C*) and closes it at the first index that is not impaired, or one cycle after index 2,047, which stands for index 2,048. The length is the closing index less the first. A close loads the entry's first word into the RAM write register and its second word into a holding register, which is written in the next cycle. Two closes are at least two cycles apart, so no write waits, and a simulation assertion checks it. Two cycles after the end of the sweep the header words 0 and 1 follow, and in the cycle after header word 1 is written the lane reports done. The first 63 entries are stored and FOUND counts every range.
+
+The lane start of a report symbol toggles the report start, and the done of all four lanes toggles the report done, both through `pulse_sync`. The sequence number *n* >> 4 is held in the lane domain from one report start to the next. In the core, report start sets BUSY, and report done clears BUSY, sets READY and takes the sequence number, in one core cycle. The covered count *S* of each lane and the flags of the period's first symbol and of the report symbol are taken from the descriptor at every lane start.
+
+Each report RAM is 512 × 32 bits in one block RAM, written on the lane clock and read on the core clock, with bank *b* at words 128*b* to 128*b* + 127. The read address is the host's held read address, and the read data is registered beside the RAM, so a word is available two core cycles after its address is taken.
 
 The running sums and the list form the same candidate set in two ways. The lane testbench compares every state write and every output word with the model, whose reference takes the candidates directly from the positions of the measured indices, so a difference between the two sets shows as a mismatch.
 
@@ -57,23 +66,27 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | `flagged_count`, `stats_update` | core | active subcarriers flagged in the last symbol, renewed with a one-cycle pulse |
 | `fifo_high_water` | core | highest output FIFO occupancy since the core reset |
 | `hazard_error` | core | sticky, a lane start while the previous symbol is still in the pipeline or the state is being cleared |
+| `report_address` | core | report RAM read address {bank, word}, the same for the four ports |
+| `report_data` | core | report RAM words of the four ports, two core cycles after the address |
+| `report_ready`, `report_busy`, `report_sequence` | core | REPORT_STATUS fields |
 
 ## Memories and multipliers
 
 | Memory | Size | EBR | Count |
 |---|---|---|---|
 | reorder buffer | 2 × 2,048 × 36 | 8 | per lane |
-| state RAM, {H, G, GV, T, TV, F} | 2,048 × 57 | 7 | per lane |
+| state RAM, {C, H, G, GV, T, TV, F} | 2,048 × 62 | 7 | per lane |
 | output FIFO | 2,048 × 32 | 4 | per lane |
 | delay lines (bin, store, store candidate, tracker fields) | 4 × 512 × 36 | 4 | per lane |
-| delay line of the control fields after the measurement | 512 × 7 | 1 | per lane |
+| delay line of the control fields and *C* after the measurement | 512 × 13 | 1 | per lane |
 | measured sequence, three copies | 3 × 512 × 12 | 3 | per lane |
 | delay line of the track count's upper bit to the tracker | 512 × 1 | 1 | per lane |
 | measured list queue | 64 × 23 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
+| ingress report, two banks | 512 × 32 | 1 | per lane |
 
-The unit uses 122 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
+The unit uses 126 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
 
 ## Clock crossings
 
@@ -84,6 +97,10 @@ The unit uses 122 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipl
 | lane | core | words | Gray-pointer FIFO in EBR, read side resynchronized after its reset |
 | lane | core | flagged counts | snapshot after the last index, `pulse_sync`, value held for a symbol |
 | lane | core | hazard | sticky flag through `sync_bit` |
+| lane | core | report start, report done | `pulse_sync` each |
+| lane | core | report sequence number | held from one report start to the next, taken with report done |
+| lane | core | report words | dual-clock report RAM, read by the host after report done |
+| sck | core | report RAM read address | host's held read address, taken in the request cycle |
 
 The FIFO read side keeps its write-pointer synchronizer out of reset and waits three cycles after its reset before taking the pointer, so that it starts from the real write pointer rather than from the cleared synchronizer.
 
@@ -141,6 +158,18 @@ The ingress report may grow the ingress detector and noise tracker and the host 
 
 The four report RAMs fit, because the baseline holds more than 41 block RAMs.
 
+With the report built, `make breakdown` at commit `7e3de7b` gives the figures below. The report's own logic is the ingress report group of the lanes (the count's flip-flop delay from stage 2 to stage 25, the impaired comparison, the range coder, the report RAMs, the covered counts and the report toggles), which the breakdown counts with the detector and tracker. The five count bits that ride in the late-field RAM add ten flip-flops per lane to the delay group, outside the bar, and no block RAM.
+
+| Unit | Flip-flops | LUT positions | Block RAM |
+|---|---|---|---|
+| ingress report group, four lanes | 1,222 | 858 | 4 |
+| ingress detector and noise tracker, four lanes, report included | 15,816 | 21,168 | 48 |
+| host unit | 1,449 | 2,509 | 8 |
+| both at `7e3de7b` | 17,265 | 23,677 | 56 |
+| growth over `3e1142d` | 1,253 (7.8 %) | 964 (4.2 %) | 4 (7.7 %) |
+
+Of the 1,222 flip-flops of the report group, 460 carry the old count from the state read to the late-field RAM (23 stages of five bits per lane). Each report RAM maps to one DP16KD in its 512 × 36 pseudo-dual-port mode, and the synthesis log shows the four memories mapped through `$__PDPW16KD_`. Bits 28 to 30 of a report word are always 0 and are left out of the RAM. The host grows by its REPORT_MIN and REPORT_STATUS registers, the REPORT window's decode and word select, and the map read address taken from the held read address.
+
 ## Resources and timing
 
 The unit alone is synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context on the LFE5U-85F in CABGA756 with the static placer (`make ooc UNIT=lane_top`). Both clocks are constrained at their own rates, 76.8 MHz for the lane clock and 102.4 MHz for the core clock. The unit must reach a third more, 102.4 MHz and 136.5 MHz, so that the full device can take the margin back, and the achieved figures are compared with that bar by hand. The table gives the routed figures of commit `741fdd7`, seed 1.
@@ -164,8 +193,25 @@ Most of the delay of a lane path is routing, so logic that drives a wide fanout 
 
 The slowest lane path on speed 7 runs from the measured flag of stage 24 through the queue occupancy comparison to the write enable of an upper slot (8.52 ns, 6.18 ns of it routing).
 
+With the ingress report (lane files of commit `7e3de7b`, speed 7, seed 1) the unit routes as below, with no hold violation.
+
+| Clock | Bar | `741fdd7` | `7e3de7b` |
+|---|---|---|---|
+| lane | 102.4 MHz | 117.32 MHz | 107.10 MHz |
+| core | 136.5 MHz | 201.21 MHz | 156.49 MHz |
+
+| Resource | `741fdd7` | `7e3de7b` |
+|---|---|---|
+| TRELLIS_COMB | 40,669 | 41,616 |
+| TRELLIS_FF | 37,760 | 38,994 |
+| TRELLIS_RAMW | 96 | 96 |
+| DP16KD | 122 | 126 |
+| MULT18X18D | 56 | 56 |
+
+The core clock is now limited by the report RAM's read, 5.05 ns from the RAM's clock to its output and 1.34 ns of routing to the register beside it (6.39 ns). That register is why the host sees a report word two core cycles after its address. The lane clock is limited by the route from the store register `g_im_e1` of lane 3 to its multiplier for *Y*·conj(*G*) (9.34 ns, 5.38 ns of it routing), a path that the report does not touch and that the placer put across the lane's region in this run.
+
 ## Checks
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write and every flagged count with the model, and it must also catch a planted wrong word and an early lane start. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
