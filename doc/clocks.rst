@@ -177,20 +177,23 @@ release of the gearing reset and the fall of STOP. The SCK side has paths to bot
 edges of SCK, and the table gives the longer.
 
 The crossings through dual-clock block RAM (reorder buffer bins and map entries,
-core to lane) have no fabric path between the clocks. Their write and read are kept
-apart by the schedule (specification, Schedule, and interface manual, Map banks).
+core to lane, and the report words, lane to core) have no fabric path between the
+clocks. Their write and read are kept apart by the schedule (specification, Schedule
+and Ingress report, and interface manual, Map banks and Ingress report).
 
 The crossings of each pair are these, with the pair's figure as their bound:
 
 * capture to core: the raw words, whose Gray write pointer is the path above, and the
   clock-present divider;
 * core to capture: the port reset and the DELAYF load, move and direction;
-* core to lane: the lane start, the symbol descriptor, the tracker and equalizer
-  registers and the read pointer of each lane's output FIFO;
+* core to lane: the lane start, the symbol descriptor, the tracker, equalizer and
+  report registers and the read pointer of each lane's output FIFO;
 * lane to core: the subcarrier words (Gray write pointer), the flagged counts, the
   lane hazard flag (DESIGN_ERROR.LANE_HAZARD, a sticky level through two core flops),
-  and the device and gearing resets;
-* SCK to core: the host writes, the read address and commit bit, and the host error
+  the report start and done toggles, the report sequence number held from one report
+  start to the next, and the device and gearing resets;
+* SCK to core: the host writes, the read address and commit bit, the same held read
+  address into the address registers of the map and report RAMs, and the host error
   flags;
 * core to SCK: the read data and acknowledge, the core ready level and the read
   pointer of the write FIFO;
