@@ -242,7 +242,7 @@ Address                    Name                 Access  Reset       Content
 0x000013                   TRIM                 RW      64          reference trim, Q6.5
 0x000014                   NOISE_BIAS           RW      853         noise bias, Q6.10
 0x000015                   LLR_OFFSET           RW      2,048       LLR scale offset
-0x000016                   REPORT_MIN           RW      4           report threshold, symbols
+0x000016                   REPORT_MIN           RW      6           report threshold, symbols
 0x000018                   MAP_COMMIT           W       0           commit mask, reads pending mask
 0x000019                   MAP_STATUS           R       0x000000F0  bank, busy and pending bits
 0x00001A + *p*             ACTIVE_COUNT *p*     R       0           active entry counts
@@ -408,7 +408,9 @@ Bits     Field     Meaning
 BUSY is set within four core cycles of the report start toggle's arrival, before
 any word of the new report is written. It is cleared, SEQUENCE takes the new number
 and READY is set, all in one core cycle, after the last header of the four ports is
-written.
+written. The host reads REPORT_STATUS from its own copy, taken every core cycle like
+the port status, so a read returns the three fields as they were one core cycle
+earlier and never a mix of two cycles.
 
 Read procedure
 ~~~~~~~~~~~~~~
@@ -518,7 +520,15 @@ Output link
 Each group sends the frame of the specification's Output link section. The framer
 starts slot 0 of symbol *n*'s frame 3 core cycles after the header event at count
 4,096 of symbol *n* + 1, so H0 reaches the output cells at 8,707 core cycles after
-the strobe of symbol *n*. The output cells add their own fixed latency. Pair *d*
+the strobe of symbol *n*. The output cells add their own fixed latency, which is
+assumed to be one core cycle: the four bits that an ODDRX2F takes at a core clock
+edge leave from the edge-clock edge that coincides with the next core clock edge,
+first bit first. No public figure for the cell was found, so the project's own
+simulation model of the ODDRX2F implements this assumption, and the top-level
+testbench's strobe-to-H0 count of 8,713 core cycles, measured from the strobe pin to
+the first bit of H0 at the data pins, includes it. A different latency in the device
+moves every frame by the same whole number of edge-clock cycles, which the decoder
+absorbs because it finds the slot boundary from H0. Pair *d*
 of a group sends word bits 31 − 8\ *d* down to 24 − 8\ *d*, most significant first,
 and the clock pair sends ``1010`` in every core cycle.
 
@@ -593,7 +603,7 @@ The first access after each reset sees the following.
   scheduled before it.
 * During a port reset PORT_STATUS *p* reads CLOCK_PRESENT as the clock is, IN_RESET
   set, and LOCKED and WINDOW_CLEAN clear. The host copies the port status, the
-  symbol descriptor, the flywheel lock and the FIFO high water into its own flops
+  symbol descriptor, the flywheel lock, the FIFO high water and REPORT_STATUS into its own flops
   every core cycle before its read mux, so a read returns them as they were one core
   cycle earlier. A read served by the core in the first core cycle after the port
   reset ends therefore still finds IN_RESET set, and one served a cycle later finds it

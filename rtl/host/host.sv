@@ -35,11 +35,17 @@ module host
   input  logic                 underrun,
   input  logic                 hazard_error,
   input  logic [3:0][11:0]     fifo_high_water,
-  input  logic [1:0]           schedule_error
+  input  logic [1:0]           schedule_error,
+
+  output logic [7:0]           report_address,
+  input  logic [3:0][31:0]     report_data,
+  input  logic                 report_ready,
+  input  logic                 report_busy,
+  input  logic [11:0]          report_sequence
 );
 
   localparam logic [31:0] ID_WORD        = 32'h4B4E_5641;
-  localparam logic [31:0] VERSION_WORD   = 32'h0001_0000;
+  localparam logic [31:0] VERSION_WORD   = 32'h0001_0001;
   localparam logic [31:0] NOT_READY_WORD = 32'h4E52_4459;
   localparam int          COPY_WAIT      = 512;
   localparam int          ENTRIES        = 2048;
@@ -148,6 +154,11 @@ module host
 
   assign read_map = map_address(read_addr[23:18], read_addr[15:11]);
 
+  // map and report reads take the held address straight from the sck side, so that the RAM
+  // is read at the edge that starts the read and its data is registered beside the RAM and
+  // again here before READ_RETURN
+  assign report_address = read_addr[7:0];
+
   // the next write waits decoded in a register
   logic        staged;
   logic [23:0] staged_addr;
@@ -186,12 +197,10 @@ module host
       host_access    <= '0;
       host_store     <= '0;
     end else begin
-      // the inactive bank of a port is the host's in these cycles, decided one ahead
+      // the inactive bank of a port is the host's write in these cycles, decided one ahead
       host_access <= '0;
       host_store  <= '0;
-      if (start_read && read_map)
-        host_access <= (4'(1) << read_addr[17:16]) & ~busy;
-      else if (start_write)
+      if (start_write)
         host_access <= staged_port & ~busy;
       else if (state == WRITE_WAIT) begin
         host_access <= op_map_port & ~busy;
@@ -301,7 +310,7 @@ module host
     assign host_op    = host_access[p];
     assign host_write = host_store[p];
 
-    assign inactive_addr  = host_op ? op_index : copy_write_addr;
+    assign inactive_addr  = host_op ? op_index : busy[p] ? copy_write_addr : read_addr[10:0];
     assign inactive_we    = host_write || (copy_write && copy_mask[p]);
     assign inactive_wdata = host_write ? op_data[7:0] : active_rdata;
 
@@ -385,6 +394,7 @@ module host
   logic [2:0]  k_s, k_f;
   logic [10:0] trim;
   logic [3:0][11:0] flagged;
+  logic [4:0]  report_min;
 
   logic register_write;
   assign register_write = state == WRITE_APPLY && !op_map;
@@ -394,7 +404,7 @@ module host
     known_write = 1'b0;
     case (op_addr)
       24'h000006, 24'h000008, 24'h000010, 24'h000011, 24'h000012, 24'h000013,
-      24'h000014, 24'h000015, 24'h000018, 24'h000020, 24'h000028, 24'h000030,
+      24'h000014, 24'h000015, 24'h000016, 24'h000018, 24'h000020, 24'h000028, 24'h000030,
       24'h000038: known_write = 1'b1;
       default:    known_write = 1'b0;
     endcase
@@ -409,6 +419,7 @@ module host
       trim          <= DEFAULT_TRIM;
       noise_bias    <= DEFAULT_NOISE_BIAS;
       llr_offset    <= DEFAULT_LLR_OFFSET;
+      report_min    <= DEFAULT_REPORT_MIN;
       window_offset <= {4{DEFAULT_WINDOW}};
       host_error    <= '0;
       design_error  <= '0;
@@ -422,6 +433,7 @@ module host
           24'h000013: trim       <= op_data[10:0];
           24'h000014: noise_bias <= op_data[15:0];
           24'h000015: llr_offset <= op_data[15:0];
+          24'h000016: report_min <= op_data[4:0] == 5'd0 ? 5'd1 : op_data[4:0] > 5'd16 ? 5'd16 : op_data[4:0];
           24'h000020: window_offset[0] <= op_data[6:0];
           24'h000028: window_offset[1] <= op_data[6:0];
           24'h000030: window_offset[2] <= op_data[6:0];
@@ -446,7 +458,7 @@ module host
 
   assign design_event = {schedule_error, hazard_error, underrun};
 
-  assign params_next = {a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset};
+  assign params_next = {report_min, a_on, a_off, k_s, k_f, trim, noise_bias, llr_offset};
 
   // port status fields; those read by the host are copied into local flops first,
   // because the ports sit at the far edge of the die from the read mux
@@ -458,6 +470,7 @@ module host
   logic [23:0]      status_symbol;
   logic             status_flywheel;
   logic [3:0][11:0] status_high_water;
+  logic [13:0]      status_report;
 
   assign desc_valid = desc.valid;
 
@@ -479,6 +492,7 @@ module host
     status_symbol     <= {desc.bank, desc.valid, desc.index};
     status_flywheel   <= flywheel_locked;
     status_high_water <= fifo_high_water;
+    status_report     <= {report_ready, report_busy, report_sequence};
   end
 
   // clear-on-read counters; a word counts as read once the sck side starts
@@ -554,7 +568,7 @@ module host
   // read mux, in two register stages
   logic [31:0] general_word, port_word;
   logic [31:0] general_late, port_late;
-  logic        port_group, general_group;
+  logic        port_group, general_group, report_group;
   logic [31:0] select_word;
   logic [1:0]  port_select;
 
@@ -585,12 +599,14 @@ module host
       5'h06:   general_word = {27'd0, host_error, read_late_sync, write_dropped_sync};
       5'h07:   general_word = {16'd0, counter[COUNT_RELOCK]};
       5'h08:   general_word = {28'd0, design_error};
+      5'h09:   general_word = {14'd0, status_report[13:12], 4'd0, status_report[11:0]};
       5'h10:   general_word = {16'd0, a_on};
       5'h11:   general_word = {16'd0, a_off};
       5'h12:   general_word = {25'd0, k_f, 1'b0, k_s};
       5'h13:   general_word = {21'd0, trim};
       5'h14:   general_word = {16'd0, noise_bias};
       5'h15:   general_word = {16'd0, llr_offset};
+      5'h16:   general_word = {27'd0, report_min};
       5'h18:   general_word = {28'd0, pending};
       5'h19:   general_word = {20'd0, map_bank, busy, pending};
       5'h1A:   general_word = {4'd0, inactive_count[0], 4'd0, map_active[0]};
@@ -604,6 +620,7 @@ module host
   logic       read_from_map;
   logic       read_busy;
   logic [1:0] read_port;
+  logic [7:0] map_entry;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -611,28 +628,34 @@ module host
       port_late     <= '0;
       general_group <= 1'b0;
       port_group    <= 1'b0;
+      report_group  <= 1'b0;
       select_word   <= '0;
       read_from_map <= 1'b0;
       read_busy     <= 1'b0;
       read_port     <= '0;
+      map_entry     <= '0;
     end else begin
       if (state == READ_SELECT) begin
         general_late  <= general_word;
         port_late     <= port_word;
         general_group <= op_addr[23:5] == '0;
         port_group    <= op_addr[23:6] == '0 && op_addr[5];
+        report_group  <= op_addr[23:10] == 14'h0800;
         read_from_map <= op_map;
         read_busy     <= busy[op_port];
         read_port     <= op_port;
       end
-      if (state == READ_DATA)
-        select_word <= general_group ? general_late : port_group ? port_late : '0;
+      if (state == READ_DATA) begin
+        select_word <= general_group ? general_late : port_group ? port_late :
+                       report_group  ? report_data[op_addr[9:8]] : '0;
+        map_entry   <= inactive_entry[read_port];
+      end
     end
 
   // held read data and handshake, cleared by the device reset only
   logic [31:0] return_word;
   assign return_word = !read_from_map ? select_word :
-                       read_busy      ? NOT_READY_WORD : {24'd0, inactive_entry[read_port]};
+                       read_busy      ? NOT_READY_WORD : {24'd0, map_entry};
 
   always_ff @(posedge core_clk or posedge dev_rst_core)
     if (dev_rst_core) begin
