@@ -486,7 +486,10 @@ Verilator's ``--threads``. The build takes about 40 s per variant, ``tb_ci``
 (0.89 ms) about 14 s with its checks, and the longest case, ``tb_dr6`` (3.1 ms),
 about 50 s. All review cases, tb_framing_loss and tb_host_errors included, took
 4 min 48 s one after another with both builds at ``6f5bec2`` (top-level cases
-record). ``tb_full`` (4.87 ms) took 51 to 70 s of simulation at ``b133174``.
+record). ``tb_full`` (4.87 ms) took 51 to 70 s of simulation at ``b133174``. The
+report cases took 13 to 27 s of simulation each at ``65be6b5`` (top-level cases
+record), tb_report_dense 14 s, so ``make tb-ci`` took 33 s in place of about 11 s, and
+tb_full took 60 s with its six report reads.
 
 Four-state check
 ~~~~~~~~~~~~~~~~

@@ -233,3 +233,150 @@ full-length record. Line coverage over the 14 cases was 1,952 of 2,003 lines of
 `rtl/` (97.5 %). The lowest files were `scheduler.sv` (90.2 %), `lane_fifo.sv`
 (91.2 %), `host.sv` (95.5 %) and `port_deframer.sv` (95.9 %). The four-state run and
 the gate-level smoke test passed.
+
+## Ingress report cases, commits 04d5b10 and 65be6b5
+
+Six cases read the ingress report through the host port by the interface manual's
+read procedure, and tb_full now reads its six reports. The testbench and checks were
+written from the specification before the report RTL existed. At `04d5b10` they were
+run on the RTL of `0a41114`, which has no report, so REPORT_STATUS and the REPORT
+window read 0. Every report read failed there, as it must: no poll of REPORT_STATUS
+found READY, and the words, read all the same, differed from the model's reports.
+
+```
+tb_report_periods: error report 0 never complete, REPORT_STATUS 00000000
+tb_report_periods: report 0 (normal) port 0 word 1: 00000000, model 0010000a
+tb_report_periods: report 0 (normal) port 0: 2 words read, the model's header announces 22
+tb_report_dense: register 000016 reads back 00000000 after a boot write of 00000010
+```
+
+The report RTL (`2138980`, merged into main at `e740393`) was merged into the branch
+at `65be6b5`, together with the renewed-track and DC rules of the lane and REPORT_MIN's
+new default of 6. Every case passed there, on the first run, with every report word
+equal to the model. The runs were made one or two at a time on a machine shared with
+other jobs (load average 9 to 16).
+
+| Case | Simulated | Simulation wall | At 04d5b10, RTL of 0a41114 | At 65be6b5 |
+|---|---|---|---|---|
+| tb_report_dense | 1,615 µs | 14.3 s | fail, 17 errors | pass |
+| tb_report_periods | 2,505 µs | 24.7 s | fail, 80 errors | pass |
+| tb_report_outage | 1,785 µs | 18.7 s | fail, 25 errors | pass |
+| tb_report_min | 1,787 µs | 16.5 s | fail, 34 errors | pass |
+| tb_report_port_reset | 1,245 µs | 12.9 s | fail, 17 errors | pass |
+| tb_report_core_reset | 2,451 µs | 27.0 s | fail, 36 errors | pass |
+| tb_full | 4,875 µs | 59.9 s | fail, 84 errors | pass |
+| tb_ci | 886 µs | 8.4 s | pass | pass |
+
+`python3 tb/top/run.py --plant tb_ci tb_report_dense`, the command of `make tb-ci`,
+took 32.8 s at `65be6b5`, against about 11 s for tb_ci alone. tb_report_dense spends
+about 0.7 ms of its simulated time writing its four maps at boot.
+
+The reports that the cases produced, as FOUND/COVERED of ports 0 to 3:
+
+```
+tb_report_dense: report 0 (normal): accepted, REPORT_STATUS 00020000 then 00020000, 266 words of bank 0, FOUND/COVERED 147/16 1/16 2/16 113/16
+tb_report_outage: report 0 (normal): accepted, REPORT_STATUS 00020000 then 00020000, 12 words of bank 0, FOUND/COVERED 1/16 0/6 0/0 1/16
+tb_report_outage: report 1 (normal): accepted, REPORT_STATUS 00020001 then 00020001, 16 words of bank 1, FOUND/COVERED 2/16 1/16 1/12 0/4
+tb_report_min: report 0 (normal): accepted, REPORT_STATUS 00020000 then 00020000, 134 words of bank 0, FOUND/COVERED 22/16 22/16 12/16 7/16
+tb_report_min: report 1 (normal): accepted, REPORT_STATUS 00020001 then 00020001, 20 words of bank 1, FOUND/COVERED 2/16 1/16 2/16 1/16
+```
+
+In tb_report_dense port 0 stored 63 entries of one index each, from index 4 to 128,
+so entries closed two lane cycles apart, and counted 147 ranges. Port 1 gave the single
+range 0 to 2,047 and port 2 the ranges 0 to 4 and 2,043 to 2,047. The construction was
+checked in the model first. Unused tones sit at the odd indices 1 to 299 of port 0 and
+the even ones are excluded, and carriers of 30 dB INR on the tones of one residue mod 8
+are switched on for four symbols at a time, in turn. Every even index is then within
+three of a hot tone in every symbol (count 16), and every odd index misses four symbols
+(count 12, more where a track lead flags it), so REPORT_MIN 16 leaves every other index
+impaired.
+
+In tb_report_outage the recorded invalid symbols were 4 to 9 on port 1, 13 to 19 on
+port 2 and 22 to 27 on port 3. Port 2's report symbol 15 was invalid, and its header
+carried FOUND 0 and COVERED 0. In tb_report_min the REPORT_MIN write of 12 was taken
+by the core 1,609 cycles after the lane start of report symbol 15, inside its sweep.
+Report 0 kept the value 2 written in symbol 8, and report 1 took 12.
+
+The reads of report 0 in tb_report_periods around report 1 and report 2 gave the
+following. The last status read of the "before" read was fetched 23 cycles before the
+lane start of report symbol 31 and was accepted. The "busy" read was fetched 1,001
+cycles after it, found BUSY (`0x00030000`) and was rejected with its words intact. The
+straddling read of bank 0 across report 2 was rejected (`0x00020000`, then
+`0x00020002`). Port 0 and 1 read report 0, port 3 report 2, and port 2 the header of
+report 0 with the entries of report 2:
+
+```
+port 2 word 1: 00100002 (report 0), 2,066 cycles after the lane start of report symbol 47
+port 2 word 2: 80340048 (report 2), 2,083 cycles after it
+port 3 word 0: 0003002f (report 2), 3,769 cycles after it
+```
+
+In tb_report_port_reset words 0 to 7 of port 2's bank 0 were read during the port
+reset (fetch at cycle 100,169) and in the first core cycle after it (fetch at 101,173,
+the reset's last cycle 101,172), and both returned report 0 as it stood. In
+tb_report_core_reset REPORT_STATUS read in the first core cycle after the core reset
+returned the not-ready word in both segments, and at symbol 2 after the reset it read
+0, while bank 0 still held report 0 of the first segment and bank 1 the zeros of
+configuration.
+
+### Faults found in the testbench
+
+Two faults of the new testbench code were found on the RTL of `0a41114` and fixed
+before `04d5b10`. Verilator gave every forked call of the read procedure the mode
+argument of the last fork, so every read ran as a straddling read. The procedure now
+takes its mode and sequence number from the plan's arrays by tag. The timed read after
+a port reset took its fetch delay from the planned start of the read during the reset,
+which a report read on the bus had held back by 56 cycles. The delay is now counted
+from the transfer's own start, and the read was fetched in the first cycle after the
+reset.
+
+### Planted faults
+
+`--plant-report` checks a run again with bit 0 of FOUND flipped in every report of
+the model, and requires every report read, and the report words read around a port
+reset, to fail at word 1. It was run on every case at `65be6b5`:
+
+```
+tb_report_dense: bit 0 of FOUND flipped in every report of the model, 1 report reads fail
+tb_report_periods: bit 0 of FOUND flipped in every report of the model, 6 report reads fail
+tb_report_outage: bit 0 of FOUND flipped in every report of the model, 2 report reads fail
+tb_report_min: bit 0 of FOUND flipped in every report of the model, 2 report reads fail
+tb_report_port_reset: bit 0 of FOUND flipped in every report of the model, 2 report reads fail
+tb_report_core_reset: bit 0 of FOUND flipped in every report of the model, 3 report reads fail
+tb_full: bit 0 of FOUND flipped in every report of the model, 6 report reads fail
+```
+
+The read of bank 1 after the core reset is not planted, because no report wrote that
+bank. The other report checks were seen to fail on copies of the run folders with
+their events changed, or with the model given a wrong REPORT_MIN, checked by hand at
+`65be6b5`.
+
+| Check | Bad input | Result |
+|---|---|---|
+| read inside BUSY rejected | both status words made equal | FAIL, accepted, and the status not inside BUSY |
+| read just before BUSY | last status fetch 30 cycles later | FAIL, fetched 7 cycles after the lane start |
+| read inside BUSY | last status fetch 2,000 cycles earlier | FAIL, not inside its BUSY |
+| straddling read a mix | every word set to report 0 | FAIL, 20 words of the old report and 0 of the new |
+| straddling read a mix | bit 8 of port 1 word 0 flipped | FAIL, port 1 word 0 neither report 0 nor 2 |
+| REPORT_MIN rule | the sweep write given to report 0 | FAIL, 15 errors, FOUND 0x16 read against 0 |
+| REPORT_MIN rule | the mid-period write given one report late | FAIL, 15 errors, FOUND 0x16 read against 0x11 |
+| write in the sweep | write 1,200 cycles later | FAIL, written 2,809 cycles after the lane start |
+| status 0 after the core reset | READY in the first status read | FAIL, 0 expected |
+
+### Line coverage
+
+Line coverage over tb_ci, tb_report_dense and the 18 cases of the release list was run
+at `65be6b5` through `tb/coverage/coverage.py` with its Verilator builds at `-j 4`
+(7 min 29 s, builds of 42 s each). Every case passed, and 2,041 of 2,092 lines of
+`rtl/` were reached (97.6 %, against 97.5 % at `741fdd7`). `lane_report.sv` was
+reached in all its 55 lines, and every line point added to `rtl/` since `0a41114`
+(128, the report RTL together with the lane's track and DC rules and the multiplier
+product registers) was reached. The lowest files are still `scheduler.sv` (90.2 %)
+and `lane_fifo.sv` (91.2 %).
+
+Not run or not checked: the gate-level run and the four-state run, and a REPORT_STATUS
+read in the first cycle after a port reset (that read took the REPORT window words).
+The report done is taken as 2,890 core cycles after the lane start, as the
+specification gives it, and is not measured. A read that finds no complete report
+within 21 polls is an error, but the window between report done and the first poll
+(3,000 cycles after the lane start) is not timed.
