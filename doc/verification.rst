@@ -376,7 +376,7 @@ tb_full               100          1,900 active subcarriers on every port from m
                                    on the two fast clocks, link figures, a read of each of its six
                                    reports
 tb_report_dense       20           REPORT_MIN 16 and unused tones with carriers of 30 dB INR: on port
-                                   0 every other index impaired from 4 to 298 (145 ranges of one
+                                   0 every other index impaired from 4 to 296 (147 ranges of one
                                    index, overflow), on port 1 every index impaired, on port 2
                                    ranges at 0 to 4 and 2,043 to 2,047, on port 3 113 ranges of
                                    seven indices (overflow)

@@ -282,7 +282,8 @@ tb_report_min: report 1 (normal): accepted, REPORT_STATUS 00020001 then 00020001
 ```
 
 In tb_report_dense port 0 stored 63 entries of one index each, from index 4 to 128,
-so entries closed two lane cycles apart, and counted 147 ranges. Port 1 gave the single
+so entries closed two lane cycles apart, and counted 147 ranges, every even index
+from 4 to 296. Port 1 gave the single
 range 0 to 2,047 and port 2 the ranges 0 to 4 and 2,043 to 2,047. The construction was
 checked in the model first. Unused tones sit at the odd indices 1 to 299 of port 0 and
 the even ones are excluded, and carriers of 30 dB INR on the tones of one residue mod 8
