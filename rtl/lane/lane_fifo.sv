@@ -56,11 +56,14 @@ module lane_fifo (
       wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  // read side, with the RAM output register as the head word; the pointer comparison is
-  // made a cycle ahead so that the RAM enable comes straight from flops
+  // read side: the RAM output register holds the next word and a register beside the RAM
+  // holds the head word, because the RAM's clock to output leaves too little of the cycle
+  // for the route to the framer; the pointer comparison is made a cycle ahead so that the
+  // RAM enable comes straight from flops
   logic [11:0] rd_bin, rd_bin_next, wr_bin_at_rd, stored;
   logic [1:0]  rd_resync;
-  logic        head_valid, fetch, available;
+  logic        head_valid, next_valid, fetch, move, available;
+  logic [31:0] next_word;
 
   // Gray to binary over two cycles, with the parity of the upper groups taken first
   logic [11:0] wr_gray_s3;
@@ -76,9 +79,13 @@ module lane_fifo (
       else             wr_bin_at_rd[k] <= parity_4 ^ ^(wr_gray_s3[3:0] >> k);
   end
 
-  assign fetch = available && (!head_valid || rd_en);
+  assign move  = next_valid && (!head_valid || rd_en);
+  assign fetch = available && (!next_valid || move);
 
-  always_ff @(posedge rd_clk) if (fetch) rd_data <= mem[rd_bin[10:0]];
+  always_ff @(posedge rd_clk) begin
+    if (fetch) next_word <= mem[rd_bin[10:0]];
+    if (move)  rd_data   <= next_word;
+  end
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -87,6 +94,7 @@ module lane_fifo (
       rd_gray     <= '0;
       rd_resync   <= 2'd3;
       head_valid <= 1'b0;
+      next_valid <= 1'b0;
       available  <= 1'b0;
     end else if (rd_resync != 2'd0) begin
       rd_bin      <= wr_bin_at_rd;
@@ -100,20 +108,22 @@ module lane_fifo (
         rd_bin_next <= rd_bin_next + 1'b1;
         rd_gray     <= to_gray(rd_bin_next);
       end
-      if (fetch)      head_valid <= 1'b1;
+      if (fetch)     next_valid <= 1'b1;
+      else if (move) next_valid <= 1'b0;
+      if (move)       head_valid <= 1'b1;
       else if (rd_en) head_valid <= 1'b0;
       available <= fetch ? wr_bin_at_rd != rd_bin_next : wr_bin_at_rd != rd_bin;
     end
 
   assign rd_empty = !head_valid;
 
-  // occupancy, head word included
+  // occupancy, head and next word included
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       stored     <= '0;
       high_water <= '0;
     end else begin
-      stored <= wr_bin_at_rd - rd_bin + 12'(head_valid);
+      stored <= wr_bin_at_rd - rd_bin + 12'(head_valid) + 12'(next_valid);
       if (stored > high_water) high_water <= stored;
     end
 

@@ -106,7 +106,7 @@ The FIFO read side keeps its write-pointer synchronizer out of reset and waits t
 
 ## Latency
 
-The first word of a symbol is readable in the core domain 281 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 182 core cycles, against the specification's budget of 320. It includes the start crossing, the 129-stage pipeline and the FIFO crossing.
+The first word of a symbol is readable in the core domain 282 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 183 core cycles, against the specification's budget of 320. It includes the start crossing, the 129-stage pipeline, the FIFO crossing and the register beside the FIFO RAM that holds the head word.
 
 ## Resources by group
 
