@@ -320,6 +320,10 @@ returned the not-ready word in both segments, and at symbol 2 after the reset it
 0, while bank 0 still held report 0 of the first segment and bank 1 the zeros of
 configuration.
 
+After main's lane FIFO head register (`bf8ee2e`) was merged at `3cfcdc4`, tb_ci and
+the six report cases were run again with their plants and passed with the same
+reports. tb_full and line coverage were not run again there.
+
 ### Faults found in the testbench
 
 Two faults of the new testbench code were found on the RTL of `0a41114` and fixed
