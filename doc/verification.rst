@@ -134,7 +134,7 @@ the old or the new report, with at least one of each. A left read must find
 REPORT_STATUS 0 and the words of the last reports before the reset.
 
 The model takes REPORT_MIN with each symbol's descriptor. Its value is the last one
-written at boot (the scenario's ``report_min`` register, or 4), changed by a host
+written at boot (the scenario's ``report_min`` register, or 6), changed by a host
 step write that reaches the core at least four cycles before the decision pulse of
 the symbol. The testbench records every decision pulse and the rise of CS_N after
 each write, and a write reaches the core between 2 cycles before and 12 cycles after
@@ -395,6 +395,8 @@ tb_report_core_reset  19 + 28      report 0 read, the reset pin asserted in a ma
                                    REPORT_STATUS read in the first core cycle after the core reset
                                    (the not-ready word), both banks read at symbol 2 (status 0,
                                    words of the report before the reset), report 0 read again
+dc_offset             20           a digitizer DC offset on port 0 with index 1,024 unused, and a
+                                   carrier drifting across DC on port 1
 ====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
