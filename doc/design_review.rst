@@ -13,8 +13,9 @@ neighbourhood reference (running first pass, second pass on the live candidate l
 made with only the requirements and the Lane section of the specification, with the
 lane notes' account of the pipeline. Rows DR-32 onwards come from a review of the
 hot-cluster tracks made with only the requirements and the Lane section of the
-specification. A row whose test is not yet built says so, and the README's known
-issues list it.
+specification. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
+with only the requirements and the plan. A row whose test is not yet built says so,
+and the README's known issues list it.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +353,84 @@ issues list it.
        0.573 % false flags), and the release run repeats the statistics.
      - Directed model test of the two tracks, which passes with the fix. Lane unit
        testbench bit-exact with the fixed model.
+   * - IR-1
+     - serious
+     - A host read that straddles the rewrite of its bank. Report *p* starts to
+       rewrite the bank of report *p* − 2 about 1.41 ms after that report was posted.
+       A host that reads the header of *p* − 2, its 126 entry words at 160 ns or more
+       each, and the header again finds the same header twice, because the header is
+       written last, while entries early in the sweep already belong to *p*. The torn
+       report is accepted.
+     - REPORT_STATUS holds the sequence number of the last complete report and a
+       busy bit. The report start toggle sets BUSY before the first word is written,
+       and report done clears it and raises the number after the last header. The
+       host keeps a report only if REPORT_STATUS reads the same, with BUSY clear,
+       before and after (interface manual, Ingress report, Read procedure).
+     - ``tb_report_periods``: a read of report 0 whose last status read comes 23
+       cycles before report 1 sets BUSY is accepted, one inside that BUSY is rejected
+       with its words intact, and a read across the rewrite of its bank by report 2
+       is rejected and returns a mix of both reports.
+   * - IR-2
+     - serious
+     - The count of an index across a port's invalid symbols. If invalid symbols
+       left the state alone, a count would carry over into a period whose first
+       symbol is invalid and could reach 31. If they cleared it, a header that
+       counted every valid symbol of the period would overstate what the counts
+       cover.
+     - An invalid symbol clears the whole state, the count included, and each lane
+       keeps the number of symbols covered since the later of the period start and
+       the last invalid symbol. The header gives it as COVERED, 0 when the report
+       symbol is invalid.
+     - ``tb_report_outage``: outages that start and end in mid-period and one over a
+       report symbol and the next period's first symbol, every report bit-exact
+       with the model, COVERED included.
+   * - IR-3
+     - serious
+     - Two lanes sharing one report write port through a FIFO. With alternating
+       impaired indices a range ends every two indices in both lanes, so the backlog
+       before the 63-entry cap is 63 words per lane, which costs four block RAMs or
+       600 to 750 LUTs and breaks the growth bar of a tenth.
+     - One report RAM per port (512 × 36, pseudo-dual-port). Entries close at least
+       two lane cycles apart, so a two-word holding register feeds the RAM one word
+       per cycle without a FIFO.
+     - ``tb_report_dense``: every other index impaired from 4 to 296 on port 0 (147
+       ranges, overflow at 63, FOUND 147) and 113 ranges of seven on port 3. The lane
+       unit's coder testbench closes 1,024 ranges two cycles apart. Growth figures in
+       the lane notes.
+   * - IR-4
+     - serious
+     - Ranges that reach the end of the sweep. If only an index that is not
+       impaired ended a range, a range reaching index 2,047 would never close, and
+       with every index impaired the report would show no range and no overflow, like
+       a clean band. The same holds for REPORT_MIN of 0.
+     - The end of the sweep closes an open range, LENGTH has 12 bits (1 to 2,048),
+       and REPORT_MIN is stored between 1 and 16.
+     - ``tb_report_dense``: every index impaired on port 1 (one range of 2,048) and
+       ranges at 0 to 4 and 2,043 to 2,047 on port 2. ``tb_report_min`` writes 0 and
+       0x31 and reads back 1 and 16.
+   * - IR-5
+     - serious
+     - A report count in a RAM of its own. A 2,048 × 5 RAM is one block RAM per lane,
+       four in all, which with the report RAMs breaks the growth bar.
+     - The count sits in bits 61:57 of the state word, whose RAM is 63 bits wide, and
+       travels to the state write through flip-flops and the late-field RAM, so it
+       costs no block RAM.
+     - Lane notes, Ingress report growth: 4 block RAMs added in all (7.7 %).
+   * - IR-6
+     - minor
+     - A true-dual-port block RAM of 512 × 36 is not a legal mode, which is at most 18
+       bits wide.
+     - The report RAM is inferred with one 32-bit write port on the lane clock and
+       one read port on the core clock, which synthesis maps to one DP16KD in its
+       pseudo-dual-port 36-bit mode.
+     - Synthesis log: ``mapping memory ... u_report.memory via $__PDPW16KD_`` for each
+       lane, and 176 DP16KD against 172 (``runs/report-7e3de7b.md``).
+   * - IR-7
+     - minor
+     - A host write to REPORT_MIN reaches the lane at any cycle, so one report could
+       mix two thresholds.
+     - REPORT_MIN is copied into the lane parameters with the symbol descriptor, and
+       a report uses the value taken with its report symbol's descriptor.
+     - ``tb_report_min``: a write of 2 in mid-period and a write of 12 during the
+       sweep of report symbol 15, each report bit-exact with the model given the
+       REPORT_MIN of every symbol by the rule.
