@@ -8,11 +8,36 @@ right: port front ends by their pins, the two FFT pairs and their symbol buffers
 towards the middle, the four lanes across most of the die, and the framer and link
 gearing by the right edge.
 
-The place tool is given no region or location constraint beyond the pins. The static
-placer arranges the units itself, and the logic is registered wherever a unit feeds
+Beyond the pins, the place tool is given six regions through the pre-place script
+``flow/regions.py``. The placer arranges every unit within its region and the lanes
+and FFT pairs where it likes, and the logic is registered wherever a unit feeds
 another that may be placed across the die (see Registered boundaries). Placement is
-therefore judged on every full run from the placement picture and the unit spans that
+judged on every full run from the placement picture and the unit spans that
 ``flow/placement.py`` prints, and a run record keeps one picture.
+
+Regions
+-------
+
+Tiles count X from the left edge and Y from the top. The digitizer data pads of
+ports 0 to 3 are on the left edge at rows 32 to 41, 20 to 29, 50 to 59 and 62 to 71,
+and their forwarded clocks at rows 44 and 47.
+
+===========  ============================  ==========  ==========
+Region       Cells                         X           Y
+===========  ============================  ==========  ==========
+port 0       front end of port 0           0 to 30     27 to 46
+port 1       front end of port 1           0 to 30     15 to 34
+port 2       front end of port 2           0 to 30     45 to 64
+port 3       front end of port 3           0 to 30     57 to 76
+framer       framer and link gearing       100 to 126  20 to 75
+host         host unit and its map RAMs    48 to 92    28 to 56
+===========  ============================  ==========  ==========
+
+A port's front end includes its capture, deframer, symbol window and symbol buffer,
+so the buffer's block RAMs and the window logic stay by the pads. Without the regions
+the placer put port 3's deframer logic in mid-die on speed 7 seed 4 of ``bf8ee2e``,
+and router1 did not converge on seeds 1 and 3 of that grade. With them both seeds met
+every clock with more than 1.6 ns of slack (the run record of that commit).
 
 Fixed sites
 -----------

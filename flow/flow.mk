@@ -76,7 +76,7 @@ $(BUILD)/pack/pack.ok: $(BUILD)/pack/inputs.sha256
 # place and route, one folder per speed grade and seed
 RUN        := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 ROUTER     ?= router1
-REGIONS    ?=
+REGIONS    ?= flow/regions.py
 PNR_FLAGS  := $(PART) --speed $(SPEED) --lpf $(LPF) --placer static --seed $(SEED) --detailed-timing-report \
               --router $(ROUTER) $(if $(REGIONS),--pre-place $(REGIONS))
 
