@@ -79,36 +79,24 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 ## Status
 
-Release 1.0 is commit `741fdd7`. Every figure below comes from its release run
-(`runs/release-1.0.md`), made from a clean clone of that commit, unless a row names
-another run. The head's RTL, testbenches, cases and flow are those of `741fdd7`. The
-commits after it changed documents and run records, or were withdrawn, except one that
-moved the lane model's track and spread rule into a function that the statistics'
-floating-point lane shares, with unchanged results.
+Release 1.0 is commit `741fdd7`, and its figures come from its release run
+(`runs/release-1.0.md`). The head adds the ingress report, the renewed-track and DC
+rules of the lane, registers beside the block RAMs whose outputs crossed the die, the
+lanes' products in their multiplier cells and placement regions. The rows below name
+the commit of every figure.
 
-| Area | State at `741fdd7` | Source |
+| Area | State | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33 | `doc/` |
-| Fixed-point model, bit-exact at every unit boundary | done, with hot-cluster tracks | `model/`, `tests/model` |
-| Ingress statistics (seeds 1 to 5, five scenarios) | false flags 0.573 % and MER loss 0.017 dB met, flag latency (2 of 8,504 late) and release (1 of 4,159 late) missed | `runs/model-statistics.md` |
-| Word widths | frozen, every MER and largest value unchanged with the tracks | specification, Word widths |
-| Top-level cases, four ports at full size | all 14 review cases and the late variant bit-exact, strobe-to-header 8,713 core cycles | `runs/tb-cases.md` |
-| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, strobe-to-header 8,713 cycles on all 400 frames | `runs/tb-full-length.md`, `runs/release-1.0.md` |
-| Line coverage of `rtl/` by the top-level cases | 97.5 % (bar 90 %) | `runs/release-1.0.md` |
-| Four-state run after reset | no unknown control output | `runs/release-1.0.md` |
-| Gate-level smoke test on the synthesized netlist | passes, 0 of 6,912 words per group differ from the RTL run | `runs/release-1.0.md` |
-| Planted faults | 5 of 5 active rows caught | `flow/faults/table.tsv` |
-| Pins and standards | every port placed and checked against the Trellis database | `doc/pins.rst` |
-| Lane unit out of context | lane clock 131.8 and 117.3 MHz, core clock 238.6 and 201.2 MHz on speeds 8 and 7, above the bars of 102.4 and 136.5 MHz | `runs/ooc-units.md` |
-| Device | 60,811 TRELLIS_COMB (73 %), 52,765 TRELLIS_FF (63 %), 172 DP16KD, 96 MULT18X18D | `runs/pnr-741fdd7.md` |
-| Place and route, speed 8 | every clock met, hold included, on the committed seed 1 (core 117.2 MHz, worst slack 1.230 ns) and on seeds 2 and 4; seed 3 stopped while routing | `runs/pnr-741fdd7.md` |
-| Place and route, speed 7 | not closed: every clock met on seed 3 only (core 105.3 MHz), the committed seed 1 misses the core clock by 0.124 ns (101.1 MHz), seed 4 reaches 93.9 MHz, seed 2 stopped while routing | `runs/pnr-741fdd7.md`, `runs/pnr-8db3be5.md` |
-| Clock crossings | listed, synchronized, and bounded in the routed delays of six runs | `doc/clocks.rst`, `runs/interfaces-741fdd7.md` |
-| Interface timing budgets | written for every external interface, routed figures of six runs, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
-| Bitstream | packs on every routed run | `runs/release-1.0.md` |
-| CI from a clean checkout | passes in 11 min 18 s at `a8b1d05`, whose sources are those of `741fdd7` | `runs/ci-clean-checkout.md` |
-| Host ingress report every 16 symbols | not built | |
-
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33 and IR-1 to IR-7 | `doc/` |
+| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report | `model/`, `tests/model` |
+| Ingress statistics, seeds 1 to 5 and 6 to 10, seven scenarios (`c17b582`) | false flags 0.421 % and 0.431 % and MER loss 0.015 dB met, also on the map with runs of unused tones (0.675 %), flag latency (26 of 13,063 and 26 of 12,959 late) and release (3 of 7,401 and 4 of 7,391 late) missed | `runs/model-statistics.md` |
+| Ingress report statistics (`10839be`) | 0.095 false ranges per port and report at REPORT_MIN 6, 239 of 255 carriers in the second report after their onset | `runs/model-statistics.md` |
+| Ingress report growth of the detector, tracker and host unit over `3e1142d` | 1,253 flip-flops (7.8 %), 964 LUT positions (4.2 %) and 4 block RAM (7.7 %) at `7e3de7b`, under a tenth | `rtl/lane/README.md`, `runs/report-7e3de7b.md` |
+| Top-level cases | every review case, the six report cases and the DC offset case bit-exact at `3cfcdc4` and `8855a54`, line coverage 97.6 % at `65be6b5` | `runs/tb-cases.md` |
+| Routers | router2 routes the seeds on which router1 stopped but misses the core clock on every run, so router1 stays | `runs/router-741fdd7.md` |
+| Place and route at `bf8ee2e` | with placement regions, speed 7 seeds 1 and 4 met every clock (core 122.9 and 125.8 MHz); without them two seeds did not converge | `runs/pnr-bf8ee2e.md` |
+| Release 1.0 figures at `741fdd7` | every top-level case bit-exact, coverage 97.5 %, gate-level and four-state runs pass, speed 8 met on seeds 1, 2 and 4, speed 7 only on seed 3 | `runs/release-1.0.md`, `runs/pnr-741fdd7.md` |
+| CI from a clean checkout | passes in 11 min 18 s at `a8b1d05` | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 
@@ -187,12 +175,15 @@ floating-point lane shares, with unchanged results.
 9. **Statistics not run** for profiles other than 10, SNR below 30 dB and ingress
    wider than one subcarrier. The accuracy of the LLR scale was not judged.
 10. **Gate-level run** covers only the three-symbol smoke case.
-11. **Host ingress report** every 16 symbols is not built.
-12. **Checks with known blind spots.** The full-length run's payload check cannot
+11. **Checks with known blind spots.** The full-length run's payload check cannot
     fail on a well-formed frame, because the slots of a frame fill the link exactly,
     and its index-order check compares pilot flags, so a swap of two data words shows
     only in the model comparison. The crossing check bounds each pair of clock
     domains by its longest path rather than each crossing. The state-write delay of
     109 lane cycles comes from the RTL's stage constants and was probed only at the
-    earlier 108 (DR-31).
+    earlier 108 (DR-31). The report reads of the testbench take report done as the
+    specification's 2,890 core cycles after the lane start, and do not measure it. A
+    register meant to sit beside a block RAM is placed where the placer likes: on
+    speed 7 seed 2 of `bf8ee2e` (no regions) the lane output FIFO's head register
+    went to the framer, and the core clock met by 0.020 ns.
 
