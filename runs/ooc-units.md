@@ -106,3 +106,28 @@ TRELLIS_COMB, 37,760 TRELLIS_FF, 122 DP16KD and 56 MULT18X18D.
 Only seed 1 was run at each commit. The speed 8 seed 1 figure at `8551497` was first
 printed by the placer as 92.12 MHz before routing, and the routed figure is the one
 given.
+
+## Units with the ingress report, commit 111d2a8
+
+Each unit was synthesized and placed and routed alone on speed 7 with `make ooc
+UNIT=<unit> SPEED=7` (static placer, seed 1) at `111d2a8`, whose RTL is that of the
+release 1.1 run, except the host, which was run at `f60555f`, whose host files are the
+same. Speed 8 was not run for them.
+
+| Unit | Clock | Speed 7 (MHz) | Bar (MHz) | Result |
+|---|---|---|---|---|
+| lane_top | lane | 117.80 | 102.4 | met |
+| lane_top | core | 143.70 | 136.5 | met |
+| fft_pair | core | 166.67 | 136.5 | met |
+| scheduler | core | 204.25 | 136.5 | met |
+| framer | core | 149.66 | 136.5 | met |
+| host | core | 165.43 | 136.5 | met |
+| host | sck | 159.74 | 66.7 | met |
+
+The lane unit's core clock is limited by the report RAM's read into the register
+beside it (5.05 ns clock to output on speed 7), which leaves it 5 % above its bar,
+and its lane clock by the equalizer. Against `741fdd7` the lane clock gained the
+products registered in their multiplier cells (120.35 MHz at `e931e56`, before the
+report). `make ooc UNIT=port_front` stops in packing because a DELAYF must connect
+to a top-level pin, so the port front end was not run alone; its RTL changed only by
+the register after the symbol buffer.
