@@ -15,9 +15,11 @@ model-tests:
 model-tests-all:
 	$(PYTHON) -m pytest -q tests/model
 
+# the report statistics run first, because the ingress statistics exit with 1 while a
+# target is missed
 stats:
-	cd model && $(PYTHON) -m kinvara.stats --seeds 1 2 3 4 5 --jobs 8
 	cd model && $(PYTHON) -m kinvara.report_stats --seeds 1 2 3 4 5 --jobs 8
+	cd model && $(PYTHON) -m kinvara.stats --seeds 1 2 3 4 5 --jobs 8
 
 # unit testbenches
 unit-tests:
