@@ -148,33 +148,44 @@ Routed bounds
 ~~~~~~~~~~~~~
 
 The table gives, for every pair of domains, the longest routed path that nextpnr
-reports between them, clock to output and setup included, on the place and route of
-commit ``741fdd7``. Columns name the speed grade and seed. The capture rows give the
-worst of the four ports. Because the figure is the longest path of the pair, it bounds
-every crossing of that pair, not only the path it names. The figures come from
-``flow/check_crossings.py``, except the lane to edge clock row, which nextpnr reports
-as a path to an asynchronous endpoint (``Max delay`` line of its log) and which the
-check therefore does not see.
+reports between them, clock to output and setup included, on the eight closing runs of
+commit ``111d2a8`` (speed grades 8 and 7, seeds 1 to 4, all read). Columns name the
+speed grade and seed. The capture rows give the worst of the four ports. Because the
+figure is the longest path of the pair, it bounds every crossing of that pair, not
+only the path it names. The figures come from ``flow/check_crossings.py``, except the
+lane to edge clock row, which nextpnr reports as a path to an asynchronous endpoint
+(``Max delay`` line of its log) and which the check therefore does not see.
 
-=========  =========  ==================================  ======  ======  ======  ======  ======  ======  =======
-From       To         Longest path on 8/1                 8/1     8/2     8/4     7/1     7/3     7/4     Bound
-=========  =========  ==================================  ======  ======  ======  ======  ======  ======  =======
-capture    core       FIFO write pointer, port 1          1.668   1.668   1.620   1.824   1.571   1.830   9.766
-core       capture    DELAYF move, port 3                 2.388   2.271   2.024   2.594   2.194   2.435   4.883
-core       lane       symbol descriptor                   2.003   2.228   2.442   2.238   1.818   2.841   13.021
-lane       core       device reset                        4.168   6.577   6.540   3.983   3.810   7.138   9.766
-sck        core       held host word to map write data    4.862   4.565   4.539   4.891   5.811   5.376   9.766
-core       sck        read data held for the SCK side     1.713   1.489   1.546   1.812   1.815   1.783   20.000
-lane       sck        device reset                        4.151   5.068   4.667   4.519   3.578   5.348   20.000
-lane       eclk       CLKDIVF reset                       1.76    1.61    1.36    2.16    3.64    1.57    104.2
-=========  =========  ==================================  ======  ======  ======  ======  ======  ======  =======
+=========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+From       To         Longest path on 8/1              8/1    8/2    8/3    8/4    7/1    7/2    7/3    7/4    Bound
+=========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+capture    core       FIFO write pointer, port 1       1.429  1.503  1.570  1.483  1.877  1.564  1.617  1.888  9.766
+core       capture    DELAYF move, port 2              2.162  2.130  2.228  2.138  2.261  2.165  2.174  2.262  4.883
+core       lane       symbol descriptor                4.060  6.906  4.249  5.035  5.833  7.848  4.847  5.661  13.021
+lane       core       device reset                     5.188  7.012  5.540  5.914  5.816  8.575  6.696  6.305  9.766
+sck        core       held host word to map write      4.386  4.242  4.530  4.237  5.335  5.310  4.957  5.473  9.766
+                      data
+core       sck        read data held for the SCK side  1.550  1.673  1.383  1.543  1.621  1.844  1.875  1.808  20.000
+lane       sck        device reset                     5.425  5.020  5.198  4.188  5.815  4.386  6.550  5.846  20.000
+lane       eclk       ECLKSYNCB STOP, bank 3           3.95   2.51   2.59   1.80   4.30   4.07   3.48   1.75   104.2
+=========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
-All figures are in ns. Every run meets its bounds, and the check passed on all six.
-Runs 7/1 and 7/4 miss their core clock target (101.1 and 93.9 MHz), but every path
-here meets its bound. Runs 8/3 and 7/2 were stopped before routing finished and were
-not read. The bound of the lane to edge clock row is the eight lane cycles between the
-release of the gearing reset and the fall of STOP. The SCK side has paths to both
-edges of SCK, and the table gives the longer.
+All figures are in ns. Every run meets every clock and every bound, and the check
+passed on all eight. The bound of the lane to edge clock row is the eight lane cycles
+between the release of the gearing reset and the fall of STOP. On 8/2 that row is the
+CLKDIVF reset. The SCK side has paths to both edges of SCK, and the table gives the
+longer. The held read address into a map RAM's address register leads the SCK to core
+pair on 8/4, 7/2 and 7/3.
+
+The core to lane row on every run but 8/1, and the lane to core row on every run but
+8/1 and 7/3, are led by paths within one domain. The four MULT18X18D of a DSP block
+share its clock lines, and where the placer puts lane and FFT multipliers in one
+block, nextpnr moves the output register of one clock's cells to CLK1 and times those
+cells against CLK0, which carries the other clock. A core path into an FFT multiplier
+is then reported as core to lane and is missing from the core clock's Fmax. It still
+lies within the core to lane figure, so a run is accepted only if both the core to
+lane and the lane to core figures are below the core period of 9.766 ns, as on all
+eight runs here.
 
 The crossings through dual-clock block RAM (reorder buffer bins and map entries,
 core to lane, and the report words, lane to core) have no fabric path between the
