@@ -40,7 +40,7 @@ The host port is a quad SPI target in mode 0. The target samples IO on the risin
 edge of SCK and changes its outputs after the falling edge. Every field, the
 command byte included, is sent on IO[3:0], most significant nibble first, so a byte
 takes two SCK cycles. SCK runs only while CS_N is low. A transaction starts with the
-falling edge of CS_N and ends with its rising edge. Above 33 MHz the host takes read
+falling edge of CS_N and ends with its rising edge. Above 32 MHz the host takes read
 data on the falling edge of SCK (see `Timing`_).
 
 =========  ========  =================================================================
@@ -80,24 +80,24 @@ Parameter                           Value       Basis
 SCK frequency                       ≤ 50 MHz    requirement, and the read response under
                                                 `Reads`_
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
-IO and CS_N setup before SCK rise   ≥ 4.0 ns    derived below
-IO hold after SCK rise              ≥ 1.1 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 4.0 ns setup
+IO and CS_N setup before SCK rise   ≥ 5.2 ns    derived below
+IO hold after SCK rise              ≥ 0.3 ns    derived below
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 5.2 ns setup
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
-IO valid after SCK fall             ≤ 11.8 ns   derived below, read data
+IO valid after SCK fall             ≤ 12.4 ns   derived below, read data
 IO held after SCK fall              ≥ 3.8 ns    derived below, read data
-IO released after CS_N rise         ≤ 13.6 ns   derived below, partly assumed
+IO released after CS_N rise         ≤ 15.8 ns   derived below, partly assumed
 ==================================  ==========  ===========================================
 
 Read data must be taken on the falling edge of SCK that ends the cycle, half a cycle
-after the usual mode 0 point, whenever SCK runs above 33 MHz. A host that samples on
-the rising edge has 10 ns from the fall at 50 MHz, and the read data needs 14.8 ns.
+after the usual mode 0 point, whenever SCK runs above 32 MHz. A host that samples on
+the rising edge has 10 ns from the fall at 50 MHz, and the read data needs 15.4 ns.
 
 The budget uses the routed figures of ``flow/interface_timing.py`` on the place and
-route of commit ``741fdd7`` (runs 8/1, 8/2, 8/4, 7/1, 7/3 and 7/4, speed grade and
-seed). Runs 8/3 and 7/2 were stopped before routing finished and were not read.
+route of commit ``111d2a8``, all eight runs (speed grades 8 and 7, seeds 1 to 4,
+named *s*/*n* by grade and seed).
 nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK, so
 those are assumed, as no public ECP5 figure for them was found.
 
@@ -118,24 +118,25 @@ those are assumed, as no public ECP5 figure for them was found.
      - 1.5 to 2.5 ns
      - assumed
    * - input pin to SCK flip-flop
-     - 1.912 to 4.921 ns
-     - routed, 7/3 at the first load and 7/4 through one LUT
+     - 2.798 to 6.154 ns
+     - routed, 8/2 from IO at the first load and 7/1 from CS_N, one route from the
+       top edge to the host logic in mid-die
    * - SCK fall to IO, read data
-     - ≤ 4.373 ns
-     - routed, 7/4, the IO flip-flop on the falling edge to the buffer
+     - ≤ 4.037 ns
+     - routed, 7/1, the IO flip-flop on the falling edge to the buffer
    * - SCK fall to IO, output enable
-     - ≤ 5.288 ns
+     - ≤ 5.893 ns
      - routed, 7/4, through the enable gate to the buffer's tristate input
    * - IO and CS_N setup at the pins
-     - 4.0 ns
-     - derived, 1.0 + 4.921 − 2.0
+     - 5.2 ns
+     - derived, 1.0 + 6.154 − 2.0, rounded up
    * - IO hold at the pins
-     - 1.1 ns
-     - derived, 4.0 − 1.0 − 1.912
+     - 0.3 ns
+     - derived, 4.0 − 1.0 − 2.798, rounded up
    * - IO valid after SCK fall
-     - 11.8 ns
-     - derived, 4.0 + 5.288 + 2.5 for the first nibble, whose enable comes last
-       (10.87 ns for the later nibbles)
+     - 12.4 ns
+     - derived, 4.0 + 5.893 + 2.5 for the first nibble, whose enable comes last
+       (10.54 ns for the later nibbles)
    * - IO held after SCK fall
      - 3.8 ns
      - derived, 2.0 + 0.395 + 1.5, rounded down, where 0.395 ns is the flip-flop clock
@@ -147,18 +148,18 @@ those are assumed, as no public ECP5 figure for them was found.
      - 2.0 and 1.0 ns
      - assumed
    * - read data sampled on the rising edge
-     - needs 14.8 ns
-     - derived, 11.8 + 1.0 + 2.0, so at most 33.7 MHz with a 50 % duty cycle
+     - needs 15.4 ns
+     - derived, 12.4 + 1.0 + 2.0, so at most 32.4 MHz with a 50 % duty cycle
    * - read data sampled on the next falling edge
-     - 5.2 ns setup, 2.8 ns hold margin
-     - derived, 20 − 14.8 and 3.8 − 1.0, at 50 MHz
+     - 4.6 ns setup, 2.8 ns hold margin
+     - derived, 20 − 15.4 and 3.8 − 1.0, at 50 MHz
    * - IO released after CS_N rise
-     - 13.6 ns
-     - derived, 1.0 + 4.341 (routed, 7/4, CS_N to the clear of the enable) + 5.661
-       + 2.5. nextpnr does not time the clear to the output, so it is assumed equal
-       to the routed enable path from SCK rise (7/4).
+     - 15.8 ns
+     - derived, 1.0 + 5.798 (routed, 7/1, CS_N to the clear of the enable) + 6.483
+       + 2.5, rounded up. nextpnr does not time the clear to the output, so it is
+       assumed equal to the routed enable path from SCK rise (7/1).
 
-The SCK side reaches 146.2 MHz or more on every run (7/4), so its internal paths
+The SCK side reaches 143.9 MHz or more on every run (7/1), so its internal paths
 limit nothing. The 50 MHz limit comes from the read response time given under
 `Reads`_. The device reset ends with the gearing start of the clock and reset plan,
 at most 35 lane cycles (456 ns) after reset_n rises, or after the PLL locks again.
