@@ -4,13 +4,13 @@ Floorplan
 The floorplan follows the board. The four digitizer ports enter on the left edge
 (banks 6 and 7), the link leaves on the right edge (banks 2 and 3), and the host,
 reference and strobe use the top banks (0 and 1). The datapath runs from left to
-right: port front ends by their pins, the two FFT pairs and their symbol buffers
+right: port front ends and their symbol buffers by their pins, the two FFT pairs
 towards the middle, the four lanes across most of the die, and the framer and link
 gearing by the right edge.
 
 Beyond the pins, the place tool is given six regions through the pre-place script
-``flow/regions.py``. The placer arranges every unit within its region and the lanes
-and FFT pairs where it likes, and the logic is registered wherever a unit feeds
+``flow/regions.py``. The placer arranges each held unit within its region, all but a
+few of its cells, and the lanes and FFT pairs where it likes, and the logic is registered wherever a unit feeds
 another that may be placed across the die (see Registered boundaries). Placement is
 judged on every full run from the placement picture and the unit spans that
 ``flow/placement.py`` prints, and a run record keeps one picture.
@@ -37,7 +37,13 @@ A port's front end includes its capture, deframer, symbol window and symbol buff
 so the buffer's block RAMs and the window logic stay by the pads. Without the regions
 the placer put port 3's deframer logic in mid-die on speed 7 seed 4 of ``bf8ee2e``,
 and router1 did not converge on seeds 1 and 3 of that grade. With them both seeds met
-every clock with more than 1.6 ns of slack (the run record of that commit).
+every clock with more than 1.6 ns of slack (the run record of that commit), and every
+run of ``111d2a8``, both grades and seeds 1 to 4, met every clock with at least
+1.29 ns of slack.
+
+The middle 80 % of every held unit lies inside its region on every run of
+``111d2a8``. nextpnr still lets a few cells out, 7 to 69 per run and most of them
+flip-flops, at most 15 tiles from the region's edge.
 
 Fixed sites
 -----------
@@ -64,30 +70,35 @@ Unit placement
 
 The table gives the cells of each unit, their centre and the span of the middle 80 %
 of them in tiles (X from the left edge, Y from the top, 127 × 96 tiles), as placed on
-speed 8 seed 1 of commit ``741fdd7``, which met every clock. Cells that belong to no
-unit (5,639, mostly the global clock and reset nets' buffers and the top-level
-gearing) are left out.
+speed 8 seed 1 and speed 7 seed 1 of commit ``111d2a8``, both of which met every
+clock. Left out are the 64 cells of the link gearing and clocks and 5,767 cells that
+carry no unit name, of which 5,604 are carry-chain halves that nextpnr renames when it
+packs them.
 
-============  ======  ========  ==========  ==========
-Unit          Cells   Centre    X span      Y span
-============  ======  ========  ==========  ==========
-port 0        2,549   8, 34     2 to 15     26 to 43
-port 1        2,482   8, 12     3 to 15     3 to 23
-port 2        2,529   18, 58    10 to 26    48 to 72
-port 3        2,482   13, 82    4 to 22     59 to 92
-FFT pair 0    8,849   34, 48    18 to 58    31 to 68
-FFT pair 1    8,903   24, 72    5 to 52     51 to 91
-lanes         74,976  78, 45    38 to 117   8 to 85
-scheduler     405     97, 45    85 to 107   40 to 52
-framer        1,577   113, 46   103 to 122  29 to 53
-host          3,761   68, 41    36 to 94    37 to 47
-============  ======  ========  ==========  ==========
+============  ======  ========  ==========  ==========  ========  ==========  ==========
+\                      Speed 8 seed 1                    Speed 7 seed 1
+------------  ------  --------------------------------  --------------------------------
+Unit          Cells   Centre    X span      Y span      Centre    X span      Y span
+============  ======  ========  ==========  ==========  ========  ==========  ==========
+port 0        2,527   15, 38    4 to 28     35 to 43    15, 38    4 to 28     35 to 43
+port 1        2,532   9, 25     3 to 16     19 to 32    9, 25     3 to 16     19 to 32
+port 2        2,531   12, 52    3 to 27     48 to 59    13, 52    3 to 28     48 to 57
+port 3        2,539   10, 67    3 to 19     61 to 74    11, 67    3 to 22     61 to 74
+FFT pair 0    8,916   34, 65    16 to 59    44 to 80    34, 66    14 to 64    47 to 81
+FFT pair 1    8,884   24, 71    6 to 38     39 to 91    25, 70    6 to 39     39 to 91
+lanes         75,468  78, 44    38 to 117   8 to 85     78, 44    38 to 117   8 to 85
+scheduler     377     57, 44    39 to 98    37 to 54    56, 45    35 to 97    36 to 55
+framer        1,565   104, 31   101 to 109  25 to 41    103, 31   100 to 108  24 to 42
+host          3,958   56, 41    49 to 67    32 to 51    56, 41    49 to 66    32 to 52
+============  ======  ========  ==========  ==========  ========  ==========  ==========
 
-The lanes fill the right two thirds of the die between the FFT pairs and the framer,
-and every port now stays within 26 columns of its pins. The symbol buffers of a port
-lie between its front end and the FFT pair that reads them, which is why the window
-registers its buffer write twice. Against ``1119b3d`` the lanes hold 15,850 fewer
-cells, and port 1, whose span then reached column 72, keeps to columns 3 to 15.
+Both grades place the design almost alike on the same seed. Each port stays within
+28 columns of its pins, with its symbol buffers, and the two FFT pairs lie between
+the ports and the lanes in the left half of the die. The lanes fill the rest of the
+die between the FFT pairs and the framer. The host keeps to the left part of its
+region and the framer to the left part of its own. Against ``741fdd7`` the host spans
+columns 49 to 67 instead of 36 to 94, the framer 101 to 109 instead of 103 to 122,
+and port 1 moves from rows 3 to 23 to rows 19 to 32, where its region holds it.
 
 Registered boundaries
 ---------------------
@@ -115,7 +126,9 @@ the capture clock domain can stay there, as on speed 7 seed 3 of commit ``801586
 where one flop of port 1's slot shift register was placed 44 tiles from its pads and
 the capture clock failed. A region that held each port's capture unit in columns 2 to
 18 by its pins was tried through a pre-place script on commit ``1119b3d``, and the
-placer's strict legalisation had not finished after 45 minutes, so no region is used.
+placer's strict legalisation had not finished after 45 minutes. The regions now in use
+are wider (Regions), and the placer finished in 394 to 788 s on every run of
+``111d2a8``.
 
 The same legalisation fails outright on some seeds (seed 2 of ``1119b3d`` on both
 grades), because 78 % of the flip-flops must be packed with compatible clocks,
