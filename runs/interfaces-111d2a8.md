@@ -161,3 +161,12 @@ nextpnr checks no hold on the hidden paths. The assumed figures of the budgets (
 clock tree, I/O buffers, DELAYF tap, IDDRX1F setup and hold, bank skew, host and
 decoder figures) are unchanged and still assumed. The design review's DR-28 was
 written on the `1119b3d` and `741fdd7` figures and was not changed.
+
+## Crossing check with the shorter period
+
+After this reading `flow/check_crossings.py` was changed to hold every pair of clock
+domains to the shorter of its two periods, so that a core path into an FFT multiplier
+reported as core to lane is held to the core period. The changed check was run on the
+eight stored reports of `111d2a8` and reported 0 errors on each. On its bad input
+(`tests/cases/crossings_bad.csv`) the core to lane path of 14.100 ns now fails against
+9.766 ns instead of 13.021 ns, and `make flow-cases` passes.
