@@ -263,13 +263,13 @@ and the README's known issues list it.
    * - DR-28
      - serious
      - Host read data at 50 MHz, taken by the host on the rising edge of SCK, has 10 ns
-       from the falling edge that launches it but needs 14.8 ns: 11.8 ns to valid
-       output (routed 5.29 ns on speed 7 seed 4 of ``741fdd7``, 4.41 ns on speed 7
-       seed 3 of ``1119b3d``, with the SCK clock tree and the I/O buffers assumed)
+       from the falling edge that launches it but needs 15.4 ns: 12.4 ns to valid
+       output (routed 5.89 ns on speed 7 seed 4 of ``111d2a8``, 5.29 ns on speed 7
+       seed 4 of ``741fdd7``, with the SCK clock tree and the I/O buffers assumed)
        plus 1.0 ns of board and 2.0 ns of host setup.
      - The interface manual requires the host to take read data on the falling edge
-       above 33 MHz. Registers in the I/O cells for IO and its enable would shorten
-       the path and are not built.
+       above 32 MHz (33 MHz at ``741fdd7``). Registers in the I/O cells for IO and its
+       enable would shorten the path and are not built.
      - Host port budget (interface manual, Host port, Timing). No bench measurement.
    * - DR-29
      - minor

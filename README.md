@@ -79,24 +79,33 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 ## Status
 
-Release 1.0 is commit `741fdd7`, and its figures come from its release run
-(`runs/release-1.0.md`). The head adds the ingress report, the renewed-track and DC
-rules of the lane, registers beside the block RAMs whose outputs crossed the die, the
-lanes' products in their multiplier cells and placement regions. The rows below name
-the commit of every figure.
+Release 1.1 is commit `111d2a8`. Every figure below comes from its release run
+(`runs/release-1.1.md`), made from a clean clone of that commit, unless a row names
+another commit. The commits after it changed documents, run records, the crossing
+check (now stricter, and passed by the release's stored reports) and the order of the
+steps of `make stats`. Release 1.0 was `741fdd7` (`runs/release-1.0.md`).
 
-| Area | State | Source |
+| Area | State at `111d2a8` | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33 and IR-1 to IR-7 | `doc/` |
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33 and IR-1 to IR-7, hand-off documents at the closing runs | `doc/` |
 | Fixed-point model, bit-exact at every unit boundary | done, with the ingress report | `model/`, `tests/model` |
-| Ingress statistics, seeds 1 to 5 and 6 to 10, seven scenarios (`c17b582`) | false flags 0.421 % and 0.431 % and MER loss 0.015 dB met, also on the map with runs of unused tones (0.675 %), flag latency (26 of 13,063 and 26 of 12,959 late) and release (3 of 7,401 and 4 of 7,391 late) missed | `runs/model-statistics.md` |
-| Ingress report statistics (`10839be`) | 0.095 false ranges per port and report at REPORT_MIN 6, 239 of 255 carriers in the second report after their onset | `runs/model-statistics.md` |
-| Ingress report growth of the detector, tracker and host unit over `3e1142d` | 1,253 flip-flops (7.8 %), 964 LUT positions (4.2 %) and 4 block RAM (7.7 %) at `7e3de7b`, under a tenth | `rtl/lane/README.md`, `runs/report-7e3de7b.md` |
-| Top-level cases | every review case, the six report cases and the DC offset case bit-exact at `3cfcdc4` and `8855a54`, line coverage 97.6 % at `65be6b5` | `runs/tb-cases.md` |
-| Routers | router2 routes the seeds on which router1 stopped but misses the core clock on every run, so router1 stays | `runs/router-741fdd7.md` |
-| Place and route at `bf8ee2e` | with placement regions, speed 7 seeds 1 and 4 met every clock (core 122.9 and 125.8 MHz); without them two seeds did not converge | `runs/pnr-bf8ee2e.md` |
-| Release 1.0 figures at `741fdd7` | every top-level case bit-exact, coverage 97.5 %, gate-level and four-state runs pass, speed 8 met on seeds 1, 2 and 4, speed 7 only on seed 3 | `runs/release-1.0.md`, `runs/pnr-741fdd7.md` |
-| CI from a clean checkout | passes in 11 min 18 s at `a8b1d05` | `runs/ci-clean-checkout.md` |
+| Ingress statistics, seven scenarios, seeds 1 to 5 | false flags 0.421 % (0.675 % on the map with runs of unused tones) and MER loss 0.015 dB met, flag latency (26 of 13,063 late) and release (3 of 7,401 late) missed; seeds 6 to 10 at `c17b582`: 0.431 %, 26 of 12,959 and 4 of 7,391 | `runs/model-statistics.md` |
+| Ingress report statistics | 0.095 false ranges per port and report at the default REPORT_MIN of 6, 239 of 255 carriers in the second report after their onset | `runs/model-statistics.md`, `runs/release-1.1.md` |
+| Ingress report growth of the detector, tracker and host unit over `3e1142d` | 1,253 flip-flops (7.8 %), 964 LUT positions (4.2 %) and 4 block RAM (7.7 %) at `7e3de7b`, whose report RTL is the release's | `rtl/lane/README.md`, `runs/report-7e3de7b.md` |
+| Top-level cases, four ports at full size | all 14 review cases, the late variant, the six report cases and the DC offset case bit-exact, every report read by the interface manual's read procedure, strobe-to-header 8,713 core cycles | `runs/release-1.1.md`, `runs/tb-cases.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048 | `runs/release-1.1.md`, `runs/tb-full-length.md` |
+| Line coverage of `rtl/` by the top-level cases | 97.6 % (bar 90 %), the report coder 100 % | `runs/release-1.1.md` |
+| Four-state run after reset, gate-level smoke test | pass | `runs/release-1.1.md` |
+| Planted faults | 5 of 5 active rows caught | `flow/faults/table.tsv` |
+| Units out of context, speed 7 | every unit above its bar, lanes 117.8 MHz lane and 143.7 MHz core | `runs/ooc-units.md` |
+| Device | 61,953 TRELLIS_COMB (74 %), 52,531 TRELLIS_FF (62 %), 176 DP16KD, 96 MULT18X18D | `runs/release-1.1.md` |
+| Place and route, speed 8 | every clock met, hold included, on all four seeds (core 136.4 to 145.2 MHz) | `runs/release-1.1.md` |
+| Place and route, speed 7 | every clock met, hold included, on all four seeds (core 118.0 to 125.8 MHz, lane 103.7 to 112.9 MHz) | `runs/release-1.1.md` |
+| Routers | router1 with placement regions routes every seed; router2 routes the seeds router1 stopped on at `741fdd7` but misses the core clock on every run | `runs/router-741fdd7.md`, `runs/pnr-bf8ee2e.md` |
+| Clock crossings | listed, synchronized, and bounded in the routed delays of all eight runs | `doc/clocks.rst`, `runs/interfaces-111d2a8.md` |
+| Interface timing budgets | written for every external interface, routed figures of eight runs, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
+| Bitstream | packs on every run | `runs/release-1.1.md` |
+| CI from a clean checkout | passed in 11 min 18 s at `a8b1d05`, before the report; not yet run on the head | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 
@@ -127,36 +136,27 @@ the commit of every figure.
    the hot threshold too (`runs/model-statistics.md`). Against the last impaired
    symbol instead of the end of the ingress, 50 of 7,477 are late at `c17b582`, all
    but one on subcarriers that still carry ingress.
-3. **Not every seed routes.** At `741fdd7` speed 8 seed 3 and speed 7 seed 2 were
-   stopped after about 2,100 s of routing with more than 200,000 arcs left and the
-   overuse no longer falling, and at `8db3be5` six of eight runs behaved the same way.
-   The device is at 73 % of its LUT positions, and the static placer leaves some seeds
-   with more demand than the router can resolve. Every run was placed. The router
-   prints no per-net figure before it finishes, and the runs were stopped, so the
-   congested nets were not identified, and no fix for them was tried. The requirement
-   that all four seeds of each grade are placed, routed and reported is therefore not
-   met.
-4. **Speed grade 7 not closed after three attempts.** The best run, `741fdd7`, met
-   every clock on seed 3 (core 105.3 MHz) but not on the committed seed 1, which missed
-   the core clock by 0.124 ns (101.1 MHz) on the host's read return, placed across the
-   die from the map RAMs by the left edge. Seed 4 reached 93.9 MHz on port 3's window
-   start comparison, placed mid-die. The attempts were `1119b3d` (92.5 and 94.1 MHz,
-   limited by the host read mux and an FFT delay line, both fixed since),
-   `741fdd7` after the lane rebuild, and `8db3be5`, whose host and window changes met
-   speed 8 seed 2 but missed speed 7 seed 2 (95.9 MHz) on a symbol buffer block RAM
-   placed at the far edge from its port and its FFT, while six runs did not converge
-   in routing; those changes were withdrawn. What limits speed 7 is the distance the
-   placer puts between block RAMs or the host's read logic and the logic they feed,
-   with a block RAM clock to output of 5.05 ns. A fabric register on the symbol
-   buffer's read data and the lane unit's margin (117.3 MHz against 102.4 MHz out of
-   context) are the starting points of a fourth attempt.
-5. **LUT positions above the aim.** The lanes were rebuilt to 37,760 flip-flops and
-   36,604 LUT positions (from 51,435 and 38,765, lane unit notes, Resources by group),
-   which brought the device to 63 % of its flip-flops, under the aim of 65 %, and to
-   73 % of its LUT positions, above the aim of 70 %. The requirements estimate 34,400
-   LUTs for the estimator, tracker and equalizer of the four lanes. The largest lane
-   groups left are the pipeline delays of the bin and the control fields and the
-   second pass of the trimmed mean over 33 candidates.
+3. **Router1 depends on the placement regions.** Without regions router1 stopped
+   converging on speed 7 seeds 1 and 3 of `bf8ee2e` (about 178,000 and 220,000 arcs
+   left and no progress), as it did on two seeds of `741fdd7`. With the regions of
+   `flow/regions.py` all eight runs of the release routed in 7 to 13 minutes. The
+   congestion sits in the lanes' second trimmed-mean pass (router2's congestion map,
+   `runs/router-741fdd7.md`), and how much margin the regions leave against it is
+   known only from these eight runs.
+4. **Paths timed against the wrong clock.** Where the placer puts a lane and an FFT
+   multiplier in one DSP block, nextpnr times one of them against the block's other
+   clock, so a core path into an FFT multiplier is reported as a core to lane path
+   and is missing from the core clock's figure. The crossing check now holds every
+   pair of clocks to the shorter period, which the eight release runs meet, but hold
+   is not checked on such paths (clock and reset plan, Routed bounds).
+5. **LUT positions above the aim.** The device holds 61,953 TRELLIS_COMB, 74 % of the
+   LUT positions against the aim of 70 %, and 62 % of its flip-flops, under the aim of
+   65 % (`111d2a8`). The lanes were rebuilt to 37,760 flip-flops and 36,604 LUT
+   positions at `741fdd7` (from 51,435 and 38,765, lane unit notes, Resources by
+   group), and the ingress report added 1,253 flip-flops and 964 LUT positions. The
+   requirements estimate 34,400 LUTs for the estimator, tracker and equalizer of the
+   four lanes. The largest lane groups left are the pipeline delays of the bin and the
+   control fields and the second pass of the trimmed mean over 33 candidates.
 6. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
    that symbol's header already sent as valid, and its frame is cut short by the next
    header. The specification states this, and the scheduler unit testbench covers it.
@@ -165,10 +165,11 @@ the commit of every figure.
    I/O buffer delays, the SCK clock tree delay and the digitizer and decoder figures
    and the fixed latency of the output cells (one core cycle, interface manual, Output
    link) are assumed in the interface budgets, because no public figure was found. With
-   them, host read data is valid 11.8 ns after the SCK fall (`741fdd7`, speed 7
-   seed 4), so above 33 MHz the host must take read data on the falling edge of SCK
-   (interface manual, Host port, Timing). Driving IO and its enable from registers in
-   the I/O cells would remove up to 5.3 ns of routing from that figure.
+   them, host read data is valid 12.4 ns after the SCK fall (`111d2a8`, speed 7
+   seed 4), so above 32 MHz the host must take read data on the falling edge of SCK
+   (interface manual, Host port, Timing). The host region in mid-die lengthened the
+   route to the QSPI pads by 0.6 ns against `741fdd7`. Driving IO and its enable from
+   registers in the I/O cells would remove up to 5.9 ns of routing from that figure.
 8. **LVDS25 is written as LVDS.** nextpnr knows no `LVDS25` type and its bitstream
    writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
    LVDS.
