@@ -324,3 +324,10 @@ The false ranges fall by a factor of 24 from 4 to 5. A pilot whose noise measure
 | stats_weak | 0.069 | 13 of 35 | 30 of 35 |
 
 The 16 carriers missed in the second report were not traced one by one. The count of an index needs six flagged symbols in one period, which a carrier drifting by one or more subcarriers per symbol gives an index only through the spread of seven, and a carrier that ends early in a period leaves too few. Seeds 6 to 10 were not run for the report.
+
+## Release run at commit 111d2a8
+
+The release run of 1.1 repeated the statistics of `c17b582` on seeds 1 to 5 exactly
+(26 of 13,063 onsets late, 3 of 7,401 ends late, 0.421 % false flags, MER loss
+0.015 dB), and the report statistics, run by hand in the same clone, repeated those
+of `10839be` in every figure (`runs/release-1.1.md`).

@@ -210,6 +210,8 @@ With the ingress report (lane files of commit `7e3de7b`, speed 7, seed 1) the un
 
 The core clock is now limited by the report RAM's read, 5.05 ns from the RAM's clock to its output and 1.34 ns of routing to the register beside it (6.39 ns). That register is why the host sees a report word two core cycles after its address. The lane clock is limited by the route from the store register `g_im_e1` of lane 3 to its multiplier for *Y*·conj(*G*) (9.34 ns, 5.38 ns of it routing), a path that the report does not touch and that the placer put across the lane's region in this run.
 
+Every product of the lane takes the product register of its MULT18X18D since `e931e56` (`dsp_product`), in place of a fabric flip-flop after an inferred multiplier, with the same latency. A fabric flip-flop, the 3.5 ns array and two long routes had limited the lane clock of the full device to 80.1 MHz on speed 7. At `111d2a8`, the RTL of release 1.1, the unit reaches 117.80 MHz on the lane clock and 143.70 MHz on the core clock on speed 7 (seed 1), and the full device 103.7 to 112.9 MHz on the lane clock (`runs/release-1.1.md`). The lane output FIFO holds its head word in a register beside its RAM since `bf8ee2e`.
+
 ## Checks
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
