@@ -52,8 +52,8 @@ cell-model tests, the top-level testbench on the short CI case (bit-exact agains
 model, with a planted mismatch that must be caught), synthesis of the whole design
 with `synth_ecp5 -nowidelut`, the pin check, packing for `--85k --package CABGA756`,
 the flow checks on their bad inputs and the planted-fault run. `.ci/run` installs
-pytest, NumPy and docutils with pip and runs `make ci`. It took 11 min 18 s at
-`a8b1d05` in a clean checkout with an empty HOME (`runs/ci-clean-checkout.md`).
+pytest, NumPy and docutils with pip and runs `make ci`. It took 9 min 35 s at
+`dd1d5ea` in a clean checkout with an empty HOME (`runs/ci-clean-checkout.md`).
 
 The full-size work runs outside CI from a clean checkout:
 
@@ -105,7 +105,7 @@ steps of `make stats`. Release 1.0 was `741fdd7` (`runs/release-1.0.md`).
 | Clock crossings | listed, synchronized, and bounded in the routed delays of all eight runs | `doc/clocks.rst`, `runs/interfaces-111d2a8.md` |
 | Interface timing budgets | written for every external interface, routed figures of eight runs, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
 | Bitstream | packs on every run | `runs/release-1.1.md` |
-| CI from a clean checkout | passed in 11 min 18 s at `a8b1d05`, before the report; not yet run on the head | `runs/ci-clean-checkout.md` |
+| CI from a clean checkout | passes in 9 min 35 s at `dd1d5ea`, whose RTL, testbenches and cases are those of the release | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 

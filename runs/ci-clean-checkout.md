@@ -37,3 +37,19 @@ ci: every check passed
 It passed in 678 s (11 min 18 s), with the lane unit testbench's directed reference
 case and the model tests of the tracks included (63 passed, 2 strict expected failures
 of DR-32).
+
+## Run at commit dd1d5ea
+
+`.ci/run` ran in a fresh clone of `dd1d5ea` (the RTL, testbenches and cases of
+release 1.1 at `111d2a8`, with the stricter crossing check and later documents) with
+an empty HOME (`env -i HOME=<empty folder> PATH=$PATH CI=true bash .ci/run`), on a
+machine otherwise idle. It passed in 575 s (9 min 35 s), against 678 s at `a8b1d05`.
+The CI case list now holds `tb_report_dense` beside `tb_ci`, whose planted FOUND bit
+failed its report read as required, and the planted-fault step caught 5 of 5 faults
+in 67 s.
+
+```
+tb_report_dense: bit 0 of FOUND flipped in every report of the model, 1 report reads fail
+5 faults, 5 failed their check, 3 checks, 67 s
+ci: every check passed
+```
