@@ -129,9 +129,10 @@ steps of `make stats`. Release 1.0 was `741fdd7` (`runs/release-1.0.md`).
    late (seeds 1 to 5, `c17b582`, worst 31 symbols), and 4 of 7,391 on seeds 6 to 10.
    Each is a store that took the leakage of a 40 dB carrier at rest, as in the first
    analysis at `148ecc4`: the subcarriers two to five indices from the carrier took
-   its leakage into their channel stores while it stayed below the onset threshold (about 8 dB above the noise), so after the carrier ended the
-   own and the interpolated residual both stayed high until the stores recovered at a
-   quarter per pilot visit. Gating the store update with the shown flag (flag or hot
+   its leakage into their channel stores while it stayed below the onset threshold
+   (about 8 dB above the noise), so after the carrier ended the own and the
+   interpolated residual both stayed high until the stores recovered at a quarter per
+   pilot visit. Gating the store update with the shown flag (flag or hot
    spread) was tried in the model and changed nothing, because that leakage is below
    the hot threshold too (`runs/model-statistics.md`). Against the last impaired
    symbol instead of the end of the ingress, 50 of 7,477 are late at `c17b582`, all
