@@ -31,6 +31,7 @@ DEFAULTS = {
     "ingress": [],
     "channel_change": [],
     "noise_step": [],
+    "noise_burst": [],
     "delay": 0,
     "window": 64,
     "dc_offset": None,
@@ -178,6 +179,16 @@ def noise_levels(config, total, first):
     levels = np.ones(total)
     for step in sorted(config["noise_step"], key=lambda item: item["symbol"]):
         levels[first + step["symbol"]:] = 10.0 ** (step["db"] / 20.0)
+
+    # wideband bursts: the noise of whole symbols rises by db, from symbol on every period
+    # symbols (period 0 for one burst), up to end when given
+    for burst in config["noise_burst"]:
+        period = int(burst.get("period", 0))
+        end = burst.get("end", total - first)
+        symbols = [burst["symbol"]] if period <= 0 else range(burst["symbol"], end, period)
+        for symbol in symbols:
+            if 0 <= first + symbol < total:
+                levels[first + symbol] *= 10.0 ** (burst["db"] / 20.0)
     return levels
 
 
