@@ -220,8 +220,12 @@ def ingress_stream(config, length, first, noise_power, rng):
         if carrier.get("kind", "cw") != "cw":
             tone *= narrowband(count, carrier.get("bandwidth", 2.0), rng)
 
-        # power over the noise of one bin
-        power = 10.0 ** (carrier["inr_db"] / 10.0) * noise_power / FFT_SIZE
+        # power over the noise of one bin, or spread evenly over the band when given per subcarrier
+        if "inr_per_subcarrier_db" in carrier:
+            ratio = 10.0 ** (carrier["inr_per_subcarrier_db"] / 10.0) * carrier.get("bandwidth", 2.0)
+        else:
+            ratio = 10.0 ** (carrier["inr_db"] / 10.0)
+        power = ratio * noise_power / FFT_SIZE
         stream[start:stop] += np.sqrt(power) * tone
     return stream
 

@@ -475,12 +475,18 @@ def summary(total):
 
 
 def verdict(figures):
+    # a scenario without ingress has no onset or end to judge, so its latencies pass as n/a
+    quiet = figures["impaired"] == 0 and figures["flag_events"] == 0 and figures["release_events"] == 0
     return {
-        "flag latency": figures["flag_events"] > 0 and figures["flag_misses"] == 0,
-        "release": figures["release_events"] > 0 and figures["release_misses"] == 0,
+        "flag latency": None if quiet else figures["flag_events"] > 0 and figures["flag_misses"] == 0,
+        "release": None if quiet else figures["release_events"] > 0 and figures["release_misses"] == 0,
         "false flags": figures["clean"] > 0 and figures["false_rate"] < FALSE_LIMIT,
         "MER": figures["data"] > 0 and figures["mer_loss_db"] <= MER_LIMIT,
     }
+
+
+def mark(value):
+    return "n/a, no ingress" if value is None else "pass" if value else "FAIL"
 
 
 def report(name, figures, seeds):
@@ -489,18 +495,18 @@ def report(name, figures, seeds):
     lines = [
         f"{name} (seeds {seeds})",
         f"  flag latency  {figures['flag_misses']} of {figures['flag_events']} onsets late "
-        f"({figures['flag_seen']} seen by the own pilot)  {'pass' if passed['flag latency'] else 'FAIL'}",
+        f"({figures['flag_seen']} seen by the own pilot)  {mark(passed['flag latency'])}",
         f"  release       {figures['release_misses']} of {figures['release_events']} ends late, "
-        f"worst {figures['release_worst']} symbols  {'pass' if passed['release'] else 'FAIL'}",
+        f"worst {figures['release_worst']} symbols  {mark(passed['release'])}",
         f"                {figures['last_misses']} of {figures['last_events']} late against the last "
         f"impaired symbol ({figures['last_ended']} after the ingress left)",
         f"  false flags   {figures['false']} of {figures['clean']} clean subcarrier-symbols, "
-        f"{100 * figures['false_rate']:.3f} %  {'pass' if passed['false flags'] else 'FAIL'}",
+        f"{100 * figures['false_rate']:.3f} %  {mark(passed['false flags'])}",
         f"  MER           {figures['mer_db']:.2f} dB against {figures['quiet_mer_db']:.2f} dB without ingress, "
         f"loss {figures['mer_loss_db']:.3f} dB over {figures['data']} words  "
-        f"{'pass' if passed['MER'] else 'FAIL'}",
+        f"{mark(passed['MER'])}",
     ]
-    return "\n".join(lines), all(passed.values())
+    return "\n".join(lines), all(value is not False for value in passed.values())
 
 
 def parameters(arguments):
