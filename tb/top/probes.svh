@@ -23,6 +23,10 @@
   wire [3:0]        probe_desc_valid   = dut.desc.valid;
   wire              probe_decision     = dut.decision;
   wire              probe_host_staged  = dut.registers.staged;
+  wire              probe_schedule_start = dut.lane_start;
+  wire [15:0]       probe_desc_index     = dut.desc.index;
+  wire [3:0]        probe_report_written = dut.lanes.report_written;
+  wire [13:0]       probe_report_status  = {dut.report_ready, dut.report_busy, dut.report_sequence};
 
   for (genvar port = 0; port < 4; port++) begin : g_probe
     assign probe_locked[port]         = dut.g_port[port].front.locked;

@@ -12,10 +12,11 @@ WINDOW = 0x200000
 READY = 1 << 17
 BUSY = 1 << 16
 
-# core cycles after the lane start of a report symbol: its sweep of 2,048 lane cycles, and its report
-# done, which the specification gives as about 2,890
+# core cycles after the lane start of a report symbol: its sweep of 2,048 lane cycles, and the first
+# and last cycle in which its report done can reach REPORT_STATUS
 SWEEP = 2731
-DONE = 2890
+DONE_FIRST = 2890
+DONE_LAST = 2892
 DONE_MARGIN = 300
 
 # a REPORT_MIN write reaches the core between 2 cycles before and 12 cycles after the rise of CS_N
@@ -71,7 +72,7 @@ class Context:
 
     def done(self, sequence):
         start = self.lane_starts.get(PERIOD * sequence + PERIOD - 1)
-        return None if start is None else start + DONE
+        return None if start is None else start + DONE_FIRST
 
     def images_at(self, cycle):
         """Bank contents at a core cycle, or None when a report done lies too close to tell."""
@@ -247,7 +248,7 @@ def check(ctx, scenario, segments, segment, events, name="", quiet=False):
                 if mode == "before" and not -100 <= gap < 0:
                     errors.append(f"{label}: last REPORT_STATUS fetched {gap} cycles from the next lane start, "
                                   "not just before it")
-                if mode == "busy" and not (100 <= gap <= DONE - 200 and last & BUSY and (last & 0xFFF) == sequence):
+                if mode == "busy" and not (100 <= gap <= DONE_FIRST - 200 and last & BUSY and (last & 0xFFF) == sequence):
                     errors.append(f"{label}: last REPORT_STATUS {last:08x} fetched {gap} cycles after the next "
                                   "lane start, not inside its BUSY")
         if mode == "straddle":
@@ -296,3 +297,59 @@ def expected_word(ctx, address, cycle):
         return None
     offset = address - WINDOW
     return int(images[(offset >> 8) & 3, (offset >> 7) & 1, offset & 0x7F])
+
+
+def done_times(events, symbols, name="", shift=0, quiet=False):
+    """Core cycles from the lane start of every report symbol of a segment to the report done's change of
+    REPORT_STATUS, each against the specification's bounds moved by shift cycles."""
+    say = (lambda text: None) if quiet else (lambda text: print(f"{name}: {text}"))
+    first, last = DONE_FIRST + shift, DONE_LAST + shift
+    starts = {int(e[2]): int(e[4]) for e in events if e[0] == "report_start"}
+    written = [(int(e[1]), int(e[3])) for e in events if e[0] == "report_written"]
+    done = [(int(e[2]), int(e[8])) for e in events
+            if e[0] == "report_fields" and e[4] == "1" and e[6] == "0" and e[10] == "0"]
+    ends = [int(e[e.index("cycle") + 1]) for e in events if e[0] in ("device_reset", "end")]
+    errors = []
+    if not ends:
+        return [], ["no end of the segment recorded, report done times not judged"]
+    horizon = min(ends)
+
+    delays = []
+    seen = set()
+    for cycle, sequence in done:
+        n = PERIOD * sequence + PERIOD - 1
+        start = starts.get(n)
+        if start is None:
+            errors.append(f"report done of sequence {sequence} at cycle {cycle} without a lane start of "
+                          f"report symbol {n}")
+            continue
+        seen.add(n)
+        delay = cycle - start
+        delays.append(delay)
+        ports = []
+        for port in range(PORTS):
+            cycles = [c for p, c in written if p == port and start < c <= cycle]
+            if len(cycles) != 1:
+                errors.append(f"report {sequence}: port {port} wrote its last header {len(cycles)} times before "
+                              "the report done")
+            ports.append(f"+{cycles[0] - start}" if len(cycles) == 1 else "-")
+        say(f"report {sequence}: lane start at cycle {start}, last header written at " + " ".join(ports)
+            + f" (ports 0 to 3), REPORT_STATUS at +{delay}")
+        if not first <= delay <= last:
+            errors.append(f"report {sequence}: REPORT_STATUS changed {delay} cycles after the lane start of "
+                          f"report symbol {n}, outside {first} to {last}")
+
+    # every report symbol of the segment, and any later one whose done was due before the segment ended
+    for n in range(PERIOD - 1, symbols, PERIOD):
+        if n not in starts:
+            errors.append(f"no lane start of report symbol {n}")
+    for n, start in sorted(starts.items()):
+        if n not in seen and (n < symbols or start + last < horizon):
+            errors.append(f"no report done of sequence {n // PERIOD} after the lane start of report symbol {n} "
+                          f"at cycle {start}")
+    if delays:
+        say(f"report done {min(delays)} to {max(delays)} cycles after the lane start over {len(delays)} reports, "
+            f"{first} to {last} specified")
+    else:
+        say(f"no report done, {len([n for n in range(PERIOD - 1, symbols, PERIOD)])} expected")
+    return delays, errors

@@ -427,6 +427,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     errors += check_held_write(folder, scenario, events)
     if context is not None:
         errors += reports.check(context, scenario, segments(scenario), segment, events, folder.name)
+    errors += reports.done_times(events, symbols, folder.name)[1]
 
     # the model with the observed valid bits and sample 0
     model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
@@ -817,6 +818,27 @@ def plant_reports(case, folder):
     return not missed and caught > 0
 
 
+def plant_done(case, folder):
+    """The report done check fails on every report with its bounds moved by three cycles, and on every
+    report symbol with the changes of REPORT_STATUS taken out of the run."""
+    scenario = generator.load_scenario(vectors.find_case(case))
+    events = read_events(folder)
+    split = next((k for k, e in enumerate(events) if e[0] == "segment"), len(events))
+    parts = [events[:split], events[split:]][:len(segments(scenario))]
+    measured = late = dropped = expected = 0
+    for part, symbols in zip(parts, segments(scenario)):
+        delays, _ = reports.done_times(part, symbols, quiet=True)
+        _, moved = reports.done_times(part, symbols, shift=3, quiet=True)
+        _, missing = reports.done_times([e for e in part if e[0] != "report_fields"], symbols, quiet=True)
+        measured += len(delays)
+        late += sum("outside" in line for line in moved)
+        dropped += sum(line.startswith("no report done") for line in missing)
+        expected += len(range(reports.PERIOD - 1, symbols, reports.PERIOD))
+    print(f"{folder.name}: report done bounds moved by three cycles, {late} of {measured} reports fail; "
+          f"REPORT_STATUS changes taken out, {dropped} of {expected} report symbols fail")
+    return measured > 0 and late == measured and dropped == expected
+
+
 def run_case(case, variant, timeout, check_only):
     name = Path(case).stem + (f"_{variant}" if variant else "")
     folder = BUILD / name
@@ -868,6 +890,9 @@ def main():
                 failed += 1
             if (args.plant or args.plant_report) and not plant_reports(case, folder):
                 print(f"{Path(case).stem}: FAIL (the planted report bit was not caught)")
+                failed += 1
+            if args.plant and not plant_done(case, folder):
+                print(f"{Path(case).stem}: FAIL (the moved report done bounds were not caught)")
                 failed += 1
         except (OSError, ValueError, IndexError, subprocess.TimeoutExpired) as error:
             print(f"{Path(case).stem}: FAIL ({error})")

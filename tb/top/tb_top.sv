@@ -579,12 +579,33 @@ module tb_top;
 
   // lane start time from the first strobe, the lane start of symbol n falling in symbol n + 1
   longint lane_start_cycle [MAX_SYMBOLS];
-  always @(posedge probe_lane_clk)
+  longint lane_cycle = 0;
+  always @(posedge probe_lane_clk) begin
+    lane_cycle <= lane_cycle + 1;
     if (probe_lane_start && grid_known) begin
       if (current_symbol >= 1 && current_symbol <= MAX_SYMBOLS) lane_start_cycle[current_symbol - 1] = core_cycle;
-      $fdisplay(events_fd, "lane_start cycle %0d after %0.0f symbol %0d", core_cycle, $realtime - strobe_time0,
-                current_symbol - 1);
+      $fdisplay(events_fd, "lane_start cycle %0d after %0.0f symbol %0d lane %0d", core_cycle,
+                $realtime - strobe_time0, current_symbol - 1, lane_cycle);
     end
+  end
+
+  // report done: the scheduled lane start of each report symbol, the lanes' last header and the
+  // REPORT_STATUS fields in the core domain, all sampled before the edge like every other probe
+  logic [13:0] report_status_last = '0;
+  always @(posedge probe_core_clk) begin
+    if (probe_schedule_start && flywheel_seen && probe_desc_index[3:0] == 4'hF)
+      $fdisplay(events_fd, "report_start symbol %0d cycle %0d", probe_desc_index, core_cycle);
+    if (probe_report_status != report_status_last)
+      $fdisplay(events_fd, "report_fields cycle %0d ready %0d busy %0d sequence %0d reset %0d", core_cycle,
+                probe_report_status[13], probe_report_status[12], probe_report_status[11:0], probe_core_reset);
+    report_status_last = probe_report_status;
+  end
+
+  always @(posedge probe_lane_clk)
+    for (int port = 0; port < PORTS; port++)
+      if (probe_report_written[port])
+        $fdisplay(events_fd, "report_written %0d cycle %0d lane %0d after %0.0f", port, core_cycle, lane_cycle,
+                  $realtime - core_edge_time);
 
   // decision point of symbol n, at count 192 of symbol n + 1
   always @(posedge probe_core_clk)
