@@ -16,7 +16,7 @@ BUSY = 1 << 16
 # and last cycle in which its report done can reach REPORT_STATUS
 SWEEP = 2731
 DONE_FIRST = 2890
-DONE_LAST = 2892
+DONE_LAST = 2893
 DONE_MARGIN = 300
 
 # a REPORT_MIN write reaches the core between 2 cycles before and 12 cycles after the rise of CS_N

@@ -142,7 +142,8 @@ def plan(case, folder):
     lines = [f"symbols {int(scenario.get('symbols', 32))}",
              f"dump_bins {int(bool(scenario.get('tb_dump_bins', True)))}",
              f"lock_timeout_ns {int(scenario.get('tb_lock_timeout_us', 150)) * 1000}",
-             f"sck_half_ps {int(scenario.get('tb_sck_half_ps', 10000))}"]
+             f"sck_half_ps {int(scenario.get('tb_sck_half_ps', 10000))}",
+             f"grid_delay {int(scenario.get('tb_grid_delay_cycles', 0))}"]
     for port in range(PORTS):
         config = {**TB_DEFAULTS, **generator.port_config(scenario, port)}
         skew = [int(s) for s in config.get("skew", [0, 0, 0, 0])]
@@ -819,22 +820,23 @@ def plant_reports(case, folder):
 
 
 def plant_done(case, folder):
-    """The report done check fails on every report with its bounds moved by three cycles, and on every
-    report symbol with the changes of REPORT_STATUS taken out of the run."""
+    """The report done check fails on every report with its bounds moved up by their own width, and on
+    every report symbol with the changes of REPORT_STATUS taken out of the run."""
     scenario = generator.load_scenario(vectors.find_case(case))
     events = read_events(folder)
     split = next((k for k, e in enumerate(events) if e[0] == "segment"), len(events))
     parts = [events[:split], events[split:]][:len(segments(scenario))]
+    width = reports.DONE_LAST - reports.DONE_FIRST + 1
     measured = late = dropped = expected = 0
     for part, symbols in zip(parts, segments(scenario)):
         delays, _ = reports.done_times(part, symbols, quiet=True)
-        _, moved = reports.done_times(part, symbols, shift=3, quiet=True)
+        _, moved = reports.done_times(part, symbols, shift=width, quiet=True)
         _, missing = reports.done_times([e for e in part if e[0] != "report_fields"], symbols, quiet=True)
         measured += len(delays)
         late += sum("outside" in line for line in moved)
         dropped += sum(line.startswith("no report done") for line in missing)
         expected += len(range(reports.PERIOD - 1, symbols, reports.PERIOD))
-    print(f"{folder.name}: report done bounds moved by three cycles, {late} of {measured} reports fail; "
+    print(f"{folder.name}: report done bounds moved by {width} cycles, {late} of {measured} reports fail; "
           f"REPORT_STATUS changes taken out, {dropped} of {expected} report symbols fail")
     return measured > 0 and late == measured and dropped == expected
 

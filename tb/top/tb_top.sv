@@ -69,6 +69,7 @@ module tb_top;
   // plan
   string  folder;
   int     symbols = 4;
+  int     grid_delay = 0;
   int     lock_timeout_ns = 200000;
   real    sck_half = 10000.0;
   int     window_offset [PORTS];
@@ -143,6 +144,7 @@ module tb_top;
     if (fd == 0) $fatal(1, "no plan %s", path);
     while ($fscanf(fd, "%s", key) == 1) begin
       if (key == "symbols") code = $fscanf(fd, "%d", symbols);
+      else if (key == "grid_delay") code = $fscanf(fd, "%d", grid_delay);
       else if (key == "lock_timeout_ns") code = $fscanf(fd, "%d", lock_timeout_ns);
       else if (key == "sck_half_ps") begin
         code = $fscanf(fd, "%d", value);
@@ -1157,7 +1159,7 @@ module tb_top;
       end
       @(posedge probe_core_clk);
     end
-    repeat (256) @(posedge probe_core_clk);
+    repeat (256 + grid_delay) @(posedge probe_core_clk);
     strobe_time0 = $realtime + CORE / 2.0;
     epoch++;
     grid_known = 1'b1;
