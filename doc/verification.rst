@@ -147,6 +147,19 @@ which is the word of the bank image at the cycle of its fetch. A fetch within 30
 cycles of a report done (taken as 2,890 cycles after the lane start) cannot be judged
 and fails.
 
+Every run times report done, whether or not it reads reports. The testbench records
+the core cycle of the scheduler's lane start for every report symbol, the cycle in
+which each lane's last header is written, and every change of the REPORT_STATUS fields
+in the core domain. A change to READY set and BUSY clear is a report done. It must
+come 2,890 to 2,893 core cycles after the lane start of report symbol
+16·SEQUENCE + 15, the bounds of the specification (Ingress report, Writing and
+timing), and each of the four lanes must have written its last header exactly once in
+between. Every report symbol of a segment must have a lane start and a report done,
+and so must a later report symbol whose done was due before the segment ended. A done
+with no lane start of its report symbol fails too. The run prints, per report, the
+lane start, each port's last header and the REPORT_STATUS change counted from the
+lane start, and the smallest and largest count.
+
 Placement of sample 0
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,6 +259,9 @@ ingress reports                   every report read finished, with the outcome t
                                   its mode requires and its words equal to the model's
                                   reports, or to a mix of two when straddling, and every
                                   step marked ``in_sweep`` written in a report sweep
+report done                       REPORT_STATUS changed 2,890 to 2,893 core cycles
+                                  after the lane start of every report symbol, each
+                                  lane's last header written once before it
 ================================  =====================================================
 
 The output FIFO high-water marks are printed for every run. The model's own checker
@@ -255,7 +271,10 @@ requires the checker to pass them, flips bit 8 of the last word of the last vali
 frame of group 0, and requires the checker to report exactly that word. For a case
 that reads reports, ``--plant`` (or ``--plant-report`` alone) also checks the reads
 again against model reports whose FOUND has bit 0 flipped, and requires every report
-read, and a report word read around a port reset, to fail at word 1.
+read, and a report word read around a port reset, to fail at word 1. It also runs the
+report done check again with its bounds moved up by four cycles and with the
+REPORT_STATUS changes taken out, and requires every report done and every report
+symbol to fail.
 
 Link figures
 ~~~~~~~~~~~~
@@ -311,6 +330,8 @@ Key                             Meaning
                                 ``pll-write`` or ``pll-read``) of a device reset in
                                 mid-traffic
 ``tb_lock_timeout_us``          time allowed for the ports to lock (150)
+``tb_grid_delay_cycles``        core cycles added before the first strobe, which
+                                moves the lane start against the lane clock (0)
 ``framing_faults``              per port, ``from``, ``to`` and ``pair`` of a framing
                                 fault (also read by the model's valid-bit rules)
 ``tb_host_steps``               host steps, each with ``symbol``, ``op`` (``read``,
@@ -395,6 +416,9 @@ tb_report_core_reset  19 + 28      report 0 read, the reset pin asserted in a ma
                                    REPORT_STATUS read in the first core cycle after the core reset
                                    (the not-ready word), both banks read at symbol 2 (status 0,
                                    words of the report before the reset), report 0 read again
+tb_report_phase       16           the first strobe placed two core cycles late, which puts the lane
+                                   start where report done reaches REPORT_STATUS 2,890 cycles after
+                                   it, every report read
 dc_offset             20           a digitizer DC offset on port 0 with index 1,024 unused, and a
                                    carrier drifting across DC on port 1
 ====================  ===========  ==================================================================
