@@ -69,6 +69,7 @@ module tb_top;
   // plan
   string  folder;
   int     symbols = 4;
+  int     grid_delay = 0;
   int     lock_timeout_ns = 200000;
   real    sck_half = 10000.0;
   int     window_offset [PORTS];
@@ -143,6 +144,7 @@ module tb_top;
     if (fd == 0) $fatal(1, "no plan %s", path);
     while ($fscanf(fd, "%s", key) == 1) begin
       if (key == "symbols") code = $fscanf(fd, "%d", symbols);
+      else if (key == "grid_delay") code = $fscanf(fd, "%d", grid_delay);
       else if (key == "lock_timeout_ns") code = $fscanf(fd, "%d", lock_timeout_ns);
       else if (key == "sck_half_ps") begin
         code = $fscanf(fd, "%d", value);
@@ -579,12 +581,33 @@ module tb_top;
 
   // lane start time from the first strobe, the lane start of symbol n falling in symbol n + 1
   longint lane_start_cycle [MAX_SYMBOLS];
-  always @(posedge probe_lane_clk)
+  longint lane_cycle = 0;
+  always @(posedge probe_lane_clk) begin
+    lane_cycle <= lane_cycle + 1;
     if (probe_lane_start && grid_known) begin
       if (current_symbol >= 1 && current_symbol <= MAX_SYMBOLS) lane_start_cycle[current_symbol - 1] = core_cycle;
-      $fdisplay(events_fd, "lane_start cycle %0d after %0.0f symbol %0d", core_cycle, $realtime - strobe_time0,
-                current_symbol - 1);
+      $fdisplay(events_fd, "lane_start cycle %0d after %0.0f symbol %0d lane %0d", core_cycle,
+                $realtime - strobe_time0, current_symbol - 1, lane_cycle);
     end
+  end
+
+  // report done: the scheduled lane start of each report symbol, the lanes' last header and the
+  // REPORT_STATUS fields in the core domain, all sampled before the edge like every other probe
+  logic [13:0] report_status_last = '0;
+  always @(posedge probe_core_clk) begin
+    if (probe_schedule_start && flywheel_seen && probe_desc_index[3:0] == 4'hF)
+      $fdisplay(events_fd, "report_start symbol %0d cycle %0d", probe_desc_index, core_cycle);
+    if (probe_report_status != report_status_last)
+      $fdisplay(events_fd, "report_fields cycle %0d ready %0d busy %0d sequence %0d reset %0d", core_cycle,
+                probe_report_status[13], probe_report_status[12], probe_report_status[11:0], probe_core_reset);
+    report_status_last = probe_report_status;
+  end
+
+  always @(posedge probe_lane_clk)
+    for (int port = 0; port < PORTS; port++)
+      if (probe_report_written[port])
+        $fdisplay(events_fd, "report_written %0d cycle %0d lane %0d after %0.0f", port, core_cycle, lane_cycle,
+                  $realtime - core_edge_time);
 
   // decision point of symbol n, at count 192 of symbol n + 1
   always @(posedge probe_core_clk)
@@ -1136,7 +1159,7 @@ module tb_top;
       end
       @(posedge probe_core_clk);
     end
-    repeat (256) @(posedge probe_core_clk);
+    repeat (256 + grid_delay) @(posedge probe_core_clk);
     strobe_time0 = $realtime + CORE / 2.0;
     epoch++;
     grid_known = 1'b1;
