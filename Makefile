@@ -15,11 +15,16 @@ model-tests:
 model-tests-all:
 	$(PYTHON) -m pytest -q tests/model
 
-# the report statistics run first, because the ingress statistics exit with 1 while a
-# target is missed
+# every statistic runs even when an earlier one misses a target, and the first miss is
+# kept as the status
+STATS_SEEDS ?= 1 2 3 4 5
+
 stats:
-	cd model && $(PYTHON) -m kinvara.report_stats --seeds 1 2 3 4 5 --jobs 8
-	cd model && $(PYTHON) -m kinvara.stats --seeds 1 2 3 4 5 --jobs 8
+	cd model && status=0; \
+	  $(PYTHON) -m kinvara.report_stats --seeds $(STATS_SEEDS) --jobs 8 || status=1; \
+	  $(PYTHON) -m kinvara.llr_stats --seeds $(STATS_SEEDS) --jobs 8 || status=1; \
+	  $(PYTHON) -m kinvara.stats --seeds $(STATS_SEEDS) --jobs 8 || status=1; \
+	  exit $$status
 
 # unit testbenches
 unit-tests:

@@ -421,6 +421,10 @@ tb_report_phase       16           the first strobe placed two core cycles late,
                                    it, every report read
 dc_offset             20           a digitizer DC offset on port 0 with index 1,024 unused, and a
                                    carrier drifting across DC on port 1
+tb_wide_burst         44           wideband noise bursts 20 dB above the floor in symbols 12 and
+                                   32 on every port, with narrowband ingress eight subcarriers wide
+                                   at 25 dB INR per subcarrier on port 0, 30 dB drifting +0.3 per
+                                   symbol on port 1 and 20 dB at +12 ppm on port 2
 ====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
