@@ -27,12 +27,19 @@ CLASSES = ("clean", "ingress", "weak ingress", "after end", "burst symbol")
 # with the ingress of the bin added to the noise at its INR. The store holds
 # 2*Y*conj(s) in quarter LSBs with |s|^2 = 2 and the pilot sent at s/sqrt(2), so
 # |G|^2/16 is half the channel power in the bin and q = L_G - N is log2(SNR) - 1.
+#
+# The scale is meant to give the SNR of the equalized word, whose error holds the noise
+# of the bin and the error of a settled channel store, 1/7 of it (weight 1/4), so the
+# word truth counts the noise 8/7 times. The thermal truth counts the bin noise alone.
+TRUTHS = {"word": 8.0 / 7.0, "thermal": 1.0}
 
-def true_scale(signal, inr, params):
+
+def true_scale(signal, inr, params, truth="word"):
     count = len(signal.maps)
     first = signal.warmup
     channel = np.abs(signal.channel[first:first + count]) ** 2 * signal.gain ** 2
     noise = signal.noise_power[first:first + count, None] * (1.0 + 10.0 ** (inr / 10.0))
+    noise = noise * TRUTHS[truth]
     snr = channel / noise
     q = 1024.0 * (np.log2(snr) - 1.0)
     scale = np.clip(np.floor((q + params.llr_offset) / STEP), 0, 63).astype(np.int64)
@@ -163,7 +170,7 @@ def tracker_bias(run, noise_bin, channel, maps, clean, settled, params):
 
 
 def port_job(job):
-    scenario, seed, port, params = job
+    scenario, seed, port, params, truth_name = job
     scenario = dict(scenario, seed=seed)
     config = generator.port_config(scenario, port)
     signal = generator.generate_port(scenario, port, with_ingress=True)
@@ -172,7 +179,7 @@ def port_job(job):
     maps = signal.maps
     count = len(maps)
     run = lane_run(re, im, maps, params)
-    truth, noise_bin, channel = true_scale(signal, inr, params)
+    truth, noise_bin, channel = true_scale(signal, inr, params, truth_name)
     error = run["scale"] - truth
 
     # word classes
@@ -309,8 +316,9 @@ def faults(results):
     return found, by_snr
 
 
-def evaluate(scenarios, seeds, ports, params, jobs):
-    work = [(scenario, seed, port, params) for scenario in scenarios for seed in seeds for port in ports]
+def evaluate(scenarios, seeds, ports, params, jobs, truth="word"):
+    work = [(scenario, seed, port, params, truth) for scenario in scenarios for seed in seeds
+            for port in ports]
     if jobs > 1:
         with ProcessPoolExecutor(max_workers=jobs) as pool:
             return list(pool.map(port_job, work))
@@ -351,6 +359,8 @@ def main(argv=None):
     parser.add_argument("--ports", type=int, nargs="+", default=[0, 1, 2, 3])
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--json", help="write the figures to this file")
+    parser.add_argument("--truth", choices=sorted(TRUTHS), default="word",
+                        help="noise of the true scale: the equalized word's, or the bin's alone")
     for field in dataclasses.fields(lane.LaneParams):
         parser.add_argument("--" + field.name.replace("_", "-"), dest=field.name, type=int)
     arguments = parser.parse_args(argv)
@@ -360,8 +370,9 @@ def main(argv=None):
     if not scenarios:
         sys.exit(f"no scenario matches {stats.CASES / arguments.cases}")
     began = time.monotonic()
-    results = evaluate(scenarios, arguments.seeds, arguments.ports, params, arguments.jobs)
+    results = evaluate(scenarios, arguments.seeds, arguments.ports, params, arguments.jobs, arguments.truth)
     text, record = report(results, scenarios, params)
+    print(f"truth {arguments.truth}")
     print(text)
     print(f"{len(results)} port runs in {time.monotonic() - began:.0f} s")
     if arguments.json:

@@ -1,10 +1,11 @@
 import dataclasses
 
+import pytest
+
 from kinvara import lane, llr_stats
 
-# settings chosen on seeds 1 to 5 of the statistics scenarios
-PROPOSED = lane.LaneParams(noise_bias=656, seed_offset=827, burst_rise=2048, burst_limit=1024,
-                           burst_store=1, reference_floor=2, floor_margin=-460)
+# the specification's lane: noise floored 3 dB below the reference
+SPEC = lane.LaneParams(reference_floor=1, floor_margin=1024)
 
 SHORT = {
     "name": "llr_short",
@@ -15,28 +16,31 @@ SHORT = {
 }
 
 
-def faults(params):
+def evaluate(params):
     results = llr_stats.evaluate([SHORT], [1], [0], params, jobs=1)
-    return llr_stats.faults(results)[0]
+    found, by_snr = llr_stats.faults(results)
+    clean = llr_stats.moments(llr_stats.merge([item["classes"]["clean"] for item in by_snr[25.0]]))
+    return found, clean["mean"]
 
 
-def test_proposed_settings_pass():
-    assert faults(PROPOSED) == []
+def test_planted_offset_moves_the_mean_by_its_steps():
+    _, mean = evaluate(SPEC)
+    _, raised = evaluate(dataclasses.replace(SPEC, noise_bias=SPEC.noise_bias - 512))
+    assert raised - mean == pytest.approx(2.0, abs=0.15)
 
 
-def test_noise_bias_off_by_512_fails():
-    found = faults(dataclasses.replace(PROPOSED, noise_bias=PROPOSED.noise_bias - 512))
+def test_scale_four_steps_high_is_a_fault():
+    found, _ = evaluate(dataclasses.replace(SPEC, noise_bias=SPEC.noise_bias - 1024))
     assert len(found) == 1 and found[0].startswith("clean mean error +")
 
 
 def test_tracker_that_never_flags_fails():
-    found = faults(dataclasses.replace(PROPOSED, a_on=60000, a_track=60000))
+    found, _ = evaluate(dataclasses.replace(SPEC, a_on=60000, a_track=60000))
     assert any(text.startswith("scale high under ingress") for text in found)
 
 
-def test_defaults_fail_on_the_clean_bias():
-    # the specification's defaults leave the pilot-tracked noise 8/7 high, start T from a
-    # reference taken against stores of one observation and let the burst pull T up, so their
-    # clean mean error is below minus half a step
-    found = faults(lane.LaneParams())
-    assert len(found) == 1 and found[0].startswith("clean mean error -")
+@pytest.mark.xfail(strict=True, reason="the scale starts low after an empty state and a burst pulls "
+                                       "T up, so a short run's clean mean lies below half a step")
+def test_specification_meets_the_bias_limit():
+    found, _ = evaluate(SPEC)
+    assert found == []
