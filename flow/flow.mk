@@ -19,7 +19,7 @@ TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
 STAMP     := $(PYTHON) flow/stamp.py
 
-.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing crossings interfaces placement breakdown \
+.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing dsp-clocks crossings interfaces placement breakdown \
         sim-primitives flow-cases flow-checks FORCE
 .DELETE_ON_ERROR:
 
@@ -98,6 +98,9 @@ timing: $(RUN)/routed.json
 	$(PYTHON) flow/timing_report.py $(RUN)/report.json $(RUN)/nextpnr.log
 	test "$$(cat $(RUN)/nextpnr.status)" = 0 || { echo "nextpnr exited with status $$(cat $(RUN)/nextpnr.status)"; exit 1; }
 
+dsp-clocks: $(RUN)/routed.json
+	$(PYTHON) flow/check_dsp_clocks.py $(RUN)/routed.json flow/clock_domains.csv --report $(RUN)/report.json
+
 crossings: $(RUN)/routed.json
 	$(PYTHON) flow/check_crossings.py $(RUN)/report.json flow/clock_domains.csv flow/crossings.csv
 
@@ -159,6 +162,9 @@ flow-cases:
 	$(PYTHON) flow/expect_failure.py tests/cases/crossings_bad.expect -- \
 	  $(PYTHON) flow/check_crossings.py tests/cases/crossings_report.json flow/clock_domains.csv \
 	  tests/cases/crossings_bad.csv
+	$(PYTHON) flow/expect_failure.py tests/cases/dsp_mixed.expect -- \
+	  $(PYTHON) flow/check_dsp_clocks.py tests/cases/dsp_mixed_routed.json flow/clock_domains.csv \
+	  --report tests/cases/dsp_mixed_report.json
 	$(PYTHON) flow/expect_failure.py tests/cases/timing_bad.expect -- \
 	  $(PYTHON) flow/timing_report.py tests/cases/timing_bad.json tests/cases/timing_bad.log
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_bad.expect -- \
