@@ -126,10 +126,10 @@ Every crossing of the datapath is listed in the specification (Clock crossings) 
 its method, and again in ``flow/crossings.csv``, which ``flow/check_crossings.py``
 compares with the routed design. Every pair of clock domains that nextpnr reports must
 match a row of the list, and the longest routed path of each pair must be shorter
-than the shorter of the two clock periods, which is one period of the destination
-clock or less. nextpnr ignores ``set_false_path``, so this check is what bounds the
-synchronized paths. The shorter period is used because nextpnr can report a path
-within one clock as a path between two (see below).
+than one period of the destination clock. nextpnr ignores ``set_false_path``, so this
+check is what bounds the synchronized paths. The bound holds only for genuine
+crossings, and ``flow/check_dsp_clocks.py`` fails any run in which a multiplier path
+could be reported as a crossing (see below).
 
 The reset structure adds crossings of its own, and the list carries them too.
 
@@ -161,14 +161,14 @@ lane to edge clock row, which nextpnr reports as a path to an asynchronous endpo
 =========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
 From       To         Longest path on 8/1              8/1    8/2    8/3    8/4    7/1    7/2    7/3    7/4    Bound
 =========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
-capture    core       FIFO write pointer, port 1       1.429  1.503  1.570  1.483  1.877  1.564  1.617  1.888  4.883
+capture    core       FIFO write pointer, port 1       1.429  1.503  1.570  1.483  1.877  1.564  1.617  1.888  9.766
 core       capture    DELAYF move, port 2              2.162  2.130  2.228  2.138  2.261  2.165  2.174  2.262  4.883
-core       lane       symbol descriptor                4.060  6.906  4.249  5.035  5.833  7.848  4.847  5.661  9.766
+core       lane       symbol descriptor                4.060  6.906  4.249  5.035  5.833  7.848  4.847  5.661  13.021
 lane       core       device reset                     5.188  7.012  5.540  5.914  5.816  8.575  6.696  6.305  9.766
 sck        core       held host word to map write      4.386  4.242  4.530  4.237  5.335  5.310  4.957  5.473  9.766
                       data
-core       sck        read data held for the SCK side  1.550  1.673  1.383  1.543  1.621  1.844  1.875  1.808  9.766
-lane       sck        device reset                     5.425  5.020  5.198  4.188  5.815  4.386  6.550  5.846  13.021
+core       sck        read data held for the SCK side  1.550  1.673  1.383  1.543  1.621  1.844  1.875  1.808  20.000
+lane       sck        device reset                     5.425  5.020  5.198  4.188  5.815  4.386  6.550  5.846  20.000
 lane       eclk       ECLKSYNCB STOP, bank 3           3.95   2.51   2.59   1.80   4.30   4.07   3.48   1.75   104.2
 =========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
@@ -180,14 +180,16 @@ longer. The held read address into a map RAM's address register leads the SCK to
 pair on 8/4, 7/2 and 7/3.
 
 The core to lane row on every run but 8/1, and the lane to core row on every run but
-8/1 and 7/3, are led by paths within one domain. The four MULT18X18D of a DSP block
-share its clock lines, and where the placer puts lane and FFT multipliers in one
-block, nextpnr moves the output register of one clock's cells to CLK1 and times those
-cells against CLK0, which carries the other clock. A core path into an FFT multiplier
-is then reported as core to lane and is missing from the core clock's Fmax. It still
-lies within the core to lane figure, so the check holds both the core to lane and
-the lane to core figures to the core period of 9.766 ns, which all eight runs meet.
-Hold is not checked on such a path.
+8/1 and 7/3, are led by multiplier paths within one domain, because at ``111d2a8``
+the placer put lane and FFT multipliers in one DSP block on every run (1 to 13 such
+blocks per run). nextpnr gives the cells of a block one set of CLK0 to CLK3, moves the
+registers of the second clock's cells to CLK1, and times every MULT18X18D against
+CLK0, which carries the first clock. Such a path is missing from its own clock's
+Fmax, and its hold is not checked. The placement now keeps the FFT and lane
+multipliers in separate DSP blocks (floorplan, DSP blocks), and
+``flow/check_dsp_clocks.py`` fails a run in which a block holds two clocks or a DSP
+cell is timed against another clock than its own. The figures of the table were
+taken before that change.
 
 The crossings through dual-clock block RAM (reorder buffer bins and map entries,
 core to lane, and the report words, lane to core) have no fabric path between the

@@ -9,11 +9,13 @@ towards the middle, the four lanes across most of the die, and the framer and li
 gearing by the right edge.
 
 Beyond the pins, the place tool is given six regions through the pre-place script
-``flow/regions.py``. The placer arranges each held unit within its region, all but a
-few of its cells, and the lanes and FFT pairs where it likes, and the logic is registered wherever a unit feeds
-another that may be placed across the die (see Registered boundaries). Placement is
-judged on every full run from the placement picture and the unit spans that
-``flow/placement.py`` prints, and a run record keeps one picture.
+``flow/regions.py``, and two more that keep the FFT and lane multipliers in DSP blocks
+of their own (DSP blocks). The placer arranges each held unit within its region, all
+but a few of its cells, and the rest of the lanes and FFT pairs where it likes, and
+the logic is registered wherever a unit feeds another that may be placed across the
+die (see Registered boundaries). Placement is judged on every full run from the
+placement picture and the unit spans that ``flow/placement.py`` prints, and a run
+record keeps one picture.
 
 Regions
 -------
@@ -44,6 +46,38 @@ run of ``111d2a8``, both grades and seeds 1 to 4, met every clock with at least
 The middle 80 % of every held unit lies inside its region on every run of
 ``111d2a8``. nextpnr still lets a few cells out, 7 to 69 per run and most of them
 flip-flops, at most 15 tiles from the region's edge.
+
+DSP blocks
+----------
+
+A DSP block of the LFE5U-85F spans nine tiles of one DSP row and holds two slices,
+each of two MULT18X18D and one ALU54B. nextpnr addresses the sites by the block's
+first column X0 and the site index Z, with the multipliers at Z = 0, 1, 4 and 5 and
+the ALU54B at Z = 3 and 7. The device has 39 blocks, in rows 10, 34 and 58 at
+X0 = 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114.
+
+In the Trellis database each slice takes its CLK0 to CLK3 from two CIB tiles of its
+own (tile types MIB_DSP0 to MIB_DSP7), so the silicon could clock the two slices
+apart. nextpnr treats the whole block as one unit. It allows at most four distinct
+clock nets in it, connects the same net to CLKn of every cell in the block and moves
+a cell's register selects when its clock lands on another CLKn. Its timing model
+then times every MULT18X18D register against CLK0. A multiplier whose clock was
+moved to CLK1 is therefore timed against the block's other clock. The flow takes the
+block as nextpnr does, because nextpnr decides both the remapping and the timing.
+
+The pre-place script holds every DSP cell to the blocks of its clock.
+
+=========  ==========================  ======================================  =======  =====
+Region     Cells                       Blocks                                  Sites    Used
+=========  ==========================  ======================================  =======  =====
+core DSP   FFT multipliers (core)      X0 below 67 in rows 34 and 58, 14       56       40
+lane DSP   lane multipliers (lane)     every other block, 25                   100      56
+=========  ==========================  ======================================  =======  =====
+
+A DSP cell whose registers select a clock other than the core or lane clock, or none,
+stops the pre-place script. ``flow/check_dsp_clocks.py`` reads every routed run and
+fails it when a block holds cells of two clocks or a DSP cell is timed against
+another clock than its own.
 
 Fixed sites
 -----------

@@ -63,10 +63,10 @@ def main():
         if destination[1] is None:
             errors.append(f"{path['to']} matches no single clock domain")
             continue
-        # the shorter period bounds a pair, because nextpnr can time a multiplier cell against the
-        # other clock of its block, so a pair's path may be a path of the faster clock
+        # one destination period holds only while no DSP block mixes clocks (check_dsp_clocks.py),
+        # because nextpnr reports a path into a multiplier timed against the other clock as a crossing
         delay = sum(float(step["delay"]) for step in path.get("path", []))
-        bound = 1000.0 / max(destination[1], source[1] or 0.0)
+        bound = 1000.0 / destination[1]
         print(f"{source[0]:10s} {destination[0]:10s} {delay:9.3f} {bound:9.3f}")
         rows = [row for row in crossings
                 if fnmatch.fnmatchcase(source[0], row["from"]) and fnmatch.fnmatchcase(destination[0], row["to"])]
