@@ -36,7 +36,7 @@ strobe.
 | `tests/cases` | scenarios and bad inputs that the project writes |
 | `tests/model` | model tests (pytest) |
 | `constraints` | generated LPF with every pin, standard and clock |
-| `flow` | synthesis, place and route, and the pin, timing, crossing, interface and planted-fault checks |
+| `flow` | synthesis, place and route, and the pin, timing, DSP clock, crossing, interface and planted-fault checks |
 | `runs` | run records |
 
 ## Build and test
@@ -81,9 +81,10 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 Release 1.1 is commit `111d2a8`. Every figure below comes from its release run
 (`runs/release-1.1.md`), made from a clean clone of that commit, unless a row names
-another commit. The commits after it changed documents, run records, the crossing
-check (now stricter, and passed by the release's stored reports) and the order of the
-steps of `make stats`. Release 1.0 was `741fdd7` (`runs/release-1.0.md`).
+another commit. The commits after it changed documents, run records, the order of the
+steps of `make stats`, and the placement of the multipliers with a check of their DSP
+blocks, which the release's stored runs fail (known issue 4). Release 1.0 was
+`741fdd7` (`runs/release-1.0.md`).
 
 | Area | State at `111d2a8` | Source |
 |---|---|---|
@@ -144,12 +145,18 @@ steps of `make stats`. Release 1.0 was `741fdd7` (`runs/release-1.0.md`).
    congestion sits in the lanes' second trimmed-mean pass (router2's congestion map,
    `runs/router-741fdd7.md`), and how much margin the regions leave against it is
    known only from these eight runs.
-4. **Paths timed against the wrong clock.** Where the placer puts a lane and an FFT
-   multiplier in one DSP block, nextpnr times one of them against the block's other
-   clock, so a core path into an FFT multiplier is reported as a core to lane path
-   and is missing from the core clock's figure. The crossing check now holds every
-   pair of clocks to the shorter period, which the eight release runs meet, but hold
-   is not checked on such paths (clock and reset plan, Routed bounds).
+4. **One clock per DSP block costs core margin.** nextpnr gives the six DSP sites of
+   a block one set of clock lines and times every MULT18X18D against CLK0, so where
+   lane and FFT multipliers share a block the cells of the second clock are timed
+   against the first, are missing from their own clock's figure and get no hold
+   check. The eight release runs hold 1 to 13 such blocks each, with 1 to 24
+   multipliers timed against the other clock. From `683c036` the pre-place script
+   keeps the two clocks in separate blocks, `flow/check_dsp_clocks.py` fails any run
+   that mixes them, and the crossing check is back to one destination period. On
+   speed 7 and 8 seeds 1 and 2 no block mixes clocks, but the core clock is 8.8 to
+   19.5 MHz below the release's same seeds, and speed 7 seed 1 meets it by 0.090 ns,
+   on a lane FIFO RAM placed 50 columns from its register
+   (`runs/dsp-clocks-683c036.md`). Seeds 3 and 4 were not run with the change.
 5. **LUT positions above the aim.** The device holds 61,953 TRELLIS_COMB, 74 % of the
    LUT positions against the aim of 70 %, and 62 % of its flip-flops, under the aim of
    65 % (`111d2a8`). The lanes were rebuilt to 37,760 flip-flops and 36,604 LUT
