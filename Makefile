@@ -47,11 +47,12 @@ ci: lint docs model-tests unit-tests sim-primitives tb-ci synth check-pins pack 
 	@echo "ci: every check passed"
 
 # full-size work, run outside CI from a clean checkout
-SEEDS  ?= 1 2 3 4
-SPEEDS ?= 8 7
+SEEDS_8 ?= 1 2 3 4
+SEEDS_7 ?= 1 2 3 4 5 6 7 8
+GRID    := $(foreach seed,$(SEEDS_8),pnr-8-$(seed)) $(foreach seed,$(SEEDS_7),pnr-7-$(seed))
 
 pnr-grid: synth
-	$(MAKE) -j 8 $(foreach speed,$(SPEEDS),$(foreach seed,$(SEEDS),pnr-$(speed)-$(seed)))
+	$(MAKE) -j 12 $(GRID)
 
 # the placement picture is drawn for every routed run, the bitstream only behind the checks
 pnr-%:

@@ -86,10 +86,13 @@ $(RUN)/inputs.sha256: FORCE | $(BUILD)/synth/kinvara.json
 	@$(STAMP) $@ --text "$(PNR_FLAGS) $(TOOLS)" $(BUILD)/synth/kinvara.json $(LPF) $(REGIONS)
 
 # nextpnr exits with 1 when a clock misses its target but still writes its results;
-# its status is kept and judged by the timing target, so the report is always read
+# its status is kept and judged by the timing target, so the report is always read.
+# A run that router1 cannot finish is stopped after PNR_TIMEOUT seconds and fails.
+PNR_TIMEOUT ?= 3600
+
 $(RUN)/routed.json: $(RUN)/inputs.sha256
 	rm -f $@ $(RUN)/report.json $(RUN)/kinvara.config $(RUN)/nextpnr.status
-	nextpnr-ecp5 $(PNR_FLAGS) --json $(BUILD)/synth/kinvara.json --write $@ \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --json $(BUILD)/synth/kinvara.json --write $@ \
 	  --report $(RUN)/report.json --textcfg $(RUN)/kinvara.config -l $(RUN)/nextpnr.log; \
 	  echo $$? > $(RUN)/nextpnr.status
 	test -s $@ && test -s $(RUN)/report.json && test -s $(RUN)/kinvara.config
