@@ -14,8 +14,12 @@ made with only the requirements and the Lane section of the specification, with 
 lane notes' account of the pipeline. Rows DR-32 onwards come from a review of the
 hot-cluster tracks made with only the requirements and the Lane section of the
 specification. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
-with only the requirements and the plan. A row whose test is not yet built says so,
-and the README's known issues list it.
+with only the requirements and the plan. Rows LR-1 to LR-12 come from a review of a
+change to the tracker, interpolation and equalizer rules made for the operating-range
+statistics (specification at ``7a181b5``), made with the requirements, the Lane
+section and the statistics. That change was withdrawn and replaced by the noise floor
+below the reference (``422e201``), and the rows say what became of each finding. A
+row whose test is not yet built says so, and the README's known issues list it.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +163,10 @@ and the README's known issues list it.
        power by 2.5 dB, which would raise every LLR scale by that much.
      - NOISE_BIAS (853, that is 0.833 log\ :sub:`2` units) is added to the tracked
        power before it is used as noise.
-     - Model statistics run: MER and LLR scale of clean subcarriers.
+     - LLR statistics (``python3 -m kinvara.llr_stats``): the tracked noise of
+       settled unused tones plus NOISE_BIAS lies within a tenth of a step of the bin
+       noise, and that of settled pilots within a tenth of a step of the word's noise
+       (``runs/model-statistics.md``).
    * - DR-17
      - minor
      - The window offset range of DR-14 and an FFT latency of up to 2,096 cycles move
@@ -434,3 +441,99 @@ and the README's known issues list it.
      - ``tb_report_min``: a write of 2 in mid-period and a write of 12 during the
        sweep of report symbol 15, each report bit-exact with the model given the
        REPORT_MIN of every symbol by the rule.
+   * - LR-1
+     - serious
+     - A noise step of about 7 dB or more is taken for a burst at almost every index
+       (95.5 % at +10 dB), so *T* climbs only 128 per pilot visit and the words stay
+       2.5 to 3.8 steps too confident for 50 symbols.
+     - The burst rule was withdrawn. The floor *R* − FLOOR follows a step of the whole
+       neighbourhood at once, and *T* follows it at its own rate as before.
+     - LLR statistics on ``stats_noise_step`` (3 dB) and ``stats_noise_step10``
+       (10 dB), settle times in ``runs/model-statistics.md``.
+   * - LR-2
+     - serious
+     - Without holding the store in a burst, the pilots measured in the burst take its
+       noise into their stores, and the settings that held it broke the channel step
+       (MER 16.0 dB against 24.9 dB, 593 of 1,459 onsets late).
+     - No hold. The stores of the burst's pilot phase carry the burst for a few visits
+       and the scale of those subcarriers stays low after it, which the README lists.
+     - LLR statistics on ``stats_burst10`` and ``stats_burst20``: clean mean error at
+       31 dB, listed as a miss.
+   * - LR-3
+     - serious
+     - A burst in the pilot symbol of a flagged carrier releases it, because the
+       reference rises with the burst, and *T* is set to the burst's level. The
+       withdrawn text said that a burst moves no flag.
+     - The sentence is gone with the burst rule. The release under a burst is the
+       tracker's rule of the earlier releases and is listed in the README.
+     - Not covered by a separate test. ``stats_burst20`` counts such releases among
+       its late onsets and false flags.
+   * - LR-4
+     - serious
+     - Bursts every four symbols hit one pilot phase each time and hold a quarter of
+       the subcarriers' *T* up for good.
+     - Not fixed. The slow update takes every measurement, so a recurring burst on one
+       pilot phase keeps those subcarriers' scale low, and the README lists it.
+     - Not covered by a scenario with bursts every four symbols. ``stats_burst20``
+       (every 20 symbols, one phase) shows the effect.
+   * - LR-5
+     - serious
+     - NOISE_BIAS 656 left out the channel store's error, which every data word
+       carries (1.15 times the bin noise measured at 25 and 35 dB), so every word
+       would be 0.77 step too confident.
+     - NOISE_BIAS stays 853, and the specification defines the LLR scale as the SNR of
+       the equalized word, the bin noise plus a settled store's 1/7.
+     - ``python3 -m kinvara.llr_stats`` judges the scale against the word's SNR and
+       gives the bin's SNR with ``--truth thermal``. Tracker error of settled pilots in
+       ``runs/model-statistics.md``.
+   * - LR-6
+     - minor
+     - T_SEED fits only a reference made of first-visit residuals. On the map with
+       runs of unused tones the first words were 2 steps too confident, and a burst
+       in the first measured symbol seeded *T* at the burst.
+     - T_SEED was withdrawn, so *T* starts at *R* as before, and the scale starts low
+       after an empty state, which the README lists.
+     - LLR statistics, clean mean error of the 160-symbol runs, listed as a miss.
+   * - LR-7
+     - minor
+     - Interpolating from neighbours without a track count halves the late releases
+       on wide ingress but adds late releases on ``stats_mixed``, late onsets and
+       false flags on the channel step, and an LLR fault on ``stats_snr25``.
+     - Withdrawn. The present rule stays, and the release misses are listed with the
+       five rules tried.
+     - ``runs/release-rules-0e88ad2.md``.
+   * - LR-8
+     - minor
+     - The interface manual, model, RTL and tests still described the lane before the
+       change.
+     - The floor rule is in the specification, model, RTL and lane testbench together,
+       and NOISE_BIAS keeps its default in all of them.
+     - Lane unit testbench and every top-level case bit-exact with the model.
+   * - LR-9
+     - minor
+     - The burst floor depended on the index's own *T*, so a 10 dB carrier under a
+       10 dB burst got no floor and a scale 18 steps too high.
+     - The floor applies to every index with a reference, whatever its *T*.
+     - Lane rule tests of the model (``tests/model/test_lane_floor.py``) and the LLR
+       statistics of the burst symbols.
+   * - LR-10
+     - note
+     - A slow rise of the noise (10 dB over 100 symbols) leaves the scale 2 to 4 steps
+       too confident, because *T* lags.
+     - The floor follows the rise within 3 dB. The lag of *T* itself is unchanged.
+     - Not covered by a scenario with a slow rise.
+   * - LR-11
+     - note
+     - The new sums fit in 16 bits, because *m* is at most 36,863.
+     - *R* − FLOOR is negative only for a reference below 1,024, where the floor is
+       below any *T* and is dropped.
+     - Lane testbench vectors with silent unused tones (``tb/unit/lane``).
+   * - LR-12
+     - note
+     - Older than the change: a static tone in phase with the pilot, present before
+       the stores load, is absorbed into the store and never flagged. A digitizer DC
+       offset from symbol 0 leaves index 1,024's scale 48 to 56 steps too high.
+     - Not fixed. Index 1,024 should be mapped unused or excluded when the digitizer
+       has an offset, which the README lists.
+     - LLR statistics on ``stats_dc_offset``: the scale-high fault at index 1,024,
+       listed as a miss.
