@@ -34,12 +34,7 @@ class LaneParams:
     track_start: int = 1
     track_hold: int = 3
     report_min: int = 6
-    seed_offset: int = 0
-    burst_rise: int = 0
-    burst_limit: int = 0
-    burst_store: int = 0
-    reference_floor: int = 0
-    floor_margin: int = 0
+    floor: int = 1024
 
 
 class LaneState:
@@ -253,15 +248,8 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     # reference and tracker
     r = reference(m, old.f, params.trim)
     update = (m >= 0) & (r >= 0)
-    t_prior = np.where(old.tv, old.t, np.maximum(r - params.seed_offset, 0))
-
-    # a rise of the whole neighbourhood far above T is a burst, and it moves T by at most
-    # BURST_LIMIT, so a burst that returns with the pilot phase cannot pull T up
-    burst = np.zeros(SIZE, dtype=bool)
-    if params.burst_rise:
-        burst = old.tv & (r >= 0) & (r >= old.t + params.burst_rise)
-    m_slow = np.where(burst, np.minimum(m, t_prior + params.burst_limit), m)
-    t_slow = np.clip(t_prior + ((m_slow - t_prior + ((1 << params.k_s) >> 1)) >> params.k_s), 0, T_MAX)
+    t_prior = np.where(old.tv, old.t, r)
+    t_slow = np.clip(t_prior + ((m - t_prior + ((1 << params.k_s) >> 1)) >> params.k_s), 0, T_MAX)
     t_fast = np.clip(t_prior + ((m - t_prior + ((1 << params.k_f) >> 1)) >> params.k_f), 0, T_MAX)
     onset = ~old.f & (t_fast >= r + params.a_on)
     release = old.f & (t_fast < r + params.a_off)
@@ -283,7 +271,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     z_re = sat(2 * (y_re * s_re + y_im * s_im), 18)
     z_im = sat(2 * (y_im * s_re - y_re * s_im), 18)
     load = pilot & ~old.gv
-    smooth = pilot & old.gv & ~flag & ~release & ~(burst & bool(params.burst_store))
+    smooth = pilot & old.gv & ~flag & ~release
     reload = pilot & release & use_int
     state.g_re = np.where(load, z_re, old.g_re)
     state.g_im = np.where(load, z_im, old.g_im)
@@ -294,10 +282,9 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.gv = old.gv | load
 
     # equalizer and word
-    noise = np.maximum(state.t, nearby)
-    # reference floor 1 applies in every symbol, 2 only to a burst
-    floor = (r >= 0) & (burst if params.reference_floor == 2 else params.reference_floor == 1)
-    noise = np.where(floor, np.maximum(noise, r - params.floor_margin), noise)
+    # reference floor, taken at zero as in the RTL
+    floor = np.where(r >= 0, np.maximum(r - params.floor, 0), 0)
+    noise = np.maximum(np.maximum(state.t, nearby), floor)
     x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params)
     stored = state.gv
     x_re = np.where(stored, x_re, 0)

@@ -163,6 +163,7 @@ class FloatLane:
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)
+        noise = np.where(r >= 0, np.maximum(noise, r - params.floor), noise)
 
         level = log(np.abs(self.g) ** 2) - lane.STORE_LOG
         q = level - (noise + params.noise_bias)

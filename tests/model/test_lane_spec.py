@@ -2,12 +2,14 @@ import copy
 from pathlib import Path
 
 import numpy as np
+import pytest
 
 from kinvara import generator, lane, receiver
 from kinvara.tables import EXP, LOG, PILOT_IM, PILOT_RE, RCP, WLOG
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 SIZE = 2048
+FLOOR = 1024
 
 
 def saturate(value, bits):
@@ -172,7 +174,8 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         g = state.g[i]
         level = lg(power(*g)) - 4096
         if state.tv[i]:
-            noise = max(state.t[i], floor[i] if floor[i] is not None else 0) + params.noise_bias
+            below = r[i] - FLOOR if r[i] is not None else 0
+            noise = max(state.t[i], floor[i] if floor[i] is not None else 0, below) + params.noise_bias
             q = level - noise
             weight = int(WLOG[max(0, min(511, (q + 8192) >> 6))])
             scale = max(0, min(63, (q + params.llr_offset) >> 8))
@@ -223,6 +226,12 @@ def test_lane_follows_specification_through_onset_and_release():
     valid = np.ones(len(maps), dtype=bool)
     valid[2] = False
     compare(re, im, maps, valid)
+
+
+def test_lane_without_the_reference_floor_differs():
+    re, im, maps = lane_inputs("lane_carrier_off", 12)
+    with pytest.raises(AssertionError, match="words of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(floor=1 << 16))
 
 
 def test_lane_follows_specification_at_full_scale():

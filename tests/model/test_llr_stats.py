@@ -4,8 +4,7 @@ import pytest
 
 from kinvara import lane, llr_stats
 
-# the specification's lane: noise floored 3 dB below the reference
-SPEC = lane.LaneParams(reference_floor=1, floor_margin=1024)
+SPEC = lane.LaneParams()
 
 SHORT = {
     "name": "llr_short",
