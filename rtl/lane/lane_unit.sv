@@ -56,6 +56,8 @@ module lane_unit
 
   localparam int STATE_BITS = 62;
 
+  localparam logic [15:0] FLOOR = 16'd1024;
+
   // hot cluster tracks
   localparam logic [16:0] A_TRACK     = 17'd1800;
   localparam logic [1:0]  TRACK_START = 2'd1;
@@ -977,6 +979,16 @@ module lane_unit
 
   lane_delay #(.WIDTH(17), .DEPTH(4)) u_t_t4 (.clk(clk), .d({t_t0, tv_t0}), .q({t_t4, tv_t4}));
 
+  // reference floor, zero below FLOOR or without a reference; R is a multiple of 32
+  logic [10:0] r_floor_t1, r_floor_e3;
+
+  always_ff @(posedge clk)
+    r_floor_t1 <= has_r_t0 && r_t0 >= FLOOR ? 11'((r_t0 - FLOOR) >> 5) : 11'd0;
+
+  lane_delay #(.WIDTH(11), .DEPTH(STORE + 3 - (TRACK + 1))) u_r_floor_e3 (
+    .clk(clk), .d(r_floor_t1), .q(r_floor_e3)
+  );
+
   logic [15:0] t_new_e0;
   logic        tv_new_e0, f_new_e0, release_e0;
 
@@ -1122,17 +1134,19 @@ module lane_unit
   assign report_power = t_e1;
 
   // noise, with the store's quarter-LSB offset of 4,096 folded in
-  logic [15:0] t_e2, t_e3, t_e4, floor_e5;
+  logic [15:0] t_e2, t_e3, quiet_e4, floor_e5;
   logic [16:0] bias;
   logic [17:0] noise_e6, noise_e7;
   logic        tv_e8, tv_e11;
 
   always_ff @(posedge clk) begin
+    logic [15:0] r_floor;
+    r_floor = {r_floor_e3, 5'd0};
     bias     <= 17'(params.noise_bias) + 17'd4096;
     t_e2     <= t_e1;
     t_e3     <= t_e2;
-    t_e4     <= t_e3;
-    floor_e5 <= nearby_e4[16] && nearby_e4[15:0] > t_e4 ? nearby_e4[15:0] : t_e4;
+    quiet_e4 <= r_floor > t_e3 ? r_floor : t_e3;
+    floor_e5 <= nearby_e4[16] && nearby_e4[15:0] > quiet_e4 ? nearby_e4[15:0] : quiet_e4;
     noise_e6 <= 18'(floor_e5) + 18'(bias);
     noise_e7 <= noise_e6;
   end

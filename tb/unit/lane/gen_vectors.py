@@ -96,6 +96,10 @@ def scenario(symbols, seed, reset_symbol=-1, reset_valid=False):
                 y[1200:1210] *= 400.0
             re = np.clip(np.round(y.real), -131072, 131071).astype(np.int64)
             im = np.clip(np.round(y.imag), -131072, 131071).astype(np.int64)
+            if p == 0 and s == 15:
+                # unused tones at zero leave the indices above them a reference below FLOOR
+                re = np.where(kind == 1, 0, re)
+                im = np.where(kind == 1, 0, im)
             maps.append(entry)
             banks.append(bank)
             bins.append((re, im))
@@ -279,11 +283,13 @@ def main():
     parser.add_argument("--reset-valid", action="store_true", help="the symbol after the device reset is valid")
     parser.add_argument("--registers", action="store_true", help="tracker and equalizer registers off their defaults")
     parser.add_argument("--case", help="directed case file, checked against wrong references first")
+    parser.add_argument("--floor", type=int, default=LaneParams().floor,
+                        help="FLOOR of the model, moved only to plant a wrong expectation")
     args = parser.parse_args()
-    params = LaneParams()
+    params = LaneParams(floor=args.floor)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
-                            report_min=2)
+                            report_min=2, floor=args.floor)
 
     if args.case:
         case = json.loads(Path(args.case).read_text())

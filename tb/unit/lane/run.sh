@@ -54,6 +54,15 @@ if [ -z "$gap" ] || [ "$gap" -gt 133 ]; then
   echo "FAIL: symbol 10 does not start within three cycles of the previous last word"; exit 1
 fi
 
+# a lane without the reference floor differs in its words, never in its state
+echo "planted lane without the reference floor"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_floor.txt" --symbols 8 --floor 65536
+if "$sim" "$out/vectors_no_floor.txt" 0 > "$out/no_floor.log"; then
+  echo "FAIL: lane without the reference floor not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_floor.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_floor.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1
