@@ -24,6 +24,7 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 96 | centre of the reference, candidates taken from the measured list |
 | 97 to 104 | second pass, reference *R* |
 | 104 to 109 | tracker update with both forgetting factors |
+| 105 to 112 | reference floor *R* − FLOOR, carried to the noise |
 | 106 to 113 | hot and leading measurements, their spread over ±3, lead counts |
 | 109 | channel store update, report count and state write |
 | 110 | range coder (report symbols only) |
@@ -39,6 +40,8 @@ The first pass keeps its four figures (sum and count over every candidate and ov
 The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass and its *μ* is at most the threshold. The list is cleared when index 0 of the next symbol enters it.
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
+
+The noise of the equalizer is max(*T*, *R* − FLOOR, *m*h) + NOISE_BIAS, with FLOOR a constant of 1,024. *R* − FLOOR is formed at stage 105 from the tracker's reference and is taken as zero when *R* is below FLOOR or does not exist. This changes no word, because *T* is never negative. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The floor changes only the LLR scale, the weight and the equalized I and Q, and never the state.
 
 The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
 
@@ -212,8 +215,27 @@ The core clock is now limited by the report RAM's read, 5.05 ns from the RAM's c
 
 Every product of the lane takes the product register of its MULT18X18D since `e931e56` (`dsp_product`), in place of a fabric flip-flop after an inferred multiplier, with the same latency. A fabric flip-flop, the 3.5 ns array and two long routes had limited the lane clock of the full device to 80.1 MHz on speed 7. At `111d2a8`, the RTL of release 1.1, the unit reaches 117.80 MHz on the lane clock and 143.70 MHz on the core clock on speed 7 (seed 1), and the full device 103.7 to 112.9 MHz on the lane clock (`runs/release-1.1.md`). The lane output FIFO holds its head word in a register beside its RAM since `bf8ee2e`.
 
+The reference floor was routed with `make ooc UNIT=lane_top SPEED=7` on seeds 1 to 3, at commit `8a88c62` and, for comparison, at `422e201`, whose lane files are those of release 1.1. Every run meets both bars with no hold violation.
+
+| Seed | Lane at `422e201` | Lane at `8a88c62` | Core at `422e201` | Core at `8a88c62` |
+|---|---|---|---|---|
+| 1 | 117.80 MHz | 109.21 MHz | 143.70 MHz | 154.66 MHz |
+| 2 | 116.78 MHz | 116.71 MHz | 153.47 MHz | 147.91 MHz |
+| 3 | 119.49 MHz | 113.93 MHz | 137.08 MHz | 162.23 MHz |
+
+| Cell after synthesis | `422e201` | `8a88c62` |
+|---|---|---|
+| LUT4 | 24,019 | 24,045 |
+| CCU2C | 6,619 | 6,666 |
+| TRELLIS_FF | 37,374 | 37,726 |
+| TRELLIS_DPR16X4 | 96 | 96 |
+| DP16KD | 126 | 126 |
+| MULT18X18D | 56 | 56 |
+
+The floor adds 88 flip-flops per lane, 11 bits at stage 105 and seven more stages of them. No path through it limits a run, because its registers see at most 6.1 ns of the 13.0 ns lane period. On seed 1 the lane clock is limited by the path from the hot window through the word's ingress flag and the increment of *C* to `report_count` of lane 2 (9.16 ns, 7.22 ns of it routing). On seeds 2 and 3 it is limited by the measured list (queue read to `loaded_near`, and the measured flag of stage 24 to an upper slot's write enable). The lower figures of seeds 1 and 3 therefore come from placement, in which the extra flip-flops may play a part.
+
 ## Checks
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536), with wrong words and no wrong state entry. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
