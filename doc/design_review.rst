@@ -527,7 +527,8 @@ row whose test is not yet built says so, and the README's known issues list it.
      - The new sums fit in 16 bits, because *m* is at most 36,863.
      - *R* − FLOOR is negative only for a reference below 1,024, where the floor is
        below any *T* and is dropped.
-     - Lane testbench vectors with silent unused tones (``tb/unit/lane``).
+     - Lane testbench vectors in which port 0's unused tones are silent in symbol 15,
+       so the reference of indices 90 to 99 lies below FLOOR (``tb/unit/lane``).
    * - LR-12
      - note
      - Older than the change: a static tone in phase with the pilot, present before
