@@ -14,7 +14,10 @@ STEP = 256
 BIAS_LIMIT = 0.5
 HIGH_LIMIT = stats.FLAG_LIMIT + 4
 AFTER_END = stats.RELEASE_LIMIT
-CLASSES = ("clean", "ingress", "weak ingress", "after end", "burst symbol")
+CLASSES = ("clean", "clean, settled", "ingress", "weak ingress", "after end", "burst symbol")
+
+# clean words of symbols whose stores and T have had 24 pilot visits since the start
+SETTLED = 96
 
 
 # true LLR scale
@@ -196,6 +199,7 @@ def port_job(job):
     present = inr >= stats.CLEAN_DB
     masks = {
         "clean": word & clean & ~burst,
+        "clean, settled": word & clean & ~burst & (symbol >= SETTLED),
         "ingress": word & impaired,
         "weak ingress": word & present & ~impaired,
         "after end": word & after_end_mask(impaired, inr) & ~present,
@@ -338,8 +342,11 @@ def report(results, scenarios, params):
     for snr, chosen in sorted(by_snr.items()):
         entry = moments(merge([item["classes"]["clean"] for item in chosen]))
         record["snr"][f"{snr:g}"] = entry
+        late = moments(merge([item["classes"]["clean, settled"] for item in chosen]))
+        record["snr"][f"{snr:g} settled"] = late
         lines.append(f"  {snr:4g} dB {entry['words']:10d} words, mean {entry['mean']:+.3f}, "
-                     f"rms {entry['rms']:.2f}, >1 off {100 * entry['off']:.2f} %")
+                     f"rms {entry['rms']:.2f}, >1 off {100 * entry['off']:.2f} %; from symbol "
+                     f"{SETTLED}: mean {late['mean']:+.3f}, rms {late['rms']:.2f}")
     record["all"] = group(results)
     lines += block("all scenarios", record["all"])
     record["long_runs"] = [run for item in results for run in item["long_runs"]]
