@@ -331,3 +331,137 @@ The release run of 1.1 repeated the statistics of `c17b582` on seeds 1 to 5 exac
 (26 of 13,063 onsets late, 3 of 7,401 ends late, 0.421 % false flags, MER loss
 0.015 dB), and the report statistics, run by hand in the same clone, repeated those
 of `10839be` in every figure (`runs/release-1.1.md`).
+
+## Operating range at commit 211b1b8
+
+Twelve scenarios were added to the four at 30 to 35 dB and profile 10
+(`tests/cases/stats_*.json`, commits `0e88ad2`, `a849a4b` and `59493e9`), each run on
+all four ports through the whole chain and repeated without its ingress from the same
+seed:
+
+| Scenario | Content |
+|---|---|
+| stats_snr20, stats_snr25, stats_snr40 | 20 dB at profile 6, 25 dB at profile 8, 40 dB at profile 12, one to three drifting carriers of 15 to 35 dB INR per port |
+| stats_wide_static, stats_wide_drift | narrowband noise four and eight subcarriers wide at 15 to 35 dB INR per subcarrier, at rest and drifting up to 0.5 subcarrier per symbol |
+| stats_burst10, stats_burst20 | the noise of every subcarrier 10 or 20 dB higher in one symbol, every 20 symbols from symbol 30, with carriers (four and eight wide among them) |
+| stats_burst10_quiet, stats_burst20_quiet | the same bursts without carriers |
+| stats_noise_step, stats_noise_step10 | the noise floor 3 or 10 dB higher from symbol 50 to 109 |
+| stats_channel_step | the channel turned by 10° at symbol 60 and again, with 1 dB of gain, at 110, with carriers |
+
+A clean subcarrier flagged in or after a burst, a step or a channel change counts as a
+false flag. Flag latency and release are n/a on the scenarios without ingress. The
+model at `211b1b8` has the noise floor of the specification's equalizer (*R* − FLOOR),
+which moves no flag, so every flag, release and false-flag figure below equals that of
+the lane before it (`0e88ad2` and `a849a4b`, same seeds).
+
+```
+cd model
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 6
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 6 [--truth thermal]
+```
+
+Seeds 1 to 5, then seeds 6 to 10:
+
+| Scenario | Late onsets | Late ends | False flags | MER loss |
+|---|---|---|---|---|
+| stats_burst10 | 0 of 2,427 / 0 of 2,433 | 0 of 679 / 2 of 669 | 0.397 % / 0.402 % | 0.007 / 0.010 dB |
+| stats_burst10_quiet | n/a | n/a | 0.393 % / 0.404 % | 0 |
+| stats_burst20 | 3 of 2,649 / 2 of 2,668 | 0 of 679 / 0 of 669 | 0.443 % / 0.443 % | 0.002 / 0.004 dB |
+| stats_burst20_quiet | n/a | n/a | 0.444 % / 0.447 % | 0 |
+| stats_channel_step | 119 of 1,459 / 128 of 1,501 | 16 of 406 / 18 of 411 | **1.182 % / 1.207 %** | 0.000 / 0.008 dB |
+| stats_noise_step | 1 of 834 / 0 of 841 | 0 of 175 / 3 of 175 | 0.416 % / 0.429 % | 0.111 / 0.112 dB |
+| stats_noise_step10 | 1 of 509 / 0 of 497 | 0 of 114 / 0 of 109 | 0.424 % / 0.415 % | 0.036 / 0.035 dB |
+| stats_snr20 | 2 of 1,454 / 2 of 1,454 | 0 of 870 / 0 of 873 | 0.424 % / 0.436 % | 0.007 / 0.007 dB |
+| stats_snr25 | 1 of 1,454 / 2 of 1,454 | 0 of 870 / 0 of 873 | 0.416 % / 0.433 % | 0.007 / 0.007 dB |
+| stats_snr40 | 2 of 1,454 / 0 of 1,454 | 0 of 870 / 0 of 873 | 0.246 % / 0.244 % | 0.007 / 0.007 dB |
+| stats_wide_drift | 11 of 6,405 / 21 of 6,617 | 6 of 1,094 / 6 of 1,096 | 0.400 % / 0.404 % | 0.024 / 0.032 dB |
+| stats_wide_static | 19 of 6,288 / 17 of 6,335 | 16 of 370 / 3 of 379 | 0.403 % / 0.405 % | 0.022 / 0.018 dB |
+| the seven earlier scenarios | 26 of 13,063 / 26 of 12,959 | 3 of 7,401 / 4 of 7,391 | 0.421 % / 0.431 % | |
+| all but the channel step | 66 of 36,537 / 70 of 36,712 | 25 of 13,122 / 18 of 13,107 | 0.408 % / 0.415 % | 0.013 / 0.014 dB (all) |
+
+The MER target is met everywhere, and the false-flag target everywhere but on the
+channel step. Flag latency and release stay missed as before, and more often on wide
+ingress (release 22 of 1,464 on seeds 1 to 5). The release misses on wide ingress come
+from edge stores that take the band in below A_ON and reload a released pilot through
+the interpolated channel. Five rules tried against them are in
+`runs/release-rules-0e88ad2.md`, and none was kept. After a common channel change every
+store is off by the change, the pilots' residuals rise with it and with them the
+reference. The smoothing takes four to eight visits to follow, and in that time carriers
+below about 15 dB over the raised reference go unflagged and noise pushes clean
+indices over A_ON. The rules that dropped the reload made this worse (1.805 % false
+flags with no reload).
+
+### LLR scale
+
+The scale is judged against the SNR of the equalized word that the true channel and
+noise give, the bin's noise plus the error of a settled store (8/7 of it), through the
+specification's formula without quantized noise (`--truth thermal` counts the bin
+noise alone). Clean data words from symbol 8, mean error in steps (RMS), seeds 1 to 5
+and 6 to 10:
+
+| SNR | Scenarios | All clean words | Clean words from symbol 96 |
+|---|---|---|---|
+| 20 dB | stats_snr20 | −0.59 (2.33) / −0.57 | −0.12 (2.16) / −0.12 |
+| 25 dB | stats_snr25 | −0.59 (2.30) / −0.55 | −0.12 (2.14) / −0.12 |
+| 30 dB | stats_fast, stats_noise_step | −0.59 (2.55) / −0.57 | −0.81 / −0.81 |
+| 31 dB | bursts, channel step | −2.61 (4.92) / −2.58 | −2.84 / −2.83 |
+| 32 dB | drift, wide, unused runs, 10 dB step | −0.65 (3.03) / −0.63 | −0.95 / −0.96 |
+| 33 dB | stats_mixed | −0.67 (2.29) / −0.64 | −0.22 / −0.22 |
+| 35 dB | stats_weak | −0.70 (2.28) / −0.70 | −0.20 / −0.22 |
+| 40 dB | stats_snr40 | −0.84 (2.22) / −0.81 | −0.38 / −0.37 |
+
+| Word class, all scenarios, seeds 1 to 5 | Mean (steps) | RMS | More than one step off |
+|---|---|---|---|
+| clean | −1.27 | 3.55 | 55.5 % |
+| under ingress (INR 15 dB or more) | −4.41 | 10.65 | 83.3 % |
+| weak ingress (−10 to 15 dB) | −2.37 | 7.13 | 63.2 % |
+| 16 symbols after an ingress end | −2.63 | 6.43 | 60.1 % |
+| burst symbol | +5.83 | 6.22 | 99.7 % |
+
+Against the bin noise alone every clean figure is 0.77 step lower. The tracked noise
+plus NOISE_BIAS of unused tones lies 0.01 step from the bin noise (`--truth thermal`),
+which confirms NOISE_BIAS for pure noise. A pilot's residual holds the store's error as
+well, so the scale gives the word's SNR, and that is what the decoder's LLR needs.
+
+Causes of the misses:
+
+* Start-up. After an empty state *T* starts at the reference, taken against stores
+  loaded from one observation, and comes down at 1/8 per pilot visit, while the stores
+  settle within a few visits. The clean words of the plain scenarios are within 0.12
+  to 0.38 step from symbol 96, but −0.55 to −0.84 over the whole run. The 40 dB figure
+  keeps the FFT's quantization noise (0.2 to 0.3 step).
+* Bursts. The pilots measured in a burst carry it into their stores and their *T*,
+  and with bursts every 20 symbols the same pilot phase is hit each time, so a quarter
+  of the subcarriers stay low (−2.6 steps at 31 dB). After a 20 dB burst half the
+  subcarriers take 8 symbols or more to come back within a step, and 126,220 of 514,898
+  subcarrier events do not within the 19 symbols to the next burst.
+* Steps. *T* follows a step at 1/8 per visit. A 3 dB step settles within a step in a
+  median of 32 symbols (95 % 44), a 10 dB step not within its 60 symbols. The floor
+  holds the scale within about 4 steps of a rise, and nothing holds it on a fall.
+* Ingress. Between pilot visits *T* holds the last measured ingress level, so words
+  under ingress whose level rose since carry a scale too high for up to 8 symbols,
+  and one run in `stats_weak` (seed 8, port 1, index 801) for 10.
+* DC offset present from symbol 0. The store of index 1,024 absorbs the offset, its
+  residual is noise only, and its scale is 48 to 55 steps too high for the whole run on
+  every seed. The specification's DC rule does not reach this case, and the index
+  should be mapped unused or excluded where the digitizer has an offset.
+
+Fixes tried: the rules of `7a181b5` (NOISE_BIAS 656, *T* seeded at *R* − 827, a burst
+limit on the slow update with a burst floor, interpolation from neighbours without a
+track count) met the bias limit on the plain scenarios against the bin noise, but their
+review found that they took a noise step for a burst and made words 0.77 step too
+confident (design review LR-1 to LR-12), and they were withdrawn. Holding the store in
+a burst fixed the burst bias and broke the channel step (MER 16.0 dB against 24.9 dB).
+The kept change is the floor *R* − FLOOR in the equalizer (`422e201`, model and RTL at
+`3420b76`): burst-symbol words go from +19.4 to +5.8 steps (seeds 1 to 5) and from
++19.4 to +5.9 (seeds 6 to 10), the MER of `stats_burst20` rises by 0.24 dB, and every
+flag stays as it was. It costs 0.15 step of clean mean error (−1.14 to −1.27 over all
+scenarios). `llr_stats` exits with 1 on the clean mean error at every SNR and on the DC
+offset, and both are listed in the README.
+
+### Report statistics
+
+At REPORT_MIN 6 the ingress-free runs give 0.179 false ranges per port and report over
+all nineteen scenarios (seeds 1 to 5), 0.028 to 0.178 on each scenario but the channel
+step, which gives 1.739. 354 of 575 carriers are in the first report after their onset
+and 554 in the second.
