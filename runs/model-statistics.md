@@ -396,8 +396,9 @@ flags with no reload).
 The scale is judged against the SNR of the equalized word that the true channel and
 noise give, the bin's noise plus the error of a settled store (8/7 of it), through the
 specification's formula without quantized noise (`--truth thermal` counts the bin
-noise alone). Clean data words from symbol 8, mean error in steps (RMS), seeds 1 to 5
-and 6 to 10:
+noise alone). The LLR statistics ran at `1081e2e`, whose model is that of `211b1b8`
+and whose `llr_stats` adds the class of clean words from symbol 96. Clean data words
+from symbol 8, mean error in steps (RMS), seeds 1 to 5 and 6 to 10:
 
 | SNR | Scenarios | All clean words | Clean words from symbol 96 |
 |---|---|---|---|
