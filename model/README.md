@@ -17,6 +17,8 @@ Commands are run from this folder, or with `model` on `PYTHONPATH`.
 | `receiver` | four ports end to end, from samples to link frames |
 | `vectors` | vector writer and frame checker |
 | `stats` | ingress statistics against the targets of the specification |
+| `llr_stats` | accuracy of the LLR scale against the true SNR, and its settle times after bursts and steps |
+| `report_stats` | false ranges and carrier coverage of the ingress report against REPORT_MIN |
 
 `fft2048` takes arrays of shape (..., 2048) and transforms every frame at once. `receiver.reorder` turns output-order bins into index order, so entry i holds bin (i + 1024) mod 2048.
 
@@ -40,10 +42,13 @@ A scenario is a small JSON file in `tests/cases`. Every key is optional. A key a
 | `registers` | specification defaults | lane registers by name (`a_on`, `a_off`, `k_s`, `k_f`, `trim`, `noise_bias`, `llr_offset`) |
 | `strobe` | none | `missing` (list of symbols) and `stray` (list of `symbol` and `cycle`) |
 | `dc_offset` | none | digitizer offset, `i` and `q` in LSBs of the 14-bit samples, from the prefix of symbol `start` (from the first sample otherwise) |
+| `noise_step` | none | list of `symbol` and `db`: the noise of every subcarrier set to `db` above its SNR from that symbol on |
+| `noise_burst` | none | list of `symbol`, `db`, `period` and `end`: the noise of one whole symbol raised by `db`, at `symbol` and every `period` symbols up to `end` (once for period 0). Bursts and steps are noise, kept in the ingress-free run |
+| `channel_change` | none | list of `symbol` with `phase_deg`, `gain_db` or new `echoes`: the channel from that symbol on |
 
 The default map has active indices 74 to 1,973 (pilot phase i mod 4, profile 10), unused indices 54 to 73 and 1,974 to 1,993, and every other index excluded. A range is `first`, `last` (inclusive), `type` (`active`, `unused` or `excluded`), and for active ranges an optional `phase` (i mod 4 otherwise) and `profile` (10 otherwise). Profiles of odd size use a rectangular constellation with one more bit on I than on Q.
 
-An ingress carrier has `index` (position in subcarrier index units, fractional allowed), `inr_db`, `start` and `end` symbols (end exclusive, absent for no end), `drift` in subcarriers per symbol, `kind` (`cw` or `narrowband`) and, for `narrowband`, `bandwidth` in subcarriers. The power is the carrier's total power over the noise power in one subcarrier, taken at the starting noise level. A carrier switches on and off at the start of a symbol's prefix, and its phase is continuous while it drifts.
+An ingress carrier has `index` (position in subcarrier index units, fractional allowed), `inr_db`, `start` and `end` symbols (end exclusive, absent for no end), `drift` in subcarriers per symbol, `kind` (`cw` or `narrowband`) and, for `narrowband`, `bandwidth` in subcarriers. The power is the carrier's total power over the noise power in one subcarrier, taken at the starting noise level, or with `inr_per_subcarrier_db` in place of `inr_db` the power per subcarrier of the band. A carrier switches on and off at the start of a symbol's prefix, and its phase is continuous while it drifts.
 
 A DC offset lands in FFT bin 0, that is index 1,024. It is added to the samples with the ingress and left out with it, so the statistics count it as ingress of index 1,024 and the ingress-free run has no offset.
 
@@ -110,3 +115,5 @@ The model tests are in `tests/model` and run with `pytest tests/model`. Long sce
 The ingress on a subcarrier ends at a symbol with an INR of −10 dB or more that is followed by 16 symbols below −10 dB, so a gap shorter than that does not end it. A release is judged at every end that follows an impaired symbol of the subcarrier, and it is late unless the flag is clear in one of the 16 symbols after the end. Beside it the command gives the count against the last impaired symbol, which skips a subcarrier that is impaired again within 16 symbols. A late release of that count is marked "after the ingress left" when the INR stayed below −10 dB through the 16 symbols, and a late onset is marked "seen by the own pilot" when the subcarrier's pilot symbol within the four symbols had an INR of at least 15 dB.
 
 With `--widths` the command reports, for the ingress-free and the ingress runs, the MER of clean data subcarriers for the fixed-point chain, for a floating-point lane on the fixed-point bins, for a floating-point lane on a floating-point FFT of the 14-bit samples, and for floating point throughout. It also gives the FFT and digitizer errors against the noise per bin, and the largest bin, store, normalized product, measurement, tracked power and output value.
+
+`python3 -m kinvara.llr_stats` takes the same scenarios, seeds and lane options and compares the LLR scale of every active data word with the scale that the true SNR gives through the specification's formula: the channel and noise of the generator, the ingress power of the bin added where there is ingress, and by default the noise of a settled channel store (1/7 of it) added as well, because the scale gives the SNR of the equalized word (`--truth thermal` leaves it out). It reports the mean and RMS error in steps and the share more than one step off for clean words, clean words from symbol 96, words under ingress, under weak ingress, in the 16 symbols after an end and in burst symbols, per scenario and per SNR, with the tracked noise against the true noise and the settle times after every burst and step (against a twin run of the same noise without the event). It exits with 1 when the clean mean error exceeds half a step at any SNR or the scale of an impaired subcarrier stays more than one step high for more than eight symbols.
