@@ -8,7 +8,7 @@ module host
   input  logic                 cs_n,
   input  logic [3:0]           io_in,
   output logic [3:0]           io_out,
-  output logic [3:0]           io_oe,
+  output logic [3:0]           io_tristate,
 
   input  logic                 core_clk,
   input  logic                 core_rst,
@@ -86,7 +86,7 @@ module host
   logic        write_dropped, read_late;
 
   qspi_target u_qspi (
-    .dev_rst, .sck, .cs_n, .io_in, .io_out, .io_oe,
+    .dev_rst, .sck, .cs_n, .io_in, .io_out, .io_tristate,
     .fifo_wr_en, .fifo_wr_data, .fifo_full,
     .core_ready, .read_req, .read_addr, .read_commit, .read_ack, .read_data,
     .write_dropped, .read_late

@@ -4,7 +4,7 @@ module qspi_target (
   input  logic        cs_n,
   input  logic [3:0]  io_in,
   output logic [3:0]  io_out,
-  output logic [3:0]  io_oe,
+  output logic [3:0]  io_tristate,
 
   // write path into the core
   output logic        fifo_wr_en,
@@ -106,9 +106,13 @@ module qspi_target (
       if (write_phase || read_phase)
         nibble <= nibble + 1'b1;
 
+      // the pins are driven from the fall of cycle 15, one cycle ahead of the first
+      // nibble, so the enable is never on the path of read data
+      if (is_read && step_now == 5'd14)
+        out_enable <= 1'b1;
+
       // serializer, one word per eight cycles
       if (word_load) begin
-        out_enable <= 1'b1;
         word_sent <= read_good;
         if (read_good)
           {out_nibble, out_rest} <= read_data;
@@ -128,21 +132,28 @@ module qspi_target (
       end
     end
 
-  // outputs change on the falling edge
-  // The enable is gated by the transaction's own, so it drops with CS_N and is
-  // known from the device reset on, before SCK has run.
-  logic drive;
+  // I/O cell registers, on the falling edge
+  // Each register must sit in the IOLOGIC of its pin, so every enable bit has its own
+  // process marked keep, or synthesis merges the four. CS_N alone sets them, with no
+  // gate in front, for the Verilator hazard above. The initial values are those the
+  // IOLOGIC loads at configuration, and a device reset leaves the pins to CS_N.
+  logic [3:0] pin_data = '0;
+  logic [3:0] pin_release = '1;
 
-  always_ff @(negedge sck or posedge dev_rst)
-    if (dev_rst) begin
-      io_out <= '0;
-      drive  <= 1'b0;
-    end else begin
-      io_out <= out_nibble;
-      drive  <= out_enable;
-    end
+  (* syn_useioff *)
+  always_ff @(negedge sck or posedge cs_n)
+    if (cs_n) pin_data <= '0;
+    else      pin_data <= out_nibble;
 
-  assign io_oe = {4{drive && out_enable}};
+  for (genvar line = 0; line < 4; line++) begin : g_release
+    (* keep, syn_useioff *)
+    always_ff @(negedge sck or posedge cs_n)
+      if (cs_n) pin_release[line] <= 1'b1;
+      else      pin_release[line] <= !out_enable;
+  end
+
+  assign io_out      = pin_data;
+  assign io_tristate = pin_release;
 
   // write words
   logic accept;

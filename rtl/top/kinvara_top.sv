@@ -199,15 +199,15 @@ module kinvara_top
   );
 
   // host port
-  logic [3:0] io_out, io_oe;
+  logic [3:0] io_in, io_out, io_tristate;
 
   host registers (
     .dev_rst         (device_reset),
     .sck             (qspi_sck),
     .cs_n            (qspi_cs_n),
-    .io_in           (qspi_io),
+    .io_in           (io_in),
     .io_out          (io_out),
-    .io_oe           (io_oe),
+    .io_tristate     (io_tristate),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
     .lane_clk        (lane_clk),
@@ -239,8 +239,15 @@ module kinvara_top
     .report_sequence (report_sequence)
   );
 
+  // The buffers are instantiated so that the data and enable registers of the host
+  // target drive their I and T inputs alone, which lets nextpnr put them in the IOLOGIC.
   for (genvar line = 0; line < 4; line++) begin : g_io
-    assign qspi_io[line] = io_oe[line] ? io_out[line] : 1'bz;
+    TRELLIS_IO #(.DIR("BIDIR")) pad (
+      .B (qspi_io[line]),
+      .I (io_out[line]),
+      .T (io_tristate[line]),
+      .O (io_in[line])
+    );
   end
 
   // status pins
@@ -250,3 +257,17 @@ module kinvara_top
                                   port_status[2].locked && port_status[3].locked;
 
 endmodule
+
+`ifdef SYNTHESIS
+// the ECP5 library of Yosys is read only inside synth_ecp5, after the RTL
+(* blackbox *)
+module TRELLIS_IO #(
+  parameter DIR = "INPUT"
+) (
+  inout  B,
+  input  I,
+  input  T,
+  output O
+);
+endmodule
+`endif

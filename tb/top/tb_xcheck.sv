@@ -49,11 +49,11 @@ module tb_xcheck;
     if (armed) begin
       checked++;
       if ($isunknown(link_data) || $isunknown(link_clk) || $isunknown(pll_locked) || $isunknown(ports_locked)
-          || $isunknown(dut.io_oe)) begin
+          || $isunknown(dut.io_tristate)) begin
         unknown++;
         if (unknown <= 10)
-          $display("xcheck unknown at %0t: link %b clock %b pll %b ports %b io_oe %b", $time, link_data, link_clk,
-                   pll_locked, ports_locked, dut.io_oe);
+          $display("xcheck unknown at %0t: link %b clock %b pll %b ports %b io_tristate %b", $time, link_data, link_clk,
+                   pll_locked, ports_locked, dut.io_tristate);
       end
     end
 

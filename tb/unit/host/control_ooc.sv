@@ -6,7 +6,7 @@ module control_ooc
   input  logic                 cs_n,
   input  logic [3:0]           io_in,
   output logic [3:0]           io_out,
-  output logic [3:0]           io_oe,
+  output logic [3:0]           io_tristate,
   input  logic                 core_clk,
   input  logic                 core_rst,
   input  logic                 lane_clk,

@@ -12,7 +12,7 @@ module host_tb;
   logic sck = 1'b0;
   logic cs_n = 1'b1;
   logic [3:0] io_in;
-  logic [3:0] io_out, io_oe;
+  logic [3:0] io_out, io_tristate;
   logic core_clk = 1'b0;
   logic core_rst = 1'b1;
   logic lane_clk = 1'b0;
@@ -93,11 +93,13 @@ module host_tb;
   localparam real SELECT_HIGH  = 10.0;
 
   bit outputs_expected = 1'b1;
+  logic [3:0] released;
 
   task automatic clock_nibble(input logic [3:0] send, output logic [3:0] seen);
     io_in = send;
     #(SCK_HALF);
     seen = io_out;
+    released = io_tristate;
     sck = 1'b1;
     #(SCK_HALF);
     sck = 1'b0;
@@ -132,16 +134,19 @@ module host_tb;
         for (int k = 7; k >= 0; k--) clock_nibble(words[w][4*k +: 4], seen);
     else begin
       words = {};
+      // the pins stay released until the fall of cycle 15
       for (int k = 0; k < 8 && !(stop_after != 0 && cycles >= stop_after); k++) begin
         clock_nibble(4'h0, seen);
         cycles++;
+        if (outputs_expected && released != (k < 7 ? 4'hF : 4'h0))
+          fail($sformatf("output enable %b at the rise of dummy cycle %0d", ~released, k + 9));
       end
       for (int w = 0; w < count && !(stop_after != 0 && cycles >= stop_after); w++) begin
         logic [31:0] word = '0;
         for (int k = 0; k < 8; k++) begin
           clock_nibble(4'h0, seen);
           cycles++;
-          if (io_oe != 4'hF && outputs_expected) fail("data nibble without output enable");
+          if (io_tristate != 4'h0 && outputs_expected) fail("data nibble without output enable");
           word = {word[27:0], seen};
         end
         words.push_back(word);
@@ -151,7 +156,7 @@ module host_tb;
     #(SELECT_HOLD);
     cs_n = 1'b1;
     #(SELECT_HIGH);
-    if (io_oe != 4'h0) fail("output enable held after chip select rose");
+    if (io_tristate != 4'hF) fail($sformatf("output enable %b held after chip select rose", ~io_tristate));
   endtask
 
   task automatic write_words(input logic [23:0] address, input logic [31:0] words [$]);
@@ -560,7 +565,7 @@ module host_tb;
         reset_pin = 1'b0;
       end
     join
-    if (io_oe != 4'h0) fail("outputs enabled after a device reset");
+    if (io_tristate != 4'hF) fail("outputs enabled after a device reset");
     outputs_expected = 1'b1;
     wait_core(40);
     wait_map_idle();

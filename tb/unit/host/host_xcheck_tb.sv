@@ -13,7 +13,7 @@ module host_xcheck_tb;
   logic sck = 1'b0;
   logic cs_n = 1'b1;
   logic [3:0] io_in = '0;
-  logic [3:0] io_out, io_oe;
+  logic [3:0] io_out, io_tristate;
   logic core_clk = 1'b0;
   logic core_rst;
   logic lane_clk = 1'b0;
@@ -58,13 +58,13 @@ module host_xcheck_tb;
     if (armed) begin
       checked++;
       // one $isunknown per signal, as a concatenation has misreported in Icarus 13
-      if ($isunknown(io_oe) || $isunknown(dut.fifo_wr_en) || $isunknown(dut.read_req) ||
+      if ($isunknown(io_tristate) || $isunknown(dut.fifo_wr_en) || $isunknown(dut.read_req) ||
           $isunknown(dut.read_commit) || $isunknown(dut.write_dropped) || $isunknown(dut.read_late) ||
           $isunknown(map_bank) || $isunknown(window_offset) || $isunknown(params_next)) begin
         unknown++;
         if (unknown <= 10)
-          $display("unknown at %0t: io_oe %b write %b request %b commit %b dropped %b late %b bank %b", $time,
-                   io_oe, dut.fifo_wr_en, dut.read_req, dut.read_commit, dut.write_dropped, dut.read_late,
+          $display("unknown at %0t: io_tristate %b write %b request %b commit %b dropped %b late %b bank %b", $time,
+                   io_tristate, dut.fifo_wr_en, dut.read_req, dut.read_commit, dut.write_dropped, dut.read_late,
                    map_bank);
       end
     end
@@ -119,16 +119,16 @@ module host_xcheck_tb;
       errors++;
       $display("read after a device reset with chip select low: %h", word);
     end
-    if (io_oe !== 4'hF) begin
+    if (io_tristate !== 4'h0) begin
       errors++;
-      $display("output enable %b in the data cycles", io_oe);
+      $display("pins released %b in the data cycles", io_tristate);
     end
     #(SCK_HALF);
     cs_n = 1'b1;
     #(SCK_HALF);
-    if (io_oe !== 4'h0) begin
+    if (io_tristate !== 4'hF) begin
       errors++;
-      $display("output enable %b after chip select rose", io_oe);
+      $display("pins released %b after chip select rose", io_tristate);
     end
     #1000;
 
