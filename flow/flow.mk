@@ -164,6 +164,9 @@ flow-cases:
 	  $(PYTHON) flow/timing_report.py tests/cases/timing_bad.json tests/cases/timing_bad.log
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_bad.expect -- \
 	  $(PYTHON) flow/interface_timing.py tests/cases/interface_bad_report.json tests/cases/interface_bad_routed.json
+	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_bad.expect -- \
+	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_bad_report.json \
+	  tests/cases/interface_host_bad_routed.json
 
 flow-checks: check-pins flow-cases
 

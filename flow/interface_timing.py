@@ -10,6 +10,9 @@ PORTS = range(4)
 LINK_PINS = [f"link_data[{line}]" for line in range(16)] + ["link_clk"]
 LINK_BANK = {pin: 2 if pin == "link_clk" or int(pin[10:-1]) < 8 else 3 for pin in LINK_PINS}
 CORE_PERIOD = 1000.0 / 102.4
+# the shortest SCK high time, and a fabric flop's clock to out with the I/O register setup
+SCK_HIGH = 8.0
+FLOP_TO_OUT = 0.6
 
 # general routing wires are named H00 to H06 and V00 to V06 in the Trellis database
 FABRIC_WIRE = re.compile(r"^[HV]0[0-6]")
@@ -88,6 +91,57 @@ def bel_tile(cells, name, errors):
         errors.append(f"routed design has no placement for {name}")
         return None
     return bel.rsplit("/", 1)[0]
+
+
+def host_pad(cells, netnames, line, errors):
+    bits = netnames.get("qspi_io", {}).get("bits", [])
+    if len(bits) != 4:
+        errors.append("routed design has no 4-bit port qspi_io")
+        return None
+    pads = [name for name, cell in cells.items()
+            if cell.get("type") == "TRELLIS_IO" and cell.get("connections", {}).get("B") == [bits[line]]]
+    if len(pads) != 1:
+        errors.append(f"qspi_io[{line}] has {len(pads)} buffers")
+        return None
+    return pads[0]
+
+
+def cell_net(cells, name, port, errors):
+    bits = cells.get(name, {}).get("connections", {}).get(port)
+    if not bits:
+        errors.append(f"{name}.{port} is not connected")
+        return None
+    return bits[0]
+
+
+def driver_of(cells, bit, errors):
+    if bit is None:
+        return None
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if bits == [bit] and cell.get("port_directions", {}).get(port) == "output":
+                return name
+    errors.append(f"no driver of net {bit}")
+    return None
+
+
+def check_io_registers(cells, pad, iologic, errors):
+    cell = cells.get(iologic)
+    if cell is None or cell.get("type") not in ("IOLOGIC", "SIOLOGIC"):
+        errors.append(f"{pad} has no IOLOGIC, so its registers are in the fabric")
+        return False
+    parameters, pio = cell.get("parameters", {}), cells.get(pad, {}).get("parameters", {})
+    wanted = {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "TSREG.REGSET": "SET", "CLKOMUX": "INV",
+              "SRMODE": "ASYNC", "LSROMUX": "LSRMUX"}
+    for key, value in wanted.items():
+        if parameters.get(key, "").strip() != value:
+            errors.append(f"{iologic} {key} is {parameters.get(key)!r}, not {value}")
+    if pio.get("DATAMUX_OREG") != "IOLDO" or pio.get("TRIMUX_TSREG") != "IOLTO":
+        errors.append(f"{pad} does not take I and T from its IOLOGIC registers")
+    clock = driver_of(cells, cell_net(cells, iologic, "CLK", errors), errors)
+    if clock is None or "qspi_sck" not in clock:
+        errors.append(f"{iologic} is clocked by {clock}, not SCK")
+    return True
 
 
 def main():
@@ -177,21 +231,38 @@ def main():
     # host port
     print("host port (ns)")
     print(f"sck {clock(fmax, 'qspi_sck', errors):.2f} MHz")
-    inputs = [figure for line in range(4) for _, figure in timings.loads(f"qspi_io[{line}]$tr_io", "O")]
-    select = [figure for _, figure in timings.loads("qspi_cs_n$tr_io", "O")]
-    outputs = [timings.sink(f"qspi_io[{line}]$tr_io", "I") for line in range(4)]
-    enables = [timings.sink(f"qspi_io[{line}]$tr_io", "T") for line in range(4)]
+    pads = [host_pad(cells, netnames, line, errors) for line in range(4)]
+    inputs = [figure for pad in pads if pad for _, figure in timings.loads(pad, "O")]
+    select = timings.loads("qspi_cs_n$tr_io", "O")
     print(f"io pad to first sck flop {min(f[0] for f in inputs):.3f} to {max(f[1] for f in inputs):.3f}"
           if inputs else "io pad to first sck flop: none")
-    print(f"cs_n pad to first sck flop {max(f[1] for f in select):.3f}" if select else "cs_n pad to first sck flop: none")
-    print(f"sck flop to io pad {max(f[1] for f in outputs):.3f}, enable to io pad {max(f[1] for f in enables):.3f}")
-    sck = "$glbnet$qspi_sck$TRELLIS_IO_IN"
-    for label, source, destination in (("pin to sck rise", "<async>", f"posedge {sck}"),
-                                       ("sck rise to pin", f"posedge {sck}", "<async>"),
-                                       ("sck fall to pin", f"negedge {sck}", "<async>")):
-        delay, start, end = pin_path(report, source, destination, errors)
-        print(f"worst {label} {delay:.3f}, {start} to {end}")
+    print(f"cs_n pad to first sck flop {max(f[1] for _, f in select):.3f}" if select
+          else "cs_n pad to first sck flop: none")
 
+    # data and enable registers in the IOLOGIC, clocked on the SCK fall and set by CS_N
+    data, enable, release = [], [], []
+    for pad in pads:
+        if pad is None:
+            continue
+        iologic = f"{pad}$IOL"
+        if not check_io_registers(cells, pad, iologic, errors):
+            continue
+        data.append(timings.sink(iologic, "TXDATA0")[1])
+        enable.append(timings.sink(iologic, "TSDATA0")[1])
+        if driver_of(cells, cell_net(cells, iologic, "LSR", errors), errors) != "qspi_cs_n$tr_io":
+            errors.append(f"{iologic} is not set by the CS_N pad")
+        release.append(timings.sink(iologic, "LSR")[1])
+    if data:
+        print(f"sck rise flop to io register {max(data):.3f}, to enable register {max(enable):.3f}")
+        print(f"cs_n pad to io register set {max(release):.3f}")
+        # nextpnr times these inputs against the rising edge, the IOLOGIC takes them on the fall
+        worst = max(data + enable)
+        if not worst + FLOP_TO_OUT <= SCK_HIGH:
+            errors.append(f"sck rise to io register {worst:.3f} + {FLOP_TO_OUT} ns exceeds the {SCK_HIGH} ns "
+                          "high time")
+    sck = "$glbnet$qspi_sck$TRELLIS_IO_IN"
+    delay, start, end = pin_path(report, "<async>", f"posedge {sck}", errors)
+    print(f"worst pin to sck rise {delay:.3f}, {start} to {end}")
     for line in errors:
         print(f"FAIL {line}")
     print(f"interface_timing: {len(errors)} errors")

@@ -55,6 +55,21 @@ def cell_models(netlist):
     text = netlist.read_text()
     used = set(re.findall(r"^  ([A-Z][A-Z0-9_]*) (?:#\(|\\|[a-z_])", text, flags=re.M))
 
+    # Verilator rejects the high-impedance test on T in Yosys's TRELLIS_IO, so the
+    # project's model replaces it in a copy of the library
+    if "TRELLIS_IO" in used:
+        common = library[0].read_text()
+        start = common.find("module TRELLIS_IO(")
+        end = common.find("endmodule", start)
+        if start < 0 or end < 0:
+            raise SystemExit(f"FAIL: no TRELLIS_IO module found in {library[0]}")
+        common = common[:start] + common[end + len("endmodule"):]
+        common = re.sub(r'`include "(\w+\.vh)"', lambda match: f'`include "{share / match.group(1)}"', common)
+        BUILD.mkdir(parents=True, exist_ok=True)
+        library[0] = BUILD / "common_sim.vh"
+        library[0].write_text(common)
+        known.discard("TRELLIS_IO")
+
     # internal cells left by synthesis, such as the tristate buffers of the host port
     internal = set(re.findall(r"^  \\(\$_\w+_) ", text, flags=re.M))
     if internal:
