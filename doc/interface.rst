@@ -40,8 +40,9 @@ The host port is a quad SPI target in mode 0. The target samples IO on the risin
 edge of SCK and changes its outputs after the falling edge. Every field, the
 command byte included, is sent on IO[3:0], most significant nibble first, so a byte
 takes two SCK cycles. SCK runs only while CS_N is low. A transaction starts with the
-falling edge of CS_N and ends with its rising edge. Above 32 MHz the host takes read
-data on the falling edge of SCK (see `Timing`_).
+falling edge of CS_N and ends with its rising edge. The host takes read data on the
+rising edge of SCK as long as the SCK low time is at least 10 ns, and on the falling
+edge otherwise (see `Timing`_).
 
 =========  ========  =================================================================
 Command    Code      Cycles after the command byte
@@ -57,8 +58,9 @@ Cycle         Content
 ============  ==========================================================================
 1 to 2        command byte
 3 to 8        24-bit word address
-9 to 16       read: dummy cycles, IO driven by neither side until the target enables
-              its outputs after the falling edge of cycle 16
+9 to 15       read: dummy cycles, IO driven by neither side until the target enables
+              its outputs after the falling edge of cycle 15
+16            read: last dummy cycle, IO driven to 0 by the target
 9 to 16       write: data word 0
 17 + 8\ *k*   read: first nibble of word *k*, driven after the falling edge of cycle
               16 + 8\ *k*; write: first nibble of word *k* + 1
@@ -66,8 +68,15 @@ Cycle         Content
 
 The address increments after every data word, so a burst covers consecutive word
 addresses. Any other command code is ignored until CS_N rises, and it sets no error
-bit. The target drives IO only during the data cycles of a read and releases it as
-soon as CS_N rises.
+bit.
+
+The host drives IO only in cycles 1 to 8 and must have released it before the
+falling edge of cycle 15, when the target enables its outputs. The target drives IO
+from that edge until CS_N rises, and only in a read. Its data and enable registers
+sit in the I/O cells, change after the falling edge of SCK and are set to the
+released state by CS_N alone. A device reset therefore does not release IO by itself.
+A read cut off by a device reset keeps IO driven, with the nibble of its last
+falling edge, until CS_N rises or the first falling edge of SCK after the reset.
 
 Timing
 ~~~~~~
@@ -80,26 +89,39 @@ Parameter                           Value       Basis
 SCK frequency                       ≤ 50 MHz    requirement, and the read response under
                                                 `Reads`_
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
-IO and CS_N setup before SCK rise   ≥ 5.2 ns    derived below
+SCK low time, read data taken on    ≥ 10 ns     derived below
+the rising edge
+IO and CS_N setup before SCK rise   ≥ 3.1 ns    derived below
 IO hold after SCK rise              ≥ 0.3 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 5.2 ns setup
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 3.1 ns setup
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
-IO valid after SCK fall             ≤ 12.4 ns   derived below, read data
-IO held after SCK fall              ≥ 3.8 ns    derived below, read data
-IO released after CS_N rise         ≤ 15.8 ns   derived below, partly assumed
+IO valid after SCK fall             ≤ 7.0 ns    derived below, read data
+IO held after SCK fall              ≥ 4.0 ns    derived below, read data
+IO released after CS_N rise         ≤ 4.9 ns    derived below, partly assumed
 ==================================  ==========  ===========================================
 
-Read data must be taken on the falling edge of SCK that ends the cycle, half a cycle
-after the usual mode 0 point, whenever SCK runs above 32 MHz. A host that samples on
-the rising edge has 10 ns from the fall at 50 MHz, and the read data needs 15.4 ns.
+A host that takes read data on the rising edge of SCK, as mode 0 does, needs an SCK
+low time of at least 10 ns, which at 50 MHz means a duty cycle of exactly 50 %. A
+host whose SCK low time is shorter must take read data on the falling edge of SCK
+that ends the cycle, half a cycle after the usual mode 0 point. With the 8 ns low
+time of the table, the highest SCK frequency for rising-edge sampling is 40 MHz.
+
+IO and its output enable are driven by registers in the I/O cells (the IOLOGIC of
+each pin), clocked by SCK through an inverter in the cell, so read data leaves no
+fabric route after the falling edge. The registers take the next nibble and the
+enable from SCK flip-flops in the host logic half a cycle earlier, at the rising
+edge. nextpnr times every IOLOGIC input against the rising edge, so that half-cycle
+path is held to the SCK high time by ``flow/interface_timing.py`` instead. CS_N
+drives the set input of the registers directly from its pad.
 
 The budget uses the routed figures of ``flow/interface_timing.py`` on the place and
-route of commit ``111d2a8``, all eight runs (speed grades 8 and 7, seeds 1 to 4,
-named *s*/*n* by grade and seed).
-nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK, so
-those are assumed, as no public ECP5 figure for them was found.
+route of commit ``f4818cb``, speed 7 seed 1 (named 7/1).
+nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
+so those are assumed, as no public ECP5 figure for them was found. It gives every
+IOLOGIC register a fixed clock to output of 0.5 ns and does not time the path from
+the register to the pad, so that figure is marked assumed as well.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +130,7 @@ those are assumed, as no public ECP5 figure for them was found.
    * - Item
      - Value
      - Basis
-   * - SCK pin to the SCK flip-flops
+   * - SCK pin to the SCK flip-flops and I/O registers
      - 2.0 to 4.0 ns
      - assumed, because the clock tree is not timed
    * - input buffer
@@ -117,30 +139,33 @@ those are assumed, as no public ECP5 figure for them was found.
    * - output buffer, LVCMOS33
      - 1.5 to 2.5 ns
      - assumed
+   * - I/O register clock to output, and set to output
+     - 0.5 ns
+     - assumed, nextpnr's fixed IOLOGIC figure
    * - input pin to SCK flip-flop
-     - 2.798 to 6.154 ns
-     - routed, 8/2 from IO at the first load and 7/1 from CS_N, one route from the
+     - 2.780 to 4.058 ns
+     - routed, 7/1 from IO at the first load and 7/1 from CS_N, one route from the
        top edge to the host logic in mid-die
-   * - SCK fall to IO, read data
-     - ≤ 4.037 ns
-     - routed, 7/1, the IO flip-flop on the falling edge to the buffer
-   * - SCK fall to IO, output enable
-     - ≤ 5.893 ns
-     - routed, 7/4, through the enable gate to the buffer's tristate input
+   * - SCK flip-flop to I/O register
+     - ≤ 3.971 ns
+     - routed, 7/1, the enable, against the 8 ns SCK high time less 0.6 ns for the
+       flip-flop clock to output and the register setup
+   * - CS_N pin to I/O register set
+     - ≤ 0.843 ns
+     - routed, 7/1
    * - IO and CS_N setup at the pins
-     - 5.2 ns
-     - derived, 1.0 + 6.154 − 2.0, rounded up
+     - 3.1 ns
+     - derived, 1.0 + 4.058 − 2.0, rounded up
    * - IO hold at the pins
      - 0.3 ns
-     - derived, 4.0 − 1.0 − 2.798, rounded up
+     - derived, 4.0 − 1.0 − 2.780, rounded up
    * - IO valid after SCK fall
-     - 12.4 ns
-     - derived, 4.0 + 5.893 + 2.5 for the first nibble, whose enable comes last
-       (10.54 ns for the later nibbles)
+     - 7.0 ns
+     - derived, 4.0 + 0.5 + 2.5, for every nibble, because the enable is raised a
+       cycle before the first one
    * - IO held after SCK fall
-     - 3.8 ns
-     - derived, 2.0 + 0.395 + 1.5, rounded down, where 0.395 ns is the flip-flop clock
-       to output on speed 8 (routed)
+     - 4.0 ns
+     - derived, 2.0 + 0.5 + 1.5
    * - board delay, SCK out and IO back
      - 1.0 ns
      - assumed
@@ -148,18 +173,21 @@ those are assumed, as no public ECP5 figure for them was found.
      - 2.0 and 1.0 ns
      - assumed
    * - read data sampled on the rising edge
-     - needs 15.4 ns
-     - derived, 12.4 + 1.0 + 2.0, so at most 32.4 MHz with a 50 % duty cycle
+     - needs 10.0 ns of SCK low time
+     - derived, 7.0 + 1.0 + 2.0, so 50.0 MHz with a 50 % duty cycle and no margin
    * - read data sampled on the next falling edge
-     - 4.6 ns setup, 2.8 ns hold margin
-     - derived, 20 − 15.4 and 3.8 − 1.0, at 50 MHz
+     - 10.0 ns setup, 3.0 ns hold margin
+     - derived, 20 − 10.0 and 4.0 − 1.0, at 50 MHz
    * - IO released after CS_N rise
-     - 15.8 ns
-     - derived, 1.0 + 5.798 (routed, 7/1, CS_N to the clear of the enable) + 6.483
-       + 2.5, rounded up. nextpnr does not time the clear to the output, so it is
-       assumed equal to the routed enable path from SCK rise (7/1).
+     - 4.9 ns
+     - derived, 1.0 + 0.843 + 0.5 + 2.5, rounded up
 
-The SCK side reaches 143.9 MHz or more on every run (7/1), so its internal paths
+The 7.0 ns of read data is made of assumed figures only. The SCK clock tree (4.0 ns)
+and the output buffer (2.5 ns) are the largest, so a measured clock tree or buffer
+delay above them moves the 10 ns low time, and with it the highest frequency for
+rising-edge sampling.
+
+The SCK side reaches 143.3 MHz on 7/1, so its internal paths
 limit nothing. The 50 MHz limit comes from the read response time given under
 `Reads`_. The device reset ends with the gearing start of the clock and reset plan,
 at most 35 lane cycles (456 ns) after reset_n rises, or after the PLL locks again.

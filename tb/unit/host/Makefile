@@ -74,10 +74,12 @@ planted: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vho
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp +plant=1 > $(BUILD)/host_xcheck_planted.log
 	grep -q "^FAIL host_xcheck" $(BUILD)/host_xcheck_planted.log
 
-# out-of-context timing of the three units together, both speed grades
+# out-of-context timing of the three units together, both speed grades; the pin
+# registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells
 $(BUILD)/control_ooc.json: $(PKG) $(ALL_RTL) $(ROOT)/tb/unit/host/control_ooc.sv | $(BUILD)
 	cd $(ROOT) && yosys -q -l $(BUILD)/control_ooc_synth.log \
 	  -p "read_slang $(PKG) $(ALL_RTL) $(ROOT)/tb/unit/host/control_ooc.sv --top control_ooc" \
+	  -p "setattr -unset syn_useioff" \
 	  -p "synth_ecp5 -top control_ooc -json $@" -p "stat"
 
 timing: $(BUILD)/control_ooc.json
