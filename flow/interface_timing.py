@@ -93,8 +93,8 @@ def bel_tile(cells, name, errors):
     return bel.rsplit("/", 1)[0]
 
 
-def host_pad(cells, netnames, line, errors):
-    bits = netnames.get("qspi_io", {}).get("bits", [])
+def host_pad(cells, ports, line, errors):
+    bits = ports.get("qspi_io", {}).get("bits", [])
     if len(bits) != 4:
         errors.append("routed design has no 4-bit port qspi_io")
         return None
@@ -231,7 +231,7 @@ def main():
     # host port
     print("host port (ns)")
     print(f"sck {clock(fmax, 'qspi_sck', errors):.2f} MHz")
-    pads = [host_pad(cells, netnames, line, errors) for line in range(4)]
+    pads = [host_pad(cells, top.get("ports", {}), line, errors) for line in range(4)]
     inputs = [figure for pad in pads if pad for _, figure in timings.loads(pad, "O")]
     select = timings.loads("qspi_cs_n$tr_io", "O")
     print(f"io pad to first sck flop {min(f[0] for f in inputs):.3f} to {max(f[1] for f in inputs):.3f}"
