@@ -92,14 +92,14 @@ SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 
 SCK low time, read data taken on    ≥ 10 ns     derived below
 the rising edge
 IO and CS_N setup before SCK rise   ≥ 3.1 ns    derived below
-IO hold after SCK rise              ≥ 0.3 ns    derived below
+IO hold after SCK rise              ≥ 0.4 ns    derived below
 CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 3.1 ns setup
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
 IO valid after SCK fall             ≤ 7.0 ns    derived below, read data
 IO held after SCK fall              ≥ 4.0 ns    derived below, read data
-IO released after CS_N rise         ≤ 4.9 ns    derived below, partly assumed
+IO released after CS_N rise         ≤ 5.0 ns    derived below, partly assumed
 ==================================  ==========  ===========================================
 
 A host that takes read data on the rising edge of SCK, as mode 0 does, needs an SCK
@@ -117,7 +117,7 @@ path is held to the SCK high time by ``flow/interface_timing.py`` instead. CS_N
 drives the set input of the registers directly from its pad.
 
 The budget uses the routed figures of ``flow/interface_timing.py`` on the place and
-route of commit ``f4818cb``, speed 7 seed 1 (named 7/1).
+route of commit ``f4818cb``, speed 7 seed 1 and speed 8 seed 2 (named 7/1 and 8/2).
 nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
 so those are assumed, as no public ECP5 figure for them was found. It gives every
 IOLOGIC register a fixed clock to output of 0.5 ns and does not time the path from
@@ -143,22 +143,22 @@ the register to the pad, so that figure is marked assumed as well.
      - 0.5 ns
      - assumed, nextpnr's fixed IOLOGIC figure
    * - input pin to SCK flip-flop
-     - 2.780 to 4.058 ns
-     - routed, 7/1 from IO at the first load and 7/1 from CS_N, one route from the
+     - 2.624 to 4.058 ns
+     - routed, 8/2 from IO at the first load and 7/1 from CS_N, one route from the
        top edge to the host logic in mid-die
    * - SCK flip-flop to I/O register
      - ≤ 3.971 ns
      - routed, 7/1, the enable, against the 8 ns SCK high time less 0.6 ns for the
        flip-flop clock to output and the register setup
    * - CS_N pin to I/O register set
-     - ≤ 0.843 ns
-     - routed, 7/1
+     - ≤ 0.965 ns
+     - routed, 8/2
    * - IO and CS_N setup at the pins
      - 3.1 ns
      - derived, 1.0 + 4.058 − 2.0, rounded up
    * - IO hold at the pins
-     - 0.3 ns
-     - derived, 4.0 − 1.0 − 2.780, rounded up
+     - 0.4 ns
+     - derived, 4.0 − 1.0 − 2.624, rounded up
    * - IO valid after SCK fall
      - 7.0 ns
      - derived, 4.0 + 0.5 + 2.5, for every nibble, because the enable is raised a
@@ -179,15 +179,15 @@ the register to the pad, so that figure is marked assumed as well.
      - 10.0 ns setup, 3.0 ns hold margin
      - derived, 20 − 10.0 and 4.0 − 1.0, at 50 MHz
    * - IO released after CS_N rise
-     - 4.9 ns
-     - derived, 1.0 + 0.843 + 0.5 + 2.5, rounded up
+     - 5.0 ns
+     - derived, 1.0 + 0.965 + 0.5 + 2.5, rounded up
 
 The 7.0 ns of read data is made of assumed figures only. The SCK clock tree (4.0 ns)
 and the output buffer (2.5 ns) are the largest, so a measured clock tree or buffer
 delay above them moves the 10 ns low time, and with it the highest frequency for
 rising-edge sampling.
 
-The SCK side reaches 143.3 MHz on 7/1, so its internal paths
+The SCK side reaches 143.3 MHz or more on both runs (7/1), so its internal paths
 limit nothing. The 50 MHz limit comes from the read response time given under
 `Reads`_. The device reset ends with the gearing start of the clock and reset plan,
 at most 35 lane cycles (456 ns) after reset_n rises, or after the PLL locks again.
