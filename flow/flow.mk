@@ -12,7 +12,8 @@ RTL       := rtl/common/kinvara_pkg.sv \
              $(foreach unit,$(RTL_UNITS),$(wildcard rtl/$(unit)/*.sv))
 TABLES    := $(wildcard rtl/*/*.mem)
 WAIVERS   := flow/lint.vlt $(wildcard rtl/*/*.vlt)
-CELLS     := $(addprefix tb/primitives/,EHXPLLL.sv CLKDIVF.sv ECLKSYNCB.sv DELAYF.sv IDDRX1F.sv ODDRX2F.sv MULT18X18D.sv)
+CELLS     := $(addprefix tb/primitives/,EHXPLLL.sv CLKDIVF.sv ECLKSYNCB.sv DELAYF.sv IDDRX1F.sv ODDRX2F.sv MULT18X18D.sv \
+                                       TRELLIS_IO.sv)
 LPF       := constraints/kinvara.lpf
 CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
@@ -172,6 +173,9 @@ flow-cases:
 	  $(PYTHON) flow/timing_report.py tests/cases/timing_bad.json tests/cases/timing_bad.log
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_bad.expect -- \
 	  $(PYTHON) flow/interface_timing.py tests/cases/interface_bad_report.json tests/cases/interface_bad_routed.json
+	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_bad.expect -- \
+	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_bad_report.json \
+	  tests/cases/interface_host_bad_routed.json
 
 flow-checks: check-pins flow-cases
 
