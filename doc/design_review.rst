@@ -274,10 +274,15 @@ row whose test is not yet built says so, and the README's known issues list it.
        output (routed 5.89 ns on speed 7 seed 4 of ``111d2a8``, 5.29 ns on speed 7
        seed 4 of ``741fdd7``, with the SCK clock tree and the I/O buffers assumed)
        plus 1.0 ns of board and 2.0 ns of host setup.
-     - The interface manual requires the host to take read data on the falling edge
-       above 32 MHz (33 MHz at ``741fdd7``). Registers in the I/O cells for IO and its
-       enable would shorten the path and are not built.
-     - Host port budget (interface manual, Host port, Timing). No bench measurement.
+     - IO and its enable are driven from registers in the I/O cells, and the enable
+       rises a cycle ahead of the first nibble, so read data is valid 7.0 ns after the
+       fall (``f4818cb``), all of it assumed clock tree, register and buffer. Rising-edge
+       sampling at 50 MHz then needs an SCK low time of 10 ns, a duty cycle of 50 %.
+       Below that the manual asks for the falling edge, and with the 8 ns low time of
+       the table rising-edge sampling reaches 40 MHz.
+     - Host port budget (interface manual, Host port, Timing), the I/O-cell registers
+       checked in every routed run by ``flow/interface_timing.py`` with a planted case.
+       No bench measurement.
    * - DR-29
      - minor
      - The four counts restart when index 0 reaches stage 24, but *Lb* counts the
