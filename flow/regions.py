@@ -2,9 +2,13 @@
 # DSP cell held to the DSP blocks of its own clock.
 # Tiles are X from the left edge and Y from the top; the digitizer data pads of port p
 # are on the left edge at rows 32-41, 20-29, 50-59 and 62-71 (Trellis iodb, CABGA756).
+# The DP16KD sites are in rows 22, 46, 70 and 82, at X = 4 to 120 in steps of about two.
 
 import re
 
+# A block RAM keeps its output register in the region of its reader, because the DOB
+# clock to output (5.05 ns on speed 7) leaves half the core period for the route. The
+# first matching prefix wins, so the lane RAMs come ahead of any wider prefix.
 REGIONS = [
     ("g_port[0].", "port0", 0, 27, 30, 46),
     ("g_port[1].", "port1", 0, 15, 30, 34),
@@ -12,41 +16,21 @@ REGIONS = [
     ("g_port[3].", "port3", 0, 57, 30, 76),
     ("frames.", "framer", 100, 20, 126, 75),
     ("registers.", "host", 48, 28, 92, 56),
+    ("lanes.g_lane[0].u_fifo.", "framer", None),
+    ("lanes.g_lane[1].u_fifo.", "framer", None),
+    ("lanes.g_lane[2].u_fifo.", "framer", None),
+    ("lanes.g_lane[3].u_fifo.", "framer", None),
+    ("lanes.g_lane[0].u_report.", "host", None),
+    ("lanes.g_lane[1].u_report.", "host", None),
+    ("lanes.g_lane[2].u_report.", "host", None),
+    ("lanes.g_lane[3].u_report.", "host", None),
+    ("g_fft[0].transform.rom12.", "fft0_rom", 31, 20, 66, 36),
+    ("g_fft[0].transform.rom34.", "fft0_rom", None),
+    ("g_fft[1].transform.rom12.", "fft1_rom", 31, 56, 66, 72),
+    ("g_fft[1].transform.rom34.", "fft1_rom", None),
 ]
 
-for prefix, region, x0, y0, x1, y1 in REGIONS:
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-
-held = {region: 0 for _, region, *_ in REGIONS}
-for name, cell in ctx.cells:
-    for prefix, region, *_ in REGIONS:
-        if str(name).startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            held[region] += 1
-            break
-
-for region, count in held.items():
-    print(f"regions: {count} cells in {region}")
-    if not count:
-        raise SystemExit(f"regions: no cell matches region {region}")
-
-# dsp blocks by clock
-# nextpnr gives the six DSP sites of a block (first column X - Z, sites at Z = 0, 1, 3, 4,
-# 5 and 7) one set of CLK0 to CLK3 and times every MULT18X18D against CLK0, so the FFT
-# and lane multipliers are kept in blocks of their own. The FFT takes the 14 blocks left
-# of X67 in rows 34 and 58, the lanes the other 25.
 DSP_TYPES = ("MULT18X18D", "ALU54B")
-DSP_CLOCKS = [(re.compile(r"\bcore_clk$"), "core_dsp"), (re.compile(r"\blane_clk$"), "lane_dsp")]
-CLOCK_SELECTS = [
-    "REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_INPUTC_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK",
-    "REG_INPUTC0_CLK", "REG_INPUTC1_CLK", "REG_OPCODEOP0_0_CLK", "REG_OPCODEOP1_0_CLK",
-    "REG_OPCODEOP0_1_CLK", "REG_OPCODEOP1_1_CLK", "REG_OPCODEIN_0_CLK", "REG_OPCODEIN_1_CLK",
-    "REG_OUTPUT0_CLK", "REG_OUTPUT1_CLK", "REG_FLAG_CLK", "REG_INPUTCFB_CLK", "HIGHSPEED_CLK",
-]
-
-
-def dsp_region(x, y, z):
-    return "core_dsp" if y in (34, 58) and x - z < 67 else "lane_dsp"
 
 
 # The bel ranges of this nextpnr build return an iterator without __iter__, so they are
@@ -60,17 +44,85 @@ def each(items):
             return
 
 
+corners = {}
+for prefix, region, *rectangle in REGIONS:
+    if rectangle[0] is not None:
+        ctx.createRectangularRegion(region, *rectangle)
+        corners[region] = rectangle
+
+held = {prefix: 0 for prefix, *_ in REGIONS}
+rams = {region: 0 for region in corners}
+for name, cell in ctx.cells:
+    if str(cell.type) in DSP_TYPES:
+        continue
+    for prefix, region, *_ in REGIONS:
+        if str(name).startswith(prefix):
+            ctx.constrainCellToRegion(name, region)
+            held[prefix] += 1
+            rams[region] += str(cell.type) == "DP16KD"
+            break
+
+for prefix, region, *_ in REGIONS:
+    print(f"regions: {held[prefix]} cells of {prefix} in {region}")
+    if not held[prefix]:
+        raise SystemExit(f"regions: no cell matches {prefix}")
+
+# block RAM sites of each region
+ram_sites = {region: 0 for region in corners}
+for bel in each(ctx.getBels()):
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in corners.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                ram_sites[region] += 1
+
+for region, count in rams.items():
+    print(f"regions: {count} DP16KD in {region}, {ram_sites[region]} sites")
+    if count > ram_sites[region]:
+        raise SystemExit(f"regions: {region} has {ram_sites[region]} DP16KD sites for {count} cells")
+
+# dsp blocks by clock
+# nextpnr gives the six DSP sites of a block (first column X - Z, sites at Z = 0, 1, 3, 4,
+# 5 and 7) one set of CLK0 to CLK3 and times every MULT18X18D against CLK0, so the FFT
+# and lane multipliers are kept in blocks of their own. Each FFT takes the seven blocks
+# left of X67 in one row, by its ports, and each lane a row of blocks of its own right
+# of the FFTs, so no DSP row holds the multipliers of two lanes.
+DSP_CLOCKS = {"core_dsp": re.compile(r"\bcore_clk$"), "lane_dsp": re.compile(r"\blane_clk$")}
+DSP_REGIONS = [
+    ("g_fft[0].", "fft0_dsp", "core_dsp", 34, 0, 66),
+    ("g_fft[1].", "fft1_dsp", "core_dsp", 58, 0, 66),
+    ("lanes.g_lane[0].", "lane0_dsp", "lane_dsp", 10, 31, 66),
+    ("lanes.g_lane[1].", "lane1_dsp", "lane_dsp", 10, 67, 126),
+    ("lanes.g_lane[2].", "lane2_dsp", "lane_dsp", 34, 67, 126),
+    ("lanes.g_lane[3].", "lane3_dsp", "lane_dsp", 58, 67, 126),
+]
+CLOCK_SELECTS = [
+    "REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_INPUTC_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK",
+    "REG_INPUTC0_CLK", "REG_INPUTC1_CLK", "REG_OPCODEOP0_0_CLK", "REG_OPCODEOP1_0_CLK",
+    "REG_OPCODEOP0_1_CLK", "REG_OPCODEOP1_1_CLK", "REG_OPCODEIN_0_CLK", "REG_OPCODEIN_1_CLK",
+    "REG_OUTPUT0_CLK", "REG_OUTPUT1_CLK", "REG_FLAG_CLK", "REG_INPUTCFB_CLK", "HIGHSPEED_CLK",
+]
+
+
+def dsp_region(x, y, z):
+    for _, region, _, row, first, last in DSP_REGIONS:
+        if y == row and first <= x - z <= last:
+            return region
+    return None
+
+
 # each region starts on the corner tile, which has no DSP site, and then gets its sites
-for _, region in DSP_CLOCKS:
+for _, region, *_ in DSP_REGIONS:
     ctx.createRectangularRegion(region, 0, 0, 0, 0)
-sites = {(region, kind): 0 for _, region in DSP_CLOCKS for kind in DSP_TYPES}
+sites = {(region, kind): 0 for _, region, *_ in DSP_REGIONS for kind in DSP_TYPES}
 for bel in each(ctx.getBels()):
     kind = str(ctx.getBelType(bel))
     if kind in DSP_TYPES:
         location = ctx.getBelLocation(bel)
         region = dsp_region(location.x, location.y, location.z)
-        ctx.addBelToRegion(region, bel)
-        sites[region, kind] += 1
+        if region is not None:
+            ctx.addBelToRegion(region, bel)
+            sites[region, kind] += 1
 
 held = {key: 0 for key in sites}
 for name, cell in ctx.cells:
@@ -84,10 +136,10 @@ for name, cell in ctx.cells:
             if port.net is None:
                 raise SystemExit(f"regions: {name} selects {cell.params[select]}, which has no net")
             clocks.add(str(port.net.name))
-    regions = {region for clock in clocks for pattern, region in DSP_CLOCKS if pattern.search(clock)}
-    if len(clocks) != 1 or len(regions) != 1:
+    matches = [entry for entry in DSP_REGIONS if str(name).startswith(entry[0])]
+    if len(clocks) != 1 or len(matches) != 1 or not DSP_CLOCKS[matches[0][2]].search(min(clocks)):
         raise SystemExit(f"regions: {name} on clocks {sorted(clocks)} fits no single DSP region")
-    region = regions.pop()
+    region = matches[0][1]
     ctx.constrainCellToRegion(name, region)
     held[region, kind] += 1
 
