@@ -169,6 +169,11 @@ flow-cases:
 	  $(PYTHON) flow/timing_report.py tests/cases/timing_bad.json tests/cases/timing_bad.log
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_bad.expect -- \
 	  $(PYTHON) flow/interface_timing.py tests/cases/interface_bad_report.json tests/cases/interface_bad_routed.json
+	mkdir -p $(BUILD)/cases
+	yosys -q -p "read_slang -D SYNTHESIS --top regions_rams $(CELLS_BB) tests/cases/regions_rams.sv; \
+	  synth_ecp5 -top regions_rams -json $(BUILD)/cases/regions_rams.json"
+	$(PYTHON) flow/expect_failure.py tests/cases/regions_rams.expect -- \
+	  nextpnr-ecp5 $(PART) --json $(BUILD)/cases/regions_rams.json --pre-place flow/regions.py
 
 flow-checks: check-pins flow-cases
 
