@@ -50,16 +50,19 @@ for prefix, region, *rectangle in REGIONS:
         ctx.createRectangularRegion(region, *rectangle)
         corners[region] = rectangle
 
+SITE_TYPES = ("DP16KD", "TRELLIS_COMB", "TRELLIS_FF")
 held = {prefix: 0 for prefix, *_ in REGIONS}
-rams = {region: 0 for region in corners}
+used = {(region, kind): 0 for region in corners for kind in SITE_TYPES}
 for name, cell in ctx.cells:
-    if str(cell.type) in DSP_TYPES:
+    kind = str(cell.type)
+    if kind in DSP_TYPES:
         continue
     for prefix, region, *_ in REGIONS:
         if str(name).startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             held[prefix] += 1
-            rams[region] += str(cell.type) == "DP16KD"
+            if kind in SITE_TYPES:
+                used[region, kind] += 1
             break
 
 for prefix, region, *_ in REGIONS:
@@ -67,19 +70,20 @@ for prefix, region, *_ in REGIONS:
     if not held[prefix]:
         raise SystemExit(f"regions: no cell matches {prefix}")
 
-# block RAM sites of each region
-ram_sites = {region: 0 for region in corners}
+# sites of each region
+free = {key: 0 for key in used}
 for bel in each(ctx.getBels()):
-    if str(ctx.getBelType(bel)) == "DP16KD":
+    kind = str(ctx.getBelType(bel))
+    if kind in SITE_TYPES:
         location = ctx.getBelLocation(bel)
         for region, (x0, y0, x1, y1) in corners.items():
             if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-                ram_sites[region] += 1
+                free[region, kind] += 1
 
-for region, count in rams.items():
-    print(f"regions: {count} DP16KD in {region}, {ram_sites[region]} sites")
-    if count > ram_sites[region]:
-        raise SystemExit(f"regions: {region} has {ram_sites[region]} DP16KD sites for {count} cells")
+for (region, kind), count in used.items():
+    print(f"regions: {count} {kind} in {region}, {free[region, kind]} sites")
+    if count > free[region, kind]:
+        raise SystemExit(f"regions: {region} has {free[region, kind]} {kind} sites for {count} cells")
 
 # dsp blocks by clock
 # nextpnr gives the six DSP sites of a block (first column X - Z, sites at Z = 0, 1, 3, 4,
