@@ -24,10 +24,18 @@ REGIONS = [
     ("lanes.g_lane[1].u_report.", "host", None),
     ("lanes.g_lane[2].u_report.", "host", None),
     ("lanes.g_lane[3].u_report.", "host", None),
-    ("g_fft[0].transform.rom12.", "fft0_rom", 31, 20, 66, 36),
-    ("g_fft[0].transform.rom34.", "fft0_rom", None),
-    ("g_fft[1].transform.rom12.", "fft1_rom", 31, 56, 66, 72),
-    ("g_fft[1].transform.rom34.", "fft1_rom", None),
+    ("g_fft[0].transform.rom12.", "fft0_ram", 0, 20, 66, 36),
+    ("g_fft[0].transform.rom34.", "fft0_ram", None),
+    ("g_fft[0].transform.stage1.feedback.", "fft0_ram", None),
+    ("g_fft[0].transform.stage2.feedback.", "fft0_ram", None),
+    ("g_fft[0].transform.stage3.feedback.", "fft0_ram", None),
+    ("g_fft[0].transform.stage4.feedback.", "fft0_ram", None),
+    ("g_fft[1].transform.rom12.", "fft1_ram", 0, 56, 66, 72),
+    ("g_fft[1].transform.rom34.", "fft1_ram", None),
+    ("g_fft[1].transform.stage1.feedback.", "fft1_ram", None),
+    ("g_fft[1].transform.stage2.feedback.", "fft1_ram", None),
+    ("g_fft[1].transform.stage3.feedback.", "fft1_ram", None),
+    ("g_fft[1].transform.stage4.feedback.", "fft1_ram", None),
 ]
 
 DSP_TYPES = ("MULT18X18D", "ALU54B")
