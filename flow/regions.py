@@ -6,13 +6,11 @@
 
 import re
 
-# A block RAM keeps its output register in the region of its reader, because the DOB
-# clock to output (5.05 ns on speed 7) leaves half the core period for the route. The
-# first matching prefix wins.
-# A region that holds block RAMs has its edges on DP16KD rows and columns. The annealer
-# clamps a cell that was left outside its region to the nearest edge and then draws sites
-# only within its search diameter (down to one tile) of that point, so an edge row without
-# DP16KD sites leaves it drawing for ever.
+# A block RAM is held with its output register by the reader, because the DOB clock to
+# output (5.05 ns on speed 7) leaves half the core period for the route. A row without
+# corners adds its cells to a region drawn on another row.
+# The FFT delay-line rings are left free. Holding them stalled the annealer after its
+# tenth iteration on most seeds (29650b8 and 1820a97).
 REGIONS = [
     ("g_port[0].", "port0", 0, 27, 30, 46),
     ("g_port[1].", "port1", 0, 15, 30, 34),
@@ -20,26 +18,18 @@ REGIONS = [
     ("g_port[3].", "port3", 0, 57, 30, 76),
     ("frames.", "framer", 100, 20, 126, 75),
     ("registers.", "host", 48, 28, 92, 56),
-    ("lanes.g_lane[0].u_fifo.", "fifo", 100, 22, 120, 70),
-    ("lanes.g_lane[1].u_fifo.", "fifo", None),
-    ("lanes.g_lane[2].u_fifo.", "fifo", None),
-    ("lanes.g_lane[3].u_fifo.", "fifo", None),
-    ("lanes.g_lane[0].u_report.", "report", 49, 22, 91, 46),
-    ("lanes.g_lane[1].u_report.", "report", None),
-    ("lanes.g_lane[2].u_report.", "report", None),
-    ("lanes.g_lane[3].u_report.", "report", None),
-    ("g_fft[0].transform.rom12.", "fft0_ram", 4, 22, 64, 46),
-    ("g_fft[0].transform.rom34.", "fft0_ram", None),
-    ("g_fft[0].transform.stage1.feedback.", "fft0_ram", None),
-    ("g_fft[0].transform.stage2.feedback.", "fft0_ram", None),
-    ("g_fft[0].transform.stage3.feedback.", "fft0_ram", None),
-    ("g_fft[0].transform.stage4.feedback.", "fft0_ram", None),
-    ("g_fft[1].transform.rom12.", "fft1_ram", 4, 46, 64, 70),
-    ("g_fft[1].transform.rom34.", "fft1_ram", None),
-    ("g_fft[1].transform.stage1.feedback.", "fft1_ram", None),
-    ("g_fft[1].transform.stage2.feedback.", "fft1_ram", None),
-    ("g_fft[1].transform.stage3.feedback.", "fft1_ram", None),
-    ("g_fft[1].transform.stage4.feedback.", "fft1_ram", None),
+    ("lanes.g_lane[0].u_fifo.", "framer", None),
+    ("lanes.g_lane[1].u_fifo.", "framer", None),
+    ("lanes.g_lane[2].u_fifo.", "framer", None),
+    ("lanes.g_lane[3].u_fifo.", "framer", None),
+    ("lanes.g_lane[0].u_report.", "host", None),
+    ("lanes.g_lane[1].u_report.", "host", None),
+    ("lanes.g_lane[2].u_report.", "host", None),
+    ("lanes.g_lane[3].u_report.", "host", None),
+    ("g_fft[0].transform.rom12.", "fft0_rom", 31, 20, 66, 36),
+    ("g_fft[0].transform.rom34.", "fft0_rom", None),
+    ("g_fft[1].transform.rom12.", "fft1_rom", 31, 56, 66, 72),
+    ("g_fft[1].transform.rom34.", "fft1_rom", None),
 ]
 
 DSP_TYPES = ("MULT18X18D", "ALU54B")

@@ -41,17 +41,9 @@ module lane_stub (
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic fifo_out;
 
-    rams #(.COUNT(8)) u_fifo (.clk, .d(d[k]), .q(fifo_out));
+    rams #(.COUNT(4)) u_fifo (.clk, .d(d[k]), .q(fifo_out));
     stage u_report (.clk, .d(fifo_out), .q(q[k]));
   end
-endmodule
-
-module fft_stage (
-  input  logic clk,
-  input  logic d,
-  output logic q
-);
-  rams #(.COUNT(1)) feedback (.clk, .d, .q);
 endmodule
 
 module fft_stub (
@@ -59,14 +51,10 @@ module fft_stub (
   input  logic d,
   output logic q
 );
-  logic [4:0] chain;
+  logic middle;
 
-  rams #(.COUNT(1)) rom12 (.clk, .d, .q(chain[0]));
-  rams #(.COUNT(1)) rom34 (.clk, .d(chain[0]), .q(chain[1]));
-  fft_stage stage1 (.clk, .d(chain[1]), .q(chain[2]));
-  fft_stage stage2 (.clk, .d(chain[2]), .q(chain[3]));
-  fft_stage stage3 (.clk, .d(chain[3]), .q(chain[4]));
-  fft_stage stage4 (.clk, .d(chain[4]), .q);
+  rams #(.COUNT(1)) rom12 (.clk, .d, .q(middle));
+  rams #(.COUNT(1)) rom34 (.clk, .d(middle), .q);
 endmodule
 
 module regions_rams (
@@ -76,8 +64,8 @@ module regions_rams (
 );
   logic [4:0] chain;
 
-  // the four lane FIFOs of eight RAMs each overfill the 30 sites of their region
-  rams #(.COUNT(1)) frames (.clk, .d(d[0]), .q(chain[0]));
+  // the lane FIFOs fill 16 of the framer's 30 sites, and the framer takes one more than is left
+  rams #(.COUNT(15)) frames (.clk, .d(d[0]), .q(chain[0]));
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     stage front (.clk, .d(chain[p]), .q(chain[p + 1]));
