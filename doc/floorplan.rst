@@ -8,14 +8,16 @@ right: port front ends and their symbol buffers by their pins, the two FFT pairs
 towards the middle, the four lanes across most of the die, and the framer and link
 gearing by the right edge.
 
-Beyond the pins, the place tool is given six regions through the pre-place script
-``flow/regions.py``, and two more that keep the FFT and lane multipliers in DSP blocks
-of their own (DSP blocks). The placer arranges each held unit within its region, all
-but a few of its cells, and the rest of the lanes and FFT pairs where it likes, and
-the logic is registered wherever a unit feeds another that may be placed across the
-die (see Registered boundaries). Placement is judged on every full run from the
-placement picture and the unit spans that ``flow/placement.py`` prints, and a run
-record keeps one picture.
+Beyond the pins, the place tool is given regions through the pre-place script
+``flow/regions.py``. Rectangles hold the port front ends, the framer, the host unit
+and the block RAMs whose output registers feed those units or the FFT multipliers,
+and groups of DSP blocks hold the multipliers of each FFT pair and each lane (DSP
+blocks). The placer arranges each held unit within its region, all but a few of its
+cells, and the rest of the lanes and FFT pairs where it likes, and the logic is
+registered wherever a unit feeds another that may be placed across the die (see
+Registered boundaries). Placement is judged on every full run from the placement
+picture and the unit spans that ``flow/placement.py`` prints, and a run record keeps
+one picture.
 
 Regions
 -------
@@ -24,16 +26,61 @@ Tiles count X from the left edge and Y from the top. The digitizer data pads of
 ports 0 to 3 are on the left edge at rows 32 to 41, 20 to 29, 50 to 59 and 62 to 71,
 and their forwarded clocks at rows 44 and 47.
 
-===========  ============================  ==========  ==========
-Region       Cells                         X           Y
-===========  ============================  ==========  ==========
-port 0       front end of port 0           0 to 30     27 to 46
-port 1       front end of port 1           0 to 30     15 to 34
-port 2       front end of port 2           0 to 30     45 to 64
-port 3       front end of port 3           0 to 30     57 to 76
-framer       framer and link gearing       100 to 126  20 to 75
-host         host unit and its map RAMs    48 to 92    28 to 56
-===========  ============================  ==========  ==========
+The DP16KD sites are in rows 22, 46, 70 and 82, 52 to a row at X = 4 to 120.
+
+=========  =======================================  ==========  ========  =============
+Region     Cells                                    X           Y         DP16KD, sites
+=========  =======================================  ==========  ========  =============
+port 0     front end of port 0                      0 to 30     27 to 46  4 of 12
+port 1     front end of port 1                      0 to 30     15 to 34  4 of 12
+port 2     front end of port 2                      0 to 30     45 to 64  4 of 12
+port 3     front end of port 3                      0 to 30     57 to 76  4 of 12
+framer     framer, link gearing, lane output FIFOs  100 to 126  20 to 75  16 of 30
+host       host unit, map RAMs, lane report units   48 to 92    28 to 56  12 of 19
+FFT 0 ROM  twiddle ROMs of pair 0                   31 to 66    20 to 36  8 of 16
+FFT 1 ROM  twiddle ROMs of pair 1                   31 to 66    56 to 72  8 of 16
+=========  =======================================  ==========  ========  =============
+
+The twiddle ROMs are ``rom12`` and ``rom34`` of each pair (``rom5`` is built from
+LUTs). Regions overlap where a site can serve either (port 0 and port 2 share the 12
+sites of row 46 in columns 4 to 28, for example). The pre-place script counts the
+DP16KD, LUT and flip-flop cells and sites of each rectangle and stops when one has
+too few, but it does not add up regions that share sites.
+
+Block RAM regions
+~~~~~~~~~~~~~~~~~
+
+The output of a DP16KD without its output register arrives 5.05 ns after the clock
+on speed 7, which leaves 4.7 ns of the core period for the route to the register
+that takes it. Left alone, the placer puts that register beside its reader and the
+RAM wherever a site is free. Three of the four speed 7 and 8 runs of ``683c036`` were
+led by such a route: a lane FIFO RAM at (64,70) with its head register at (114,37),
+a report RAM at (64,82) with its read register at (68,19), and a twiddle ROM at
+(69,70) with its data register at (35,32). The lane FIFOs are therefore held in the
+framer region that reads them, the lane report units in the host region, and each FFT
+pair's twiddle ROMs by its own DSP row. With these regions and the DSP blocks below,
+speed 7 seeds 1, 2, 5 and 6 of ``35e624f`` routed and met every clock, the core clock
+with 1.135 to 1.379 ns of slack (the run record of that commit). Seeds 1 and 2 were
+led by framer logic, and seeds 5 and 6 by a stage 3 delay-line RAM of pair 0 at
+(69,22), 58 and 66 columns from its output register.
+
+The regions are not strict for block RAMs. After the static placement nextpnr leaves
+a few held cells outside (up to seven block RAMs per run of ``35e624f``, all in the
+FFT ROM and FIFO regions and within 19 tiles of them), and the annealer that follows
+moves a cell only within a few tiles. A twiddle ROM of pair 0 therefore often sits in
+row 22 left of column 31, still beside its multipliers.
+
+The FFT delay lines (the feedback rings of stages 1 to 4) cannot be held as well with
+this nextpnr. With the rings of each pair added to its ROM region (``29650b8``), the
+annealer stopped making progress after its tenth iteration on speed 7 seeds 2, 5 and
+6, and with the RAM regions redrawn so that every edge lies on DP16KD rows and columns
+(``1820a97``) it did so on seeds 1, 2, 5 and 6. The annealer draws candidate sites in
+a loop without a limit, within a window around the cell that shrinks to one tile and
+is clamped to the cell's region. A held cell left outside its region, next to an edge
+without a site of its type, matches the first case, where the FFT regions ended at
+rows 36 and 56. The second case is not explained. Note that the FFT ROM and framer
+regions end on rows without DP16KD sites too, so the same stall is possible on a seed
+that leaves one of their block RAMs above or below them.
 
 A port's front end includes its capture, deframer, symbol window and symbol buffer,
 so the buffer's block RAMs and the window logic stay by the pads. Without the regions
@@ -65,19 +112,37 @@ then times every MULT18X18D register against CLK0. A multiplier whose clock was
 moved to CLK1 is therefore timed against the block's other clock. The flow takes the
 block as nextpnr does, because nextpnr decides both the remapping and the timing.
 
-The pre-place script holds every DSP cell to the blocks of its clock.
+The pre-place script holds every DSP cell to the blocks of its clock, and within a
+clock to the blocks of its own FFT pair or lane. Each FFT pair takes the seven core
+blocks of one row, in the half of the die where its ports enter, and each lane one
+row of lane blocks, so the multipliers of two lanes never share a row segment.
 
-=========  ==========================  ======================================  =======  =====
-Region     Cells                       Blocks                                  Sites    Used
-=========  ==========================  ======================================  =======  =====
-core DSP   FFT multipliers (core)      X0 below 67 in rows 34 and 58, 14       56       40
-lane DSP   lane multipliers (lane)     every other block, 25                   100      56
-=========  ==========================  ======================================  =======  =====
+==========  ==============================  ==========================  =====  ====
+Region      Cells                           Blocks (X0, row)            Sites  Used
+==========  ==============================  ==========================  =====  ====
+FFT 0 DSP   multipliers of FFT pair 0       4 to 58 in row 34, 7        28     20
+FFT 1 DSP   multipliers of FFT pair 1       4 to 58 in row 58, 7        28     20
+lane 0 DSP  multipliers of lane 0           31 to 58 in row 10, 4       16     14
+lane 1 DSP  multipliers of lane 1           69 to 114 in row 10, 6      24     14
+lane 2 DSP  multipliers of lane 2           69 to 114 in row 34, 6      24     14
+lane 3 DSP  multipliers of lane 3           69 to 114 in row 58, 6      24     14
+==========  ==============================  ==========================  =====  ====
 
-A DSP cell whose registers select a clock other than the core or lane clock, or none,
-stops the pre-place script. ``flow/check_dsp_clocks.py`` reads every routed run and
-fails it when a block holds cells of two clocks or a DSP cell is timed against
-another clock than its own.
+The three blocks of row 10 at X0 = 4 to 22 are left unused. FFT pair 0 serves ports 0
+and 1, whose pads are in the upper half, and FFT pair 1 ports 2 and 3.
+
+Before the split the multipliers of lanes 1 to 3 and the FFT twiddles crowded into row
+58 at X82 to X95, the hottest window of the wire demand that ``flow/congestion.py``
+estimates on speed 7 seed 8 of ``c91f002``, and router1 did not converge on seeds 5
+and 6 of that commit. With the split the hottest window of speed 7 seeds 1, 5 and 6
+of ``35e624f`` holds one lane or one FFT pair, and that of seed 2 holds the logic of
+lanes 0 to 2 between the DSP rows. The 99th percentile of the demand is 134.0 to 147.1
+per tile, against 151.9 and 155.0 on seeds 1 and 2 of ``683c036``.
+
+A DSP cell whose registers select a clock other than its region's, or none, or that
+belongs to no FFT pair or lane, stops the pre-place script. ``flow/check_dsp_clocks.py``
+reads every routed run and fails it when a block holds cells of two clocks or a DSP
+cell is timed against another clock than its own.
 
 Fixed sites
 -----------
