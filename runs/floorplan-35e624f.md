@@ -123,8 +123,8 @@ to its region, and the FFT regions ended on rows 36 and 56, where no DP16KD site
 
 At `1820a97` every RAM region was redrawn with its edges on DP16KD rows and columns
 (FIFOs X100..120 Y22..70, report units X49..91 Y22..46, FFT RAMs X4..64 Y22..46 and
-Y46..70). All four seeds stopped after the tenth iteration again and were stopped
-after 15 minutes without a log line. That case is not explained, and both commits'
+Y46..70). All four seeds again made no progress after the tenth iteration and were
+ended after 15 minutes without a log line. That case is not explained, and both commits'
 regions were withdrawn: the head of the branch holds the regions of `35e624f`.
 
 ## Not checked
