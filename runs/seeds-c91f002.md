@@ -35,5 +35,5 @@ three DSP rows, and the placer draws the lanes together around them.
 
 What followed: the DSP cells were held to blocks of their own clock
 (`runs/dsp-clocks-683c036.md`), and the floorplan regions were extended to keep each
-RAM beside its register and the lanes apart (`runs/floorplan-*.md`). Speed 8 was not run
+RAM beside its register and the lanes apart (`runs/floorplan-35e624f.md`). Speed 8 was not run
 on these seeds, and the checks after `timing` were not run on seeds 7 and 8.
