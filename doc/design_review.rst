@@ -18,8 +18,10 @@ with only the requirements and the plan. Rows LR-1 to LR-12 come from a review o
 change to the tracker, interpolation and equalizer rules made for the operating-range
 statistics (specification at ``7a181b5``), made with the requirements, the Lane
 section and the statistics. That change was withdrawn and replaced by the noise floor
-below the reference (``422e201``), and the rows say what became of each finding. A
-row whose test is not yet built says so, and the README's known issues list it.
+below the reference (``422e201``), and the rows say what became of each finding. Rows
+LF-1 to LF-7 come from a review of that floor, made with the requirements, the Lane
+section, the model and the statistics. A row whose test is not yet built says so, and
+the README's known issues list it.
 
 .. list-table::
    :header-rows: 1
@@ -543,3 +545,66 @@ row whose test is not yet built says so, and the README's known issues list it.
        has an offset, which the README lists.
      - LLR statistics on ``stats_dc_offset``: the scale-high fault at index 1,024,
        listed as a miss.
+   * - LF-1
+     - serious
+     - After a burst the pilots of its phase carry it in their stores, so four symbols
+       later their residuals and the reference are high, and the floor lowers the
+       scale of the other three phases' clean words: −5.2 steps at four symbols after
+       a 20 dB burst, −2.7 at eight, −0.5 at sixteen (``stats_burst20_quiet``, ports 0
+       and 1, seed 1).
+     - Not fixed in this release. A floor formed from the neighbours' rise over their
+       own *T*, or applied only when the reference rises against the previous symbol,
+       would avoid it. Listed in the README.
+     - Not built: an LLR statistics class of the words 4 to 16 symbols after a burst.
+   * - LF-2
+     - serious
+     - The LLR statistics take the error of a settled store for every word. After a
+       burst the words of the burst's phase score −9.6 steps against it and −0.6
+       against their store's real error, so the 31 dB miss and the costs given for
+       the floor are mostly the truth's. The signed mean also counts the floor's cut of
+       over-confidence after a step as a cost.
+     - Not fixed in this release. The model knows each store and the true channel, so
+       a truth from the store's own error, and high and low errors reported apart,
+       are the next step of ``llr_stats``. Listed in the README.
+     - Not built: a unit test that plants a store error and expects the truth to
+       follow it.
+   * - LF-3
+     - minor
+     - *R* is a trimmed mean and lies 0.30 log\ :sub:`2` units below an untrimmed log
+       mean at TRIM 64, so the floor sits about 4 dB below the neighbourhood noise, not
+       3 dB, and the gap follows the TRIM register while FLOOR is a constant. Burst
+       words keep about 5 steps of over-confidence, and so do the words in the 16
+       symbols after a 10 dB rise.
+     - Not fixed. A smaller FLOOR trades burst words against the words after a burst
+       (FLOOR 512: +3.1 and −4.5 steps against +5.1 and −3.0). Tying the floor to the
+       trim bias is left open and listed.
+     - LLR statistics, burst-symbol class and ``stats_noise_step10`` settle times.
+   * - LF-4
+     - minor
+     - Indices quieter than their neighbourhood are floored: 17 indices 10 dB below
+       their surroundings lose 5.1 steps, and the last 16 indices before an excluded
+       band 10 dB quieter lose 3.6.
+     - Not fixed, listed as a limit of the floor in the README.
+     - Not built: the generator has no per-index noise profile.
+   * - LF-5
+     - minor
+     - The README did not list the LLR misses that the review rows and the statistics
+       record name, and its statistics item was out of date.
+     - The README lists the start-up and burst misses of the scale, the DC offset and
+       the floor's limits, with their figures.
+     - README, Known issues.
+   * - LF-6
+     - minor
+     - That the floor seldom sets the noise of a quiet subcarrier holds in white noise
+       (1.1 % of words, −0.017 step) but not after 20 dB bursts (11 to 22 % of words)
+       or in notches.
+     - The conditions are listed with LF-1 and LF-4 in the README.
+     - As LF-1 and LF-4.
+   * - LF-7
+     - minor
+     - Older than the floor: a release sets *T* to *R*, which inside the edge of a wide
+       noise plateau comes from a half-clean reference, so the released words are 7 to
+       14 steps too confident.
+     - Not fixed. Setting *T* to max(*R*, *T*\ :sub:`slow`) on release is the
+       proposed rule and changes the tracker, so it waits for a review of its own.
+     - Not built: a plateau scenario.
