@@ -456,8 +456,17 @@ a burst fixed the burst bias and broke the channel step (MER 16.0 dB against 24.
 The kept change is the floor *R* − FLOOR in the equalizer (`422e201`, model and RTL at
 `3420b76`): burst-symbol words go from +19.4 to +5.8 steps (seeds 1 to 5) and from
 +19.4 to +5.9 (seeds 6 to 10), the MER of `stats_burst20` rises by 0.24 dB, and every
-flag stays as it was. It costs 0.15 step of clean mean error (−1.14 to −1.27 over all
-scenarios). `llr_stats` exits with 1 on the clean mean error at every SNR and on the DC
+flag stays as it was. Against the settled-store truth it costs 0.15 step of clean mean
+error (−1.14 to −1.27 over all scenarios).
+
+The review of the floor (design review LF-1 to LF-7) found that this truth misjudges
+the words whose store has not settled or carries a burst: after a 20 dB burst the words
+of the burst's phase score −9.6 steps against it and −0.6 against their store's real
+error (seed 1, one port), so the 31 dB figure and most of the floor's cost above are
+the truth's. It also found that the floor itself lowers the other phases' words by 5.2
+steps four symbols after a 20 dB burst, because the burst's pilots raise the reference,
+and that it sits about 4 dB, not 3 dB, below the neighbourhood's noise. A truth from
+each store's own error was not built in this release. `llr_stats` exits with 1 on the clean mean error at every SNR and on the DC
 offset, and both are listed in the README.
 
 ### Report statistics
