@@ -28,6 +28,12 @@
   wire              probe_decision       = 1'b0;
   wire              probe_host_staged    = 1'b0;
 
+  // the report done measurement needs a report symbol, which the smoke case never reaches
+  wire              probe_schedule_start = 1'b0;
+  wire [15:0]       probe_desc_index     = '0;
+  wire [3:0]        probe_report_written = '0;
+  wire [13:0]       probe_report_status  = '0;
+
   // The lock bits of the ports lose their names in synthesis, so every port takes the
   // registered AND of the four from the output pin, one core cycle late.
   assign probe_locked = {4{dut.ports_locked}};
