@@ -385,3 +385,42 @@ The report done is taken as 2,890 core cycles after the lane start, as the
 specification gives it, and is not measured. A read that finds no complete report
 within 21 polls is an error, but the window between report done and the first poll
 (3,000 cycles after the lane start) is not timed.
+
+## Release run at commit d2d771b
+
+Every top-level case ran in the release run of `d2d771b` (`make tb-long`, `make tb-full`
+and `make tb-ci`, then again under `make coverage`), bit-exact with the model. The
+report done column gives the core cycles from the lane start to REPORT_STATUS and, in
+brackets, the number of reports measured; the specification allows 2,890 to 2,893.
+
+| Case | Simulated | Wall | Result | Report done (reports) |
+|---|---|---|---|---|
+| tb_ci | 886 µs | 10.7 s | pass | 2891 (1) |
+| tb_report_dense | 1,615 µs | 14.9 s | pass | 2891 (1) |
+| tb_dr2 | 714 µs | 8.5 s | pass | none expected |
+| tb_dr3 | 526 µs | 6.2 s | pass | none expected |
+| tb_dr4 | 527 µs | 5.6 s | pass | none expected |
+| tb_dr6 | 3,135 µs | 37.7 s | pass | 2891 (4) |
+| tb_dr7 | 705 µs | 10.1 s | pass | none expected |
+| tb_dr8 | 1,785 µs | 19.7 s | pass | 2891 (2) |
+| tb_dr11 | 1,605 µs | 22.8 s | pass | 2891 (2) |
+| tb_dr11_late | 1,605 µs | 26.4 s | pass | 2893 (2) |
+| tb_dr12 | 707 µs | 6.9 s | pass | none expected |
+| tb_dr18 | 924 µs | 10.2 s | pass | none expected |
+| tb_reset_pin | 742 µs | 8.0 s | pass | none expected |
+| tb_reset_pll | 742 µs | 7.9 s | pass | none expected |
+| tb_framing_loss | 1,246 µs | 16.2 s | pass | 2891 (1) |
+| tb_host_errors | 525 µs | 6.3 s | pass | none expected |
+| tb_report_periods | 2,505 µs | 25.5 s | pass | 2891 (3) |
+| tb_report_outage | 1,785 µs | 16.9 s | pass | 2891 (2) |
+| tb_report_min | 1,787 µs | 17.0 s | pass | 2891 (2) |
+| tb_report_port_reset | 1,245 µs | 15.4 s | pass | 2891 (1) |
+| tb_report_core_reset | 2,451 µs | 26.7 s | pass | 2891 (1) |
+| tb_report_phase | 885 µs | 10.6 s | pass | 2890 (1) |
+| dc_offset | 1,065 µs | 11.7 s | pass | 2891 (1) |
+| tb_wide_burst | 2,145 µs | 29.6 s | pass | 2891 (2) |
+| tb_full | 4,875 µs | 60.9 s | pass | 2891 (6) |
+
+Strobe to header was 8,713 core cycles in every case. `tb_report_phase` reaches the
+2,890 position by placing the first strobe two core cycles late, and the late variant
+of `tb_dr11` reaches 2,893.
