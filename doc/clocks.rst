@@ -150,46 +150,59 @@ Routed bounds
 ~~~~~~~~~~~~~
 
 The table gives, for every pair of domains, the longest routed path that nextpnr
-reports between them, clock to output and setup included, on the eight closing runs of
-commit ``111d2a8`` (speed grades 8 and 7, seeds 1 to 4, all read). Columns name the
-speed grade and seed. The capture rows give the worst of the four ports. Because the
-figure is the longest path of the pair, it bounds every crossing of that pair, not
-only the path it names. The figures come from ``flow/check_crossings.py``, except the
-lane to edge clock row, which nextpnr reports as a path to an asynchronous endpoint
-(``Max delay`` line of its log) and which the check therefore does not see.
+reports between them, clock to output and setup included, on the closing runs of
+commit ``d2d771b``, speed grade 8 with seeds 1 to 4 and speed grade 7 with seeds 1
+to 8. Columns name the speed grade and seed. The capture rows give the worst of the
+four ports. Because the figure is the longest path of the pair, it bounds every
+crossing of that pair, not only the path it names. The figures come from
+``flow/check_crossings.py``, except the lane to edge clock row, which nextpnr reports
+as a path to an asynchronous endpoint and which the check therefore does not see.
+That row is read from the ``critical_paths`` of the run's report.
 
-=========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
-From       To         Longest path on 8/1              8/1    8/2    8/3    8/4    7/1    7/2    7/3    7/4    Bound
-=========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
-capture    core       FIFO write pointer, port 1       1.429  1.503  1.570  1.483  1.877  1.564  1.617  1.888  9.766
-core       capture    DELAYF move, port 2              2.162  2.130  2.228  2.138  2.261  2.165  2.174  2.262  4.883
-core       lane       symbol descriptor                4.060  6.906  4.249  5.035  5.833  7.848  4.847  5.661  13.021
-lane       core       device reset                     5.188  7.012  5.540  5.914  5.816  8.575  6.696  6.305  9.766
-sck        core       held host word to map write      4.386  4.242  4.530  4.237  5.335  5.310  4.957  5.473  9.766
-                      data
-core       sck        read data held for the SCK side  1.550  1.673  1.383  1.543  1.621  1.844  1.875  1.808  20.000
-lane       sck        device reset                     5.425  5.020  5.198  4.188  5.815  4.386  6.550  5.846  20.000
-lane       eclk       ECLKSYNCB STOP, bank 3           3.95   2.51   2.59   1.80   4.30   4.07   3.48   1.75   104.2
-=========  =========  ===============================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+From     To       Longest path on 8/1       8/1    8/2    8/3    8/4    7/1    7/2    7/3    7/4    7/5    7/6    7/7    7/8    Bound
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+capture  core     FIFO write pointer,       1.374  1.381  1.202  1.465  1.901  1.589  1.575  1.610  1.683  1.597  1.387  1.827  9.766
+                  port 0
+core     capture  DELAYF move, port 0       2.073  2.060  2.064  2.060  2.273  2.185  2.556  2.547  2.253  2.566  2.577  2.463  4.883
+core     lane     symbol descriptor into    2.797  3.050  3.022  3.052  2.844  3.064  4.301  2.998  3.299  4.307  3.606  3.178  13.021
+                  the report start toggle
+lane     core     device reset              3.981  5.122  4.888  4.787  5.315  5.635  5.368  5.418  5.350  5.584  5.382  5.282  9.766
+sck      core     held read address into    4.560  4.459  4.762  4.477  5.122  5.159  5.408  4.958  5.068  5.134  4.989  5.184  9.766
+                  a map RAM's address
+                  register
+core     sck      read data held for the    1.468  1.652  1.627  1.546  1.783  1.719  1.865  1.685  1.685  1.735  1.872  1.729  20.000
+                  SCK side
+lane     sck      device reset              4.180  4.431  4.444  4.308  4.831  5.224  4.906  5.362  5.117  4.872  4.857  4.835  20.000
+lane     eclk     ECLKSYNCB STOP, bank 2    1.432  1.986  1.579  1.756  2.045  2.063  1.509  2.048  1.814  1.890  1.831  1.797  104.2
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
-All figures are in ns. Every run meets every clock and every bound, and the check
-passed on all eight. The bound of the lane to edge clock row is the eight lane cycles
-between the release of the gearing reset and the fall of STOP. On 8/2 that row is the
-CLKDIVF reset. The SCK side has paths to both edges of SCK, and the table gives the
-longer. The held read address into a map RAM's address register leads the SCK to core
-pair on 8/4, 7/2 and 7/3.
+All figures are in ns. Every run met every clock and every bound, and the crossing
+check passed on each. The bound of the lane to edge clock row is the eight lane
+cycles between the release of the gearing reset and the fall of STOP. On 8/2, 7/6
+and 7/7 that row is the CLKDIVF reset, and on the other runs the STOP of bank 2 or 3.
+The held host word into a map RAM's write data register leads the SCK to core pair on
+8/2, 8/3, 8/4, 7/1, 7/2, 7/3 and 7/5. nextpnr reports no path into the falling edge of
+SCK on any run, because it times the I/O registers that SCK clocks through their
+inverter against the rising edge (interface manual, Host port, Timing).
 
-The core to lane row on every run but 8/1, and the lane to core row on every run but
-8/1 and 7/3, are led by multiplier paths within one domain, because at ``111d2a8``
-the placer put lane and FFT multipliers in one DSP block on every run (1 to 13 such
-blocks per run). nextpnr gives the cells of a block one set of CLK0 to CLK3, moves the
-registers of the second clock's cells to CLK1, and times every MULT18X18D against
-CLK0, which carries the first clock. Such a path is missing from its own clock's
-Fmax, and its hold is not checked. The placement now keeps the FFT and lane
+Every multiplier is timed in its own clock. The placement keeps the FFT and lane
 multipliers in separate DSP blocks (floorplan, DSP blocks), and
-``flow/check_dsp_clocks.py`` fails a run in which a block holds two clocks or a DSP
-cell is timed against another clock than its own. The figures of the table were
-taken before that change.
+``flow/check_dsp_clocks.py`` fails a run in which a block holds cells of two clocks
+or a DSP cell is timed against another clock than its own. No pair is therefore led
+by a path within one domain, and every row of the table is a genuine crossing on
+every run. The core to lane row is the symbol descriptor into the report registers
+of the lanes, and the lane to core row the device reset.
+
+=====================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Run                    8/1  8/2  8/3  8/4  7/1  7/2  7/3  7/4  7/5  7/6  7/7  7/8
+=====================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+DSP blocks in use      33   33   34   34   33   33   34   34   32   34   31   34
+dsp-clocks errors      0    0    0    0    0    0    0    0    0    0    0    0
+=====================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Each run places the 96 DSP cells of the design, and each block in use holds the
+cells of one clock only.
 
 The crossings through dual-clock block RAM (reorder buffer bins and map entries,
 core to lane, and the report words, lane to core) have no fabric path between the
