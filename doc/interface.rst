@@ -91,15 +91,15 @@ SCK frequency                       ≤ 50 MHz    requirement, and the read resp
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
 SCK low time, read data taken on    ≥ 10 ns     derived below
 the rising edge
-IO and CS_N setup before SCK rise   ≥ 3.1 ns    derived below
-IO hold after SCK rise              ≥ 0.4 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 3.1 ns setup
+IO and CS_N setup before SCK rise   ≥ 4.5 ns    derived below
+IO hold after SCK rise              ≥ 0.3 ns    derived below
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 4.5 ns setup
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
 IO valid after SCK fall             ≤ 7.0 ns    derived below, read data
 IO held after SCK fall              ≥ 4.0 ns    derived below, read data
-IO released after CS_N rise         ≤ 5.0 ns    derived below, partly assumed
+IO released after CS_N rise         ≤ 5.2 ns    derived below, partly assumed
 ==================================  ==========  ===========================================
 
 A host that takes read data on the rising edge of SCK, as mode 0 does, needs an SCK
@@ -116,8 +116,11 @@ edge. nextpnr times every IOLOGIC input against the rising edge, so that half-cy
 path is held to the SCK high time by ``flow/interface_timing.py`` instead. CS_N
 drives the set input of the registers directly from its pad.
 
-The budget uses the routed figures of ``flow/interface_timing.py`` on the place and
-route of commit ``f4818cb``, speed 7 seed 1 and speed 8 seed 2 (named 7/1 and 8/2).
+The budget uses the routed figures of ``flow/interface_timing.py`` on the closing
+place and route of commit ``d2d771b``, speed grade 8 with seeds 1 to 4 and speed
+grade 7 with seeds 1 to 8 (7/2 names speed 7 seed 2), and each routed row gives the
+worst of these twelve runs. The longest input path is nextpnr's worst path from any
+pin to an SCK flip-flop, which also covers the logic behind the first load.
 nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
 so those are assumed, as no public ECP5 figure for them was found. It gives every
 IOLOGIC register a fixed clock to output of 0.5 ns and does not time the path from
@@ -143,22 +146,22 @@ the register to the pad, so that figure is marked assumed as well.
      - 0.5 ns
      - assumed, nextpnr's fixed IOLOGIC figure
    * - input pin to SCK flip-flop
-     - 2.624 to 4.058 ns
-     - routed, 8/2 from IO at the first load and 7/1 from CS_N, one route from the
-       top edge to the host logic in mid-die
+     - 2.704 to 5.414 ns
+     - routed, 8/3 from IO at the first load and 7/2 from IO[2] through the read
+       address logic, one route from the top edge to the host logic in mid-die
    * - SCK flip-flop to I/O register
-     - ≤ 3.971 ns
-     - routed, 7/1, the enable, against the 8 ns SCK high time less 0.6 ns for the
+     - ≤ 4.977 ns
+     - routed, 7/4, the enable, against the 8 ns SCK high time less 0.6 ns for the
        flip-flop clock to output and the register setup
    * - CS_N pin to I/O register set
-     - ≤ 0.965 ns
-     - routed, 8/2
+     - ≤ 1.138 ns
+     - routed, 8/3
    * - IO and CS_N setup at the pins
-     - 3.1 ns
-     - derived, 1.0 + 4.058 − 2.0, rounded up
+     - 4.5 ns
+     - derived, 1.0 + 5.414 − 2.0, rounded up
    * - IO hold at the pins
-     - 0.4 ns
-     - derived, 4.0 − 1.0 − 2.624, rounded up
+     - 0.3 ns
+     - derived, 4.0 − 1.0 − 2.704, rounded up
    * - IO valid after SCK fall
      - 7.0 ns
      - derived, 4.0 + 0.5 + 2.5, for every nibble, because the enable is raised a
@@ -179,15 +182,15 @@ the register to the pad, so that figure is marked assumed as well.
      - 10.0 ns setup, 3.0 ns hold margin
      - derived, 20 − 10.0 and 4.0 − 1.0, at 50 MHz
    * - IO released after CS_N rise
-     - 5.0 ns
-     - derived, 1.0 + 0.965 + 0.5 + 2.5, rounded up
+     - 5.2 ns
+     - derived, 1.0 + 1.138 + 0.5 + 2.5, rounded up
 
 The 7.0 ns of read data is made of assumed figures only. The SCK clock tree (4.0 ns)
 and the output buffer (2.5 ns) are the largest, so a measured clock tree or buffer
 delay above them moves the 10 ns low time, and with it the highest frequency for
 rising-edge sampling.
 
-The SCK side reaches 143.3 MHz or more on both runs (7/1), so its internal paths
+The SCK side reaches 141.6 MHz or more on every run (7/4), so its internal paths
 limit nothing. The 50 MHz limit comes from the read response time given under
 `Reads`_. The device reset ends with the gearing start of the clock and reset plan,
 at most 35 lane cycles (456 ns) after reset_n rises, or after the PLL locks again.
