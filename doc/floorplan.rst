@@ -65,10 +65,12 @@ led by framer logic, and seeds 5 and 6 by a stage 3 delay-line RAM of pair 0 at
 (69,22), 58 and 66 columns from its output register.
 
 The regions are not strict for block RAMs. After the static placement nextpnr leaves
-a few held cells outside (up to seven block RAMs per run of ``35e624f``, all in the
-FFT ROM and FIFO regions and within 19 tiles of them), and the annealer that follows
-moves a cell only within a few tiles. A twiddle ROM of pair 0 therefore often sits in
-row 22 left of column 31, still beside its multipliers.
+a few held cells outside, and the annealer that follows moves a cell only within a few
+tiles. On the closing runs of ``d2d771b`` that is 3 to 10 block RAMs per run, within 18
+tiles of their regions. They are twiddle ROMs on every run, lane FIFOs on every run
+but 8/1, and two host map RAMs on 8/2. A twiddle ROM of pair 0 therefore often sits in row 22 left of
+column 31, still beside its multipliers, and on every run the middle 80 % of at least
+one ROM's cells reaches left of column 31.
 
 The FFT delay lines (the feedback rings of stages 1 to 4) cannot be held as well with
 this nextpnr. With the rings of each pair added to its ROM region (``29650b8``), the
@@ -87,12 +89,15 @@ so the buffer's block RAMs and the window logic stay by the pads. Without the re
 the placer put port 3's deframer logic in mid-die on speed 7 seed 4 of ``bf8ee2e``,
 and router1 did not converge on seeds 1 and 3 of that grade. With them both seeds met
 every clock with more than 1.6 ns of slack (the run record of that commit), and every
-run of ``111d2a8``, both grades and seeds 1 to 4, met every clock with at least
-1.29 ns of slack.
+closing run of ``d2d771b``, speed grade 8 with seeds 1 to 4 and speed grade 7 with
+seeds 1 to 8, met every clock with at least 1.002 ns of slack (7/4).
 
-The middle 80 % of every held unit lies inside its region on every run of
-``111d2a8``. nextpnr still lets a few cells out, 7 to 69 per run and most of them
-flip-flops, at most 15 tiles from the region's edge.
+The middle 80 % of every port front end, the framer and the host lies inside its
+region on every run of ``d2d771b``. nextpnr still lets 12 to 33 of their cells out per
+run, flip-flops and LUTs, within 14 tiles of the region's edge except one. That is a
+LUT of the host's QSPI logic, placed 25 tiles above the host region on 7/5 and 17
+tiles above it on 7/7, towards the host pads. Of the lane FIFOs and report units, 1 to
+7 cells per run lie outside the framer and host regions, within 9 tiles.
 
 DSP blocks
 ----------
@@ -169,35 +174,36 @@ Unit placement
 
 The table gives the cells of each unit, their centre and the span of the middle 80 %
 of them in tiles (X from the left edge, Y from the top, 127 × 96 tiles), as placed on
-speed 8 seed 1 and speed 7 seed 1 of commit ``111d2a8``, both of which met every
-clock. Left out are the 64 cells of the link gearing and clocks and 5,767 cells that
-carry no unit name, of which 5,604 are carry-chain halves that nextpnr renames when it
-packs them.
+speed 8 seed 1 and speed 7 seed 1 of commit ``d2d771b``, both of which met every
+clock. Left out are the 64 cells of the link gearing and clocks and 5,791 cells that
+carry no unit name, of which 5,636 are carry-chain halves that nextpnr renames when it
+packs them (8/1).
 
 ============  ======  ========  ==========  ==========  ========  ==========  ==========
 \                      Speed 8 seed 1                    Speed 7 seed 1
 ------------  ------  --------------------------------  --------------------------------
 Unit          Cells   Centre    X span      Y span      Centre    X span      Y span
 ============  ======  ========  ==========  ==========  ========  ==========  ==========
-port 0        2,527   15, 38    4 to 28     35 to 43    15, 38    4 to 28     35 to 43
-port 1        2,532   9, 25     3 to 16     19 to 32    9, 25     3 to 16     19 to 32
-port 2        2,531   12, 52    3 to 27     48 to 59    13, 52    3 to 28     48 to 57
-port 3        2,539   10, 67    3 to 19     61 to 74    11, 67    3 to 22     61 to 74
-FFT pair 0    8,916   34, 65    16 to 59    44 to 80    34, 66    14 to 64    47 to 81
-FFT pair 1    8,884   24, 71    6 to 38     39 to 91    25, 70    6 to 39     39 to 91
-lanes         75,468  78, 44    38 to 117   8 to 85     78, 44    38 to 117   8 to 85
-scheduler     377     57, 44    39 to 98    37 to 54    56, 45    35 to 97    36 to 55
-framer        1,565   104, 31   101 to 109  25 to 41    103, 31   100 to 108  24 to 42
-host          3,958   56, 41    49 to 67    32 to 51    56, 41    49 to 66    32 to 52
+port 0        2,529   16, 40    7 to 25     37 to 45    17, 40    7 to 26     37 to 45
+port 1        2,527   16, 26    8 to 23     21 to 32    16, 26    8 to 24     21 to 32
+port 2        2,536   9, 54     3 to 16     49 to 62    9, 54     3 to 17     49 to 61
+port 3        2,526   12, 70    3 to 24     66 to 75    12, 70    3 to 24     65 to 75
+FFT pair 0    9,047   22, 20    4 to 59     7 to 35     22, 20    4 to 57     7 to 35
+FFT pair 1    8,886   26, 76    7 to 47     59 to 90    25, 76    7 to 46     59 to 90
+lanes         75,992  79, 45    39 to 117   8 to 86     79, 45    39 to 117   8 to 86
+scheduler     431     69, 58    53 to 103   50 to 63    71, 57    56 to 102   50 to 62
+framer        1,561   109, 66   102 to 118  53 to 74    108, 66   101 to 116  52 to 74
+host          3,787   65, 50    50 to 80    45 to 55    66, 50    50 to 80    45 to 55
 ============  ======  ========  ==========  ==========  ========  ==========  ==========
 
 Both grades place the design almost alike on the same seed. Each port stays within
-28 columns of its pins, with its symbol buffers, and the two FFT pairs lie between
-the ports and the lanes in the left half of the die. The lanes fill the rest of the
-die between the FFT pairs and the framer. The host keeps to the left part of its
-region and the framer to the left part of its own. Against ``741fdd7`` the host spans
-columns 49 to 67 instead of 36 to 94, the framer 101 to 109 instead of 103 to 122,
-and port 1 moves from rows 3 to 23 to rows 19 to 32, where its region holds it.
+26 columns of its pins, with its symbol buffers. The two FFT pairs lie in the left
+half of the die by their DSP rows, pair 0 in rows 7 to 35 and pair 1 in rows 59 to 90.
+The lanes fill the rest of the die between the FFT pairs and the framer. The host
+keeps to the lower part of its region (rows 45 to 55) and the framer to the lower part
+of its own (rows 52 to 74). Against ``111d2a8`` the FFT pairs moved to the DSP rows of
+their regions (pair 0 from rows 44 to 80), and the host and framer moved down within
+their regions.
 
 Registered boundaries
 ---------------------
@@ -226,8 +232,8 @@ where one flop of port 1's slot shift register was placed 44 tiles from its pads
 the capture clock failed. A region that held each port's capture unit in columns 2 to
 18 by its pins was tried through a pre-place script on commit ``1119b3d``, and the
 placer's strict legalisation had not finished after 45 minutes. The regions now in use
-are wider (Regions), and the placer finished in 394 to 788 s on every run of
-``111d2a8``.
+are wider (Regions), and the annealing placement took 488 to 929 s on every closing
+run of ``d2d771b``.
 
 The same legalisation fails outright on some seeds (seed 2 of ``1119b3d`` on both
 grades), because 78 % of the flip-flops must be packed with compatible clocks,
