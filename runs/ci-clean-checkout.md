@@ -53,3 +53,14 @@ tb_report_dense: bit 0 of FOUND flipped in every report of the model, 1 report r
 5 faults, 5 failed their check, 3 checks, 67 s
 ci: every check passed
 ```
+
+## Run at commit efc1dd1
+
+`.ci/run` ran in a fresh clone of `efc1dd1` (release 1.2) with an empty HOME
+(`env -i HOME=<empty folder> PATH=$PATH CI=true bash .ci/run`), while the release's
+gate-level run and one place and route ran beside it. It passed in 565 s (9 min 25 s):
+model tests 113 passed with one strict expected failure (the LLR bias limit), the lane
+testbench with its planted model without the noise floor, the host testbench with the
+I/O-cell enable check, `tb_ci` and `tb_report_dense` with their planted mismatches and
+report-done bounds, and the flow cases with the DSP clock, host I/O register and region
+cases.
