@@ -60,13 +60,13 @@ The full-size work runs outside CI from a clean checkout:
 | Command | Work |
 |---|---|
 | `make release` | everything below |
-| `make pnr-grid` | place and route at speed 8 and 7 on seeds 1 to 4, with timing, crossing, interface and placement reports |
+| `make pnr-grid` | place and route at speed 8 on seeds 1 to 4 and speed 7 on seeds 1 to 8, with timing, DSP clock, crossing, interface and placement reports and the bitstream |
 | `make tb-long` | every top-level review case |
 | `make tb-full` | the full-length top-level case: 100 symbols, 1,900 active subcarriers on every port, link figures |
 | `make coverage` | line coverage of `rtl/` by the top-level cases, against 90 % |
 | `make gate` | top-level smoke test on the synthesized netlist |
 | `make tb-x` | four-state run in Icarus after reset |
-| `make stats` | ingress statistics on the model (seeds 1 to 5) |
+| `make stats` | report, LLR scale and ingress statistics on the model (seeds 1 to 5) |
 | `make model-tests-all` | all model tests, the slow ones included |
 
 `build/` holds every output and is never committed. Each stage reruns when the
@@ -79,120 +79,130 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 ## Status
 
-Release 1.1 is commit `111d2a8`. Every figure below comes from its release run
-(`runs/release-1.1.md`), made from a clean clone of that commit, unless a row names
-another commit. The commits after it changed documents, run records, the order of the
-steps of `make stats`, and the placement of the multipliers with a check of their DSP
-blocks, which the release's stored runs fail (known issue 4). Release 1.0 was
-`741fdd7` (`runs/release-1.0.md`).
+Release 1.2 is commit `efc1dd1`. Every figure below comes from its release run
+(`runs/release-1.2.md`), made from a clean clone of `d2d771b`, whose design, flow and
+testbenches are those of `efc1dd1` but for four gate-level probes, unless a row names
+another commit. The commits after `efc1dd1` changed documents and run records only.
+Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
 
-| Area | State at `111d2a8` | Source |
+| Area | State at `efc1dd1` | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33 and IR-1 to IR-7, hand-off documents at the closing runs | `doc/` |
-| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report | `model/`, `tests/model` |
-| Ingress statistics, seven scenarios, seeds 1 to 5 | false flags 0.421 % (0.675 % on the map with runs of unused tones) and MER loss 0.015 dB met, flag latency (26 of 13,063 late) and release (3 of 7,401 late) missed; seeds 6 to 10 at `c17b582`: 0.431 %, 26 of 12,959 and 4 of 7,391 | `runs/model-statistics.md` |
-| Ingress report statistics | 0.095 false ranges per port and report at the default REPORT_MIN of 6, 239 of 255 carriers in the second report after their onset | `runs/model-statistics.md`, `runs/release-1.1.md` |
-| Ingress report growth of the detector, tracker and host unit over `3e1142d` | 1,253 flip-flops (7.8 %), 964 LUT positions (4.2 %) and 4 block RAM (7.7 %) at `7e3de7b`, whose report RTL is the release's | `rtl/lane/README.md`, `runs/report-7e3de7b.md` |
-| Top-level cases, four ports at full size | all 14 review cases, the late variant, the six report cases and the DC offset case bit-exact, every report read by the interface manual's read procedure, strobe-to-header 8,713 core cycles | `runs/release-1.1.md`, `runs/tb-cases.md` |
-| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048 | `runs/release-1.1.md`, `runs/tb-full-length.md` |
-| Line coverage of `rtl/` by the top-level cases | 97.6 % (bar 90 %), the report coder 100 % | `runs/release-1.1.md` |
-| Four-state run after reset, gate-level smoke test | pass | `runs/release-1.1.md` |
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33, IR-1 to IR-7, LR-1 to LR-12 and LF-1 to LF-7, hand-off documents at the closing runs of `d2d771b` | `doc/` |
+| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report and the noise floor below the reference | `model/`, `tests/model` |
+| Ingress statistics, nineteen scenarios (SNR 20 to 40 dB, profiles 6 to 12, ingress up to eight subcarriers wide, bursts, noise steps, a channel step), seeds 1 to 5 and 6 to 10 | MER loss met everywhere (0.013 and 0.014 dB), false flags met on every scenario but the channel step (0.408 % and 0.415 % without it, 1.182 % and 1.207 % on it), flag latency (66 of 36,537 and 70 of 36,712 late) and release (25 of 13,122 and 18 of 13,107 late) missed, at `211b1b8` | `runs/model-statistics.md` |
+| LLR scale against the word's SNR | settled within 0.12 to 0.38 step on the plain scenarios from symbol 96, but −0.55 to −0.84 over whole runs and −2.6 on bursts (missed), burst-symbol words 5.8 steps too confident, at `1081e2e` | `runs/model-statistics.md` |
+| Ingress report statistics | 0.179 false ranges per port and report at REPORT_MIN 6 over nineteen scenarios (1.739 on the channel step, at most 0.178 elsewhere), 554 of 575 carriers in the second report | `runs/model-statistics.md` |
+| Top-level cases, four ports at full size | all 20 review and report cases, the late lane-start variant, `dc_offset` and `tb_wide_burst` bit-exact, every report read by the read procedure, report done 2,890 to 2,893 core cycles after the lane start as specified, strobe-to-header 8,713 core cycles | `runs/release-1.2.md`, `runs/tb-cases.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048 | `runs/release-1.2.md` |
+| Line coverage of `rtl/` by the top-level cases | 97.6 % (2,051 of 2,102 lines, bar 90 %) | `runs/release-1.2.md` |
+| Four-state run after reset, gate-level smoke test | pass; the gate-level run at `efc1dd1`, after its four new probes were tied off | `runs/release-1.2.md` |
 | Planted faults | 5 of 5 active rows caught | `flow/faults/table.tsv` |
-| Units out of context, speed 7 | every unit above its bar, lanes 117.8 MHz lane and 143.7 MHz core | `runs/ooc-units.md` |
-| Device | 61,953 TRELLIS_COMB (74 %), 52,531 TRELLIS_FF (62 %), 176 DP16KD, 96 MULT18X18D | `runs/release-1.1.md` |
-| Place and route, speed 8 | every clock met, hold included, on all four seeds (core 136.4 to 145.2 MHz) | `runs/release-1.1.md` |
-| Place and route, speed 7 | every clock met, hold included, on all four seeds (core 118.0 to 125.8 MHz, lane 103.7 to 112.9 MHz) | `runs/release-1.1.md` |
-| Routers | router1 with placement regions routes every seed; router2 routes the seeds router1 stopped on at `741fdd7` but misses the core clock on every run | `runs/router-741fdd7.md`, `runs/pnr-bf8ee2e.md` |
-| Clock crossings | listed, synchronized, and bounded in the routed delays of all eight runs | `doc/clocks.rst`, `runs/interfaces-111d2a8.md` |
-| Interface timing budgets | written for every external interface, routed figures of eight runs, assumed figures marked | `doc/pins.rst`, `doc/interface.rst` |
-| Bitstream | packs on every run | `runs/release-1.1.md` |
-| CI from a clean checkout | passes in 9 min 35 s at `dd1d5ea`, whose RTL, testbenches and cases are those of the release | `runs/ci-clean-checkout.md` |
+| Units out of context, speed 7 | every unit above its bar; lanes 109.2 to 116.7 MHz lane and 147.9 to 162.2 MHz core on seeds 1 to 3 at `3420b76` | `rtl/lane/README.md`, `runs/ooc-units.md` |
+| Device | 62,151 TRELLIS_COMB (74 %), 52,878 TRELLIS_FF (63 %), 176 DP16KD, 96 MULT18X18D, 33 IOLOGIC | `runs/release-1.2.md` |
+| Place and route, speed 8, seeds 1 to 4 | every clock met, hold included, on all four seeds (core 133.5 to 143.3 MHz, lane 113.6 to 127.2 MHz) | `runs/release-1.2.md` |
+| Place and route, speed 7, seeds 1 to 8 | every clock met, hold included, on all eight seeds (core 114.1 to 124.0 MHz, lane 93.5 to 110.4 MHz, worst slack 1.002 ns); seed 3 took 31 minutes to route | `runs/release-1.2.md` |
+| DSP blocks | one clock per block on all twelve runs, checked by `flow/check_dsp_clocks.py`; every multiplier timed in its own clock | `runs/dsp-clocks-683c036.md`, `runs/release-1.2.md` |
+| Clock crossings | listed, synchronized, and bounded in the routed delays of the closing runs | `doc/clocks.rst`, `runs/interfaces-d2d771b.md` |
+| Interface timing budgets | every external interface, routed figures of the closing runs, assumed figures marked; host read data valid 7.0 ns after the SCK fall from I/O-cell registers, setup 4.5 ns | `doc/pins.rst`, `doc/interface.rst`, `runs/host-io-f4818cb.md` |
+| Bitstream | packs on all twelve runs | `runs/release-1.2.md` |
+| CI from a clean checkout | passes in 9 min 25 s at `efc1dd1` with an empty HOME, with a gate-level run and one place and route beside it | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 
-1. **Flag latency target not met.** In the model statistics 26 of 13,063 onsets are
-   flagged later than four symbols (seeds 1 to 5, seven scenarios, commit `c17b582`),
-   and 26 of 12,959 on seeds 6 to 10, on which nothing was tuned. Five attempts were
-   made: the first register defaults (1,335 late of 8,504), tuned registers (4,077),
-   the present reference with the hot spread (42), tracks that follow a hot cluster
-   from symbol to symbol (2 of 8,504, but 1.34 % false flags on a map with runs of
-   unused tones), and the kept rule, in which only a track renewed by a second hot
-   measurement leads below A_ON. The false-flag target takes precedence, so the kept
-   rule gives back some latency. Most late onsets lie at the edge of a carrier's life
-   or spectrum: the last symbols of a 20 dB carrier drifting +0.5 subcarrier per symbol,
-   and subcarriers 6 to 9 indices from a 40 dB narrowband carrier at 15 to 18.5 dB
-   (Ingress statistics of the lane model, Tracks renewed by a second hot measurement).
-   A decision-directed measurement on data tones, which could find a weak carrier
-   between pilot visits, was ruled out, because a 15 dB carrier raises the decision
-   error of a 1024-QAM tone at 30 dB SNR by only 3.4 dB. The lane RTL is bit-exact
-   with this model in the lane testbench.
-2. **Release target missed by a few events.** 3 of 7,401 ingress ends are released
-   late (seeds 1 to 5, `c17b582`, worst 31 symbols), and 4 of 7,391 on seeds 6 to 10.
-   Each is a store that took the leakage of a 40 dB carrier at rest, as in the first
-   analysis at `148ecc4`: the subcarriers two to five indices from the carrier took
-   its leakage into their channel stores while it stayed below the onset threshold
-   (about 8 dB above the noise), so after the carrier ended the own and the
-   interpolated residual both stayed high until the stores recovered at a quarter per
-   pilot visit. Gating the store update with the shown flag (flag or hot
-   spread) was tried in the model and changed nothing, because that leakage is below
-   the hot threshold too (`runs/model-statistics.md`). Against the last impaired
-   symbol instead of the end of the ingress, 50 of 7,477 are late at `c17b582`, all
-   but one on subcarriers that still carry ingress.
-3. **Router1 depends on the placement regions.** Without regions router1 stopped
-   converging on speed 7 seeds 1 and 3 of `bf8ee2e` (about 178,000 and 220,000 arcs
-   left and no progress), as it did on two seeds of `741fdd7`. With the regions of
-   `flow/regions.py` all eight runs of the release routed in 7 to 13 minutes. The
-   congestion sits in the lanes' second trimmed-mean pass (router2's congestion map,
-   `runs/router-741fdd7.md`), and how much margin the regions leave against it is
-   known only from these eight runs.
-4. **One clock per DSP block costs core margin.** nextpnr gives the six DSP sites of
-   a block one set of clock lines and times every MULT18X18D against CLK0, so where
-   lane and FFT multipliers share a block the cells of the second clock are timed
-   against the first, are missing from their own clock's figure and get no hold
-   check. The eight release runs hold 1 to 13 such blocks each, with 1 to 24
-   multipliers timed against the other clock. From `683c036` the pre-place script
-   keeps the two clocks in separate blocks, `flow/check_dsp_clocks.py` fails any run
-   that mixes them, and the crossing check is back to one destination period. On
-   speed 7 and 8 seeds 1 and 2 no block mixes clocks, but the core clock is 8.8 to
-   19.5 MHz below the release's same seeds, and speed 7 seed 1 meets it by 0.090 ns,
-   on a lane FIFO RAM placed 50 columns from its register
-   (`runs/dsp-clocks-683c036.md`). Seeds 3 and 4 were not run with the change.
-5. **LUT positions above the aim.** The device holds 61,953 TRELLIS_COMB, 74 % of the
-   LUT positions against the aim of 70 %, and 62 % of its flip-flops, under the aim of
-   65 % (`111d2a8`). The lanes were rebuilt to 37,760 flip-flops and 36,604 LUT
+1. **Flag latency target not met.** In the model statistics 66 of 36,537 onsets are
+   flagged later than four symbols over every scenario but the channel step (seeds 1
+   to 5, commit `211b1b8`), and 70 of 36,712 on seeds 6 to 10; on the seven earlier
+   scenarios 26 of 13,063 and 26 of 12,959 as at release 1.1. Five attempts were made
+   before (the first register defaults, tuned registers, the present reference with
+   the hot spread, tracks that follow a hot cluster, and the kept rule, in which only a
+   track renewed by a second hot measurement leads below A_ON), and the false-flag
+   target takes precedence. Most late onsets lie at the edge of a carrier's life or
+   spectrum: a drifting carrier's last symbols, subcarriers 6 to 9 indices from a strong
+   narrowband carrier, and on wide ingress the skirts whose INR reaches 15 dB for one
+   symbol between pilot visits (`runs/model-statistics.md`).
+2. **Release target missed, most on wide ingress.** 25 of 13,122 ends are released late
+   on seeds 1 to 5 (`211b1b8`, worst 41 symbols) and 18 of 13,107 on seeds 6 to 10, 22 and
+   9 of them on ingress four and eight subcarriers wide. The edge stores of a wide band
+   take it in below A_ON, and a flagged pilot interpolated from them is now and then
+   released under the ingress and reloaded with it, which keeps it flagged after the band
+   ends. Five rules were tried (`runs/release-rules-0e88ad2.md`). Dropping the reload
+   meets the target on every scenario but raises the false flags after a channel
+   change from 1.2 % to 1.8 %, and the others halve the misses at a cost in late onsets,
+   so the present rule stays.
+3. **A common channel change misses the false-flag target.** After a 10° phase step of
+   the whole channel, 1.182 % of the clean subcarrier-symbols are flagged (1.207 % on
+   seeds 6 to 10) and 119 of 1,459 onsets are late, because every store is off by the
+   change and the smoothing at a quarter per visit takes four to eight visits to follow
+   (`stats_channel_step`, `runs/model-statistics.md`).
+4. **LLR scale low after an empty state and after bursts.** The scale is judged against
+   the SNR of the equalized word. Its clean mean error exceeds half a step at every SNR
+   over the 160-symbol runs (−0.55 to −0.84 steps on the plain scenarios, −2.6 on the
+   burst scenarios, `1081e2e`), because *T* starts at a reference taken against young
+   stores and comes down at 1/8 per pilot visit, and because bursts on one pilot phase
+   pull a quarter of the subcarriers' *T* up. From symbol 96 the plain scenarios are
+   within 0.12 to 0.38 step. After a 10 dB noise step the scale does not settle within
+   a step in 60 symbols, and on the fall nothing holds it. Burst-symbol words are 5.8
+   steps too confident with the floor of the specification (19.4 without). The rules
+   tried against this were withdrawn after review (design review LR-1 to LR-12), and
+   `tests/model/test_llr_stats.py` keeps the bias limit as a strict expected failure.
+   The review of the floor (LF-1 to LF-7) found that the statistics' truth, a settled
+   store for every word, misjudges words whose store carries a burst (−9.6 steps
+   against it, −0.6 against the store's real error), that the floor lowers the other
+   phases' words by 5.2 steps four symbols after a 20 dB burst, that it sits about
+   4 dB below the neighbourhood's noise and floors indices quieter than their
+   neighbourhood (5.1 steps at 10 dB), and that a release inside the edge of a wide
+   noise plateau sets *T* to a half-clean reference. None of these is fixed.
+5. **A DC offset present from the start is never flagged.** Index 1,024's store absorbs
+   the offset, so its residual is noise and its LLR scale stays 48 to 55 steps too high
+   on every seed of `stats_dc_offset`. Index 1,024 should be mapped unused or excluded
+   where the digitizer has an offset. A static carrier in phase with the pilots present
+   before the stores load is absorbed in the same way (design review LR-12).
+6. **Router1 and the annealer depend on the placement regions.** Without regions router1
+   stopped converging on two seeds of `741fdd7` and `bf8ee2e`; with the regions of
+   release 1.1 it stalled on speed 7 seeds 5 and 6 of `c91f002` (`runs/seeds-c91f002.md`),
+   where the lanes met in DSP row 58. The regions now hold each RAM with its register
+   and the DSP blocks per FFT and per lane, and all twelve runs of the release routed,
+   but speed 7 seed 3 spent about 350 s of its 1,838 s of routing with about 114,000
+   arcs left and little progress before it converged. Region sets that also held the
+   FFT delay-line RAMs stalled nextpnr's annealer after its tenth iteration on most
+   seeds (`runs/floorplan-35e624f.md`), and up to 10 block RAMs per run lie outside
+   their region. The margin is known only from the runs listed here. A run that does
+   not finish is stopped after `PNR_TIMEOUT` and fails.
+7. **LUT positions above the aim.** The device holds 62,151 TRELLIS_COMB, 74 % of the
+   LUT positions against the aim of 70 %, and 63 % of its flip-flops, under the aim of
+   65 % (`d2d771b`). The lanes were rebuilt to 37,760 flip-flops and 36,604 LUT
    positions at `741fdd7` (from 51,435 and 38,765, lane unit notes, Resources by
-   group), and the ingress report added 1,253 flip-flops and 964 LUT positions. The
-   requirements estimate 34,400 LUTs for the estimator, tracker and equalizer of the
-   four lanes. The largest lane groups left are the pipeline delays of the bin and the
-   control fields and the second pass of the trimmed mean over 33 candidates.
-6. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
+   group), the ingress report added 1,253 flip-flops and 964 LUT positions, and the
+   noise floor 352 flip-flops. The requirements estimate 34,400 LUTs for the estimator,
+   tracker and equalizer of the four lanes. The largest lane groups left are the
+   pipeline delays of the bin and the control fields and the second pass of the
+   trimmed mean over 33 candidates.
+8. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
    that symbol's header already sent as valid, and its frame is cut short by the next
    header. The specification states this, and the scheduler unit testbench covers it.
-7. **Interface figures assumed for lack of data.** The DELAYF tap size (25 ps), the
+9. **Interface figures assumed for lack of data.** The DELAYF tap size (25 ps), the
    IDDRX1F setup and hold and its highest X1 rate, the skew between banks 2 and 3, the
-   I/O buffer delays, the SCK clock tree delay and the digitizer and decoder figures
-   and the fixed latency of the output cells (one core cycle, interface manual, Output
-   link) are assumed in the interface budgets, because no public figure was found. With
-   them, host read data is valid 12.4 ns after the SCK fall (`111d2a8`, speed 7
-   seed 4), so above 32 MHz the host must take read data on the falling edge of SCK
-   (interface manual, Host port, Timing). The host region in mid-die lengthened the
-   route to the QSPI pads by 0.6 ns against `741fdd7`. Driving IO and its enable from
-   registers in the I/O cells would remove up to 5.9 ns of routing from that figure.
-8. **LVDS25 is written as LVDS.** nextpnr knows no `LVDS25` type and its bitstream
-   writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
-   LVDS.
-9. **Statistics not run** for profiles other than 10, SNR below 30 dB and ingress
-   wider than one subcarrier. The accuracy of the LLR scale was not judged.
-10. **Gate-level run** covers only the three-symbol smoke case.
-11. **Checks with known blind spots.** The full-length run's payload check cannot
-    fail on a well-formed frame, because the slots of a frame fill the link exactly,
-    and its index-order check compares pilot flags, so a swap of two data words shows
-    only in the model comparison. The crossing check bounds each pair of clock
-    domains by its longest path rather than each crossing. The state-write delay of
-    109 lane cycles comes from the RTL's stage constants and was probed only at the
-    earlier 108 (DR-31). The report reads of the testbench take report done as the
-    specification's 2,890 core cycles after the lane start, and do not measure it. A
-    register meant to sit beside a block RAM is placed where the placer likes: on
-    speed 7 seed 2 of `bf8ee2e` (no regions) the lane output FIFO's head register
-    went to the framer, and the core clock met by 0.020 ns.
-
+   I/O buffer delays, the SCK clock tree delay, the IOLOGIC register's clock to output
+   (nextpnr's fixed 0.5 ns), the digitizer and decoder figures and the fixed latency of
+   the output cells are assumed in the interface budgets, because no public figure was
+   found. Host read data is valid 7.0 ns after the SCK fall, all of it assumed, so a host
+   that samples on the rising edge at 50 MHz needs an SCK low time of 10 ns (50 % duty);
+   with the 8 ns low time of the assumed duty cycle rising-edge sampling reaches 40 MHz,
+   and the manual asks for the falling edge below 10 ns (interface manual, Host port,
+   Timing). IO and CS_N are still captured by fabric flip-flops in mid-die.
+10. **LVDS25 is written as LVDS.** nextpnr knows no `LVDS25` type and its bitstream
+    writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
+    LVDS.
+11. **Gate-level run** covers only the three-symbol smoke case.
+12. **Checks with known blind spots.** The full-length run's payload check cannot fail
+    on a well-formed frame, because the slots of a frame fill the link exactly, and its
+    index-order check compares pilot flags, so a swap of two data words shows only in the
+    model comparison. The state-write delay of 109 lane cycles comes from the RTL's stage
+    constants and was probed only at the earlier 108 (DR-31). The late lane-start variant
+    of the top-level testbench is meant to take the crossing one lane cycle late, but the
+    report-done measurement finds it two lane cycles late (26,042 ps), so its comment and
+    the verification manual overstate how little it moves. The DSP clock check follows
+    nextpnr's block of six sites, not the silicon's, and the DSP clock bits of the packed
+    configuration are not read back. The multipliers' output paths appear in only 8 of
+    3,240 of the report's net timings. A device reset no longer releases the host IO by
+    itself (interface manual, Host port, Protocol).
