@@ -205,4 +205,8 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
     nextpnr's block of six sites, not the silicon's, and the DSP clock bits of the packed
     configuration are not read back. The multipliers' output paths appear in only 8 of
     3,240 of the report's net timings. A device reset no longer releases the host IO by
-    itself (interface manual, Host port, Protocol).
+    itself (interface manual, Host port, Protocol). `make ooc UNIT=host` stops in packing
+    since the host's IO registers sit in I/O cells, which need pins out of context;
+    `make -C tb/unit/host timing` times the unit without them (SCK 130.70 MHz on speed
+    7 at `f4818cb`). Whether region-held cells stay in their regions is counted by hand,
+    not by a flow check.
