@@ -180,16 +180,19 @@ def noise_levels(config, total, first):
     for step in sorted(config["noise_step"], key=lambda item: item["symbol"]):
         levels[first + step["symbol"]:] = 10.0 ** (step["db"] / 20.0)
 
-    # wideband bursts: the noise of whole symbols rises by db, from symbol on every period
-    # symbols (period 0 for one burst), up to end when given
     for burst in config["noise_burst"]:
-        period = int(burst.get("period", 0))
-        end = burst.get("end", total - first)
-        symbols = [burst["symbol"]] if period <= 0 else range(burst["symbol"], end, period)
-        for symbol in symbols:
-            if 0 <= first + symbol < total:
-                levels[first + symbol] *= 10.0 ** (burst["db"] / 20.0)
+        for symbol in burst_symbols(burst, total - first, -first):
+            levels[first + symbol] *= 10.0 ** (burst["db"] / 20.0)
     return levels
+
+
+def burst_symbols(burst, stop, start=0):
+    """Symbols from start to stop whose noise a wideband burst raises: symbol, then every
+    period symbols (period 0 for one burst) up to end when given."""
+    period = int(burst.get("period", 0))
+    end = burst.get("end", stop)
+    symbols = [burst["symbol"]] if period <= 0 else range(burst["symbol"], end, period)
+    return [int(symbol) for symbol in symbols if start <= symbol < stop]
 
 
 def narrowband(length, bandwidth, rng):

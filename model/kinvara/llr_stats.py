@@ -82,10 +82,7 @@ def noise_events(config, count):
     """Bursts and steps of a port as (symbol, kind, db), in symbol order."""
     events = []
     for burst in config["noise_burst"]:
-        period = int(burst.get("period", 0))
-        end = burst.get("end", count)
-        symbols = [burst["symbol"]] if period <= 0 else range(burst["symbol"], end, period)
-        events += [(int(symbol), "burst", float(burst["db"])) for symbol in symbols if 0 <= symbol < count]
+        events += [(symbol, "burst", float(burst["db"])) for symbol in generator.burst_symbols(burst, count)]
     for step in config["noise_step"]:
         if 0 <= step["symbol"] < count:
             events.append((int(step["symbol"]), "step", float(step["db"])))
@@ -118,11 +115,7 @@ def runs_along_symbols(mask):
 
 def after_end_mask(impaired, inr):
     count = len(impaired)
-    present = inr >= stats.CLEAN_DB
-    quiet_after = np.ones_like(present)
-    for step in range(1, stats.RELEASE_LIMIT + 1):
-        quiet_after[:-step] &= ~present[step:]
-    ends = present & quiet_after
+    ends = stats.ingress_ends(inr)
     mask = np.zeros_like(impaired)
     for k in np.nonzero(impaired.any(axis=0))[0]:
         previous = -1
@@ -361,15 +354,9 @@ def report(results, scenarios, params):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m kinvara.llr_stats")
-    parser.add_argument("--cases", default="stats_*.json", help="scenario files in tests/cases")
-    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
-    parser.add_argument("--ports", type=int, nargs="+", default=[0, 1, 2, 3])
-    parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--json", help="write the figures to this file")
+    stats.add_run_arguments(parser)
     parser.add_argument("--truth", choices=sorted(TRUTHS), default="word",
                         help="noise of the true scale: the equalized word's, or the bin's alone")
-    for field in dataclasses.fields(lane.LaneParams):
-        parser.add_argument("--" + field.name.replace("_", "-"), dest=field.name, type=int)
     arguments = parser.parse_args(argv)
 
     params = stats.parameters(arguments)

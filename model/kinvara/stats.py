@@ -226,15 +226,18 @@ def flag_events(impaired, flags, first, inr, maps):
     return latencies, misses, seen, unchecked
 
 
-def release_events(impaired, flags, first, inr):
-    count = len(impaired)
-    present = inr >= CLEAN_DB
-
+def ingress_ends(inr):
     # an end has RELEASE_LIMIT symbols without ingress after it, or the end of the run
+    present = inr >= CLEAN_DB
     quiet_after = np.ones_like(present)
     for step in range(1, RELEASE_LIMIT + 1):
         quiet_after[:-step] &= ~present[step:]
-    ends = present & quiet_after
+    return present & quiet_after
+
+
+def release_events(impaired, flags, first, inr):
+    count = len(impaired)
+    ends = ingress_ends(inr)
 
     latencies, misses, unchecked = [], 0, 0
     for k in np.nonzero(impaired.any(axis=0))[0]:
@@ -516,16 +519,20 @@ def parameters(arguments):
                               if name in fields and value is not None})
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(prog="python3 -m kinvara.stats")
+def add_run_arguments(parser):
     parser.add_argument("--cases", default="stats_*.json", help="scenario files in tests/cases")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--ports", type=int, nargs="+", default=[0, 1, 2, 3])
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--json", help="write the figures to this file")
-    parser.add_argument("--widths", action="store_true", help="compare the word widths with a float reference")
     for field in dataclasses.fields(lane.LaneParams):
         parser.add_argument("--" + field.name.replace("_", "-"), dest=field.name, type=int)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m kinvara.stats")
+    add_run_arguments(parser)
+    parser.add_argument("--widths", action="store_true", help="compare the word widths with a float reference")
     arguments = parser.parse_args(argv)
 
     params = parameters(arguments)
