@@ -135,8 +135,9 @@ module qspi_target (
   // I/O cell registers, on the falling edge
   // Each register must sit in the IOLOGIC of its pin, so every enable bit has its own
   // process marked keep, or synthesis merges the four. CS_N alone sets them, with no
-  // gate in front, for the Verilator hazard above. The initial values are those the
-  // IOLOGIC loads at configuration, and a device reset leaves the pins to CS_N.
+  // gate in front: with the device reset ORed into the set, Verilator missed the set
+  // when CS_N rose in the same step as a lane clock edge. The initial values are those
+  // the IOLOGIC loads at configuration, and a device reset leaves the pins to CS_N.
   logic [3:0] pin_data = '0;
   logic [3:0] pin_release = '1;
 
