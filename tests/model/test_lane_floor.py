@@ -2,7 +2,9 @@ import numpy as np
 import pytest
 
 from kinvara import lane
-from kinvara.tables import EXP, LOG, PILOT_IM, PILOT_RE, RCP, WLOG
+from kinvara.tables import EXP, PILOT_IM, PILOT_RE, WLOG
+
+from spec_arithmetic import lg, mean, saturate
 
 SIZE = 2048
 EXCLUDED, UNUSED, ACTIVE = 0, 1, 2
@@ -26,22 +28,6 @@ LOUD_LOG = 16384
 HOT = 400
 STORE = (2000, -1500)
 DATA = (310, -170)
-
-
-def saturate(value, bits):
-    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
-
-
-def lg(value):
-    if value <= 1:
-        return 0
-    top = value.bit_length() - 1
-    fraction = value >> (top - 10) if top >= 10 else value << (10 - top)
-    return 1024 * top + int(LOG[fraction & 1023])
-
-
-def mean(values):
-    return (sum(values) * int(RCP[len(values)]) + (1 << 14)) >> 15
 
 
 def store_log(g):

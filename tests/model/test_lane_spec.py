@@ -5,23 +5,13 @@ import numpy as np
 import pytest
 
 from kinvara import generator, lane, receiver
-from kinvara.tables import EXP, LOG, PILOT_IM, PILOT_RE, RCP, WLOG
+from kinvara.tables import EXP, PILOT_IM, PILOT_RE, WLOG
+
+from spec_arithmetic import lg, mean, saturate
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 SIZE = 2048
 FLOOR = 1024
-
-
-def saturate(value, bits):
-    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
-
-
-def lg(value):
-    if value <= 1:
-        return 0
-    top = value.bit_length() - 1
-    fraction = value >> (top - 10) if top >= 10 else value << (10 - top)
-    return 1024 * top + int(LOG[fraction & 1023])
 
 
 def power(re, im):
@@ -61,10 +51,6 @@ def residual(y, g, s):
     re = saturate(y[0] - ((g[0] * s[0] - g[1] * s[1] + 2) >> 2), 18)
     im = saturate(y[1] - ((g[0] * s[1] + g[1] * s[0] + 2) >> 2), 18)
     return lg(power(re, im))
-
-
-def mean(values):
-    return (sum(values) * int(RCP[len(values)]) + (1 << 14)) >> 15
 
 
 def reference(m, old, i, trim):
