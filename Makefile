@@ -57,7 +57,7 @@ pnr-grid: synth
 # the placement picture is drawn for every routed run, the bitstream only behind the checks
 pnr-%:
 	$(MAKE) pnr placement SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
-	$(MAKE) timing dsp-clocks crossings interfaces bitstream SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
+	$(MAKE) timing dsp-clocks crossings interfaces bitstream dsp-bits SPEED=$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 release: ci model-tests-all stats tb-long tb-full tb-x coverage gate pnr-grid
 	@echo "release: every check passed"

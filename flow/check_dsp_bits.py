@@ -236,9 +236,10 @@ def locate(row, column, wire):
 class Routing:
     def __init__(self, database, tiles):
         self.database = database
-        self.drivers, self.fixed = defaultdict(list), defaultdict(set)
+        self.drivers, self.fixed, self.at = defaultdict(list), defaultdict(set), defaultdict(list)
         for name, section in tiles.items():
             row, column = tile_position(name)
+            self.at[row, column].append(name)
             for sink, source in section.arcs.items():
                 self.drivers[locate(row, column, sink)].append((locate(row, column, source), name))
         for name, entry in database.tilegrid.items():
@@ -274,8 +275,8 @@ class Routing:
             match = DCC_OUTPUT.match(node[2])
             if match:
                 dcc = f"{match.group(1)}DCC{match.group(2)}"
-                source, tile = self.driver(locate(0, 0, f"G_{dcc}CLKI"))
-                return dcc, source[2], tiles + [tile]
+                (row, column, wire), tile = self.driver(locate(0, 0, f"G_{dcc}CLKI"))
+                return dcc, wire if (row, column) == (0, 0) else f"R{row}C{column}:{wire}", tiles + [tile]
             node, tile = self.driver(node)
             tiles.append(tile)
         raise Problem(f"no DCC within {MAX_HOPS} hops")
@@ -433,7 +434,7 @@ def main():
         if name not in database.tilegrid:
             errors.append(f"tile {name} is not in the {device} tile grid")
 
-    rows, registers, used = [], 0, set()
+    rows, registers, used, unread = [], 0, set(), set()
     for row, base in sorted(tile_position(name) for name, entry in database.tilegrid.items()
                             if entry["type"] == "MIB_DSP0"):
         try:
@@ -441,9 +442,11 @@ def main():
             differing = block.differs()
         except Problem as problem:
             errors.append(f"block R{row}C{base}: {problem}")
+            unread.add((row, base))
             continue
         if differing:
             errors.append(f"block R{row}C{base}: bits of {', '.join(differing)} differ from the text configuration")
+            unread.add((row, base))
             continue
         settings = block.settings()
 
@@ -489,6 +492,8 @@ def main():
                 inversion = settings.get(f"MULT18_{z}.{select}MUX", select)
                 if inversion != select:
                     errors.append(f"{site} {register} takes {select} inverted")
+                elif block.aliases(f"MULT18_{z}.{select}MUX", ["INV"]):
+                    errors.append(f"{site} {select}MUX cannot be told from INV in the bits")
                 line, dcc, origin, clock = "?", "?", "?", None
                 try:
                     inputs = database.tile(f"MIB_DSP{z}").fixed.get(f"J{select}_MULT18", [])
@@ -496,6 +501,10 @@ def main():
                         raise Problem(f"MIB_DSP{z} has {len(inputs)} fixed connections to J{select}_MULT18")
                     start = locate(row, base + z, inputs[0])
                     line = f"R{start[0]}C{start[1]}:{start[2]}"
+                    for tile in routing.at.get(start[:2], []):
+                        constant = unpacked[tile].enums.get(f"CIB.{start[2]}MUX", start[2])
+                        if constant != start[2]:
+                            raise Problem(f"{tile} sets {start[2]} to {constant}")
                     dcc, origin, tiles = routing.trace(start)
                     for tile in tiles:
                         if tile in unpacked and unpacked[tile].unknowns:
@@ -515,7 +524,7 @@ def main():
 
     for key, (name, _) in sorted(placed.items()):
         row, base, z = key
-        if key not in used and not any(f"R{row}C{base + z} MULT18_{z}" in line for line in errors):
+        if key not in used and (row, base) not in unread and not any(f"R{row}C{base + z} MULT18_{z}" in line for line in errors):
             errors.append(f"{name} is placed on R{row}C{base + z} MULT18_{z}, which the configuration does not use")
 
     print(f"{'site':8s} {'cell':8s} {'register':16s} {'select':6s} {'line':14s} {'dcc':6s} {'dcc input':18s} "

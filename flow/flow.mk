@@ -20,7 +20,8 @@ TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
 STAMP     := $(PYTHON) flow/stamp.py
 
-.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing dsp-clocks crossings interfaces placement breakdown \
+.PHONY: lint synth pack pnr bitstream ooc pins check-pins timing dsp-clocks dsp-bits crossings interfaces placement \
+        breakdown \
         sim-primitives flow-cases flow-checks FORCE
 .DELETE_ON_ERROR:
 
@@ -121,6 +122,14 @@ bitstream: $(RUN)/kinvara.bit
 $(RUN)/kinvara.bit: $(RUN)/routed.json
 	ecppack --compress --input $(RUN)/kinvara.config --bit $@
 
+# the unpacked text must pack back to the same bitstream, so that the check reads what the device gets
+dsp-bits: $(RUN)/kinvara.bit
+	ecpunpack --input $(RUN)/kinvara.bit --textcfg $(RUN)/kinvara.unpacked.config
+	ecppack --compress --input $(RUN)/kinvara.unpacked.config --bit $(RUN)/kinvara.repacked.bit
+	cmp $(RUN)/kinvara.bit $(RUN)/kinvara.repacked.bit
+	$(PYTHON) flow/check_dsp_bits.py $(RUN)/kinvara.unpacked.config $(RUN)/kinvara.config $(RUN)/routed.json \
+	  flow/clock_domains.csv
+
 # out of context, one unit with the clocks listed in flow/ooc_clocks.csv; a clock
 # without a register-to-register path in the unit is not reported, and not required
 OOC        := $(BUILD)/ooc/$(UNIT)_speed$(SPEED)
@@ -169,6 +178,12 @@ flow-cases:
 	$(PYTHON) flow/expect_failure.py tests/cases/dsp_mixed.expect -- \
 	  $(PYTHON) flow/check_dsp_clocks.py tests/cases/dsp_mixed_routed.json flow/clock_domains.csv \
 	  --report tests/cases/dsp_mixed_report.json
+	mkdir -p $(BUILD)/cases
+	ecppack --compress --input tests/cases/dsp_bits_written.config --bit $(BUILD)/cases/dsp_bits.bit
+	ecpunpack --input $(BUILD)/cases/dsp_bits.bit --textcfg $(BUILD)/cases/dsp_bits.unpacked.config
+	$(PYTHON) flow/expect_failure.py tests/cases/dsp_bits.expect -- \
+	  $(PYTHON) flow/check_dsp_bits.py $(BUILD)/cases/dsp_bits.unpacked.config tests/cases/dsp_bits_written.config \
+	  tests/cases/dsp_bits_routed.json flow/clock_domains.csv
 	$(PYTHON) flow/expect_failure.py tests/cases/timing_bad.expect -- \
 	  $(PYTHON) flow/timing_report.py tests/cases/timing_bad.json tests/cases/timing_bad.log
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_bad.expect -- \
