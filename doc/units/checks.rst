@@ -4,7 +4,8 @@ Planted faults, coverage and the gate-level run
 Three checks watch the checks themselves. The planted-fault run shows that the
 testbenches and the pin check fail when the design or its constraints are wrong. The
 coverage script measures how much of the RTL the top-level testbench reaches. The
-gate-level smoke test runs the top-level testbench on the synthesized netlist.
+gate-level smoke test runs the top-level testbench on the synthesized netlist. A
+fourth check reads the clock selects of the multipliers back from the bitstream.
 
 Planted faults
 --------------
@@ -192,3 +193,104 @@ The RTL comparison is seen to fail when the netlist and the RTL differ: a netlis
 synthesized from an older checkout differed from the newer RTL in about 1,250 words
 of every group. Only the smoke scenario has been run on the netlist, and the status
 flags that are tied off are not checked at gate level.
+
+DSP clock selects in the bitstream
+----------------------------------
+
+Every register of a MULT18X18D (input A, B and C, pipeline, output) selects one of the
+four clock inputs CLK0 to CLK3 of its site. ``make dsp-bits`` reads these selects back
+from the packed bitstream of a routed run and fails unless each one selects a line that
+carries the clock of its cell's own domain. It runs after ``bitstream`` in every
+``pnr-%`` run, beside ``dsp-clocks``, which judges the same cells from nextpnr's netlist
+and timing report.
+
+Clock lines
+~~~~~~~~~~~
+
+A DSP block spans nine columns, from its MIB_DSP0 tile to its MIB_DSP8 tile, and
+nextpnr names a site by the block's first column plus the site number. The Trellis
+database connects the clock inputs of the sites to the JCLK0 and JCLK1 wires of four
+columns of the block.
+
+=================================  ======================  ======================
+Sites                              CLK0, CLK1              CLK2, CLK3
+=================================  ======================  ======================
+MULT18_0, MULT18_1, ALU54_3        JCLK0, JCLK1 at +1      JCLK0, JCLK1 at +2
+MULT18_4, MULT18_5, ALU54_7        JCLK0, JCLK1 at +6      JCLK0, JCLK1 at +7
+=================================  ======================  ======================
+
+The device therefore shares clock lines within half a block (two multipliers), and
+nextpnr's rule of one set of clock nets for all six sites of a block is stricter than
+the device needs. The check follows the device: it traces the line of every register
+on its own, so each half block is judged by the lines it really uses.
+
+Reading the bits
+~~~~~~~~~~~~~~~~
+
+The target unpacks ``kinvara.bit`` with ``ecpunpack``, packs the text again with
+``ecppack --compress`` and requires the same bytes as the original, so the text holds
+every bit that the device gets. ``flow/check_dsp_bits.py`` then rebuilds the bits of
+the eighteen MIB tiles of every block from that text with the Trellis database,
+exactly as ``ecppack`` sets them, and rebuilds them again from nextpnr's
+``kinvara.config``. Both must agree bit for bit.
+
+A register's select is a two-bit code that the database places in two or three
+MIB2_DSP tiles, and most of those bits are shared with other settings of the same half
+block, so a select cannot be read from one tile by itself. The check takes each value
+from the text configuration and rebuilds the block with every other value of that
+setting: CLK0 to CLK3 and NONE for a register, INV for the polarity of the selected
+input, NONE or MULT18X18D for the mode of a multiplier site and ALU54B for the two
+ALU54 sites. A value is read back only when every other value gives different bits.
+
+From the selected input the check follows the fixed connection to its JCLK wire, the
+configured arc from a horizontal clock branch, the branch's TAP_DRIVE tile, the
+quadrant's spine, the centre mux and the DCC whose output feeds it, and names the arc
+into the DCC's input. The DCC is matched to the netlist's DCCA on the same site, and
+the net on its output gives the clock domain through ``flow/clock_domains.csv``. The
+cell's domain is the domain of the net on the clock input that the netlist's cell
+selects, as in ``dsp-clocks``.
+
+Failures
+~~~~~~~~
+
+The check prints one line per register in use and a summary of sites, registers and
+errors. It fails on any of these:
+
+* A select whose line is driven from the DCC of another domain.
+* A register that the bits clock and the netlist does not, or the reverse.
+* A select, input polarity or site mode that another value would pack to the same bits.
+* A block whose bits differ from the text configuration.
+* A multiplier site in use that the netlist does not place, a placed cell on a site
+  not in use, or an ALU54 site in use.
+* A clock line set to a constant, a wire with no driving arc or with two, a tile on the
+  path with bits that the database does not name, or a DCC that the netlist does not
+  place.
+* An unparsed line, a tile missing from the tile grid or a setting missing from the
+  database.
+
+It exits with 2 when a file, the database or ``ecpunpack`` cannot be found.
+
+Planted case
+~~~~~~~~~~~~
+
+``tests/cases/dsp_bits_written.config`` is an excerpt of the text configuration of
+speed 7 seed 1 of ``d2d771b``, written by ``tests/cases/dsp_bits_case.py``. It holds the
+core block R34C31, the CIB tiles of its columns, the TAP_DRIVE tiles of row 34 and the
+spine, centre-mux and DCC tiles. The output register of MULT18_0 is moved to CLK1, and
+the lane clock's branch G_HPBX0600 is routed onto that line, which is how nextpnr
+remaps a cell of a block that holds two clocks. ``tests/cases/dsp_bits_routed.json``
+holds the four cells of the block and the DCCs. ``make flow-cases`` packs the excerpt,
+unpacks it and expects the check to fail with the line
+
+``FAIL R34C31 MULT18_0 REG_OUTPUT_CLK selects CLK1 (R34C32:JCLK1 from TDCC2, lane) but
+g_fft[0].transform.twiddle1.multiply_ii.multiplier.multiplier is in core``
+
+Not read
+~~~~~~~~
+
+The clock enable and reset selects of the registers, the MULT9 and pre-adder settings,
+the settings of the ALU54 sites other than their mode, and the DCC clock enable are not
+checked. The check proves each value of the text configuration against every single
+other value of that setting, not against changes of two settings at once. The source
+named after the DCC input (a PLL output, a CLKDIV or a clock pin) is printed but not
+compared with the netlist.
