@@ -199,10 +199,14 @@ Run                    8/1  8/2  8/3  8/4  7/1  7/2  7/3  7/4  7/5  7/6  7/7  7/
 =====================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 DSP blocks in use      33   33   34   34   33   33   34   34   32   34   31   34
 dsp-clocks errors      0    0    0    0    0    0    0    0    0    0    0    0
+dsp-bits errors        0    0    0    0    0    0    0    0    0    0    0    0
 =====================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 Each run places the 96 DSP cells of the design, and each block in use holds the
-cells of one clock only.
+cells of one clock only. The dsp-bits row was read from the stored bitstreams with the
+check of commit ``e056d6a`` (checks manual, DSP clock selects in the bitstream). In
+each bitstream the output register of every multiplier selects a line driven from the
+DCC of its own clock, RDCC4 for core and TDCC2 for lane.
 
 The crossings through dual-clock block RAM (reorder buffer bins and map entries,
 core to lane, and the report words, lane to core) have no fabric path between the

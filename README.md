@@ -60,7 +60,7 @@ The full-size work runs outside CI from a clean checkout:
 | Command | Work |
 |---|---|
 | `make release` | everything below |
-| `make pnr-grid` | place and route at speed 8 on seeds 1 to 4 and speed 7 on seeds 1 to 8, with timing, DSP clock, crossing, interface and placement reports and the bitstream |
+| `make pnr-grid` | place and route at speed 8 on seeds 1 to 4 and speed 7 on seeds 1 to 8, with timing, DSP clock, crossing, interface and placement reports, the bitstream and its DSP clock selects |
 | `make tb-long` | every top-level review case |
 | `make tb-full` | the full-length top-level case: 100 symbols, 1,900 active subcarriers on every port, link figures |
 | `make coverage` | line coverage of `rtl/` by the top-level cases, against 90 % |
@@ -101,7 +101,7 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
 | Device | 62,151 TRELLIS_COMB (74 %), 52,878 TRELLIS_FF (63 %), 176 DP16KD, 96 MULT18X18D, 33 IOLOGIC | `runs/release-1.2.md` |
 | Place and route, speed 8, seeds 1 to 4 | every clock met, hold included, on all four seeds (core 133.5 to 143.3 MHz, lane 113.6 to 127.2 MHz) | `runs/release-1.2.md` |
 | Place and route, speed 7, seeds 1 to 8 | every clock met, hold included, on all eight seeds (core 114.1 to 124.0 MHz, lane 93.5 to 110.4 MHz, worst slack 1.002 ns); seed 3 took 31 minutes to route | `runs/release-1.2.md` |
-| DSP blocks | one clock per block on all twelve runs, checked by `flow/check_dsp_clocks.py`; every multiplier timed in its own clock | `runs/dsp-clocks-683c036.md`, `runs/release-1.2.md` |
+| DSP blocks | one clock per block on all twelve runs, checked by `flow/check_dsp_clocks.py`; every multiplier timed in its own clock; every output register's clock select read back from the bitstream and traced to the DCC of its own domain by `flow/check_dsp_bits.py` | `runs/dsp-clocks-683c036.md`, `runs/dsp-bits-d2d771b.md`, `runs/release-1.2.md` |
 | Clock crossings | listed, synchronized, and bounded in the routed delays of the closing runs | `doc/clocks.rst`, `runs/interfaces-d2d771b.md` |
 | Interface timing budgets | every external interface, routed figures of the closing runs, assumed figures marked; host read data valid 7.0 ns after the SCK fall from I/O-cell registers, setup 4.5 ns | `doc/pins.rst`, `doc/interface.rst`, `runs/host-io-f4818cb.md` |
 | Bitstream | packs on all twelve runs | `runs/release-1.2.md` |
@@ -201,9 +201,11 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
     constants and was probed only at the earlier 108 (DR-31). The late lane-start variant
     of the top-level testbench is meant to take the crossing one lane cycle late, but the
     report-done measurement finds it two lane cycles late (26,042 ps), so its comment and
-    the verification manual overstate how little it moves. The DSP clock check follows
-    nextpnr's block of six sites, not the silicon's, and the DSP clock bits of the packed
-    configuration are not read back. The multipliers' output paths appear in only 8 of
+    the verification manual overstate how little it moves. The DSP clock bits check
+    reads the multipliers' clock selects back from the bitstream, but it takes each
+    value from nextpnr's text configuration and proves it only against every single
+    other value of the setting, and it does not read the clock enable and reset selects
+    (`runs/dsp-bits-d2d771b.md`). The multipliers' output paths appear in only 8 of
     3,240 of the report's net timings. A device reset no longer releases the host IO by
     itself (interface manual, Host port, Protocol). `make ooc UNIT=host` stops in packing
     since the host's IO registers sit in I/O cells, which need pins out of context;
