@@ -32,6 +32,8 @@ DEFAULTS = {
     "channel_change": [],
     "noise_step": [],
     "noise_burst": [],
+    "noise_ramp": [],
+    "noise_profile": [],
     "delay": 0,
     "window": 64,
     "dc_offset": None,
@@ -180,10 +182,23 @@ def noise_levels(config, total, first):
     for step in sorted(config["noise_step"], key=lambda item: item["symbol"]):
         levels[first + step["symbol"]:] = 10.0 ** (step["db"] / 20.0)
 
+    symbol = np.arange(total) - first
+    for ramp in config["noise_ramp"]:
+        share = np.clip((symbol - ramp["symbol"]) / ramp["symbols"], 0.0, 1.0)
+        levels *= 10.0 ** (ramp["db"] * share / 20.0)
+
     for burst in config["noise_burst"]:
         for symbol in burst_symbols(burst, total - first, -first):
             levels[first + symbol] *= 10.0 ** (burst["db"] / 20.0)
     return levels
+
+
+def noise_profile(config):
+    """Noise power of every index relative to the SNR's, in index order."""
+    profile = np.ones(FFT_SIZE)
+    for item in config["noise_profile"]:
+        profile[item["first"]:item["last"] + 1] = 10.0 ** (item["db"] / 10.0)
+    return profile
 
 
 def burst_symbols(burst, stop, start=0):
@@ -250,6 +265,7 @@ class PortSignal:
     ingress: np.ndarray
     noise_power: np.ndarray
     clipped: int
+    noise_profile: np.ndarray = None
 
     @property
     def sample0(self):
@@ -289,6 +305,14 @@ def generate_port(scenario, port, with_ingress=True):
     noise = (noise_rng.normal(size=length) + 1j * noise_rng.normal(size=length)) * np.sqrt(baseline / 2.0)
     noise *= levels
 
+    # The shaped noise of each symbol is made cyclic over its body like the signal, so that
+    # every bin of the window holds its index's level without leakage from its neighbours.
+    profile = noise_profile(config)
+    if config["noise_profile"]:
+        body = noise.reshape(total, SYMBOL)[:, PREFIX:]
+        body = np.fft.ifft(np.fft.fft(body, axis=-1) * np.sqrt(to_bins(profile)), axis=-1)
+        noise = np.concatenate((body[:, -PREFIX:], body), axis=1).reshape(-1)
+
     ingress = ingress_stream(config, length, first, baseline, ingress_rng)
     if not with_ingress:
         ingress[:] = 0.0
@@ -311,7 +335,7 @@ def generate_port(scenario, port, with_ingress=True):
 
     noise_power = gain ** 2 * baseline * noise_levels(config, total, first) ** 2
     return PortSignal(port, config, first, maps, changes, points, channel, gain, i, q,
-                      gain * signal, gain * noise, gain * ingress, noise_power, clipped)
+                      gain * signal, gain * noise, gain * ingress, noise_power, clipped, profile)
 
 
 def generate(scenario, with_ingress=True):

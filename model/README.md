@@ -45,10 +45,14 @@ A scenario is a small JSON file in `tests/cases`. Every key is optional. A key a
 | `noise_step` | none | list of `symbol` and `db`: the noise of every subcarrier set to `db` above its SNR from that symbol on |
 | `noise_burst` | none | list of `symbol`, `db`, `period` and `end`: the noise of one whole symbol raised by `db`, at `symbol` and every `period` symbols up to `end` (once for period 0). Bursts and steps are noise, kept in the ingress-free run |
 | `channel_change` | none | list of `symbol` with `phase_deg`, `gain_db` or new `echoes`: the channel from that symbol on |
+| `noise_ramp` | none | list of `symbol`, `symbols` and `db`: the noise of every subcarrier rising by `db` in equal steps of dB over `symbols` symbols from `symbol`, and held there |
+| `noise_profile` | none | list of `first`, `last` (inclusive) and `db`: the noise of those indices `db` above (or below) the SNR's noise for the whole run |
 
 The default map has active indices 74 to 1,973 (pilot phase i mod 4, profile 10), unused indices 54 to 73 and 1,974 to 1,993, and every other index excluded. A range is `first`, `last` (inclusive), `type` (`active`, `unused` or `excluded`), and for active ranges an optional `phase` (i mod 4 otherwise) and `profile` (10 otherwise). Profiles of odd size use a rectangular constellation with one more bit on I than on Q.
 
 An ingress carrier has `index` (position in subcarrier index units, fractional allowed), `inr_db`, `start` and `end` symbols (end exclusive, absent for no end), `drift` in subcarriers per symbol, `kind` (`cw` or `narrowband`) and, for `narrowband`, `bandwidth` in subcarriers. The power is the carrier's total power over the noise power in one subcarrier, taken at the starting noise level, or with `inr_per_subcarrier_db` in place of `inr_db` the power per subcarrier of the band. A carrier switches on and off at the start of a symbol's prefix, and its phase is continuous while it drifts.
+
+A noise profile is noise, kept in the ingress-free run, and the INR of ingress is taken against each index's own noise. The noise of each symbol is then made cyclic over its body, like the signal, so that every bin of the window holds its index's level without leakage from louder neighbours. A band of raised noise that should count as ingress is written as `narrowband` ingress with `inr_per_subcarrier_db`.
 
 A DC offset lands in FFT bin 0, that is index 1,024. It is added to the samples with the ingress and left out with it, so the statistics count it as ingress of index 1,024 and the ingress-free run has no offset.
 
