@@ -37,10 +37,10 @@ def ingress_inr(signal):
     index = signal.sample0[:, None] + frontend.WINDOW_START + int(signal.config["window"])
     index = index + np.arange(generator.FFT_SIZE)[None, :]
     bins = generator.to_bins(np.fft.fft(signal.ingress[index], axis=-1)) / FFT_SCALE
-    noise = signal.noise_power[signal.warmup:signal.warmup + len(index)]
+    noise = signal.noise_power[signal.warmup:signal.warmup + len(index), None] * signal.noise_profile
     noise = noise * generator.FFT_SIZE / FFT_SCALE ** 2
     with np.errstate(divide="ignore"):
-        return 10.0 * np.log10(np.abs(bins) ** 2 / noise[:, None])
+        return 10.0 * np.log10(np.abs(bins) ** 2 / noise)
 
 
 def port_inputs(scenario, port):
