@@ -120,4 +120,23 @@ The ingress on a subcarrier ends at a symbol with an INR of −10 dB or more tha
 
 With `--widths` the command reports, for the ingress-free and the ingress runs, the MER of clean data subcarriers for the fixed-point chain, for a floating-point lane on the fixed-point bins, for a floating-point lane on a floating-point FFT of the 14-bit samples, and for floating point throughout. It also gives the FFT and digitizer errors against the noise per bin, and the largest bin, store, normalized product, measurement, tracked power and output value.
 
-`python3 -m kinvara.llr_stats` takes the same scenarios, seeds and lane options and compares the LLR scale of every active data word with the scale that the true SNR gives through the specification's formula: the channel and noise of the generator, the ingress power of the bin added where there is ingress, and by default the noise of a settled channel store (1/7 of it) added as well, because the scale gives the SNR of the equalized word (`--truth thermal` leaves it out). It reports the mean and RMS error in steps and the share more than one step off for clean words, clean words from symbol 96, words under ingress, under weak ingress, in the 16 symbols after an end and in burst symbols, per scenario and per SNR, with the tracked noise against the true noise and the settle times after every burst and step (against a twin run of the same noise without the event). It exits with 1 when the clean mean error exceeds half a step at any SNR or the scale of an impaired subcarrier stays more than one step high for more than eight symbols.
+`python3 -m kinvara.llr_stats` takes the same scenarios, seeds and lane options and compares the LLR scale of every active data word with the scale that the word's true SNR gives through the specification's formula. The truth is taken from the channel store that the word was equalized with: with *g* the store over 2√2 in bin units and *c* the true channel of the bin (the signal's own bin through the window over the point sent), the word's error has the power |*g* − *c*|² plus the noise of the bin, so its SNR is |*g*|² over that sum. The noise of the bin is the thermal noise with the steps, bursts, ramp and profile of that symbol and index, plus the ingress power of the bin where there is ingress. The FFT's quantization noise is not counted. `--truth settled` takes the earlier truth, the true channel over the noise plus a settled store's error (1/7 of it), and `--truth thermal` the noise of the bin alone.
+
+The error of a word is its scale less the true scale, in steps, so a positive error means a scale above the truth, that is an over-confident word. Every class is given with its mean and RMS error, the mean of the positive and of the negative errors over all its words (which add up to the mean), and the shares more than one step above and more than one step below. The classes are those of data words of valid symbols from symbol 8 with a valid store, and a word can belong to more than one of them:
+
+| Class | Words |
+|---|---|
+| clean, from 96 | clean words from symbol 96, whose stores and *T* have had 24 pilot visits, outside the burst, release, ingress end, step, ramp and quiet index classes |
+| clean, before 96 | the same before symbol 96 |
+| burst symbol | clean words of a burst symbol |
+| after burst, own phase | clean words 1 to 16 symbols after a burst, on the pilot phase that the burst hit |
+| after burst, other phases | the same on the other three phases |
+| ingress | INR of 15 dB or more |
+| weak ingress | INR from −10 to 15 dB |
+| after ingress end | the 16 symbols after an end of the ingress, INR below −10 dB |
+| after release | the 16 symbols after the tracker's flag *F* of the index fell, whatever the INR |
+| after noise step | clean words of the step's symbol and the 59 after it |
+| noise ramp | clean words from the start of a ramp to 60 symbols after its end |
+| quiet index | clean words of indices whose noise profile lies 3 dB or more below the mean noise of the active indices within 64 of them |
+
+The command also gives each scenario's tracked noise against the true noise, the high runs under ingress, the settle times after every burst and step (against a twin run of the same noise without the event), and per SNR the mean error of all clean words over the whole run. It exits with 1 when any class of any scenario is more than one step over-confident on average, when the clean words from symbol 96 lie more than half a step from the truth at any SNR over the scenarios without bursts, steps, ramps or channel changes, or when the scale of an impaired subcarrier stays more than one step high for more than eight symbols.
