@@ -427,8 +427,10 @@ def width_report(results):
 
 # scenarios and jobs
 
-def load_cases(pattern="stats_*.json"):
-    return [generator.load_scenario(path) for path in sorted(CASES.glob(pattern))]
+def load_cases(patterns="stats_*.json"):
+    patterns = [patterns] if isinstance(patterns, str) else patterns
+    paths = {path for pattern in patterns for path in CASES.glob(pattern)}
+    return [generator.load_scenario(path) for path in sorted(paths)]
 
 
 def run_job(job):
@@ -520,7 +522,7 @@ def parameters(arguments):
 
 
 def add_run_arguments(parser):
-    parser.add_argument("--cases", default="stats_*.json", help="scenario files in tests/cases")
+    parser.add_argument("--cases", nargs="+", default=["stats_*.json"], help="scenario files in tests/cases")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--ports", type=int, nargs="+", default=[0, 1, 2, 3])
     parser.add_argument("--jobs", type=int, default=8)
@@ -538,7 +540,7 @@ def main(argv=None):
     params = parameters(arguments)
     scenarios = load_cases(arguments.cases)
     if not scenarios:
-        sys.exit(f"no scenario matches {CASES / arguments.cases}")
+        sys.exit(f"no scenario matches {' '.join(arguments.cases)} in {CASES}")
     if arguments.widths:
         jobs = [(scenario, seed, port, params, with_ingress) for scenario in scenarios
                 for seed in arguments.seeds for port in arguments.ports for with_ingress in (False, True)]
