@@ -459,6 +459,10 @@ def evaluate(scenarios, seeds, ports, params, jobs, truth="store"):
     return [port_job(job) for job in work]
 
 
+def mean_text(entry):
+    return f"{entry['mean']:+.3f}" if entry["words"] else "none"
+
+
 def report(results, scenarios, params):
     lines = [f"parameters {dataclasses.asdict(params)}", CONVENTION,
              "over and under: mean of the positive and of the negative errors over all words of the class"]
@@ -482,7 +486,7 @@ def report(results, scenarios, params):
         text = (f"mean {quiet['mean']:+.3f}, rms {quiet['rms']:.2f} over {quiet['words']} words"
                 if quiet["words"] else "none")
         lines.append(f"  {snr:4g} dB whole run {whole[snr]['mean']:+.3f} over {whole[snr]['words']} words; "
-                     f"before {SETTLED} {early['mean']:+.3f}, from {SETTLED} {late['mean']:+.3f}; "
+                     f"before {SETTLED} {mean_text(early)}, from {SETTLED} {mean_text(late)}; "
                      f"plain from {SETTLED}: {text}")
     record["all"] = group(results)
     lines += block("all scenarios", record["all"])
@@ -508,7 +512,7 @@ def main(argv=None):
     params = stats.parameters(arguments)
     scenarios = stats.load_cases(arguments.cases)
     if not scenarios:
-        sys.exit(f"no scenario matches {stats.CASES / arguments.cases}")
+        sys.exit(f"no scenario matches {' '.join(arguments.cases)} in {stats.CASES}")
     began = time.monotonic()
     results = evaluate(scenarios, arguments.seeds, arguments.ports, params, arguments.jobs, arguments.truth)
     text, record = report(results, scenarios, params)
