@@ -107,7 +107,7 @@ The model tests are in `tests/model` and run with `pytest tests/model`. Long sce
 
 | Option | Default | Meaning |
 |---|---|---|
-| `--cases` | `stats_*.json` | file pattern in `tests/cases` |
+| `--cases` | `stats_*.json` | file patterns in `tests/cases` |
 | `--seeds` | 1 2 3 | seeds, each run on every port |
 | `--ports` | 0 1 2 3 | ports, each with its own ingress |
 | `--jobs` | 8 | worker processes |
