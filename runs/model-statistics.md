@@ -475,3 +475,202 @@ At REPORT_MIN 6 the ingress-free runs give 0.179 false ranges per port and repor
 all nineteen scenarios (seeds 1 to 5), 0.028 to 0.178 on each scenario but the channel
 step, which gives 1.739. 354 of 575 carriers are in the first report after their onset
 and 554 in the second.
+
+## LLR truth from each word's own store at c7342dd
+
+`llr_stats` now judges every data word against the SNR of the word as it was
+equalized: with *g* the store over 2√2 and *c* the true channel of the bin, the word's
+error power is |*g* − *c*|² plus the bin's noise (steps, bursts, ramp and profile of
+that symbol and index) plus the ingress of the bin, and its SNR is |*g*|² over that. The
+settled-store truth of the earlier runs stays as `--truth settled`. The error is the
+scale less the true scale in steps, positive when the word is over-confident, and each
+class gives the mean of its positive and of its negative errors over all its words
+(columns Over and Under, which add up to the mean). The classes are listed in the
+Kinvara fixed-point model notes, section Statistics. The bars are no class of any scenario more than one
+step over-confident on average, clean words from symbol 96 within half a step at every
+SNR over the scenarios without bursts, steps, ramps or channel changes, and no run of
+more than eight symbols with the scale high under ingress. The whole-run clean mean of
+the earlier bar is still given per SNR.
+
+Five scenarios were added for the review rows that had none (`c7342dd`):
+`stats_burst_every4` (LR-4), `stats_burst_pilot` (LR-3), `stats_plateau` (LF-7),
+`stats_notch` (LF-4) and `stats_noise_ramp` (LR-10). The generator's new keys
+`noise_ramp` and `noise_profile` leave every other scenario alone: the samples, noise
+and channel of all 67 files of `tests/cases` and the unit vectors of
+`stats_noise_step` were identical before and after `a9d95ad`. The lane model is
+unchanged since `211b1b8`, so the flag figures of the old scenarios recorded above
+stand. The figures below are at `c7342dd`.
+
+```
+cd model
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 5 [--truth settled]
+python3 -m kinvara.llr_stats --seeds 6 7 8 9 10 --jobs 5 [--truth settled]
+python3 -m kinvara.stats --cases stats_burst_every4.json stats_burst_pilot.json \
+    stats_plateau.json stats_notch.json stats_noise_ramp.json --seeds 1 2 3 4 5 --jobs 5
+python3 -m kinvara.report_stats --seeds 1 2 3 4 5 --jobs 5
+```
+
+| Command (24 scenarios, 4 ports, 5 cores of a shared machine) | Seeds 1 to 5 | Seeds 6 to 10 |
+|---|---|---|
+| `llr_stats`, store truth, 480 port runs | 91 s | 106 s |
+| `llr_stats --truth settled` | 89 s | 115 s |
+| `stats` on the five new scenarios, 100 port runs | 27 s | 33 s |
+| `report_stats`, all scenarios | 124 s | not run |
+| `make model-tests` | 20 s | |
+
+### Word classes, all scenarios
+
+| Class, seeds 1 to 5 | Words | Mean | RMS | Over | Under | >1 high | >1 low |
+|---|---|---|---|---|---|---|---|
+| clean, from 96 | 27,520,944 | −0.56 | 2.65 | +0.66 | −1.22 | 18.7 % | 30.6 % |
+| clean, before 96 | 43,355,820 | −0.94 | 2.52 | +0.49 | −1.43 | 13.4 % | 39.9 % |
+| burst symbol | 1,576,855 | +4.86 | 5.32 | +4.91 | −0.05 | 97.5 % | 0.4 % |
+| after burst, own phase | 4,111,121 | −3.45 | 6.01 | +0.55 | −4.00 | 11.7 % | 66.6 % |
+| after burst, other phases | 11,630,058 | −0.91 | 2.68 | +0.52 | −1.43 | 14.6 % | 37.1 % |
+| ingress | 194,540 | −4.46 | 10.06 | +1.64 | −6.10 | 18.4 % | 67.1 % |
+| weak ingress | 2,150,709 | −2.20 | 6.95 | +1.00 | −3.20 | 23.6 % | 39.8 % |
+| after ingress end | 201,812 | −1.78 | 5.88 | +0.87 | −2.64 | 20.2 % | 42.8 % |
+| after release | 1,006,627 | −1.07 | 6.76 | +1.57 | −2.64 | 35.3 % | 28.5 % |
+| after noise step | 6,221,486 | −0.39 | 4.30 | +1.51 | −1.90 | 37.2 % | 36.3 % |
+| noise ramp | 3,727,121 | +2.02 | 3.13 | +2.28 | −0.27 | 63.1 % | 5.8 % |
+| quiet index | 59,280 | −4.56 | 5.46 | +0.03 | −4.59 | 0.5 % | 87.1 % |
+
+| Class, seeds 6 to 10 | Words | Mean | RMS | Over | Under | >1 high | >1 low |
+|---|---|---|---|---|---|---|---|
+| clean, from 96 | 27,519,117 | −0.57 | 2.65 | +0.66 | −1.22 | 18.6 % | 30.4 % |
+| clean, before 96 | 43,334,031 | −0.90 | 2.51 | +0.50 | −1.40 | 13.9 % | 39.1 % |
+| burst symbol | 1,576,711 | +4.86 | 5.33 | +4.91 | −0.05 | 97.5 % | 0.4 % |
+| after burst, own phase | 4,112,096 | −3.45 | 6.02 | +0.55 | −4.00 | 11.8 % | 66.5 % |
+| after burst, other phases | 11,632,098 | −0.88 | 2.67 | +0.53 | −1.41 | 14.9 % | 36.4 % |
+| ingress | 194,938 | −4.49 | 10.03 | +1.61 | −6.10 | 18.3 % | 67.1 % |
+| weak ingress | 2,161,693 | −2.20 | 6.94 | +1.00 | −3.20 | 23.5 % | 39.9 % |
+| after ingress end | 201,864 | −1.74 | 5.76 | +0.85 | −2.59 | 19.9 % | 42.5 % |
+| after release | 1,018,521 | −1.07 | 6.75 | +1.57 | −2.64 | 35.5 % | 28.4 % |
+| after noise step | 6,222,860 | −0.38 | 4.30 | +1.52 | −1.89 | 37.4 % | 36.2 % |
+| noise ramp | 3,727,806 | +2.03 | 3.14 | +2.30 | −0.26 | 63.5 % | 5.8 % |
+| quiet index | 59,280 | −4.54 | 5.44 | +0.03 | −4.57 | 0.6 % | 87.1 % |
+
+The store truth against the settled-store truth, mean error over all scenarios (seeds 1
+to 5 / 6 to 10):
+
+| Class | Store truth | Settled-store truth |
+|---|---|---|
+| clean, from 96 | −0.56 / −0.57 | −0.82 / −0.82 |
+| clean, before 96 | −0.94 / −0.90 | −1.34 / −1.29 |
+| burst symbol | +4.86 / +4.86 | +5.58 / +5.59 |
+| after burst, own phase | −3.45 / −3.45 | −7.78 / −7.77 |
+| after burst, other phases | −0.91 / −0.88 | −0.91 / −0.88 |
+| ingress | −4.46 / −4.49 | −4.01 / −4.03 |
+| weak ingress | −2.20 / −2.20 | −2.62 / −2.62 |
+| after ingress end | −1.78 / −1.74 | −3.21 / −3.11 |
+| after release | −1.07 / −1.07 | −1.95 / −1.93 |
+| after noise step | −0.39 / −0.38 | −0.49 / −0.47 |
+| noise ramp | +2.02 / +2.03 | +2.12 / +2.14 |
+| quiet index | −4.56 / −4.54 | −4.70 / −4.66 |
+
+### Clean words per SNR
+
+Mean error (seeds 1 to 5 / 6 to 10). The last column carries the bar. 31 dB holds the
+burst scenarios and the channel step, whose clean words from symbol 96 lie
+between the bursts or after the change, and 28 dB is `stats_notch` alone.
+
+| SNR | Whole run | Before 96 | From 96 | From 96, plain scenarios (bar ±0.5) |
+|---|---|---|---|---|
+| 20 dB | −0.55 / −0.52 | −0.83 / −0.78 | −0.17 / −0.17 | −0.17 / −0.17 |
+| 25 dB | −0.55 / −0.53 | −0.83 / −0.78 | −0.18 / −0.18 | −0.18 / −0.18 |
+| 28 dB | −0.54 / −0.51 | −0.81 / −0.76 | −0.18 / −0.17 | −0.18 / −0.17 |
+| 30 dB | −0.74 / −0.73 | −0.96 / −0.93 | −0.21 / −0.23 | −0.21 / −0.23 |
+| 31 dB | −1.50 / −1.47 | −1.27 / −1.22 | −1.91 / −1.90 | −0.19 / −0.18 |
+| 32 dB | −0.57 / −0.55 | −0.80 / −0.76 | −0.22 / −0.22 | −0.22 / −0.22 |
+| 33 dB | −0.59 / −0.56 | −0.86 / −0.81 | −0.23 / −0.22 | −0.23 / −0.22 |
+| 35 dB | −0.59 / −0.59 | −0.84 / −0.82 | −0.18 / −0.20 | −0.18 / −0.20 |
+| 40 dB | −0.64 / −0.62 | −0.91 / −0.87 | −0.27 / −0.27 | −0.27 / −0.27 |
+
+### Mean error per scenario and class
+
+Seeds 1 to 5 / 6 to 10, bold where a class is more than one step over-confident.
+
+| Scenario | clean ≥96 | clean <96 | burst | after burst, own | after burst, other | ingress | weak | after end | after release | step | ramp | quiet |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| burst10 | −1.0 / −1.0 | −1.3 / −1.2 | **+5.1 / +5.1** | −2.3 / −2.3 | −0.5 / −0.4 | −5.0 / −5.0 | −2.4 / −2.5 | −1.3 / −1.3 | −1.8 / −1.9 |  |  |  |
+| burst10_quiet | −1.0 / −1.0 | −1.3 / −1.2 | **+5.1 / +5.1** | −2.3 / −2.3 | −0.4 / −0.4 |  |  |  | +0.4 / +0.4 |  |  |  |
+| burst20 | −2.5 / −2.5 | −1.5 / −1.5 | **+5.1 / +5.1** | −3.4 / −3.4 | −1.3 / −1.2 | −5.0 / −5.0 | −2.9 / −2.9 | −2.4 / −2.3 | −2.6 / −2.7 |  |  |  |
+| burst20_quiet | −2.5 / −2.5 | −1.5 / −1.5 | **+5.1 / +5.1** | −3.4 / −3.4 | −1.3 / −1.2 |  |  |  | −1.1 / −1.0 |  |  |  |
+| burst_every4 | −2.8 / −2.8 | −1.3 / −1.3 | **+4.5 / +4.5** | −7.6 / −7.7 | −0.6 / −0.6 | −2.4 / −3.0 | −4.3 / −4.4 | −3.6 / −3.5 | −2.0 / −2.1 |  |  |  |
+| burst_pilot | −1.2 / −1.2 | −1.1 / −1.0 | **+5.2 / +5.1** | +0.3 / +0.3 | −1.6 / −1.6 | −5.9 / −5.8 | −2.7 / −2.8 | −1.8 / −2.3 | −3.4 / −3.4 |  |  |  |
+| channel_step | −3.8 / −3.8 | −1.6 / −1.6 |  |  |  | −4.3 / −4.5 | −2.7 / −2.6 | −4.9 / −4.8 | −2.5 / −2.4 |  |  |  |
+| dc_offset | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −1.5 / −1.5 | −1.8 / −1.8 | −1.1 / −1.1 | +0.3 / +0.2 |  |  |  |
+| drift | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −7.8 / −7.7 | −1.2 / −1.2 | −2.0 / −2.0 | −1.1 / −1.1 |  |  |  |
+| fast | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −4.4 / −4.5 | −1.5 / −1.6 | −0.9 / −0.9 | +0.3 / +0.2 |  |  |  |
+| mixed | −0.2 / −0.2 | −0.9 / −0.8 |  |  |  | −6.8 / −7.2 | −1.4 / −1.4 | −2.3 / −2.1 | −1.3 / −1.2 |  |  |  |
+| noise_ramp |  | −1.3 / −1.3 |  |  |  | −4.4 / −4.3 | −1.6 / −1.7 | +0.3 / +0.5 | +0.2 / +0.2 |  | **+2.0 / +2.0** |  |
+| noise_step |  | −1.2 / −1.2 |  |  |  | −0.6 / −1.0 | −4.5 / −4.3 | −1.1 / −1.2 | −0.1 / −0.1 | −0.2 / −0.1 |  |  |
+| noise_step10 |  | −1.2 / −1.2 |  |  |  | −3.3 / −3.2 | −4.9 / −4.7 | +0.4 / +0.4 | −0.3 / −0.4 | −0.6 / −0.6 |  |  |
+| notch | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −2.8 / −2.8 | −3.3 / −3.3 | −1.3 / −1.1 | +0.7 / +0.9 |  |  | −4.6 / −4.5 |
+| onset | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −7.2 / −7.4 | −1.2 / −1.3 | −2.9 / −3.2 | −0.4 / −0.3 |  |  |  |
+| plateau | −0.3 / −0.3 | −0.8 / −0.8 |  |  |  | −2.8 / −2.8 | −3.6 / −3.6 | −4.2 / −4.0 | −2.5 / −2.5 |  |  |  |
+| snr20 | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −1.0 / −1.0 | −2.6 / −2.6 | −1.1 / −1.1 | −0.6 / −0.6 |  |  |  |
+| snr25 | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −2.0 / −2.0 | −2.8 / −2.8 | −1.0 / −1.2 | −0.8 / −0.6 |  |  |  |
+| snr40 | −0.3 / −0.3 | −0.9 / −0.9 |  |  |  | −3.4 / −3.4 | −2.9 / −2.8 | −1.3 / −1.3 | −1.4 / −1.4 |  |  |  |
+| unused_runs | −0.2 / −0.2 | −0.1 / −0.1 |  |  |  | −3.4 / −3.4 | −2.4 / −2.5 | −1.0 / −1.1 | +0.3 / +0.2 |  |  |  |
+| weak | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | **+0.4 / +1.5** | −2.2 / −2.2 | −0.1 / −0.6 | **+1.2 / +1.1** |  |  |  |
+| wide_drift | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −5.5 / −5.7 | −1.4 / −1.3 | −2.1 / −2.0 | −1.5 / −1.5 |  |  |  |
+| wide_static | −0.2 / −0.2 | −0.8 / −0.8 |  |  |  | −6.0 / −5.7 | −1.4 / −1.3 | −3.2 / −3.0 | −2.2 / −2.3 |  |  |  |
+
+### Bars
+
+`llr_stats` exits with 1 on both seed sets. The settled clean words meet their bar at
+every SNR (−0.17 to −0.27 steps). The misses:
+
+| Bar | Seeds 1 to 5 | Seeds 6 to 10 |
+|---|---|---|
+| burst symbol, one step | +4.5 to +5.2 on the six burst scenarios | +4.5 to +5.2 on the same |
+| noise ramp, one step | +2.02 on `stats_noise_ramp` | +2.03 |
+| after release, one step | +1.17 on `stats_weak` | +1.13 |
+| ingress, one step | +0.44 on `stats_weak` (met) | +1.51 on `stats_weak` (264 words) |
+| scale high under ingress | 6 runs, longest 152 symbols (`stats_dc_offset`, index 1,024) | 6 runs, longest 152 |
+
+The class means hide over-confident subsets. On the 128-wide plateau of
+`stats_plateau` (port 3, seeds 1 to 5) the 5,213 unflagged impaired words are 9.9 steps
+high on average, because the interior of the band rises with its own reference and is
+never flagged, while the flagged words around them are 2.9 steps low. After a release
+still under the ingress the words there are 0.5 step high on average and 16 at the 95th
+percentile. In `stats_burst_pilot` 20 dB bursts released 20 of the 30 flagged carriers
+of 20 to 30 dB that they hit, and the released words of the 25 and 30 dB carriers are 6
+to 12 steps high until the next visit, which the class of 16 symbols after a release
+averages away. In `stats_burst_every4` the burst's phase stays 10.4 steps low in the 17
+symbols after the last burst (seeds 1 and 2). The words of `stats_notch` quieter than
+their neighbourhood are 4.6 steps low.
+
+The test of the earlier bias limit (`test_specification_meets_the_bias_limit`, whole-run
+clean mean of a 48-symbol run with a burst) stays a strict expected failure: its mean is
+−1.33 steps against the store truth and −1.86 against the settled one.
+
+### Ingress statistics of the new scenarios
+
+Seeds 1 to 5 / 6 to 10:
+
+| Scenario | Late onsets | Late ends | False flags | MER loss |
+|---|---|---|---|---|
+| stats_burst_every4 | 1 of 1,629 / 7 of 1,640 | 1 of 366 / 0 of 364 | 0.407 % / 0.418 % | −0.002 / 0.001 dB |
+| stats_burst_pilot | 0 of 1,346 / 2 of 1,350 | 2 of 231 / 1 of 232 | 0.409 % / 0.408 % | 0.015 / 0.012 dB |
+| stats_noise_ramp | 0 of 671 / 0 of 655 | 0 of 183 / 0 of 185 | 0.421 % / 0.429 % | 0.026 / 0.022 dB |
+| stats_notch | 0 of 430 / 0 of 430 | 0 of 240 / 0 of 240 | 0.803 % / 0.774 % | 0.002 / 0.002 dB |
+| stats_plateau | **2,596 of 20,986 / 2,710 of 21,015** | **32 of 1,455 / 10 of 1,449** | 0.413 % / 0.397 % | 0.065 / 0.017 dB |
+
+The plateau's late onsets are nearly all on its 128-wide band at 15 dB per subcarrier
+(2,590 of 11,906 on port 3, seeds 1 to 5), whose interior rises with its own reference,
+and its late ends lie on the bands 32 to 128 wide. The notches and band edges double the
+false flags, and in the report statistics `stats_notch` gives 1.361 false ranges per
+port and report at REPORT_MIN 6, against 0.07 to 0.13 on the other new scenarios (all
+24 scenarios 0.216, seeds 1 to 5). A first version of `stats_burst_pilot` with its
+carriers on bin centres lost 1.9 dB of MER on seed 1, because the spread de-weights the
+six clean neighbours of a static carrier whose bin leaks nothing into them. The kept
+version puts each carrier 0.3 subcarrier off its bin.
+
+### Not run
+
+The report statistics on seeds 6 to 10, `--truth thermal`, the slow model tests and the
+lane RTL were not run at `c7342dd`. The FFT's quantization noise is not part of the
+truth, which is the likely reason why the 40 dB figure lies 0.05 to 0.1 step below the
+others. That was not checked.
