@@ -473,16 +473,26 @@ the README's known issues list it.
        withdrawn text said that a burst moves no flag.
      - The sentence is gone with the burst rule. The release under a burst is the
        tracker's rule of the earlier releases and is listed in the README.
-     - Not covered by a separate test. ``stats_burst20`` counts such releases among
-       its late onsets and false flags.
+     - ``stats_burst_pilot``: a 10 or 20 dB burst in the pilot symbol of a flagged
+       carrier on each pilot phase, carriers of 20 to 35 dB. At ``c7342dd`` on seeds 1
+       to 5 the 20 dB bursts released 20 of the 30 carriers of 20 to 30 dB that they
+       hit and none of 35 dB, the 10 dB bursts 6 of 40. Until the next visit the
+       released words of the 25 and 30 dB carriers, and of the 20 dB carriers released
+       by a 10 dB burst, are 6 to 12 steps above their truth, and the 20 dB carriers
+       lose their flag in 26 of their 39 words, which no ingress target counts. Not
+       fixed.
    * - LR-4
      - serious
      - Bursts every four symbols hit one pilot phase each time and hold a quarter of
        the subcarriers' *T* up for good.
      - Not fixed. The slow update takes every measurement, so a recurring burst on one
        pilot phase keeps those subcarriers' scale low, and the README lists it.
-     - Not covered by a scenario with bursts every four symbols. ``stats_burst20``
-       (every 20 symbols, one phase) shows the effect.
+     - ``stats_burst_every4``: 10 and 20 dB bursts every four symbols from symbol 30 to
+       130. At ``c7342dd`` the words of the burst's phase in the 16 symbols after a
+       burst are 7.6 steps below the truth (LLR class after burst, own phase). *T* of
+       that phase stays up after the bursts end, so its clean words of symbols 143 to
+       159 are still 10.4 steps low (seeds 1 and 2), against 0.2 on the other phases.
+       Not fixed.
    * - LR-5
      - serious
      - NOISE_BIAS 656 left out the channel store's error, which every data word
@@ -528,7 +538,10 @@ the README's known issues list it.
      - A slow rise of the noise (10 dB over 100 symbols) leaves the scale 2 to 4 steps
        too confident, because *T* lags.
      - The floor follows the rise within 3 dB. The lag of *T* itself is unchanged.
-     - Not covered by a scenario with a slow rise.
+     - ``stats_noise_ramp`` (``noise_ramp`` key): at ``c7342dd`` clean words in the
+       ramp and the 60 symbols after it are 2.0 steps over-confident on average, 63 %
+       of them more than one step, which fails the LLR statistics' bar of one step. Not
+       fixed.
    * - LR-11
      - note
      - The new sums fit in 16 bits, because *m* is at most 36,863.
@@ -555,7 +568,11 @@ the README's known issues list it.
      - Not fixed in this release. A floor formed from the neighbours' rise over their
        own *T*, or applied only when the reference rises against the previous symbol,
        would avoid it. Listed in the README.
-     - Not built: an LLR statistics class of the words 4 to 16 symbols after a burst.
+     - LLR statistics classes after burst, own phase and after burst, other phases
+       (1 to 16 symbols after a burst) on the burst scenarios, ``stats_burst_every4``
+       and ``stats_burst_pilot``: the other phases' words lie 0.4 to 1.6 steps below
+       their truth on average (1.3 on ``stats_burst20_quiet``), at ``c7342dd``. Not
+       fixed.
    * - LF-2
      - serious
      - The LLR statistics take the error of a settled store for every word. After a
@@ -563,11 +580,14 @@ the README's known issues list it.
        against their store's real error, so the 31 dB miss and the costs given for
        the floor are mostly the truth's. The signed mean also counts the floor's cut of
        over-confidence after a step as a cost.
-     - Not fixed in this release. The model knows each store and the true channel, so
-       a truth from the store's own error, and high and low errors reported apart,
-       are the next step of ``llr_stats``. Listed in the README.
-     - Not built: a unit test that plants a store error and expects the truth to
-       follow it.
+     - ``llr_stats`` takes each word's truth from the error of the store it was
+       equalized with and the true noise, keeps the settled-store truth as
+       ``--truth settled``, and gives the mean of the positive and of the negative
+       errors of every class apart. The own-phase words after a burst go from −7.8
+       steps against the settled truth to −3.5 against their store's (``c7342dd``,
+       all scenarios, seeds 1 to 5).
+     - ``tests/model/test_llr_stats.py``: a planted store error moves the truth of its
+       word by the expected 8 steps, and a class planted one step high fails its bar.
    * - LF-3
      - minor
      - *R* is a trimmed mean and lies 0.30 log\ :sub:`2` units below an untrimmed log
@@ -585,7 +605,12 @@ the README's known issues list it.
        their surroundings lose 5.1 steps, and the last 16 indices before an excluded
        band 10 dB quieter lose 3.6.
      - Not fixed, listed as a limit of the floor in the README.
-     - Not built: the generator has no per-index noise profile.
+     - ``stats_notch`` (``noise_profile`` key): notches of 5 to 33 indices 10 dB and
+       one 6 dB below the neighbourhood, and 16 indices 10 dB quieter next to an
+       excluded band, below it on one port and above it on another. At ``c7342dd``
+       their words (LLR class quiet index) are 4.6 steps below the truth, and the
+       false flags of the scenario rise to 0.80 % against about 0.41 % elsewhere. Not
+       fixed.
    * - LF-5
      - minor
      - The README did not list the LLR misses that the review rows and the statistics
@@ -607,4 +632,11 @@ the README's known issues list it.
        14 steps too confident.
      - Not fixed. Setting *T* to max(*R*, *T*\ :sub:`slow`) on release is the
        proposed rule and changes the tracker, so it waits for a review of its own.
-     - Not built: a plateau scenario.
+     - ``stats_plateau``: narrowband ingress 8 to 128 subcarriers wide at 12 to 25 dB
+       per subcarrier that ends. At ``c7342dd`` (seeds 1 to 5) the words in the 16
+       symbols after a release are 2.5 steps low on average but 28 % of them more than
+       one step high, and on the 128-wide plateau the released words still under the
+       ingress are 16 steps high at the 95th percentile and its unflagged interior 9.9
+       steps high on average. The scenario also misses flag latency (2,596 of 20,986
+       onsets late, nearly all on the 128-wide plateau) and release (32 of 1,455). Not
+       fixed.
