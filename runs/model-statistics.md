@@ -670,7 +670,8 @@ version puts each carrier 0.3 subcarrier off its bin.
 
 ### Not run
 
-The report statistics on seeds 6 to 10, `--truth thermal`, the slow model tests and the
-lane RTL were not run at `c7342dd`. The FFT's quantization noise is not part of the
+`make model-tests-all` passed at `ab0909e`, whose model is that of `c7342dd` (124
+tests and the expected failure, 22 s). The report statistics on seeds 6 to 10, `--truth
+thermal` and the lane RTL were not run. The FFT's quantization noise is not part of the
 truth, which is the likely reason why the 40 dB figure lies 0.05 to 0.1 step below the
 others. That was not checked.
