@@ -33,7 +33,7 @@ CONVENTION = "error = LLR scale - true scale in steps, positive when the scale i
 # and a bin of the FFT model holds the stream's DFT over 128. The store holds the channel
 # over sqrt(2) in quarter LSBs, so a word is equalized by g = G/(2*sqrt(2)), and for points
 # of unit power its error X - x = ((c - g)*x + w)/g has the power (|g - c|^2 + noise)/|g|^2.
-# The noise is that of the bin (steps, bursts and profile included) plus the ingress of the
+# The noise is that of the bin (steps, bursts, ramps and profile) plus the ingress of the
 # bin. q = log2(SNR) - 1 as in the lane, because L_G is half the store's channel power.
 #
 # The settled truth counts the noise 8/7 times against the true channel, the error of a
