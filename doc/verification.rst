@@ -427,9 +427,16 @@ tb_wide_burst         44           wideband noise bursts 20 dB above the floor i
                                    symbol on port 1 and 20 dB at +12 ppm on port 2
 ====================  ===========  ==================================================================
 
-The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
-lane cycle after the pulse synchronizer would give it, as a slow core-to-lane path
-would.
+The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse two
+lane cycles (26,042 ps) after the pulse synchronizer would give it. One cycle comes
+from an extra flop and the other from Verilator, which applies a forced expression a
+lane cycle after its operands change. In tb_dr11 at ``13a018d`` the lane start and
+every last header write moved by 26,042 ps against the normal build, and report done
+moved from 2,891 to 2,893 core cycles (top-level cases record). The delay is longer
+than a routed path within the crossing bound of the specification (Ingress report,
+Writing and timing) can add, so at two of the four lane start positions the variant
+gives report done at 2,894 cycles and fails that check. tb_dr11 lies at a position
+that gives 2,893.
 
 The reads of tb_framing_loss expect the following. During the port reset,
 PORT_STATUS 2 is ``0x19`` (CLOCK_PRESENT, IN_RESET and VALID, the descriptor of symbol

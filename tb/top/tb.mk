@@ -17,7 +17,7 @@ $(TB_DIR)/obj/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/tb.mk
 	$(TB_VERILATOR) --Mdir $(TB_DIR)/obj $(TB_CONFIG) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 \
 	  || (tail -40 $(TB_DIR)/build.log; exit 1)
 
-# the same testbench with the lane start one lane cycle late
+# the same testbench with the lane start two lane cycles late
 $(TB_DIR)/obj_late/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/tb.mk
 	mkdir -p $(TB_DIR)
 	$(TB_VERILATOR) -DTB_LANE_LATE --Mdir $(TB_DIR)/obj_late $(TB_CONFIG) $(TB_SOURCES) \

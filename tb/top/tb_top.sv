@@ -56,7 +56,9 @@ module tb_top;
 
 `include "probes.svh"
 
-  // lane start crossing taken one lane cycle late, as a slow core-to-lane path would take it
+  // lane start crossing two lane cycles late. One cycle is the extra flop, and the other comes
+  // from the simulator, since Verilator applies the forced expression a lane cycle after its
+  // operands change.
 `ifdef TB_LANE_LATE
   logic lane_toggle_late = 1'b0, lane_toggle_later = 1'b0;
   always @(posedge dut.lane_clk) begin

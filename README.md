@@ -199,9 +199,10 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
     index-order check compares pilot flags, so a swap of two data words shows only in the
     model comparison. The state-write delay of 109 lane cycles comes from the RTL's stage
     constants and was probed only at the earlier 108 (DR-31). The late lane-start variant
-    of the top-level testbench is meant to take the crossing one lane cycle late, but the
-    report-done measurement finds it two lane cycles late (26,042 ps), so its comment and
-    the verification manual overstate how little it moves. The DSP clock check follows
+    of the top-level testbench takes the crossing two lane cycles (26,042 ps) late, more
+    than the crossing bound allows, and meets the report done bounds at only two of the
+    four lane start positions (2,894 cycles at the others, `runs/tb-cases.md`). tb_dr11
+    lies at one that meets them. The DSP clock check follows
     nextpnr's block of six sites, not the silicon's, and the DSP clock bits of the packed
     configuration are not read back. The multipliers' output paths appear in only 8 of
     3,240 of the report's net timings. A device reset no longer releases the host IO by

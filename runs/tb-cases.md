@@ -424,3 +424,40 @@ brackets, the number of reports measured; the specification allows 2,890 to 2,89
 Strobe to header was 8,713 core cycles in every case. `tb_report_phase` reaches the
 2,890 position by placing the first strobe two core cycles late, and the late variant
 of `tb_dr11` reaches 2,893.
+
+## Late lane-start variant, commit 13a018d
+
+The late variant was meant to take the lane start one lane cycle after the pulse
+synchronizer. tb_dr11 was run in both builds at `13a018d` (`python3 tb/top/run.py
+tb_dr11`, Verilator builds at `-j 4`), and both passed. The lane start of every symbol
+and the last header write of every report came 26,042 ps later in the late build, two
+lane cycles:
+
+```
+tb_dr11:      lane_start cycle 16819 after 86324056 symbol 0 lane 12680
+tb_dr11_late: lane_start cycle 16821 after 86350098 symbol 0 lane 12682
+tb_dr11:      report 0: lane start at cycle 85935, last header written at +2888 (all ports), REPORT_STATUS at +2891
+tb_dr11_late: report 0: lane start at cycle 85935, last header written at +2890 (all ports), REPORT_STATUS at +2893
+```
+
+A trace of the late build around that lane start, in a copy of the testbench in the
+build folder, showed the forced pulse one lane cycle behind the expression that drives
+it. The extra flop gives one cycle, and Verilator applies the forced expression a lane
+cycle after its operands change, which gives the other. The comments of
+`tb/top/tb_top.sv` and `tb/top/tb.mk` and the verification manual now say two lane
+cycles.
+
+Two lane cycles are 8/3 core cycles, more than a routed path within the crossing bound
+of the specification can add. Copies of tb_report_phase in the build folder with the
+first strobe 0 to 3 core cycles late, each run in both builds with the same testbench,
+cover the four lane start positions:
+
+| First strobe delay (core cycles) | Report done, normal | Report done, late |
+|---|---|---|
+| 0 | 2,891 | 2,894, fail |
+| 1 | 2,891 | 2,894, fail |
+| 2 | 2,890 | 2,893 |
+| 3 | 2,891 | 2,893 |
+
+tb_dr11 lies at a position that gives 2,893, so the late variant of the release list
+passes. The variant is kept as it is and listed among the checks' blind spots.
