@@ -224,6 +224,8 @@ strobe to header                  one count over every frame of every group (DR-
                                   variant and on both sides of a device reset
 words                             every slot of every frame equal to the model, run
                                   with the recorded valid bits and sample 0
+index order                       no word of a valid frame equal to the model's word
+                                  of another active index of the same frame
 valid bits                        set outside outages and framing faults, clear
                                   within them, and set again from the tenth symbol
                                   after the clock or the framing returns (DR-6, DR-8)
@@ -265,10 +267,20 @@ report done                       REPORT_STATUS changed 2,890 to 2,893 core cycl
 ================================  =====================================================
 
 The output FIFO high-water marks are printed for every run. The model's own checker
-(``kinvara.vectors check``) applies the valid-bit rules and compares the words. With
-``--plant``, the script also writes the model's frames in place of the recorded ones,
-requires the checker to pass them, flips bit 8 of the last word of the last valid
-frame of group 0, and requires the checker to report exactly that word. For a case
+(``kinvara.vectors check``) applies the valid-bit rules and compares the words.
+
+The index order check identifies each word by the model's words of its frame. A word
+that differs from the model's word of its own index but equals that of another index
+is out of place, and the check reports it with both indices. A word that equals no
+word of its frame is left to the words check, so a wrong value alone never fails the
+order check, and a swap, a lost word or a repeated word fails it on its own. A swap of
+two equal words changes no output and is not seen.
+
+With ``--plant``, the script also writes the model's frames in place of the recorded
+ones, requires the checker to pass them, flips bit 8 of the last word of the last valid
+frame of group 0, and requires the checker to report exactly that word. It then
+requires the order check to pass the model's frames and the flipped bit, and to fail
+exactly one frame when two unequal words in the middle of that frame are swapped. For a case
 that reads reports, ``--plant`` (or ``--plant-report`` alone) also checks the reads
 again against model reports whose FOUND has bit 0 flipped, and requires every report
 read, and a report word read around a port reset, to fail at word 1. It also runs the
@@ -288,21 +300,20 @@ Figure                            Limit
 words per symbol                  *A* of every header equal to the active count of the
                                   scenario's map for that port and symbol, and every
                                   slot from 2 to 2,303 − *A* idle
-index order                       in every valid frame, the pilot flag of word *j*
-                                  equal to the pilot bit of the *j*-th active index
-                                  of the map, so a lost or repeated word shows apart
-                                  from the model comparison (a swap of two data words
-                                  shows only in that comparison)
-link rate                         the sum over the four groups of (*A* + 2) · 32 bits
-                                  per 45 µs symbol at most 6.5536 Gb/s (16 pairs at
-                                  409.6 Mb/s) in every symbol
 output FIFO high water            recorded for every port, above 0 and at most the
                                   2,048 words of the specification's Output FIFO depth
 strobe to header                  8,713 core cycles in every frame of every group (the
                                   specification's Schedule, counted at the pins)
 ================================  =====================================================
 
-The script prints the words per symbol, payload rate, rate with headers and high
+The link load is a measurement and is judged against no limit. The script prints
+the payload, (*A* + 2) · 32 bits per 45 µs symbol with headers, and their sums over the
+four groups against the 6.5536 Gb/s of the link (16 pairs at 409.6 Mb/s). A frame is
+2,304 slots every 4,608 core cycles, so every well-formed frame fills the link exactly,
+and the load follows from the *A* that the words per symbol check has already
+compared with the map. It cannot detect any fault of its own.
+
+The script prints the words per symbol, link load and high
 water of every port, the link total and the measured frame period, and writes the
 words and strobe-to-header count of every frame to ``link_figures.txt`` in the run
 folder. A missing file, a short frame record or an unparsed line fails the run.

@@ -436,8 +436,9 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
         errors.append(f"{model_symbols} symbols compared of {symbols}")
     if (folder / "fft0.txt").is_file():
         errors += compare_bins(case, folder, symbols)
+    expected = model_frames(case, folder)
+    errors += index_order(folder, scenario, expected, symbols)
     if model_errors:
-        expected = model_frames(case, folder)
         for group in range(PORTS):
             words = vectors.read_words(folder / f"frames{group}.txt").reshape(-1, link.SLOTS)[:expected.shape[1]]
             wrong = words != expected[group, :len(words)]
@@ -619,6 +620,43 @@ def model_frames(case, folder):
     return receiver.frames(outputs)
 
 
+def index_order(folder, scenario, expected, symbols, quiet=False):
+    """Every word of a valid frame identified by the model's words of the same frame. A word that equals
+    the model's word of another active index is out of place. A word that equals none of them is left to
+    the model comparison, so a wrong value alone never fails this check."""
+    errors = []
+    frames = unknown = 0
+    for group in range(PORTS):
+        maps, _ = generator.symbol_maps(generator.port_config(scenario, group))
+        recorded = vectors.read_words(folder / f"frames{group}.txt").reshape(-1, link.SLOTS)
+        for n in range(min(symbols, len(recorded), expected.shape[1])):
+            if not link.parse_header(recorded[n, 1])["valid"]:
+                continue
+            count = link.parse_header(expected[group, n, 1])["active"]
+            have = recorded[n, link.SLOTS - count:]
+            want = expected[group, n, link.SLOTS - count:]
+            indices = np.nonzero((maps[n] & 3) >= 2)[0] if n < len(maps) else []
+            name = (lambda k: f"index {indices[k]}") if len(indices) == count else (lambda k: f"active word {k}")
+            frames += 1
+
+            # nearest place whose model word the recorded word equals
+            moved = []
+            for j in np.nonzero(have != want)[0].tolist():
+                places = np.nonzero(want == have[j])[0]
+                if not len(places):
+                    unknown += 1
+                    continue
+                moved.append((j, int(places[np.argmin(np.abs(places - j))])))
+            if moved:
+                j, k = moved[0]
+                errors.append(f"group {group} symbol {n}: {len(moved)} words out of index order, word {j} carries "
+                              f"the word of {name(k)} in place of {name(j)}")
+    if not quiet:
+        print(f"{folder.name}: index order from the model's words in {frames} valid frames, {unknown} words equal "
+              "to no model word of their frame")
+    return errors
+
+
 def compare_bins(case, folder, symbols):
     """FFT bins of every valid symbol against the model, from the reorder buffer writes."""
     scenario = generator.load_scenario(vectors.find_case(case))
@@ -655,7 +693,8 @@ def compare_bins(case, folder, symbols):
 
 
 def link_figures(folder, scenario):
-    """Words, rates, FIFO high water and strobe-to-header of every frame, each against its limit."""
+    """Words per symbol, FIFO high water and strobe-to-header of every frame against their limits, and the
+    link load as a measurement."""
     symbols = int(scenario.get("symbols", 32))
     events = read_events(folder)
     errors = []
@@ -675,9 +714,8 @@ def link_figures(folder, scenario):
             raise ValueError(f"frames{group}.txt holds {len(recorded)} words, {symbols * link.SLOTS} needed")
         words[group] = recorded[:symbols * link.SLOTS].reshape(symbols, link.SLOTS)
 
-    # every active subcarrier once per symbol, in index order
+    # one word per active subcarrier, idle ahead of the words
     active = np.zeros((PORTS, symbols), dtype=np.int64)
-    ordered = 0
     for group in range(PORTS):
         maps, _ = generator.symbol_maps(generator.port_config(scenario, group))
         for n in range(symbols):
@@ -694,16 +732,6 @@ def link_figures(folder, scenario):
             idle = int(np.sum(frame[2:link.SLOTS - count] != link.IDLE))
             if idle:
                 errors.append(f"group {group} symbol {n}: {idle} slots ahead of the words are not idle")
-            if not header["valid"]:
-                continue
-            flags = frame[link.SLOTS - count:] & 1
-            pilots = ((maps[n][indices] >> 2) & 3) == n % 4
-            wrong = np.nonzero(flags != pilots)[0]
-            ordered += not len(wrong)
-            if len(wrong):
-                j = int(wrong[0])
-                errors.append(f"group {group} symbol {n}: pilot flags out of index order from word {j} "
-                              f"(index {indices[j]}), {len(wrong)} words")
 
     # strobe to header
     counts = np.array([[int(f["header_cycle"] - f["strobe_cycle"]) for f in timing[g][:symbols]]
@@ -714,15 +742,12 @@ def link_figures(folder, scenario):
     if counts.max() > 2 * SYMBOL_CORE:
         errors.append(f"strobe to header {counts.max()} cycles exceeds two symbols")
 
-    # rates against the link
+    # link load, measured and not judged. A frame is 2,304 slots every 4,608 core cycles, so every
+    # well-formed frame fills the link exactly, and the load follows from the words per symbol above.
     periods = np.diff([[f["header_time"] for f in timing[g][:symbols]] for g in range(PORTS)], axis=1) * 1e-12
     capacity = LINK_PAIRS * PAIR_RATE
     payload = active * 32 / SYMBOL_SECONDS
     total = (active + 2) * 32 / SYMBOL_SECONDS
-    worst = int(np.argmax(total.sum(axis=0)))
-    if total.sum(axis=0)[worst] > capacity:
-        errors.append(f"symbol {worst}: {total.sum(axis=0)[worst] / 1e9:.4f} Gb/s with headers exceeds the "
-                      f"{capacity / 1e9:.4f} Gb/s link")
 
     # output FIFO high water
     marks = {int(e[1]): int(e[2]) for e in events if e[0] == "high_water"}
@@ -745,12 +770,11 @@ def link_figures(folder, scenario):
               f"{total[group].mean() / 1e9:17.4f}  {marks.get(group, '?'):>15}")
         for n in range(symbols):
             rows.append(f"{group} {n} {active[group, n]} {counts[group, n]}")
-    print(f"{folder.name}: all ports {payload.sum(axis=0).mean() / 1e9:.4f} Gb/s payload, "
-          f"{total.sum(axis=0).max() / 1e9:.4f} Gb/s with headers at most, link {capacity / 1e9:.4f} Gb/s "
+    print(f"{folder.name}: link load measured, not judged: all ports {payload.sum(axis=0).mean() / 1e9:.4f} Gb/s "
+          f"payload, {total.sum(axis=0).max() / 1e9:.4f} Gb/s with headers at most, link {capacity / 1e9:.4f} Gb/s "
           f"(frame period {periods.min() * 1e6:.4f} to {periods.max() * 1e6:.4f} us)")
     print(f"{folder.name}: strobe to header {counts.min()} to {counts.max()} cycles over {counts.size} frames "
           f"(symbols 0 to {symbols - 1}, groups 0 to {PORTS - 1})")
-    print(f"{folder.name}: pilot flags in index order in {ordered} valid frames of {counts.size}")
     (folder / "link_figures.txt").write_text("".join(f"{row}\n" for row in rows))
     return errors
 
@@ -767,6 +791,11 @@ def plant(case, folder):
     _, clean = vectors.check(str(vectors.find_case(case)), planted)
     clean = [line for line in clean if "outage" not in line]
 
+    scenario = generator.load_scenario(vectors.find_case(case))
+    symbols = expected.shape[1]
+    model = expected.copy()
+    ordered = index_order(planted, scenario, model, symbols, quiet=True)
+
     valid = [n for n in range(expected.shape[1]) if link.parse_header(expected[0, n, 1])["valid"]]
     n, slot = valid[-1], link.SLOTS - 1
     expected[0, n, slot] ^= 0x100
@@ -776,7 +805,22 @@ def plant(case, folder):
     print(f"{folder.name}: model frames against the model, {len(clean)} errors; "
           f"bit 8 of group 0 symbol {n} slot {slot} flipped, {len(flipped)} errors: "
           + (caught[0] if caught else "not caught"))
-    return not clean and len(flipped) == 1 and bool(caught)
+    value_only = index_order(planted, scenario, model, symbols, quiet=True)
+
+    # two unequal data words of the middle of a frame swapped
+    frames = model[0].copy()
+    count = link.parse_header(frames[n, 1])["active"]
+    first = link.SLOTS - count + count // 2
+    while frames[n, first] == frames[n, first + 1]:
+        first += 1
+    frames[n, [first, first + 1]] = frames[n, [first + 1, first]]
+    vectors.write_lines(planted / "frames0.txt", vectors.word_lines(frames))
+    swapped = index_order(planted, scenario, model, symbols, quiet=True)
+    order_caught = len(swapped) == 1 and swapped[0].startswith(f"group 0 symbol {n}: 2 words out of index order")
+    print(f"{folder.name}: index order on the model frames {len(ordered)} errors, with the flipped bit "
+          f"{len(value_only)}; slots {first} and {first + 1} of group 0 symbol {n} swapped, {len(swapped)} errors: "
+          + (swapped[0] if order_caught else "not caught"))
+    return not clean and len(flipped) == 1 and bool(caught) and not ordered and not value_only and order_caught
 
 
 def plant_reports(case, folder):

@@ -194,20 +194,20 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
     writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
     LVDS.
 11. **Gate-level run** covers only the three-symbol smoke case.
-12. **Checks with known blind spots.** The full-length run's payload check cannot fail
-    on a well-formed frame, because the slots of a frame fill the link exactly, and its
-    index-order check compares pilot flags, so a swap of two data words shows only in the
-    model comparison. The state-write delay of 109 lane cycles comes from the RTL's stage
-    constants and was probed only at the earlier 108 (DR-31). The late lane-start variant
-    of the top-level testbench takes the crossing two lane cycles (26,042 ps) late, more
-    than the crossing bound allows, and meets the report done bounds at only two of the
-    four lane start positions (2,894 cycles at the others, `runs/tb-cases.md`). tb_dr11
-    lies at one that meets them. The DSP clock check follows
-    nextpnr's block of six sites, not the silicon's, and the DSP clock bits of the packed
-    configuration are not read back. The multipliers' output paths appear in only 8 of
-    3,240 of the report's net timings. A device reset no longer releases the host IO by
-    itself (interface manual, Host port, Protocol). `make ooc UNIT=host` stops in packing
-    since the host's IO registers sit in I/O cells, which need pins out of context;
-    `make -C tb/unit/host timing` times the unit without them (SCK 130.70 MHz on speed
-    7 at `f4818cb`). Whether region-held cells stay in their regions is counted by hand,
-    not by a flow check.
+12. **Checks with known blind spots.** The full-length run's link load is a measurement
+    that detects no fault of its own, because a well-formed frame fills the link
+    exactly. The index-order check finds a word by the model's words of its frame, so it
+    cannot see a swap of two equal words or place a word whose value is also wrong. The
+    state-write delay of 109 lane cycles comes from the RTL's stage constants and was
+    probed only at the earlier 108 (DR-31). The late lane-start variant of the top-level
+    testbench takes the crossing two lane cycles (26,042 ps) late, more than the
+    crossing bound allows, and meets the report done bounds at only two of the four lane
+    start positions (2,894 cycles at the others, `runs/tb-cases.md`). tb_dr11 lies at
+    one that meets them. The DSP clock check follows nextpnr's block of six sites, not
+    the silicon's, and the DSP clock bits of the packed configuration are not read back.
+    The multipliers' output paths appear in only 8 of 3,240 of the report's net timings.
+    A device reset no longer releases the host IO by itself (interface manual, Host
+    port, Protocol). `make ooc UNIT=host` stops in packing since the host's IO registers
+    sit in I/O cells, which need pins out of context; `make -C tb/unit/host timing`
+    times the unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
+    region-held cells stay in their regions is counted by hand, not by a flow check.
