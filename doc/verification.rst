@@ -518,7 +518,7 @@ Running
 ~~~~~~~
 
 ``make tb-ci`` builds the testbench and runs ``tb_ci`` and ``tb_report_dense`` with
-the planted bit flips, ``make tb-long`` runs the review cases and the other report
+the planted bit flips and word swaps, ``make tb-long`` runs the review cases and the other report
 cases, ``make tb-full`` runs the full-length case
 ``tb_full`` (part of ``make release``, not of ``make ci``), and ``make tb-CASE`` runs
 one case.

@@ -932,7 +932,7 @@ def main():
                           f"{sorted(variant_counts)} with the {variant} variant")
                     failed += 1
             if args.plant and not plant(case, folder):
-                print(f"{Path(case).stem}: FAIL (the planted bit flip was not caught)")
+                print(f"{Path(case).stem}: FAIL (the planted bit flip or word swap was not caught)")
                 failed += 1
             if (args.plant or args.plant_report) and not plant_reports(case, folder):
                 print(f"{Path(case).stem}: FAIL (the planted report bit was not caught)")

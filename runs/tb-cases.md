@@ -461,3 +461,37 @@ cover the four lane start positions:
 
 tb_dr11 lies at a position that gives 2,893, so the late variant of the release list
 passes. The variant is kept as it is and listed among the checks' blind spots.
+
+## Index order and link load, commit 58c69bc
+
+The full-length run had two checks that could not fail where they were used. Its
+payload and link rate limit cannot be exceeded by a well-formed frame, because 2,304
+slots every 4,608 core cycles fill the link whatever *A* is, and a header that claims
+too many words already fails the words per symbol check. The figure is now printed as
+a measured link load and judged against no limit. Its index order check compared the
+pilot flag of every word with the map, so a swap of two data words of the same pilot
+state passed it.
+
+The new index order check runs in every case. It takes every word of a valid frame
+that differs from the model's word of its own index and looks for it among the model's
+words of the same frame. A word found at another index is out of place and fails the
+check, and a word found nowhere is left to the words check. `--plant` now also swaps two
+unequal words in the middle of the last valid frame of group 0 and requires exactly
+that frame to fail, after the model's frames and the frame with bit 8 flipped have
+passed. On tb_ci at `58c69bc`:
+
+```
+tb_ci: index order on the model frames 0 errors, with the flipped bit 0; slots 1354 and 1355 of group 0 symbol 15 swapped, 1 errors: group 0 symbol 15: 2 words out of index order, word 950 carries the word of index 1025 in place of index 1024
+```
+
+Copies of run folders in the build folder, checked with `--check-only`, gave:
+
+| Bad input | Reported |
+|---|---|
+| tb_ci, words 596 and 597 of group 1 symbol 9 swapped | `group 1 symbol 9: 2 words out of index order, word 596 carries the word of index 671 in place of index 670`, FAIL |
+| tb_ci, word 1,096 of group 2 symbol 12 lost, the later words moved up and the last repeated | `group 2 symbol 12: 803 words out of index order, word 1096 carries the word of index 1171 in place of index 1170`, FAIL |
+| tb_full, words 600 and 601 of group 1 symbol 20 swapped | `group 1 symbol 20: 2 words out of index order, word 600 carries the word of index 749 in place of index 748`, FAIL, exit status 1 |
+
+The model comparison reported the same words in each case. The order check cannot see
+a swap of two equal words, which changes no output, and it cannot place a word whose
+value is wrong as well.

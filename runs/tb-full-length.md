@@ -108,3 +108,27 @@ every slot of the 400 frames equal to the model, 1,900 words per symbol on every
 8,713 cycles on every frame. The FIFO high water rose by two or three words on each
 port (884, 786, 799 and 844), because the lane pipeline is four lane cycles shorter and
 the first words of a symbol arrive earlier. The run simulated 4,874.9 µs in 220.4 s.
+
+## Rerun at commit 58c69bc
+
+The index order check of this run compared pilot flags, so a swap of two data words
+with the same pilot state passed it, and its link rate limit could not be exceeded by
+a well-formed frame. The order check now identifies every word by the model's words of
+its frame and runs in every case, and the link load is printed as a measurement with
+no limit (top-level cases record, Index order and link load).
+
+`python3 tb/top/run.py tb_full` was run in the working checkout with the checks of
+`58c69bc` and a testbench build whose sources differ from that commit only in comments.
+It passed, with 4,874.9 µs simulated in 61.5 s:
+
+```
+tb_full: index order from the model's words in 400 valid frames, 0 words equal to no model word of their frame
+tb_full: link load measured, not judged: all ports 5.4044 Gb/s payload, 5.4101 Gb/s with headers at most, link 6.5536 Gb/s (frame period 45.0000 to 45.0000 us)
+tb_full: strobe to header 8713 to 8713 cycles over 400 frames (symbols 0 to 99, groups 0 to 3)
+tb_full: PASS (0 errors)
+```
+
+The FIFO high water was 884, 785, 798 and 844 words on ports 0 to 3, and the six
+reports were read and equal to the model's. A copy of the run folder with words 600
+and 601 of group 1 symbol 20 swapped failed with `group 1 symbol 20: 2 words out of
+index order, word 600 carries the word of index 749 in place of index 748`.
