@@ -436,6 +436,11 @@ tb_wide_burst         44           wideband noise bursts 20 dB above the floor i
                                    32 on every port, with narrowband ingress eight subcarriers wide
                                    at 25 dB INR per subcarrier on port 0, 30 dB drifting +0.3 per
                                    symbol on port 1 and 20 dB at +12 ppm on port 2
+tb_channel_burst      44           a common channel change of 10° and 0.5 dB in symbol 24, with a
+                                   carrier of 30 dB INR at index 640.3 from symbol 4 and a band of 18
+                                   dB INR, three subcarriers wide, drifting +0.2 per symbol from 1,450
+                                   between symbols 6 and 40, then wideband noise 20 dB above the
+                                   floor in symbols 28 and 29 on every port, every report read
 ====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse two

@@ -6,7 +6,8 @@ TB_CONFIG   := $(sort $(wildcard rtl/*/*.vlt))
 TB_CI       := tb_ci tb_report_dense
 TB_LONG     := tb_dr2 tb_dr3 tb_dr4 tb_dr6 tb_dr7 tb_dr8 tb_dr11 tb_dr12 tb_dr18 tb_reset_pin tb_reset_pll \
                tb_framing_loss tb_host_errors tb_report_periods tb_report_outage tb_report_min \
-               tb_report_port_reset tb_report_core_reset tb_report_phase dc_offset tb_wide_burst
+               tb_report_port_reset tb_report_core_reset tb_report_phase dc_offset tb_wide_burst \
+               tb_channel_burst
 TB_FULL     := tb_full
 
 TB_VERILATOR = verilator --binary --timing -j 15 -O3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \

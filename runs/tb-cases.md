@@ -495,3 +495,37 @@ Copies of run folders in the build folder, checked with `--check-only`, gave:
 The model comparison reported the same words in each case. The order check cannot see
 a swap of two equal words, which changes no output, and it cannot place a word whose
 value is wrong as well.
+
+## tb_channel_burst, commit 58c69bc
+
+`tb_channel_burst` joins `make tb-long`. Every port sees the same channel change of 10°
+and 0.5 dB at symbol 24, with a carrier of 30 dB INR at index 640.3 from symbol 4 and a
+narrowband carrier of 18 dB, three subcarriers wide, drifting from index 1,450 between
+symbols 6 and 40. Wideband noise 20 dB above the floor follows in symbols 28 and 29. The
+run has 44 symbols and the default map of 1,900 active subcarriers, and both of its
+reports are read.
+
+`make tb-long` was run in the working checkout at `58c69bc` with the new scenario and
+its entry in the list, which differ from the commit only by that case, with the
+Verilator builds at `-j 4`, on a machine at a load average of about 12. It took
+8 min 57 s with both builds, and all 22 cases and the late variant of tb_dr11 passed,
+with 393.5 s of simulation. The index order check found no word out of place and no
+word that equals no model word in any of them.
+
+| Case | Simulated | Wall | Result | Report done (reports) |
+|---|---|---|---|---|
+| tb_channel_burst | 2,145 µs | 25.0 s | pass | 2891 (2) |
+
+```
+tb_channel_burst: report 0 (normal): accepted, REPORT_STATUS 00020000 then 00020000, 22 words of bank 0, FOUND/COVERED 1/16 2/16 2/16 2/16
+tb_channel_burst: report 1 (normal): accepted, REPORT_STATUS 00020001 then 00020001, 82 words of bank 1, FOUND/COVERED 7/16 10/16 10/16 10/16
+tb_channel_burst: index order from the model's words in 176 valid frames, 0 words equal to no model word of their frame
+tb_channel_burst: strobe-to-header [8713] cycles, FIFO high water 834 834 834 834, closest capture edge to a core edge 2441 2441 2441 2441 ps
+tb_channel_burst: PASS (0 errors)
+```
+
+Every slot of the 176 frames equals the model and the FFT bins equal the model in
+every symbol of every port. Report 1, which covers the change and the burst, lists 7 to
+10 ranges per port against 1 or 2 in report 0. These are the false flags after a common
+channel change, which the README lists among the known issues. The flag timing was not
+judged here. `make coverage`, whose list now holds the case, was not run.
