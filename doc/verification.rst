@@ -224,6 +224,8 @@ strobe to header                  one count over every frame of every group (DR-
                                   variant and on both sides of a device reset
 words                             every slot of every frame equal to the model, run
                                   with the recorded valid bits and sample 0
+index order                       no word of a valid frame equal to the model's word
+                                  of another active index of the same frame
 valid bits                        set outside outages and framing faults, clear
                                   within them, and set again from the tenth symbol
                                   after the clock or the framing returns (DR-6, DR-8)
@@ -265,10 +267,20 @@ report done                       REPORT_STATUS changed 2,890 to 2,893 core cycl
 ================================  =====================================================
 
 The output FIFO high-water marks are printed for every run. The model's own checker
-(``kinvara.vectors check``) applies the valid-bit rules and compares the words. With
-``--plant``, the script also writes the model's frames in place of the recorded ones,
-requires the checker to pass them, flips bit 8 of the last word of the last valid
-frame of group 0, and requires the checker to report exactly that word. For a case
+(``kinvara.vectors check``) applies the valid-bit rules and compares the words.
+
+The index order check identifies each word by the model's words of its frame. A word
+that differs from the model's word of its own index but equals that of another index
+is out of place, and the check reports it with both indices. A word that equals no
+word of its frame is left to the words check, so a wrong value alone never fails the
+order check, and a swap, a lost word or a repeated word fails it on its own. A swap of
+two equal words changes no output and is not seen.
+
+With ``--plant``, the script also writes the model's frames in place of the recorded
+ones, requires the checker to pass them, flips bit 8 of the last word of the last valid
+frame of group 0, and requires the checker to report exactly that word. It then
+requires the order check to pass the model's frames and the flipped bit, and to fail
+exactly one frame when two unequal words in the middle of that frame are swapped. For a case
 that reads reports, ``--plant`` (or ``--plant-report`` alone) also checks the reads
 again against model reports whose FOUND has bit 0 flipped, and requires every report
 read, and a report word read around a port reset, to fail at word 1. It also runs the
@@ -288,21 +300,20 @@ Figure                            Limit
 words per symbol                  *A* of every header equal to the active count of the
                                   scenario's map for that port and symbol, and every
                                   slot from 2 to 2,303 − *A* idle
-index order                       in every valid frame, the pilot flag of word *j*
-                                  equal to the pilot bit of the *j*-th active index
-                                  of the map, so a lost or repeated word shows apart
-                                  from the model comparison (a swap of two data words
-                                  shows only in that comparison)
-link rate                         the sum over the four groups of (*A* + 2) · 32 bits
-                                  per 45 µs symbol at most 6.5536 Gb/s (16 pairs at
-                                  409.6 Mb/s) in every symbol
 output FIFO high water            recorded for every port, above 0 and at most the
                                   2,048 words of the specification's Output FIFO depth
 strobe to header                  8,713 core cycles in every frame of every group (the
                                   specification's Schedule, counted at the pins)
 ================================  =====================================================
 
-The script prints the words per symbol, payload rate, rate with headers and high
+The link load is a measurement and is judged against no limit. The script prints
+the payload, (*A* + 2) · 32 bits per 45 µs symbol with headers, and their sums over the
+four groups against the 6.5536 Gb/s of the link (16 pairs at 409.6 Mb/s). A frame is
+2,304 slots every 4,608 core cycles, so every well-formed frame fills the link exactly,
+and the load follows from the *A* that the words per symbol check has already
+compared with the map. It cannot detect any fault of its own.
+
+The script prints the words per symbol, link load and high
 water of every port, the link total and the measured frame period, and writes the
 words and strobe-to-header count of every frame to ``link_figures.txt`` in the run
 folder. A missing file, a short frame record or an unparsed line fails the run.
@@ -425,11 +436,23 @@ tb_wide_burst         44           wideband noise bursts 20 dB above the floor i
                                    32 on every port, with narrowband ingress eight subcarriers wide
                                    at 25 dB INR per subcarrier on port 0, 30 dB drifting +0.3 per
                                    symbol on port 1 and 20 dB at +12 ppm on port 2
+tb_channel_burst      44           a common channel change of 10° and 0.5 dB in symbol 24, with a
+                                   carrier of 30 dB INR at index 640.3 from symbol 4 and a band of 18
+                                   dB INR, three subcarriers wide, drifting +0.2 per symbol from 1,450
+                                   between symbols 6 and 40, then wideband noise 20 dB above the
+                                   floor in symbols 28 and 29 on every port, every report read
 ====================  ===========  ==================================================================
 
-The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse one
-lane cycle after the pulse synchronizer would give it, as a slow core-to-lane path
-would.
+The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse two
+lane cycles (26,042 ps) after the pulse synchronizer would give it. One cycle comes
+from an extra flop and the other from Verilator, which applies a forced expression a
+lane cycle after its operands change. In tb_dr11 at ``13a018d`` the lane start and
+every last header write moved by 26,042 ps against the normal build, and report done
+moved from 2,891 to 2,893 core cycles (top-level cases record). The delay is longer
+than a routed path within the crossing bound of the specification (Ingress report,
+Writing and timing) can add, so at two of the four lane start positions the variant
+gives report done at 2,894 cycles and fails that check. tb_dr11 lies at a position
+that gives 2,893.
 
 The reads of tb_framing_loss expect the following. During the port reset,
 PORT_STATUS 2 is ``0x19`` (CLOCK_PRESENT, IN_RESET and VALID, the descriptor of symbol
@@ -500,7 +523,7 @@ Running
 ~~~~~~~
 
 ``make tb-ci`` builds the testbench and runs ``tb_ci`` and ``tb_report_dense`` with
-the planted bit flips, ``make tb-long`` runs the review cases and the other report
+the planted bit flips and word swaps, ``make tb-long`` runs the review cases and the other report
 cases, ``make tb-full`` runs the full-length case
 ``tb_full`` (part of ``make release``, not of ``make ci``), and ``make tb-CASE`` runs
 one case.

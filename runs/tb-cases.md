@@ -424,3 +424,108 @@ brackets, the number of reports measured; the specification allows 2,890 to 2,89
 Strobe to header was 8,713 core cycles in every case. `tb_report_phase` reaches the
 2,890 position by placing the first strobe two core cycles late, and the late variant
 of `tb_dr11` reaches 2,893.
+
+## Late lane-start variant, commit 13a018d
+
+The late variant was meant to take the lane start one lane cycle after the pulse
+synchronizer. tb_dr11 was run in both builds at `13a018d` (`python3 tb/top/run.py
+tb_dr11`, Verilator builds at `-j 4`), and both passed. The lane start of every symbol
+and the last header write of every report came 26,042 ps later in the late build, two
+lane cycles:
+
+```
+tb_dr11:      lane_start cycle 16819 after 86324056 symbol 0 lane 12680
+tb_dr11_late: lane_start cycle 16821 after 86350098 symbol 0 lane 12682
+tb_dr11:      report 0: lane start at cycle 85935, last header written at +2888 (all ports), REPORT_STATUS at +2891
+tb_dr11_late: report 0: lane start at cycle 85935, last header written at +2890 (all ports), REPORT_STATUS at +2893
+```
+
+A trace of the late build around that lane start, in a copy of the testbench in the
+build folder, showed the forced pulse one lane cycle behind the expression that drives
+it. The extra flop gives one cycle, and Verilator applies the forced expression a lane
+cycle after its operands change, which gives the other. The comments of
+`tb/top/tb_top.sv` and `tb/top/tb.mk` and the verification manual now say two lane
+cycles.
+
+Two lane cycles are 8/3 core cycles, more than a routed path within the crossing bound
+of the specification can add. Copies of tb_report_phase in the build folder with the
+first strobe 0 to 3 core cycles late, each run in both builds with the same testbench,
+cover the four lane start positions:
+
+| First strobe delay (core cycles) | Report done, normal | Report done, late |
+|---|---|---|
+| 0 | 2,891 | 2,894, fail |
+| 1 | 2,891 | 2,894, fail |
+| 2 | 2,890 | 2,893 |
+| 3 | 2,891 | 2,893 |
+
+tb_dr11 lies at a position that gives 2,893, so the late variant of the release list
+passes. The variant is kept as it is and listed among the checks' blind spots.
+
+## Index order and link load, commit 58c69bc
+
+The full-length run had two checks that could not fail where they were used. Its
+payload and link rate limit cannot be exceeded by a well-formed frame, because 2,304
+slots every 4,608 core cycles fill the link whatever *A* is, and a header that claims
+too many words already fails the words per symbol check. The figure is now printed as
+a measured link load and judged against no limit. Its index order check compared the
+pilot flag of every word with the map, so a swap of two data words of the same pilot
+state passed it.
+
+The new index order check runs in every case. It takes every word of a valid frame
+that differs from the model's word of its own index and looks for it among the model's
+words of the same frame. A word found at another index is out of place and fails the
+check, and a word found nowhere is left to the words check. `--plant` now also swaps two
+unequal words in the middle of the last valid frame of group 0 and requires exactly
+that frame to fail, after the model's frames and the frame with bit 8 flipped have
+passed. On tb_ci at `58c69bc`:
+
+```
+tb_ci: index order on the model frames 0 errors, with the flipped bit 0; slots 1354 and 1355 of group 0 symbol 15 swapped, 1 errors: group 0 symbol 15: 2 words out of index order, word 950 carries the word of index 1025 in place of index 1024
+```
+
+Copies of run folders in the build folder, checked with `--check-only`, gave:
+
+| Bad input | Reported |
+|---|---|
+| tb_ci, words 596 and 597 of group 1 symbol 9 swapped | `group 1 symbol 9: 2 words out of index order, word 596 carries the word of index 671 in place of index 670`, FAIL |
+| tb_ci, word 1,096 of group 2 symbol 12 lost, the later words moved up and the last repeated | `group 2 symbol 12: 803 words out of index order, word 1096 carries the word of index 1171 in place of index 1170`, FAIL |
+| tb_full, words 600 and 601 of group 1 symbol 20 swapped | `group 1 symbol 20: 2 words out of index order, word 600 carries the word of index 749 in place of index 748`, FAIL, exit status 1 |
+
+The model comparison reported the same words in each case. The order check cannot see
+a swap of two equal words, which changes no output, and it cannot place a word whose
+value is wrong as well.
+
+## tb_channel_burst, commit 58c69bc
+
+`tb_channel_burst` joins `make tb-long`. Every port sees the same channel change of 10°
+and 0.5 dB at symbol 24, with a carrier of 30 dB INR at index 640.3 from symbol 4 and a
+narrowband carrier of 18 dB, three subcarriers wide, drifting from index 1,450 between
+symbols 6 and 40. Wideband noise 20 dB above the floor follows in symbols 28 and 29. The
+run has 44 symbols and the default map of 1,900 active subcarriers, and both of its
+reports are read.
+
+`make tb-long` was run in the working checkout at `58c69bc` with the new scenario and
+its entry in the list, which differ from the commit only by that case, with the
+Verilator builds at `-j 4`, on a machine at a load average of about 12. It took
+8 min 57 s with both builds, and all 22 cases and the late variant of tb_dr11 passed,
+with 393.5 s of simulation. The index order check found no word out of place and no
+word that equals no model word in any of them.
+
+| Case | Simulated | Wall | Result | Report done (reports) |
+|---|---|---|---|---|
+| tb_channel_burst | 2,145 µs | 25.0 s | pass | 2891 (2) |
+
+```
+tb_channel_burst: report 0 (normal): accepted, REPORT_STATUS 00020000 then 00020000, 22 words of bank 0, FOUND/COVERED 1/16 2/16 2/16 2/16
+tb_channel_burst: report 1 (normal): accepted, REPORT_STATUS 00020001 then 00020001, 82 words of bank 1, FOUND/COVERED 7/16 10/16 10/16 10/16
+tb_channel_burst: index order from the model's words in 176 valid frames, 0 words equal to no model word of their frame
+tb_channel_burst: strobe-to-header [8713] cycles, FIFO high water 834 834 834 834, closest capture edge to a core edge 2441 2441 2441 2441 ps
+tb_channel_burst: PASS (0 errors)
+```
+
+Every slot of the 176 frames equals the model and the FFT bins equal the model in
+every symbol of every port. Report 1, which covers the change and the burst, lists 7 to
+10 ranges per port against 1 or 2 in report 0. These are the false flags after a common
+channel change, which the README lists among the known issues. The flag timing was not
+judged here. `make coverage`, whose list now holds the case, was not run.
