@@ -13,7 +13,7 @@ RTL       := rtl/common/kinvara_pkg.sv \
 TABLES    := $(wildcard rtl/*/*.mem)
 WAIVERS   := flow/lint.vlt $(wildcard rtl/*/*.vlt)
 CELLS     := $(addprefix tb/primitives/,EHXPLLL.sv CLKDIVF.sv ECLKSYNCB.sv DELAYF.sv IDDRX1F.sv ODDRX2F.sv MULT18X18D.sv \
-                                       TRELLIS_IO.sv)
+                                       TRELLIS_IO.sv TRELLIS_FF.sv)
 LPF       := constraints/kinvara.lpf
 CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)

@@ -33,10 +33,12 @@ module host_fifo #(
     return b;
   endfunction
 
-  // write side
-  always_ff @(posedge wr_clk) if (wr_en && !wr_full) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  // write side, on the fall of wr_clk
+  // The host port completes a word only at the fall of its last SCK cycle, because the
+  // input register in the I/O cell takes the last nibble at the rise before it.
+  always_ff @(negedge wr_clk) if (wr_en && !wr_full) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
-  always_ff @(posedge wr_clk or posedge wr_rst)
+  always_ff @(negedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_bin  <= '0;
       wr_gray <= '0;
@@ -49,7 +51,7 @@ module host_fifo #(
   (* async_reg = "true" *) logic [DEPTH_LOG2:0] rd_gray_s1, rd_gray_s2;
   (* async_reg = "true" *) logic [DEPTH_LOG2:0] wr_gray_s1, wr_gray_s2;
 
-  always_ff @(posedge wr_clk or posedge wr_rst)
+  always_ff @(negedge wr_clk or posedge wr_rst)
     if (wr_rst) {rd_gray_s2, rd_gray_s1} <= '0;
     else        {rd_gray_s2, rd_gray_s1} <= {rd_gray_s1, rd_gray};
 

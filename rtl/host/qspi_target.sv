@@ -6,7 +6,7 @@ module qspi_target (
   output logic [3:0]  io_out,
   output logic [3:0]  io_tristate,
 
-  // write path into the core
+  // write path into the core, written on the SCK fall
   output logic        fifo_wr_en,
   output logic [55:0] fifo_wr_data,
   input  logic        fifo_full,
@@ -36,17 +36,33 @@ module qspi_target (
     if (dev_rst) {ready_now, ready_meta, ack_sync, ack_meta} <= '0;
     else         {ready_now, ready_meta, ack_sync, ack_meta} <= {ready_meta, core_ready, ack_meta, read_ack};
 
+  // input registers, one in the IOLOGIC of each pin
+  // The cell is instantiated with LSR unknown, which nextpnr packs as an input register
+  // without reset. An inferred flop ties LSR low and then clashes with CS_N on the LSR of
+  // the output registers. Without reset, a CS_N rise right after the last fall of a write
+  // cannot clear its last nibble before the write takes it.
+  logic [3:0] io_captured;
+
+  for (genvar line = 0; line < 4; line++) begin : g_capture
+    (* syn_useioff *)
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"),
+                 .SRMODE("ASYNC")) capture (
+      .CLK (sck),
+      .LSR (1'bx),
+      .CE  (1'b1),
+      .DI  (io_in[line]),
+      .M   (1'b0),
+      .Q   (io_captured[line])
+    );
+  end
+
   // transaction state, cleared by chip select
   logic [4:0]  step;
   logic [2:0]  nibble;
-  logic [27:0] shift;
   logic [7:0]  command;
-  logic [23:0] address;
-  logic        ready_command;
   logic        read_failed;
   logic        word_sent;
   logic        out_enable;
-  logic [3:0]  out_nibble;
   logic [27:0] out_rest;
 
   // CS_N alone resets the transaction, with no gate in front of the reset,
@@ -61,78 +77,87 @@ module qspi_target (
 
   assign step_now = restart ? 5'd0 : step;
 
-  logic is_write, is_read, write_phase, read_phase, address_done, word_done, word_load;
+  // The input register holds the nibble of the previous cycle, so at the rise of cycle
+  // n the logic below decodes nibble n - 1, and step_now equals that nibble's number.
+  logic [27:0] shift;
+  logic [23:0] address;
+  logic        ready_command;
+  logic        is_write, is_read, write_phase, read_phase, address_done, word_done, word_load;
   logic [31:0] word_in;
   logic        read_good;
 
   assign is_write     = command == COMMAND_WRITE;
   assign is_read      = command == COMMAND_READ;
-  assign address_done = step_now == 5'd7;
-  assign write_phase  = is_write && step_now >= 5'd8;
+  assign address_done = step_now == 5'd8;
+  assign write_phase  = is_write && step_now >= 5'd9;
   assign read_phase   = is_read && step_now == 5'd16;
   assign word_done    = write_phase && nibble == 3'd7;
   assign word_load    = is_read && (step_now == 5'd15 || (read_phase && nibble == 3'd7));
-  assign word_in      = {shift, io_in};
+  assign word_in      = {shift, io_captured};
   assign read_good    = ready_command && !read_failed && ack_sync == read_req;
+
+  // serializer, one word per eight cycles; its first nibble goes to the pin registers only
+  logic [3:0]  launch_nibble;
+  logic [27:0] launch_rest;
+  logic        launch_enable;
+
+  always_comb begin
+    if (!word_load)      {launch_nibble, launch_rest} = {out_rest, 4'd0};
+    else if (read_good)  {launch_nibble, launch_rest} = read_data;
+    else                 {launch_nibble, launch_rest} = NOT_READY_WORD;
+
+    // the pins are driven from the rise of cycle 15, one cycle ahead of the first
+    // nibble, so the enable is never on the path of read data
+    launch_enable = !restart && (out_enable || (is_read && step_now == 5'd14));
+  end
 
   always_ff @(posedge sck or posedge cs_n)
     if (cs_n) begin
-      step          <= '0;
-      nibble        <= '0;
-      shift         <= '0;
-      command       <= '0;
-      address       <= '0;
-      ready_command <= 1'b0;
-      read_failed   <= 1'b0;
-      word_sent     <= 1'b0;
-      out_enable    <= 1'b0;
-      out_nibble    <= '0;
-      out_rest      <= '0;
+      step        <= '0;
+      nibble      <= '0;
+      command     <= '0;
+      read_failed <= 1'b0;
+      word_sent   <= 1'b0;
+      out_enable  <= 1'b0;
+      out_rest    <= '0;
     end else begin
       if (step_now != 5'd16)
         step <= step_now + 1'b1;
-      shift <= {shift[23:0], io_in};
 
-      if (step_now == 5'd1) begin
-        command       <= {shift[3:0], io_in};
-        ready_command <= ready_meta;
-      end
-
-      if (address_done)
-        address <= word_in[23:0];
-      else if (word_done)
-        address <= address + 1'b1;
+      if (step_now == 5'd2)
+        command <= {shift[3:0], io_captured};
 
       if (write_phase || read_phase)
         nibble <= nibble + 1'b1;
 
-      // the pins are driven from the fall of cycle 15, one cycle ahead of the first
-      // nibble, so the enable is never on the path of read data
-      if (is_read && step_now == 5'd14)
-        out_enable <= 1'b1;
-
-      // serializer, one word per eight cycles
+      out_enable <= launch_enable;
+      out_rest   <= launch_rest;
       if (word_load) begin
         word_sent <= read_good;
-        if (read_good)
-          {out_nibble, out_rest} <= read_data;
-        else begin
-          {out_nibble, out_rest} <= NOT_READY_WORD;
+        if (!read_good)
           read_failed <= 1'b1;
-        end
-      end else begin
-        out_nibble <= out_rest[27:24];
-        out_rest   <= {out_rest[23:0], 4'd0};
       end
 
       if (restart) begin
         nibble      <= '0;
         read_failed <= 1'b0;
-        out_enable  <= 1'b0;
       end
     end
 
-  // I/O cell registers, on the falling edge
+  // fields that the write on the SCK fall reads, never cleared by chip select
+  always_ff @(posedge sck) begin
+    shift <= word_in[27:0];
+
+    if (step_now == 5'd1)
+      ready_command <= ready_meta;
+
+    if (address_done)
+      address <= word_in[23:0];
+    else if (word_done)
+      address <= address + 1'b1;
+  end
+
+  // I/O cell registers, on the rising edge
   // Each register must sit in the IOLOGIC of its pin, so every enable bit has its own
   // process marked keep, or synthesis merges the four. CS_N alone sets them, with no
   // gate in front: with the device reset ORed into the set, Verilator missed the set
@@ -142,28 +167,64 @@ module qspi_target (
   logic [3:0] pin_release = '1;
 
   (* syn_useioff *)
-  always_ff @(negedge sck or posedge cs_n)
+  always_ff @(posedge sck or posedge cs_n)
     if (cs_n) pin_data <= '0;
-    else      pin_data <= out_nibble;
+    else      pin_data <= launch_nibble;
 
   for (genvar line = 0; line < 4; line++) begin : g_release
     (* keep, syn_useioff *)
-    always_ff @(negedge sck or posedge cs_n)
+    always_ff @(posedge sck or posedge cs_n)
       if (cs_n) pin_release[line] <= 1'b1;
-      else      pin_release[line] <= !out_enable;
+      else      pin_release[line] <= !launch_enable;
   end
 
   assign io_out      = pin_data;
   assign io_tristate = pin_release;
 
-  // write words
-  logic accept;
+  // word and late-read events, as toggles that chip select cannot clear
+  logic word_toggle, late_toggle;
 
-  assign accept       = word_done && ready_command && ready_now && !fifo_full;
+  always_ff @(posedge sck or posedge dev_rst)
+    if (dev_rst) {word_toggle, late_toggle} <= '0;
+    else begin
+      // the input register takes the last nibble of the word at this edge
+      if (write_phase && nibble == 3'd6)
+        word_toggle <= !word_toggle;
+      if (word_load && ready_command && !read_failed && ack_sync != read_req)
+        late_toggle <= !late_toggle;
+    end
+
+  // write of a complete word on the fall of its last cycle, the only edge that is
+  // sure to follow once the input register holds the last nibble
+  logic word_seen, late_seen, commit, accept;
+
+  assign commit       = word_toggle != word_seen;
+  assign accept       = commit && ready_command && ready_now && !fifo_full;
   assign fifo_wr_en   = accept;
   assign fifo_wr_data = {address, word_in};
 
-  // held request, address and error flags, cleared by the device reset only
+  always_ff @(negedge sck or posedge dev_rst)
+    if (dev_rst) begin
+      word_seen     <= 1'b0;
+      late_seen     <= 1'b0;
+      write_dropped <= 1'b0;
+      read_late     <= 1'b0;
+    end else begin
+      word_seen <= word_toggle;
+      late_seen <= late_toggle;
+
+      if (commit && !accept)
+        write_dropped <= 1'b1;
+      else if (accept && address == HOST_ERROR_ADDR && word_in[0])
+        write_dropped <= 1'b0;
+
+      if (late_toggle != late_seen)
+        read_late <= 1'b1;
+      else if (accept && address == HOST_ERROR_ADDR && word_in[1])
+        read_late <= 1'b0;
+    end
+
+  // held request and address, cleared by the device reset only
   // the next word is fetched, and the current one counted as read, only once the
   // host has clocked in the current word's first nibble
   logic first_request, next_request;
@@ -173,31 +234,38 @@ module qspi_target (
 
   always_ff @(posedge sck or posedge dev_rst)
     if (dev_rst) begin
-      read_req      <= 1'b0;
-      read_addr     <= '0;
-      read_commit   <= 1'b0;
-      write_dropped <= 1'b0;
-      read_late     <= 1'b0;
-    end else begin
-      if (first_request) begin
-        read_req    <= ~read_req;
-        read_addr   <= word_in[23:0];
-        read_commit <= 1'b0;
-      end else if (next_request) begin
-        read_req    <= ~read_req;
-        read_addr   <= read_addr + 1'b1;
-        read_commit <= 1'b1;
-      end
-
-      if (word_done && !accept)
-        write_dropped <= 1'b1;
-      else if (accept && address == HOST_ERROR_ADDR && word_in[0])
-        write_dropped <= 1'b0;
-
-      if (word_load && ready_command && !read_failed && ack_sync != read_req)
-        read_late <= 1'b1;
-      else if (accept && address == HOST_ERROR_ADDR && word_in[1])
-        read_late <= 1'b0;
+      read_req    <= 1'b0;
+      read_addr   <= '0;
+      read_commit <= 1'b0;
+    end else if (first_request) begin
+      read_req    <= ~read_req;
+      read_addr   <= word_in[23:0];
+      read_commit <= 1'b0;
+    end else if (next_request) begin
+      read_req    <= ~read_req;
+      read_addr   <= read_addr + 1'b1;
+      read_commit <= 1'b1;
     end
 
 endmodule
+
+`ifdef SYNTHESIS
+// the ECP5 library of Yosys is read only inside synth_ecp5, after the RTL
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "ENABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter SRMODE = "LSR_OVER_CE",
+  parameter REGSET = "RESET"
+) (
+  input  CLK,
+  input  LSR,
+  input  CE,
+  input  DI,
+  input  M,
+  output Q
+);
+endmodule
+`endif

@@ -240,7 +240,8 @@ module kinvara_top
   );
 
   // The buffers are instantiated so that the data and enable registers of the host
-  // target drive their I and T inputs alone, which lets nextpnr put them in the IOLOGIC.
+  // target drive their I and T inputs alone and O feeds the input register alone,
+  // which lets nextpnr put all three in the IOLOGIC.
   for (genvar line = 0; line < 4; line++) begin : g_io
     TRELLIS_IO #(.DIR("BIDIR")) pad (
       .B (qspi_io[line]),

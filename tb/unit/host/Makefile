@@ -11,6 +11,7 @@ SCHED_RTL   := $(COMMON)/sync_bit.sv $(ROOT)/rtl/sched/scheduler.sv
 FRAMER_RTL  := $(ROOT)/rtl/framer/framer.sv
 HOST_RTL    := $(COMMON)/sync_bit.sv $(COMMON)/reset_sync.sv $(ROOT)/rtl/host/host_fifo.sv \
                $(ROOT)/rtl/host/map_ram.sv $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/rtl/host/host.sv
+CELL_MODEL  := $(ROOT)/tb/primitives/TRELLIS_FF.sv
 ALL_RTL     := $(COMMON)/sync_bit.sv $(COMMON)/reset_sync.sv $(ROOT)/rtl/host/host_fifo.sv \
                $(ROOT)/rtl/host/map_ram.sv $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/rtl/host/host.sv \
                $(ROOT)/rtl/sched/scheduler.sv $(FRAMER_RTL)
@@ -28,8 +29,8 @@ $(BUILD):
 lint: | $(BUILD)
 	verilator --lint-only -Wall $(VLT) $(PKG) $(SCHED_RTL) --top-module scheduler
 	verilator --lint-only -Wall $(VLT) $(PKG) $(FRAMER_RTL) --top-module framer
-	verilator --lint-only -Wall $(VLT) $(PKG) $(HOST_RTL) --top-module host
-	iverilog -g2012 -o $(BUILD)/lint.vvp $(PKG) $(ALL_RTL)
+	verilator --lint-only -Wall $(VLT) $(PKG) $(HOST_RTL) $(CELL_MODEL) --top-module host
+	iverilog -g2012 -o $(BUILD)/lint.vvp $(PKG) $(ALL_RTL) $(CELL_MODEL)
 	cd $(ROOT) && yosys -q -p "read_slang $(PKG) $(ALL_RTL) --top host; read_slang $(PKG) $(ALL_RTL) --top scheduler; read_slang $(PKG) $(ALL_RTL) --top framer"
 
 # the committed map image must match its generator
@@ -43,11 +44,11 @@ $(BUILD)/sched.vvp: $(PKG) $(SCHED_RTL) $(ROOT)/tb/unit/sched/scheduler_tb.sv | 
 $(BUILD)/framer_obj/Vframer_tb: $(PKG) $(FRAMER_RTL) $(ROOT)/tb/unit/framer/framer_tb.sv | $(BUILD)
 	$(VERILATOR_SIM) --top-module framer_tb -Mdir $(BUILD)/framer_obj $(VLT) $^
 
-$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_tb.sv | $(BUILD)
+$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_tb.sv | $(BUILD)
 	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/host_obj $(VLT) $^
 
 # four-state run of the host port around the device reset
-$(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_xcheck_tb.sv | $(BUILD)
+$(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_xcheck_tb.sv | $(BUILD)
 	iverilog -g2012 -s host_xcheck_tb -o $@ $^
 
 # a run passes only on its own PASS line
