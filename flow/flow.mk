@@ -176,6 +176,9 @@ flow-cases:
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_bad.expect -- \
 	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_bad_report.json \
 	  tests/cases/interface_host_bad_routed.json
+	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_input_bad.expect -- \
+	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_input_bad_report.json \
+	  tests/cases/interface_host_input_bad_routed.json
 	mkdir -p $(BUILD)/cases
 	yosys -q -p "read_slang -D SYNTHESIS --top regions_rams $(CELLS_BB) tests/cases/regions_rams.sv; \
 	  synth_ecp5 -top regions_rams -json $(BUILD)/cases/regions_rams.json"

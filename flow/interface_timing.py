@@ -10,9 +10,9 @@ PORTS = range(4)
 LINK_PINS = [f"link_data[{line}]" for line in range(16)] + ["link_clk"]
 LINK_BANK = {pin: 2 if pin == "link_clk" or int(pin[10:-1]) < 8 else 3 for pin in LINK_PINS}
 CORE_PERIOD = 1000.0 / 102.4
-# the shortest SCK high time, and a fabric flop's clock to out with the I/O register setup
+# the shortest SCK high time, and an allowance for the capturing cell's setup and clock skew
 SCK_HIGH = 8.0
-FLOP_TO_OUT = 0.6
+CAPTURE_SETUP = 0.6
 
 # general routing wires are named H00 to H06 and V00 to V06 in the Trellis database
 FABRIC_WIRE = re.compile(r"^[HV]0[0-6]")
@@ -21,7 +21,7 @@ FABRIC_WIRE = re.compile(r"^[HV]0[0-6]")
 class Timings:
     def __init__(self, report, errors):
         self.errors = errors
-        self.sinks, self.fanout = {}, {}
+        self.sinks, self.fanout, self.launches = {}, {}, {}
         for net in report.get("detailed_net_timings", []):
             try:
                 source = (net["driver"], net["port"])
@@ -31,6 +31,8 @@ class Timings:
                     known = self.sinks.get(sink, (low, high))
                     self.sinks[sink] = (min(known[0], low), max(known[1], high))
                     self.fanout.setdefault(source, set()).add(sink)
+                    events = self.launches.setdefault(sink, {})
+                    events[net.get("event", "")] = max(high, events.get(net.get("event", ""), high))
             except (KeyError, TypeError, ValueError) as problem:
                 errors.append(f"unparsed net timing {net.get('net', '?')}: {problem!r}")
 
@@ -39,6 +41,13 @@ class Timings:
             self.errors.append(f"no routed figure for {cell}.{port}")
             return (float("nan"), float("nan"))
         return self.sinks[(cell, port)]
+
+    def launched(self, cell, port, clock):
+        arrivals = [arrival for event, arrival in self.launches.get((cell, port), {}).items() if clock in event]
+        if not arrivals:
+            self.errors.append(f"no routed path from {clock} into {cell}.{port}")
+            return float("nan")
+        return max(arrivals)
 
     def loads(self, cell, port):
         sinks = sorted(self.fanout.get((cell, port), ()))
@@ -131,8 +140,9 @@ def check_io_registers(cells, pad, iologic, errors):
         errors.append(f"{pad} has no IOLOGIC, so its registers are in the fabric")
         return False
     parameters, pio = cell.get("parameters", {}), cells.get(pad, {}).get("parameters", {})
-    wanted = {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "TSREG.REGSET": "SET", "CLKOMUX": "INV",
-              "SRMODE": "ASYNC", "LSROMUX": "LSRMUX"}
+    # output and enable registers on the SCK rise, set by CS_N; input register on the rise, no reset
+    wanted = {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "TSREG.REGSET": "SET", "CLKOMUX": "CLK",
+              "SRMODE": "ASYNC", "LSROMUX": "LSRMUX", "FF.INREGMODE": "FF", "CLKIMUX": "CLK", "LSRIMUX": "0"}
     for key, value in wanted.items():
         if parameters.get(key, "").strip() != value:
             errors.append(f"{iologic} {key} is {parameters.get(key)!r}, not {value}")
@@ -141,7 +151,30 @@ def check_io_registers(cells, pad, iologic, errors):
     clock = driver_of(cells, cell_net(cells, iologic, "CLK", errors), errors)
     if clock is None or "qspi_sck" not in clock:
         errors.append(f"{iologic} is clocked by {clock}, not SCK")
+
+    # the pad output may feed the input register alone
+    bit = cell_net(cells, pad, "O", errors)
+    for name, other in cells.items():
+        for port, bits in other.get("connections", {}).items():
+            if bits == [bit] and (name, port) not in ((pad, "O"), (iologic, "PADDI")):
+                errors.append(f"{pad} O reaches {name}.{port} outside its IOLOGIC input register")
     return True
+
+
+def falling_cells(cells, errors):
+    """Cells clocked by the inverted SCK: the write side of the host port."""
+    clocks = [cell.get("connections", {}).get("CLKO") for name, cell in cells.items()
+              if cell.get("type") == "DCCA" and "qspi_sck" in name]
+    if len(clocks) != 1 or not clocks[0]:
+        errors.append(f"SCK has {len(clocks)} global buffers in the routed design, expected one")
+        return set()
+    found = set()
+    for name, cell in cells.items():
+        connections, parameters = cell.get("connections", {}), cell.get("parameters", {})
+        for port, mux in (("CLK", "CLKMUX"), ("WCK", "WCKMUX")):
+            if connections.get(port) == clocks[0] and parameters.get(mux, "").strip() == "INV":
+                found.add(name)
+    return found
 
 
 def main():
@@ -232,37 +265,51 @@ def main():
     print("host port (ns)")
     print(f"sck {clock(fmax, 'qspi_sck', errors):.2f} MHz")
     pads = [host_pad(cells, top.get("ports", {}), line, errors) for line in range(4)]
-    inputs = [figure for pad in pads if pad for _, figure in timings.loads(pad, "O")]
     select = timings.loads("qspi_cs_n$tr_io", "O")
-    print(f"io pad to first sck flop {min(f[0] for f in inputs):.3f} to {max(f[1] for f in inputs):.3f}"
-          if inputs else "io pad to first sck flop: none")
     print(f"cs_n pad to first sck flop {max(f[1] for _, f in select):.3f}" if select
           else "cs_n pad to first sck flop: none")
 
-    # data and enable registers in the IOLOGIC, clocked on the SCK fall and set by CS_N
-    data, enable, release = [], [], []
+    # input, data and enable registers in the IOLOGIC, clocked on the SCK rise, the last two set by CS_N
+    captured, data, enable, release = [], [], [], []
     for pad in pads:
         if pad is None:
             continue
         iologic = f"{pad}$IOL"
         if not check_io_registers(cells, pad, iologic, errors):
             continue
-        data.append(timings.sink(iologic, "TXDATA0")[1])
-        enable.append(timings.sink(iologic, "TSDATA0")[1])
+        captured += [figure for _, figure in timings.loads(iologic, "INFF")]
+        data.append(timings.launched(iologic, "TXDATA0", "qspi_sck"))
+        enable.append(timings.launched(iologic, "TSDATA0", "qspi_sck"))
         if driver_of(cells, cell_net(cells, iologic, "LSR", errors), errors) != "qspi_cs_n$tr_io":
             errors.append(f"{iologic} is not set by the CS_N pad")
         release.append(timings.sink(iologic, "LSR")[1])
+    if captured:
+        print(f"io register to sck flop {min(f[0] for f in captured):.3f} to {max(f[1] for f in captured):.3f}")
     if data:
-        print(f"sck rise flop to io register {max(data):.3f}, to enable register {max(enable):.3f}")
+        print(f"sck flop to io register {max(data):.3f}, to enable register {max(enable):.3f}")
         print(f"cs_n pad to io register set {max(release):.3f}")
-        # nextpnr times these inputs against the rising edge, the IOLOGIC takes them on the fall
-        worst = max(data + enable)
-        if not worst + FLOP_TO_OUT <= SCK_HIGH:
-            errors.append(f"sck rise to io register {worst:.3f} + {FLOP_TO_OUT} ns exceeds the {SCK_HIGH} ns "
-                          "high time")
+
+    # The write side runs on the SCK fall. nextpnr times a rise-to-fall path against half
+    # the 20 ns period and a LUT RAM write against the rise, so every path from the rise
+    # into a fall cell is held to the shortest high time here.
+    falling = falling_cells(cells, errors)
+    half = [(arrival, sink) for sink, launches in timings.launches.items() if sink[0] in falling
+            for event, arrival in launches.items() if event.startswith("posedge") and "qspi_sck" in event]
+    if not half:
+        errors.append("no routed path from the SCK rise into the write side on the fall")
+    else:
+        worst, (cell, port) = max(half)
+        print(f"sck rise to fall {worst:.3f} at {cell}.{port}, {len(half)} endpoints")
+        if not worst + CAPTURE_SETUP <= SCK_HIGH:
+            errors.append(f"sck rise to fall {worst:.3f} + {CAPTURE_SETUP} ns exceeds the {SCK_HIGH} ns high time "
+                          f"at {cell}.{port}")
+
+    # IO reaches the fabric only through its input register, so the worst pin path is CS_N
     sck = "$glbnet$qspi_sck$TRELLIS_IO_IN"
     delay, start, end = pin_path(report, "<async>", f"posedge {sck}", errors)
     print(f"worst pin to sck rise {delay:.3f}, {start} to {end}")
+    if start != "qspi_cs_n$tr_io":
+        errors.append(f"worst pin path into sck starts at {start}, not the CS_N pad")
     for line in errors:
         print(f"FAIL {line}")
     print(f"interface_timing: {len(errors)} errors")
