@@ -42,13 +42,6 @@ class Timings:
             return (float("nan"), float("nan"))
         return self.sinks[(cell, port)]
 
-    def launched(self, cell, port, clock):
-        arrivals = [arrival for event, arrival in self.launches.get((cell, port), {}).items() if clock in event]
-        if not arrivals:
-            self.errors.append(f"no routed path from {clock} into {cell}.{port}")
-            return float("nan")
-        return max(arrivals)
-
     def loads(self, cell, port):
         sinks = sorted(self.fanout.get((cell, port), ()))
         if not sinks:
@@ -278,20 +271,19 @@ def main():
         if not check_io_registers(cells, pad, iologic, errors):
             continue
         captured += [figure for _, figure in timings.loads(iologic, "INFF")]
-        data.append(timings.launched(iologic, "TXDATA0", "qspi_sck"))
-        enable.append(timings.launched(iologic, "TSDATA0", "qspi_sck"))
+        data.append(timings.sink(iologic, "TXDATA0")[1])
+        enable.append(timings.sink(iologic, "TSDATA0")[1])
         if driver_of(cells, cell_net(cells, iologic, "LSR", errors), errors) != "qspi_cs_n$tr_io":
             errors.append(f"{iologic} is not set by the CS_N pad")
         release.append(timings.sink(iologic, "LSR")[1])
     if captured:
         print(f"io register to sck flop {min(f[0] for f in captured):.3f} to {max(f[1] for f in captured):.3f}")
     if data:
-        print(f"sck flop to io register {max(data):.3f}, to enable register {max(enable):.3f}")
+        print(f"serializer to io register {max(data):.3f}, to enable register {max(enable):.3f}")
         print(f"cs_n pad to io register set {max(release):.3f}")
 
-    # The write side runs on the SCK fall. nextpnr times a rise-to-fall path against half
-    # the 20 ns period and a LUT RAM write against the rise, so every path from the rise
-    # into a fall cell is held to the shortest high time here.
+    # The write side runs on the SCK fall, and nextpnr times a path from the rise into it
+    # against half the 20 ns period, so such paths are held to the shortest high time here.
     falling = falling_cells(cells, errors)
     half = [(arrival, sink) for sink, launches in timings.launches.items() if sink[0] in falling
             for event, arrival in launches.items() if event.startswith("posedge") and "qspi_sck" in event]
