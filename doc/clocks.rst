@@ -19,11 +19,16 @@ eclk       204.8 MHz   PLL CLKOP               edge clocks of      ODDRX2F ECLK,
 core       102.4 MHz   CLKDIVF, eclk ÷ 2       global              core logic, ODDRX2F SCLK
 lane       76.8 MHz    PLL CLKOS2              global              lanes, gearing start
 capture p  204.8 MHz   PCLK pin of port *p*    global              IDDRX1F, chunk, FIFO write
-sck        ≤ 50 MHz    pin PCLKT1_0            global              QSPI shift logic
+sck        ≤ 50 MHz    pin PCLKT1_0            global              QSPI logic on both edges
 =========  ==========  ======================  ==================  ==============================
 
 Seven global clocks are used (core, lane, four capture clocks and SCK) of the 16 in
 the device. The pack log shows seven DCCA cells.
+
+The host logic and the I/O registers of the IO pins take the rising edge of SCK, and
+the write side of the host port (the write port of the write FIFO and the host error
+flags) takes the falling edge, which ends the cycle of a word's last nibble
+(interface manual, Host port, Timing).
 
 PLL
 ---
@@ -182,9 +187,9 @@ check passed on each. The bound of the lane to edge clock row is the eight lane
 cycles between the release of the gearing reset and the fall of STOP. On 8/2, 7/6
 and 7/7 that row is the CLKDIVF reset, and on the other runs the STOP of bank 2 or 3.
 The held host word into a map RAM's write data register leads the SCK to core pair on
-8/2, 8/3, 8/4, 7/1, 7/2, 7/3 and 7/5. nextpnr reports no path into the falling edge of
-SCK on any run, because it times the I/O registers that SCK clocks through their
-inverter against the rising edge (interface manual, Host port, Timing).
+8/2, 8/3, 8/4, 7/1, 7/2, 7/3 and 7/5. nextpnr reported no path into the falling edge
+of SCK on any of these runs, because it timed the I/O registers that SCK then clocked
+through their inverter against the rising edge.
 
 Every multiplier is timed in its own clock. The placement keeps the FFT and lane
 multipliers in separate DSP blocks (floorplan, DSP blocks), and

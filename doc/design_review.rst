@@ -279,12 +279,14 @@ the README's known issues list it.
      - IO and its enable are driven from registers in the I/O cells, and the enable
        rises a cycle ahead of the first nibble, so read data is valid 7.0 ns after the
        fall (``f4818cb``), all of it assumed clock tree, register and buffer. Rising-edge
-       sampling at 50 MHz then needs an SCK low time of 10 ns, a duty cycle of 50 %.
-       Below that the manual asks for the falling edge, and with the 8 ns low time of
-       the table rising-edge sampling reaches 40 MHz.
+       sampling at 50 MHz then needed an SCK low time of 10 ns, a duty cycle of 50 %.
+       From ``c15987f`` the registers take the rising edge and launch each nibble a
+       cycle ahead of the rise on which the host samples it, so read data is valid
+       7.0 ns after the launching rise and keeps 10.0 ns of setup margin at any duty
+       cycle from 40 to 60 %. IO is taken by input registers in the I/O cells.
      - Host port budget (interface manual, Host port, Timing), the I/O-cell registers
-       checked in every routed run by ``flow/interface_timing.py`` with a planted case.
-       No bench measurement.
+       checked in every routed run by ``flow/interface_timing.py`` with two planted
+       cases, routed figures of speed 7 seed 1 of ``c15987f``. No bench measurement.
    * - DR-29
      - minor
      - The four counts restart when index 0 reaches stage 24, but *Lb* counts the

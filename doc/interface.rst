@@ -37,12 +37,12 @@ Protocol
 ~~~~~~~~
 
 The host port is a quad SPI target in mode 0. The target samples IO on the rising
-edge of SCK and changes its outputs after the falling edge. Every field, the
-command byte included, is sent on IO[3:0], most significant nibble first, so a byte
-takes two SCK cycles. SCK runs only while CS_N is low. A transaction starts with the
-falling edge of CS_N and ends with its rising edge. The host takes read data on the
-rising edge of SCK as long as the SCK low time is at least 10 ns, and on the falling
-edge otherwise (see `Timing`_).
+edge of SCK and changes its outputs after the rising edge, one cycle ahead of the
+rising edge on which the host samples them. Every field, the command byte included,
+is sent on IO[3:0], most significant nibble first, so a byte takes two SCK cycles.
+SCK runs only while CS_N is low. A transaction starts with the falling edge of CS_N
+and ends with its rising edge. The host takes read data on the rising edge of SCK
+(see `Timing`_).
 
 =========  ========  =================================================================
 Command    Code      Cycles after the command byte
@@ -59,10 +59,10 @@ Cycle         Content
 1 to 2        command byte
 3 to 8        24-bit word address
 9 to 15       read: dummy cycles, IO driven by neither side until the target enables
-              its outputs after the falling edge of cycle 15
+              its outputs after the rising edge of cycle 15
 16            read: last dummy cycle, IO driven to 0 by the target
 9 to 16       write: data word 0
-17 + 8\ *k*   read: first nibble of word *k*, driven after the falling edge of cycle
+17 + 8\ *k*   read: first nibble of word *k*, driven after the rising edge of cycle
               16 + 8\ *k*; write: first nibble of word *k* + 1
 ============  ==========================================================================
 
@@ -71,12 +71,12 @@ addresses. Any other command code is ignored until CS_N rises, and it sets no er
 bit.
 
 The host drives IO only in cycles 1 to 8 and must have released it before the
-falling edge of cycle 15, when the target enables its outputs. The target drives IO
+rising edge of cycle 15, when the target enables its outputs. The target drives IO
 from that edge until CS_N rises, and only in a read. Its data and enable registers
-sit in the I/O cells, change after the falling edge of SCK and are set to the
+sit in the I/O cells, change after the rising edge of SCK and are set to the
 released state by CS_N alone. A device reset therefore does not release IO by itself.
 A read cut off by a device reset keeps IO driven, with the nibble of its last
-falling edge, until CS_N rises or the first falling edge of SCK after the reset.
+rising edge, until CS_N rises or SCK rises again.
 
 Timing
 ~~~~~~
@@ -89,42 +89,56 @@ Parameter                           Value       Basis
 SCK frequency                       ≤ 50 MHz    requirement, and the read response under
                                                 `Reads`_
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
-SCK low time, read data taken on    ≥ 10 ns     derived below
-the rising edge
-IO and CS_N setup before SCK rise   ≥ 4.5 ns    derived below
-IO hold after SCK rise              ≥ 0.3 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 4.5 ns setup
+IO setup before SCK rise            ≥ 0 ns      derived below
+IO hold after SCK rise              ≥ 3.5 ns    derived below
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 2.8 ns derived below
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
-IO valid after SCK fall             ≤ 7.0 ns    derived below, read data
-IO held after SCK fall              ≥ 4.0 ns    derived below, read data
-IO released after CS_N rise         ≤ 5.2 ns    derived below, partly assumed
+IO valid after SCK rise             ≤ 7.0 ns    derived below, read data
+IO held after SCK rise              ≥ 4.0 ns    derived below, read data
+IO released after CS_N rise         ≤ 5.1 ns    derived below, partly assumed
 ==================================  ==========  ===========================================
 
-A host that takes read data on the rising edge of SCK, as mode 0 does, needs an SCK
-low time of at least 10 ns, which at 50 MHz means a duty cycle of exactly 50 %. A
-host whose SCK low time is shorter must take read data on the falling edge of SCK
-that ends the cycle, half a cycle after the usual mode 0 point. With the 8 ns low
-time of the table, the highest SCK frequency for rising-edge sampling is 40 MHz.
+Each read nibble is launched on the rising edge of SCK one cycle ahead of the rising
+edge on which the host samples it, so the host has the whole SCK period less the
+output delay, whatever the duty cycle. A host that takes read data on the falling
+edge would see each nibble half a cycle after its launch, and it is not supported.
 
-IO and its output enable are driven by registers in the I/O cells (the IOLOGIC of
-each pin), clocked by SCK through an inverter in the cell, so read data leaves no
-fabric route after the falling edge. The registers take the next nibble and the
-enable from SCK flip-flops in the host logic half a cycle earlier, at the rising
-edge. nextpnr times every IOLOGIC input against the rising edge, so that half-cycle
-path is held to the SCK high time by ``flow/interface_timing.py`` instead. CS_N
-drives the set input of the registers directly from its pad.
+Every register that touches IO sits in the I/O cell of its pin (the IOLOGIC) and is
+clocked on the rising edge of SCK. The output register and the enable register load
+at each rise the value that the serializer in the host logic loads at the same edge,
+so no fabric route lies between the launching edge and the pin. The enable rises a
+cycle before the first nibble, so it is never on the path of read data. The input
+register takes IO at each rise, and the host logic decodes that nibble at the next
+rise. CS_N drives the set input of the output and enable registers directly from its
+pad. The input register has no reset, because its LSR is shared with the CS_N set
+of the cell and a CS_N rise must not clear the last nibble of a write.
 
-The budget uses the routed figures of ``flow/interface_timing.py`` on the closing
-place and route of commit ``d2d771b``, speed grade 8 with seeds 1 to 4 and speed
-grade 7 with seeds 1 to 8 (7/2 names speed 7 seed 2), and each routed row gives the
-worst of these twelve runs. The longest input path is nextpnr's worst path from any
-pin to an SCK flip-flop, which also covers the logic behind the first load.
+A write word is taken on the falling edge of SCK that ends the cycle of its last
+nibble, the last edge that the host is sure to send before CS_N rises. That write
+reads only registers that CS_N does not clear (the input register, the shift
+register, the word address and two event toggles), so CS_N may rise at once after
+the last fall.
+
+CS_N itself is not registered in an I/O cell. nextpnr places an input register in
+the IOLOGIC only when the pad drives nothing else, and CS_N has to set the output
+registers and clear the transaction with no SCK running. Its timing is the CS_N fall
+to first SCK rise, which covers the route from its pad to the host logic.
+
+nextpnr times the IOLOGIC registers against the rising edge, with a fixed 0.5 ns
+clock to output and 0.1 ns setup, which matches how they are clocked. It times a
+path from the rising into the falling edge of SCK against half of the 20 ns period,
+so ``flow/interface_timing.py`` holds every path from the rise into a cell clocked
+on the fall to the 8 ns shortest high time, less 0.6 ns for the capturing cell.
 nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
-so those are assumed, as no public ECP5 figure for them was found. It gives every
-IOLOGIC register a fixed clock to output of 0.5 ns and does not time the path from
-the register to the pad, so that figure is marked assumed as well.
+and not the pad to the input register either, so those figures are assumed, as no
+public ECP5 figure for them was found.
+
+The routed figures come from ``flow/interface_timing.py`` on the place and route of
+commit ``c15987f`` at speed grade 7, seed 1 (7/1). The earlier closing runs, twelve
+runs of commit ``d2d771b``, had the read data launched on the falling edge and IO
+taken by fabric flip-flops, and their figures no longer apply.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +150,7 @@ the register to the pad, so that figure is marked assumed as well.
    * - SCK pin to the SCK flip-flops and I/O registers
      - 2.0 to 4.0 ns
      - assumed, because the clock tree is not timed
-   * - input buffer
+   * - input buffer, pad to input register
      - 1.0 ns
      - assumed
    * - output buffer, LVCMOS33
@@ -145,86 +159,126 @@ the register to the pad, so that figure is marked assumed as well.
    * - I/O register clock to output, and set to output
      - 0.5 ns
      - assumed, nextpnr's fixed IOLOGIC figure
-   * - input pin to SCK flip-flop
-     - 2.704 to 5.414 ns
-     - routed, 8/3 from IO at the first load and 7/2 from IO[2] through the read
-       address logic, one route from the top edge to the host logic in mid-die
-   * - SCK flip-flop to I/O register
-     - ≤ 4.977 ns
-     - routed, 7/4, the enable, against the 8 ns SCK high time less 0.6 ns for the
-       flip-flop clock to output and the register setup
+   * - I/O input register setup and hold
+     - 0.5 and 0.5 ns
+     - assumed, above nextpnr's fixed 0.1 and 0 ns
+   * - board delay, SCK out and IO back
+     - 0 to 1.0 ns
+     - assumed
+   * - skew of IO against SCK at the device pins, host to device
+     - 0.5 ns
+     - assumed
+   * - host IO change after its SCK fall
+     - 0 to 4.0 ns
+     - assumed
+   * - host setup and hold, read data
+     - 2.0 and 1.0 ns
+     - assumed
+   * - serializer to I/O register
+     - ≤ 8.405 ns
+     - routed, 7/1, a whole-cycle path that nextpnr times, the read data held by
+       the core included
+   * - input register to host logic
+     - 3.615 to 4.271 ns
+     - routed, 7/1, a whole-cycle path that nextpnr times
+   * - SCK rise to a cell on the fall
+     - ≤ 4.670 ns
+     - routed, 7/1, against the 8 ns high time less 0.6 ns
+   * - CS_N pin to SCK flip-flop
+     - ≤ 3.779 ns
+     - routed, 7/1, nextpnr's worst path from a pin into SCK, setup included
    * - CS_N pin to I/O register set
-     - ≤ 1.138 ns
-     - routed, 8/3
-   * - IO and CS_N setup at the pins
-     - 4.5 ns
-     - derived, 1.0 + 5.414 − 2.0, rounded up
+     - ≤ 1.067 ns
+     - routed, 7/1
+   * - IO setup at the pins
+     - 0 ns
+     - derived, 1.0 + 0.5 − 2.0 = −0.5, asked as 0
    * - IO hold at the pins
-     - 0.3 ns
-     - derived, 4.0 − 1.0 − 2.704, rounded up
-   * - IO valid after SCK fall
+     - 3.5 ns
+     - derived, 0.5 + 4.0 − 1.0
+   * - CS_N fall to first SCK rise needed
+     - 2.8 ns
+     - derived, 1.0 + 3.779 − 2.0, rounded up
+   * - IO valid after SCK rise
      - 7.0 ns
      - derived, 4.0 + 0.5 + 2.5, for every nibble, because the enable is raised a
        cycle before the first one
-   * - IO held after SCK fall
+   * - IO held after SCK rise
      - 4.0 ns
      - derived, 2.0 + 0.5 + 1.5
-   * - board delay, SCK out and IO back
-     - 1.0 ns
-     - assumed
-   * - host setup and hold
-     - 2.0 and 1.0 ns
-     - assumed
-   * - read data sampled on the rising edge
-     - needs 10.0 ns of SCK low time
-     - derived, 7.0 + 1.0 + 2.0, so 50.0 MHz with a 50 % duty cycle and no margin
-   * - read data sampled on the next falling edge
-     - 10.0 ns setup, 3.0 ns hold margin
-     - derived, 20 − 10.0 and 4.0 − 1.0, at 50 MHz
    * - IO released after CS_N rise
-     - 5.2 ns
-     - derived, 1.0 + 1.138 + 0.5 + 2.5, rounded up
+     - 5.1 ns
+     - derived, 1.0 + 1.067 + 0.5 + 2.5, rounded up
 
-The 7.0 ns of read data is made of assumed figures only. The SCK clock tree (4.0 ns)
-and the output buffer (2.5 ns) are the largest, so a measured clock tree or buffer
-delay above them moves the 10 ns low time, and with it the highest frequency for
-rising-edge sampling.
+The margins at the three corners of the assumed duty cycle are below, in ns. Read data
+is launched and sampled on rising edges, so its margins do not depend on the duty
+cycle. IO from the host changes after the SCK fall and is sampled at the next rise,
+so its setup margin follows the low time and its hold margin the high time.
 
-The SCK side reaches 141.6 MHz or more on every run (7/4), so its internal paths
-limit nothing. The 50 MHz limit comes from the read response time given under
-`Reads`_. The device reset ends with the gearing start of the clock and reset plan,
-at most 35 lane cycles (456 ns) after reset_n rises, or after the PLL locks again.
-The SCK side ignores every cycle until then, and the 500 ns limit keeps the first SCK
-rise clear of that point.
+==========================================  =======  =======  =======  ==============================
+Margin                                      40 %     50 %     60 %     Arithmetic
+==========================================  =======  =======  =======  ==============================
+SCK high and low time                       8, 12    10, 10   12, 8
+read data setup at the host                 10.0     10.0     10.0     20 − 7.0 − 1.0 − 2.0
+read data hold at the host                  3.0      3.0      3.0      4.0 + 0 − 1.0
+IO setup at the device                      7.5      5.5      3.5      low − 4.0 − 0.5 − 0
+IO hold at the device                       4.0      6.0      8.0      high + 0 − 0.5 − 3.5
+SCK rise to a cell on the fall              2.73     4.73     6.73     high − 4.670 − 0.6
+==========================================  =======  =======  =======  ==============================
+
+Every margin meets the bar of 2 ns of setup and 1 ns of hold at the host. The hold
+that the host asks for read data must stay below the 4.0 ns that the fastest output
+leaves it. A host that needs more cannot use this port, and that is a fault of the
+pairing, not a margin to trade, because the minimum output delay has no adjustment.
+The 4.0 ns is made of assumed figures (the fastest clock tree, 2.0 ns, and output
+buffer, 1.5 ns), so a measured clock tree faster than 2.0 ns lowers it one for one.
+The 7.0 ns of the valid time is assumed as well and is led by the 4.0 ns clock tree,
+but it would have to grow by 8 ns before the read setup margin fell below the bar.
+
+The 3.5 ns IO hold is high for a quad SPI target, because the input register sits
+at the pin while SCK reaches it through the global clock tree. A mode 0 host changes
+IO only after the falling edge, at least one high time after the rise, which leaves
+4.0 ns at the shortest high time of 8 ns.
+
+The SCK side reaches 107.07 MHz on 7/1, a figure that nextpnr takes from twice its
+worst path from the rise into the fall, so its internal paths limit nothing. The
+50 MHz limit comes from the read response time given under `Reads`_. The device reset ends
+with the gearing start of the clock and reset plan, at most 35 lane cycles (456 ns)
+after reset_n rises, or after the PLL locks again. The SCK side ignores every cycle
+until then, and the 500 ns limit keeps the first SCK rise clear of that point.
 
 Writes
 ~~~~~~
 
-A data word is taken when its eighth nibble has been sampled. It then crosses into
-the core through an 8-entry asynchronous FIFO and is applied in order, within 12
-core cycles. A word cut short by the rise of CS_N is discarded. Because the next
-command needs at least eight SCK cycles before it can read, a read always sees the
-writes of every earlier command.
+A data word is taken on the falling edge of SCK in the cycle whose rising edge
+sampled its eighth nibble. It then crosses into the core through an 8-entry
+asynchronous FIFO and is applied in order, within 12 core cycles. A word cut short
+by the rise of CS_N is discarded. Because the next command makes its first read
+request at cycle 9, a read always sees the writes of every earlier command.
 
 A word is dropped, and HOST_ERROR.WRITE_DROPPED is set, when the core was not ready
 at the command byte, when it is seen not ready at the word's last cycle, or when the
 FIFO is full. The core ready level crosses into the SCK domain through two flops
-clocked by SCK, so the level used at a cycle is the one sampled two cycles earlier.
-A word that completes within two SCK cycles after a core reset begins can still
-enter the FIFO, and it is then discarded by the core reset without setting the flag.
+clocked on the rising edge of SCK. The command byte uses the level sampled at the
+rise of cycle 1, and a word the level sampled at the rise of the cycle before its
+last, one and a half cycles before the fall that takes it. A word taken within one
+and a half SCK cycles after a core reset begins can still enter the FIFO, and it is
+then discarded by the core reset without setting the flag.
 
 Reads
 ~~~~~
 
 Each read word is fetched from the core by a request and acknowledge handshake. The
-request for word 0 is raised at cycle 8. The request for word *k* + 1 is raised at
+request for word 0 is raised at cycle 9, the rising edge after the input register
+took the last address nibble. The request for word *k* + 1 is raised at
 cycle 17 + 8\ *k*, the first cycle in which the host samples word *k*, and it
 carries the notice that word *k* has been read. At cycle 16 + 8\ *k* the target
 loads word *k* if its acknowledge has arrived.
 
 The acknowledge of a request raised at cycle 17 + 8\ *k* must reach the first
 synchronizer flop in the SCK domain before cycle 22 + 8\ *k*, five SCK cycles or
-100 ns at 50 MHz. The core sees a request after at most three core cycles (two
+100 ns at 50 MHz, and that of word 0, raised at cycle 9, before cycle 14, also five
+cycles. The core sees a request after at most three core cycles (two
 synchronizer flops and one cycle of phase) and answers it four cycles later, 68 ns
 in all. A write being applied when the request arrives adds up to three cycles, 98
 ns in all. That case cannot arise within a read command, and before the first
@@ -342,8 +396,8 @@ Bit    Field            Set when                                           Clear
 =====  ===============  =================================================  =================
 
 Bits 0 and 1 live in the SCK domain, so they survive a core reset and report what
-happened during it. They are cleared by the write itself in the SCK domain and read
-through two core flops.
+happened during it. They are set and cleared on the falling edge of SCK, the write
+that clears them included, and read through two core flops.
 
 DESIGN_ERROR
 ~~~~~~~~~~~~
@@ -595,7 +649,8 @@ the clock running holds it for exactly 1,024 cycles. It leaves every register of
 host port alone.
 
 CS_N ends a transaction and clears only the state of that transaction. It never
-clears the request toggle, the held address or data, or the FIFO pointer.
+clears the request toggle, the held address or data, or the FIFO pointer, nor the
+input registers and fields that the write on the falling edge reads (see `Timing`_).
 
 While the logic behind it is in reset, each port behaves as follows.
 
