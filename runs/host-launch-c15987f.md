@@ -107,14 +107,17 @@ high time. Every figure of the output and input paths outside the fabric is assu
 
 ## Checks
 
-`make lint`, `make -C tb/unit/host all`, `make tb-ci`, `make tb-x`, `make check-pins`,
-`make flow-cases` and `make docs` pass. `make flow-cases` sees both host cases fail
-as expected (4 and 5 lines).
+`make lint`, `make -C tb/unit/host all`, `make tb-ci`, `make tb-x`, `make gate`,
+`make check-pins`, `make flow-cases` and `make docs` pass, and so does every case of
+`make tb-long` (21 cases and the late lane-start variant of tb_dr11, run one by one
+with `tb/top/run.py`), tb_host_errors with its late reads and full write FIFO at the
+fast SCK included. `make flow-cases` sees both host cases fail as expected (4 and 5
+lines).
 
 ## Not checked
 
-Only speed 7 seed 1 was placed and routed. Speed 8 and the other seeds, the gate-level
-run, the long top-level cases and coverage were not run. Both testbenches drive SCK at
+Only speed 7 seed 1 was placed and routed. Speed 8, the other seeds and coverage
+were not run. Both testbenches drive SCK at
 a 50 % duty cycle and change IO in the same time step as the SCK fall, so neither the
 3.5 ns hold nor the duty-cycle corners are exercised. No figure outside the fabric is
 measured. `make ooc UNIT=host` still stops in packing, because the IO registers need
