@@ -13,7 +13,7 @@ RTL       := rtl/common/kinvara_pkg.sv \
 TABLES    := $(wildcard rtl/*/*.mem)
 WAIVERS   := flow/lint.vlt $(wildcard rtl/*/*.vlt)
 CELLS     := $(addprefix tb/primitives/,EHXPLLL.sv CLKDIVF.sv ECLKSYNCB.sv DELAYF.sv IDDRX1F.sv ODDRX2F.sv MULT18X18D.sv \
-                                       TRELLIS_IO.sv)
+                                       TRELLIS_IO.sv TRELLIS_FF.sv)
 LPF       := constraints/kinvara.lpf
 CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
@@ -191,6 +191,9 @@ flow-cases:
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_bad.expect -- \
 	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_bad_report.json \
 	  tests/cases/interface_host_bad_routed.json
+	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_input_bad.expect -- \
+	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_input_bad_report.json \
+	  tests/cases/interface_host_input_bad_routed.json
 	mkdir -p $(BUILD)/cases
 	yosys -q -p "read_slang -D SYNTHESIS --top regions_rams $(CELLS_BB) tests/cases/regions_rams.sv; \
 	  synth_ecp5 -top regions_rams -json $(BUILD)/cases/regions_rams.json"
