@@ -15,6 +15,8 @@
   wire [3:0]        probe_rb_we = dut.rb_we;
   wire [11:0]       probe_rb_addr [4];
   wire [35:0]       probe_rb_data [4];
+  wire [3:0]        probe_io_data        = dut.io_out;
+  wire [3:0]        probe_io_release     = dut.io_tristate;
 
   // synthesis merges these flags into other registers, so they are tied off here
   wire              probe_underrun       = 1'b0;

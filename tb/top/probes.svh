@@ -23,6 +23,8 @@
   wire [3:0]        probe_desc_valid   = dut.desc.valid;
   wire              probe_decision     = dut.decision;
   wire              probe_host_staged  = dut.registers.staged;
+  wire [3:0]        probe_io_data      = dut.io_out;
+  wire [3:0]        probe_io_release   = dut.io_tristate;
   wire              probe_schedule_start = dut.lane_start;
   wire [15:0]       probe_desc_index     = dut.desc.index;
   wire [3:0]        probe_report_written = dut.lanes.report_written;

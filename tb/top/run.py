@@ -284,6 +284,7 @@ def check(case, folder, scenario=None):
     if not any(e[0] == "end" for e in everything):
         errors.append("simulation ended early (no end record)")
     errors += [" ".join(e) for e in everything if e[0] == "error"]
+    errors += host_read_timing(folder, everything)
     for e in everything:
         if e[0] == "flags":
             underrun, hazard, schedule = int(e[2]), int(e[4]), int(e[6])
@@ -312,6 +313,17 @@ def check(case, folder, scenario=None):
     if not any(e[0] == "device_reset" for e in everything):
         errors.append("the device reset was not applied")
     return model_symbols, errors, counts, everything
+
+
+def host_read_timing(folder, events):
+    """Margins of the host's read sampling, which must have checked some nibbles."""
+    record = next((e for e in events if e[0] == "host_read_timing"), None)
+    if record is None:
+        return ["no host read timing record"]
+    values = dict(zip(record[1::2], record[2::2]))
+    print(f"{folder.name}: host read timing, {values['nibbles']} nibbles sampled on the SCK rise, "
+          f"setup margin {values['setup']} ns, hold margin {values['hold']} ns")
+    return [] if int(values["nibbles"]) else ["no host read nibble was timed"]
 
 
 def report_context(folder, scenario, symbols, events, images=None, plant=False):

@@ -12,13 +12,13 @@ TB_FULL     := tb_full
 TB_VERILATOR = verilator --binary --timing -j 15 -O3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
   -Itb/top -CFLAGS -O2 -o Vtb_top
 
-$(TB_DIR)/obj/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/tb.mk
+$(TB_DIR)/obj/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/host_sampler.svh tb/top/tb.mk
 	mkdir -p $(TB_DIR)
 	$(TB_VERILATOR) --Mdir $(TB_DIR)/obj $(TB_CONFIG) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 \
 	  || (tail -40 $(TB_DIR)/build.log; exit 1)
 
 # the same testbench with the lane start one lane cycle late
-$(TB_DIR)/obj_late/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/tb.mk
+$(TB_DIR)/obj_late/Vtb_top: $(TB_SOURCES) $(TB_CONFIG) tb/top/probes.svh tb/top/host_sampler.svh tb/top/tb.mk
 	mkdir -p $(TB_DIR)
 	$(TB_VERILATOR) -DTB_LANE_LATE --Mdir $(TB_DIR)/obj_late $(TB_CONFIG) $(TB_SOURCES) \
 	  > $(TB_DIR)/build_late.log 2>&1 || (tail -40 $(TB_DIR)/build_late.log; exit 1)

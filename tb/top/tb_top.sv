@@ -56,6 +56,12 @@ module tb_top;
 
 `include "probes.svh"
 
+  localparam real HOST_TIME_UNIT = 1.0e-3;
+`include "host_sampler.svh"
+
+  assign read_pin_data    = probe_io_data;
+  assign read_pin_release = probe_io_release;
+
   // lane start crossing taken one lane cycle late, as a slow core-to-lane path would take it
 `ifdef TB_LANE_LATE
   logic lane_toggle_late = 1'b0, lane_toggle_later = 1'b0;
@@ -662,13 +668,16 @@ module tb_top;
     qspi_sck = 1'b0;
   endtask
 
-  task automatic sck_in(output logic [3:0] nibble);
+  // data nibbles are timed, but not those of reads clocked beyond the 50 MHz limit
+  bit read_timed = 1'b1;
+
+  task automatic sck_in(output logic [3:0] nibble, input bit data = 1'b1);
     nibble = 'x;
     if (abort_access) return;
     host_drive = 1'b0;
     #(sck_half);
     qspi_sck = 1'b1;
-    nibble = qspi_io;
+    nibble = read_sample(data && read_timed);
     #(sck_half);
     qspi_sck = 1'b0;
   endtask
@@ -725,6 +734,7 @@ module tb_top;
     read_cycles = {};
     normal_half = sck_half;
     if (access.op == "l" || access.op == "f") sck_half = FAST_SCK_HALF;
+    read_timed = sck_half == normal_half;
     command = access.read ? 8'h0B : access.op == "u" ? 8'h03 : 8'h02;
     qspi_cs_n = 1'b0;
     for (int k = 1; k >= 0; k--) sck_out(command[4*k +: 4]);
@@ -732,7 +742,7 @@ module tb_top;
     if (access.read) begin
       for (int k = 0; k < 8; k++) begin
         logic [3:0] ignored;
-        sck_in(ignored);
+        sck_in(ignored, 1'b0);
       end
       for (int w = 0; w < access.count; w++) begin
         for (int k = 7; k >= 0; k--) begin
@@ -1275,6 +1285,9 @@ module tb_top;
     end
     $fdisplay(events_fd, "flags underrun %0d hazard %0d schedule %0d", underrun_cycles, hazard_cycles,
               schedule_cycles);
+    $fdisplay(events_fd, "host_read_timing nibbles %0d setup %0.3f hold %0.3f violations %0d", read_samples,
+              read_setup_margin, read_hold_margin, read_violations);
+    if (read_violations) $fdisplay(events_fd, "error host read timing: %s", read_violation_first);
     $fdisplay(events_fd, "end time %0.0f cycle %0d", $realtime, core_cycle);
     $fclose(events_fd);
     $finish;

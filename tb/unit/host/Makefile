@@ -1,5 +1,5 @@
 # control units: scheduler, framer and host port
-# make -C tb/unit/host [lint|sim|planted|timing|all]
+# make -C tb/unit/host [lint|sim|planted|launch|timing|all]
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/host
@@ -15,11 +15,13 @@ ALL_RTL     := $(COMMON)/sync_bit.sv $(COMMON)/reset_sync.sv $(ROOT)/rtl/host/ho
                $(ROOT)/rtl/host/map_ram.sv $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/rtl/host/host.sv \
                $(ROOT)/rtl/sched/scheduler.sv $(FRAMER_RTL)
 
+SAMPLER     := $(ROOT)/tb/top/host_sampler.svh
+
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 SIM_TIMEOUT   := timeout 600
 
-.PHONY: all lint sim planted timing map clean
-all: lint map sim planted
+.PHONY: all lint sim planted launch timing map clean
+all: lint map sim planted launch
 
 $(BUILD):
 	mkdir -p $@
@@ -43,8 +45,8 @@ $(BUILD)/sched.vvp: $(PKG) $(SCHED_RTL) $(ROOT)/tb/unit/sched/scheduler_tb.sv | 
 $(BUILD)/framer_obj/Vframer_tb: $(PKG) $(FRAMER_RTL) $(ROOT)/tb/unit/framer/framer_tb.sv | $(BUILD)
 	$(VERILATOR_SIM) --top-module framer_tb -Mdir $(BUILD)/framer_obj $(VLT) $^
 
-$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_tb.sv | $(BUILD)
-	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/host_obj $(VLT) $^
+$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_tb.sv $(SAMPLER) | $(BUILD)
+	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/host_obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
 
 # four-state run of the host port around the device reset
 $(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_xcheck_tb.sv | $(BUILD)
@@ -60,6 +62,10 @@ sim: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vhost_t
 	grep -q "^PASS framer" $(BUILD)/framer.log
 	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb > $(BUILD)/host.log
 	grep -q "^PASS host" $(BUILD)/host.log
+	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb +sck_high=8 > $(BUILD)/host_duty40.log
+	grep -q "^PASS host" $(BUILD)/host_duty40.log
+	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb +sck_high=12 > $(BUILD)/host_duty60.log
+	grep -q "^PASS host" $(BUILD)/host_duty60.log
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp > $(BUILD)/host_xcheck.log
 	grep -q "^PASS host_xcheck" $(BUILD)/host_xcheck.log
 
@@ -73,6 +79,26 @@ planted: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vho
 	grep -q "^FAIL host" $(BUILD)/host_planted.log
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp +plant=1 > $(BUILD)/host_xcheck_planted.log
 	grep -q "^FAIL host_xcheck" $(BUILD)/host_xcheck_planted.log
+
+# read data launched one SCK cycle late or early, in an edited copy of the target, must
+# fail the host testbench at 40 % duty with the message of its case
+LAUNCH_RTL := $(filter-out %/qspi_target.sv,$(HOST_RTL))
+
+.PRECIOUS: $(BUILD)/launch_%/qspi_target.sv
+
+$(BUILD)/launch_%/qspi_target.sv: $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/tb/unit/host/plant_launch.py | $(BUILD)
+	python3 $(ROOT)/tb/unit/host/plant_launch.py $* $< $@
+
+$(BUILD)/launch_%/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(BUILD)/launch_%/qspi_target.sv $(ROOT)/tb/unit/host/host_tb.sv \
+                                $(SAMPLER)
+	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/launch_$*/obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
+
+launch: $(BUILD)/launch_late/obj/Vhost_tb $(BUILD)/launch_early/obj/Vhost_tb
+	for kind in late early; do \
+	  cd $(ROOT) && python3 flow/expect_failure.py tests/cases/host_launch_$$kind.expect -- sh -c \
+	    "$(SIM_TIMEOUT) $(BUILD)/launch_$$kind/obj/Vhost_tb +sck_high=8 > $(BUILD)/launch_$$kind.log; \
+	     cat $(BUILD)/launch_$$kind.log; grep -q '^PASS host' $(BUILD)/launch_$$kind.log" || exit 1; \
+	done
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells

@@ -5,7 +5,7 @@ module host_tb;
 
   localparam logic [31:0] ID_WORD        = 32'h4B4E_5641;
   localparam logic [31:0] NOT_READY_WORD = 32'h4E52_4459;
-  localparam real SCK_HALF = 10.0;
+  localparam real SCK_PERIOD = 20.0;
 
   logic reset_pin = 1'b1;
   logic dev_rst;
@@ -40,6 +40,12 @@ module host_tb;
   logic [11:0] report_sequence = '0;
 
   host dut (.*);
+
+  localparam real HOST_TIME_UNIT = 1.0;
+`include "host_sampler.svh"
+
+  assign read_pin_data    = io_out;
+  assign read_pin_release = io_tristate;
 
   // report RAMs as the lanes hold them, read data registered at the RAM and beside it
   logic [31:0] report_memory [4][256];
@@ -95,13 +101,18 @@ module host_tb;
   bit outputs_expected = 1'b1;
   logic [3:0] released;
 
-  task automatic clock_nibble(input logic [3:0] send, output logic [3:0] seen);
+  // SCK high time from +sck_high (ns), the rest of the 20 ns period low
+  real sck_high = SCK_PERIOD / 2.0;
+  real sck_low = SCK_PERIOD / 2.0;
+
+  // data nibbles are taken through the read sampler, the dummy cycles straight from the pins
+  task automatic clock_nibble(input logic [3:0] send, output logic [3:0] seen, input bit data = 1'b0);
     io_in = send;
-    #(SCK_HALF);
-    seen = io_out;
+    #(sck_low);
+    seen = data ? read_sample(outputs_expected) : io_out;
     released = io_tristate;
     sck = 1'b1;
-    #(SCK_HALF);
+    #(sck_high);
     sck = 1'b0;
   endtask
 
@@ -125,7 +136,7 @@ module host_tb;
     end
 
     cs_n = 1'b0;
-    #(SELECT_SETUP - SCK_HALF);
+    if (SELECT_SETUP > sck_low) #(SELECT_SETUP - sck_low);
     for (int k = 1; k >= 0; k--) clock_nibble(command[4*k +: 4], seen);
     for (int k = 5; k >= 0; k--) clock_nibble(address[4*k +: 4], seen);
 
@@ -141,15 +152,18 @@ module host_tb;
         if (outputs_expected && released != (k < 7 ? 4'hF : 4'h0))
           fail($sformatf("output enable %b at the rise of dummy cycle %0d", ~released, k + 9));
       end
+      // a word cut by chip select is not kept
       for (int w = 0; w < count && !(stop_after != 0 && cycles >= stop_after); w++) begin
         logic [31:0] word = '0;
-        for (int k = 0; k < 8; k++) begin
-          clock_nibble(4'h0, seen);
+        int taken = 0;
+        for (int k = 0; k < 8 && !(stop_after != 0 && cycles >= stop_after); k++) begin
+          clock_nibble(4'h0, seen, 1'b1);
           cycles++;
+          taken++;
           if (io_tristate != 4'h0 && outputs_expected) fail("data nibble without output enable");
           word = {word[27:0], seen};
         end
-        words.push_back(word);
+        if (taken == 8) words.push_back(word);
       end
     end
 
@@ -304,6 +318,8 @@ module host_tb;
 
   initial begin
     if ($value$plusargs("plant=%d", plant)) $display("planted mismatch %0d", plant);
+    if ($value$plusargs("sck_high=%f", sck_high)) sck_low = SCK_PERIOD - sck_high;
+    $display("SCK %0.1f ns high, %0.1f ns low", sck_high, sck_low);
 
     // io also gets a write outside host_access, because logic fed by a variable
     // that only a recursive task writes is not updated in Verilator 5.046. Chip
@@ -353,6 +369,13 @@ module host_tb;
     read_words(24'h000000, 3, words);
     expect_word("burst ID", words[0], ID_WORD);
     expect_word("burst VERSION", words[1], 32'h0001_0001);
+
+    // burst cut by chip select three nibbles into its second word
+    read_words(24'h000000, 3, words, 8 + 8 + 3);
+    if (words.size() != 1) fail($sformatf("%0d whole words in a cut burst", words.size()));
+    else expect_word("ID ahead of the cut", words[0], ID_WORD);
+    read_word(24'h000001, word);
+    expect_word("VERSION after the cut burst", word, 32'h0001_0001);
     write_word(24'h000028, 32'd100);
     wait_core(12);
     if (window_offset[1] != 7'd100 || window_offset[0] != DEFAULT_WINDOW) fail("window offset");
@@ -507,7 +530,7 @@ module host_tb;
         write_words(24'h100000 + 24'h20000 + 24'd600, list);
       end
       begin
-        #(SCK_HALF * 2 * 30);
+        #(SCK_PERIOD * 30);
         core_reset_request = 1'b1;
       end
     join
@@ -540,7 +563,7 @@ module host_tb;
     fork
       read_word(24'h000000, word);
       begin
-        #(SCK_HALF * 2 * 8 + 2.0);
+        #(SCK_PERIOD * 8 + 2.0);
         core_reset_request = 1'b1;
         wait_core(20);
         core_reset_request = 1'b0;
@@ -559,7 +582,7 @@ module host_tb;
     fork
       read_word(24'h000001, word);
       begin
-        #(SCK_HALF * 2 * 10);
+        #(SCK_PERIOD * 10);
         reset_pin = 1'b1;
         #100;
         reset_pin = 1'b0;
@@ -576,7 +599,7 @@ module host_tb;
         write_words(24'h100000 + 24'h30000 + 24'd20, list);
       end
       begin
-        #(SCK_HALF * 2 * 20);
+        #(SCK_PERIOD * 20);
         reset_pin = 1'b1;
       end
     join
@@ -600,6 +623,9 @@ module host_tb;
 
     $display("core reads %0d, commits %0d, lane reads checked %0d", core_reads, commits, lane_checks);
     if (lane_checks < 4 * 2048) fail("too few lane reads");
+    $display("host read timing: %s", read_timing_summary());
+    if (read_samples == 0) fail("no read nibble was timed");
+    if (read_violations) fail($sformatf("host read timing, %0d nibbles: %s", read_violations, read_violation_first));
     if (errors == 0) $display("PASS host");
     else $display("FAIL host, %0d errors", errors);
     $finish;
