@@ -207,6 +207,45 @@ For every frame the receiver records the core cycle of the first bit of H0, coun
 from the start of simulation, and the core cycle of the strobe pin edge of its
 symbol, or of the time that edge would have had when the strobe is missing.
 
+Host read timing
+~~~~~~~~~~~~~~~~
+
+The host model takes every read data nibble on the rising edge of SCK, as in mode 0,
+through a model of the pin path in ``tb/top/host_sampler.svh``. Each change of the
+target's data or enable registers (``io_out`` and ``io_tristate`` of ``kinvara_top``)
+is a launch, made by the SCK edge of its time step. A launch reaches the host no
+earlier than IO_DELAY_MIN and no later than IO_DELAY_MAX + BOARD_DELAY after that edge,
+and IO is taken as unknown in between. The host takes the nibble of the last launch
+before the rising edge. That launch must be valid at the host HOST_SETUP before the
+edge, every line must be driven, and the next launch must not begin to change at the
+host until HOST_HOLD after the edge.
+
+==============  ========  ==============================================================
+Parameter       Default   Source
+==============  ========  ==============================================================
+IO_DELAY_MIN    4.0 ns    IO held after SCK fall
+IO_DELAY_MAX    7.0 ns    IO valid after SCK fall
+BOARD_DELAY     1.0 ns    board delay, SCK out and IO back, assumed in the budget
+HOST_SETUP      2.0 ns    host setup, assumed in the budget
+HOST_HOLD       1.0 ns    host hold, assumed in the budget
+==============  ========  ==============================================================
+
+The defaults are the figures of the interface manual (Host port, Timing). The board
+delay is added to the maximum only, as in the hold margin of the budget. A plusarg of
+the parameter's name in lower case overrides it for one run (``+io_delay_max=18``).
+Margins are rounded to 1 fs, so a launch that becomes valid exactly HOST_SETUP before
+the edge passes.
+
+The top-level host model runs SCK at 50 MHz with equal high and low times. The dummy
+cycles and the reads clocked at 333 MHz are not timed. The run prints the number of
+nibbles timed and the smallest setup and hold margins, writes the first violation to
+the events as an error, and fails when no nibble was timed.
+
+A hold violation needs a launch that begins to change at the host less than HOST_HOLD
+after the edge that it follows. With an IO_DELAY_MIN above HOST_HOLD no launch can do
+that, so the hold check is seen to fail only with a smaller IO_DELAY_MIN (see `Unit
+testbenches`_).
+
 Checks
 ~~~~~~
 
@@ -246,6 +285,9 @@ host reads                        every register written at boot reads back its
                                   says so), counters as the scenario expects
 host steps                        every step run, every word a step reads equal to
                                   the scenario's
+host read timing                  every read data nibble at 50 MHz set up and held at
+                                  the host around its SCK rise, every line driven
+                                  (`Host read timing`_)
 port reset reads                  the words read during the port reset and in the
                                   first cycle after it equal to the scenario's (or to
                                   the last read of the register before the reset),
@@ -555,10 +597,46 @@ Testbench                      Content
 ``tb/unit/host``               scheduler (flywheel, schedule, relock), framer (frames for
                                *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
                                accesses, resets in traffic, counters, commits while the
-                               lanes read), four-state run of the host port
+                               lanes read, read timing at 40, 50 and 60 % duty cycle),
+                               four-state run of the host port
 ``tb/primitives``              the ECP5 cell models and the clocking of the top level,
                                in Icarus and Verilator
 =============================  ==========================================================
+
+Host port timing
+~~~~~~~~~~~~~~~~
+
+The host port testbench runs three times from one build, with SCK high for 10, 8 and
+12 ns of its 20 ns period (``+sck_high``), which is a duty cycle of 50, 40 and 60 %.
+Every run takes its read data through the read model of the top level (`Host read
+timing`_) and times every data nibble while the outputs are expected to be driven.
+The reads cover single words and bursts of up to 16 words, registers, map entries and
+the REPORT window, a read cut by CS_N in its dummy cycles and a burst cut three nibbles
+into its second word. The dummy cycles are taken straight from the pins, and the
+output enable is checked at each of their rising edges.
+
+``make -C tb/unit/host launch`` shows that the host testbench fails on read data
+that leaves at the wrong time. ``tb/unit/host/plant_launch.py`` copies
+``rtl/host/qspi_target.sv`` into ``build/host/launch_late`` or ``launch_early`` and
+edits the input of the register that launches read data, so that every nibble
+leaves one SCK cycle late (through an added register on the same edge) or one cycle
+early (from the next nibble of the serializer). It stops with an error when that
+line is not found exactly once. Each copy is built with the rest of the host RTL and
+run at 40 % duty cycle, where the unchanged target passes.
+
+==================  =================================  ===================================
+Run                 Fault                              Required failure
+==================  =================================  ===================================
+launch late         copy, nibble one cycle late        the lines of
+                                                       ``tests/cases/host_launch_late.expect``
+launch early        copy, nibble one cycle early       the lines of
+                                                       ``tests/cases/host_launch_early.expect``
+read setup          ``+io_delay_max=18``               a setup violation
+==================  =================================  ===================================
+
+A launch moved by a whole cycle is still stable around the rising edge, so the two
+planted launches are caught by the word compare (the first two reads of the run), not
+by the timing check. The target is part of ``make -C tb/unit/host all``, which CI runs.
 
 Planted faults, line coverage and the gate-level smoke test are described in the
 manual Planted faults, coverage and the gate-level run, and their results are in the

@@ -3,12 +3,26 @@
   // IO_DELAY_MIN and IO_DELAY_MAX + BOARD_DELAY after the SCK edge that launched it, and
   // IO is taken as unknown in between. The board delay is left out of the minimum, as in
   // the hold margin of the budget. Figures are in ns, HOST_TIME_UNIT in ns per time unit
-  // of the including module.
+  // of the including module, and a plusarg of the same name in lower case overrides each.
   parameter real IO_DELAY_MIN = 4.0;
   parameter real IO_DELAY_MAX = 7.0;
   parameter real BOARD_DELAY  = 1.0;
   parameter real HOST_SETUP   = 2.0;
   parameter real HOST_HOLD    = 1.0;
+
+  real io_delay_min = IO_DELAY_MIN;
+  real io_delay_max = IO_DELAY_MAX;
+  real board_delay  = BOARD_DELAY;
+  real host_setup   = HOST_SETUP;
+  real host_hold    = HOST_HOLD;
+
+  initial begin
+    void'($value$plusargs("io_delay_min=%f", io_delay_min));
+    void'($value$plusargs("io_delay_max=%f", io_delay_max));
+    void'($value$plusargs("board_delay=%f", board_delay));
+    void'($value$plusargs("host_setup=%f", host_setup));
+    void'($value$plusargs("host_hold=%f", host_hold));
+  end
 
   logic [3:0] read_pin_data, read_pin_release;
 
@@ -39,11 +53,11 @@
   // hold of a sample against the first launch at or after its rise
   function automatic void read_hold(real rise, real launch);
     real margin;
-    margin = read_round(launch + IO_DELAY_MIN - rise - HOST_HOLD);
+    margin = read_round(launch + io_delay_min - rise - host_hold);
     if (margin < read_hold_margin) read_hold_margin = margin;
     if (margin < 0.0)
-      read_violation($sformatf("IO launched %0.3f ns after the SCK rise at %0.3f ns changes at the host %0.3f ns after it, inside the %0.1f ns hold",
-                               launch - rise, rise, launch + IO_DELAY_MIN - rise, HOST_HOLD));
+      read_violation($sformatf("IO launched %0.3f ns after the SCK rise at %0.3f ns misses the %0.1f ns host hold by %0.3f ns",
+                               launch - rise, rise, host_hold, -margin));
   endfunction
 
   // launches, several changes in one time step taken as one
@@ -82,21 +96,21 @@
     end
 
     read_samples++;
-    margin = read_round(rise - HOST_SETUP - read_pin_time[last] - IO_DELAY_MAX - BOARD_DELAY);
+    margin = read_round(rise - host_setup - read_pin_time[last] - io_delay_max - board_delay);
     if (margin < read_setup_margin) read_setup_margin = margin;
     if (read_pin_state[last][7:4] != 4'h0)
       read_violation($sformatf("IO lines %b not driven at the SCK rise at %0.3f ns", read_pin_state[last][7:4],
                                rise));
     else if (margin < 0.0)
-      read_violation($sformatf("IO launched %0.3f ns before the SCK rise at %0.3f ns is valid at the host %0.3f ns before it, short of the %0.1f ns setup",
-                               rise - read_pin_time[last], rise, rise - read_pin_time[last] - IO_DELAY_MAX - BOARD_DELAY,
-                               HOST_SETUP));
+      read_violation($sformatf("IO launched %0.3f ns before the SCK rise at %0.3f ns misses the %0.1f ns host setup by %0.3f ns",
+                               rise - read_pin_time[last], rise, host_setup, -margin));
     if (last + 1 < read_pin_time.size()) read_hold(rise, read_pin_time[last + 1]);
     else read_sample_pending.push_back(rise);
     return read_pin_state[last][3:0];
   endfunction
 
   function automatic string read_timing_summary();
-    return $sformatf("%0d nibbles, setup margin %0.3f ns, hold margin %0.3f ns, %0d violations", read_samples,
-                     read_setup_margin, read_hold_margin, read_violations);
+    return $sformatf("IO %0.1f to %0.1f ns and board %0.1f ns, host setup %0.1f ns and hold %0.1f ns, %0d nibbles, setup margin %0.3f ns, hold margin %0.3f ns, %0d violations",
+                     io_delay_min, io_delay_max, board_delay, host_setup, host_hold, read_samples, read_setup_margin,
+                     read_hold_margin, read_violations);
   endfunction

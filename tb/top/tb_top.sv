@@ -1288,6 +1288,7 @@ module tb_top;
     $fdisplay(events_fd, "host_read_timing nibbles %0d setup %0.3f hold %0.3f violations %0d", read_samples,
               read_setup_margin, read_hold_margin, read_violations);
     if (read_violations) $fdisplay(events_fd, "error host read timing: %s", read_violation_first);
+    $display("host read timing: %s", read_timing_summary());
     $fdisplay(events_fd, "end time %0.0f cycle %0d", $realtime, core_cycle);
     $fclose(events_fd);
     $finish;

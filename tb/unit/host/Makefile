@@ -80,8 +80,9 @@ planted: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vho
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp +plant=1 > $(BUILD)/host_xcheck_planted.log
 	grep -q "^FAIL host_xcheck" $(BUILD)/host_xcheck_planted.log
 
-# read data launched one SCK cycle late or early, in an edited copy of the target, must
-# fail the host testbench at 40 % duty with the message of its case
+# Read data launched one SCK cycle late or early, in an edited copy of the target, and
+# read data that reaches the host 11 ns late must each fail the host testbench with the
+# lines of its expect file.
 LAUNCH_RTL := $(filter-out %/qspi_target.sv,$(HOST_RTL))
 
 .PRECIOUS: $(BUILD)/launch_%/qspi_target.sv
@@ -93,12 +94,13 @@ $(BUILD)/launch_%/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(BUILD)/launch_%/qspi_targ
                                 $(SAMPLER)
 	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/launch_$*/obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
 
-launch: $(BUILD)/launch_late/obj/Vhost_tb $(BUILD)/launch_early/obj/Vhost_tb
-	for kind in late early; do \
-	  cd $(ROOT) && python3 flow/expect_failure.py tests/cases/host_launch_$$kind.expect -- sh -c \
-	    "$(SIM_TIMEOUT) $(BUILD)/launch_$$kind/obj/Vhost_tb +sck_high=8 > $(BUILD)/launch_$$kind.log; \
-	     cat $(BUILD)/launch_$$kind.log; grep -q '^PASS host' $(BUILD)/launch_$$kind.log" || exit 1; \
-	done
+expect_host = cd $(ROOT) && python3 flow/expect_failure.py tests/cases/$(1).expect -- sh -c \
+  "$(SIM_TIMEOUT) $(2) $(3) > $(BUILD)/$(1).log; cat $(BUILD)/$(1).log; grep -q '^PASS host' $(BUILD)/$(1).log"
+
+launch: $(BUILD)/launch_late/obj/Vhost_tb $(BUILD)/launch_early/obj/Vhost_tb $(BUILD)/host_obj/Vhost_tb
+	$(call expect_host,host_launch_late,$(BUILD)/launch_late/obj/Vhost_tb,+sck_high=8)
+	$(call expect_host,host_launch_early,$(BUILD)/launch_early/obj/Vhost_tb,+sck_high=8)
+	$(call expect_host,host_read_setup,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_max=18)
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells
