@@ -11,6 +11,7 @@ SCHED_RTL   := $(COMMON)/sync_bit.sv $(ROOT)/rtl/sched/scheduler.sv
 FRAMER_RTL  := $(ROOT)/rtl/framer/framer.sv
 HOST_RTL    := $(COMMON)/sync_bit.sv $(COMMON)/reset_sync.sv $(ROOT)/rtl/host/host_fifo.sv \
                $(ROOT)/rtl/host/map_ram.sv $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/rtl/host/host.sv
+CELL_MODEL  := $(ROOT)/tb/primitives/TRELLIS_FF.sv
 ALL_RTL     := $(COMMON)/sync_bit.sv $(COMMON)/reset_sync.sv $(ROOT)/rtl/host/host_fifo.sv \
                $(ROOT)/rtl/host/map_ram.sv $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/rtl/host/host.sv \
                $(ROOT)/rtl/sched/scheduler.sv $(FRAMER_RTL)
@@ -30,8 +31,8 @@ $(BUILD):
 lint: | $(BUILD)
 	verilator --lint-only -Wall $(VLT) $(PKG) $(SCHED_RTL) --top-module scheduler
 	verilator --lint-only -Wall $(VLT) $(PKG) $(FRAMER_RTL) --top-module framer
-	verilator --lint-only -Wall $(VLT) $(PKG) $(HOST_RTL) --top-module host
-	iverilog -g2012 -o $(BUILD)/lint.vvp $(PKG) $(ALL_RTL)
+	verilator --lint-only -Wall $(VLT) $(PKG) $(HOST_RTL) $(CELL_MODEL) --top-module host
+	iverilog -g2012 -o $(BUILD)/lint.vvp $(PKG) $(ALL_RTL) $(CELL_MODEL)
 	cd $(ROOT) && yosys -q -p "read_slang $(PKG) $(ALL_RTL) --top host; read_slang $(PKG) $(ALL_RTL) --top scheduler; read_slang $(PKG) $(ALL_RTL) --top framer"
 
 # the committed map image must match its generator
@@ -45,11 +46,11 @@ $(BUILD)/sched.vvp: $(PKG) $(SCHED_RTL) $(ROOT)/tb/unit/sched/scheduler_tb.sv | 
 $(BUILD)/framer_obj/Vframer_tb: $(PKG) $(FRAMER_RTL) $(ROOT)/tb/unit/framer/framer_tb.sv | $(BUILD)
 	$(VERILATOR_SIM) --top-module framer_tb -Mdir $(BUILD)/framer_obj $(VLT) $^
 
-$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_tb.sv $(SAMPLER) | $(BUILD)
+$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_tb.sv $(SAMPLER) | $(BUILD)
 	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/host_obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
 
 # four-state run of the host port around the device reset
-$(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(ROOT)/tb/unit/host/host_xcheck_tb.sv | $(BUILD)
+$(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_xcheck_tb.sv | $(BUILD)
 	iverilog -g2012 -s host_xcheck_tb -o $@ $^
 
 # a run passes only on its own PASS line
@@ -80,9 +81,9 @@ planted: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vho
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp +plant=1 > $(BUILD)/host_xcheck_planted.log
 	grep -q "^FAIL host_xcheck" $(BUILD)/host_xcheck_planted.log
 
-# Read data launched one SCK cycle late or early, in an edited copy of the target, and
-# read data that reaches the host 11 ns late must each fail the host testbench with the
-# lines of its expect file.
+# Read data launched one SCK cycle late or early, in an edited copy of the target, read
+# data that reaches the host 11 ns late and read data that changes 0.5 ns after its edge
+# must each fail the host testbench with the lines of its expect file.
 LAUNCH_RTL := $(filter-out %/qspi_target.sv,$(HOST_RTL))
 
 .PRECIOUS: $(BUILD)/launch_%/qspi_target.sv
@@ -90,7 +91,7 @@ LAUNCH_RTL := $(filter-out %/qspi_target.sv,$(HOST_RTL))
 $(BUILD)/launch_%/qspi_target.sv: $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/tb/unit/host/plant_launch.py | $(BUILD)
 	python3 $(ROOT)/tb/unit/host/plant_launch.py $* $< $@
 
-$(BUILD)/launch_%/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(BUILD)/launch_%/qspi_target.sv $(ROOT)/tb/unit/host/host_tb.sv \
+$(BUILD)/launch_%/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(CELL_MODEL) $(BUILD)/launch_%/qspi_target.sv $(ROOT)/tb/unit/host/host_tb.sv \
                                 $(SAMPLER)
 	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/launch_$*/obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
 
@@ -101,6 +102,7 @@ launch: $(BUILD)/launch_late/obj/Vhost_tb $(BUILD)/launch_early/obj/Vhost_tb $(B
 	$(call expect_host,host_launch_late,$(BUILD)/launch_late/obj/Vhost_tb,+sck_high=8)
 	$(call expect_host,host_launch_early,$(BUILD)/launch_early/obj/Vhost_tb,+sck_high=8)
 	$(call expect_host,host_read_setup,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_max=18)
+	$(call expect_host,host_read_hold,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_min=0.5)
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells

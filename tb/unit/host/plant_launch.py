@@ -6,8 +6,8 @@ import sys
 from pathlib import Path
 
 # launch register of the read data, and the nibble that its input holds one cycle later
-LAUNCH = re.compile(r"^(?P<head>[ \t]*else[ \t]+pin_data\s*<=\s*)(?P<input>out_nibble);[ \t]*$", re.M)
-NEXT_NIBBLE = "out_rest[27:24]"
+LAUNCH = re.compile(r"^(?P<head>[ \t]*else[ \t]+pin_data\s*<=\s*)(?P<input>launch_nibble);[ \t]*$", re.M)
+NEXT_NIBBLE = "launch_rest[27:24]"
 CLOCK = re.compile(r"always_ff\s*@\(\s*(?P<edge>(?:pos|neg)edge\s+sck)\b")
 
 
@@ -29,14 +29,14 @@ def main():
         # a copy of the input one cycle older, on the launch register's own edge
         clocks = list(CLOCK.finditer(text, 0, launch.start()))
         ports_end = text.find(");\n")
-        if not clocks or ports_end < 0 or not text.rstrip().endswith("endmodule"):
+        module_end = re.compile(r"^endmodule\b", re.M).search(text, launch.end())
+        if not clocks or ports_end < 0 or module_end is None:
             print(f"plant_launch: no clock edge, port list or endmodule around the launch register in {source}")
             return 1
         edge = clocks[-1]["edge"]
-        text = (text[:launch.start()] + launch["head"] + "launch_late;" + text[launch.end():])
-        text = text[:ports_end + 3] + "\n  logic [3:0] launch_late;\n" + text[ports_end + 3:]
-        body = text.rstrip()[:-len("endmodule")]
-        text = body + f"  always_ff @({edge}) launch_late <= {launch['input']};\n\nendmodule\n"
+        text = (text[:ports_end + 3] + "\n  logic [3:0] launch_late;\n" + text[ports_end + 3:launch.start()]
+                + launch["head"] + "launch_late;" + text[launch.end():module_end.start()]
+                + f"  always_ff @({edge}) launch_late <= {launch['input']};\n\n" + text[module_end.start():])
 
     copy.parent.mkdir(parents=True, exist_ok=True)
     copy.write_text(text)
