@@ -223,28 +223,28 @@ host until HOST_HOLD after the edge.
 ==============  ========  ==============================================================
 Parameter       Default   Source
 ==============  ========  ==============================================================
-IO_DELAY_MIN    4.0 ns    IO held after SCK fall
-IO_DELAY_MAX    7.0 ns    IO valid after SCK fall
-BOARD_DELAY     1.0 ns    board delay, SCK out and IO back, assumed in the budget
-HOST_SETUP      2.0 ns    host setup, assumed in the budget
-HOST_HOLD       1.0 ns    host hold, assumed in the budget
+IO_DELAY_MIN    4.0 ns    IO held after SCK rise
+IO_DELAY_MAX    7.0 ns    IO valid after SCK rise
+BOARD_DELAY     1.0 ns    board delay, SCK out and IO back, its maximum
+HOST_SETUP      2.0 ns    host setup, read data
+HOST_HOLD       1.0 ns    host hold, read data
 ==============  ========  ==============================================================
 
 The defaults are the figures of the interface manual (Host port, Timing). The board
-delay is added to the maximum only, as in the hold margin of the budget. A plusarg of
-the parameter's name in lower case overrides it for one run (``+io_delay_max=18``).
-Margins are rounded to 1 fs, so a launch that becomes valid exactly HOST_SETUP before
-the edge passes.
+delay is taken at its maximum on the setup side and at 0 on the hold side, as in the
+margins of the budget. A plusarg of the parameter's name in lower case overrides it
+for one run (``+io_delay_max=18``). Margins are rounded to 1 fs, so a launch that
+becomes valid exactly HOST_SETUP before the edge passes.
 
 The top-level host model runs SCK at 50 MHz with equal high and low times. The dummy
 cycles and the reads clocked at 333 MHz are not timed. The run prints the number of
 nibbles timed and the smallest setup and hold margins, writes the first violation to
 the events as an error, and fails when no nibble was timed.
 
-A hold violation needs a launch that begins to change at the host less than HOST_HOLD
-after the edge that it follows. With an IO_DELAY_MIN above HOST_HOLD no launch can do
-that, so the hold check is seen to fail only with a smaller IO_DELAY_MIN (see `Unit
-testbenches`_).
+Every launch comes with an SCK edge, so the earliest launch after a sampling edge is
+at that edge and reaches the host IO_DELAY_MIN after it. With IO_DELAY_MIN above
+HOST_HOLD the hold check cannot fail, and it is seen to fail only with a smaller
+IO_DELAY_MIN (see `Host port timing`_).
 
 Checks
 ~~~~~~
@@ -624,19 +624,23 @@ early (from the next nibble of the serializer). It stops with an error when that
 line is not found exactly once. Each copy is built with the rest of the host RTL and
 run at 40 % duty cycle, where the unchanged target passes.
 
-==================  =================================  ===================================
-Run                 Fault                              Required failure
-==================  =================================  ===================================
-launch late         copy, nibble one cycle late        the lines of
-                                                       ``tests/cases/host_launch_late.expect``
-launch early        copy, nibble one cycle early       the lines of
-                                                       ``tests/cases/host_launch_early.expect``
-read setup          ``+io_delay_max=18``               a setup violation
-==================  =================================  ===================================
+==============  ============================  ==========================================
+Run             Fault                         Required failure, in ``tests/cases``
+==============  ============================  ==========================================
+launch late     copy, nibble one cycle late   the first two read words shifted by one
+                                              nibble (``host_launch_late.expect``)
+launch early    copy, nibble one cycle early  the first two read words shifted by one
+                                              nibble (``host_launch_early.expect``)
+read setup      ``+io_delay_max=18``          a setup violation (``host_read_setup.expect``)
+read hold       ``+io_delay_min=0.5``         a hold violation (``host_read_hold.expect``)
+==============  ============================  ==========================================
 
 A launch moved by a whole cycle is still stable around the rising edge, so the two
-planted launches are caught by the word compare (the first two reads of the run), not
-by the timing check. The target is part of ``make -C tb/unit/host all``, which CI runs.
+planted launches are caught by the word compare, not by the timing check. The target
+is part of ``make -C tb/unit/host all``, which CI runs. The same two copies also fail
+the top-level ``tb_ci`` case, whose first read returns a shifted not-ready word and
+whose host port never answers with the identity, but that run needs two builds of
+the top level and is not part of CI.
 
 Planted faults, line coverage and the gate-level smoke test are described in the
 manual Planted faults, coverage and the gate-level run, and their results are in the
