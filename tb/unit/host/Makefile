@@ -1,5 +1,5 @@
 # control units: scheduler, framer and host port
-# make -C tb/unit/host [lint|sim|planted|timing|all]
+# make -C tb/unit/host [lint|sim|planted|launch|timing|all]
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/host
@@ -16,11 +16,13 @@ ALL_RTL     := $(COMMON)/sync_bit.sv $(COMMON)/reset_sync.sv $(ROOT)/rtl/host/ho
                $(ROOT)/rtl/host/map_ram.sv $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/rtl/host/host.sv \
                $(ROOT)/rtl/sched/scheduler.sv $(FRAMER_RTL)
 
+SAMPLER     := $(ROOT)/tb/top/host_sampler.svh
+
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 SIM_TIMEOUT   := timeout 600
 
-.PHONY: all lint sim planted timing map clean
-all: lint map sim planted
+.PHONY: all lint sim planted launch timing map clean
+all: lint map sim planted launch
 
 $(BUILD):
 	mkdir -p $@
@@ -44,8 +46,8 @@ $(BUILD)/sched.vvp: $(PKG) $(SCHED_RTL) $(ROOT)/tb/unit/sched/scheduler_tb.sv | 
 $(BUILD)/framer_obj/Vframer_tb: $(PKG) $(FRAMER_RTL) $(ROOT)/tb/unit/framer/framer_tb.sv | $(BUILD)
 	$(VERILATOR_SIM) --top-module framer_tb -Mdir $(BUILD)/framer_obj $(VLT) $^
 
-$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_tb.sv | $(BUILD)
-	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/host_obj $(VLT) $^
+$(BUILD)/host_obj/Vhost_tb: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_tb.sv $(SAMPLER) | $(BUILD)
+	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/host_obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
 
 # four-state run of the host port around the device reset
 $(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/host_xcheck_tb.sv | $(BUILD)
@@ -61,6 +63,10 @@ sim: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vhost_t
 	grep -q "^PASS framer" $(BUILD)/framer.log
 	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb > $(BUILD)/host.log
 	grep -q "^PASS host" $(BUILD)/host.log
+	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb +sck_high=8 > $(BUILD)/host_duty40.log
+	grep -q "^PASS host" $(BUILD)/host_duty40.log
+	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb +sck_high=12 > $(BUILD)/host_duty60.log
+	grep -q "^PASS host" $(BUILD)/host_duty60.log
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp > $(BUILD)/host_xcheck.log
 	grep -q "^PASS host_xcheck" $(BUILD)/host_xcheck.log
 
@@ -74,6 +80,29 @@ planted: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vho
 	grep -q "^FAIL host" $(BUILD)/host_planted.log
 	cd $(ROOT) && $(SIM_TIMEOUT) vvp -n $(BUILD)/host_xcheck.vvp +plant=1 > $(BUILD)/host_xcheck_planted.log
 	grep -q "^FAIL host_xcheck" $(BUILD)/host_xcheck_planted.log
+
+# Read data launched one SCK cycle late or early, in an edited copy of the target, read
+# data that reaches the host 11 ns late and read data that changes 0.5 ns after its edge
+# must each fail the host testbench with the lines of its expect file.
+LAUNCH_RTL := $(filter-out %/qspi_target.sv,$(HOST_RTL))
+
+.PRECIOUS: $(BUILD)/launch_%/qspi_target.sv
+
+$(BUILD)/launch_%/qspi_target.sv: $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/tb/unit/host/plant_launch.py | $(BUILD)
+	python3 $(ROOT)/tb/unit/host/plant_launch.py $* $< $@
+
+$(BUILD)/launch_%/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(CELL_MODEL) $(BUILD)/launch_%/qspi_target.sv $(ROOT)/tb/unit/host/host_tb.sv \
+                                $(SAMPLER)
+	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/launch_$*/obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
+
+expect_host = cd $(ROOT) && python3 flow/expect_failure.py tests/cases/$(1).expect -- sh -c \
+  "$(SIM_TIMEOUT) $(2) $(3) > $(BUILD)/$(1).log; cat $(BUILD)/$(1).log; grep -q '^PASS host' $(BUILD)/$(1).log"
+
+launch: $(BUILD)/launch_late/obj/Vhost_tb $(BUILD)/launch_early/obj/Vhost_tb $(BUILD)/host_obj/Vhost_tb
+	$(call expect_host,host_launch_late,$(BUILD)/launch_late/obj/Vhost_tb,+sck_high=8)
+	$(call expect_host,host_launch_early,$(BUILD)/launch_early/obj/Vhost_tb,+sck_high=8)
+	$(call expect_host,host_read_setup,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_max=18)
+	$(call expect_host,host_read_hold,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_min=0.5)
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells
