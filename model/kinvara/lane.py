@@ -35,6 +35,7 @@ class LaneParams:
     track_hold: int = 3
     report_min: int = 6
     floor: int = 1024
+    trim_by_kind: bool = True
 
 
 class LaneState:
@@ -130,21 +131,29 @@ def nearest_measured(has_m):
     return chosen, inside
 
 
-def reference(m, previous_flag, trim):
+def reference(m, previous_flag, unused, trim, by_kind=True):
     chosen, present = nearest_measured(m >= 0)
     clear = present & ~previous_flag[chosen]
     mu = np.where(present, m[chosen] >> 5, 0)
 
     # flag condition dropped when fewer than two clear members
     member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
-    c1 = member.sum(axis=1)
-    exists = c1 >= 2
-    c1 = np.where(exists, c1, 1)
-    m1 = trimmed_mean((mu * member).sum(axis=1), c1)
+    exists = member.sum(axis=1) >= 2
 
-    kept = member & (mu <= (m1 + trim)[:, None])
+    # pilots and unused tones each trimmed against their own first mean
+    tone = unused[chosen]
+    kinds = (member & tone, member & ~tone) if by_kind else (member,)
+    limit = np.zeros(member.shape, dtype=np.int64)
+    for kind in kinds:
+        count = kind.sum(axis=1)
+        m1 = trimmed_mean((mu * kind).sum(axis=1), np.maximum(count, 1))
+        limit = np.where(kind, (m1 + trim)[:, None], limit)
+
+    # the smallest member of each kind lies at or below its mean, so none is empty
+    kept = member & (mu <= limit)
     c2 = kept.sum(axis=1)
-    m2 = np.where(c2 > 0, trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), m1)
+    assert (c2[exists] > 0).all()
+    m2 = trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1))
     return np.where(exists, m2 << 5, -1)
 
 
@@ -246,7 +255,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     choice = np.where(measured, np.where(use_int, INTERPOLATED, OWN), -1)
 
     # reference and tracker
-    r = reference(m, old.f, params.trim)
+    r = reference(m, old.f, unused, params.trim, params.trim_by_kind)
     update = (m >= 0) & (r >= 0)
     t_prior = np.where(old.tv, old.t, r)
     t_slow = np.clip(t_prior + ((m - t_prior + ((1 << params.k_s) >> 1)) >> params.k_s), 0, T_MAX)

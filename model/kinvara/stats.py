@@ -96,18 +96,21 @@ class FloatLane:
         self.f = np.zeros(lane.SIZE, dtype=bool)
         self.h = np.zeros(lane.SIZE, dtype=np.int64)
 
-    def reference(self, m):
+    def reference(self, m, unused):
         params = self.params
         chosen, present = lane.nearest_measured(m >= 0)
         clear = present & ~self.f[chosen]
         member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
         mu = np.where(member, m[chosen] / 32.0, 0.0)
-        count = member.sum(axis=1)
-        exists = count >= 2
-        first = mu.sum(axis=1) / np.maximum(count, 1)
-        kept = member & (mu <= (first + params.trim)[:, None])
-        second = np.where(kept.sum(axis=1) > 0,
-                          np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1), first)
+        exists = member.sum(axis=1) >= 2
+        tone = unused[chosen]
+        kinds = (member & tone, member & ~tone) if params.trim_by_kind else (member,)
+        limit = np.zeros(member.shape)
+        for kind in kinds:
+            first = np.where(kind, mu, 0.0).sum(axis=1) / np.maximum(kind.sum(axis=1), 1)
+            limit = np.where(kind, (first + params.trim)[:, None], limit)
+        kept = member & (mu <= limit)
+        second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)
         return np.where(exists, second * 32.0, -1.0)
 
     def process(self, y, entries, symbol_index):
@@ -140,7 +143,7 @@ class FloatLane:
         use_int = measured & self.f & (has_left | has_right) & (interpolated < own)
         m[measured] = np.where(use_int, interpolated, own)[measured]
 
-        r = self.reference(m)
+        r = self.reference(m, unused)
         update = (m >= 0) & (r >= 0)
         prior = np.where(self.tv, self.t, r)
         slow = np.clip(prior + (m - prior) / 2 ** params.k_s, 0, lane.T_MAX)

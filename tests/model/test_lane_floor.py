@@ -105,7 +105,8 @@ def measurements(port):
     return m
 
 
-def reference(m, old, i):
+def reference(m, port, i):
+    old = port.old
     below = [j for j in range(i - 1, max(i - 64, 0) - 1, -1) if j in m][:16]
     above = [j for j in range(i + 1, min(i + 64, SIZE - 1) + 1) if j in m][:16]
     candidates = below + above
@@ -114,17 +115,20 @@ def reference(m, old, i):
         members = candidates
     if len(members) < 2:
         return None
-    mu = [m[j] >> 5 for j in members]
-    first = mean(mu)
-    kept = [value for value in mu if value <= first + TRIM]
-    return (mean(kept) if kept else first) << 5
+    kept = []
+    for tone in (True, False):
+        mu = [m[j] >> 5 for j in members if (int(port.entries[j]) & 3 == UNUSED) == tone]
+        if mu:
+            first = mean(mu)
+            kept += [value for value in mu if value <= first + TRIM]
+    return mean(kept) << 5
 
 
 def hot_floor(port, m, i):
     old = port.old
     best = None
     for j in range(max(i - 3, 0), min(i + 4, SIZE)):
-        r = reference(m, old, j) if j in m else None
+        r = reference(m, port, j) if j in m else None
         if r is None or j == DC:
             continue
         hot = m[j] >= r + A_ON
@@ -178,7 +182,7 @@ def check_word(word, x, scale, flag, pilot_bit):
 
 def expect_word(port, word, trace, flag=0, pilot_bit=0):
     m = measurements(port)
-    r = reference(m, port.old, INDEX)
+    r = reference(m, port, INDEX)
     if r is None:
         assert trace["r"][INDEX] < 0
     else:
@@ -279,7 +283,7 @@ def test_hot_floor_above_reference_floor(distance, spread):
     word, trace = port.run()
 
     m = measurements(port)
-    assert m[INDEX + distance] >= reference(m, port.old, INDEX + distance) + A_ON
+    assert m[INDEX + distance] >= reference(m, port, INDEX + distance) + A_ON
     r, noise, scale = expect_word(port, word, trace, flag=int(spread))
     if spread:
         assert noise == lg(HOT * HOT) + NOISE_BIAS
@@ -344,7 +348,7 @@ def test_pilot_tracker_state(case):
     word, trace = port.run()
 
     m = measurements(port)
-    r = reference(m, port.old, INDEX)
+    r = reference(m, port, INDEX)
     assert trace["m"][INDEX] == m[INDEX]
     assert trace["r"][INDEX] == r
     t, flag, release = tracker(setup["t"], True, setup["f"], m[INDEX], r)
@@ -371,7 +375,7 @@ def test_pilot_word(case):
     word, trace = port.run()
 
     m = measurements(port)
-    r = reference(m, port.old, INDEX)
+    r = reference(m, port, INDEX)
     t, flag, release = tracker(setup["t"], True, setup["f"], m[INDEX], r)
     hot = m[INDEX] >= r + A_ON
     expect_word(port, word, trace, flag=int(flag or hot), pilot_bit=1)

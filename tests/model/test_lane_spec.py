@@ -53,7 +53,7 @@ def residual(y, g, s):
     return lg(power(re, im))
 
 
-def reference(m, old, i, trim):
+def reference(m, old, i, trim, unused):
     below = [j for j in range(i - 1, max(i - 64, 0) - 1, -1) if m[j] is not None][:16]
     above = [j for j in range(i + 1, min(i + 64, SIZE - 1) + 1) if m[j] is not None][:16]
     candidates = below + above
@@ -62,10 +62,13 @@ def reference(m, old, i, trim):
         members = candidates
     if len(members) < 2:
         return None
-    mu = [m[j] >> 5 for j in members]
-    first = mean(mu)
-    kept = [value for value in mu if value <= first + trim]
-    return (mean(kept) if kept else first) << 5
+    kept = []
+    for tone in (True, False):
+        mu = [m[j] >> 5 for j in members if unused[j] == tone]
+        if mu:
+            first = mean(mu)
+            kept += [value for value in mu if value <= first + trim]
+    return mean(kept) << 5
 
 
 def spec_symbol(state, y_re, y_im, entries, n, valid, params):
@@ -97,7 +100,8 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
                     use_int[i] = True
 
     # reference and tracker
-    r = [reference(m, old, i, params.trim) for i in range(SIZE)]
+    unused = [value == 1 for value in kind]
+    r = [reference(m, old, i, params.trim, unused) for i in range(SIZE)]
     release = [False] * SIZE
     hot = [False] * SIZE
     count = [None] * SIZE
