@@ -403,7 +403,7 @@ module lane_unit
   );
 
   logic [15:0] m_s24;
-  logic        has_m_s24, use_int_s24, clear_s24;
+  logic        has_m_s24, use_int_s24, clear_s24, tone_s24;
   logic [35:0] galt_s24;
 
   always_ff @(posedge clk) begin
@@ -413,6 +413,7 @@ module lane_unit
     m_s24       <= use_int ? log_int : log_own;
     has_m_s24   <= measured || control[MEASURE-1].unused;
     clear_s24   <= !control[MEASURE-1].f;
+    tone_s24    <= control[MEASURE-1].unused;
     use_int_s24 <= use_int;
     galt_s24    <= use_int ? gint_s23 : gcand_s23;
   end
@@ -423,6 +424,7 @@ module lane_unit
   typedef struct packed {
     logic [10:0] index;
     logic [10:0] mu;
+    logic        tone;
     logic        clear;
   } entry_t;
 
@@ -461,7 +463,7 @@ module lane_unit
   assign queue_head = queue[queue_read[5:0]];
 
   always_ff @(posedge clk)
-    if (has_m_s24) queue[restart ? 6'd0 : queue_write[5:0]] <= '{produce_index, m_s24[15:5], clear_s24};
+    if (has_m_s24) queue[restart ? 6'd0 : queue_write[5:0]] <= '{produce_index, m_s24[15:5], tone_s24, clear_s24};
 
   // both registers are circular, so a pop moves two pointers and no data: the order of the
   // candidates does not matter to the sums
@@ -624,7 +626,7 @@ module lane_unit
   // above, the centre itself is left out, or else the seventeenth entry of a full register
   localparam int SLOTS = 36;
   logic [SLOTS-1:0][10:0] snap_mu;
-  logic [SLOTS-1:0]       snap_member, snap_clear;
+  logic [SLOTS-1:0]       snap_member, snap_clear, snap_tone;
 
   always_ff @(posedge clk) begin
     logic        near;
@@ -633,17 +635,20 @@ module lane_unit
     for (int q = 0; q < 16; q++) begin
       snap_member[q] <= below_near[q];
       snap_clear[q]  <= below_near[q] && below[q].clear;
+      snap_tone[q]   <= below[q].tone;
       snap_mu[q]     <= below_near[q] ? below[q].mu : 11'd0;
     end
     for (int p = 0; p < 17; p++) begin
       near = above_near[p] && !skip[p];
       snap_member[16+p] <= near;
       snap_clear[16+p]  <= near && above[p].clear;
+      snap_tone[16+p]   <= above[p].tone;
       snap_mu[16+p]     <= near ? above[p].mu : 11'd0;
     end
     for (int p = 33; p < SLOTS; p++) begin
       snap_member[p] <= 1'b0;
       snap_clear[p]  <= 1'b0;
+      snap_tone[p]   <= 1'b0;
       snap_mu[p]     <= '0;
     end
   end
@@ -679,21 +684,21 @@ module lane_unit
 
   assign run_written = restart ? 9'd0 : run_high;
 
-  logic [11:0] sequence_hi [512];
-  logic [11:0] sequence_lo [512];
-  logic [11:0] sequence_self [512];
+  logic [12:0] sequence_hi [512];
+  logic [12:0] sequence_lo [512];
+  logic [12:0] sequence_self [512];
 
   always_ff @(posedge clk)
     if (has_m_s24) begin
-      sequence_hi[run_written]   <= {m_s24[15:5], clear_s24};
-      sequence_lo[run_written]   <= {m_s24[15:5], clear_s24};
-      sequence_self[run_written] <= {m_s24[15:5], clear_s24};
+      sequence_hi[run_written]   <= {m_s24[15:5], tone_s24, clear_s24};
+      sequence_lo[run_written]   <= {m_s24[15:5], tone_s24, clear_s24};
+      sequence_self[run_written] <= {m_s24[15:5], tone_s24, clear_s24};
     end
 
   // bounds, one cycle after the counts
   logic [8:0]  hi, lo, hi_target, lo_target;
   logic        hi_moves, lo_moves, hi_moves_q, lo_moves_q;
-  logic [11:0] hi_entry, lo_entry, hi_entry_q, lo_entry_q, self_entry, self_entry_q, self_entry_r;
+  logic [12:0] hi_entry, lo_entry, hi_entry_q, lo_entry_q, self_entry, self_entry_q, self_entry_r;
 
   always_comb begin
     hi_target = run_high - run_above >= 9'd16 ? run_above + 9'd16 : run_high;
@@ -739,27 +744,43 @@ module lane_unit
       lo_moves_q <= lo_moves && !restart;
     end
 
-  // sums over [lo, hi), the centre included
-  logic [16:0] range_sum, range_clear_sum;
+  // sums over [lo, hi), the centre included, of the unused tones and the pilots apart,
+  // and the counts of every entry and of the clear ones
   logic [5:0]  range_count, range_clear_count;
+  logic [1:0][16:0] kind_sum, kind_clear_sum;
+  logic [1:0][5:0]  kind_count, kind_clear_count;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      range_sum         <= '0;
-      range_clear_sum   <= '0;
       range_clear_count <= '0;
+      kind_sum          <= '0;
+      kind_clear_sum    <= '0;
+      kind_count        <= '0;
+      kind_clear_count  <= '0;
     end else if (restart) begin
-      range_sum         <= '0;
-      range_clear_sum   <= '0;
       range_clear_count <= '0;
+      kind_sum          <= '0;
+      kind_clear_sum    <= '0;
+      kind_count        <= '0;
+      kind_clear_count  <= '0;
     end else begin
-      logic [11:0] enter, leave;
-      enter = hi_moves_q ? hi_entry_q : 12'd0;
-      leave = lo_moves_q ? lo_entry_q : 12'd0;
-      range_sum         <= range_sum + 17'(enter[11:1]) - 17'(leave[11:1]);
-      range_clear_sum   <= range_clear_sum + (enter[0] ? 17'(enter[11:1]) : 17'd0)
-                                           - (leave[0] ? 17'(leave[11:1]) : 17'd0);
+      logic [12:0] enter, leave;
+      enter = hi_moves_q ? hi_entry_q : 13'd0;
+      leave = lo_moves_q ? lo_entry_q : 13'd0;
       range_clear_count <= range_clear_count + 6'(enter[0]) - 6'(leave[0]);
+
+      // kind 1 is the unused tones, kind 0 the pilots
+      for (int k = 0; k < 2; k++) begin
+        logic in, out;
+        in  = hi_moves_q && enter[1] == 1'(k);
+        out = lo_moves_q && leave[1] == 1'(k);
+        kind_sum[k]         <= kind_sum[k] + (in ? 17'(enter[12:2]) : 17'd0)
+                                           - (out ? 17'(leave[12:2]) : 17'd0);
+        kind_clear_sum[k]   <= kind_clear_sum[k] + (in && enter[0] ? 17'(enter[12:2]) : 17'd0)
+                                                 - (out && leave[0] ? 17'(leave[12:2]) : 17'd0);
+        kind_count[k]       <= kind_count[k] + 6'(in) - 6'(out);
+        kind_clear_count[k] <= kind_clear_count[k] + 6'(in && enter[0]) - 6'(out && leave[0]);
+      end
     end
 
   logic [5:0] range_count_q;
@@ -769,25 +790,29 @@ module lane_unit
     range_count   <= range_count_q;
   end
 
-  // the centre's own entry leaves the sums
-  logic [16:0] s1_p4;
-  logic [5:0]  c1_p4;
-  logic        exists_p4, use_clear_p4;
+  // the centre's own entry leaves the sums, and the members of each kind are those that
+  // count in the first pass
+  logic [1:0][16:0] s1_p4;
+  logic [1:0][5:0]  c1_p4;
+  logic             exists_p4, use_clear_p4;
 
   always_ff @(posedge clk) begin
     logic        self, self_clear;
-    logic [16:0] s_all, s_clear;
     logic [5:0]  c_all, c_clear;
     logic        pick_clear;
     self       = measured_pipe[RUN+3];
     self_clear = self && self_entry_r[0];
-    s_all      = range_sum - (self ? 17'(self_entry_r[11:1]) : 17'd0);
-    s_clear    = range_clear_sum - (self_clear ? 17'(self_entry_r[11:1]) : 17'd0);
     c_all      = range_count - 6'(self);
     c_clear    = range_clear_count - 6'(self_clear);
     pick_clear = c_clear >= 6'd2;
-    s1_p4        <= pick_clear ? s_clear : s_all;
-    c1_p4        <= pick_clear ? c_clear : c_all;
+    for (int k = 0; k < 2; k++) begin
+      logic own;
+      own = self && self_entry_r[1] == 1'(k);
+      s1_p4[k] <= pick_clear ? kind_clear_sum[k] - (own && self_clear ? 17'(self_entry_r[12:2]) : 17'd0)
+                             : kind_sum[k] - (own ? 17'(self_entry_r[12:2]) : 17'd0);
+      c1_p4[k] <= pick_clear ? kind_clear_count[k] - 6'(own && self_clear)
+                             : kind_count[k] - 6'(own);
+    end
     exists_p4    <= pick_clear || c_all >= 6'd2;
     use_clear_p4 <= pick_clear;
   end
@@ -795,24 +820,27 @@ module lane_unit
   logic [15:0] rcp_table [33];
   initial $readmemh({TABLE_DIR, "/rcp.mem"}, rcp_table);
 
-  logic [16:0] s1_p5;
-  logic [15:0] rcp1_p5;
-  logic [32:0] product1_p6;
+  // first mean of each kind and its trim threshold
+  logic [1:0][16:0] s1_p5;
+  logic [1:0][15:0] rcp1_p5;
+  logic [1:0][32:0] product1_p6;
   // the top bits of a nonnegative product are zero
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] mean1_product;
+  logic signed [1:0][35:0] mean1_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [10:0] m1_p7;
-  logic [11:0] threshold_p8;
+  logic [1:0][10:0] m1_p7;
+  logic [1:0][11:0] threshold_p8;
 
-  dsp_product u_mean1 (.clk(clk), .a({1'b0, s1_p5}), .b({2'b0, rcp1_p5}), .product(mean1_product));
-  assign product1_p6 = 33'(mean1_product);
+  for (genvar k = 0; k < 2; k++) begin : g_mean1
+    dsp_product u_mean1 (.clk(clk), .a({1'b0, s1_p5[k]}), .b({2'b0, rcp1_p5[k]}), .product(mean1_product[k]));
+    assign product1_p6[k] = 33'(mean1_product[k]);
 
-  always_ff @(posedge clk) begin
-    s1_p5        <= s1_p4;
-    rcp1_p5      <= rcp_table[c1_p4];
-    m1_p7        <= 11'((product1_p6 + 33'd16384) >> 15);
-    threshold_p8 <= 12'(m1_p7) + 12'(params.trim);
+    always_ff @(posedge clk) begin
+      s1_p5[k]        <= s1_p4[k];
+      rcp1_p5[k]      <= rcp_table[c1_p4[k]];
+      m1_p7[k]        <= 11'((product1_p6[k] + 33'd16384) >> 15);
+      threshold_p8[k] <= 12'(m1_p7[k]) + 12'(params.trim);
+    end
   end
 
   // second pass on the candidates of the centre, which the list holds now that the
@@ -828,7 +856,8 @@ module lane_unit
   // comparison drives one flop rather than the reset of eleven
   always_ff @(posedge clk)
     for (int j = 0; j < SLOTS; j++) begin
-      kept[j]       <= (use_clear_p8 ? snap_clear[j] : snap_member[j]) && 12'(snap_mu[j]) <= threshold_p8;
+      kept[j]       <= (use_clear_p8 ? snap_clear[j] : snap_member[j])
+                       && 12'(snap_mu[j]) <= threshold_p8[snap_tone[j]];
       snap_mu_p9[j] <= snap_mu[j];
     end
 
@@ -855,15 +884,12 @@ module lane_unit
     c2_p12 <= 6'(count12[0]) + 6'(count12[1]) + 6'(count12[2]);
   end
 
-  logic [10:0] m1_p14;
   logic        exists_p14;
 
-  lane_delay #(.WIDTH(11), .DEPTH(14 - 7)) u_m1 (.clk(clk), .d(m1_p7), .q(m1_p14));
   lane_delay #(.WIDTH(1), .DEPTH(14 - 4)) u_exists (.clk(clk), .d(exists_p4), .q(exists_p14));
 
   logic [16:0] s2_p13;
   logic [15:0] rcp2_p13;
-  logic        empty2_p13, empty2_p14;
   logic [32:0] product2_p14;
   // the top bits of a nonnegative product are zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -878,9 +904,7 @@ module lane_unit
   always_ff @(posedge clk) begin
     s2_p13       <= s2_p12;
     rcp2_p13     <= rcp_table[c2_p12];
-    empty2_p13   <= c2_p12 == 6'd0;
-    empty2_p14   <= empty2_p13;
-    r_t0         <= {empty2_p14 ? m1_p14 : 11'((product2_p14 + 33'd16384) >> 15), 5'd0};
+    r_t0         <= {11'((product2_p14 + 33'd16384) >> 15), 5'd0};
     has_r_t0     <= exists_p14;
   end
 

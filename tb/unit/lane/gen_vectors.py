@@ -188,8 +188,8 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
     return words_total
 
 
-def sequence_reference(m, previous_flag, trim, nearest=(16, 16), reach=(64, 64), lower_ahead=0,
-                       fallback=True, centre_counted=False):
+def sequence_reference(m, previous_flag, unused, trim, by_kind=True, nearest=(16, 16), reach=(64, 64),
+                       lower_ahead=0, fallback=True, centre_counted=False):
     position = np.nonzero(m >= 0)[0]
     if not len(position):
         return np.full(SIZE, -1, dtype=np.int64)
@@ -214,13 +214,17 @@ def sequence_reference(m, previous_flag, trim, nearest=(16, 16), reach=(64, 64),
     member = clear
     if fallback:
         member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
-    c1 = member.sum(axis=1)
-    exists = c1 >= 2
-    divisor = np.minimum(c1 + (measured if centre_counted else 0), len(RCP) - 1)
-    m1 = lane.trimmed_mean((mu * member).sum(axis=1), np.where(exists, divisor, 1))
-    kept = member & (mu <= (m1 + trim)[:, None])
+    exists = member.sum(axis=1) >= 2
+    tone = unused[chosen]
+    kinds = ((member & tone, unused), (member & ~tone, ~unused)) if by_kind else ((member, index >= 0),)
+    limit = np.zeros(member.shape, dtype=np.int64)
+    for kind, centre_kind in kinds:
+        divisor = np.minimum(kind.sum(axis=1) + (measured & centre_kind if centre_counted else 0), len(RCP) - 1)
+        m1 = lane.trimmed_mean((mu * kind).sum(axis=1), np.maximum(divisor, 1))
+        limit = np.where(kind, (m1 + trim)[:, None], limit)
+    kept = member & (mu <= limit)
     c2 = np.minimum(kept.sum(axis=1), len(RCP) - 1)
-    m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), m1)
+    m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), 0)
     return np.where(exists, m2 << 5, -1)
 
 
@@ -236,6 +240,7 @@ VARIANTS = [
     ("17 nearest above", {"nearest": (16, 17)}, True, False),
     ("no fall back to every candidate", {"fallback": False}, True, False),
     ("measured centre in the count", {"centre_counted": True}, True, False),
+    ("one trim for both kinds", {"by_kind": False}, True, False),
     ("lower count one ahead after an early start", {"lower_ahead": 1}, True, True),
 ]
 
@@ -263,8 +268,8 @@ def separation(case, params):
     expected = run_case(case, params)
     failed = False
     for name, options, differs, early_only in VARIANTS:
-        def reference(m, previous_flag, trim, options=options):
-            return sequence_reference(m, previous_flag, trim, **options)
+        def reference(m, previous_flag, unused, trim, by_kind=True, options=options):
+            return sequence_reference(m, previous_flag, unused, trim, **dict({"by_kind": by_kind}, **options))
         got = run_case(case, params, reference, early_only)
         states = sum(int((a[1] != b[1]).any(axis=0).sum()) for a, b in zip(expected, got))
         words = sum(int((a[0] != b[0]).sum()) for a, b in zip(expected, got))
@@ -285,11 +290,13 @@ def main():
     parser.add_argument("--case", help="directed case file, checked against wrong references first")
     parser.add_argument("--floor", type=int, default=LaneParams().floor,
                         help="FLOOR of the model, moved only to plant a wrong expectation")
+    parser.add_argument("--one-trim", action="store_true",
+                        help="one trim threshold for pilots and unused tones, only to plant a wrong expectation")
     args = parser.parse_args()
-    params = LaneParams(floor=args.floor)
+    params = LaneParams(floor=args.floor, trim_by_kind=not args.one_trim)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
-                            report_min=2, floor=args.floor)
+                            report_min=2, floor=args.floor, trim_by_kind=not args.one_trim)
 
     if args.case:
         case = json.loads(Path(args.case).read_text())

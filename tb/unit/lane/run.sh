@@ -63,6 +63,14 @@ fi
 grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_floor.log"
 grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_floor.log"
 
+# a lane that trims pilots and unused tones against one mean differs in its state
+echo "planted lane with one trim for both kinds"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_one_trim.txt" --one-trim
+if "$sim" "$out/vectors_one_trim.txt" 0 > "$out/one_trim.log"; then
+  echo "FAIL: lane with one trim for both kinds not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/one_trim.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1
