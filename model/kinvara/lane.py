@@ -36,6 +36,8 @@ class LaneParams:
     report_min: int = 6
     floor: int = 1024
     trim_by_kind: bool = True
+    trim_bias: int = 288
+    common_rise: int = 512
 
 
 class LaneState:
@@ -157,6 +159,17 @@ def reference(m, previous_flag, unused, trim, by_kind=True):
     return np.where(exists, m2 << 5, -1)
 
 
+def risen(m, previous_flag, t, tv, rise):
+    """Where the members of the reference measure at least rise above their own tracked
+    power on average, as in a burst or a fast noise rise."""
+    chosen, present = nearest_measured(m >= 0)
+    clear = present & ~previous_flag[chosen]
+    member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
+    mu = m[chosen] >> 5
+    excess = np.where(tv[chosen], mu - (t[chosen] >> 5), 0)
+    return (excess * member).sum(axis=1) >= (rise >> 5) * member.sum(axis=1)
+
+
 def spread_and_track(update, m, r, old_f, old_h, params):
     """Noise floor from the hot and leading measurements within SPREAD, -1 where none,
     and the new track counts."""
@@ -264,7 +277,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     release = old.f & (t_fast < r + params.a_off)
     flag = np.where(update, (old.f & ~release) | onset, old.f)
     release &= update
-    t_new = np.where(release, r, np.where(flag, t_fast, t_slow))
+    t_new = np.where(release, r + params.trim_bias, np.where(flag, t_fast, t_slow))
     state.t = np.where(update, t_new, old.t)
     state.tv = old.tv | update
     state.f = flag
@@ -291,8 +304,10 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.gv = old.gv | load
 
     # equalizer and word
-    # reference floor, taken at zero as in the RTL
-    floor = np.where(r >= 0, np.maximum(r - params.floor, 0), 0)
+    # reference floor, taken at zero as in the RTL, and lifted to the neighbourhood's noise
+    # where the neighbourhood has risen over its own tracked power
+    lifted = risen(m, old.f, old.t, old.tv, params.common_rise)
+    floor = np.where(r >= 0, np.where(lifted, r + params.trim_bias, np.maximum(r - params.floor, 0)), 0)
     noise = np.maximum(np.maximum(state.t, nearby), floor)
     x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params)
     stored = state.gv

@@ -113,6 +113,13 @@ class FloatLane:
         second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)
         return np.where(exists, second * 32.0, -1.0)
 
+    def risen(self, m):
+        chosen, present = lane.nearest_measured(m >= 0)
+        clear = present & ~self.f[chosen]
+        member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
+        excess = np.where(self.tv[chosen], m[chosen] - self.t[chosen], 0.0)
+        return (excess * member).sum(axis=1) >= self.params.common_rise * member.sum(axis=1)
+
     def process(self, y, entries, symbol_index):
         params = self.params
         kind = entries & 3
@@ -151,7 +158,8 @@ class FloatLane:
         onset = ~self.f & (fast >= r + params.a_on)
         release = self.f & (fast < r + params.a_off) & update
         flag = np.where(update, (self.f & ~release) | onset, self.f)
-        self.t = np.where(update, np.where(release, r, np.where(flag, fast, slow)), self.t)
+        lifted = self.risen(m)
+        self.t = np.where(update, np.where(release, r + params.trim_bias, np.where(flag, fast, slow)), self.t)
         self.tv = self.tv | update
 
         z = 2 * y * np.conj(s)
@@ -166,7 +174,7 @@ class FloatLane:
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)
-        noise = np.where(r >= 0, np.maximum(noise, r - params.floor), noise)
+        noise = np.where(r >= 0, np.maximum(noise, np.where(lifted, r + params.trim_bias, r - params.floor)), noise)
 
         level = log(np.abs(self.g) ** 2) - lane.STORE_LOG
         q = level - (noise + params.noise_bias)

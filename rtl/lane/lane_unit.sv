@@ -57,6 +57,7 @@ module lane_unit
   localparam int STATE_BITS = 62;
 
   localparam logic [15:0] FLOOR = 16'd1024;
+  localparam logic [15:0] TRIM_BIAS = 16'd288;
 
   // hot cluster tracks
   localparam logic [16:0] A_TRACK     = 17'd1800;
@@ -404,13 +405,18 @@ module lane_unit
 
   logic [15:0] m_s24;
   logic        has_m_s24, use_int_s24, clear_s24, tone_s24;
+  logic signed [11:0] excess_s24;
   logic [35:0] galt_s24;
 
   always_ff @(posedge clk) begin
     logic measured, use_int;
-    measured = control[MEASURE-1].pilot && control[MEASURE-1].gv;
-    use_int  = measured && control[MEASURE-1].f && has_int_s23 && log_int < log_own;
+    logic signed [11:0] excess_own, excess_int;
+    measured   = control[MEASURE-1].pilot && control[MEASURE-1].gv;
+    use_int    = measured && control[MEASURE-1].f && has_int_s23 && log_int < log_own;
+    excess_own = 12'(log_own[15:5]) - 12'(control[MEASURE-1].t[15:5]);
+    excess_int = 12'(log_int[15:5]) - 12'(control[MEASURE-1].t[15:5]);
     m_s24       <= use_int ? log_int : log_own;
+    excess_s24  <= !control[MEASURE-1].tv ? 12'sd0 : use_int ? excess_int : excess_own;
     has_m_s24   <= measured || control[MEASURE-1].unused;
     clear_s24   <= !control[MEASURE-1].f;
     tone_s24    <= control[MEASURE-1].unused;
@@ -684,21 +690,21 @@ module lane_unit
 
   assign run_written = restart ? 9'd0 : run_high;
 
-  logic [12:0] sequence_hi [512];
-  logic [12:0] sequence_lo [512];
-  logic [12:0] sequence_self [512];
+  logic [24:0] sequence_hi [512];
+  logic [24:0] sequence_lo [512];
+  logic [24:0] sequence_self [512];
 
   always_ff @(posedge clk)
     if (has_m_s24) begin
-      sequence_hi[run_written]   <= {m_s24[15:5], tone_s24, clear_s24};
-      sequence_lo[run_written]   <= {m_s24[15:5], tone_s24, clear_s24};
-      sequence_self[run_written] <= {m_s24[15:5], tone_s24, clear_s24};
+      sequence_hi[run_written]   <= {excess_s24, m_s24[15:5], tone_s24, clear_s24};
+      sequence_lo[run_written]   <= {excess_s24, m_s24[15:5], tone_s24, clear_s24};
+      sequence_self[run_written] <= {excess_s24, m_s24[15:5], tone_s24, clear_s24};
     end
 
   // bounds, one cycle after the counts
   logic [8:0]  hi, lo, hi_target, lo_target;
   logic        hi_moves, lo_moves, hi_moves_q, lo_moves_q;
-  logic [12:0] hi_entry, lo_entry, hi_entry_q, lo_entry_q, self_entry, self_entry_q, self_entry_r;
+  logic [24:0] hi_entry, lo_entry, hi_entry_q, lo_entry_q, self_entry, self_entry_q, self_entry_r;
 
   always_comb begin
     hi_target = run_high - run_above >= 9'd16 ? run_above + 9'd16 : run_high;
@@ -745,29 +751,37 @@ module lane_unit
     end
 
   // sums over [lo, hi), the centre included, of the unused tones and the pilots apart,
-  // and the counts of every entry and of the clear ones
+  // the counts of every entry and of the clear ones, and the excess over T of both
   logic [5:0]  range_count, range_clear_count;
+  logic signed [17:0] excess_sum, excess_clear_sum;
   logic [1:0][16:0] kind_sum, kind_clear_sum;
   logic [1:0][5:0]  kind_count, kind_clear_count;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       range_clear_count <= '0;
+      excess_sum        <= '0;
+      excess_clear_sum  <= '0;
       kind_sum          <= '0;
       kind_clear_sum    <= '0;
       kind_count        <= '0;
       kind_clear_count  <= '0;
     end else if (restart) begin
       range_clear_count <= '0;
+      excess_sum        <= '0;
+      excess_clear_sum  <= '0;
       kind_sum          <= '0;
       kind_clear_sum    <= '0;
       kind_count        <= '0;
       kind_clear_count  <= '0;
     end else begin
-      logic [12:0] enter, leave;
-      enter = hi_moves_q ? hi_entry_q : 13'd0;
-      leave = lo_moves_q ? lo_entry_q : 13'd0;
+      logic [24:0] enter, leave;
+      enter = hi_moves_q ? hi_entry_q : 25'd0;
+      leave = lo_moves_q ? lo_entry_q : 25'd0;
       range_clear_count <= range_clear_count + 6'(enter[0]) - 6'(leave[0]);
+      excess_sum        <= excess_sum + 18'(signed'(enter[24:13])) - 18'(signed'(leave[24:13]));
+      excess_clear_sum  <= excess_clear_sum + (enter[0] ? 18'(signed'(enter[24:13])) : 18'sd0)
+                                            - (leave[0] ? 18'(signed'(leave[24:13])) : 18'sd0);
 
       // kind 1 is the unused tones, kind 0 the pilots
       for (int k = 0; k < 2; k++) begin
@@ -795,6 +809,8 @@ module lane_unit
   logic [1:0][16:0] s1_p4;
   logic [1:0][5:0]  c1_p4;
   logic             exists_p4, use_clear_p4;
+  logic signed [17:0] excess_p4;
+  logic [5:0]         members_p4;
 
   always_ff @(posedge clk) begin
     logic        self, self_clear;
@@ -813,6 +829,9 @@ module lane_unit
       c1_p4[k] <= pick_clear ? kind_clear_count[k] - 6'(own && self_clear)
                              : kind_count[k] - 6'(own);
     end
+    excess_p4    <= pick_clear ? excess_clear_sum - (self_clear ? 18'(signed'(self_entry_r[24:13])) : 18'sd0)
+                               : excess_sum - (self ? 18'(signed'(self_entry_r[24:13])) : 18'sd0);
+    members_p4   <= pick_clear ? c_clear : c_all;
     exists_p4    <= pick_clear || c_all >= 6'd2;
     use_clear_p4 <= pick_clear;
   end
@@ -884,9 +903,14 @@ module lane_unit
     c2_p12 <= 6'(count12[0]) + 6'(count12[1]) + 6'(count12[2]);
   end
 
-  logic        exists_p14;
+  logic        exists_p14, risen_p5, risen_p14;
+
+  // the members measure 16 (Q6.5, 512 in Q6.10) above their own T on average
+  always_ff @(posedge clk)
+    risen_p5 <= excess_p4 >= signed'({8'd0, members_p4, 4'd0});
 
   lane_delay #(.WIDTH(1), .DEPTH(14 - 4)) u_exists (.clk(clk), .d(exists_p4), .q(exists_p14));
+  lane_delay #(.WIDTH(1), .DEPTH(14 - 5)) u_risen (.clk(clk), .d(risen_p5), .q(risen_p14));
 
   logic [16:0] s2_p13;
   logic [15:0] rcp2_p13;
@@ -896,7 +920,7 @@ module lane_unit
   logic signed [35:0] mean2_product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] r_t0;
-  logic        has_r_t0;
+  logic        has_r_t0, risen_t0;
 
   dsp_product u_mean2 (.clk(clk), .a({1'b0, s2_p13}), .b({2'b0, rcp2_p13}), .product(mean2_product));
   assign product2_p14 = 33'(mean2_product);
@@ -906,6 +930,7 @@ module lane_unit
     rcp2_p13     <= rcp_table[c2_p12];
     r_t0         <= {11'((product2_p14 + 33'd16384) >> 15), 5'd0};
     has_r_t0     <= exists_p14;
+    risen_t0     <= risen_p14;
   end
 
   // tracker
@@ -985,17 +1010,17 @@ module lane_unit
     else                return v[15:0];
   endfunction
 
-  logic [15:0] t_slow_t4, t_fast_t4, r_t4;
+  logic [15:0] t_slow_t4, t_fast_t4, r_freed_t4;
   logic [16:0] r_on_t4, r_off_t4;
   logic        update_t4;
 
   always_ff @(posedge clk) begin
-    t_slow_t4 <= clamp16(20'(prior_t3) + 20'(slow_t3));
-    t_fast_t4 <= clamp16(20'(prior_t3) + 20'(fast_t3));
-    r_t4      <= r_t3;
-    r_on_t4   <= r_on_t3;
-    r_off_t4  <= r_off_t3;
-    update_t4 <= update_t3;
+    t_slow_t4  <= clamp16(20'(prior_t3) + 20'(slow_t3));
+    t_fast_t4  <= clamp16(20'(prior_t3) + 20'(fast_t3));
+    r_freed_t4 <= r_t3 + TRIM_BIAS;
+    r_on_t4    <= r_on_t3;
+    r_off_t4   <= r_off_t3;
+    update_t4  <= update_t3;
   end
 
   logic [15:0] t_t4;
@@ -1003,11 +1028,14 @@ module lane_unit
 
   lane_delay #(.WIDTH(17), .DEPTH(4)) u_t_t4 (.clk(clk), .d({t_t0, tv_t0}), .q({t_t4, tv_t4}));
 
-  // reference floor, zero below FLOOR or without a reference; R is a multiple of 32
+  // reference floor, lifted above R where the neighbourhood has risen, and otherwise
+  // FLOOR below it or zero; R is a multiple of 32
   logic [10:0] r_floor_t1, r_floor_e3;
 
   always_ff @(posedge clk)
-    r_floor_t1 <= has_r_t0 && r_t0 >= FLOOR ? 11'((r_t0 - FLOOR) >> 5) : 11'd0;
+    if (has_r_t0 && risen_t0)           r_floor_t1 <= 11'((r_t0 + TRIM_BIAS) >> 5);
+    else if (has_r_t0 && r_t0 >= FLOOR) r_floor_t1 <= 11'((r_t0 - FLOOR) >> 5);
+    else                                r_floor_t1 <= 11'd0;
 
   lane_delay #(.WIDTH(11), .DEPTH(STORE + 3 - (TRACK + 1))) u_r_floor_e3 (
     .clk(clk), .d(r_floor_t1), .q(r_floor_e3)
@@ -1023,7 +1051,7 @@ module lane_unit
     freed = f_old && 17'(t_fast_t4) < r_off_t4 && update_t4;
     if (update_t4) begin
       f_new_e0 <= (f_old && !freed) || onset;
-      t_new_e0 <= freed ? r_t4 : (f_old && !freed) || onset ? t_fast_t4 : t_slow_t4;
+      t_new_e0 <= freed ? r_freed_t4 : (f_old && !freed) || onset ? t_fast_t4 : t_slow_t4;
     end else begin
       f_new_e0 <= f_old;
       t_new_e0 <= t_t4;

@@ -17,6 +17,7 @@ A_TRACK = 1800
 K_S = 3
 K_F = 0
 TRIM = 64
+TRIM_BIAS = 288
 DC = 1024
 
 INDEX = 600
@@ -146,7 +147,7 @@ def tracker(t, tv, f, m, r):
         flag = fast >= r + A_ON
         return (fast if flag else slow), flag, False
     if fast < r + A_OFF:
-        return r, False, True
+        return r + TRIM_BIAS, False, True
     return fast, True, False
 
 

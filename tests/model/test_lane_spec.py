@@ -12,6 +12,8 @@ from spec_arithmetic import lg, mean, saturate
 CASES = Path(__file__).resolve().parents[1] / "cases"
 SIZE = 2048
 FLOOR = 1024
+TRIM_BIAS = 288
+COMMON_RISE = 512
 
 
 def power(re, im):
@@ -53,22 +55,31 @@ def residual(y, g, s):
     return lg(power(re, im))
 
 
-def reference(m, old, i, trim, unused):
+def members(m, old, i):
     below = [j for j in range(i - 1, max(i - 64, 0) - 1, -1) if m[j] is not None][:16]
     above = [j for j in range(i + 1, min(i + 64, SIZE - 1) + 1) if m[j] is not None][:16]
     candidates = below + above
-    members = [j for j in candidates if not old.f[j]]
-    if len(members) < 2:
-        members = candidates
-    if len(members) < 2:
+    chosen = [j for j in candidates if not old.f[j]]
+    return chosen if len(chosen) >= 2 else candidates
+
+
+def reference(m, old, i, trim, unused):
+    chosen = members(m, old, i)
+    if len(chosen) < 2:
         return None
     kept = []
     for tone in (True, False):
-        mu = [m[j] >> 5 for j in members if unused[j] == tone]
+        mu = [m[j] >> 5 for j in chosen if unused[j] == tone]
         if mu:
             first = mean(mu)
             kept += [value for value in mu if value <= first + trim]
     return mean(kept) << 5
+
+
+def risen(m, old, i):
+    chosen = members(m, old, i)
+    excess = sum((m[j] >> 5) - (old.t[j] >> 5) for j in chosen if old.tv[j])
+    return excess >= (COMMON_RISE >> 5) * len(chosen)
 
 
 def spec_symbol(state, y_re, y_im, entries, n, valid, params):
@@ -118,7 +129,7 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         else:
             release[i] = fast < r[i] + params.a_off
             state.f[i] = not release[i]
-        state.t[i] = r[i] if release[i] else (fast if state.f[i] else slow)
+        state.t[i] = r[i] + TRIM_BIAS if release[i] else (fast if state.f[i] else slow)
         state.tv[i] = True
         hot[i] = m[i] >= r[i] + params.a_on
         if old.f[i]:
@@ -164,7 +175,9 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         g = state.g[i]
         level = lg(power(*g)) - 4096
         if state.tv[i]:
-            below = r[i] - FLOOR if r[i] is not None else 0
+            below = 0
+            if r[i] is not None:
+                below = r[i] + TRIM_BIAS if risen(m, old, i) else r[i] - FLOOR
             noise = max(state.t[i], floor[i] if floor[i] is not None else 0, below) + params.noise_bias
             q = level - noise
             weight = int(WLOG[max(0, min(511, (q + 8192) >> 6))])
@@ -222,6 +235,18 @@ def test_lane_without_the_reference_floor_differs():
     re, im, maps = lane_inputs("lane_carrier_off", 12)
     with pytest.raises(AssertionError, match="words of symbol"):
         compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(floor=1 << 16))
+
+
+def test_lane_without_the_trim_bias_differs():
+    re, im, maps = lane_inputs("lane_carrier_off", 40)
+    with pytest.raises(AssertionError, match="of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(trim_bias=0))
+
+
+def test_lane_without_the_lifted_floor_differs():
+    re, im, maps = lane_inputs("lane_carrier_off", 40)
+    with pytest.raises(AssertionError, match="words of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(common_rise=1 << 20))
 
 
 def test_lane_follows_specification_at_full_scale():

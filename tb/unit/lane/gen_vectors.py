@@ -94,6 +94,9 @@ def scenario(symbols, seed, reset_symbol=-1, reset_valid=False):
                 y += ingress(1500.2, rms * 4.0) * np.exp(2j * np.pi * rng.random())
             if p == 3 and s == 12:
                 y[1200:1210] *= 400.0
+            if p == 1 and s == 14:
+                # a burst of the whole symbol, 20 dB over the noise
+                y += 10 * noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
             re = np.clip(np.round(y.real), -131072, 131071).astype(np.int64)
             im = np.clip(np.round(y.imag), -131072, 131071).astype(np.int64)
             if p == 0 and s == 15:
@@ -292,11 +295,17 @@ def main():
                         help="FLOOR of the model, moved only to plant a wrong expectation")
     parser.add_argument("--one-trim", action="store_true",
                         help="one trim threshold for pilots and unused tones, only to plant a wrong expectation")
+    parser.add_argument("--trim-bias", type=int, default=LaneParams().trim_bias,
+                        help="TRIM_BIAS of the model, moved only to plant a wrong expectation")
+    parser.add_argument("--common-rise", type=int, default=LaneParams().common_rise,
+                        help="COMMON_RISE of the model, moved only to plant a wrong expectation")
     args = parser.parse_args()
-    params = LaneParams(floor=args.floor, trim_by_kind=not args.one_trim)
+    planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
+                   common_rise=args.common_rise)
+    params = LaneParams(**planted)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
-                            report_min=2, floor=args.floor, trim_by_kind=not args.one_trim)
+                            report_min=2, **planted)
 
     if args.case:
         case = json.loads(Path(args.case).read_text())

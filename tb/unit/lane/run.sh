@@ -71,6 +71,23 @@ if "$sim" "$out/vectors_one_trim.txt" 0 > "$out/one_trim.log"; then
 fi
 grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/one_trim.log"
 
+# a lane whose floor is never lifted differs in its words only, and one released to R
+# without the trim bias in its state
+echo "planted lane without the lifted floor"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_lift.txt" --common-rise 1048576
+if "$sim" "$out/vectors_no_lift.txt" 0 > "$out/no_lift.log"; then
+  echo "FAIL: lane without the lifted floor not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_lift.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_lift.log"
+
+echo "planted lane released without the trim bias"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_bias.txt" --trim-bias 0 --common-rise 1048576
+if "$sim" "$out/vectors_no_bias.txt" 0 > "$out/no_bias.log"; then
+  echo "FAIL: lane released without the trim bias not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_bias.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1
