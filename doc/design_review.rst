@@ -575,10 +575,13 @@ the README's known issues list it.
        3 dB, and the gap follows the TRIM register while FLOOR is a constant. Burst
        words keep about 5 steps of over-confidence, and so do the words in the 16
        symbols after a 10 dB rise.
-     - Not fixed. A smaller FLOOR trades burst words against the words after a burst
-       (FLOOR 512: +3.1 and −4.5 steps against +5.1 and −3.0). Tying the floor to the
-       trim bias is left open and listed.
-     - LLR statistics, burst-symbol class and ``stats_noise_step10`` settle times.
+     - Where the members of the reference measure on average COMMON_RISE (512) above
+       their own *T*, the floor is *R* + TRIM_BIAS (288), the trim bias at TRIM 64, and
+       FLOOR below *R* elsewhere (``17ad195``). Burst-symbol words are within 0.9 step
+       on every scenario. TRIM_BIAS is a constant and fits TRIM 64 only.
+     - LLR statistics, burst-symbol and noise-ramp classes of every scenario; model
+       tests of the lifted floor (``tests/model/test_lane_rise.py``) and the planted
+       lane without it in the lane testbench.
    * - LF-4
      - minor
      - Indices quieter than their neighbourhood are floored: 17 indices 10 dB below
@@ -605,6 +608,9 @@ the README's known issues list it.
      - Older than the floor: a release sets *T* to *R*, which inside the edge of a wide
        noise plateau comes from a half-clean reference, so the released words are 7 to
        14 steps too confident.
-     - Not fixed. Setting *T* to max(*R*, *T*\ :sub:`slow`) on release is the
-       proposed rule and changes the tracker, so it waits for a review of its own.
-     - Not built: a plateau scenario.
+     - A release sets *T* to *R* + TRIM_BIAS (``17ad195``). Released words of
+       ``stats_plateau`` are 3.2 steps too low on average, and those above their truth
+       1.2 steps high. max(*R*, *T*\ :sub:`slow`) left released words 9.3 to 10 steps
+       too low and was not taken.
+     - LLR statistics, after-release class of ``stats_plateau`` and ``stats_weak``;
+       the planted lane released to *R* in the lane testbench.

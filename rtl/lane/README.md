@@ -24,7 +24,7 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 96 | centre of the reference, candidates taken from the measured list |
 | 97 to 104 | second pass, reference *R* |
 | 104 to 109 | tracker update with both forgetting factors |
-| 105 to 112 | reference floor *R* − FLOOR, carried to the noise |
+| 105 to 112 | reference floor, *R* + TRIM_BIAS or *R* − FLOOR, carried to the noise |
 | 106 to 113 | hot and leading measurements, their spread over ±3, lead counts |
 | 109 | channel store update, report count and state write |
 | 110 | range coder (report symbols only) |
@@ -35,13 +35,13 @@ The state of index *i* is therefore written 109 cycles after it is read. The sam
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
-The first pass keeps its four figures (sum and count over every candidate and over the clear ones) as running sums. For the centre *c*, let *B* be the number of measured indices below *c*, *A* the number up to and including *c*, *Lb* the number below *c* − 64 and *Ha* the number up to *c* + 64. The candidates are then the sequence numbers from lo = max(*B* − 16, *Lb*) up to but excluding hi = min(*A* + 16, *Ha*), without the centre's own entry at *B* when *c* is measured. Each of the four counts grows by at most one per index, so lo and hi move by at most one position per index, and one entry enters and one leaves the sums in each cycle. The counts come from the measured flags of the pipeline (stage 24 for *Ha*, the centre for *A* and *B*, 65 stages behind it for *Lb*), not from the entries, so no RAM read lies in the loop. Three copies of the sequence in block RAM (512 × 12 each) return the entry at the old hi, the entry at the old lo and the centre's own entry, which is subtracted after the sums. The RAM outputs are registered in the fabric before they reach the sums, because the clock to output of a block RAM takes about half a lane cycle. The counts start from zero when index 0 is measured, 65 cycles before it reaches the running stage, so hi has advanced over the first candidates above index 0 by then, one per cycle. Between symbols the pipeline is empty for more than 1,000 cycles, so no entry of one symbol reaches the sums of the next. The number of candidates is hi − lo, less one when the centre is measured, because the centre lies inside [lo, hi) and its own entry is taken off the sums and the clear count. The sums stay within 17 bits because [lo, hi) never holds more than 33 entries. The first mean and the threshold *M*1 + TRIM follow in four more cycles and are ready when the centre reaches the list, seven stages after the running stage.
+The first pass keeps its figures as running sums: the sum and count of each kind (unused tones and pilots) over every candidate and over the clear ones, and the count of the clear candidates of both kinds. For the centre *c*, let *B* be the number of measured indices below *c*, *A* the number up to and including *c*, *Lb* the number below *c* − 64 and *Ha* the number up to *c* + 64. The candidates are then the sequence numbers from lo = max(*B* − 16, *Lb*) up to but excluding hi = min(*A* + 16, *Ha*), without the centre's own entry at *B* when *c* is measured. Each of the four counts grows by at most one per index, so lo and hi move by at most one position per index, and one entry enters and one leaves the sums in each cycle. The counts come from the measured flags of the pipeline (stage 24 for *Ha*, the centre for *A* and *B*, 65 stages behind it for *Lb*), not from the entries, so no RAM read lies in the loop. Three copies of the sequence in block RAM (512 × 25 each, the excess over *T*, *μ*, the kind and the clear bit) return the entry at the old hi, the entry at the old lo and the centre's own entry, which is subtracted after the sums. The RAM outputs are registered in the fabric before they reach the sums, because the clock to output of a block RAM takes about half a lane cycle. The counts start from zero when index 0 is measured, 65 cycles before it reaches the running stage, so hi has advanced over the first candidates above index 0 by then, one per cycle. Between symbols the pipeline is empty for more than 1,000 cycles, so no entry of one symbol reaches the sums of the next. The number of candidates is hi − lo, less one when the centre is measured, because the centre lies inside [lo, hi) and its own entry is taken off the sums and the clear count. The sums stay within 17 bits because [lo, hi) never holds more than 33 entries. The clear count picks the members, clear ones or every candidate, for both kinds at once. The first mean and the threshold *M*1 + TRIM of each kind follow in four more cycles, one multiplier each, and are ready when the centre reaches the list, seven stages after the running stage.
 
-The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass and its *μ* is at most the threshold. The list is cleared when index 0 of the next symbol enters it.
+The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass and its *μ* is at most the threshold of its own kind. Both comparisons are formed side by side and the slot's kind bit picks one, so the path from a threshold to the kept flag has no more logic than with one threshold. The second pass is never empty where the reference exists (specification, Neighbourhood reference), so *M*1 is no longer carried to the second mean. The list is cleared when index 0 of the next symbol enters it.
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
 
-The noise of the equalizer is max(*T*, *R* − FLOOR, *m*h) + NOISE_BIAS, with FLOOR a constant of 1,024. *R* − FLOOR is formed at stage 105 from the tracker's reference and is taken as zero when *R* is below FLOOR or does not exist. This changes no word, because *T* is never negative. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The floor changes only the LLR scale, the weight and the equalized I and Q, and never the state.
+The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R*F is formed at stage 105 and is taken as zero when *R* − FLOOR is negative or *R* does not exist. This changes no word, because *T* is never negative. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The floor changes only the LLR scale, the weight and the equalized I and Q, and never the state.
 
 The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
 
@@ -82,14 +82,14 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | output FIFO | 2,048 × 32 | 4 | per lane |
 | delay lines (bin, store, store candidate, tracker fields) | 4 × 512 × 36 | 4 | per lane |
 | delay line of the control fields and *C* after the measurement | 512 × 13 | 1 | per lane |
-| measured sequence, three copies | 3 × 512 × 12 | 3 | per lane |
+| measured sequence, three copies | 3 × 512 × 25 | 3 | per lane |
 | delay line of the track count's upper bit to the tracker | 512 × 1 | 1 | per lane |
-| measured list queue | 64 × 23 | LUT RAM | per lane |
+| measured list queue | 64 × 24 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
 | ingress report, two banks | 512 × 32 | 1 | per lane |
 
-The unit uses 126 EBR. RCP is a 33-entry table in LUTs. Each lane has 14 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for each trimmed mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
+The unit uses 126 EBR. RCP is a 33-entry table in LUTs. Each lane has 15 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for the first mean of each kind and one for the second mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
 
 ## Clock crossings
 
@@ -238,4 +238,4 @@ The floor adds 88 flip-flops per lane, 11 bits at stage 105 and seven more stage
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536), with wrong words and no wrong state entry. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) and of one whose floor is never lifted (COMMON_RISE moved to 2^20), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
