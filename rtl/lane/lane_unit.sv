@@ -424,6 +424,14 @@ module lane_unit
     galt_s24    <= use_int ? gint_s23 : gcand_s23;
   end
 
+  // a copy of the measured flag for the list queue alone, because the original also feeds
+  // the three sequence RAMs and was placed far from the list controls
+  logic has_m_list;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    has_m_list <= control[MEASURE-1].pilot && control[MEASURE-1].gv || control[MEASURE-1].unused;
+
   always_ff @(posedge clk) use_int_s25 <= use_int_s24;
 
   // measured indices in order: a FIFO ahead of the nearest sixteen above the centre index
@@ -469,7 +477,7 @@ module lane_unit
   assign queue_head = queue[queue_read[5:0]];
 
   always_ff @(posedge clk)
-    if (has_m_s24) queue[restart ? 6'd0 : queue_write[5:0]] <= '{produce_index, m_s24[15:5], tone_s24, clear_s24};
+    if (has_m_list) queue[restart ? 6'd0 : queue_write[5:0]] <= '{produce_index, m_s24[15:5], tone_s24, clear_s24};
 
   // both registers are circular, so a pop moves two pointers and no data: the order of the
   // candidates does not matter to the sums
@@ -506,13 +514,13 @@ module lane_unit
     pop_next        = live_pipe[CENTER-1] && measured_pipe[CENTER-1];
     count_next      = above_count - 5'(pop) + 5'(load);
     full_next       = count_next == 5'd17;
-    ready_next      = (queue_write + 7'(has_m_s24)) != (queue_read + 7'(load));
+    ready_next      = (queue_write + 7'(has_m_list)) != (queue_read + 7'(load));
     head_next       = pop ? {head[15:0], head[16]} : head;
     tail_next       = load ? {tail[15:0], tail[16]} : tail;
     below_tail_next = pop ? {below_tail[14:0], below_tail[15]} : below_tail;
     if (restart) begin
       full_next       = 1'b0;
-      ready_next      = has_m_s24;
+      ready_next      = has_m_list;
       head_next       = 17'd1;
       tail_next       = 17'd1;
       below_tail_next = 16'd1;
@@ -563,10 +571,10 @@ module lane_unit
         above_valid <= '0;
         above_count <= '0;
         below_valid <= '0;
-        queue_write <= 7'(has_m_s24);
+        queue_write <= 7'(has_m_list);
         queue_read  <= '0;
       end else begin
-        if (has_m_s24) queue_write <= queue_write + 1'b1;
+        if (has_m_list) queue_write <= queue_write + 1'b1;
         if (load)      queue_read  <= queue_read + 1'b1;
         above_count <= count_next;
         above_valid <= (above_valid & ~above_pop) | above_write;
