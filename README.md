@@ -129,29 +129,30 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
    meets the target on every scenario but raises the false flags after a channel
    change from 1.2 % to 1.8 %, and the others halve the misses at a cost in late onsets,
    so the present rule stays.
-3. **A common channel change misses the false-flag target.** After a 10° phase step of
-   the whole channel, 1.182 % of the clean subcarrier-symbols are flagged (1.207 % on
-   seeds 6 to 10) and 119 of 1,459 onsets are late, because every store is off by the
-   change and the smoothing at a quarter per visit takes four to eight visits to follow
-   (`stats_channel_step`, `runs/model-statistics.md`).
-4. **LLR scale low after an empty state and after bursts.** The scale is judged against
-   the SNR of the equalized word. Its clean mean error exceeds half a step at every SNR
-   over the 160-symbol runs (−0.55 to −0.84 steps on the plain scenarios, −2.6 on the
-   burst scenarios, `1081e2e`), because *T* starts at a reference taken against young
-   stores and comes down at 1/8 per pilot visit, and because bursts on one pilot phase
-   pull a quarter of the subcarriers' *T* up. From symbol 96 the plain scenarios are
-   within 0.12 to 0.38 step. After a 10 dB noise step the scale does not settle within
-   a step in 60 symbols, and on the fall nothing holds it. Burst-symbol words are 5.8
-   steps too confident with the floor of the specification (19.4 without). The rules
-   tried against this were withdrawn after review (design review LR-1 to LR-12), and
-   `tests/model/test_llr_stats.py` keeps the bias limit as a strict expected failure.
-   The review of the floor (LF-1 to LF-7) found that the statistics' truth, a settled
-   store for every word, misjudges words whose store carries a burst (−9.6 steps
-   against it, −0.6 against the store's real error), that the floor lowers the other
-   phases' words by 5.2 steps four symbols after a 20 dB burst, that it sits about
-   4 dB below the neighbourhood's noise and floors indices quieter than their
-   neighbourhood (5.1 steps at 10 dB), and that a release inside the edge of a wide
-   noise plateau sets *T* to a half-clean reference. None of these is fixed.
+3. **A common channel change delays onsets.** After a 10° phase step of the whole
+   channel, 119 of 1,459 onsets are flagged late (128 of 1,501 on seeds 6 to 10),
+   because *R* rises with every store's error until the stores follow at a quarter per
+   visit, and carriers below about 15 dB over the raised reference go unflagged. Its
+   false flags meet the target since pilots and unused tones are trimmed each against
+   their own mean (0.256 % and 0.267 %, against 1.182 % and 1.207 % before, at
+   `17ad195`), because the risen pilots beside the guard tones are no longer trimmed
+   away and flagged for good (`stats_channel_step`, `runs/model-statistics.md`).
+4. **LLR scale low after bursts, steps and releases, and on quiet indices.** The scale
+   is judged against each word's own store error and the true noise
+   (`runs/model-statistics.md`). At `17ad195` the equalizer's floor is lifted to
+   *R* + TRIM_BIAS where the neighbourhood has risen over its own *T*, and a release
+   sets *T* to *R* + TRIM_BIAS, so burst-symbol words are within 0.9 step (+4.5 to
+   +5.2 before), the slow noise rise 0.00 (+2.0) and releases on `stats_weak` +0.18
+   (+1.2). The settled clean words of the plain scenarios lie 0.35 to 0.42 step low
+   (bar half a step, 0.17 to 0.27 before), the words after a burst 1.1 and 3.5 steps
+   low (other and own phase), after a noise step 1.7, after a release 2.0, and the
+   indices quieter than their neighbourhood 5.3 (design review LF-1 and LF-4). On
+   seeds 6 to 10 the words under the 17 dB narrowband carrier of `stats_weak` are 1.41
+   steps too confident (264 words, +1.51 before), because its pilot's visits see it
+   below A_ON on some seeds, so it is not flagged and *T* stays at the noise. The MMSE weight takes *q*, which is log₂ SNR
+   less one, as if it were log₂ SNR, so it is the weight of an SNR 3 dB lower, which
+   costs MER on low-SNR words such as those of a 20 dB burst. `tests/model/test_llr_stats.py`
+   keeps the older whole-run bias limit as a strict expected failure.
 5. **A DC offset present from the start is never flagged.** Index 1,024's store absorbs
    the offset, so its residual is noise and its LLR scale stays 48 to 55 steps too high
    on every seed of `stats_dc_offset`. Index 1,024 should be mapped unused or excluded
@@ -173,7 +174,10 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
    65 % (`d2d771b`). The lanes were rebuilt to 37,760 flip-flops and 36,604 LUT
    positions at `741fdd7` (from 51,435 and 38,765, lane unit notes, Resources by
    group), the ingress report added 1,253 flip-flops and 964 LUT positions, and the
-   noise floor 352 flip-flops. The requirements estimate 34,400 LUTs for the estimator,
+   noise floor 352 flip-flops. The trim by kind and the lifted floor add 1,128
+   flip-flops, 4,812 LUT positions and four multipliers to the lanes (`2046d0a` against
+   `efc1dd1`, `make breakdown`), which the full device has not yet been placed with. The
+   requirements estimate 34,400 LUTs for the estimator,
    tracker and equalizer of the four lanes. The largest lane groups left are the
    pipeline delays of the bin and the control fields and the second pass of the
    trimmed mean over 33 candidates.

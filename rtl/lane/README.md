@@ -234,6 +234,32 @@ The reference floor was routed with `make ooc UNIT=lane_top SPEED=7` on seeds 1 
 
 The floor adds 88 flip-flops per lane, 11 bits at stage 105 and seven more stages of them. No path through it limits a run, because its registers see at most 6.1 ns of the 13.0 ns lane period. On seed 1 the lane clock is limited by the path from the hot window through the word's ingress flag and the increment of *C* to `report_count` of lane 2 (9.16 ns, 7.22 ns of it routing). On seeds 2 and 3 it is limited by the measured list (queue read to `loaded_near`, and the measured flag of stage 24 to an upper slot's write enable). The lower figures of seeds 1 and 3 therefore come from placement, in which the extra flip-flops may play a part.
 
+### Reference trim by kind and lifted floor
+
+The trim of each kind against its own first mean, the excess over *T* in the measured sequence and the lifted floor (commits `3fa8d87` and `17ad195`) leave the latency (282 core cycles to the first word) and the state-write delay (109 lane cycles) unchanged. `make breakdown` of the four lanes against `efc1dd1`:
+
+| Group | FF at `efc1dd1` | LUT pos. at `efc1dd1` | FF at `2046d0a` | LUT pos. at `2046d0a` |
+|---|---|---|---|---|
+| first trimmed-mean pass | 1,060 | 2,272 | 1,835 | 4,298 |
+| second trimmed-mean pass | 2,239 | 7,291 | 2,812 | 8,951 |
+| snapshot between the passes | 2,713 | 1,449 | 1,916 | 1,345 |
+| measured list | 4,487 | 4,965 | 4,622 | 5,043 |
+| other | 998 | 1,053 | 1,521 | 2,312 |
+| every other group | 26,229 | 20,539 | 26,148 | 20,432 |
+| total | 37,726 | 37,569 | 38,854 | 42,381 |
+
+The lanes grow by 1,128 flip-flops (3.0 %) and 4,812 LUT positions (12.8 %), with 126 block RAMs as before and four more MULT18X18D (60), one per lane for the second first mean. Most of the LUT positions are the per-kind running sums and their selection at stage 93, and the second comparison of each of the 33 candidates. The three sequence copies widen to 25 bits and stay one block RAM each. The groups follow `flow/lane_breakdown.py`, which assigns a cell to the group of the nearest register it reaches, so the move between the snapshot and the other groups is partly a change of attribution.
+
+`make ooc UNIT=lane_top SPEED=7 SEED=n`, every run without hold violations:
+
+| Seed | Lane at `3fa8d87` | Core at `3fa8d87` | Lane at `17ad195` | Core at `17ad195` | Lane at `2046d0a` | Core at `2046d0a` |
+|---|---|---|---|---|---|---|
+| 1 | 112.73 MHz | **132.89 MHz** | 104.94 MHz | 149.66 MHz | 111.63 MHz | 151.29 MHz |
+| 2 | 112.38 MHz | 159.46 MHz | 114.06 MHz | 155.04 MHz | OOC2LANE | OOC2CORE |
+| 3 | **99.35 MHz** | 146.13 MHz | **102.38 MHz** | 158.38 MHz | 109.09 MHz | 159.62 MHz |
+
+At `3fa8d87` seed 1's core clock was limited by an output FIFO RAM placed 34 columns from the register of its head word (5.05 ns clock to output and 2.48 ns of routing), and seed 3's lane clock by the list controls (10.06 ns, 7.57 ns of it routing), neither of them logic that the change touched. At `17ad195` seed 3 was limited by the measured flag of stage 24, which also feeds the three sequence RAMs and sat 58 rows from the list queue (3.70 ns of routing before the occupancy comparison). `2046d0a` gives the queue a kept copy of that flag. At `2046d0a` the unit placed 47,003 TRELLIS_COMB and 38,854 TRELLIS_FF.
+
 ## Checks
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
