@@ -675,3 +675,263 @@ tests and the expected failure, 22 s). The report statistics on seeds 6 to 10, `
 thermal` and the lane RTL were not run. The FFT's quantization noise is not part of the
 truth, which is the likely reason why the 40 dB figure lies 0.05 to 0.1 step below the
 others. That was not checked.
+
+## Lane rules against the channel step and the over-confident classes, 17ad195
+
+Three bars were fixed before this work and judged on seeds 1 to 5, with seeds 6 to 10
+run once at the end, on which nothing was chosen: (A) fewer than 1 % of clean
+subcarriers flagged on every scenario, the channel step included; (B) no class of
+words more than one step over-confident on average in any scenario, against each word's
+own store error (`llr_stats` of the section above); (C) no scenario with more late
+onsets, late ends, false flags or MER loss than the lane of release 1.2, and the MER
+target met everywhere. The comparison lane is the model of these commits with
+`--trim-by-kind 0 --common-rise 1048576 --trim-bias 0`, which gave the figures of
+`13a018d` bit for bit on the nineteen earlier scenarios (seeds 1 to 5). Three rules were
+kept and went into the specification, model, lane RTL and lane testbench together:
+pilots and unused tones are each trimmed against their own first mean (model
+`579436a`, RTL `3fa8d87`), the equalizer's floor is lifted to *R* + TRIM_BIAS where the
+neighbourhood has risen, and a release sets *T* to *R* + TRIM_BIAS (both `17ad195`).
+
+```
+cd model
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 3 [lane options]
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 3 [lane options]
+python3 -m kinvara.stats --seeds 6 7 8 9 10 --jobs 3     (and llr_stats, once, at the end)
+```
+
+### Channel step: cause
+
+On `stats_channel_step` (seed 1, port 0) the clean flags rose from about 0.8 % a symbol
+before the 10° step at symbol 60 to 2 to 3 % after it and stayed near 1.3 % to the end.
+Of the 1,744 false flags of symbols 60 to 109, 1,509 lay on 39 indices flagged in every
+symbol: the active indices 74 to 87 beside the lower guard tones and 1,971 to 1,973
+beside the upper ones. The interior gave no more false flags than before the step. The
+trace of the lane of release 1.2 (m − R of the pilots of each symbol, F where the
+flag is set after the update):
+
+```
+n  59 R  6208  75:+595   79:-1814  83:+3140  87:-1265  91:+2173
+n  60 R  7936  76:+5731F 80:+6419F 84:+5941F 88:+5050F 92:+3360
+n  62 R  7136  74:+6515F 78:+6484F 82:+6324F 86:+6662F 90:+5997F 94:+5084F
+n 100 R  7008  76:+6832F 80:+6658F 84:+6741F 88:+6764F 92:+2624
+```
+
+After the step every store is off by the change, so the pilots' residuals rise by about
+16 dB while the guard tones stay at the noise. The reference of an index near the
+guard tones holds both, and the one trim threshold *M*1 + TRIM, set by their mixed mean,
+cut the risen pilots as outliers. *R* fell to the tones' level, the pilots were hot and
+flagged, their stores froze with the old channel, and the interpolated channel had no
+unflagged neighbour on the guard side, so they were never released. With each kind
+trimmed against its own mean the same pilots lie 1,300 to 4,000 above *R* in symbols 60
+to 64 and none is flagged. The 119 late onsets of the scenario are the interior's, where
+*R* rises with the store error of every pilot until the stores follow, and no rule here
+changes them.
+
+### Attempts against the channel step
+
+Every rule ran on the nineteen earlier scenarios, seeds 1 to 5 (the sixth after the
+five new scenarios came in, on all 24, and is given here over the nineteen).
+
+| Rule | Channel step false flags | `stats_unused_runs` false flags | Late onsets, 19 scenarios | Late ends | False flags, 19 scenarios | Kept |
+|---|---|---|---|---|---|---|
+| release 1.2 | 1.182 % | 0.675 % | 185 of 37,996 | 41 of 13,528 | 0.450 % | |
+| 1, members of the centre's own kind only | 0.266 % | 1.831 % | 188 | 43 | 0.458 % | no |
+| 2, pilots' members pilots only | 0.261 % | 1.636 % | 188 | 43 | 0.446 % | no |
+| 3, each kind trimmed against its own first mean | 0.256 % | 0.600 % | 185 | 41 | 0.389 % | yes |
+| 4, both kinds trimmed against the pilots' mean | 0.256 % | 0.747 % | 186 | 44 | 0.399 % | no |
+| 5, tones against the mean of all, pilots against theirs | 0.256 % | 0.596 % | 186 | 40 | 0.390 % | no |
+| 6, tones never trimmed, pilots against their mean | 0.248 % | 0.202 % | 195 | 40 | 0.363 % | no |
+
+Rules 1 and 2 left about twelve members of a kind on the map with runs of unused tones,
+where a pilot's hot rate rose from 0.0026 to 0.0069 per measurement, and broke the
+false flags there. Rule 4 adds three late ends and 0.07 % of false flags on that map,
+rule 5 one late onset, and rule 6 ten late onsets, because unused tones under new
+ingress then stay in their neighbours' reference. Rule 3 costs nothing on any scenario
+and was kept. Faster following of the stores was not tried, because the stuck pilots are
+flagged and their stores frozen, and the interior's false flags did not rise.
+
+### Over-confident classes
+
+The first three rows changed only the equalizer's floor, the fourth only the release,
+and none moves a flag. The costs are the settled clean words of the plain scenarios, whose
+own bar is half a step.
+
+| Rule (seeds 1 to 5) | Burst symbol | Noise ramp | After release, `stats_weak` | Clean from 96, plain | Kept |
+|---|---|---|---|---|---|
+| floor *R* − FLOOR (trim by kind, `efa8b16`) | +4.53 to +5.21 | +2.02 | +1.16 | −0.17 to −0.27 | |
+| floor *R* + 288 where it exceeds the own *T* by 512 | −0.58 to +0.16 | −0.12 | +0.18 | −0.84 to −0.93 | no |
+| the same by 1,024 | −0.57 to +0.19 | +0.67 | +0.74 | −0.44 to −0.50 | no |
+| the same by 1,536 | −0.56 to +0.35 | +1.51 | +1.08 | −0.23 to −0.31 | no |
+| release to *R* + 288 alone | +4.53 to +5.20 | +2.01 | +0.28 | −0.18 to −0.28 | with the next |
+| release to max(*R*, *T*\ slow) | −0.01 to +0.98 | −0.03 | −9.31 | −0.40 to −0.52 | no |
+| floor *R* + 288 where the members' mean excess over their own *T* is 512, release to *R* + 288 | −0.01 to +0.88 | 0.00 | +0.18 | −0.35 to −0.42 | yes |
+| the same with 1,024 | −0.01 to +1.99 | +1.10 | +0.28 | −0.19 to −0.28 | no |
+
+The max(*R*, *T*\ slow) row was run with the kept floor. A floor compared with the
+index's own *T* raises the noise of words whose own store is better than the
+neighbourhood's and cost up to 0.27 step of the settled words, the 40 dB ones at
+−0.503 past their bar. The neighbourhood's excess over its own *T* fires on about 6 % of
+quiet words (seed 1, `stats_snr25`, `stats_fast`, `stats_unused_runs`, from symbol 96).
+
+### Before and after
+
+Ingress statistics, release 1.2 lane → `17ad195`, seeds 1 to 5 and 6 to 10. A single
+figure means no change.
+
+| Scenario | Late onsets, 1 to 5 | 6 to 10 | Late ends, 1 to 5 | 6 to 10 | False flags, 1 to 5 | 6 to 10 | MER loss (dB), 1 to 5 | 6 to 10 |
+|---|---|---|---|---|---|---|---|---|
+| burst10 | 0 of 2,427 | 0 of 2,433 | 0 of 679 | 2 of 669 | 0.397 → 0.389 % | 0.402 → 0.398 % | 0.0071 → 0.0072 | 0.0099 → 0.0101 |
+| burst10_quiet | n/a | n/a | n/a | n/a | 0.393 → 0.390 % | 0.404 → 0.400 % | 0.0000 → 0.0000 | 0.0000 → 0.0000 |
+| burst20 | 3 of 2,649 | 2 of 2,668 | 0 of 679 | 0 of 669 | 0.443 → 0.405 % | 0.443 → 0.412 % | 0.0022 → 0.0018 | 0.0035 → 0.0032 |
+| burst20_quiet | n/a | n/a | n/a | n/a | 0.444 → 0.411 % | 0.447 → 0.418 % | 0.0000 → 0.0000 | 0.0000 → 0.0000 |
+| burst_every4 | 1 of 1,629 | 7 of 1,640 | 1 of 366 | 0 of 364 | 0.407 → 0.397 % | 0.418 → 0.409 % | -0.0019 → -0.0011 | 0.0012 → 0.0019 |
+| burst_pilot | 0 of 1,346 | 2 of 1,350 | 2 of 231 | 1 of 232 | 0.409 → 0.395 % | 0.408 → 0.394 % | 0.0146 → 0.0165 | 0.0116 → 0.0121 |
+| channel_step | 119 of 1,459 | 128 of 1,501 | 16 of 406 | 18 of 411 | 1.182 → 0.256 % | 1.207 → 0.267 % | -0.0015 → 0.0045 | 0.0081 → 0.0058 |
+| dc_offset | 3 of 1,700 | 8 of 1,700 | 1 of 1,255 | 0 of 1,255 | 0.390 → 0.384 % | 0.394 → 0.391 % | 0.0085 → 0.0086 | 0.0077 → 0.0077 |
+| drift | 3 of 3,338 | 0 of 3,314 | 0 of 944 | 0 of 935 | 0.384 → 0.380 % | 0.395 → 0.390 % | 0.0196 → 0.0196 | 0.0192 → 0.0193 |
+| fast | 4 of 2,635 | 5 of 2,635 | 0 of 2,580 | 0 of 2,580 | 0.395 → 0.391 % | 0.402 → 0.398 % | 0.0132 → 0.0133 | 0.0136 → 0.0137 |
+| mixed | 1 of 2,218 | 2 of 2,220 | 0 of 450 | 1 of 450 | 0.367 → 0.364 % | 0.382 → 0.376 % | 0.0151 → 0.0151 | 0.0171 → 0.0171 |
+| noise_ramp | 0 of 671 | 0 of 655 | 0 of 183 | 0 of 185 | 0.421 → 0.417 % | 0.429 → 0.425 % | 0.0264 → 0.0263 | 0.0217 → 0.0217 |
+| noise_step | 1 of 834 | 0 of 841 | 0 of 175 | 3 of 175 | 0.416 → 0.410 % | 0.429 → 0.426 % | 0.1111 → 0.1111 | 0.1121 → 0.1121 |
+| noise_step10 | 1 of 509 | 0 of 497 | 0 of 114 | 0 of 109 | 0.424 → 0.417 % | 0.415 → 0.411 % | 0.0364 → 0.0360 | 0.0354 → 0.0354 |
+| notch | 0 of 430 | 0 of 430 | 0 of 240 | 0 of 240 | 0.803 → 0.795 % | 0.774 → 0.771 % | 0.0024 → 0.0024 | 0.0019 → 0.0019 |
+| onset | 0 of 232 | 0 of 231 | 1 of 165 | 2 of 165 | 0.427 → 0.424 % | 0.452 → 0.447 % | 0.0233 → 0.0233 | 0.0227 → 0.0228 |
+| plateau | 2,596 of 20,986 | 2,710 of 21,015 | 32 of 1,455 | 10 of 1,449 | 0.413 → 0.408 % | 0.397 → 0.392 % | 0.0648 → 0.0649 | 0.0167 → 0.0168 |
+| snr20 | 2 of 1,454 | 2 of 1,454 | 0 of 870 | 0 of 873 | 0.424 → 0.419 % | 0.436 → 0.434 % | 0.0065 → 0.0076 | 0.0068 → 0.0074 |
+| snr25 | 1 of 1,454 | 2 of 1,454 | 0 of 870 | 0 of 873 | 0.416 → 0.411 % | 0.433 → 0.428 % | 0.0067 → 0.0070 | 0.0068 → 0.0070 |
+| snr40 | 2 of 1,454 | 0 of 1,454 | 0 of 870 | 0 of 873 | 0.246 → 0.242 % | 0.244 → 0.242 % | 0.0071 → 0.0072 | 0.0069 → 0.0069 |
+| unused_runs | 13 of 2,859 | 11 → 10 of 2,771 | 1 of 1,987 | 1 of 1,986 | 0.675 → 0.600 % | 0.667 → 0.593 % | 0.0142 → 0.0126 | 0.0125 → 0.0121 |
+| weak | 2 of 81 | 0 of 88 | 0 of 20 | 0 of 20 | 0.365 → 0.365 % | 0.379 → 0.378 % | 0.0022 → 0.0022 | 0.0017 → 0.0018 |
+| wide_drift | 11 of 6,405 | 21 of 6,617 | 6 of 1,094 | 6 of 1,096 | 0.400 → 0.398 % | 0.404 → 0.399 % | 0.0241 → 0.0242 | 0.0318 → 0.0317 |
+| wide_static | 19 of 6,288 | 17 of 6,335 | 16 of 370 | 3 of 379 | 0.403 → 0.398 % | 0.405 → 0.401 % | 0.0219 → 0.0220 | 0.0177 → 0.0177 |
+| all 24 | 2,782 of 63,058 | 2,917 → 2,916 of 63,303 | 76 of 16,003 | 47 of 15,988 | 0.458 → 0.409 % | 0.464 → 0.415 % | 0.0116 → 0.0120 | 0.0118 → 0.0117 |
+
+The lane of release 1.2 for seeds 1 to 5 of the five new scenarios is the one above at
+`efa8b16`; every flag figure of the nineteen earlier scenarios equals the record of
+`211b1b8`. Flag latency and release stay missed as listed, with no onset or end later
+than before on any scenario (one late onset fewer on `stats_unused_runs`, seeds 6 to 10).
+
+LLR classes over all 24 scenarios, mean error in steps, release 1.2 lane → `17ad195`:
+
+| Class | Seeds 1 to 5 | Seeds 6 to 10 | Over, 1 to 5 (after) | >1 high, 1 to 5 (after) |
+|---|---|---|---|---|
+| clean, from 96 | −0.56 → −0.77 | −0.57 → −0.78 | +0.61 | 17.4 % |
+| clean, before 96 | −0.95 → −1.09 | −0.90 → −1.05 | +0.45 | 12.6 % |
+| burst symbol | +4.85 → +0.40 | +4.86 → +0.39 | +1.22 | 27.0 % |
+| after burst, own phase | −3.46 → −3.48 | −3.45 → −3.48 | +0.54 | 11.5 % |
+| after burst, other phases | −0.91 → −1.11 | −0.88 → −1.09 | +0.50 | 14.0 % |
+| ingress | −4.46 → −4.56 | −4.49 → −4.58 | +1.54 | 18.2 % |
+| weak ingress | −2.20 → −2.84 | −2.20 → −2.84 | +0.72 | 17.1 % |
+| after ingress end | −1.77 → −2.39 | −1.74 → −2.36 | +0.60 | 13.9 % |
+| after release | −1.08 → −2.04 | −1.07 → −2.04 | +1.00 | 22.2 % |
+| after noise step | −0.39 → −1.66 | −0.38 → −1.66 | +0.56 | 15.2 % |
+| noise ramp | +2.02 → 0.00 | +2.03 → 0.00 | +0.85 | 22.4 % |
+| quiet index | −4.56 → −5.26 | −4.54 → −5.22 | +0.03 | 0.5 % |
+
+Every class and scenario more than half a step over-confident on either side of the
+change (release 1.2 lane → `17ad195`):
+
+| Scenario | Class | Seeds 1 to 5 | Seeds 6 to 10 |
+|---|---|---|---|
+| stats_burst10 | burst symbol | +5.10 → 0.00 | +5.14 → +0.04 |
+| stats_burst10_quiet | burst symbol | +5.09 → −0.01 | +5.15 → +0.05 |
+| stats_burst20 | burst symbol | +5.11 → +0.01 | +5.14 → +0.03 |
+| stats_burst20_quiet | burst symbol | +5.11 → 0.00 | +5.15 → +0.04 |
+| stats_burst_every4 | burst symbol | +4.53 → +0.88 | +4.51 → +0.84 |
+| stats_burst_pilot | burst symbol | +5.21 → +0.15 | +5.10 → +0.03 |
+| stats_noise_ramp | noise ramp | +2.02 → 0.00 | +2.03 → 0.00 |
+| stats_noise_ramp | after ingress end | | +0.53 → −1.24 |
+| stats_notch | after release | +0.74 → −0.22 | +0.95 → −0.04 |
+| stats_weak | after release | +1.17 → +0.18 | +1.13 → +0.16 |
+| stats_weak | ingress | | **+1.51 → +1.41** (264 words) |
+
+Settled clean words of the plain scenarios, from symbol 96, bar ±0.5 step:
+
+| SNR | 1 to 5 | 6 to 10 |
+|---|---|---|
+| 20, 25, 28 dB | −0.17 to −0.18 → −0.35 | −0.17 to −0.18 → −0.35 |
+| 30 dB | −0.21 → −0.38 | −0.23 → −0.40 |
+| 31 to 35 dB | −0.18 to −0.23 → −0.35 to −0.38 | −0.18 to −0.22 → −0.36 to −0.38 |
+| 40 dB | −0.27 → −0.42 | −0.27 → −0.42 |
+
+The floor and the release make the words less confident where they were too confident,
+and the clean words pay about 0.17 step, because the lifted floor fires on some quiet
+neighbourhoods and lies above the *T* of indices whose own store is better than their
+neighbours'. The after-burst, after-release, after-step and quiet-index classes move
+further below their truth. `llr_stats` still exits with 1, on seeds 1 to 5 for the DC
+offset alone and on seeds 6 to 10 also for the ingress class of `stats_weak`.
+
+### MER
+
+The MER loss moves by less than 0.002 dB on every scenario but the channel step, where
+it goes from −0.0015 to +0.0045 dB on seeds 1 to 5 (and from 0.0081 to 0.0058 dB on
+seeds 6 to 10). The trim by kind raised the MER of that scenario by 0.31 dB in both the
+ingress and the ingress-free run (25.22 to 25.53 dB), and the difference moved with it.
+The lifted floor then lowered the absolute MER of the burst scenarios, 22.84 to 22.60 dB
+on `stats_burst20` and 20.02 to 19.73 dB on `stats_burst_every4`, with the loss
+unchanged. In a 20 dB burst symbol (seed 1, port 0) the equalized words' gain against
+the sent points goes from 0.930 to 0.855 and their MER from 11.06 to 10.71 dB. The
+weight takes *q*, which is log₂ SNR less one, as if it were log₂ SNR, so it is the
+MMSE weight of an SNR 3 dB lower. With *N* low by 5 steps in the burst the two errors
+had nearly cancelled. That weight is older than these rules and was not changed.
+
+### Lane RTL, testbench and timing
+
+The lane RTL of `3fa8d87` (trim by kind), `17ad195` (floor and release) and `2046d0a`
+(a kept copy of the measured flag for the list queue) is bit-exact with the model on
+every case of `tb/unit/lane/run.sh`, with the latency of 282 core cycles and the
+state-write delay unchanged. The testbench fails, as it must, on the vectors of a lane
+with one trim for both kinds (3,972 state entries), of one whose floor is never lifted
+(7,995 words, no state entry) and of one released to *R* (345 state entries), and the
+directed reference case separates the one-trim lane (834 state entries, 374 words).
+`make tb-ci` passes at `2046d0a` (built with `-j 2`), and so do `make model-tests-all`
+(142 tests and the expected failure) and the word widths (`--widths` on the channel
+step, `stats_burst20` and `stats_unused_runs`, seeds 1 and 2: fixed and floating-point
+lane within 0.01 dB of MER, 0.096 % of flags differing, largest measurement 23,419).
+`make ooc UNIT=lane_top SPEED=7`, lane and core clock against bars of 102.4 and
+136.5 MHz, no hold violation on any run:
+
+| Seed | `3fa8d87` | `17ad195` | `2046d0a` |
+|---|---|---|---|
+| 1 | 112.73, **132.89** MHz | 104.94, 149.66 MHz | 111.63, 151.29 MHz |
+| 2 | 112.38, 159.46 MHz | 114.06, 155.04 MHz | not run |
+| 3 | **99.35**, 146.13 MHz | **102.38**, 158.38 MHz | 109.09, 159.62 MHz |
+
+The two misses of `3fa8d87` lay on an output FIFO RAM and the list controls, which the
+change did not touch, placed far apart. The miss of `17ad195` was the measured flag that
+feeds the sequence RAMs and the list queue, whose route to the queue took 3.70 ns, and
+the queue now has its own copy. The lanes grow by 1,128 flip-flops (3.0 %) and 4,812
+LUT positions (12.8 %) against `efc1dd1`, with 126 block RAMs as before and 60
+multipliers against 56 (`make breakdown`, lane unit notes).
+
+The report statistics at `17ad195` give 0.050 false ranges per port and report on the
+channel step at REPORT_MIN 6 (1.739 before) and 0.144 over all 24 scenarios (0.216),
+with 704 of 730 carriers in the second report after their onset.
+
+### Bars
+
+| Bar | Seeds 1 to 5 | Seeds 6 to 10 | State |
+|---|---|---|---|
+| A, false flags below 1 % on every scenario | largest 0.795 % (`stats_notch`), channel step 0.256 % | 0.771 %, channel step 0.267 % | met |
+| B, no class more than one step over-confident | largest +0.88 (burst symbols, `stats_burst_every4`) | +1.41, ingress on `stats_weak` (264 words) | met on 1 to 5, missed on 6 to 10 by one class |
+| C, late onsets, late ends, false flags | none higher on any scenario | none higher, one late onset fewer | met |
+| C, MER loss | up to 0.002 dB higher, the channel step +0.006 dB | up to 0.001 dB higher | higher in the third decimal |
+| C, MER target | met, largest loss 0.111 dB | met, 0.112 dB | met |
+
+The ingress class of `stats_weak` on seeds 6 to 10 comes from the 17 dB narrowband
+carrier at rest at index 1,000 of port 2, whose power changes from symbol to symbol.
+Where the visits of its pilot see it below A_ON it is not flagged and *T* stays at the
+noise, so its words under 15 dB or more of ingress are about 7 steps too confident on
+seeds 6, 9 and 10 (23 to 26 words each), the same carrier whose onsets are late in
+known issue 1. None of the rules above is aimed at it, and it stays listed with its
+cause. The MER loss of the channel step moves
+with the 0.31 dB that the trim by kind gave both of its runs.
+
+### Not run
+
+The top-level review cases (`make tb-long`), the full-length case, the gate-level run
+and the full device in place and route were not run with these rules, so the device's
+LUT positions and lane clock with the grown lanes are not known. The unit was not
+routed on speed 8 or on seeds above 3. `--truth thermal` and the report statistics on
+seeds 6 to 10 were not run. A store that follows faster after a common rise was not
+modelled.
