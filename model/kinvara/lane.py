@@ -13,6 +13,8 @@ DC = SIZE // 2
 T_MAX = 65535
 STORE_LOG = 4096
 LAMBDA_UNIT = 6656
+SPLIT_RISE = 32
+SPLIT_PILOTS = 8
 
 PERIOD = 16
 REPORT_ENTRIES = 63
@@ -36,6 +38,7 @@ class LaneParams:
     report_min: int = 6
     floor: int = 1024
     trim_by_kind: bool = True
+    split: bool = True
 
 
 class LaneState:
@@ -131,7 +134,7 @@ def nearest_measured(has_m):
     return chosen, inside
 
 
-def reference(m, previous_flag, unused, trim, by_kind=True):
+def reference(m, previous_flag, unused, trim, by_kind=True, split=True):
     chosen, present = nearest_measured(m >= 0)
     clear = present & ~previous_flag[chosen]
     mu = np.where(present, m[chosen] >> 5, 0)
@@ -144,10 +147,19 @@ def reference(m, previous_flag, unused, trim, by_kind=True):
     tone = unused[chosen]
     kinds = (member & tone, member & ~tone) if by_kind else (member,)
     limit = np.zeros(member.shape, dtype=np.int64)
+    first = []
     for kind in kinds:
         count = kind.sum(axis=1)
         m1 = trimmed_mean((mu * kind).sum(axis=1), np.maximum(count, 1))
         limit = np.where(kind, (m1 + trim)[:, None], limit)
+        first.append((m1, count))
+
+    # pilots risen above the tones as a whole are a store error, so each index keeps its own kind
+    if by_kind and split:
+        (m1_tone, c_tone), (m1_pilot, c_pilot) = first
+        apart = (c_tone > 0) & (c_pilot >= SPLIT_PILOTS) & (m1_pilot > m1_tone + SPLIT_RISE)
+        own_kind = np.where(unused[:, None], tone, ~tone)
+        member = member & (~apart[:, None] | own_kind)
 
     # the smallest member of each kind lies at or below its mean, so none is empty
     kept = member & (mu <= limit)
@@ -255,7 +267,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     choice = np.where(measured, np.where(use_int, INTERPOLATED, OWN), -1)
 
     # reference and tracker
-    r = reference(m, old.f, unused, params.trim, params.trim_by_kind)
+    r = reference(m, old.f, unused, params.trim, params.trim_by_kind, params.split)
     update = (m >= 0) & (r >= 0)
     t_prior = np.where(old.tv, old.t, r)
     t_slow = np.clip(t_prior + ((m - t_prior + ((1 << params.k_s) >> 1)) >> params.k_s), 0, T_MAX)

@@ -106,9 +106,15 @@ class FloatLane:
         tone = unused[chosen]
         kinds = (member & tone, member & ~tone) if params.trim_by_kind else (member,)
         limit = np.zeros(member.shape)
+        means = []
         for kind in kinds:
             first = np.where(kind, mu, 0.0).sum(axis=1) / np.maximum(kind.sum(axis=1), 1)
             limit = np.where(kind, (first + params.trim)[:, None], limit)
+            means.append((first, kind.sum(axis=1)))
+        if params.trim_by_kind and params.split:
+            (tones, c_tone), (pilots, c_pilot) = means
+            apart = (c_tone > 0) & (c_pilot >= lane.SPLIT_PILOTS) & (pilots > tones + lane.SPLIT_RISE)
+            member = member & (~apart[:, None] | np.where(unused[:, None], tone, ~tone))
         kept = member & (mu <= limit)
         second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)
         return np.where(exists, second * 32.0, -1.0)

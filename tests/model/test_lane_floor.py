@@ -115,12 +115,16 @@ def reference(m, port, i):
         members = candidates
     if len(members) < 2:
         return None
+    tones = [j for j in members if int(port.entries[j]) & 3 == UNUSED]
+    values = {tone: [m[j] >> 5 for j in members if (j in tones) == tone] for tone in (True, False)}
+    first = {tone: mean(mu) for tone, mu in values.items() if mu}
+
+    # pilots risen as a whole above the tones leave each index with its own kind
+    apart = values[True] and len(values[False]) >= 8 and first[False] > first[True] + 32
     kept = []
-    for tone in (True, False):
-        mu = [m[j] >> 5 for j in members if (int(port.entries[j]) & 3 == UNUSED) == tone]
-        if mu:
-            first = mean(mu)
-            kept += [value for value in mu if value <= first + TRIM]
+    for tone, mu in values.items():
+        if mu and (not apart or tone == (int(port.entries[i]) & 3 == UNUSED)):
+            kept += [value for value in mu if value <= first[tone] + TRIM]
     return mean(kept) << 5
 
 

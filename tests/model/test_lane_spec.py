@@ -62,12 +62,15 @@ def reference(m, old, i, trim, unused):
         members = candidates
     if len(members) < 2:
         return None
+    values = {tone: [m[j] >> 5 for j in members if unused[j] == tone] for tone in (True, False)}
+    first = {tone: mean(mu) for tone, mu in values.items() if mu}
+
+    # pilots risen as a whole above the tones leave each index with its own kind
+    apart = values[True] and len(values[False]) >= 8 and first[False] > first[True] + 32
     kept = []
-    for tone in (True, False):
-        mu = [m[j] >> 5 for j in members if unused[j] == tone]
-        if mu:
-            first = mean(mu)
-            kept += [value for value in mu if value <= first + trim]
+    for tone, mu in values.items():
+        if mu and (not apart or tone == (unused[i])):
+            kept += [value for value in mu if value <= first[tone] + trim]
     return mean(kept) << 5
 
 

@@ -45,13 +45,37 @@ def run(params):
 
 
 def test_common_rise_of_pilots_is_not_trimmed():
-    trace = run(lane.LaneParams())
+    trace = run(lane.LaneParams(split=False))
     assert trace["m"][EDGE] == RISEN_LOG
 
     # sixteen tones at 384 and sixteen pilots at 544 (Q6.5), each kind kept against its own mean
     assert trace["r"][EDGE] == ((16 * 384 + 16 * 544) // 32) << 5
     assert not trace["f"][EDGE]
     assert not trace["flag"][EDGE - 3:EDGE + 4].any()
+
+
+def test_risen_pilots_split_the_kinds():
+    trace = run(lane.LaneParams())
+
+    # every pilot against the pilots, and the tone below the edge against the tones
+    assert trace["r"][EDGE] == RISEN_LOG
+    assert trace["r"][EDGE - 1] == QUIET_LOG
+    assert not trace["f"][EDGE:].any()
+
+
+@pytest.mark.parametrize("rise, pilots, apart", [(32, 16, False), (33, 16, True), (40, 7, False), (40, 8, True)])
+def test_split_bounds(rise, pilots, apart):
+    state = lane.LaneState()
+    m = np.full(SIZE, -1, dtype=np.int64)
+    unused = np.zeros(SIZE, dtype=bool)
+    m[EDGE - 16:EDGE] = QUIET_LOG
+    unused[EDGE - 16:EDGE] = True
+    above = EDGE + 4 * np.arange(pilots)
+    m[above] = QUIET_LOG + (rise << 5)
+    r = lane.reference(m, state.f, unused, 64)
+    count = 15 + pilots
+    mixed = lane.trimmed_mean(15 * (QUIET_LOG >> 5) + pilots * ((QUIET_LOG >> 5) + rise), count) << 5
+    assert r[EDGE - 1] == (QUIET_LOG if apart else mixed)
 
 
 def test_mixed_trim_takes_the_pilots_for_ingress():
