@@ -58,6 +58,10 @@ module lane_unit
 
   localparam logic [15:0] FLOOR = 16'd1024;
 
+  // pilots risen above the tones by more than this split the reference by kind
+  localparam logic [11:0] SPLIT_RISE   = 12'd32;
+  localparam logic [5:0]  SPLIT_PILOTS = 6'd8;
+
   // hot cluster tracks
   localparam logic [16:0] A_TRACK     = 17'd1800;
   localparam logic [1:0]  TRACK_START = 2'd1;
@@ -794,7 +798,7 @@ module lane_unit
   // count in the first pass
   logic [1:0][16:0] s1_p4;
   logic [1:0][5:0]  c1_p4;
-  logic             exists_p4, use_clear_p4;
+  logic             exists_p4, use_clear_p4, tone_p4;
 
   always_ff @(posedge clk) begin
     logic        self, self_clear;
@@ -815,6 +819,7 @@ module lane_unit
     end
     exists_p4    <= pick_clear || c_all >= 6'd2;
     use_clear_p4 <= pick_clear;
+    tone_p4      <= self && self_entry_r[1];
   end
 
   logic [15:0] rcp_table [33];
@@ -843,6 +848,18 @@ module lane_unit
     end
   end
 
+  // kinds apart when the pilots have risen above the tones as a whole
+  logic tones_p7, pilots_p7, tone_p7, apart_p8, tone_p8;
+
+  lane_delay #(.WIDTH(3), .DEPTH(3)) u_kinds_p7 (
+    .clk(clk), .d({c1_p4[1] != 6'd0, c1_p4[0] >= SPLIT_PILOTS, tone_p4}), .q({tones_p7, pilots_p7, tone_p7})
+  );
+
+  always_ff @(posedge clk) begin
+    apart_p8 <= tones_p7 && pilots_p7 && 12'(m1_p7[0]) > 12'(m1_p7[1]) + SPLIT_RISE;
+    tone_p8  <= tone_p7;
+  end
+
   // second pass on the candidates of the centre, which the list holds now that the
   // threshold is ready
   logic use_clear_p8;
@@ -857,6 +874,7 @@ module lane_unit
   always_ff @(posedge clk)
     for (int j = 0; j < SLOTS; j++) begin
       kept[j]       <= (use_clear_p8 ? snap_clear[j] : snap_member[j])
+                       && (!apart_p8 || snap_tone[j] == tone_p8)
                        && 12'(snap_mu[j]) <= threshold_p8[snap_tone[j]];
       snap_mu_p9[j] <= snap_mu[j];
     end

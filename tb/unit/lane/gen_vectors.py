@@ -138,7 +138,9 @@ def case_scenario(case):
             kind = entry & 3
             data = (rng.choice([-3, -1, 1, 3], SIZE) + 1j * rng.choice([-3, -1, 1, 3], SIZE)) / np.sqrt(10)
             x = np.where(kind >= 2, np.where(phase == n % 4, pilots, data), 0)
-            y = rms * h[p] * x + noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
+            turn = sum(np.deg2rad(change["deg"]) for change in case.get("turns", [])
+                       if change["port"] == p and change["from"] <= s)
+            y = rms * h[p] * np.exp(1j * turn) * x + noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
             for tone in case.get("tones", []):
                 if tone["port"] == p and tone["start"] <= s <= tone["end"]:
                     index = np.arange(tone["first"], tone["last"] + 1)
@@ -188,8 +190,9 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
     return words_total
 
 
-def sequence_reference(m, previous_flag, unused, trim, by_kind=True, nearest=(16, 16), reach=(64, 64),
-                       lower_ahead=0, fallback=True, centre_counted=False):
+def sequence_reference(m, previous_flag, unused, trim, by_kind=True, split=True, nearest=(16, 16), reach=(64, 64),
+                       lower_ahead=0, fallback=True, centre_counted=False, split_pilots=lane.SPLIT_PILOTS,
+                       split_rise=lane.SPLIT_RISE):
     position = np.nonzero(m >= 0)[0]
     if not len(position):
         return np.full(SIZE, -1, dtype=np.int64)
@@ -218,10 +221,16 @@ def sequence_reference(m, previous_flag, unused, trim, by_kind=True, nearest=(16
     tone = unused[chosen]
     kinds = ((member & tone, unused), (member & ~tone, ~unused)) if by_kind else ((member, index >= 0),)
     limit = np.zeros(member.shape, dtype=np.int64)
+    first = []
     for kind, centre_kind in kinds:
         divisor = np.minimum(kind.sum(axis=1) + (measured & centre_kind if centre_counted else 0), len(RCP) - 1)
         m1 = lane.trimmed_mean((mu * kind).sum(axis=1), np.maximum(divisor, 1))
         limit = np.where(kind, (m1 + trim)[:, None], limit)
+        first.append((m1, kind.sum(axis=1)))
+    if by_kind and split:
+        (m1_tone, c_tone), (m1_pilot, c_pilot) = first
+        apart = (c_tone > 0) & (c_pilot >= split_pilots) & (m1_pilot > m1_tone + split_rise)
+        member = member & (~apart[:, None] | np.where((measured & unused)[:, None], tone, ~tone))
     kept = member & (mu <= limit)
     c2 = np.minimum(kept.sum(axis=1), len(RCP) - 1)
     m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), 0)
@@ -241,6 +250,9 @@ VARIANTS = [
     ("no fall back to every candidate", {"fallback": False}, True, False),
     ("measured centre in the count", {"centre_counted": True}, True, False),
     ("one trim for both kinds", {"by_kind": False}, True, False),
+    ("kinds never split", {"split": False}, True, False),
+    ("split from seven pilots", {"split_pilots": 7}, True, False),
+    ("split from nine pilots", {"split_pilots": 9}, True, False),
     ("lower count one ahead after an early start", {"lower_ahead": 1}, True, True),
 ]
 
@@ -268,8 +280,9 @@ def separation(case, params):
     expected = run_case(case, params)
     failed = False
     for name, options, differs, early_only in VARIANTS:
-        def reference(m, previous_flag, unused, trim, by_kind=True, options=options):
-            return sequence_reference(m, previous_flag, unused, trim, **dict({"by_kind": by_kind}, **options))
+        def reference(m, previous_flag, unused, trim, by_kind=True, split=True, options=options):
+            return sequence_reference(m, previous_flag, unused, trim,
+                                      **dict({"by_kind": by_kind, "split": split}, **options))
         got = run_case(case, params, reference, early_only)
         states = sum(int((a[1] != b[1]).any(axis=0).sum()) for a, b in zip(expected, got))
         words = sum(int((a[0] != b[0]).sum()) for a, b in zip(expected, got))
@@ -292,15 +305,17 @@ def main():
                         help="FLOOR of the model, moved only to plant a wrong expectation")
     parser.add_argument("--one-trim", action="store_true",
                         help="one trim threshold for pilots and unused tones, only to plant a wrong expectation")
+    parser.add_argument("--no-split", action="store_true",
+                        help="reference never split by kind, only to plant a wrong expectation")
     args = parser.parse_args()
-    params = LaneParams(floor=args.floor, trim_by_kind=not args.one_trim)
+    params = LaneParams(floor=args.floor, trim_by_kind=not args.one_trim, split=not args.no_split)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
-                            report_min=2, floor=args.floor, trim_by_kind=not args.one_trim)
+                            report_min=2, floor=args.floor, trim_by_kind=not args.one_trim, split=not args.no_split)
 
     if args.case:
         case = json.loads(Path(args.case).read_text())
-        if not separation(case, params):
+        if not args.no_split and not separation(case, params):
             sys.exit("directed case does not separate every wrong reference")
         total = write(args.out, case["symbols"], case_scenario(case), params=params)
         print(f"{case['symbols']} symbols, {total} words")

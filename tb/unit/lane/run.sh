@@ -71,6 +71,14 @@ if "$sim" "$out/vectors_one_trim.txt" 0 > "$out/one_trim.log"; then
 fi
 grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/one_trim.log"
 
+# a lane whose reference never splits the kinds differs after a channel turn
+echo "planted lane without the split by kind"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_split.txt" --case "$root/tests/cases/lane_reference.json" --no-split
+if "$sim" "$out/vectors_no_split.txt" 0 > "$out/no_split.log"; then
+  echo "FAIL: lane without the split by kind not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_split.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1

@@ -475,3 +475,80 @@ At REPORT_MIN 6 the ingress-free runs give 0.179 false ranges per port and repor
 all nineteen scenarios (seeds 1 to 5), 0.028 to 0.178 on each scenario but the channel
 step, which gives 1.739. 354 of 575 carriers are in the first report after their onset
 and 554 in the second.
+
+## Reference split by kind at commit a643291
+
+Two faults remained after the trim by kind (`3fa8d87`). Beside the lower guard tones a
+carrier that starts right after a 10° turn, between guard tone 73 and subcarrier 74,
+was flagged late, because the candidates of tone 73 are about 19 tones and 13 pilots,
+the pilots' rise is kept in *R* and the tone is not hot, so it spreads no flag. After a
+45° turn the pilots beside the guard tones were flagged (*R* counts their rise only in
+the pilots' share), their stores froze and port 0 kept indices 74 to 90 flagged to the
+end of the run. On maps of active islands 12 and 24 wide between runs of unused tones a
+10° turn did the same to most islands.
+
+The kept rule splits the reference when at least eight pilots and one tone are members
+and the pilots' first mean exceeds the tones' by more than one log2 unit: each index
+then takes the kept mean of its own kind. New scenarios: `stats_edge_step` (a 20 dB
+carrier at 73.5 or 73.3 from symbol 61), `stats_guard_step` (16 dB carriers on guard
+tones 60, 64, 68 and 71 from symbol 61), `stats_channel_step45`, `stats_islands12` and
+`stats_islands24` (no ingress, turns at symbols 60 and 110) and `stats_islands_ingress`
+(the 24-wide islands without a turn, with ingress that covers one island, half of one,
+a CW carrier and an 8-wide band).
+
+```
+cd model
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4 [--split 0]
+python3 -m kinvara.stats --seeds 6 7 8 9 10 --jobs 4 [--split 0]
+```
+
+Seeds 1 to 5, then 6 to 10, `3fa8d87` against `a643291`. The figures of
+`stats_islands_ingress`, which was written after the run of `3fa8d87`, are those of
+`a643291` with `--split 0`, whose lane is that of `3fa8d87`:
+
+| Scenario | Late onsets | Late ends | False flags |
+|---|---|---|---|
+| stats_edge_step | 9 → 0 of 10 / 7 → 0 of 10 | 0 → 0 / 1 → 0 of 10 | 0.310 → 0.309 % / 0.340 → 0.334 % |
+| stats_channel_step45 | n/a | n/a | **1.153 → 0.258 % / 1.171 → 0.267 %** |
+| stats_channel_step | 119 of 1,459 / 128 of 1,501, unchanged | 16 / 18, unchanged | 0.256 → 0.254 % / 0.267 → 0.263 % |
+| stats_unused_runs | 13 → 14 of 2,859 / 10 → 12 of 2,771 | 1 → 0 / 1 → 1 | 0.600 → 0.649 % / 0.593 → 0.622 % |
+| stats_burst20 | unchanged | unchanged | 0.405 → 0.385 % / 0.412 → 0.392 % |
+| stats_islands12 | n/a | n/a | **65.138 % / 65.206 %, unchanged** |
+| stats_islands24 | n/a | n/a | **62.368 % / 62.232 %, unchanged** |
+| stats_islands_ingress | 1 of 2,777 / 0 of 2,819, unchanged | 6 of 285 / 5 of 287, unchanged | 0.833 % / 0.809 %, unchanged |
+| the 24 earlier scenarios | 2,782 → 2,783 of 63,058 / 2,916 → 2,918 of 63,303 | 76 → 75 of 16,003 / 47 of 15,988 | at most 0.02 % apart but on stats_unused_runs |
+
+The MER loss is unchanged (at most 0.111 and 0.112 dB, on `stats_noise_step`). The
+guard-step carriers impair no active subcarrier in the truth, because a carrier on a bin
+centre leaks into no other bin, so the scenario counts no onset. Index 74 beside the
+carrier on tone 71 was first flagged 6, 5, 7, 3, 5 and 7, 7, 5, 4, 8 symbols after onset
+before, and at onset in all ten runs with the split. On `stats_edge_step` the first flag
+of index 74 came 1 to 9 symbols after onset in 40 runs, 20 of them later than four, and
+at onset in all 40 with the split.
+
+### Attempts
+
+Seeds 1 to 5 against `3fa8d87` unless stated:
+
+| Rule | Figures | Outcome |
+|---|---|---|
+| A: an unused tone against the tones alone when eight or more count | stats_edge_step 9 → 0 late; stats_unused_runs 0.600 → 0.800 %; every other scenario +0.004 to +0.006 %; the 45° turn and the islands unchanged | dropped, the split fixes the same case without the cost |
+| Pilots against the pilots alone when four or more count | stats_islands24 seed 1 port 0: 47 of 696 active subcarriers flagged in symbol 56, before the turn | dropped after the probe |
+| B: split at a rise of 64 (TRIM), from one pilot | stats_islands12 1.725 %, stats_islands24 1.255 %, stats_channel_step45 0.262 %, stats_edge_step 0 late, stats_unused_runs 15 late, 0.603 % | replaced by C |
+| C: split at a rise of 32, from one pilot | stats_islands12 1.177 %, stats_islands24 0.782 %, stats_channel_step45 0.259 %, stats_unused_runs 0.649 %; **stats_islands_ingress 1 → 764 of 2,777 late onsets** (836 of 2,819 on seeds 6 to 10) | dropped, ingress that covers an island's few pilots is taken for a channel change |
+| D: C, and a flagged pilot without *G*<sub>int</sub> smoothed at 1/4 | stats_plateau late ends 32 → 107 and false flags 0.407 → 0.460 %, stats_wide_static 16 → 17 late ends, nothing gained elsewhere | dropped |
+| E: split at a rise of 32, from eight pilots | the table above | **kept** |
+| E, and a flagged pilot without *G*<sub>int</sub> smoothed at 1/16 | seeds 1 to 5: late ends 81 → 68 (stats_plateau 32 → 24, stats_islands_ingress 6 → 0, stats_wide_static 16 → 17), stats_islands12 61.4 %, stats_islands24 59.4 %; seeds 6 to 10: late ends 52 → 58 (stats_plateau 10 → 13, stats_wide_drift 6 → 9) | dropped, it costs more than it gains on seeds 6 to 10 and leaves the islands flagged |
+
+The islands stay flagged with every rule that keeps ingress on an island visible. Most
+flagged island pilots are not without *G*<sub>int</sub>: after the turn they interpolate
+from a neighbour up to eight subcarriers away whose error across that gap, with the
+2.6 µs echo, is itself above A_OFF (seed 1, port 0, indices 107 to 114 from symbol 90 on,
+all with *G*<sub>int</sub>). Smoothing only the stores without *G*<sub>int</sub> therefore
+frees few of them, and freeing every flagged store would take in carriers at rest. The
+state word has one spare bit in its seven 2,048 × 9 block RAMs (62 of 63 bits), too few
+for a visit count or a test of the residual's phase across visits, which would tell a
+store error from ingress.
+
+Not run: seeds beyond 10, the islands maps with a 45° turn, and any map whose islands
+hold eight or more pilots within reach of each other.
