@@ -573,8 +573,9 @@ the README's known issues list it.
      - LLR statistics classes after burst, own phase and after burst, other phases
        (1 to 16 symbols after a burst) on the burst scenarios, ``stats_burst_every4``
        and ``stats_burst_pilot``: the other phases' words lie 0.4 to 1.6 steps below
-       their truth on average (1.3 on ``stats_burst20_quiet``), at ``c7342dd``. Not
-       fixed.
+       their truth on average (1.3 on ``stats_burst20_quiet``), at ``c7342dd``, and
+       0.5 to 2.1 (1.6) at ``17ad195``, whose floor is lifted where the neighbourhood
+       has risen (LF-3) and so also by the burst phase's stores. Not fixed.
    * - LF-2
      - serious
      - The LLR statistics take the error of a settled store for every word. After a
@@ -597,10 +598,13 @@ the README's known issues list it.
        3 dB, and the gap follows the TRIM register while FLOOR is a constant. Burst
        words keep about 5 steps of over-confidence, and so do the words in the 16
        symbols after a 10 dB rise.
-     - Not fixed. A smaller FLOOR trades burst words against the words after a burst
-       (FLOOR 512: +3.1 and −4.5 steps against +5.1 and −3.0). Tying the floor to the
-       trim bias is left open and listed.
-     - LLR statistics, burst-symbol class and ``stats_noise_step10`` settle times.
+     - Where the members of the reference measure on average COMMON_RISE (512) above
+       their own *T*, the floor is *R* + TRIM_BIAS (288), the trim bias at TRIM 64, and
+       FLOOR below *R* elsewhere (``17ad195``). Burst-symbol words are within 0.9 step
+       on every scenario. TRIM_BIAS is a constant and fits TRIM 64 only.
+     - LLR statistics, burst-symbol and noise-ramp classes of every scenario; model
+       tests of the lifted floor (``tests/model/test_lane_rise.py``) and the planted
+       lane without it in the lane testbench.
    * - LF-4
      - minor
      - Indices quieter than their neighbourhood are floored: 17 indices 10 dB below
@@ -611,7 +615,8 @@ the README's known issues list it.
        one 6 dB below the neighbourhood, and 16 indices 10 dB quieter next to an
        excluded band, below it on one port and above it on another. At ``c7342dd``
        their words (LLR class quiet index) are 4.6 steps below the truth, and the
-       false flags of the scenario rise to 0.80 % against about 0.41 % elsewhere. Not
+       false flags of the scenario rise to 0.80 % against about 0.41 % elsewhere. At
+       ``17ad195`` the words are 5.3 steps below and the false flags 0.795 %. Not
        fixed.
    * - LF-5
      - minor
@@ -632,13 +637,15 @@ the README's known issues list it.
      - Older than the floor: a release sets *T* to *R*, which inside the edge of a wide
        noise plateau comes from a half-clean reference, so the released words are 7 to
        14 steps too confident.
-     - Not fixed. Setting *T* to max(*R*, *T*\ :sub:`slow`) on release is the
-       proposed rule and changes the tracker, so it waits for a review of its own.
+     - A release sets *T* to *R* + TRIM_BIAS (``17ad195``). max(*R*, *T*\ :sub:`slow`)
+       left released words 9.3 to 10 steps too low on average and was not taken. The
+       interior of a wide plateau is not fixed.
      - ``stats_plateau``: narrowband ingress 8 to 128 subcarriers wide at 12 to 25 dB
        per subcarrier that ends. At ``c7342dd`` (seeds 1 to 5) the words in the 16
        symbols after a release are 2.5 steps low on average but 28 % of them more than
        one step high, and on the 128-wide plateau the released words still under the
        ingress are 16 steps high at the 95th percentile and its unflagged interior 9.9
-       steps high on average. The scenario also misses flag latency (2,596 of 20,986
-       onsets late, nearly all on the 128-wide plateau) and release (32 of 1,455). Not
-       fixed.
+       steps high on average. At ``17ad195`` the released words are 3.2 steps low on
+       average and 21 % of them more than one step high; the percentiles were not taken
+       again. The scenario also misses flag latency (2,596 of 20,986 onsets late, nearly
+       all on the 128-wide plateau) and release (32 of 1,455), as before.

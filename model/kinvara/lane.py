@@ -13,6 +13,8 @@ DC = SIZE // 2
 T_MAX = 65535
 STORE_LOG = 4096
 LAMBDA_UNIT = 6656
+SPLIT_RISE = 32
+SPLIT_PILOTS = 8
 
 PERIOD = 16
 REPORT_ENTRIES = 63
@@ -35,6 +37,10 @@ class LaneParams:
     track_hold: int = 3
     report_min: int = 6
     floor: int = 1024
+    trim_by_kind: bool = True
+    trim_bias: int = 288
+    common_rise: int = 512
+    split: bool = True
 
 
 class LaneState:
@@ -130,22 +136,50 @@ def nearest_measured(has_m):
     return chosen, inside
 
 
-def reference(m, previous_flag, trim):
+def reference(m, previous_flag, unused, trim, by_kind=True, split=True):
     chosen, present = nearest_measured(m >= 0)
     clear = present & ~previous_flag[chosen]
     mu = np.where(present, m[chosen] >> 5, 0)
 
     # flag condition dropped when fewer than two clear members
     member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
-    c1 = member.sum(axis=1)
-    exists = c1 >= 2
-    c1 = np.where(exists, c1, 1)
-    m1 = trimmed_mean((mu * member).sum(axis=1), c1)
+    exists = member.sum(axis=1) >= 2
 
-    kept = member & (mu <= (m1 + trim)[:, None])
+    # pilots and unused tones each trimmed against their own first mean
+    tone = unused[chosen]
+    kinds = (member & tone, member & ~tone) if by_kind else (member,)
+    limit = np.zeros(member.shape, dtype=np.int64)
+    first = []
+    for kind in kinds:
+        count = kind.sum(axis=1)
+        m1 = trimmed_mean((mu * kind).sum(axis=1), np.maximum(count, 1))
+        limit = np.where(kind, (m1 + trim)[:, None], limit)
+        first.append((m1, count))
+
+    # pilots risen above the tones as a whole are a store error, so each index keeps its own kind
+    if by_kind and split:
+        (m1_tone, c_tone), (m1_pilot, c_pilot) = first
+        apart = (c_tone > 0) & (c_pilot >= SPLIT_PILOTS) & (m1_pilot > m1_tone + SPLIT_RISE)
+        own_kind = np.where(unused[:, None], tone, ~tone)
+        member = member & (~apart[:, None] | own_kind)
+
+    # the smallest member of each kind lies at or below its mean, so none is empty
+    kept = member & (mu <= limit)
     c2 = kept.sum(axis=1)
-    m2 = np.where(c2 > 0, trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), m1)
+    assert (c2[exists] > 0).all()
+    m2 = trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1))
     return np.where(exists, m2 << 5, -1)
+
+
+def risen(m, previous_flag, t, tv, rise):
+    """Where the members of the reference measure at least rise above their own tracked
+    power on average, as in a burst or a fast noise rise."""
+    chosen, present = nearest_measured(m >= 0)
+    clear = present & ~previous_flag[chosen]
+    member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
+    mu = m[chosen] >> 5
+    excess = np.where(tv[chosen], mu - (t[chosen] >> 5), 0)
+    return (excess * member).sum(axis=1) >= (rise >> 5) * member.sum(axis=1)
 
 
 def spread_and_track(update, m, r, old_f, old_h, params):
@@ -246,7 +280,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     choice = np.where(measured, np.where(use_int, INTERPOLATED, OWN), -1)
 
     # reference and tracker
-    r = reference(m, old.f, params.trim)
+    r = reference(m, old.f, unused, params.trim, params.trim_by_kind, params.split)
     update = (m >= 0) & (r >= 0)
     t_prior = np.where(old.tv, old.t, r)
     t_slow = np.clip(t_prior + ((m - t_prior + ((1 << params.k_s) >> 1)) >> params.k_s), 0, T_MAX)
@@ -255,7 +289,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     release = old.f & (t_fast < r + params.a_off)
     flag = np.where(update, (old.f & ~release) | onset, old.f)
     release &= update
-    t_new = np.where(release, r, np.where(flag, t_fast, t_slow))
+    t_new = np.where(release, r + params.trim_bias, np.where(flag, t_fast, t_slow))
     state.t = np.where(update, t_new, old.t)
     state.tv = old.tv | update
     state.f = flag
@@ -282,8 +316,10 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.gv = old.gv | load
 
     # equalizer and word
-    # reference floor, taken at zero as in the RTL
-    floor = np.where(r >= 0, np.maximum(r - params.floor, 0), 0)
+    # reference floor, taken at zero as in the RTL, and lifted to the neighbourhood's noise
+    # where the neighbourhood has risen over its own tracked power
+    lifted = risen(m, old.f, old.t, old.tv, params.common_rise)
+    floor = np.where(r >= 0, np.where(lifted, r + params.trim_bias, np.maximum(r - params.floor, 0)), 0)
     noise = np.maximum(np.maximum(state.t, nearby), floor)
     x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params)
     stored = state.gv

@@ -96,19 +96,35 @@ class FloatLane:
         self.f = np.zeros(lane.SIZE, dtype=bool)
         self.h = np.zeros(lane.SIZE, dtype=np.int64)
 
-    def reference(self, m):
+    def reference(self, m, unused):
         params = self.params
         chosen, present = lane.nearest_measured(m >= 0)
         clear = present & ~self.f[chosen]
         member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
         mu = np.where(member, m[chosen] / 32.0, 0.0)
-        count = member.sum(axis=1)
-        exists = count >= 2
-        first = mu.sum(axis=1) / np.maximum(count, 1)
-        kept = member & (mu <= (first + params.trim)[:, None])
-        second = np.where(kept.sum(axis=1) > 0,
-                          np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1), first)
+        exists = member.sum(axis=1) >= 2
+        tone = unused[chosen]
+        kinds = (member & tone, member & ~tone) if params.trim_by_kind else (member,)
+        limit = np.zeros(member.shape)
+        means = []
+        for kind in kinds:
+            first = np.where(kind, mu, 0.0).sum(axis=1) / np.maximum(kind.sum(axis=1), 1)
+            limit = np.where(kind, (first + params.trim)[:, None], limit)
+            means.append((first, kind.sum(axis=1)))
+        if params.trim_by_kind and params.split:
+            (tones, c_tone), (pilots, c_pilot) = means
+            apart = (c_tone > 0) & (c_pilot >= lane.SPLIT_PILOTS) & (pilots > tones + lane.SPLIT_RISE)
+            member = member & (~apart[:, None] | np.where(unused[:, None], tone, ~tone))
+        kept = member & (mu <= limit)
+        second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)
         return np.where(exists, second * 32.0, -1.0)
+
+    def risen(self, m):
+        chosen, present = lane.nearest_measured(m >= 0)
+        clear = present & ~self.f[chosen]
+        member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
+        excess = np.where(self.tv[chosen], m[chosen] - self.t[chosen], 0.0)
+        return (excess * member).sum(axis=1) >= self.params.common_rise * member.sum(axis=1)
 
     def process(self, y, entries, symbol_index):
         params = self.params
@@ -140,7 +156,7 @@ class FloatLane:
         use_int = measured & self.f & (has_left | has_right) & (interpolated < own)
         m[measured] = np.where(use_int, interpolated, own)[measured]
 
-        r = self.reference(m)
+        r = self.reference(m, unused)
         update = (m >= 0) & (r >= 0)
         prior = np.where(self.tv, self.t, r)
         slow = np.clip(prior + (m - prior) / 2 ** params.k_s, 0, lane.T_MAX)
@@ -148,7 +164,8 @@ class FloatLane:
         onset = ~self.f & (fast >= r + params.a_on)
         release = self.f & (fast < r + params.a_off) & update
         flag = np.where(update, (self.f & ~release) | onset, self.f)
-        self.t = np.where(update, np.where(release, r, np.where(flag, fast, slow)), self.t)
+        lifted = self.risen(m)
+        self.t = np.where(update, np.where(release, r + params.trim_bias, np.where(flag, fast, slow)), self.t)
         self.tv = self.tv | update
 
         z = 2 * y * np.conj(s)
@@ -163,7 +180,7 @@ class FloatLane:
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)
-        noise = np.where(r >= 0, np.maximum(noise, r - params.floor), noise)
+        noise = np.where(r >= 0, np.maximum(noise, np.where(lifted, r + params.trim_bias, r - params.floor)), noise)
 
         level = log(np.abs(self.g) ** 2) - lane.STORE_LOG
         q = level - (noise + params.noise_bias)

@@ -94,6 +94,9 @@ def scenario(symbols, seed, reset_symbol=-1, reset_valid=False):
                 y += ingress(1500.2, rms * 4.0) * np.exp(2j * np.pi * rng.random())
             if p == 3 and s == 12:
                 y[1200:1210] *= 400.0
+            if p == 1 and s == 14:
+                # a burst of the whole symbol, 20 dB over the noise
+                y += 10 * noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
             re = np.clip(np.round(y.real), -131072, 131071).astype(np.int64)
             im = np.clip(np.round(y.imag), -131072, 131071).astype(np.int64)
             if p == 0 and s == 15:
@@ -138,7 +141,9 @@ def case_scenario(case):
             kind = entry & 3
             data = (rng.choice([-3, -1, 1, 3], SIZE) + 1j * rng.choice([-3, -1, 1, 3], SIZE)) / np.sqrt(10)
             x = np.where(kind >= 2, np.where(phase == n % 4, pilots, data), 0)
-            y = rms * h[p] * x + noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
+            turn = sum(np.deg2rad(change["deg"]) for change in case.get("turns", [])
+                       if change["port"] == p and change["from"] <= s)
+            y = rms * h[p] * np.exp(1j * turn) * x + noise * (rng.normal(size=SIZE) + 1j * rng.normal(size=SIZE)) / np.sqrt(2)
             for tone in case.get("tones", []):
                 if tone["port"] == p and tone["start"] <= s <= tone["end"]:
                     index = np.arange(tone["first"], tone["last"] + 1)
@@ -188,8 +193,9 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
     return words_total
 
 
-def sequence_reference(m, previous_flag, trim, nearest=(16, 16), reach=(64, 64), lower_ahead=0,
-                       fallback=True, centre_counted=False):
+def sequence_reference(m, previous_flag, unused, trim, by_kind=True, split=True, nearest=(16, 16), reach=(64, 64),
+                       lower_ahead=0, fallback=True, centre_counted=False, split_pilots=lane.SPLIT_PILOTS,
+                       split_rise=lane.SPLIT_RISE):
     position = np.nonzero(m >= 0)[0]
     if not len(position):
         return np.full(SIZE, -1, dtype=np.int64)
@@ -214,13 +220,23 @@ def sequence_reference(m, previous_flag, trim, nearest=(16, 16), reach=(64, 64),
     member = clear
     if fallback:
         member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
-    c1 = member.sum(axis=1)
-    exists = c1 >= 2
-    divisor = np.minimum(c1 + (measured if centre_counted else 0), len(RCP) - 1)
-    m1 = lane.trimmed_mean((mu * member).sum(axis=1), np.where(exists, divisor, 1))
-    kept = member & (mu <= (m1 + trim)[:, None])
+    exists = member.sum(axis=1) >= 2
+    tone = unused[chosen]
+    kinds = ((member & tone, unused), (member & ~tone, ~unused)) if by_kind else ((member, index >= 0),)
+    limit = np.zeros(member.shape, dtype=np.int64)
+    first = []
+    for kind, centre_kind in kinds:
+        divisor = np.minimum(kind.sum(axis=1) + (measured & centre_kind if centre_counted else 0), len(RCP) - 1)
+        m1 = lane.trimmed_mean((mu * kind).sum(axis=1), np.maximum(divisor, 1))
+        limit = np.where(kind, (m1 + trim)[:, None], limit)
+        first.append((m1, kind.sum(axis=1)))
+    if by_kind and split:
+        (m1_tone, c_tone), (m1_pilot, c_pilot) = first
+        apart = (c_tone > 0) & (c_pilot >= split_pilots) & (m1_pilot > m1_tone + split_rise)
+        member = member & (~apart[:, None] | np.where((measured & unused)[:, None], tone, ~tone))
+    kept = member & (mu <= limit)
     c2 = np.minimum(kept.sum(axis=1), len(RCP) - 1)
-    m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), m1)
+    m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), 0)
     return np.where(exists, m2 << 5, -1)
 
 
@@ -236,6 +252,10 @@ VARIANTS = [
     ("17 nearest above", {"nearest": (16, 17)}, True, False),
     ("no fall back to every candidate", {"fallback": False}, True, False),
     ("measured centre in the count", {"centre_counted": True}, True, False),
+    ("one trim for both kinds", {"by_kind": False}, True, False),
+    ("kinds never split", {"split": False}, True, False),
+    ("split from seven pilots", {"split_pilots": 7}, True, False),
+    ("split from nine pilots", {"split_pilots": 9}, True, False),
     ("lower count one ahead after an early start", {"lower_ahead": 1}, True, True),
 ]
 
@@ -263,8 +283,9 @@ def separation(case, params):
     expected = run_case(case, params)
     failed = False
     for name, options, differs, early_only in VARIANTS:
-        def reference(m, previous_flag, trim, options=options):
-            return sequence_reference(m, previous_flag, trim, **options)
+        def reference(m, previous_flag, unused, trim, by_kind=True, split=True, options=options):
+            return sequence_reference(m, previous_flag, unused, trim,
+                                      **dict({"by_kind": by_kind, "split": split}, **options))
         got = run_case(case, params, reference, early_only)
         states = sum(int((a[1] != b[1]).any(axis=0).sum()) for a, b in zip(expected, got))
         words = sum(int((a[0] != b[0]).sum()) for a, b in zip(expected, got))
@@ -285,15 +306,25 @@ def main():
     parser.add_argument("--case", help="directed case file, checked against wrong references first")
     parser.add_argument("--floor", type=int, default=LaneParams().floor,
                         help="FLOOR of the model, moved only to plant a wrong expectation")
+    parser.add_argument("--one-trim", action="store_true",
+                        help="one trim threshold for pilots and unused tones, only to plant a wrong expectation")
+    parser.add_argument("--trim-bias", type=int, default=LaneParams().trim_bias,
+                        help="TRIM_BIAS of the model, moved only to plant a wrong expectation")
+    parser.add_argument("--common-rise", type=int, default=LaneParams().common_rise,
+                        help="COMMON_RISE of the model, moved only to plant a wrong expectation")
+    parser.add_argument("--no-split", action="store_true",
+                        help="reference never split by kind, only to plant a wrong expectation")
     args = parser.parse_args()
-    params = LaneParams(floor=args.floor)
+    planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
+                   common_rise=args.common_rise, split=not args.no_split)
+    params = LaneParams(**planted)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
-                            report_min=2, floor=args.floor)
+                            report_min=2, **planted)
 
     if args.case:
         case = json.loads(Path(args.case).read_text())
-        if not separation(case, params):
+        if not args.no_split and not separation(case, params):
             sys.exit("directed case does not separate every wrong reference")
         total = write(args.out, case["symbols"], case_scenario(case), params=params)
         print(f"{case['symbols']} symbols, {total} words")

@@ -63,6 +63,39 @@ fi
 grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_floor.log"
 grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_floor.log"
 
+# a lane that trims pilots and unused tones against one mean differs in its state
+echo "planted lane with one trim for both kinds"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_one_trim.txt" --one-trim
+if "$sim" "$out/vectors_one_trim.txt" 0 > "$out/one_trim.log"; then
+  echo "FAIL: lane with one trim for both kinds not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/one_trim.log"
+
+# a lane whose floor is never lifted differs in its words only, and one released to R
+# without the trim bias in its state
+echo "planted lane without the lifted floor"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_lift.txt" --common-rise 1048576
+if "$sim" "$out/vectors_no_lift.txt" 0 > "$out/no_lift.log"; then
+  echo "FAIL: lane without the lifted floor not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_lift.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_lift.log"
+
+echo "planted lane released without the trim bias"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_bias.txt" --trim-bias 0 --common-rise 1048576
+if "$sim" "$out/vectors_no_bias.txt" 0 > "$out/no_bias.log"; then
+  echo "FAIL: lane released without the trim bias not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_bias.log"
+
+# a lane whose reference never splits the kinds differs after a channel turn
+echo "planted lane without the split by kind"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_split.txt" --case "$root/tests/cases/lane_reference.json" --no-split
+if "$sim" "$out/vectors_no_split.txt" 0 > "$out/no_split.log"; then
+  echo "FAIL: lane without the split by kind not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_split.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1
