@@ -85,6 +85,12 @@ testbenches are those of `efc1dd1` but for four gate-level probes, unless a row 
 another commit. The commits after `efc1dd1` changed documents and run records only.
 Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
 
+Main after release 1.2 holds a host target that launches read nibbles on the SCK rise
+(`c15987f`, `runs/host-launch-c15987f.md`), the DSP clock selects read from the
+bitstream (`runs/dsp-bits-d2d771b.md`) and new lane rules merged at `7f0aa4c`
+(`runs/lane-rules-7f0aa4c.md`). Release 1.3 has not been run, so no device figure
+below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
+
 | Area | State at `efc1dd1` | Source |
 |---|---|---|
 | Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33, IR-1 to IR-7, LR-1 to LR-12 and LF-1 to LF-7, hand-off documents at the closing runs of `d2d771b` | `doc/` |
@@ -217,3 +223,19 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
     sit in I/O cells, which need pins out of context; `make -C tb/unit/host timing`
     times the unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
+
+13. **Lane rules at `7f0aa4c` not closed.** The reference split by kind after a common
+    rise of the pilots was merged with the lifted floor, which were measured apart
+    (`runs/lane-rules-7f0aa4c.md`). On seeds 1 to 5 the islands maps give 65.1 % and
+    62.4 % false flags (`stats_islands12`, `stats_islands24`), because flagged pilots
+    without an interpolated store stay frozen. After a common channel change the clean
+    words from symbol 96 lie 4.8 steps (10°) and 7.5 steps (45°) below their truth,
+    because the lifted floor of a data word follows the risen pilots. The split asks
+    for only one unused tone, so lone tones among pilots give 1.08 % false flags, and
+    wideband ingress beside the guard tones splits the reference and makes 300 of
+    6,473 onsets late against 86 (seeds 1 to 3, scenarios not yet in `tests/cases/`).
+    Long trains of bursts every four symbols and the words of the other phases after
+    one 20 dB burst were found over- and under-confident in the reading of the lifted
+    floor and have no scenario yet. The lane out of context on speed 7 misses the core
+    bar on seed 2 (114.56 MHz against 136.5 MHz) at an output FIFO read register.
+    Seeds 6 to 10 and `llr_stats` on the burst scenarios were not run on the merged lane.
