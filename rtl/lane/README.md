@@ -255,7 +255,7 @@ The lanes grow by 1,128 flip-flops (3.0 %) and 4,812 LUT positions (12.8 %), wit
 | Seed | Lane at `3fa8d87` | Core at `3fa8d87` | Lane at `17ad195` | Core at `17ad195` | Lane at `2046d0a` | Core at `2046d0a` |
 |---|---|---|---|---|---|---|
 | 1 | 112.73 MHz | **132.89 MHz** | 104.94 MHz | 149.66 MHz | 111.63 MHz | 151.29 MHz |
-| 2 | 112.38 MHz | 159.46 MHz | 114.06 MHz | 155.04 MHz | OOC2LANE | OOC2CORE |
+| 2 | 112.38 MHz | 159.46 MHz | 114.06 MHz | 155.04 MHz | not run | not run |
 | 3 | **99.35 MHz** | 146.13 MHz | **102.38 MHz** | 158.38 MHz | 109.09 MHz | 159.62 MHz |
 
 At `3fa8d87` seed 1's core clock was limited by an output FIFO RAM placed 34 columns from the register of its head word (5.05 ns clock to output and 2.48 ns of routing), and seed 3's lane clock by the list controls (10.06 ns, 7.57 ns of it routing), neither of them logic that the change touched. At `17ad195` seed 3 was limited by the measured flag of stage 24, which also feeds the three sequence RAMs and sat 58 rows from the list queue (3.70 ns of routing before the occupancy comparison). `2046d0a` gives the queue a kept copy of that flag. At `2046d0a` the unit placed 47,003 TRELLIS_COMB and 38,854 TRELLIS_FF.
