@@ -1012,3 +1012,102 @@ store error from ingress.
 
 Not run: seeds beyond 10, the islands maps with a 45° turn, and any map whose islands
 hold eight or more pilots within reach of each other.
+
+## Open weaknesses of the lifted floor at 7f0aa4c
+
+The floor is lifted to *R* + TRIM_BIAS where the members of the reference measure on
+average COMMON_RISE above their own *T*. Two cases in which that rule sets the scale
+wrongly are listed here with their figures and are not fixed in this release (design
+review, LF-8 and LF-9). The lane is that of `7f0aa4c`, and the runs were made at
+`dbee55e`, which adds only the scenario `stats_burst_train`: the bursts of
+`stats_burst_every4` (10 dB on ports 0 and 1, 20 dB on ports 2 and 3) continued every
+four symbols from symbol 30 to 318, in a run of 340 symbols.
+
+```
+cd model
+python3 -m kinvara.llr_stats --cases stats_burst_train.json --seeds 1 2 3 4 5 --jobs 6
+python3 -m kinvara.llr_stats --cases stats_burst_every4.json --seeds 1 2 3 4 5 --jobs 6
+python3 -m kinvara.llr_stats --cases stats_burst20.json --seeds 1 2 3 4 5 --jobs 6 [--common-rise 1048576]
+python3 -m kinvara.stats --cases stats_burst_train.json --seeds 1 2 3 4 5 --jobs 6
+python3 -m kinvara.report_stats --cases stats_burst_train.json --seeds 1 2 3 4 5 --jobs 6
+```
+
+The split of a class by symbol or by offset from the burst, and the share of indices
+whose floor is lifted, were taken with a short script that is not kept in the
+repository. It calls `lane_run`, `true_scale` and `word_classes` of `llr_stats` on the
+same seeds and ports, sums the class's errors per symbol, and records the result of
+`lane.risen` per symbol.
+
+### Long burst trains
+
+In a long train the members' *T* rises with the bursts, so their excess over their
+own *T* no longer reaches COMMON_RISE, the floor stays at *R* − FLOOR and the
+burst-symbol words become about as over-confident as they were before the lift. The
+LLR statistics fail on the scenario:
+
+```
+stats_burst_train
+  words                          count    mean    rms   over  under  >1 high   >1 low
+  burst symbol                 2062984  +2.783   4.50  +3.36  -0.57   69.31%   16.36%
+  after burst, own phase       2148163 -10.292  11.93  +0.15 -10.44    2.79%   93.79%
+  after burst, other phases    4410367  -0.465   2.38  +0.65  -1.11   18.37%   30.82%
+FAULT burst symbol words +2.783 steps on stats_burst_train (2062984 words)
+```
+
+| Burst-symbol words, seeds 1 to 5 | Before symbol 138 | From symbol 138 |
+|---|---|---|
+| all ports | +1.00 (753,094 words) | +3.81 (1,309,890 words) |
+| ports 0 and 1, 10 dB | +1.46 | +3.91 |
+| ports 2 and 3, 20 dB | +0.55 | +3.70 |
+
+Over windows of 16 symbols the class lies between −0.8 and +0.6 step up to symbol 79,
+rises through symbols 80 to 143 and stays at +3.5 to +4.0 from symbol 144 to the end of
+the train. On seed 1 the floor is lifted for every active index in the burst symbols of
+symbols 30 to 47, for 39 % (port 0) and 74 % (port 2) in symbols 80 to 111, and for 9 to
+19 % from symbol 144 on. The same seeds give +0.865 on `stats_burst_every4`, whose
+bursts stop at symbol 126, so its figure does not show the drift. The ingress
+statistics of the scenario miss only the flag latency target (known issue 1): 2 of
+1,649 onsets late, 0 of 361 ends late, 0.412 % false flags, a MER loss of −0.001 dB, and 0.090 false report
+ranges per port and report at REPORT_MIN 6.
+
+### Other phases after a single burst
+
+Four symbols after a burst the pilots of its phase carry the burst in their stores, so
+their residuals stand above their own *T* and the floor of the whole neighbourhood is
+lifted to *R* + TRIM_BIAS, where *R* itself is raised by those residuals. The words of
+the other three phases then take a floor 1,312 (Q6.10, about 3.9 dB) above *R* − FLOOR. On seed 1,
+port 0 of `stats_burst20` the floor is lifted for 93 %, 26 % and 13 % of the active
+indices four symbols after the bursts of symbols 50, 70 and 90.
+
+| `stats_burst20`, seeds 1 to 5, other-phase words | Lifted floor (COMMON_RISE 512) | No lift (COMMON_RISE 1,048,576) |
+|---|---|---|
+| +1 to +16 symbols after a burst, 2,124,171 words | −1.592 | −1.325 |
+| +4 | −7.41 | −5.87 |
+| +8 | −3.88 | −3.36 |
+| +12 | −1.77 | −1.70 |
+| +16 | −0.87 | −0.87 |
+| offsets between visits of the burst's phase (+1 to +3, +5 to +7, ...) | −0.53 to −0.62 | −0.42 to −0.52 |
+| burst symbols (the lift's purpose) | −0.005 | +5.100, fails the bar |
+
+On seed 1, ports 0 and 1 of `stats_burst20_quiet`, where design review LF-1 gave −5.2
+at four symbols, the figures are −7.48 with the lift and −5.86 without it. The lift
+thus adds about 1.5 steps of under-confidence four symbols after a burst and 0.27 step
+over the 16 symbols, while without it the burst symbols are 5.1 steps over-confident.
+
+### No fix in this release
+
+Both cases come from judging the rise against *T*, which follows every measurement.
+A rule that does not fail in either needs to know, per index, the previous symbol's
+reference or whether the neighbourhood had already risen there, so that a rise is
+judged against the last symbol rather than against *T*. The state word has one spare
+bit, which cannot hold a reference, and a one-bit record of the risen state would take
+the last bit of the state RAMs and change the specification, model, lane RTL and lane
+testbench together. No fix was attempted, and the lane rules, model and RTL are those of
+`7f0aa4c`.
+
+### Not run
+
+Seeds 6 to 10, the other truths (`--truth settled` and `thermal`), the full statistics
+over every scenario with the new one, and burst trains of other periods or levels were
+not run. The model tests (`make model-tests`, 142 passed, one expected failure) pass
+with the scenario added.
