@@ -20,7 +20,8 @@ statistics (specification at ``7a181b5``), made with the requirements, the Lane
 section and the statistics. That change was withdrawn and replaced by the noise floor
 below the reference (``422e201``), and the rows say what became of each finding. Rows
 LF-1 to LF-7 come from a review of that floor, made with the requirements, the Lane
-section, the model and the statistics. A row whose test is not yet built says so, and
+section, the model and the statistics. Rows LF-8 and LF-9 come from a later reading of
+the lifted floor at ``7f0aa4c``. A row whose test is not yet built says so, and
 the README's known issues list it.
 
 .. list-table::
@@ -649,3 +650,32 @@ the README's known issues list it.
        average and 21 % of them more than one step high; the percentiles were not taken
        again. The scenario also misses flag latency (2,596 of 20,986 onsets late, nearly
        all on the 128-wide plateau) and release (32 of 1,455), as before.
+   * - LF-8
+     - serious
+     - In a long train of bursts every four symbols the members' *T* rises with the
+       bursts, so their mean excess over their own *T* no longer reaches COMMON_RISE
+       and the floor is no longer lifted in the burst symbols. From symbol 138 the
+       burst-symbol words are 3.81 steps over-confident (+1.00 before). On seed 1 the
+       floor is lifted for 9 to 19 % of the indices in those symbols, against 100 % in
+       the first bursts.
+     - Not fixed in this release. A rise judged against the previous symbol needs a
+       per-index record of that symbol's reference or risen state, and the state word
+       has one spare bit. Listed in the README.
+     - ``stats_burst_train``: 10 and 20 dB bursts every four symbols from symbol 30 to
+       318 in 340 symbols. LLR class burst symbol +2.78 steps over the run at
+       ``dbee55e`` (seeds 1 to 5), so ``llr_stats`` fails on it
+       (``runs/model-statistics.md``). Not fixed.
+   * - LF-9
+     - serious
+     - Four symbols after a burst the pilots of its phase carry it in their stores,
+       their residuals stand above their own *T*, and the floor of the other three
+       phases' words is lifted to *R* + TRIM_BIAS, with *R* raised by the same
+       residuals. Those words lie 7.41 steps below their truth at four symbols after
+       a 20 dB burst, against 5.87 with the lift disabled (LF-1).
+     - Not fixed in this release, for the reason of LF-8. Without the lift the
+       burst-symbol words of the same scenario are 5.10 steps over-confident. Listed in
+       the README.
+     - ``stats_burst20``, LLR class after burst, other phases (1 to 16 symbols after a
+       burst): −1.59 steps with the lift and −1.33 with ``--common-rise 1048576`` at
+       ``dbee55e`` (seeds 1 to 5, ``runs/model-statistics.md``). No bar fails on it, so
+       no test catches it. Not fixed.

@@ -217,3 +217,19 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
     sit in I/O cells, which need pins out of context; `make -C tb/unit/host timing`
     times the unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
+13. **The lifted floor fails on long burst trains.** The floor is lifted where the
+    members of the reference measure COMMON_RISE above their own *T*, but in a long
+    train of bursts every four symbols their *T* rises with the bursts and the lift
+    stops. From symbol 138 of `stats_burst_train` the burst-symbol words are 3.81 steps
+    over-confident (+1.00 before), +2.78 over the run, so the LLR statistics fail on it
+    (seeds 1 to 5, `dbee55e`, design review LF-8). Not fixed in this release, because
+    a rise judged against the previous symbol needs a per-index record of that symbol's
+    reference or risen state, and the state word has one spare bit.
+14. **The lifted floor lowers the other phases after a burst.** Four symbols after a
+    burst the pilots of its phase carry it in their stores and lift the floor of the
+    other three phases' words. On `stats_burst20` those words are 7.41 steps below
+    their truth at four symbols after the burst, against 5.87 without the lift, and
+    1.59 against 1.33 steps over the 16 symbols after it (LLR class after burst, other
+    phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
+    fixed for the reason of item 13, and without the lift the burst-symbol words are
+    5.10 steps over-confident.
