@@ -234,8 +234,23 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     for only one unused tone, so lone tones among pilots give 1.08 % false flags, and
     wideband ingress beside the guard tones splits the reference and makes 300 of
     6,473 onsets late against 86 (seeds 1 to 3, scenarios not yet in `tests/cases/`).
-    Long trains of bursts every four symbols and the words of the other phases after
-    one 20 dB burst were found over- and under-confident in the reading of the lifted
-    floor and have no scenario yet. The lane out of context on speed 7 misses the core
+    The lifted floor's faults on long burst trains and after a burst are items 14
+    and 15. The lane out of context on speed 7 misses the core
     bar on seed 2 (114.56 MHz against 136.5 MHz) at an output FIFO read register.
     Seeds 6 to 10 and `llr_stats` on the burst scenarios were not run on the merged lane.
+14. **The lifted floor fails on long burst trains.** The floor is lifted where the
+    members of the reference measure COMMON_RISE above their own *T*, but in a long
+    train of bursts every four symbols their *T* rises with the bursts and the lift
+    stops. From symbol 138 of `stats_burst_train` the burst-symbol words are 3.81 steps
+    over-confident (+1.00 before), +2.78 over the run, so the LLR statistics fail on it
+    (seeds 1 to 5, `dbee55e`, design review LF-8). Not fixed in this release, because
+    a rise judged against the previous symbol needs a per-index record of that symbol's
+    reference or risen state, and the state word has one spare bit.
+15. **The lifted floor lowers the other phases after a burst.** Four symbols after a
+    burst the pilots of its phase carry it in their stores and lift the floor of the
+    other three phases' words. On `stats_burst20` those words are 7.41 steps below
+    their truth at four symbols after the burst, against 5.87 without the lift, and
+    1.59 against 1.33 steps over the 16 symbols after it (LLR class after burst, other
+    phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
+    fixed for the reason of item 14, and without the lift the burst-symbol words are
+    5.10 steps over-confident.
