@@ -148,7 +148,7 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
    (`runs/model-statistics.md`). At `17ad195` the equalizer's floor is lifted to
    *R* + TRIM_BIAS where the neighbourhood has risen over its own *T*, and a release
    sets *T* to *R* + TRIM_BIAS, so burst-symbol words are within 0.9 step (+4.5 to
-   +5.2 before), the slow noise rise 0.00 (+2.0) and releases on `stats_weak` +0.18
+   +5.2 before) where the bursts stop by symbol 130, but not on longer trains (item 14), the slow noise rise 0.00 (+2.0) and releases on `stats_weak` +0.18
    (+1.2). The settled clean words of the plain scenarios lie 0.35 to 0.42 step low
    (bar half a step, 0.17 to 0.27 before), the words after a burst 1.1 and 3.5 steps
    low (other and own phase), after a noise step 1.7, after a release 2.0, and the
