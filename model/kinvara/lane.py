@@ -40,6 +40,7 @@ class LaneParams:
     trim_by_kind: bool = True
     trim_bias: int = 288
     common_rise: int = 512
+    common_fall: int = 1024
     split: bool = True
 
 
@@ -171,15 +172,29 @@ def reference(m, previous_flag, unused, trim, by_kind=True, split=True):
     return np.where(exists, m2 << 5, -1)
 
 
-def risen(m, previous_flag, t, tv, rise):
-    """Where the members of the reference measure at least rise above their own tracked
-    power on average, as in a burst or a fast noise rise."""
+def excess_over_t(m, previous_flag, t, tv):
+    """Sum of the members' measurements over their own tracked power (Q6.5), and the
+    member count, for the members of step 1 of the reference."""
     chosen, present = nearest_measured(m >= 0)
     clear = present & ~previous_flag[chosen]
     member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
     mu = m[chosen] >> 5
     excess = np.where(tv[chosen], mu - (t[chosen] >> 5), 0)
-    return (excess * member).sum(axis=1) >= (rise >> 5) * member.sum(axis=1)
+    return (excess * member).sum(axis=1), member.sum(axis=1)
+
+
+def risen(m, previous_flag, t, tv, rise):
+    """Where the members of the reference measure at least rise above their own tracked
+    power on average, as in a burst or a fast noise rise."""
+    total, count = excess_over_t(m, previous_flag, t, tv)
+    return total >= (rise >> 5) * count
+
+
+def fallen(m, previous_flag, t, tv, fall):
+    """Where the members of the reference measure at least fall below their own tracked
+    power on average, as when the stores have caught up with a channel change."""
+    total, count = excess_over_t(m, previous_flag, t, tv)
+    return total <= -(fall >> 5) * count
 
 
 def spread_and_track(update, m, r, old_f, old_h, params):
@@ -320,7 +335,10 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     # where the neighbourhood has risen over its own tracked power
     lifted = risen(m, old.f, old.t, old.tv, params.common_rise)
     floor = np.where(r >= 0, np.where(lifted, r + params.trim_bias, np.maximum(r - params.floor, 0)), 0)
-    noise = np.maximum(np.maximum(state.t, nearby), floor)
+    # T capped at the neighbourhood's noise where the neighbourhood has fallen below its own T
+    dropped = (r >= 0) & ~state.f & fallen(m, old.f, old.t, old.tv, params.common_fall)
+    tracked = np.where(dropped, np.minimum(state.t, r + params.trim_bias), state.t)
+    noise = np.maximum(np.maximum(tracked, nearby), floor)
     x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params)
     stored = state.gv
     x_re = np.where(stored, x_re, 0)

@@ -119,12 +119,12 @@ class FloatLane:
         second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)
         return np.where(exists, second * 32.0, -1.0)
 
-    def risen(self, m):
+    def excess(self, m):
         chosen, present = lane.nearest_measured(m >= 0)
         clear = present & ~self.f[chosen]
         member = np.where((clear.sum(axis=1) >= 2)[:, None], clear, present)
         excess = np.where(self.tv[chosen], m[chosen] - self.t[chosen], 0.0)
-        return (excess * member).sum(axis=1) >= self.params.common_rise * member.sum(axis=1)
+        return (excess * member).sum(axis=1), member.sum(axis=1)
 
     def process(self, y, entries, symbol_index):
         params = self.params
@@ -164,7 +164,9 @@ class FloatLane:
         onset = ~self.f & (fast >= r + params.a_on)
         release = self.f & (fast < r + params.a_off) & update
         flag = np.where(update, (self.f & ~release) | onset, self.f)
-        lifted = self.risen(m)
+        total, count = self.excess(m)
+        lifted = total >= self.params.common_rise * count
+        dropped = total <= -self.params.common_fall * count
         self.t = np.where(update, np.where(release, r + params.trim_bias, np.where(flag, fast, slow)), self.t)
         self.tv = self.tv | update
 
@@ -179,7 +181,8 @@ class FloatLane:
         nearby, self.h = lane.spread_and_track(update, m, r, self.f, self.h, params)
         self.f = flag
         shown = flag | (nearby >= 0)
-        noise = np.maximum(self.t, nearby)
+        capped = np.where((r >= 0) & dropped & ~flag, np.minimum(self.t, r + params.trim_bias), self.t)
+        noise = np.maximum(capped, nearby)
         noise = np.where(r >= 0, np.maximum(noise, np.where(lifted, r + params.trim_bias, r - params.floor)), noise)
 
         level = log(np.abs(self.g) ** 2) - lane.STORE_LOG

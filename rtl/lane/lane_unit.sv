@@ -929,14 +929,19 @@ module lane_unit
     c2_p12 <= 6'(count12[0]) + 6'(count12[1]) + 6'(count12[2]);
   end
 
-  logic        exists_p14, risen_p5, risen_p14;
+  logic        exists_p14, risen_p5, risen_p14, fallen_p5, fallen_p14;
 
-  // the members measure 16 (Q6.5, 512 in Q6.10) above their own T on average
-  always_ff @(posedge clk)
-    risen_p5 <= excess_p4 >= signed'({8'd0, members_p4, 4'd0});
+  // the members measure 16 (Q6.5, 512 in Q6.10) above their own T on average, or 32
+  // (1,024) below it
+  always_ff @(posedge clk) begin
+    risen_p5  <= excess_p4 >= signed'({8'd0, members_p4, 4'd0});
+    fallen_p5 <= excess_p4 <= -signed'({7'd0, members_p4, 5'd0});
+  end
 
   lane_delay #(.WIDTH(1), .DEPTH(14 - 4)) u_exists (.clk(clk), .d(exists_p4), .q(exists_p14));
-  lane_delay #(.WIDTH(1), .DEPTH(14 - 5)) u_risen (.clk(clk), .d(risen_p5), .q(risen_p14));
+  lane_delay #(.WIDTH(2), .DEPTH(14 - 5)) u_risen (
+    .clk(clk), .d({risen_p5, fallen_p5}), .q({risen_p14, fallen_p14})
+  );
 
   logic [16:0] s2_p13;
   logic [15:0] rcp2_p13;
@@ -946,7 +951,7 @@ module lane_unit
   logic signed [35:0] mean2_product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] r_t0;
-  logic        has_r_t0, risen_t0;
+  logic        has_r_t0, risen_t0, fallen_t0;
 
   dsp_product u_mean2 (.clk(clk), .a({1'b0, s2_p13}), .b({2'b0, rcp2_p13}), .product(mean2_product));
   assign product2_p14 = 33'(mean2_product);
@@ -957,6 +962,7 @@ module lane_unit
     r_t0         <= {11'((product2_p14 + 33'd16384) >> 15), 5'd0};
     has_r_t0     <= exists_p14;
     risen_t0     <= risen_p14;
+    fallen_t0    <= fallen_p14;
   end
 
   // tracker
@@ -1065,6 +1071,19 @@ module lane_unit
 
   lane_delay #(.WIDTH(11), .DEPTH(STORE + 3 - (TRACK + 1))) u_r_floor_e3 (
     .clk(clk), .d(r_floor_t1), .q(r_floor_e3)
+  );
+
+  // ceiling on T where the neighbourhood has fallen below its own T
+  logic [10:0] r_ceiling_t1, r_ceiling_e2;
+  logic        capped_t1, capped_e2;
+
+  always_ff @(posedge clk) begin
+    r_ceiling_t1 <= 11'((r_t0 + TRIM_BIAS) >> 5);
+    capped_t1    <= has_r_t0 && fallen_t0;
+  end
+
+  lane_delay #(.WIDTH(12), .DEPTH(STORE + 2 - (TRACK + 1))) u_r_ceiling_e2 (
+    .clk(clk), .d({capped_t1, r_ceiling_t1}), .q({capped_e2, r_ceiling_e2})
   );
 
   logic [15:0] t_new_e0;
@@ -1213,6 +1232,7 @@ module lane_unit
 
   // noise, with the store's quarter-LSB offset of 4,096 folded in
   logic [15:0] t_e2, t_e3, quiet_e4, floor_e5;
+  logic        f_e2;
   logic [16:0] bias;
   logic [17:0] noise_e6, noise_e7;
   logic        tv_e8, tv_e11;
@@ -1222,7 +1242,7 @@ module lane_unit
     r_floor = {r_floor_e3, 5'd0};
     bias     <= 17'(params.noise_bias) + 17'd4096;
     t_e2     <= t_e1;
-    t_e3     <= t_e2;
+    t_e3     <= capped_e2 && !f_e2 && t_e2 > {r_ceiling_e2, 5'd0} ? {r_ceiling_e2, 5'd0} : t_e2;
     quiet_e4 <= r_floor > t_e3 ? r_floor : t_e3;
     floor_e5 <= nearby_e4[16] && nearby_e4[15:0] > quiet_e4 ? nearby_e4[15:0] : quiet_e4;
     noise_e6 <= 18'(floor_e5) + 18'(bias);
@@ -1422,7 +1442,7 @@ module lane_unit
     x_im_e19 <= wide_im_e18 ? {negative_im_e18, {11{!negative_im_e18}}} : sat12(x_im_e18);
   end
 
-  logic gv_e2, gv_e3, gv_e4, gv_e5, f_e2, f_e3, f_e4, shown_e5, gv_e19, f_e19;
+  logic gv_e2, gv_e3, gv_e4, gv_e5, f_e3, f_e4, shown_e5, gv_e19, f_e19;
 
   always_ff @(posedge clk) begin
     {gv_e2, gv_e3, gv_e4, gv_e5} <= {gv_e1, gv_e2, gv_e3, gv_e4};

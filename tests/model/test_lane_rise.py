@@ -24,7 +24,7 @@ def scale_of(noise):
     return max(0, min(63, (level - noise - NOISE_BIAS + LLR_OFFSET) >> 8))
 
 
-def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 3072):
+def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 3072, flagged=False):
     """A data index among 32 unused tones at QUIET_LOG whose tracked power lies excess below it."""
     state = lane.LaneState()
     entries = np.zeros(SIZE, dtype=np.int64)
@@ -41,6 +41,7 @@ def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 3072):
     state.gv[INDEX] = True
     state.t[INDEX] = t
     state.tv[INDEX] = True
+    state.f[INDEX] = flagged
     words, trace = lane.process_symbol(state, y_re, y_im, entries, SYMBOL, True, params)
     assert trace["r"][INDEX] == QUIET_LOG
     return (int(words[0]) >> 2) & 63
@@ -72,3 +73,34 @@ def test_lane_without_the_lift_keeps_the_burst_scale():
     planted = run(6803, lane.LaneParams(common_rise=1 << 20, trim_bias=0))
     assert planted == scale_of(QUIET_LOG - FLOOR)
     assert planted - burst == 5
+
+
+# ceiling on T where the neighbourhood has fallen below its own T
+
+HIGH = QUIET_LOG + 2000
+
+
+@pytest.mark.parametrize("excess", [-1024, -1025, -2048, -6803])
+def test_fallen_neighbourhood_caps_t(excess):
+    assert run(excess, t=HIGH) == scale_of(QUIET_LOG + TRIM_BIAS)
+
+
+@pytest.mark.parametrize("excess", [-1023, -993, -512, 0, 2048])
+def test_steady_neighbourhood_keeps_t(excess):
+    # T is cut to Q6.5, so 1,023 and 993 above the measurement count as 31
+    assert run(excess, t=HIGH) == scale_of(max(HIGH, QUIET_LOG + TRIM_BIAS))
+
+
+def test_t_below_the_ceiling_is_kept():
+    assert run(-2048, t=QUIET_LOG + 100) == scale_of(QUIET_LOG + 100)
+
+
+def test_flagged_index_keeps_t():
+    assert run(-2048, t=HIGH, flagged=True) == scale_of(HIGH)
+
+
+def test_lane_without_the_ceiling_keeps_t():
+    capped = run(-2048, t=HIGH)
+    planted = run(-2048, lane.LaneParams(common_fall=1 << 20), t=HIGH)
+    assert planted == scale_of(HIGH)
+    assert capped - planted == 6

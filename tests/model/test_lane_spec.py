@@ -14,6 +14,7 @@ SIZE = 2048
 FLOOR = 1024
 TRIM_BIAS = 288
 COMMON_RISE = 512
+COMMON_FALL = 1024
 
 
 def power(re, im):
@@ -79,10 +80,19 @@ def reference(m, old, i, trim, unused):
     return mean(kept) << 5
 
 
-def risen(m, old, i):
+def excess(m, old, i):
     chosen = members(m, old, i)
-    excess = sum((m[j] >> 5) - (old.t[j] >> 5) for j in chosen if old.tv[j])
-    return excess >= (COMMON_RISE >> 5) * len(chosen)
+    return sum((m[j] >> 5) - (old.t[j] >> 5) for j in chosen if old.tv[j]), len(chosen)
+
+
+def risen(m, old, i):
+    total, count = excess(m, old, i)
+    return total >= (COMMON_RISE >> 5) * count
+
+
+def fallen(m, old, i):
+    total, count = excess(m, old, i)
+    return total <= -(COMMON_FALL >> 5) * count
 
 
 def spec_symbol(state, y_re, y_im, entries, n, valid, params):
@@ -179,9 +189,12 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         level = lg(power(*g)) - 4096
         if state.tv[i]:
             below = 0
+            tracked = state.t[i]
             if r[i] is not None:
                 below = r[i] + TRIM_BIAS if risen(m, old, i) else r[i] - FLOOR
-            noise = max(state.t[i], floor[i] if floor[i] is not None else 0, below) + params.noise_bias
+                if not state.f[i] and fallen(m, old, i):
+                    tracked = min(tracked, r[i] + TRIM_BIAS)
+            noise = max(tracked, floor[i] if floor[i] is not None else 0, below) + params.noise_bias
             q = level - noise
             weight = int(WLOG[max(0, min(511, (q + 8192) >> 6))])
             scale = max(0, min(63, (q + params.llr_offset) >> 8))
@@ -250,6 +263,12 @@ def test_lane_without_the_lifted_floor_differs():
     re, im, maps = lane_inputs("lane_carrier_off", 40)
     with pytest.raises(AssertionError, match="words of symbol"):
         compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(common_rise=1 << 20))
+
+
+def test_lane_without_the_ceiling_differs():
+    re, im, maps = lane_inputs("lane_phase_change", 52)
+    with pytest.raises(AssertionError, match="words of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(common_fall=1 << 20))
 
 
 def test_lane_follows_specification_at_full_scale():

@@ -312,11 +312,13 @@ def main():
                         help="TRIM_BIAS of the model, moved only to plant a wrong expectation")
     parser.add_argument("--common-rise", type=int, default=LaneParams().common_rise,
                         help="COMMON_RISE of the model, moved only to plant a wrong expectation")
+    parser.add_argument("--common-fall", type=int, default=LaneParams().common_fall,
+                        help="COMMON_FALL of the model, moved only to plant a wrong expectation")
     parser.add_argument("--no-split", action="store_true",
                         help="reference never split by kind, only to plant a wrong expectation")
     args = parser.parse_args()
     planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
-                   common_rise=args.common_rise, split=not args.no_split)
+                   common_rise=args.common_rise, common_fall=args.common_fall, split=not args.no_split)
     params = LaneParams(**planted)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,

@@ -81,6 +81,15 @@ fi
 grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_lift.log"
 grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_lift.log"
 
+# a lane without the ceiling on T keeps the high T of the first symbols in its words
+echo "planted lane without the ceiling on T"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_ceiling.txt" --common-fall 1048576
+if "$sim" "$out/vectors_no_ceiling.txt" 0 > "$out/no_ceiling.log"; then
+  echo "FAIL: lane without the ceiling on T not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_ceiling.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_ceiling.log"
+
 echo "planted lane released without the trim bias"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_bias.txt" --trim-bias 0 --common-rise 1048576
 if "$sim" "$out/vectors_no_bias.txt" 0 > "$out/no_bias.log"; then
