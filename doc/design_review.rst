@@ -21,7 +21,8 @@ section and the statistics. That change was withdrawn and replaced by the noise 
 below the reference (``422e201``), and the rows say what became of each finding. Rows
 LF-1 to LF-7 come from a review of that floor, made with the requirements, the Lane
 section, the model and the statistics. Rows LF-8 and LF-9 come from a later reading of
-the lifted floor at ``7f0aa4c``. A row whose test is not yet built says so, and
+the lifted floor at ``7f0aa4c``, and rows LF-10 and LF-11 from the statistics of the
+channel change after the merge of the lane rules. A row whose test is not yet built says so, and
 the README's known issues list it.
 
 .. list-table::
@@ -679,3 +680,36 @@ the README's known issues list it.
        burst): −1.59 steps with the lift and −1.33 with ``--common-rise 1048576`` at
        ``dbee55e`` (seeds 1 to 5, ``runs/model-statistics.md``). No bar fails on it, so
        no test catches it. Not fixed.
+   * - LF-10
+     - serious
+     - After a change of the whole channel the clean words from symbol 96 lay 4.77
+       steps (10° turns, ``stats_channel_step``) and 7.50 steps (45° turn,
+       ``stats_channel_step45``) below their truth at ``7f0aa4c``. The run record of
+       the merge laid this to the lifted floor following the split pilots, but after
+       symbol 96 the floor was lifted for none of those words and *T* set the noise of
+       99.8 % of them (seed 1, port 0). *T* rises with the stores' error and comes
+       down by an eighth of the log difference per visit, four times slower than the
+       stores, and it lay 4.9 steps above the words' noise. The lane of release 1.2
+       left the same class of ``stats_channel_step`` 3.8 steps low (``c7342dd``).
+     - Where the members of the reference measure on average COMMON_FALL (1,024) below
+       their own *T*, an unflagged index takes min(*T*, *R* + TRIM_BIAS) in place of
+       *T* (``856830d``). The lifted floor still lowers the words in the 20 symbols
+       after a change, where the pilots' residuals hold the stores' error before
+       their update.
+     - LLR statistics, class clean from 96 of both scenarios
+       (``runs/model-statistics.md``); model tests of the ceiling
+       (``tests/model/test_lane_rise.py``, ``tests/model/test_lane_spec.py``) and
+       the planted lane without it in the lane testbench.
+   * - LF-11
+     - minor
+     - The ceiling comes from the pilots measured in this symbol, which are of another
+       phase than the word. After a burst the words of its phase hold the burst in
+       their stores while the members do not, so a fall of the members caps those
+       words below their noise. With COMMON_FALL at 512 the own-phase words after a
+       burst on ``stats_burst_pilot`` were 1.37 steps over-confident (+0.23 before).
+     - COMMON_FALL is 1,024, above the 850 that one 20 dB burst adds to the *T* of the
+       pilots it hits, so the *T* left by an earlier burst in another phase is
+       seldom a fall by itself. The class is then +0.50. The words capped in the
+       remaining symbols stay over-confident, which the README lists.
+     - LLR statistics, class after burst, own phase, of ``stats_burst_pilot``
+       (``runs/model-statistics.md``). No bar fails on it at 1,024.

@@ -229,8 +229,10 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     (`runs/lane-rules-7f0aa4c.md`). On seeds 1 to 5 the islands maps give 65.1 % and
     62.4 % false flags (`stats_islands12`, `stats_islands24`), because flagged pilots
     without an interpolated store stay frozen. After a common channel change the clean
-    words from symbol 96 lie 4.8 steps (10°) and 7.5 steps (45°) below their truth,
-    because the lifted floor of a data word follows the risen pilots. The split asks
+    words from symbol 96 lay 4.8 steps (10°) and 7.5 steps (45°) below their truth,
+    because *T* comes down four times slower than the stores catch up, a lag older than
+    the lane rules. A ceiling on *T* where the neighbourhood has fallen (`856830d`)
+    brings them to 2.2 and 1.3 steps below, and item 16 lists what it leaves. The split asks
     for only one unused tone, so lone tones among pilots give 1.08 % false flags, and
     wideband ingress beside the guard tones splits the reference and makes 300 of
     6,473 onsets late against 86 (seeds 1 to 3, scenarios not yet in `tests/cases/`).
@@ -254,3 +256,17 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
     fixed for the reason of item 14, and without the lift the burst-symbol words are
     5.10 steps over-confident.
+16. **The ceiling on *T* leaves the channel change low and can raise a burst's phase.**
+    Where the members of the reference measure on average COMMON_FALL (1,024) below
+    their own *T*, an unflagged index takes min(*T*, *R* + TRIM_BIAS) (`856830d`,
+    design review LF-10 and LF-11). The clean words from symbol 96 stay 2.24 steps
+    (`stats_channel_step`) and 1.25 steps (`stats_channel_step45`) below their truth
+    (seeds 1 to 5), because in the 20 symbols after a change the floor is lifted to
+    *R* + TRIM_BIAS while the pilots' residuals hold their stores' error before the
+    update, and the lift cannot tell that from a burst in the interior of the band. No
+    bar applies to these scenarios. The ceiling comes from the pilots of another phase
+    than the word, so after a burst it can cap words whose own store still holds the
+    burst: the own-phase words after a burst on `stats_burst_pilot` are 0.50 step
+    over-confident against 0.23 before, and 1.37 with COMMON_FALL 512, which was not
+    taken for that reason. A ceiling per phase would need the reference of each phase,
+    which the lane does not keep.

@@ -1111,3 +1111,208 @@ Seeds 6 to 10, the other truths (`--truth settled` and `thermal`), the full stat
 over every scenario with the new one, and burst trains of other periods or levels were
 not run. The model tests (`make model-tests`, 142 passed, one expected failure) pass
 with the scenario added.
+
+## Clean words after a channel change, ceiling on T at 856830d
+
+At `7f0aa4c` the clean words from symbol 96 lay 4.77 steps below their truth on
+`stats_channel_step` and 7.50 on `stats_channel_step45`, and the run record of the
+merge laid it to the lifted floor following the pilots under the split. The lane was
+traced per symbol on seed 1, port 0, for the noise that set each clean word (*T*, *m*h
+or the floor), the share of lifted floors, and *T*, *R* + TRIM_BIAS and *R* − FLOOR
+against the word's true noise. The short script that did it calls `lane_run`-like
+code with `lane.risen` and `lane.spread_and_track` wrapped and is not kept in the
+repository.
+
+### Cause
+
+The floor was lifted for none of the clean words after symbol 96, and *T* set the noise
+of 99.8 % of them. *T* of every index rises with the stores' error that the pilots'
+residuals carry after the change and then comes down by an eighth of the log difference
+per visit, while each store loses a quarter of its error per visit. In steps against
+the thermal noise, on `stats_channel_step45` (seed 1, port 0, clean words of four
+symbols from the one given):
+
+```
+ 84 err  -5.69 T-therm +18.37 truthN-therm +16.87 store-therm  +16.50 lifted  98%
+ 96 err  -9.36 T-therm +17.67 truthN-therm  +8.30 store-therm   +6.49 lifted   0%
+108 err -11.20 T-therm +14.21 truthN-therm  +3.01 store-therm   -3.38 lifted   0%
+132 err  -6.40 T-therm  +7.24 truthN-therm  +0.84 store-therm  -13.62 lifted   0%
+156 err  -2.94 T-therm  +3.63 truthN-therm  +0.72 store-therm  -14.50 lifted   0%
+```
+
+The same words of symbols 96 to 109 on `stats_channel_step` lie −4.94 steps from their
+truth with the lift and the split, −4.94 without the lift, −4.94 without the split and
+−4.93 with the lane of release 1.2 (`--trim-by-kind 0 --common-rise 1048576
+--trim-bias 0`), whose whole class was −3.8 at `c7342dd`. The lag is therefore older
+than the lane rules. The lift only acts in the 20 symbols after each change, where
+*R* + TRIM_BIAS lies about 5 steps above the words' noise because the residuals hold
+the stores' error before their update and NOISE_BIAS is added to an error that is not
+exponential: symbols 110 to 129 of `stats_channel_step` are −4.13 with the lift and
+−1.12 without it, and that window is the only part of the class that the merge moved.
+In the interior of the band there are no unused tones, so the split does not act
+there at all.
+
+### Attempts
+
+Seeds 1 to 5, all 31 scenarios, against `7f0aa4c` (every model at these commits with
+`--common-fall 1048576` gives the lane of `7f0aa4c` bit for bit):
+
+| Rule | Clean from 96, channel step / 45° turn | All scenarios, clean from 96 | Over-confident classes | Kept |
+|---|---|---|---|---|
+| none (`7f0aa4c`) | −4.77 / −7.50 | −1.47 | burst symbol on `stats_burst_train` +2.78 | |
+| A: *T* capped at *R* + TRIM_BIAS where the members fall 512 below their own *T* | −1.60 / −0.83 | −0.49 | also own phase after a burst on `stats_burst_pilot` +1.37 | no |
+| A on flagged indices as well (seed 1, seven scenarios) | −1.59 / −0.79 | | also ingress on `stats_noise_step` +1.20 and `stats_weak` +1.74 | no |
+| B: A with COMMON_FALL 1,024 | −2.24 / −1.25 | −0.86 | as without the rule | **yes** |
+| C: B, and no lift for an index other than an unused tone where the reference is split (a model patch, four scenarios) | −2.17 / −1.25 | | as B | no |
+
+A flagged index keeps its *T*, because that holds its ingress, and the first row
+without that exception made the words under ingress over-confident after a noise step
+down. Rule A takes the ceiling from the pilots measured in the symbol, which are of
+another phase than the word. After a burst on `stats_burst_pilot` the pilots of the
+phase hit 21 symbols before still carry that burst in their *T*, so their mean falls
+below it, while the words of the latest burst's phase hold it in their stores. On
+seed 1, port 0, the fall then covered 17 to 48 % of those words one to three symbols
+after the burst and raised their error from +2.6 to +3.7 steps. A 20 dB burst adds
+about 850 to the *T* of the pilots it hits, an eighth of lg 100, so B takes a fall of
+1,024, which an earlier burst's *T* alone reaches only with the noise of the members'
+mean (8 to 12 % of the same words). Rule B gives up part of A's gain, because A also
+took the settled clean words of the plain scenarios from −0.36 to −0.09 step, and the
+fall fired on 5 to 10 % of the quiet words there, as the rise does. Rule C moved the 10°
+channel step by 0.07 step and the 45° turn not at all, since the split acts only
+within reach of the guard tones, and it would have changed the split's logic, so it
+was dropped.
+
+```
+cd model
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 5 [--common-fall 512 | 1048576]
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 5 [--common-fall 1048576]
+python3 -m kinvara.llr_stats --seeds 6 7 8 9 10 --jobs 5 [--common-fall 1048576]
+```
+
+| Command, 620 port runs, five cores of a loaded shared machine | Time |
+|---|---|
+| `llr_stats`, seeds 1 to 5, `7f0aa4c` lane | 666 s |
+| `llr_stats`, seeds 1 to 5, `856830d` | 762 s |
+| `stats`, seeds 1 to 5 | 1,004 s |
+
+### Before and after, seeds 1 to 5
+
+LLR classes, mean error in steps, `7f0aa4c` → `856830d`, bold where over one step:
+
+| Scenario | clean ≥96 | clean <96 | burst | after burst, own | after burst, other | ingress | weak | after end | after release | step | ramp | quiet |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| burst10 | −1.14 → −1.13 | −1.38 → −1.24 | −0.02 → −0.02 | −2.38 → −2.33 | −0.56 → −0.46 | −5.02 → −5.01 | −2.87 → −2.83 | −2.10 → −2.01 | −2.78 → −2.71 |  |  |  |
+| burst10_quiet | −1.13 → −1.12 | −1.38 → −1.24 | −0.02 → −0.02 | −2.37 → −2.32 | −0.55 → −0.45 |  |  |  | −0.78 → −0.70 |  |  |  |
+| burst20 | −2.66 → −2.64 | −1.64 → −1.50 | −0.00 → −0.00 | −3.44 → −3.36 | −1.59 → −1.56 | −5.01 → −5.01 | −3.37 → −3.35 | −3.14 → −3.07 | −3.74 → −3.69 |  |  |  |
+| burst20_quiet | −2.64 → −2.62 | −1.65 → −1.50 | −0.01 → −0.01 | −3.42 → −3.34 | −1.58 → −1.55 |  |  |  | −2.34 → −2.28 |  |  |  |
+| burst_every4 | −2.90 → −2.73 | −1.45 → −1.27 | +0.86 → +0.86 | −7.65 → −7.47 | −0.76 → −0.70 | −2.44 → −2.44 | −4.63 → −4.60 | −4.02 → −3.83 | −3.34 → −3.23 |  |  |  |
+| burst_pilot | −1.23 → −1.11 | −1.20 → −1.09 | +0.14 → +0.14 | +0.23 → +0.50 | −2.09 → −1.96 | −5.95 → −5.94 | −3.04 → −2.97 | −2.54 → −2.41 | −4.31 → −4.23 |  |  |  |
+| burst_train | −3.42 → −3.31 | −1.42 → −1.24 | **+2.78 → +2.78** | −10.29 → −10.12 | −0.47 → −0.43 | −2.36 → −2.36 | −4.61 → −4.59 | −2.73 → −2.70 | −3.11 → −3.04 |  |  |  |
+| channel_step | −4.77 → −2.24 | −2.67 → −2.22 |  |  |  | −4.49 → −4.45 | −4.44 → −3.95 | −5.47 → −2.03 | −3.78 → −3.40 |  |  |  |
+| channel_step45 | −7.50 → −1.25 | −3.14 → −3.03 |  |  |  |  |  |  | −1.30 → −0.86 |  |  |  |
+| dc_offset | −0.35 → −0.34 | −0.94 → −0.86 |  |  |  | −1.47 → −1.47 | −2.49 → −2.49 | −1.67 → −1.64 | −0.75 → −0.72 |  |  |  |
+| drift | −0.37 → −0.35 | −0.94 → −0.86 |  |  |  | −7.78 → −7.78 | −1.96 → −1.94 | −2.43 → −2.26 | −1.95 → −1.91 |  |  |  |
+| edge_step | −2.75 → −1.35 | −2.70 → −2.24 |  |  |  | −2.46 → −2.46 | −7.86 → −7.65 | −0.68 → −0.33 | −1.05 → −0.80 |  |  |  |
+| fast | −0.36 → −0.34 | −0.94 → −0.85 |  |  |  | −4.44 → −4.44 | −2.12 → −2.11 | −1.56 → −1.51 | −0.76 → −0.72 |  |  |  |
+| guard_step | −2.75 → −1.35 | −2.70 → −2.24 |  |  |  |  |  |  | −1.05 → −0.82 |  |  |  |
+| islands12 | −4.37 → −4.37 | −1.71 → −1.70 |  |  |  |  |  |  | −4.89 → −4.89 |  |  |  |
+| islands24 | −4.59 → −4.59 | −1.78 → −1.77 |  |  |  |  |  |  | −5.61 → −5.60 |  |  |  |
+| islands_ingress | −0.31 → −0.30 | −0.14 → −0.13 |  |  |  | −4.87 → −4.87 | −6.13 → −6.12 | −2.60 → −2.53 | −1.44 → −1.43 |  |  |  |
+| mixed | −0.39 → −0.37 | −0.96 → −0.88 |  |  |  | −6.85 → −6.85 | −2.11 → −2.09 | −2.85 → −2.73 | −2.17 → −2.13 |  |  |  |
+| noise_ramp |  | −1.43 → −1.25 |  |  |  | −4.38 → −4.38 | −3.02 → −3.02 | −1.42 → −1.42 | −1.58 → −1.56 |  | −0.01 → −0.00 |  |
+| noise_step |  | −1.31 → −1.16 |  |  |  | −0.62 → −0.62 | −4.87 → −4.79 | −1.60 → −1.40 | −1.24 → −1.11 | −0.76 → −0.60 |  |  |
+| noise_step10 |  | −1.31 → −1.16 |  |  |  | −3.35 → −3.35 | −5.56 → −3.73 | −1.22 → +0.01 | −1.76 → −0.91 | −2.57 → −0.42 |  |  |
+| notch | −0.35 → −0.34 | −0.92 → −0.83 |  |  |  | −2.78 → −2.78 | −3.65 → −3.64 | −1.78 → −1.76 | −0.23 → −0.18 |  |  | −5.26 → −5.23 |
+| onset | −0.38 → −0.36 | −0.93 → −0.85 |  |  |  | −7.18 → −7.18 | −1.75 → −1.73 | −3.65 → −3.55 | −1.33 → −1.28 |  |  |  |
+| plateau | −0.44 → −0.39 | −0.96 → −0.87 |  |  |  | −3.19 → −3.19 | −4.27 → −4.26 | −4.80 → −2.91 | −3.19 → −3.06 |  |  |  |
+| snr20 | −0.35 → −0.33 | −0.94 → −0.85 |  |  |  | −0.99 → −0.99 | −3.06 → −3.05 | −1.62 → −1.57 | −1.53 → −1.49 |  |  |  |
+| snr25 | −0.36 → −0.34 | −0.94 → −0.85 |  |  |  | −2.03 → −2.03 | −3.29 → −3.28 | −1.57 → −1.53 | −1.70 → −1.65 |  |  |  |
+| snr40 | −0.42 → −0.41 | −1.01 → −0.95 |  |  |  | −3.42 → −3.42 | −3.29 → −3.28 | −1.77 → −1.74 | −2.27 → −2.25 |  |  |  |
+| unused_runs | −0.42 → −0.41 | −0.91 → −0.89 |  |  |  | −3.36 → −3.36 | −3.44 → −3.41 | −2.11 → −2.04 | −1.37 → −1.34 |  |  |  |
+| weak | −0.35 → −0.34 | −0.93 → −0.86 |  |  |  | +0.32 → +0.32 | −2.34 → −2.30 | −0.95 → −0.90 | +0.17 → +0.21 |  |  |  |
+| wide_drift | −0.39 → −0.37 | −0.95 → −0.87 |  |  |  | −5.55 → −5.55 | −2.16 → −2.12 | −2.58 → −2.35 | −2.35 → −2.30 |  |  |  |
+| wide_static | −0.39 → −0.37 | −0.95 → −0.87 |  |  |  | −6.00 → −6.00 | −2.10 → −2.05 | −3.81 → −3.42 | −2.99 → −2.92 |  |  |  |
+
+Over all scenarios:
+
+| Class, all scenarios | Words | Mean | Over | >1 high |
+|---|---|---|---|---|
+| clean, from 96 | 35,051,693 | −1.47 → −0.86 | +0.51 → +0.61 | 14.5 → 17.2 % |
+| clean, before 96 | 54,148,297 | −1.37 → −1.23 | +0.42 → +0.49 | 11.7 → 13.3 % |
+| burst symbol | 3,639,839 | +1.74 → +1.74 | +2.43 → +2.43 | 50.9 → 50.9 % |
+| after burst, own phase | 6,259,284 | −5.83 → −5.70 | +0.40 → +0.49 | 8.5 → 9.3 % |
+| after burst, other phases | 16,040,425 | −0.95 → −0.89 | +0.54 → +0.58 | 15.1 → 16.1 % |
+| ingress | 206,255 | −4.54 → −4.53 | +1.53 → +1.53 | 18.1 → 18.1 % |
+| weak ingress | 2,208,416 | −2.91 → −2.85 | +0.71 → +0.74 | 17.0 → 17.5 % |
+| after ingress end | 209,684 | −2.45 → −2.12 | +0.61 → +0.71 | 14.2 → 16.1 % |
+| after release | 1,226,581 | −2.39 → −2.30 | +1.00 → +1.05 | 21.9 → 23.0 % |
+| after noise step | 6,221,486 | −1.67 → −0.51 | +0.56 → +0.75 | 15.2 → 20.5 % |
+| noise ramp | 3,727,121 | −0.01 → −0.00 | +0.85 → +0.85 | 22.3 → 22.5 % |
+| quiet index | 59,280 | −5.26 → −5.23 | +0.03 → +0.03 | 0.5 → 0.5 % |
+
+Settled clean words of the plain scenarios, from symbol 96, bar ±0.5 step:
+
+| SNR | plain, from 96 |
+|---|---|
+| 20 dB | −0.35 → −0.33 |
+| 25 dB | −0.36 → −0.34 |
+| 28 dB | −0.35 → −0.34 |
+| 30 dB | −0.38 → −0.36 |
+| 31 dB | −0.35 → −0.33 |
+| 32 dB | −0.39 → −0.37 |
+| 33 dB | −0.39 → −0.37 |
+| 35 dB | −0.35 → −0.34 |
+| 40 dB | −0.42 → −0.41 |
+
+Ingress statistics, `7f0aa4c` → `856830d`. The ceiling changes no state, so every flag
+figure is the same, and a single figure means no change:
+
+| Scenario | Late onsets | Late ends | False flags | MER loss (dB) |
+|---|---|---|---|---|
+| burst10 | 0 of 2,427 | 0 of 679 | 0.385 % | 0.0070 |
+| burst10_quiet | 0 of 0 | 0 of 0 | 0.387 % | 0.0000 |
+| burst20 | 3 of 2,649 | 0 of 679 | 0.385 % | 0.0020 |
+| burst20_quiet | 0 of 0 | 0 of 0 | 0.393 % | 0.0000 |
+| burst_every4 | 1 of 1,629 | 1 of 366 | 0.393 % | -0.0013 → -0.0014 |
+| burst_pilot | 0 of 1,346 | 2 of 231 | 0.385 % | 0.0165 → 0.0166 |
+| burst_train | 2 of 1,649 | 0 of 361 | 0.412 % | -0.0010 |
+| channel_step | 119 of 1,459 | 16 of 406 | 0.254 % | 0.0045 |
+| channel_step45 | 0 of 0 | 0 of 0 | 0.258 % | 0.0000 |
+| dc_offset | 3 of 1,700 | 1 of 1,255 | 0.383 % | 0.0086 |
+| drift | 3 of 3,338 | 0 of 944 | 0.376 % | 0.0196 |
+| edge_step | 0 of 10 | 0 of 10 | 0.309 % | 0.0001 |
+| fast | 4 of 2,635 | 0 of 2,580 | 0.387 % | 0.0133 |
+| guard_step | 0 of 0 | 0 of 0 | 0.310 % | 0.0009 |
+| islands12 | 0 of 0 | 0 of 0 | 65.138 % | 0.0000 |
+| islands24 | 0 of 0 | 0 of 0 | 62.368 % | 0.0000 |
+| islands_ingress | 1 of 2,777 | 6 of 285 | 0.833 % | 0.0174 |
+| mixed | 1 of 2,218 | 0 of 450 | 0.362 % | 0.0151 → 0.0150 |
+| noise_ramp | 0 of 671 | 0 of 183 | 0.414 % | 0.0263 |
+| noise_step | 1 of 834 | 0 of 175 | 0.408 % | 0.1111 |
+| noise_step10 | 1 of 509 | 0 of 114 | 0.413 % | 0.0360 → 0.0361 |
+| notch | 0 of 430 | 0 of 240 | 0.792 % | 0.0024 |
+| onset | 0 of 232 | 1 of 165 | 0.423 % | 0.0233 |
+| plateau | 2596 of 20,986 | 32 of 1,455 | 0.406 % | 0.0649 → 0.0643 |
+| snr20 | 2 of 1,454 | 0 of 870 | 0.416 % | 0.0076 |
+| snr25 | 1 of 1,454 | 0 of 870 | 0.408 % | 0.0070 |
+| snr40 | 2 of 1,454 | 0 of 870 | 0.240 % | 0.0072 |
+| unused_runs | 14 of 2,859 | 0 of 1,987 | 0.649 % | 0.0123 |
+| weak | 2 of 81 | 0 of 20 | 0.363 % | 0.0022 |
+| wide_drift | 11 of 6,405 | 6 of 1,094 | 0.396 % | 0.0242 |
+| wide_static | 19 of 6,288 | 16 of 370 | 0.394 % | 0.0220 |
+
+Over all 31 scenarios the figures stand at 2,786 of 67,494 onsets late, 81 of 16,659
+ends late, 1.999 % false flags (the islands maps, known issue 13) and a MER loss of
+0.005 dB, with or without the ceiling.
+
+### Bars
+
+| Bar | `7f0aa4c` | `856830d` |
+|---|---|---|
+| False flags below 1 % on every scenario | missed on `stats_islands12` and `stats_islands24` | the same |
+| No class more than one step over-confident | missed by the burst symbols of `stats_burst_train` (+2.78) | the same, and the largest other class is +0.86 (burst symbols, `stats_burst_every4`) |
+| Clean words from 96 within half a step, plain scenarios | −0.35 to −0.42 | −0.33 to −0.41 |
+| No late onset, late end, false flag or MER loss worse than release 1.2 | as recorded at `7f0aa4c` | unchanged, MER loss within 0.0006 dB |
+
+`llr_stats` exits with 1 on both, for `stats_burst_train` (known issue 14) and the
+scale held high at index 1,024 of `stats_dc_offset` (known issue 5).
