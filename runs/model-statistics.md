@@ -1154,8 +1154,10 @@ there at all.
 
 ### Attempts
 
-Seeds 1 to 5, all 31 scenarios, against `7f0aa4c` (every model at these commits with
-`--common-fall 1048576` gives the lane of `7f0aa4c` bit for bit):
+Seeds 1 to 5, all 31 scenarios, against `7f0aa4c`. The runs of `7f0aa4c` were made with
+the model of `4322be4`. With `--common-fall 1048576` the fall cannot fire, since each
+member's term is at least −2,047, so the later model then runs the lane of `7f0aa4c`;
+that was used for seeds 6 to 10 and not compared word for word.
 
 | Rule | Clean from 96, channel step / 45° turn | All scenarios, clean from 96 | Over-confident classes | Kept |
 |---|---|---|---|---|
@@ -1316,3 +1318,34 @@ ends late, 1.999 % false flags (the islands maps, known issue 13) and a MER loss
 
 `llr_stats` exits with 1 on both, for `stats_burst_train` (known issue 14) and the
 scale held high at index 1,024 of `stats_dc_offset` (known issue 5).
+
+### Seeds 6 to 10
+
+`llr_stats` on seeds 6 to 10 (1,029 s and 1,032 s), lane of `7f0aa4c` → `856830d`, with
+nothing chosen on these seeds:
+
+| Scenario and class | Mean error, steps |
+|---|---|
+| `stats_channel_step`, clean from 96 | −4.76 → −2.24 |
+| `stats_channel_step45`, clean from 96 | −7.50 → −1.27 |
+| `stats_edge_step` and `stats_guard_step`, clean from 96 | −2.75 → −1.35 |
+| `stats_noise_step10`, after noise step | −2.57 → −0.43 |
+| `stats_burst_pilot`, after burst, own phase | +0.26 → +0.53 |
+| all scenarios, clean from 96 | −1.47 → −0.86 |
+| plain scenarios, clean from 96, per SNR | −0.35 to −0.42 → −0.33 to −0.41 |
+
+Every other class that moved by more than 0.2 step moved up towards its truth. Both
+runs fail on the same three faults: the burst symbols of `stats_burst_train` (+2.784),
+the 264 words under the 17 dB carrier of `stats_weak` (+1.413, unchanged) and index
+1,024 of `stats_dc_offset`.
+
+### Not run
+
+The ingress statistics on seeds 6 to 10 were not run, since the ceiling changes no
+state and seeds 1 to 5 gave every flag figure unchanged. `--truth settled` and
+`--truth thermal`, the report statistics, `make model-tests-all`, the word widths
+(`--widths`), `make tb-ci` and the top-level cases were not run. The lane was not
+synthesized: its growth (one comparison on the existing excess sum, a 12-bit delay of
+six stages and one 16-bit comparison and multiplexer per lane) is not measured, and
+out-of-context timing was not run. The ceiling was not tried with a fall judged per
+phase, which the lane has no reference for.
