@@ -15,6 +15,7 @@ STORE_LOG = 4096
 LAMBDA_UNIT = 6656
 SPLIT_RISE = 32
 SPLIT_PILOTS = 8
+SPLIT_TONES = 8
 
 PERIOD = 16
 REPORT_ENTRIES = 63
@@ -157,9 +158,13 @@ def reference(m, previous_flag, unused, trim, by_kind=True, split=True):
         first.append((m1, count))
 
     # pilots risen above the tones as a whole are a store error, so each index keeps its own kind
+    # when enough tones count, while one pilot member left at the tones' level shows a rise of
+    # part of the pilots only, as under wideband ingress, and keeps the kinds together
     if by_kind and split:
-        (m1_tone, c_tone), (m1_pilot, c_pilot) = first
-        apart = (c_tone > 0) & (c_pilot >= SPLIT_PILOTS) & (m1_pilot > m1_tone + SPLIT_RISE)
+        (m1_tone, c_tone), (_, c_pilot) = first
+        level = m1_tone + SPLIT_RISE
+        low = (member & ~tone & (mu <= level[:, None])).any(axis=1)
+        apart = (c_tone >= SPLIT_TONES) & (c_pilot >= SPLIT_PILOTS) & ~low
         own_kind = np.where(unused[:, None], tone, ~tone)
         member = member & (~apart[:, None] | own_kind)
 

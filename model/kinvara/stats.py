@@ -112,8 +112,9 @@ class FloatLane:
             limit = np.where(kind, (first + params.trim)[:, None], limit)
             means.append((first, kind.sum(axis=1)))
         if params.trim_by_kind and params.split:
-            (tones, c_tone), (pilots, c_pilot) = means
-            apart = (c_tone > 0) & (c_pilot >= lane.SPLIT_PILOTS) & (pilots > tones + lane.SPLIT_RISE)
+            (tones, c_tone), (_, c_pilot) = means
+            low = (member & ~tone & (mu <= (tones + lane.SPLIT_RISE)[:, None])).any(axis=1)
+            apart = (c_tone >= lane.SPLIT_TONES) & (c_pilot >= lane.SPLIT_PILOTS) & ~low
             member = member & (~apart[:, None] | np.where(unused[:, None], tone, ~tone))
         kept = member & (mu <= limit)
         second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)

@@ -104,3 +104,29 @@ def test_empty_kind_is_caught():
     m[100:140] = 20000
     with pytest.raises(AssertionError):
         lane.reference(m, state.f, np.zeros(SIZE, dtype=bool), -1)
+
+
+def split_case(tones, rises):
+    state = lane.LaneState()
+    m = np.full(SIZE, -1, dtype=np.int64)
+    unused = np.zeros(SIZE, dtype=bool)
+    m[EDGE - 1 - tones:EDGE] = QUIET_LOG
+    unused[EDGE - 1 - tones:EDGE] = True
+    above = EDGE + 4 * np.arange(len(rises))
+    m[above] = QUIET_LOG + (np.array(rises) << 5)
+    return lane.reference(m, state.f, unused, 64)[EDGE - 1]
+
+
+@pytest.mark.parametrize("tones, apart", [(1, False), (7, False), (8, True), (15, True)])
+def test_split_needs_eight_tones(tones, apart):
+    # the centre's own measurement is no member, so the tone below the edge counts the others
+    r = split_case(tones, [40] * 16)
+    mixed = lane.trimmed_mean(tones * (QUIET_LOG >> 5) + 16 * ((QUIET_LOG >> 5) + 40), tones + 16) << 5
+    assert r == (QUIET_LOG if apart else mixed)
+
+
+@pytest.mark.parametrize("lowest, apart", [(0, False), (32, False), (33, True)])
+def test_split_needs_every_pilot_above_the_tones(lowest, apart):
+    # fifteen pilots risen by 160, one at lowest, as when ingress raises most of them
+    r = split_case(15, [160] * 7 + [lowest] + [160] * 8)
+    assert (r == QUIET_LOG) == apart
