@@ -62,6 +62,7 @@ module lane_unit
   // pilots risen above the tones by more than this split the reference by kind
   localparam logic [11:0] SPLIT_RISE   = 12'd32;
   localparam logic [5:0]  SPLIT_PILOTS = 6'd8;
+  localparam logic [5:0]  SPLIT_TONES  = 6'd8;
 
   // hot cluster tracks
   localparam logic [16:0] A_TRACK     = 17'd1800;
@@ -644,7 +645,9 @@ module lane_unit
   // above, the centre itself is left out, or else the seventeenth entry of a full register
   localparam int SLOTS = 36;
   logic [SLOTS-1:0][10:0] snap_mu;
-  logic [SLOTS-1:0]       snap_member, snap_clear, snap_tone;
+  logic [SLOTS-1:0]       snap_member, snap_clear, snap_tone, snap_low;
+  logic [11:0]            tone_level_p7;
+  logic                   use_clear_p7;
 
   always_ff @(posedge clk) begin
     logic        near;
@@ -655,6 +658,8 @@ module lane_unit
       snap_clear[q]  <= below_near[q] && below[q].clear;
       snap_tone[q]   <= below[q].tone;
       snap_mu[q]     <= below_near[q] ? below[q].mu : 11'd0;
+      snap_low[q]    <= below_near[q] && (below[q].clear || !use_clear_p7) && !below[q].tone
+                        && 12'(below[q].mu) <= tone_level_p7;
     end
     for (int p = 0; p < 17; p++) begin
       near = above_near[p] && !skip[p];
@@ -662,12 +667,15 @@ module lane_unit
       snap_clear[16+p]  <= near && above[p].clear;
       snap_tone[16+p]   <= above[p].tone;
       snap_mu[16+p]     <= near ? above[p].mu : 11'd0;
+      snap_low[16+p]    <= near && (above[p].clear || !use_clear_p7) && !above[p].tone
+                           && 12'(above[p].mu) <= tone_level_p7;
     end
     for (int p = 33; p < SLOTS; p++) begin
       snap_member[p] <= 1'b0;
       snap_clear[p]  <= 1'b0;
       snap_tone[p]   <= 1'b0;
       snap_mu[p]     <= '0;
+      snap_low[p]    <= 1'b0;
     end
   end
 
@@ -875,23 +883,33 @@ module lane_unit
     end
   end
 
-  // kinds apart when the pilots have risen above the tones as a whole
-  logic tones_p7, pilots_p7, tone_p7, apart_p8, tone_p8;
+  // the rounding constant carries SPLIT_RISE, so the level needs no adder of its own
+  always_ff @(posedge clk)
+    tone_level_p7 <= 12'((product1_p6[1] + 33'd16384 + (33'(SPLIT_RISE) << 15)) >> 15);
+
+  // kinds apart when the pilots have risen above the tones as a whole, that is when
+  // enough of both kinds count and no pilot member is left at the tones' level
+  logic tones_p7, pilots_p7, tone_p7, counts_p8, tone_p8, apart_p8;
 
   lane_delay #(.WIDTH(3), .DEPTH(3)) u_kinds_p7 (
-    .clk(clk), .d({c1_p4[1] != 6'd0, c1_p4[0] >= SPLIT_PILOTS, tone_p4}), .q({tones_p7, pilots_p7, tone_p7})
+    .clk(clk), .d({c1_p4[1] >= SPLIT_TONES, c1_p4[0] >= SPLIT_PILOTS, tone_p4}), .q({tones_p7, pilots_p7, tone_p7})
   );
 
   always_ff @(posedge clk) begin
-    apart_p8 <= tones_p7 && pilots_p7 && 12'(m1_p7[0]) > 12'(m1_p7[1]) + SPLIT_RISE;
-    tone_p8  <= tone_p7;
+    counts_p8 <= tones_p7 && pilots_p7;
+    tone_p8   <= tone_p7;
   end
+
+  assign apart_p8 = counts_p8 && !(|snap_low);
 
   // second pass on the candidates of the centre, which the list holds now that the
   // threshold is ready
   logic use_clear_p8;
 
-  lane_delay #(.WIDTH(1), .DEPTH(4)) u_clear_p8 (.clk(clk), .d(use_clear_p4), .q(use_clear_p8));
+  lane_delay #(.WIDTH(1), .DEPTH(3)) u_clear_p7 (.clk(clk), .d(use_clear_p4), .q(use_clear_p7));
+
+  always_ff @(posedge clk)
+    use_clear_p8 <= use_clear_p7;
 
   logic [SLOTS-1:0][10:0] snap_mu_p9, kept_mu;
   logic [SLOTS-1:0]       kept;

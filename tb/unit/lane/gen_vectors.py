@@ -195,7 +195,7 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
 
 def sequence_reference(m, previous_flag, unused, trim, by_kind=True, split=True, nearest=(16, 16), reach=(64, 64),
                        lower_ahead=0, fallback=True, centre_counted=False, split_pilots=lane.SPLIT_PILOTS,
-                       split_rise=lane.SPLIT_RISE):
+                       split_rise=lane.SPLIT_RISE, split_tones=lane.SPLIT_TONES, split_on_means=False):
     position = np.nonzero(m >= 0)[0]
     if not len(position):
         return np.full(SIZE, -1, dtype=np.int64)
@@ -232,7 +232,11 @@ def sequence_reference(m, previous_flag, unused, trim, by_kind=True, split=True,
         first.append((m1, kind.sum(axis=1)))
     if by_kind and split:
         (m1_tone, c_tone), (m1_pilot, c_pilot) = first
-        apart = (c_tone > 0) & (c_pilot >= split_pilots) & (m1_pilot > m1_tone + split_rise)
+        if split_on_means:
+            apart = (c_tone >= split_tones) & (c_pilot >= split_pilots) & (m1_pilot > m1_tone + split_rise)
+        else:
+            low = (member & ~tone & (mu <= (m1_tone + split_rise)[:, None])).any(axis=1)
+            apart = (c_tone >= split_tones) & (c_pilot >= split_pilots) & ~low
         member = member & (~apart[:, None] | np.where((measured & unused)[:, None], tone, ~tone))
     kept = member & (mu <= limit)
     c2 = np.minimum(kept.sum(axis=1), len(RCP) - 1)
@@ -256,6 +260,10 @@ VARIANTS = [
     ("kinds never split", {"split": False}, True, False),
     ("split from seven pilots", {"split_pilots": 7}, True, False),
     ("split from nine pilots", {"split_pilots": 9}, True, False),
+    ("split from seven tones", {"split_tones": 7}, True, False),
+    ("split from nine tones", {"split_tones": 9}, True, False),
+    ("split from one tone on the means of the kinds", {"split_tones": 1, "split_on_means": True}, True, False),
+    ("split on the means of the kinds", {"split_on_means": True}, True, False),
     ("lower count one ahead after an early start", {"lower_ahead": 1}, True, True),
 ]
 
@@ -314,6 +322,8 @@ def main():
                         help="COMMON_RISE of the model, moved only to plant a wrong expectation")
     parser.add_argument("--no-split", action="store_true",
                         help="reference never split by kind, only to plant a wrong expectation")
+    parser.add_argument("--split-on-means", action="store_true",
+                        help="kinds split from one tone on the means of the kinds alone, only to plant a wrong expectation")
     args = parser.parse_args()
     planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
                    common_rise=args.common_rise, split=not args.no_split)
@@ -322,9 +332,14 @@ def main():
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
                             report_min=2, **planted)
 
+    if args.split_on_means:
+        def old_split(m, previous_flag, unused, trim, by_kind=True, split=True):
+            return sequence_reference(m, previous_flag, unused, trim, by_kind, split, split_tones=1, split_on_means=True)
+        lane.reference = old_split
+
     if args.case:
         case = json.loads(Path(args.case).read_text())
-        if not args.no_split and not separation(case, params):
+        if not (args.no_split or args.split_on_means) and not separation(case, params):
             sys.exit("directed case does not separate every wrong reference")
         total = write(args.out, case["symbols"], case_scenario(case), params=params)
         print(f"{case['symbols']} symbols, {total} words")

@@ -96,6 +96,15 @@ if "$sim" "$out/vectors_no_split.txt" 0 > "$out/no_split.log"; then
 fi
 grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_split.log"
 
+# a lane that splits from one tone on the means of the kinds takes a rise of part of the
+# pilots for a channel change
+echo "planted lane splitting on the means of the kinds"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_split_on_means.txt" --case "$root/tests/cases/lane_reference.json" --split-on-means
+if "$sim" "$out/vectors_split_on_means.txt" 0 > "$out/split_on_means.log"; then
+  echo "FAIL: lane splitting on the means of the kinds not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/split_on_means.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1
