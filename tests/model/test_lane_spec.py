@@ -71,7 +71,8 @@ def reference(m, old, i, trim, unused):
     first = {tone: mean(mu) for tone, mu in values.items() if mu}
 
     # pilots risen as a whole above the tones leave each index with its own kind
-    apart = values[True] and len(values[False]) >= 8 and first[False] > first[True] + 32
+    apart = (len(values[True]) >= 8 and len(values[False]) >= 8
+             and all(value > first[True] + 32 for value in values[False]))
     kept = []
     for tone, mu in values.items():
         if mu and (not apart or tone == (unused[i])):
