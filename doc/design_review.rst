@@ -561,6 +561,32 @@ the README's known issues list it.
        has an offset, which the README lists.
      - LLR statistics on ``stats_dc_offset``: the scale-high fault at index 1,024,
        listed as a miss.
+   * - LR-13
+     - serious
+     - The split by kind asked for one unused tone. With lone tones among the pilots
+       the tones' first mean is one or two measurements, each such tone was judged
+       against the few other tones in reach, and a map with a lone tone every 24
+       indices gave 1.089 % false flags (0.438 % without the split).
+     - The split asks for at least eight tones among the members (``2757ed0``),
+       which holds the tones' mean to the spread of eight pilots.
+     - ``stats_scattered_tones`` and ``stats_scattered_wideband``: 1.089 and 1.070 %
+       false flags at ``4322be4``, 0.438 and 0.428 % at ``2757ed0`` (seeds 1 to 5).
+       Model test ``test_split_needs_eight_tones``, and the lane testbench separates
+       splits from seven and nine tones.
+   * - LR-14
+     - serious
+     - Wideband ingress beside the guard tones raised the first mean of the pilots
+       above the tones', so the split took the ingress for a channel change and kept
+       it in *R*. 495 of 10,787 onsets were late against 125 without the split.
+     - The kinds are split only when every pilot member lies more than SPLIT_RISE
+       above the tones' first mean (``2757ed0``), because after a channel change every
+       pilot store is off while the pilots outside a band stay at the tones' level.
+       The 125 late onsets that the trim by kind costs against release 1.2 (47) are
+       not fixed and are listed in the README.
+     - ``stats_edge_wideband``: 127 of 10,787 onsets late at ``2757ed0`` (seeds 1 to
+       5), ``stats_edge_step`` still none late. Model test
+       ``test_split_needs_every_pilot_above_the_tones``, and the lane testbench's
+       planted lane with the old condition (``tb/unit/lane/run.sh``).
    * - LF-1
      - serious
      - After a burst the pilots of its phase carry it in their stores, so four symbols

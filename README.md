@@ -230,10 +230,10 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     62.4 % false flags (`stats_islands12`, `stats_islands24`), because flagged pilots
     without an interpolated store stay frozen. After a common channel change the clean
     words from symbol 96 lie 4.8 steps (10°) and 7.5 steps (45°) below their truth,
-    because the lifted floor of a data word follows the risen pilots. The split asks
-    for only one unused tone, so lone tones among pilots give 1.08 % false flags, and
-    wideband ingress beside the guard tones splits the reference and makes 300 of
-    6,473 onsets late against 86 (seeds 1 to 3, scenarios not yet in `tests/cases/`).
+    because the lifted floor of a data word follows the risen pilots. The split's
+    faults with lone unused tones and with wideband ingress beside the guard tones
+    were fixed at `2757ed0` (design review LR-13 and LR-14), and what they leave is
+    item 16.
     The lifted floor's faults on long burst trains and after a burst are items 14
     and 15. The lane out of context on speed 7 misses the core
     bar on seed 2 (114.56 MHz against 136.5 MHz) at an output FIFO read register.
@@ -254,3 +254,10 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
     fixed for the reason of item 14, and without the lift the burst-symbol words are
     5.10 steps over-confident.
+16. **Wideband ingress against release 1.2.** The trim by kind flags more onsets of
+    wideband ingress late, and releases more late, than the lane of release 1.2. On
+    seeds 1 to 5 at `2757ed0` `stats_edge_wideband` has 127 of 10,787 onsets late
+    against 47, and `stats_scattered_wideband` 44 of 1,332 ends late against 22. The
+    lane without the split gives 125 and 44, so the split no longer adds to them
+    (`runs/model-statistics.md`, reference split from eight tones). No fix was tried,
+    and seeds 6 to 10 of release 1.2's lane were not run on these scenarios.

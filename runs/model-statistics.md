@@ -1111,3 +1111,153 @@ Seeds 6 to 10, the other truths (`--truth settled` and `thermal`), the full stat
 over every scenario with the new one, and burst trains of other periods or levels were
 not run. The model tests (`make model-tests`, 142 passed, one expected failure) pass
 with the scenario added.
+
+## Reference split from eight tones with every pilot above them, 2757ed0
+
+A reading of the split of `a643291` found two serious faults, and three scenarios
+were written for them before any change (`0b4825d`). `stats_scattered_tones` adds a
+lone unused tone at every 24th index from 98 to 1,946 to the default map, with CW
+carriers on ports 2 and 3. `stats_scattered_wideband` has the same map with bands of
+ingress 12 to 60 subcarriers wide at 12 to 20 dB per subcarrier on every port.
+`stats_edge_wideband` puts bands 40 to 80 wide at 10 to 15 dB per subcarrier beside
+the guard tones, from symbol 40 to 100.
+
+```
+cd model
+python3 -m kinvara.stats --cases stats_scattered_tones.json stats_scattered_wideband.json \
+    stats_edge_wideband.json --seeds 1 2 3 4 5 --jobs 5 [--split 0] \
+    [--trim-by-kind 0 --trim-bias 0 --common-rise 1048576]
+```
+
+| Scenario at `4322be4`, seeds 1 to 5 | Split | No split | Lane of release 1.2 |
+|---|---|---|---|
+| stats_scattered_tones | 0 of 60 / 0 of 60 / **1.089 %** | 0 / 0 / 0.438 % | 0 / 0 / 0.492 % |
+| stats_scattered_wideband | 42 of 20,232 / 40 of 1,332 / **1.070 %** | 27 / 44 / 0.427 % | 31 / 22 / 0.468 % |
+| stats_edge_wideband | **495 of 10,787** / 1 of 1,176 / 0.392 % | 125 / 15 / 0.402 % | 47 / 8 / 0.402 % |
+
+Each cell gives late onsets, late ends and false flags.
+
+### Cause
+
+With a lone tone among the candidates the tones' first mean is one or two
+measurements, whose log spread in noise alone is about 1.9 log2 units, so it lies
+more than SPLIT_RISE below the pilots' mean in a good share of the symbols. The
+tone is then judged against the two to four other tones within reach, and its hot
+measurements spread flags to the active subcarriers within three. Beside the guard
+tones a band of ingress raises most pilot members of the indices near the band
+edge, their first mean exceeds the tones' as after a channel change, and the data
+indices take *R* from the pilots alone, most of them in the band, so the band's
+onsets are not hot. The pilots outside the band (74 to 79, and above the band's
+upper edge) stay at the tones' level, which no channel change leaves.
+
+### Attempts
+
+Eight scenarios (the three above, `stats_edge_step`, `stats_channel_step45`,
+`stats_channel_step`, `stats_unused_runs` and `stats_guard_step`), seeds 1 to 5,
+with a trial copy of `lane.reference` that was not kept:
+
+| Rule | Figures | Outcome |
+|---|---|---|
+| A: eight tones, means as before | stats_scattered_tones 0.437 %, stats_scattered_wideband 0.429 % (27 and 44 late), stats_edge_wideband 403 late onsets and 3 late ends; the other five as before | kept as a part, fixes the lone tones only |
+| B: A, and the pilots on each side of the centre above the tones | stats_edge_step 9 of 10 onsets late, stats_channel_step45 0.480 %, stats_edge_wideband 323 late | dropped, a guard tone has no pilots below it |
+| C: A, and no pilot member at or below the tones' first mean + SPLIT_RISE | stats_edge_wideband 127 late onsets and 7 late ends, stats_unused_runs 13 late onsets, 1 late end, 0.600 %, stats_channel_step45 0.262 %, stats_edge_step none late | kept |
+| D: C without the comparison of the means | every count of the eight scenarios equal to C | **kept**, the simpler rule |
+
+C was also run on every scenario (seeds 1 to 5), and its totals equal those of D at
+the tip (2,939 late onsets, 133 late ends, 1.860 % false flags). A test that most
+pilot members lie above the tones would need a count of 33 bits in the lane, and a
+comparison with the pilots' trimmed mean a third pass, so neither was tried once C
+met the figures of the lane without the split.
+
+### Before and after
+
+`make stats STATS_SEEDS="1 2 3 4 5"` was run as its three commands with `--jobs 5`
+at `2757ed0`, whose model is that of the tip. Late onsets, late ends and false flags,
+seeds 1 to 5, `4322be4` against `2757ed0`:
+
+| Scenario | Late onsets | Late ends | False flags |
+|---|---|---|---|
+| stats_burst10 | 0 of 2,427 | 0 of 679 | 0.385 → 0.389 % |
+| stats_burst10_quiet | n/a | n/a | 0.387 → 0.390 % |
+| stats_burst20 | 3 of 2,649 | 0 of 679 | 0.385 → 0.404 % |
+| stats_burst20_quiet | n/a | n/a | 0.393 → 0.410 % |
+| stats_burst_every4 | 1 of 1,629 | 1 of 366 | 0.393 → 0.397 % |
+| stats_burst_pilot | 0 of 1,346 | 2 of 231 | 0.385 → 0.395 % |
+| stats_burst_train | 2 of 1,649 | 0 of 361 | 0.412 → 0.415 % |
+| stats_channel_step | 119 of 1,459 | 16 of 406 | 0.254 → 0.256 % |
+| stats_channel_step45 | n/a | n/a | 0.258 → 0.262 % |
+| stats_dc_offset | 3 of 1,700 | 1 of 1,255 | 0.383 → 0.384 % |
+| stats_drift | 3 of 3,338 | 0 of 944 | 0.376 → 0.380 % |
+| stats_edge_step | 0 of 10 | 0 of 10 | 0.309 → 0.310 % |
+| stats_edge_wideband | **495 → 127 of 10,787** | 1 → 7 of 1,176 | 0.392 → 0.395 % |
+| stats_fast | 4 of 2,635 | 0 of 2,580 | 0.387 → 0.391 % |
+| stats_guard_step | n/a | n/a | 0.310 → 0.311 % |
+| stats_islands12 | n/a | n/a | 65.138 % |
+| stats_islands24 | n/a | n/a | 62.368 % |
+| stats_islands_ingress | 1 of 2,777 | 6 of 285 | 0.833 % |
+| stats_mixed | 1 of 2,218 | 0 of 450 | 0.362 → 0.364 % |
+| stats_noise_ramp | 0 of 671 | 0 of 183 | 0.414 → 0.417 % |
+| stats_noise_step | 1 of 834 | 0 of 175 | 0.408 → 0.410 % |
+| stats_noise_step10 | 1 of 509 | 0 of 114 | 0.413 → 0.417 % |
+| stats_notch | 0 of 430 | 0 of 240 | 0.792 → 0.795 % |
+| stats_onset | 0 of 232 | 1 of 165 | 0.423 → 0.424 % |
+| stats_plateau | 2,596 of 20,986 | 32 of 1,455 | 0.406 → 0.408 % |
+| stats_scattered_tones | 0 of 60 | 0 of 60 | **1.089 → 0.438 %** |
+| stats_scattered_wideband | 42 → 27 of 20,232 | 40 → 44 of 1,332 | **1.070 → 0.428 %** |
+| stats_snr20 | 2 of 1,454 | 0 of 870 | 0.416 → 0.419 % |
+| stats_snr25 | 1 of 1,454 | 0 of 870 | 0.408 → 0.411 % |
+| stats_snr40 | 2 of 1,454 | 0 of 870 | 0.240 → 0.242 % |
+| stats_unused_runs | 14 → 13 of 2,859 | 0 → 1 of 1,987 | 0.649 → 0.600 % |
+| stats_weak | 2 of 81 | 0 of 20 | 0.363 → 0.365 % |
+| stats_wide_drift | 11 of 6,405 | 6 of 1,094 | 0.396 → 0.398 % |
+| stats_wide_static | 19 of 6,288 | 16 of 370 | 0.394 → 0.398 % |
+| all scenarios | 3,323 → 2,939 of 98,573 | 122 → 133 of 19,227 | 1.896 → 1.860 % |
+
+```
+all scenarios (seeds 1 2 3 4 5)
+  flag latency  2939 of 98573 onsets late (1387 seen by the own pilot)  FAIL
+  release       133 of 19227 ends late, worst 61 symbols  FAIL
+  false flags   3425221 of 184149859 clean subcarrier-symbols, 1.860 %  FAIL
+  MER           22.80 dB against 22.81 dB without ingress, loss 0.005 dB over 138112165 words  pass
+```
+
+The MER loss moved by at most 0.008 dB (`stats_scattered_wideband` 0.030 to 0.022
+dB) and stays at most 0.111 dB (`stats_noise_step`). Every scenario gains 0.001 to
+0.004 % of false flags, and the burst scenarios 0.010 to 0.019 %, which brings
+`stats_burst20` back to its figure before the split (0.405 % at `3fa8d87`). Which
+indices lose the split there was not traced.
+The ingress statistics still fail, as at `4322be4`, on the islands maps (known issue
+13), on the flag latency of `stats_plateau` and `stats_channel_step` and on the late
+ends of earlier scenarios.
+
+The LLR statistics at `2757ed0` (seeds 1 to 5) fail on the same two faults as
+before, the burst-symbol words of `stats_burst_train` (+2.796 steps) and index 1,024
+of `stats_dc_offset`. The clean words from symbol 96 lie within −0.35 and −0.42 step
+of their truth at every SNR, and those of the three new scenarios at −0.33 to −0.38.
+After a channel change they stay −4.75 (10°) and −7.50 steps (45°) below their
+truth, as at `7f0aa4c`.
+
+### Bars
+
+Against release 1.2, `stats_unused_runs` is back to 13 late onsets (13 in release
+1.2), with 1 late end (1) and 0.600 % false flags (0.675 %). On the new scenarios the
+lane of release 1.2 gives fewer late onsets on `stats_edge_wideband` (47 against 127)
+and fewer late ends on `stats_scattered_wideband` (22 against 44). The lane without
+any split gives 125 and 44, so the trim by kind costs them, not the split, and they
+stay open. Every other scenario keeps the late onsets and ends that it had at
+`4322be4`.
+
+### Lane RTL
+
+Each of the 33 candidates gets one comparison of its *μ* with the tones' first mean
+plus SPLIT_RISE, registered with the snapshot of the candidates, and the OR of the
+33 results masks the split at the kept flags. The level comes from the multiplier of
+the tones' first mean with SPLIT_RISE added to its rounding constant, so it needs no
+adder. The pipeline, its latency of 282 core cycles and the word widths are
+unchanged. The lane testbench is bit-exact on every case. Its directed case adds 15
+dB on unused tones 1,138 and 1,139 of port 0 after the 45° turn, where the tones have
+exactly seven and eight pilots among their candidates. With the new condition the
+case no longer separated splits from seven or nine pilots, and with the two tones it
+does again. Splits from seven or nine tones and on the means of the kinds (from one
+or from eight tones) each change state entries as well, and a planted lane with the
+old condition is caught (515 state entries).
