@@ -232,10 +232,10 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     words from symbol 96 lay 4.8 steps (10°) and 7.5 steps (45°) below their truth,
     because *T* comes down four times slower than the stores catch up, a lag older than
     the lane rules. A ceiling on *T* where the neighbourhood has fallen (`856830d`)
-    brings them to 2.2 and 1.3 steps below, and item 16 lists what it leaves. The split asks
-    for only one unused tone, so lone tones among pilots give 1.08 % false flags, and
-    wideband ingress beside the guard tones splits the reference and makes 300 of
-    6,473 onsets late against 86 (seeds 1 to 3, scenarios not yet in `tests/cases/`).
+    brings them to 2.2 and 1.3 steps below, and item 16 lists what it leaves. The split's
+    faults with lone unused tones and with wideband ingress beside the guard tones
+    were fixed at `2757ed0` (design review LR-13 and LR-14), and what they leave is
+    item 17.
     The lifted floor's faults on long burst trains and after a burst are items 14
     and 15. The lane out of context on speed 7 misses the core
     bar on seed 2 (114.56 MHz against 136.5 MHz) at an output FIFO read register.
@@ -270,3 +270,10 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     over-confident against 0.23 before, and 1.37 with COMMON_FALL 512, which was not
     taken for that reason. A ceiling per phase would need the reference of each phase,
     which the lane does not keep.
+17. **Wideband ingress against release 1.2.** The trim by kind flags more onsets of
+    wideband ingress late, and releases more late, than the lane of release 1.2. On
+    seeds 1 to 5 at `2757ed0` `stats_edge_wideband` has 127 of 10,787 onsets late
+    against 47, and `stats_scattered_wideband` 44 of 1,332 ends late against 22. The
+    lane without the split gives 125 and 44, so the split no longer adds to them
+    (`runs/model-statistics.md`, reference split from eight tones). No fix was tried,
+    and seeds 6 to 10 of release 1.2's lane were not run on these scenarios.
