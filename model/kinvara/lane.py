@@ -15,6 +15,8 @@ STORE_LOG = 4096
 LAMBDA_UNIT = 6656
 SPLIT_RISE = 32
 SPLIT_PILOTS = 8
+PAIR_STEP = 4
+PAIR_EXCESS = (1024, 599)
 
 PERIOD = 16
 REPORT_ENTRIES = 63
@@ -41,6 +43,7 @@ class LaneParams:
     trim_bias: int = 288
     common_rise: int = 512
     split: bool = True
+    shared: bool = True
 
 
 class LaneState:
@@ -136,7 +139,7 @@ def nearest_measured(has_m):
     return chosen, inside
 
 
-def reference(m, previous_flag, unused, trim, by_kind=True, split=True):
+def reference(m, previous_flag, unused, trim, by_kind=True, split=True, mixed=None):
     chosen, present = nearest_measured(m >= 0)
     clear = present & ~previous_flag[chosen]
     mu = np.where(present, m[chosen] >> 5, 0)
@@ -168,6 +171,10 @@ def reference(m, previous_flag, unused, trim, by_kind=True, split=True):
     c2 = kept.sum(axis=1)
     assert (c2[exists] > 0).all()
     m2 = trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1))
+    # tones with too few pilots to split
+    if mixed is not None:
+        pilots = (member & ~tone).sum(axis=1)
+        mixed[:] = exists & (member & tone).any(axis=1) & (pilots > 0) & (pilots < SPLIT_PILOTS)
     return np.where(exists, m2 << 5, -1)
 
 
@@ -182,12 +189,42 @@ def risen(m, previous_flag, t, tv, rise):
     return (excess * member).sum(axis=1) >= (rise >> 5) * member.sum(axis=1)
 
 
-def spread_and_track(update, m, r, old_f, old_h, params):
+def pair_residual(e_re, e_im, measured):
+    """Log power of each measured pilot's residual less the mean residual of its pair, the
+    measured pilots PAIR_STEP below and above, each turned to the pilot; -1 without a pair.
+    Also the noise that the pair adds, in log units."""
+    d_re = np.zeros(SIZE, dtype=np.int64)
+    d_im = np.zeros(SIZE, dtype=np.int64)
+    count = np.zeros(SIZE, dtype=np.int64)
+    index = np.arange(SIZE)
+    for offset in (-PAIR_STEP, PAIR_STEP):
+        other = index + offset
+        inside = (other >= 0) & (other < SIZE)
+        other = np.clip(other, 0, SIZE - 1)
+        found = measured & inside & measured[other]
+
+        # conj(s(j))·s(i)/2 is one of 1, -1, j and -j
+        c_re = (PILOT_RE[other] * PILOT_RE + PILOT_IM[other] * PILOT_IM) >> 1
+        c_im = (PILOT_RE[other] * PILOT_IM - PILOT_IM[other] * PILOT_RE) >> 1
+        d_re += np.where(found, e_re[other] * c_re - e_im[other] * c_im, 0)
+        d_im += np.where(found, e_re[other] * c_im + e_im[other] * c_re, 0)
+        count += found
+    d_re = np.where(count == 2, (d_re + 1) >> 1, d_re)
+    d_im = np.where(count == 2, (d_im + 1) >> 1, d_im)
+    x_re = sat(e_re - d_re, 18)
+    x_im = sat(e_im - d_im, 18)
+    m_pair = np.where(measured & (count > 0), lg(x_re * x_re + x_im * x_im), -1)
+    return m_pair, np.where(count == 1, PAIR_EXCESS[0], PAIR_EXCESS[1])
+
+
+def spread_and_track(update, m, r, old_f, old_h, params, shared=None):
     """Noise floor from the hot and leading measurements within SPREAD, -1 where none,
     and the new track counts."""
     # a digitizer offset lands in bin 0 alone, so the DC index spreads nothing and leads no track
     update = update & (np.arange(SIZE) != DC)
     hot = update & (m >= r + params.a_on)
+    if shared is not None:
+        hot &= ~shared
     tracked = old_h > 0
 
     # only a track that a second hot measurement renewed takes leads below A_ON
@@ -269,6 +306,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     e_re = sat(y_re - ((old.g_re * s_re - old.g_im * s_im + 2) >> 2), 18)
     e_im = sat(y_im - ((old.g_re * s_im + old.g_im * s_re + 2) >> 2), 18)
     m_own = lg(e_re * e_re + e_im * e_im)
+    m_pair, pair_excess = pair_residual(e_re, e_im, measured)
 
     gi_re, gi_im, has_int = interpolated_channel(old)
     e_re = sat(y_re - ((gi_re * s_re - gi_im * s_im + 2) >> 2), 18)
@@ -280,12 +318,17 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     choice = np.where(measured, np.where(use_int, INTERPOLATED, OWN), -1)
 
     # reference and tracker
-    r = reference(m, old.f, unused, params.trim, params.trim_by_kind, params.split)
+    mixed = np.zeros(SIZE, dtype=bool)
+    r = reference(m, old.f, unused, params.trim, params.trim_by_kind, params.split, mixed=mixed)
     update = (m >= 0) & (r >= 0)
     t_prior = np.where(old.tv, old.t, r)
     t_slow = np.clip(t_prior + ((m - t_prior + ((1 << params.k_s) >> 1)) >> params.k_s), 0, T_MAX)
     t_fast = np.clip(t_prior + ((m - t_prior + ((1 << params.k_f) >> 1)) >> params.k_f), 0, T_MAX)
-    onset = ~old.f & (t_fast >= r + params.a_on)
+    # a rise that the pair shares is the stores' error after a common change, where the
+    # reference holds too few pilots to split and so does not rise with them
+    shared = measured & ~old.f & mixed & (m_pair >= 0) & (m_pair < r + params.a_on + pair_excess)
+    shared &= params.shared
+    onset = ~old.f & ~shared & (t_fast >= r + params.a_on)
     release = old.f & (t_fast < r + params.a_off)
     flag = np.where(update, (old.f & ~release) | onset, old.f)
     release &= update
@@ -295,7 +338,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     state.f = flag
 
     # hot measurements, the tracks they start or carry on, and their spread
-    nearby, state.h = spread_and_track(update, m, r, old.f, old.h, params)
+    nearby, state.h = spread_and_track(update, m, r, old.f, old.h, params, shared)
     shown = flag | (nearby >= 0)
 
     # report count, restarted by the first symbol of a period
@@ -328,7 +371,8 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     scale = np.where(stored, scale, 0)
     words = pack(x_re, x_im, scale, shown, pilot)[active]
 
-    trace = {"m": m, "r": r, "choice": choice, "pilot": pilot, "flag": shown}
+    trace = {"m": m, "r": r, "choice": choice, "pilot": pilot, "flag": shown, "pair": m_pair,
+             "shared": shared}
     trace.update(state_trace(state))
     return words, trace
 

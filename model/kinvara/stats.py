@@ -117,7 +117,9 @@ class FloatLane:
             member = member & (~apart[:, None] | np.where(unused[:, None], tone, ~tone))
         kept = member & (mu <= limit)
         second = np.where(kept, mu, 0.0).sum(axis=1) / np.maximum(kept.sum(axis=1), 1)
-        return np.where(exists, second * 32.0, -1.0)
+        pilots = (member & ~tone).sum(axis=1)
+        mixed = exists & (member & tone).any(axis=1) & (pilots > 0) & (pilots < lane.SPLIT_PILOTS)
+        return np.where(exists, second * 32.0, -1.0), mixed
 
     def risen(self, m):
         chosen, present = lane.nearest_measured(m >= 0)
@@ -156,12 +158,26 @@ class FloatLane:
         use_int = measured & self.f & (has_left | has_right) & (interpolated < own)
         m[measured] = np.where(use_int, interpolated, own)[measured]
 
-        r = self.reference(m, unused)
+        # residual less the mean residual of the pair, each turned to this pilot
+        error = y - self.g * s / 4
+        pair = np.zeros(lane.SIZE, dtype=np.complex128)
+        count = np.zeros(lane.SIZE)
+        for offset in (-lane.PAIR_STEP, lane.PAIR_STEP):
+            other = np.clip(position + offset, 0, lane.SIZE - 1)
+            found = measured & measured[other] & (position + offset >= 0) & (position + offset < lane.SIZE)
+            pair += np.where(found, error[other] * np.conj(s[other]) * s / 2, 0.0)
+            count += found
+        paired = measured & (count > 0)
+        m_pair = log(np.abs(error - pair / np.maximum(count, 1)) ** 2)
+        excess = 1024.0 * np.log2(1 + 1 / np.maximum(count, 1))
+
+        r, mixed = self.reference(m, unused)
         update = (m >= 0) & (r >= 0)
         prior = np.where(self.tv, self.t, r)
         slow = np.clip(prior + (m - prior) / 2 ** params.k_s, 0, lane.T_MAX)
         fast = np.clip(prior + (m - prior) / 2 ** params.k_f, 0, lane.T_MAX)
-        onset = ~self.f & (fast >= r + params.a_on)
+        shared = paired & ~self.f & mixed & (m_pair < r + params.a_on + excess) & params.shared
+        onset = ~self.f & ~shared & (fast >= r + params.a_on)
         release = self.f & (fast < r + params.a_off) & update
         flag = np.where(update, (self.f & ~release) | onset, self.f)
         lifted = self.risen(m)
@@ -176,7 +192,7 @@ class FloatLane:
         self.g = np.where(pilot & release & use_int, g_int, g)
         self.gv = self.gv | load
 
-        nearby, self.h = lane.spread_and_track(update, m, r, self.f, self.h, params)
+        nearby, self.h = lane.spread_and_track(update, m, r, self.f, self.h, params, shared)
         self.f = flag
         shown = flag | (nearby >= 0)
         noise = np.maximum(self.t, nearby)
