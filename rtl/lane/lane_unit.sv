@@ -396,6 +396,127 @@ module lane_unit
     .clk(clk), .addr_a(log_address_own), .addr_b(log_address_int), .data_a(log_data_own), .data_b(log_data_int)
   );
 
+  // pair residual: the residual less the mean residual of the measured pilots four indices
+  // below and above, each turned to this index's pilot. Slot d of the chain holds the
+  // index at stage 17 + d, so the centre sits in slot 4 and its pair in slots 0 and 8.
+  typedef struct packed {
+    logic               measured, first, re_neg, im_neg;
+    logic signed [17:0] re, im;
+  } pair_t;
+
+  pair_t [8:0] pair_chain;
+
+  always_comb begin
+    pair_chain[0].measured = control[17].pilot && control[17].gv;
+    pair_chain[0].first    = control[17].first;
+    pair_chain[0].re_neg   = control[17].pilot_re_neg;
+    pair_chain[0].im_neg   = control[17].pilot_im_neg;
+    pair_chain[0].re       = e_own_re;
+    pair_chain[0].im       = e_own_im;
+  end
+
+  always_ff @(posedge clk)
+    for (int d = 1; d <= 8; d++) pair_chain[d] <= pair_chain[d-1];
+
+  // conj(s(j))·s(i)/2 is 1, -1, j or -j, where j has the residual e
+  function automatic logic [37:0] turned(input logic signed [17:0] e_re, input logic signed [17:0] e_im,
+                                         input logic j_re_neg, input logic j_im_neg,
+                                         input logic i_re_neg, input logic i_im_neg);
+    logic signed [18:0] re, im;
+    if ((j_re_neg ^ j_im_neg) == (i_re_neg ^ i_im_neg)) begin
+      re = j_re_neg ^ i_re_neg ? -19'(e_re) : 19'(e_re);
+      im = j_re_neg ^ i_re_neg ? -19'(e_im) : 19'(e_im);
+    end else begin
+      re = j_re_neg ^ i_im_neg ? 19'(e_im) : -19'(e_im);
+      im = j_re_neg ^ i_im_neg ? -19'(e_re) : 19'(e_re);
+    end
+    return {re, im};
+  endfunction
+
+  logic signed [18:0] below_re_s22, below_im_s22, above_re_s22, above_im_s22;
+  logic               has_below_s22, has_above_s22, centre_s22;
+
+  always_ff @(posedge clk) begin
+    centre_s22    <= pair_chain[4].measured;
+    has_below_s22 <= pair_chain[4].measured && pair_chain[8].measured &&
+                     !(pair_chain[4].first || pair_chain[5].first || pair_chain[6].first || pair_chain[7].first);
+    has_above_s22 <= pair_chain[4].measured && pair_chain[0].measured &&
+                     !(pair_chain[0].first || pair_chain[1].first || pair_chain[2].first || pair_chain[3].first);
+    {below_re_s22, below_im_s22} <= turned(pair_chain[8].re, pair_chain[8].im, pair_chain[8].re_neg,
+                                           pair_chain[8].im_neg, pair_chain[4].re_neg, pair_chain[4].im_neg);
+    {above_re_s22, above_im_s22} <= turned(pair_chain[0].re, pair_chain[0].im, pair_chain[0].re_neg,
+                                           pair_chain[0].im_neg, pair_chain[4].re_neg, pair_chain[4].im_neg);
+  end
+
+  logic signed [18:0] mean_re_s23, mean_im_s23;
+  logic               has_pair_s23, single_s23;
+
+  always_ff @(posedge clk) begin
+    logic signed [19:0] sum_re, sum_im;
+    sum_re = 20'(below_re_s22) + 20'(above_re_s22) + 20'sd1;
+    sum_im = 20'(below_im_s22) + 20'(above_im_s22) + 20'sd1;
+    if (has_below_s22 && has_above_s22) begin
+      mean_re_s23 <= 19'(sum_re >>> 1);
+      mean_im_s23 <= 19'(sum_im >>> 1);
+    end else if (has_below_s22) begin
+      mean_re_s23 <= below_re_s22;
+      mean_im_s23 <= below_im_s22;
+    end else begin
+      mean_re_s23 <= above_re_s22;
+      mean_im_s23 <= above_im_s22;
+    end
+    has_pair_s23 <= centre_s22 && (has_below_s22 || has_above_s22);
+    single_s23   <= has_below_s22 != has_above_s22;
+  end
+
+  logic signed [17:0] x_re_s24, x_im_s24;
+  logic               has_pair_s24, single_s24;
+
+  always_ff @(posedge clk) begin
+    x_re_s24     <= sat18(22'(pair_chain[6].re) - 22'(mean_re_s23));
+    x_im_s24     <= sat18(22'(pair_chain[6].im) - 22'(mean_im_s23));
+    has_pair_s24 <= has_pair_s23;
+    single_s24   <= single_s23;
+  end
+
+  // the top bits of a nonnegative product are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] pair_square [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  dsp_product u_sq_pair_re (.clk(clk), .a(x_re_s24), .b(x_re_s24), .product(pair_square[0]));
+  dsp_product u_sq_pair_im (.clk(clk), .a(x_im_s24), .b(x_im_s24), .product(pair_square[1]));
+
+  logic [35:0] power_pair;
+
+  always_ff @(posedge clk) power_pair <= 36'(pair_square[0][34:0]) + 36'(pair_square[1][34:0]);
+
+  logic [15:0] log_pair;
+  logic [9:0]  log_address_pair, log_data_pair;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]  log_data_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  lane_log u_log_pair (
+    .clk(clk), .value(power_pair), .table_address(log_address_pair), .table_data(log_data_pair), .log(log_pair)
+  );
+  lane_rom #(.WIDTH(10), .DEPTH_LOG2(10), .TABLE_DIR(TABLE_DIR), .NAME("log.mem")) u_log_pair_table (
+    .clk(clk), .addr_a(log_address_pair), .addr_b(log_address_pair), .data_a(log_data_pair), .data_b(log_data_spare)
+  );
+
+  // the pair adds its own noise, lg 2 with one pilot and lg 1.5 with two
+  logic [17:0] pair_t0;
+  logic        has_pair_t0, has_pair_s30, single_s30;
+
+  lane_delay #(.WIDTH(2), .DEPTH(30 - 24)) u_pair_s30 (
+    .clk(clk), .d({has_pair_s24, single_s24}), .q({has_pair_s30, single_s30})
+  );
+  lane_delay_ram #(.WIDTH(19), .DEPTH(TRACK - 30)) u_pair_t0 (
+    .clk(clk),
+    .d({has_pair_s30, 18'(log_pair) - (single_s30 ? 18'd1024 : 18'd599)}),
+    .q({has_pair_t0, pair_t0})
+  );
+
   // measurement
   logic [35:0] gint_s23, gcand_s23;
   logic        has_int_s23;
@@ -875,15 +996,18 @@ module lane_unit
     end
   end
 
-  // kinds apart when the pilots have risen above the tones as a whole
-  logic tones_p7, pilots_p7, tone_p7, apart_p8, tone_p8;
+  // kinds apart when the pilots have risen above the tones as a whole; tones with fewer
+  // pilots than the split needs take the pair test instead
+  logic tones_p7, pilots_p7, any_pilot_p7, tone_p7, apart_p8, tone_p8, mixed_p8;
 
-  lane_delay #(.WIDTH(3), .DEPTH(3)) u_kinds_p7 (
-    .clk(clk), .d({c1_p4[1] != 6'd0, c1_p4[0] >= SPLIT_PILOTS, tone_p4}), .q({tones_p7, pilots_p7, tone_p7})
+  lane_delay #(.WIDTH(4), .DEPTH(3)) u_kinds_p7 (
+    .clk(clk), .d({c1_p4[1] != 6'd0, c1_p4[0] >= SPLIT_PILOTS, c1_p4[0] != 6'd0, tone_p4}),
+    .q({tones_p7, pilots_p7, any_pilot_p7, tone_p7})
   );
 
   always_ff @(posedge clk) begin
     apart_p8 <= tones_p7 && pilots_p7 && 12'(m1_p7[0]) > 12'(m1_p7[1]) + SPLIT_RISE;
+    mixed_p8 <= tones_p7 && any_pilot_p7 && !pilots_p7;
     tone_p8  <= tone_p7;
   end
 
@@ -946,7 +1070,9 @@ module lane_unit
   logic signed [35:0] mean2_product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] r_t0;
-  logic        has_r_t0, risen_t0;
+  logic        has_r_t0, risen_t0, mixed_t0;
+
+  lane_delay #(.WIDTH(1), .DEPTH(15 - 8)) u_mixed_t0 (.clk(clk), .d(mixed_p8), .q(mixed_t0));
 
   dsp_product u_mean2 (.clk(clk), .a({1'b0, s2_p13}), .b({2'b0, rcp2_p13}), .product(mean2_product));
   assign product2_p14 = 33'(mean2_product);
@@ -999,6 +1125,21 @@ module lane_unit
     f_t1       <= f_t0;
     h_t1       <= h_t0;
   end
+
+  // a rise that the pair shares is the stores' error after a common change, where the
+  // reference mixes the kinds and so does not rise with the pilots
+  logic signed [17:0] pair_t1;
+  logic               pairing_t1, shared_t1;
+  logic [4:2]         shared_pipe;
+
+  always_ff @(posedge clk) begin
+    pair_t1    <= pair_t0;
+    pairing_t1 <= has_pair_t0 && mixed_t0 && !f_t0;
+  end
+
+  assign shared_t1 = pairing_t1 && pair_t1 < signed'({1'b0, r_on_t1});
+
+  always_ff @(posedge clk) shared_pipe <= {shared_pipe[3:2], shared_t1};
 
   logic [15:0]        prior_t2, r_t2;
   logic signed [18:0] slow_t2, fast_t2;
@@ -1073,7 +1214,7 @@ module lane_unit
   always_ff @(posedge clk) begin
     logic f_old, onset, freed;
     f_old   = f_t4;
-    onset   = !f_old && 17'(t_fast_t4) >= r_on_t4;
+    onset   = !f_old && !shared_pipe[4] && 17'(t_fast_t4) >= r_on_t4;
     freed = f_old && 17'(t_fast_t4) < r_off_t4 && update_t4;
     if (update_t4) begin
       f_new_e0 <= (f_old && !freed) || onset;
@@ -1110,7 +1251,7 @@ module lane_unit
 
   always_ff @(posedge clk) begin
     logic hot, lead, tracked, renewed;
-    hot     = update_t1 && !dc_t1 && 17'(m_t1) >= r_on_t1;
+    hot     = update_t1 && !dc_t1 && !shared_t1 && 17'(m_t1) >= r_on_t1;
     tracked = h_t1 != 2'd0;
     renewed = h_t1 > TRACK_START;
     lead    = update_t1 && !dc_t1 && !f_t1 && (hot || (renewed && 17'(m_t1) >= r_track_t1));

@@ -195,8 +195,10 @@ def write(out, symbols, source, reset_symbol=-1, params=LaneParams()):
 
 def sequence_reference(m, previous_flag, unused, trim, by_kind=True, split=True, nearest=(16, 16), reach=(64, 64),
                        lower_ahead=0, fallback=True, centre_counted=False, split_pilots=lane.SPLIT_PILOTS,
-                       split_rise=lane.SPLIT_RISE):
+                       split_rise=lane.SPLIT_RISE, mixed=None):
     position = np.nonzero(m >= 0)[0]
+    if mixed is not None:
+        mixed[:] = False
     if not len(position):
         return np.full(SIZE, -1, dtype=np.int64)
     index = np.arange(SIZE)
@@ -237,6 +239,9 @@ def sequence_reference(m, previous_flag, unused, trim, by_kind=True, split=True,
     kept = member & (mu <= limit)
     c2 = np.minimum(kept.sum(axis=1), len(RCP) - 1)
     m2 = np.where(c2 > 0, lane.trimmed_mean((mu * kept).sum(axis=1), np.maximum(c2, 1)), 0)
+    if mixed is not None:
+        pilots = (member & ~tone).sum(axis=1)
+        mixed[:] = exists & (member & tone).any(axis=1) & (pilots > 0) & (pilots < split_pilots)
     return np.where(exists, m2 << 5, -1)
 
 
@@ -283,9 +288,9 @@ def separation(case, params):
     expected = run_case(case, params)
     failed = False
     for name, options, differs, early_only in VARIANTS:
-        def reference(m, previous_flag, unused, trim, by_kind=True, split=True, options=options):
+        def reference(m, previous_flag, unused, trim, by_kind=True, split=True, mixed=None, options=options):
             return sequence_reference(m, previous_flag, unused, trim,
-                                      **dict({"by_kind": by_kind, "split": split}, **options))
+                                      **dict({"by_kind": by_kind, "split": split, "mixed": mixed}, **options))
         got = run_case(case, params, reference, early_only)
         states = sum(int((a[1] != b[1]).any(axis=0).sum()) for a, b in zip(expected, got))
         words = sum(int((a[0] != b[0]).sum()) for a, b in zip(expected, got))
@@ -304,6 +309,8 @@ def main():
     parser.add_argument("--reset-valid", action="store_true", help="the symbol after the device reset is valid")
     parser.add_argument("--registers", action="store_true", help="tracker and equalizer registers off their defaults")
     parser.add_argument("--case", help="directed case file, checked against wrong references first")
+    parser.add_argument("--no-separation", action="store_true",
+                        help="directed case not meant to tell the wrong references apart")
     parser.add_argument("--floor", type=int, default=LaneParams().floor,
                         help="FLOOR of the model, moved only to plant a wrong expectation")
     parser.add_argument("--one-trim", action="store_true",
@@ -314,9 +321,11 @@ def main():
                         help="COMMON_RISE of the model, moved only to plant a wrong expectation")
     parser.add_argument("--no-split", action="store_true",
                         help="reference never split by kind, only to plant a wrong expectation")
+    parser.add_argument("--no-shared", action="store_true",
+                        help="no rise taken as shared by the pair, only to plant a wrong expectation")
     args = parser.parse_args()
     planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
-                   common_rise=args.common_rise, split=not args.no_split)
+                   common_rise=args.common_rise, split=not args.no_split, shared=not args.no_shared)
     params = LaneParams(**planted)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
@@ -324,7 +333,8 @@ def main():
 
     if args.case:
         case = json.loads(Path(args.case).read_text())
-        if not args.no_split and not separation(case, params):
+        checked = not (args.no_split or args.no_shared or args.no_separation)
+        if checked and not separation(case, params):
             sys.exit("directed case does not separate every wrong reference")
         total = write(args.out, case["symbols"], case_scenario(case), params=params)
         print(f"{case['symbols']} symbols, {total} words")

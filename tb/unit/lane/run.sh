@@ -96,6 +96,20 @@ if "$sim" "$out/vectors_no_split.txt" 0 > "$out/no_split.log"; then
 fi
 grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_split.log"
 
+# islands of active subcarriers between runs of unused tones, turned and with ingress on
+# an island; a lane that never takes a rise as shared by the pair differs after the turn
+echo "islands case"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_islands.txt" --case "$root/tests/cases/lane_islands.json" --no-separation
+"$sim" "$out/vectors_islands.txt" 0 | tee "$out/islands.log"
+grep -qx PASS "$out/islands.log"
+
+echo "planted lane without the shared rise"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_shared.txt" --case "$root/tests/cases/lane_islands.json" --no-shared
+if "$sim" "$out/vectors_no_shared.txt" 0 > "$out/no_shared.log"; then
+  echo "FAIL: lane without the shared rise not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_shared.log"
+
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
   echo "FAIL: planted state entry not caught"; exit 1
