@@ -327,7 +327,7 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     # a rise that the pair shares is the stores' error after a common change, where the
     # reference holds too few pilots to split and so does not rise with them
     shared = measured & ~old.f & mixed & (m_pair >= 0) & (m_pair < r + params.a_on + pair_excess)
-    shared &= params.shared
+    shared &= bool(params.shared)
     onset = ~old.f & ~shared & (t_fast >= r + params.a_on)
     release = old.f & (t_fast < r + params.a_off)
     flag = np.where(update, (old.f & ~release) | onset, old.f)

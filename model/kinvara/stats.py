@@ -176,7 +176,7 @@ class FloatLane:
         prior = np.where(self.tv, self.t, r)
         slow = np.clip(prior + (m - prior) / 2 ** params.k_s, 0, lane.T_MAX)
         fast = np.clip(prior + (m - prior) / 2 ** params.k_f, 0, lane.T_MAX)
-        shared = paired & ~self.f & mixed & (m_pair < r + params.a_on + excess) & params.shared
+        shared = paired & ~self.f & mixed & (m_pair < r + params.a_on + excess) & bool(params.shared)
         onset = ~self.f & ~shared & (fast >= r + params.a_on)
         release = self.f & (fast < r + params.a_off) & update
         flag = np.where(update, (self.f & ~release) | onset, self.f)
