@@ -19,6 +19,7 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 15 to 19 | store candidate, *Z* on a load and the smoothed store otherwise |
 | 17 to 23 | powers and logarithms |
 | 24 | measurement, own or interpolated choice, entry into the measured sequence and list |
+| 21 to 30 | pair residual against the own residuals four indices below and above, its power and logarithm |
 | 89 to 93 | first pass of the trimmed mean as running sums |
 | 94 to 97 | first mean *M*1 and the threshold of the second pass |
 | 96 | centre of the reference, candidates taken from the measured list |
@@ -32,6 +33,8 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 129 | output word into the FIFO |
 
 The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next. The track count *H* of index *i* is written with the rest of its state from the lead counts of indices *i* − 3 to *i* + 3, which a window of registers holds from stage 106 to stage 112 as index *i* reaches the store.
+
+The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p (18 bits, signed) is carried to the tracker in a block-RAM delay line, and at stage 105 it is compared with *R* + A_ON, the comparison that the hot decision already makes on *m*. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
@@ -86,10 +89,12 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | delay line of the track count's upper bit to the tracker | 512 × 1 | 1 | per lane |
 | measured list queue | 64 × 24 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
+| LOG for the pair measurement | 1,024 × 10 | 1 | per lane |
+| delay line of the pair measurement to the tracker | 512 × 19 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
 | ingress report, two banks | 512 × 32 | 1 | per lane |
 
-The unit uses 126 EBR. RCP is a 33-entry table in LUTs. Each lane has 15 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, one for the first mean of each kind and one for the second mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
+The unit uses 134 EBR by this table, 126 before the pair residual, which has not been synthesized yet. RCP is a 33-entry table in LUTs. Each lane has 17 multipliers, one MULT18X18D per real product, and every operand is 18 bits or less: two for |ε|² against the own store (shared with |Y|² on unused tones), two for the interpolated store, two for the pair residual, one for the first mean of each kind and one for the second mean, two for |G|², four for *Y*·conj(*G*) and two for the gain.
 
 ## Clock crossings
 
