@@ -21,7 +21,9 @@ section and the statistics. That change was withdrawn and replaced by the noise 
 below the reference (``422e201``), and the rows say what became of each finding. Rows
 LF-1 to LF-7 come from a review of that floor, made with the requirements, the Lane
 section, the model and the statistics. Rows LF-8 and LF-9 come from a later reading of
-the lifted floor at ``7f0aa4c``. A row whose test is not yet built says so, and
+the lifted floor at ``7f0aa4c``. Rows SR-1 and SR-2 come from the statistics of the
+islands maps at ``7f0aa4c`` and of the shared rise that answers them, and no review
+outside that work was made of the rule. A row whose test is not yet built says so, and
 the README's known issues list it.
 
 .. list-table::
@@ -679,3 +681,25 @@ the README's known issues list it.
        burst): −1.59 steps with the lift and −1.33 with ``--common-rise 1048576`` at
        ``dbee55e`` (seeds 1 to 5, ``runs/model-statistics.md``). No bar fails on it, so
        no test catches it. Not fixed.
+   * - SR-1
+     - serious
+     - A map of active islands with fewer than eight pilots each between runs of unused
+       tones, turned by 10°. The islands' pilots rise over a reference held by the
+       tones, are flagged, and their stores freeze with the old channel, so the islands
+       stay flagged until an outage: 65.138 % and 62.368 % false flags.
+     - A rise that the pilots four indices away share, each residual turned to the
+       pilot, is neither hot nor an onset where the reference holds a tone and one to
+       seven pilots (specification, Pair residual and Tracker update). Ingress on an
+       island stays in the pair residual and is flagged as before.
+     - ``stats_islands12`` 0.523 %, ``stats_islands24`` 0.272 %,
+       ``stats_islands_ingress`` 1 of 2,777 onsets and 4 of 285 ends late, every other
+       scenario unchanged (``226bc54``, seeds 1 to 5, ``runs/model-statistics.md``).
+       Lane testbench case ``lane_islands.json`` with a planted lane without the rule.
+   * - SR-2
+     - serious
+     - On the same maps the few pilots still flagged after a turn are released by an
+       interpolated store from neighbours that are still learning it, with *T* at
+       *R* + TRIM_BIAS. Their words are 2.49 and 1.80 steps over-confident.
+     - Not fixed. Listed in the README.
+     - ``llr_stats`` on ``stats_islands12`` and ``stats_islands24``, after-release class,
+       at ``226bc54`` (seeds 1 to 5), which fails.

@@ -226,9 +226,13 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
 
 13. **Lane rules at `7f0aa4c` not closed.** The reference split by kind after a common
     rise of the pilots was merged with the lifted floor, which were measured apart
-    (`runs/lane-rules-7f0aa4c.md`). On seeds 1 to 5 the islands maps give 65.1 % and
-    62.4 % false flags (`stats_islands12`, `stats_islands24`), because flagged pilots
-    without an interpolated store stay frozen. After a common channel change the clean
+    (`runs/lane-rules-7f0aa4c.md`). The islands maps gave 65.1 % and 62.4 % false
+    flags (`stats_islands12`, `stats_islands24`), because a turn flagged pilots whose
+    reference holds too few of them to split and their stores froze. A rise that the
+    pilots four indices away share now neither flags nor spreads where the reference
+    holds a tone and fewer than eight pilots, which gives 0.523 % and 0.272 % and leaves
+    every other scenario's figures as they were (seeds 1 to 5, `226bc54`, item 16).
+    After a common channel change the clean
     words from symbol 96 lie 4.8 steps (10°) and 7.5 steps (45°) below their truth,
     because the lifted floor of a data word follows the risen pilots. The split asks
     for only one unused tone, so lone tones among pilots give 1.08 % false flags, and
@@ -254,3 +258,14 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
     fixed for the reason of item 14, and without the lift the burst-symbol words are
     5.10 steps over-confident.
+16. **Released words on the islands maps are over-confident.** With the shared rise
+    the islands' words follow their stores after a turn, but the few pilots still
+    flagged are released by an interpolated store from neighbours that are still
+    learning the turn, and *T* is set to *R* + TRIM_BIAS, below the store error that
+    their words carry. The after-release class is 2.49 steps over-confident on
+    `stats_islands12` and 1.80 on `stats_islands24` (7,871 and 5,300 words), so the LLR
+    statistics fail on both (seeds 1 to 5, `226bc54`). The clean words from symbol 96
+    lie 2.6 steps low there, against 4.4 before the rule. The rule was checked on seeds 1
+    to 5 only, the LLR statistics only on the three islands maps, and the lane with its
+    two more multipliers and two more block RAMs per lane has been neither synthesized
+    nor timed out of context.

@@ -1111,3 +1111,120 @@ Seeds 6 to 10, the other truths (`--truth settled` and `thermal`), the full stat
 over every scenario with the new one, and burst trains of other periods or levels were
 not run. The model tests (`make model-tests`, 142 passed, one expected failure) pass
 with the scenario added.
+
+## Shared rise on the islands maps
+
+At `7f0aa4c` the islands maps miss the false-flag target by far, 65.138 %
+(`stats_islands12`) and 62.368 % (`stats_islands24`) on seeds 1 to 5. A trace of seed 1,
+port 0 of `stats_islands24` shows the cause. Before the 10° turn of symbol 60 the island
+pilots measure within about 3,000 (Q6.10) of *R*, and their store error, taken against a
+noise-free run of the same channel, lies below the noise. In symbol 60 the pilots' *m*
+rises to 12,200 to 15,400 with *R* at 8,900 to 9,200, and the store error accounts for
+nearly all of it (lg of the error 11,900 to 14,600). Each island holds two to six pilots
+in its reference among about 27 unused tones, so the split cannot apply and *R* stays
+with the tones. The pilots are flagged, their stores freeze, and from symbol 64 to the
+end 597 to 666 of the port's 696 active indices are flagged. *m* of a flagged pilot
+stays 4,000 to 7,000 above *R* to the end of the run, both against its own store and
+against the interpolated one, whose neighbours are flagged or carry the same error.
+
+A rule that only releases such pilots cannot meet the target. Each change flags an index
+for at least one visit of its pilot (four symbols) plus the spread, and two turns in 152
+counted symbols then give about 5 % false flags. The pilot must not be flagged by the
+turn at all. Its residual alone cannot tell a turn from ingress that covers the island,
+which is why the split from one pilot made 764 onsets late on `stats_islands_ingress`.
+What differs is coherence: after a common change every pilot's residual carries (*c* −
+1)·*G*·*s*/4, so the residual of a pilot less the residuals of the pilots four indices
+away, each turned to its pilot, keeps only (*c* − 1) times the difference of the stores,
+while ingress stays in it. This pair residual is the basis of all three rules tried.
+
+```
+cd model
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 8 [--shared 0]
+python3 -m kinvara.llr_stats --cases stats_islands12.json stats_islands24.json stats_islands_ingress.json --seeds 1 2 3 4 5 --jobs 8 [--shared 0]
+```
+
+`--shared 0` gives the lane of `7f0aa4c`. The dropped rules ran with model switches that
+are not kept in the repository.
+
+### Attempts
+
+Seeds 1 to 5, against `7f0aa4c` (`stats_islands12` 65.138 %, `stats_islands24` 62.368 %,
+`stats_channel_step` 119 late onsets and 16 late ends, `stats_unused_runs` 14 late
+onsets):
+
+| Rule | Figures | Outcome |
+|---|---|---|
+| A: a pilot whose previous flag is clear is neither hot nor flagged when *m*p < *R* + A_ON, on every reference | `stats_islands24` 0.857 %, `stats_islands12` 3.103 %; `stats_islands_ingress` 0 late onsets, 0 late ends, 0.612 %; `stats_channel_step` **139 late onsets** and 17 late ends, 0.164 %; `stats_channel_step45` 0.171 % | dropped |
+| A, and only where *m*p < *m* − A_TRACK | `stats_islands12` 11.233 %, `stats_islands24` 4.762 %, `stats_channel_step` 121 late onsets | dropped |
+| B: A only where the second pass holds both kinds | `stats_islands12` 3.163 %, `stats_islands24` 0.857 %, `stats_channel_step` 119 late onsets | replaced by B with *E*p |
+| B with *E*p: *m*p < *R* + A_ON + *E*p | `stats_islands12` 0.523 %, `stats_islands24` 0.272 %, `stats_islands_ingress` 1 late onset, 4 late ends, 0.306 %; over all scenarios **`stats_unused_runs` 22 late onsets**, every other scenario's onsets and ends as before and its false flags 0.01 to 0.02 % lower | dropped |
+| B with *E*p, and *m*p < *m* | `stats_unused_runs` 21 late onsets, `stats_islands12` 0.895 % | dropped |
+| B with *E*p for one member only | `stats_unused_runs` 18 late onsets, `stats_islands12` 0.869 % | dropped |
+| C: B with *E*p, only where the members hold a tone and one to seven pilots | the table below | **kept** |
+
+Rule A took the store error after a turn out of the pilots of `stats_channel_step`,
+whose references are split and rise with it, so carriers that the error had helped over
+*R* + A_ON were flagged a visit later. The islands' pilots at the end of an island have
+one pair member, and the difference of two stores four indices apart with the 2.6 µs
+echo, times the turn, leaves up to about 4 dB over the noise, on top of the noise of the
+member itself. *E*p allows for the member's noise (lg 2 for one member, lg 1.5 for two)
+and brings `stats_islands12` under the target. Near the runs of unused tones of
+`stats_unused_runs` the same allowance let marginal ingress pass as shared, for example
+seed 4, port 0, index 359 in symbol 139 with *m* 4,716 and *m*p 4,709 above *R*, below
+*R* + A_ON + 599. Those references hold eight pilots or more and can be split, so rule C
+leaves them to the split and keeps the pair test for the references that the split
+cannot serve.
+
+### Before and after
+
+Seeds 1 to 5, lane of `7f0aa4c` against rule C, all 31 scenarios:
+
+| Scenario | Late onsets | Late ends | False flags | MER loss |
+|---|---|---|---|---|
+| stats_islands12 | n/a | n/a | **65.138 → 0.523 %** | 0.000 dB, MER 16.10 → 25.31 dB |
+| stats_islands24 | n/a | n/a | **62.368 → 0.272 %** | 0.000 dB, MER 16.52 → 25.33 dB |
+| stats_islands_ingress | 1 → 1 of 2,777 | 6 → 4 of 285, worst 61 → 33 | 0.833 → 0.306 % | 0.017 → 0.007 dB |
+| the 28 other scenarios | unchanged, 2,785 of 64,717 | unchanged, 75 of 16,374 | unchanged, every count equal | unchanged |
+| all scenarios | 2,786 → 2,786 of 67,494 | 81 → 79 of 16,659 | 1.999 → 0.394 % | 0.0045 → 0.0049 dB |
+
+The MER loss over all scenarios moves because the islands' words enter the sum of
+powers. No scenario's loss grew. The float lane of the word-width run takes the same
+rule (`stats_islands12`, seed 1, port 0: 0.025 % of flags differ from it).
+
+### LLR scale
+
+```
+stats_islands12
+  clean, from 96                651823  -4.365 -> 665434  -2.616
+  clean, before 96              899221  -1.712 -> 913575  +0.967
+  after release                  35836  -4.890 ->   7871  +2.486
+stats_islands24
+  after release                  75444  -5.606 ->   5300  +1.803
+FAULT after release words +2.486 steps on stats_islands12 (7871 words)
+FAULT after release words +1.803 steps on stats_islands24 (5300 words)
+```
+
+`llr_stats` now fails on the islands maps. Before the rule the islands' words were
+flagged and far below their truth. With it they follow the stores, and the few pilots
+still flagged after a turn are released by an interpolated store from neighbours that
+are still learning the turn, with *T* set to *R* + TRIM_BIAS. Their words then carry a
+store error that *T* does not hold. `stats_islands_ingress` passes (its after-release
+class −2.60 steps). This was found after the rule was kept and is not fixed.
+
+### Lane RTL and testbench
+
+The lane computes the pair residual at stages 21 to 30 beside the own residual, with two
+more multipliers and one more block RAM for its LOG table and one for its delay line to
+the tracker, and the mixed flag beside the split decision. `bash tb/unit/lane/run.sh`
+passes, bit-exact on every case and on the new case `tests/cases/lane_islands.json`
+(islands 12 and 24 wide, turns of 10° and 20°, 20 dB of ingress on one island), and the
+planted lane without the shared rise fails on it (29,176 of 131,072 state entries).
+`make lint` and `make model-tests` pass.
+
+### Not run
+
+Seeds 6 to 10, `llr_stats` and `report_stats` on the scenarios other than the three
+islands maps (their ingress statistics are equal count for count, which was not taken as
+proof that their words are), the islands maps with a 45° turn, synthesis, resource
+counts and out-of-context timing of the changed lane. No design review of the rule was
+made.
