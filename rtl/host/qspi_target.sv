@@ -57,28 +57,35 @@ module qspi_target (
   end
 
   // transaction state, cleared by chip select
-  logic [4:0]  step;
-  logic [2:0]  nibble;
-  logic [7:0]  command;
-  logic        read_failed;
-  logic        word_sent;
-  logic        out_enable;
-  logic [27:0] out_rest;
+  // The initial values are the chip-select values, which the flops load at configuration.
+  logic [4:0]  step = '0;
+  logic [2:0]  nibble = '0;
+  logic [7:0]  command = '0;
+  logic        read_failed = 1'b0;
+  logic        word_sent = 1'b0;
+  logic        out_enable = 1'b0;
+  logic [27:0] out_rest = '0;
 
-  // CS_N alone resets the transaction, with no gate in front of the reset,
-  // because Verilator 5.046 can update such a gate late and then lose cycle 1.
-  // After a device reset the first SCK edge is cycle 1, whatever CS_N did.
-  logic       restart;
-  logic [4:0] step_now;
+  // A transaction that had an SCK rise before a device reset ended is ignored until CS_N
+  // rises, because its next nibble would otherwise be taken as a command. CS_N alone
+  // clears the transaction, with no gate in front of the reset, because Verilator 5.046
+  // can update such a gate late and then lose cycle 1.
+  logic after_reset;
+  logic clocked = 1'b0;
+  logic ignore;
 
   always_ff @(posedge sck or posedge dev_rst)
-    if (dev_rst) restart <= 1'b1;
-    else         restart <= 1'b0;
+    if (dev_rst)       after_reset <= 1'b1;
+    else if (!clocked) after_reset <= 1'b0;
 
-  assign step_now = restart ? 5'd0 : step;
+  always_ff @(posedge sck or posedge cs_n)
+    if (cs_n) clocked <= 1'b0;
+    else      clocked <= 1'b1;
+
+  assign ignore = after_reset && clocked;
 
   // The input register holds the nibble of the previous cycle, so at the rise of cycle
-  // n the logic below decodes nibble n - 1, and step_now equals that nibble's number.
+  // n the logic below decodes nibble n - 1, and step equals that nibble's number.
   logic [27:0] shift;
   logic [23:0] address;
   logic        ready_command;
@@ -86,13 +93,13 @@ module qspi_target (
   logic [31:0] word_in;
   logic        read_good;
 
-  assign is_write     = command == COMMAND_WRITE;
-  assign is_read      = command == COMMAND_READ;
-  assign address_done = step_now == 5'd8;
-  assign write_phase  = is_write && step_now >= 5'd9;
-  assign read_phase   = is_read && step_now == 5'd16;
+  assign is_write     = !ignore && command == COMMAND_WRITE;
+  assign is_read      = !ignore && command == COMMAND_READ;
+  assign address_done = step == 5'd8;
+  assign write_phase  = is_write && step >= 5'd9;
+  assign read_phase   = is_read && step == 5'd16;
   assign word_done    = write_phase && nibble == 3'd7;
-  assign word_load    = is_read && (step_now == 5'd15 || (read_phase && nibble == 3'd7));
+  assign word_load    = is_read && (step == 5'd15 || (read_phase && nibble == 3'd7));
   assign word_in      = {shift, io_captured};
   assign read_good    = ready_command && !read_failed && ack_sync == read_req;
 
@@ -108,7 +115,7 @@ module qspi_target (
 
     // the pins are driven from the rise of cycle 15, one cycle ahead of the first
     // nibble, so the enable is never on the path of read data
-    launch_enable = !restart && (out_enable || (is_read && step_now == 5'd14));
+    launch_enable = !ignore && (out_enable || (is_read && step == 5'd14));
   end
 
   always_ff @(posedge sck or posedge cs_n)
@@ -121,10 +128,10 @@ module qspi_target (
       out_enable  <= 1'b0;
       out_rest    <= '0;
     end else begin
-      if (step_now != 5'd16)
-        step <= step_now + 1'b1;
+      if (step != 5'd16)
+        step <= step + 1'b1;
 
-      if (step_now == 5'd2)
+      if (step == 5'd2)
         command <= {shift[3:0], io_captured};
 
       if (write_phase || read_phase)
@@ -137,18 +144,13 @@ module qspi_target (
         if (!read_good)
           read_failed <= 1'b1;
       end
-
-      if (restart) begin
-        nibble      <= '0;
-        read_failed <= 1'b0;
-      end
     end
 
   // fields that the write on the SCK fall reads, never cleared by chip select
   always_ff @(posedge sck) begin
     shift <= word_in[27:0];
 
-    if (step_now == 5'd1)
+    if (step == 5'd1)
       ready_command <= ready_meta;
 
     if (address_done)

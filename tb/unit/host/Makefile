@@ -1,5 +1,5 @@
 # control units: scheduler, framer and host port
-# make -C tb/unit/host [lint|sim|planted|launch|timing|all]
+# make -C tb/unit/host [lint|sim|planted|launch|reset|timing|all]
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/host
@@ -21,8 +21,8 @@ SAMPLER     := $(ROOT)/tb/top/host_sampler.svh
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 SIM_TIMEOUT   := timeout 600
 
-.PHONY: all lint sim planted launch timing map clean
-all: lint map sim planted launch
+.PHONY: all lint sim planted launch reset timing map clean
+all: lint map sim planted launch reset
 
 $(BUILD):
 	mkdir -p $@
@@ -103,6 +103,18 @@ launch: $(BUILD)/launch_late/obj/Vhost_tb $(BUILD)/launch_early/obj/Vhost_tb $(B
 	$(call expect_host,host_launch_early,$(BUILD)/launch_early/obj/Vhost_tb,+sck_high=8)
 	$(call expect_host,host_read_setup,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_max=18)
 	$(call expect_host,host_read_hold,$(BUILD)/host_obj/Vhost_tb,+sck_high=8 +io_delay_min=0.5)
+
+# A copy of the target that takes SCK at once after a device reset must fail the cases
+# of a transaction cut by the reset.
+$(BUILD)/reset_cut/qspi_target.sv: $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/tb/unit/host/plant_reset.py | $(BUILD)
+	python3 $(ROOT)/tb/unit/host/plant_reset.py $< $@
+
+$(BUILD)/reset_cut/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(CELL_MODEL) $(BUILD)/reset_cut/qspi_target.sv \
+                                 $(ROOT)/tb/unit/host/host_tb.sv $(SAMPLER)
+	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/reset_cut/obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
+
+reset: $(BUILD)/reset_cut/obj/Vhost_tb
+	$(call expect_host,host_reset_cut,$(BUILD)/reset_cut/obj/Vhost_tb,)
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells

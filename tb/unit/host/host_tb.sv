@@ -311,9 +311,54 @@ module host_tb;
     host_access(8'h0B, 24'h000019, none, 0, 0, 1'b1);
   endtask
 
+  // transaction cut by a device reset that ends with CS_N still low: SCK stops for the
+  // reset and the host then clocks the rest of its nibbles
+  bit cut_watch = 1'b0;
+  int cut_writes = 0, cut_requests = 0, cut_driven = 0;
+  logic cut_request;
+
+  always @(negedge sck)
+    if (cut_watch) begin
+      if (dut.fifo_wr_en) cut_writes++;
+      if (dut.read_req != cut_request) cut_requests++;
+      if (io_tristate != 4'hF) cut_driven++;
+    end
+
+  task automatic cut_by_reset(input string what, input logic [3:0] nibbles [$], input int cut);
+    logic [3:0] seen;
+    cs_n = 1'b0;
+    if (SELECT_SETUP > sck_low) #(SELECT_SETUP - sck_low);
+    for (int k = 0; k < cut; k++) clock_nibble(nibbles[k], seen);
+
+    reset_pin = 1'b1;
+    #100;
+    release_resets();
+    wait_core(40);
+
+    cut_writes = 0;
+    cut_requests = 0;
+    cut_driven = 0;
+    cut_request = dut.read_req;
+    cut_watch = 1'b1;
+    for (int k = cut; k < nibbles.size(); k++) clock_nibble(nibbles[k], seen);
+    #(SELECT_HOLD);
+    cut_watch = 1'b0;
+    cs_n = 1'b1;
+    #(SELECT_HIGH);
+
+    if (cut_writes) fail($sformatf("%s: %0d FIFO writes after the reset ended", what, cut_writes));
+    if (cut_requests) fail($sformatf("%s: %0d read requests after the reset ended", what, cut_requests));
+    if (cut_driven) fail($sformatf("%s: IO driven in %0d cycles after the reset ended", what, cut_driven));
+  endtask
+
+  function automatic void push_word(inout logic [3:0] nibbles [$], input logic [31:0] word);
+    for (int k = 7; k >= 0; k--) nibbles.push_back(word[4*k +: 4]);
+  endfunction
+
   logic [31:0] word;
   logic [31:0] words [$];
   logic [31:0] list [$];
+  logic [3:0] nibbles [$];
   int reads_before, commits_before;
 
   initial begin
@@ -620,6 +665,45 @@ module host_tb;
     for (int k = 0; k < 12; k++)
       expect_word($sformatf("port 3 entry %0d after the device reset", 18 + k), words[k],
                   {24'd0, default_entry(18 + k)});
+
+    // device reset ending in a write burst, whose later words would form a write of A_ON
+    nibbles = {};
+    push_word(nibbles, 32'h0213_0014);
+    nibbles = nibbles[0:7];
+    push_word(nibbles, 32'h0000_0002);
+    for (int k = 0; k < 3; k++) begin
+      push_word(nibbles, 32'h0200_0010);
+      push_word(nibbles, 32'h0000_0123);
+    end
+    cut_by_reset("write cut by a device reset", nibbles, 2 + 6 + 8);
+    read_word(24'h000010, word);
+    expect_word("A_ON after a write cut by a device reset", word, {16'd0, DEFAULT_A_ON});
+    write_word(24'h000011, 32'd321);
+    read_word(24'h000011, word);
+    expect_word("A_OFF written after the cut write", word, 32'd321);
+    read_word(24'h000006, word);
+    expect_word("HOST_ERROR after the cut write", word, 32'h0);
+
+    // device reset ending in a read's address, whose last nibbles would form a read of ID
+    nibbles = {};
+    push_word(nibbles, 32'h0B00_0B00);
+    nibbles = nibbles[0:7];
+    for (int k = 0; k < 16; k++) nibbles.push_back(4'h0);
+    cut_by_reset("read cut in its address", nibbles, 2 + 2);
+    read_words(24'h000000, 2, words);
+    expect_word("ID after a read cut in its address", words[0], ID_WORD);
+    expect_word("VERSION after a read cut in its address", words[1], 32'h0001_0001);
+
+    // device reset ending in a read's data, with the pins driven when it starts
+    nibbles = {};
+    push_word(nibbles, 32'h0B00_0000);
+    nibbles = nibbles[0:7];
+    for (int k = 0; k < 8 + 8 * 3; k++) nibbles.push_back(4'h0);
+    cut_by_reset("read cut in its data", nibbles, 2 + 6 + 8 + 4);
+    read_word(24'h000001, word);
+    expect_word("VERSION after a read cut in its data", word, 32'h0001_0001);
+    read_word(24'h000006, word);
+    expect_word("HOST_ERROR after the cut reads", word, 32'h0);
 
     $display("core reads %0d, commits %0d, lane reads checked %0d", core_reads, commits, lane_checks);
     if (lane_checks < 4 * 2048) fail("too few lane reads");
