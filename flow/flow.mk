@@ -194,6 +194,9 @@ flow-cases:
 	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_input_bad.expect -- \
 	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_input_bad_report.json \
 	  tests/cases/interface_host_input_bad_routed.json
+	$(PYTHON) flow/expect_failure.py tests/cases/interface_host_budget_bad.expect -- \
+	  $(PYTHON) flow/interface_timing.py tests/cases/interface_host_budget_bad_report.json \
+	  tests/cases/interface_host_budget_bad_routed.json
 	mkdir -p $(BUILD)/cases
 	yosys -q -p "read_slang -D SYNTHESIS --top regions_rams $(CELLS_BB) tests/cases/regions_rams.sv; \
 	  synth_ecp5 -top regions_rams -json $(BUILD)/cases/regions_rams.json"

@@ -10,9 +10,14 @@ PORTS = range(4)
 LINK_PINS = [f"link_data[{line}]" for line in range(16)] + ["link_clk"]
 LINK_BANK = {pin: 2 if pin == "link_clk" or int(pin[10:-1]) < 8 else 3 for pin in LINK_PINS}
 CORE_PERIOD = 1000.0 / 102.4
-# the shortest SCK high time, and an allowance for the capturing cell's setup and clock skew
+
+# route limits of the host budget (interface manual, Host port, Timing): the shortest SCK
+# high time less an allowance for the capturing cell's setup and clock skew, the CS_N pin
+# path into SCK and the CS_N route to the set of the IO registers
 SCK_HIGH = 8.0
 CAPTURE_SETUP = 0.6
+SELECT_PIN_LIMIT = 5.0
+SELECT_SET_LIMIT = 1.5
 
 # general routing wires are named H00 to H06 and V00 to V06 in the Trellis database
 FABRIC_WIRE = re.compile(r"^[HV]0[0-6]")
@@ -280,7 +285,9 @@ def main():
         print(f"io register to sck flop {min(f[0] for f in captured):.3f} to {max(f[1] for f in captured):.3f}")
     if data:
         print(f"serializer to io register {max(data):.3f}, to enable register {max(enable):.3f}")
-        print(f"cs_n pad to io register set {max(release):.3f}")
+        print(f"cs_n pad to io register set {max(release):.3f}, limit {SELECT_SET_LIMIT}")
+        if not max(release) <= SELECT_SET_LIMIT:
+            errors.append(f"cs_n pad to io register set {max(release):.3f} exceeds its {SELECT_SET_LIMIT} ns limit")
 
     # The write side runs on the SCK fall, and nextpnr times a path from the rise into it
     # against half the 20 ns period, so such paths are held to the shortest high time here.
@@ -291,7 +298,8 @@ def main():
         errors.append("no routed path from the SCK rise into the write side on the fall")
     else:
         worst, (cell, port) = max(half)
-        print(f"sck rise to fall {worst:.3f} at {cell}.{port}, {len(half)} endpoints")
+        print(f"sck rise to fall {worst:.3f} at {cell}.{port}, {len(half)} endpoints, "
+              f"limit {SCK_HIGH - CAPTURE_SETUP:.1f}")
         if not worst + CAPTURE_SETUP <= SCK_HIGH:
             errors.append(f"sck rise to fall {worst:.3f} + {CAPTURE_SETUP} ns exceeds the {SCK_HIGH} ns high time "
                           f"at {cell}.{port}")
@@ -299,9 +307,11 @@ def main():
     # IO reaches the fabric only through its input register, so the worst pin path is CS_N
     sck = "$glbnet$qspi_sck$TRELLIS_IO_IN"
     delay, start, end = pin_path(report, "<async>", f"posedge {sck}", errors)
-    print(f"worst pin to sck rise {delay:.3f}, {start} to {end}")
+    print(f"worst pin to sck rise {delay:.3f}, {start} to {end}, limit {SELECT_PIN_LIMIT}")
     if start != "qspi_cs_n$tr_io":
         errors.append(f"worst pin path into sck starts at {start}, not the CS_N pad")
+    if not delay <= SELECT_PIN_LIMIT:
+        errors.append(f"worst pin path into sck {delay:.3f} exceeds its {SELECT_PIN_LIMIT} ns limit")
     for line in errors:
         print(f"FAIL {line}")
     print(f"interface_timing: {len(errors)} errors")
