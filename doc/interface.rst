@@ -78,6 +78,16 @@ released state by CS_N alone. A device reset therefore does not release IO by it
 A read cut off by a device reset keeps IO driven, with the nibble of its last
 rising edge, until CS_N rises or SCK rises again.
 
+A device reset ends the transaction under way. The target ignores every transaction
+that had an SCK rise before the device reset ended, until CS_N rises, so the nibbles
+that the host sends after the reset are never taken as a command. It takes the next
+transaction from its first rising edge of SCK. A transaction whose first SCK rise
+follows the end of the reset is taken whole, even if CS_N fell during the reset.
+Writes of an ignored transaction are lost without a flag, and its reads return
+whatever the released IO lines carry. A transaction whose first SCK rise comes just
+as the reset ends is either taken or ignored as a whole, because cycle 1 decodes no
+nibble.
+
 Timing
 ~~~~~~
 
@@ -657,8 +667,8 @@ While the logic behind it is in reset, each port behaves as follows.
 ================  ===================================================================
 Port              Behaviour in reset
 ================  ===================================================================
-host, device      IO released, every cycle ignored
-reset
+host, device      every cycle ignored, IO released at the next SCK or CS_N rise, and
+reset             a transaction under way when the reset ends ignored until CS_N rises
 host, core reset  read words return ``0x4E524459``, write words dropped and flagged
 lane read port    answers from the banks as usual, because it has no reset
 output link       data pairs send 0, the clock pair runs
@@ -671,10 +681,11 @@ port reset        reset marked invalid in its header and counted in INVALID_COUN
 The first access after each reset sees the following.
 
 * After the device reset, a transaction may start 500 ns after reset_n rises, the
-  limit given under `Timing`_. The first SCK rise after the device reset ends is
-  cycle 1, whatever CS_N did during the reset. The core leaves its reset a few
-  cycles later, so such a command returns the not-ready word or drops its writes
-  and sets HOST_ERROR.WRITE_DROPPED, as the next item states.
+  limit given under `Timing`_. Its first SCK rise is cycle 1. A transaction that was
+  under way when the reset ended is ignored until CS_N rises (see `Protocol`_). The
+  core leaves its reset a few cycles later, so a command in the first cycles after
+  the reset returns the not-ready word or drops its writes and sets
+  HOST_ERROR.WRITE_DROPPED, as the next item states.
 * The core is ready four core cycles after its reset ends. A command whose command
   byte is sampled before that is treated as during the reset. A later command finds
   every register at its reset value, HOST_ERROR bits 0 and 1 as the SCK side left

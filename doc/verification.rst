@@ -553,6 +553,9 @@ write word cut by CS_N         earlier word applied, cut word        tb_host_err
                                discarded, no error bit
 device reset during a          transaction abandoned, the run        tb_reset_pin,
 transaction                    continues after the reset             tb_reset_pll
+device reset ending in a       rest of the transaction ignored, no   host unit
+transaction with CS_N low      FIFO write or read request, IO        testbench
+                               released, next transaction taken
 =============================  ====================================  ==================
 
 Two conditions cannot arise at the top level. The core reset comes only with the
@@ -619,8 +622,9 @@ Testbench                      Content
                                wrong references each change, four-state run
 ``tb/unit/host``               scheduler (flywheel, schedule, relock), framer (frames for
                                *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
-                               accesses, resets in traffic, counters, commits while the
-                               lanes read, read timing at 40, 50 and 60 % duty cycle),
+                               accesses, resets in traffic, transactions cut by a
+                               device reset, counters, commits while the lanes read,
+                               read timing at 40, 50 and 60 % duty cycle),
                                four-state run of the host port
 ``tb/primitives``              the ECP5 cell models and the clocking of the top level,
                                in Icarus and Verilator
@@ -637,6 +641,18 @@ The reads cover single words and bursts of up to 16 words, registers, map entrie
 the REPORT window, a read cut by CS_N in its dummy cycles and a burst cut three nibbles
 into its second word. The dummy cycles are taken straight from the pins, and the
 output enable is checked at each of their rising edges.
+
+Three transactions are cut by a device reset that ends while CS_N stays low: a write
+burst after its first data word, a read after two address nibbles and a read four
+nibbles into its first data word, while the target drives IO. SCK stops for the
+reset, and the host clocks the rest of its nibbles 40 core cycles after the reset
+ends. Those nibbles would write 0x123 to A_ON, or read ID, if the target took them as
+a new transaction. From the end of the reset until CS_N rises the target must make
+no FIFO write and no read request and must leave IO released at every falling edge
+of SCK, and the next transactions must write and read as usual. ``make -C tb/unit/host
+reset`` builds a copy of the target whose ``ignore`` is tied to 0 by
+``tb/unit/host/plant_reset.py``, which must fail with the lines of
+``host_reset_cut.expect``.
 
 ``make -C tb/unit/host launch`` shows that the host testbench fails on read data
 that leaves at the wrong time. ``tb/unit/host/plant_launch.py`` copies
