@@ -30,6 +30,34 @@ the write side of the host port (the write port of the write FIFO and the host e
 flags) takes the falling edge, which ends the cycle of a word's last nibble
 (interface manual, Host port, Timing).
 
+SCK edge pairs
+~~~~~~~~~~~~~~
+
+Each pair of SCK edges that a path within the SCK domain joins is listed below with
+the time it has and what bounds it. nextpnr times the whole domain against the 20 ns
+period of its 50 MHz constraint, and a rise into a fall against half of it.
+
+=======  =======  ==========================================  ============  ======================================
+Launch   Capture  Paths                                       Time          Bound
+=======  =======  ==========================================  ============  ======================================
+rise     rise     host logic, serializer into the IO          20 ns period  nextpnr
+                  registers, IO input registers into the
+                  host logic, ready and acknowledge
+                  synchronizers
+rise     fall     host logic into the write side: word and    high time,    ``flow/interface_timing.py``, route
+                  late toggles, write data and address into   8 ns at 40 %  limit of 7.4 ns (8 ns less 0.6 ns for
+                  the write FIFO                              duty          the capturing cell)
+fall     fall     write FIFO pointers, full flag and write    20 ns period  nextpnr
+                  enable, its read pointer synchronizer,
+                  host error flags
+fall     rise     none, the write side feeds only itself and
+                  the core
+=======  =======  ==========================================  ============  ======================================
+
+The CS_N pad clears the transaction state and sets the IO registers asynchronously.
+Its pin path into the SCK flip-flops is held to 5.0 ns and its route to the IO
+registers to 1.5 ns by the same check (interface manual, Host port, Timing).
+
 PLL
 ---
 

@@ -11,9 +11,10 @@ plan, and rows DR-22 to DR-28 were found by the model statistics, the testbenche
 the interface budgets. Rows DR-29 onwards come from a review of the rebuilt
 neighbourhood reference (running first pass, second pass on the live candidate list),
 made with only the requirements and the Lane section of the specification, with the
-lane notes' account of the pipeline. Rows DR-32 onwards come from a review of the
+lane notes' account of the pipeline. Rows DR-32 and DR-33 come from a review of the
 hot-cluster tracks made with only the requirements and the Lane section of the
-specification. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
+specification. Rows DR-34 to DR-36 were found by working resets and routed figures
+through the host port. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
 with only the requirements and the plan. Rows LR-1 to LR-12 come from a review of a
 change to the tracker, interpolation and equalizer rules made for the operating-range
 statistics (specification at ``7a181b5``), made with the requirements, the Lane
@@ -370,6 +371,45 @@ the README's known issues list it.
        0.573 % false flags), and the release run repeats the statistics.
      - Directed model test of the two tracks, which passes with the fix. Lane unit
        testbench bit-exact with the fixed model.
+   * - DR-34
+     - serious
+     - A device reset that ends while the host holds CS_N low in a transaction. The
+       target took the first SCK rise after the reset as cycle 1, so the rest of the
+       transaction became a new command. In a write burst cut after its first word,
+       the next words ``0x02000010`` and ``0x00000123`` wrote 0x123 to A_ON once the
+       core was ready. A read cut after two address nibbles became a read of ID that
+       raised a core request and drove IO while the host expected nothing.
+     - The target ignores a transaction that had an SCK rise before the reset ended
+       until CS_N rises, and takes the next one from its first rise (``0ebeba9``).
+       CS_N alone still clears the transaction.
+     - Host unit testbench: a write and two reads cut by the reset, no FIFO write, no
+       request and IO released after the reset, next transactions correct. The
+       target without the rule fails them (``make -C tb/unit/host reset``). The
+       target of ``4322be4`` failed with A_ON at 0x123 and eight requests (run by
+       hand, not kept). Top-level tb_reset_pin, tb_reset_pll and tb_host_errors.
+   * - DR-35
+     - serious
+     - The interface check printed the CS_N pin path into SCK and the CS_N route to
+       the set of the IO registers but bounded neither. A placement with a 6 ns route
+       to the set releases IO 1.0 + 6.0 + 0.5 + 2.5 = 10 ns after the CS_N rise, when
+       a host at the 10 ns CS_N high time may already drive cycle 1 of the next
+       command. A pin path over 11 ns misses the first SCK rise at the 10 ns CS_N
+       setup asked of the host. Both runs passed every check.
+     - The check holds the pin path to 5.0 ns and the route to the set to 1.5 ns,
+       beside the 7.4 ns of the rise into the fall, and the budget is written from
+       these limits (interface manual, Host port, Timing).
+     - Planted case ``interface_host_budget_bad`` in ``make flow-cases``, with all
+       three routes over their limits. Routed runs of ``4322be4``.
+   * - DR-36
+     - minor
+     - CS_N is not registered in an I/O cell, so its pin path and its route to the
+       IO registers follow the placement. nextpnr places an input register only when
+       the pad drives nothing else, and CS_N must set the IO registers and clear the
+       transaction while SCK is stopped, so no placement can pin the figures.
+     - None in the cell. The two route limits of DR-35 bound both figures in every
+       routed run, and README known issues list it.
+     - ``flow/interface_timing.py`` on every routed run, planted case
+       ``interface_host_budget_bad``.
    * - IR-1
      - serious
      - A host read that straddles the rewrite of its bank. Report *p* starts to

@@ -195,11 +195,13 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
    I/O buffer delays, the SCK clock tree delay, the IOLOGIC register's clock to output
    (nextpnr's fixed 0.5 ns), the digitizer and decoder figures and the fixed latency of
    the output cells are assumed in the interface budgets, because no public figure was
-   found. Host read data is valid 7.0 ns after the SCK fall, all of it assumed, so a host
-   that samples on the rising edge at 50 MHz needs an SCK low time of 10 ns (50 % duty);
-   with the 8 ns low time of the assumed duty cycle rising-edge sampling reaches 40 MHz,
-   and the manual asks for the falling edge below 10 ns (interface manual, Host port,
-   Timing). IO and CS_N are still captured by fabric flip-flops in mid-die.
+   found. Host read data is launched on the SCK rise a cycle ahead of the host's
+   sampling rise, valid 7.0 ns and held 4.0 ns after it, all of it assumed. The read
+   margins at the host (10.0 ns of setup and 3.0 ns of hold at 40 to 60 % duty) and
+   the 3.5 ns IO hold asked of the host rest on the assumed SCK clock tree of 2.0 to
+   4.0 ns, and a faster tree lowers the 4.0 ns hold one for one (interface manual,
+   Host port, Timing). The CS_N figures of the host budget are written from route
+   limits that every routed run must meet, not from measured figures (item 16).
 10. **LVDS25 is written as LVDS.** nextpnr knows no `LVDS25` type and its bitstream
     writer stops on it, so the link pins carry `IO_TYPE=LVDS`, which it treats as 2.5 V
     LVDS.
@@ -218,10 +220,14 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     and proves it only against every single other value of the setting, and it does not
     read the clock enable and reset selects (`runs/dsp-bits-d2d771b.md`). The
     multipliers' output paths appear in only 8 of 3,240 of the report's net timings.
-    A device reset no longer releases the host IO by itself (interface manual, Host
-    port, Protocol). `make ooc UNIT=host` stops in packing since the host's IO registers
-    sit in I/O cells, which need pins out of context; `make -C tb/unit/host timing`
-    times the unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
+    A device reset does not release the host IO by itself, only the next SCK or CS_N
+    rise does, and a transaction cut by the reset is ignored until CS_N rises, so its
+    writes are lost without a flag (interface manual, Host port, Protocol). The host
+    testbenches change IO in the same time step as the SCK fall and time only the read
+    data, so the 3.5 ns IO hold and the CS_N figures are not exercised.
+    `make ooc UNIT=host` stops in packing since the host's IO registers sit in I/O
+    cells, which need pins out of context; `make -C tb/unit/host timing` times the
+    unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
 
 13. **Lane rules at `7f0aa4c` not closed.** The reference split by kind after a common
