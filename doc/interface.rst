@@ -101,13 +101,13 @@ SCK frequency                       ≤ 50 MHz    requirement, and the read resp
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
 IO setup before SCK rise            ≥ 0 ns      derived below
 IO hold after SCK rise              ≥ 3.5 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 2.8 ns derived below
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 4.0 ns derived below
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
 IO valid after SCK rise             ≤ 7.0 ns    derived below, read data
 IO held after SCK rise              ≥ 4.0 ns    derived below, read data
-IO released after CS_N rise         ≤ 5.1 ns    derived below, partly assumed
+IO released after CS_N rise         ≤ 5.5 ns    derived below, partly assumed
 ==================================  ==========  ===========================================
 
 Each read nibble is launched on the rising edge of SCK one cycle ahead of the rising
@@ -133,22 +133,38 @@ the last fall.
 
 CS_N itself is not registered in an I/O cell. nextpnr places an input register in
 the IOLOGIC only when the pad drives nothing else, and CS_N has to set the output
-registers and clear the transaction with no SCK running. Its timing is the CS_N fall
-to first SCK rise, which covers the route from its pad to the host logic.
+registers and clear the transaction with no SCK running. Its pad therefore reaches
+the host logic and the IO registers through fabric routes, whose length follows the
+placement. Its timing is the CS_N fall to first SCK rise, which covers the route from
+its pad to the host logic, and the release of IO after the CS_N rise, which covers
+the route to the set of the IO registers.
 
 nextpnr times the IOLOGIC registers against the rising edge, with a fixed 0.5 ns
 clock to output and 0.1 ns setup, which matches how they are clocked. It times a
 path from the rising into the falling edge of SCK against half of the 20 ns period,
-so ``flow/interface_timing.py`` holds every path from the rise into a cell clocked
-on the fall to the 8 ns shortest high time, less 0.6 ns for the capturing cell.
-nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
-and not the pad to the input register either, so those figures are assumed, as no
-public ECP5 figure for them was found.
+not against the shortest high time. nextpnr times neither the I/O buffers nor the
+primary clock tree that carries SCK, and not the pad to the input register either,
+so those figures are assumed, as no public ECP5 figure for them was found.
+``flow/interface_timing.py`` holds three routes of every routed run to the limits
+below and fails the run when one is exceeded.
 
-The routed figures come from ``flow/interface_timing.py`` on the place and route of
-commit ``c15987f`` at speed grade 7, seed 1 (7/1). The earlier closing runs, twelve
-runs of commit ``d2d771b``, had the read data launched on the falling edge and IO
-taken by fabric flip-flops, and their figures no longer apply.
+=============================================  =======  =================================================
+Route                                          Limit    Derivation
+=============================================  =======  =================================================
+SCK rise into a cell clocked on the fall       7.4 ns   8 ns shortest high time less 0.6 ns for the
+                                                        capturing cell's setup and clock skew (assumed)
+CS_N pin path into an SCK flip-flop, as        5.0 ns   CS_N setup needed 1.0 + 5.0 − 2.0 = 4.0 ns,
+nextpnr reports it with the setup                       6.0 ns inside the 10 ns asked of the host
+CS_N pad to the set of the IO registers        1.5 ns   IO released 1.0 + 1.5 + 0.5 + 2.5 = 5.5 ns after
+                                                        the CS_N rise, 4.5 ns before the next CS_N fall
+=============================================  =======  =================================================
+
+The first limit is all that the shortest high time leaves. The two CS_N limits are
+design choices that keep each CS_N figure at least twice the 2 ns bar inside what the
+host is asked for. They lie 0.4 to 0.7 ns above the largest figures that the routed
+runs below have given (4.321 and 1.067 ns), so a run that moves CS_N away from the
+host logic or the IO pins fails and is looked at, and the budget below holds for
+every run that passes.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +176,7 @@ taken by fabric flip-flops, and their figures no longer apply.
    * - SCK pin to the SCK flip-flops and I/O registers
      - 2.0 to 4.0 ns
      - assumed, because the clock tree is not timed
-   * - input buffer, pad to input register
+   * - input buffer, pad to input register or fabric
      - 1.0 ns
      - assumed
    * - output buffer, LVCMOS33
@@ -184,22 +200,21 @@ taken by fabric flip-flops, and their figures no longer apply.
    * - host setup and hold, read data
      - 2.0 and 1.0 ns
      - assumed
-   * - serializer to I/O register
-     - ≤ 8.405 ns
-     - routed, 7/1, a whole-cycle path that nextpnr times, the read data held by
-       the core included
-   * - input register to host logic
-     - 3.615 to 4.271 ns
-     - routed, 7/1, a whole-cycle path that nextpnr times
+   * - host CS_N fall to first SCK rise, and CS_N high time
+     - 10 ns each
+     - assumed, as asked in the table above
+   * - serializer to I/O register, input register to host logic
+     - within 20 ns
+     - whole-cycle paths that nextpnr times against the SCK period
    * - SCK rise to a cell on the fall
-     - ≤ 4.670 ns
-     - routed, 7/1, against the 8 ns high time less 0.6 ns
+     - ≤ 7.4 ns
+     - route limit
    * - CS_N pin to SCK flip-flop
-     - ≤ 3.779 ns
-     - routed, 7/1, nextpnr's worst path from a pin into SCK, setup included
+     - ≤ 5.0 ns
+     - route limit, setup included
    * - CS_N pin to I/O register set
-     - ≤ 1.067 ns
-     - routed, 7/1
+     - ≤ 1.5 ns
+     - route limit
    * - IO setup at the pins
      - 0 ns
      - derived, 1.0 + 0.5 − 2.0 = −0.5, asked as 0
@@ -207,8 +222,8 @@ taken by fabric flip-flops, and their figures no longer apply.
      - 3.5 ns
      - derived, 0.5 + 4.0 − 1.0
    * - CS_N fall to first SCK rise needed
-     - 2.8 ns
-     - derived, 1.0 + 3.779 − 2.0, rounded up
+     - 4.0 ns
+     - derived, 1.0 + 5.0 − 2.0
    * - IO valid after SCK rise
      - 7.0 ns
      - derived, 4.0 + 0.5 + 2.5, for every nibble, because the enable is raised a
@@ -217,8 +232,8 @@ taken by fabric flip-flops, and their figures no longer apply.
      - 4.0 ns
      - derived, 2.0 + 0.5 + 1.5
    * - IO released after CS_N rise
-     - 5.1 ns
-     - derived, 1.0 + 1.067 + 0.5 + 2.5, rounded up
+     - 5.5 ns
+     - derived, 1.0 + 1.5 + 0.5 + 2.5
 
 The margins at the three corners of the assumed duty cycle are below, in ns. Read data
 is launched and sampled on rising edges, so its margins do not depend on the duty
@@ -233,29 +248,57 @@ read data setup at the host                 10.0     10.0     10.0     20 − 7.
 read data hold at the host                  3.0      3.0      3.0      4.0 + 0 − 1.0
 IO setup at the device                      7.5      5.5      3.5      low − 4.0 − 0.5 − 0
 IO hold at the device                       4.0      6.0      8.0      high + 0 − 0.5 − 3.5
-SCK rise to a cell on the fall              2.73     4.73     6.73     high − 4.670 − 0.6
+CS_N setup at the device                    6.0      6.0      6.0      10 − 4.0
+IO released before the next CS_N fall       4.5      4.5      4.5      10 − 5.5
+SCK rise to a cell on the fall, at limit    0.0      2.0      4.0      high − 7.4 − 0.6
 ==========================================  =======  =======  =======  ==============================
 
-Every margin meets the bar of 2 ns of setup and 1 ns of hold at the host. The hold
-that the host asks for read data must stay below the 4.0 ns that the fastest output
-leaves it. A host that needs more cannot use this port, and that is a fault of the
-pairing, not a margin to trade, because the minimum output delay has no adjustment.
-The 4.0 ns is made of assumed figures (the fastest clock tree, 2.0 ns, and output
-buffer, 1.5 ns), so a measured clock tree faster than 2.0 ns lowers it one for one.
-The 7.0 ns of the valid time is assumed as well and is led by the 4.0 ns clock tree,
-but it would have to grow by 8 ns before the read setup margin fell below the bar.
+At the host, read data keeps 10.0 ns of setup margin and 3.0 ns of hold margin at
+every duty cycle from 40 to 60 %, against the bar of 2 ns of setup and 1 ns of hold.
+The hold that the host asks for read data must stay below the 4.0 ns that the
+fastest output leaves it. A host that needs more cannot use this port, and that is a
+fault of the pairing, not a margin to trade, because the minimum output delay has no
+adjustment. The 4.0 ns is made of assumed figures (the fastest clock tree, 2.0 ns,
+and output buffer, 1.5 ns), so a measured clock tree faster than 2.0 ns lowers it one
+for one. The 7.0 ns of the valid time is assumed as well and is led by the 4.0 ns
+clock tree, but it would have to grow by 8 ns before the read setup margin fell below
+the bar. The route limits add nothing to the read data path, because every register
+that touches IO sits in its I/O cell.
+
+The margin of a cell on the fall is zero at the limit and the 40 % corner, because
+the limit is taken from that corner. The routed runs below stay 2.7 ns or more
+inside it.
 
 The 3.5 ns IO hold is high for a quad SPI target, because the input register sits
 at the pin while SCK reaches it through the global clock tree. A mode 0 host changes
 IO only after the falling edge, at least one high time after the rise, which leaves
 4.0 ns at the shortest high time of 8 ns.
 
-The SCK side reaches 107.07 MHz on 7/1, a figure that nextpnr takes from twice its
-worst path from the rise into the fall, so its internal paths limit nothing. The
-50 MHz limit comes from the read response time given under `Reads`_. The device reset ends
-with the gearing start of the clock and reset plan, at most 35 lane cycles (456 ns)
-after reset_n rises, or after the PLL locks again. The SCK side ignores every cycle
-until then, and the 500 ns limit keeps the first SCK rise clear of that point.
+The routed figures below come from ``flow/interface_timing.py``, in ns. The place and
+route of commit ``4322be4`` (speed grade 8, seed 1, written 8/1) has the host RTL of
+``c15987f``, whose run at speed grade 7, seed 1 is given beside it. The target that
+ignores a transaction cut by a device reset (``0ebeba9``) adds two flip-flops and a
+gate in front of the command decode, and it has not been placed and routed.
+
+==========================================  =======  ===============  ===============
+Figure                                      Limit    ``c15987f`` 7/1  ``4322be4`` 8/1
+==========================================  =======  ===============  ===============
+SCK rise into a cell on the fall            7.4      4.670            4.131
+CS_N pin path into an SCK flip-flop         5.0      3.779            4.321
+CS_N pad to the set of the IO registers     1.5      1.067            0.965
+serializer to an IO output register         20       8.405            7.676
+IO input register to the host logic         20       3.615 to 4.271   3.581 to 3.796
+SCK frequency that nextpnr reports, MHz     50       107.07           121.04
+==========================================  =======  ===============  ===============
+
+The serializer figure includes the read data held by the core, which the core clock
+launches. nextpnr takes its SCK frequency from twice the worst path from the rise into
+the fall, so the internal paths of the SCK side limit nothing.
+
+The 50 MHz limit comes from the read response time given under `Reads`_. The device
+reset ends with the gearing start of the clock and reset plan, at most 35 lane cycles
+(456 ns) after reset_n rises, or after the PLL locks again. The SCK side ignores every
+cycle until then, and the 500 ns limit keeps the first SCK rise clear of that point.
 
 Writes
 ~~~~~~
