@@ -409,7 +409,8 @@ the README's known issues list it.
      - None in the cell. The two route limits of DR-35 bound both figures in every
        routed run, and README known issues list it.
      - ``flow/interface_timing.py`` on every routed run, planted case
-       ``interface_host_budget_bad``.
+       ``interface_host_budget_bad``. Speed grade 7, seed 3 of ``4322be4`` fails the
+       pin path limit with 5.172 ns, and the miss is open.
    * - IR-1
      - serious
      - A host read that straddles the rewrite of its bank. Report *p* starts to

@@ -161,10 +161,10 @@ CS_N pad to the set of the IO registers        1.5 ns   IO released 1.0 + 1.5 + 
 
 The first limit is all that the shortest high time leaves. The two CS_N limits are
 design choices that keep each CS_N figure at least twice the 2 ns bar inside what the
-host is asked for. They lie 0.4 to 0.7 ns above the largest figures that the routed
-runs below have given (4.321 and 1.067 ns), so a run that moves CS_N away from the
-host logic or the IO pins fails and is looked at, and the budget below holds for
-every run that passes.
+host is asked for, and close enough to the routed figures that a run that moves CS_N
+away from the host logic or the IO pins fails and is looked at. The budget below
+holds for every run that passes. Speed grade 7, seed 3 of ``4322be4`` fails the pin
+path limit with 5.172 ns (see the routed figures below).
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ the bar. The route limits add nothing to the read data path, because every regis
 that touches IO sits in its I/O cell.
 
 The margin of a cell on the fall is zero at the limit and the 40 % corner, because
-the limit is taken from that corner. The routed runs below stay 2.7 ns or more
+the limit is taken from that corner. The routed runs below stay 2.0 ns or more
 inside it.
 
 The 3.5 ns IO hold is high for a quad SPI target, because the input register sits
@@ -274,22 +274,30 @@ at the pin while SCK reaches it through the global clock tree. A mode 0 host cha
 IO only after the falling edge, at least one high time after the rise, which leaves
 4.0 ns at the shortest high time of 8 ns.
 
-The routed figures below come from ``flow/interface_timing.py``, in ns. The place and
-route of commit ``4322be4`` (speed grade 8, seed 1, written 8/1) has the host RTL of
-``c15987f``, whose run at speed grade 7, seed 1 is given beside it. The target that
-ignores a transaction cut by a device reset (``0ebeba9``) adds two flip-flops and a
-gate in front of the command decode, and it has not been placed and routed.
+The routed figures below come from ``flow/interface_timing.py``, in ns. The runs of
+commit ``4322be4`` (speed grade 8, seed 1, written 8/1, and speed grade 7, seeds 1 and
+3) have the host RTL of ``c15987f``, whose run 7/1 is given above them. The target
+that ignores a transaction cut by a device reset (``0ebeba9``) adds two flip-flops and
+a gate in front of the command decode, and it has not been placed and routed. The
+columns are the rise into the fall, the CS_N pin path, the CS_N route to the set, the
+serializer into an IO output register, the IO input register into the host logic and
+the SCK frequency that nextpnr reports.
 
-==========================================  =======  ===============  ===============
-Figure                                      Limit    ``c15987f`` 7/1  ``4322be4`` 8/1
-==========================================  =======  ===============  ===============
-SCK rise into a cell on the fall            7.4      4.670            4.131
-CS_N pin path into an SCK flip-flop         5.0      3.779            4.321
-CS_N pad to the set of the IO registers     1.5      1.067            0.965
-serializer to an IO output register         20       8.405            7.676
-IO input register to the host logic         20       3.615 to 4.271   3.581 to 3.796
-SCK frequency that nextpnr reports, MHz     50       107.07           121.04
-==========================================  =======  ===============  ===============
+===================  ===========  ============  ========  ==========  ==============  =========
+Run                  Rise, fall   CS_N pin      CS_N set  Serializer  Input register  SCK, MHz
+===================  ===========  ============  ========  ==========  ==============  =========
+limit                7.4          5.0           1.5       20          20              50
+``c15987f`` 7/1      4.670        3.779         1.067     8.405       3.615 to 4.271  107.07
+``4322be4`` 8/1      4.131        4.321         0.965     7.676       3.581 to 3.796  121.04
+``4322be4`` 7/1      5.131        4.720         1.069     8.746       3.783 to 4.801  97.45
+``4322be4`` 7/3      5.335        5.172, fails  1.069     8.113       3.556 to 4.041  93.72
+===================  ===========  ============  ========  ==========  ==============  =========
+
+On 7/3 the CS_N pin path ends at the chip-select clear of a serializer flip-flop
+(4.816 ns of route and 0.356 ns of setup), one of the 51 loads of the CS_N net. At
+5.172 ns the CS_N setup needed is 4.2 ns, still 5.8 ns inside the 10 ns asked of the
+host, but the run fails the check, and the miss is listed in the README known
+issues.
 
 The serializer figure includes the read data held by the core, which the core clock
 launches. nextpnr takes its SCK frequency from twice the worst path from the rise into

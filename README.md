@@ -89,7 +89,10 @@ Main after release 1.2 holds a host target that launches read nibbles on the SCK
 (`c15987f`, `runs/host-launch-c15987f.md`), the DSP clock selects read from the
 bitstream (`runs/dsp-bits-d2d771b.md`) and new lane rules merged at `7f0aa4c`
 (`runs/lane-rules-7f0aa4c.md`). Release 1.3 has not been run, so no device figure
-below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
+below belongs to `7f0aa4c`, and the lane rules are open as known issue 13. The host
+target ignores a transaction cut by a device reset until CS_N rises, and the
+interface check holds the CS_N routes and the rise into the fall of SCK to the limits
+of the host budget (`runs/host-check-668c1f0.md`).
 
 | Area | State at `efc1dd1` | Source |
 |---|---|---|
@@ -260,3 +263,18 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
     fixed for the reason of item 14, and without the lift the burst-symbol words are
     5.10 steps over-confident.
+16. **CS_N is not registered in an I/O cell, and its pin path misses its limit on
+    one run.** nextpnr packs an input register only when the pad drives nothing else,
+    and CS_N must set the IO registers and clear the transaction while SCK is stopped
+    (interface manual, Host port, Timing). Its pin path into SCK and its route to the
+    IO registers' set therefore follow the placement. `flow/interface_timing.py` holds
+    them to 5.0 and 1.5 ns in every routed run, and the CS_N figures of the host budget
+    are written from those limits (design review DR-36). Speed 7 seed 3 of `4322be4`
+    fails the pin path limit with 5.172 ns, into the chip-select clear of a serializer
+    flip-flop, against 4.321 ns on speed 8 seed 1 (`runs/host-check-668c1f0.md`). The
+    budget would still leave 5.8 ns of CS_N setup margin at that figure, but the limit
+    stands. It is not fixed, because no place and route could be run for a fix. The
+    serializer's flip-flops are 28 of the 51 CS_N loads, and clearing them in the
+    command cycles instead of by CS_N would shorten the net, but that has not been
+    tried. The target of `0ebeba9`, which ignores a transaction cut by a device reset,
+    has not been placed and routed.
