@@ -54,12 +54,12 @@ fall     rise     none, the write side feeds only itself and
                   the core
 =======  =======  ==========================================  ============  ======================================
 
-The report of 8/1 of ``4322be4`` holds 171 endpoints of the rise into the rise, 140
-of the rise into the fall, 135 of the fall into the fall and none of the fall into
-the rise. The CS_N pad clears the transaction state and sets the IO registers
-asynchronously. Its pin path into the SCK flip-flops is held to 5.0 ns and its route
-to the IO registers to 1.5 ns by the same check (interface manual, Host port,
-Timing).
+The reports of 8/1, 7/1 and 7/3 of ``4322be4`` each hold 171 endpoints of the rise
+into the rise, 140 of the rise into the fall, 135 of the fall into the fall and none
+of the fall into the rise. The CS_N pad clears the transaction state and sets the IO
+registers asynchronously. Its pin path into the SCK flip-flops is held to 5.0 ns and
+its route to the IO registers to 1.5 ns by the same check (interface manual, Host
+port, Timing).
 
 PLL
 ---
