@@ -78,6 +78,16 @@ released state by CS_N alone. A device reset therefore does not release IO by it
 A read cut off by a device reset keeps IO driven, with the nibble of its last
 rising edge, until CS_N rises or SCK rises again.
 
+A device reset ends the transaction under way. The target ignores every transaction
+that had an SCK rise before the device reset ended, until CS_N rises, so the nibbles
+that the host sends after the reset are never taken as a command. It takes the next
+transaction from its first rising edge of SCK. A transaction whose first SCK rise
+follows the end of the reset is taken whole, even if CS_N fell during the reset.
+Writes of an ignored transaction are lost without a flag, and its reads return
+whatever the released IO lines carry. A transaction whose first SCK rise comes just
+as the reset ends is either taken or ignored as a whole, because cycle 1 decodes no
+nibble.
+
 Timing
 ~~~~~~
 
@@ -91,13 +101,13 @@ SCK frequency                       ≤ 50 MHz    requirement, and the read resp
 SCK high and low time               ≥ 8 ns      assumed host duty cycle of 40 to 60 %
 IO setup before SCK rise            ≥ 0 ns      derived below
 IO hold after SCK rise              ≥ 3.5 ns    derived below
-CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 2.8 ns derived below
+CS_N fall to first SCK rise         ≥ 10 ns     assumed, above the 4.0 ns derived below
 last SCK fall to CS_N rise          ≥ 0 ns
 CS_N high between transactions      ≥ 10 ns     assumed
 reset_n release to first SCK rise   ≥ 500 ns    derived below the table
 IO valid after SCK rise             ≤ 7.0 ns    derived below, read data
 IO held after SCK rise              ≥ 4.0 ns    derived below, read data
-IO released after CS_N rise         ≤ 5.1 ns    derived below, partly assumed
+IO released after CS_N rise         ≤ 5.5 ns    derived below, partly assumed
 ==================================  ==========  ===========================================
 
 Each read nibble is launched on the rising edge of SCK one cycle ahead of the rising
@@ -123,22 +133,38 @@ the last fall.
 
 CS_N itself is not registered in an I/O cell. nextpnr places an input register in
 the IOLOGIC only when the pad drives nothing else, and CS_N has to set the output
-registers and clear the transaction with no SCK running. Its timing is the CS_N fall
-to first SCK rise, which covers the route from its pad to the host logic.
+registers and clear the transaction with no SCK running. Its pad therefore reaches
+the host logic and the IO registers through fabric routes, whose length follows the
+placement. Its timing is the CS_N fall to first SCK rise, which covers the route from
+its pad to the host logic, and the release of IO after the CS_N rise, which covers
+the route to the set of the IO registers.
 
 nextpnr times the IOLOGIC registers against the rising edge, with a fixed 0.5 ns
 clock to output and 0.1 ns setup, which matches how they are clocked. It times a
 path from the rising into the falling edge of SCK against half of the 20 ns period,
-so ``flow/interface_timing.py`` holds every path from the rise into a cell clocked
-on the fall to the 8 ns shortest high time, less 0.6 ns for the capturing cell.
-nextpnr times neither the I/O buffers nor the primary clock tree that carries SCK,
-and not the pad to the input register either, so those figures are assumed, as no
-public ECP5 figure for them was found.
+not against the shortest high time. nextpnr times neither the I/O buffers nor the
+primary clock tree that carries SCK, and not the pad to the input register either,
+so those figures are assumed, as no public ECP5 figure for them was found.
+``flow/interface_timing.py`` holds three routes of every routed run to the limits
+below and fails the run when one is exceeded.
 
-The routed figures come from ``flow/interface_timing.py`` on the place and route of
-commit ``c15987f`` at speed grade 7, seed 1 (7/1). The earlier closing runs, twelve
-runs of commit ``d2d771b``, had the read data launched on the falling edge and IO
-taken by fabric flip-flops, and their figures no longer apply.
+=============================================  =======  =================================================
+Route                                          Limit    Derivation
+=============================================  =======  =================================================
+SCK rise into a cell clocked on the fall       7.4 ns   8 ns shortest high time less 0.6 ns for the
+                                                        capturing cell's setup and clock skew (assumed)
+CS_N pin path into an SCK flip-flop, as        5.0 ns   CS_N setup needed 1.0 + 5.0 − 2.0 = 4.0 ns,
+nextpnr reports it with the setup                       6.0 ns inside the 10 ns asked of the host
+CS_N pad to the set of the IO registers        1.5 ns   IO released 1.0 + 1.5 + 0.5 + 2.5 = 5.5 ns after
+                                                        the CS_N rise, 4.5 ns before the next CS_N fall
+=============================================  =======  =================================================
+
+The first limit is all that the shortest high time leaves. The two CS_N limits are
+design choices that keep each CS_N figure at least twice the 2 ns bar inside what the
+host is asked for, and close enough to the routed figures that a run that moves CS_N
+away from the host logic or the IO pins fails and is looked at. The budget below
+holds for every run that passes. Speed grade 7, seed 3 of ``4322be4`` fails the pin
+path limit with 5.172 ns (see the routed figures below).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +176,7 @@ taken by fabric flip-flops, and their figures no longer apply.
    * - SCK pin to the SCK flip-flops and I/O registers
      - 2.0 to 4.0 ns
      - assumed, because the clock tree is not timed
-   * - input buffer, pad to input register
+   * - input buffer, pad to input register or fabric
      - 1.0 ns
      - assumed
    * - output buffer, LVCMOS33
@@ -174,22 +200,21 @@ taken by fabric flip-flops, and their figures no longer apply.
    * - host setup and hold, read data
      - 2.0 and 1.0 ns
      - assumed
-   * - serializer to I/O register
-     - ≤ 8.405 ns
-     - routed, 7/1, a whole-cycle path that nextpnr times, the read data held by
-       the core included
-   * - input register to host logic
-     - 3.615 to 4.271 ns
-     - routed, 7/1, a whole-cycle path that nextpnr times
+   * - host CS_N fall to first SCK rise, and CS_N high time
+     - 10 ns each
+     - assumed, as asked in the table above
+   * - serializer to I/O register, input register to host logic
+     - within 20 ns
+     - whole-cycle paths that nextpnr times against the SCK period
    * - SCK rise to a cell on the fall
-     - ≤ 4.670 ns
-     - routed, 7/1, against the 8 ns high time less 0.6 ns
+     - ≤ 7.4 ns
+     - route limit
    * - CS_N pin to SCK flip-flop
-     - ≤ 3.779 ns
-     - routed, 7/1, nextpnr's worst path from a pin into SCK, setup included
+     - ≤ 5.0 ns
+     - route limit, setup included
    * - CS_N pin to I/O register set
-     - ≤ 1.067 ns
-     - routed, 7/1
+     - ≤ 1.5 ns
+     - route limit
    * - IO setup at the pins
      - 0 ns
      - derived, 1.0 + 0.5 − 2.0 = −0.5, asked as 0
@@ -197,8 +222,8 @@ taken by fabric flip-flops, and their figures no longer apply.
      - 3.5 ns
      - derived, 0.5 + 4.0 − 1.0
    * - CS_N fall to first SCK rise needed
-     - 2.8 ns
-     - derived, 1.0 + 3.779 − 2.0, rounded up
+     - 4.0 ns
+     - derived, 1.0 + 5.0 − 2.0
    * - IO valid after SCK rise
      - 7.0 ns
      - derived, 4.0 + 0.5 + 2.5, for every nibble, because the enable is raised a
@@ -207,8 +232,8 @@ taken by fabric flip-flops, and their figures no longer apply.
      - 4.0 ns
      - derived, 2.0 + 0.5 + 1.5
    * - IO released after CS_N rise
-     - 5.1 ns
-     - derived, 1.0 + 1.067 + 0.5 + 2.5, rounded up
+     - 5.5 ns
+     - derived, 1.0 + 1.5 + 0.5 + 2.5
 
 The margins at the three corners of the assumed duty cycle are below, in ns. Read data
 is launched and sampled on rising edges, so its margins do not depend on the duty
@@ -223,29 +248,65 @@ read data setup at the host                 10.0     10.0     10.0     20 − 7.
 read data hold at the host                  3.0      3.0      3.0      4.0 + 0 − 1.0
 IO setup at the device                      7.5      5.5      3.5      low − 4.0 − 0.5 − 0
 IO hold at the device                       4.0      6.0      8.0      high + 0 − 0.5 − 3.5
-SCK rise to a cell on the fall              2.73     4.73     6.73     high − 4.670 − 0.6
+CS_N setup at the device                    6.0      6.0      6.0      10 − 4.0
+IO released before the next CS_N fall       4.5      4.5      4.5      10 − 5.5
+SCK rise to a cell on the fall, at limit    0.0      2.0      4.0      high − 7.4 − 0.6
 ==========================================  =======  =======  =======  ==============================
 
-Every margin meets the bar of 2 ns of setup and 1 ns of hold at the host. The hold
-that the host asks for read data must stay below the 4.0 ns that the fastest output
-leaves it. A host that needs more cannot use this port, and that is a fault of the
-pairing, not a margin to trade, because the minimum output delay has no adjustment.
-The 4.0 ns is made of assumed figures (the fastest clock tree, 2.0 ns, and output
-buffer, 1.5 ns), so a measured clock tree faster than 2.0 ns lowers it one for one.
-The 7.0 ns of the valid time is assumed as well and is led by the 4.0 ns clock tree,
-but it would have to grow by 8 ns before the read setup margin fell below the bar.
+At the host, read data keeps 10.0 ns of setup margin and 3.0 ns of hold margin at
+every duty cycle from 40 to 60 %, against the bar of 2 ns of setup and 1 ns of hold.
+The hold that the host asks for read data must stay below the 4.0 ns that the
+fastest output leaves it. A host that needs more cannot use this port, and that is a
+fault of the pairing, not a margin to trade, because the minimum output delay has no
+adjustment. The 4.0 ns is made of assumed figures (the fastest clock tree, 2.0 ns,
+and output buffer, 1.5 ns), so a measured clock tree faster than 2.0 ns lowers it one
+for one. The 7.0 ns of the valid time is assumed as well and is led by the 4.0 ns
+clock tree, but it would have to grow by 8 ns before the read setup margin fell below
+the bar. The route limits add nothing to the read data path, because every register
+that touches IO sits in its I/O cell.
+
+The margin of a cell on the fall is zero at the limit and the 40 % corner, because
+the limit is taken from that corner. The routed runs below stay 2.0 ns or more
+inside it.
 
 The 3.5 ns IO hold is high for a quad SPI target, because the input register sits
 at the pin while SCK reaches it through the global clock tree. A mode 0 host changes
 IO only after the falling edge, at least one high time after the rise, which leaves
 4.0 ns at the shortest high time of 8 ns.
 
-The SCK side reaches 107.07 MHz on 7/1, a figure that nextpnr takes from twice its
-worst path from the rise into the fall, so its internal paths limit nothing. The
-50 MHz limit comes from the read response time given under `Reads`_. The device reset ends
-with the gearing start of the clock and reset plan, at most 35 lane cycles (456 ns)
-after reset_n rises, or after the PLL locks again. The SCK side ignores every cycle
-until then, and the 500 ns limit keeps the first SCK rise clear of that point.
+The routed figures below come from ``flow/interface_timing.py``, in ns. The runs of
+commit ``4322be4`` (speed grade 8, seed 1, written 8/1, and speed grade 7, seeds 1 and
+3) have the host RTL of ``c15987f``, whose run 7/1 is given above them. The target
+that ignores a transaction cut by a device reset (``0ebeba9``) adds two flip-flops and
+a gate in front of the command decode, and it has not been placed and routed. The
+columns are the rise into the fall, the CS_N pin path, the CS_N route to the set, the
+serializer into an IO output register, the IO input register into the host logic and
+the SCK frequency that nextpnr reports.
+
+===================  ===========  ============  ========  ==========  ==============  =========
+Run                  Rise, fall   CS_N pin      CS_N set  Serializer  Input register  SCK, MHz
+===================  ===========  ============  ========  ==========  ==============  =========
+limit                7.4          5.0           1.5       20          20              50
+``c15987f`` 7/1      4.670        3.779         1.067     8.405       3.615 to 4.271  107.07
+``4322be4`` 8/1      4.131        4.321         0.965     7.676       3.581 to 3.796  121.04
+``4322be4`` 7/1      5.131        4.720         1.069     8.746       3.783 to 4.801  97.45
+``4322be4`` 7/3      5.335        5.172, fails  1.069     8.113       3.556 to 4.041  93.72
+===================  ===========  ============  ========  ==========  ==============  =========
+
+On 7/3 the CS_N pin path ends at the chip-select clear of a serializer flip-flop
+(4.816 ns of route and 0.356 ns of setup), one of the 51 loads of the CS_N net. At
+5.172 ns the CS_N setup needed is 4.2 ns, still 5.8 ns inside the 10 ns asked of the
+host, but the run fails the check, and the miss is listed in the README known
+issues.
+
+The serializer figure includes the read data held by the core, which the core clock
+launches. nextpnr takes its SCK frequency from twice the worst path from the rise into
+the fall, so the internal paths of the SCK side limit nothing.
+
+The 50 MHz limit comes from the read response time given under `Reads`_. The device
+reset ends with the gearing start of the clock and reset plan, at most 35 lane cycles
+(456 ns) after reset_n rises, or after the PLL locks again. The SCK side ignores every
+cycle until then, and the 500 ns limit keeps the first SCK rise clear of that point.
 
 Writes
 ~~~~~~
@@ -657,8 +718,8 @@ While the logic behind it is in reset, each port behaves as follows.
 ================  ===================================================================
 Port              Behaviour in reset
 ================  ===================================================================
-host, device      IO released, every cycle ignored
-reset
+host, device      every cycle ignored, IO released at the next SCK or CS_N rise, and
+reset             a transaction under way when the reset ends ignored until CS_N rises
 host, core reset  read words return ``0x4E524459``, write words dropped and flagged
 lane read port    answers from the banks as usual, because it has no reset
 output link       data pairs send 0, the clock pair runs
@@ -671,10 +732,11 @@ port reset        reset marked invalid in its header and counted in INVALID_COUN
 The first access after each reset sees the following.
 
 * After the device reset, a transaction may start 500 ns after reset_n rises, the
-  limit given under `Timing`_. The first SCK rise after the device reset ends is
-  cycle 1, whatever CS_N did during the reset. The core leaves its reset a few
-  cycles later, so such a command returns the not-ready word or drops its writes
-  and sets HOST_ERROR.WRITE_DROPPED, as the next item states.
+  limit given under `Timing`_. Its first SCK rise is cycle 1. A transaction that was
+  under way when the reset ended is ignored until CS_N rises (see `Protocol`_). The
+  core leaves its reset a few cycles later, so a command in the first cycles after
+  the reset returns the not-ready word or drops its writes and sets
+  HOST_ERROR.WRITE_DROPPED, as the next item states.
 * The core is ready four core cycles after its reset ends. A command whose command
   byte is sampled before that is treated as during the reset. A later command finds
   every register at its reset value, HOST_ERROR bits 0 and 1 as the SCK side left
