@@ -13,9 +13,9 @@ RTL       := rtl/common/kinvara_pkg.sv \
 TABLES    := $(wildcard rtl/*/*.mem)
 WAIVERS   := flow/lint.vlt $(wildcard rtl/*/*.vlt)
 CELLS     := $(addprefix tb/primitives/,EHXPLLL.sv CLKDIVF.sv ECLKSYNCB.sv DELAYF.sv IDDRX1F.sv ODDRX2F.sv MULT18X18D.sv \
-                                       TRELLIS_IO.sv TRELLIS_FF.sv)
+                                       DP16KD.sv TRELLIS_IO.sv TRELLIS_FF.sv)
 LPF       := constraints/kinvara.lpf
-CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v $(DP16KD_BB)
 TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
 STAMP     := $(PYTHON) flow/stamp.py
@@ -24,6 +24,16 @@ STAMP     := $(PYTHON) flow/stamp.py
         breakdown \
         sim-primitives flow-cases flow-checks FORCE
 .DELETE_ON_ERROR:
+
+# Yosys keeps the DP16KD black box in cells_sim.v, among models that synthesis must not
+# read, so the declaration alone is copied out for the RTL that places its own block RAM
+DP16KD_BB := $(BUILD)/cells/DP16KD_bb.v
+
+$(DP16KD_BB):
+	mkdir -p $(@D)
+	{ echo '(* blackbox *)'; awk '/^module DP16KD\(/ { on = 1 } on { print } on && /^endmodule/ { exit }' \
+	  $(shell yosys-config --datdir)/ecp5/cells_sim.v; } > $@
+	grep -q '^endmodule' $@
 
 # lint
 LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(TOP)
@@ -50,7 +60,7 @@ synth: $(BUILD)/synth/kinvara.json
 $(BUILD)/synth/inputs.sha256: FORCE
 	@$(STAMP) $@ --text "$(SYNTH_CMD) $(TOOLS)" $(RTL) $(TABLES)
 
-$(BUILD)/synth/kinvara.json: $(BUILD)/synth/inputs.sha256
+$(BUILD)/synth/kinvara.json: $(BUILD)/synth/inputs.sha256 $(DP16KD_BB)
 	yosys -q -l $(BUILD)/synth/yosys.log -p "$(SYNTH_CMD)"
 
 # pins, the committed constraints must equal a fresh run of the generator
@@ -143,7 +153,7 @@ ooc: $(OOC)/routed.json
 $(OOC)/inputs.sha256: FORCE
 	@$(STAMP) $@ --text "$(OOC_SYNTH) $(OOC_FLAGS) $(TOOLS)" $(RTL) $(TABLES) flow/ooc_clocks.csv
 
-$(OOC)/routed.json: $(OOC)/inputs.sha256
+$(OOC)/routed.json: $(OOC)/inputs.sha256 $(DP16KD_BB)
 	yosys -q -l $(OOC)/yosys.log -p "$(OOC_SYNTH)"
 	awk -F, -v unit=$(UNIT) '$$1 == unit { printf "create_clock -period %.6f [get_ports %s]\n", 1000 / $$3, $$2 }' \
 	  flow/ooc_clocks.csv > $(OOC)/clocks.sdc
@@ -165,11 +175,11 @@ breakdown: $(BREAKDOWN)/lane_top.json $(BREAKDOWN)/host.json
 $(BREAKDOWN)/inputs.sha256: FORCE
 	@$(STAMP) $@ --text "$(call BREAKDOWN_SYNTH,lane_top) $(TOOLS)" $(RTL) $(TABLES)
 
-$(BREAKDOWN)/%.json: $(BREAKDOWN)/inputs.sha256
+$(BREAKDOWN)/%.json: $(BREAKDOWN)/inputs.sha256 $(DP16KD_BB)
 	yosys -q -l $(BREAKDOWN)/$*.log -p "$(call BREAKDOWN_SYNTH,$*)"
 
 # checks run on the bad inputs kept in tests/cases; each must fail with its expected lines
-flow-cases:
+flow-cases: $(DP16KD_BB)
 	$(PYTHON) flow/expect_failure.py tests/cases/pins_bad.expect -- \
 	  $(PYTHON) flow/check_pins.py tests/cases/pins_ports.json tests/cases/pins_bad.lpf
 	$(PYTHON) flow/expect_failure.py tests/cases/crossings_bad.expect -- \

@@ -14,8 +14,6 @@ module lane_fifo (
   output logic [11:0] high_water
 );
 
-  logic [31:0] mem [2048];
-
   function automatic logic [11:0] to_gray(input logic [11:0] b);
     return b ^ (b >> 1);
   endfunction
@@ -45,8 +43,6 @@ module lane_fifo (
 
   assign wr_full = wr_gray == {~rd_gray_s2[11:10], rd_gray_s2[9:0]};
 
-  always_ff @(posedge wr_clk) if (wr_en && !wr_full) mem[wr_bin[10:0]] <= wr_data;
-
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_bin  <= '0;
@@ -56,14 +52,12 @@ module lane_fifo (
       wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  // read side: the RAM output register holds the next word and a register beside the RAM
-  // holds the head word, because the RAM's clock to output leaves too little of the cycle
-  // for the route to the framer; the pointer comparison is made a cycle ahead so that the
-  // RAM enable comes straight from flops
+  // read side: the read latch of the RAM holds the next word and its output register the
+  // head word, so no fabric route follows the RAM's clock to output; the pointer
+  // comparison is made a cycle ahead so that the RAM enable comes straight from flops
   logic [11:0] rd_bin, rd_bin_next, wr_bin_at_rd, stored;
   logic [1:0]  rd_resync;
   logic        head_valid, next_valid, fetch, move, available;
-  logic [31:0] next_word;
 
   // Gray to binary over two cycles, with the parity of the upper groups taken first
   logic [11:0] wr_gray_s3;
@@ -82,9 +76,50 @@ module lane_fifo (
   assign move  = next_valid && (!head_valid || rd_en);
   assign fetch = available && (!next_valid || move);
 
-  always_ff @(posedge rd_clk) begin
-    if (fetch) next_word <= mem[rd_bin[10:0]];
-    if (move)  rd_data   <= next_word;
+  // four 2,048 x 9 blocks, written on the lane clock and read on the core clock
+  logic [35:0] write_bits, read_bits;
+  logic        write;
+
+  assign write      = wr_en && !wr_full;
+  assign write_bits = 36'(wr_data);
+  assign rd_data    = read_bits[31:0];
+
+  for (genvar b = 0; b < 4; b++) begin : g_ram
+    logic [8:0] data_in, data_out;
+    logic [10:0] wr_address, rd_address;
+
+    assign data_in              = write_bits[9*b +: 9];
+    assign read_bits[9*b +: 9]  = data_out;
+    assign wr_address           = wr_bin[10:0];
+    assign rd_address           = rd_bin[10:0];
+
+    DP16KD #(
+      .DATA_WIDTH_A(9), .DATA_WIDTH_B(9), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+      .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .RESETMODE("SYNC"), .GSR("DISABLED")
+    ) u_ram (
+      .CLKA(wr_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(write), .RSTA(1'b0),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+      .ADA13(wr_address[10]), .ADA12(wr_address[9]), .ADA11(wr_address[8]), .ADA10(wr_address[7]),
+      .ADA9(wr_address[6]), .ADA8(wr_address[5]), .ADA7(wr_address[4]), .ADA6(wr_address[3]),
+      .ADA5(wr_address[2]), .ADA4(wr_address[1]), .ADA3(wr_address[0]),
+      .ADA2(1'b0), .ADA1(1'b0), .ADA0(1'b0),
+      .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+      .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0),
+      .DIA8(data_in[8]), .DIA7(data_in[7]), .DIA6(data_in[6]), .DIA5(data_in[5]), .DIA4(data_in[4]),
+      .DIA3(data_in[3]), .DIA2(data_in[2]), .DIA1(data_in[1]), .DIA0(data_in[0]),
+
+      .CLKB(rd_clk), .CEB(fetch), .OCEB(move), .WEB(1'b0), .RSTB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+      .ADB13(rd_address[10]), .ADB12(rd_address[9]), .ADB11(rd_address[8]), .ADB10(rd_address[7]),
+      .ADB9(rd_address[6]), .ADB8(rd_address[5]), .ADB7(rd_address[4]), .ADB6(rd_address[3]),
+      .ADB5(rd_address[2]), .ADB4(rd_address[1]), .ADB3(rd_address[0]),
+      .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+      .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+      .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+      .DOB8(data_out[8]), .DOB7(data_out[7]), .DOB6(data_out[6]), .DOB5(data_out[5]), .DOB4(data_out[4]),
+      .DOB3(data_out[3]), .DOB2(data_out[2]), .DOB1(data_out[1]), .DOB0(data_out[0])
+    );
   end
 
   always_ff @(posedge rd_clk or posedge rd_rst)

@@ -1,7 +1,8 @@
-`timescale 1ps / 1ps
+`timescale 1ns / 1ps
 
-// Yosys ships DP16KD as a black box, so the gate-level run models it here in the
-// configurations that synth_ecp5 generates and stops on any other.
+// Yosys ships DP16KD as a black box, so the RTL and gate-level runs model it here in the
+// configurations that synth_ecp5 generates, and with the output register on an 18-bit or
+// narrower port, and stop on any other.
 
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -59,8 +60,12 @@ module DP16KD (
       bytes[2*word]     = INIT[(word/16)*320 + (word%16)*20 +: 9];
       bytes[2*word + 1] = INIT[(word/16)*320 + (word%16)*20 + 9 +: 9];
     end
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
-      $fatal(1, "DP16KD %m: output register or chip-select decode is not modelled");
+    if (!(REGMODE_A inside {"NOREG", "OUTREG"}) || !(REGMODE_B inside {"NOREG", "OUTREG"}))
+      $fatal(1, "DP16KD %m: REGMODE %s, %s is not modelled", REGMODE_A, REGMODE_B);
+    if ((DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36) && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+      $fatal(1, "DP16KD %m: output register of a 36-bit port is not modelled");
+    if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD %m: chip-select decode is not modelled");
   end
 
   wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
@@ -74,10 +79,11 @@ module DP16KD (
 
   // a 36-bit read drives both output ports from port B
   logic [17:0] out_a = '0, out_b = '0, wide_low = '0;
+  logic [17:0] held_a = '0, held_b = '0;
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2,
-          DOA1, DOA0} = DATA_WIDTH_B == 36 ? wide_low : out_a;
+          DOA1, DOA0} = DATA_WIDTH_B == 36 ? wide_low : REGMODE_A == "OUTREG" ? held_a : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2,
-          DOB1, DOB0} = out_b;
+          DOB1, DOB0} = REGMODE_B == "OUTREG" ? held_b : out_b;
 
   // narrow widths pack into the low eight bits of each byte
   function automatic logic [17:0] read_word(input int width, input logic [13:0] address);
@@ -163,5 +169,15 @@ module DP16KD (
     end else if (CEB)
       out_b <= read_word(DATA_WIDTH_B, address_b);
 
-endmodule
+  // output registers, loaded from the read latch while OCE is high
+  // RST clears them with the latch. No design here drives RST with the output register in
+  // use, so how RST combines with OCE is not modelled.
+  always @(posedge clock_a or posedge reset_a)
+    if (reset_a || RSTA) held_a <= '0;
+    else if (OCEA)       held_a <= out_a;
 
+  always @(posedge clock_b or posedge reset_b)
+    if (reset_b || RSTB) held_b <= '0;
+    else if (OCEB)       held_b <= out_b;
+
+endmodule
