@@ -60,7 +60,7 @@ module DP16KD (
       bytes[2*word]     = INIT[(word/16)*320 + (word%16)*20 +: 9];
       bytes[2*word + 1] = INIT[(word/16)*320 + (word%16)*20 + 9 +: 9];
     end
-    if (!(REGMODE_A inside {"NOREG", "OUTREG"}) || !(REGMODE_B inside {"NOREG", "OUTREG"}))
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
       $fatal(1, "DP16KD %m: REGMODE %s, %s is not modelled", REGMODE_A, REGMODE_B);
     if ((DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36) && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
       $fatal(1, "DP16KD %m: output register of a 36-bit port is not modelled");

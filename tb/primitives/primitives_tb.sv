@@ -112,6 +112,52 @@ module primitives_tb;
     .P2(direct_product[2]), .P1(direct_product[1]), .P0(direct_product[0])
   );
 
+  // block RAM, 2,048 x 9, written on port A and read on port B with and without its
+  // output register
+  reg  [10:0] ram_write_address = 11'd0, ram_read_address = 11'd0;
+  reg  [8:0]  ram_write_data = 9'd0;
+  reg         ram_write = 1'b0, ram_read = 1'b0, ram_output = 1'b0, ram_clk = 1'b0;
+  wire [8:0]  ram_data [2];
+
+  for (genvar mode = 0; mode < 2; mode++) begin : g_ram
+    DP16KD #(.DATA_WIDTH_A(9), .DATA_WIDTH_B(9), .REGMODE_A("NOREG"), .REGMODE_B(mode ? "OUTREG" : "NOREG"),
+             .RESETMODE("SYNC"), .GSR("DISABLED")) ram (
+      .CLKA(ram_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(ram_write), .RSTA(1'b0), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+      .ADA13(ram_write_address[10]), .ADA12(ram_write_address[9]), .ADA11(ram_write_address[8]),
+      .ADA10(ram_write_address[7]), .ADA9(ram_write_address[6]), .ADA8(ram_write_address[5]),
+      .ADA7(ram_write_address[4]), .ADA6(ram_write_address[3]), .ADA5(ram_write_address[2]),
+      .ADA4(ram_write_address[1]), .ADA3(ram_write_address[0]), .ADA2(1'b0), .ADA1(1'b0), .ADA0(1'b0),
+      .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0), .DIA11(1'b0),
+      .DIA10(1'b0), .DIA9(1'b0), .DIA8(ram_write_data[8]), .DIA7(ram_write_data[7]), .DIA6(ram_write_data[6]),
+      .DIA5(ram_write_data[5]), .DIA4(ram_write_data[4]), .DIA3(ram_write_data[3]), .DIA2(ram_write_data[2]),
+      .DIA1(ram_write_data[1]), .DIA0(ram_write_data[0]),
+      .CLKB(ram_clk), .CEB(ram_read), .OCEB(ram_output), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0),
+      .CSB0(1'b0),
+      .ADB13(ram_read_address[10]), .ADB12(ram_read_address[9]), .ADB11(ram_read_address[8]),
+      .ADB10(ram_read_address[7]), .ADB9(ram_read_address[6]), .ADB8(ram_read_address[5]),
+      .ADB7(ram_read_address[4]), .ADB6(ram_read_address[3]), .ADB5(ram_read_address[2]),
+      .ADB4(ram_read_address[1]), .ADB3(ram_read_address[0]), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0), .DIB11(1'b0),
+      .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0),
+      .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+      .DOB8(ram_data[mode][8]), .DOB7(ram_data[mode][7]), .DOB6(ram_data[mode][6]), .DOB5(ram_data[mode][5]),
+      .DOB4(ram_data[mode][4]), .DOB3(ram_data[mode][3]), .DOB2(ram_data[mode][2]), .DOB1(ram_data[mode][1]),
+      .DOB0(ram_data[mode][0])
+    );
+  end
+
+  task automatic ram_cycle(input bit write, input [10:0] write_address, input [8:0] write_data, input bit read,
+                           input [10:0] read_address, input bit output_enable);
+    ram_write = write;
+    ram_write_address = write_address;
+    ram_write_data = write_data;
+    ram_read = read;
+    ram_read_address = read_address;
+    ram_output = output_enable;
+    #1 ram_clk = 1'b1;
+    #1 ram_clk = 1'b0;
+  endtask
+
   task automatic check_products(input [17:0] a, input [17:0] b);
     mult_a = a;
     mult_b = b;
@@ -220,6 +266,22 @@ module primitives_tb;
     check_products(18'h12345, 18'h2ABCD);
     mult_a = 18'd7;
     #1 check($signed(registered_product) == $signed(18'h12345) * $signed(18'h2ABCD), "registered product holds without a clock");
+
+    // block RAM: the output register takes the latch one clock after the read, only while
+    // OCEB is high, and CEB holds the latch
+    ram_cycle(1'b1, 11'd5, 9'h1A5, 1'b0, 11'd0, 1'b0);
+    ram_cycle(1'b1, 11'd2047, 9'h05A, 1'b0, 11'd0, 1'b0);
+    ram_cycle(1'b0, 11'd0, 9'h000, 1'b1, 11'd5, 1'b1);
+    check(ram_data[0] == 9'h1A5, "block RAM without output register, data one clock after the read");
+    check(ram_data[1] == 9'h000, "block RAM with output register, nothing one clock after the read");
+    ram_cycle(1'b0, 11'd0, 9'h000, 1'b1, 11'd2047, 1'b1);
+    check(ram_data[0] == 9'h05A, "block RAM without output register, second word");
+    check(ram_data[1] == 9'h1A5, "block RAM with output register, data two clocks after the read");
+    ram_cycle(1'b1, 11'd2047, 9'h0FF, 1'b0, 11'd5, 1'b0);
+    check(ram_data[1] == 9'h1A5, "block RAM output register holds while OCEB is low");
+    ram_cycle(1'b0, 11'd0, 9'h000, 1'b0, 11'd5, 1'b1);
+    check(ram_data[1] == 9'h05A, "block RAM output register takes the held latch");
+    check(ram_data[0] == 9'h05A, "block RAM latch holds while CEB is low");
 
     if (errors == 0) $display("PASS primitives");
     else             $display("FAIL primitives, %0d errors", errors);

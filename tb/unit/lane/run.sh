@@ -151,4 +151,21 @@ if vvp -n "$out/report.vvp" +vectors="$out/report_vectors.txt" +plant=1 | grep -
   echo "FAIL: planted report word not caught"; exit 1
 fi
 
+# output FIFO against its fabric-register reference, cycle for cycle, and once with the
+# output registers of its block RAMs always enabled
+echo "output FIFO against its reference"
+iverilog -g2012 -o "$out/fifo.vvp" -s fifo_tb "$root/rtl/lane/lane_fifo.sv" "$root/tb/unit/lane/lane_fifo_reference.sv" \
+  "$root/tb/primitives/DP16KD.sv" "$root/tb/unit/lane/fifo_tb.sv"
+vvp -n "$out/fifo.vvp" | tee "$out/fifo.log" | grep -v finish
+grep -qx PASS "$out/fifo.log"
+
+sed "s/\.OCEB(move)/.OCEB(1'b1)/" "$root/rtl/lane/lane_fifo.sv" > "$out/lane_fifo_planted.sv"
+grep -q "OCEB(1'b1)" "$out/lane_fifo_planted.sv"
+iverilog -g2012 -o "$out/fifo_planted.vvp" -s fifo_tb "$out/lane_fifo_planted.sv" \
+  "$root/tb/unit/lane/lane_fifo_reference.sv" "$root/tb/primitives/DP16KD.sv" "$root/tb/unit/lane/fifo_tb.sv"
+if vvp -n "$out/fifo_planted.vvp" | tee "$out/fifo_planted.log" | grep -qx PASS; then
+  echo "FAIL: output register enabled on every clock not caught"; exit 1
+fi
+grep -m 1 mismatch "$out/fifo_planted.log"
+
 echo "lane testbench PASS"
