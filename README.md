@@ -235,8 +235,10 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     wideband ingress beside the guard tones splits the reference and makes 300 of
     6,473 onsets late against 86 (seeds 1 to 3, scenarios not yet in `tests/cases/`).
     The lifted floor's faults on long burst trains and after a burst are items 14
-    and 15. The lane out of context on speed 7 misses the core
-    bar on seed 2 (114.56 MHz against 136.5 MHz) at an output FIFO read register.
+    and 15. Out of context on speed 7 the lane missed the core
+    bar on seed 2 at an output FIFO read register (114.56 MHz against 136.5 MHz), and
+    since `b67d703` seeds 1 to 3 meet both bars (core 153.56 MHz or more, limited by
+    the report RAM read, `runs/ooc-lane-b67d703.md`).
     Seeds 6 to 10 and `llr_stats` on the burst scenarios were not run on the merged lane.
 14. **The lifted floor fails on long burst trains.** The floor is lifted where the
     members of the reference measure COMMON_RISE above their own *T*, but in a long
@@ -254,3 +256,11 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
     fixed for the reason of item 14, and without the lift the burst-symbol words are
     5.10 steps over-confident.
+16. **Block RAM output registers are checked against the project's own model only.**
+    Each lane output FIFO keeps its head word in the DP16KD output register since
+    `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
+    read latch while OCEB is high, and was not compared with a device or with the
+    vendor's simulation library. The route from the register to the framer has not
+    been timed in a full-device run. The report RAM read, with the RAM's 5.05 ns clock
+    to output before a fabric register, now limits the lane's core clock out of
+    context.

@@ -109,7 +109,7 @@ The FIFO read side keeps its write-pointer synchronizer out of reset and waits t
 
 ## Latency
 
-The first word of a symbol is readable in the core domain 282 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 183 core cycles, against the specification's budget of 320. It includes the start crossing, the 129-stage pipeline, the FIFO crossing and the register beside the FIFO RAM that holds the head word.
+The first word of a symbol is readable in the core domain 282 core cycles after `lane_start` when the first active index is 74 (the default map), as the lane testbench measures. Removing the 99 core cycles in which the sequencer reaches index 74 leaves a lane pipeline latency *P* of 183 core cycles, against the specification's budget of 320. It includes the start crossing, the 129-stage pipeline, the FIFO crossing and the output register of the FIFO RAM that holds the head word.
 
 ## Resources by group
 
@@ -213,7 +213,7 @@ With the ingress report (lane files of commit `7e3de7b`, speed 7, seed 1) the un
 
 The core clock is now limited by the report RAM's read, 5.05 ns from the RAM's clock to its output and 1.34 ns of routing to the register beside it (6.39 ns). That register is why the host sees a report word two core cycles after its address. The lane clock is limited by the route from the store register `g_im_e1` of lane 3 to its multiplier for *Y*·conj(*G*) (9.34 ns, 5.38 ns of it routing), a path that the report does not touch and that the placer put across the lane's region in this run.
 
-Every product of the lane takes the product register of its MULT18X18D since `e931e56` (`dsp_product`), in place of a fabric flip-flop after an inferred multiplier, with the same latency. A fabric flip-flop, the 3.5 ns array and two long routes had limited the lane clock of the full device to 80.1 MHz on speed 7. At `111d2a8`, the RTL of release 1.1, the unit reaches 117.80 MHz on the lane clock and 143.70 MHz on the core clock on speed 7 (seed 1), and the full device 103.7 to 112.9 MHz on the lane clock (`runs/release-1.1.md`). The lane output FIFO holds its head word in a register beside its RAM since `bf8ee2e`.
+Every product of the lane takes the product register of its MULT18X18D since `e931e56` (`dsp_product`), in place of a fabric flip-flop after an inferred multiplier, with the same latency. A fabric flip-flop, the 3.5 ns array and two long routes had limited the lane clock of the full device to 80.1 MHz on speed 7. At `111d2a8`, the RTL of release 1.1, the unit reaches 117.80 MHz on the lane clock and 143.70 MHz on the core clock on speed 7 (seed 1), and the full device 103.7 to 112.9 MHz on the lane clock (`runs/release-1.1.md`). The lane output FIFO held its head word in a register beside its RAM from `bf8ee2e` and holds it in the RAM's own output register since `b67d703` (Output FIFO read, below).
 
 The reference floor was routed with `make ooc UNIT=lane_top SPEED=7` on seeds 1 to 3, at commit `8a88c62` and, for comparison, at `422e201`, whose lane files are those of release 1.1. Every run meets both bars with no hold violation.
 
@@ -260,8 +260,27 @@ The lanes grow by 1,128 flip-flops (3.0 %) and 4,812 LUT positions (12.8 %), wit
 
 At `3fa8d87` seed 1's core clock was limited by an output FIFO RAM placed 34 columns from the register of its head word (5.05 ns clock to output and 2.48 ns of routing), and seed 3's lane clock by the list controls (10.06 ns, 7.57 ns of it routing), neither of them logic that the change touched. At `17ad195` seed 3 was limited by the measured flag of stage 24, which also feeds the three sequence RAMs and sat 58 rows from the list queue (3.70 ns of routing before the occupancy comparison). `2046d0a` gives the queue a kept copy of that flag. At `2046d0a` the unit placed 47,003 TRELLIS_COMB and 38,854 TRELLIS_FF.
 
+### Output FIFO read
+
+Each output FIFO keeps its next word in the read latch of its four block RAMs and its head word in their output registers (REGMODE_B = OUTREG), enabled by `fetch` and `move`. These are the two registers of the earlier FIFO, so the ports behave as before in every core cycle. The fabric register of the head word had followed the RAM's 5.05 ns clock to output, and out of context on speed 7 seed 2 at `7f0aa4c` the placer put it 3.68 ns of route from its RAM (core 114.56 MHz). The four FIFOs lose 128 flip-flops. `make ooc UNIT=lane_top SPEED=7 SEED=n` at `b67d703`, every run without hold violations:
+
+| Seed | Lane at `7f0aa4c` | Core at `7f0aa4c` | Lane at `b67d703` | Core at `b67d703` |
+|---|---|---|---|---|
+| 1 | 107.49 MHz | 157.75 MHz | 106.70 MHz | 163.35 MHz |
+| 2 | 112.50 MHz | **114.56 MHz** | 105.91 MHz | 153.56 MHz |
+| 3 | 106.89 MHz | 162.21 MHz | 110.53 MHz | 164.77 MHz |
+
+| Resource | `efc1dd1` | `7f0aa4c` | `b67d703` |
+|---|---|---|---|
+| TRELLIS_FF | 37,726 | 38,902 | 38,774 |
+| TRELLIS_COMB | 41,823 | 47,355 | 47,394 |
+| DP16KD | 126 | 126 | 126 |
+| MULT18X18D | 56 | 60 | 60 |
+
+The core clock of every seed is now limited by the read of lane 0's report RAM into the register beside it (6.51 ns on seed 2, 1.47 ns of it routing), which has the structure that the FIFO had. Its RAM is a 36-bit port, whose output register the cell model does not cover, and two 18-bit blocks would take four block RAMs more than the ingress report's growth bar allows, so it is left as it is (`runs/ooc-lane-b67d703.md`).
+
 ## Checks
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) and of one whose floor is never lifted (COMMON_RISE moved to 2^20), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) and of one whose floor is never lifted (COMMON_RISE moved to 2^20), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
