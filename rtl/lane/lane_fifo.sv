@@ -52,9 +52,10 @@ module lane_fifo (
       wr_gray <= to_gray(wr_bin + 1'b1);
     end
 
-  // read side: the read latch of the RAM holds the next word and its output register the
-  // head word, so no fabric route follows the RAM's clock to output; the pointer
-  // comparison is made a cycle ahead so that the RAM enable comes straight from flops
+  // read side
+  // The read latch of the RAM holds the next word and its output register the head word,
+  // so no fabric route follows the RAM's 5 ns clock to output. The pointer comparison is
+  // made a cycle ahead so that the RAM enable comes straight from flops.
   logic [11:0] rd_bin, rd_bin_next, wr_bin_at_rd, stored;
   logic [1:0]  rd_resync;
   logic        head_valid, next_valid, fetch, move, available;
@@ -88,10 +89,10 @@ module lane_fifo (
     logic [8:0] data_in, data_out;
     logic [10:0] wr_address, rd_address;
 
-    assign data_in              = write_bits[9*b +: 9];
-    assign read_bits[9*b +: 9]  = data_out;
-    assign wr_address           = wr_bin[10:0];
-    assign rd_address           = rd_bin[10:0];
+    assign data_in             = write_bits[9*b +: 9];
+    assign read_bits[9*b +: 9] = data_out;
+    assign wr_address          = wr_bin[10:0];
+    assign rd_address          = rd_bin[10:0];
 
     DP16KD #(
       .DATA_WIDTH_A(9), .DATA_WIDTH_B(9), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
