@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 # the DP16KD black box alone, out of Yosys's simulation library
-{ echo '(* blackbox *)'; awk '/^module DP16KD\(/ { on = 1 } on { print } on && /^endmodule/ { exit }' \
+{ echo '(* blackbox *)'; awk '/^module DP16KD\(/ { on = 1 } on && !/MUX = |WID = / { print } on && /^endmodule/ { exit }' \
   "$(yosys-config --datdir)/ecp5/cells_sim.v"; } > "$out/DP16KD_bb.v"
 
 yosys -q -l "$out/synth.log" -p "
