@@ -15,7 +15,7 @@ verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module lane_top -Mdir "$out/obj" \
   -GTABLE_DIR="\"$root/rtl/tables\"" \
   "$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv" \
-  "$root/rtl/common/dsp_product.sv" "$root/tb/primitives/MULT18X18D.sv" \
+  "$root/rtl/common/dsp_product.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv" \
   "$root/rtl/lane/lane_delay.sv" "$root/rtl/lane/lane_delay_ram.sv" "$root/rtl/lane/lane_rom.sv" "$root/rtl/lane/lane_log.sv" \
   "$root/rtl/lane/lane_reorder.sv" "$root/rtl/lane/lane_fifo.sv" "$root/rtl/lane/lane_unit.sv" "$root/rtl/lane/lane_report.sv" \
   "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_tb.cpp" > "$out/build.log" 2>&1 \
@@ -157,7 +157,7 @@ grep -qx PASS "$out/clearing.log"
 # four-state run in Icarus, and once more with the reset of the map bank register removed
 echo "four-state run"
 rtl=("$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv"
-     "$root/rtl/common/dsp_product.sv" "$root/tb/primitives/MULT18X18D.sv"
+     "$root/rtl/common/dsp_product.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv"
      "$root"/rtl/lane/lane_{delay,delay_ram,rom,log,reorder,fifo,unit,report}.sv)
 iverilog -g2012 -DTABLE_DIR="\"$root/rtl/tables\"" -o "$out/x.out" -s lane_x_tb \
   "${rtl[@]}" "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_x_tb.sv" 2> "$out/x_build.log"
@@ -182,5 +182,22 @@ grep -qx PASS "$out/report.log"
 if vvp -n "$out/report.vvp" +vectors="$out/report_vectors.txt" +plant=1 | grep -qx PASS; then
   echo "FAIL: planted report word not caught"; exit 1
 fi
+
+# output FIFO against its fabric-register reference, cycle for cycle, and once with the
+# output registers of its block RAMs always enabled
+echo "output FIFO against its reference"
+iverilog -g2012 -o "$out/fifo.vvp" -s fifo_tb "$root/rtl/lane/lane_fifo.sv" "$root/tb/unit/lane/lane_fifo_reference.sv" \
+  "$root/tb/primitives/DP16KD.sv" "$root/tb/unit/lane/fifo_tb.sv"
+vvp -n "$out/fifo.vvp" | tee "$out/fifo.log" | grep -v finish
+grep -qx PASS "$out/fifo.log"
+
+sed "s/\.OCEB(move)/.OCEB(1'b1)/" "$root/rtl/lane/lane_fifo.sv" > "$out/lane_fifo_planted.sv"
+grep -q "OCEB(1'b1)" "$out/lane_fifo_planted.sv"
+iverilog -g2012 -o "$out/fifo_planted.vvp" -s fifo_tb "$out/lane_fifo_planted.sv" \
+  "$root/tb/unit/lane/lane_fifo_reference.sv" "$root/tb/primitives/DP16KD.sv" "$root/tb/unit/lane/fifo_tb.sv"
+if vvp -n "$out/fifo_planted.vvp" | tee "$out/fifo_planted.log" | grep -qx PASS; then
+  echo "FAIL: output register enabled on every clock not caught"; exit 1
+fi
+grep -m 1 mismatch "$out/fifo_planted.log"
 
 echo "lane testbench PASS"

@@ -250,8 +250,10 @@ of the host budget (`runs/host-check-668c1f0.md`).
     were fixed at `2757ed0` (design review LR-13 and LR-14), and what they leave is
     item 17.
     The lifted floor's faults on long burst trains and after a burst are items 14
-    and 15. The lane out of context on speed 7 misses the core
-    bar on seed 2 (114.56 MHz against 136.5 MHz) at an output FIFO read register.
+    and 15. Out of context on speed 7 the lane missed the core
+    bar on seed 2 at an output FIFO read register (114.56 MHz against 136.5 MHz), and
+    since `b67d703` seeds 1 to 3 meet both bars (core 153.56 MHz or more, limited by
+    the report RAM read, `runs/ooc-lane-b67d703.md`).
     Seeds 6 to 10 and `llr_stats` on the burst scenarios were not run on the merged lane.
 14. **The lifted floor fails on long burst trains.** The floor is lifted where the
     members of the reference measure COMMON_RISE above their own *T*, but in a long
@@ -316,3 +318,11 @@ of the host budget (`runs/host-check-668c1f0.md`).
     command cycles instead of by CS_N would shorten the net, but that has not been
     tried. The target of `0ebeba9`, which ignores a transaction cut by a device reset,
     has not been placed and routed.
+20. **Block RAM output registers are checked against the project's own model only.**
+    Each lane output FIFO keeps its head word in the DP16KD output register since
+    `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
+    read latch while OCEB is high, and was not compared with a device or with the
+    vendor's simulation library. The route from the register to the framer has not
+    been timed in a full-device run. The report RAM read, with the RAM's 5.05 ns clock
+    to output before a fabric register, now limits the lane's core clock out of
+    context.
