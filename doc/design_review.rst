@@ -581,8 +581,10 @@ the README's known issues list it.
      - The kinds are split only when every pilot member lies more than SPLIT_RISE
        above the tones' first mean (``2757ed0``), because after a channel change every
        pilot store is off while the pilots outside a band stay at the tones' level.
-       The 125 late onsets that the trim by kind costs against release 1.2 (47) are
-       not fixed and are listed in the README.
+       One comparison per candidate adds 3,036 LUT positions to the four lanes
+       (``430e585``, synthesis only). The 125 late onsets that the trim by kind costs
+       against release 1.2 (47), and late ends that the change adds on seeds 6 to 10,
+       are not fixed and are listed in the README.
      - ``stats_edge_wideband``: 127 of 10,787 onsets late at ``2757ed0`` (seeds 1 to
        5), ``stats_edge_step`` still none late. Model test
        ``test_split_needs_every_pilot_above_the_tones``, and the lane testbench's

@@ -259,5 +259,9 @@ below belongs to `7f0aa4c`, and the lane rules are open as known issue 13.
     seeds 1 to 5 at `2757ed0` `stats_edge_wideband` has 127 of 10,787 onsets late
     against 47, and `stats_scattered_wideband` 44 of 1,332 ends late against 22. The
     lane without the split gives 125 and 44, so the split no longer adds to them
-    (`runs/model-statistics.md`, reference split from eight tones). No fix was tried,
-    and seeds 6 to 10 of release 1.2's lane were not run on these scenarios.
+    (`runs/model-statistics.md`, reference split from eight tones). On seeds 6 to 10
+    the change to the split itself costs late ends, 2 to 10 on `stats_edge_wideband`,
+    33 to 50 on `stats_scattered_wideband` and 0 to 1 of 10 on `stats_edge_step`,
+    whose cause was not traced. No fix was tried, and release 1.2's lane was not run
+    on seeds 6 to 10 of these scenarios. The split's comparison of every candidate
+    adds about 3,000 LUT positions to the four lanes (design review LR-14).

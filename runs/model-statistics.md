@@ -1237,6 +1237,29 @@ of their truth at every SNR, and those of the three new scenarios at −0.33 to 
 After a channel change they stay −4.75 (10°) and −7.50 steps (45°) below their
 truth, as at `7f0aa4c`.
 
+### Seeds 6 to 10
+
+No setting was chosen on these seeds. `python3 -m kinvara.stats --seeds 6 7 8 9 10
+--jobs 5` was run on `2757ed0` and on `4322be4` with the three new scenarios added.
+Every scenario not listed kept its late onsets and ends and moved by at most 0.006 %
+of false flags:
+
+| Scenario | Late onsets | Late ends | False flags |
+|---|---|---|---|
+| stats_burst20 | 2 of 2,668 | 0 of 669 | 0.392 → 0.412 % |
+| stats_burst20_quiet | n/a | n/a | 0.398 → 0.417 % |
+| stats_edge_step | 0 of 10 | **0 → 1 of 10** | 0.334 → 0.335 % |
+| stats_edge_wideband | **468 → 120 of 10,794** | **2 → 10 of 1,174** | 0.402 → 0.408 % |
+| stats_scattered_tones | 0 of 60 | 0 of 60 | **1.122 → 0.460 %** |
+| stats_scattered_wideband | **21 → 25 of 20,273** | **33 → 50 of 1,332** | **1.111 → 0.458 %** |
+| stats_unused_runs | 12 → 9 of 2,771 | 1 of 1,986 | 0.622 → 0.594 % |
+| all scenarios | 3,413 → 3,066 of 98,919 | 87 → 113 of 19,210 | 1.902 → 1.867 % |
+
+On these seeds the change costs late ends: 16 more on the two wideband scenarios and
+one on `stats_edge_step`, which had that late end before the split as well (1 of 10
+at `3fa8d87`). Their cause was not traced. The MER loss moved by at most 0.014 dB
+(`stats_scattered_wideband`, 0.021 to 0.035 dB).
+
 ### Bars
 
 Against release 1.2, `stats_unused_runs` is back to 13 late onsets (13 in release
@@ -1245,7 +1268,8 @@ lane of release 1.2 gives fewer late onsets on `stats_edge_wideband` (47 against
 and fewer late ends on `stats_scattered_wideband` (22 against 44). The lane without
 any split gives 125 and 44, so the trim by kind costs them, not the split, and they
 stay open. Every other scenario keeps the late onsets and ends that it had at
-`4322be4`.
+`4322be4` on seeds 1 to 5. `python3 -m kinvara.report_stats --seeds 1 2 3 4 5` passes
+at `2757ed0`.
 
 ### Lane RTL
 
@@ -1261,3 +1285,26 @@ case no longer separated splits from seven or nine pilots, and with the two tone
 does again. Splits from seven or nine tones and on the means of the kinds (from one
 or from eight tones) each change state entries as well, and a planted lane with the
 old condition is caught (515 state entries).
+
+The comparisons are not cheap. `synth_ecp5 -nowidelut` of `lane_top` alone gives:
+
+| Lane top | LUT4 | CCU2C | LUT positions | Flip-flops |
+|---|---|---|---|---|
+| `4322be4` | 27,993 | 7,258 | 42,701 | 38,902 |
+| `430e585` | 29,485 | 8,030 | 45,737 | 39,062 |
+
+That is 3,036 LUT positions (7.1 %) and 160 flip-flops more for the four lanes. The 772
+carry cells are the expected six per comparison, while the 1,492 LUT4 are about eleven
+per candidate and were not traced. A copy that compares the registered snapshot one
+stage later, in front of the kept flags, was synthesized as a trial and gave 45,810,
+so it was not taken. Timing was not run, so the cost of the new path from the list to
+the snapshot and of the OR of 33 results into the kept flags is not known.
+
+### Not run
+
+Out-of-context timing of the lane, the LLR statistics of `4322be4` (so the LLR
+figures above have no before side on the new scenarios), the report statistics of
+seeds 6 to 10, the LLR statistics of seeds 6 to 10, and release 1.2's lane on seeds 6
+to 10 of the new scenarios. The model tests fail at `2757ed0` itself, whose
+specification test of the lane still held the old condition, and pass from
+`1685884` on.
