@@ -70,14 +70,26 @@ for 2,549 lane cycles, resets of each side alone and of both) with no mismatch, 
 fails on a copy whose output registers load on every clock. `make lint`, `make tb-ci`
 (`tb_ci` and `tb_report_dense`, 0 errors) and `make sim-primitives` pass. The new
 DP16KD case of `primitives_tb` fails on a model whose output register ignores OCEB.
+`make flow-cases` and `make tb-x` (512 core cycles, no unknown control output) pass.
+The first gate-level run stopped in Verilator, because the instances carried the pin
+inversion parameters of Yosys's black box into the netlist and the cell model has
+none. `bab383c` leaves them out of the copied black box. `make gate` then passes at
+`bab383c`: every group's 6,912 words equal the RTL run, and the planted sync word
+error is caught.
 
 ## Not checked
 
 The full device was not placed and routed, so the route from the output register to
 the framer was not timed. Out of context it ends at a port, which is not timed, and the
 clock to output of the output register was not read from the timing data. The
-gate-level run (`make gate`) was not run. The model's output register, loaded from the read
-latch while OCEB is high, was not compared with a device or with the vendor's simulation
-library, and RST with the output register in use is not modelled. The report RAM read was left as it is, because it is
-a 36-bit port, whose output register the model does not cover, and a split into two
-18-bit blocks would add four block RAMs to the ingress report, over its growth bar.
+out-of-context runs predate `bab383c`, so their instances still carried the inversion
+parameters, each at its default. The model's output register, loaded from the read
+latch while OCEB is high, was not compared with a device or with the vendor's
+simulation library, and RST with the output register in use is not modelled.
+
+The report RAM read was left as it is, because it is a 36-bit port, whose output
+register the model does not cover, and a split into two 18-bit blocks would add four
+block RAMs to the ingress report, over its growth bar. The other crossings were read,
+not changed. `capture_fifo` and `host_fifo` read a 16-word and an 8-word LUT RAM
+asynchronously, so no block RAM clock to output lies on their read paths. The host map
+RAM's two reads (`map_ram`, core and lane side) were not examined for placement.
