@@ -27,3 +27,5 @@ Speed 7 seed 3 passed timing, DSP clocks, crossings and DSP bits with the flow o
 CS_N pin path into SCK is 5.172 ns against the 5.0 ns limit, into the chip-select
 clear of a serializer flip-flop (`runs/host-check-668c1f0.md`). No hold violation was
 reported on any finished run.
+
+![speed 7 seed 1](pnr-4322be4-speed7-seed1.png)
