@@ -25,6 +25,9 @@ section, the model and the statistics. Rows LF-8 and LF-9 come from a later read
 the lifted floor at ``7f0aa4c``, rows LF-10 and LF-11 from the statistics of the
 channel change after the merge of the lane rules, and rows SR-1 and SR-2 from the
 statistics of the islands maps at ``7f0aa4c`` and of the shared rise that answers them.
+Rows SR-3, LF-12 and LR-15 come from a review of the split from eight tones, the
+ceiling on *T* and the shared rise, made with the requirements, the Lane section, the
+model and the statistics by reviewers who had no part in those changes.
 A row whose test is not yet built says so, and
 the README's known issues list it.
 
@@ -806,3 +809,41 @@ the README's known issues list it.
      - Not fixed. Listed in the README.
      - ``llr_stats`` on ``stats_islands12`` and ``stats_islands24``, after-release class,
        at ``226bc54`` (seeds 1 to 5), which fails.
+   * - SR-3
+     - serious
+     - Two CW carriers on an island pilot and on its pair four indices away keep a fixed
+       phase difference at every visit of the pilot phase, so the pair residual
+       cancels them and the rise is taken as shared. The pilot stays unflagged, its
+       store takes in a quarter of the carrier per visit, and after a late onset the
+       flag drops again during the ingress. On port 2 of ``stats_pair_cw`` (phases 0
+       and 180°) index 94 is unflagged in 24 of its 60 symbols under ingress.
+     - Not fixed. A rise should count as shared only where the pilot members of the
+       reference have risen over their own *T* on average, because a change of the
+       whole channel raises every pilot while carriers raise only those they hit.
+     - ``stats_pair_cw`` (seed 1, 1 of 8 onsets late, worst 14 symbols) and
+       ``stats_pair_cw_random`` (seeds 1 to 5, 3 of 40 onsets late, worst 10 symbols,
+       against none without the shared rise), model of ``73d210a``. Both fail.
+   * - LF-12
+     - serious
+     - After a channel turn the members of the reference fall below their own *T*,
+       and the ceiling sets an unflagged index whose *T* holds its own ingress below
+       A_ON to *R* + TRIM_BIAS, so its words are scaled as clean. On
+       ``stats_fall_weak`` (45° turn at symbol 60, CW and narrowband ingress of 7 to
+       12 dB from symbol 20 to 150) the words under ingress are 1.451 steps
+       over-confident (1,209 words), against −0.068 without the ceiling.
+     - Not fixed. Lowering *T* by the members' mean fall instead of clamping it, or
+       leaving out indices whose *T* lies more than A_TRACK above *R*, would keep an
+       index's own excess.
+     - ``llr_stats`` on ``stats_fall_weak``, class under ingress, seeds 1 to 5, model
+       of ``73d210a``, which fails.
+   * - LR-15
+     - moderate
+     - With the split from eight tones a map of lone unused tones is never split, so
+       ingress that starts together with a channel turn is released later than with
+       the split of ``4322be4``: 103 of 577 ends late on ``stats_split_turn`` against
+       57, while late onsets fall from 931 to 767 of 6,917 and false flags from
+       1.078 % to 0.419 %.
+     - Not fixed, listed in the README with the late ends of wideband ingress. Which
+       indices hold their flags was not traced.
+     - ``stats_split_turn``, seeds 1 to 5, model of ``73d210a`` and of ``4322be4``.
+       Both fail the flag latency and release targets.

@@ -295,7 +295,10 @@ of the host budget (`runs/host-check-668c1f0.md`).
     33 to 50 on `stats_scattered_wideband` and 0 to 1 of 10 on `stats_edge_step`,
     whose cause was not traced. No fix was tried, and release 1.2's lane was not run
     on seeds 6 to 10 of these scenarios. The split's comparison of every candidate
-    adds about 3,000 LUT positions to the four lanes (design review LR-14).
+    adds about 3,000 LUT positions to the four lanes (design review LR-14). With a
+    turn at the onset of wideband ingress on a map of lone tones, `stats_split_turn`
+    releases 103 of 577 ends late against 57 with the split of `4322be4` (design review
+    LR-15, seeds 1 to 5).
 18. **Released words on the islands maps are over-confident.** With the shared rise
     the islands' words follow their stores after a turn, but the few pilots still
     flagged are released by an interpolated store from neighbours that are still
@@ -330,3 +333,16 @@ of the host budget (`runs/host-check-668c1f0.md`).
     been timed in a full-device run. The report RAM read, with the RAM's 5.05 ns clock
     to output before a fabric register, now limits the lane's core clock out of
     context.
+21. **The shared rise can hide ingress on an island pilot.** Two carriers on a pilot
+    and on its pair four indices away, in a fixed phase relation, cancel in the pair
+    residual, so the pilot is flagged late and loses its flag during the ingress:
+    `stats_pair_cw` 1 of 8 onsets late (worst 14 symbols, seed 1) and
+    `stats_pair_cw_random` 3 of 40 (worst 10 symbols, seeds 1 to 5), against none
+    without the shared rise (design review SR-3). Not fixed. A test that the pilot
+    members of the reference have risen over their own *T* as a whole was proposed and
+    not tried.
+22. **The ceiling on *T* scales weak ingress as clean after a turn.** An unflagged index
+    whose *T* holds its own ingress below A_ON is capped at *R* + TRIM_BIAS when the
+    neighbourhood falls after a channel change, so on `stats_fall_weak` the words under
+    ingress are 1.451 steps over-confident (seeds 1 to 5) against −0.068 without the
+    ceiling, and the LLR statistics fail on it (design review LF-12). Not fixed.

@@ -1663,3 +1663,26 @@ islands maps (their ingress statistics are equal count for count, which was not 
 proof that their words are), the islands maps with a 45° turn, synthesis, resource
 counts and out-of-context timing of the changed lane. No design review of the rule was
 made.
+
+## Review of the split from eight tones, the ceiling on T and the shared rise
+
+The three rules merged at `3bbabf1` were read against the requirements, the Lane
+section and the model, and worked through on scenarios that their own runs had not
+tried. Every figure comes from the model of `73d210a`, whose lane is that of
+`3bbabf1`, and from the model of `4322be4` on the same scenario files, with
+`python3 -m kinvara.stats` or `kinvara.llr_stats --cases CASE --seeds 1 2 3 4 5`.
+The scenarios are in `tests/cases` and fail their targets.
+
+| Scenario | What it holds | Figure | Design review |
+|---|---|---|---|
+| `stats_pair_cw` | islands map, 20 dB CW on pilot 94 and its pair 98 at phase differences 0, 90, 180 and 270°, turns at 60 and 110 | seed 1: 1 of 8 onsets late, worst 14 symbols; index 94 of port 2 unflagged in 24 of its 60 symbols under ingress | SR-3 |
+| `stats_pair_cw_random` | the same pairs at random phases on four islands | 3 of 40 onsets late, worst 10 symbols; none without the shared rise and on `4322be4` | SR-3 |
+| `stats_fall_weak` | 45° turn at 60, CW and narrowband ingress of 7 to 12 dB from 20 to 150 | words under ingress +1.451 steps (1,209 words); −0.068 without the ceiling and on `4322be4` | LF-12 |
+| `stats_split_turn` | lone-tone map, 10° turn at 40 with narrowband ingress 16 and 40 wide at 18 and 22 dB from 40 to 100 | 103 of 577 ends late against 57 on `4322be4`; onsets 767 against 931 of 6,917 late; false flags 0.419 % against 1.078 % | LR-15 |
+
+The RTL of the three rules was read against the model (the pair chain and its masks
+at the symbol boundary, the turn, the rounding of the pair mean, the 18-bit
+saturation, the signed compare of the pair residual, the mixed flag from the first
+pass counts, the low-pilot compare at the snapshot and the ceiling at stage 112), and
+no difference was found by reading. The new scenarios were not added to the lane
+testbench, and seeds 6 to 10 were not run on them.
