@@ -28,15 +28,17 @@ STAMP     := $(PYTHON) flow/stamp.py
 # Yosys keeps the DP16KD black box in cells_sim.v, among models that synthesis must not
 # read, so the declaration alone is copied out for the RTL that places its own block RAM.
 # Its pin inversion parameters are left out, because the instances would carry them into
-# the netlist and the gate-level cell model has none.
+# the netlist and the gate-level cell model has none. Every make of the grid runs this
+# at once, so each writes its own temporary file and renames it into place.
 DP16KD_BB := $(BUILD)/cells/DP16KD_bb.v
 
 $(DP16KD_BB): FORCE
 	mkdir -p $(@D)
+	new=$@.$$$$; \
 	{ echo '(* blackbox *)'; awk '/^module DP16KD\(/ { on = 1 } on && !/MUX = |WID = / { print } on && /^endmodule/ { exit }' \
-	  $(shell yosys-config --datdir)/ecp5/cells_sim.v; } > $@.new
-	grep -q '^endmodule' $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	  $(shell yosys-config --datdir)/ecp5/cells_sim.v; } > $$new && \
+	grep -q '^endmodule' $$new && \
+	{ cmp -s $$new $@ && rm $$new || mv $$new $@; }
 
 # lint
 LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(TOP)
