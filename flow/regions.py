@@ -97,7 +97,7 @@ DSP_CLOCKS = {"core_dsp": re.compile(r"\bcore_clk$"), "lane_dsp": re.compile(r"\
 DSP_REGIONS = [
     ("g_fft[0].", "fft0_dsp", "core_dsp", 34, 0, 66),
     ("g_fft[1].", "fft1_dsp", "core_dsp", 58, 0, 66),
-    ("lanes.g_lane[0].", "lane0_dsp", "lane_dsp", 10, 31, 66),
+    ("lanes.g_lane[0].", "lane0_dsp", "lane_dsp", 10, 22, 66),
     ("lanes.g_lane[1].", "lane1_dsp", "lane_dsp", 10, 67, 126),
     ("lanes.g_lane[2].", "lane2_dsp", "lane_dsp", 34, 67, 126),
     ("lanes.g_lane[3].", "lane3_dsp", "lane_dsp", 58, 67, 126),
