@@ -178,18 +178,18 @@ of the host budget (`runs/host-check-668c1f0.md`).
    seeds (`runs/floorplan-35e624f.md`), and up to 10 block RAMs per run lie outside
    their region. The margin is known only from the runs listed here. A run that does
    not finish is stopped after `PNR_TIMEOUT` and fails.
-7. **LUT positions above the aim.** The device holds 62,151 TRELLIS_COMB, 74 % of the
-   LUT positions against the aim of 70 %, and 63 % of its flip-flops, under the aim of
-   65 % (`d2d771b`). The lanes were rebuilt to 37,760 flip-flops and 36,604 LUT
-   positions at `741fdd7` (from 51,435 and 38,765, lane unit notes, Resources by
-   group), the ingress report added 1,253 flip-flops and 964 LUT positions, and the
-   noise floor 352 flip-flops. The trim by kind and the lifted floor add 1,128
-   flip-flops, 4,812 LUT positions and four multipliers to the lanes (`2046d0a` against
-   `efc1dd1`, `make breakdown`), which the full device has not yet been placed with. The
-   requirements estimate 34,400 LUTs for the estimator,
-   tracker and equalizer of the four lanes. The largest lane groups left are the
-   pipeline delays of the bin and the control fields and the second pass of the
-   trimmed mean over 33 candidates.
+7. **LUT positions and flip-flops above the aim.** The device of `d69b878` holds 75,133
+   TRELLIS_COMB, 89 % of the LUT positions against the aim of 70 %, 57,012 flip-flops
+   (68 %, aim 65 %), 184 DP16KD (88 %) and 108 MULT18X18D (69 %), from nextpnr's
+   packing report. Release 1.2 held 62,151 (74 %) and 52,878 (63 %), and `4322be4`
+   67,625 (80 %). The four lanes grew by 13,061 LUT positions, 4,133 flip-flops, 8 block
+   RAMs and 12 multipliers over release 1.2 (`runs/lane-rules-3bbabf1.md`), through the
+   trim by kind, the lifted floor, the split's comparison of every candidate (about
+   3,000) and the pair residual of the shared rise. The requirements estimate 34,400
+   LUTs for the estimator, tracker and equalizer of the four lanes, and the lanes alone
+   take 54,884 LUT positions out of context. The largest lane groups are the pipeline
+   delays of the bin and the control fields and the two passes of the trimmed mean over
+   33 candidates. No attempt to reduce them was made in this release.
 8. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
    that symbol's header already sent as valid, and its frame is cut short by the next
    header. The specification states this, and the scheduler unit testbench covers it.
