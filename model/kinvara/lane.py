@@ -46,6 +46,7 @@ class LaneParams:
     common_fall: int = 1024
     split: bool = True
     shared: bool = True
+    lowered: bool = True
 
 
 class LaneState:
@@ -200,13 +201,6 @@ def risen(m, previous_flag, t, tv, rise):
     power on average, as in a burst or a fast noise rise."""
     total, count = excess_over_t(m, previous_flag, t, tv)
     return total >= (rise >> 5) * count
-
-
-def fallen(m, previous_flag, t, tv, fall):
-    """Where the members of the reference measure at least fall below their own tracked
-    power on average, as when the stores have caught up with a channel change."""
-    total, count = excess_over_t(m, previous_flag, t, tv)
-    return total <= -(fall >> 5) * count
 
 
 def pair_residual(e_re, e_im, measured):
@@ -383,9 +377,14 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     # where the neighbourhood has risen over its own tracked power
     lifted = risen(m, old.f, old.t, old.tv, params.common_rise)
     floor = np.where(r >= 0, np.where(lifted, r + params.trim_bias, np.maximum(r - params.floor, 0)), 0)
-    # T capped at the neighbourhood's noise where the neighbourhood has fallen below its own T
-    dropped = (r >= 0) & ~state.f & fallen(m, old.f, old.t, old.tv, params.common_fall)
-    tracked = np.where(dropped, np.minimum(state.t, r + params.trim_bias), state.t)
+    # where the neighbourhood has fallen below its own T, T lowered by the members' mean fall
+    # but not below the neighbourhood's noise, so an index keeps its own excess over the fall
+    total, count = excess_over_t(m, old.f, old.t, old.tv)
+    dropped = (r >= 0) & ~state.f & (total <= -(params.common_fall >> 5) * count)
+    ceiling = r + params.trim_bias
+    if params.lowered:
+        ceiling = np.maximum(state.t + (trimmed_mean(total, np.maximum(count, 1)) << 5), ceiling)
+    tracked = np.where(dropped, np.minimum(state.t, ceiling), state.t)
     noise = np.maximum(np.maximum(tracked, nearby), floor)
     x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params)
     stored = state.gv

@@ -198,7 +198,10 @@ class FloatLane:
         nearby, self.h = lane.spread_and_track(update, m, r, self.f, self.h, params, shared)
         self.f = flag
         shown = flag | (nearby >= 0)
-        capped = np.where((r >= 0) & dropped & ~flag, np.minimum(self.t, r + params.trim_bias), self.t)
+        ceiling = r + params.trim_bias
+        if params.lowered:
+            ceiling = np.maximum(self.t + total / np.maximum(count, 1), ceiling)
+        capped = np.where((r >= 0) & dropped & ~flag, np.minimum(self.t, ceiling), self.t)
         noise = np.maximum(capped, nearby)
         noise = np.where(r >= 0, np.maximum(noise, np.where(lifted, r + params.trim_bias, r - params.floor)), noise)
 

@@ -1081,6 +1081,22 @@ module lane_unit
     fallen_p5 <= excess_p4 <= -signed'({7'd0, members_p4, 5'd0});
   end
 
+  // mean of the members' excess over their own T, which lowers T under the ceiling
+  logic signed [17:0] excess_p5;
+  logic [15:0]        rcp_fall_p5;
+  logic signed [35:0] fall_product;
+  logic signed [11:0] fall_p7, fall_e1;
+
+  dsp_product u_fall (.clk(clk), .a(excess_p5), .b({2'b0, rcp_fall_p5}), .product(fall_product));
+
+  always_ff @(posedge clk) begin
+    excess_p5   <= excess_p4;
+    rcp_fall_p5 <= rcp_table[members_p4];
+    fall_p7     <= 12'((fall_product + 36'sd16384) >>> 15);
+  end
+
+  lane_delay #(.WIDTH(12), .DEPTH(STORE - TRACK + 9)) u_fall_e1 (.clk(clk), .d(fall_p7), .q(fall_e1));
+
   lane_delay #(.WIDTH(1), .DEPTH(14 - 4)) u_exists (.clk(clk), .d(exists_p4), .q(exists_p14));
   lane_delay #(.WIDTH(2), .DEPTH(14 - 5)) u_risen (
     .clk(clk), .d({risen_p5, fallen_p5}), .q({risen_p14, fallen_p14})
@@ -1392,17 +1408,21 @@ module lane_unit
 
   // noise, with the store's quarter-LSB offset of 4,096 folded in
   logic [15:0] t_e2, t_e3, quiet_e4, floor_e5;
+  logic signed [17:0] lowered_e2;
   logic        f_e2;
   logic [16:0] bias;
   logic [17:0] noise_e6, noise_e7;
   logic        tv_e8, tv_e11;
 
+  // T lowered by the members' mean fall, but not below the ceiling
   always_ff @(posedge clk) begin
-    logic [15:0] r_floor;
+    logic [15:0] r_floor, bound;
     r_floor = {r_floor_e3, 5'd0};
-    bias     <= 17'(params.noise_bias) + 17'd4096;
-    t_e2     <= t_e1;
-    t_e3     <= capped_e2 && !f_e2 && t_e2 > {r_ceiling_e2, 5'd0} ? {r_ceiling_e2, 5'd0} : t_e2;
+    bound   = lowered_e2 > signed'({2'b0, r_ceiling_e2, 5'd0}) ? 16'(lowered_e2) : {r_ceiling_e2, 5'd0};
+    bias       <= 17'(params.noise_bias) + 17'd4096;
+    t_e2       <= t_e1;
+    lowered_e2 <= signed'({2'b0, t_e1}) + (18'(fall_e1) <<< 5);
+    t_e3       <= capped_e2 && !f_e2 && t_e2 > bound ? bound : t_e2;
     quiet_e4 <= r_floor > t_e3 ? r_floor : t_e3;
     floor_e5 <= nearby_e4[16] && nearby_e4[15:0] > quiet_e4 ? nearby_e4[15:0] : quiet_e4;
     noise_e6 <= 18'(floor_e5) + 18'(bias);

@@ -80,9 +80,17 @@ def test_lane_without_the_lift_keeps_the_burst_scale():
 HIGH = QUIET_LOG + 2000
 
 
-@pytest.mark.parametrize("excess", [-1024, -1025, -2048, -6803])
-def test_fallen_neighbourhood_caps_t(excess):
-    assert run(excess, t=HIGH) == scale_of(QUIET_LOG + TRIM_BIAS)
+@pytest.mark.parametrize("excess, noise", [(-1024, HIGH - 1024), (-1025, HIGH - 1024),
+                                           (-2048, QUIET_LOG + TRIM_BIAS), (-6803, QUIET_LOG + TRIM_BIAS)])
+def test_fallen_neighbourhood_lowers_t(excess, noise):
+    assert run(excess, t=HIGH) == scale_of(noise)
+
+
+def test_own_excess_over_the_fall_is_kept():
+    # an index whose T holds its own ingress 1,952 above the members' fall
+    t = QUIET_LOG + 4000
+    assert run(-2048, t=t) == scale_of(t - 2048)
+    assert run(-2048, lane.LaneParams(lowered=False), t=t) == scale_of(QUIET_LOG + TRIM_BIAS)
 
 
 @pytest.mark.parametrize("excess", [-1023, -993, -512, 0, 2048])

@@ -5,7 +5,7 @@ import numpy as np
 import pytest
 
 from kinvara import generator, lane, receiver
-from kinvara.tables import EXP, PILOT_IM, PILOT_RE, WLOG
+from kinvara.tables import EXP, PILOT_IM, PILOT_RE, RCP, WLOG
 
 from spec_arithmetic import lg, mean, saturate
 
@@ -89,11 +89,6 @@ def excess(m, old, i):
 def risen(m, old, i):
     total, count = excess(m, old, i)
     return total >= (COMMON_RISE >> 5) * count
-
-
-def fallen(m, old, i):
-    total, count = excess(m, old, i)
-    return total <= -(COMMON_FALL >> 5) * count
 
 
 def spec_symbol(state, y_re, y_im, entries, n, valid, params):
@@ -193,8 +188,10 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
             tracked = state.t[i]
             if r[i] is not None:
                 below = r[i] + TRIM_BIAS if risen(m, old, i) else r[i] - FLOOR
-                if not state.f[i] and fallen(m, old, i):
-                    tracked = min(tracked, r[i] + TRIM_BIAS)
+                total, count = excess(m, old, i)
+                if not state.f[i] and total <= -(COMMON_FALL >> 5) * count:
+                    fall = (total * int(RCP[max(count, 1)]) + (1 << 14)) >> 15
+                    tracked = min(tracked, max(tracked + 32 * fall, r[i] + TRIM_BIAS))
             noise = max(tracked, floor[i] if floor[i] is not None else 0, below) + params.noise_bias
             q = level - noise
             weight = int(WLOG[max(0, min(511, (q + 8192) >> 6))])
@@ -270,6 +267,12 @@ def test_lane_without_the_ceiling_differs():
     re, im, maps = lane_inputs("lane_phase_change", 52)
     with pytest.raises(AssertionError, match="words of symbol"):
         compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(common_fall=1 << 20))
+
+
+def test_lane_with_the_clamped_ceiling_differs():
+    re, im, maps = lane_inputs("lane_phase_change", 52)
+    with pytest.raises(AssertionError, match="words of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(lowered=False))
 
 
 def test_lane_follows_specification_at_full_scale():

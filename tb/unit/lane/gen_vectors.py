@@ -335,10 +335,12 @@ def main():
                         help="kinds split from one tone on the means of the kinds alone, only to plant a wrong expectation")
     parser.add_argument("--no-shared", action="store_true",
                         help="no rise taken as shared by the pair, only to plant a wrong expectation")
+    parser.add_argument("--clamped", action="store_true",
+                        help="T clamped to the ceiling instead of lowered by the fall, only to plant a wrong expectation")
     args = parser.parse_args()
     planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
                    common_rise=args.common_rise, common_fall=args.common_fall, split=not args.no_split,
-                   shared=not args.no_shared)
+                   shared=not args.no_shared, lowered=not args.clamped)
     params = LaneParams(**planted)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,

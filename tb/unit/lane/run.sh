@@ -90,6 +90,15 @@ fi
 grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_ceiling.log"
 grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_ceiling.log"
 
+# a lane that clamps T to the ceiling takes an index's own excess over the fall out of its words
+echo "planted lane with T clamped to the ceiling"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_clamped.txt" --clamped
+if "$sim" "$out/vectors_clamped.txt" 0 > "$out/clamped.log"; then
+  echo "FAIL: lane with T clamped to the ceiling not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/clamped.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/clamped.log"
+
 echo "planted lane released without the trim bias"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_bias.txt" --trim-bias 0 --common-rise 1048576
 if "$sim" "$out/vectors_no_bias.txt" 0 > "$out/no_bias.log"; then
