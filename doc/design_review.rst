@@ -817,12 +817,17 @@ the README's known issues list it.
        store takes in a quarter of the carrier per visit, and after a late onset the
        flag drops again during the ingress. On port 2 of ``stats_pair_cw`` (phases 0
        and 180°) index 94 is unflagged in 24 of its 60 symbols under ingress.
-     - Not fixed. A rise should count as shared only where the pilot members of the
-       reference have risen over their own *T* on average, because a change of the
-       whole channel raises every pilot while carriers raise only those they hit.
-     - ``stats_pair_cw`` (seed 1, 1 of 8 onsets late, worst 14 symbols) and
-       ``stats_pair_cw_random`` (seeds 1 to 5, 3 of 40 onsets late, worst 10 symbols,
-       against none without the shared rise), model of ``73d210a``. Both fail.
+     - Not fixed. Two tests on the mean excess of the reference's pilot members over
+       their own *T* were tried. At least COMMON_RISE left 5 of 40 onsets late on
+       ``stats_pair_cw`` and raised the false flags of ``stats_islands12`` to 3.313 %.
+       At least the pilot's own excess less A_TRACK made every onset of both
+       scenarios timely but raised them to 6.608 %. A mixed reference holds one to
+       seven pilots, and the carrier's pair member is one of them, so their mean tells
+       a turn from two carriers no better than the pilot's own noise allows.
+     - ``stats_pair_cw`` (5 of 40 onsets late, 4 of 40 ends late, worst 31 symbols) and
+       ``stats_pair_cw_random`` (3 of 40 onsets late, against none without the shared
+       rise), seeds 1 to 5, model of ``fbf45a6``, whose shared rise is that of
+       ``73d210a``. Both fail.
    * - LF-12
      - serious
      - After a channel turn the members of the reference fall below their own *T*,
@@ -831,11 +836,16 @@ the README's known issues list it.
        ``stats_fall_weak`` (45° turn at symbol 60, CW and narrowband ingress of 7 to
        12 dB from symbol 20 to 150) the words under ingress are 1.451 steps
        over-confident (1,209 words), against −0.068 without the ceiling.
-     - Not fixed. Lowering *T* by the members' mean fall instead of clamping it, or
-       leaving out indices whose *T* lies more than A_TRACK above *R*, would keep an
-       index's own excess.
+     - *T* is lowered by the members' mean fall and not below *R* + TRIM_BIAS, in
+       place of the clamp (``fbf45a6``). The words under ingress are then 0.835 step
+       over-confident, and the clean words from 96 of ``stats_channel_step`` and
+       ``stats_channel_step45`` lose 0.36 and 0.55 step (−2.569 and −1.775).
+       Leaving out indices whose *T* lies more than A_TRACK above *R* removed the
+       ceiling from most clean words after a 45° turn (−6.471).
      - ``llr_stats`` on ``stats_fall_weak``, class under ingress, seeds 1 to 5, model
-       of ``73d210a``, which fails.
+       of ``fbf45a6`` (``runs/model-statistics.md``); model test
+       ``test_own_excess_over_the_fall_is_kept`` and the planted lane with *T* clamped
+       in the lane testbench.
    * - LR-15
      - moderate
      - With the split from eight tones a map of lone unused tones is never split, so

@@ -338,11 +338,16 @@ of the host budget (`runs/host-check-668c1f0.md`).
     residual, so the pilot is flagged late and loses its flag during the ingress:
     `stats_pair_cw` 1 of 8 onsets late (worst 14 symbols, seed 1) and
     `stats_pair_cw_random` 3 of 40 (worst 10 symbols, seeds 1 to 5), against none
-    without the shared rise (design review SR-3). Not fixed. A test that the pilot
-    members of the reference have risen over their own *T* as a whole was proposed and
-    not tried.
+    without the shared rise (design review SR-3). On seeds 1 to 5 `stats_pair_cw` has 5
+    of 40 onsets and 4 of 40 ends late. Not fixed. Two tests that the pilot members of
+    the reference have risen over their own *T* as a whole were tried, and each raised
+    the false flags of the islands maps above 1 % (`runs/model-statistics.md`).
 22. **The ceiling on *T* scales weak ingress as clean after a turn.** An unflagged index
     whose *T* holds its own ingress below A_ON is capped at *R* + TRIM_BIAS when the
     neighbourhood falls after a channel change, so on `stats_fall_weak` the words under
-    ingress are 1.451 steps over-confident (seeds 1 to 5) against −0.068 without the
-    ceiling, and the LLR statistics fail on it (design review LF-12). Not fixed.
+    ingress were 1.451 steps over-confident (seeds 1 to 5) against −0.068 without the
+    ceiling (design review LF-12). Since `fbf45a6` *T* is lowered by the members' mean
+    fall instead, and the class is 0.835 step over-confident, which passes the bar but
+    stays well above its figure without the ceiling. The clean words after a turn lost
+    0.36 (`stats_channel_step`) and 0.55 step (`stats_channel_step45`) with it. The
+    lane has one more multiplier, and it has not been synthesized or timed.
