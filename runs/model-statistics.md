@@ -1686,3 +1686,114 @@ saturation, the signed compare of the pair residual, the mixed flag from the fir
 pass counts, the low-pilot compare at the snapshot and the ceiling at stage 112), and
 no difference was found by reading. The new scenarios were not added to the lane
 testbench, and seeds 6 to 10 were not run on them.
+
+## Pilot excess for the shared rise, and T lowered by the fall under the ceiling
+
+Two faults of the review above were worked from the lane traces: the shared rise of
+rows SR-3 and the ceiling on *T* of row LF-12. The ceiling is changed at `fbf45a6`. The
+shared rise is not, because both tests tried for it raised the false flags of the
+islands maps above the target. Every figure is from seeds 1 to 5.
+
+```
+cd model
+python3 -m kinvara.stats --cases stats_pair_cw.json stats_pair_cw_random.json stats_islands12.json stats_islands24.json stats_islands_ingress.json --seeds 1 2 3 4 5 --jobs 3
+python3 -m kinvara.llr_stats --cases stats_fall_weak.json stats_channel_step.json stats_channel_step45.json stats_burst_pilot.json --seeds 1 2 3 4 5 --jobs 3 [--lowered 0]
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 3
+```
+
+The attempts ran with model switches that are not kept. `--lowered 0` gives the clamp
+of `856830d`.
+
+### Shared rise (SR-3)
+
+On port 2 of `stats_pair_cw` (seed 1) the carriers on pilot 94 and its pair 98 are in
+opposite phase. In symbol 42 pilot 94 measures 8,591 above *R* and its pair residual
+3,335, so the rise is taken as shared, while pilot 98 is flagged. The reference of 94
+is mixed and holds two pilot members, 98 and 102. Once 98 is flagged, 102 is the only
+one, and 94 is flagged in symbol 54, 14 symbols late. A carrier at a whole index keeps
+its phase from one visit of the pilot phase to the next, so the store takes in a
+quarter of it per visit exactly as it takes in a turn of the channel. Only the other
+pilots of the reference can tell the two apart.
+
+Both tests were applied where the rise would otherwise count as shared:
+
+| Test | `stats_islands12` | `stats_islands24` | `stats_islands_ingress` | `stats_pair_cw` | `stats_pair_cw_random` | Outcome |
+|---|---|---|---|---|---|---|
+| none (shared rise of `73d210a`) | 0.523 % at `226bc54` | 0.272 % at `226bc54` | 1 of 2,777 onsets, 4 of 285 ends late, 0.306 % at `226bc54` | 5 of 40 onsets late, 4 of 40 ends (worst 31), 0.667 % | 3 of 40 onsets late, 0.642 % | fails |
+| A: pilot members' mean excess over their own *T* ≥ COMMON_RISE | **3.313 %** | **2.259 %** | 1 onset, 4 ends late, 0.738 % | 5 of 40 onsets, 4 ends (worst 47), **3.483 %** | 3 of 40, **3.431 %** | dropped |
+| B: that mean ≥ the pilot's own excess − A_TRACK | **6.608 %** | **4.695 %** | 1 onset, 3 ends late (worst 61), 0.804 % | 0 of 40 onsets, 4 ends (worst 61), **6.817 %** | 0 of 40, **6.639 %** | dropped |
+
+The first row's islands figures are those of the shared rise as it was kept and were
+not run again at this commit. The pair scenarios' figures of that row come from the
+model of `fbf45a6`, whose shared rise is unchanged.
+
+In the lane traces of `stats_islands12` (seeds 1 to 5, 68,863 pilot rises over *R* +
+A_ON on clean subcarriers taken as shared), the mean excess of the pilot members lay
+below 512 for 7.3 % and the pilot's own excess lay more than A_TRACK above it for 9.4 %.
+A mixed reference holds one to seven pilots, mostly two to five on these maps, and the
+excess of one pilot measurement over its *T* spreads by several thousand, so their mean
+is too noisy for either test. On the carriers the pair member is often itself a
+member, which keeps test A's mean high. Of the ten carrier rises that the shared rise
+hid on `stats_pair_cw`, test A caught three. A third test was not tried. The fault stays
+in the README.
+
+### Ceiling on T (LF-12)
+
+After the 45° turn of `stats_fall_weak` the indices under 7 to 12 dB of ingress carry
+*T* 600 to 6,200 above *R* (5th to 99th percentile, seeds 1 and 2) where the members
+have fallen, and the clamp set them to *R* + TRIM_BIAS. Clean indices there carry *T*
+900 to 4,000 above *R*, so no margin on *T* − *R* separates them. *T* less the
+members' mean fall lies at −750 to +1,070 above *R* on the clean indices and keeps
+−1,340 to +3,400 on those under ingress.
+
+| Class, mean error in steps | clamp | A: leave out *T* > *R* + A_TRACK | B: *T* + mean fall of the members, not below *R* + TRIM_BIAS | C: as B, pilot members only |
+|---|---|---|---|---|
+| `stats_fall_weak`, ingress | **+1.451** | +0.025 | +0.835 | +0.835 |
+| `stats_fall_weak`, clean from 96 | −1.262 | −6.467 | −1.818 | −1.753 |
+| `stats_channel_step`, clean from 96 | −2.210 | −3.684 | −2.569 | −2.558 |
+| `stats_channel_step45`, clean from 96 | −1.223 | **−6.471** | −1.775 | −1.710 |
+| `stats_burst_pilot`, after burst, own phase | +0.498 | +0.348 | +0.436 | +0.436 |
+| Outcome | fails | dropped | **kept** | dropped |
+
+A removes the ceiling from most clean words after a 45° turn. B and C differ by at most
+0.07 step, and C needs sums of the pilot members of its own, while B takes the sum and
+count that the fall test already forms and one multiplier for RCP. With B every word's
+noise is at least what the clamp gave and the state is unchanged, so no word's scale
+rises and no flag moves. The clean words after a turn lose 0.36 and 0.55 step, because
+the lag of one index's *T* differs from the mean lag of its members and only the part
+above the clamp is kept.
+
+LLR statistics of every scenario at `fbf45a6` (seeds 1 to 5):
+
+```
+    20 dB ... plain from 96: mean -0.336, rms 2.28 over 1768273 words
+    40 dB ... plain from 96: mean -0.412, rms 2.17 over 1773656 words
+all scenarios
+  clean, from 96              45130891  -0.908   2.95  +0.62  -1.53   16.65%   38.26%
+FAULT burst symbol words +2.796 steps on stats_burst_train (2062984 words)
+FAULT after release words +2.498 steps on stats_islands12 (7871 words)
+FAULT after release words +1.817 steps on stats_islands24 (5300 words)
+FAULT ingress words +3.207 steps on stats_pair_cw (1800 words)
+FAULT after ingress end words +4.075 steps on stats_pair_cw (480 words)
+FAULT after release words +2.928 steps on stats_pair_cw (8810 words)
+FAULT ingress words +1.626 steps on stats_pair_cw_random (1800 words)
+FAULT after ingress end words +2.904 steps on stats_pair_cw_random (480 words)
+FAULT after release words +2.786 steps on stats_pair_cw_random (8816 words)
+FAULT scale high under ingress for more than 8 symbols on 45 subcarrier runs, longest 152 (stats_dc_offset seed 1 port 0 index 1024 from symbol 8)
+```
+
+`stats_fall_weak` no longer appears. The faults of `stats_burst_train`, the islands maps
+and `stats_dc_offset` are README known issues. Those of `stats_pair_cw` and
+`stats_pair_cw_random` come from the carriers that the shared rise hides (SR-3), and
+these two scenarios had not been run through the LLR statistics before. This run was
+not repeated with the clamp, so the moves of the classes outside the four scenarios
+above are not measured. The clean words of the plain scenarios from symbol 96 stay
+within half a step at every SNR from 20 to 40 dB (−0.336 to −0.412).
+
+### Lane RTL and testbench
+
+The lane multiplies the members' excess sum by RCP of their count beside the fall test,
+carries the 12-bit mean to the noise stages, and there takes the larger of *T* + 32·*D*
+and the ceiling. `bash tb/unit/lane/run.sh` passes bit-exact on every case, and the
+planted lane with *T* clamped fails on 860 of 151,720 words with no wrong state entry.
+`make model-tests`, `make lint` and `make docs` pass.
