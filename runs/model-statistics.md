@@ -1730,11 +1730,12 @@ model of `fbf45a6`, whose shared rise is unchanged.
 In the lane traces of `stats_islands12` (seeds 1 to 5, 68,863 pilot rises over *R* +
 A_ON on clean subcarriers taken as shared), the mean excess of the pilot members lay
 below 512 for 7.3 % and the pilot's own excess lay more than A_TRACK above it for 9.4 %.
-A mixed reference holds one to seven pilots, mostly two to five on these maps, and the
+A mixed reference holds one to seven pilots, here the other pilots of the phase on the
+island (two on `stats_islands12`, up to five on `stats_islands24`), and the
 excess of one pilot measurement over its *T* spreads by several thousand, so their mean
 is too noisy for either test. On the carriers the pair member is often itself a
-member, which keeps test A's mean high. Of the ten carrier rises that the shared rise
-hid on `stats_pair_cw`, test A caught three. A third test was not tried. The fault stays
+member, which keeps test A's mean high. Of the ten rises under ingress that the shared rise
+hid on `stats_pair_cw`, the mean lay below 512 for one. A third test was not tried. The fault stays
 in the README.
 
 ### Ceiling on T (LF-12)
