@@ -1793,8 +1793,31 @@ within half a step at every SNR from 20 to 40 dB (−0.336 to −0.412).
 
 ### Lane RTL and testbench
 
+The ingress statistics of `stats_burst_pilot`, `stats_channel_step`,
+`stats_channel_step45`, `stats_edge_step`, `stats_fall_weak` and `stats_noise_step10`
+(`python3 -m kinvara.stats --cases ... --seeds 1 2 3 4 5 --jobs 3`, with and without
+`--lowered 0`) print the same figures with either rule, MER included (all six: 582 of
+4,821 onsets and 18 of 761 ends late, 0.317 % false flags, 0.002 dB MER loss). The
+other scenarios' ingress statistics were not run, because the rule changes no state
+and so no flag.
+
+### Lane RTL and testbench
+
 The lane multiplies the members' excess sum by RCP of their count beside the fall test,
 carries the 12-bit mean to the noise stages, and there takes the larger of *T* + 32·*D*
-and the ceiling. `bash tb/unit/lane/run.sh` passes bit-exact on every case, and the
-planted lane with *T* clamped fails on 860 of 151,720 words with no wrong state entry.
-`make model-tests`, `make lint` and `make docs` pass.
+and the ceiling. This adds one MULT18X18D per lane (four in all), a read of the RCP table
+in LUTs, 14 stages of a 12-bit delay and an 18-bit adder and comparator per lane.
+`bash tb/unit/lane/run.sh` passes bit-exact on every case, and the planted lane with
+*T* clamped fails on 860 of 151,720 words with no wrong state entry. `make
+model-tests`, `make lint`, `make docs`, `make tb-ci` (`tb_ci` and `tb_report_dense`,
+with their planted errors caught) and `make faults` (5 of 5 planted faults caught) pass.
+The new scenarios are not in the lane testbench, whose cases the planted lane already
+fails on.
+
+### Not run
+
+Synthesis, resource counts and out-of-context or full-device timing of the changed
+lane, so its LUT cost and the timing of the adder and two comparisons at stages 111
+and 112 are unchecked. Seeds 6 to 10. The LLR statistics of every scenario with the
+clamp at this commit, and the ingress statistics of the scenarios other than the six
+above. `report_stats`. No review was made of the new rule.
