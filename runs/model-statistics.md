@@ -1797,9 +1797,12 @@ The ingress statistics of `stats_burst_pilot`, `stats_channel_step`,
 `stats_channel_step45`, `stats_edge_step`, `stats_fall_weak` and `stats_noise_step10`
 (`python3 -m kinvara.stats --cases ... --seeds 1 2 3 4 5 --jobs 3`, with and without
 `--lowered 0`) print the same figures with either rule, MER included (all six: 582 of
-4,821 onsets and 18 of 761 ends late, 0.317 % false flags, 0.002 dB MER loss). The
-other scenarios' ingress statistics were not run, because the rule changes no state
-and so no flag.
+4,821 onsets and 18 of 761 ends late, 0.317 % false flags, 0.002 dB MER loss). Over every scenario at
+`fbf45a6` (`python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 3`) 4,176 of 107,067
+onsets and 233 of 19,884 ends are late, false flags are 0.400 % and the MER loss
+0.006 dB. The islands maps give 0.523 %, 0.272 % and 0.306 % there, the figures of
+`226bc54` in the first row of the shared-rise table. This run was not repeated with the
+clamp, which changes no state and so no flag.
 
 ### Lane RTL and testbench
 
@@ -1818,6 +1821,5 @@ fails on.
 
 Synthesis, resource counts and out-of-context or full-device timing of the changed
 lane, so its LUT cost and the timing of the adder and two comparisons at stages 111
-and 112 are unchecked. Seeds 6 to 10. The LLR statistics of every scenario with the
-clamp at this commit, and the ingress statistics of the scenarios other than the six
-above. `report_stats`. No review was made of the new rule.
+and 112 are unchecked. Seeds 6 to 10. The LLR and ingress statistics of every scenario with
+the clamp at this commit. `report_stats`. No review was made of the new rule.
