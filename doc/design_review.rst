@@ -26,7 +26,8 @@ the lifted floor at ``7f0aa4c``, rows LF-10 and LF-11 from the statistics of the
 channel change after the merge of the lane rules, and rows SR-1 and SR-2 from the
 statistics of the islands maps at ``7f0aa4c`` and of the shared rise that answers them.
 Rows SR-3, LF-12 and LR-15 come from a review of the split from eight tones, the
-ceiling on *T* and the shared rise, made with the requirements, the Lane section, the
+ceiling on *T* and the shared rise, and row LF-13 from a review of the ceiling lowered
+by the fall, made with the requirements, the Lane section, the
 model and the statistics by reviewers who had no part in those changes.
 A row whose test is not yet built says so, and
 the README's known issues list it.
@@ -846,6 +847,18 @@ the README's known issues list it.
        of ``fbf45a6`` (``runs/model-statistics.md``); model test
        ``test_own_excess_over_the_fall_is_kept`` and the planted lane with *T* clamped
        in the lane testbench.
+   * - LF-13
+     - minor
+     - The fall *D* is measured against the members' *T* before the update and added
+       to the index's *T* after it, so a measured pilot whose own level fell is
+       lowered by about 9/8 of the fall. On ``stats_fall_weak`` (seed 1) 8,927 and
+       8,846 pilot words of ports 0 and 1 differ from a ceiling taken from the
+       previous *T*, and the committed rule is more confident on about 95 % of them,
+       by at most 5 steps. No class of the LLR statistics moves.
+     - Not changed. The specification states the extra eighth (Equalizer and LLR
+       scale).
+     - Model comparison of the two variants on ``stats_fall_weak``, seed 1, at
+       ``b894507``; the LLR statistics classes of ``stats_fall_weak``.
    * - LR-15
      - moderate
      - With the split from eight tones a map of lone unused tones is never split, so
