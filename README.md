@@ -85,14 +85,26 @@ testbenches are those of `efc1dd1` but for four gate-level probes, unless a row 
 another commit. The commits after `efc1dd1` changed documents and run records only.
 Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
 
-Main after release 1.2 holds a host target that launches read nibbles on the SCK rise
-(`c15987f`, `runs/host-launch-c15987f.md`), the DSP clock selects read from the
-bitstream (`runs/dsp-bits-d2d771b.md`) and new lane rules merged at `7f0aa4c`
-(`runs/lane-rules-7f0aa4c.md`). Release 1.3 has not been run, so no device figure
-below belongs to `7f0aa4c`, and the lane rules are open as known issue 13. The host
-target ignores a transaction cut by a device reset until CS_N rises, and the
-interface check holds the CS_N routes and the rise into the fall of SCK to the limits
-of the host budget (`runs/host-check-668c1f0.md`).
+Release 1.3 was run at `d69b878` and is not declared, because none of the twelve
+place and route runs finished within `PNR_TIMEOUT` (`runs/release-1.3.md`, known issue
+23). Its checks outside the grid ran at `96707e3`, whose rtl/, model/, tb/ and tests/
+are those of `d69b878`: `make ci`, the model tests, `tb-long`, `tb-full`, `tb-x` and
+coverage (97.7 %) passed, and the statistics on seeds 1 to 5 give false flags below
+1 % on every one of 35 scenarios (0.400 % over all, the channel step 0.256 % and the
+islands maps 0.523 % and 0.272 %) with a MER loss of 0.006 dB. No device figure below
+belongs to the lanes of this release, which fill 89 % of the LUT positions
+(known issue 7).
+
+Main after release 1.2 holds the host target that launches read nibbles on the SCK
+rise (`c15987f`) and ignores a transaction cut by a device reset (`0ebeba9`), with the
+interface check holding the CS_N routes to the limits of the host budget
+(`runs/host-check-668c1f0.md`); the DSP clock selects read from the bitstream
+(`runs/dsp-bits-d2d771b.md`); the lane rules merged at `7f0aa4c` and `3bbabf1`
+(`runs/lane-rules-7f0aa4c.md`, `runs/lane-rules-3bbabf1.md`), whose lane meets both
+out-of-context bars on speed 7 seeds 1 to 3 (core 152.39 to 164.34 MHz, lane 108.67 to
+112.83 MHz at `73d210a`); and, after the release run, the ceiling on *T* lowered by the
+members' fall (`fbf45a6`), which the statistics of `runs/model-statistics.md` measure
+on seeds 1 to 5 and no device run has placed.
 
 | Area | State at `efc1dd1` | Source |
 |---|---|---|
@@ -233,7 +245,10 @@ of the host budget (`runs/host-check-668c1f0.md`).
     unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
 
-13. **Lane rules at `7f0aa4c` not closed.** The reference split by kind after a common
+13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
+    flagged are below 1 % on every scenario, the channel step and the islands maps
+    included (`runs/release-1.3.md`), while flag latency, release and the LLR bars stay
+    missed (items 1, 2 and 14 to 22). The reference split by kind after a common
     rise of the pilots was merged with the lifted floor, which were measured apart
     (`runs/lane-rules-7f0aa4c.md`). The islands maps gave 65.1 % and 62.4 % false
     flags (`stats_islands12`, `stats_islands24`), because a turn flagged pilots whose
@@ -254,7 +269,7 @@ of the host budget (`runs/host-check-668c1f0.md`).
     bar on seed 2 at an output FIFO read register (114.56 MHz against 136.5 MHz), and
     since `b67d703` seeds 1 to 3 meet both bars (core 153.56 MHz or more, limited by
     the report RAM read, `runs/ooc-lane-b67d703.md`).
-    Seeds 6 to 10 and `llr_stats` on the burst scenarios were not run on the merged lane.
+    Seeds 6 to 10 were not run on the lanes of `3bbabf1` and later.
 14. **The lifted floor fails on long burst trains.** The floor is lifted where the
     members of the reference measure COMMON_RISE above their own *T*, but in a long
     train of bursts every four symbols their *T* rises with the bursts and the lift
@@ -351,3 +366,13 @@ of the host budget (`runs/host-check-668c1f0.md`).
     stays well above its figure without the ceiling. The clean words after a turn lost
     0.36 (`stats_channel_step`) and 0.55 step (`stats_channel_step45`) with it. The
     lane has one more multiplier, and it has not been synthesized or timed.
+23. **Release 1.3 did not route.** All twelve runs of the grid of `d69b878` were
+    stopped by `PNR_TIMEOUT` (6,600 s) in router1, four of them within 1,200 arcs of
+    the end at 87 to 399 s per 1,000 arcs, the others with 20,000 to 120,000 arcs left,
+    on a machine that carried the release checks beside them
+    (`runs/release-1.3.md`). The device is at 89 % of its LUT positions (item 7).
+    `4322be4`, at 80 %, routed three of four runs and met every clock on them
+    (`runs/pnr-4322be4.md`). No routed figure exists for the lanes of `3bbabf1` or
+    later, so their device timing, crossings, interfaces and bitstream are unchecked.
+    A smaller lane, or a grid on an idle machine with a longer limit, is needed before
+    the release can be declared.
