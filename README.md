@@ -88,8 +88,8 @@ Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
 Release 1.3 was run at `d69b878` and is not declared, because none of the twelve
 place and route runs finished within `PNR_TIMEOUT` (`runs/release-1.3.md`, known issue
 23). Its checks outside the grid ran at `96707e3`, whose rtl/, model/, tb/ and tests/
-are those of `d69b878`: `make ci`, the model tests, `tb-long`, `tb-full`, `tb-x` and
-coverage (97.7 %) passed, and the statistics on seeds 1 to 5 give false flags below
+are those of `d69b878`: `make ci`, the model tests, `tb-long`, `tb-full`, `tb-x`, the
+gate-level smoke test and coverage (97.7 %) passed, and the statistics on seeds 1 to 5 give false flags below
 1 % on every one of 35 scenarios (0.400 % over all, the channel step 0.256 % and the
 islands maps 0.523 % and 0.272 %) with a MER loss of 0.006 dB. No device figure below
 belongs to the lanes of this release, which fill 89 % of the LUT positions
