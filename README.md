@@ -52,8 +52,10 @@ cell-model tests, the top-level testbench on the short CI case (bit-exact agains
 model, with a planted mismatch that must be caught), synthesis of the whole design
 with `synth_ecp5 -nowidelut`, the pin check, packing for `--85k --package CABGA756`,
 the flow checks on their bad inputs and the planted-fault run. `.ci/run` installs
-pytest, NumPy and docutils with pip and runs `make ci`. It took 9 min 35 s at
-`dd1d5ea` in a clean checkout with an empty HOME (`runs/ci-clean-checkout.md`).
+pytest, NumPy and docutils with pip and runs `make ci`. It took 28 min 52 s at
+`02dedd9` in a clean checkout with an empty HOME while the release statistics ran beside
+it, over the twenty minutes aimed at, and 9 min 35 s at `dd1d5ea` on a quieter machine
+(`runs/ci-clean-checkout.md`).
 
 The full-size work runs outside CI from a clean checkout:
 

@@ -64,3 +64,16 @@ testbench with its planted model without the noise floor, the host testbench wit
 I/O-cell enable check, `tb_ci` and `tb_report_dense` with their planted mismatches and
 report-done bounds, and the flow cases with the DSP clock, host I/O register and region
 cases.
+
+## Run at commit 02dedd9
+
+`.ci/run` ran in a fresh clone of `02dedd9` with an empty HOME
+(`env -i HOME=<empty folder> PATH=$PATH bash .ci/run`) while the statistics of the
+release run (seeds 6 to 10, eight jobs) ran beside it. It passed in 1,732 s (28 min 52
+s), over the twenty minutes that CI aims at: model tests 173 passed with one expected
+failure, the lane testbench with the FIFO testbench and the planted lanes of the split,
+the shared rise and the clamped ceiling, the host testbench with its reset cases, and
+5 of 5 planted faults caught. `make ci` of the same design without the last three
+documentation commits took 1,353 s in another clone beside the place and route grid.
+Neither was timed on an idle machine, so how much of the time is the load and how much
+the larger lane testbench is not known.
