@@ -127,14 +127,16 @@ Region      Cells                           Blocks (X0, row)            Sites  U
 ==========  ==============================  ==========================  =====  ====
 FFT 0 DSP   multipliers of FFT pair 0       4 to 58 in row 34, 7        28     20
 FFT 1 DSP   multipliers of FFT pair 1       4 to 58 in row 58, 7        28     20
-lane 0 DSP  multipliers of lane 0           22 to 58 in row 10, 5       20     17
-lane 1 DSP  multipliers of lane 1           69 to 114 in row 10, 6      24     17
-lane 2 DSP  multipliers of lane 2           69 to 114 in row 34, 6      24     17
-lane 3 DSP  multipliers of lane 3           69 to 114 in row 58, 6      24     17
+lane 0 DSP  multipliers of lane 0           22 to 58 in row 10, 5       20     18
+lane 1 DSP  multipliers of lane 1           69 to 114 in row 10, 6      24     18
+lane 2 DSP  multipliers of lane 2           69 to 114 in row 34, 6      24     18
+lane 3 DSP  multipliers of lane 3           69 to 114 in row 58, 6      24     18
 ==========  ==============================  ==========================  =====  ====
 
 The two blocks of row 10 at X0 = 4 and 13 are left unused. Lane 0 took four blocks
-until the pair residual of the shared rise gave each lane 17 multipliers (``c02c3e4``). FFT pair 0 serves ports 0
+until the pair residual of the shared rise gave each lane 17 multipliers (``c02c3e4``),
+and the mean fall of the ceiling on *T* adds an eighteenth (``fbf45a6``, 112 in the
+synthesis of ``02dedd9``). FFT pair 0 serves ports 0
 and 1, whose pads are in the upper half, and FFT pair 1 ports 2 and 3.
 
 Before the split the multipliers of lanes 1 to 3 and the FFT twiddles crowded into row
