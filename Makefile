@@ -28,6 +28,7 @@ stats:
 
 # unit testbenches
 unit-tests:
+	bash tb/unit/carry/run.sh
 	bash tb/unit/port_front/run.sh
 	bash tb/unit/fft/run.sh
 	bash tb/unit/lane/run.sh

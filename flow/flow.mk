@@ -13,9 +13,9 @@ RTL       := rtl/common/kinvara_pkg.sv \
 TABLES    := $(wildcard rtl/*/*.mem)
 WAIVERS   := flow/lint.vlt $(wildcard rtl/*/*.vlt)
 CELLS     := $(addprefix tb/primitives/,EHXPLLL.sv CLKDIVF.sv ECLKSYNCB.sv DELAYF.sv IDDRX1F.sv ODDRX2F.sv MULT18X18D.sv \
-                                       DP16KD.sv TRELLIS_IO.sv TRELLIS_FF.sv)
+                                       DP16KD.sv TRELLIS_IO.sv TRELLIS_FF.sv CCU2C.sv)
 LPF       := constraints/kinvara.lpf
-CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v $(DP16KD_BB)
+CELLS_BB   = $(shell yosys-config --datdir)/ecp5/cells_bb.v $(DP16KD_BB) flow/CCU2C_bb.v
 TOOLS      = $(shell yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version)
 
 STAMP     := $(PYTHON) flow/stamp.py
@@ -63,7 +63,7 @@ SYNTH_CMD    = read_slang $(SYNTH_FLAGS) $(CELLS_BB) $(RTL); \
 synth: $(BUILD)/synth/kinvara.json
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	@$(STAMP) $@ --text "$(SYNTH_CMD) $(TOOLS)" $(RTL) $(TABLES)
+	@$(STAMP) $@ --text "$(SYNTH_CMD) $(TOOLS)" $(RTL) $(TABLES) flow/CCU2C_bb.v
 
 $(BUILD)/synth/kinvara.json: $(BUILD)/synth/inputs.sha256 $(DP16KD_BB)
 	yosys -q -l $(BUILD)/synth/yosys.log -p "$(SYNTH_CMD)"
@@ -156,7 +156,7 @@ ooc: $(OOC)/routed.json
 	$(PYTHON) flow/timing_report.py --domains $(OOC)/domains.csv $(OOC)/report.json $(OOC)/nextpnr.log
 
 $(OOC)/inputs.sha256: FORCE
-	@$(STAMP) $@ --text "$(OOC_SYNTH) $(OOC_FLAGS) $(TOOLS)" $(RTL) $(TABLES) flow/ooc_clocks.csv
+	@$(STAMP) $@ --text "$(OOC_SYNTH) $(OOC_FLAGS) $(TOOLS)" $(RTL) $(TABLES) flow/CCU2C_bb.v flow/ooc_clocks.csv
 
 $(OOC)/routed.json: $(OOC)/inputs.sha256 $(DP16KD_BB)
 	yosys -q -l $(OOC)/yosys.log -p "$(OOC_SYNTH)"
@@ -178,7 +178,7 @@ breakdown: $(BREAKDOWN)/lane_top.json $(BREAKDOWN)/host.json
 	$(PYTHON) flow/lane_breakdown.py --whole --top host $(BREAKDOWN)/host.json
 
 $(BREAKDOWN)/inputs.sha256: FORCE
-	@$(STAMP) $@ --text "$(call BREAKDOWN_SYNTH,lane_top) $(TOOLS)" $(RTL) $(TABLES)
+	@$(STAMP) $@ --text "$(call BREAKDOWN_SYNTH,lane_top) $(TOOLS)" $(RTL) $(TABLES) flow/CCU2C_bb.v
 
 $(BREAKDOWN)/%.json: $(BREAKDOWN)/inputs.sha256 $(DP16KD_BB)
 	yosys -q -l $(BREAKDOWN)/$*.log -p "$(call BREAKDOWN_SYNTH,$*)"

@@ -11,8 +11,8 @@ cd "$root"
   "$(yosys-config --datdir)/ecp5/cells_sim.v"; } > "$out/DP16KD_bb.v"
 
 yosys -q -l "$out/synth.log" -p "
-  read_slang -D SYNTHESIS $(yosys-config --datdir)/ecp5/cells_bb.v $out/DP16KD_bb.v rtl/common/kinvara_pkg.sv \
-    rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/dsp_product.sv \
+  read_slang -D SYNTHESIS $(yosys-config --datdir)/ecp5/cells_bb.v $out/DP16KD_bb.v flow/CCU2C_bb.v rtl/common/kinvara_pkg.sv \
+    rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/dsp_product.sv rtl/common/carry_le.sv rtl/common/carry_add.sv \
     rtl/lane/lane_delay.sv rtl/lane/lane_delay_ram.sv rtl/lane/lane_rom.sv rtl/lane/lane_log.sv rtl/lane/lane_reorder.sv \
     rtl/lane/lane_fifo.sv rtl/lane/lane_unit.sv rtl/lane/lane_report.sv rtl/lane/lane_top.sv --top lane_top
   synth_ecp5 -top lane_top -json $out/lane_top.json
