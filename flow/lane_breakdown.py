@@ -14,12 +14,12 @@ import sys
 
 GROUPS = [
     ("ingress report", r"report_|u_report_count|count_s25|count_base|count_new|flag_e0|impaired_e0"),
-    ("snapshot between the passes", r"u_snap|snap_"),
+    ("snapshot between the passes", r"u_snap|snap_|slot_|g_low"),
     ("measured list", r"queue|above|below|head|tail|full|popped|produce_|center_|lower|upper|"
                       r"restart|measured_pipe|self_measured|pop|load|near_|slot_|list_"),
     ("first trimmed-mean pass", r"all4|clear4|all12|clear12|s1_|c1_|exists_p4|use_clear_p4|rcp1|"
                                 r"product1|m1_p7|threshold|run_|range_|sequence_|self_entry|hi$|lo$|hi_|lo_"),
-    ("second trimmed-mean pass", r"kept|sum4|count4|sum12|count12|s2_|c2_|rcp2|empty2|product2|"
+    ("second trimmed-mean pass", r"kept|g_kept|g_pair|sum2|count2|sum8|count8|s2_|c2_|rcp2|empty2|product2|"
                                  r"r_t0|has_r_t0|u_m1|m1_p|u_exists|exists_p|u_clear_p8|use_clear_p8|keep"),
     ("interpolation window", r"window_|select_|g_left|g_right|has_left|has_right|gint_re|gint_im|"
                              r"has_int_s14"),

@@ -764,40 +764,47 @@ module lane_unit
 
   // candidates: the sixteen on each side within 64 of the centre, copied for the second pass;
   // above, the centre itself is left out, or else the seventeenth entry of a full register
-  localparam int SLOTS = 36;
+  localparam int SLOTS = 33;
   logic [SLOTS-1:0][10:0] snap_mu;
-  logic [SLOTS-1:0]       snap_member, snap_clear, snap_tone, snap_low;
+  logic [SLOTS-1:0]       snap_pick, snap_same, snap_tone, snap_low;
+  logic [SLOTS-1:0]       slot_near, slot_pick, slot_low;
+  logic [SLOTS-1:0][10:0] slot_mu;
+  logic [SLOTS-1:0]       slot_tone;
   logic [11:0]            tone_level_p7;
-  logic                   use_clear_p7;
+  logic                   use_clear_p7, tone_p7;
 
-  always_ff @(posedge clk) begin
-    logic        near;
+  always_comb begin
     logic [16:0] skip;
     skip = self_measured ? head : full ? {head[0], head[16:1]} : 17'd0;
     for (int q = 0; q < 16; q++) begin
-      snap_member[q] <= below_near[q];
-      snap_clear[q]  <= below_near[q] && below[q].clear;
-      snap_tone[q]   <= below[q].tone;
-      snap_mu[q]     <= below_near[q] ? below[q].mu : 11'd0;
-      snap_low[q]    <= below_near[q] && (below[q].clear || !use_clear_p7) && !below[q].tone
-                        && 12'(below[q].mu) <= tone_level_p7;
+      slot_near[q] = below_near[q];
+      slot_mu[q]   = below[q].mu;
+      slot_tone[q] = below[q].tone;
+      slot_pick[q] = below_near[q] && (below[q].clear || !use_clear_p7);
     end
     for (int p = 0; p < 17; p++) begin
-      near = above_near[p] && !skip[p];
-      snap_member[16+p] <= near;
-      snap_clear[16+p]  <= near && above[p].clear;
-      snap_tone[16+p]   <= above[p].tone;
-      snap_mu[16+p]     <= near ? above[p].mu : 11'd0;
-      snap_low[16+p]    <= near && (above[p].clear || !use_clear_p7) && !above[p].tone
-                           && 12'(above[p].mu) <= tone_level_p7;
+      slot_near[16+p] = above_near[p] && !skip[p];
+      slot_mu[16+p]   = above[p].mu;
+      slot_tone[16+p] = above[p].tone;
+      slot_pick[16+p] = slot_near[16+p] && (above[p].clear || !use_clear_p7);
     end
-    for (int p = 33; p < SLOTS; p++) begin
-      snap_member[p] <= 1'b0;
-      snap_clear[p]  <= 1'b0;
-      snap_tone[p]   <= 1'b0;
-      snap_mu[p]     <= '0;
-      snap_low[p]    <= 1'b0;
-    end
+  end
+
+  // a member of the pilots at or below the tones' level keeps the kinds together
+  for (genvar j = 0; j < SLOTS; j++) begin : g_low
+    carry_le #(.WIDTH(12)) u_low (
+      .a({1'b0, slot_mu[j]}), .b0(tone_level_p7), .b1(12'd0), .select(1'b0),
+      .enable(slot_pick[j] && !slot_tone[j]), .y(slot_low[j])
+    );
+  end
+
+  // the values of slots that are no member are masked by the kept flags
+  always_ff @(posedge clk) begin
+    snap_mu   <= slot_mu;
+    snap_tone <= slot_tone;
+    snap_pick <= slot_pick;
+    snap_low  <= slot_low;
+    for (int j = 0; j < SLOTS; j++) snap_same[j] <= slot_tone[j] == tone_p7;
   end
 
   // first pass as running sums over the measured sequence. For the centre c, with B the
@@ -1011,7 +1018,7 @@ module lane_unit
   // kinds apart when the pilots have risen above the tones as a whole, that is when
   // enough of both kinds count and no pilot member is left at the tones' level; tones
   // with fewer pilots than the split needs take the pair test instead
-  logic tones_p7, pilots_p7, any_tone_p7, any_pilot_p7, tone_p7, counts_p8, tone_p8, apart_p8, mixed_p8;
+  logic tones_p7, pilots_p7, any_tone_p7, any_pilot_p7, counts_p8, apart_p8, mixed_p8;
 
   lane_delay #(.WIDTH(5), .DEPTH(3)) u_kinds_p7 (
     .clk(clk),
@@ -1022,54 +1029,63 @@ module lane_unit
   always_ff @(posedge clk) begin
     counts_p8 <= tones_p7 && pilots_p7;
     mixed_p8  <= any_tone_p7 && any_pilot_p7 && !pilots_p7;
-    tone_p8   <= tone_p7;
   end
 
   assign apart_p8 = counts_p8 && !(|snap_low);
 
   // second pass on the candidates of the centre, which the list holds now that the
   // threshold is ready
-  logic use_clear_p8;
-
   lane_delay #(.WIDTH(1), .DEPTH(3)) u_clear_p7 (.clk(clk), .d(use_clear_p4), .q(use_clear_p7));
 
-  always_ff @(posedge clk)
-    use_clear_p8 <= use_clear_p7;
+  logic [SLOTS-1:0][10:0] snap_mu_p9;
+  logic [SLOTS-1:0]       kept, kept_p9;
 
-  logic [SLOTS-1:0][10:0] snap_mu_p9, kept_mu;
-  logic [SLOTS-1:0]       kept;
+  // the threshold of each slot's kind is picked inside its comparator chain
+  for (genvar j = 0; j < SLOTS; j++) begin : g_kept
+    carry_le #(.WIDTH(12), .MUXED(1'b1)) u_kept (
+      .a({1'b0, snap_mu[j]}), .b0(threshold_p8[0]), .b1(threshold_p8[1]), .select(snap_tone[j]),
+      .enable(snap_pick[j] && (!apart_p8 || snap_same[j])), .y(kept[j])
+    );
+  end
 
-  // the kept flag is registered alone and masks its value after the register, so the
-  // comparison drives one flop rather than the reset of eleven
-  always_ff @(posedge clk)
-    for (int j = 0; j < SLOTS; j++) begin
-      kept[j]       <= (use_clear_p8 ? snap_clear[j] : snap_member[j])
-                       && (!apart_p8 || snap_tone[j] == tone_p8)
-                       && 12'(snap_mu[j]) <= threshold_p8[snap_tone[j]];
-      snap_mu_p9[j] <= snap_mu[j];
-    end
+  always_ff @(posedge clk) begin
+    kept_p9    <= kept;
+    snap_mu_p9 <= snap_mu;
+  end
 
-  always_comb
-    for (int j = 0; j < SLOTS; j++) kept_mu[j] = kept[j] ? snap_mu_p9[j] : 11'd0;
+  // sums of the kept values, in pairs masked inside the adder chains, then in fours
+  localparam int PAIRS = (SLOTS + 1) / 2;
 
-  logic [8:0][12:0] sum4;
-  logic [8:0][2:0]  count4;
-  logic [2:0][14:0] sum12;
-  logic [2:0][4:0]  count12;
+  logic [PAIRS-1:0][11:0] pair_sum, sum2;
+  logic [PAIRS-1:0][1:0]  count2;
+  logic [2*PAIRS-1:0][10:0] pair_value;
+  logic [2*PAIRS-1:0]       pair_keep;
+
+  assign pair_value = {11'd0, snap_mu_p9};
+  assign pair_keep  = {1'b0, kept_p9};
+
+  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+    carry_add #(.WIDTH(11)) u_pair (
+      .a(pair_value[2*i]), .keep_a(pair_keep[2*i]), .b(pair_value[2*i+1]), .keep_b(pair_keep[2*i+1]), .sum(pair_sum[i])
+    );
+  end
+
+  logic [3:0][14:0] sum8;
+  logic [3:0][4:0]  count8;
   logic [16:0]      s2_p12;
   logic [5:0]       c2_p12;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 9; g++) begin
-      sum4[g]   <= 13'(kept_mu[4*g]) + 13'(kept_mu[4*g+1]) + 13'(kept_mu[4*g+2]) + 13'(kept_mu[4*g+3]);
-      count4[g] <= 3'(kept[4*g]) + 3'(kept[4*g+1]) + 3'(kept[4*g+2]) + 3'(kept[4*g+3]);
+    sum2   <= pair_sum;
+    for (int i = 0; i < PAIRS; i++) count2[i] <= 2'(pair_keep[2*i]) + 2'(pair_keep[2*i+1]);
+    for (int g = 0; g < 4; g++) begin
+      sum8[g]   <= (15'(sum2[4*g]) + 15'(sum2[4*g+1])) + (15'(sum2[4*g+2]) + 15'(sum2[4*g+3]))
+                   + (g == 3 ? 15'(sum2[16]) : 15'd0);
+      count8[g] <= 5'(count2[4*g]) + 5'(count2[4*g+1]) + 5'(count2[4*g+2]) + 5'(count2[4*g+3])
+                   + (g == 3 ? 5'(count2[16]) : 5'd0);
     end
-    for (int h = 0; h < 3; h++) begin
-      sum12[h]   <= 15'(sum4[3*h]) + 15'(sum4[3*h+1]) + 15'(sum4[3*h+2]);
-      count12[h] <= 5'(count4[3*h]) + 5'(count4[3*h+1]) + 5'(count4[3*h+2]);
-    end
-    s2_p12 <= 17'(sum12[0]) + 17'(sum12[1]) + 17'(sum12[2]);
-    c2_p12 <= 6'(count12[0]) + 6'(count12[1]) + 6'(count12[2]);
+    s2_p12 <= (17'(sum8[0]) + 17'(sum8[1])) + (17'(sum8[2]) + 17'(sum8[3]));
+    c2_p12 <= 6'(count8[0]) + 6'(count8[1]) + 6'(count8[2]) + 6'(count8[3]);
   end
 
   logic        exists_p14, risen_p5, risen_p14, fallen_p5, fallen_p14;

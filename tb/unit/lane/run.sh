@@ -15,7 +15,8 @@ verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module lane_top -Mdir "$out/obj" \
   -GTABLE_DIR="\"$root/rtl/tables\"" \
   "$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv" \
-  "$root/rtl/common/dsp_product.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv" \
+  "$root/rtl/common/dsp_product.sv" "$root/rtl/common/carry_le.sv" "$root/rtl/common/carry_add.sv" \
+  "$root/tb/primitives/CCU2C.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv" \
   "$root/rtl/lane/lane_delay.sv" "$root/rtl/lane/lane_delay_ram.sv" "$root/rtl/lane/lane_rom.sv" "$root/rtl/lane/lane_log.sv" \
   "$root/rtl/lane/lane_reorder.sv" "$root/rtl/lane/lane_fifo.sv" "$root/rtl/lane/lane_unit.sv" "$root/rtl/lane/lane_report.sv" \
   "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_tb.cpp" > "$out/build.log" 2>&1 \
@@ -166,7 +167,8 @@ grep -qx PASS "$out/clearing.log"
 # four-state run in Icarus, and once more with the reset of the map bank register removed
 echo "four-state run"
 rtl=("$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv"
-     "$root/rtl/common/dsp_product.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv"
+     "$root/rtl/common/dsp_product.sv" "$root/rtl/common/carry_le.sv" "$root/rtl/common/carry_add.sv"
+     "$root/tb/primitives/CCU2C.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv"
      "$root"/rtl/lane/lane_{delay,delay_ram,rom,log,reorder,fifo,unit,report}.sv)
 iverilog -g2012 -DTABLE_DIR="\"$root/rtl/tables\"" -o "$out/x.out" -s lane_x_tb \
   "${rtl[@]}" "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_x_tb.sv" 2> "$out/x_build.log"

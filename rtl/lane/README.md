@@ -40,7 +40,7 @@ The reference takes the sixteen nearest measured indices on each side, within 64
 
 The first pass keeps its figures as running sums: the sum and count of each kind (unused tones and pilots) over every candidate and over the clear ones, and the count of the clear candidates of both kinds. For the centre *c*, let *B* be the number of measured indices below *c*, *A* the number up to and including *c*, *Lb* the number below *c* − 64 and *Ha* the number up to *c* + 64. The candidates are then the sequence numbers from lo = max(*B* − 16, *Lb*) up to but excluding hi = min(*A* + 16, *Ha*), without the centre's own entry at *B* when *c* is measured. Each of the four counts grows by at most one per index, so lo and hi move by at most one position per index, and one entry enters and one leaves the sums in each cycle. The counts come from the measured flags of the pipeline (stage 24 for *Ha*, the centre for *A* and *B*, 65 stages behind it for *Lb*), not from the entries, so no RAM read lies in the loop. Three copies of the sequence in block RAM (512 × 25 each, the excess over *T*, *μ*, the kind and the clear bit) return the entry at the old hi, the entry at the old lo and the centre's own entry, which is subtracted after the sums. The RAM outputs are registered in the fabric before they reach the sums, because the clock to output of a block RAM takes about half a lane cycle. The counts start from zero when index 0 is measured, 65 cycles before it reaches the running stage, so hi has advanced over the first candidates above index 0 by then, one per cycle. Between symbols the pipeline is empty for more than 1,000 cycles, so no entry of one symbol reaches the sums of the next. The number of candidates is hi − lo, less one when the centre is measured, because the centre lies inside [lo, hi) and its own entry is taken off the sums and the clear count. The sums stay within 17 bits because [lo, hi) never holds more than 33 entries. The clear count picks the members, clear ones or every candidate, for both kinds at once. The first mean and the threshold *M*1 + TRIM of each kind follow in four more cycles, one multiplier each, and are ready when the centre reaches the list, seven stages after the running stage.
 
-The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are masked by distance and registered once, and each is kept when it counts in the first pass, its *μ* is at most the threshold of its own kind and, when the kinds are split, it is of the centre's kind. Both comparisons are formed side by side and the slot's kind bit picks one, so the path from a threshold to the kept flag has no more logic than with one threshold. A third comparison of each slot, with the tones' first mean plus SPLIT_RISE, is registered with the snapshot a cycle earlier, and the OR of its results over the pilot members keeps the kinds together at the kept flags. The second pass is never empty where the reference exists (specification, Neighbourhood reference), so *M*1 is no longer carried to the second mean. The list is cleared when index 0 of the next symbol enters it.
+The second pass takes its candidates from the list. The sixteen below the centre sit in one circular register and the next seventeen at and above the centre in another, and the rest wait in a 64-entry queue. When the centre passes a measured index, the head of the upper register moves on and its entry overwrites the oldest slot of the lower register, while the queue refills the upper register at its tail. No entry moves between slots, because the order of the candidates does not matter to the sums. The centre trails the list by 72 indices, so every index within 64 above it has arrived, and the upper register always holds the entries that can be candidates. The centre's own entry, or else the seventeenth entry of a full register, is masked out. The 33 slots are registered once with their membership, and each is kept when it counts in the first pass, its *μ* is at most the threshold of its own kind and, when the kinds are split, it is of the centre's kind. Each kept flag is one carry chain of seven CCU2C cells (`carry_le`), whose LUTs take the slot's kind bit and both thresholds, so the threshold is picked inside the comparison, and whose top cell takes the membership and split condition as an enable. A second chain of each slot compares its *μ* with the tones' first mean plus SPLIT_RISE and is registered with the snapshot a cycle earlier, and the OR of its results over the pilot members keeps the kinds together at the kept flags. The kept values are summed in pairs by `carry_add`, whose LUTs take the two kept flags as masks, and then in two registered stages of two-input adders. A slot's *μ* is not cleared outside the distance, because its kept flag masks it. The second pass is never empty where the reference exists (specification, Neighbourhood reference), so *M*1 is no longer carried to the second mean. The list is cleared when index 0 of the next symbol enters it.
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
 
