@@ -558,6 +558,13 @@ module lane_unit
   always_ff @(posedge clk)
     has_m_list <= control[MEASURE-1].pilot && control[MEASURE-1].gv || control[MEASURE-1].unused;
 
+  // and one more for the list controls, which sit apart from the queue RAM
+  logic has_m_ready;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    has_m_ready <= control[MEASURE-1].pilot && control[MEASURE-1].gv || control[MEASURE-1].unused;
+
   always_ff @(posedge clk) use_int_s25 <= use_int_s24;
 
   // measured indices in order: a FIFO ahead of the nearest sixteen above the centre index
@@ -636,17 +643,23 @@ module lane_unit
   logic [16:0] head_next, tail_next;
   logic [15:0] below_tail_next;
 
+  // the queue's occupancy and the upper register's count of sixteen are registered as flags,
+  // so the load decision takes no adder behind the control flops
+  logic [6:0] queue_count, queue_count_next;
+  logic       queue_empty, queue_one, above_sixteen;
+
   always_comb begin
     pop_next        = live_pipe[CENTER-1] && measured_pipe[CENTER-1];
     count_next      = above_count - 5'(pop) + 5'(load);
-    full_next       = count_next == 5'd17;
-    ready_next      = (queue_write + 7'(has_m_list)) != (queue_read + 7'(load));
+    full_next       = full && load == pop || above_sixteen && load && !pop;
+    ready_next      = has_m_ready || !(queue_empty || queue_one && load);
+    queue_count_next = restart ? 7'(has_m_ready) : queue_count + 7'(has_m_ready) - 7'(load);
     head_next       = pop ? {head[15:0], head[16]} : head;
     tail_next       = load ? {tail[15:0], tail[16]} : tail;
     below_tail_next = pop ? {below_tail[14:0], below_tail[15]} : below_tail;
     if (restart) begin
       full_next       = 1'b0;
-      ready_next      = has_m_list;
+      ready_next      = has_m_ready;
       head_next       = 17'd1;
       tail_next       = 17'd1;
       below_tail_next = 16'd1;
@@ -688,11 +701,19 @@ module lane_unit
       below_tail  <= 16'd1;
       queue_write <= '0;
       queue_read  <= '0;
+      queue_count <= '0;
+      queue_empty <= 1'b1;
+      queue_one   <= 1'b0;
+      above_sixteen <= 1'b0;
     end else begin
       head        <= head_next;
       tail        <= tail_next;
       below_tail  <= below_tail_next;
       full        <= full_next;
+      queue_count <= queue_count_next;
+      queue_empty <= queue_count_next == 7'd0;
+      queue_one   <= queue_count_next == 7'd1;
+      above_sixteen <= !restart && count_next == 5'd16;
       if (restart) begin
         above_valid <= '0;
         above_count <= '0;
