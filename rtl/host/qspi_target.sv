@@ -56,14 +56,14 @@ module qspi_target (
     );
   end
 
-  // transaction state, cleared by chip select
+  // transaction state
   // The initial values are the chip-select values, which the flops load at configuration.
   logic [4:0]  step = '0;
+  logic        out_enable = 1'b0;
   logic [2:0]  nibble = '0;
   logic [7:0]  command = '0;
   logic        read_failed = 1'b0;
   logic        word_sent = 1'b0;
-  logic        out_enable = 1'b0;
   logic [27:0] out_rest = '0;
 
   // A transaction that had an SCK rise before a device reset ended is ignored until CS_N
@@ -118,33 +118,40 @@ module qspi_target (
     launch_enable = !ignore && (out_enable || (is_read && step == 5'd14));
   end
 
+  // cycle count and output enable, cleared by chip select
   always_ff @(posedge sck or posedge cs_n)
     if (cs_n) begin
-      step        <= '0;
-      nibble      <= '0;
-      command     <= '0;
-      read_failed <= 1'b0;
-      word_sent   <= 1'b0;
-      out_enable  <= 1'b0;
-      out_rest    <= '0;
+      step       <= '0;
+      out_enable <= 1'b0;
     end else begin
       if (step != 5'd16)
         step <= step + 1'b1;
-
-      if (step == 5'd2)
-        command <= {shift[3:0], io_captured};
-
-      if (write_phase || read_phase)
-        nibble <= nibble + 1'b1;
-
       out_enable <= launch_enable;
-      out_rest   <= launch_rest;
-      if (word_load) begin
-        word_sent <= read_good;
-        if (!read_good)
-          read_failed <= 1'b1;
-      end
     end
+
+  // The rest of the transaction state is kept off CS_N to shorten its net. Each field is
+  // cleared in cycles 1 to 8 or loaded before it is read, and the serializer has shifted
+  // the last word out by the rise of cycle 15, which raises the enable.
+  always_ff @(posedge sck) begin
+    if (step == 5'd2)
+      command <= {shift[3:0], io_captured};
+
+    if (write_phase || read_phase)
+      nibble <= nibble + 1'b1;
+    else
+      nibble <= '0;
+
+    out_rest <= launch_rest;
+
+    if (step < 5'd8) begin
+      read_failed <= 1'b0;
+      word_sent   <= 1'b0;
+    end else if (word_load) begin
+      word_sent <= read_good;
+      if (!read_good)
+        read_failed <= 1'b1;
+    end
+  end
 
   // fields that the write on the SCK fall reads, never cleared by chip select
   always_ff @(posedge sck) begin

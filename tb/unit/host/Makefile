@@ -1,5 +1,5 @@
 # control units: scheduler, framer and host port
-# make -C tb/unit/host [lint|sim|planted|launch|reset|timing|all]
+# make -C tb/unit/host [lint|sim|planted|launch|reset|select|timing|all]
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/host
@@ -21,8 +21,8 @@ SAMPLER     := $(ROOT)/tb/top/host_sampler.svh
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 SIM_TIMEOUT   := timeout 600
 
-.PHONY: all lint sim planted launch reset timing map clean
-all: lint map sim planted launch reset
+.PHONY: all lint sim planted launch reset select timing map clean
+all: lint map sim planted launch reset select
 
 $(BUILD):
 	mkdir -p $@
@@ -115,6 +115,22 @@ $(BUILD)/reset_cut/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(CELL_MODEL) $(BUILD)/res
 
 reset: $(BUILD)/reset_cut/obj/Vhost_tb
 	$(call expect_host,host_reset_cut,$(BUILD)/reset_cut/obj/Vhost_tb,)
+
+# Copies of the target whose nibble count and read flags keep the last transaction's
+# values, or whose output enable is not cleared by CS_N, must fail the host testbench.
+.PRECIOUS: $(BUILD)/select_%/qspi_target.sv
+
+$(BUILD)/select_%/qspi_target.sv: $(ROOT)/rtl/host/qspi_target.sv $(ROOT)/tb/unit/host/plant_select.py | $(BUILD)
+	python3 $(ROOT)/tb/unit/host/plant_select.py $* $< $@
+
+$(BUILD)/select_%/obj/Vhost_tb: $(PKG) $(LAUNCH_RTL) $(CELL_MODEL) $(BUILD)/select_%/qspi_target.sv $(ROOT)/tb/unit/host/host_tb.sv \
+                                $(SAMPLER)
+	$(VERILATOR_SIM) --top-module host_tb -Mdir $(BUILD)/select_$*/obj -I$(ROOT)/tb/top $(VLT) $(filter %.sv,$^)
+
+select: $(BUILD)/select_nibble/obj/Vhost_tb $(BUILD)/select_flags/obj/Vhost_tb $(BUILD)/select_enable/obj/Vhost_tb
+	$(call expect_host,host_select_nibble,$(BUILD)/select_nibble/obj/Vhost_tb,)
+	$(call expect_host,host_select_flags,$(BUILD)/select_flags/obj/Vhost_tb,)
+	$(call expect_host,host_select_enable,$(BUILD)/select_enable/obj/Vhost_tb,)
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells

@@ -116,6 +116,13 @@ module host_tb;
     sck = 1'b0;
   endtask
 
+  // IO must stay released in every cycle that the host drives
+  task automatic host_nibble(input logic [3:0] send);
+    logic [3:0] seen;
+    clock_nibble(send, seen);
+    if (outputs_expected && released != 4'hF) fail($sformatf("IO driven against the host, enable %b", ~released));
+  endtask
+
   // stop_after counts sck cycles after the address, 0 runs every word;
   // wait_idle first polls MAP_STATUS until no port is busy or pending
   task automatic host_access(input logic [7:0] command, input logic [23:0] address,
@@ -137,12 +144,12 @@ module host_tb;
 
     cs_n = 1'b0;
     if (SELECT_SETUP > sck_low) #(SELECT_SETUP - sck_low);
-    for (int k = 1; k >= 0; k--) clock_nibble(command[4*k +: 4], seen);
-    for (int k = 5; k >= 0; k--) clock_nibble(address[4*k +: 4], seen);
+    for (int k = 1; k >= 0; k--) host_nibble(command[4*k +: 4]);
+    for (int k = 5; k >= 0; k--) host_nibble(address[4*k +: 4]);
 
     if (command == 8'h02)
       foreach (words[w])
-        for (int k = 7; k >= 0; k--) clock_nibble(words[w][4*k +: 4], seen);
+        for (int k = 7; k >= 0; k--) host_nibble(words[w][4*k +: 4]);
     else begin
       words = {};
       // the pins stay released until the fall of cycle 15
@@ -351,6 +358,22 @@ module host_tb;
     if (cut_driven) fail($sformatf("%s: IO driven in %0d cycles after the reset ended", what, cut_driven));
   endtask
 
+  // transaction cut by chip select, then a chip-select pulse with no SCK edge
+  task automatic cut_by_select(input logic [3:0] nibbles [$]);
+    logic [3:0] seen;
+    cs_n = 1'b0;
+    if (SELECT_SETUP > sck_low) #(SELECT_SETUP - sck_low);
+    foreach (nibbles[k]) clock_nibble(nibbles[k], seen);
+    #(SELECT_HOLD);
+    cs_n = 1'b1;
+    #(SELECT_HIGH);
+    cs_n = 1'b0;
+    #(SELECT_SETUP);
+    cs_n = 1'b1;
+    #(SELECT_HIGH);
+    if (io_tristate != 4'hF) fail($sformatf("output enable %b after a chip-select pulse", ~io_tristate));
+  endtask
+
   function automatic void push_word(inout logic [3:0] nibbles [$], input logic [31:0] word);
     for (int k = 7; k >= 0; k--) nibbles.push_back(word[4*k +: 4]);
   endfunction
@@ -391,6 +414,35 @@ module host_tb;
     write_word(24'h000006, 32'h0000_001F);
     read_word(24'h000006, word);
     expect_word("HOST_ERROR cleared", word, 32'h0);
+
+    // read that fails in the core reset and is cut in its data, then a read
+    core_reset_request = 1'b1;
+    wait_core(4);
+    nibbles = {};
+    push_word(nibbles, 32'h0B00_0000);
+    nibbles = nibbles[0:7];
+    for (int k = 0; k < 8 + 3; k++) nibbles.push_back(4'h0);
+    cut_by_select(nibbles);
+    core_reset_request = 1'b0;
+    wait_core(40);
+    read_words(24'h000000, 2, words);
+    expect_word("ID after a failed read cut in its data", words[0], ID_WORD);
+    expect_word("VERSION after a failed read cut in its data", words[1], 32'h0001_0001);
+
+    // write cut in its second word, then a write burst
+    nibbles = {};
+    push_word(nibbles, 32'h0200_0010);
+    nibbles = nibbles[0:7];
+    push_word(nibbles, 32'd777);
+    push_word(nibbles, 32'd888);
+    cut_by_select(nibbles[0:2 + 6 + 8 + 5 - 1]);
+    list = {32'd600, 32'd300};
+    write_words(24'h000010, list);
+    read_words(24'h000010, 2, words);
+    expect_word("A_ON after a cut write", words[0], 32'd600);
+    expect_word("A_OFF after a cut write", words[1], 32'd300);
+    read_word(24'h000006, word);
+    expect_word("HOST_ERROR after the cut transactions", word, 32'h0);
 
     // one word per command, writes then read-backs, as the top-level boot does
     list = {32'd600, 32'd300, 32'h13, 32'd40, 32'd355, 32'd800};
