@@ -130,8 +130,7 @@ module qspi_target (
     end
 
   // The rest of the transaction state is kept off CS_N to shorten its net. Each field is
-  // cleared in cycles 1 to 8 or loaded before it is read, and the serializer has shifted
-  // the last word out by the rise of cycle 15, which raises the enable.
+  // cleared in cycles 1 to 8 or loaded before it is read.
   always_ff @(posedge sck) begin
     if (step == 5'd2)
       command <= {shift[3:0], io_captured};
@@ -141,7 +140,10 @@ module qspi_target (
     else
       nibble <= '0;
 
-    out_rest <= launch_rest;
+    if (step < 5'd8)
+      out_rest <= '0;
+    else
+      out_rest <= launch_rest;
 
     if (step < 5'd8) begin
       read_failed <= 1'b0;
