@@ -414,10 +414,20 @@ the README's known issues list it.
        the pad drives nothing else, and CS_N must set the IO registers and clear the
        transaction while SCK is stopped, so no placement can pin the figures.
      - None in the cell. The two route limits of DR-35 bound both figures in every
-       routed run, and README known issues list it.
+       routed run, and README known issues list it. Since ``fedf7c1`` CS_N clears
+       only the IO registers, the cycle count, the output enable and the clocked
+       flip-flop, 11 loads of the placed net against 52. The rest of the
+       transaction state is clocked by SCK alone and is cleared in cycles 1 to 8 or
+       loaded before a transaction reads it (interface manual, Host port, Timing).
      - ``flow/interface_timing.py`` on every routed run, planted case
        ``interface_host_budget_bad``. Speed grade 7, seed 3 of ``4322be4`` fails the
-       pin path limit with 5.172 ns, and the miss is open.
+       pin path limit with 5.172 ns into a serializer flip-flop, which is no longer
+       a CS_N load. The net of ``fedf7c1`` has not been routed, so the miss stays
+       open. Host unit testbench: a read and a write cut by CS_N, each followed by a
+       CS_N pulse with no SCK and a further transaction, and IO released in every
+       cycle that the host drives. Copies of the target that clear the nibble count,
+       the read flags or the output enable by neither CS_N nor cycles 1 to 8 fail it
+       (``make -C tb/unit/host select``).
    * - IR-1
      - serious
      - A host read that straddles the rewrite of its bank. Report *p* starts to

@@ -139,6 +139,39 @@ placement. Its timing is the CS_N fall to first SCK rise, which covers the route
 its pad to the host logic, and the release of IO after the CS_N rise, which covers
 the route to the set of the IO registers.
 
+CS_N is an asynchronous set or clear only of the registers that must act while SCK
+is stopped, so that its net stays short:
+
+* the IO data and enable registers, which must release IO within the time below after
+  CS_N rises
+* the cycle count, which must read zero at the first SCK rise of a transaction,
+  because no SCK edge comes before it
+* the output enable of the serializer, which would otherwise drive IO from that rise
+  on after a read cut by CS_N
+* the flip-flop that marks a transaction as clocked, which must see the CS_N rise
+  that ends a transaction cut by a device reset
+
+The rest of the transaction state is clocked by SCK alone. The command byte is loaded
+at the rise of cycle 3 and decoded only from the rise of cycle 9 on. The nibble count
+is cleared at every rise outside the data words, and the serializer and the read flags
+at the rises of cycles 1 to 8. A transaction cut at any cycle, or a CS_N pulse with no
+SCK edge, therefore leaves nothing that the next transaction reads before it is
+cleared or loaded. The output register takes one stale nibble of the serializer at the
+rise of cycle 1, and it is never driven, because the pins stay released until the rise
+of cycle 15.
+
+=====================================================  ============  ============
+CS_N loads, host synthesis                             ``8b806ea``   ``fedf7c1``
+=====================================================  ============  ============
+flip-flop cells with CS_N on LSR                       56            15
+loads with the two IO registers of a pin in its cell   52            11
+=====================================================  ============  ============
+
+The cell counts come from ``make build/breakdown/host.json`` on each commit, counting
+the cells with an input on the ``cs_n`` port net. Every load is an LSR input. The
+routed CS_N net of ``4322be4`` had 51 loads, one fewer than ``8b806ea``, because the
+clocked flip-flop came later. No routed run has the net of ``fedf7c1``.
+
 nextpnr times the IOLOGIC registers against the rising edge, with a fixed 0.5 ns
 clock to output and 0.1 ns setup, which matches how they are clocked. It times a
 path from the rising into the falling edge of SCK against half of the 20 ns period,
@@ -297,7 +330,8 @@ On 7/3 the CS_N pin path ends at the chip-select clear of a serializer flip-flop
 (4.816 ns of route and 0.356 ns of setup), one of the 51 loads of the CS_N net. At
 5.172 ns the CS_N setup needed is 4.2 ns, still 5.8 ns inside the 10 ns asked of the
 host, but the run fails the check, and the miss is listed in the README known
-issues.
+issues. Since ``fedf7c1`` the serializer is no longer a CS_N load, and its pin path
+will be known only from the next routed run.
 
 The serializer figure includes the read data held by the core, which the core clock
 launches. nextpnr takes its SCK frequency from twice the worst path from the rise into

@@ -68,7 +68,7 @@ module qspi_target (
 
   // A transaction that had an SCK rise before a device reset ended is ignored until CS_N
   // rises, because its next nibble would otherwise be taken as a command. CS_N alone
-  // clears the transaction, with no gate in front of the reset, because Verilator 5.046
+  // clears the cycle count, with no gate in front of the reset, because Verilator 5.046
   // can update such a gate late and then lose cycle 1.
   logic after_reset;
   logic clocked = 1'b0;

@@ -244,7 +244,7 @@ on seeds 1 to 5 and no device run has placed.
     data, so the 3.5 ns IO hold and the CS_N figures are not exercised.
     `make ooc UNIT=host` stops in packing since the host's IO registers sit in I/O
     cells, which need pins out of context; `make -C tb/unit/host timing` times the
-    unit without them (SCK 130.70 MHz on speed 7 at `f4818cb`). Whether
+    unit without them (SCK 114.08 MHz on speed 7 at `fedf7c1`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
 
 13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
@@ -337,11 +337,15 @@ on seeds 1 to 5 and no device run has placed.
     fails the pin path limit with 5.172 ns, into the chip-select clear of a serializer
     flip-flop, against 4.321 ns on speed 8 seed 1 (`runs/host-check-668c1f0.md`). The
     budget would still leave 5.8 ns of CS_N setup margin at that figure, but the limit
-    stands. It is not fixed, because no place and route could be run for a fix. The
-    serializer's flip-flops are 28 of the 51 CS_N loads, and clearing them in the
-    command cycles instead of by CS_N would shorten the net, but that has not been
-    tried. The target of `0ebeba9`, which ignores a transaction cut by a device reset,
-    has not been placed and routed.
+    stands. Since `fedf7c1` CS_N clears only the IO registers, the cycle count, the
+    output enable and the clocked flip-flop, 11 loads of the placed net against 52
+    (15 against 56 flip-flop cells in the host synthesis). The serializer, the
+    command, the nibble count and the read flags are plain SCK flip-flops, cleared in
+    cycles 1 to 8 or loaded before a transaction reads them (`runs/host-csn-fedf7c1.md`).
+    The routed pin path of the shorter net is not yet measured, because no place and
+    route has been run since, so the miss stays listed until a routed run meets the
+    limit. The target of `0ebeba9`, which ignores a transaction cut by a device reset,
+    has not been placed and routed either.
 20. **Block RAM output registers are checked against the project's own model only.**
     Each lane output FIFO keeps its head word in the DP16KD output register since
     `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
