@@ -33,6 +33,14 @@ pin share its IOLOGIC, as they do in the routed runs.
 |---|---|---|---|
 | flip-flop cells with CS_N on LSR | 56 | 15 | 15 |
 | loads of the placed net | 52 | 11 | 11 |
+| LUT4 cells, host synthesis | 2,077 | 2,104 | 2,088 |
+| LUT4 and L6MUX21 cells, control units out of context | 3,467 and 158 | 3,465 and 162 | 3,517 and 222 |
+
+The target synthesized alone (`synth_ecp5 -top qspi_target`) has 142 LUT4 and 10
+PFUMX cells at `8b806ea` and 170 and 36 at `fedf7c1`, although the serializer clear
+is mapped onto the synchronous LSR of its 28 flip-flops. The cause of the growth was
+not traced. With `-nowidelut`, as in the breakdown, the target alone has 161, 132 and
+132 LUT4 cells at the three commits.
 
 `make -C tb/unit/host timing` (post-route, seed 1), and the same nextpnr command with
 `--seed 2` and `--seed 3` on speed 7, in MHz:
@@ -86,16 +94,18 @@ make flow-cases
 make docs
 make tb-ci
 python3 tb/top/run.py tb_reset_pin tb_reset_pll tb_host_errors
+make tb-x                       # at d2e4d6c, whose RTL differs from fedf7c1 in one comment
 ```
 
-All of them pass. `make -C tb/unit/host timing` on `756a616` exited 2 on the speed 7
+All of them pass, `make tb-x` with `xcheck PASS: 512 core cycles, no unknown control
+output`. `make -C tb/unit/host timing` on `756a616` exited 2 on the speed 7
 core clock (136.24 MHz).
 
 ## Not run
 
-No place and route of the device was run, so the routed CS_N pin path and the route
-to the IO registers' set of the new net are not measured, and README known issue 19
-stays open until a routed run meets the 5.0 ns limit. The full-device synthesis,
-`make tb-x`, the rest of `make tb-long`, `make tb-full`, the gate-level run, the
-planted-fault run and `make ci` as a whole were not run. The testbenches still do not
-time CS_N against SCK at the device, so the CS_N budget rests on the route limits.
+No place and route of the device was run, so the routed CS_N pin path and the route to
+the IO registers' set of the new net are not measured, and README known issue 19 stays
+open until a routed run meets the 5.0 ns limit. The full-device synthesis, the rest of
+`make tb-long`, `make tb-full`, the gate-level run, the planted-fault run and
+`make ci` as a whole were not run. The testbenches still do not time CS_N against SCK
+at the device, so the CS_N budget rests on the route limits.
