@@ -5,7 +5,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include tb/top/tb.mk
 
-.PHONY: ci release docs model-tests model-tests-all unit-tests stats faults coverage gate \
+.PHONY: ci release docs model-tests model-tests-all unit-tests unit-host stats faults coverage gate \
         pnr-grid timing-grid
 
 # model
@@ -26,12 +26,16 @@ stats:
 	  $(PYTHON) -m kinvara.stats --seeds $(STATS_SEEDS) --jobs 8 || status=1; \
 	  exit $$status
 
-# unit testbenches
-unit-tests:
-	bash tb/unit/carry/run.sh
-	bash tb/unit/port_front/run.sh
-	bash tb/unit/fft/run.sh
-	bash tb/unit/lane/run.sh
+# unit testbenches, one target each so that they can run side by side
+UNIT_SCRIPTS := carry port_front fft lane
+UNIT_STEPS   := $(addprefix unit-,$(UNIT_SCRIPTS)) unit-host
+
+unit-tests: $(UNIT_STEPS)
+
+unit-%:
+	bash tb/unit/$*/run.sh
+
+unit-host:
 	$(MAKE) -C tb/unit/host all
 
 # documents
@@ -44,8 +48,31 @@ docs:
 faults:
 	$(PYTHON) flow/faults/faults.py run
 
-ci: lint docs model-tests unit-tests sim-primitives tb-ci synth check-pins pack flow-cases faults
+# The checks of a landing run side by side, each in a make of its own with its output in
+# its own log, which is printed when the step fails. Synthesis, the longest, is listed first.
+# Steps that read the netlist wait for synthesis, so that no two makes write it.
+CI_STEPS := synth faults tb-ci $(UNIT_STEPS) model-tests sim-primitives flow-cases lint docs check-pins pack
+CI_JOBS  ?= 15
+CI_LOGS  := $(BUILD)/ci
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
 	@echo "ci: every check passed"
+
+ci-check-pins ci-pack: ci-synth
+
+ci-%:
+	@mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "$*: passed in $$(($$(date +%s) - start)) s"; \
+	else \
+	  echo "$*: FAILED after $$(($$(date +%s) - start)) s, log $(CI_LOGS)/$*.log follows"; \
+	  cat $(CI_LOGS)/$*.log; \
+	  echo "$*: FAILED"; \
+	  exit 1; \
+	fi
 
 # full-size work, run outside CI from a clean checkout
 SEEDS_8 ?= 1 2 3 4

@@ -2,6 +2,7 @@
 """Planted faults: draw rows into table.tsv, and run each row's check on a faulty copy."""
 
 import argparse
+import os
 import random
 import re
 import shutil
@@ -519,11 +520,14 @@ def run_check(name, destination, log):
     missing = [path for path in needs if not (destination / path).is_file()]
     if missing:
         return "no check", 0.0, f"check {name} needs {' '.join(missing)}"
+    # the check runs as it would alone, outside the job server and flags of a make that started this
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     start = time.monotonic()
     with open(log, "w") as output:
         try:
             result = subprocess.run(["bash", "-o", "pipefail", "-c", command], cwd=destination, stdout=output,
-                                    stderr=subprocess.STDOUT, timeout=timeout, start_new_session=True)
+                                    stderr=subprocess.STDOUT, timeout=timeout, start_new_session=True,
+                                    env=environment)
         except subprocess.TimeoutExpired:
             return "timeout", time.monotonic() - start, f"no result within {timeout} s"
     wall = time.monotonic() - start
