@@ -58,7 +58,8 @@ CI_LOGS  := $(BUILD)/ci
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)) || \
+	  { echo "ci: failed in $$(cat $(CI_LOGS)/failed 2>/dev/null | tr '\n' ' ')"; exit 1; }
 	@echo "ci: every check passed"
 
 ci-check-pins ci-pack: ci-synth
@@ -71,6 +72,7 @@ ci-%:
 	  echo "$*: FAILED after $$(($$(date +%s) - start)) s, log $(CI_LOGS)/$*.log follows"; \
 	  cat $(CI_LOGS)/$*.log; \
 	  echo "$*: FAILED"; \
+	  echo $* >> $(CI_LOGS)/failed; \
 	  exit 1; \
 	fi
 

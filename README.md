@@ -51,10 +51,19 @@ It runs Verilator lint of the whole RTL, the model tests, the unit testbenches, 
 cell-model tests, the top-level testbench on the short CI case (bit-exact against the
 model, with a planted mismatch that must be caught), synthesis of the whole design
 with `synth_ecp5 -nowidelut`, the pin check, packing for `--85k --package CABGA756`,
-the flow checks on their bad inputs and the planted-fault run. `.ci/run` installs
-pytest, NumPy and docutils with pip and runs `make ci`. It took 28 min 52 s at
-`02dedd9` in a clean checkout with an empty HOME while the release statistics ran beside
-it, over the twenty minutes aimed at, and 9 min 35 s at `dd1d5ea` on a quieter machine
+the flow checks on their bad inputs and the planted-fault run. The steps run side by
+side in one `make -j 15 --keep-going`, and each writes its output to its own log in
+`build/ci/`, which is printed in full when the step fails. Only the pin check and
+packing wait for synthesis, which takes most of the run. A single step can be run on
+its own (`make synth`, `make unit-lane`), and `make unit-tests` runs the unit
+testbenches.
+
+`.ci/run` installs what is missing and runs `make ci`. When the Python on PATH lacks
+pytest or docutils, they are installed with pip into a virtual environment in
+`build/python`, because Debian's own interpreter refuses pip. At `bb19a86` it passed in
+13 min 0 s from a clean clone with an empty HOME and the PATH of the base system, while
+15 to 18 place and route runs of other work kept the load average at 14 to 47. The
+same steps run one after another took 28 min 18 s at a load average of 8 to 29
 (`runs/ci-clean-checkout.md`).
 
 The full-size work runs outside CI from a clean checkout:
@@ -75,7 +84,8 @@ The full-size work runs outside CI from a clean checkout:
 content of its inputs changes.
 
 The tools are those of the machine: Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11,
-ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.11 with NumPy. `.ci/run`
+ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.11 with NumPy (Debian's
+Python 3.13 with NumPy 2.2.4 when PATH holds only the system folders). `.ci/run`
 falls back to Debian's packages when a tool is missing, but Debian's Yosys has no
 `read_slang`, so a machine without the image's Yosys cannot synthesize.
 

@@ -77,3 +77,87 @@ the shared rise and the clamped ceiling, the host testbench with its reset cases
 documentation commits took 1,353 s in another clone beside the place and route grid.
 Neither was timed on an idle machine, so how much of the time is the load and how much
 the larger lane testbench is not known.
+
+## Steps side by side, commit bb19a86
+
+Every step of `make ci` was first timed alone, one after another, from an empty
+`build/` in a working tree of `8b806ea` with `nice -n 5 make <step>`. A grid of twelve
+place and route runs of other work ran beside the first nineteen minutes (load average
+13 to 29) and the machine was quieter for the rest (8 to 12). The steps add up to
+1,698 s (28 min 18 s). Synthesis alone took 597 s, and only the pin check and packing
+depend on it. The other steps are independent, because each writes its own folder
+under `build/` and the planted-fault run works in copies of its own. Lint, the
+documents, the model tests, the carry, port and FFT testbenches, the cell-model tests,
+the flow cases, the pin check and packing are single-threaded. Synthesis runs ABC beside
+Yosys, the top-level testbench compiles with 15 threads, the lane and host testbenches
+compile with four, and the planted-fault run has six workers.
+
+From `fe43271` on, `make ci` runs every step in a make of its own under one
+`make -j 15 --keep-going --output-sync=target`, with its output in `build/ci/<step>.log`,
+which is printed in full when the step fails. The pin check and packing wait for
+synthesis. The DP16KD black box is written by several of these makes at once, through a
+temporary file per make as before, and is only replaced when its text changes. The
+planted-fault run starts its checks outside the job server and the flags of the CI
+make, so that each check runs exactly as it does alone. No check was removed or
+changed.
+
+The first run from a clean clone with the base system's PATH
+(`env -i HOME=$(mktemp -d) PATH=/usr/local/bin:/usr/bin:/bin nice -n 5 bash .ci/run`)
+stopped after 1 s at `fe43271`. On that PATH `python3` is Debian's Python 3.13, which
+has NumPy but neither pytest nor docutils, and refuses pip as an externally managed
+environment. Commit `bb19a86` installs the missing packages into a virtual environment
+in `build/python` that also sees the system's packages (NumPy 2.2.4, pytest 9.2.0,
+docutils 0.23.2). The model tests gave the same result under Python 3.13 as under 3.11
+(175 passed, 1 expected failure).
+
+The same command then passed in a fresh clone of `bb19a86` in 780 s (13 min 0 s).
+Other work kept 15 to 18 place and route processes running throughout, and the load
+average sampled every 30 s went from 14 to 47 (mean 36).
+
+```
+unit-lane: passed in 429 s
+synth: passed in 747 s
+check-pins: passed in 2 s
+pack: passed in 24 s
+ci: every check passed
+```
+
+| Step | Alone, one after another (s) | Side by side in `make ci` (s) |
+|---|---|---|
+| `synth` | 597 | 747 |
+| `pack` (after `synth`) | 32 | 24 |
+| `check-pins` (after `synth`) | 8 | 2 |
+| `unit-lane` | 193 | 429 |
+| `tb-ci` | 169 | 392 |
+| `unit-port_front` | 141 | 307 |
+| `model-tests` | 106 | 281 |
+| `unit-host` | 148 | 206 |
+| `sim-primitives` | 43 | 133 |
+| `faults` | 157 | 131 |
+| `unit-carry` | 40 | 118 |
+| `unit-fft` | 22 | 81 |
+| `flow-cases` | 27 | 75 |
+| `lint` | 12 | 39 |
+| `docs` | 3 | 2 |
+| whole run | 1,698 | 780 |
+
+Synthesis and packing now set the time of the run, and every other step finished
+within 429 s. The run was not timed on a quiet machine, because none was available.
+
+A failure was planted in a scratch clone of `bb19a86`, never committed: the bound on
+the largest real twiddle coefficient in `tests/model/test_tables.py` was changed from
+131071 to 131070. The same `.ci/run` command exited with status 2 after 639 s. The
+model-test step printed its whole log when it ended, with the failed assertion and
+`1 failed, 174 passed`, and the other steps ran to the end and passed, as
+`--keep-going` requires.
+
+```
+model-tests: FAILED after 231 s, log build/ci/model-tests.log follows
+...
+FAILED tests/model/test_tables.py::test_twiddle_fits_multiplier - AssertionEr...
+make: *** [Makefile:61: ci] Error 2
+```
+
+The closing line that names the failed steps (`ci: failed in docs`) was added after
+that run and was seen on a scratch copy with an invalid document in `doc/`, running
+`make ci CI_STEPS="docs lint unit-fft"`, which exited with status 2.
