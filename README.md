@@ -388,3 +388,10 @@ on seeds 1 to 5 and no device run has placed.
     later, so their device timing, crossings, interfaces and bitstream are unchecked.
     A smaller lane, or a grid on an idle machine with a longer limit, is needed before
     the release can be declared.
+24. **The CI run rests on synthesis and fetches Python packages.** At `bb19a86` `make ci`
+    passed in 13 min 0 s beside 15 to 18 place and route runs, with synthesis taking
+    747 s of it against 597 s alone, while every other step finished within 429 s.
+    Synthesis is a single Yosys run, so a heavier load or a larger design moves the run
+    toward the twenty minutes aimed at, and running more steps side by side cannot
+    shorten it. On the base system's Python, `.ci/run` installs pytest and docutils
+    from PyPI, so a CI machine without network access stops there.

@@ -161,3 +161,7 @@ make: *** [Makefile:61: ci] Error 2
 The closing line that names the failed steps (`ci: failed in docs`) was added after
 that run and was seen on a scratch copy with an invalid document in `doc/`, running
 `make ci CI_STEPS="docs lint unit-fft"`, which exited with status 2.
+
+The same command passed again in a fresh clone of `ad4e47c`, which adds that closing
+line, in 683 s (11 min 23 s), synthesis taking 652 s, with 12 to 16 place and route
+processes of other work beside it and a load average of 21 to 35 (mean 27).
