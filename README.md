@@ -62,8 +62,9 @@ testbenches.
 pytest or docutils, they are installed with pip into a virtual environment in
 `build/python`, because Debian's own interpreter refuses pip. At `bb19a86` it passed in
 13 min 0 s from a clean clone with an empty HOME and the PATH of the base system, while
-15 to 18 place and route runs of other work kept the load average at 14 to 47. The
-same steps run one after another took 28 min 18 s at a load average of 8 to 29
+15 to 18 place and route runs of other work kept the load average at 14 to 47, and
+in 11 min 23 s at `ad4e47c` at a load average of 21 to 35. The same steps run one
+after another took 28 min 18 s at a load average of 8 to 29
 (`runs/ci-clean-checkout.md`).
 
 The full-size work runs outside CI from a clean checkout:
