@@ -639,8 +639,9 @@ the README's known issues list it.
      - The kinds are split only when every pilot member lies more than SPLIT_RISE
        above the tones' first mean (``2757ed0``), because after a channel change every
        pilot store is off while the pilots outside a band stay at the tones' level.
-       One comparison per candidate adds 3,036 LUT positions to the four lanes
-       (``430e585``, synthesis only). The 125 late onsets that the trim by kind costs
+       One comparison per candidate added 3,036 LUT positions to the four lanes
+       (``430e585``, synthesis only). Since ``e2c8337`` each is a carry chain with its
+       qualifier in the top cell, about 14 positions a candidate. The 125 late onsets that the trim by kind costs
        against release 1.2 (47), and late ends that the change adds on seeds 6 to 10,
        are not fixed and are listed in the README.
      - ``stats_edge_wideband``: 127 of 10,787 onsets late at ``2757ed0`` (seeds 1 to

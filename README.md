@@ -203,18 +203,21 @@ on seeds 1 to 5 and no device run has placed.
    seeds (`runs/floorplan-35e624f.md`), and up to 10 block RAMs per run lie outside
    their region. The margin is known only from the runs listed here. A run that does
    not finish is stopped after `PNR_TIMEOUT` and fails.
-7. **LUT positions and flip-flops above the aim.** The device of `d69b878` holds 75,133
-   TRELLIS_COMB, 89 % of the LUT positions against the aim of 70 %, 57,012 flip-flops
-   (68 %, aim 65 %), 184 DP16KD (88 %) and 108 MULT18X18D (69 %), from nextpnr's
-   packing report. Release 1.2 held 62,151 (74 %) and 52,878 (63 %), and `4322be4`
-   67,625 (80 %). The four lanes grew by 13,061 LUT positions, 4,133 flip-flops, 8 block
-   RAMs and 12 multipliers over release 1.2 (`runs/lane-rules-3bbabf1.md`), through the
-   trim by kind, the lifted floor, the split's comparison of every candidate (about
-   3,000) and the pair residual of the shared rise. The requirements estimate 34,400
-   LUTs for the estimator, tracker and equalizer of the four lanes, and the lanes alone
-   take 54,884 LUT positions out of context. The largest lane groups are the pipeline
-   delays of the bin and the control fields and the two passes of the trimmed mean over
-   33 candidates. No attempt to reduce them was made in this release.
+7. **LUT positions and flip-flops above the aim.** The device of `e2c8337` holds 70,775
+   TRELLIS_COMB, 84 % of the LUT positions against the aim of 70 %, 58,372 flip-flops
+   (69 %, aim 65 %), 184 DP16KD (88 %) and 112 MULT18X18D (71 %), from nextpnr's
+   packing report. Release 1.2 held 62,151 (74 %) and 52,878 (63 %), and `d69b878`
+   75,133 (89 %), where no run routed. The lanes grew by 13,061 LUT positions over
+   release 1.2 through the trim by kind, the lifted floor, the split's comparison of
+   every candidate and the pair residual of the shared rise. Since `e2c8337` the kept
+   flags, the split's comparisons and the first sums of the second pass are carry
+   chains with the threshold select and the qualifiers in their LUTs, which took the
+   four lanes from 49,850 to 44,761 LUT positions in synthesis, bit-exact
+   (`runs/lane-area-e2c8337.md`). The requirements estimate 34,400 LUTs for the
+   estimator, tracker and equalizer of the four lanes, and the lanes alone take
+   50,448 LUT positions out of context. The largest lane groups left are the
+   equalizer, the measured list, the second pass and the pipeline delays of the bin
+   and the control fields.
 8. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
    that symbol's header already sent as valid, and its frame is cut short by the next
    header. The specification states this, and the scheduler unit testbench covers it.
@@ -281,7 +284,10 @@ on seeds 1 to 5 and no device run has placed.
     and 15. Out of context on speed 7 the lane missed the core
     bar on seed 2 at an output FIFO read register (114.56 MHz against 136.5 MHz), and
     since `b67d703` seeds 1 to 3 meet both bars (core 153.56 MHz or more, limited by
-    the report RAM read, `runs/ooc-lane-b67d703.md`).
+    the report RAM read, `runs/ooc-lane-b67d703.md`). The lane on carry chains of
+    `e2c8337` missed the lane bar on all three seeds (93.16 to 101.85 MHz) in the list
+    controls and a LOG, and `107f09d` meets both on seeds 1 to 3 (lane 104.81 to
+    106.89 MHz, core 149.70 MHz or more, `runs/lane-area-e2c8337.md`).
     Seeds 6 to 10 were not run on the lanes of `3bbabf1` and later.
 14. **The lifted floor fails on long burst trains.** The floor is lifted where the
     members of the reference measure COMMON_RISE above their own *T*, but in a long
@@ -335,9 +341,7 @@ on seeds 1 to 5 and no device run has placed.
     `stats_islands12` and 1.80 on `stats_islands24` (7,871 and 5,300 words), so the LLR
     statistics fail on both (seeds 1 to 5, `226bc54`). The clean words from symbol 96
     lie 2.6 steps low there, against 4.4 before the rule. The rule was checked on seeds 1
-    to 5 only, the LLR statistics only on the three islands maps, and the lane with its
-    two more multipliers and two more block RAMs per lane has been neither synthesized
-    nor timed out of context.
+    to 5 only and the LLR statistics only on the three islands maps.
 19. **CS_N is not registered in an I/O cell, and its pin path misses its limit on
     one run.** nextpnr packs an input register only when the pad drives nothing else,
     and CS_N must set the IO registers and clear the transaction while SCK is stopped
@@ -382,7 +386,7 @@ on seeds 1 to 5 and no device run has placed.
     fall instead, and the class is 0.835 step over-confident, which passes the bar but
     stays well above its figure without the ceiling. The clean words after a turn lost
     0.36 (`stats_channel_step`) and 0.55 step (`stats_channel_step45`) with it. The
-    lane has one more multiplier, and it has not been synthesized or timed.
+    lane has one more multiplier.
 23. **Release 1.3 did not route.** All twelve runs of the grid of `d69b878` were
     stopped by `PNR_TIMEOUT` (6,600 s) in router1, four of them within 1,200 arcs of
     the end at 87 to 399 s per 1,000 arcs, the others with 20,000 to 120,000 arcs left,
