@@ -186,41 +186,39 @@ Routed bounds
 ~~~~~~~~~~~~~
 
 The table gives, for every pair of domains, the longest routed path that nextpnr
-reports between them, clock to output and setup included, on the closing runs of
-commit ``d2d771b``, speed grade 8 with seeds 1 to 4 and speed grade 7 with seeds 1
-to 8. Columns name the speed grade and seed. The capture rows give the worst of the
-four ports. Because the figure is the longest path of the pair, it bounds every
-crossing of that pair, not only the path it names. The figures come from
-``flow/check_crossings.py``, except the lane to edge clock row, which nextpnr reports
-as a path to an asynchronous endpoint and which the check therefore does not see.
-That row is read from the ``critical_paths`` of the run's report.
+reports between them, clock to output and setup included, on the nine routed runs of
+release 1.3 (commit ``e2c8337``, speed grade 8 with seeds 2, 3 and 4 and speed grade 7
+with seeds 2, 3, 4, 6, 7 and 8). Columns name the speed grade and seed. The capture rows
+give the worst of the four ports. Because the figure is the longest path of the pair,
+it bounds every crossing of that pair, not only the path it names. The figures come
+from the ``critical_paths`` of each run's report, which ``flow/check_crossings.py``
+reads as well. The lane to edge clock row is a path to an asynchronous endpoint,
+which the check does not see.
 
-=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
-From     To       Longest path on 8/1       8/1    8/2    8/3    8/4    7/1    7/2    7/3    7/4    7/5    7/6    7/7    7/8    Bound
-=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
-capture  core     FIFO write pointer,       1.374  1.381  1.202  1.465  1.901  1.589  1.575  1.610  1.683  1.597  1.387  1.827  9.766
-                  port 0
-core     capture  DELAYF move, port 0       2.073  2.060  2.064  2.060  2.273  2.185  2.556  2.547  2.253  2.566  2.577  2.463  4.883
-core     lane     symbol descriptor into    2.797  3.050  3.022  3.052  2.844  3.064  4.301  2.998  3.299  4.307  3.606  3.178  13.021
-                  the report start toggle
-lane     core     device reset              3.981  5.122  4.888  4.787  5.315  5.635  5.368  5.418  5.350  5.584  5.382  5.282  9.766
-sck      core     held read address into    4.560  4.459  4.762  4.477  5.122  5.159  5.408  4.958  5.068  5.134  4.989  5.184  9.766
-                  a map RAM's address
-                  register
-core     sck      read data held for the    1.468  1.652  1.627  1.546  1.783  1.719  1.865  1.685  1.685  1.735  1.872  1.729  20.000
-                  SCK side
-lane     sck      device reset              4.180  4.431  4.444  4.308  4.831  5.224  4.906  5.362  5.117  4.872  4.857  4.835  20.000
-lane     eclk     ECLKSYNCB STOP, bank 2    1.432  1.986  1.579  1.756  2.045  2.063  1.509  2.048  1.814  1.890  1.831  1.797  104.2
-=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+From     To       Longest path on 8/2       8/2    8/3    8/4    7/2    7/3    7/4    7/6    7/7    7/8    Bound
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+capture  core     FIFO write pointer,       1.646  1.546  1.509  1.881  2.146  1.803  1.612  1.953  1.876  9.766
+                  port 2
+core     capture  DELAYF move, port 0       2.157  2.124  2.090  2.228  2.399  2.293  2.302  2.685  2.482  4.883
+core     lane     symbol descriptor into    2.947  3.136  3.063  3.257  3.663  3.356  3.136  3.394  3.262  13.021
+                  the report number
+lane     core     device reset              4.645  4.841  4.807  4.779  5.752  5.316  4.879  4.823  5.304  9.766
+sck      core     held host address into    4.199  4.080  3.997  4.935  4.896  4.678  4.569  4.588  5.105  9.766
+                  a map RAM's register
+core     sck      read nibble into an IO    3.832  3.864  3.608  4.148  4.579  4.105  4.063  4.420  4.375  20.000
+                  output register
+lane     sck      device reset              4.702  3.930  4.805  4.284  5.156  5.577  4.855  5.082  4.838  20.000
+lane     eclk     ECLKSYNCB STOP, bank 2    2.209  1.735  1.390  2.364  2.300  2.171  1.538  2.975  2.072  104.2
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
-All figures are in ns. Every run met every clock and every bound, and the crossing
-check passed on each. The bound of the lane to edge clock row is the eight lane
-cycles between the release of the gearing reset and the fall of STOP. On 8/2, 7/6
-and 7/7 that row is the CLKDIVF reset, and on the other runs the STOP of bank 2 or 3.
-The held host word into a map RAM's write data register leads the SCK to core pair on
-8/2, 8/3, 8/4, 7/1, 7/2, 7/3 and 7/5. nextpnr reported no path into the falling edge
-of SCK on any of these runs, because it timed the I/O registers that SCK then clocked
-through their inverter against the rising edge.
+All figures are in ns. Every routed run met every clock and every bound, and the
+crossing check passed on each. The bound of the lane to edge clock row is the eight
+lane cycles between the release of the gearing reset and the fall of STOP. On 8/4 that
+row is the CLKDIVF reset, and on the other runs the STOP of bank 2 or 3. The three runs
+of the grid that did not route (8/1, 7/1 and 7/5) have no figures. The closing
+runs of release 1.2 (``d2d771b``, all twelve seeds) gave figures of the same size, the
+largest 5.635 ns from lane to core on 7/2.
 
 Every multiplier is timed in its own clock. The placement keeps the FFT and lane
 multipliers in separate DSP blocks (floorplan, DSP blocks), and

@@ -90,7 +90,10 @@ the placer put port 3's deframer logic in mid-die on speed 7 seed 4 of ``bf8ee2e
 and router1 did not converge on seeds 1 and 3 of that grade. With them both seeds met
 every clock with more than 1.6 ns of slack (the run record of that commit), and every
 closing run of ``d2d771b``, speed grade 8 with seeds 1 to 4 and speed grade 7 with
-seeds 1 to 8, met every clock with at least 1.002 ns of slack (7/4).
+seeds 1 to 8, met every clock with at least 1.002 ns of slack (7/4). The runs of
+release 1.3 (``e2c8337``) used the same regions. Nine of them routed and met every
+clock with at least 0.820 ns of slack (7/3), and three did not converge in router1.
+The counts of held cells outside their regions below were not made again for them.
 
 The middle 80 % of every port front end, the framer and the host lies inside its
 region on every run of ``d2d771b``. nextpnr still lets 12 to 33 of their cells out per

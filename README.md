@@ -92,54 +92,48 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 ## Status
 
-Release 1.2 is commit `efc1dd1`. Every figure below comes from its release run
-(`runs/release-1.2.md`), made from a clean clone of `d2d771b`, whose design, flow and
-testbenches are those of `efc1dd1` but for four gate-level probes, unless a row names
-another commit. The commits after `efc1dd1` changed documents and run records only.
-Release 1.1 was `111d2a8` (`runs/release-1.1.md`) and release 1.0 `741fdd7`.
+Release 1.3 is commit `e2c8337`. Every figure below comes from its release run
+(`runs/release-1.3.md`), made from a clean clone of that commit, unless a row names
+another commit. Release 1.2 was `efc1dd1` (`runs/release-1.2.md`), release 1.1
+`111d2a8` and release 1.0 `741fdd7`.
 
-Release 1.3 was run at `d69b878` and is not declared, because none of the twelve
-place and route runs finished within `PNR_TIMEOUT` (`runs/release-1.3.md`, known issue
-23). Its checks outside the grid ran at `96707e3`, whose rtl/, model/, tb/ and tests/
-are those of `d69b878`: `make ci`, the model tests, `tb-long`, `tb-full`, `tb-x`, the
-gate-level smoke test and coverage (97.7 %) passed, and the statistics on seeds 1 to 5 give false flags below
-1 % on every one of 35 scenarios (0.400 % over all, the channel step 0.256 % and the
-islands maps 0.523 % and 0.272 %) with a MER loss of 0.006 dB. No device figure below
-belongs to the lanes of this release, which fill 89 % of the LUT positions
-(known issue 7).
+Release 1.3 holds the host target that launches read nibbles on the SCK rise
+(`c15987f`) and ignores a transaction cut by a device reset (`0ebeba9`), with the
+interface check holding the CS_N routes to the limits of the host budget; the DSP
+clock selects read from the bitstream; the lane rules merged at `7f0aa4c` and
+`3bbabf1` with the ceiling on *T* lowered by the members' fall (`fbf45a6`); and the
+second pass of the trimmed mean on carry chains (`e2c8337`), which took the device
+from 89 % to 84 % of its LUT positions. Nine of its twelve place and route runs
+routed and met every clock; three did not converge in router1 (known issue 23).
 
-Main after release 1.2 holds the host target that launches read nibbles on the SCK
-rise (`c15987f`) and ignores a transaction cut by a device reset (`0ebeba9`), with the
-interface check holding the CS_N routes to the limits of the host budget
-(`runs/host-check-668c1f0.md`); the DSP clock selects read from the bitstream
-(`runs/dsp-bits-d2d771b.md`); the lane rules merged at `7f0aa4c` and `3bbabf1`
-(`runs/lane-rules-7f0aa4c.md`, `runs/lane-rules-3bbabf1.md`), whose lane meets both
-out-of-context bars on speed 7 seeds 1 to 3 (core 152.39 to 164.34 MHz, lane 108.67 to
-112.83 MHz at `73d210a`); and, after the release run, the ceiling on *T* lowered by the
-members' fall (`fbf45a6`), which the statistics of `runs/model-statistics.md` measure
-on seeds 1 to 5 and no device run has placed.
+Main after release 1.3 changes the RTL twice: the list controls take registered
+occupancy flags (`107f09d`), which brings the lane's out-of-context clock back over
+its bar, and CS_N clears only the registers that must act while SCK is stopped
+(`fedf7c1`, 11 loads against 51). The CI steps run side by side (`4595edc`). These
+commits were checked by the lane and host testbenches, `make ci`, the out-of-context
+runs and four place and route runs of `4595edc` (`runs/pnr-4595edc.md`), not by a
+release run.
 
-| Area | State at `efc1dd1` | Source |
+| Area | State at `e2c8337` | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-33, IR-1 to IR-7, LR-1 to LR-12 and LF-1 to LF-7, hand-off documents at the closing runs of `d2d771b` | `doc/` |
-| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report and the noise floor below the reference | `model/`, `tests/model` |
-| Ingress statistics, nineteen scenarios (SNR 20 to 40 dB, profiles 6 to 12, ingress up to eight subcarriers wide, bursts, noise steps, a channel step), seeds 1 to 5 and 6 to 10 | MER loss met everywhere (0.013 and 0.014 dB), false flags met on every scenario but the channel step (0.408 % and 0.415 % without it, 1.182 % and 1.207 % on it), flag latency (66 of 36,537 and 70 of 36,712 late) and release (25 of 13,122 and 18 of 13,107 late) missed, at `211b1b8` | `runs/model-statistics.md` |
-| LLR scale against the word's SNR | settled within 0.12 to 0.38 step on the plain scenarios from symbol 96, but −0.55 to −0.84 over whole runs and −2.6 on bursts (missed), burst-symbol words 5.8 steps too confident, at `1081e2e` | `runs/model-statistics.md` |
-| Ingress report statistics | 0.179 false ranges per port and report at REPORT_MIN 6 over nineteen scenarios (1.739 on the channel step, at most 0.178 elsewhere), 554 of 575 carriers in the second report | `runs/model-statistics.md` |
-| Top-level cases, four ports at full size | all 20 review and report cases, the late lane-start variant, `dc_offset` and `tb_wide_burst` bit-exact, every report read by the read procedure, report done 2,890 to 2,893 core cycles after the lane start as specified, strobe-to-header 8,713 core cycles | `runs/release-1.2.md`, `runs/tb-cases.md` |
-| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048 | `runs/release-1.2.md` |
-| Line coverage of `rtl/` by the top-level cases | 97.6 % (2,051 of 2,102 lines, bar 90 %) | `runs/release-1.2.md` |
-| Four-state run after reset, gate-level smoke test | pass; the gate-level run at `efc1dd1`, after its four new probes were tied off | `runs/release-1.2.md` |
-| Planted faults | 5 of 5 active rows caught | `flow/faults/table.tsv` |
-| Units out of context, speed 7 | every unit above its bar; lanes 109.2 to 116.7 MHz lane and 147.9 to 162.2 MHz core on seeds 1 to 3 at `3420b76` | `rtl/lane/README.md`, `runs/ooc-units.md` |
-| Device | 62,151 TRELLIS_COMB (74 %), 52,878 TRELLIS_FF (63 %), 176 DP16KD, 96 MULT18X18D, 33 IOLOGIC | `runs/release-1.2.md` |
-| Place and route, speed 8, seeds 1 to 4 | every clock met, hold included, on all four seeds (core 133.5 to 143.3 MHz, lane 113.6 to 127.2 MHz) | `runs/release-1.2.md` |
-| Place and route, speed 7, seeds 1 to 8 | every clock met, hold included, on all eight seeds (core 114.1 to 124.0 MHz, lane 93.5 to 110.4 MHz, worst slack 1.002 ns); seed 3 took 31 minutes to route | `runs/release-1.2.md` |
-| DSP blocks | one clock per block on all twelve runs, checked by `flow/check_dsp_clocks.py`; every multiplier timed in its own clock; every output register's clock select read back from the bitstream and traced to the DCC of its own domain by `flow/check_dsp_bits.py` | `runs/dsp-clocks-683c036.md`, `runs/dsp-bits-d2d771b.md`, `runs/release-1.2.md` |
-| Clock crossings | listed, synchronized, and bounded in the routed delays of the closing runs | `doc/clocks.rst`, `runs/interfaces-d2d771b.md` |
-| Interface timing budgets | every external interface, routed figures of the closing runs, assumed figures marked; host read data valid 7.0 ns after the SCK fall from I/O-cell registers, setup 4.5 ns | `doc/pins.rst`, `doc/interface.rst`, `runs/host-io-f4818cb.md` |
-| Bitstream | packs on all twelve runs | `runs/release-1.2.md` |
-| CI from a clean checkout | passes in 9 min 25 s at `efc1dd1` with an empty HOME, with a gate-level run and one place and route beside it | `runs/ci-clean-checkout.md` |
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-15, LF-1 to LF-13 and SR-1 to SR-3, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
+| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise and the lowered ceiling | `model/`, `tests/model` |
+| Ingress statistics, 35 scenarios, seeds 1 to 5 | false flags below 1 % on every scenario (0.400 % over all, channel step 0.256 %, islands maps 0.523 % and 0.272 %), MER loss 0.006 dB and met everywhere; flag latency (4,176 of 107,067 onsets late) and release (233 of 19,884 ends late) missed, at `fbf45a6`, whose model is the release's; seeds 6 to 10 not run on these lanes | `runs/model-statistics.md` |
+| LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.336 to −0.412); over-confident classes on `stats_burst_train`, the islands maps after release, `stats_pair_cw*` and index 1,024 of `stats_dc_offset` (known issues 5, 14, 18, 21) | `runs/model-statistics.md` |
+| Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles | `runs/release-1.3.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin | `runs/release-1.3.md` |
+| Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %) | `runs/release-1.3.md` |
+| Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist | `runs/release-1.3.md` |
+| Planted faults | 5 of 5 caught | `flow/faults/table.tsv` |
+| Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `107f09d` (lane 104.81 to 106.89 MHz, core 149.70 to 164.39 MHz); at `e2c8337` the lane clock missed its bar (93.16 to 101.85 MHz) | `runs/lane-area-e2c8337.md` |
+| Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D | `runs/release-1.3.md` |
+| Place and route, speed 8, seeds 1 to 4 | seeds 2 to 4 meet every clock, hold included (core 132.75 to 135.96 MHz, lane 116.10 to 122.00 MHz); seed 1 did not route | `runs/release-1.3.md` |
+| Place and route, speed 7, seeds 1 to 8 | seeds 2, 3, 4, 6, 7 and 8 meet every clock, hold included (core 111.81 to 125.88 MHz, lane 98.83 to 106.11 MHz, worst slack 0.820 ns); seeds 1 and 5 did not route | `runs/release-1.3.md` |
+| DSP blocks | one clock per block and every output register's clock select read back from the bitstream on all nine routed runs | `runs/release-1.3.md` |
+| Clock crossings | listed, synchronized, and bounded in the routed delays of the nine routed runs | `doc/clocks.rst` |
+| Interface timing budgets | every external interface, assumed figures marked; host read margins 10.0 ns setup and 3.0 ns hold at 40 to 60 % duty; CS_N pin path 4.094 to 4.942 ns against its 5.0 ns limit | `doc/pins.rst`, `doc/interface.rst` |
+| Bitstream | packs, and packs back to itself from its unpacked text, on all nine routed runs | `runs/release-1.3.md` |
+| CI from a clean checkout | passes in 11 min 23 s at `ad4e47c` with an empty HOME, beside place and route runs | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 
@@ -342,7 +336,7 @@ on seeds 1 to 5 and no device run has placed.
     statistics fail on both (seeds 1 to 5, `226bc54`). The clean words from symbol 96
     lie 2.6 steps low there, against 4.4 before the rule. The rule was checked on seeds 1
     to 5 only and the LLR statistics only on the three islands maps.
-19. **CS_N is not registered in an I/O cell, and its pin path misses its limit on
+19. **CS_N is not registered in an I/O cell, and its pin path missed its limit on
     one run.** nextpnr packs an input register only when the pad drives nothing else,
     and CS_N must set the IO registers and clear the transaction while SCK is stopped
     (interface manual, Host port, Timing). Its pin path into SCK and its route to the
@@ -357,16 +351,17 @@ on seeds 1 to 5 and no device run has placed.
     (15 against 56 flip-flop cells in the host synthesis). The serializer, the
     command, the nibble count and the read flags are plain SCK flip-flops, cleared in
     cycles 1 to 8 or loaded before a transaction reads them (`runs/host-csn-fedf7c1.md`).
-    The routed pin path of the shorter net is not yet measured, because no place and
-    route has been run since, so the miss stays listed until a routed run meets the
-    limit. The target of `0ebeba9`, which ignores a transaction cut by a device reset,
-    has not been placed and routed either.
+    Every routed run of release 1.3 meets the limit with the 51 loads of `0ebeba9`
+    (4.094 to 4.942 ns, 7/8 by 0.058 ns), and 7/2 of `4595edc`, the one routed run of
+    the shorter net so far, gives 3.926 ns against 4.862 ns on 7/2 of the release. One
+    run with a different placement does not measure the change, so the item stays
+    listed.
 20. **Block RAM output registers are checked against the project's own model only.**
     Each lane output FIFO keeps its head word in the DP16KD output register since
     `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
     read latch while OCEB is high, and was not compared with a device or with the
-    vendor's simulation library. The route from the register to the framer has not
-    been timed in a full-device run. The report RAM read, with the RAM's 5.05 ns clock
+    vendor's simulation library. The route from the register to the framer meets the
+    core clock on the nine routed runs of release 1.3. The report RAM read, with the RAM's 5.05 ns clock
     to output before a fabric register, now limits the lane's core clock out of
     context.
 21. **The shared rise can hide ingress on an island pilot.** Two carriers on a pilot
@@ -387,16 +382,17 @@ on seeds 1 to 5 and no device run has placed.
     stays well above its figure without the ceiling. The clean words after a turn lost
     0.36 (`stats_channel_step`) and 0.55 step (`stats_channel_step45`) with it. The
     lane has one more multiplier.
-23. **Release 1.3 did not route.** All twelve runs of the grid of `d69b878` were
-    stopped by `PNR_TIMEOUT` (6,600 s) in router1, four of them within 1,200 arcs of
-    the end at 87 to 399 s per 1,000 arcs, the others with 20,000 to 120,000 arcs left,
-    on a machine that carried the release checks beside them
-    (`runs/release-1.3.md`). The device is at 89 % of its LUT positions (item 7).
-    `4322be4`, at 80 %, routed three of four runs and met every clock on them
-    (`runs/pnr-4322be4.md`). No routed figure exists for the lanes of `3bbabf1` or
-    later, so their device timing, crossings, interfaces and bitstream are unchecked.
-    A smaller lane, or a grid on an idle machine with a longer limit, is needed before
-    the release can be declared.
+23. **Three of the twelve runs of release 1.3 did not route.** At 84 % of the LUT
+    positions, speed 8 seed 1 and speed 7 seeds 1 and 5 of `e2c8337` were still in
+    router1 after 8,200 to 8,800 s of routing, with 194, 82,254 and 46,297 arcs left,
+    and were stopped (`runs/release-1.3.md`). Five more runs needed more than the
+    7,800 s limit of the grid, which was lifted for them, and spent 20 to 60 minutes on
+    their last arcs. The placement estimate of `flow/congestion.py` shows no hotter
+    window on the stuck runs than on those that routed at once, so the cause is read
+    only as far as router1's end phase on a full device (item 6). The release of
+    `d69b878`, at 89 %, routed no run. A smaller device fill, through further lane
+    groups on carry chains or in block RAM (item 7), or a router that converges on
+    these placements, is needed for a full grid within its limit.
 24. **The CI run rests on synthesis and fetches Python packages.** At `bb19a86` `make ci`
     passed in 13 min 0 s beside 15 to 18 place and route runs, with synthesis taking
     747 s of it against 597 s alone, while every other step finished within 429 s.
