@@ -133,7 +133,7 @@ release run.
 | Clock crossings | listed, synchronized, and bounded in the routed delays of the nine routed runs | `doc/clocks.rst` |
 | Interface timing budgets | every external interface, assumed figures marked; host read margins 10.0 ns setup and 3.0 ns hold at 40 to 60 % duty; CS_N pin path 4.094 to 4.942 ns against its 5.0 ns limit | `doc/pins.rst`, `doc/interface.rst` |
 | Bitstream | packs, and packs back to itself from its unpacked text, on all nine routed runs | `runs/release-1.3.md` |
-| CI from a clean checkout | passes in 11 min 23 s at `ad4e47c` with an empty HOME, beside place and route runs | `runs/ci-clean-checkout.md` |
+| CI from a clean checkout | passes in 10 min 35 s at `25f9b86` with an empty HOME (11 min 23 s at `ad4e47c` beside place and route runs) | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 

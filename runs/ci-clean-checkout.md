@@ -165,3 +165,10 @@ that run and was seen on a scratch copy with an invalid document in `doc/`, runn
 The same command passed again in a fresh clone of `ad4e47c`, which adds that closing
 line, in 683 s (11 min 23 s), synthesis taking 652 s, with 12 to 16 place and route
 processes of other work beside it and a load average of 21 to 35 (mean 27).
+
+## 25f9b86
+
+`.ci/run` passed from a clean clone of `25f9b86` (release 1.3's records on main, with
+the carry-chain unit test, the host cases of `fedf7c1` and the list controls of
+`107f09d`) with an empty HOME in 635 s (10 min 35 s). Synthesis took 600 s, the lane
+testbench 330 s and `tb-ci` 318 s, with no place and route beside it.
