@@ -47,6 +47,9 @@ class LaneParams:
     split: bool = True
     shared: bool = True
     lowered: bool = True
+    own_rise: int = 2048
+    reload_t: bool = True
+    pair_alone: bool = True
 
 
 class LaneState:
@@ -231,6 +234,21 @@ def pair_residual(e_re, e_im, measured):
     return m_pair, np.where(count == 1, PAIR_EXCESS[0], PAIR_EXCESS[1])
 
 
+def member_alone(m, m_pair, pair_excess, measured, previous_flag, threshold):
+    """Measured pilots with a pair member at PAIR_STEP whose previous flag is clear, whose own
+    measurement reaches threshold and whose pair measurement less its E_p does too."""
+    index = np.arange(SIZE)
+    alone = np.zeros(SIZE, dtype=bool)
+    for offset in (-PAIR_STEP, PAIR_STEP):
+        other = index + offset
+        inside = (other >= 0) & (other < SIZE)
+        other = np.clip(other, 0, SIZE - 1)
+        member = measured & inside & measured[other] & ~previous_flag[other]
+        rising = (m[other] >= threshold) & (m_pair[other] - pair_excess[other] >= threshold)
+        alone |= member & rising
+    return alone
+
+
 def spread_and_track(update, m, r, old_f, old_h, params, shared=None):
     """Noise floor from the hot and leading measurements within SPREAD, -1 where none,
     and the new track counts."""
@@ -342,11 +360,20 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     # reference holds too few pilots to split and so does not rise with them
     shared = measured & ~old.f & mixed & (m_pair >= 0) & (m_pair < r + params.a_on + pair_excess)
     shared &= bool(params.shared)
+    if params.pair_alone:
+        # a pair member whose own rise its pair does not share holds ingress, so the pilot's
+        # rise is not taken as shared; judged against the pilot's R
+        shared &= ~member_alone(m, m_pair, pair_excess, measured, old.f, r + params.a_on)
     onset = ~old.f & ~shared & (t_fast >= r + params.a_on)
     release = old.f & (t_fast < r + params.a_off)
     flag = np.where(update, (old.f & ~release) | onset, old.f)
     release &= update
-    t_new = np.where(release, r + params.trim_bias, np.where(flag, t_fast, t_slow))
+    # a reload takes the neighbours' store, whose error the release measurement holds
+    # where it lies A_TRACK or more above the level that T tracks
+    t_release = r + params.trim_bias
+    if params.reload_t:
+        t_release = np.where(use_int & (t_fast >= t_release + params.a_track), t_fast, t_release)
+    t_new = np.where(release, t_release, np.where(flag, t_fast, t_slow))
     state.t = np.where(update, t_new, old.t)
     state.tv = old.tv | update
     state.f = flag
@@ -376,6 +403,10 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
     # reference floor, taken at zero as in the RTL, and lifted to the neighbourhood's noise
     # where the neighbourhood has risen over its own tracked power
     lifted = risen(m, old.f, old.t, old.tv, params.common_rise)
+    # and where the neighbourhood lies OWN_RISE over the index's own T, as in a burst on
+    # another pilot phase than the index's own
+    if params.own_rise:
+        lifted |= state.tv & (r >= 0) & (r + params.trim_bias >= state.t + params.own_rise)
     floor = np.where(r >= 0, np.where(lifted, r + params.trim_bias, np.maximum(r - params.floor, 0)), 0)
     # where the neighbourhood has fallen below its own T, T lowered by the members' mean fall
     # but not below the neighbourhood's noise, so an index keeps its own excess over the fall
