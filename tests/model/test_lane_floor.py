@@ -18,6 +18,7 @@ K_S = 3
 K_F = 0
 TRIM = 64
 TRIM_BIAS = 288
+OWN_RISE = 2048
 DC = 1024
 
 INDEX = 600
@@ -27,6 +28,9 @@ QUIET_LOG = 12288
 LOUD = 256
 LOUD_LOG = 16384
 HOT = 400
+
+# T within OWN_RISE of R + TRIM_BIAS, so the floor stays at R - FLOOR
+PLAIN = 1536
 STORE = (2000, -1500)
 DATA = (310, -170)
 
@@ -69,10 +73,10 @@ class Port:
     def quiet_band(self, i, amplitude=QUIET):
         self.unused([j for j in range(i - 16, i + 17) if j != i], amplitude)
 
-    def run(self):
+    def run(self, params=lane.LaneParams()):
         self.old = self.state.copy()
         words, trace = lane.process_symbol(self.state, self.y_re, self.y_im, self.entries,
-                                           SYMBOL, True)
+                                           SYMBOL, True, params)
         assert len(words) == 1
         return int(words[0]), trace
 
@@ -173,8 +177,13 @@ def equalized(y, g, noise, tv):
     return tuple(result)
 
 
+def reference_floor(t, r):
+    # the members here have no tracked power, so only the index's own T lifts the floor
+    return r + TRIM_BIAS if r + TRIM_BIAS >= t + OWN_RISE else r - FLOOR
+
+
 def noise_of(t, m_h, r):
-    terms = [t] + ([m_h] if m_h is not None else []) + ([r - FLOOR] if r is not None else [])
+    terms = [t] + ([m_h] if m_h is not None else []) + ([reference_floor(t, r)] if r is not None else [])
     return max(terms) + NOISE_BIAS
 
 
@@ -206,9 +215,9 @@ def expect_word(port, word, trace, flag=0, pilot_bit=0):
 
 # floor binds
 
-def test_floor_binds_six_db_above_t():
+def test_floor_binds_above_t():
     port = Port()
-    t = QUIET_LOG - 2048
+    t = QUIET_LOG - PLAIN
     port.active(INDEX, t)
     port.quiet_band(INDEX)
     word, trace = port.run()
@@ -216,7 +225,20 @@ def test_floor_binds_six_db_above_t():
     assert trace["r"][INDEX] == QUIET_LOG
     r, noise, scale = expect_word(port, word, trace)
     assert noise == QUIET_LOG - FLOOR + NOISE_BIAS
-    assert scale == llr_scale(STORE, t + NOISE_BIAS) - 4
+    assert scale == llr_scale(STORE, t + NOISE_BIAS) - 2
+
+
+def test_floor_lifted_where_t_lies_own_rise_below():
+    port = Port()
+    t = QUIET_LOG - 2048
+    port.active(INDEX, t)
+    port.quiet_band(INDEX)
+    word, trace = port.run()
+
+    r, noise, scale = expect_word(port, word, trace)
+    assert r == QUIET_LOG
+    assert noise == QUIET_LOG + TRIM_BIAS + NOISE_BIAS
+    assert scale == llr_scale(STORE, t + NOISE_BIAS) - 9
 
 
 def boundary_store(r, residue):
@@ -227,7 +249,7 @@ def boundary_store(r, residue):
 
 
 @pytest.mark.parametrize("residue", [255, 0])
-@pytest.mark.parametrize("offset", [1, 0, -1, -2048])
+@pytest.mark.parametrize("offset", [1, 0, -1, TRIM_BIAS + FLOOR - OWN_RISE + 1])
 def test_floor_boundary(residue, offset):
     store = boundary_store(QUIET_LOG, residue)
     t = QUIET_LOG - FLOOR + offset
@@ -256,10 +278,11 @@ CANDIDATES = {
 }
 
 
+@pytest.mark.parametrize("lifted", [False, True])
 @pytest.mark.parametrize("case", CANDIDATES)
-def test_reference_needs_two_candidates(case):
+def test_reference_needs_two_candidates(case, lifted):
     offsets, flagged, has_reference = CANDIDATES[case]
-    t = QUIET_LOG - 2048
+    t = QUIET_LOG - 2048 if lifted else LOUD_LOG - PLAIN
     port = Port()
     port.active(INDEX, t)
     port.unused([INDEX + offset for offset in offsets], LOUD)
@@ -270,7 +293,7 @@ def test_reference_needs_two_candidates(case):
     r, noise, scale = expect_word(port, word, trace)
     assert (r is not None) == has_reference
     if has_reference:
-        assert noise == LOUD_LOG - FLOOR + NOISE_BIAS
+        assert noise == (LOUD_LOG + TRIM_BIAS if lifted else LOUD_LOG - FLOOR) + NOISE_BIAS
     else:
         assert trace["r"][INDEX] < 0
         assert noise == t + NOISE_BIAS
@@ -280,7 +303,7 @@ def test_reference_needs_two_candidates(case):
 
 @pytest.mark.parametrize("distance, spread", [(2, True), (3, True), (4, False)])
 def test_hot_floor_above_reference_floor(distance, spread):
-    t = QUIET_LOG - 2048
+    t = QUIET_LOG - PLAIN
     port = Port()
     port.active(INDEX, t)
     port.quiet_band(INDEX)
@@ -309,6 +332,10 @@ def test_tv_clear_gives_zero_scale(amplitude):
     expect_word(port, word, trace)
     assert (word >> 2) & 63 == 0
 
+    # no floor at all, even where R + TRIM_BIAS lies OWN_RISE over T
+    if amplitude:
+        assert trace["r"][INDEX] + TRIM_BIAS >= trace["t"][INDEX] + OWN_RISE
+
 
 # reference below FLOOR
 
@@ -336,12 +363,16 @@ PILOT_CASES = {
     "onset": dict(t=QUIET_LOG, amplitude=QUIET, error=(1024, 0), f=False),
     "held": dict(t=QUIET_LOG + 5000, amplitude=QUIET, error=(1024, 0), f=True),
     "release": dict(t=QUIET_LOG + 5000, amplitude=QUIET, error=(QUIET, 0), f=True),
+    # first measurement, from T_p = R, leaves T 2,048 below a loud neighbourhood
+    "first": dict(t=0, amplitude=LOUD, error=(0, 0), f=False, tv=False),
+    # T comes within OWN_RISE of R + TRIM_BIAS only by this symbol's update
+    "rise within": dict(t=QUIET_LOG + TRIM_BIAS - OWN_RISE - 100, amplitude=QUIET, error=(48, 0), f=False),
 }
 
 
-def pilot_port(t, amplitude, error, f):
+def pilot_port(t, amplitude, error, f, tv=True):
     port = Port()
-    port.active(INDEX, t, f=f, pilot=True, y=pilot_y(STORE, error, INDEX))
+    port.active(INDEX, t, tv=tv, f=f, pilot=True, y=pilot_y(STORE, error, INDEX))
     port.quiet_band(INDEX, amplitude)
     return port
 
@@ -356,7 +387,7 @@ def test_pilot_tracker_state(case):
     r = reference(m, port, INDEX)
     assert trace["m"][INDEX] == m[INDEX]
     assert trace["r"][INDEX] == r
-    t, flag, release = tracker(setup["t"], True, setup["f"], m[INDEX], r)
+    t, flag, release = tracker(setup["t"], setup.get("tv", True), setup["f"], m[INDEX], r)
     assert (trace["t"][INDEX], bool(trace["tv"][INDEX]), bool(trace["f"][INDEX])) == (t, True, flag)
     hot = m[INDEX] >= r + A_ON
     assert trace["h"][INDEX] == (1 if hot and not setup["f"] else 0)
@@ -373,19 +404,34 @@ def test_pilot_tracker_state(case):
     assert word & 1 == 1
 
 
-@pytest.mark.parametrize("case", PILOT_CASES)
-def test_pilot_word(case):
+def check_pilot_word(case, params=lane.LaneParams()):
     setup = PILOT_CASES[case]
     port = pilot_port(**setup)
-    word, trace = port.run()
+    word, trace = port.run(params)
 
     m = measurements(port)
     r = reference(m, port, INDEX)
-    t, flag, release = tracker(setup["t"], True, setup["f"], m[INDEX], r)
+    t, flag, release = tracker(setup["t"], setup.get("tv", True), setup["f"], m[INDEX], r)
     hot = m[INDEX] >= r + A_ON
-    expect_word(port, word, trace, flag=int(flag or hot), pilot_bit=1)
-    if case == "burst":
-        assert r - FLOOR > t
+    _, noise, _ = expect_word(port, word, trace, flag=int(flag or hot), pilot_bit=1)
+
+    # the floor is lifted by T after the update
+    if case in ("burst", "first"):
+        assert r + TRIM_BIAS >= t + OWN_RISE and noise == r + TRIM_BIAS + NOISE_BIAS
+    if case == "rise within":
+        assert setup["t"] + OWN_RISE <= r + TRIM_BIAS < t + OWN_RISE
+        assert noise == r - FLOOR + NOISE_BIAS
+
+
+@pytest.mark.parametrize("case", PILOT_CASES)
+def test_pilot_word(case):
+    check_pilot_word(case)
+
+
+@pytest.mark.parametrize("case", ["burst", "first"])
+def test_lane_without_the_own_rise_fails(case):
+    with pytest.raises(AssertionError, match="LLR scale"):
+        check_pilot_word(case, lane.LaneParams(own_rise=0))
 
 
 # the word check itself

@@ -17,6 +17,7 @@ FLOOR = 1024
 TRIM_BIAS = 288
 NOISE_BIAS = 853
 LLR_OFFSET = 2048
+OWN_RISE = 2048
 
 
 def scale_of(noise):
@@ -24,8 +25,9 @@ def scale_of(noise):
     return max(0, min(63, (level - noise - NOISE_BIAS + LLR_OFFSET) >> 8))
 
 
-def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 3072, flagged=False):
-    """A data index among 32 unused tones at QUIET_LOG whose tracked power lies excess below it."""
+def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 1536, flagged=False):
+    """A data index among 32 unused tones at QUIET_LOG whose tracked power lies excess below it.
+    The index's own T lies below R - FLOOR but within OWN_RISE of R + TRIM_BIAS."""
     state = lane.LaneState()
     entries = np.zeros(SIZE, dtype=np.int64)
     y_re = np.zeros(SIZE, dtype=np.int64)
@@ -70,9 +72,33 @@ def test_own_t_above_the_lifted_floor_wins():
 
 def test_lane_without_the_lift_keeps_the_burst_scale():
     burst = run(6803)
-    planted = run(6803, lane.LaneParams(common_rise=1 << 20, trim_bias=0))
+    planted = run(6803, lane.LaneParams(common_rise=1 << 20, trim_bias=0, own_rise=0))
     assert planted == scale_of(QUIET_LOG - FLOOR)
     assert planted - burst == 5
+
+
+# floor lifted where the neighbourhood lies OWN_RISE over the index's own T
+
+@pytest.mark.parametrize("depth, lifted", [(OWN_RISE - 1, False), (OWN_RISE, True), (OWN_RISE + 1, True)])
+def test_own_rise_boundary(depth, lifted):
+    t = QUIET_LOG + TRIM_BIAS - depth
+    floor = QUIET_LOG + TRIM_BIAS if lifted else QUIET_LOG - FLOOR
+    assert run(0, t=t) == scale_of(floor)
+
+
+def test_own_rise_lifts_a_quiet_index_in_a_fallen_neighbourhood():
+    # the members fell below their own T, but the index's own T lies further below still
+    t = QUIET_LOG + TRIM_BIAS - OWN_RISE
+    assert run(-2048, t=t) == scale_of(QUIET_LOG + TRIM_BIAS)
+
+
+@pytest.mark.parametrize("own_rise, depth", [(0, OWN_RISE), (OWN_RISE + 1, OWN_RISE),
+                                             (OWN_RISE - 1, OWN_RISE - 1)])
+def test_lane_with_a_wrong_own_rise_fails(own_rise, depth):
+    t = QUIET_LOG + TRIM_BIAS - depth
+    expected = scale_of(QUIET_LOG + TRIM_BIAS if depth >= OWN_RISE else QUIET_LOG - FLOOR)
+    assert run(0, t=t) == expected
+    assert run(0, lane.LaneParams(own_rise=own_rise), t=t) != expected
 
 
 # ceiling on T where the neighbourhood has fallen below its own T
