@@ -1,4 +1,6 @@
 import copy
+from collections import Counter
+from functools import lru_cache
 from pathlib import Path
 
 import numpy as np
@@ -15,6 +17,8 @@ FLOOR = 1024
 TRIM_BIAS = 288
 COMMON_RISE = 512
 COMMON_FALL = 1024
+OWN_RISE = 2048
+DC = 1024
 
 
 def power(re, im):
@@ -50,10 +54,37 @@ def interpolated(old, i):
     return None
 
 
+def error(y, g, s):
+    return (saturate(y[0] - ((g[0] * s[0] - g[1] * s[1] + 2) >> 2), 18),
+            saturate(y[1] - ((g[0] * s[1] + g[1] * s[0] + 2) >> 2), 18))
+
+
 def residual(y, g, s):
-    re = saturate(y[0] - ((g[0] * s[0] - g[1] * s[1] + 2) >> 2), 18)
-    im = saturate(y[1] - ((g[0] * s[1] + g[1] * s[0] + 2) >> 2), 18)
-    return lg(power(re, im))
+    return lg(power(*error(y, g, s)))
+
+
+def turned(e, s_member, s_pilot):
+    # conj(s(j))·s(i)/2 is exactly one of 1, -1, j and -j
+    c = ((s_member[0] * s_pilot[0] + s_member[1] * s_pilot[1]) // 2,
+         (s_member[0] * s_pilot[1] - s_member[1] * s_pilot[0]) // 2)
+    return e[0] * c[0] - e[1] * c[1], e[0] * c[1] + e[1] * c[0]
+
+
+def pair_of(measured, i):
+    return [j for j in (i - 4, i + 4) if 0 <= j < SIZE and measured[j]]
+
+
+def pair_measurement(e, measured, s, i):
+    pair = pair_of(measured, i)
+    if not measured[i] or not pair:
+        return None, None
+    parts = [turned(e[j], s[j], s[i]) for j in pair]
+    if len(parts) == 2:
+        d = tuple((a + b + 1) >> 1 for a, b in zip(*parts))
+    else:
+        d = parts[0]
+    x = [saturate(a - b, 18) for a, b in zip(e[i], d)]
+    return lg(power(*x)), (1024 if len(pair) == 1 else 599)
 
 
 def members(m, old, i):
@@ -64,7 +95,7 @@ def members(m, old, i):
     return chosen if len(chosen) >= 2 else candidates
 
 
-def reference(m, old, i, trim, unused):
+def reference(m, old, i, trim, unused, mixed=None):
     chosen = members(m, old, i)
     if len(chosen) < 2:
         return None
@@ -78,6 +109,12 @@ def reference(m, old, i, trim, unused):
     for tone, mu in values.items():
         if mu and (not apart or tone == (unused[i])):
             kept += [value for value in mu if value <= first[tone] + trim]
+
+    # tones with one to seven pilots among the members after the split
+    if mixed is not None:
+        pilots = 0 if apart and unused[i] else len(values[False])
+        tones = 0 if apart and not unused[i] else len(values[True])
+        mixed[i] = tones > 0 and 0 < pilots < 8
     return mean(kept) << 5
 
 
@@ -91,7 +128,8 @@ def risen(m, old, i):
     return total >= (COMMON_RISE >> 5) * count
 
 
-def spec_symbol(state, y_re, y_im, entries, n, valid, params):
+def spec_symbol(state, y_re, y_im, entries, n, valid, params, rules=None):
+    rules = Counter() if rules is None else rules
     kind = [int(entry) & 3 for entry in entries]
     active = [value >= 2 for value in kind]
     pilot = [active[i] and ((int(entries[i]) >> 2) & 3) == n % 4 for i in range(SIZE)]
@@ -105,13 +143,15 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
 
     # measurement
     m = [None] * SIZE
+    e = [None] * SIZE
     g_int = [None] * SIZE
     use_int = [False] * SIZE
     for i in range(SIZE):
         if kind[i] == 1:
             m[i] = lg(power(*y[i]))
         elif pilot[i] and old.gv[i]:
-            m[i] = residual(y[i], old.g[i], s[i])
+            e[i] = error(y[i], old.g[i], s[i])
+            m[i] = lg(power(*e[i]))
             g_int[i] = interpolated(old, i)
             if old.f[i] and g_int[i] is not None:
                 other = residual(y[i], g_int[i], s[i])
@@ -119,9 +159,27 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
                     m[i] = other
                     use_int[i] = True
 
-    # reference and tracker
+    # reference and pair
     unused = [value == 1 for value in kind]
-    r = [reference(m, old, i, params.trim, unused) for i in range(SIZE)]
+    mixed = [False] * SIZE
+    r = [reference(m, old, i, params.trim, unused, mixed) for i in range(SIZE)]
+    measured = [pilot[i] and old.gv[i] for i in range(SIZE)]
+    pair = [pair_measurement(e, measured, s, i) for i in range(SIZE)]
+
+    # a rise shared with the pair, unless a member rises alone against the judged pilot's R
+    shared = [False] * SIZE
+    alone = [False] * SIZE
+    for i in range(SIZE):
+        m_p, e_p = pair[i]
+        if not measured[i] or old.f[i] or not mixed[i] or m_p is None:
+            continue
+        if m_p >= r[i] + params.a_on + e_p:
+            continue
+        alone[i] = any(not old.f[j] and m[j] >= r[i] + params.a_on
+                       and pair[j][0] - pair[j][1] >= r[i] + params.a_on for j in pair_of(measured, i))
+        shared[i] = not alone[i]
+
+    # tracker
     release = [False] * SIZE
     hot = [False] * SIZE
     count = [None] * SIZE
@@ -134,14 +192,20 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
         slow = max(0, min(65535, slow))
         fast = max(0, min(65535, fast))
         if not old.f[i]:
-            state.f[i] = fast >= r[i] + params.a_on
+            state.f[i] = fast >= r[i] + params.a_on and not shared[i]
         else:
             release[i] = fast < r[i] + params.a_off
             state.f[i] = not release[i]
-        state.t[i] = r[i] + TRIM_BIAS if release[i] else (fast if state.f[i] else slow)
+        state.t[i] = fast if state.f[i] else slow
+        if release[i]:
+            # a reload keeps the store error of its residual
+            reload = use_int[i] and fast >= r[i] + TRIM_BIAS + params.a_track
+            state.t[i] = fast if reload else r[i] + TRIM_BIAS
+            rules["reload"] += reload
         state.tv[i] = True
-        hot[i] = m[i] >= r[i] + params.a_on
-        if old.f[i]:
+        hot[i] = m[i] >= r[i] + params.a_on and not shared[i] and i != DC
+        rules["alone"] += alone[i] and (hot[i] or state.f[i])
+        if old.f[i] or i == DC:
             continue
         if hot[i]:
             count[i] = params.track_hold if old.h[i] > 0 else params.track_start
@@ -187,7 +251,9 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
             below = 0
             tracked = state.t[i]
             if r[i] is not None:
-                below = r[i] + TRIM_BIAS if risen(m, old, i) else r[i] - FLOOR
+                own = r[i] + TRIM_BIAS >= state.t[i] + OWN_RISE
+                below = r[i] + TRIM_BIAS if risen(m, old, i) or own else r[i] - FLOOR
+                rules["own"] += own and not risen(m, old, i)
                 total, count = excess(m, old, i)
                 if not state.f[i] and total <= -(COMMON_FALL >> 5) * count:
                     fall = (total * int(RCP[max(count, 1)]) + (1 << 14)) >> 15
@@ -213,11 +279,12 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params):
     return words, m, r
 
 
-def lane_inputs(name, symbols):
+@lru_cache(maxsize=4)
+def lane_inputs(name, symbols, port=0):
     scenario = generator.load_scenario(CASES / f"{name}.json")
     scenario["symbols"] = symbols
-    data = receiver.scenario_inputs(scenario)[0]
-    output = receiver.run_port(0, data)
+    data = receiver.scenario_inputs(scenario)[port]
+    output = receiver.run_port(port, data)
     bins = [receiver.reorder(re, im) for re, im in zip(output.bins_re, output.bins_im)]
     return np.array([b[0] for b in bins]), np.array([b[1] for b in bins]), data.maps
 
@@ -225,9 +292,10 @@ def lane_inputs(name, symbols):
 def compare(re, im, maps, valid, params=lane.LaneParams()):
     model = lane.LaneState()
     spec = State()
+    rules = Counter()
     for n in range(len(maps)):
         words, trace = lane.process_symbol(model, re[n], im[n], maps[n], n, bool(valid[n]), params)
-        expected, m, r = spec_symbol(spec, re[n], im[n], maps[n], n, bool(valid[n]), params)
+        expected, m, r = spec_symbol(spec, re[n], im[n], maps[n], n, bool(valid[n]), params, rules)
         assert words.tolist() == expected, f"words of symbol {n}"
         assert trace["m"].tolist() == [-1 if value is None else value for value in m], f"m of symbol {n}"
         assert trace["r"].tolist() == [-1 if value is None else value for value in r], f"R of symbol {n}"
@@ -236,13 +304,15 @@ def compare(re, im, maps, valid, params=lane.LaneParams()):
         assert model.h.tolist() == spec.h, f"H of symbol {n}"
         assert model.gv.tolist() == spec.gv, f"GV of symbol {n}"
         assert list(zip(model.g_re.tolist(), model.g_im.tolist())) == spec.g, f"G of symbol {n}"
+    return rules
 
 
 def test_lane_follows_specification_through_onset_and_release():
     re, im, maps = lane_inputs("lane_carrier_off", 40)
     valid = np.ones(len(maps), dtype=bool)
     valid[2] = False
-    compare(re, im, maps, valid)
+    rules = compare(re, im, maps, valid)
+    assert rules["own"] > 0 and rules["reload"] > 0
 
 
 def test_lane_without_the_reference_floor_differs():
@@ -261,6 +331,32 @@ def test_lane_without_the_lifted_floor_differs():
     re, im, maps = lane_inputs("lane_carrier_off", 40)
     with pytest.raises(AssertionError, match="words of symbol"):
         compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(common_rise=1 << 20))
+
+
+def test_lane_without_the_own_rise_differs():
+    re, im, maps = lane_inputs("lane_carrier_off", 40)
+    with pytest.raises(AssertionError, match="words of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(own_rise=0))
+
+
+def test_lane_without_the_reload_t_differs():
+    re, im, maps = lane_inputs("lane_carrier_off", 40)
+    with pytest.raises(AssertionError, match="of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(reload_t=False))
+
+
+def test_lane_follows_specification_with_carriers_on_a_pair():
+    # port 2 holds the carriers at 94 and 98 in opposite phase, and of the four ports only on it
+    # does a member rising alone decide a flag within these symbols
+    re, im, maps = lane_inputs("stats_pair_cw", 46, 2)
+    rules = compare(re, im, maps, np.ones(len(maps), dtype=bool))
+    assert rules["alone"] > 0
+
+
+def test_lane_without_the_member_alone_differs():
+    re, im, maps = lane_inputs("stats_pair_cw", 46, 2)
+    with pytest.raises(AssertionError, match="of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(pair_alone=False))
 
 
 def test_lane_without_the_ceiling_differs():
