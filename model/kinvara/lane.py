@@ -47,7 +47,7 @@ class LaneParams:
     split: bool = True
     shared: bool = True
     lowered: bool = True
-    own_rise: int = 2048
+    own_rise: int = 1536
     reload_t: bool = True
     pair_alone: bool = True
 

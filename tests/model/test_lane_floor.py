@@ -18,7 +18,7 @@ K_S = 3
 K_F = 0
 TRIM = 64
 TRIM_BIAS = 288
-OWN_RISE = 2048
+OWN_RISE = 1536
 DC = 1024
 
 INDEX = 600
@@ -30,7 +30,7 @@ LOUD_LOG = 16384
 HOT = 400
 
 # T within OWN_RISE of R + TRIM_BIAS, so the floor stays at R - FLOOR
-PLAIN = 1536
+PLAIN = 1240
 STORE = (2000, -1500)
 DATA = (310, -170)
 
@@ -225,7 +225,7 @@ def test_floor_binds_above_t():
     assert trace["r"][INDEX] == QUIET_LOG
     r, noise, scale = expect_word(port, word, trace)
     assert noise == QUIET_LOG - FLOOR + NOISE_BIAS
-    assert scale == llr_scale(STORE, t + NOISE_BIAS) - 2
+    assert scale == llr_scale(STORE, noise) < llr_scale(STORE, t + NOISE_BIAS)
 
 
 def test_floor_lifted_where_t_lies_own_rise_below():
@@ -363,10 +363,10 @@ PILOT_CASES = {
     "onset": dict(t=QUIET_LOG, amplitude=QUIET, error=(1024, 0), f=False),
     "held": dict(t=QUIET_LOG + 5000, amplitude=QUIET, error=(1024, 0), f=True),
     "release": dict(t=QUIET_LOG + 5000, amplitude=QUIET, error=(QUIET, 0), f=True),
-    # first measurement, from T_p = R, leaves T 2,048 below a loud neighbourhood
+    # first measurement, from T_p = R, leaves T far below a loud neighbourhood
     "first": dict(t=0, amplitude=LOUD, error=(0, 0), f=False, tv=False),
     # T comes within OWN_RISE of R + TRIM_BIAS only by this symbol's update
-    "rise within": dict(t=QUIET_LOG + TRIM_BIAS - OWN_RISE - 100, amplitude=QUIET, error=(48, 0), f=False),
+    "rise within": dict(t=QUIET_LOG + TRIM_BIAS - OWN_RISE - 40, amplitude=QUIET, error=(48, 0), f=False),
 }
 
 

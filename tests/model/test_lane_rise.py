@@ -17,7 +17,7 @@ FLOOR = 1024
 TRIM_BIAS = 288
 NOISE_BIAS = 853
 LLR_OFFSET = 2048
-OWN_RISE = 2048
+OWN_RISE = 1536
 
 
 def scale_of(noise):
@@ -25,7 +25,7 @@ def scale_of(noise):
     return max(0, min(63, (level - noise - NOISE_BIAS + LLR_OFFSET) >> 8))
 
 
-def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 1536, flagged=False):
+def run(excess, params=lane.LaneParams(), t=QUIET_LOG - 1152, flagged=False):
     """A data index among 32 unused tones at QUIET_LOG whose tracked power lies excess below it.
     The index's own T lies below R - FLOOR but within OWN_RISE of R + TRIM_BIAS."""
     state = lane.LaneState()
