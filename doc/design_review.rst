@@ -27,7 +27,9 @@ channel change after the merge of the lane rules, and rows SR-1 and SR-2 from th
 statistics of the islands maps at ``7f0aa4c`` and of the shared rise that answers them.
 Rows SR-3, LF-12 and LR-15 come from a review of the split from eight tones, the
 ceiling on *T* and the shared rise, and row LF-13 from a review of the ceiling lowered
-by the fall, made with the requirements, the Lane section, the
+by the fall. Rows LF-14, LF-15, LR-16, LR-17 and SR-4 to SR-6 come from a review of the
+own rise of the floor, *T* of a reload and the pair member that rises alone (model of
+``6a3148e``). These reviews were made with the requirements, the Lane section, the
 model and the statistics by reviewers who had no part in those changes.
 A row whose test is not yet built says so, and
 the README's known issues list it.
@@ -745,13 +747,14 @@ the README's known issues list it.
        burst-symbol words are 3.81 steps over-confident (+1.00 before). On seed 1 the
        floor is lifted for 9 to 19 % of the indices in those symbols, against 100 % in
        the first bursts.
-     - Not fixed in this release. A rise judged against the previous symbol needs a
-       per-index record of that symbol's reference or risen state, and the state word
-       has one spare bit. Listed in the README.
+     - The floor is also lifted where *R* + TRIM_BIAS lies OWN_RISE over the index's
+       own *T* after the update (``4e9ae5e``, OWN_RISE 1,536 since ``000971e``), which
+       the other phases' words show in the burst symbols of a long train.
      - ``stats_burst_train``: 10 and 20 dB bursts every four symbols from symbol 30 to
-       318 in 340 symbols. LLR class burst symbol +2.78 steps over the run at
-       ``dbee55e`` (seeds 1 to 5), so ``llr_stats`` fails on it
-       (``runs/model-statistics.md``). Not fixed.
+       318 in 340 symbols. LLR class burst symbol +2.78 steps at ``dbee55e`` and −0.63
+       at ``000971e`` (seeds 1 to 5, ``runs/model-statistics.md``). Model tests
+       ``test_own_rise_boundary`` and ``test_lane_without_the_own_rise_fails``, and the
+       planted lane without the own rise in the lane testbench.
    * - LF-9
      - serious
      - Four symbols after a burst the pilots of its phase carry it in their stores,
@@ -759,9 +762,11 @@ the README's known issues list it.
        phases' words is lifted to *R* + TRIM_BIAS, with *R* raised by the same
        residuals. Those words lie 7.41 steps below their truth at four symbols after
        a 20 dB burst, against 5.87 with the lift disabled (LF-1).
-     - Not fixed in this release, for the reason of LF-8. Without the lift the
-       burst-symbol words of the same scenario are 5.10 steps over-confident. Listed in
-       the README.
+     - Not fixed. Without the lift the burst-symbol words of the same scenario are
+       5.10 steps over-confident. The own rise of LF-8 lifts these words as well, and
+       the class is −2.37 steps at ``000971e`` against −1.54 without the own rise
+       (seeds 1 to 5). A rise judged against the previous symbol needs a per-index
+       record. Listed in the README.
      - ``stats_burst20``, LLR class after burst, other phases (1 to 16 symbols after a
        burst): −1.59 steps with the lift and −1.33 with ``--common-rise 1048576`` at
        ``dbee55e`` (seeds 1 to 5, ``runs/model-statistics.md``). No bar fails on it, so
@@ -818,9 +823,14 @@ the README's known issues list it.
      - On the same maps the few pilots still flagged after a turn are released by an
        interpolated store from neighbours that are still learning it, with *T* at
        *R* + TRIM_BIAS. Their words are 2.49 and 1.80 steps over-confident.
-     - Not fixed. Listed in the README.
-     - ``llr_stats`` on ``stats_islands12`` and ``stats_islands24``, after-release class,
-       at ``226bc54`` (seeds 1 to 5), which fails.
+     - A release with *int* smaller takes *T*\ :sub:`fast` where it lies A_TRACK or
+       more above *R* + TRIM_BIAS (``4e9ae5e``), so the reloaded store's error stays in
+       *T*.
+     - ``llr_stats`` on ``stats_islands12`` and ``stats_islands24``, after-release
+       class: +2.49 and +1.80 steps at ``226bc54``, −0.52 and +0.42 at ``4e9ae5e``
+       (seeds 1 to 5). Model tests ``test_release_takes_t`` and
+       ``test_lane_with_a_wrong_reload_fails``, and the planted lane without the rule in
+       the lane testbench.
    * - SR-3
      - serious
      - Two CW carriers on an island pilot and on its pair four indices away keep a fixed
@@ -829,8 +839,15 @@ the README's known issues list it.
        store takes in a quarter of the carrier per visit, and after a late onset the
        flag drops again during the ingress. On port 2 of ``stats_pair_cw`` (phases 0
        and 180°) index 94 is unflagged in 24 of its 60 symbols under ingress.
-     - Not fixed. Two tests on the mean excess of the reference's pilot members over
-       their own *T* were tried. At least COMMON_RISE left 5 of 40 onsets late on
+     - A rise is not shared when a pair member rises alone, its previous flag clear
+       and both its measurement and its pair measurement less *E*\ :sub:`p` at *R* +
+       A_ON or more, with the *R* of the pilot judged (``4e9ae5e``). Every onset of both
+       scenarios is then timely, and the false flags of ``stats_islands12`` rise from
+       0.523 % to 0.656 %. The words under the carriers stay over-confident, because a
+       flagged pilot's *T* follows the smaller of its own and its interpolated
+       residual while its words use its own frozen store, which after a turn holds the
+       turn as well. Before this rule two tests on the mean excess of the reference's
+       pilot members over their own *T* were tried. At least COMMON_RISE left 5 of 40 onsets late on
        ``stats_pair_cw`` and raised the false flags of ``stats_islands12`` to 3.313 %.
        At least the pilot's own excess less A_TRACK made every onset of both
        scenarios timely but raised them to 6.608 %. A mixed reference holds one to
@@ -838,8 +855,11 @@ the README's known issues list it.
        a turn from two carriers no better than the pilot's own noise allows.
      - ``stats_pair_cw`` (5 of 40 onsets late, 4 of 40 ends late, worst 31 symbols) and
        ``stats_pair_cw_random`` (3 of 40 onsets late, against none without the shared
-       rise), seeds 1 to 5, model of ``fbf45a6``, whose shared rise is that of
-       ``73d210a``. Both fail.
+       rise), seeds 1 to 5, model of ``fbf45a6``. At ``000971e`` no onset is late and 4
+       ends of ``stats_pair_cw`` are, and the LLR classes under ingress are +1.68 and
+       +1.39 steps, so ``llr_stats`` fails on both. Model tests
+       ``test_member_rising_alone_unshares_the_pilot`` and
+       ``test_lane_without_the_rule_fails``, and the planted lane in the lane testbench.
    * - LF-12
      - serious
      - After a channel turn the members of the reference fall below their own *T*,
@@ -881,3 +901,70 @@ the README's known issues list it.
        indices hold their flags was not traced.
      - ``stats_split_turn``, seeds 1 to 5, model of ``73d210a`` and of ``4322be4``.
        Both fail the flag latency and release targets.
+   * - LF-14
+     - serious
+     - The own rise at OWN_RISE 2,048 missed trains of 5 and 6 dB bursts on one phase:
+       *R* + TRIM_BIAS − *T* of the other phases' words is 1,700 and 1,843 at the
+       median, so 28 % and 40 % of them were lifted, and the burst-symbol words were
+       1.02 steps over-confident (+2.64 without the own rise).
+     - OWN_RISE 1,536 (``000971e``), which 0.94 % of the settled clean words reach and
+       which lowers them by 0.03 step. Bursts below it keep the plain floor.
+     - ``stats_review3_burst_weak`` (bursts every four symbols of 5 to 8 dB), LLR class
+       burst symbol +0.18 at ``000971e`` (seeds 1 to 5).
+   * - LF-15
+     - minor
+     - An index quieter than its neighbourhood by more than OWN_RISE takes the
+       neighbourhood's noise as its floor in every symbol.
+     - Not fixed. A lift only where the gap is new against the previous symbol needs a
+       bit of state per index. Listed in the README.
+     - ``stats_notch``, LLR class quiet index −5.12 steps without the own rise and
+       −7.43 at ``000971e`` (seeds 1 to 5). No bar applies.
+   * - LR-16
+     - minor
+     - *T* of a reload costs released words elsewhere: a reload on noise alone passes
+       the A_TRACK test in up to about 15 % of cases and sets *T* 2,088 to 3,800 above
+       *R* from one measurement. After-release class against the lane without the
+       rule: ``stats_onset`` −1.87 (−1.27), ``stats_plateau`` −3.60 (−3.08),
+       ``stats_weak`` −0.33 (+0.21). The specification first gave the wrong cause.
+     - The cause is restated in the specification (Tracker update). Taking only the
+       excess over A_TRACK was not run.
+     - ``llr_stats``, class after release, every scenario (``runs/model-statistics.md``).
+       No bar applies.
+   * - LR-17
+     - serious
+     - Older than these rules: a channel that drifts by 0.25° a symbol while carriers
+       end misses every target, and the member test adds 66 late ends, 0.35 point of
+       false flags and 0.58 dB of MER loss.
+     - Not fixed. Listed in the README.
+     - ``stats_review3_drift_end`` (default and islands maps, 31 and 36 dB), model of
+       ``6a3148e``, seeds 1 to 5: 1,074 of 2,119 ends late, 7.621 % false flags,
+       6.014 dB MER loss (1,008, 7.271 % and 5.436 dB without the member test). Fails.
+   * - SR-4
+     - moderate
+     - The member test takes away the shared rise of two clean pilots when a carrier
+       starts on the pilot between them in the symbol of a turn, because the carrier's
+       own pair measurement makes it rise alone. Seed 1, port 2, symbol 60: 15 flags
+       against 7 on the island of indices 94 to 117.
+     - Not fixed. A member counted as alone only where its pair measurement lies
+       1,024 or 2,048 above the pilot's was tried: the false flags of the case moved by
+       0.01 and 0.12 point, and at 2,048 one onset of ``stats_pair_cw`` and two of
+       ``stats_pair_cw_random`` were late again. Listed in the README.
+     - ``stats_review3_turn_onset`` (islands 24 wide, 10° turns at 60 and 110, carriers
+       of 14 to 20 dB on interior pilots from the turn symbols): false flags 2.349 %,
+       1.698 % without the member test (seeds 1 to 5, ``4e9ae5e``). Fails either way.
+   * - SR-5
+     - serious
+     - Older than these rules: a 45° turn defeats the shared rise on the islands maps,
+       the islands' pilots are flagged and their stores freeze at the old channel.
+     - Not fixed. The allowance of the pair test does not scale with the turn. Listed
+       in the README.
+     - ``stats_review3_islands45`` (the islands maps with 45° turns at 60 and 110):
+       32.911 % false flags and 6.43 dB MER, 30.358 % and 7.01 dB without the member
+       test (seeds 1 to 5, ``6a3148e``). Fails.
+   * - SR-6
+     - serious
+     - Older than these rules: narrowband carriers on the islands maps without a turn
+       miss the false-flag and MER targets.
+     - Not fixed. Listed in the README.
+     - ``stats_review3_islands_cw``: 1.494 % false flags and 1.456 dB MER loss, equal
+       without the member test (seeds 1 to 5, ``6a3148e``). Fails.
