@@ -1823,3 +1823,167 @@ Synthesis, resource counts and out-of-context or full-device timing of the chang
 lane, so its LUT cost and the timing of the adder and two comparisons at stages 111
 and 112 are unchecked. Seeds 6 to 10. The LLR and ingress statistics of every scenario with
 the clamp at this commit. `report_stats`. No review was made of the new rule.
+
+## Own rise, reload T and the pair member that rises alone, 000971e
+
+Three over-confident classes of the LLR statistics were traced to their rules at the
+lane of `fbf45a6` (main at `1c94c44`): the burst-symbol words of `stats_burst_train`
+(+2.80 steps), the released words of the islands maps (+2.50 and +1.82), and the words
+under the carriers of `stats_pair_cw` and `stats_pair_cw_random`, whose pilots the
+shared rise hid (5 and 3 of 40 onsets late, SR-3). Every figure is from seeds 1 to 5
+unless a row says otherwise.
+
+```
+cd model
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 4 --json llr.json [--own-rise N] [--reload-t 0] [--pair-alone 0]
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4 --json stats.json [same switches]
+```
+
+The dropped variants ran with model switches that are not kept.
+
+### Causes
+
+In a train of bursts every four symbols the pilots of the burst's phase are measured
+in every burst, so their *T* climbs to the burst level and their excess over it no
+longer reaches COMMON_RISE. The words of the other three phases keep the *T* of the
+quiet symbols, and in the burst symbols *R* + TRIM_BIAS − *T* of those words is the
+burst itself.
+
+An island pilot still flagged after a turn is released with *int* smaller and its
+store reloaded from neighbours that are still learning the turn. The release
+measurement is its residual against that store, but *T* was set to *R* + TRIM_BIAS,
+the noise alone. On `stats_snr20` 835 of 1,488 releases take *int* (seeds 1 and 2), so
+the test must not fire on noise alone.
+
+On port 2 of `stats_pair_cw` (seed 1) the carriers on pilots 94 and 98 start at symbol
+40. In symbol 42 pilot 94 measures 8,591 above *R* and its pair residual, against 98
+alone, 3,335, so its rise is shared, while 98 measures 8,391 and its own pair residual
+5,948 and is flagged. 98's residual holds the carrier that cancelled in 94's pair.
+
+### Attempts
+
+| Rule | Figures | Outcome |
+|---|---|---|
+| Own rise: floor lifted where *R* + TRIM_BIAS ≥ *T* + OWN_RISE, OWN_RISE 768, 1,024, 1,536, 2,048, 2,560 (seed 1, `stats_burst_train`, `stats_snr20`, `stats_snr40`) | burst symbol −0.65, −0.65, −0.64, −0.59, −0.41; clean from 96 at 20 dB −0.689, −0.529, −0.368, −0.334, −0.330 (−0.329 without) | 2,048 kept first |
+| Own rise at 2,048, every scenario | `stats_burst_train` +2.80 → −0.58, `stats_burst_every4` +0.89 → −0.53, plain clean from 96 −0.340 → −0.344 (20 dB), −0.414 → −0.415 (40 dB) | replaced after the review (`stats_review3_burst_weak` +1.02) |
+| Own rise at 1,536 | the table below | **kept** (`000971e`) |
+| Reload: *T* = max(*T*fast, *R* + TRIM_BIAS) on a release with *int* smaller | islands after release −1.16 and −0.25, `stats_snr20` −2.64 (−1.48 without), `stats_weak` −0.68 (+0.21) | dropped, a step of under-confidence on every plain release |
+| Reload: the same on every release (seed 1) | `stats_weak` after release −1.89 (+0.29), islands −1.12 and −0.44 | dropped |
+| Reload: *T* halfway between *T*fast and *R* + TRIM_BIAS on *int* (seeds 1 and 2) | islands +0.96 and +0.92 | dropped, at the bar |
+| Reload: *T*fast where it lies A_TRACK or more over *R* + TRIM_BIAS, on *int* | the table below | **kept** (`4e9ae5e`) |
+| Pair: members whose previous flag is set left out of the pair | `stats_pair_cw` 5 of 40 onsets late as before, 94 flagged at symbol 46 against 54; `stats_islands12` 0.537 % | dropped |
+| Pair: the pair formed again without members that are unshared onsets in this symbol | onsets of both scenarios timely, `stats_islands12` 0.538 %, `stats_islands_ingress` 2 of 285 ends late | dropped, three pair logarithms per lane |
+| Pair: no shared rise where a member is an unshared onset, on its own *R* | onsets timely, `stats_islands12` 0.664 %, `stats_pair_cw` 0.814 % | replaced by the next, which the RTL can carry |
+| Pair: the same with the pilot's *R* (member rises alone) | the table below | **kept** (`4e9ae5e`) |
+| Pair: member alone only where its pair measurement lies 1,024 or 2,048 above the pilot's | `stats_islands12` 0.597 % and 0.533 %, `stats_review3_turn_onset` 2.338 % and 2.229 % (2.349 % without the margin), at 2,048 1 and 2 onsets late on the pair scenarios | dropped |
+
+### Before and after
+
+LLR classes, mean error in steps, lane of `1c94c44` against `000971e` (own rise at
+1,536):
+
+| Scenario, class | before | after |
+|---|---|---|
+| `stats_burst_train`, burst symbol | +2.80 | −0.63 |
+| `stats_burst_every4`, burst symbol | +0.88 | −0.57 |
+| `stats_review3_burst_weak`, burst symbol | +2.64 | +0.18 |
+| `stats_islands12`, after release | +2.50 | −0.52 |
+| `stats_islands24`, after release | +1.82 | +0.42 |
+| `stats_pair_cw`, ingress / after ingress end / after release | +3.21 / +4.08 / +2.93 | +1.68 / +1.92 / −0.41 |
+| `stats_pair_cw_random`, ingress / after ingress end / after release | +1.63 / +2.90 / +2.79 | +1.39 / +1.16 / −0.43 |
+| `stats_weak`, after release | +0.21 | −0.33 |
+| `stats_snr20`, after release | −1.48 | −2.18 |
+| `stats_burst20`, after burst, other phases | −1.53 | −2.37 |
+| `stats_notch`, quiet index | −5.23 | −7.43 |
+| plain scenarios, clean from 96, 20 to 40 dB | −0.336 to −0.412 | −0.367 to −0.434 |
+
+Every after-release and after-ingress-end class of the other scenarios lies 0.4 to 1.3
+steps lower than before (for example `stats_plateau` after release −3.07 → −3.60),
+which the reload and the own rise share. The faults left in `llr_stats`:
+
+```
+FAULT ingress words +1.682 steps on stats_pair_cw (1800 words)
+FAULT after ingress end words +1.917 steps on stats_pair_cw (480 words)
+FAULT ingress words +1.389 steps on stats_pair_cw_random (1800 words)
+FAULT after ingress end words +1.160 steps on stats_pair_cw_random (480 words)
+FAULT clean, before 96 words +1.757 steps on stats_review3_islands45 (909269 words)
+FAULT ingress words +1.732 steps on stats_review3_turn_onset (9450 words)
+FAULT weak ingress words +6.994 steps on stats_review3_turn_onset (3150 words)
+FAULT scale high under ingress for more than 8 symbols on 262 subcarrier runs, longest 152 (stats_dc_offset seed 1 port 0 index 1024 from symbol 8)
+```
+
+The carriers of the pair scenarios are now flagged at onset, but a flagged pilot's *T*
+follows the smaller of its own and its interpolated residual, while its words use its
+own frozen store, which after the turn of symbol 60 holds the turn as well. On port 1
+of `stats_pair_cw` (seed 2) index 94 stays flagged from symbol 42 to the end of the
+carrier with *m* 4,800 to 6,500 over *R*, below the carrier's 20 dB. The long runs of
+high scale are on `stats_review3_turn_onset` (140), `stats_review3_drift_end` (79),
+`stats_pair_cw` (28), `stats_pair_cw_random` (6), `stats_dc_offset` (5),
+`stats_split_turn` (3) and `stats_channel_step` (1). The review scenarios fail without
+the three rules as well (design review, SR-4 to SR-6 and LR-17).
+
+Ingress statistics, `1c94c44` against `4e9ae5e`, whose flags `000971e` keeps (the own
+rise moves only the floor). The scenarios that moved:
+
+| Scenario | Late onsets | Late ends | False flags |
+|---|---|---|---|
+| `stats_pair_cw` | 5 → 0 of 40 | 4 → 4 of 40 | 0.667 → 0.803 % |
+| `stats_pair_cw_random` | 3 → 0 of 40 | 0 → 0 | 0.642 → 0.783 % |
+| `stats_islands12` | n/a | n/a | 0.523 → 0.656 % |
+| `stats_islands24` | n/a | n/a | 0.272 → 0.283 % |
+| `stats_islands_ingress` | 1 → 1 of 2,777 | 4 → 1 of 285 | 0.306 → 0.307 % |
+| the 38 scenarios before the review | 4,176 → 4,168 of 107,067 | 233 → 230 of 19,884 | 0.400 → 0.405 % |
+
+`stats_edge_wideband` gives 128 late onsets and 1 late end at `4e9ae5e` against 127 and 2,
+and `stats_burst_pilot` the same counts with a few flags moved. The MER loss over the 38
+scenarios is 0.006 dB before and after, and no scenario's loss grew by more than
+0.001 dB. The scenarios that the review added (`stats_review3_*`) are in the tables of
+the design review and in the README.
+
+A variant in which a flagged pilot's *T* follows its own residual, while the release
+still takes the smaller of the two, brought the words under the carriers to +1.05 and
++0.36 steps (ingress) and +0.66 and +0.53 (after the end), so `stats_pair_cw` still
+fails, at a cost of about 0.2 step on the ingress words of `stats_channel_step` and
+`stats_plateau` (seeds 1 to 5, a model copy with that change). It needs the own
+residual's logarithm beside *m* through the tracker's delay line and was not taken into
+the lane in this change.
+
+### Seeds 6 to 10
+
+No setting was chosen on these seeds. The lane of `1c94c44` against `000971e`:
+
+| Scenario, class or figure | before | after |
+|---|---|---|
+| `stats_burst_train`, burst symbol | +2.80 | −0.64 |
+| `stats_burst_every4`, burst symbol | +0.84 | −0.59 |
+| `stats_review3_burst_weak`, burst symbol | not run | +0.21 |
+| `stats_islands12`, after release | +2.40 | −0.63 |
+| `stats_islands24`, after release | +1.96 | +0.56 |
+| `stats_pair_cw`, ingress / after ingress end | +4.13 / +3.87 | +2.32 / +1.45 |
+| `stats_pair_cw_random`, after ingress end | +2.70 | +1.43 |
+| `stats_weak`, ingress | +1.41 | +0.86 |
+| `stats_edge_step`, after ingress end | +1.27 | −2.33 |
+| `stats_notch`, quiet index | −5.20 | −7.36 |
+| plain scenarios, clean from 96, 20 to 40 dB | −0.335 to −0.412 | −0.373 to −0.434 |
+| late onsets, 38 scenarios | 4,265 of 107,398 | 4,260 |
+| late ends | 185 of 19,866 | 183 |
+| false flags | 0.408 % | 0.411 % |
+| `stats_pair_cw` / `stats_pair_cw_random` late onsets | 5 / 1 of 40 | 0 / 0 |
+| `stats_islands12` / `stats_islands24` false flags | 0.548 / 0.241 % | 0.650 / 0.255 % |
+
+The faults of `llr_stats` on these seeds are those of seeds 1 to 5 less
+`stats_pair_cw_random`'s ingress class (+0.15): `stats_pair_cw` ingress +2.32 and after
+ingress end +1.45, `stats_pair_cw_random` after ingress end +1.43, the review scenarios
+(`stats_review3_islands45` clean before 96 +1.80, `stats_review3_turn_onset` ingress
++1.64 and weak ingress +7.47) and the runs of high scale (261, longest on
+`stats_dc_offset`). The false flags of the review scenarios are 7.669 %
+(`stats_review3_drift_end`), 32.098 % (`stats_review3_islands45`), 1.478 %
+(`stats_review3_islands_cw`) and 2.278 % (`stats_review3_turn_onset`), and every other
+scenario lies below 1 %.
+
+### Not run
+
+`report_stats` on either seed set. Bursts weaker than OWN_RISE in a long train. The
+reload's variant that keeps only the excess over A_TRACK. The lane of release 1.2 on
+the review scenarios.
+
