@@ -170,14 +170,18 @@ release run.
    (`runs/model-statistics.md`). At `17ad195` the equalizer's floor is lifted to
    *R* + TRIM_BIAS where the neighbourhood has risen over its own *T*, and a release
    sets *T* to *R* + TRIM_BIAS, so burst-symbol words are within 0.9 step (+4.5 to
-   +5.2 before) where the bursts stop by symbol 130, but not on longer trains (item 14), the slow noise rise 0.00 (+2.0) and releases on `stats_weak` +0.18
-   (+1.2). The settled clean words of the plain scenarios lie 0.35 to 0.42 step low
+   +5.2 before) where the bursts stop by symbol 130, on longer trains since the own
+   rise of `000971e` (item 14), the slow noise rise 0.00 (+2.0) and releases on
+   `stats_weak` +0.18 (+1.2). The settled clean words of the plain scenarios lie 0.35 to 0.42 step low
    (bar half a step, 0.17 to 0.27 before), the words after a burst 1.1 and 3.5 steps
    low (other and own phase), after a noise step 1.7, after a release 2.0, and the
-   indices quieter than their neighbourhood 5.3 (design review LF-1 and LF-4). On
-   seeds 6 to 10 the words under the 17 dB narrowband carrier of `stats_weak` are 1.41
-   steps too confident (264 words, +1.51 before), because its pilot's visits see it
-   below A_ON on some seeds, so it is not flagged and *T* stays at the noise. The MMSE weight takes *q*, which is log₂ SNR
+   indices quieter than their neighbourhood 5.3 (design review LF-1 and LF-4). At
+   `000971e` the settled clean words lie 0.367 to 0.434 step low (seeds 1 to 5) and
+   0.373 to 0.434 (seeds 6 to 10), after a release and after an ingress end 0.4 to 1.3
+   steps lower than before (items 14 and 18), and the quiet indices 7.4. On seeds 6 to
+   10 the words under the 17 dB narrowband carrier of `stats_weak`, which its pilot's
+   visits see below A_ON on some seeds, were 1.41 steps too confident at `1c94c44` and
+   are 0.86 at `000971e`. The MMSE weight takes *q*, which is log₂ SNR
    less one, as if it were log₂ SNR, so it is the weight of an SNR 3 dB lower, which
    costs MER on low-SNR words such as those of a 20 dB burst. `tests/model/test_llr_stats.py`
    keeps the older whole-run bias limit as a strict expected failure.
@@ -282,23 +286,29 @@ release run.
     `e2c8337` missed the lane bar on all three seeds (93.16 to 101.85 MHz) in the list
     controls and a LOG, and `107f09d` meets both on seeds 1 to 3 (lane 104.81 to
     106.89 MHz, core 149.70 MHz or more, `runs/lane-area-e2c8337.md`).
-    Seeds 6 to 10 were not run on the lanes of `3bbabf1` and later.
-14. **The lifted floor fails on long burst trains.** The floor is lifted where the
-    members of the reference measure COMMON_RISE above their own *T*, but in a long
-    train of bursts every four symbols their *T* rises with the bursts and the lift
-    stops. From symbol 138 of `stats_burst_train` the burst-symbol words are 3.81 steps
-    over-confident (+1.00 before), +2.78 over the run, so the LLR statistics fail on it
-    (seeds 1 to 5, `dbee55e`, design review LF-8). Not fixed in this release, because
-    a rise judged against the previous symbol needs a per-index record of that symbol's
-    reference or risen state, and the state word has one spare bit.
+    Seeds 6 to 10 were run on the lanes of `1c94c44` and `000971e`
+    (`runs/model-statistics.md`). The own rise, the reload *T* and the member test of
+    `4e9ae5e` and `000971e` answer items 14, 18 and 21 in part and leave what those
+    items list, and the review of them found the faults of items 25 and 26.
+14. **Weak burst trains and quiet indices under the own rise.** Since `000971e` the floor
+    is also lifted where *R* + TRIM_BIAS lies OWN_RISE (1,536) over the index's own *T*,
+    which takes the burst-symbol words of `stats_burst_train` from +2.80 to −0.63 steps
+    and of the 5 to 8 dB trains of `stats_review3_burst_weak` from +2.64 to +0.18
+    (seeds 1 to 5; −0.64 and +0.21 on seeds 6 to 10). A train of bursts below about
+    4.5 dB is seen by neither test, and its words keep the plain floor, up to 5.1 steps
+    too confident by the rules (not run). An index quieter than its neighbourhood by
+    more than OWN_RISE takes the neighbourhood's noise, so the quiet indices of
+    `stats_notch` lie 7.43 steps below their truth against 5.12 without the own rise
+    (design review LF-14 and LF-15).
 15. **The lifted floor lowers the other phases after a burst.** Four symbols after a
     burst the pilots of its phase carry it in their stores and lift the floor of the
     other three phases' words. On `stats_burst20` those words are 7.41 steps below
     their truth at four symbols after the burst, against 5.87 without the lift, and
     1.59 against 1.33 steps over the 16 symbols after it (LLR class after burst, other
-    phases, seeds 1 to 5, `dbee55e`, design review LF-9). No bar fails on it. It is not
-    fixed for the reason of item 14, and without the lift the burst-symbol words are
-    5.10 steps over-confident.
+    phases, seeds 1 to 5, `dbee55e`, design review LF-9). The own rise lifts them as
+    well, and the class is −2.37 steps at `000971e` against −1.54 without it. No bar
+    fails on it. A rise judged against the previous symbol would need a per-index
+    record, which the state word has one spare bit for.
 16. **The ceiling on *T* leaves the channel change low and can raise a burst's phase.**
     Where the members of the reference measure on average COMMON_FALL (1,024) below
     their own *T*, an unflagged index takes min(*T*, *R* + TRIM_BIAS) (`856830d`,
@@ -327,15 +337,14 @@ release run.
     turn at the onset of wideband ingress on a map of lone tones, `stats_split_turn`
     releases 103 of 577 ends late against 57 with the split of `4322be4` (design review
     LR-15, seeds 1 to 5).
-18. **Released words on the islands maps are over-confident.** With the shared rise
-    the islands' words follow their stores after a turn, but the few pilots still
-    flagged are released by an interpolated store from neighbours that are still
-    learning the turn, and *T* is set to *R* + TRIM_BIAS, below the store error that
-    their words carry. The after-release class is 2.49 steps over-confident on
-    `stats_islands12` and 1.80 on `stats_islands24` (7,871 and 5,300 words), so the LLR
-    statistics fail on both (seeds 1 to 5, `226bc54`). The clean words from symbol 96
-    lie 2.6 steps low there, against 4.4 before the rule. The rule was checked on seeds 1
-    to 5 only and the LLR statistics only on the three islands maps.
+18. **Released words are low after a reload.** Since `4e9ae5e` a release with the
+    interpolated store smaller takes its fast *T* where that lies A_TRACK or more
+    above *R* + TRIM_BIAS, which takes the after-release class of `stats_islands12` and
+    `stats_islands24` from +2.50 and +1.82 steps to −0.52 and +0.42 (seeds 1 to 5;
+    −0.63 and +0.56 on seeds 6 to 10). About half of all releases take the
+    interpolated store, and one measurement kept only above the threshold is biased
+    high, so the released words of the other scenarios lie 0.4 to 0.7 step lower than
+    before (`stats_snr20` −2.18 against −1.48, design review LR-16). No bar applies.
 19. **CS_N is not registered in an I/O cell, and its pin path missed its limit on
     one run.** nextpnr packs an input register only when the pad drives nothing else,
     and CS_N must set the IO registers and clear the transaction while SCK is stopped
@@ -364,15 +373,20 @@ release run.
     core clock on the nine routed runs of release 1.3. The report RAM read, with the RAM's 5.05 ns clock
     to output before a fabric register, now limits the lane's core clock out of
     context.
-21. **The shared rise can hide ingress on an island pilot.** Two carriers on a pilot
-    and on its pair four indices away, in a fixed phase relation, cancel in the pair
-    residual, so the pilot is flagged late and loses its flag during the ingress:
-    `stats_pair_cw` 1 of 8 onsets late (worst 14 symbols, seed 1) and
-    `stats_pair_cw_random` 3 of 40 (worst 10 symbols, seeds 1 to 5), against none
-    without the shared rise (design review SR-3). On seeds 1 to 5 `stats_pair_cw` has 5
-    of 40 onsets and 4 of 40 ends late. Not fixed. Two tests that the pilot members of
-    the reference have risen over their own *T* as a whole were tried, and each raised
-    the false flags of the islands maps above 1 % (`runs/model-statistics.md`).
+21. **Words under two carriers on a pilot and its pair are over-confident.** Two carriers
+    on an island pilot and on its pair four indices away, in a fixed phase relation,
+    cancel in the pair residual. Since `4e9ae5e` a rise is not shared when a pair member
+    rises alone, so every onset of `stats_pair_cw` and `stats_pair_cw_random` is timely
+    on both seed sets (5 and 3 of 40 late before, seeds 1 to 5), at a cost in false
+    flags on the islands maps (`stats_islands12` 0.523 % to 0.656 %). The words under
+    the carriers stay over-confident, +1.68 and +1.39 steps on seeds 1 to 5 and +2.32
+    and +0.15 on seeds 6 to 10, and after the end +1.92 and +1.16 (+1.45 and +1.43),
+    so `llr_stats` fails on both scenarios. A flagged pilot's *T* follows the smaller of
+    its own and its interpolated residual while its words use its own frozen store,
+    which after a turn holds the turn as well. A *T* that follows the own residual gave
+    +1.05 and +0.36 in the model and was not taken into the lane (`runs/model-statistics.md`,
+    design review SR-3). The member test also flags clean pilots beside a carrier that
+    starts in the symbol of a turn (SR-4, item 25).
 22. **The ceiling on *T* scales weak ingress as clean after a turn.** An unflagged index
     whose *T* holds its own ingress below A_ON is capped at *R* + TRIM_BIAS when the
     neighbourhood falls after a channel change, so on `stats_fall_weak` the words under
@@ -400,3 +414,17 @@ release run.
     toward the twenty minutes aimed at, and running more steps side by side cannot
     shorten it. On the base system's Python, `.ci/run` installs pytest and docutils
     from PyPI, so a CI machine without network access stops there.
+25. **The islands maps fail with carriers and with 45° turns.** Scenarios written by a
+    review of the lane rules at `6a3148e` miss the false-flag target on seeds 1 to 5:
+    carriers on the islands without a turn (`stats_review3_islands_cw`, 1.494 % and
+    1.456 dB of MER loss), 45° turns (`stats_review3_islands45`, 32.911 %, because the
+    allowance of the pair test does not scale with the turn) and carriers that start in
+    the symbol of a 10° turn (`stats_review3_turn_onset`, 2.349 %, 1.698 % without the
+    member test). Seeds 6 to 10 give 1.478 %, 32.098 % and 2.278 %. None of them was
+    worked (design review SR-4 to SR-6).
+26. **A drifting channel misses every target.** With the channel turning by 0.25° a
+    symbol while carriers end (`stats_review3_drift_end`), 2,141 of 32,564 onsets and
+    1,074 of 2,119 ends are late, 7.621 % of clean subcarriers are flagged and the MER
+    loss is 6.0 dB (seeds 1 to 5, `000971e`), because the stores and *T* follow the
+    drift by a quarter and an eighth per visit. The member test adds 66 late ends. It
+    was not worked (design review LR-17).
