@@ -116,10 +116,10 @@ release run.
 
 | Area | State at `e2c8337` | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-15, LF-1 to LF-13 and SR-1 to SR-3, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
-| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise and the lowered ceiling | `model/`, `tests/model` |
-| Ingress statistics, 35 scenarios, seeds 1 to 5 | false flags below 1 % on every scenario (0.400 % over all, channel step 0.256 %, islands maps 0.523 % and 0.272 %), MER loss 0.006 dB and met everywhere; flag latency (4,176 of 107,067 onsets late) and release (233 of 19,884 ends late) missed, at `fbf45a6`, whose model is the release's; seeds 6 to 10 not run on these lanes | `runs/model-statistics.md` |
-| LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.336 to −0.412); over-confident classes on `stats_burst_train`, the islands maps after release, `stats_pair_cw*` and index 1,024 of `stats_dc_offset` (known issues 5, 14, 18, 21) | `runs/model-statistics.md` |
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-17, LF-1 to LF-15 and SR-1 to SR-6, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
+| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise, the lowered ceiling and, since `000971e`, the own rise, the reload *T* and the member test | `model/`, `tests/model` |
+| Ingress statistics, 38 scenarios and 5 from a review | false flags below 1 % on the 38 scenarios on both seed sets (0.405 % and 0.411 % over all, islands maps 0.656 % and 0.283 %), MER loss 0.006 dB and met on all 38; flag latency (4,168 of 107,067 onsets late) and release (230 of 19,884 ends late) missed; four review scenarios miss the false-flag target (known issues 25 and 26); at `000971e`, seeds 1 to 5 and 6 to 10 | `runs/model-statistics.md` |
+| LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.367 to −0.434, and −0.373 to −0.434 on seeds 6 to 10); burst trains and the islands' released words within a step since `000971e`; over-confident classes on `stats_pair_cw*`, two review scenarios and index 1,024 of `stats_dc_offset` (known issues 5, 21 and 25) | `runs/model-statistics.md` |
 | Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles | `runs/release-1.3.md` |
 | Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin | `runs/release-1.3.md` |
 | Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %) | `runs/release-1.3.md` |
