@@ -378,7 +378,9 @@ release run.
     cancel in the pair residual. Since `4e9ae5e` a rise is not shared when a pair member
     rises alone, so every onset of `stats_pair_cw` and `stats_pair_cw_random` is timely
     on both seed sets (5 and 3 of 40 late before, seeds 1 to 5), at a cost in false
-    flags on the islands maps (`stats_islands12` 0.523 % to 0.656 %). The words under
+    flags on the islands maps (`stats_islands12` 0.523 % to 0.656 %) and in false
+    report ranges (0.961 to 1.528 per port and report at REPORT_MIN 6, against about
+    0.1 on the other maps). The words under
     the carriers stay over-confident, +1.68 and +1.39 steps on seeds 1 to 5 and +2.32
     and +0.15 on seeds 6 to 10, and after the end +1.92 and +1.16 (+1.45 and +1.43),
     so `llr_stats` fails on both scenarios. A flagged pilot's *T* follows the smaller of

@@ -1981,9 +1981,26 @@ ingress end +1.45, `stats_pair_cw_random` after ingress end +1.43, the review sc
 (`stats_review3_islands_cw`) and 2.278 % (`stats_review3_turn_onset`), and every other
 scenario lies below 1 %.
 
+### Report statistics
+
+`python3 -m kinvara.report_stats --seeds 1 2 3 4 5 --jobs 6` at `000971e`, and the
+same scenarios on a model copy without the member test. False ranges per port and
+report in the ingress-free run at REPORT_MIN 6, and carriers in the first report after
+onset:
+
+| Scenario | without the member test | with it |
+|---|---|---|
+| `stats_islands12` | 0.961 | 1.528 |
+| `stats_islands24` | 0.422 | 0.444 |
+| `stats_pair_cw` | 0.961, 35 of 40 in the first report | 1.528, 40 of 40 |
+
+The other scenarios lie at or below 0.139 except `stats_notch` (1.361) and the review
+scenarios (`stats_review3_islands45` 38.106). The islands maps were far above the one
+false range in ten reports of the default REPORT_MIN before the member test as well.
+
 ### Not run
 
-`report_stats` on either seed set. Bursts weaker than OWN_RISE in a long train. The
+`report_stats` on seeds 6 to 10. Bursts weaker than OWN_RISE in a long train. The
 reload's variant that keeps only the excess over A_TRACK. The lane of release 1.2 on
 the review scenarios.
 
