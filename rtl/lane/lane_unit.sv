@@ -58,6 +58,7 @@ module lane_unit
 
   localparam logic [15:0] FLOOR = 16'd1024;
   localparam logic [15:0] TRIM_BIAS = 16'd288;
+  localparam logic [11:0] OWN_RISE = 12'd2048;
 
   // pilots risen above the tones by more than this split the reference by kind
   localparam logic [11:0] SPLIT_RISE   = 12'd32;
@@ -68,6 +69,9 @@ module lane_unit
   localparam logic [16:0] A_TRACK     = 17'd1800;
   localparam logic [1:0]  TRACK_START = 2'd1;
   localparam logic [1:0]  TRACK_HOLD  = 2'd3;
+
+  // a reload keeps its measurement as T from this far above R
+  localparam logic [16:0] RELOAD_RISE = 17'(TRIM_BIAS) + A_TRACK;
 
   typedef struct packed {
     logic live, first, last, valid;
@@ -147,7 +151,7 @@ module lane_unit
   control_t [MEASURE:3] control;
   late_t    late_measure, late_store;
   late_t    [OUTPUT:STORE+1] late;
-  logic     use_int_s25, use_int_e0;
+  logic     use_int_e0;
 
   always_ff @(posedge clk) begin
     control[3].live         <= live_s2;
@@ -181,8 +185,8 @@ module lane_unit
 
   lane_delay #(.WIDTH(5), .DEPTH(MEASURE + 1 - 2)) u_report_count (.clk(clk), .d(state_s2[61:57]), .q(count_s25));
 
-  lane_delay_ram #(.WIDTH($bits(late_t) + 6), .DEPTH(STORE - MEASURE - 1)) u_late (
-    .clk(clk), .d({late_measure, use_int_s25, count_s25}), .q({late_store, use_int_e0, count_e0})
+  lane_delay_ram #(.WIDTH($bits(late_t) + 5), .DEPTH(STORE - MEASURE - 1)) u_late (
+    .clk(clk), .d({late_measure, count_s25}), .q({late_store, count_e0})
   );
 
   // previous stores around the index
@@ -505,19 +509,6 @@ module lane_unit
     .clk(clk), .addr_a(log_address_pair), .addr_b(log_address_pair), .data_a(log_data_pair), .data_b(log_data_spare)
   );
 
-  // the pair adds its own noise, lg 2 with one pilot and lg 1.5 with two
-  logic [17:0] pair_t0;
-  logic        has_pair_t0, has_pair_s30, single_s30;
-
-  lane_delay #(.WIDTH(2), .DEPTH(30 - 24)) u_pair_s30 (
-    .clk(clk), .d({has_pair_s24, single_s24}), .q({has_pair_s30, single_s30})
-  );
-  lane_delay_ram #(.WIDTH(19), .DEPTH(TRACK - 30)) u_pair_t0 (
-    .clk(clk),
-    .d({has_pair_s30, 18'(log_pair) - (single_s30 ? 18'd1024 : 18'd599)}),
-    .q({has_pair_t0, pair_t0})
-  );
-
   // measurement
   logic [35:0] gint_s23, gcand_s23;
   logic        has_int_s23;
@@ -565,7 +556,61 @@ module lane_unit
   always_ff @(posedge clk)
     has_m_ready <= control[MEASURE-1].pilot && control[MEASURE-1].gv || control[MEASURE-1].unused;
 
-  always_ff @(posedge clk) use_int_s25 <= use_int_s24;
+  // the pair adds its own noise, lg 2 with one pilot and lg 1.5 with two
+  logic signed [16:0] pair_s31, pair_s37, pair_t0;
+  logic [15:0]        m_s30, m_s31;
+  logic               has_pair_s30, single_s30, clear_s30, has_pair_s31, has_pair_s37, has_pair_t0;
+  logic               member_s31;
+
+  lane_delay #(.WIDTH(19), .DEPTH(30 - 24)) u_pair_s30 (
+    .clk(clk), .d({has_pair_s24, single_s24, clear_s24, m_s24}), .q({has_pair_s30, single_s30, clear_s30, m_s30})
+  );
+
+  always_ff @(posedge clk) begin
+    pair_s31     <= 17'(log_pair) - (single_s30 ? 17'd1024 : 17'd599);
+    has_pair_s31 <= has_pair_s30;
+    member_s31   <= has_pair_s30 && clear_s30;
+    m_s31        <= m_s30;
+  end
+
+  // level that a clear pilot with a pair reaches on both its own and its pair measurement;
+  // an unflagged pilot is measured against its own store, so m is its own residual
+  localparam logic signed [16:0] NO_LEVEL = -17'sd65536;
+
+  logic signed [16:0] level_s32, level_s37;
+  logic signed [16:0] level_window [1:8];
+
+  always_ff @(posedge clk) begin
+    logic signed [16:0] m;
+    m = signed'({1'b0, m_s31});
+    level_s32 <= !member_s31 ? NO_LEVEL : m < pair_s31 ? m : pair_s31;
+    level_window[1] <= level_s32;
+    for (int d = 2; d <= 8; d++) level_window[d] <= level_window[d-1];
+  end
+
+  // higher level of the pair members four indices below and above, as in the pair chain:
+  // a member counts only when no first index of a symbol lies between it and the centre
+  logic cut_below, cut_above;
+
+  always_ff @(posedge clk) begin
+    cut_below <= |first_pipe[38:35];
+    cut_above <= |first_pipe[34:31];
+  end
+
+  always_ff @(posedge clk)
+    if (!cut_below && (cut_above || level_window[8] > level_s32)) level_s37 <= level_window[8];
+    else if (!cut_above)                                          level_s37 <= level_s32;
+    else                                                          level_s37 <= NO_LEVEL;
+
+  lane_delay #(.WIDTH(18), .DEPTH(37 - 31)) u_pair_s37 (
+    .clk(clk), .d({has_pair_s31, pair_s31}), .q({has_pair_s37, pair_s37})
+  );
+
+  logic signed [16:0] level_t0;
+
+  lane_delay_ram #(.WIDTH(35), .DEPTH(TRACK - 37)) u_pair_t0 (
+    .clk(clk), .d({has_pair_s37, pair_s37, level_s37}), .q({has_pair_t0, pair_t0, level_t0})
+  );
 
   // measured indices in order: a FIFO ahead of the nearest sixteen above the centre index
   typedef struct packed {
@@ -1168,7 +1213,7 @@ module lane_unit
   logic        has_m_t0;
 
   logic [15:0] t_t0;
-  logic        tv_t0, f_t0, f_t4;
+  logic        tv_t0, f_t0, f_t4, use_int_t0, use_int_t4;
   logic [1:0]  h_t0, h_e0;
 
   lane_delay_ram #(.WIDTH(36), .DEPTH(TRACK - MEASURE)) u_track (
@@ -1176,11 +1221,13 @@ module lane_unit
     .d({has_m_s24, m_s24, control[MEASURE].t, control[MEASURE].tv, control[MEASURE].f, control[MEASURE].h[0]}),
     .q({has_m_t0, m_t0, t_t0, tv_t0, f_t0, h_t0[0]})
   );
-  lane_delay_ram #(.WIDTH(1), .DEPTH(TRACK - MEASURE)) u_track_h (
-    .clk(clk), .d(control[MEASURE].h[1]), .q(h_t0[1])
+  lane_delay_ram #(.WIDTH(2), .DEPTH(TRACK - MEASURE)) u_track_h (
+    .clk(clk), .d({control[MEASURE].h[1], use_int_s24}), .q({h_t0[1], use_int_t0})
   );
   lane_delay #(.WIDTH(2), .DEPTH(STORE - TRACK)) u_h_e0 (.clk(clk), .d(h_t0), .q(h_e0));
-  lane_delay #(.WIDTH(1), .DEPTH(4)) u_f_t4 (.clk(clk), .d(f_t0), .q(f_t4));
+  lane_delay #(.WIDTH(2), .DEPTH(4)) u_f_t4 (.clk(clk), .d({f_t0, use_int_t0}), .q({f_t4, use_int_t4}));
+
+  always_ff @(posedge clk) use_int_e0 <= use_int_t4;
 
   logic [15:0]        prior_t1, r_t1;
   logic signed [17:0] diff_t1;
@@ -1205,17 +1252,19 @@ module lane_unit
   end
 
   // a rise that the pair shares is the stores' error after a common change, where the
-  // reference mixes the kinds and so does not rise with the pilots
-  logic signed [17:0] pair_t1;
+  // reference mixes the kinds and so does not rise with the pilots; a pair member that
+  // reaches R + A_ON of this pilot on both its measurements holds ingress, so it is not shared
+  logic signed [17:0] pair_t1, level_t1;
   logic               pairing_t1, shared_t1;
   logic [4:2]         shared_pipe;
 
   always_ff @(posedge clk) begin
-    pair_t1    <= pair_t0;
+    pair_t1    <= 18'(pair_t0);
+    level_t1   <= 18'(level_t0);
     pairing_t1 <= has_pair_t0 && mixed_t0 && !f_t0;
   end
 
-  assign shared_t1 = pairing_t1 && pair_t1 < signed'({1'b0, r_on_t1});
+  assign shared_t1 = pairing_t1 && pair_t1 < signed'({1'b0, r_on_t1}) && !(level_t1 >= signed'({1'b0, r_on_t1}));
 
   always_ff @(posedge clk) shared_pipe <= {shared_pipe[3:2], shared_t1};
 
@@ -1256,16 +1305,17 @@ module lane_unit
   endfunction
 
   logic [15:0] t_slow_t4, t_fast_t4, r_freed_t4;
-  logic [16:0] r_on_t4, r_off_t4;
+  logic [16:0] r_on_t4, r_off_t4, r_reload_t4;
   logic        update_t4;
 
   always_ff @(posedge clk) begin
-    t_slow_t4  <= clamp16(20'(prior_t3) + 20'(slow_t3));
-    t_fast_t4  <= clamp16(20'(prior_t3) + 20'(fast_t3));
-    r_freed_t4 <= r_t3 + TRIM_BIAS;
-    r_on_t4    <= r_on_t3;
-    r_off_t4   <= r_off_t3;
-    update_t4  <= update_t3;
+    t_slow_t4   <= clamp16(20'(prior_t3) + 20'(slow_t3));
+    t_fast_t4   <= clamp16(20'(prior_t3) + 20'(fast_t3));
+    r_freed_t4  <= r_t3 + TRIM_BIAS;
+    r_reload_t4 <= 17'(r_t3) + RELOAD_RISE;
+    r_on_t4     <= r_on_t3;
+    r_off_t4    <= r_off_t3;
+    update_t4   <= update_t3;
   end
 
   logic [15:0] t_t4;
@@ -1273,43 +1323,48 @@ module lane_unit
 
   lane_delay #(.WIDTH(17), .DEPTH(4)) u_t_t4 (.clk(clk), .d({t_t0, tv_t0}), .q({t_t4, tv_t4}));
 
-  // reference floor, lifted above R where the neighbourhood has risen, and otherwise
-  // FLOOR below it or zero; R is a multiple of 32
-  logic [10:0] r_floor_t1, r_floor_e3;
+  // reference floor, FLOOR below R or zero, lifted to R + TRIM_BIAS where the neighbourhood
+  // has risen or lies OWN_RISE over T after the update; R is a multiple of 32, and so are
+  // TRIM_BIAS and OWN_RISE
+  logic [10:0] r_floor_t1, r_floor_e0, r_floor_e1, r_floor_e2, r_floor_e3;
+  logic        has_r_t1, has_r_e0, has_r_e1, lifted_t1, lifted_e0, lifted_e1, lifted_e2, own_e2;
+  logic signed [11:0] r_own_e1;
 
-  always_ff @(posedge clk)
-    if (has_r_t0 && risen_t0)           r_floor_t1 <= 11'((r_t0 + TRIM_BIAS) >> 5);
-    else if (has_r_t0 && r_t0 >= FLOOR) r_floor_t1 <= 11'((r_t0 - FLOOR) >> 5);
-    else                                r_floor_t1 <= 11'd0;
-
-  lane_delay #(.WIDTH(11), .DEPTH(STORE + 3 - (TRACK + 1))) u_r_floor_e3 (
-    .clk(clk), .d(r_floor_t1), .q(r_floor_e3)
-  );
+  always_ff @(posedge clk) begin
+    r_floor_t1 <= has_r_t0 && r_t0 >= FLOOR ? 11'((r_t0 - FLOOR) >> 5) : 11'd0;
+    has_r_t1   <= has_r_t0;
+    lifted_t1  <= has_r_t0 && risen_t0;
+  end
 
   // ceiling on T where the neighbourhood has fallen below its own T
-  logic [10:0] r_ceiling_t1, r_ceiling_e2;
-  logic        capped_t1, capped_e2;
+  logic [10:0] r_ceiling_t1, r_ceiling_e0, r_ceiling_e1, r_ceiling_e2;
+  logic        capped_t1, capped_e0, capped_e1, capped_e2;
 
   always_ff @(posedge clk) begin
     r_ceiling_t1 <= 11'((r_t0 + TRIM_BIAS) >> 5);
     capped_t1    <= has_r_t0 && fallen_t0;
   end
 
-  lane_delay #(.WIDTH(12), .DEPTH(STORE + 2 - (TRACK + 1))) u_r_ceiling_e2 (
-    .clk(clk), .d({capped_t1, r_ceiling_t1}), .q({capped_e2, r_ceiling_e2})
+  lane_delay #(.WIDTH(25), .DEPTH(STORE - (TRACK + 1))) u_r_floor_e0 (
+    .clk(clk),
+    .d({has_r_t1, lifted_t1, r_floor_t1, capped_t1, r_ceiling_t1}),
+    .q({has_r_e0, lifted_e0, r_floor_e0, capped_e0, r_ceiling_e0})
   );
 
   logic [15:0] t_new_e0;
   logic        tv_new_e0, f_new_e0, release_e0;
 
+  // a release from the interpolated store keeps its measurement where that lies A_TRACK
+  // over R + TRIM_BIAS, because the reloaded store carries the error it measured
   always_ff @(posedge clk) begin
-    logic f_old, onset, freed;
-    f_old   = f_t4;
-    onset   = !f_old && !shared_pipe[4] && 17'(t_fast_t4) >= r_on_t4;
-    freed = f_old && 17'(t_fast_t4) < r_off_t4 && update_t4;
+    logic f_old, onset, freed, reloaded;
+    f_old    = f_t4;
+    onset    = !f_old && !shared_pipe[4] && 17'(t_fast_t4) >= r_on_t4;
+    freed    = f_old && 17'(t_fast_t4) < r_off_t4 && update_t4;
+    reloaded = use_int_t4 && 17'(t_fast_t4) >= r_reload_t4;
     if (update_t4) begin
       f_new_e0 <= (f_old && !freed) || onset;
-      t_new_e0 <= freed ? r_freed_t4 : (f_old && !freed) || onset ? t_fast_t4 : t_slow_t4;
+      t_new_e0 <= freed && !reloaded ? r_freed_t4 : f_old || onset ? t_fast_t4 : t_slow_t4;
     end else begin
       f_new_e0 <= f_old;
       t_new_e0 <= t_t4;
@@ -1450,6 +1505,20 @@ module lane_unit
   logic [16:0] bias;
   logic [17:0] noise_e6, noise_e7;
   logic        tv_e8, tv_e11;
+
+  // floor lifted where R + TRIM_BIAS lies OWN_RISE over T, the difference in units of 32
+  // formed a stage ahead so that the comparison with T takes a stage alone
+  always_ff @(posedge clk) begin
+    {has_r_e1, lifted_e1, r_floor_e1, capped_e1, r_ceiling_e1} <=
+      {has_r_e0, lifted_e0, r_floor_e0, capped_e0, r_ceiling_e0};
+    r_own_e1 <= 12'(r_ceiling_e0) - 12'(OWN_RISE >> 5);
+  end
+
+  always_ff @(posedge clk) begin
+    {lifted_e2, r_floor_e2, capped_e2, r_ceiling_e2} <= {lifted_e1, r_floor_e1, capped_e1, r_ceiling_e1};
+    own_e2     <= has_r_e1 && tv_e1 && signed'({r_own_e1, 5'd0}) >= signed'({1'b0, t_e1});
+    r_floor_e3 <= lifted_e2 || own_e2 ? r_ceiling_e2 : r_floor_e2;
+  end
 
   // T lowered by the members' mean fall, but not below the ceiling
   always_ff @(posedge clk) begin
