@@ -11,18 +11,39 @@ python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reset_valid.txt" --res
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_registers.txt" --registers --seed 2 --symbols 28 "$@"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_reference.txt" --case "$root/tests/cases/lane_reference.json"
 
-verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
-  --top-module lane_top -Mdir "$out/obj" \
-  -GTABLE_DIR="\"$root/rtl/tables\"" \
-  "$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv" \
-  "$root/rtl/common/dsp_product.sv" "$root/rtl/common/carry_le.sv" "$root/rtl/common/carry_add.sv" \
-  "$root/tb/primitives/CCU2C.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv" \
-  "$root/rtl/lane/lane_delay.sv" "$root/rtl/lane/lane_delay_ram.sv" "$root/rtl/lane/lane_rom.sv" "$root/rtl/lane/lane_log.sv" \
-  "$root/rtl/lane/lane_reorder.sv" "$root/rtl/lane/lane_fifo.sv" "$root/rtl/lane/lane_unit.sv" "$root/rtl/lane/lane_report.sv" \
-  "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_tb.cpp" > "$out/build.log" 2>&1 \
-  || { tail -30 "$out/build.log"; exit 1; }
+# the testbench built on a given copy of the lane unit, into its own folder
+build() {
+  verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style \
+    --top-module lane_top -Mdir "$1" \
+    -GTABLE_DIR="\"$root/rtl/tables\"" \
+    "$root/rtl/common/kinvara_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/pulse_sync.sv" \
+    "$root/rtl/common/dsp_product.sv" "$root/rtl/common/carry_le.sv" "$root/rtl/common/carry_add.sv" \
+    "$root/tb/primitives/CCU2C.sv" "$root/tb/primitives/MULT18X18D.sv" "$root/tb/primitives/DP16KD.sv" \
+    "$root/rtl/lane/lane_delay.sv" "$root/rtl/lane/lane_delay_ram.sv" "$root/rtl/lane/lane_rom.sv" "$root/rtl/lane/lane_log.sv" \
+    "$root/rtl/lane/lane_reorder.sv" "$root/rtl/lane/lane_fifo.sv" "$2" "$root/rtl/lane/lane_report.sv" \
+    "$root/rtl/lane/lane_top.sv" "$root/tb/unit/lane/lane_tb.cpp" > "$1.log" 2>&1 \
+    || { tail -30 "$1.log"; exit 1; }
+}
 
+build "$out/obj" "$root/rtl/lane/lane_unit.sv"
 sim="$out/obj/Vlane_top"
+
+# copies of the lane unit without one rule each, built beside the first runs: the floor
+# never lifted by the index's own T, a release from the interpolated store always to
+# R + TRIM_BIAS, and a rise taken as shared where a pair member rises alone
+sed 's/lifted_e2 || own_e2 ?/lifted_e2 ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_own_rise.sv"
+grep -q "r_floor_e3 <= lifted_e2 ? " "$out/lane_unit_no_own_rise.sv"
+sed 's/freed \&\& !reloaded ?/freed ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_reload_t.sv"
+grep -q "t_new_e0 <= freed ? r_freed_t4" "$out/lane_unit_no_reload_t.sv"
+sed 's/ \&\& !(level_t1 >= signed.({1.b0, r_on_t1}))//' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_alone.sv"
+grep -q "shared_t1 = pairing_t1 && pair_t1 < signed.({1.b0, r_on_t1});" "$out/lane_unit_no_alone.sv"
+
+build "$out/obj_no_own_rise" "$out/lane_unit_no_own_rise.sv" &
+no_own_rise_build=$!
+build "$out/obj_no_reload_t" "$out/lane_unit_no_reload_t.sv" &
+no_reload_t_build=$!
+build "$out/obj_no_alone" "$out/lane_unit_no_alone.sv" &
+no_alone_build=$!
 vectors="$out/vectors.txt"
 
 echo "clean run"
@@ -137,6 +158,29 @@ if "$sim" "$out/vectors_no_shared.txt" 0 > "$out/no_shared.log"; then
   echo "FAIL: lane without the shared rise not caught"; exit 1
 fi
 grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_shared.log"
+
+# each planted copy must fail on the vectors of the model with its rule
+echo "planted lane unit without the own rise"
+wait "$no_own_rise_build"
+if "$out/obj_no_own_rise/Vlane_top" "$vectors" 0 > "$out/no_own_rise.log"; then
+  echo "FAIL: lane unit without the own rise not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_own_rise.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_own_rise.log"
+
+echo "planted lane unit releasing every reload to R + TRIM_BIAS"
+wait "$no_reload_t_build"
+if "$out/obj_no_reload_t/Vlane_top" "$out/vectors_islands.txt" 0 > "$out/no_reload_t.log"; then
+  echo "FAIL: lane unit releasing every reload to R + TRIM_BIAS not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_reload_t.log"
+
+echo "planted lane unit sharing the rise of a pair member alone"
+wait "$no_alone_build"
+if "$out/obj_no_alone/Vlane_top" "$out/vectors_islands.txt" 0 > "$out/no_alone.log"; then
+  echo "FAIL: lane unit sharing the rise of a pair member alone not caught"; exit 1
+fi
+grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_alone.log"
 
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then

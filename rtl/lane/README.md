@@ -20,12 +20,13 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 | 17 to 23 | powers and logarithms |
 | 24 | measurement, own or interpolated choice, entry into the measured sequence and list |
 | 21 to 30 | pair residual against the own residuals four indices below and above, its power and logarithm |
+| 31 to 37 | level of each clear pilot with a pair, and the higher level of the pair members four indices below and above |
 | 89 to 93 | first pass of the trimmed mean as running sums |
 | 94 to 97 | first mean *M*1 and the threshold of the second pass |
 | 96 | centre of the reference, candidates taken from the measured list |
 | 97 to 104 | second pass, reference *R* |
-| 104 to 109 | tracker update with both forgetting factors |
-| 105 to 112 | reference floor, *R* + TRIM_BIAS or *R* − FLOOR, and the ceiling on *T* where the neighbourhood has fallen, carried to the noise |
+| 104 to 109 | tracker update with both forgetting factors, *T* of a release from the interpolated store |
+| 105 to 112 | reference floor, *R* − FLOOR or, where the neighbourhood has risen or lies OWN_RISE over *T*, *R* + TRIM_BIAS, and the ceiling on *T* where the neighbourhood has fallen, carried to the noise |
 | 106 to 113 | hot and leading measurements, their spread over ±3, lead counts |
 | 109 | channel store update, report count and state write |
 | 110 | range coder (report symbols only) |
@@ -34,7 +35,7 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 
 The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next. The track count *H* of index *i* is written with the rest of its state from the lead counts of indices *i* − 3 to *i* + 3, which a window of registers holds from stage 106 to stage 112 as index *i* reaches the store.
 
-The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p (18 bits, signed) is carried to the tracker in a block-RAM delay line, and at stage 105 it is compared with *R* + A_ON, the comparison that the hot decision already makes on *m*. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
+The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p (17 bits, signed) is carried to the tracker in a block-RAM delay line, and at stage 105 it is compared with *R* + A_ON, the comparison that the hot decision already makes on *m*. A rise is not taken as shared where a pair member with a clear previous flag reaches that *R* + A_ON, of the pilot being judged, on both its own and its pair measurement. Each pilot with a pair and a clear flag therefore gets a level at stage 32, the lower of its measurement (its own residual, because the flag is clear) and its pair measurement less *E*p, and every other index gets the lowest 17-bit value. Eight registers hold the level from stage 33 to 40, so the members of the index at stage 36 sit at both ends of the window, and each is masked by the first-index flags between it and the centre as in the pair chain. The higher of the two levels is registered at stage 37 and travels in the same delay line as the pair measurement, which waits for it in six registers from stage 31. At stage 105 it is compared with *R* + A_ON beside the pair measurement, and a member level at or above it clears the shared bit. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
@@ -44,7 +45,7 @@ The second pass takes its candidates from the list. The sixteen below the centre
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
 
-The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R*F is formed at stage 105 and is taken as zero when *R* − FLOOR is negative or *R* does not exist. This changes no word, because *T* is never negative. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
+The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R* − FLOOR is formed at stage 105 and is taken as zero when it is negative or *R* does not exist. This changes no word, because *T* is never negative. The floor is also lifted where *TV* after the update is set, *R* exists and *R* + TRIM_BIAS lies OWN_RISE (2,048) or more above *T* after the update, as under a burst on another pilot phase than the index's own. TRIM_BIAS and OWN_RISE are multiples of 32, so (*R* + TRIM_BIAS − OWN_RISE)/32 is formed at stage 110 from the 11-bit ceiling value, compared with *T* at stage 111, and the floor is picked at stage 112 from the lowered floor and the ceiling value. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. A release whose measurement came from the interpolated store keeps its fast *T* where that lies A_TRACK or more above *R* + TRIM_BIAS, because the reloaded store carries the error that the measurement holds. *R* + TRIM_BIAS + A_TRACK is added beside *R* + TRIM_BIAS, its comparison with the fast *T* sits beside those with *R* + A_ON and *R* + A_OFF, and the choice of the interpolated store travels from stage 24 in the delay line of the track count's upper bit. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
 
 The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
 
@@ -84,13 +85,13 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | state RAM, {C, H, G, GV, T, TV, F} | 2,048 × 62 | 7 | per lane |
 | output FIFO | 2,048 × 32 | 4 | per lane |
 | delay lines (bin, store, store candidate, tracker fields) | 4 × 512 × 36 | 4 | per lane |
-| delay line of the control fields and *C* after the measurement | 512 × 13 | 1 | per lane |
+| delay line of the control fields and *C* after the measurement | 512 × 12 | 1 | per lane |
 | measured sequence, three copies | 3 × 512 × 25 | 3 | per lane |
-| delay line of the track count's upper bit to the tracker | 512 × 1 | 1 | per lane |
+| delay line of the track count's upper bit and the store choice to the tracker | 512 × 2 | 1 | per lane |
 | measured list queue | 64 × 24 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
 | LOG for the pair measurement | 1,024 × 10 | 1 | per lane |
-| delay line of the pair measurement to the tracker | 512 × 19 | 1 | per lane |
+| delay line of the pair measurement and the members' level to the tracker | 512 × 35 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
 | ingress report, two banks | 512 × 32 | 1 | per lane |
 
@@ -288,4 +289,4 @@ The core clock of every seed is now limited by the read of lane 0's report RAM i
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) of one whose floor is never lifted (COMMON_RISE moved to 2^20) of one without the ceiling on *T* (COMMON_FALL moved to 2^20) and of one that clamps *T* to the ceiling instead of lowering it by the members' mean fall (`--clamped`), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) of one whose floor is never lifted (COMMON_RISE moved to 2^20) of one without the ceiling on *T* (COMMON_FALL moved to 2^20) and of one that clamps *T* to the ceiling instead of lowering it by the members' mean fall (`--clamped`), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Three copies of the lane unit, each made by `sed` without one rule, must fail on the model's vectors: one whose floor is never lifted by the index's own *T* on the main run, with wrong words and no wrong state entry, and one that releases every reload to *R* + TRIM_BIAS and one that takes a rise as shared where a pair member rises alone on the islands case, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
