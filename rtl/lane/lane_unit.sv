@@ -556,34 +556,38 @@ module lane_unit
   always_ff @(posedge clk)
     has_m_ready <= control[MEASURE-1].pilot && control[MEASURE-1].gv || control[MEASURE-1].unused;
 
-  // the pair adds its own noise, lg 2 with one pilot and lg 1.5 with two
-  logic signed [16:0] pair_s31, pair_s37, pair_t0;
-  logic [15:0]        m_s30, m_s31;
-  logic               has_pair_s30, single_s30, clear_s30, has_pair_s31, has_pair_s37, has_pair_t0;
-  logic               member_s31;
+  // the pair adds its own noise, lg 2 with one pilot and lg 1.5 with two; A_ON is taken off
+  // here with E_p, so that the tracker compares the pair values with R alone
+  localparam logic signed [17:0] NO_PAIR  = 18'sh1FFFF;
+  localparam logic signed [17:0] NO_LEVEL = -18'sh20000;
+
+  logic [16:0]        on_single, on_double;
+  logic signed [17:0] pair_s31, pair_s37, pair_t0, m_s31;
+  logic [15:0]        m_s30;
+  logic               has_pair_s30, single_s30, clear_s30, member_s31;
+
+  always_ff @(posedge clk) begin
+    on_single <= 17'(params.a_on) + 17'd1024;
+    on_double <= 17'(params.a_on) + 17'd599;
+  end
 
   lane_delay #(.WIDTH(19), .DEPTH(30 - 24)) u_pair_s30 (
     .clk(clk), .d({has_pair_s24, single_s24, clear_s24, m_s24}), .q({has_pair_s30, single_s30, clear_s30, m_s30})
   );
 
   always_ff @(posedge clk) begin
-    pair_s31     <= 17'(log_pair) - (single_s30 ? 17'd1024 : 17'd599);
-    has_pair_s31 <= has_pair_s30;
-    member_s31   <= has_pair_s30 && clear_s30;
-    m_s31        <= m_s30;
+    pair_s31   <= has_pair_s30 ? 18'(log_pair) - 18'(single_s30 ? on_single : on_double) : NO_PAIR;
+    m_s31      <= 18'(m_s30) - 18'(params.a_on);
+    member_s31 <= has_pair_s30 && clear_s30;
   end
 
   // level that a clear pilot with a pair reaches on both its own and its pair measurement;
   // an unflagged pilot is measured against its own store, so m is its own residual
-  localparam logic signed [16:0] NO_LEVEL = -17'sd65536;
-
-  logic signed [16:0] level_s32, level_s37;
-  logic signed [16:0] level_window [1:8];
+  logic signed [17:0] level_s32, level_s37;
+  logic signed [17:0] level_window [1:8];
 
   always_ff @(posedge clk) begin
-    logic signed [16:0] m;
-    m = signed'({1'b0, m_s31});
-    level_s32 <= !member_s31 ? NO_LEVEL : m < pair_s31 ? m : pair_s31;
+    level_s32 <= !member_s31 ? NO_LEVEL : m_s31 < pair_s31 ? m_s31 : pair_s31;
     level_window[1] <= level_s32;
     for (int d = 2; d <= 8; d++) level_window[d] <= level_window[d-1];
   end
@@ -602,14 +606,12 @@ module lane_unit
     else if (!cut_above)                                          level_s37 <= level_s32;
     else                                                          level_s37 <= NO_LEVEL;
 
-  lane_delay #(.WIDTH(18), .DEPTH(37 - 31)) u_pair_s37 (
-    .clk(clk), .d({has_pair_s31, pair_s31}), .q({has_pair_s37, pair_s37})
-  );
+  lane_delay #(.WIDTH(18), .DEPTH(37 - 31)) u_pair_s37 (.clk(clk), .d(pair_s31), .q(pair_s37));
 
-  logic signed [16:0] level_t0;
+  logic signed [17:0] level_t0;
 
-  lane_delay_ram #(.WIDTH(35), .DEPTH(TRACK - 37)) u_pair_t0 (
-    .clk(clk), .d({has_pair_s37, pair_s37, level_s37}), .q({has_pair_t0, pair_t0, level_t0})
+  lane_delay_ram #(.WIDTH(36), .DEPTH(TRACK - 37)) u_pair_t0 (
+    .clk(clk), .d({pair_s37, level_s37}), .q({pair_t0, level_t0})
   );
 
   // measured indices in order: a FIFO ahead of the nearest sixteen above the centre index
@@ -1236,12 +1238,16 @@ module lane_unit
   logic [1:0]         h_t1;
   logic               update_t1;
 
+  // kept in every lane: the low bits are those of A_ON alone, and one copy merged over the
+  // four lanes lay on the worst lane clock path out of context
+  (* keep *)
+  always_ff @(posedge clk) r_on_t1 <= 17'(r_t0) + 17'(params.a_on);
+
   always_ff @(posedge clk) begin
     logic [15:0] prior;
     prior = tv_t0 ? t_t0 : r_t0;
     prior_t1  <= prior;
     diff_t1   <= 18'(m_t0) - 18'(prior);
-    r_on_t1   <= 17'(r_t0) + 17'(params.a_on);
     r_off_t1  <= 17'(r_t0) + 17'(params.a_off);
     r_t1      <= r_t0;
     update_t1 <= has_m_t0 && has_r_t0;
@@ -1254,17 +1260,11 @@ module lane_unit
   // a rise that the pair shares is the stores' error after a common change, where the
   // reference mixes the kinds and so does not rise with the pilots; a pair member that
   // reaches R + A_ON of this pilot on both its measurements holds ingress, so it is not shared
-  logic signed [17:0] pair_t1, level_t1;
-  logic               pairing_t1, shared_t1;
-  logic [4:2]         shared_pipe;
+  logic       shared_t1;
+  logic [4:2] shared_pipe;
 
-  always_ff @(posedge clk) begin
-    pair_t1    <= 18'(pair_t0);
-    level_t1   <= 18'(level_t0);
-    pairing_t1 <= has_pair_t0 && mixed_t0 && !f_t0;
-  end
-
-  assign shared_t1 = pairing_t1 && pair_t1 < signed'({1'b0, r_on_t1}) && !(level_t1 >= signed'({1'b0, r_on_t1}));
+  always_ff @(posedge clk)
+    shared_t1 <= mixed_t0 && !f_t0 && pair_t0 < signed'({2'b0, r_t0}) && !(level_t0 >= signed'({2'b0, r_t0}));
 
   always_ff @(posedge clk) shared_pipe <= {shared_pipe[3:2], shared_t1};
 

@@ -35,8 +35,8 @@ sed 's/lifted_e2 || own_e2 ?/lifted_e2 ?/' "$root/rtl/lane/lane_unit.sv" > "$out
 grep -q "r_floor_e3 <= lifted_e2 ? " "$out/lane_unit_no_own_rise.sv"
 sed 's/freed \&\& !reloaded ?/freed ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_reload_t.sv"
 grep -q "t_new_e0 <= freed ? r_freed_t4" "$out/lane_unit_no_reload_t.sv"
-sed 's/ \&\& !(level_t1 >= signed.({1.b0, r_on_t1}))//' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_alone.sv"
-grep -q "shared_t1 = pairing_t1 && pair_t1 < signed.({1.b0, r_on_t1});" "$out/lane_unit_no_alone.sv"
+sed 's/ \&\& !(level_t0 >= signed.({2.b0, r_t0}))//' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_alone.sv"
+grep -q "shared_t1 <= mixed_t0 && !f_t0 && pair_t0 < signed.({2.b0, r_t0});" "$out/lane_unit_no_alone.sv"
 
 build "$out/obj_no_own_rise" "$out/lane_unit_no_own_rise.sv" &
 no_own_rise_build=$!

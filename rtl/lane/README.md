@@ -35,7 +35,7 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 
 The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next. The track count *H* of index *i* is written with the rest of its state from the lead counts of indices *i* − 3 to *i* + 3, which a window of registers holds from stage 106 to stage 112 as index *i* reaches the store.
 
-The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p (17 bits, signed) is carried to the tracker in a block-RAM delay line, and at stage 105 it is compared with *R* + A_ON, the comparison that the hot decision already makes on *m*. A rise is not taken as shared where a pair member with a clear previous flag reaches that *R* + A_ON, of the pilot being judged, on both its own and its pair measurement. Each pilot with a pair and a clear flag therefore gets a level at stage 32, the lower of its measurement (its own residual, because the flag is clear) and its pair measurement less *E*p, and every other index gets the lowest 17-bit value. Eight registers hold the level from stage 33 to 40, so the members of the index at stage 36 sit at both ends of the window, and each is masked by the first-index flags between it and the centre as in the pair chain. The higher of the two levels is registered at stage 37 and travels in the same delay line as the pair measurement, which waits for it in six registers from stage 31. At stage 105 it is compared with *R* + A_ON beside the pair measurement, and a member level at or above it clears the shared bit. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
+The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p and A_ON (18 bits, signed, the largest value where the pilot has no pair) is carried to the tracker in a block-RAM delay line, and at stage 104 it is compared with *R*, so that the shared bit of stage 105 is a register and the hot decision keeps only its own comparison with *R* + A_ON. E_p + A_ON is registered from the A_ON register for either pair size, which holds for a symbol because a lane start while the previous symbol is in the pipeline is a hazard. A rise is not taken as shared where a pair member with a clear previous flag reaches *R* + A_ON of the pilot being judged on both its own and its pair measurement. Each pilot with a pair and a clear flag therefore gets a level at stage 32, the lower of its measurement less A_ON (its own residual, because the flag is clear) and its pair value, and every other index gets the lowest 18-bit value. Eight registers hold the level from stage 33 to 40, so the members of the index at stage 36 sit at both ends of the window, and each is masked by the first-index flags between it and the centre as in the pair chain. The higher of the two levels is registered at stage 37 and travels in the same delay line as the pair value (36 bits), which waits for it in six registers from stage 31. At stage 104 it is compared with *R* beside the pair value, and a level at or above *R* keeps the shared bit clear. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
@@ -91,7 +91,7 @@ A device reset leaves the state RAMs as they were, while the model starts the fi
 | measured list queue | 64 × 24 | LUT RAM | per lane |
 | LOG for the measurement, two ports | 1,024 × 10 | 1 | per lane |
 | LOG for the pair measurement | 1,024 × 10 | 1 | per lane |
-| delay line of the pair measurement and the members' level to the tracker | 512 × 35 | 1 | per lane |
+| delay line of the pair measurement and the members' level to the tracker | 512 × 36 | 1 | per lane |
 | LOG, WLOG and EXP for the equalizer, two ports | | 3 | per pair of lanes |
 | ingress report, two banks | 512 × 32 | 1 | per lane |
 
