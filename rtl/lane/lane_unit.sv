@@ -1501,7 +1501,7 @@ module lane_unit
   // noise, with the store's quarter-LSB offset of 4,096 folded in
   logic [15:0] t_e2, t_e3, quiet_e4, floor_e5;
   logic signed [17:0] lowered_e2;
-  logic        f_e2;
+  logic        f_e2, falling_e2;
   logic [16:0] bias;
   logic [17:0] noise_e6, noise_e7;
   logic        tv_e8, tv_e11;
@@ -1520,7 +1520,9 @@ module lane_unit
     r_floor_e3 <= lifted_e2 || own_e2 ? r_ceiling_e2 : r_floor_e2;
   end
 
-  // T lowered by the members' mean fall, but not below the ceiling
+  // T lowered by the members' mean fall, but not below the ceiling. T lies above T + 32·D
+  // exactly when D is negative, so T is compared with the ceiling alone, beside the
+  // comparison that picks the bound rather than behind it
   always_ff @(posedge clk) begin
     logic [15:0] r_floor, bound;
     r_floor = {r_floor_e3, 5'd0};
@@ -1528,7 +1530,8 @@ module lane_unit
     bias       <= 17'(params.noise_bias) + 17'd4096;
     t_e2       <= t_e1;
     lowered_e2 <= signed'({2'b0, t_e1}) + (18'(fall_e1) <<< 5);
-    t_e3       <= capped_e2 && !f_e2 && t_e2 > bound ? bound : t_e2;
+    falling_e2 <= fall_e1 < 0;
+    t_e3       <= capped_e2 && !f_e2 && falling_e2 && t_e2 > {r_ceiling_e2, 5'd0} ? bound : t_e2;
     quiet_e4 <= r_floor > t_e3 ? r_floor : t_e3;
     floor_e5 <= nearby_e4[16] && nearby_e4[15:0] > quiet_e4 ? nearby_e4[15:0] : quiet_e4;
     noise_e6 <= 18'(floor_e5) + 18'(bias);
