@@ -35,7 +35,7 @@ Every index passes through a fixed pipeline of 129 lane cycles. The neighbourhoo
 
 The state of index *i* is therefore written 109 cycles after it is read. The same address is read again only in the next symbol, so the loop has no recurrence from one index to the next. The track count *H* of index *i* is written with the rest of its state from the lead counts of indices *i* − 3 to *i* + 3, which a window of registers holds from stage 106 to stage 112 as index *i* reaches the store.
 
-The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p and A_ON (18 bits, signed, the largest value where the pilot has no pair) is carried to the tracker in a block-RAM delay line, and at stage 104 it is compared with *R*, so that the shared bit of stage 105 is a register and the hot decision keeps only its own comparison with *R* + A_ON. E_p + A_ON is registered from the A_ON register for either pair size, which holds for a symbol because a lane start while the previous symbol is in the pipeline is a hazard. A rise is not taken as shared where a pair member with a clear previous flag reaches *R* + A_ON of the pilot being judged on both its own and its pair measurement. Each pilot with a pair and a clear flag therefore gets a level at stage 32, the lower of its measurement less A_ON (its own residual, because the flag is clear) and its pair value, and every other index gets the lowest 18-bit value. Eight registers hold the level from stage 33 to 40, so the members of the index at stage 36 sit at both ends of the window, and each is masked by the first-index flags between it and the centre as in the pair chain. The higher of the two levels is registered at stage 37 and travels in the same delay line as the pair value (36 bits), which waits for it in six registers from stage 31. At stage 104 it is compared with *R* beside the pair value, and a level at or above *R* keeps the shared bit clear. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
+The pair residual needs the own residual of index *i* + 4, which leaves stage 17 when index *i* is at stage 21. A chain of nine registers behind the own residual holds stages 17 to 25, so the pilots at *i* − 4, *i* and *i* + 4 sit in three of its slots at once, and a pair member counts only when no first index of a symbol lies between it and the centre. The turn by conj(*s*\ (*j*))·\ *s*\ (*i*)/2 is a swap and negation of parts. The pair measurement less *E*p and A_ON (18 bits, signed, the largest value where the pilot has no pair) is carried to the tracker in a block-RAM delay line, and at stage 104 it is compared with *R*, so that the shared bit of stage 105 is a register and the hot decision keeps only its own comparison with *R* + A_ON. *E*p + A_ON is registered from the A_ON register for either pair size, which holds for a symbol because a lane start while the previous symbol is in the pipeline is a hazard. A rise is not taken as shared where a pair member with a clear previous flag reaches *R* + A_ON of the pilot being judged on both its own and its pair measurement. Each pilot with a pair and a clear flag therefore gets a level at stage 32, the lower of its measurement less A_ON (its own residual, because the flag is clear) and its pair value, and every other index gets the lowest 18-bit value. Eight registers hold the level from stage 33 to 40, so the members of the index at stage 36 sit at both ends of the window, and each is masked by the first-index flags between it and the centre as in the pair chain. The higher of the two levels is registered at stage 37 and travels in the same delay line as the pair value (36 bits), which waits for it in six registers from stage 31. At stage 104 it is compared with *R* beside the pair value, and a level at or above *R* keeps the shared bit clear. The mixed flag of the reference (a tone and one to seven pilots among the members) is formed from the first-pass counts beside the split decision and carried to the tracker with *R*.
 
 The reference takes the sixteen nearest measured indices on each side, within 64. Measured indices are numbered in index order within the symbol as they leave stage 24, and each entry (index, *μ* and the clear bit, that is the previous flag inverted) is written at its number into the measured sequence and into the list.
 
@@ -45,7 +45,7 @@ The second pass takes its candidates from the list. The sixteen below the centre
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
 
-The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R* − FLOOR is formed at stage 105 and is taken as zero when it is negative or *R* does not exist. This changes no word, because *T* is never negative. The floor is also lifted where *TV* after the update is set, *R* exists and *R* + TRIM_BIAS lies OWN_RISE (2,048) or more above *T* after the update, as under a burst on another pilot phase than the index's own. TRIM_BIAS and OWN_RISE are multiples of 32, so (*R* + TRIM_BIAS − OWN_RISE)/32 is formed at stage 110 from the 11-bit ceiling value, compared with *T* at stage 111, and the floor is picked at stage 112 from the lowered floor and the ceiling value. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. A release whose measurement came from the interpolated store keeps its fast *T* where that lies A_TRACK or more above *R* + TRIM_BIAS, because the reloaded store carries the error that the measurement holds. *R* + TRIM_BIAS + A_TRACK is added beside *R* + TRIM_BIAS, its comparison with the fast *T* sits beside those with *R* + A_ON and *R* + A_OFF, and the choice of the interpolated store travels from stage 24 in the delay line of the track count's upper bit. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
+The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R* − FLOOR is formed at stage 105 and is taken as zero when it is negative or *R* does not exist. This changes no word, because *T* is never negative. The floor is also lifted where *TV* after the update is set, *R* exists and *R* + TRIM_BIAS lies OWN_RISE (2,048) or more above *T* after the update, as under a burst on another pilot phase than the index's own. TRIM_BIAS and OWN_RISE are multiples of 32, so (*R* + TRIM_BIAS − OWN_RISE)/32 is formed at stage 110 from the 11-bit ceiling value, compared with *T* at stage 111, and the floor is picked at stage 112 from the lowered floor and the ceiling value. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. A release whose measurement came from the interpolated store keeps its fast *T* where that lies A_TRACK or more above *R* + TRIM_BIAS, because the reloaded store carries the error that the measurement holds. *R* + TRIM_BIAS + A_TRACK is added beside *R* + TRIM_BIAS, its comparison with the fast *T* sits beside those with *R* + A_ON and *R* + A_OFF, and the choice of the interpolated store travels from stage 24 in the delay line of the track count's upper bit. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. *T* lies above *T* + 32·*D* exactly when *D* is negative, so *T* is compared with the ceiling alone, beside the comparison that picks the larger value rather than behind it. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
 
 The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
 
@@ -284,6 +284,25 @@ Each output FIFO keeps its next word in the read latch of its four block RAMs an
 | MULT18X18D | 56 | 60 | 60 |
 
 The core clock of every seed is now limited by the read of lane 0's report RAM into the register beside it (6.51 ns on seed 2, 1.47 ns of it routing), which has the structure that the FIFO had. Its RAM is a 36-bit port, whose output register the cell model does not cover, and two 18-bit blocks would take four block RAMs more than the ingress report's growth bar allows, so it is left as it is (`runs/ooc-lane-b67d703.md`).
+
+### Own rise, reload T and pair member alone
+
+The three rules of the lane model at `4e9ae5e` (Operation, above) were routed with `make ooc UNIT=lane_top SPEED=7 SEED=n` on seeds 1 to 3, with no hold violation (`runs/lane-rules3.md`).
+
+| Seed | Lane at `107f09d` | Lane at `5920417` | Lane at `dd06bfc` | Core at `dd06bfc` |
+|---|---|---|---|---|
+| 1 | 105.33 MHz | **99.86 MHz** | **98.58 MHz** | 151.56 MHz |
+| 2 | 104.81 MHz | 105.90 MHz | 108.78 MHz | 155.38 MHz |
+| 3 | 106.89 MHz | **101.47 MHz** | 104.59 MHz | 155.18 MHz |
+
+At `5920417` the worst lane path of every seed ran from a low bit of `r_on_t1`, merged over the four lanes, through the comparisons of the shared rise to `hot_t2`. `dd06bfc` compares the pair value and the members' level with *R* a stage earlier and keeps `r_on_t1` in every lane. Seeds 1 and 3 were then limited by the ceiling on *T* (`lowered_e2` to `t_e3`), whose two comparisons `c16a175` puts side by side. The runs of `c16a175` had not finished when this table was written.
+
+| Resource | `107f09d` | `dd06bfc` |
+|---|---|---|
+| TRELLIS_COMB | 50,448 | 51,381 |
+| TRELLIS_FF | 43,255 | 45,060 |
+| DP16KD | 134 | 134 |
+| MULT18X18D | 72 | 72 |
 
 ## Checks
 
