@@ -58,7 +58,7 @@ module lane_unit
 
   localparam logic [15:0] FLOOR = 16'd1024;
   localparam logic [15:0] TRIM_BIAS = 16'd288;
-  localparam logic [11:0] OWN_RISE = 12'd2048;
+  localparam logic [11:0] OWN_RISE = 12'd1536;
 
   // pilots risen above the tones by more than this split the reference by kind
   localparam logic [11:0] SPLIT_RISE   = 12'd32;

@@ -45,7 +45,7 @@ The second pass takes its candidates from the list. The sixteen below the centre
 
 Every control of the list is registered a cycle ahead of its use. The pop and load strobes, the write enable of each slot and the clear at a new symbol each come from their own flip-flop, so no gate lies between a control flop and the 33 slots. Each slot also keeps a flag that tells whether its entry lies within 64 of the next centre. The flags are updated from the bounds of the next centre, which a counter three stages ahead of the centre provides, and a second flag per upper slot tells whether its entry would still be within 64 as the newest lower entry. A slot loaded in the last cycle takes both flags from a pair of flops beside the queue head. The candidate register therefore only combines each slot's flag with the mask of the centre's own entry.
 
-The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R* − FLOOR is formed at stage 105 and is taken as zero when it is negative or *R* does not exist. This changes no word, because *T* is never negative. The floor is also lifted where *TV* after the update is set, *R* exists and *R* + TRIM_BIAS lies OWN_RISE (2,048) or more above *T* after the update, as under a burst on another pilot phase than the index's own. TRIM_BIAS and OWN_RISE are multiples of 32, so (*R* + TRIM_BIAS − OWN_RISE)/32 is formed at stage 110 from the 11-bit ceiling value, compared with *T* at stage 111, and the floor is picked at stage 112 from the lowered floor and the ceiling value. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. A release whose measurement came from the interpolated store keeps its fast *T* where that lies A_TRACK or more above *R* + TRIM_BIAS, because the reloaded store carries the error that the measurement holds. *R* + TRIM_BIAS + A_TRACK is added beside *R* + TRIM_BIAS, its comparison with the fast *T* sits beside those with *R* + A_ON and *R* + A_OFF, and the choice of the interpolated store travels from stage 24 in the delay line of the track count's upper bit. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. *T* lies above *T* + 32·*D* exactly when *D* is negative, so *T* is compared with the ceiling alone, beside the comparison that picks the larger value rather than behind it. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
+The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R* − FLOOR is formed at stage 105 and is taken as zero when it is negative or *R* does not exist. This changes no word, because *T* is never negative. The floor is also lifted where *TV* after the update is set, *R* exists and *R* + TRIM_BIAS lies OWN_RISE (1,536) or more above *T* after the update, as under a burst on another pilot phase than the index's own. TRIM_BIAS and OWN_RISE are multiples of 32, so (*R* + TRIM_BIAS − OWN_RISE)/32 is formed at stage 110 from the 11-bit ceiling value, compared with *T* at stage 111, and the floor is picked at stage 112 from the lowered floor and the ceiling value. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. A release whose measurement came from the interpolated store keeps its fast *T* where that lies A_TRACK or more above *R* + TRIM_BIAS, because the reloaded store carries the error that the measurement holds. *R* + TRIM_BIAS + A_TRACK is added beside *R* + TRIM_BIAS, its comparison with the fast *T* sits beside those with *R* + A_ON and *R* + A_OFF, and the choice of the interpolated store travels from stage 24 in the delay line of the track count's upper bit. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. *T* lies above *T* + 32·*D* exactly when *D* is negative, so *T* is compared with the ceiling alone, beside the comparison that picks the larger value rather than behind it. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
 
 The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
 
