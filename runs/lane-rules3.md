@@ -93,6 +93,22 @@ flag along stages 24 to 31, the nine-slot level window and the pair value waitin
 stages for the members' level. Synthesis at `dd06bfc` gives 26,343 LUT4, 9,502 CCU2C and
 96 TRELLIS_DPR16X4.
 
+## OWN_RISE 1,536
+
+A review of the rules found that trains of 5 and 6 dB bursts stay under OWN_RISE 2,048,
+and the model took 1,536 at `000971e`. `3ba3ce9` changes the constant in the lane. The
+lane testbench passes bit-exact on every case, and the copy without the own rise now
+fails with 473 of 151,720 wrong words on the main run and no wrong state entry. `make ci`
+passes at `3ba3ce9` on a clone (11 min 45 s), with the model tests updated for the
+three rules.
+
+## Growth against release 1.2
+
+The packed four lanes of `efc1dd1` held 41,823 TRELLIS_COMB and 37,726 TRELLIS_FF
+(`runs/lane-area-e2c8337.md`), 126 DP16KD and 56 MULT18X18D (`runs/model-statistics.md`,
+lane RTL of `17ad195`). At `dd06bfc` they hold 51,381 (+9,558, +22.9 %), 45,060 (+7,334,
++19.4 %), 134 (+8) and 72 (+16).
+
 ## Not run
 
 The statistics were not rerun, because the model is that of `4e9ae5e`. `make model-tests`
