@@ -114,6 +114,15 @@ commits were checked by the lane and host testbenches, `make ci`, the out-of-con
 runs and four place and route runs of `4595edc` (`runs/pnr-4595edc.md`), not by a
 release run.
 
+Main then changes three lane rules (`4e9ae5e`, `000971e`, RTL at `3ba3ce9`): the floor
+is also lifted where *R* + TRIM_BIAS lies OWN_RISE over the index's own *T*, a reload
+keeps its fast *T* where that lies A_TRACK over *R* + TRIM_BIAS, and a rise is not
+shared where a pair member rises alone (specification, Lane). They were reviewed
+before they landed (design review rows LF-14 to SR-6), and the model statistics were
+run on both seed sets. The rows below that name `000971e` or `3ba3ce9` come from
+those runs, from the lane testbench, `make ci` and the out-of-context and place and
+route runs in `runs/lane-rules3.md`, not from a release run.
+
 | Area | State at `e2c8337` | Source |
 |---|---|---|
 | Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-17, LF-1 to LF-15 and SR-1 to SR-6, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
