@@ -1459,9 +1459,16 @@ module lane_unit
 
   always_ff @(posedge clk) report_min_less <= params.report_min - 5'd1;
 
+  // the spread of the six older window slots is taken a cycle ahead, from the window
+  // before its shift, so the flag is one gate from registers beside the count adder
+  logic near_hot_e0;
+
+  always_ff @(posedge clk)
+    near_hot_e0 <= hot_t2[16] || hot_window[0][16] || hot_window[1][16] || hot_window[2][16] ||
+                   hot_window[3][16] || hot_window[4][16];
+
   always_comb begin
-    flag_e0 = f_new_e0 || hot_t2[16] || hot_window[0][16] || hot_window[1][16] || hot_window[2][16] ||
-              hot_window[3][16] || hot_window[4][16] || hot_window[5][16];
+    flag_e0 = f_new_e0 || hot_t2[16] || near_hot_e0;
     count_base  = period_first ? 5'd0 : count_e0;
     count_new   = count_base + 5'(flag_e0);
     impaired_e0 = late_store.valid && !clearing &&
