@@ -525,11 +525,23 @@ module lane_unit
   logic signed [11:0] excess_s24;
   logic [35:0] galt_s24;
 
+  // the store mux takes its own comparison of the two logarithms, because it was placed
+  // apart from the logarithm muxes and one comparison drove both
+  logic own_first, own_first_store;
+
+  carry_le #(.WIDTH(16)) u_own_first (
+    .a(log_own), .b0(log_int), .b1('0), .select(1'b0), .enable(1'b1), .y(own_first)
+  );
+  carry_le #(.WIDTH(16)) u_own_first_store (
+    .a(log_own), .b0(log_int), .b1('0), .select(1'b0), .enable(1'b1), .y(own_first_store)
+  );
+
   always_ff @(posedge clk) begin
-    logic measured, use_int;
+    logic measured, use_int, store_int;
     logic signed [11:0] excess_own, excess_int;
     measured   = control[MEASURE-1].pilot && control[MEASURE-1].gv;
-    use_int    = measured && control[MEASURE-1].f && has_int_s23 && log_int < log_own;
+    use_int    = measured && control[MEASURE-1].f && has_int_s23 && !own_first;
+    store_int  = measured && control[MEASURE-1].f && has_int_s23 && !own_first_store;
     excess_own = 12'(log_own[15:5]) - 12'(control[MEASURE-1].t[15:5]);
     excess_int = 12'(log_int[15:5]) - 12'(control[MEASURE-1].t[15:5]);
     m_s24       <= use_int ? log_int : log_own;
@@ -538,7 +550,7 @@ module lane_unit
     clear_s24   <= !control[MEASURE-1].f;
     tone_s24    <= control[MEASURE-1].unused;
     use_int_s24 <= use_int;
-    galt_s24    <= use_int ? gint_s23 : gcand_s23;
+    galt_s24    <= store_int ? gint_s23 : gcand_s23;
   end
 
   // a copy of the measured flag for the list queue alone, because the original also feeds
