@@ -102,6 +102,31 @@ fails with 473 of 151,720 wrong words on the main run and no wrong state entry. 
 passes at `3ba3ce9` on a clone (11 min 45 s), with the model tests updated for the
 three rules.
 
+## Out of context after OWN_RISE 1,536
+
+The three `c16a175` runs of the first table ended with the session that started them,
+before placement finished, so they give no figure. The runs below are of the merged
+lane, `make ooc UNIT=lane_top SPEED=7 SEED=n`, lane and core in MHz:
+
+| Seed | `3ba3ce9` | `c48ce07` | `a17c11f` |
+|---|---|---|---|
+| 1 | stopped in routing | 109.33 / 161.66 | @S1@ |
+| 2 | 105.67 / 137.57 | **100.68** / 151.17 | @S2@ |
+| 3 | **96.05** / 160.54 | 114.71 / **128.58** | @S3@ |
+
+Seed 1 of `3ba3ce9` was stopped after 2,620 s of routing with about 43,000 arcs left
+(placement estimate 77.78 MHz). Seed 3 of `3ba3ce9` was limited by the word's flag into
+the report count: `f_new_e0` at (99,35) through the OR of the hot window at (28,31) to
+the count adder at (97,31), 8.75 ns of routing. `c48ce07` registers the OR of the older
+window slots a cycle ahead, so the flag is one gate from registers. Seed 2 of
+`c48ce07` was limited by the choice of the interpolated store at the measurement stage,
+one comparison that drove the 36-bit store mux and the logarithm muxes, placed 45 rows
+apart (3.39 ns and 3.12 ns of routing), and `a17c11f` gives the store mux its own
+comparison. Seed 3 of `c48ce07` missed the core bar on the report RAM read, the RAM's
+4.85 ns clock to output and 2.92 ns of route to its fabric register, which drives a
+port of the unit out of context. That path is older than these rules (README known
+issue 20).
+
 ## Growth against release 1.2
 
 The packed four lanes of `efc1dd1` held 41,823 TRELLIS_COMB and 37,726 TRELLIS_FF
