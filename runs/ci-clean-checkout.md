@@ -172,3 +172,11 @@ processes of other work beside it and a load average of 21 to 35 (mean 27).
 the carry-chain unit test, the host cases of `fedf7c1` and the list controls of
 `107f09d`) with an empty HOME in 635 s (10 min 35 s). Synthesis took 600 s, the lane
 testbench 330 s and `tb-ci` 318 s, with no place and route beside it.
+
+## a3d38a8
+
+`.ci/run` passed from a clean clone of `a3d38a8` (the three lane rules with their model
+tests and planted lane copies, and the lane timing changes of `c48ce07` and `a17c11f`)
+with an empty HOME in 471 s (7 min 51 s). Synthesis took 448 s, `tb-ci` 277 s, the lane
+testbench 275 s and the model tests 163 s, with three full-device place and route runs
+and three out-of-context runs beside it.
