@@ -110,9 +110,9 @@ lane, `make ooc UNIT=lane_top SPEED=7 SEED=n`, lane and core in MHz:
 
 | Seed | `3ba3ce9` | `c48ce07` | `a17c11f` |
 |---|---|---|---|
-| 1 | stopped in routing | 109.33 / 161.66 | @S1@ |
-| 2 | 105.67 / 137.57 | **100.68** / 151.17 | @S2@ |
-| 3 | **96.05** / 160.54 | 114.71 / **128.58** | @S3@ |
+| 1 | stopped in routing | 109.33 / 161.66 | 108.84 / 157.41 |
+| 2 | 105.67 / 137.57 | **100.68** / 151.17 | 109.97 / 161.45 |
+| 3 | **96.05** / 160.54 | 114.71 / **128.58** | 110.45 / 149.14 |
 
 Seed 1 of `3ba3ce9` was stopped after 2,620 s of routing with about 43,000 arcs left
 (placement estimate 77.78 MHz). Seed 3 of `3ba3ce9` was limited by the word's flag into
@@ -127,12 +127,16 @@ comparison. Seed 3 of `c48ce07` missed the core bar on the report RAM read, the 
 port of the unit out of context. That path is older than these rules (README known
 issue 20).
 
+At `a17c11f` both bars are met on seeds 1 to 3 with no hold violation, and the report
+RAM read of seed 3 moved with the placement (149.14 MHz). The packed lanes hold 51,410
+TRELLIS_COMB and 45,076 TRELLIS_FF at `a17c11f`, 134 DP16KD and 72 MULT18X18D.
+
 ## Growth against release 1.2
 
 The packed four lanes of `efc1dd1` held 41,823 TRELLIS_COMB and 37,726 TRELLIS_FF
 (`runs/lane-area-e2c8337.md`), 126 DP16KD and 56 MULT18X18D (`runs/model-statistics.md`,
-lane RTL of `17ad195`). At `dd06bfc` they hold 51,381 (+9,558, +22.9 %), 45,060 (+7,334,
-+19.4 %), 134 (+8) and 72 (+16).
+lane RTL of `17ad195`). At `a17c11f` they hold 51,410 (+9,587, +22.9 %), 45,076 (+7,350,
++19.5 %), 134 (+8) and 72 (+16).
 
 ## Not run
 
