@@ -134,8 +134,8 @@ route runs in `runs/lane-rules3.md`, not from a release run.
 | Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %) | `runs/release-1.3.md` |
 | Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist | `runs/release-1.3.md` |
 | Planted faults | 5 of 5 caught | `flow/faults/table.tsv` |
-| Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `107f09d` (lane 104.81 to 106.89 MHz, core 149.70 to 164.39 MHz); at `e2c8337` the lane clock missed its bar (93.16 to 101.85 MHz) | `runs/lane-area-e2c8337.md` |
-| Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D | `runs/release-1.3.md` |
+| Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `a17c11f`, with the three lane rules (lane 108.84 to 110.45 MHz, core 149.14 to 161.45 MHz); `3ba3ce9` and `c48ce07` missed on two seeds each, fixed by two lane paths | `runs/lane-rules3.md` |
+| Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D; 71,673 (85 %) and 60,225 (72 %) at `3ba3ce9` | `runs/release-1.3.md`, `runs/pnr-3ba3ce9.md` |
 | Place and route, speed 8, seeds 1 to 4 | seeds 2 to 4 meet every clock, hold included (core 132.75 to 135.96 MHz, lane 116.10 to 122.00 MHz); seed 1 did not route | `runs/release-1.3.md` |
 | Place and route, speed 7, seeds 1 to 8 | seeds 2, 3, 4, 6, 7 and 8 meet every clock, hold included (core 111.81 to 125.88 MHz, lane 98.83 to 106.11 MHz, worst slack 0.820 ns); seeds 1 and 5 did not route | `runs/release-1.3.md` |
 | DSP blocks | one clock per block and every output register's clock select read back from the bitstream on all nine routed runs | `runs/release-1.3.md` |
@@ -294,7 +294,11 @@ route runs in `runs/lane-rules3.md`, not from a release run.
     the report RAM read, `runs/ooc-lane-b67d703.md`). The lane on carry chains of
     `e2c8337` missed the lane bar on all three seeds (93.16 to 101.85 MHz) in the list
     controls and a LOG, and `107f09d` meets both on seeds 1 to 3 (lane 104.81 to
-    106.89 MHz, core 149.70 MHz or more, `runs/lane-area-e2c8337.md`).
+    106.89 MHz, core 149.70 MHz or more, `runs/lane-area-e2c8337.md`). With the three
+    rules of `3ba3ce9` the lane clock missed on seeds 1 and 3 and `c48ce07` missed the
+    lane clock on seed 2 and the core clock on seed 3 (128.58 MHz, the report RAM read
+    of item 20), and `a17c11f` meets both on seeds 1 to 3 (lane 108.84 MHz or more, core
+    149.14 MHz or more, `runs/lane-rules3.md`).
     Seeds 6 to 10 were run on the lanes of `1c94c44` and `000971e`
     (`runs/model-statistics.md`). The own rise, the reload *T* and the member test of
     `4e9ae5e` and `000971e` answer items 14, 18 and 21 in part and leave what those
@@ -417,7 +421,10 @@ route runs in `runs/lane-rules3.md`, not from a release run.
     only as far as router1's end phase on a full device (item 6). The release of
     `d69b878`, at 89 %, routed no run. A smaller device fill, through further lane
     groups on carry chains or in block RAM (item 7), or a router that converges on
-    these placements, is needed for a full grid within its limit.
+    these placements, is needed for a full grid within its limit. Of three runs of
+    `3ba3ce9` (85 %), speed 8 seed 2 routed in 4,927 s and met every clock, while speed 7
+    seeds 2 and 3 were still in router1's end phase after 4,800 s of routing
+    (`runs/pnr-3ba3ce9.md`).
 24. **The CI run rests on synthesis and fetches Python packages.** At `bb19a86` `make ci`
     passed in 13 min 0 s beside 15 to 18 place and route runs, with synthesis taking
     747 s of it against 597 s alone, while every other step finished within 429 s.

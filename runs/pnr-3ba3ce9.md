@@ -14,8 +14,7 @@ Speed 7 seeds 2 and 3 were still in router1's end phase when this record was wri
 7/2 with 140 arcs left after 4,875 s of routing (the last 1,000 iterations took
 1,155 s) and 7/3 with 612 left after 4,793 s, after 1,623 s and 1,710 s of placement
 (known issue 23). Their placement estimates were core 84.48 and 89.08 MHz and lane
-76.29 and 72.42 MHz, which routed runs of release 1.3 also showed before they met
-their clocks.
+76.29 and 72.42 MHz.
 
 The device at 8/2 holds 71,673 TRELLIS_COMB (85 %), 60,225 TRELLIS_FF (72 %), 184 DP16KD
 and 112 MULT18X18D, against 70,775, 58,372, 184 and 112 at release 1.3. The placement
