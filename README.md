@@ -129,7 +129,7 @@ route runs in `runs/lane-rules3.md`, not from a release run.
 | Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise, the lowered ceiling and, since `000971e`, the own rise, the reload *T* and the member test | `model/`, `tests/model` |
 | Ingress statistics, 38 scenarios and 5 from a review | false flags below 1 % on the 38 scenarios on both seed sets (0.405 % and 0.411 % over all, islands maps 0.656 % and 0.283 %), MER loss 0.006 dB and met on all 38; flag latency (4,168 of 107,067 onsets late) and release (230 of 19,884 ends late) missed; four review scenarios miss the false-flag target (known issues 25 and 26); at `000971e`, seeds 1 to 5 and 6 to 10 | `runs/model-statistics.md` |
 | LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.367 to −0.434, and −0.373 to −0.434 on seeds 6 to 10); burst trains and the islands' released words within a step since `000971e`; over-confident classes on `stats_pair_cw*`, two review scenarios and index 1,024 of `stats_dc_offset` (known issues 5, 21 and 25) | `runs/model-statistics.md` |
-| Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles | `runs/release-1.3.md` |
+| Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles; `tb-long` bit-exact again at `3ba3ce9` with the three lane rules | `runs/release-1.3.md`, `runs/lane-rules3.md` |
 | Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin | `runs/release-1.3.md` |
 | Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %) | `runs/release-1.3.md` |
 | Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist | `runs/release-1.3.md` |

@@ -100,7 +100,11 @@ and the model took 1,536 at `000971e`. `3ba3ce9` changes the constant in the lan
 lane testbench passes bit-exact on every case, and the copy without the own rise now
 fails with 473 of 151,720 wrong words on the main run and no wrong state entry. `make ci`
 passes at `3ba3ce9` on a clone (11 min 45 s), with the model tests updated for the
-three rules.
+three rules, and so does `make tb-long` (18 min 22 s): every review and report case,
+the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` (a
+common channel change with two carriers, then a 20 dB burst) bit-exact with the model.
+`tb-long` was not run again at `c48ce07` and `a17c11f`, whose lane testbench runs are
+bit-exact.
 
 ## Out of context after OWN_RISE 1,536
 
