@@ -144,10 +144,11 @@ lane RTL of `17ad195`). At `a17c11f` they hold 51,410 (+9,587, +22.9 %), 45,076 
 
 ## Not run
 
-The statistics were not rerun, because the model is that of `4e9ae5e`. `make model-tests`
-fails at `4e9ae5e` and on this branch with 13 of 176 tests: 12 floor and rise tests
-expect the LLR scale of a lane without the own rise, and `test_lane_follows_specification_through_onset_and_release`
-passes only with the reload rule off (checked on a copy of the model with each default
-changed). The model and its tests were not changed here. `make lint` and `make docs`
-pass. The out-of-context runs of `c16a175`, seeds 4 to 10 out of context and the full
-device were not finished or not run.
+The RTL branch did not change the model or its tests. At `4e9ae5e` `make model-tests`
+failed 13 of 176 tests written before the rules (12 floor and rise tests expecting the
+scale of a lane without the own rise, and the specification reading without the
+reload). They were updated with the rules on the model's branch (`da2cfc1` to
+`edbd7c6`), and `make model-tests` passes on main (216 passed, one expected failure).
+The statistics are in `runs/model-statistics.md`. Seeds 4 to 10 out of context and a
+full place and route grid were not run; three full-device runs are in
+`runs/pnr-3ba3ce9.md`.
