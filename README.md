@@ -422,8 +422,9 @@ route runs in `runs/lane-rules3.md`, not from a release run.
     `d69b878`, at 89 %, routed no run. A smaller device fill, through further lane
     groups on carry chains or in block RAM (item 7), or a router that converges on
     these placements, is needed for a full grid within its limit. Of three runs of
-    `3ba3ce9` (85 %), speed 8 seed 2 routed in 4,927 s and met every clock, while speed 7
-    seeds 2 and 3 were still in router1's end phase after 4,800 s of routing
+    `3ba3ce9` (85 %), speed 8 seed 2 and speed 7 seed 3 routed in 4,927 s and 5,353 s
+    and met every clock with every flow check passing (core 117.29 and 113.44 MHz),
+    while speed 7 seed 2 was still in router1's end phase after 6,274 s of routing
     (`runs/pnr-3ba3ce9.md`).
 24. **The CI run rests on synthesis and fetches Python packages.** At `bb19a86` `make ci`
     passed in 13 min 0 s beside 15 to 18 place and route runs, with synthesis taking
