@@ -711,20 +711,20 @@ invalid on every port.
 Output link
 -----------
 
-Each group sends the frame of the specification's Output link section. The framer
-starts slot 0 of symbol *n*'s frame 3 core cycles after the header event at count
-4,096 of symbol *n* + 1, so H0 reaches the output cells at 8,707 core cycles after
-the strobe of symbol *n*. The output cells add their own fixed latency, which is
-assumed to be one core cycle: the four bits that an ODDRX2F takes at a core clock
-edge leave from the edge-clock edge that coincides with the next core clock edge,
-first bit first. No public figure for the cell was found, so the project's own
-simulation model of the ODDRX2F implements this assumption, and the top-level
-testbench's strobe-to-H0 count of 8,713 core cycles, measured from the strobe pin to
-the first bit of H0 at the data pins, includes it. A different latency in the device
-moves every frame by the same whole number of edge-clock cycles, which the decoder
-absorbs because it finds the slot boundary from H0. Pair *d*
-of a group sends word bits 31 − 8\ *d* down to 24 − 8\ *d*, most significant first,
-and the clock pair sends ``1010`` in every core cycle.
+Each group sends the frame of the specification's Output link section. The first
+nibble of H0 of symbol *n*'s frame is at the inputs of the output cells 3 core cycles
+after the header event at count 4,096 of symbol *n* + 1, that is 8,707 core cycles
+after the strobe of symbol *n*. The cells take it at the next core clock edge, and its
+first bit leaves at the edge after that, 8,709 core cycles after the strobe. That last
+cycle is the latency of the output cells, which is assumed: the four bits that an
+ODDRX2F takes at a core clock edge leave from the edge-clock edge that coincides with
+the next core clock edge, first bit first. No public figure for the cell was found, so
+the project's own simulation model of the ODDRX2F implements this assumption, and the
+strobe-to-H0 figure of the specification's Schedule section includes it. A different
+latency in the device moves every frame by the same whole number of edge-clock cycles,
+which the decoder absorbs because it finds the slot boundary from H0. Pair *d* of a
+group sends word bits 31 − 8\ *d* down to 24 − 8\ *d*, most significant first, and the
+clock pair sends ``1010`` in every core cycle.
 
 The frame takes its words from the port's lane FIFO in slots 2,304 − *A* to 2,303.
 A slot that finds the FIFO empty sends the idle word and pulses the underrun flag

@@ -344,8 +344,9 @@ words per symbol                  *A* of every header equal to the active count 
                                   slot from 2 to 2,303 − *A* idle
 output FIFO high water            recorded for every port, above 0 and at most the
                                   2,048 words of the specification's Output FIFO depth
-strobe to header                  8,713 core cycles in every frame of every group (the
-                                  specification's Schedule, counted at the pins)
+strobe to header                  first bit of H0 on the 8,713th core clock edge
+                                  after the strobe pin edge, in every frame of every
+                                  group (the specification's Schedule)
 ================================  =====================================================
 
 The link load is a measurement and is judged against no limit. The script prints
