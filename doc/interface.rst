@@ -20,7 +20,8 @@ Pin              Direction  Standard  Function
 qspi_sck         in         LVCMOS33  host clock (SCK), 50 MHz at most, low while idle
 qspi_cs_n        in         LVCMOS33  host chip select (CS_N), active low
 qspi_io[3:0]     in/out     LVCMOS33  host data (IO), four bits per SCK cycle
-strobe           in         LVCMOS33  symbol strobe, rising edge
+strobe           in         LVCMOS33  symbol strobe, rising edge, high and low for at least
+                                      12 ns
 reset_n          in         LVCMOS33  device reset, active low
 link_data[15:0]  out        LVDS25    output link, group *p* on pairs 4\ *p* to 4\ *p* + 3
 link_clk         out        LVDS25    output link clock pair
