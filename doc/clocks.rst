@@ -145,7 +145,7 @@ lane           device reset, asynchronously        two lane clock edges after th
                                                    device reset ends
 gearing        reset pin low, PLL unlock           lane cycle 8                        CLKDIVF, ODDRX2F
 capture p      port front end (loss of clock or    by the port front end, through      capture p domain,
-               framing) and core reset             two capture clock edges             deframer p
+               framing) and core reset             three capture clock edges           deframer p
 =============  ==================================  ==================================  =====================
 
 The reset pin is active low and asynchronous. It and the PLL lock are combined and

@@ -770,7 +770,9 @@ host, device      every cycle ignored, IO released at the next SCK or CS_N rise,
 reset             a transaction under way when the reset ends ignored until CS_N rises
 host, core reset  read words return ``0x4E524459``, write words dropped and flagged
 lane read port    answers from the banks as usual, because it has no reset
-output link       data pairs send 0, the clock pair runs
+output link       data pairs send 0. The clock pair stops from reset_n low or a PLL
+                  unlock until lane cycle 16 of the gearing start (clock and reset
+                  plan), and runs from then on
 strobe            ignored, the flywheel is unlocked
 digitizer *p*,    slots discarded, every symbol whose decision point falls in the
 port reset        reset marked invalid in its header and counted in INVALID_COUNT
