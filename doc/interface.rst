@@ -519,7 +519,8 @@ Bit    Field              Set when
 3:2    FFT_SCHEDULE       FFT instance 0 in bit 2, 1 in bit 3, frame marker off schedule
 =====  =================  ==============================================================
 
-All bits are W1C and cleared by the core reset.
+All bits are W1C and cleared by the core reset. A relock after the interrupted
+symbol's FFT read had begun cuts that read, which sets both FFT_SCHEDULE bits.
 
 Lane parameters
 ~~~~~~~~~~~~~~~
