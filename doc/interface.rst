@@ -525,18 +525,18 @@ symbol's FFT read had begun cuts that read, which sets both FFT_SCHEDULE bits.
 Lane parameters
 ~~~~~~~~~~~~~~~
 
-A_ON, A_OFF, NOISE_BIAS and LLR_OFFSET use bits 15:0, TRIM uses bits 10:0, and
-K_SHIFT holds K\ :sub:`S` in bits 2:0 and K\ :sub:`F` in bits 6:4. The registers
-feed the scheduler, which copies all six into the lane parameters together with the
-descriptor. Host writes wait during the four cycles after a decision pulse, so a
-write applied before the pulse is taken at that decision and a later one at the
-next. The lanes never see a set of parameters that mixes writes from both sides of
-one decision.
+A_ON, A_OFF, NOISE_BIAS and LLR_OFFSET use bits 15:0, TRIM uses bits 10:0, and K_SHIFT
+holds K\ :sub:`S` in bits 2:0 and K\ :sub:`F` in bits 6:4. NOISE_BIAS and LLR_OFFSET
+are unsigned. The registers feed the scheduler, which copies all six into the lane
+parameters together with the descriptor. Host writes wait during the four cycles after
+a decision pulse, so a write applied before the pulse is taken at that decision and a
+later one at the next. The lanes never see a set of parameters that mixes writes from
+both sides of one decision.
 
 REPORT_MIN holds in bits 4:0 the smallest report count *C* at which an index is
-impaired. A written value of 0 is stored as 1, and one above 16 as 16, so the
-register reads 1 to 16. It is copied into the lane parameters like the six above, and
-the report uses the copy taken with the report symbol's descriptor.
+impaired. A write takes bits 4:0, and of those 0 is stored as 1 and 17 to 31 as 16, so
+the register reads 1 to 16. It is copied into the lane parameters like the six above,
+and the report uses the copy taken with the report symbol's descriptor.
 
 Map registers
 ~~~~~~~~~~~~~
@@ -573,9 +573,9 @@ Bits     Field            Meaning (PORT_STATUS)
 
 INVALID_COUNT counts the symbols whose descriptor carries the port's valid bit
 clear, one per decision. FRAMING_ERRORS counts slots with a framing error.
-FLAGGED holds in bits 11:0 the number of subcarriers the port's tracker flagged in
-the last symbol, taken at each lane statistics update. FIFO_HIGH_WATER holds in bits
-11:0 the largest fill of the port's lane output FIFO.
+FLAGGED holds in bits 11:0 the number of active subcarriers whose word carried the
+ingress flag in the last symbol that the lanes finished, updated after its last word.
+FIFO_HIGH_WATER holds in bits 11:0 the largest fill of the port's lane output FIFO.
 
 ALIGN_TAPS holds the DELAYF tap of pair *d* in bits 7\ *d* + 6 to 7\ *d*. ALIGN_SLOTS
 holds the bit offset of pair *d* in bits 3\ *d* + 2 to 3\ *d* and its slot delay in
@@ -662,7 +662,9 @@ cycles behind the lane.
 
 While BUSY is set, writes to the port's entries and commits naming the port are
 refused, set HOST_ERROR.MAP_REFUSED or HOST_ERROR.COMMIT_REFUSED and count in
-MAP_REFUSED, and reads of the port's entries return the not-ready word.
+MAP_REFUSED, and reads of the port's entries return the not-ready word. A refused
+commit counts once in MAP_REFUSED, however many busy ports it names, and its other
+ports are committed.
 
 Lane read port
 ~~~~~~~~~~~~~~
@@ -834,8 +836,8 @@ map write at the decision point             host writes are held for the four cy
                                             first is in the new bank and its count, a
                                             later one is refused
 two commits before one decision             the masks combine and all ports swap together
-commit while a copy runs                    refused for the busy ports, counted; the other
-                                            ports in the mask are committed
+commit while a copy runs                    refused for the busy ports and counted once;
+                                            the other ports in the mask are committed
 counter read while it counts                the read returns the count at its fetch; events
                                             after the fetch stay in the counter
 chip-select rise between counter reads      only words whose first nibble was clocked are
