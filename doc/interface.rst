@@ -20,7 +20,8 @@ Pin              Direction  Standard  Function
 qspi_sck         in         LVCMOS33  host clock (SCK), 50 MHz at most, low while idle
 qspi_cs_n        in         LVCMOS33  host chip select (CS_N), active low
 qspi_io[3:0]     in/out     LVCMOS33  host data (IO), four bits per SCK cycle
-strobe           in         LVCMOS33  symbol strobe, rising edge
+strobe           in         LVCMOS33  symbol strobe, rising edge, high and low for at least
+                                      12 ns
 reset_n          in         LVCMOS33  device reset, active low
 link_data[15:0]  out        LVDS25    output link, group *p* on pairs 4\ *p* to 4\ *p* + 3
 link_clk         out        LVDS25    output link clock pair
@@ -518,23 +519,24 @@ Bit    Field              Set when
 3:2    FFT_SCHEDULE       FFT instance 0 in bit 2, 1 in bit 3, frame marker off schedule
 =====  =================  ==============================================================
 
-All bits are W1C and cleared by the core reset.
+All bits are W1C and cleared by the core reset. A relock after the interrupted
+symbol's FFT read had begun cuts that read, which sets both FFT_SCHEDULE bits.
 
 Lane parameters
 ~~~~~~~~~~~~~~~
 
-A_ON, A_OFF, NOISE_BIAS and LLR_OFFSET use bits 15:0, TRIM uses bits 10:0, and
-K_SHIFT holds K\ :sub:`S` in bits 2:0 and K\ :sub:`F` in bits 6:4. The registers
-feed the scheduler, which copies all six into the lane parameters together with the
-descriptor. Host writes wait during the four cycles after a decision pulse, so a
-write applied before the pulse is taken at that decision and a later one at the
-next. The lanes never see a set of parameters that mixes writes from both sides of
-one decision.
+A_ON, A_OFF, NOISE_BIAS and LLR_OFFSET use bits 15:0, TRIM uses bits 10:0, and K_SHIFT
+holds K\ :sub:`S` in bits 2:0 and K\ :sub:`F` in bits 6:4. NOISE_BIAS and LLR_OFFSET
+are unsigned. The registers feed the scheduler, which copies all six into the lane
+parameters together with the descriptor. Host writes wait during the four cycles after
+a decision pulse, so a write applied before the pulse is taken at that decision and a
+later one at the next. The lanes never see a set of parameters that mixes writes from
+both sides of one decision.
 
 REPORT_MIN holds in bits 4:0 the smallest report count *C* at which an index is
-impaired. A written value of 0 is stored as 1, and one above 16 as 16, so the
-register reads 1 to 16. It is copied into the lane parameters like the six above, and
-the report uses the copy taken with the report symbol's descriptor.
+impaired. A write takes bits 4:0, and of those 0 is stored as 1 and 17 to 31 as 16, so
+the register reads 1 to 16. It is copied into the lane parameters like the six above,
+and the report uses the copy taken with the report symbol's descriptor.
 
 Map registers
 ~~~~~~~~~~~~~
@@ -571,9 +573,9 @@ Bits     Field            Meaning (PORT_STATUS)
 
 INVALID_COUNT counts the symbols whose descriptor carries the port's valid bit
 clear, one per decision. FRAMING_ERRORS counts slots with a framing error.
-FLAGGED holds in bits 11:0 the number of subcarriers the port's tracker flagged in
-the last symbol, taken at each lane statistics update. FIFO_HIGH_WATER holds in bits
-11:0 the largest fill of the port's lane output FIFO.
+FLAGGED holds in bits 11:0 the number of active subcarriers whose word carried the
+ingress flag in the last symbol that the lanes finished, updated after its last word.
+FIFO_HIGH_WATER holds in bits 11:0 the largest fill of the port's lane output FIFO.
 
 ALIGN_TAPS holds the DELAYF tap of pair *d* in bits 7\ *d* + 6 to 7\ *d*. ALIGN_SLOTS
 holds the bit offset of pair *d* in bits 3\ *d* + 2 to 3\ *d* and its slot delay in
@@ -660,7 +662,9 @@ cycles behind the lane.
 
 While BUSY is set, writes to the port's entries and commits naming the port are
 refused, set HOST_ERROR.MAP_REFUSED or HOST_ERROR.COMMIT_REFUSED and count in
-MAP_REFUSED, and reads of the port's entries return the not-ready word.
+MAP_REFUSED, and reads of the port's entries return the not-ready word. A refused
+commit counts once in MAP_REFUSED, however many busy ports it names, and its other
+ports are committed.
 
 Lane read port
 ~~~~~~~~~~~~~~
@@ -711,20 +715,20 @@ invalid on every port.
 Output link
 -----------
 
-Each group sends the frame of the specification's Output link section. The framer
-starts slot 0 of symbol *n*'s frame 3 core cycles after the header event at count
-4,096 of symbol *n* + 1, so H0 reaches the output cells at 8,707 core cycles after
-the strobe of symbol *n*. The output cells add their own fixed latency, which is
-assumed to be one core cycle: the four bits that an ODDRX2F takes at a core clock
-edge leave from the edge-clock edge that coincides with the next core clock edge,
-first bit first. No public figure for the cell was found, so the project's own
-simulation model of the ODDRX2F implements this assumption, and the top-level
-testbench's strobe-to-H0 count of 8,713 core cycles, measured from the strobe pin to
-the first bit of H0 at the data pins, includes it. A different latency in the device
-moves every frame by the same whole number of edge-clock cycles, which the decoder
-absorbs because it finds the slot boundary from H0. Pair *d*
-of a group sends word bits 31 − 8\ *d* down to 24 − 8\ *d*, most significant first,
-and the clock pair sends ``1010`` in every core cycle.
+Each group sends the frame of the specification's Output link section. The first
+nibble of H0 of symbol *n*'s frame is at the inputs of the output cells 3 core cycles
+after the header event at count 4,096 of symbol *n* + 1, that is 8,707 core cycles
+after the strobe of symbol *n*. The cells take it at the next core clock edge, and its
+first bit leaves at the edge after that, 8,709 core cycles after the strobe. That last
+cycle is the latency of the output cells, which is assumed: the four bits that an
+ODDRX2F takes at a core clock edge leave from the edge-clock edge that coincides with
+the next core clock edge, first bit first. No public figure for the cell was found, so
+the project's own simulation model of the ODDRX2F implements this assumption, and the
+strobe-to-H0 figure of the specification's Schedule section includes it. A different
+latency in the device moves every frame by the same whole number of edge-clock cycles,
+which the decoder absorbs because it finds the slot boundary from H0. Pair *d* of a
+group sends word bits 31 − 8\ *d* down to 24 − 8\ *d*, most significant first, and the
+clock pair sends ``1010`` in every core cycle.
 
 The frame takes its words from the port's lane FIFO in slots 2,304 − *A* to 2,303.
 A slot that finds the FIFO empty sends the idle word and pulses the underrun flag
@@ -769,7 +773,9 @@ host, device      every cycle ignored, IO released at the next SCK or CS_N rise,
 reset             a transaction under way when the reset ends ignored until CS_N rises
 host, core reset  read words return ``0x4E524459``, write words dropped and flagged
 lane read port    answers from the banks as usual, because it has no reset
-output link       data pairs send 0, the clock pair runs
+output link       data pairs send 0. The clock pair stops from reset_n low or a PLL
+                  unlock until lane cycle 16 of the gearing start (clock and reset
+                  plan), and runs from then on
 strobe            ignored, the flywheel is unlocked
 digitizer *p*,    slots discarded, every symbol whose decision point falls in the
 port reset        reset marked invalid in its header and counted in INVALID_COUNT
@@ -830,8 +836,8 @@ map write at the decision point             host writes are held for the four cy
                                             first is in the new bank and its count, a
                                             later one is refused
 two commits before one decision             the masks combine and all ports swap together
-commit while a copy runs                    refused for the busy ports, counted; the other
-                                            ports in the mask are committed
+commit while a copy runs                    refused for the busy ports and counted once;
+                                            the other ports in the mask are committed
 counter read while it counts                the read returns the count at its fetch; events
                                             after the fetch stay in the counter
 chip-select rise between counter reads      only words whose first nibble was clocked are
