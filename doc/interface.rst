@@ -718,8 +718,8 @@ Output link
 Each group sends the frame of the specification's Output link section. The first
 nibble of H0 of symbol *n*'s frame is at the inputs of the output cells 3 core cycles
 after the header event at count 4,096 of symbol *n* + 1, that is 8,707 core cycles
-after the strobe of symbol *n*. The cells take it at the next core clock edge, and its
-first bit leaves at the edge after that, 8,709 core cycles after the strobe. That last
+after count 0 of symbol *n*. The cells take it at the next core clock edge, and its
+first bit leaves at the edge after that, 8,709 core cycles after count 0. That last
 cycle is the latency of the output cells, which is assumed: the four bits that an
 ODDRX2F takes at a core clock edge leave from the edge-clock edge that coincides with
 the next core clock edge, first bit first. No public figure for the cell was found, so
