@@ -694,10 +694,11 @@ Symbol strobe
 The strobe passes two flops and a rising-edge detector in the core domain and is judged
 one cycle later. The first strobe after the core reset locks the flywheel, and *c*
 is 0 from the third core clock edge after the first edge that samples the strobe high.
-An on-time strobe is one sampled within two cycles of that position in later
-symbols. The rules for stray and missing strobes and for a relock are those of the
-specification's Strobe and flywheel section. Each stray strobe, missing strobe and
-relock counts in STROBE_STRAY, STROBE_MISSING and STROBE_RELOCK.
+In later symbols a strobe is on time when it is first sampled within two cycles,
+either way, of a whole number of symbols after the strobe that locked or last
+relocked the flywheel. The rules for stray and missing strobes and for a relock are
+those of the specification's Strobe and flywheel section. Each stray strobe, missing
+strobe and relock counts in STROBE_STRAY, STROBE_MISSING and STROBE_RELOCK.
 
 A relock restarts the count at the relock strobe and increments *n*. Events still
 due in the interrupted count are dropped with one exception. When the previous

@@ -46,7 +46,9 @@ module scheduler
   assign strobe_seen = strobe_sync && !strobe_last;
 
   // flywheel; the strobe is judged one cycle after it is seen, against the
-  // count of that cycle, so every decision below starts from registers
+  // count of that cycle, so every decision below starts from registers. A strobe at
+  // the locked position is seen at count 4,606, and the window takes two cycles
+  // either side because the first sampling edge of the strobe can move by one.
   logic [12:0] count;
   logic [15:0] index;
   logic        locked;
@@ -72,7 +74,7 @@ module scheduler
     end else begin
       strobe_late    <= strobe_seen;
       count_late     <= count;
-      window_late    <= count >= 13'(SYMBOL_CYCLES - 2) || count <= 13'd1;
+      window_late    <= count >= 13'(SYMBOL_CYCLES - 4) || count == 13'd0;
       candidate_late <= count == candidate;
     end
 

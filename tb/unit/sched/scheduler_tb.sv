@@ -38,10 +38,25 @@ module scheduler_tb;
   int     shift_from = 14;
   longint extra_pin = -1;
 
+  // whole-cycle moves against the locked position, before and after the relock; two
+  // cycles either way are on time, three are stray
+  int jitter [SYMBOLS];
+
   initial begin
     void'($value$plusargs("shift=%d", shift));
     for (int s = 0; s < SYMBOLS; s++)
-      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift : 0);
+      jitter[s] = 0;
+    jitter[1]  = -1;
+    jitter[2]  = -2;
+    jitter[3]  = 2;
+    jitter[5]  = 1;
+    jitter[9]  = -3;
+    jitter[11] = 3;
+    jitter[20] = -2;
+    jitter[21] = -1;
+    jitter[23] = 2;
+    for (int s = 0; s < SYMBOLS; s++)
+      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift : 0) + jitter[s];
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -188,9 +203,10 @@ module scheduler_tb;
 
     wait (cycle == 100 + 4608 * (SYMBOLS - 1) + 2000);
 
-    // one missing, one stray, then four shifted symbols of each before the relock
-    if (missings != 1 + 5) fail($sformatf("%0d missing strobes", missings));
-    if (strays != 1 + 4) fail($sformatf("%0d stray strobes", strays));
+    // one missing, one stray, two moved by three cycles, then four shifted symbols of
+    // each before the relock
+    if (missings != 1 + 2 + 5) fail($sformatf("%0d missing strobes", missings));
+    if (strays != 1 + 2 + 4) fail($sformatf("%0d stray strobes", strays));
     if (relocks != 1) fail($sformatf("%0d relocks", relocks));
     if (relock_cycle - (pin_cycle[shift_from + 4] + 1) != 3)
       fail($sformatf("relock %0d cycles after its strobe", relock_cycle - pin_cycle[shift_from + 4]));
