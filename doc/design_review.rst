@@ -249,8 +249,9 @@ the README's known issues list it.
        so the two invalid symbols around the relock cannot cover it and its frame is
        cut short.
      - The rule is stated: the frame under way is cut by the next header, which the
-       decoder sees as an early H0.
-     - Scheduler unit testbench: relocks at counts near 1,000 and 4,150.
+       decoder sees as an early H0. The header's lane start keeps its time *S*.
+     - Scheduler unit testbench: relocks at counts near 1,000 and 4,150 and at 4,096,
+       4,222 and 4,223, each lane start 128 cycles after its header.
    * - DR-25
      - serious
      - A Gray-pointer FIFO whose read side takes the write pointer on leaving reset

@@ -703,10 +703,10 @@ strobe and relock counts in STROBE_STRAY, STROBE_MISSING and STROBE_RELOCK.
 A relock restarts the count at the relock strobe and increments *n*. Events still
 due in the interrupted count are dropped with one exception. When the previous
 symbol's header (count 4,096) has been sent but its lane start (count 4,224) has
-not, the lane start is issued at once, so that the lane delivers the words the
-header announced. A frame under way on the link is cut short by the next header.
-The interrupted symbol, when its FFT read had begun, and the next symbol are marked
-invalid on every port.
+not, the lane start is still issued at the time of count 4,224 of the interrupted
+count, so that the lane delivers the words the header announced. A frame under way
+on the link is cut short by the next header. The interrupted symbol, when its FFT
+read had begun, and the next symbol are marked invalid on every port.
 
 
 Output link

@@ -150,6 +150,24 @@ module scheduler
   logic previous_live;
   assign previous_live = locked && previous_scheduled;
 
+  // A relock after a header and before count 4,223 leaves that header's lane start
+  // owed, and it is issued at its own time, because an earlier start reads bins that
+  // the FFT has not yet written. The wait counts down to it from the relock.
+  logic       lane_owed;
+  logic [6:0] lane_wait;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      lane_owed <= 1'b0;
+      lane_wait <= '0;
+    end else begin
+      lane_wait <= restart ? 7'(13'(LANE_COUNT - 1) - count) : lane_wait - 1'b1;
+      if (restart)
+        lane_owed <= previous_live && count >= 13'(HEADER_COUNT) && count < 13'(LANE_COUNT - 1);
+      else if (lane_wait == 7'd1)
+        lane_owed <= 1'b0;
+    end
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       symbol_strobe <= 1'b0;
@@ -165,11 +183,7 @@ module scheduler
       decision      <= previous_live && !restart && count == 13'(DECISION_COUNT - 1);
       header_start  <= previous_live && !restart && count == 13'(HEADER_COUNT - 1);
 
-      // a relock between a header and its lane start issues the lane start at
-      // once, so the lane still delivers the words that header announced
-      lane_start <= previous_live &&
-                    (restart ? count >= 13'(HEADER_COUNT) && count < 13'(LANE_COUNT)
-                             : count == 13'(LANE_COUNT - 1));
+      lane_start    <= (previous_live && count == 13'(LANE_COUNT - 1)) || (lane_owed && lane_wait == 7'd1);
     end
 
   assign fft_bank_a = index[0];

@@ -57,8 +57,14 @@ $(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/
 sim: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vhost_tb $(BUILD)/host_xcheck.vvp
 	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=1000 > $(BUILD)/sched_1000.log
 	grep -q "^PASS scheduler" $(BUILD)/sched_1000.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4097 > $(BUILD)/sched_4097.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_4097.log
 	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4150 > $(BUILD)/sched_4150.log
 	grep -q "^PASS scheduler" $(BUILD)/sched_4150.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4223 > $(BUILD)/sched_4223.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_4223.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4224 > $(BUILD)/sched_4224.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_4224.log
 	$(SIM_TIMEOUT) $(BUILD)/framer_obj/Vframer_tb > $(BUILD)/framer.log
 	grep -q "^PASS framer" $(BUILD)/framer.log
 	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb > $(BUILD)/host.log

@@ -89,6 +89,9 @@ module scheduler_tb;
   longint last_strobe = -1, previous_strobe = -1;
   longint last_pin = -1;
   longint last_decision = -1;
+  longint last_header = -1;
+  symbol_desc_t desc_at_header;
+  lane_params_t params_at_header;
   int relocks = 0, missings = 0, strays = 0;
   int symbols_seen = 0;
   int headers = 0, lanes = 0, fft_as = 0, fft_bs = 0;
@@ -142,12 +145,19 @@ module scheduler_tb;
       end
       if (header_start) begin
         headers++;
+        last_header = cycle;
+        desc_at_header = desc;
+        params_at_header = params;
         if (cycle - last_strobe != HEADER_TIME - SYMBOL_CYCLES) fail("header time");
       end
+
+      // every lane start keeps its time from its header, also across a relock
       if (lane_start) begin
         lanes++;
-        if (cycle - last_strobe != LANE_START - SYMBOL_CYCLES && !(relocks > 0 && cycle == relock_cycle + 1))
-          fail("lane start time");
+        if (cycle - last_header != LANE_START - HEADER_TIME)
+          fail($sformatf("lane start %0d cycles after its header", cycle - last_header));
+        if (desc != desc_at_header || params != params_at_header)
+          fail("descriptor changed between the header and its lane start");
       end
 
       // the descriptor is taken after the host's swap and then held
