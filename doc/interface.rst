@@ -771,7 +771,8 @@ reset             a transaction under way when the reset ends ignored until CS_N
 host, core reset  read words return ``0x4E524459``, write words dropped and flagged
 lane read port    answers from the banks as usual, because it has no reset
 output link       data pairs send 0, the clock pair runs
-strobe            ignored, the flywheel is unlocked
+strobe            ignored, the flywheel is unlocked, and a strobe still high
+                  when the reset ends is not a rising edge
 digitizer *p*,    slots discarded, every symbol whose decision point falls in the
 port reset        reset marked invalid in its header and counted in INVALID_COUNT
                   *p*, the other ports and the host port unaffected

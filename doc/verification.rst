@@ -620,8 +620,9 @@ Testbench                      Content
                                measured indices, flagged neighbourhoods, map swaps,
                                starts right after the last word) that eleven
                                wrong references each change, four-state run
-``tb/unit/host``               scheduler (flywheel, schedule, relock), framer (frames for
-                               *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
+``tb/unit/host``               scheduler (flywheel, strobe window, schedule, relock,
+                               a strobe high at the end of the core reset), framer
+                               (frames for *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
                                accesses, resets in traffic, transactions cut by a
                                device reset, counters, commits while the lanes read,
                                read timing at 40, 50 and 60 % duty cycle),

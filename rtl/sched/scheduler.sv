@@ -34,13 +34,14 @@ module scheduler
   // the host swaps map banks three cycles after the decision pulse
   localparam int CAPTURE_DELAY = 4;
 
-  // strobe edge
+  // strobe edge; the core reset sets the synchronizer and the last value, so a strobe
+  // still high when the reset ends is not an edge
   logic strobe_sync, strobe_last, strobe_seen;
 
-  sync_bit u_strobe_sync (.clk(core_clk), .rst(core_rst), .d(strobe_pin), .q(strobe_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) u_strobe_sync (.clk(core_clk), .rst(core_rst), .d(strobe_pin), .q(strobe_sync));
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) strobe_last <= 1'b0;
+    if (core_rst) strobe_last <= 1'b1;
     else          strobe_last <= strobe_sync;
 
   assign strobe_seen = strobe_sync && !strobe_last;

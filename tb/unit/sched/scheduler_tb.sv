@@ -37,6 +37,7 @@ module scheduler_tb;
   int     missing_symbol = 4;
   int     shift_from = 14;
   longint extra_pin = -1;
+  longint hold_from = -1, hold_to = -1;
 
   // whole-cycle moves against the locked position, before and after the relock; two
   // cycles either way are on time, three are stray
@@ -67,6 +68,8 @@ module scheduler_tb;
       if (cycle == pin_cycle[s] && s != missing_symbol)
         strobe_pin <= 1'b1;
     if (cycle == pin_cycle[stray_symbol] + 1500 || cycle == extra_pin)
+      strobe_pin <= 1'b1;
+    if (cycle >= hold_from && cycle <= hold_to)
       strobe_pin <= 1'b1;
   end
 
@@ -227,12 +230,18 @@ module scheduler_tb;
     $display("symbols %0d, headers %0d, lane starts %0d, missing %0d, stray %0d, relock %0d",
              symbols_seen, headers, lanes, missings, strays, relocks);
 
-    // a core reset unlocks and the next strobe locks again
+    // a core reset unlocks, and a strobe that rises in it and is still high when it
+    // ends is no edge
+    hold_from = cycle + 2;
+    hold_to   = cycle + 30;
     core_rst <= 1'b1;
-    repeat (3) @(posedge core_clk);
+    repeat (5) @(posedge core_clk);
+    if (!strobe_pin) fail("strobe not high in the reset");
     core_rst <= 1'b0;
     repeat (2) @(posedge core_clk);
     if (flywheel_locked || desc != '0) fail("reset left the flywheel locked");
+    wait (cycle == hold_to + 100);
+    if (flywheel_locked) fail("strobe high at the end of the reset locked the flywheel");
 
     // the next strobe locks again from index 0
     last_strobe = -1;
