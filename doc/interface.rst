@@ -698,18 +698,19 @@ Symbol strobe
 The strobe passes two flops and a rising-edge detector in the core domain and is judged
 one cycle later. The first strobe after the core reset locks the flywheel, and *c*
 is 0 from the third core clock edge after the first edge that samples the strobe high.
-An on-time strobe is one sampled within two cycles of that position in later
-symbols. The rules for stray and missing strobes and for a relock are those of the
-specification's Strobe and flywheel section. Each stray strobe, missing strobe and
-relock counts in STROBE_STRAY, STROBE_MISSING and STROBE_RELOCK.
+In later symbols a strobe is on time when it is first sampled within two cycles,
+either way, of a whole number of symbols after the strobe that locked or last
+relocked the flywheel. The rules for stray and missing strobes and for a relock are
+those of the specification's Strobe and flywheel section. Each stray strobe, missing
+strobe and relock counts in STROBE_STRAY, STROBE_MISSING and STROBE_RELOCK.
 
 A relock restarts the count at the relock strobe and increments *n*. Events still
 due in the interrupted count are dropped with one exception. When the previous
 symbol's header (count 4,096) has been sent but its lane start (count 4,224) has
-not, the lane start is issued at once, so that the lane delivers the words the
-header announced. A frame under way on the link is cut short by the next header.
-The interrupted symbol, when its FFT read had begun, and the next symbol are marked
-invalid on every port.
+not, the lane start is still issued at the time of count 4,224 of the interrupted
+count, so that the lane delivers the words the header announced. A frame under way
+on the link is cut short by the next header. The interrupted symbol, when its FFT
+read had begun, and the next symbol are marked invalid on every port.
 
 
 Output link
@@ -776,7 +777,8 @@ lane read port    answers from the banks as usual, because it has no reset
 output link       data pairs send 0. The clock pair stops from reset_n low or a PLL
                   unlock until lane cycle 16 of the gearing start (clock and reset
                   plan), and runs from then on
-strobe            ignored, the flywheel is unlocked
+strobe            ignored, the flywheel is unlocked, and a strobe still high
+                  when the reset ends is not a rising edge
 digitizer *p*,    slots discarded, every symbol whose decision point falls in the
 port reset        reset marked invalid in its header and counted in INVALID_COUNT
                   *p*, the other ports and the host port unaffected

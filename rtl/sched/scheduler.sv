@@ -34,19 +34,22 @@ module scheduler
   // the host swaps map banks three cycles after the decision pulse
   localparam int CAPTURE_DELAY = 4;
 
-  // strobe edge
+  // strobe edge; the core reset sets the synchronizer and the last value, so a strobe
+  // still high when the reset ends is not an edge
   logic strobe_sync, strobe_last, strobe_seen;
 
-  sync_bit u_strobe_sync (.clk(core_clk), .rst(core_rst), .d(strobe_pin), .q(strobe_sync));
+  sync_bit #(.RESET_VALUE(1'b1)) u_strobe_sync (.clk(core_clk), .rst(core_rst), .d(strobe_pin), .q(strobe_sync));
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) strobe_last <= 1'b0;
+    if (core_rst) strobe_last <= 1'b1;
     else          strobe_last <= strobe_sync;
 
   assign strobe_seen = strobe_sync && !strobe_last;
 
   // flywheel; the strobe is judged one cycle after it is seen, against the
-  // count of that cycle, so every decision below starts from registers
+  // count of that cycle, so every decision below starts from registers. A strobe at
+  // the locked position is seen at count 4,606, and the window takes two cycles
+  // either side because the first sampling edge of the strobe can move by one.
   logic [12:0] count;
   logic [15:0] index;
   logic        locked;
@@ -72,7 +75,7 @@ module scheduler
     end else begin
       strobe_late    <= strobe_seen;
       count_late     <= count;
-      window_late    <= count >= 13'(SYMBOL_CYCLES - 2) || count <= 13'd1;
+      window_late    <= count >= 13'(SYMBOL_CYCLES - 4) || count == 13'd0;
       candidate_late <= count == candidate;
     end
 
@@ -148,6 +151,24 @@ module scheduler
   logic previous_live;
   assign previous_live = locked && previous_scheduled;
 
+  // A relock after a header and before count 4,223 leaves that header's lane start
+  // owed, and it is issued at its own time, because an earlier start reads bins that
+  // the FFT has not yet written. The wait counts down to it from the relock.
+  logic       lane_owed;
+  logic [6:0] lane_wait;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      lane_owed <= 1'b0;
+      lane_wait <= '0;
+    end else begin
+      lane_wait <= restart ? 7'(13'(LANE_COUNT - 1) - count) : lane_wait - 1'b1;
+      if (restart)
+        lane_owed <= previous_live && count >= 13'(HEADER_COUNT) && count < 13'(LANE_COUNT - 1);
+      else if (lane_wait == 7'd1)
+        lane_owed <= 1'b0;
+    end
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       symbol_strobe <= 1'b0;
@@ -163,11 +184,7 @@ module scheduler
       decision      <= previous_live && !restart && count == 13'(DECISION_COUNT - 1);
       header_start  <= previous_live && !restart && count == 13'(HEADER_COUNT - 1);
 
-      // a relock between a header and its lane start issues the lane start at
-      // once, so the lane still delivers the words that header announced
-      lane_start <= previous_live &&
-                    (restart ? count >= 13'(HEADER_COUNT) && count < 13'(LANE_COUNT)
-                             : count == 13'(LANE_COUNT - 1));
+      lane_start    <= (previous_live && count == 13'(LANE_COUNT - 1)) || (lane_owed && lane_wait == 7'd1);
     end
 
   assign fft_bank_a = index[0];

@@ -37,11 +37,27 @@ module scheduler_tb;
   int     missing_symbol = 4;
   int     shift_from = 14;
   longint extra_pin = -1;
+  longint hold_from = -1, hold_to = -1;
+
+  // whole-cycle moves against the locked position, before and after the relock; two
+  // cycles either way are on time, three are stray
+  int jitter [SYMBOLS];
 
   initial begin
     void'($value$plusargs("shift=%d", shift));
     for (int s = 0; s < SYMBOLS; s++)
-      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift : 0);
+      jitter[s] = 0;
+    jitter[1]  = -1;
+    jitter[2]  = -2;
+    jitter[3]  = 2;
+    jitter[5]  = 1;
+    jitter[9]  = -3;
+    jitter[11] = 3;
+    jitter[20] = -2;
+    jitter[21] = -1;
+    jitter[23] = 2;
+    for (int s = 0; s < SYMBOLS; s++)
+      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift : 0) + jitter[s];
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -52,6 +68,8 @@ module scheduler_tb;
       if (cycle == pin_cycle[s] && s != missing_symbol)
         strobe_pin <= 1'b1;
     if (cycle == pin_cycle[stray_symbol] + 1500 || cycle == extra_pin)
+      strobe_pin <= 1'b1;
+    if (cycle >= hold_from && cycle <= hold_to)
       strobe_pin <= 1'b1;
   end
 
@@ -74,6 +92,9 @@ module scheduler_tb;
   longint last_strobe = -1, previous_strobe = -1;
   longint last_pin = -1;
   longint last_decision = -1;
+  longint last_header = -1;
+  symbol_desc_t desc_at_header;
+  lane_params_t params_at_header;
   int relocks = 0, missings = 0, strays = 0;
   int symbols_seen = 0;
   int headers = 0, lanes = 0, fft_as = 0, fft_bs = 0;
@@ -127,12 +148,19 @@ module scheduler_tb;
       end
       if (header_start) begin
         headers++;
+        last_header = cycle;
+        desc_at_header = desc;
+        params_at_header = params;
         if (cycle - last_strobe != HEADER_TIME - SYMBOL_CYCLES) fail("header time");
       end
+
+      // every lane start keeps its time from its header, also across a relock
       if (lane_start) begin
         lanes++;
-        if (cycle - last_strobe != LANE_START - SYMBOL_CYCLES && !(relocks > 0 && cycle == relock_cycle + 1))
-          fail("lane start time");
+        if (cycle - last_header != LANE_START - HEADER_TIME)
+          fail($sformatf("lane start %0d cycles after its header", cycle - last_header));
+        if (desc != desc_at_header || params != params_at_header)
+          fail("descriptor changed between the header and its lane start");
       end
 
       // the descriptor is taken after the host's swap and then held
@@ -188,9 +216,10 @@ module scheduler_tb;
 
     wait (cycle == 100 + 4608 * (SYMBOLS - 1) + 2000);
 
-    // one missing, one stray, then four shifted symbols of each before the relock
-    if (missings != 1 + 5) fail($sformatf("%0d missing strobes", missings));
-    if (strays != 1 + 4) fail($sformatf("%0d stray strobes", strays));
+    // one missing, one stray, two moved by three cycles, then four shifted symbols of
+    // each before the relock
+    if (missings != 1 + 2 + 5) fail($sformatf("%0d missing strobes", missings));
+    if (strays != 1 + 2 + 4) fail($sformatf("%0d stray strobes", strays));
     if (relocks != 1) fail($sformatf("%0d relocks", relocks));
     if (relock_cycle - (pin_cycle[shift_from + 4] + 1) != 3)
       fail($sformatf("relock %0d cycles after its strobe", relock_cycle - pin_cycle[shift_from + 4]));
@@ -201,12 +230,18 @@ module scheduler_tb;
     $display("symbols %0d, headers %0d, lane starts %0d, missing %0d, stray %0d, relock %0d",
              symbols_seen, headers, lanes, missings, strays, relocks);
 
-    // a core reset unlocks and the next strobe locks again
+    // a core reset unlocks, and a strobe that rises in it and is still high when it
+    // ends is no edge
+    hold_from = cycle + 2;
+    hold_to   = cycle + 30;
     core_rst <= 1'b1;
-    repeat (3) @(posedge core_clk);
+    repeat (5) @(posedge core_clk);
+    if (!strobe_pin) fail("strobe not high in the reset");
     core_rst <= 1'b0;
     repeat (2) @(posedge core_clk);
     if (flywheel_locked || desc != '0) fail("reset left the flywheel locked");
+    wait (cycle == hold_to + 100);
+    if (flywheel_locked) fail("strobe high at the end of the reset locked the flywheel");
 
     // the next strobe locks again from index 0
     last_strobe = -1;
