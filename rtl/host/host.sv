@@ -68,13 +68,14 @@ module host
 
   // core ready rises once the write FIFO has taken its pointer back
   logic [3:0] ready_delay;
-  logic       core_ready;
+  logic       core_ready, restart;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) ready_delay <= '0;
     else          ready_delay <= {ready_delay[2:0], 1'b1};
 
   assign core_ready = ready_delay[3];
+  assign restart    = !ready_delay[0];
 
   // sck side
   logic        fifo_wr_en, fifo_full;
@@ -351,9 +352,25 @@ module host
     assign count_next = host_write ? inactive_count[p] + 12'(new_active) - 12'(old_active)
                                    : inactive_count[p];
 
+    // Neither flop has a reset. The committed bank must outlive the core reset as the banks
+    // do, and the bank select must never move under a RAM write in flight. The select takes
+    // the committed bank at a swap and through the core reset up to its first cycle after.
+    /* verilator lint_off PROCASSINIT */
+    logic committed_bank = 1'b0;
+    logic active_bank = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge core_clk) begin
+      if (commit_write && commit_mask[p] && !busy[p])
+        committed_bank <= !active_bank;
+      if (swap_now || restart)
+        active_bank <= committed_bank;
+    end
+
+    assign map_bank[p] = active_bank;
+
     always_ff @(posedge core_clk or posedge core_rst)
       if (core_rst) begin
-        map_bank[p]       <= 1'b0;
         map_active[p]     <= '0;
         inactive_count[p] <= '0;
         pending[p]        <= 1'b0;
@@ -364,7 +381,6 @@ module host
         inactive_count[p] <= count_next;
 
         if (swap_now && pending[p]) begin
-          map_bank[p]   <= ~map_bank[p];
           map_active[p] <= count_next;
           pending[p]    <= 1'b0;
           busy[p]       <= 1'b1;
