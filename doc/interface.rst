@@ -564,13 +564,17 @@ Bits     Field            Meaning (PORT_STATUS)
 =======  ===============  ==========================================================
 0        CLOCK_PRESENT    forwarded clock present
 1        LOCKED           port locked
-2        WINDOW_CLEAN     locked without framing error since the first window sample
+2        WINDOW_CLEAN     locked without framing error since the first window sample,
+                          and no sample gap since the strobe
 3        IN_RESET         port reset asserted
 4        VALID            valid bit of the port in the current descriptor
 =======  ===============  ==========================================================
 
 INVALID_COUNT counts the symbols whose descriptor carries the port's valid bit
-clear, one per decision. FRAMING_ERRORS counts slots with a framing error.
+clear, one per decision. A stop of the forwarded clock for whole framing periods
+that is too short for CLOCK_PRESENT to fall counts here, through the sample gap of
+the specification's Validity section, and in no other counter. FRAMING_ERRORS counts
+slots with a framing error.
 FLAGGED holds in bits 11:0 the number of subcarriers the port's tracker flagged in
 the last symbol, taken at each lane statistics update. FIFO_HIGH_WATER holds in bits
 11:0 the largest fill of the port's lane output FIFO.

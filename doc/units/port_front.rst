@@ -121,6 +121,13 @@ when the port was locked at the strobe. Sample 192 + *W* opens the window, and t
 next strobe, because a window with *W* > 63 ends in the next symbol's prefix (sample
 *k* ≥ 2,304 of symbol *n* is sample *k* − 2,304 of symbol *n* + 1).
 
+The window also watches for the sample gap of the specification's Validity section. A
+counter of cycles without a sample, cleared by every sample and while the port is
+unlocked, sets a gap flag at its eighth cycle, which holds until the next sample. A
+flag per sample count, cleared at the strobe unless a gap is under way, records a gap
+since the strobe. The clean flag is set at the first window sample only when neither
+flag is set, and a gap clears it like a framing error.
+
 The window registers each of its inputs (sample, valid, framing error, lock, strobe
 and *W*) once on entry, so that no path runs from the deframer at the port's edge of
 the die through the window logic in one cycle. The strobe and *W* take the same stage
@@ -151,7 +158,8 @@ Field                  Meaning
 ``clock_present``      divider toggled within the last 64 core cycles
 ``locked``             deskew done, samples flowing
 ``window_clean``       set at the first window sample when that sample has no
-                       framing error, cleared by a framing error or by losing
+                       framing error and no sample gap came since the strobe,
+                       cleared by a framing error, a sample gap or by losing
                        lock; sampled by the scheduler at count 4,800
 ``in_reset``           port reset asserted
 ``framing_error``      one cycle per errored slot while locked
@@ -200,10 +208,14 @@ the four pairs, with a chosen clock phase, per-pair skew and ±40 or ±60 ps of
 transition jitter. The local IDDRX1F model takes a random bit when the data moves
 within 80 ps before or 70 ps after the sampling edge, and the local DELAYF model delays
 by 25 ps per tap. The testbench checks every deframer sample against the stream, the
-spacing of sample 0 between symbols (2,304 slots), the window content of every clean
+spacing of sample 0 between symbols (2,304 slots, or one more or less with a rate
+offset), the window content of every clean
 symbol read on the FFT schedule, the buffer write six cycles after its FIFO read,
 the cycle of the write of address 0, and the clean flag of every symbol after the
-first lock.
+first lock. It can hold the forwarded clock low for whole framing periods, and offset the
+clock's rate. It prints the longest run of cycles without a
+sample while locked, which is 1 cycle in the cases without a gap, an outage or a
+rate offset, and at most 2 cycles at ±300 ppm.
 
 ================  ==================================================================
 Case              Content
@@ -216,6 +228,13 @@ errors3           three framing errors, which spoil one symbol without a loss
 errors4           four framing errors spanning 64 slots, a loss and a relock
 errorsapart       four framing errors spanning 67 slots, no loss
 clockstop         clock stopped for three symbols, restarted at another phase
+gap64             clock held low for 8 slots inside the window, which spoils the
+                  symbol only
+gapstrobe         16 slots across a strobe, which spoil both symbols
+gapprefix         16 slots between the strobe and the window at *W* = 127
+gapnext           24 slots after the next strobe, inside the window at *W* = 127
+drift300,         forwarded clock 300 ppm fast and slow, every symbol clean
+drift-300
 sweep11 to 18     spread of phases, skews up to 35 ns and window offsets
 overskew          a skew of three slots, which must never lock
 planted           one flipped bit in the expected window, which must be caught

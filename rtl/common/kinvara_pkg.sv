@@ -71,7 +71,7 @@ package kinvara_pkg;
   typedef struct packed {
     logic            clock_present;
     logic            locked;
-    logic            window_clean;   // locked without framing error since the first window sample
+    logic            window_clean;   // locked, no framing error since window start, no gap since strobe
     logic            in_reset;
     logic            framing_error;  // one-cycle pulse per errored slot
     logic            loss;           // one-cycle pulse at loss of framing or clock

@@ -74,6 +74,27 @@ module symbol_window
       end
     end
 
+  // sample gap. a stop of the forwarded clock for whole framing periods passes the
+  // framing check and the clock-present check, so a locked port that delivers no sample
+  // for GAP_CYCLES core cycles spoils the symbol whose count or window it falls in.
+  localparam int GAP_CYCLES = 8;
+
+  logic [2:0] quiet;
+  logic       gap;
+  logic       count_gap;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      quiet     <= '0;
+      gap       <= 1'b0;
+      count_gap <= 1'b0;
+    end else begin
+      if (in_valid || !in_locked)            quiet <= '0;
+      else if (quiet != 3'(GAP_CYCLES - 1)) quiet <= quiet + 1'b1;
+      gap       <= !in_valid && quiet == 3'(GAP_CYCLES - 1);
+      count_gap <= in_strobe ? gap : count_gap || gap;
+    end
+
   // window writes, carried past the next strobe when the window ends in its prefix.
   // the write is decided in one stage and registered again before the block ram, so
   // the ram may sit by the fft that reads it. the clean flag is set a cycle late from
@@ -114,8 +135,8 @@ module symbol_window
       if (!in_locked) window_open <= 1'b0;
 
       clean_start  <= first_sample;
-      clean_sample <= !in_framing_error;
-      clean_lost   <= !in_locked || in_framing_error;
+      clean_sample <= !in_framing_error && !gap && !count_gap;
+      clean_lost   <= !in_locked || in_framing_error || gap;
       if (clean_start)     window_clean <= clean_sample;
       else if (clean_lost) window_clean <= 1'b0;
 

@@ -66,6 +66,19 @@ for i in 11 12 13 14 15 16 17 18; do
     +skew2=$(( (i * 4099) % 20000 )) +skew3=$(( (i * 7919) % 35000 ))
 done
 
+# the forwarded clock held low for whole framing periods: in a window, across a strobe,
+# before a window and after the next strobe; every symbol from whose strobe to its
+# decision point the gap lasts is spoiled
+run gap64 0 +window=64 +symbols=6 +gap_symbol=3 +gap_offset=1500 +gap_slots=8 +seed=21
+run gapstrobe 1 +window=0 +symbols=6 +gap_symbol=3 +gap_offset=4580 +gap_slots=16 +seed=23
+run gapprefix 1 +window=127 +symbols=6 +gap_symbol=3 +gap_offset=200 +gap_slots=16 +seed=24
+run gapnext 1 +window=127 +symbols=6 +gap_symbol=3 +gap_offset=4680 +gap_slots=24 +seed=25
+
+# a forwarded clock far off its rate, so that its edges pass the core edges many times in
+# the run; no symbol may be spoiled
+run drift300 0 +window=64 +symbols=9 +ppm=300 +jitter=80 +phase=2400 +seed=41
+run drift-300 1 +window=127 +symbols=9 +ppm=-300 +jitter=80 +phase=100 +seed=42
+
 # a skew of three slots must never lock
 if timeout 600 "$build/obj0/tb" +symbols=4 +skew3=58600 > "$build/overskew.log" 2>&1; then
   echo "FAIL  overskew (passed)"; status=1

@@ -28,6 +28,11 @@ module tb_port_front;
   int      stop_length   = 0;
   int      plant         = 0;
   int      read_lead     = 0;
+  int      gap_symbol    = 0;
+  int      gap_offset    = 0;
+  int      gap_slots     = 0;
+  int      ppm           = 0;
+  realtime bit_time      = BIT_TIME;
 
   logic               core_clk      = 1'b0;
   logic               core_rst      = 1'b1;
@@ -76,6 +81,12 @@ module tb_port_front;
     void'($value$plusargs("stop_length=%d", stop_length));
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("read_lead=%d", read_lead));
+    void'($value$plusargs("gap_symbol=%d", gap_symbol));
+    void'($value$plusargs("gap_offset=%d", gap_offset));
+    void'($value$plusargs("gap_slots=%d", gap_slots));
+    void'($value$plusargs("ppm=%d", ppm));
+    bit_time = BIT_TIME * (1.0 - ppm * 1.0e-6);
+    if (gap_slots % 8 != 0) $fatal(1, "a gap must be whole framing periods");
     if ($value$plusargs("phase=%d", value))         phase = value;
     if ($value$plusargs("restart_phase=%d", value)) restart_phase = value;
     if ($value$plusargs("jitter=%d", value))        jitter = value;
@@ -86,8 +97,8 @@ module tb_port_front;
     if (symbols > MAX_SYMBOLS - 2) $fatal(1, "at most %0d symbols", MAX_SYMBOLS - 2);
     window_offset = 7'(window);
     void'($urandom(seed));
-    $display("port %0d window %0d phase %0.0f ps skew %0.0f %0.0f %0.0f %0.0f ps jitter %0.0f ps",
-             PORT, window, phase, skew[0], skew[1], skew[2], skew[3], jitter);
+    $display("port %0d window %0d phase %0.0f ps skew %0.0f %0.0f %0.0f %0.0f ps jitter %0.0f ps clock %0d ppm",
+             PORT, window, phase, skew[0], skew[1], skew[2], skew[3], jitter, ppm);
   end
 
   // core cycles and strobes
@@ -137,6 +148,8 @@ module tb_port_front;
   logic [27:0] sent [];
   int          slot = 0;
   realtime     clock_start = 0;
+  int          gap_start = -1;
+  int          gap_end = -1;
 
   // edges are launched ahead of time, as intra-assignment delays would hold the loop in Verilator
   task automatic drive(input int line, input logic value, input realtime delay);
@@ -167,6 +180,15 @@ module tb_port_front;
         phase        = restart_phase;
         clock_return = $realtime;
       end
+      // the clock held low for whole framing periods, so the pattern resumes in phase
+      if (gap_slots > 0 && gap_start < 0 && strobe_count > gap_symbol &&
+          cycle >= strobe_cycle[gap_symbol] + gap_offset) begin
+        gap_start = cycle;
+        drive(4, 1'b0, phase);
+        #(gap_slots * 8 * bit_time);
+        slot    = slot + gap_slots;
+        gap_end = cycle;
+      end
       word       = 28'($urandom);
       sent[slot] = word;
       framing    = FRAMING_PATTERN[7 - slot % 8];
@@ -188,7 +210,7 @@ module tb_port_front;
           drive(d, data[d][7 - i], skew[d] + jitter * (spread - 1000) / 1000.0 + jitter);
         end
         drive(4, i % 2 == 0, phase);
-        #(BIT_TIME);
+        #(bit_time);
       end
       slot++;
     end
@@ -201,6 +223,7 @@ module tb_port_front;
   int      index_symbol = -1;
   realtime lock_time [$];
   int      sample_checks = 0;
+  bit      gap_found = 0;
 
   initial for (int n = 0; n < MAX_SYMBOLS; n++) first_index[n] = -1;
 
@@ -213,6 +236,10 @@ module tb_port_front;
       end else begin
         stream_index++;
         sample_checks++;
+        if (gap_end >= 0 && !gap_found && dut.u_deframer.sample === sent[stream_index + gap_slots]) begin
+          stream_index += gap_slots;
+          gap_found = 1;
+        end
         if (dut.u_deframer.sample !== sent[stream_index])
           fail($sformatf("sample %h, stream slot %0d holds %h", dut.u_deframer.sample,
                          stream_index, sent[stream_index]));
@@ -259,6 +286,15 @@ module tb_port_front;
       if (!read_history[LATENCY - 1])
         fail($sformatf("buffer write without a fifo read %0d cycles before", LATENCY));
     end
+  end
+
+  // longest run of cycles without a sample while locked, against the gap of 8
+  int quiet_run = 0;
+  int quiet_longest = 0;
+
+  always @(posedge core_clk) begin
+    quiet_run = status.locked && !dut.u_deframer.sample_valid ? quiet_run + 1 : 0;
+    if (quiet_run > quiet_longest) quiet_longest = quiet_run;
   end
 
   // fft reads on the schedule, window check after the decision point
@@ -319,10 +355,15 @@ module tb_port_front;
     $display("clean:");
     for (int n = 0; n < symbols; n++) $write(" %0d", clean[n]);
     $write("\n");
-    for (int n = 1; n < symbols; n++)
-      if (clean[n] && clean[n - 1] && first_index[n] - first_index[n - 1] != SYMBOL_SLOTS)
+    // a clock off its rate moves sample 0 by a slot where its departures cross the strobe
+    for (int n = 1; n < symbols; n++) begin
+      int step;
+      step = first_index[n] - first_index[n - 1] - SYMBOL_SLOTS;
+      if (clean[n] && clean[n - 1] && step != 0 &&
+          !(ppm != 0 && step inside {-1, 1}))
         fail($sformatf("sample 0 of symbol %0d is %0d slots after that of symbol %0d",
                        n, first_index[n] - first_index[n - 1], n - 1));
+    end
 
     if (lock_time.size() == 0) fail("never locked");
     else $display("acquisition %0.3f us after the clock started", (lock_time[0] - clock_start) / 1.0e6);
@@ -371,6 +412,17 @@ module tb_port_front;
       end
       for (int n = first_clean; n <= stop_symbol - 1; n++)
         if (!clean[n]) fail($sformatf("symbol %0d not clean before the stop", n));
+    end else if (gap_slots > 0) begin
+      // a gap spoils every symbol from whose strobe to its decision point it lasts
+      if (gap_end < 0) fail("no gap injected");
+      if (!gap_found) fail("the stream never moved on by the gap");
+      $display("gap of %0d slots from cycle %0d to %0d", gap_slots, gap_start, gap_end);
+      for (int n = first_clean; n < symbols; n++) begin
+        bit spoiled;
+        spoiled = gap_start < strobe_cycle[n] + DECISION_POINT && gap_end > strobe_cycle[n];
+        if (spoiled && clean[n]) fail($sformatf("symbol %0d clean despite the gap", n));
+        if (!spoiled && !clean[n]) fail($sformatf("symbol %0d not clean", n));
+      end
     end else begin
       for (int n = first_clean; n < symbols; n++)
         if (!clean[n] && n != error_symbol) fail($sformatf("symbol %0d not clean", n));
@@ -380,6 +432,7 @@ module tb_port_front;
     $display("samples checked %0d, windows compared %0d, window mismatches %0d, latency checks %0d",
              sample_checks, compared, window_errors, latency_checks);
     $display("address 0 written %0d to %0d cycles after 2 (192 + W) from the strobe", start_early, start_late);
+    $display("longest run without a sample while locked: %0d cycles", quiet_longest);
     if (errors == 0) begin
       $display("PASS");
       $finish;
