@@ -145,9 +145,14 @@ measured +4 for address 0 at *W* = 127. The FFT read of port A at *W* = 127 ther
 trails the write of address 2,047 by at least 29 cycles.
 
 A simulation-only assertion checks every FFT read. Port A (0 or 2) reads symbol *n*
-from count 2,720 and port B (1 or 3) from count 4,768, both running past the next
-strobe. Every address read must hold the write of the same symbol's window. The
-assertion is active for symbols during which the port was locked from the strobe.
+from count 2,720, running past the next strobe, and port B (1 or 3) from count 160
+of the next count, as the scheduler issues them. A strobe at any spacing other than
+4,608 cycles is a relock. It starts the next count early, and port B then reads the
+interrupted symbol only when port A's read of it had begun. Every address read must
+hold the write of the same symbol's window. The assertion is active for symbols
+during which the port was locked from the strobe, and not for a symbol cut short by
+a relock or spoiled by a sample gap, because both are marked invalid and a gap can
+delay the writes past the reads.
 
 Status
 ------
@@ -204,18 +209,19 @@ Verification
 ------------
 
 The unit testbench drives a slot stream of random samples with the framing pattern on
-the four pairs, with a chosen clock phase, per-pair skew and ±40 or ±60 ps of
+the four pairs, with a chosen clock phase, per-pair skew and ±40 to ±80 ps of
 transition jitter. The local IDDRX1F model takes a random bit when the data moves
 within 80 ps before or 70 ps after the sampling edge, and the local DELAYF model delays
 by 25 ps per tap. The testbench checks every deframer sample against the stream, the
 spacing of sample 0 between symbols (2,304 slots, or one more or less with a rate
-offset), the window content of every clean
-symbol read on the FFT schedule, the buffer write six cycles after its FIFO read,
-the cycle of the write of address 0, and the clean flag of every symbol after the
-first lock. It can hold the forwarded clock low for whole framing periods, and offset the
-clock's rate. It prints the longest run of cycles without a
-sample while locked, which is 1 cycle in the cases without a gap, an outage or a
-rate offset, and at most 2 cycles at ±300 ppm.
+offset), the window content of every clean symbol read on the FFT schedule, the
+buffer write six cycles after its FIFO read, the cycle of the write of address 0, and
+the clean flag of every symbol after the first lock. It can hold the forwarded clock
+low for whole framing periods, offset the clock's rate, and space one strobe as the
+scheduler does at a relock, with the FFT reads following the scheduler's rule. It
+prints the longest run of cycles without a sample while locked, which is 1 cycle in
+the cases without a gap, an outage or a rate offset, and at most 2 cycles at
+±300 ppm.
 
 ================  ==================================================================
 Case              Content
@@ -230,11 +236,15 @@ errorsapart       four framing errors spanning 67 slots, no loss
 clockstop         clock stopped for three symbols, restarted at another phase
 gap64             clock held low for 8 slots inside the window, which spoils the
                   symbol only
+gap127            24 slots near the end of a window at *W* = 127 on port A, whose
+                  FFT read then overtakes the delayed writes
 gapstrobe         16 slots across a strobe, which spoil both symbols
 gapprefix         16 slots between the strobe and the window at *W* = 127
 gapnext           24 slots after the next strobe, inside the window at *W* = 127
 drift300,         forwarded clock 300 ppm fast and slow, every symbol clean
 drift-300
+relock3 to        strobe after symbol 3 at 3, 194, 1,001, 2,001, 2,721, 3,501 and
+relock4001        4,001 cycles, ports A and B, *W* of 0 to 127
 sweep11 to 18     spread of phases, skews up to 35 ns and window offsets
 overskew          a skew of three slots, which must never lock
 planted           one flipped bit in the expected window, which must be caught

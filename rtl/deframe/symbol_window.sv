@@ -165,53 +165,64 @@ module symbol_window
   end
 
 `ifndef SYNTHESIS
-  // every fft read of a symbol must find its address written by that symbol's window
-  // and not yet overwritten. the reads run on past the next strobe, so the count since
-  // the strobe before the latest is kept as well.
-  localparam int READ_START = (PORT % 2 == 0) ? FFT_READ_A : FFT_READ_B;
+  // every fft read must find its address written by the window of the symbol it reads.
+  // the reads follow the scheduler: port A from count FFT_READ_A of its symbol, port B
+  // from the same count less a symbol in the next count, which a relock can start early,
+  // and only when port A's read had begun. a symbol cut short by a relock or spoiled by a
+  // sample gap is marked invalid, so its reads are not checked.
+  localparam bit PORT_A = PORT % 2 == 0;
 
-  int       written [FFT_SIZE];
-  int       symbol_number;
-  int       window_symbol;
-  int       latest_age;
-  int       prior_age;
-  bit [1:0] symbol_counted;
+  int written [FFT_SIZE];
+  int symbol_number;
+  int window_symbol;
+  int age;
+  int read_symbol;
+  int read_left;
+  bit previous_read;
+  bit checked [4];
 
   initial begin
     for (int a = 0; a < FFT_SIZE; a++) written[a] = -1;
-    symbol_number  = -1;
-    window_symbol  = -1;
-    latest_age     = 0;
-    prior_age      = 0;
-    symbol_counted = '0;
+    symbol_number = -1;
+    window_symbol = -1;
+    age           = 0;
+    read_symbol   = -1;
+    read_left     = 0;
+    previous_read = 1'b0;
+    for (int s = 0; s < 4; s++) checked[s] = 1'b0;
   end
 
-  function automatic bit reading(input int age);
-    return age >= READ_START && age < READ_START + FFT_SIZE;
-  endfunction
+  wire read_start = PORT_A ? age == FFT_READ_A : previous_read && age == FFT_READ_B - SYMBOL_CYCLES;
+  wire reading    = read_start || read_left > 0;
+  int  read_now;
+
+  assign read_now = !read_start ? read_symbol : PORT_A ? symbol_number : symbol_number - 1;
 
   always @(posedge clk) begin
-    if (symbol_strobe) begin
-      symbol_number  <= symbol_number + 1;
-      prior_age      <= latest_age + 1;
-      latest_age     <= 1;
-      symbol_counted <= {symbol_counted[0], locked};
-    end else begin
-      latest_age <= latest_age + 1;
-      prior_age  <= prior_age + 1;
-    end
-    if (!locked) symbol_counted <= '0;
     if (first_sample) window_symbol <= symbol_number;
     if (write_enable) written[write_address] <= window_symbol;
 
-    if (locked && symbol_counted[0] && reading(latest_age) &&
-        written[buffer_raddr] != symbol_number)
+    read_symbol <= read_now;
+    read_left   <= read_start ? FFT_SIZE - 1 : read_left > 0 ? read_left - 1 : 0;
+    if (reading && locked && checked[read_now & 3] && written[buffer_raddr] != read_now)
       $error("port %0d: buffer address %0d read in symbol %0d holds symbol %0d",
-             PORT, buffer_raddr, symbol_number, written[buffer_raddr]);
-    if (locked && symbol_counted[1] && reading(prior_age) &&
-        written[buffer_raddr] != symbol_number - 1)
-      $error("port %0d: buffer address %0d read in symbol %0d holds symbol %0d",
-             PORT, buffer_raddr, symbol_number - 1, written[buffer_raddr]);
+             PORT, buffer_raddr, read_now, written[buffer_raddr]);
+
+    if (gap) begin
+      checked[symbol_number & 3] <= 1'b0;
+      if (window_open) checked[window_symbol & 3] <= 1'b0;
+    end
+
+    // a strobe at any other spacing is a relock, which cuts the symbol short
+    age <= symbol_strobe ? 1 : age + 1;
+    if (symbol_strobe) begin
+      if (age != SYMBOL_CYCLES) checked[symbol_number & 3] <= 1'b0;
+      checked[(symbol_number + 1) & 3] <= locked;
+      previous_read <= age > FFT_READ_A;
+      symbol_number <= symbol_number + 1;
+    end
+    if (!locked)
+      for (int s = 0; s < 4; s++) checked[s] <= 1'b0;
   end
 `endif
 

@@ -35,28 +35,42 @@ module lane_reorder (
   assign read_data = bank_q ? data1 : data0;
 
 `ifndef SYNTHESIS
-  // no entry is overwritten before the lane has read it; either reset forgets the history
+  // no entry is overwritten before the lane has read it. a relock that drops a lane start
+  // leaves a whole symbol unread, so an entry may be overwritten unread only when the lane
+  // has read nothing of its bank since the entry was written. either reset forgets the
+  // history.
   int writes [4096];
   int reads  [4096];
-  initial for (int a = 0; a < 4096; a++) begin
-    writes[a] = 0;
-    reads[a]  = 0;
+  int marks  [4096];
+  int bank_reads [2];
+  initial begin
+    for (int a = 0; a < 4096; a++) begin
+      writes[a] = 0;
+      reads[a]  = 0;
+      marks[a]  = 0;
+    end
+    bank_reads = '{0, 0};
   end
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       for (int a = 0; a < 4096; a++) writes[a] <= reads[a];
     end else if (write_enable) begin
-      assert (writes[write_address] == reads[write_address])
-        else $error("reorder entry %0d overwritten before it was read", write_address);
-      writes[write_address] <= writes[write_address] + 1;
+      if (writes[write_address] == reads[write_address])
+        writes[write_address] <= writes[write_address] + 1;
+      else
+        assert (marks[write_address] == bank_reads[write_address[11]])
+          else $error("reorder entry %0d overwritten before it was read", write_address);
+      marks[write_address] <= bank_reads[write_address[11]];
     end
 
   always @(posedge lane_clk or posedge lane_rst)
     if (lane_rst) begin
       for (int a = 0; a < 4096; a++) reads[a] <= writes[a];
-    end else if (read_enable && writes[{read_bank, read_address}] != reads[{read_bank, read_address}]) begin
-      reads[{read_bank, read_address}] <= reads[{read_bank, read_address}] + 1;
+    end else if (read_enable) begin
+      bank_reads[read_bank] <= bank_reads[read_bank] + 1;
+      if (writes[{read_bank, read_address}] != reads[{read_bank, read_address}])
+        reads[{read_bank, read_address}] <= reads[{read_bank, read_address}] + 1;
     end
 `endif
 

@@ -238,6 +238,19 @@ if vvp -n "$out/report.vvp" +vectors="$out/report_vectors.txt" +plant=1 | grep -
   echo "FAIL: planted report word not caught"; exit 1
 fi
 
+# reorder buffer alone: a symbol never read, as after a relock that drops its lane start,
+# passes, and one read in part before its bank is written again is caught
+echo "reorder buffer overwrite check"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reorder_tb -Mdir "$out/reorder" \
+  "$root/rtl/lane/lane_reorder.sv" "$root/tb/unit/lane/reorder_tb.sv" > "$out/reorder_build.log" 2>&1 \
+  || { tail -30 "$out/reorder_build.log"; exit 1; }
+"$out/reorder/Vreorder_tb" > "$out/reorder.log" 2>&1
+grep -x PASS "$out/reorder.log"
+if "$out/reorder/Vreorder_tb" +plant=1 > "$out/reorder_planted.log" 2>&1; then
+  echo "FAIL: reorder entry overwritten after a part read not caught"; exit 1
+fi
+grep -m 1 -o "reorder entry [0-9]* overwritten before it was read" "$out/reorder_planted.log"
+
 # output FIFO against its fabric-register reference, cycle for cycle, and once with the
 # output registers of its block RAMs always enabled
 echo "output FIFO against its reference"

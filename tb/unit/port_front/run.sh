@@ -66,10 +66,11 @@ for i in 11 12 13 14 15 16 17 18; do
     +skew2=$(( (i * 4099) % 20000 )) +skew3=$(( (i * 7919) % 35000 ))
 done
 
-# the forwarded clock held low for whole framing periods: in a window, across a strobe,
-# before a window and after the next strobe; every symbol from whose strobe to its
-# decision point the gap lasts is spoiled
+# the forwarded clock held low for whole framing periods: in a window, at the end of a
+# window that a port A read overtakes, across a strobe, before a window and after the next
+# strobe; every symbol from whose strobe to its decision point the gap lasts is spoiled
 run gap64 0 +window=64 +symbols=6 +gap_symbol=3 +gap_offset=1500 +gap_slots=8 +seed=21
+run gap127 0 +window=127 +symbols=6 +gap_symbol=3 +gap_offset=4000 +gap_slots=24 +phase=900 +seed=22
 run gapstrobe 1 +window=0 +symbols=6 +gap_symbol=3 +gap_offset=4580 +gap_slots=16 +seed=23
 run gapprefix 1 +window=127 +symbols=6 +gap_symbol=3 +gap_offset=200 +gap_slots=16 +seed=24
 run gapnext 1 +window=127 +symbols=6 +gap_symbol=3 +gap_offset=4680 +gap_slots=24 +seed=25
@@ -78,6 +79,16 @@ run gapnext 1 +window=127 +symbols=6 +gap_symbol=3 +gap_offset=4680 +gap_slots=2
 # the run; no symbol may be spoiled
 run drift300 0 +window=64 +symbols=9 +ppm=300 +jitter=80 +phase=2400 +seed=41
 run drift-300 1 +window=127 +symbols=9 +ppm=-300 +jitter=80 +phase=100 +seed=42
+
+# relocks with the scheduler's strobe spacing: before, at and after the start of the port A
+# read, with the port B read of the symbol before under way, and right after the strobe
+run relock3 1 +window=0 +symbols=7 +relock_symbol=3 +relock_spacing=3 +seed=39
+run relock194 1 +window=64 +symbols=7 +relock_symbol=3 +relock_spacing=194 +seed=32
+run relock1001 0 +window=64 +symbols=7 +relock_symbol=3 +relock_spacing=1001 +seed=31
+run relock2001 1 +window=100 +symbols=7 +relock_symbol=3 +relock_spacing=2001 +seed=34
+run relock2721 1 +window=127 +symbols=7 +relock_symbol=3 +relock_spacing=2721 +seed=37
+run relock3501 0 +window=127 +symbols=7 +relock_symbol=3 +relock_spacing=3501 +seed=33
+run relock4001 1 +window=20 +symbols=7 +relock_symbol=3 +relock_spacing=4001 +seed=35
 
 # a skew of three slots must never lock
 if timeout 600 "$build/obj0/tb" +symbols=4 +skew3=58600 > "$build/overskew.log" 2>&1; then

@@ -31,6 +31,8 @@ module tb_port_front;
   int      gap_symbol    = 0;
   int      gap_offset    = 0;
   int      gap_slots     = 0;
+  int      relock_symbol = 0;
+  int      relock_spacing = SYMBOL_CYCLES;
   int      ppm           = 0;
   realtime bit_time      = BIT_TIME;
 
@@ -84,6 +86,8 @@ module tb_port_front;
     void'($value$plusargs("gap_symbol=%d", gap_symbol));
     void'($value$plusargs("gap_offset=%d", gap_offset));
     void'($value$plusargs("gap_slots=%d", gap_slots));
+    void'($value$plusargs("relock_symbol=%d", relock_symbol));
+    void'($value$plusargs("relock_spacing=%d", relock_spacing));
     void'($value$plusargs("ppm=%d", ppm));
     bit_time = BIT_TIME * (1.0 - ppm * 1.0e-6);
     if (gap_slots % 8 != 0) $fatal(1, "a gap must be whole framing periods");
@@ -101,10 +105,12 @@ module tb_port_front;
              PORT, window, phase, skew[0], skew[1], skew[2], skew[3], jitter, ppm);
   end
 
-  // core cycles and strobes
+  // core cycles and strobes, with the strobe after symbol relock_symbol at relock_spacing
+  // as the scheduler sends it at a relock
   int cycle = 0;
   int strobe_cycle [MAX_SYMBOLS];
   int strobe_count = 0;
+  int strobe_next = STROBE_FIRST;
 
   initial begin
     repeat (20) @(posedge core_clk);
@@ -114,10 +120,12 @@ module tb_port_front;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     symbol_strobe <= 1'b0;
-    if (cycle >= STROBE_FIRST && (cycle - STROBE_FIRST) % SYMBOL_CYCLES == 0) begin
+    if (cycle == strobe_next) begin
       symbol_strobe <= 1'b1;
       strobe_cycle[strobe_count] <= cycle;
       strobe_count <= strobe_count + 1;
+      strobe_next  <= cycle + (relock_symbol > 0 && strobe_count == relock_symbol ? relock_spacing
+                                                                                 : SYMBOL_CYCLES);
     end
   end
 
@@ -297,8 +305,17 @@ module tb_port_front;
     if (quiet_run > quiet_longest) quiet_longest = quiet_run;
   end
 
-  // fft reads on the schedule, window check after the decision point
-  localparam int READ_START = (PORT % 2 == 0) ? FFT_READ_A : FFT_READ_B;
+  // fft reads on the schedule, window check after the decision point. as in the scheduler,
+  // port A reads from count FFT_READ_A when its symbol's count gets there, and port B from
+  // FFT_READ_B - SYMBOL_CYCLES in the next count when the port A read had begun.
+  function automatic int read_from(input int n);
+    bit next;
+    next = n + 1 < strobe_count;
+    if (PORT % 2 == 0)
+      return next && strobe_cycle[n + 1] - strobe_cycle[n] <= FFT_READ_A ? -1 : strobe_cycle[n] + FFT_READ_A;
+    return next && strobe_cycle[n + 1] - strobe_cycle[n] > FFT_READ_A ?
+           strobe_cycle[n + 1] + FFT_READ_B - SYMBOL_CYCLES : -1;
+  endfunction
 
   logic [27:0] read_data [MAX_SYMBOLS][FFT_SIZE];
   bit          clean [MAX_SYMBOLS];
@@ -316,16 +333,17 @@ module tb_port_front;
     pending_address[1] = pending_address[0];
     pending_symbol[0]  = -1;
     for (int n = 0; n < strobe_count; n++) begin
-      int age;
-      age = cycle - strobe_cycle[n];
-      if (age >= READ_START && age < READ_START + FFT_SIZE) begin
-        buffer_raddr <= 11'(age - READ_START + read_lead);
+      int age, from;
+      age  = cycle - strobe_cycle[n];
+      from = read_from(n);
+      if (from >= 0 && cycle >= from && cycle < from + FFT_SIZE) begin
+        buffer_raddr <= 11'(cycle - from + read_lead);
         pending_symbol[0]  = n;
-        pending_address[0] = age - READ_START;
+        pending_address[0] = cycle - from;
       end
       if (age == DECISION_POINT + 1) clean[n] = status.window_clean;
       if (age == FFT_READ_B + FFT_SIZE + 16) begin
-        if (clean[n]) begin
+        if (clean[n] && n != relock_symbol) begin
           compared++;
           if (first_index[n] < 0) fail($sformatf("symbol %0d clean without sample 0", n));
           else
@@ -359,7 +377,7 @@ module tb_port_front;
     for (int n = 1; n < symbols; n++) begin
       int step;
       step = first_index[n] - first_index[n - 1] - SYMBOL_SLOTS;
-      if (clean[n] && clean[n - 1] && step != 0 &&
+      if (clean[n] && clean[n - 1] && n - 1 != relock_symbol && n != relock_symbol && step != 0 &&
           !(ppm != 0 && step inside {-1, 1}))
         fail($sformatf("sample 0 of symbol %0d is %0d slots after that of symbol %0d",
                        n, first_index[n] - first_index[n - 1], n - 1));
@@ -425,7 +443,7 @@ module tb_port_front;
       end
     end else begin
       for (int n = first_clean; n < symbols; n++)
-        if (!clean[n] && n != error_symbol) fail($sformatf("symbol %0d not clean", n));
+        if (!clean[n] && n != error_symbol && n != relock_symbol) fail($sformatf("symbol %0d not clean", n));
     end
 
     if (compared < 2) fail($sformatf("only %0d windows compared", compared));
