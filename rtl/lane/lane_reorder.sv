@@ -36,13 +36,14 @@ module lane_reorder (
 
 `ifndef SYNTHESIS
   // no entry is overwritten before the lane has read it. a relock that drops a lane start
-  // leaves a whole symbol unread, so an entry may be overwritten unread only when the lane
-  // has read nothing of its bank since the entry was written. either reset forgets the
-  // history.
+  // leaves a whole symbol unread, so an entry may be overwritten unread when the lane read
+  // nothing of its bank from the entry's write to the start of the fill that overwrites
+  // it, which the fft begins at bin 0. either reset forgets the history.
   int writes [4096];
   int reads  [4096];
   int marks  [4096];
   int bank_reads [2];
+  int fill_marks [2];
   initial begin
     for (int a = 0; a < 4096; a++) begin
       writes[a] = 0;
@@ -50,7 +51,13 @@ module lane_reorder (
       marks[a]  = 0;
     end
     bank_reads = '{0, 0};
+    fill_marks = '{0, 0};
   end
+
+  wire fill_start = write_address[10:0] == 11'd0;
+  int  fill_mark;
+
+  assign fill_mark = fill_start ? bank_reads[write_address[11]] : fill_marks[write_address[11]];
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -59,9 +66,10 @@ module lane_reorder (
       if (writes[write_address] == reads[write_address])
         writes[write_address] <= writes[write_address] + 1;
       else
-        assert (marks[write_address] == bank_reads[write_address[11]])
+        assert (marks[write_address] == fill_mark)
           else $error("reorder entry %0d overwritten before it was read", write_address);
       marks[write_address] <= bank_reads[write_address[11]];
+      if (fill_start) fill_marks[write_address[11]] <= fill_mark;
     end
 
   always @(posedge lane_clk or posedge lane_rst)

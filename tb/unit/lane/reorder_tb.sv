@@ -43,19 +43,27 @@ module reorder_tb;
     read_enable <= 1'b0;
   endtask
 
-  // symbols 0 to 5 alternate between the banks; symbol 2 is never read, as after a relock
-  // that drops its lane start, and with +plant symbol 4 is read only in part before
-  // symbol 6 overwrites its bank
+  // the lane reads a symbol from half way through its fill, as it does in the schedule
+  task automatic pass(input int symbol, input int count);
+    fork
+      write_symbol(symbol);
+      if (count > 0) begin
+        wait (write_enable && write_address[10:0] == 11'd1024);
+        read_symbol(symbol, count);
+      end
+    join
+  endtask
+
+  // symbols 0 to 6 alternate between the banks. symbol 2 is never read, as after a relock
+  // that drops its lane start, and symbol 4 overwrites it while the lane reads symbol 4.
+  // with +plant symbol 4 is read only in part before symbol 6 overwrites its bank.
   initial begin
     void'($value$plusargs("plant=%d", plant));
     repeat (4) @(posedge lane_clk);
     core_rst = 1'b0;
     lane_rst = 1'b0;
-    for (int symbol = 0; symbol < 7; symbol++) begin
-      write_symbol(symbol);
-      if (symbol > 0 && symbol != 3) read_symbol(symbol - 1, plant != 0 && symbol == 5 ? 1024 : 2048);
-    end
-    read_symbol(6, 2048);
+    for (int symbol = 0; symbol < 7; symbol++)
+      pass(symbol, symbol == 2 ? 0 : plant != 0 && symbol == 4 ? 1024 : 2048);
     $display("PASS");
     $finish;
   end
