@@ -167,9 +167,9 @@ module symbol_window
 `ifndef SYNTHESIS
   // every fft read must find its address written by the window of the symbol it reads.
   // the reads follow the scheduler: port A from count FFT_READ_A of its symbol, port B
-  // from the same count less a symbol in the next count, which a relock can start early,
-  // and only when port A's read had begun. a symbol cut short by a relock or spoiled by a
-  // sample gap is marked invalid, so its reads are not checked.
+  // from count FFT_READ_B - SYMBOL_CYCLES of the next count, which a relock can start
+  // early, and only when port A's read had begun. a symbol cut short by a relock or
+  // spoiled by a sample gap is marked invalid, so its reads are not checked.
   localparam bit PORT_A = PORT % 2 == 0;
 
   int written [FFT_SIZE];
