@@ -28,6 +28,13 @@ module tb_port_front;
   int      stop_length   = 0;
   int      plant         = 0;
   int      read_lead     = 0;
+  int      gap_symbol    = 0;
+  int      gap_offset    = 0;
+  int      gap_slots     = 0;
+  int      relock_symbol = 0;
+  int      relock_spacing = SYMBOL_CYCLES;
+  int      ppm           = 0;
+  realtime bit_time      = BIT_TIME;
 
   logic               core_clk      = 1'b0;
   logic               core_rst      = 1'b1;
@@ -76,6 +83,14 @@ module tb_port_front;
     void'($value$plusargs("stop_length=%d", stop_length));
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("read_lead=%d", read_lead));
+    void'($value$plusargs("gap_symbol=%d", gap_symbol));
+    void'($value$plusargs("gap_offset=%d", gap_offset));
+    void'($value$plusargs("gap_slots=%d", gap_slots));
+    void'($value$plusargs("relock_symbol=%d", relock_symbol));
+    void'($value$plusargs("relock_spacing=%d", relock_spacing));
+    void'($value$plusargs("ppm=%d", ppm));
+    bit_time = BIT_TIME * (1.0 - ppm * 1.0e-6);
+    if (gap_slots % 8 != 0) $fatal(1, "a gap must be whole framing periods");
     if ($value$plusargs("phase=%d", value))         phase = value;
     if ($value$plusargs("restart_phase=%d", value)) restart_phase = value;
     if ($value$plusargs("jitter=%d", value))        jitter = value;
@@ -86,14 +101,16 @@ module tb_port_front;
     if (symbols > MAX_SYMBOLS - 2) $fatal(1, "at most %0d symbols", MAX_SYMBOLS - 2);
     window_offset = 7'(window);
     void'($urandom(seed));
-    $display("port %0d window %0d phase %0.0f ps skew %0.0f %0.0f %0.0f %0.0f ps jitter %0.0f ps",
-             PORT, window, phase, skew[0], skew[1], skew[2], skew[3], jitter);
+    $display("port %0d window %0d phase %0.0f ps skew %0.0f %0.0f %0.0f %0.0f ps jitter %0.0f ps clock %0d ppm",
+             PORT, window, phase, skew[0], skew[1], skew[2], skew[3], jitter, ppm);
   end
 
-  // core cycles and strobes
+  // core cycles and strobes, with the strobe after symbol relock_symbol at relock_spacing
+  // as the scheduler sends it at a relock
   int cycle = 0;
   int strobe_cycle [MAX_SYMBOLS];
   int strobe_count = 0;
+  int strobe_next = STROBE_FIRST;
 
   initial begin
     repeat (20) @(posedge core_clk);
@@ -103,10 +120,12 @@ module tb_port_front;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     symbol_strobe <= 1'b0;
-    if (cycle >= STROBE_FIRST && (cycle - STROBE_FIRST) % SYMBOL_CYCLES == 0) begin
+    if (cycle == strobe_next) begin
       symbol_strobe <= 1'b1;
       strobe_cycle[strobe_count] <= cycle;
       strobe_count <= strobe_count + 1;
+      strobe_next  <= cycle + (relock_symbol > 0 && strobe_count == relock_symbol ? relock_spacing
+                                                                                 : SYMBOL_CYCLES);
     end
   end
 
@@ -137,6 +156,8 @@ module tb_port_front;
   logic [27:0] sent [];
   int          slot = 0;
   realtime     clock_start = 0;
+  int          gap_start = -1;
+  int          gap_end = -1;
 
   // edges are launched ahead of time, as intra-assignment delays would hold the loop in Verilator
   task automatic drive(input int line, input logic value, input realtime delay);
@@ -167,6 +188,15 @@ module tb_port_front;
         phase        = restart_phase;
         clock_return = $realtime;
       end
+      // the clock held low for whole framing periods, so the pattern resumes in phase
+      if (gap_slots > 0 && gap_start < 0 && strobe_count > gap_symbol &&
+          cycle >= strobe_cycle[gap_symbol] + gap_offset) begin
+        gap_start = cycle;
+        drive(4, 1'b0, phase);
+        #(gap_slots * 8 * bit_time);
+        slot    = slot + gap_slots;
+        gap_end = cycle;
+      end
       word       = 28'($urandom);
       sent[slot] = word;
       framing    = FRAMING_PATTERN[7 - slot % 8];
@@ -188,7 +218,7 @@ module tb_port_front;
           drive(d, data[d][7 - i], skew[d] + jitter * (spread - 1000) / 1000.0 + jitter);
         end
         drive(4, i % 2 == 0, phase);
-        #(BIT_TIME);
+        #(bit_time);
       end
       slot++;
     end
@@ -201,6 +231,7 @@ module tb_port_front;
   int      index_symbol = -1;
   realtime lock_time [$];
   int      sample_checks = 0;
+  bit      gap_found = 0;
 
   initial for (int n = 0; n < MAX_SYMBOLS; n++) first_index[n] = -1;
 
@@ -213,6 +244,10 @@ module tb_port_front;
       end else begin
         stream_index++;
         sample_checks++;
+        if (gap_end >= 0 && !gap_found && dut.u_deframer.sample === sent[stream_index + gap_slots]) begin
+          stream_index += gap_slots;
+          gap_found = 1;
+        end
         if (dut.u_deframer.sample !== sent[stream_index])
           fail($sformatf("sample %h, stream slot %0d holds %h", dut.u_deframer.sample,
                          stream_index, sent[stream_index]));
@@ -261,8 +296,26 @@ module tb_port_front;
     end
   end
 
-  // fft reads on the schedule, window check after the decision point
-  localparam int READ_START = (PORT % 2 == 0) ? FFT_READ_A : FFT_READ_B;
+  // longest run of cycles without a sample while locked, against the gap of 8
+  int quiet_run = 0;
+  int quiet_longest = 0;
+
+  always @(posedge core_clk) begin
+    quiet_run = status.locked && !dut.u_deframer.sample_valid ? quiet_run + 1 : 0;
+    if (quiet_run > quiet_longest) quiet_longest = quiet_run;
+  end
+
+  // fft reads on the schedule, window check after the decision point. as in the scheduler,
+  // port A reads from count FFT_READ_A when its symbol's count gets there, and port B from
+  // FFT_READ_B - SYMBOL_CYCLES in the next count when the port A read had begun.
+  function automatic int read_from(input int n);
+    bit next;
+    next = n + 1 < strobe_count;
+    if (PORT % 2 == 0)
+      return next && strobe_cycle[n + 1] - strobe_cycle[n] <= FFT_READ_A ? -1 : strobe_cycle[n] + FFT_READ_A;
+    return next && strobe_cycle[n + 1] - strobe_cycle[n] > FFT_READ_A ?
+           strobe_cycle[n + 1] + FFT_READ_B - SYMBOL_CYCLES : -1;
+  endfunction
 
   logic [27:0] read_data [MAX_SYMBOLS][FFT_SIZE];
   bit          clean [MAX_SYMBOLS];
@@ -280,16 +333,17 @@ module tb_port_front;
     pending_address[1] = pending_address[0];
     pending_symbol[0]  = -1;
     for (int n = 0; n < strobe_count; n++) begin
-      int age;
-      age = cycle - strobe_cycle[n];
-      if (age >= READ_START && age < READ_START + FFT_SIZE) begin
-        buffer_raddr <= 11'(age - READ_START + read_lead);
+      int age, from;
+      age  = cycle - strobe_cycle[n];
+      from = read_from(n);
+      if (from >= 0 && cycle >= from && cycle < from + FFT_SIZE) begin
+        buffer_raddr <= 11'(cycle - from + read_lead);
         pending_symbol[0]  = n;
-        pending_address[0] = age - READ_START;
+        pending_address[0] = cycle - from;
       end
       if (age == DECISION_POINT + 1) clean[n] = status.window_clean;
       if (age == FFT_READ_B + FFT_SIZE + 16) begin
-        if (clean[n]) begin
+        if (clean[n] && n != relock_symbol) begin
           compared++;
           if (first_index[n] < 0) fail($sformatf("symbol %0d clean without sample 0", n));
           else
@@ -319,10 +373,15 @@ module tb_port_front;
     $display("clean:");
     for (int n = 0; n < symbols; n++) $write(" %0d", clean[n]);
     $write("\n");
-    for (int n = 1; n < symbols; n++)
-      if (clean[n] && clean[n - 1] && first_index[n] - first_index[n - 1] != SYMBOL_SLOTS)
+    // a clock off its rate moves sample 0 by a slot where its departures cross the strobe
+    for (int n = 1; n < symbols; n++) begin
+      int step;
+      step = first_index[n] - first_index[n - 1] - SYMBOL_SLOTS;
+      if (clean[n] && clean[n - 1] && n - 1 != relock_symbol && n != relock_symbol && step != 0 &&
+          !(ppm != 0 && step inside {-1, 1}))
         fail($sformatf("sample 0 of symbol %0d is %0d slots after that of symbol %0d",
                        n, first_index[n] - first_index[n - 1], n - 1));
+    end
 
     if (lock_time.size() == 0) fail("never locked");
     else $display("acquisition %0.3f us after the clock started", (lock_time[0] - clock_start) / 1.0e6);
@@ -371,15 +430,27 @@ module tb_port_front;
       end
       for (int n = first_clean; n <= stop_symbol - 1; n++)
         if (!clean[n]) fail($sformatf("symbol %0d not clean before the stop", n));
+    end else if (gap_slots > 0) begin
+      // a gap spoils every symbol from whose strobe to its decision point it lasts
+      if (gap_end < 0) fail("no gap injected");
+      if (!gap_found) fail("the stream never moved on by the gap");
+      $display("gap of %0d slots from cycle %0d to %0d", gap_slots, gap_start, gap_end);
+      for (int n = first_clean; n < symbols; n++) begin
+        bit spoiled;
+        spoiled = gap_start < strobe_cycle[n] + DECISION_POINT && gap_end > strobe_cycle[n];
+        if (spoiled && clean[n]) fail($sformatf("symbol %0d clean despite the gap", n));
+        if (!spoiled && !clean[n]) fail($sformatf("symbol %0d not clean", n));
+      end
     end else begin
       for (int n = first_clean; n < symbols; n++)
-        if (!clean[n] && n != error_symbol) fail($sformatf("symbol %0d not clean", n));
+        if (!clean[n] && n != error_symbol && n != relock_symbol) fail($sformatf("symbol %0d not clean", n));
     end
 
     if (compared < 2) fail($sformatf("only %0d windows compared", compared));
     $display("samples checked %0d, windows compared %0d, window mismatches %0d, latency checks %0d",
              sample_checks, compared, window_errors, latency_checks);
     $display("address 0 written %0d to %0d cycles after 2 (192 + W) from the strobe", start_early, start_late);
+    $display("longest run without a sample while locked: %0d cycles", quiet_longest);
     if (errors == 0) begin
       $display("PASS");
       $finish;
