@@ -24,7 +24,8 @@ status=0
 for speed in 8 7; do
   grep -q 'Max frequency' "$build/pnr$speed.log" || { echo "speed $speed: no timing report"; status=1; continue; }
   echo "speed $speed:"
+  # the placer's estimates fail now and then; only the routed figures count
   grep 'Max frequency' "$build/pnr$speed.log" | tail -2
-  grep -q 'FAIL' "$build/pnr$speed.log" && status=1
+  grep 'Max frequency' "$build/pnr$speed.log" | tail -2 | grep -q 'FAIL' && status=1
 done
 exit $status
