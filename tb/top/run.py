@@ -37,6 +37,7 @@ MISSING_COUNT = 0x4
 STRAY_COUNT = 0x5
 RELOCK_COUNT = 0x7
 REPORT_MIN = 0x16
+INVALID_COUNT = 0x22
 
 # link figures of the full-length case
 LINK_PAIRS = 16
@@ -158,11 +159,17 @@ def plan(case, folder):
         for outage in config.get("outages", []):
             phase = outage.get("phase_ns", config.get("clock_phase_ns", 0.0) + config["outage_phase_ns"])
             lines.append(f"outage {port} {int(outage['from'])} {int(outage['to'])} {round(phase * 1000)}")
+        for gap in config.get("tb_clock_gaps", []):
+            lines.append(f"gap {port} {int(gap['symbol'])} {int(gap['slot'])} {int(gap['slots'])}")
     strobe = scenario.get("strobe", {})
     for symbol in strobe.get("missing", []):
         lines.append(f"missing {int(symbol)}")
     for stray in strobe.get("stray", []):
         lines.append(f"stray {int(stray['symbol'])} {int(stray['cycle'])}")
+    for first, last, cycles in strobe_moves(scenario):
+        lines.append(f"strobe_move {first} {last} {cycles}")
+    if int(scenario.get("tb_relocks", 0)):
+        lines.append("relocks 1")
     for symbol, kind, address, data in host_plan(folder, scenario):
         if kind in "rb":
             lines.append(f"host {symbol} {kind} {address:06x} {data}")
@@ -172,13 +179,45 @@ def plan(case, folder):
     if reset:
         kinds = ("pin-write", "pin-read", "pll-write", "pll-read")
         lines.append(f"device_reset {int(reset['symbol'])} {kinds.index(reset['kind'])}")
+        if "stop_us" in reset:
+            lines.append(f"reset_stop_ns {round(float(reset['stop_us']) * 1000)}")
+        if "strobe_after_lock_ns" in reset:
+            if not reset["kind"].startswith("pll"):
+                raise ValueError("a strobe timed from the PLL lock needs a PLL reset")
+            lines.append(f"reset_strobe_ns {int(reset['strobe_after_lock_ns'])}")
         (folder / "after_reset").mkdir()
     reads = scenario.get("tb_reads", []) + [[int(scenario.get("symbols", 32)) - 1, f"{HOST_ERRORS:06x}"]]
     for symbol, address in reads:
         lines.append(f"host {int(symbol)} r {int(address, 16):06x} 1")
     lines = with_host_steps(lines, scenario) + fault_lines(scenario) + reports.plan_lines(scenario, segments(scenario))
+    lines += step_segment_lines(scenario)
     (folder / "plan.txt").write_text("\n".join(lines) + "\n")
     return scenario
+
+
+def strobe_moves(scenario):
+    """First and last symbol (-1 for every later one) and core cycles of every strobe move."""
+    moves = []
+    for move in scenario.get("tb_strobe_moves", []):
+        if "symbol" in move:
+            first = last = int(move["symbol"])
+        else:
+            first, last = int(move["from"]), int(move.get("to", -1))
+        if first < 1:
+            raise ValueError("the strobe of symbol 0 places the grid and cannot be moved")
+        moves.append((first, last, int(move["cycles"])))
+    return moves
+
+
+def step_segment_lines(scenario):
+    """Host steps that run in one segment of the run only."""
+    lines = []
+    for number, step in enumerate(scenario.get("tb_host_steps", []), 1):
+        if "segment" in step:
+            if step["op"] == "wait":
+                raise ValueError("a wait step runs in every segment")
+            lines.append(f"step_segment {number} {int(step['segment'])}")
+    return lines
 
 
 def segments(scenario):
@@ -250,7 +289,7 @@ def reset_read_address(spec):
     return int(spec.get("address", f"{PORT_STATUS + 8 * int(spec['port']):06x}"), 16)
 
 
-def simulate(folder, timeout, binary):
+def simulate(folder, timeout, binary, plusargs=()):
     if not binary.is_file():
         raise FileNotFoundError(f"{binary} is missing, run the build first")
     # memory files are named from the run folder, some bare and some from the top
@@ -262,10 +301,28 @@ def simulate(folder, timeout, binary):
         (folder / "rtl").symlink_to(ROOT / "rtl")
     start = time.monotonic()
     with open(folder / "sim.log", "w") as log:
-        result = subprocess.run([str(binary), f"+folder={folder}"], cwd=folder, stdout=log,
+        result = subprocess.run([str(binary), f"+folder={folder}", *plusargs], cwd=folder, stdout=log,
                                 stderr=subprocess.STDOUT, timeout=timeout)
     wall = time.monotonic() - start
     return result.returncode, wall
+
+
+# Every assertion is logged and the run goes on, so that a run shows all of them and its checks.
+ASSERTION_LIMIT = ("+verilator+error+limit+1000000",)
+
+
+def assertions(folder):
+    """Every $error and $fatal of the bench or the RTL in the simulation log."""
+    path = folder / "sim.log"
+    if not path.is_file():
+        return [f"{path} is missing"]
+    first, count = {}, {}
+    for line in path.read_text(errors="replace").splitlines():
+        if "%Error" in line or "%Fatal" in line:
+            place = line.split("%", 1)[1].split()[1]
+            first.setdefault(place, line.strip())
+            count[place] = count.get(place, 0) + 1
+    return [f"assertion {place} fired {count[place]} times, first: {line}" for place, line in first.items()]
 
 
 def read_events(folder):
@@ -347,19 +404,28 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
         fields = line.split()
         values = dict(zip(fields[2::2], fields[3::2]))
         frames[int(fields[1])].append({key: int(float(value)) for key, value in values.items()})
-    for group in range(PORTS):
-        seen = frames[group][:symbols]
-        if len(seen) < symbols:
-            errors.append(f"group {group}: {len(seen)} frames of {symbols}")
-        for k, frame in enumerate(seen):
-            if frame["symbol"] != k:
-                errors.append(f"group {group} frame {k} carries symbol {frame['symbol']}")
-            if k and frame["header_cycle"] - seen[k - 1]["header_cycle"] != SYMBOL_CORE:
-                errors.append(f"group {group} symbol {k}: header {frame['header_cycle'] - seen[k - 1]['header_cycle']}"
-                              f" cycles after the previous one")
-            counts.add(frame["header_cycle"] - frame["strobe_cycle"])
+    relocks = relock_records(events) if int(scenario.get("tb_relocks", 0)) else None
+    carried = None
+    if relocks is not None:
+        carried = arrange_frames(folder, frames, symbols)
+        schedule_errors, counts = relock_schedule(folder, scenario, frames, events, relocks, symbols)
+        errors += schedule_errors
+    else:
+        for group in range(PORTS):
+            seen = frames[group][:symbols]
+            if len(seen) < symbols:
+                errors.append(f"group {group}: {len(seen)} frames of {symbols}")
+            for k, frame in enumerate(seen):
+                if frame["symbol"] != k:
+                    errors.append(f"group {group} frame {k} carries symbol {frame['symbol']}")
+                if k and frame["header_cycle"] - seen[k - 1]["header_cycle"] != SYMBOL_CORE:
+                    errors.append(f"group {group} symbol {k}: header "
+                                  f"{frame['header_cycle'] - seen[k - 1]['header_cycle']} cycles after the previous one")
+                counts.add(frame["header_cycle"] - frame["strobe_cycle"])
     if len(counts) != 1:
         errors.append(f"strobe-to-header counts differ: {sorted(counts)}")
+    if reset_strobe(scenario) and segment == 1:
+        errors += check_reset_strobe(folder, events, frames, symbols)
     starts = [int(e[3]) for e in events if e[0] == "flywheel"]
     if starts and frames[0]:
         counts_from_flywheel = frames[0][0]["header_cycle"] - starts[0]
@@ -380,6 +446,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
         if e[0] == "sample0":
             sample0[(int(e[1]), int(e[3]))] = int(e[5])
             intended[(int(e[1]), int(e[3]))] = int(e[7])
+    symbol_start = symbol_starts(events)
     for port in range(PORTS):
         config = configs[port]
         drifting = config.get("clock_ppm", 0) or config["clock_wander_ns"]
@@ -391,6 +458,13 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
             have, want = sample0.get((port, n)), intended.get((port, n))
             if have is None:
                 errors.append(f"port {port} symbol {n}: valid without a sample 0")
+            elif relocks and {n, n - 1} <= set(symbol_start) and sample0.get((port, n - 1), -1) >= 0:
+                # a relock moves count 0, and sample 0 with it, by half its count in samples
+                steps = symbol_start[n] - symbol_start[n - 1]
+                moved = have - sample0[(port, n - 1)]
+                if moved not in (steps // 2, (steps + 1) // 2):
+                    errors.append(f"port {port} symbol {n}: sample 0 {have} is {moved} after that of symbol {n - 1}, "
+                                  f"whose count 0 was {steps} cycles earlier")
             elif not drifting and have != want:
                 errors.append(f"port {port} symbol {n}: sample 0 is {have}, intended {want}")
             elif drifting:
@@ -434,8 +508,11 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
         if isinstance(want, list) and turn.get(address, -1) + 1 < len(want):
             errors.append(f"{turn.get(address, -1) + 1} reads of {address:06x}, {len(want)} expected")
 
-    errors += check_host_steps(folder, scenario, events)
+    errors += check_host_steps(folder, scenario, events, segment)
     errors += check_first_read(scenario, events)
+    errors += check_strobe_moves(folder, scenario, events)
+    must, may, rule_errors = valid_rules(folder, scenario, events, valid, symbols, segment, relocks)
+    errors += rule_errors
     errors += check_port_reset(folder, scenario, events, valid, context)
     errors += check_held_write(folder, scenario, events)
     if context is not None:
@@ -443,17 +520,22 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     errors += reports.done_times(events, symbols, folder.name)[1]
 
     # the model with the observed valid bits and sample 0
-    model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
+    if carried is None and not must and not may:
+        model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
+    else:
+        model_symbols, model_errors = masked_check(case, folder, scenario, symbols, carried, must, may)
     if model_symbols < symbols:
         errors.append(f"{model_symbols} symbols compared of {symbols}")
     if (folder / "fft0.txt").is_file():
         errors += compare_bins(case, folder, symbols)
     expected = model_frames(case, folder)
-    errors += index_order(folder, scenario, expected, symbols)
+    errors += index_order(folder, scenario, expected, symbols, carried=carried)
     if model_errors:
         for group in range(PORTS):
             words = vectors.read_words(folder / f"frames{group}.txt").reshape(-1, link.SLOTS)[:expected.shape[1]]
             wrong = words != expected[group, :len(words)]
+            if carried is not None:
+                wrong &= np.arange(link.SLOTS)[None, :] < carried[group, :len(words), None]
             active = expected[group, :len(words), 1] & 0xFFF
             slot = np.arange(link.SLOTS)
             in_words = slot[None, :] >= link.SLOTS - active[:, None]
@@ -464,8 +546,308 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     return model_symbols, errors, counts, context.final if context is not None else None
 
 
-def check_host_steps(folder, scenario, events):
-    """Words of every host step read against the scenario, and every step run."""
+# flywheel counts of the specification's Strobe and flywheel and Schedule sections
+FFT_READ_A = 2720
+HEADER_COUNT = 4096
+FIRST_WINDOW_SAMPLE = 384
+DEFRAMER_LATENCY = 24
+
+
+def symbol_starts(events):
+    """Core cycle of the flywheel's count 0 of every symbol."""
+    return {int(e[1]): int(e[3]) for e in events if e[0] == "symbol_start"}
+
+
+def relock_records(events):
+    """Symbol that each relock starts, its core cycle and the count of the interrupted symbol."""
+    return [(int(e[2]), int(e[4]), int(e[6])) for e in events if e[0] == "relock"]
+
+
+def arrange_frames(folder, frames, symbols):
+    """Frames of a run with relocks in symbol order, an absent frame as zeros, and the slots that each frame
+    carried. The frames as they arrived are kept in arrival0.txt to arrival3.txt."""
+    carried = np.zeros((PORTS, symbols), dtype=np.int64)
+    for group in range(PORTS):
+        ordered_path = folder / f"frames{group}.txt"
+        arrival = folder / f"arrival{group}.txt"
+        if not arrival.is_file():
+            ordered_path.rename(arrival)
+        words = vectors.read_words(arrival)
+        words = words[:len(words) // link.SLOTS * link.SLOTS].reshape(-1, link.SLOTS)
+        ordered = np.zeros((symbols, link.SLOTS), dtype=np.int64)
+        for record, frame in zip(frames[group], words):
+            n = record["symbol"]
+            if 0 <= n < symbols:
+                ordered[n] = frame
+                carried[group, n] = record.get("slots", link.SLOTS)
+        vectors.write_lines(ordered_path, vectors.word_lines(ordered))
+    return carried
+
+
+def relock_schedule(folder, scenario, frames, events, relocks, symbols):
+    """Frames around every relock. A lane start whose header went before the relock delivers its frame, which
+    the next header cuts short. Every other event still due in the interrupted count is dropped, and so is the
+    interrupted symbol when its FFT read had not begun. Every header leaves at one count from the count 0 of the
+    next symbol, and the strobes that lock and relock the flywheel give one strobe-to-header count."""
+    errors = []
+    expected = int(scenario["tb_relocks"])
+    if len(relocks) != expected:
+        errors.append(f"{len(relocks)} relocks, {expected} expected")
+    starts = symbol_starts(events)
+    pins = sorted(int(e[3]) for e in events if e[0] == "strobe_pin")
+    dropped, optional, cut = set(), set(), set()
+    for symbol, cycle, count in relocks:
+        interrupted = symbol - 1
+        print(f"{folder.name}: relock at count {count} of symbol {interrupted}, symbol {symbol} from cycle {cycle}")
+        if count <= HEADER_COUNT:
+            dropped.add(interrupted - 1)
+        else:
+            cut.add(interrupted - 1)
+        if count <= FFT_READ_A:
+            optional.add(interrupted)
+    locking = {0} | {symbol for symbol, _, _ in relocks}
+
+    from_start, from_pin = set(), set()
+    for group in range(PORTS):
+        seen = [f for f in frames[group] if f["symbol"] < symbols]
+        numbers = [f["symbol"] for f in seen]
+        for before, after in zip(numbers, numbers[1:]):
+            if after <= before:
+                errors.append(f"group {group}: frame of symbol {after} after that of symbol {before}")
+        for n in range(symbols):
+            if n in dropped and n in numbers:
+                errors.append(f"group {group} symbol {n}: frame sent, although its header was due after the relock")
+            elif n not in dropped | optional and n not in numbers:
+                errors.append(f"group {group}: no frame of symbol {n}")
+        for frame, following in zip(seen, seen[1:] + [None]):
+            n, slots = frame["symbol"], frame.get("slots", link.SLOTS)
+            if slots < link.SLOTS:
+                if n not in cut:
+                    errors.append(f"group {group} symbol {n}: frame cut after {slots} slots without a relock")
+                elif following is None or not 0 <= following["header_cycle"] - frame["header_cycle"] - 2 * slots < 2:
+                    errors.append(f"group {group} symbol {n}: frame cut after {slots} slots, not by the next header")
+            elif n in cut:
+                errors.append(f"group {group} symbol {n}: frame not cut by the header after the relock")
+            if n + 1 in starts:
+                from_start.add(frame["header_cycle"] - starts[n + 1])
+            if n in locking and n in starts:
+                edges = [pin for pin in pins if pin <= starts[n]]
+                if edges:
+                    from_pin.add(frame["header_cycle"] - edges[-1])
+    if len(from_start) != 1:
+        errors.append(f"headers at {sorted(from_start)} cycles from the count 0 of the next symbol")
+    print(f"{folder.name}: headers {sorted(from_start)} cycles after count 0 of the next symbol, {sorted(from_pin)} "
+          f"after the strobe that locked or relocked the flywheel")
+    return errors, from_pin
+
+
+def reset_strobe(scenario):
+    reset = scenario.get("tb_device_reset")
+    return bool(reset) and "strobe_after_lock_ns" in reset
+
+
+def check_reset_strobe(folder, events, frames, symbols):
+    """A strobe that rose in the core reset and was high at its end locks nothing, and the next strobe locks the
+    flywheel with the specification's strobe-to-header count."""
+    errors = []
+    record = next((e for e in events if e[0] == "reset_strobe"), None)
+    if record is None:
+        return ["no strobe was placed in the core reset"]
+    values = dict(zip(record[1::2], record[2::2]))
+    print(f"{folder.name}: strobe rose at {float(values['rise']) / 1e6:.3f} us, the core reset ended at "
+          f"{float(values['reset_end']) / 1e6:.3f} us with the strobe {'high' if values['high_at_end'] == '1' else 'low'}")
+    if values["in_reset"] != "1" or values["high_at_end"] != "1":
+        errors.append("the strobe placed in the core reset did not rise in it and stay high at its end")
+    pins = {int(e[1]): e for e in events if e[0] == "strobe_pin"}
+    first = pins.get(1)
+    if first is None:
+        errors.append("no strobe after the one in the core reset")
+    elif not 500 <= float(first[9]) <= 9765.625 - 500:
+        errors.append(f"the strobe after the core reset lies {first[9]} ps after a core edge, too close to decide")
+    for group in range(PORTS):
+        for frame in frames[group][:symbols]:
+            count = frame["header_cycle"] - frame["strobe_cycle"]
+            if count != STROBE_TO_HEADER:
+                errors.append(f"group {group} symbol {frame['symbol']}: strobe to header {count} cycles after the "
+                              f"strobe that follows the core reset, {STROBE_TO_HEADER} specified")
+                break
+    return errors
+
+
+# an on-time strobe is sampled within two cycles of the locked position (interface manual, Symbol strobe)
+ON_TIME_CYCLES = 2
+
+
+def check_strobe_moves(folder, scenario, events):
+    """Counters read after strobes moved by whole core cycles from their place, which judge each move on time
+    or stray. A move of at most ON_TIME_CYCLES either way must be on time, and a longer one stray."""
+    if int(scenario.get("tb_relocks", 0)) or not scenario.get("tb_strobe_moves"):
+        return []
+    moved = {}
+    for first, last, cycles in strobe_moves(scenario):
+        if last < 0:
+            return ["a strobe move without an end in a case without relocks"]
+        for n in range(first, last + 1):
+            moved[n] = moved.get(n, 0) + cycles
+    counters = {}
+    for e in events:
+        if e[0] == "read" and "step" not in e and int(e[6]) >= 0 and int(e[1], 16) in (MISSING_COUNT, STRAY_COUNT,
+                                                                                      RELOCK_COUNT):
+            counters.setdefault(int(e[6]), {})[int(e[1], 16)] = int(e[2], 16)
+    errors = []
+    on_time, stray = set(), set()
+    judged = set()
+    previous = 0
+    for symbol in sorted(counters):
+        group = [n for n in sorted(moved) if previous <= n < symbol]
+        previous = symbol
+        if not group:
+            continue
+        values = counters[symbol]
+        if len(values) != 3:
+            errors.append(f"counters read in symbol {symbol}: {len(values)} of STROBE_MISSING, STROBE_STRAY and "
+                          "STROBE_RELOCK")
+            continue
+        cycles = {moved[n] for n in group}
+        if len(cycles) != 1:
+            errors.append(f"strobes of symbols {group} moved by {sorted(cycles)} cycles, judged by one read")
+            continue
+        cycle = cycles.pop()
+        judged |= set(group)
+        missing, strays, relocks = values[MISSING_COUNT], values[STRAY_COUNT], values[RELOCK_COUNT]
+        if (missing, strays, relocks) == (0, 0, 0):
+            on_time.add(cycle)
+            verdict = "on time"
+        elif (missing, strays, relocks) == (len(group), len(group), 0):
+            stray.add(cycle)
+            verdict = "stray"
+        else:
+            verdict = "neither"
+            errors.append(f"strobes of symbols {group} moved by {cycle:+d} cycles: STROBE_MISSING {missing}, "
+                          f"STROBE_STRAY {strays}, STROBE_RELOCK {relocks}, neither on time nor stray")
+        print(f"{folder.name}: strobes of symbols {group} moved by {cycle:+d} cycles, read in symbol {symbol}: "
+              f"STROBE_MISSING {missing}, STROBE_STRAY {strays}, STROBE_RELOCK {relocks}, {verdict}")
+    for n in sorted(set(moved) - judged):
+        errors.append(f"the strobe moved in symbol {n} was not judged by a counter read")
+    print(f"{folder.name}: on time at {sorted(on_time)}, stray at {sorted(stray)} cycles from the locked position")
+    for cycle in sorted(on_time | stray):
+        if abs(cycle) <= ON_TIME_CYCLES and cycle in stray:
+            errors.append(f"a strobe {abs(cycle)} cycle{'s' if abs(cycle) > 1 else ''} "
+                          f"{'early' if cycle < 0 else 'late'} is stray, on time within {ON_TIME_CYCLES} cycles")
+        if abs(cycle) > ON_TIME_CYCLES and cycle in on_time:
+            errors.append(f"a strobe {abs(cycle)} cycles {'early' if cycle < 0 else 'late'} is on time, stray beyond "
+                          f"{ON_TIME_CYCLES} cycles")
+    return errors
+
+
+def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):
+    """Symbols that must be invalid and those that may be, beside the model's outages and framing faults: a
+    clock gap in a window, a relock, and a port that reacquires after the device reset. Each maps (port,
+    symbol) to its reason."""
+    must, may, errors = {}, {}, []
+
+    # clock gaps, and INVALID_COUNT read after them
+    applied = {(int(e[1]), int(e[3])) for e in events if e[0] == "gap"}
+    for port in range(PORTS):
+        gaps = generator.port_config(scenario, port).get("tb_clock_gaps", []) if segment == 0 else []
+        for gap in gaps:
+            n, slots = int(gap["symbol"]), int(gap["slots"])
+            if (port, n) not in applied:
+                errors.append(f"port {port}: the clock gap in symbol {n} was not applied")
+            must[(port, n)] = f"a clock gap of {slots} slots in its window"
+            for later in range(n + 1, min(n + 11, symbols)):
+                may.setdefault((port, later), f"within ten symbols of a clock gap in symbol {n}")
+            if n < len(valid[port]) and not valid[port][n]:
+                words = vectors.read_words(folder / f"frames{port}.txt").reshape(-1, link.SLOTS)[n]
+                count = link.parse_header(words[1])["active"]
+                if np.any(words[link.SLOTS - count:]):
+                    errors.append(f"group {port} symbol {n}: invalid with "
+                                  f"{int(np.count_nonzero(words[link.SLOTS - count:]))} words not zero")
+        if gaps:
+            errors += invalid_counts(folder, events, valid, port, max(int(g["symbol"]) for g in gaps))
+
+    # relocks
+    for symbol, _, count in relocks or []:
+        interrupted = symbol - 1
+        for port in range(PORTS):
+            must[(port, symbol)] = f"the symbol after a relock at count {count}"
+            must[(port, interrupted)] = f"interrupted by a relock at count {count}"
+
+    # reacquisition after the device reset, when the grid does not wait for the ports
+    if reset_strobe(scenario) and segment == 1:
+        starts = symbol_starts(events)
+        for port in range(PORTS):
+            locks = [int(e[4]) for e in events if e[0] == "port_lock" and int(e[1]) == port and e[2] == "1"]
+            if not locks:
+                errors.append(f"port {port} never locked after the device reset")
+                continue
+            first = FIRST_WINDOW_SAMPLE + 2 * int(generator.port_config(scenario, port)["window"])
+            for n, start in starts.items():
+                if n >= symbols:
+                    continue
+                if locks[0] > start + first + DEFRAMER_LATENCY + 4:
+                    must[(port, n)] = "the port locked after its first window sample"
+                elif locks[0] > start + first - 4:
+                    may[(port, n)] = "the port locked about its first window sample"
+    return must, may, errors
+
+
+def invalid_counts(folder, events, valid, port, last_gap):
+    """INVALID_COUNT of a port, read after the decision of its last gapped symbol, equal to the invalid headers
+    since the previous read."""
+    errors = []
+    first = 0
+    judged = False
+    for e in events:
+        if e[0] == "read" and "step" not in e and int(e[1], 16) == INVALID_COUNT + 8 * port and int(e[6]) >= 0:
+            symbol = int(e[6])
+            want = sum(1 for n in range(first, symbol) if not valid[port][n])
+            print(f"{folder.name}: INVALID_COUNT {port} read in symbol {symbol}: {int(e[2], 16)}, {want} invalid "
+                  f"headers from symbol {first}")
+            if int(e[2], 16) != want:
+                errors.append(f"INVALID_COUNT {port} read in symbol {symbol} returned {int(e[2], 16)}, {want} invalid "
+                              f"headers from symbol {first}")
+            judged |= symbol > last_gap
+            first = symbol
+    if not judged:
+        errors.append(f"INVALID_COUNT {port} not read after the symbol of its last clock gap")
+    return errors
+
+
+def masked_check(case, folder, scenario, symbols, carried, must, may, limit=10):
+    """The model's check of valid bits and words, with the valid-bit rules of valid_rules added, over the
+    slots that each frame carried (all of them without relocks)."""
+    observed = [vectors.read_words(folder / f"frames{g}.txt").reshape(-1, link.SLOTS)[:symbols]
+                for g in range(PORTS)]
+    count = min(len(frames) for frames in observed)
+    if carried is None:
+        carried = np.full((PORTS, count), link.SLOTS, dtype=np.int64)
+    expected = model_frames(case, folder)
+    errors = []
+    for group in range(PORTS):
+        model_must, model_may = receiver.outage_symbols(generator.port_config(scenario, group))
+        for n in range(count):
+            if not carried[group, n]:
+                continue
+            bit = link.parse_header(observed[group][n, 1])["valid"]
+            if bit and model_must[n]:
+                errors.append(f"group {group} symbol {n}: valid during an outage")
+            elif bit and (group, n) in must:
+                errors.append(f"group {group} symbol {n}: valid, {must[(group, n)]}")
+            elif not bit and not (model_may[n] or (group, n) in must or (group, n) in may):
+                errors.append(f"group {group} symbol {n}: invalid outside an outage")
+        compared = np.arange(link.SLOTS)[None, :] < carried[group, :count, None]
+        wrong = np.argwhere((observed[group][:count] != expected[group, :count]) & compared)
+        for n, slot in wrong[:limit]:
+            errors.append(f"group {group} symbol {n} slot {slot}: "
+                          f"{observed[group][n, slot]:08x}, model {expected[group][n, slot]:08x}")
+        if len(wrong) > limit:
+            errors.append(f"group {group}: {len(wrong) - limit} more mismatches")
+    return count, errors
+
+
+def check_host_steps(folder, scenario, events, segment=0):
+    """Words of every host step read against the scenario, and every step of the segment run."""
     errors = []
     words = {}
     done = set()
@@ -476,7 +858,7 @@ def check_host_steps(folder, scenario, events):
             if e[0] == "read":
                 words.setdefault(number, []).append(int(e[2], 16))
     for number, step in enumerate(scenario.get("tb_host_steps", []), 1):
-        if step["op"] in ("wait", "pause"):
+        if step["op"] in ("wait", "pause") or int(step.get("segment", segment)) != segment:
             continue
         if number not in done:
             errors.append(f"host step {number} ({step['op']} {step['address']}) was not run")
@@ -632,7 +1014,7 @@ def model_frames(case, folder):
     return receiver.frames(outputs)
 
 
-def index_order(folder, scenario, expected, symbols, quiet=False):
+def index_order(folder, scenario, expected, symbols, quiet=False, carried=None):
     """Every word of a valid frame identified by the model's words of the same frame. A word that equals
     the model's word of another active index is out of place. A word that equals none of them is left to
     the model comparison, so a wrong value alone never fails this check."""
@@ -647,13 +1029,15 @@ def index_order(folder, scenario, expected, symbols, quiet=False):
             count = link.parse_header(expected[group, n, 1])["active"]
             have = recorded[n, link.SLOTS - count:]
             want = expected[group, n, link.SLOTS - count:]
+            if carried is not None:
+                have = have[:max(carried[group, n] - (link.SLOTS - count), 0)]
             indices = np.nonzero((maps[n] & 3) >= 2)[0] if n < len(maps) else []
             name = (lambda k: f"index {indices[k]}") if len(indices) == count else (lambda k: f"active word {k}")
             frames += 1
 
             # nearest place whose model word the recorded word equals
             moved = []
-            for j in np.nonzero(have != want)[0].tolist():
+            for j in np.nonzero(have != want[:len(have)])[0].tolist():
                 places = np.nonzero(want == have[j])[0]
                 if not len(places):
                     unknown += 1
@@ -909,8 +1293,9 @@ def run_case(case, variant, timeout, check_only):
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
         scenario = plan(case, folder)
-        code, wall = simulate(folder, timeout, binary)
+        code, wall = simulate(folder, timeout, binary, ASSERTION_LIMIT)
     symbols, errors, counts, events = check(case, folder, scenario)
+    errors = assertions(folder) + errors
     scenario = scenario or generator.load_scenario(vectors.find_case(case))
     if scenario.get("tb_link_checks"):
         errors += link_figures(folder, scenario)

@@ -112,6 +112,14 @@ module tb_top;
   logic [31:0] held_write_data;
   int     report_count = 0;
   int     report_segment [32], report_number [32], report_mode [32];
+  int     gap_count = 0;
+  int     gap_port [8], gap_symbol [8], gap_slot [8], gap_slots [8];
+  bit     gap_done [8];
+  int     move_count = 0;
+  int     move_first [32], move_last [32], move_cycles [32];
+  bit     relocks_allowed = 1'b0;
+  int     reset_strobe_ns = -1;
+  int     reset_stop_ns = 5000;
 
   typedef struct {
     int              symbol;
@@ -123,14 +131,18 @@ module tb_top;
     int              step;
     byte             op;
     int              cut_nibbles;
+    int              only_segment;
   } access_t;
   access_t host_plan [$];
 
   logic [7:0] stream [PORTS * MAX_SAMPLES * 4];
 
+  // The stream repeats past its end, so that a port that reacquires after a device reset late in
+  // a run still sends data by which its departures can be identified and the stream placed again.
   function automatic logic [27:0] sample_of(int port, longint index);
     longint base;
-    if (index < 0 || index >= stream_length[port]) return '0;
+    if (index < 0) return '0;
+    index = index % stream_length[port];
     base = (longint'(port) * MAX_SAMPLES + index) * 4;
     return {stream[base][7:1], stream[base + 1][7:1], stream[base + 2][7:1], stream[base + 3][7:1]};
   endfunction
@@ -201,6 +213,7 @@ module tb_top;
         access.step  = 0;
         access.op    = 0;
         access.cut_nibbles = 0;
+        access.only_segment = 0;
         if (op == "w")
           for (int k = 0; k < access.count; k++) begin
             logic [31:0] word;
@@ -216,6 +229,7 @@ module tb_top;
         access.read      = (op == "r" || op == "l");
         access.wait_idle = 1'b0;
         access.data      = {};
+        access.only_segment = 0;
         if (!access.read && op != "p")
           for (int k = 0; k < access.count; k++) begin
             logic [31:0] word;
@@ -236,6 +250,34 @@ module tb_top;
         report_count++;
       end else if (key == "port_reset_read") begin
         code = $fscanf(fd, "%d %h %d %d", reset_read_port, reset_read_address, reset_read_during, reset_read_after);
+      end else if (key == "gap") begin
+        if (gap_count == 8) $fatal(1, "more than 8 clock gaps in %s", path);
+        code = $fscanf(fd, "%d %d %d %d", gap_port[gap_count], gap_symbol[gap_count], gap_slot[gap_count],
+                       gap_slots[gap_count]);
+        if (code != 4) $fatal(1, "bad gap line in %s", path);
+        gap_count++;
+      end else if (key == "strobe_move") begin
+        if (move_count == 32) $fatal(1, "more than 32 strobe moves in %s", path);
+        code = $fscanf(fd, "%d %d %d", move_first[move_count], move_last[move_count], move_cycles[move_count]);
+        if (code != 3 || move_first[move_count] < 1) $fatal(1, "bad strobe_move line in %s", path);
+        move_count++;
+      end else if (key == "relocks") begin
+        code = $fscanf(fd, "%d", value);
+        relocks_allowed = value != 0;
+      end else if (key == "reset_strobe_ns") begin
+        code = $fscanf(fd, "%d", reset_strobe_ns);
+      end else if (key == "reset_stop_ns") begin
+        code = $fscanf(fd, "%d", reset_stop_ns);
+      end else if (key == "step_segment") begin
+        int segment_of_step, found;
+        code = $fscanf(fd, "%d %d", value, segment_of_step);
+        found = 0;
+        foreach (host_plan[k])
+          if (host_plan[k].step == value) begin
+            host_plan[k].only_segment = segment_of_step + 1;
+            found++;
+          end
+        if (code != 2 || found != 1) $fatal(1, "bad step_segment line in %s", path);
       end else $fatal(1, "unknown plan key %s", key);
     end
     $fclose(fd);
@@ -351,6 +393,29 @@ module tb_top;
           continue;
         end
 
+        // Clock held at a slot boundary for whole slots in mid-window. The digitizer's
+        // samples of that time are lost, so the stream and its framing run on in time.
+        if (grid_known && bit_count >= bit_offset[port] && (bit_count - bit_offset[port]) % 8 == 0) begin
+          int gap;
+          gap = -1;
+          for (int k = 0; k < gap_count; k++)
+            if (gap_port[k] == port && !gap_done[k]
+                && t >= strobe_time(gap_symbol[k]) + real'(gap_slot[k]) * 8.0 * BIT)
+              gap = k;
+          if (gap >= 0) begin
+            gap_done[gap] = 1'b1;
+            $fdisplay(events_fd, "gap %0d symbol %0d slots %0d stop %0.0f slot %0d level %0d", port, gap_symbol[gap],
+                      gap_slots[gap], $realtime, wire_slot[port], capture_clk[port]);
+            for (int k = 0; k < gap_slots[gap]; k++) begin
+              ring_clean[port][wire_slot[port] % RING] = 1'b0;
+              wire_slot[port]++;
+            end
+            edge_count += 8 * gap_slots[gap];
+            bit_count  += 8 * gap_slots[gap];
+            continue;
+          end
+        end
+
         #(t - $realtime);
         capture_clk[port] = ~capture_clk[port];
         if (capture_clk[port]) begin
@@ -428,6 +493,8 @@ module tb_top;
   bit     window_bad [PORTS][MAX_SYMBOLS];
   bit     window_started [PORTS][MAX_SYMBOLS];
   longint window_symbol [PORTS];
+  longint symbol_start_cycle [MAX_SYMBOLS];
+  bit     locked_before [PORTS];
 
   function automatic longint intended_sample0(int port, longint n);
     return sample0_first[port] + longint'(SYMBOL) * n;
@@ -473,6 +540,9 @@ module tb_top;
         aligned[port] = 1'b0;
         exact[port]   = 1'b0;
       end
+      if (probe_locked[port] != locked_before[port])
+        $fdisplay(events_fd, "port_lock %0d %0d cycle %0d", port, probe_locked[port], core_cycle);
+      locked_before[port] = probe_locked[port];
 
       if (probe_sample_valid[port]) begin
         logic [27:0] value;
@@ -537,9 +607,18 @@ module tb_top;
         e0_first = core_cycle;
         $fdisplay(events_fd, "flywheel start cycle %0d", core_cycle);
       end
-      if ((core_cycle - e0_first) % SYMBOL_CORE != 0)
-        $fdisplay(events_fd, "error flywheel start at cycle %0d off the grid", core_cycle);
+      // a relock starts the next symbol at the relock strobe
+      if ((core_cycle - e0_first) % SYMBOL_CORE != 0) begin
+        if (relocks_allowed) begin
+          $fdisplay(events_fd, "relock symbol %0d cycle %0d count %0d", current_symbol + 1, core_cycle,
+                    core_cycle - e0_first - longint'(SYMBOL_CORE) * current_symbol);
+          e0_first = core_cycle - longint'(SYMBOL_CORE) * (current_symbol + 1);
+        end else
+          $fdisplay(events_fd, "error flywheel start at cycle %0d off the grid", core_cycle);
+      end
       current_symbol = (core_cycle - e0_first) / SYMBOL_CORE;
+      if (current_symbol < MAX_SYMBOLS) symbol_start_cycle[current_symbol] = core_cycle;
+      $fdisplay(events_fd, "symbol_start %0d cycle %0d", current_symbol, core_cycle);
       for (int port = 0; port < PORTS; port++) begin
         after_strobe[port] = 1'b1;
         if (current_symbol < MAX_SYMBOLS) begin
@@ -622,7 +701,14 @@ module tb_top;
     if (probe_decision && flywheel_seen)
       $fdisplay(events_fd, "decision %0d cycle %0d", current_symbol - 1, core_cycle + 1);
 
-  // strobe pin, missing and stray strobes
+  // strobe pin, missing, stray and moved strobes
+  function automatic int strobe_move(int n);
+    int cycles = 0;
+    for (int k = 0; k < move_count; k++)
+      if (n >= move_first[k] && (move_last[k] < 0 || n <= move_last[k])) cycles += move_cycles[k];
+    return cycles;
+  endfunction
+
   task automatic strobe_pulse(real at);
     #(at - $realtime);
     strobe = 1'b1;
@@ -646,19 +732,42 @@ module tb_top;
           end
         end
       join_none
+    // a moved strobe leaves the pin whole core cycles from its place on the grid
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
-      #(strobe_time(n) - $realtime);
+      real pin_time;
+      pin_time = strobe_time(n) + CORE * real'(strobe_move(n));
+      #((pin_time < strobe_time(n) ? pin_time : strobe_time(n)) - $realtime);
       if (!grid_known || epoch != mine) break;
+      if (!missing[n])
+        fork
+          automatic int  number = n;
+          automatic real at = pin_time;
+          begin
+            #(at - $realtime);
+            if (grid_known && epoch == mine) begin
+              $fdisplay(events_fd, "strobe_pin %0d cycle %0d time %0.0f moved %0d phase %0.0f reset %0d", number,
+                        core_cycle, $realtime, strobe_move(number), $realtime - core_edge_time, probe_core_reset);
+              strobe_pulse($realtime);
+            end
+          end
+        join_none
+      #(strobe_time(n) - $realtime);
       strobe_cycle[n] = core_cycle;
       $fdisplay(events_fd, "strobe %0d cycle %0d time %0.0f%s wire %0d %0d %0d %0d", n, core_cycle, $realtime,
                 missing[n] ? " missing" : "", wire_slot[0], wire_slot[1], wire_slot[2], wire_slot[3]);
-      if (!missing[n]) strobe_pulse(strobe_time(n));
     end
     wait (epoch != mine);
   end
 
   // quad SPI host, mode 0, nibbles most significant first
   bit abort_access = 1'b0;
+
+  // segment of the run, 1 from the device reset on, and the steps that belong to one segment only
+  int segment = 0;
+
+  function automatic bit in_segment(access_t access);
+    return access.only_segment == 0 || access.only_segment == segment + 1;
+  endfunction
 
   task automatic sck_out(logic [3:0] nibble);
     if (abort_access) return;
@@ -790,7 +899,7 @@ module tb_top;
     last_read = '0;
     $fdisplay(events_fd, "core out of reset cycle %0d", core_cycle);
     foreach (host_plan[k])
-      if (host_plan[k].symbol == -2) host_access(host_plan[k]);
+      if (host_plan[k].symbol == -2 && in_segment(host_plan[k])) host_access(host_plan[k]);
 
     // the core is ready once the identity reads back
     begin
@@ -804,7 +913,8 @@ module tb_top;
     end
 
     foreach (host_plan[k])
-      if (host_plan[k].symbol == -1 || host_plan[k].symbol == -3) host_access(host_plan[k]);
+      if ((host_plan[k].symbol == -1 || host_plan[k].symbol == -3) && in_segment(host_plan[k]))
+        host_access(host_plan[k]);
     boot_done = 1'b1;
     $fdisplay(events_fd, "boot accesses done cycle %0d", core_cycle);
     @(posedge probe_core_reset);
@@ -1060,14 +1170,16 @@ module tb_top;
     wait (grid_known);
     mine = epoch;
     foreach (host_plan[k]) begin
-      if (host_plan[k].symbol < 0) continue;
-      if ($realtime < strobe_time(host_plan[k].symbol - 1) + CORE * real'(UPDATE_START))
-        #(strobe_time(host_plan[k].symbol - 1) + CORE * real'(UPDATE_START) - $realtime);
+      int grid_symbol;
+      if (host_plan[k].symbol < 0 || !in_segment(host_plan[k])) continue;
+      grid_symbol = host_plan[k].symbol + grid_lead;
+      if ($realtime < strobe_time(grid_symbol - 1) + CORE * real'(UPDATE_START))
+        #(strobe_time(grid_symbol - 1) + CORE * real'(UPDATE_START) - $realtime);
       if (!grid_known || epoch != mine) break;
       host_access(host_plan[k]);
-      if ($realtime > strobe_time(host_plan[k].symbol) + CORE * 4800.0)
+      if ($realtime > strobe_time(grid_symbol) + CORE * 4800.0)
         $fdisplay(events_fd, "error host update of symbol %0d ends %0.0f ns after the decision point",
-                  host_plan[k].symbol, ($realtime - strobe_time(host_plan[k].symbol) - CORE * 4800.0) / 1000.0);
+                  host_plan[k].symbol, ($realtime - strobe_time(grid_symbol) - CORE * 4800.0) / 1000.0);
     end
     wait (epoch != mine);
   end
@@ -1084,9 +1196,33 @@ module tb_top;
   real         frame_time [PORTS];
   longint      frame_cycle [PORTS];
   int          frames_done [PORTS];
+  int          frames_through [PORTS];
   longint      stray_words [PORTS];
+  bit          stray_last [PORTS];
+
+  // strobe of design symbol n on the grid, one later when the grid's first strobe fell in a core reset
+  int grid_lead = 0;
+
+  task automatic close_frame(int group, int slots);
+    int n;
+    n = int'(frame_words[group][1][31:16]);
+    in_frame[group] = 1'b0;
+    // a relock can drop frames, so that run records frames up to its last symbol
+    if (relocks_allowed ? n < frame_limit : frames_done[group] < frame_limit) begin
+      $fdisplay(link_fd, "frame %0d symbol %0d header_cycle %0d header_time %0.0f strobe_cycle %0d e0_cycle %0d slots %0d",
+                group, n, frame_cycle[group], frame_time[group],
+                n + grid_lead < MAX_SYMBOLS ? strobe_cycle[n + grid_lead] : -1,
+                n < MAX_SYMBOLS ? symbol_start_cycle[n] : -1, slots);
+      for (int s = 0; s < SLOTS; s++) $fwrite(frames_fd[group], "%08x\n", s < slots ? frame_words[group][s] : 32'h0);
+    end
+    frames_done[group]++;
+    if (n + 1 > frames_through[group]) frames_through[group] = n + 1;
+  endtask
 
   task automatic link_slot(int group, logic [31:0] word, real first_time, longint first_cycle);
+    // after a relock the next header cuts a frame short
+    if (in_frame[group] && relocks_allowed && word == SYNC_WORD && frame_slot[group] >= 2)
+      close_frame(group, frame_slot[group]);
     if (!in_frame[group]) begin
       if (word == SYNC_WORD) begin
         in_frame[group]    = 1'b1;
@@ -1095,20 +1231,12 @@ module tb_top;
         frame_time[group]  = first_time;
         frame_cycle[group] = first_cycle;
       end else if (word != IDLE_WORD) stray_words[group]++;
+      stray_last[group] = !in_frame[group] && word != IDLE_WORD;
       return;
     end
     frame_words[group][frame_slot[group]] = word;
     frame_slot[group]++;
-    if (frame_slot[group] == SLOTS) begin
-      int n = int'(frame_words[group][1][31:16]);
-      in_frame[group] = 1'b0;
-      if (frames_done[group] < frame_limit) begin
-        $fdisplay(link_fd, "frame %0d symbol %0d header_cycle %0d header_time %0.0f strobe_cycle %0d", group, n,
-                  frame_cycle[group], frame_time[group], n < MAX_SYMBOLS ? strobe_cycle[n] : -1);
-        for (int s = 0; s < SLOTS; s++) $fwrite(frames_fd[group], "%08x\n", frame_words[group][s]);
-      end
-      frames_done[group]++;
-    end
+    if (frame_slot[group] == SLOTS) close_frame(group, SLOTS);
   endtask
 
   always @(link_clk) begin
@@ -1118,6 +1246,18 @@ module tb_top;
     bit_cycle[link_bit % 16] = core_cycle;
     if (grid_phase < 0 && {pair_shift[0], pair_shift[1], pair_shift[2], pair_shift[3]} == SYNC_WORD)
       grid_phase = int'(link_bit % 8);
+
+    // A relock at an odd count moves the slot grid by one core cycle. The word taken last on
+    // the old grid overlaps H0, so it is dropped from the frame that H0 cuts short.
+    else if (relocks_allowed && grid_phase >= 0 && link_bit % 8 != grid_phase
+             && {pair_shift[0], pair_shift[1], pair_shift[2], pair_shift[3]} == SYNC_WORD) begin
+      $fdisplay(events_fd, "link grid phase %0d to %0d cycle %0d", grid_phase, link_bit % 8, core_cycle);
+      for (int group = 0; group < PORTS; group++)
+        if (in_frame[group] && frame_slot[group] > 2) frame_slot[group]--;
+        else if (!in_frame[group] && stray_last[group]) stray_words[group]--;
+      grid_phase = int'(link_bit % 8);
+    end
+
     if (grid_phase >= 0 && link_bit % 8 == grid_phase)
       for (int group = 0; group < PORTS; group++)
         link_slot(group, {pair_shift[4*group], pair_shift[4*group + 1], pair_shift[4*group + 2],
@@ -1178,16 +1318,55 @@ module tb_top;
     $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f", core_cycle, strobe_time0);
   endtask
 
+  // The first strobe of the grid rises while the core reset that follows a PLL unlock is
+  // asserted, and the grid runs on from it, so the flywheel must lock on the next one.
+  task automatic place_reset_strobe();
+    real lock_time;
+    if (pll_locked !== 1'b0) begin
+      $fdisplay(events_fd, "error the PLL did not unlock in the reference stop");
+      $fflush(events_fd);
+      $fatal(1, "the PLL did not unlock in the reference stop");
+    end
+    @(posedge pll_locked);
+    lock_time    = $realtime;
+    strobe_time0 = lock_time + real'(reset_strobe_ns) * 1.0e3;
+    grid_lead    = 1;
+    epoch++;
+    grid_known = 1'b1;
+    $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f, %0d ns after the PLL lock at %0.0f", core_cycle,
+              strobe_time0, reset_strobe_ns, lock_time);
+    fork
+      begin
+        bit in_reset, high_at_end;
+        real reset_end;
+        #(strobe_time0 - $realtime);
+        in_reset  = probe_core_reset === 1'b1;
+        reset_end = -1.0;
+        high_at_end = 1'b0;
+        if (in_reset) begin
+          @(negedge probe_core_reset);
+          reset_end   = $realtime;
+          high_at_end = strobe;
+        end
+        $fdisplay(events_fd, "reset_strobe rise %0.0f in_reset %0d reset_end %0.0f high_at_end %0d", strobe_time0,
+                  in_reset, reset_end, high_at_end);
+      end
+    join_none
+  endtask
+
   task automatic wait_frames(int count);
     real limit;
-    limit = strobe_time0 + (real'(count) + 3.0) * SYMBOL_PS;
+    limit = strobe_time0 + (real'(count + grid_lead) + 3.0) * SYMBOL_PS
+            + CORE * real'(strobe_move(count + grid_lead) > 0 ? strobe_move(count + grid_lead) : 0);
     while (!(frames_done[0] >= count && frames_done[1] >= count && frames_done[2] >= count
-             && frames_done[3] >= count)) begin
+             && frames_done[3] >= count)
+           && !(relocks_allowed && frames_through[0] >= count && frames_through[1] >= count
+                && frames_through[2] >= count && frames_through[3] >= count)) begin
+      // the run goes on to its end, so that the checks still judge the frames that came
       if ($realtime > limit) begin
         $fdisplay(events_fd, "error frames missing at the end of the run: %0d %0d %0d %0d", frames_done[0],
                   frames_done[1], frames_done[2], frames_done[3]);
-        $fflush(events_fd);
-        $fatal(1, "frames missing at the end of the run");
+        return;
       end
       #(1.0e6);
     end
@@ -1211,6 +1390,7 @@ module tb_top;
       begin
         #(at - $realtime);
         abort_access = 1'b1;
+        segment = 1;
         $fdisplay(events_fd, "device_reset kind %0d cycle %0d", kind, core_cycle);
         if (kind < 2) begin
           reset_n = 1'b0;
@@ -1218,7 +1398,7 @@ module tb_top;
           reset_n = 1'b1;
         end else begin
           ref_stopped = 1'b1;
-          #(5.0e6);
+          #(real'(reset_stop_ns) * 1.0e3);
           ref_stopped = 1'b0;
         end
       end
@@ -1269,12 +1449,14 @@ module tb_top;
       for (int port = 0; port < PORTS; port++) begin
         after_strobe[port] = 1'b0;
         frames_done[port]  = 0;
+        frames_through[port] = 0;
         in_frame[port]     = 1'b0;
       end
       $fdisplay(events_fd, "segment 1 start cycle %0d", core_cycle);
       open_segment({folder, "/after_reset"});
       frame_limit = symbols;
-      place_grid();
+      if (reset_strobe_ns >= 0) place_reset_strobe();
+      else place_grid();
       wait_frames(symbols);
       wait_reports();
       close_segment({folder, "/after_reset"}, symbols);
