@@ -520,15 +520,16 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     errors += reports.done_times(events, symbols, folder.name)[1]
 
     # the model with the observed valid bits and sample 0
-    if carried is None and not must and not may:
+    start_banks = reset_banks(folder, events) if segment == 1 else None
+    if carried is None and not must and not may and not any(start_banks or []):
         model_symbols, model_errors = vectors.check(str(vectors.find_case(case)), folder)
     else:
-        model_symbols, model_errors = masked_check(case, folder, scenario, symbols, carried, must, may)
+        model_symbols, model_errors = masked_check(case, folder, scenario, symbols, carried, must, may, start_banks)
     if model_symbols < symbols:
         errors.append(f"{model_symbols} symbols compared of {symbols}")
     if (folder / "fft0.txt").is_file():
         errors += compare_bins(case, folder, symbols)
-    expected = model_frames(case, folder)
+    expected = model_frames(case, folder, start_banks)
     errors += index_order(folder, scenario, expected, symbols, carried=carried)
     if model_errors:
         for group in range(PORTS):
@@ -792,6 +793,18 @@ def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):
     return must, may, errors
 
 
+def reset_banks(folder, events):
+    """Active bank of every port as the core reset left it, from the first MAP_STATUS read of the boot. The
+    headers after a device reset are judged from these banks, and which bank the reset makes active is not."""
+    for e in events:
+        if (e[0] == "read" and "step" not in e and int(e[1], 16) == MAP_STATUS and int(e[6]) == -1
+                and int(e[2], 16) != NOT_READY):
+            banks = [int(e[2], 16) >> (8 + port) & 1 for port in range(PORTS)]
+            print(f"{folder.name}: active banks at the end of the core reset {banks} (ports 0 to 3)")
+            return banks
+    return None
+
+
 def invalid_counts(folder, events, valid, port, last_gap):
     """INVALID_COUNT of a port, read after the decision of its last gapped symbol, equal to the invalid headers
     since the previous read."""
@@ -814,15 +827,16 @@ def invalid_counts(folder, events, valid, port, last_gap):
     return errors
 
 
-def masked_check(case, folder, scenario, symbols, carried, must, may, limit=10):
+def masked_check(case, folder, scenario, symbols, carried, must, may, start_banks=None, limit=10):
     """The model's check of valid bits and words, with the valid-bit rules of valid_rules added, over the
-    slots that each frame carried (all of them without relocks)."""
+    slots that each frame carried (all of them without relocks), and with the map banks starting from
+    start_banks."""
     observed = [vectors.read_words(folder / f"frames{g}.txt").reshape(-1, link.SLOTS)[:symbols]
                 for g in range(PORTS)]
     count = min(len(frames) for frames in observed)
     if carried is None:
         carried = np.full((PORTS, count), link.SLOTS, dtype=np.int64)
-    expected = model_frames(case, folder)
+    expected = model_frames(case, folder, start_banks)
     errors = []
     for group in range(PORTS):
         model_must, model_may = receiver.outage_symbols(generator.port_config(scenario, group))
@@ -996,8 +1010,9 @@ def report(case, folder, errors, counts, events, wall=None):
     print(f"{case}: {'FAIL' if errors else 'PASS'} ({len(errors)} errors)")
 
 
-def model_frames(case, folder):
-    """Frames that the model gives with the valid bits and sample 0 that a run recorded."""
+def model_frames(case, folder, start_banks=None):
+    """Frames that the model gives with the valid bits and sample 0 that a run recorded, and with the map bank
+    of each port starting from start_banks where given."""
     scenario = generator.load_scenario(vectors.find_case(case))
     signals = generator.generate(scenario)
     valid, sample0 = [], []
@@ -1011,7 +1026,13 @@ def model_frames(case, folder):
                for signal in signals]
     _, outputs = receiver.run_scenario(scenario, trimmed, [s[:symbols] for s in sample0],
                                        [v[:symbols] for v in valid])
-    return receiver.frames(outputs)
+    frames = receiver.frames(outputs)
+
+    # the model starts every port from bank 0, and a bank changes only the header's bank bit
+    for group, bank in enumerate(start_banks or []):
+        if bank:
+            frames[group, :, 1] ^= 1 << 14
+    return frames
 
 
 def index_order(folder, scenario, expected, symbols, quiet=False, carried=None):
