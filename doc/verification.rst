@@ -36,6 +36,11 @@ frequency offset, a sinusoidal phase wander and clock outages. In an outage the 
 stops low at the strobe of the first symbol and restarts at the strobe of the last,
 at a new phase measured from the next core edge.
 
+A clock gap holds the forwarded clock of a port for a number of whole slots, from the
+first slot boundary after a given sample count of a symbol. The digitizer's samples of
+that time are lost, so the stream and the framing pattern go on as if the clock had
+run, and a gap of whole pattern periods leaves the pattern in phase.
+
 The four data pairs of a port send the slot bytes of the model's vectors, most
 significant bit first, one bit per clock half period. Every transition follows its
 clock edge by the data delay plus a uniform random part of up to the jitter, so the
@@ -52,7 +57,15 @@ The strobe is a 100 ns pulse every 45 µs. The first one is placed in the middle
 a core cycle, 4.9 ns from the sampling edge, once
 all four ports are locked and the boot accesses are done. Missing
 strobes are left out and stray ones are added at the scenario's core cycle within
-the symbol.
+the symbol. A strobe can be moved from its place by whole core cycles, one strobe or
+every strobe from a symbol on, and the moves add up. Moving every strobe from a
+symbol on makes the flywheel relock. In a case that expects relocks the testbench
+counts the symbols by the flywheel's own count 0, records each relock with the count
+of the symbol it interrupted, and expects frames to be cut short or left out.
+
+The digitizer streams repeat past their end. A port that reacquires late in a run,
+after a device reset, therefore still sends data by which its departures are
+identified and its stream placed again.
 
 The host model is a quad SPI master in mode 0 at 50 MHz. It runs the accesses of
 the plan: a read of the identity register in the first core cycle after the core
@@ -196,6 +209,16 @@ are repeated, starting in the first core cycle out of reset, the first strobe is
 placed again, and the symbols are counted from 0. The frames of the second segment
 go to ``after_reset`` in the run folder and are checked as a whole run of the same
 scenario, and those of the first segment as a run of the symbols before the reset.
+The headers of the second segment carry the bank that the first MAP_STATUS read of
+the boot shows for each port, and the model's banks follow it from there. Which bank
+the core reset makes active is therefore not judged by the frames.
+
+A case can stop the reference for its own time and place the first strobe of the
+second segment a given time after the PLL locks again, so that it rises while the
+core reset is asserted and is still high when the reset ends. The grid runs on from
+that strobe, the first symbol belongs to the next strobe, and the grid does not wait
+for the ports, which lock again some 70 µs later. A host step can belong to one
+segment only.
 
 Link receiver
 ~~~~~~~~~~~~~
@@ -206,6 +229,11 @@ cut into 32-bit words at that grid, a frame starts at H0, and 2,304 words are ke
 For every frame the receiver records the core cycle of the first bit of H0, counted
 from the start of simulation, and the core cycle of the strobe pin edge of its
 symbol, or of the time that edge would have had when the strobe is missing.
+
+In a case with relocks an H0 inside a frame ends that frame, and the receiver records
+how many slots it carried. A relock at an odd count moves the slot grid by one core
+cycle. The receiver then takes the grid again from that H0, and drops the last word
+of the cut frame, which the new H0 overlaps.
 
 Host read timing
 ~~~~~~~~~~~~~~~~
@@ -251,7 +279,10 @@ Checks
 
 A run passes only when every check below passes. A missing output file, a
 simulation that exits with an error or ends before the last frame, and a time-out of
-the simulation are failures.
+the simulation are failures. The simulation runs with Verilator's error limit raised
+(``+verilator+error+limit+1000000``), so that an assertion does not stop it, and
+every ``%Error`` or ``%Fatal`` line in ``sim.log``, from the testbench or the RTL,
+fails the run. The run reports each assertion with its count and first line.
 
 ================================  =====================================================
 Check                             Rule
@@ -262,12 +293,40 @@ strobe to header                  one count over every frame of every group (DR-
                                   DR-12), the same count in the late lane-start
                                   variant and on both sides of a device reset
 words                             every slot of every frame equal to the model, run
-                                  with the recorded valid bits and sample 0
+                                  with the recorded valid bits and sample 0, over the
+                                  slots that a cut frame carried
 index order                       no word of a valid frame equal to the model's word
                                   of another active index of the same frame
 valid bits                        set outside outages and framing faults, clear
                                   within them, and set again from the tenth symbol
-                                  after the clock or the framing returns (DR-6, DR-8)
+                                  after the clock or the framing returns (DR-6, DR-8),
+                                  clear in a symbol with a clock gap in its window
+                                  (set again within ten symbols), in the symbol that
+                                  a relock interrupts and the next, and in every
+                                  symbol whose first window sample comes before its
+                                  port locked after a device reset
+relocks                           as many as the case expects. A symbol whose header
+                                  went before the relock (count above 4,096) has its
+                                  frame cut by the next H0 and no other frame is
+                                  cut. The header of the symbol before a relock at a
+                                  lower count is not sent, nor is the interrupted
+                                  symbol's when its FFT read had not begun (count up
+                                  to 2,720). Every header leaves one count after the
+                                  count 0 of the next symbol, the lock and every
+                                  relock give one strobe-to-header count, and sample
+                                  0 moves by half the relock count
+clock gaps                        every gap applied, the gapped symbol's words zero,
+                                  and INVALID_COUNT read after it equal to the
+                                  invalid headers since the previous read
+strobe moves                      the strobes moved between two reads of
+                                  STROBE_MISSING, STROBE_STRAY and STROBE_RELOCK
+                                  either on time (0, 0, 0) or stray (one missing and
+                                  one stray each, no relock), on time when moved by
+                                  at most two cycles and stray when moved further
+                                  (interface manual, Symbol strobe)
+strobe in the core reset          the strobe rose in the core reset and was high at
+                                  its end, and every frame after it leaves 8,713
+                                  core cycles after the pin edge of the next strobe
 sample 0                          equal to the intended sample in every valid symbol,
                                   or within the drift of the clock when it has a
                                   frequency offset or wander
@@ -381,7 +440,9 @@ Key                             Meaning
 ``tb_dump_bins``                record and compare the FFT bins (true)
 ``tb_device_reset``             ``symbol`` and ``kind`` (``pin-write``, ``pin-read``,
                                 ``pll-write`` or ``pll-read``) of a device reset in
-                                mid-traffic
+                                mid-traffic, with ``stop_us`` for the reference
+                                stop (5) and ``strobe_after_lock_ns`` for a first
+                                strobe that rises in the core reset
 ``tb_lock_timeout_us``          time allowed for the ports to lock (150)
 ``tb_grid_delay_cycles``        core cycles added before the first strobe, which
                                 moves the lane start against the lane clock (0)
@@ -390,8 +451,8 @@ Key                             Meaning
 ``tb_host_steps``               host steps, each with ``symbol``, ``op`` (``read``,
                                 ``write``, ``late``, ``fast``, ``cut``, ``command``,
                                 ``wait`` or ``pause``), ``address``, ``data``,
-                                ``expect``, ``cut_nibbles``, ``cycles`` and
-                                ``in_sweep``
+                                ``expect``, ``cut_nibbles``, ``cycles``,
+                                ``in_sweep`` and ``segment`` (every segment)
 ``tb_port_reset_read``          ``port``, the ``address`` read (PORT_STATUS of the
                                 port), and the words expected ``during`` the port
                                 reset and ``after`` it (a word, ``any``, ``before``
@@ -406,6 +467,11 @@ Key                             Meaning
                                 and ``segment`` (0, or 1 after a device reset), or
                                 ``all`` for a normal read of every report
 ``registers.report_min``        REPORT_MIN written at boot, also taken by the model
+``tb_clock_gaps``               per port, ``symbol``, ``slot`` (sample count from
+                                that symbol's strobe) and ``slots`` of a clock gap
+``tb_strobe_moves``             strobe moves, each ``cycles`` with a ``symbol``, or
+                                with ``from`` and an optional ``to``
+``tb_relocks``                  relocks that the run must show (0)
 ==============================  =====================================================
 
 ====================  ===========  ==================================================================
@@ -483,6 +549,19 @@ tb_channel_burst      44           a common channel change of 10° and 0.5 dB in
                                    dB INR, three subcarriers wide, drifting +0.2 per symbol from 1,450
                                    between symbols 6 and 40, then wideband noise 20 dB above the
                                    floor in symbols 28 and 29 on every port, every report read
+tb_clock_gap          9            forwarded clock held in mid-window for 8 and 16 slots in symbol 4
+                                   on ports 1 and 2 and for 24 slots in symbol 5 on port 3,
+                                   INVALID_COUNT read in symbol 8
+tb_relock_header      23           every strobe from symbol 4 on 4,097 cycles late, then 4,130 and
+                                   4,164 cycles more, relocks after the previous symbol's header
+tb_strobe_early       20           single strobes moved by −1, +1, −2, +2, −3 and +3 cycles, then
+                                   five in a row one cycle early, counters read after each
+tb_strobe_reset       3 + 5        reference stopped for 3 µs, a strobe 404 ns after the PLL lock,
+                                   rising in the core reset and high at its end
+tb_map_reset          3 + 4        entry 100 of port 1 committed, entry 200 written and not committed,
+                                   reset pin, ACTIVE_COUNT 1 and both entries read after the reset
+tb_relock_asserts     19           every strobe from symbol 4 on 1,000 cycles late, then 193 more,
+                                   relocks that drop lane starts, with the RTL assertions active
 ====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse two
@@ -568,7 +647,9 @@ Running
 ~~~~~~~
 
 ``make tb-ci`` builds the testbench and runs ``tb_ci`` and ``tb_report_dense`` with
-the planted bit flips and word swaps, ``make tb-long`` runs the review cases and the other report
+the planted bit flips and word swaps, and the six cases from ``tb_clock_gap`` to
+``tb_relock_asserts`` without them, each as its own target so that they run side by
+side under ``make -j``. ``make tb-long`` runs the review cases and the other report
 cases, ``make tb-full`` runs the full-length case
 ``tb_full`` (part of ``make release``, not of ``make ci``), and ``make tb-CASE`` runs
 one case.
@@ -587,7 +668,11 @@ about 50 s. All review cases, tb_framing_loss and tb_host_errors included, took
 record). ``tb_full`` (4.87 ms) took 51 to 70 s of simulation at ``b133174``. The
 report cases took 13 to 27 s of simulation each at ``65be6b5`` (top-level cases
 record), tb_report_dense 14 s, so ``make tb-ci`` took 33 s in place of about 11 s, and
-tb_full took 60 s with its six report reads.
+tb_full took 60 s with its six report reads. The six cases from tb_clock_gap to
+tb_relock_asserts simulate 0.57 to 1.19 ms each. At ``94048a6``, whose RTL is that
+of ``caf2f8b``, at a load average of 7 to 9, they took 1 min 35 s one after another,
+7.5 to 21.6 s of simulation each, and ``make -j 4 tb-ci`` took 69 s with all eight
+cases.
 
 Four-state check
 ~~~~~~~~~~~~~~~~
