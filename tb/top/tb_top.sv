@@ -1200,14 +1200,14 @@ module tb_top;
   longint      stray_words [PORTS];
   bit          stray_last [PORTS];
 
-  // strobe of design symbol n on the grid, one later when the grid's first strobe fell in a core reset
+  // grid strobe of symbol n, one later when the grid's first strobe fell in the core reset
   int grid_lead = 0;
 
   task automatic close_frame(int group, int slots);
     int n;
     n = int'(frame_words[group][1][31:16]);
     in_frame[group] = 1'b0;
-    // a relock can drop frames, so that run records frames up to its last symbol
+    // a relock can drop frames, so a run with relocks records them up to its last symbol
     if (relocks_allowed ? n < frame_limit : frames_done[group] < frame_limit) begin
       $fdisplay(link_fd, "frame %0d symbol %0d header_cycle %0d header_time %0.0f strobe_cycle %0d e0_cycle %0d slots %0d",
                 group, n, frame_cycle[group], frame_time[group],
