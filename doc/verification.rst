@@ -336,8 +336,9 @@ FFT bins                          every bin written into the reorder buffers equ
 windows                           every window sample written into the symbol buffer
                                   equal to the stream sample that the recorded sample 0
                                   and *W* select, in every valid symbol
-underrun, lane hazard, FFT        never set (DR-2)
-schedule error
+underrun, lane hazard, FFT        never set (DR-2), but the FFT schedule error in a
+schedule error                    case whose relock cuts an FFT read, where it must be
+                                  set
 words outside frames              idle only
 host reads                        every register written at boot reads back its
                                   value, host error register 0 at the end of boot and
@@ -473,6 +474,8 @@ Key                             Meaning
 ``tb_strobe_moves``             strobe moves, each ``cycles`` with a ``symbol``, or
                                 with ``from`` and an optional ``to``
 ``tb_relocks``                  relocks that the run must show (0)
+``tb_relock_cuts_fft``          a relock cuts an FFT read, so the FFT schedule flag
+                                must be set, as DESIGN_ERROR states (false)
 ==============================  =====================================================
 
 ====================  ===========  ==================================================================
@@ -554,7 +557,8 @@ tb_clock_gap          9            forwarded clock held in mid-window for 8 and 
                                    on ports 1 and 2 and for 24 slots in symbol 5 on port 3,
                                    INVALID_COUNT read in symbol 8
 tb_relock_header      23           every strobe from symbol 4 on 4,097 cycles late, then 4,130 and
-                                   4,164 cycles more, relocks after the previous symbol's header
+                                   4,164 cycles more, relocks after the previous symbol's header,
+                                   DESIGN_ERROR read at the end with both FFT_SCHEDULE bits set
 tb_strobe_early       20           single strobes moved by −1, +1, −2, +2, −3 and +3 cycles, then
                                    five in a row one cycle early, counters read after each
 tb_strobe_reset       3 + 5        reference stopped for 3 µs, a strobe 404 ns after the PLL lock,

@@ -342,15 +342,23 @@ def check(case, folder, scenario=None):
         errors.append("simulation ended early (no end record)")
     errors += [" ".join(e) for e in everything if e[0] == "error"]
     errors += host_read_timing(folder, everything)
+    # a relock after the FFT read of the interrupted symbol has begun cuts that read, and the
+    # interface manual has it set FFT_SCHEDULE
+    cuts_fft = bool(scenario.get("tb_relock_cuts_fft", False))
+    flags = [e for e in everything if e[0] == "flags"]
+    if not flags:
+        errors.append("no flags record")
+    for e in flags:
+        underrun, hazard, schedule = int(e[2]), int(e[4]), int(e[6])
+        if underrun:
+            errors.append(f"framer underrun in {underrun} cycles")
+        if hazard:
+            errors.append(f"lane hazard in {hazard} cycles")
+        if schedule and not cuts_fft:
+            errors.append(f"FFT schedule error in {schedule} cycles")
+        if cuts_fft and not schedule:
+            errors.append("a relock cut the FFT read and the FFT schedule flag stayed clear")
     for e in everything:
-        if e[0] == "flags":
-            underrun, hazard, schedule = int(e[2]), int(e[4]), int(e[6])
-            if underrun:
-                errors.append(f"framer underrun in {underrun} cycles")
-            if hazard:
-                errors.append(f"lane hazard in {hazard} cycles")
-            if schedule:
-                errors.append(f"FFT schedule error in {schedule} cycles")
         if e[0] == "stray_words" and int(e[2]):
             errors.append(f"group {e[1]}: {e[2]} words outside a frame that are not idle")
 
