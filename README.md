@@ -225,9 +225,15 @@ route runs in `runs/lane-rules3.md`, not from a release run.
    50,448 LUT positions out of context. The largest lane groups left are the
    equalizer, the measured list, the second pass and the pipeline delays of the bin
    and the control fields.
-8. **A relock can cut a frame.** A flywheel relock after count 4,096 of a symbol finds
-   that symbol's header already sent as valid, and its frame is cut short by the next
-   header. The specification states this, and the scheduler unit testbench covers it.
+8. **A relock can cut a frame, and one count relocks a symbol late.** A flywheel
+   relock after count 4,096 of a symbol finds that symbol's header already sent as
+   valid, and its frame is cut short by the next header. Its lane start still comes at
+   its own time, so the words it carried are that header's (`tb_relock_header`). A
+   relock after the FFT read of the interrupted symbol has begun sets both
+   FFT_SCHEDULE bits, as the interface manual states. A stray strobe seen at count 2 is
+   judged in the cycle of the missing check and counts toward the next symbol, so a
+   relock to count 2 needs five symbols with a stray strobe where the specification
+   states four. It was found by reading the RTL and is not mended.
 9. **Interface figures assumed for lack of data.** The DELAYF tap size (25 ps), the
    IDDRX1F setup and hold and its highest X1 rate, the skew between banks 2 and 3, the
    I/O buffer delays, the SCK clock tree delay, the IOLOGIC register's clock to output
@@ -267,6 +273,14 @@ route runs in `runs/lane-rules3.md`, not from a release run.
     cells, which need pins out of context; `make -C tb/unit/host timing` times the
     unit without them (SCK 114.08 MHz on speed 7 at `fedf7c1`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
+    After a clock gap the top-level bench accepts up to ten further invalid symbols,
+    as after an outage, while the design gives one. The relock cases run without the
+    FFT bin comparison, and a cut frame is compared over the words it carried. The
+    strobe that rises in the core reset has a top-level case through a PLL unlock
+    only, and the reset by reset_n ends through the same flops. The reorder buffer's
+    assertion cannot see a lane start more than a symbol late. A core reset within
+    setup of the edge that accepts a map commit may or may not take it, and either way
+    leaves one whole map in both banks (`runs/strobe-relock-reset-f261994.md`).
 
 13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
     flagged are below 1 % on every scenario, the channel step and the islands maps
