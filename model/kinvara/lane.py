@@ -50,6 +50,7 @@ class LaneParams:
     own_rise: int = 1536
     reload_t: bool = True
     pair_alone: bool = True
+    weight_cap: bool = True
 
 
 class LaneState:
@@ -276,10 +277,11 @@ def spread_and_track(update, m, r, old_f, old_h, params, shared=None):
     return nearby, np.maximum(carried, np.maximum(old_h - 1, 0))
 
 
-def equalize(y_re, y_im, g_re, g_im, t, tv, params):
+def equalize(y_re, y_im, g_re, g_im, t, tv, params, t_weight=None):
     l_g = lg(g_re * g_re + g_im * g_im) - STORE_LOG
     q = l_g - (t + params.noise_bias)
-    omega = np.where(tv, WLOG[np.clip((q + 8192) >> 6, 0, 511)], 0)
+    q_weight = q if t_weight is None else l_g - (t_weight + params.noise_bias)
+    omega = np.where(tv, WLOG[np.clip((q_weight + 8192) >> 6, 0, 511)], 0)
     scale = np.where(tv, np.clip((q + params.llr_offset) >> 8, 0, 63), 0)
     lam = LAMBDA_UNIT - l_g + omega
 
@@ -417,7 +419,13 @@ def process_symbol(state, re, im, map_entries, symbol_index, valid, params=LaneP
         ceiling = np.maximum(state.t + (trimmed_mean(total, np.maximum(count, 1)) << 5), ceiling)
     tracked = np.where(dropped, np.minimum(state.t, ceiling), state.t)
     noise = np.maximum(np.maximum(tracked, nearby), floor)
-    x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params)
+    # the weight takes the spread no higher than the level that flags an index, because a
+    # carrier on a bin centre leaves its neighbours clean and m_h would shrink their words
+    weight_noise = None
+    if params.weight_cap:
+        spread = np.where((r >= 0) & (nearby >= 0), np.minimum(nearby, r + params.a_on), nearby)
+        weight_noise = np.maximum(np.maximum(tracked, spread), floor)
+    x_re, x_im, scale = equalize(y_re, y_im, state.g_re, state.g_im, noise, state.tv, params, weight_noise)
     stored = state.gv
     x_re = np.where(stored, x_re, 0)
     x_im = np.where(stored, x_im, 0)

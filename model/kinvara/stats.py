@@ -205,8 +205,15 @@ class FloatLane:
         noise = np.maximum(capped, nearby)
         noise = np.where(r >= 0, np.maximum(noise, np.where(lifted, r + params.trim_bias, r - params.floor)), noise)
 
+        weight_noise = noise
+        if params.weight_cap:
+            spread = np.where((r >= 0) & (nearby >= 0), np.minimum(nearby, r + params.a_on), nearby)
+            weight_noise = np.maximum(capped, spread)
+            weight_noise = np.where(r >= 0, np.maximum(weight_noise, np.where(lifted, r + params.trim_bias,
+                                                                          r - params.floor)), weight_noise)
+
         level = log(np.abs(self.g) ** 2) - lane.STORE_LOG
-        q = level - (noise + params.noise_bias)
+        q = level - (weight_noise + params.noise_bias)
         weight = np.where(self.tv, -1024.0 * np.log2(1 + 2.0 ** (-q / 1024.0)), 0.0)
         x = y * np.conj(self.g) * 2.0 ** ((lane.LAMBDA_UNIT - level + weight) / 1024.0)
         return np.where(self.gv, x, 0.0), shown

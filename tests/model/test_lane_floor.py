@@ -204,12 +204,19 @@ def expect_word(port, word, trace, flag=0, pilot_bit=0):
     g = int(trace["g_re"][INDEX]), int(trace["g_im"][INDEX])
     t, tv = int(trace["t"][INDEX]), bool(trace["tv"][INDEX])
     y = int(port.y_re[INDEX]), int(port.y_im[INDEX])
+    weight_noise = 0
     if tv:
-        noise = noise_of(t, hot_floor(port, m, INDEX), r)
+        m_h = hot_floor(port, m, INDEX)
+        noise = noise_of(t, m_h, r)
         scale = llr_scale(g, noise)
+
+        # the weight takes the spread no higher than R + A_ON
+        if m_h is not None and r is not None:
+            m_h = min(m_h, r + A_ON)
+        weight_noise = noise_of(t, m_h, r)
     else:
         noise, scale = 0, 0
-    check_word(word, equalized(y, g, noise, tv), scale, flag, pilot_bit)
+    check_word(word, equalized(y, g, weight_noise, tv), scale, flag, pilot_bit)
     return r, noise, scale
 
 
@@ -315,6 +322,11 @@ def test_hot_floor_above_reference_floor(distance, spread):
     r, noise, scale = expect_word(port, word, trace, flag=int(spread))
     if spread:
         assert noise == lg(HOT * HOT) + NOISE_BIAS
+        y = int(port.y_re[INDEX]), int(port.y_im[INDEX])
+        g = int(trace["g_re"][INDEX]), int(trace["g_im"][INDEX])
+        capped = equalized(y, g, r + A_ON + NOISE_BIAS, True)
+        assert capped != equalized(y, g, noise, True)
+        assert (signed12((word >> 20) & 0xFFF), signed12((word >> 8) & 0xFFF)) == capped
     else:
         assert noise == r - FLOOR + NOISE_BIAS
 

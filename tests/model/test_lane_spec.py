@@ -260,7 +260,13 @@ def spec_symbol(state, y_re, y_im, entries, n, valid, params, rules=None):
                     tracked = min(tracked, max(tracked + 32 * fall, r[i] + TRIM_BIAS))
             noise = max(tracked, floor[i] if floor[i] is not None else 0, below) + params.noise_bias
             q = level - noise
-            weight = int(WLOG[max(0, min(511, (q + 8192) >> 6))])
+
+            # the weight takes the spread no higher than R + A_ON
+            spread = floor[i] if floor[i] is not None else 0
+            if r[i] is not None:
+                spread = min(spread, r[i] + params.a_on)
+            q_weight = level - (max(tracked, spread, below) + params.noise_bias)
+            weight = int(WLOG[max(0, min(511, (q_weight + 8192) >> 6))])
             scale = max(0, min(63, (q + params.llr_offset) >> 8))
         else:
             weight = 0
@@ -343,6 +349,12 @@ def test_lane_without_the_reload_t_differs():
     re, im, maps = lane_inputs("lane_carrier_off", 40)
     with pytest.raises(AssertionError, match="of symbol"):
         compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(reload_t=False))
+
+
+def test_lane_without_the_weight_cap_differs():
+    re, im, maps = lane_inputs("lane_carrier_off", 12)
+    with pytest.raises(AssertionError, match="words of symbol"):
+        compare(re, im, maps, np.ones(len(maps), dtype=bool), lane.LaneParams(weight_cap=False))
 
 
 def test_lane_follows_specification_with_carriers_on_a_pair():

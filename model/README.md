@@ -115,6 +115,7 @@ The model tests are in `tests/model` and run with `pytest tests/model`. Long sce
 | `--a-on` and the other register names | specification default | one lane register |
 | `--a-track`, `--track-start`, `--track-hold` | 1,800, 1, 3 | lead threshold within a track, and the counts that a hot index writes when it starts or renews a track (`--track-start 0 --track-hold 0` runs the lane without tracks) |
 | `--floor`, `--trim-by-kind`, `--trim-bias`, `--common-rise`, `--common-fall` | 1,024, 1, 288, 512, 1,024 | the specification's constants of the equalizer's floor and ceiling, the reference trim and the release (`--trim-by-kind 0 --trim-bias 0 --common-rise 1048576 --common-fall 1048576` runs the lane of release 1.2) |
+| `--weight-cap` | 1 | the spread enters the weight no higher than *R* + A_ON (`--weight-cap 0` gives the weight the whole spread, as the LLR scale) |
 | `--widths` | off | compares the fixed-point chain with a floating-point reference instead |
 
 The ingress on a subcarrier ends at a symbol with an INR of −10 dB or more that is followed by 16 symbols below −10 dB, so a gap shorter than that does not end it. A release is judged at every end that follows an impaired symbol of the subcarrier, and it is late unless the flag is clear in one of the 16 symbols after the end. Beside it the command gives the count against the last impaired symbol, which skips a subcarrier that is impaired again within 16 symbols. A late release of that count is marked "after the ingress left" when the INR stayed below −10 dB through the 16 symbols, and a late onset is marked "seen by the own pilot" when the subcarrier's pilot symbol within the four symbols had an INR of at least 15 dB.
