@@ -2004,3 +2004,123 @@ false range in ten reports of the default REPORT_MIN before the member test as w
 reload's variant that keeps only the excess over A_TRACK. The lane of release 1.2 on
 the review scenarios.
 
+
+## Weight under the spread beside carriers at rest on a bin centre, 14a8427
+
+A CW carrier at rest exactly on a bin centre puts no power into the bins beside it, so
+the data subcarriers there are clean, but its hot pilot gave every index within three
+the carrier's power *m*h as a noise floor, and the MMSE weight shrank those words
+towards zero. Three scenarios were added for it (`e85e494`): `stats_centre_rest` and
+`stats_centre_short` with carriers of 36 to 38 dB INR on whole indices, on ports at 25
+to 35 dB SNR with two echoes (for 6 to 105 symbols from symbol 15 on, and from symbol 8
+to 14 as in the failing case), and `stats_centre_near` with the same carriers 0.01 to 0.03 of a bin off
+the centre. Every figure is from seeds 1 to 5 unless a row says otherwise.
+
+```
+cd model
+python3 -m kinvara.stats --seeds 1 2 3 4 5 --jobs 4 --json stats.json [--weight-cap 0]
+python3 -m kinvara.llr_stats --seeds 1 2 3 4 5 --jobs 4 --json llr.json [--weight-cap 0]
+python3 -m kinvara.report_stats --seeds 1 2 3 4 5 --jobs 3
+```
+
+The main figures are those of the lane of `caf2f8b` with the new scenarios, which
+`--weight-cap 0` reproduces. The rejected attempts ran with model switches that are not
+kept, on the three new scenarios and, for the LLR scale, on `stats_drift`, `stats_fast`,
+`stats_mixed`, `stats_onset`, `stats_plateau`, `stats_snr25`, `stats_weak` and
+`stats_wide_drift` as well.
+
+### Cause
+
+Port 2 of `stats_centre_short` (seed 1, 32 dB SNR) has a carrier on index 877 from
+symbol 8. Pilot 877 is measured in symbols 9 and 13, and in both the six data words
+around it take its measurement as their floor and leave with LLR scale 0, while the
+pilots at 873 and 881 measure the noise:
+
+```
+sym 9:  m  873: 8799  877: 19833  881: 8888   R 6592
+        floor 874 to 880: 19833, LLR 0 0 0 0 0 0 0 (38 to 44 in the symbols between)
+        word error 874 to 880: 567 94 275 489 416 641 198 (sent at 512 RMS, 3 to 43 elsewhere)
+```
+
+A word shrunk to zero holds the whole transmitted power as error, about 3,000 times
+that of a word at 35 dB SNR, so a dozen of them cost a port more than 1 dB. By port,
+`stats_centre_rest` lost 0.53 to 0.58 dB at 25 dB SNR and 5.27 to 5.66 dB at 35 dB,
+and `stats_centre_short` 0.21 to 0.31 dB and 2.42 to 2.81 dB.
+
+### Attempts
+
+| Rule | Figures | Outcome |
+|---|---|---|
+| 1. Leakage bound from this symbol's measurements: a word at *j* takes min(*m*h, *m*(*k*)) for every measured *k* on its side of the hot index *h* with \|*k* − *h*\| ≤ \|*j* − *h*\|, since leakage falls away from a carrier on each side | MER loss `stats_centre_rest` 1.509 → 1.270 dB (the carrier on guard tone 72 only), `stats_centre_short` 0.670 → 0.670, `stats_centre_near` 0.167 → 0.167 | dropped: in a band no index within three of a pilot is measured in its symbol |
+| 1, second form: the same, and a measured *k* beyond *j* (up to four from *h*, the pair pilots in a band) bounds *j* by *m*(*k*) plus the largest ratio of CW leakage at the two distances for a carrier within half a bin of *h* (3,246 to 5,749 at \|*j* − *h*\| = 1, 1,509 and 2,503 at 2, 994 at 3) | MER loss 0.026, 0.016 and 0.002 dB, no port above 0.06 dB; impaired words more than a step too confident 17.68 → 22.79 % over the eleven scenarios (`stats_plateau` 23.56 → 30.06 %, `stats_wide_drift` 12.99 → 21.14 %, `stats_fast` 21.18 → 25.27 %), longest run of high scale on `stats_plateau` 7 → 8 symbols | dropped: a band of narrowband ingress has no CW leakage shape, and an edge of the band between *h* and *k* leaves the floor of an impaired word far below it (1,000 of 23,224 impaired words of `stats_plateau`, seeds 1 and 2) |
+| 2. Carrier at rest: a hot index whose previous flag is set and whose *m* lies within 256 of its previous *T* (the *m* of its previous visit) gives its neighbours *R* + A_ON, because each neighbour has been measured since without being hot | MER loss 0.103, 0.475 and 0.017 dB, but `stats_centre_short` still 1.26 to 1.73 dB on the ports at 35 dB, from the first visit after onset; impaired words more than a step high 17.68 → 19.03 % (`stats_onset` 1.85 → 5.36 %, `stats_snr25` 26.12 → 29.55 %), because narrowband ingress passes the test by chance (235, 107 and 53 words of `stats_plateau` newly low at margins of 256, 128 and 64) | dropped |
+| 3. The weight takes min(*m*h, *R* + A_ON) in the spread and the LLR scale keeps *m*h | below | **kept** (`14a8427`) |
+
+The third rule changes no flag, no state and no scale. Within one symbol a carrier on
+a bin centre cannot be told from one half a bin off it, whose power fills the next
+bin, or from a band of narrowband ingress, so every rule that lowers the floor of the
+scale moved words under ingress towards over-confidence. The weight alone can be
+lowered without that, and at *R* + A_ON it still de-weights every flagged word.
+
+### Before and after
+
+Ingress statistics, `caf2f8b` (with the new scenarios) against `14a8427`. Every late
+onset, late end and false flag of every scenario is the same count for count, and the
+MER loss moved by less than 0.01 dB on every scenario not listed:
+
+| Scenario, MER loss in dB | before | after |
+|---|---|---|
+| `stats_centre_rest` | 1.509 | 0.006 |
+| `stats_centre_short` | 0.670 | 0.005 |
+| `stats_centre_near` | 0.167 | 0.004 |
+| `stats_noise_step` | 0.111 | 0.003 |
+| `stats_noise_step10` | 0.036 | 0.003 |
+| `stats_noise_ramp` | 0.026 | 0.002 |
+| `stats_pair_cw` | 0.091 | 0.011 |
+| `stats_pair_cw_random` | 0.108 | 0.009 |
+| `stats_scattered_tones` | 0.057 | 0.001 |
+| `stats_review3_islands_cw` | 1.456 | 0.055 |
+| `stats_review3_turn_onset` | 0.676 | 0.174 |
+| `stats_review3_drift_end` | 6.007 | 5.251 |
+| all 46 scenarios | 0.115 | 0.076 |
+
+No port of the three new scenarios loses more than 0.02 dB. The ingress-free MER
+rises by up to 0.01 dB on most scenarios (0.14 dB on `stats_review3_islands45`),
+because hot measurements of noise alone no longer shrink the words around them. The
+LLR statistics are identical to the last digit, every class and fault included, and
+`stats_centre_short` adds one fault to those of the earlier record, before and after:
+
+```
+FAULT ingress words +12.461 steps on stats_centre_short (180 words)
+```
+
+Those are the words of the carriers' own indices in the up to three symbols before
+the first visit of their pilot, which are half of the impaired words of a carrier of
+six symbols. Run on the three new scenarios alone, `llr_stats` also reports that no
+clean word from symbol 96 has 32 dB SNR, because the port at 32 dB runs 40 symbols.
+
+### Seeds 6 to 10
+
+No setting was chosen on these seeds. Again every flag figure is unchanged and the LLR
+statistics are identical. MER loss before and after: `stats_centre_rest` 1.505 →
+0.006 dB, `stats_centre_short` 0.686 → 0.007, `stats_centre_near` 0.161 → 0.004,
+`stats_noise_step` 0.112 → 0.003, `stats_pair_cw_random` 0.129 → 0.009,
+`stats_scattered_tones` 0.092 → 0.002, `stats_review3_islands_cw` 1.420 → 0.054,
+`stats_review3_drift_end` 5.947 → 5.171, all scenarios 0.114 → 0.074.
+
+### Lane RTL
+
+The lane RTL was not changed, so at `14a8427` it is no longer bit-exact to the model:
+the words of `tb_ci` differ in 270 places (92, 62, 84 and 32 on groups 0 to 3), and
+the top-level and lane testbenches fail until it takes the rule. The rule needs *R* +
+A_ON of the index at the equalizer, ({*r*_ceiling, 5'b0} − TRIM_BIAS + A_ON, one 17-bit
+adder beside the reference floor), a 16-bit comparison of the spread with it and a
+second floor, noise and *q* for the weight (about 100 flip-flops), against the seven
+17-bit comparisons and 238 flip-flops of the present spread of *m*h.
+
+### Not run
+
+The lane RTL and its testbenches, synthesis and timing of the rule. The slow model
+tests (flags only, which the rule does not change). The rejected attempts on the other
+scenarios and on seeds 6 to 10, and their ingress statistics beyond the three new
+scenarios.
