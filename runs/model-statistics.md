@@ -2013,8 +2013,8 @@ the carrier's power *m*h as a noise floor, and the MMSE weight shrank those word
 towards zero. Three scenarios were added for it (`e85e494`): `stats_centre_rest` and
 `stats_centre_short` with carriers of 36 to 38 dB INR on whole indices, on ports at 25
 to 35 dB SNR with two echoes (for 6 to 105 symbols from symbol 15 on, and from symbol 8
-to 14 as in the failing case), and `stats_centre_near` with the same carriers 0.01 to 0.03 of a bin off
-the centre. Every figure is from seeds 1 to 5 unless a row says otherwise.
+to 14 as in the failing case), and `stats_centre_near` with the same carriers 0.01 to
+0.03 of a bin off the centre. Every figure is from seeds 1 to 5 unless a row says otherwise.
 
 ```
 cd model
@@ -2099,6 +2099,10 @@ the first visit of their pilot, which are half of the impaired words of a carrie
 six symbols. Run on the three new scenarios alone, `llr_stats` also reports that no
 clean word from symbol 96 has 32 dB SNR, because the port at 32 dB runs 40 symbols.
 
+`report_stats` gives the same table before and after, as the rule moves no flag and no
+*T*. At REPORT_MIN 6 the new scenarios have 0.094 to 0.117 false ranges per port and
+report, and their carriers of 6 and 7 symbols are gone before the second report.
+
 ### Seeds 6 to 10
 
 No setting was chosen on these seeds. Again every flag figure is unchanged and the LLR
@@ -2108,11 +2112,22 @@ statistics are identical. MER loss before and after: `stats_centre_rest` 1.505 �
 `stats_scattered_tones` 0.092 → 0.002, `stats_review3_islands_cw` 1.420 → 0.054,
 `stats_review3_drift_end` 5.947 → 5.171, all scenarios 0.114 → 0.074.
 
+### Model tests
+
+`pytest tests/model` passes at `14a8427` (223 tests, the slow ones included). The
+specification test now forms the weight noise of the rule, `test_lane_floor` checks
+the capped word beside a hot tone and `test_lane_weight` the clean words beside the
+carriers of `stats_centre_short` (port MER within 0.5 dB of the twin, the 24 flagged
+words within 3 dB, their scale at least 16 steps low). With `weight_cap` off, four of
+them fail (`test_lane_weight` at 6.21 dB of port MER loss, the specification test on
+three scenarios) and both hot-floor cases of `test_lane_floor`.
+
 ### Lane RTL
 
 The lane RTL was not changed, so at `14a8427` it is no longer bit-exact to the model:
-the words of `tb_ci` differ in 270 places (92, 62, 84 and 32 on groups 0 to 3), and
-the top-level and lane testbenches fail until it takes the rule. The rule needs *R* +
+the model's frames of `tb_ci` differ in 270 words (92, 62, 84 and 32 on groups 0 to
+3), so the top-level and lane testbenches, which compare the RTL with the model, will
+fail until it takes the rule (not run). The rule needs *R* +
 A_ON of the index at the equalizer, ({*r*_ceiling, 5'b0} − TRIM_BIAS + A_ON, one 17-bit
 adder beside the reference floor), a 16-bit comparison of the spread with it and a
 second floor, noise and *q* for the weight (about 100 flip-flops), against the seven
@@ -2120,7 +2135,6 @@ second floor, noise and *q* for the weight (about 100 flip-flops), against the s
 
 ### Not run
 
-The lane RTL and its testbenches, synthesis and timing of the rule. The slow model
-tests (flags only, which the rule does not change). The rejected attempts on the other
-scenarios and on seeds 6 to 10, and their ingress statistics beyond the three new
-scenarios.
+The lane RTL and its testbenches, synthesis and timing of the rule. `report_stats` on
+seeds 6 to 10. The rejected attempts on the other scenarios and on seeds 6 to 10, and
+their ingress statistics beyond the three new scenarios.
