@@ -2114,8 +2114,8 @@ statistics are identical. MER loss before and after: `stats_centre_rest` 1.505 â
 
 ### Model tests
 
-`pytest tests/model` passes at `14a8427` (223 tests, the slow ones included). The
-specification test now forms the weight noise of the rule, `test_lane_floor` checks
+`pytest tests/model` at `14a8427` passes 223 tests, the slow ones included, with the
+one expected failure it had before. The specification test now forms the weight noise of the rule, `test_lane_floor` checks
 the capped word beside a hot tone and `test_lane_weight` the clean words beside the
 carriers of `stats_centre_short` (port MER within 0.5 dB of the twin, the 24 flagged
 words within 3 dB, their scale at least 16 steps low). With `weight_cap` off, four of
