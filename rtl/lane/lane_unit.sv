@@ -1557,6 +1557,32 @@ module lane_unit
     noise_e7 <= noise_e6;
   end
 
+  // weight noise, with the spread no higher than R + A_ON where R exists. max(quiet, min(m_h,
+  // R + A_ON)) is taken as min(max(quiet, m_h), max(quiet, R + A_ON)) on the noise's own
+  // spare stage, so each stage keeps one comparison
+  logic [10:0] r_ceiling_e3;
+  logic        has_r_e2, has_r_e3, has_r_e4, has_r_e5;
+  logic [16:0] ceiling_to_on, r_on_e4, on_bound_e5;
+  logic [15:0] weight_floor_e6;
+  logic [17:0] weight_noise_e7;
+
+  always_ff @(posedge clk) begin
+    ceiling_to_on <= 17'(params.a_on) - 17'(TRIM_BIAS);
+    {has_r_e2, has_r_e3, has_r_e4, has_r_e5} <= {has_r_e1, has_r_e2, has_r_e3, has_r_e4};
+    r_ceiling_e3 <= r_ceiling_e2;
+  end
+
+  // kept in every lane, because its low bits are those of A_ON alone and a merged copy
+  // would reach all four lanes
+  (* keep *)
+  always_ff @(posedge clk) r_on_e4 <= 17'({r_ceiling_e3, 5'd0}) + ceiling_to_on;
+
+  always_ff @(posedge clk) begin
+    on_bound_e5     <= r_on_e4 > 17'(quiet_e4) ? r_on_e4 : 17'(quiet_e4);
+    weight_floor_e6 <= has_r_e5 && on_bound_e5 < 17'(floor_e5) ? 16'(on_bound_e5) : floor_e5;
+    weight_noise_e7 <= 18'(weight_floor_e6) + 18'(bias);
+  end
+
   lane_delay #(.WIDTH(1), .DEPTH(7)) u_tv_e8 (.clk(clk), .d(tv_e1), .q(tv_e8));
   lane_delay #(.WIDTH(1), .DEPTH(3)) u_tv_e11 (.clk(clk), .d(tv_e8), .q(tv_e11));
 
@@ -1641,14 +1667,15 @@ module lane_unit
   end
 
   logic signed [17:0] pn_re_e8, pn_im_e8;
-  logic signed [18:0] q_e8;
+  logic signed [18:0] q_e8, q_weight_e8;
   logic [15:0]        l_g_e8;
 
   always_ff @(posedge clk) begin
-    pn_re_e8 <= sat18(22'(p_re_e7));
-    pn_im_e8 <= sat18(22'(p_im_e7));
-    q_e8     <= 19'(l_g_e7) - 19'(noise_e7);
-    l_g_e8   <= l_g_e7;
+    pn_re_e8    <= sat18(22'(p_re_e7));
+    pn_im_e8    <= sat18(22'(p_im_e7));
+    q_e8        <= 19'(l_g_e7) - 19'(noise_e7);
+    q_weight_e8 <= 19'(l_g_e7) - 19'(weight_noise_e7);
+    l_g_e8      <= l_g_e7;
   end
 
   logic [4:0] sigma_e12;
@@ -1662,7 +1689,7 @@ module lane_unit
 
   always_ff @(posedge clk) begin
     logic signed [19:0] wq, lq;
-    wq = (20'(q_e8) + 20'sd8192) >>> 6;
+    wq = (20'(q_weight_e8) + 20'sd8192) >>> 6;
     lq = (20'(q_e8) + signed'(20'(params.llr_offset))) >>> 8;
     wlog_addr_e9 <= wq[19] ? 9'd0 : |wq[18:9] ? 9'd511 : wq[8:0];
     llr_e9       <= !tv_e8 || lq[19] ? 6'd0 : |lq[18:6] ? 6'd63 : lq[5:0];

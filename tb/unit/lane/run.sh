@@ -30,13 +30,16 @@ sim="$out/obj/Vlane_top"
 
 # copies of the lane unit without one rule each, built beside the first runs: the floor
 # never lifted by the index's own T, a release from the interpolated store always to
-# R + TRIM_BIAS, and a rise taken as shared where a pair member rises alone
+# R + TRIM_BIAS, a rise taken as shared where a pair member rises alone, and a weight that
+# takes the whole spread as the LLR scale does
 sed 's/lifted_e2 || own_e2 ?/lifted_e2 ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_own_rise.sv"
 grep -q "r_floor_e3 <= lifted_e2 ? " "$out/lane_unit_no_own_rise.sv"
 sed 's/freed \&\& !reloaded ?/freed ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_reload_t.sv"
 grep -q "t_new_e0 <= freed ? r_freed_t4" "$out/lane_unit_no_reload_t.sv"
 sed 's/ \&\& !(level_t0 >= signed.({2.b0, r_t0}))//' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_alone.sv"
 grep -q "shared_t1 <= mixed_t0 && !f_t0 && pair_t0 < signed.({2.b0, r_t0});" "$out/lane_unit_no_alone.sv"
+sed "s/wq = (20'(q_weight_e8)/wq = (20'(q_e8)/" "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_weight_cap.sv"
+grep -q "wq = (20'(q_e8) + 20'sd8192)" "$out/lane_unit_no_weight_cap.sv"
 
 build "$out/obj_no_own_rise" "$out/lane_unit_no_own_rise.sv" &
 no_own_rise_build=$!
@@ -44,6 +47,8 @@ build "$out/obj_no_reload_t" "$out/lane_unit_no_reload_t.sv" &
 no_reload_t_build=$!
 build "$out/obj_no_alone" "$out/lane_unit_no_alone.sv" &
 no_alone_build=$!
+build "$out/obj_no_weight_cap" "$out/lane_unit_no_weight_cap.sv" &
+no_weight_cap_build=$!
 vectors="$out/vectors.txt"
 
 echo "clean run"
@@ -181,6 +186,14 @@ if "$out/obj_no_alone/Vlane_top" "$out/vectors_islands.txt" 0 > "$out/no_alone.l
   echo "FAIL: lane unit sharing the rise of a pair member alone not caught"; exit 1
 fi
 grep -E "^state entries checked [0-9]+, mismatches [1-9]" "$out/no_alone.log"
+
+echo "planted lane unit weighting by the whole spread"
+wait "$no_weight_cap_build"
+if "$out/obj_no_weight_cap/Vlane_top" "$vectors" 0 > "$out/no_weight_cap.log"; then
+  echo "FAIL: lane unit weighting by the whole spread not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_weight_cap.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_weight_cap.log"
 
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then
