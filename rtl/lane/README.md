@@ -47,6 +47,8 @@ Every control of the list is registered a cycle ahead of its use. The pop and lo
 
 The noise of the equalizer is max(*T*, *R*F, *m*h) + NOISE_BIAS, where the floor *R*F is *R* + TRIM_BIAS (288) where the neighbourhood has risen and *R* − FLOOR (1,024) elsewhere. Each entry of the measured sequence also carries the excess of its measurement over its own previous *T* in Q6.5 (zero where *TV* is clear), formed at stage 24 from the own and the interpolated logarithm side by side so that the choice between them only selects. The first pass sums the excess over every candidate and over the clear ones, takes the centre's own entry off, and picks the sum of the members with the clear count as for the means. The neighbourhood has risen when that sum is at least 16 times the number of members, a shift and one comparison at stage 94, and the bit travels beside the first means to the reference. *R* − FLOOR is formed at stage 105 and is taken as zero when it is negative or *R* does not exist. This changes no word, because *T* is never negative. The floor is also lifted where *TV* after the update is set, *R* exists and *R* + TRIM_BIAS lies OWN_RISE (1,536) or more above *T* after the update, as under a burst on another pilot phase than the index's own. TRIM_BIAS and OWN_RISE are multiples of 32, so (*R* + TRIM_BIAS − OWN_RISE)/32 is formed at stage 110 from the 11-bit ceiling value, compared with *T* at stage 111, and the floor is picked at stage 112 from the lowered floor and the ceiling value. A release writes *R* + TRIM_BIAS into *T*, added a stage ahead of the tracker's choice so that the choice keeps its depth. A release whose measurement came from the interpolated store keeps its fast *T* where that lies A_TRACK or more above *R* + TRIM_BIAS, because the reloaded store carries the error that the measurement holds. *R* + TRIM_BIAS + A_TRACK is added beside *R* + TRIM_BIAS, its comparison with the fast *T* sits beside those with *R* + A_ON and *R* + A_OFF, and the choice of the interpolated store travels from stage 24 in the delay line of the track count's upper bit. *R* is a multiple of 32, so the floor travels to stage 112 as 11 bits. The maximum with *T* is registered at stage 113 and the one with *m*h at stage 114, so each stage keeps a single comparison. The neighbourhood has fallen when the same sum is at most −32 times the number of members, a second comparison at stage 94 whose bit travels beside the first. The ceiling *R* + TRIM_BIAS is formed at stage 105 beside the floor and travels to stage 111 as 11 bits with a bit that is set where *R* exists and the neighbourhood has fallen. The sum of the members' excess is also multiplied by RCP of their count from stage 94 (one more multiplier), which gives their mean excess *D* at stage 96, and *D* travels to stage 110 as 12 bits. At stage 111 *T* + 32·*D* is registered beside *T*. At stage 112, in the register that only delayed *T* before, *T* is replaced by the larger of *T* + 32·*D* and the ceiling where that bit is set, the flag after the update is clear and *T* lies above that larger value, so the compare with the floor keeps its own stage. *T* lies above *T* + 32·*D* exactly when *D* is negative, so *T* is compared with the ceiling alone, beside the comparison that picks the larger value rather than behind it. The floor and the ceiling change only the LLR scale, the weight and the equalized I and Q, and never the state.
 
+The weight takes a noise of its own, in which *m*h counts no higher than *R* + A_ON where *R* exists, while the LLR scale keeps the noise above. With quiet the larger of *T* and the floor, max(quiet, min(*m*h, *R* + A_ON)) is formed as min(max(quiet, *m*h), max(quiet, *R* + A_ON)), because the first maximum is the LLR scale's own at stage 114. *R* + A_ON is added at stage 113 from the 11-bit ceiling value and A_ON − TRIM_BIAS, its maximum with quiet is registered at 114 and the minimum, where *R* exists, at 115. NOISE_BIAS follows at 116 and *q* of the weight at 117 beside *q* of the scale, in the stage where the scale's noise is only delayed, so each stage keeps one comparison or adder and the latency is unchanged. The weight's lookup at 118 takes the weight's *q*.
+
 The report count *C* of index *i* is written with the rest of its state. The old count leaves the state RAM at stage 2 and reaches the store through 23 flip-flop stages and five more bits of the late-field RAM, which already runs from stage 25 to the store. The flag that is counted is the output word's ingress flag, *F* after the update or a hot or leading index within three, and at the store the window of hot and leading entries of indices *i* + 3 to *i* − 3 is complete (`hot_t2` and `hot_window[5:0]`). The count restarts in the first symbol of a period. The comparison with REPORT_MIN is formed beside the increment, as *C*old ≥ REPORT_MIN or a flag with *C*old = REPORT_MIN − 1, so it does not follow the adder. An invalid symbol and the clear sweep write the whole entry as zero, *C* included.
 
 The range coder of each lane (`lane_report`) takes the count, the flag, *T* and the impaired bit one stage after the state write, in index order, and works only in the report symbol (*n* mod 16 = 15). It keeps the open range (first index, flagged, largest *T* and largest *C*) and closes it at the first index that is not impaired, or one cycle after index 2,047, which stands for index 2,048. The length is the closing index less the first. A close loads the entry's first word into the RAM write register and its second word into a holding register, which is written in the next cycle. Two closes are at least two cycles apart, so no write waits, and a simulation assertion checks it. Two cycles after the end of the sweep the header words 0 and 1 follow, and in the cycle after header word 1 is written the lane reports done. The first 63 entries are stored and FOUND counts every range.
@@ -308,4 +310,4 @@ At `5920417` the worst lane path of every seed ran from a low bit of `r_on_t1`, 
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) of one whose floor is never lifted (COMMON_RISE moved to 2^20) of one without the ceiling on *T* (COMMON_FALL moved to 2^20) and of one that clamps *T* to the ceiling instead of lowering it by the members' mean fall (`--clamped`), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Three copies of the lane unit, each made by `sed` without one rule, must fail on the model's vectors: one whose floor is never lifted by the index's own *T* on the main run, with wrong words and no wrong state entry, and one that releases every reload to *R* + TRIM_BIAS and one that takes a rise as shared where a pair member rises alone on the islands case, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) of one whose floor is never lifted (COMMON_RISE moved to 2^20) of one without the ceiling on *T* (COMMON_FALL moved to 2^20) and of one that clamps *T* to the ceiling instead of lowering it by the members' mean fall (`--clamped`), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Four copies of the lane unit, each made by `sed` without one rule, must fail on the model's vectors: one whose floor is never lifted by the index's own *T* and one whose weight takes the LLR scale's *q* on the main run, each with wrong words and no wrong state entry, and one that releases every reload to *R* + TRIM_BIAS and one that takes a rise as shared where a pair member rises alone on the islands case, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
