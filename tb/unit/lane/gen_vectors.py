@@ -337,11 +337,14 @@ def main():
                         help="no rise taken as shared by the pair, only to plant a wrong expectation")
     parser.add_argument("--clamped", action="store_true",
                         help="T clamped to the ceiling instead of lowered by the fall, only to plant a wrong expectation")
+    parser.add_argument("--a-on", type=int, default=LaneParams().a_on,
+                        help="A_ON register, below 32 so that R + A_ON can lie under the spread of an index "
+                             "whose only measured neighbour is hot")
     args = parser.parse_args()
     planted = dict(floor=args.floor, trim_by_kind=not args.one_trim, trim_bias=args.trim_bias,
                    common_rise=args.common_rise, common_fall=args.common_fall, split=not args.no_split,
                    shared=not args.no_shared, lowered=not args.clamped)
-    params = LaneParams(**planted)
+    params = LaneParams(a_on=args.a_on, **planted)
     if args.registers:
         params = LaneParams(a_on=1024, a_off=512, k_s=2, k_f=0, trim=32, noise_bias=700, llr_offset=3000,
                             report_min=2, **planted)

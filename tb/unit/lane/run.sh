@@ -30,8 +30,8 @@ sim="$out/obj/Vlane_top"
 
 # copies of the lane unit without one rule each, built beside the first runs: the floor
 # never lifted by the index's own T, a release from the interpolated store always to
-# R + TRIM_BIAS, a rise taken as shared where a pair member rises alone, and a weight that
-# takes the whole spread as the LLR scale does
+# R + TRIM_BIAS, a rise taken as shared where a pair member rises alone, a weight that
+# takes the whole spread as the LLR scale does, and one that caps the spread where R is missing
 sed 's/lifted_e2 || own_e2 ?/lifted_e2 ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_own_rise.sv"
 grep -q "r_floor_e3 <= lifted_e2 ? " "$out/lane_unit_no_own_rise.sv"
 sed 's/freed \&\& !reloaded ?/freed ?/' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_reload_t.sv"
@@ -40,6 +40,8 @@ sed 's/ \&\& !(level_t0 >= signed.({2.b0, r_t0}))//' "$root/rtl/lane/lane_unit.s
 grep -q "shared_t1 <= mixed_t0 && !f_t0 && pair_t0 < signed.({2.b0, r_t0});" "$out/lane_unit_no_alone.sv"
 sed "s/wq = (20'(q_weight_e8)/wq = (20'(q_e8)/" "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_no_weight_cap.sv"
 grep -q "wq = (20'(q_e8) + 20'sd8192)" "$out/lane_unit_no_weight_cap.sv"
+sed 's/weight_floor_e6 <= has_r_e5 \&\& /weight_floor_e6 <= /' "$root/rtl/lane/lane_unit.sv" > "$out/lane_unit_cap_without_r.sv"
+grep -q "weight_floor_e6 <= on_bound_e5 <" "$out/lane_unit_cap_without_r.sv"
 
 build "$out/obj_no_own_rise" "$out/lane_unit_no_own_rise.sv" &
 no_own_rise_build=$!
@@ -49,6 +51,8 @@ build "$out/obj_no_alone" "$out/lane_unit_no_alone.sv" &
 no_alone_build=$!
 build "$out/obj_no_weight_cap" "$out/lane_unit_no_weight_cap.sv" &
 no_weight_cap_build=$!
+build "$out/obj_cap_without_r" "$out/lane_unit_cap_without_r.sv" &
+cap_without_r_build=$!
 vectors="$out/vectors.txt"
 
 echo "clean run"
@@ -157,6 +161,15 @@ python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_islands.txt" --case "$
 "$sim" "$out/vectors_islands.txt" 0 | tee "$out/islands.log"
 grep -qx PASS "$out/islands.log"
 
+# lone active indices whose only measured neighbour within 64 is a hot unused tone two or
+# three away, from symbol 10, so they have a spread and no R. The lane then forms R from that
+# tone alone, and A_ON 4 puts R + A_ON below the spread, where a cap without R would show
+echo "spread without a reference"
+python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_lone.txt" --case "$root/tests/cases/lane_lone_spread.json" \
+  --no-separation --a-on 4
+"$sim" "$out/vectors_lone.txt" 0 | tee "$out/lone.log"
+grep -qx PASS "$out/lone.log"
+
 echo "planted lane without the shared rise"
 python3 "$root/tb/unit/lane/gen_vectors.py" "$out/vectors_no_shared.txt" --case "$root/tests/cases/lane_islands.json" --no-shared
 if "$sim" "$out/vectors_no_shared.txt" 0 > "$out/no_shared.log"; then
@@ -194,6 +207,14 @@ if "$out/obj_no_weight_cap/Vlane_top" "$vectors" 0 > "$out/no_weight_cap.log"; t
 fi
 grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/no_weight_cap.log"
 grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/no_weight_cap.log"
+
+echo "planted lane unit capping the spread where R is missing"
+wait "$cap_without_r_build"
+if "$out/obj_cap_without_r/Vlane_top" "$out/vectors_lone.txt" 0 > "$out/cap_without_r.log"; then
+  echo "FAIL: lane unit capping the spread where R is missing not caught"; exit 1
+fi
+grep -E "^words checked [0-9]+, mismatches [1-9]" "$out/cap_without_r.log"
+grep -E "^state entries checked [0-9]+, mismatches 0$" "$out/cap_without_r.log"
 
 echo "planted state entry"
 if "$sim" "$out/vectors_reference.txt" 4 > "$out/reference_planted.log"; then

@@ -37,12 +37,24 @@ below 65,536. The minimum fits 16 bits because `floor_e5` does. The low five bit
 word, state write, flagged count and report write of every case is bit-exact (main run
 151,720 words and 163,840 state entries, registers off their defaults with A_ON 1,024
 212,296 words, reference case, islands case, both reset cases). Every planted model and
-planted copy fails as before. The new copy, made by `sed` so that the WLOG address takes
-`q_e8`, is the lane before this change:
+planted copy fails as before. With the lone-spread case below it passes again in 2 min
+31 s on two cores. Two new copies are made by `sed`: one whose WLOG address takes `q_e8`,
+which is the lane before this change, and one without the *R* bit in the minimum of
+stage 115:
 
 | Planted copy of `lane_unit.sv` | Vectors | Wrong words | Wrong state entries |
 |---|---|---|---|
 | weight from the LLR scale's *q* | main run, 20 symbols | 233 of 151,720 | 0 of 163,840 |
+| spread capped where *R* is missing | lone-spread case, A_ON 4 | 26 of 320 | 0 of 163,840 |
+
+The second copy first passed the main run, the registers run, the reference and islands
+cases and the valid reset case. Where an index's only measured neighbour within
+64 is the hot index, the lane forms *R* from that neighbour alone and clears its exists
+bit, and 32 times the neighbour's *μ* plus A_ON lies above its measurement unless A_ON is
+below its low five bits. `lane_lone_spread.json` gives four lone active indices a hot
+unused tone two or three indices away as that neighbour from symbol 10 (tones at 0 to
+15 dB over the signal, so that the weight is not clipped), and the case runs with A_ON 4,
+which `gen_vectors.py --a-on` sets. The second copy then fails, and the lane passes.
 
 ## Top level
 
@@ -54,7 +66,8 @@ times match.
 
 ## Synthesis
 
-`make synth` of the whole design (`synth_ecp5 -nowidelut`):
+`make synth` of the whole design (`synth_ecp5 -nowidelut`), main's figures from a run on
+the tree of `dd13044`, whose RTL is that of main:
 
 | Cell | main at `dd2d319` | `8929ae9` | Growth |
 |---|---|---|---|

@@ -321,4 +321,4 @@ The packed lanes grow by 597 TRELLIS_COMB to 52,007 and by 391 TRELLIS_FF to 45,
 
 A simulation-only assertion in every lane checks that no state RAM address is read while its write is still in the pipeline. The hardware flag `hazard_error` is raised by the conditions that cause it, a lane start before the previous symbol has left the pipeline or before the state RAMs are cleared after a reset.
 
-`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) of one whose floor is never lifted (COMMON_RISE moved to 2^20) of one without the ceiling on *T* (COMMON_FALL moved to 2^20) and of one that clamps *T* to the ceiling instead of lowering it by the members' mean fall (`--clamped`), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Four copies of the lane unit, each made by `sed` without one rule, must fail on the model's vectors: one whose floor is never lifted by the index's own *T* and one whose weight takes the LLR scale's *q* on the main run, each with wrong words and no wrong state entry, and one that releases every reload to *R* + TRIM_BIAS and one that takes a rise as shared where a pair member rises alone on the islands case, each with wrong state entries. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
+`tb/unit/lane/run.sh` generates vectors from the lane model and runs the Verilator testbench under `build/lane/sim`. It compares every output word, every state write (the report count included), every flagged count and every report RAM write (address and word, entries in index order and then the header) with the model, and it must also catch a planted wrong word, state entry and report word, and an early lane start. It must also fail on the vectors of a model without the reference floor (FLOOR moved to 65,536) of one whose floor is never lifted (COMMON_RISE moved to 2^20) of one without the ceiling on *T* (COMMON_FALL moved to 2^20) and of one that clamps *T* to the ceiling instead of lowering it by the members' mean fall (`--clamped`), each with wrong words and no wrong state entry, on those of a model that releases to *R* (TRIM_BIAS 0) and of one that trims both kinds against one mean, each with wrong state entries. Five copies of the lane unit, each made by `sed` without one rule, must fail on the model's vectors: one whose floor is never lifted by the index's own *T* and one whose weight takes the LLR scale's *q* on the main run, and one that caps the spread where *R* is missing on the lone-spread case, each with wrong words and no wrong state entry, and one that releases every reload to *R* + TRIM_BIAS and one that takes a rise as shared where a pair member rises alone on the islands case, each with wrong state entries. In the lone-spread case (`lane_lone_spread.json`) four active indices keep, from symbol 10, a hot unused tone two or three indices away as their only measured neighbour within 64, so they have a spread and no *R*. The lane then forms *R* from that tone alone, and the case runs with A_ON 4 so that *R* + A_ON lies below the spread there. Port 1 of the main run takes a 20 dB burst of the whole symbol in symbol 14, so that its neighbourhoods rise. In symbol 15 of the main run the unused tones of port 0 are zero, so the active indices above them have a reference below FLOOR. The run with registers off their defaults takes REPORT_MIN 2 over 28 symbols, so it writes two reports. Two cases reset the device in mid-symbol. In the first the symbol after the reset is invalid, and in the second it is valid, so that any state left from before the reset shows up as wrong words and state writes. A third starts the lanes while they clear their state and expects `hazard_error`. The range coder is also run alone in Icarus (`report_tb.sv`) on directed counts from the model: every index impaired (one range of length 2,048), none, 1,024 ranges two cycles apart, 62, 63 and 64 ranges, a range closed at index 2,046 followed by a one-index range closed by the end of the sweep, and random counts. It checks every write and then reads the whole bank back through the core port, two core cycles after each address. The output FIFO is run alone in Icarus (`fifo_tb.sv`) beside `lane_fifo_reference.sv`, the FIFO of `7f0aa4c` with its head word in the fabric, on clocks a little off 76.8 MHz and 102.4 MHz. Over 84,018 core cycles of random, streaming and stalled reads, a full FIFO and a reset of each side alone and of both in mid-traffic, it compares `rd_empty` and `high_water` in every core cycle and `rd_data` wherever the reference's is known. It must also fail on a copy whose output registers load on every clock. `tb/unit/lane/ooc.sh` synthesizes the unit and places and routes it out of context on speed grades 8 and 7 under `build/lane/ooc`.
