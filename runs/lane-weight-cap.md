@@ -82,14 +82,15 @@ value and the *R* bit delayed, and five adders or comparisons.
 
 ## Out of context, speed 7
 
-`nice -n 10 make ooc UNIT=lane_top SPEED=7 SEED=n BUILD=build/oocn`, bars 102.4 MHz
-(lane) and 136.5 MHz (core). The figures of `a17c11f`, whose synthesized lane is that of
+`nice -n 10 make ooc UNIT=lane_top SPEED=7 SEED=n BUILD=build/oocn` on seeds 1 to 3, bars
+102.4 MHz (lane) and 136.5 MHz (core). The figures of `a17c11f`, whose synthesized lane is that of
 main, are from `runs/lane-rules3.md`.
 
 | Seed | Lane `a17c11f` | Core `a17c11f` | Lane `8929ae9` | Core `8929ae9` |
 |---|---|---|---|---|
 | 1 | 108.84 | 157.41 | 112.30 | 161.03 |
 | 2 | 109.97 | 161.45 | 102.49 | 147.91 |
+| 3 | 110.45 | 149.14 | 115.54 | 155.59 |
 
 No run reports a hold violation, and the worst path of neither clock passes through the
 new registers. Seed 1 is
@@ -97,8 +98,9 @@ limited by the measured list (queue read through `queue_head` to `loaded_near` o
 8.90 ns, 6.99 ns of it routing). Seed 2 is limited by the first pass of the trimmed mean,
 from the measured flag of stage 24 through the count logic to `c1_p4` of lane 0 (9.76 ns,
 7.04 ns routing), with one route of 2.87 ns across 48 columns, from (77,9) to (29,9).
-That path was also the worst of seed 2 at `dd06bfc` (9.19 ns). Seed 2 meets the lane bar
-by 0.09 MHz.
+That path was also the worst of seed 2 at `dd06bfc` (9.19 ns). The first pass limits seed
+3 as well, from the same flag to `excess_p4` of lane 0 (8.65 ns, 5.94 ns routing). Seed 2 meets the lane bar by 0.09 MHz. Seed 3 was run
+after seeds 1 and 2 because of that margin.
 
 The packed lanes hold 52,007 TRELLIS_COMB (51,410 at `a17c11f`, +597) and 45,467
 TRELLIS_FF (45,076, +391), with 134 DP16KD and 72 MULT18X18D as before.
@@ -107,4 +109,4 @@ TRELLIS_FF (45,076, +391), with 134 DP16KD and 72 MULT18X18D as before.
 
 The model statistics were run with the model change (`runs/model-statistics.md`), not
 again here. `make ci` as one run, `tb-long`, `tb-full`, coverage, the gate-level run,
-speed 8 out of context and full-device place and route were not run.
+speed 8 out of context, seeds 4 and above, and full-device place and route were not run.

@@ -308,12 +308,13 @@ At `5920417` the worst lane path of every seed ran from a low bit of `r_on_t1`, 
 
 ### Weight cap
 
-The weight's own noise (Operation, above) was routed with `make ooc UNIT=lane_top SPEED=7 SEED=n` at `8929ae9`, with no hold violation (`runs/lane-weight-cap.md`). Neither worst path passes through the new registers. Seed 2 is limited by the first pass of the trimmed mean, with one route of 2.87 ns across 48 columns.
+The weight's own noise (Operation, above) was routed with `make ooc UNIT=lane_top SPEED=7 SEED=n` at `8929ae9` on seeds 1 to 3, with no hold violation (`runs/lane-weight-cap.md`). Neither worst path passes through the new registers. Seeds 2 and 3 are limited by the first pass of the trimmed mean, seed 2 with one route of 2.87 ns across 48 columns.
 
 | Seed | Lane at `a17c11f` | Core at `a17c11f` | Lane at `8929ae9` | Core at `8929ae9` |
 |---|---|---|---|---|
 | 1 | 108.84 MHz | 157.41 MHz | 112.30 MHz | 161.03 MHz |
 | 2 | 109.97 MHz | 161.45 MHz | 102.49 MHz | 147.91 MHz |
+| 3 | 110.45 MHz | 149.14 MHz | 115.54 MHz | 155.59 MHz |
 
 The packed lanes grow by 597 TRELLIS_COMB to 52,007 and by 391 TRELLIS_FF to 45,467, with 134 DP16KD and 72 MULT18X18D as before.
 
