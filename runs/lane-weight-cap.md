@@ -11,8 +11,9 @@ word is still readable 282 core cycles after `lane_start`.
 The weight noise is formed as min(max(quiet, *m*h), max(quiet, *R* + A_ON)) where *R*
 exists, with quiet the larger of *T*C and *R*F. This equals max(quiet, min(*m*h, *R* +
 A_ON)) on any ordered values, and the first maximum is the noise of the LLR scale before
-its bias (`floor_e5`), so the cap costs two comparisons side by side with the existing
-ones rather than one in series.
+its bias (`floor_e5`). Each new comparison therefore has a stage of its own rather than
+following the other in series, and the stage where `noise_e7` only delays the scale's
+noise absorbs the extra one.
 
 | Stage | Register | Bits | Content |
 |---|---|---|---|
