@@ -11,18 +11,20 @@ import re
 # corners adds its cells to a region drawn on another row.
 # The FFT delay-line rings are left free. Holding them stalled the annealer after its
 # tenth iteration on most seeds (29650b8 and 1820a97).
+# The host logic is left free as well. Held in its region at 85 % of the LUT positions, it
+# kept the static placer's strict legaliser busy for over 80 minutes on every seed of
+# f261994, and the analytic placer gave up on one of its read mux LUTs.
 REGIONS = [
     ("g_port[0].", "port0", 0, 27, 30, 46),
     ("g_port[1].", "port1", 0, 15, 30, 34),
     ("g_port[2].", "port2", 0, 45, 30, 64),
     ("g_port[3].", "port3", 0, 57, 30, 76),
     ("frames.", "framer", 100, 20, 126, 75),
-    ("registers.", "host", 48, 28, 92, 56),
     ("lanes.g_lane[0].u_fifo.", "framer", None),
     ("lanes.g_lane[1].u_fifo.", "framer", None),
     ("lanes.g_lane[2].u_fifo.", "framer", None),
     ("lanes.g_lane[3].u_fifo.", "framer", None),
-    ("lanes.g_lane[0].u_report.", "host", None),
+    ("lanes.g_lane[0].u_report.", "host", 48, 28, 92, 56),
     ("lanes.g_lane[1].u_report.", "host", None),
     ("lanes.g_lane[2].u_report.", "host", None),
     ("lanes.g_lane[3].u_report.", "host", None),
