@@ -14,7 +14,8 @@ made with only the requirements and the Lane section of the specification, with 
 lane notes' account of the pipeline. Rows DR-32 and DR-33 come from a review of the
 hot-cluster tracks made with only the requirements and the Lane section of the
 specification. Rows DR-34 to DR-36 were found by working resets and routed figures
-through the host port. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
+through the host port, and rows DR-37 to DR-44 by running the top level through its
+pins, with the strobe, the forwarded clocks, the resets and the host port. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
 with only the requirements and the plan. Rows LR-1 to LR-12 come from a review of a
 change to the tracker, interpolation and equalizer rules made for the operating-range
 statistics (specification at ``7a181b5``), made with the requirements, the Lane
@@ -431,6 +432,73 @@ the README's known issues list it.
        cycle that the host drives. Copies of the target that clear the nibble count,
        the read flags or the output enable by neither CS_N nor cycles 1 to 8 fail it
        (``make -C tb/unit/host select``).
+   * - DR-37
+     - serious
+     - A port's forwarded clock held for whole framing periods (8 to 24 slots) in
+       mid-window passes the framing check and is too short for clock-present to
+       fall, so the symbol was sent valid with 1,899 of 1,900 words wrong.
+     - A locked port that delivers no sample for 8 core cycles spoils the symbol
+       whose count or window the gap falls in (specification, Validity).
+     - Top-level tb_clock_gap (gaps of 8, 16 and 24 slots on three ports,
+       INVALID_COUNT read). Port front end unit bench: five gaps and two clocks at
+       ±300 ppm.
+   * - DR-38
+     - serious
+     - A relock after the header of a symbol issued that header's lane start at
+       once, up to 127 cycles before the bound of the Schedule section, so 1 to 39
+       words of the cut frame came from the wrong bins.
+     - The owed lane start keeps its own time through a countdown from the relock.
+     - Top-level tb_relock_header (relocks at counts 4,097, 4,130 and 4,164).
+       Scheduler unit bench: every lane start 128 cycles after its header.
+   * - DR-39
+     - serious
+     - The on-time window was taken from the count at which the edge is seen, so it
+       covered 0 to +3 cycles of the locked position, and a strobe first sampled one
+       cycle early was stray and its symbol missing.
+     - Counts 4,604 to 4,607 and 0, two cycles either side of the locked position.
+     - Top-level tb_strobe_early (moves of −3 to +3 cycles, five early in a row).
+       Scheduler unit bench.
+   * - DR-40
+     - minor
+     - A strobe that rose during the core reset and was high at its end was taken
+       as a rising edge and locked the flywheel off the strobe grid.
+     - The core reset sets the strobe synchronizer and its last value.
+     - Top-level tb_strobe_reset (PLL unlock). Scheduler unit bench.
+   * - DR-41
+     - serious
+     - A core reset made bank 0 active and copied it over bank 1, so after a commit
+       into bank 1 the host's uncommitted edits in bank 0 went into service and the
+       committed map was lost.
+     - A flip-flop without reset keeps each port's committed bank through the core
+       reset, and that bank is active and copied at its end.
+     - Top-level tb_map_reset (reset_n after a committed and an uncommitted edit).
+   * - DR-42
+     - minor
+     - The symbol buffer and reorder assertions assumed symbols of 4,608 cycles and
+       every symbol read, so they fired on legal relocks.
+     - The buffer check follows the scheduler's reads and skips cut or gapped
+       symbols; a reorder entry may go unread when nothing of its bank was read
+       before it is overwritten.
+     - Top-level tb_relock_asserts (relocks at counts 1,000 and 193). Reorder unit
+       bench (a symbol left unread passes, a bank read in part fails).
+   * - DR-43
+     - serious
+     - Clean data subcarriers one to three indices from a carrier at rest on a bin
+       centre took the carrier's power as the noise of their weight through the hot
+       spread, and the MER of a port lost 0.65 to 2.24 dB against its ingress-free
+       twin.
+     - The weight takes the spread no higher than *R* + A_ON, and the LLR scale
+       keeps it (specification, Equalizer and LLR scale).
+     - Statistics scenarios stats_centre_rest, _short and _near (MER loss 0.006,
+       0.005 and 0.004 dB, seeds 1 to 5). Model tests test_lane_weight and
+       test_lane_weight_spec. Lane unit bench with two planted copies.
+   * - DR-44
+     - minor
+     - A stray strobe seen at count 2 is judged in the cycle of the missing check and
+       counts toward the next symbol, so a relock to count 2 needs five symbols with
+       a stray strobe.
+     - None. README known issues list it.
+     - Found by reading the RTL. No test.
    * - IR-1
      - serious
      - A host read that straddles the rewrite of its bank. Report *p* starts to

@@ -123,6 +123,21 @@ run on both seed sets. The rows below that name `000971e` or `3ba3ce9` come from
 those runs, from the lane testbench, `make ci` and the out-of-context and place and
 route runs in `runs/lane-rules3.md`, not from a release run.
 
+Main then mends six faults found at the top level through the pins (`f261994`,
+`runs/strobe-relock-reset-f261994.md`): a stop of a port's forwarded clock for whole
+framing periods now marks the symbol invalid, a lane start owed across a relock keeps
+its own time, the on-time strobe window takes two cycles either side of the locked
+position, a strobe still high at the end of the core reset is no edge, a core reset
+keeps each port's committed map in service, and the buffer and reorder assertions hold
+across relocks. Each has a top-level case in `make tb-ci` that fails on `caf2f8b`.
+The equalizer weight then takes the hot spread no higher than *R* + A_ON, while the LLR
+scale keeps it (`8929ae9`, specification, Equalizer and LLR scale), because a carrier
+at rest on a bin centre leaves its neighbours clean and the whole spread shrank their
+words. The host logic left its placement region (`75b3794`), which had stalled
+placement on every seed (`runs/pnr-f261994.md`). The place and route limit is
+committed at 12,600 s, and the grid's figures come from runs that the flow ran and
+judged within it.
+
 | Area | State at `e2c8337` | Source |
 |---|---|---|
 | Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-17, LF-1 to LF-15 and SR-1 to SR-6, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
