@@ -142,14 +142,14 @@ judged within it.
 |---|---|---|
 | Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-17, LF-1 to LF-15 and SR-1 to SR-6, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
 | Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise, the lowered ceiling and, since `000971e`, the own rise, the reload *T* and the member test | `model/`, `tests/model` |
-| Ingress statistics, 38 scenarios and 5 from a review | false flags below 1 % on the 38 scenarios on both seed sets (0.405 % and 0.411 % over all, islands maps 0.656 % and 0.283 %), MER loss 0.006 dB and met on all 38; flag latency (4,168 of 107,067 onsets late) and release (230 of 19,884 ends late) missed; four review scenarios miss the false-flag target (known issues 25 and 26); at `000971e`, seeds 1 to 5 and 6 to 10 | `runs/model-statistics.md` |
+| Ingress statistics, 41 scenarios and 5 from a review | false flags below 1 % on the 38 scenarios on both seed sets (0.405 % and 0.411 % over all, islands maps 0.656 % and 0.283 %), MER loss 0.006 dB and met on all 38; flag latency (4,168 of 107,067 onsets late) and release (230 of 19,884 ends late) missed; four review scenarios miss the false-flag target (known issues 25 and 26); at `000971e`, seeds 1 to 5 and 6 to 10; with the weight cap (`14a8427`) the three scenarios of carriers at rest on and within 0.03 of a bin centre lose 0.006, 0.005 and 0.004 dB of MER (1.509, 0.670 and 0.167 dB without it, seeds 1 to 5, and the same within 0.003 dB on seeds 6 to 10), while every flag, release and LLR figure stays as it was | `runs/model-statistics.md` |
 | LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.367 to −0.434, and −0.373 to −0.434 on seeds 6 to 10); burst trains and the islands' released words within a step since `000971e`; over-confident classes on `stats_pair_cw*`, two review scenarios and index 1,024 of `stats_dc_offset` (known issues 5, 21 and 25) | `runs/model-statistics.md` |
 | Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles; `tb-long` bit-exact again at `3ba3ce9` with the three lane rules | `runs/release-1.3.md`, `runs/lane-rules3.md` |
 | Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin | `runs/release-1.3.md` |
 | Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %) | `runs/release-1.3.md` |
 | Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist | `runs/release-1.3.md` |
 | Planted faults | 5 of 5 caught | `flow/faults/table.tsv` |
-| Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `a17c11f`, with the three lane rules (lane 108.84 to 110.45 MHz, core 149.14 to 161.45 MHz); `3ba3ce9` and `c48ce07` missed on two seeds each, fixed by two lane paths | `runs/lane-rules3.md` |
+| Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `a17c11f`, with the three lane rules (lane 108.84 to 110.45 MHz, core 149.14 to 161.45 MHz); `3ba3ce9` and `c48ce07` missed on two seeds each, fixed by two lane paths; with the weight cap at `8929ae9` lane 112.30, 102.49 and 115.54 MHz and core 161.03, 147.91 and 155.59 MHz on seeds 1 to 3 (bars 102.4 and 136.5 MHz) | `runs/lane-rules3.md`, `runs/lane-weight-cap.md` |
 | Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D; 71,673 (85 %) and 60,225 (72 %) at `3ba3ce9` | `runs/release-1.3.md`, `runs/pnr-3ba3ce9.md` |
 | Place and route, speed 8, seeds 1 to 4 | seeds 2 to 4 meet every clock, hold included (core 132.75 to 135.96 MHz, lane 116.10 to 122.00 MHz); seed 1 did not route | `runs/release-1.3.md` |
 | Place and route, speed 7, seeds 1 to 8 | seeds 2, 3, 4, 6, 7 and 8 meet every clock, hold included (core 111.81 to 125.88 MHz, lane 98.83 to 106.11 MHz, worst slack 0.820 ns); seeds 1 and 5 did not route | `runs/release-1.3.md` |

@@ -180,3 +180,12 @@ tests and planted lane copies, and the lane timing changes of `c48ce07` and `a17
 with an empty HOME in 471 s (7 min 51 s). Synthesis took 448 s, `tb-ci` 277 s, the lane
 testbench 275 s and the model tests 163 s, with three full-device place and route runs
 and three out-of-context runs beside it.
+
+## 41d72ff
+
+`.ci/run` passed from a clean clone of `41d72ff` (the six mends with their eight
+`tb-ci` cases, the weight cap in the lane and the freed host logic) with an empty HOME
+and the PATH of the base system in 1,022 s (17 min 2 s), run at `nice -n 15` beside ten
+full-device place and route runs. Synthesis took 909 s, the lane testbench 823 s and
+`tb-ci` 735 s. The same steps passed in 394 s of synthesis and about 7 minutes in all
+at `make ci` in the working checkout, before the place and route runs started.
