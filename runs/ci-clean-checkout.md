@@ -187,5 +187,5 @@ and three out-of-context runs beside it.
 `tb-ci` cases, the weight cap in the lane and the freed host logic) with an empty HOME
 and the PATH of the base system in 1,022 s (17 min 2 s), run at `nice -n 15` beside ten
 full-device place and route runs. Synthesis took 909 s, the lane testbench 823 s and
-`tb-ci` 735 s. The same steps passed in 394 s of synthesis and about 7 minutes in all
-at `make ci` in the working checkout, before the place and route runs started.
+`tb-ci` 735 s. `make ci` in the working checkout of the same tree, before the place
+and route runs started, passed with synthesis taking 394 s.
