@@ -144,20 +144,20 @@ judged within it.
 | Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise, the lowered ceiling and, since `000971e`, the own rise, the reload *T* and the member test | `model/`, `tests/model` |
 | Ingress statistics, 41 scenarios and 5 from a review | false flags below 1 % on the 38 scenarios on both seed sets (0.405 % and 0.411 % over all, islands maps 0.656 % and 0.283 %), MER loss 0.006 dB and met on all 38; flag latency (4,168 of 107,067 onsets late) and release (230 of 19,884 ends late) missed; four review scenarios miss the false-flag target (known issues 25 and 26); at `000971e`, seeds 1 to 5 and 6 to 10; with the weight cap (`14a8427`) the three scenarios of carriers at rest on and within 0.03 of a bin centre lose 0.006, 0.005 and 0.004 dB of MER (1.509, 0.670 and 0.167 dB without it, seeds 1 to 5, and the same within 0.003 dB on seeds 6 to 10), while every flag, release and LLR figure stays as it was | `runs/model-statistics.md` |
 | LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.367 to −0.434, and −0.373 to −0.434 on seeds 6 to 10); burst trains and the islands' released words within a step since `000971e`; over-confident classes on `stats_pair_cw*`, two review scenarios and index 1,024 of `stats_dc_offset` (known issues 5, 21 and 25) | `runs/model-statistics.md` |
-| Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles; `tb-long` bit-exact again at `3ba3ce9` with the three lane rules | `runs/release-1.3.md`, `runs/lane-rules3.md` |
-| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin | `runs/release-1.3.md` |
-| Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %) | `runs/release-1.3.md` |
-| Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist | `runs/release-1.3.md` |
+| Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles; `tb-long` bit-exact again at `3ba3ce9` with the three lane rules; the six cases of the mends of `f261994` in `tb-ci`, and `tb-long` bit-exact at `75b3794` with the weight cap | `runs/release-1.3.md`, `runs/lane-rules3.md`, `runs/strobe-relock-reset-f261994.md`, `runs/pnr-75b3794.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin; the same figures at `75b3794` | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
+| Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %); 98.0 % (2,297 of 2,343) at `75b3794` | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
+| Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist; both pass again at `75b3794` | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
 | Planted faults | 5 of 5 caught | `flow/faults/table.tsv` |
 | Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `a17c11f`, with the three lane rules (lane 108.84 to 110.45 MHz, core 149.14 to 161.45 MHz); `3ba3ce9` and `c48ce07` missed on two seeds each, fixed by two lane paths; with the weight cap at `8929ae9` lane 112.30, 102.49 and 115.54 MHz and core 161.03, 147.91 and 155.59 MHz on seeds 1 to 3 (bars 102.4 and 136.5 MHz) | `runs/lane-rules3.md`, `runs/lane-weight-cap.md` |
-| Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D; 71,673 (85 %) and 60,225 (72 %) at `3ba3ce9` | `runs/release-1.3.md`, `runs/pnr-3ba3ce9.md` |
-| Place and route, speed 8, seeds 1 to 4 | seeds 2 to 4 meet every clock, hold included (core 132.75 to 135.96 MHz, lane 116.10 to 122.00 MHz); seed 1 did not route | `runs/release-1.3.md` |
-| Place and route, speed 7, seeds 1 to 8 | seeds 2, 3, 4, 6, 7 and 8 meet every clock, hold included (core 111.81 to 125.88 MHz, lane 98.83 to 106.11 MHz, worst slack 0.820 ns); seeds 1 and 5 did not route | `runs/release-1.3.md` |
+| Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D; 71,673 (85 %) and 60,225 (72 %) at `3ba3ce9`; 72,335 (86 %) and 60,652 (72 %) at `75b3794` | `runs/release-1.3.md`, `runs/pnr-3ba3ce9.md`, `runs/pnr-75b3794.md` |
+| Place and route, speed 8, seeds 1 to 4 | seeds 2 to 4 meet every clock, hold included (core 132.75 to 135.96 MHz, lane 116.10 to 122.00 MHz); seed 1 did not route; at `75b3794` seed 1 meets every clock and passes every flow check (core 127.15 MHz, lane 114.16 MHz, CS_N pin 4.446 ns), seed 4 meets every clock and misses the CS_N pin path limit (5.807 ns), seed 2 routed no arc in 1,840 s and was stopped, seed 3 was still routing | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
+| Place and route, speed 7, seeds 1 to 8 | seeds 2, 3, 4, 6, 7 and 8 meet every clock, hold included (core 111.81 to 125.88 MHz, lane 98.83 to 106.11 MHz, worst slack 0.820 ns); seeds 1 and 5 did not route; at `75b3794` seeds 4 and 5 meet every clock (core 108.70 and 112.75 MHz, lane 103.43 and 101.32 MHz) and miss the CS_N pin path limit (5.085 and 6.266 ns), seeds 1 and 2 were stopped after 39 minutes in the strict legalisation, seed 3 routed no arc in 1,660 s, seed 6 was still routing, seeds 7 and 8 were not run | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
 | DSP blocks | one clock per block and every output register's clock select read back from the bitstream on all nine routed runs | `runs/release-1.3.md` |
 | Clock crossings | listed, synchronized, and bounded in the routed delays of the nine routed runs | `doc/clocks.rst` |
 | Interface timing budgets | every external interface, assumed figures marked; host read margins 10.0 ns setup and 3.0 ns hold at 40 to 60 % duty; CS_N pin path 4.094 to 4.942 ns against its 5.0 ns limit | `doc/pins.rst`, `doc/interface.rst` |
 | Bitstream | packs, and packs back to itself from its unpacked text, on all nine routed runs | `runs/release-1.3.md` |
-| CI from a clean checkout | passes in 10 min 35 s at `25f9b86` with an empty HOME (11 min 23 s at `ad4e47c` beside place and route runs) | `runs/ci-clean-checkout.md` |
+| CI from a clean checkout | passes in 10 min 35 s at `25f9b86` with an empty HOME (11 min 23 s at `ad4e47c` beside place and route runs); 17 min 2 s at `41d72ff` beside ten place and route runs | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 
@@ -387,8 +387,8 @@ judged within it.
     interpolated store, and one measurement kept only above the threshold is biased
     high, so the released words of the other scenarios lie 0.4 to 0.7 step lower than
     before (`stats_snr20` −2.18 against −1.48, design review LR-16). No bar applies.
-19. **CS_N is not registered in an I/O cell, and its pin path missed its limit on
-    one run.** nextpnr packs an input register only when the pad drives nothing else,
+19. **CS_N is not registered in an I/O cell, and its pin path misses its limit on
+    some runs.** nextpnr packs an input register only when the pad drives nothing else,
     and CS_N must set the IO registers and clear the transaction while SCK is stopped
     (interface manual, Host port, Timing). Its pin path into SCK and its route to the
     IO registers' set therefore follow the placement. `flow/interface_timing.py` holds
@@ -407,6 +407,11 @@ judged within it.
     the shorter net so far, gives 3.926 ns against 4.862 ns on 7/2 of the release. One
     run with a different placement does not measure the change, so the item stays
     listed.
+    Since `75b3794` the host logic is out of its placement region (item 23), and the
+    placer put the QSPI target at the bottom edge, far from its pads at the top, so
+    speed 8 seed 4 and speed 7 seeds 4 and 5 miss the pin path limit with 5.807, 5.085
+    and 6.266 ns while meeting every clock, and only speed 8 seed 1 meets it (4.446 ns,
+    `runs/pnr-75b3794.md`).
 20. **Block RAM output registers are checked against the project's own model only.**
     Each lane output FIFO keeps its head word in the DP16KD output register since
     `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
@@ -440,7 +445,7 @@ judged within it.
     stays well above its figure without the ceiling. The clean words after a turn lost
     0.36 (`stats_channel_step`) and 0.55 step (`stats_channel_step45`) with it. The
     lane has one more multiplier.
-23. **Three of the twelve runs of release 1.3 did not route.** At 84 % of the LUT
+23. **The grid does not route in full.** Three of the twelve runs of release 1.3 did not route. At 84 % of the LUT
     positions, speed 8 seed 1 and speed 7 seeds 1 and 5 of `e2c8337` were still in
     router1 after 8,200 to 8,800 s of routing, with 194, 82,254 and 46,297 arcs left,
     and were stopped (`runs/release-1.3.md`). Five more runs needed more than the
@@ -455,6 +460,15 @@ judged within it.
     and met every clock with every flow check passing (core 117.29 and 113.44 MHz),
     while speed 7 seed 2 was still in router1's end phase after 6,274 s of routing
     (`runs/pnr-3ba3ce9.md`).
+    The grid's limit is now committed at 12,600 s, above the longest routed run. The
+    grid of `f261994` stalled on all twelve seeds in the static placer's strict
+    legalisation, because the host's cells held in their region and the lane cells that
+    fill it at 86 % evicted each other (`runs/pnr-f261994.md`). With the host logic free
+    (`75b3794`) six of eight runs placed within minutes, but speed 7 seeds 1 and 2 still
+    stalled there, speed 8 seed 2 and speed 7 seed 3 routed no arc in about 1,800 s, and
+    of the four that routed only speed 8 seed 1 passed every check. The speed 7
+    committed seed (1) therefore has no routed run at this commit, and speed 8 seed 1 is
+    the only run of it that passes every flow check.
 24. **The CI run rests on synthesis and fetches Python packages.** At `bb19a86` `make ci`
     passed in 13 min 0 s beside 15 to 18 place and route runs, with synthesis taking
     747 s of it against 597 s alone, while every other step finished within 429 s.
