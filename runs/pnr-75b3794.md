@@ -25,13 +25,18 @@ Speed 7 seeds 1 and 2 stayed in the static placer's strict legalisation from abo
 minutes after their start until they were stopped 39 minutes later, while the other
 runs left it within a few minutes. Speed 8 seed 2 and speed 7 seed 3 routed no arc in
 their first 1,660 to 1,840 s of routing (289,740 and 289,781 arcs left, 210 to 320 s per
-thousand iterations, almost all with rip-up) and were stopped. Speed 8 seed 3 and speed
-7 seed 6 were still routing when this record was written.
+thousand iterations, almost all with rip-up) and were stopped. When this record was
+written, speed 7 seed 6 had been in router1's end phase for over an hour, with 110 to
+480 arcs left after 4,949 s of routing, and speed 8 seed 3 had 23,609 arcs left after
+6,112 s. Neither is counted as routed.
 
 Freed of its region, the QSPI target was placed at the bottom edge of the die (median
 row 73 to 78 of 95), while its pads are at the top edge (X71 and X76, row 0), so the
 CS_N pin path into its SCK flip-flops missed the 5.0 ns limit on three of the four
-routed runs. The next commit holds the QSPI target alone in a region below its pads.
+routed runs. Holding the QSPI target alone in a region below its pads is the next step.
+Five runs with such a region (columns 60 to 90, rows 1 to 16) all left placement within
+minutes, speed 7 seed 1 included, but none had finished routing when this record was
+written, so the region is not committed.
 
 ![placement, speed 8 seed 1](pnr-75b3794-speed8-seed1.png)
 
