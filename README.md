@@ -411,7 +411,8 @@ judged within it.
     placer put the QSPI target at the bottom edge, far from its pads at the top, so
     speed 8 seed 4 and speed 7 seeds 4 and 5 miss the pin path limit with 5.807, 5.085
     and 6.266 ns while meeting every clock, and only speed 8 seed 1 meets it (4.446 ns,
-    `runs/pnr-75b3794.md`).
+    `runs/pnr-75b3794.md`). A region that holds the QSPI target below its pads was
+    tried and its runs had not finished routing, so it is not committed.
 20. **Block RAM output registers are checked against the project's own model only.**
     Each lane output FIFO keeps its head word in the DP16KD output register since
     `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
