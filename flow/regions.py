@@ -12,8 +12,9 @@ import re
 # The FFT delay-line rings are left free. Holding them stalled the annealer after its
 # tenth iteration on most seeds (29650b8 and 1820a97).
 # The host logic is left free as well. Held in its region at 85 % of the LUT positions, it
-# kept the static placer's strict legaliser busy for over 80 minutes on every seed of
-# f261994, and the analytic placer gave up on one of its read mux LUTs.
+# kept the static placer's strict legaliser busy on every seed of f261994 until the runs
+# were stopped 59 to 80 minutes later, and the analytic placer gave up on one of its read
+# mux LUTs.
 REGIONS = [
     ("g_port[0].", "port0", 0, 27, 30, 46),
     ("g_port[1].", "port1", 0, 15, 30, 34),
