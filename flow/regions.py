@@ -11,7 +11,9 @@ import re
 # corners adds its cells to a region drawn on another row.
 # The FFT delay-line rings are left free. Holding them stalled the annealer after its
 # tenth iteration on most seeds (29650b8 and 1820a97).
-# The host logic is left free as well. Held in its region at 85 % of the LUT positions, it
+# The QSPI target is held below its pads at the top edge (X71 and X76), so that the CS_N
+# pin path to its flip-flops stays within the host budget.
+# The rest of the host logic is left free. Held in its region at 85 % of the LUT positions, it
 # kept the static placer's strict legaliser busy on every seed of f261994 until the runs
 # were stopped 59 to 80 minutes later, and the analytic placer gave up on one of its read
 # mux LUTs.
@@ -21,6 +23,7 @@ REGIONS = [
     ("g_port[2].", "port2", 0, 45, 30, 64),
     ("g_port[3].", "port3", 0, 57, 30, 76),
     ("frames.", "framer", 100, 20, 126, 75),
+    ("registers.u_qspi.", "qspi", 60, 1, 90, 16),
     ("lanes.g_lane[0].u_fifo.", "framer", None),
     ("lanes.g_lane[1].u_fifo.", "framer", None),
     ("lanes.g_lane[2].u_fifo.", "framer", None),

@@ -57,6 +57,14 @@ module fft_stub (
   rams #(.COUNT(1)) rom34 (.clk, .d(middle), .q);
 endmodule
 
+module host_stub (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  stage u_qspi (.clk, .d, .q);
+endmodule
+
 module regions_rams (
   input  logic       clk,
   input  logic [3:0] d,
@@ -71,7 +79,7 @@ module regions_rams (
     stage front (.clk, .d(chain[p]), .q(chain[p + 1]));
   end
 
-  stage registers (.clk, .d(chain[4]), .q(q[0]));
+  host_stub registers (.clk, .d(chain[4]), .q(q[0]));
 
   lane_stub lanes (.clk, .d, .q(q[4:1]));
 
