@@ -495,10 +495,15 @@ the README's known issues list it.
    * - DR-44
      - minor
      - A stray strobe seen at count 2 is judged in the cycle of the missing check and
-       counts toward the next symbol, so a relock to count 2 needs five symbols with
-       a stray strobe.
-     - None. README known issues list it.
-     - Found by reading the RTL. No test.
+       counted toward the next symbol, so a relock to count 2 needed five symbols with
+       a stray strobe. A relock seen at count 1 came before the check, and the symbol
+       it interrupted was not counted missing.
+     - The check closes a symbol with the stray judged in its own cycle, and a relock
+       before the check counts the interrupted symbol missing itself (specification,
+       Strobe and flywheel).
+     - Scheduler unit bench with the strobes moved to counts 1 and 2 (shift 3 and 4),
+       which fail before the mend on the missing and stray counts and the relock
+       time.
    * - IR-1
      - serious
      - A host read that straddles the rewrite of its bank. Report *p* starts to

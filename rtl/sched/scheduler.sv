@@ -81,13 +81,23 @@ module scheduler
 
   logic at_check, missing_now, stray_now, relock_now, first_lock, restart;
 
+  // the strays of the symbol that the check closes, a stray judged in the check's own
+  // cycle (detected at count 2) included
+  logic [1:0]  strays_closed;
+  logic [12:0] stray_count_closed;
+
   assign at_last     = count == 13'(LAST_COUNT);
   assign at_check    = locked && count == 13'(CHECK_COUNT);
   assign first_lock  = !locked && strobe_late;
   assign relock_now  = locked && strobe_late && !window_late && run == 3'd4 && candidate_late;
   assign stray_now   = locked && strobe_late && !window_late && !relock_now;
-  assign missing_now = at_check && !on_time;
+  // a relock detected at count 1 comes before the check, and counts the symbol that it
+  // interrupts as missing itself
+  assign missing_now = locked && !on_time && (at_check || (relock_now && count < 13'(CHECK_COUNT)));
   assign restart     = first_lock || relock_now;
+
+  assign strays_closed      = stray_now ? ((strays == 2'd0) ? 2'd1 : 2'd2) : strays;
+  assign stray_count_closed = stray_now ? count_late : stray_count;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -117,16 +127,14 @@ module scheduler
 
         // relock candidate, judged once per symbol after the window closes
         if (at_check) begin
-          strays <= stray_now ? 2'd1 : 2'd0;
-          if (stray_now)
-            stray_count <= count_late;
-          if (on_time || strays != 2'd1)
+          strays <= '0;
+          if (on_time || strays_closed != 2'd1)
             run <= '0;
-          else if (run != 3'd0 && stray_count == candidate)
+          else if (run != 3'd0 && stray_count_closed == candidate)
             run <= (run == 3'd4) ? run : run + 1'b1;
           else begin
             run       <= 3'd1;
-            candidate <= stray_count;
+            candidate <= stray_count_closed;
           end
         end else if (stray_now) begin
           strays      <= (strays == 2'd0) ? 2'd1 : 2'd2;

@@ -57,6 +57,10 @@ $(BUILD)/host_xcheck.vvp: $(PKG) $(HOST_RTL) $(CELL_MODEL) $(ROOT)/tb/unit/host/
 sim: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vhost_tb $(BUILD)/host_xcheck.vvp
 	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=1000 > $(BUILD)/sched_1000.log
 	grep -q "^PASS scheduler" $(BUILD)/sched_1000.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=3 > $(BUILD)/sched_3.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_3.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4 > $(BUILD)/sched_4.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_4.log
 	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4097 > $(BUILD)/sched_4097.log
 	grep -q "^PASS scheduler" $(BUILD)/sched_4097.log
 	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4150 > $(BUILD)/sched_4150.log

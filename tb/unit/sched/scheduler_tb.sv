@@ -31,6 +31,8 @@ module scheduler_tb;
 
   // strobe pin plan: one rising edge per symbol at a chosen cycle
   localparam int SYMBOLS = 30;
+  // the strobes from symbol shift_from on come shift cycles late; shift 3 and 4 put them
+  // at detected counts 1 and 2, before the missing check and in its cycle
   int shift = 1000;
   longint pin_cycle [SYMBOLS];
   int     stray_symbol = 7;

@@ -240,15 +240,12 @@ judged within it.
    50,448 LUT positions out of context. The largest lane groups left are the
    equalizer, the measured list, the second pass and the pipeline delays of the bin
    and the control fields.
-8. **A relock can cut a frame, and one count relocks a symbol late.** A flywheel
+8. **A relock can cut a frame.** A flywheel
    relock after count 4,096 of a symbol finds that symbol's header already sent as
    valid, and its frame is cut short by the next header. Its lane start still comes at
    its own time, so the words it carried are that header's (`tb_relock_header`). A
    relock after the FFT read of the interrupted symbol has begun sets both
-   FFT_SCHEDULE bits, as the interface manual states. A stray strobe seen at count 2 is
-   judged in the cycle of the missing check and counts toward the next symbol, so a
-   relock to count 2 needs five symbols with a stray strobe where the specification
-   states four. It was found by reading the RTL and is not mended.
+   FFT_SCHEDULE bits, as the interface manual states.
 9. **Interface figures assumed for lack of data.** The DELAYF tap size (25 ps), the
    IDDRX1F setup and hold and its highest X1 rate, the skew between banks 2 and 3, the
    I/O buffer delays, the SCK clock tree delay, the IOLOGIC register's clock to output
