@@ -39,7 +39,8 @@ at a new phase measured from the next core edge.
 A clock gap holds the forwarded clock of a port for a number of whole slots, from the
 first slot boundary after a given sample count of a symbol. The digitizer's samples of
 that time are lost, so the stream and the framing pattern go on as if the clock had
-run, and a gap of whole pattern periods leaves the pattern in phase.
+run, and a gap of whole pattern periods leaves the pattern in phase. Any other gap
+moves the pattern phase, and the port loses framing.
 
 The four data pairs of a port send the slot bytes of the model's vectors, most
 significant bit first, one bit per clock half period. Every transition follows its
@@ -197,6 +198,43 @@ from then on, and the sample 0 that it shows is recorded for the model.
 The capture edges of a port must stay clear of the core edges for its departures to
 be two cycles apart. The closest approach seen in the run is printed for every port.
 
+Clock gaps
+~~~~~~~~~~
+
+The testbench records every sample gap at the deframer's departures, as the
+specification's Validity section defines it: from the eighth consecutive core cycle
+in which a locked port delivers no sample to its next sample, or to the loss of lock.
+The valid bit of symbol *n* covers its span, from its count 0 to the cycle before its
+decision point at count 4,800, so the spans of two neighbouring symbols share counts 0
+to 191 of the later one. A clock gap of whole pattern periods that stops the clock for
+fewer than the 64 cycles of clock-present keeps the lock, and its sample gap alone
+decides.
+
+=============================  ======================================================
+Symbol                         Valid bit
+=============================  ======================================================
+span overlaps the sample gap   clear
+span ends within two cycles    either, for the register that takes the port's flag
+of the sample gap              and the cycle that ends the gap
+any other                      set
+=============================  ======================================================
+
+Any other gap loses the lock, through the framing check after the pattern phase moves
+or through clock-present, and the port acquires again 68 to 78 µs after the clock
+returns (specification, Acquisition). Besides the symbols that its sample gap decides,
+the following hold.
+
+=============================================  ======================================
+Symbol                                         Valid bit
+=============================================  ======================================
+span meets the held clock and ends 64 or       clear
+more cycles after the clock returns
+span meets the held clock and ends earlier     either, the lock may not be lost yet
+first whose count 0 follows the return         clear
+second whose count 0 follows the return        either
+third and later                                set
+=============================================  ======================================
+
 Device reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -300,11 +338,10 @@ index order                       no word of a valid frame equal to the model's 
 valid bits                        set outside outages and framing faults, clear
                                   within them, and set again from the tenth symbol
                                   after the clock or the framing returns (DR-6, DR-8),
-                                  clear in a symbol with a clock gap in its window
-                                  (set again within ten symbols), in the symbol that
-                                  a relock interrupts and the next, and in every
-                                  symbol whose first window sample comes before its
-                                  port locked after a device reset
+                                  around a clock gap as `Clock gaps`_ gives, clear in
+                                  the symbol that a relock interrupts and the next,
+                                  and in every symbol whose first window sample comes
+                                  before its port locked after a device reset
 relocks                           as many as the case expects. A symbol whose header
                                   went before the relock (count above 4,096) has its
                                   frame cut by the next H0 and no other frame is
@@ -315,8 +352,10 @@ relocks                           as many as the case expects. A symbol whose he
                                   count 0 of the next symbol, the lock and every
                                   relock give one strobe-to-header count, and sample
                                   0 moves by half the relock count
-clock gaps                        every gap applied, the gapped symbol's words zero,
-                                  and INVALID_COUNT read after it equal to the
+clock gaps                        every gap applied, a sample gap seen within 64
+                                  cycles of every stop that keeps the lock, the words
+                                  of every symbol that a gap makes invalid zero, and
+                                  INVALID_COUNT read after the last gap equal to the
                                   invalid headers since the previous read
 strobe moves                      the strobes moved between two reads of
                                   STROBE_MISSING, STROBE_STRAY and STROBE_RELOCK
@@ -554,8 +593,10 @@ tb_channel_burst      44           a common channel change of 10° and 0.5 dB in
                                    between symbols 6 and 40, then wideband noise 20 dB above the
                                    floor in symbols 28 and 29 on every port, every report read
 tb_clock_gap          9            forwarded clock held in mid-window for 8 and 16 slots in symbol 4
-                                   on ports 1 and 2 and for 24 slots in symbol 5 on port 3,
-                                   INVALID_COUNT read in symbol 8
+                                   on ports 1 and 2 and for 24 slots in symbol 5 on port 3, for 4
+                                   slots in symbol 2 on port 0, which loses framing, and for 8
+                                   slots from sample 2,336 of symbol 6 on port 1, in the spans of
+                                   symbols 6 and 7, INVALID_COUNT read in symbol 8
 tb_relock_header      23           every strobe from symbol 4 on 4,097 cycles late, then 4,130 and
                                    4,164 cycles more, relocks after the previous symbol's header,
                                    DESIGN_ERROR read at the end with both FFT_SCHEDULE bits set

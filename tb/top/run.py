@@ -756,22 +756,30 @@ def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):
     must, may, errors = {}, {}, []
 
     # clock gaps, and INVALID_COUNT read after them
-    applied = {(int(e[1]), int(e[3])) for e in events if e[0] == "gap"}
+    applied = {(int(e[1]), int(e[3])): int(e[e.index("cycle") + 1]) for e in events if e[0] == "gap"}
+    starts = symbol_starts(events)
     for port in range(PORTS):
         gaps = generator.port_config(scenario, port).get("tb_clock_gaps", []) if segment == 0 else []
         for gap in gaps:
             n, slots = int(gap["symbol"]), int(gap["slots"])
             if (port, n) not in applied:
                 errors.append(f"port {port}: the clock gap in symbol {n} was not applied")
-            must[(port, n)] = f"a clock gap of {slots} slots in its window"
-            for later in range(n + 1, min(n + 11, symbols)):
-                may.setdefault((port, later), f"within ten symbols of a clock gap in symbol {n}")
-            if n < len(valid[port]) and not valid[port][n]:
-                words = vectors.read_words(folder / f"frames{port}.txt").reshape(-1, link.SLOTS)[n]
-                count = link.parse_header(words[1])["active"]
-                if np.any(words[link.SLOTS - count:]):
-                    errors.append(f"group {port} symbol {n}: invalid with "
-                                  f"{int(np.count_nonzero(words[link.SLOTS - count:]))} words not zero")
+                must[(port, n)] = f"a clock gap of {slots} slots in its window"
+                continue
+            gap_must, gap_may, gap_errors = gap_symbols(events, starts, port, n, slots, applied[(port, n)])
+            errors += gap_errors
+            for later, reason in gap_may.items():
+                may.setdefault((port, later), reason)
+            for later, reason in gap_must.items():
+                must[(port, later)] = reason
+                if later < min(len(valid[port]), symbols) and not valid[port][later]:
+                    words = vectors.read_words(folder / f"frames{port}.txt").reshape(-1, link.SLOTS)[later]
+                    count = link.parse_header(words[1])["active"]
+                    if np.any(words[link.SLOTS - count:]):
+                        errors.append(f"group {port} symbol {later}: invalid with "
+                                      f"{int(np.count_nonzero(words[link.SLOTS - count:]))} words not zero")
+            print(f"{folder.name}: port {port} clock gap of {slots} slots in symbol {n}, symbols {sorted(gap_must)} "
+                  f"invalid and {sorted(gap_may)} either, the others valid")
         if gaps:
             errors += invalid_counts(folder, events, valid, port, max(int(g["symbol"]) for g in gaps))
 
@@ -798,6 +806,55 @@ def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):
                     must[(port, n)] = "the port locked after its first window sample"
                 elif locks[0] > start + first - 4:
                     may[(port, n)] = "the port locked about its first window sample"
+    return must, may, errors
+
+
+# a sample gap spoils every symbol whose span, from count 0 to the cycle before the decision point, it
+# overlaps (specification, Validity), give or take the flag's register and the cycle that ends the gap
+DECISION_COUNT = 4800
+GAP_MARGIN = 2
+SAMPLE_GAP_SEARCH = 64
+
+# a gap that loses the lock is followed by an acquisition of 68 to 78 us (specification, Acquisition), so the
+# first symbol whose count 0 follows the clock's return is invalid, the second either and the third valid
+PATTERN_SLOTS = 8
+CLOCK_PRESENT_CYCLES = 64
+
+
+def gap_symbols(events, starts, port, symbol, slots, stop):
+    """Symbols that a clock gap of whole slots, stopped at core cycle stop, must and may make invalid. A gap of
+    whole pattern periods shorter than clock-present passes the framing and clock checks, and only its sample
+    gap counts. Any other gap loses the lock within CLOCK_PRESENT_CYCLES of the clock's return, and the port
+    acquires again from then."""
+    must, may, errors = {}, {}, []
+    cuts = bool(slots % PATTERN_SLOTS) or 2 * slots >= CLOCK_PRESENT_CYCLES
+    observed = [(int(e[3]), int(e[5])) for e in events
+                if e[0] == "sample_gap" and int(e[1]) == port and stop <= int(e[3]) <= stop + SAMPLE_GAP_SEARCH]
+    if not observed and not cuts:
+        errors.append(f"port {port}: the clock gap of {slots} slots in symbol {symbol} left no sample gap")
+        return {symbol: f"a clock gap of {slots} slots in its window"}, may, errors
+    for first, last in observed[:1]:
+        for n, start in starts.items():
+            if first <= start + DECISION_COUNT - 1 - GAP_MARGIN and last - 1 >= start + GAP_MARGIN:
+                must[n] = f"a sample gap at cycles {first} to {last}, its count 0 at {start}"
+            elif first - GAP_MARGIN <= start + DECISION_COUNT - 1 and last + GAP_MARGIN >= start:
+                may[n] = f"a sample gap at cycles {first} to {last}, its count 0 at {start}"
+    if cuts:
+        back = stop + 2 * slots
+        for n, start in starts.items():
+            if start > back or start + DECISION_COUNT - 1 < stop:
+                continue
+            if start + DECISION_COUNT - 1 >= back + CLOCK_PRESENT_CYCLES:
+                must[n] = f"the lock lost in a clock gap of {slots} slots"
+            else:
+                may.setdefault(n, f"the lock lost in a clock gap of {slots} slots near its decision point")
+        following = sorted(n for n, start in starts.items() if start > back)
+        if following:
+            must[following[0]] = f"the first strobe after a clock gap of {slots} slots that loses the lock"
+        if len(following) > 1:
+            may.setdefault(following[1], f"the second strobe after a clock gap of {slots} slots that loses the lock")
+    for n in must:
+        may.pop(n, None)
     return must, may, errors
 
 

@@ -404,8 +404,8 @@ module tb_top;
               gap = k;
           if (gap >= 0) begin
             gap_done[gap] = 1'b1;
-            $fdisplay(events_fd, "gap %0d symbol %0d slots %0d stop %0.0f slot %0d level %0d", port, gap_symbol[gap],
-                      gap_slots[gap], $realtime, wire_slot[port], capture_clk[port]);
+            $fdisplay(events_fd, "gap %0d symbol %0d slots %0d stop %0.0f slot %0d level %0d cycle %0d", port,
+                      gap_symbol[gap], gap_slots[gap], $realtime, wire_slot[port], capture_clk[port], core_cycle);
             for (int k = 0; k < gap_slots[gap]; k++) begin
               ring_clean[port][wire_slot[port] % RING] = 1'b0;
               wire_slot[port]++;
@@ -495,6 +495,8 @@ module tb_top;
   longint window_symbol [PORTS];
   longint symbol_start_cycle [MAX_SYMBOLS];
   bit     locked_before [PORTS];
+  int     quiet_cycles [PORTS];
+  longint quiet_start [PORTS];
 
   function automatic longint intended_sample0(int port, longint n);
     return sample0_first[port] + longint'(SYMBOL) * n;
@@ -543,6 +545,18 @@ module tb_top;
       if (probe_locked[port] != locked_before[port])
         $fdisplay(events_fd, "port_lock %0d %0d cycle %0d", port, probe_locked[port], core_cycle);
       locked_before[port] = probe_locked[port];
+
+      // sample gap, from the eighth consecutive cycle in which a locked port delivers no
+      // sample to its next sample, or to the loss of lock
+      if (probe_locked[port] && !probe_sample_valid[port]) begin
+        quiet_cycles[port]++;
+        if (quiet_cycles[port] == 8) quiet_start[port] = core_cycle;
+      end else begin
+        if (quiet_cycles[port] >= 8)
+          $fdisplay(events_fd, "sample_gap %0d start %0d end %0d %s", port, quiet_start[port], core_cycle,
+                    probe_locked[port] ? "sample" : "unlocked");
+        quiet_cycles[port] = 0;
+      end
 
       if (probe_sample_valid[port]) begin
         logic [27:0] value;

@@ -285,13 +285,16 @@ judged within it.
     cells, which need pins out of context; `make -C tb/unit/host timing` times the
     unit without them (SCK 114.08 MHz on speed 7 at `fedf7c1`). Whether
     region-held cells stay in their regions is counted by hand, not by a flow check.
-    After a clock gap the top-level bench accepts up to ten further invalid symbols,
-    as after an outage, while the design gives one. The relock cases run without the
-    FFT bin comparison, and a cut frame is compared over the words it carried. The
-    strobe that rises in the core reset has a top-level case through a PLL unlock
-    only, and the reset by reset_n ends through the same flops. The reorder buffer's
-    assertion cannot see a lane start more than a symbol late. A core reset within
-    setup of the edge that accepts a map commit may or may not take it, and either way
+    Around a clock gap the top-level bench requires the valid bits that the
+    specification's Validity rules give, but it takes the sample gap from the
+    deframer's own departures, so a deframer that held a sample back would move the
+    expectation with it, and it lets either bit pass within two cycles of a symbol's
+    span and for the second symbol after a gap that loses the lock. The relock cases
+    run without the FFT bin comparison, and a cut frame is compared over the words
+    it carried. The strobe that rises in the core reset has a top-level case through
+    a PLL unlock only, and the reset by reset_n ends through the same flops. The
+    reorder buffer's assertion cannot see a lane start more than a symbol late. A
+    core reset within setup of the edge that accepts a map commit may or may not take it, and either way
     leaves one whole map in both banks (`runs/strobe-relock-reset-f261994.md`).
 
 13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
