@@ -251,9 +251,11 @@ The headers of the second segment carry the bank that the first MAP_STATUS read 
 the boot shows for each port, and the model's banks follow it from there. Which bank
 the core reset makes active is therefore not judged by the frames.
 
-A case can stop the reference for its own time and place the first strobe of the
-second segment a given time after the PLL locks again, so that it rises while the
-core reset is asserted and is still high when the reset ends. The grid runs on from
+A case can place the first strobe of the second segment a given time after the PLL
+is locked with reset_n high, which starts the gearing sequence (clock and reset plan),
+so that it rises while the core reset is asserted and is still high when the reset
+ends. After a reference stop of the case's own length that time counts from the new
+lock, and after the reset pin from the rise of reset_n. The grid runs on from
 that strobe, the first symbol belongs to the next strobe, and the grid does not wait
 for the ports, which lock again some 70 µs later. A host step can belong to one
 segment only.
@@ -483,7 +485,8 @@ Key                             Meaning
                                 ``pll-write`` or ``pll-read``) of a device reset in
                                 mid-traffic, with ``stop_us`` for the reference
                                 stop (5) and ``strobe_after_lock_ns`` for a first
-                                strobe that rises in the core reset
+                                strobe that rises in the core reset, from the PLL
+                                lock or the rise of reset_n
 ``tb_lock_timeout_us``          time allowed for the ports to lock (150)
 ``tb_grid_delay_cycles``        core cycles added before the first strobe, which
                                 moves the lane start against the lane clock (0)
@@ -604,6 +607,9 @@ tb_strobe_early       20           single strobes moved by −1, +1, −2, +2, �
                                    five in a row one cycle early, counters read after each
 tb_strobe_reset       3 + 5        reference stopped for 3 µs, a strobe 404 ns after the PLL lock,
                                    rising in the core reset and high at its end
+tb_strobe_reset_pin   3 + 5        reset pin low for 2 µs in the dummy cycles of a read, a strobe 404
+                                   ns after reset_n rises, rising in the core reset and high at its
+                                   end
 tb_map_reset          3 + 4        entry 100 of port 1 committed, entry 200 written and not committed,
                                    reset pin, ACTIVE_COUNT 1 and both entries read after the reset
 tb_relock_asserts     19           every strobe from symbol 4 on 1,000 cycles late, then 193 more,
@@ -693,7 +699,7 @@ Running
 ~~~~~~~
 
 ``make tb-ci`` builds the testbench and runs ``tb_ci`` and ``tb_report_dense`` with
-the planted bit flips and word swaps, and the six cases from ``tb_clock_gap`` to
+the planted bit flips and word swaps, and the seven cases from ``tb_clock_gap`` to
 ``tb_relock_asserts`` without them, each as its own target so that they run side by
 side under ``make -j``. ``make tb-long`` runs the review cases and the other report
 cases, ``make tb-full`` runs the full-length case
@@ -718,7 +724,7 @@ tb_full took 60 s with its six report reads. The six cases from tb_clock_gap to
 tb_relock_asserts simulate 0.57 to 1.19 ms each. At ``94048a6``, whose RTL is that
 of ``caf2f8b``, at a load average of 7 to 9, they took 1 min 35 s one after another,
 7.5 to 21.6 s of simulation each, and ``make -j 4 tb-ci`` took 69 s with all eight
-cases.
+cases. tb_strobe_reset_pin simulates 0.66 ms, which took 7.5 s.
 
 Four-state check
 ~~~~~~~~~~~~~~~~

@@ -182,8 +182,6 @@ def plan(case, folder):
         if "stop_us" in reset:
             lines.append(f"reset_stop_ns {round(float(reset['stop_us']) * 1000)}")
         if "strobe_after_lock_ns" in reset:
-            if not reset["kind"].startswith("pll"):
-                raise ValueError("a strobe timed from the PLL lock needs a PLL reset")
             lines.append(f"reset_strobe_ns {int(reset['strobe_after_lock_ns'])}")
         (folder / "after_reset").mkdir()
     reads = scenario.get("tb_reads", []) + [[int(scenario.get("symbols", 32)) - 1, f"{HOST_ERRORS:06x}"]]

@@ -730,6 +730,15 @@ module tb_top;
     strobe = 1'b0;
   endtask
 
+  // A wait on the grid ends within GRID_POLL of a device reset that replaces the grid,
+  // because the next grid's first strobe can come before the old grid's next one.
+  localparam real GRID_POLL = 50000.0;
+
+  task automatic wait_grid(real at, int mine);
+    while (epoch == mine && at - $realtime > GRID_POLL) #(GRID_POLL);
+    if (epoch == mine) #(at - $realtime);
+  endtask
+
   // one grid per device reset, numbered by epoch
   initial forever begin
     int mine;
@@ -750,7 +759,7 @@ module tb_top;
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
       real pin_time;
       pin_time = strobe_time(n) + CORE * real'(strobe_move(n));
-      #((pin_time < strobe_time(n) ? pin_time : strobe_time(n)) - $realtime);
+      wait_grid(pin_time < strobe_time(n) ? pin_time : strobe_time(n), mine);
       if (!grid_known || epoch != mine) break;
       if (!missing[n])
         fork
@@ -765,7 +774,8 @@ module tb_top;
             end
           end
         join_none
-      #(strobe_time(n) - $realtime);
+      wait_grid(strobe_time(n), mine);
+      if (!grid_known || epoch != mine) break;
       strobe_cycle[n] = core_cycle;
       $fdisplay(events_fd, "strobe %0d cycle %0d time %0.0f%s wire %0d %0d %0d %0d", n, core_cycle, $realtime,
                 missing[n] ? " missing" : "", wire_slot[0], wire_slot[1], wire_slot[2], wire_slot[3]);
@@ -1332,23 +1342,36 @@ module tb_top;
     $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f", core_cycle, strobe_time0);
   endtask
 
-  // The first strobe of the grid rises while the core reset that follows a PLL unlock is
-  // asserted, and the grid runs on from it, so the flywheel must lock on the next one.
+  // The first strobe of the grid rises while the core reset is asserted, timed from the PLL
+  // lock or from the rise of reset_n, either of which starts the gearing sequence, and the grid
+  // runs on from it, so the flywheel must lock on the next one.
+  real reset_pin_rise = -1.0;
+
   task automatic place_reset_strobe();
     real lock_time;
-    if (pll_locked !== 1'b0) begin
-      $fdisplay(events_fd, "error the PLL did not unlock in the reference stop");
-      $fflush(events_fd);
-      $fatal(1, "the PLL did not unlock in the reference stop");
+    if (reset_kind < 2) begin
+      lock_time = reset_pin_rise;
+    end else begin
+      if (pll_locked !== 1'b0) begin
+        $fdisplay(events_fd, "error the PLL did not unlock in the reference stop");
+        $fflush(events_fd);
+        $fatal(1, "the PLL did not unlock in the reference stop");
+      end
+      @(posedge pll_locked);
+      lock_time = $realtime;
     end
-    @(posedge pll_locked);
-    lock_time    = $realtime;
     strobe_time0 = lock_time + real'(reset_strobe_ns) * 1.0e3;
+    if (strobe_time0 <= $realtime) begin
+      $fdisplay(events_fd, "error the strobe %0d ns after the PLL lock with reset_n high is already past",
+                reset_strobe_ns);
+      $fflush(events_fd);
+      $fatal(1, "the strobe %0d ns after the PLL lock with reset_n high is already past", reset_strobe_ns);
+    end
     grid_lead    = 1;
     epoch++;
     grid_known = 1'b1;
-    $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f, %0d ns after the PLL lock at %0.0f", core_cycle,
-              strobe_time0, reset_strobe_ns, lock_time);
+    $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f, %0d ns after the PLL lock with reset_n high at %0.0f",
+              core_cycle, strobe_time0, reset_strobe_ns, lock_time);
     fork
       begin
         bit in_reset, high_at_end;
@@ -1410,6 +1433,7 @@ module tb_top;
           reset_n = 1'b0;
           #(2.0e6);
           reset_n = 1'b1;
+          reset_pin_rise = $realtime;
         end else begin
           ref_stopped = 1'b1;
           #(real'(reset_stop_ns) * 1.0e3);

@@ -292,10 +292,10 @@ judged within it.
     span and for the second symbol after a gap that loses the lock. The relock cases
     run without the FFT bin comparison, and a cut frame is compared over the words
     it carried. The strobe that rises in the core reset has a top-level case through
-    a PLL unlock only, and the reset by reset_n ends through the same flops. The
-    reorder buffer's assertion cannot see a lane start more than a symbol late. A
-    core reset within setup of the edge that accepts a map commit may or may not take it, and either way
-    leaves one whole map in both banks (`runs/strobe-relock-reset-f261994.md`).
+    a PLL unlock and one through reset_n. The reorder buffer's assertion cannot see
+    a lane start more than a symbol late. A core reset within setup of the edge that
+    accepts a map commit may or may not take it, and either way leaves one whole map
+    in both banks (`runs/strobe-relock-reset-f261994.md`).
 
 13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
     flagged are below 1 % on every scenario, the channel step and the islands maps
