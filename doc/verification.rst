@@ -373,7 +373,10 @@ sample 0                          equal to the intended sample in every valid sy
                                   frequency offset or wander
 FFT bins                          every bin written into the reorder buffers equal to
                                   the model's transform of the recorded window, in
-                                  every valid symbol
+                                  every valid symbol, relocks included, every frame
+                                  of bins one latency after a read of the schedule,
+                                  and the frame of a valid symbol whole and in the
+                                  bank of its symbol's parity
 windows                           every window sample written into the symbol buffer
                                   equal to the stream sample that the recorded sample 0
                                   and *W* select, in every valid symbol
@@ -411,6 +414,16 @@ report done                       REPORT_STATUS changed 2,890 to 2,893 core cycl
 
 The output FIFO high-water marks are printed for every run. The model's own checker
 (``kinvara.vectors check``) applies the valid-bit rules and compares the words.
+
+A frame of bins is a run of writes into one bank of a port's reorder buffer, ended by
+a write to the other bank or by 256 cycles without a write, so a frame cut by a relock
+stays apart from the next. It belongs to the symbol whose FFT read leads its first
+write by the FFT latency. Port A is read at count 2,720 of its symbol and port B at
+count 160 of the next count, which a relock starts early, as it does for the
+interrupted symbol's header. A symbol interrupted before count 2,720 has no read. The
+latency is fixed, and it is taken as the lead that most frames share (2,087 cycles).
+A frame that follows no read by that latency, or two frames of one symbol, fail the
+run.
 
 The index order check identifies each word by the model's words of its frame. A word
 that differs from the model's word of its own index but equals that of another index
@@ -724,7 +737,10 @@ tb_full took 60 s with its six report reads. The six cases from tb_clock_gap to
 tb_relock_asserts simulate 0.57 to 1.19 ms each. At ``94048a6``, whose RTL is that
 of ``caf2f8b``, at a load average of 7 to 9, they took 1 min 35 s one after another,
 7.5 to 21.6 s of simulation each, and ``make -j 4 tb-ci`` took 69 s with all eight
-cases. tb_strobe_reset_pin simulates 0.66 ms, which took 7.5 s.
+cases. tb_strobe_reset_pin simulates 0.66 ms, which took 7.5 s. With all nine cases,
+and the FFT bins of the relock cases recorded, ``make -j 3 tb-ci`` took 3 min 0 s
+from an empty build folder on three cores at a load average of 16 to 19, the build
+included, and each case 9.6 to 31.5 s of simulation.
 
 Four-state check
 ~~~~~~~~~~~~~~~~

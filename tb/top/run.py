@@ -534,7 +534,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     if model_symbols < symbols:
         errors.append(f"{model_symbols} symbols compared of {symbols}")
     if (folder / "fft0.txt").is_file():
-        errors += compare_bins(case, folder, symbols)
+        errors += compare_bins(case, folder, symbols, events)
     expected = model_frames(case, folder, start_banks)
     errors += index_order(folder, scenario, expected, symbols, carried=carried)
     if model_errors:
@@ -555,6 +555,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
 
 # flywheel counts of the specification's Strobe and flywheel and Schedule sections
 FFT_READ_A = 2720
+FFT_READ_B = 4768
 HEADER_COUNT = 4096
 FIRST_WINDOW_SAMPLE = 384
 DEFRAMER_LATENCY = 24
@@ -1137,8 +1138,44 @@ def index_order(folder, scenario, expected, symbols, quiet=False, carried=None):
     return errors
 
 
-def compare_bins(case, folder, symbols):
-    """FFT bins of every valid symbol against the model, from the reorder buffer writes."""
+def fft_frames(folder, port):
+    """Frames of bins that a port's reorder buffer received, each as the cycle of its first write, its bank,
+    its writes, the addresses it wrote and its bins in address order."""
+    frames = []
+    for line in (folder / f"fft{port}.txt").read_text().splitlines():
+        values = np.array(line.split(), dtype=np.int64)
+        if len(values) != 4 + 2 * fft.FFT_SIZE:
+            raise ValueError(f"fft{port}.txt: a frame of {len(values)} fields")
+        frames.append((int(values[0]), int(values[1]), int(values[2]), int(values[3]), values[4:].reshape(-1, 2)))
+    return frames
+
+
+def frame_symbols(frames, port, events):
+    """Symbol of every FFT frame of a port, the one whose read leads the frame's first write by the FFT latency.
+    The read of port A lies at count 2,720 of its symbol and that of port B at count 160 of the next, which a
+    relock starts early. A symbol that a relock interrupts before count 2,720 is read by neither. The latency
+    is fixed, so it is taken as the lead that most frames share."""
+    starts = symbol_starts(events)
+    reads = []
+    for n, start in starts.items():
+        following = starts.get(n + 1, start + SYMBOL_CORE)
+        if following - start <= FFT_READ_A:
+            continue
+        reads.append((start + FFT_READ_A if port % 2 == 0 else following + FFT_READ_B - SYMBOL_CORE, n))
+    leads = []
+    for first, *_ in frames:
+        before = [(first - cycle, n) for cycle, n in reads if cycle < first]
+        leads.append(min(before) if before else (None, None))
+    known = [lead for lead, _ in leads if lead is not None]
+    if not known:
+        return None, [None] * len(frames)
+    latency = max(set(known), key=known.count)
+    return latency, [n if lead == latency else None for lead, n in leads]
+
+
+def compare_bins(case, folder, symbols, events):
+    """FFT bins of every valid symbol against the model, from the reorder buffer writes. Every frame must follow
+    a scheduled read by one latency, and the frame of a valid symbol must be whole and in its symbol's bank."""
     scenario = generator.load_scenario(vectors.find_case(case))
     signals = generator.generate(scenario)
     errors = []
@@ -1147,28 +1184,45 @@ def compare_bins(case, folder, symbols):
         valid = np.array([link.parse_header(frame[1])["valid"] for frame in words], dtype=bool)
         sample0 = np.array((folder / f"sample0_{port}.txt").read_text().split(), dtype=np.int64)[:len(valid)]
         chosen = np.nonzero(valid)[0]
+        frames = fft_frames(folder, port)
+        latency, numbers = frame_symbols(frames, port, events)
         rows = {}
-        for line in (folder / f"fft{port}.txt").read_text().splitlines():
-            values = np.array(line.split(), dtype=np.int64)
-            rows[int(values[0])] = values[1:].reshape(-1, 2)
+        for (first, bank, writes, addresses, bins), n in zip(frames, numbers):
+            if n is None:
+                errors.append(f"port {port}: FFT frame first written at cycle {first} follows no read by the "
+                              f"latency of {latency} cycles")
+            elif n in rows:
+                errors.append(f"port {port} symbol {n}: two FFT frames, first written at cycles {rows[n][0]} "
+                              f"and {first}")
+            else:
+                rows[n] = (first, bank, writes, addresses, bins)
         if not len(chosen):
             continue
         config = signals[port].config
         re, im = frontend.window(signals[port].i, signals[port].q, sample0[chosen], int(config["window"]))
         bins_re, bins_im = fft.natural_order(*fft.fft2048(re, im))
         wrong = []
+        compared = 0
         for k, n in enumerate(chosen.tolist()):
             if n not in rows:
                 errors.append(f"port {port} symbol {n}: no FFT frame recorded")
                 continue
-            differ = int(np.sum((rows[n][:, 0] != bins_re[k]) | (rows[n][:, 1] != bins_im[k])))
+            first, bank, writes, addresses, bins = rows[n]
+            if bank != n % 2:
+                errors.append(f"port {port} symbol {n}: FFT frame written to bank {bank}")
+            if writes != fft.FFT_SIZE or addresses != fft.FFT_SIZE:
+                errors.append(f"port {port} symbol {n}: FFT frame of {writes} writes to {addresses} addresses")
+                continue
+            compared += 1
+            differ = int(np.sum((bins[:, 0] != bins_re[k]) | (bins[:, 1] != bins_im[k])))
             if differ:
                 wrong.append((n, differ))
         if wrong:
             errors.append(f"port {port}: FFT bins differ from the model in {len(wrong)} of {len(chosen)} valid "
                           f"symbols, first symbol {wrong[0][0]} with {wrong[0][1]} bins")
         else:
-            print(f"{folder.name}: port {port} FFT bins equal to the model in {len(chosen)} valid symbols")
+            print(f"{folder.name}: port {port} FFT bins equal to the model in {compared} of {len(chosen)} valid "
+                  f"symbols, {len(frames)} frames {latency} cycles after their reads")
     return errors
 
 

@@ -644,30 +644,50 @@ module tb_top;
     end
   end
 
-  // FFT bins as the reorder buffers receive them, one line per port and symbol in bin order
+  // FFT bins as the reorder buffers receive them. A frame is a run of writes into one bank
+  // of a port's buffer, closed by a write to the other bank or by FRAME_IDLE cycles without
+  // a write, so a frame cut by a relock stays apart from the next. Its line gives the cycle of
+  // its first write, the bank, the writes, the addresses written and the bins in address order.
+  localparam int FRAME_IDLE = 256;
   int          bins_fd [PORTS];
   logic [35:0] bin_words [PORTS][2048];
+  bit          bin_written [PORTS][2048];
   int          bin_count [PORTS];
-  int          bin_symbol [PORTS];
+  bit          bin_bank [PORTS];
+  longint      bin_first [PORTS];
+  longint      bin_last [PORTS];
+
+  task automatic write_bins(int port);
+    int addresses;
+    addresses = 0;
+    for (int bin = 0; bin < 2048; bin++) addresses += int'(bin_written[port][bin]);
+    $fwrite(bins_fd[port], "%0d %0d %0d %0d", bin_first[port], bin_bank[port], bin_count[port], addresses);
+    for (int bin = 0; bin < 2048; bin++) begin
+      $fwrite(bins_fd[port], " %0d %0d", $signed(bin_words[port][bin][35:18]), $signed(bin_words[port][bin][17:0]));
+      bin_words[port][bin]   = '0;
+      bin_written[port][bin] = 1'b0;
+    end
+    $fwrite(bins_fd[port], "\n");
+    bin_count[port] = 0;
+  endtask
+
   always @(posedge probe_core_clk)
     if (dump_bins && flywheel_seen)
-      for (int port = 0; port < PORTS; port++)
+      for (int port = 0; port < PORTS; port++) begin
+        if (bin_count[port] > 0 && (core_cycle - bin_last[port] > FRAME_IDLE
+                                    || probe_rb_we[port] && probe_rb_addr[port][11] != bin_bank[port]))
+          write_bins(port);
         if (probe_rb_we[port]) begin
-          bin_words[port][probe_rb_addr[port][10:0]] = probe_rb_data[port];
-          bin_count[port]++;
-          if (bin_count[port] == 2048) begin
-            if (probe_rb_addr[port][11] != bin_symbol[port][0])
-              $fdisplay(events_fd, "error port %0d FFT frame %0d written to bank %0d", port, bin_symbol[port],
-                        probe_rb_addr[port][11]);
-            $fwrite(bins_fd[port], "%0d", bin_symbol[port]);
-            for (int bin = 0; bin < 2048; bin++)
-              $fwrite(bins_fd[port], " %0d %0d", $signed(bin_words[port][bin][35:18]),
-                      $signed(bin_words[port][bin][17:0]));
-            $fwrite(bins_fd[port], "\n");
-            bin_count[port] = 0;
-            bin_symbol[port]++;
+          if (bin_count[port] == 0) begin
+            bin_first[port] = core_cycle;
+            bin_bank[port]  = probe_rb_addr[port][11];
           end
+          bin_words[port][probe_rb_addr[port][10:0]]   = probe_rb_data[port];
+          bin_written[port][probe_rb_addr[port][10:0]] = 1'b1;
+          bin_count[port]++;
+          bin_last[port] = core_cycle;
         end
+      end
 
   // status flags and output FIFO high-water marks
   longint underrun_cycles = 0, hazard_cycles = 0, schedule_cycles = 0;
@@ -1296,8 +1316,7 @@ module tb_top;
     for (int port = 0; port < PORTS; port++) begin
       frames_fd[port] = $fopen($sformatf("%s/frames%0d.txt", path, port), "w");
       if (dump_bins) bins_fd[port] = $fopen($sformatf("%s/fft%0d.txt", path, port), "w");
-      bin_count[port]  = 0;
-      bin_symbol[port] = 0;
+      bin_count[port] = 0;
     end
     link_fd = $fopen({path, "/link.txt"}, "w");
   endtask
@@ -1313,6 +1332,7 @@ module tb_top;
         $fdisplay(events_fd, "window %0d symbol %0d %s", port, n,
                   !window_started[port][n] ? "none" : window_bad[port][n] ? "bad" : "good");
       $fclose(frames_fd[port]);
+      if (dump_bins && bin_count[port] > 0) write_bins(port);
       if (dump_bins) $fclose(bins_fd[port]);
     end
     $fclose(link_fd);

@@ -290,12 +290,14 @@ judged within it.
     deframer's own departures, so a deframer that held a sample back would move the
     expectation with it, and it lets either bit pass within two cycles of a symbol's
     span and for the second symbol after a gap that loses the lock. The relock cases
-    run without the FFT bin comparison, and a cut frame is compared over the words
-    it carried. The strobe that rises in the core reset has a top-level case through
-    a PLL unlock and one through reset_n. The reorder buffer's assertion cannot see
-    a lane start more than a symbol late. A core reset within setup of the edge that
-    accepts a map commit may or may not take it, and either way leaves one whole map
-    in both banks (`runs/strobe-relock-reset-f261994.md`).
+    compare the FFT bins of every valid symbol, those of the cut frames included,
+    and judge no bin of an interrupted symbol, and a cut frame's words are compared
+    over the slots it carried. The strobe that rises in the core reset has a
+    top-level case through a PLL unlock and one through reset_n. The reorder
+    buffer's assertion cannot see a lane start more than a symbol late. A core reset
+    within setup of the edge that accepts a map commit may or may not take it, and
+    either way leaves one whole map in both banks
+    (`runs/strobe-relock-reset-f261994.md`).
 
 13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
     flagged are below 1 % on every scenario, the channel step and the islands maps
