@@ -39,7 +39,8 @@ at a new phase measured from the next core edge.
 A clock gap holds the forwarded clock of a port for a number of whole slots, from the
 first slot boundary after a given sample count of a symbol. The digitizer's samples of
 that time are lost, so the stream and the framing pattern go on as if the clock had
-run, and a gap of whole pattern periods leaves the pattern in phase.
+run, and a gap of whole pattern periods leaves the pattern in phase. Any other gap
+moves the pattern phase, and the port loses framing.
 
 The four data pairs of a port send the slot bytes of the model's vectors, most
 significant bit first, one bit per clock half period. Every transition follows its
@@ -197,6 +198,43 @@ from then on, and the sample 0 that it shows is recorded for the model.
 The capture edges of a port must stay clear of the core edges for its departures to
 be two cycles apart. The closest approach seen in the run is printed for every port.
 
+Clock gaps
+~~~~~~~~~~
+
+The testbench records every sample gap at the deframer's departures, as the
+specification's Validity section defines it: from the eighth consecutive core cycle
+in which a locked port delivers no sample to its next sample, or to the loss of lock.
+The valid bit of symbol *n* covers its span, from its count 0 to the cycle before its
+decision point at count 4,800, so the spans of two neighbouring symbols share counts 0
+to 191 of the later one. A clock gap of whole pattern periods that stops the clock for
+fewer than the 64 cycles of clock-present keeps the lock, and its sample gap alone
+decides.
+
+=============================  ======================================================
+Symbol                         Valid bit
+=============================  ======================================================
+span overlaps the sample gap   clear
+span ends within two cycles    either, for the register that takes the port's flag
+of the sample gap              and the cycle that ends the gap
+any other                      set
+=============================  ======================================================
+
+Any other gap loses the lock, through the framing check after the pattern phase moves
+or through clock-present, and the port acquires again 68 to 78 µs after the clock
+returns (specification, Acquisition). Besides the symbols that its sample gap decides,
+the following hold.
+
+=============================================  ======================================
+Symbol                                         Valid bit
+=============================================  ======================================
+span meets the held clock and ends 64 or       clear
+more cycles after the clock returns
+span meets the held clock and ends earlier     either, the lock may not be lost yet
+first whose count 0 follows the return         clear
+second whose count 0 follows the return        either
+third and later                                set
+=============================================  ======================================
+
 Device reset in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -213,9 +251,11 @@ The headers of the second segment carry the bank that the first MAP_STATUS read 
 the boot shows for each port, and the model's banks follow it from there. Which bank
 the core reset makes active is therefore not judged by the frames.
 
-A case can stop the reference for its own time and place the first strobe of the
-second segment a given time after the PLL locks again, so that it rises while the
-core reset is asserted and is still high when the reset ends. The grid runs on from
+A case can place the first strobe of the second segment a given time after the PLL
+is locked with reset_n high, which starts the gearing sequence (clock and reset plan),
+so that it rises while the core reset is asserted and is still high when the reset
+ends. After a reference stop of the case's own length that time counts from the new
+lock, and after the reset pin from the rise of reset_n. The grid runs on from
 that strobe, the first symbol belongs to the next strobe, and the grid does not wait
 for the ports, which lock again some 70 µs later. A host step can belong to one
 segment only.
@@ -300,11 +340,10 @@ index order                       no word of a valid frame equal to the model's 
 valid bits                        set outside outages and framing faults, clear
                                   within them, and set again from the tenth symbol
                                   after the clock or the framing returns (DR-6, DR-8),
-                                  clear in a symbol with a clock gap in its window
-                                  (set again within ten symbols), in the symbol that
-                                  a relock interrupts and the next, and in every
-                                  symbol whose first window sample comes before its
-                                  port locked after a device reset
+                                  around a clock gap as `Clock gaps`_ gives, clear in
+                                  the symbol that a relock interrupts and the next,
+                                  and in every symbol whose first window sample comes
+                                  before its port locked after a device reset
 relocks                           as many as the case expects. A symbol whose header
                                   went before the relock (count above 4,096) has its
                                   frame cut by the next H0 and no other frame is
@@ -315,8 +354,10 @@ relocks                           as many as the case expects. A symbol whose he
                                   count 0 of the next symbol, the lock and every
                                   relock give one strobe-to-header count, and sample
                                   0 moves by half the relock count
-clock gaps                        every gap applied, the gapped symbol's words zero,
-                                  and INVALID_COUNT read after it equal to the
+clock gaps                        every gap applied, a sample gap seen within 64
+                                  cycles of every stop that keeps the lock, the words
+                                  of every symbol that a gap makes invalid zero, and
+                                  INVALID_COUNT read after the last gap equal to the
                                   invalid headers since the previous read
 strobe moves                      the strobes moved between two reads of
                                   STROBE_MISSING, STROBE_STRAY and STROBE_RELOCK
@@ -332,7 +373,10 @@ sample 0                          equal to the intended sample in every valid sy
                                   frequency offset or wander
 FFT bins                          every bin written into the reorder buffers equal to
                                   the model's transform of the recorded window, in
-                                  every valid symbol
+                                  every valid symbol, relocks included, every frame
+                                  of bins one latency after a read of the schedule,
+                                  and the frame of a valid symbol whole and in the
+                                  bank of its symbol's parity
 windows                           every window sample written into the symbol buffer
                                   equal to the stream sample that the recorded sample 0
                                   and *W* select, in every valid symbol
@@ -370,6 +414,16 @@ report done                       REPORT_STATUS changed 2,890 to 2,893 core cycl
 
 The output FIFO high-water marks are printed for every run. The model's own checker
 (``kinvara.vectors check``) applies the valid-bit rules and compares the words.
+
+A frame of bins is a run of writes into one bank of a port's reorder buffer, ended by
+a write to the other bank or by 256 cycles without a write, so a frame cut by a relock
+stays apart from the next. It belongs to the symbol whose FFT read leads its first
+write by the FFT latency. Port A is read at count 2,720 of its symbol and port B at
+count 160 of the next count, which a relock starts early, as it does for the
+interrupted symbol's header. A symbol interrupted before count 2,720 has no read. The
+latency is fixed, and it is taken as the lead that most frames share (2,087 cycles).
+A frame that follows no read by that latency, or two frames of one symbol, fail the
+run.
 
 The index order check identifies each word by the model's words of its frame. A word
 that differs from the model's word of its own index but equals that of another index
@@ -444,7 +498,8 @@ Key                             Meaning
                                 ``pll-write`` or ``pll-read``) of a device reset in
                                 mid-traffic, with ``stop_us`` for the reference
                                 stop (5) and ``strobe_after_lock_ns`` for a first
-                                strobe that rises in the core reset
+                                strobe that rises in the core reset, from the PLL
+                                lock or the rise of reset_n
 ``tb_lock_timeout_us``          time allowed for the ports to lock (150)
 ``tb_grid_delay_cycles``        core cycles added before the first strobe, which
                                 moves the lane start against the lane clock (0)
@@ -554,8 +609,10 @@ tb_channel_burst      44           a common channel change of 10° and 0.5 dB in
                                    between symbols 6 and 40, then wideband noise 20 dB above the
                                    floor in symbols 28 and 29 on every port, every report read
 tb_clock_gap          9            forwarded clock held in mid-window for 8 and 16 slots in symbol 4
-                                   on ports 1 and 2 and for 24 slots in symbol 5 on port 3,
-                                   INVALID_COUNT read in symbol 8
+                                   on ports 1 and 2 and for 24 slots in symbol 5 on port 3, for 4
+                                   slots in symbol 2 on port 0, which loses framing, and for 8
+                                   slots from sample 2,336 of symbol 6 on port 1, in the spans of
+                                   symbols 6 and 7, INVALID_COUNT read in symbol 8
 tb_relock_header      23           every strobe from symbol 4 on 4,097 cycles late, then 4,130 and
                                    4,164 cycles more, relocks after the previous symbol's header,
                                    DESIGN_ERROR read at the end with both FFT_SCHEDULE bits set
@@ -563,6 +620,9 @@ tb_strobe_early       20           single strobes moved by −1, +1, −2, +2, �
                                    five in a row one cycle early, counters read after each
 tb_strobe_reset       3 + 5        reference stopped for 3 µs, a strobe 404 ns after the PLL lock,
                                    rising in the core reset and high at its end
+tb_strobe_reset_pin   3 + 5        reset pin low for 2 µs in the dummy cycles of a read, a strobe 404
+                                   ns after reset_n rises, rising in the core reset and high at its
+                                   end
 tb_map_reset          3 + 4        entry 100 of port 1 committed, entry 200 written and not committed,
                                    reset pin, ACTIVE_COUNT 1 and both entries read after the reset
 tb_relock_asserts     19           every strobe from symbol 4 on 1,000 cycles late, then 193 more,
@@ -652,7 +712,7 @@ Running
 ~~~~~~~
 
 ``make tb-ci`` builds the testbench and runs ``tb_ci`` and ``tb_report_dense`` with
-the planted bit flips and word swaps, and the six cases from ``tb_clock_gap`` to
+the planted bit flips and word swaps, and the seven cases from ``tb_clock_gap`` to
 ``tb_relock_asserts`` without them, each as its own target so that they run side by
 side under ``make -j``. ``make tb-long`` runs the review cases and the other report
 cases, ``make tb-full`` runs the full-length case
@@ -677,7 +737,10 @@ tb_full took 60 s with its six report reads. The six cases from tb_clock_gap to
 tb_relock_asserts simulate 0.57 to 1.19 ms each. At ``94048a6``, whose RTL is that
 of ``caf2f8b``, at a load average of 7 to 9, they took 1 min 35 s one after another,
 7.5 to 21.6 s of simulation each, and ``make -j 4 tb-ci`` took 69 s with all eight
-cases.
+cases. tb_strobe_reset_pin simulates 0.66 ms, which took 7.5 s. With all nine cases,
+and the FFT bins of the relock cases recorded, ``make -j 3 tb-ci`` took 3 min 0 s
+from an empty build folder on three cores at a load average of 16 to 19, the build
+included, and each case 9.6 to 31.5 s of simulation.
 
 Four-state check
 ~~~~~~~~~~~~~~~~

@@ -182,8 +182,6 @@ def plan(case, folder):
         if "stop_us" in reset:
             lines.append(f"reset_stop_ns {round(float(reset['stop_us']) * 1000)}")
         if "strobe_after_lock_ns" in reset:
-            if not reset["kind"].startswith("pll"):
-                raise ValueError("a strobe timed from the PLL lock needs a PLL reset")
             lines.append(f"reset_strobe_ns {int(reset['strobe_after_lock_ns'])}")
         (folder / "after_reset").mkdir()
     reads = scenario.get("tb_reads", []) + [[int(scenario.get("symbols", 32)) - 1, f"{HOST_ERRORS:06x}"]]
@@ -536,7 +534,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     if model_symbols < symbols:
         errors.append(f"{model_symbols} symbols compared of {symbols}")
     if (folder / "fft0.txt").is_file():
-        errors += compare_bins(case, folder, symbols)
+        errors += compare_bins(case, folder, symbols, events)
     expected = model_frames(case, folder, start_banks)
     errors += index_order(folder, scenario, expected, symbols, carried=carried)
     if model_errors:
@@ -557,6 +555,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
 
 # flywheel counts of the specification's Strobe and flywheel and Schedule sections
 FFT_READ_A = 2720
+FFT_READ_B = 4768
 HEADER_COUNT = 4096
 FIRST_WINDOW_SAMPLE = 384
 DEFRAMER_LATENCY = 24
@@ -756,22 +755,30 @@ def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):
     must, may, errors = {}, {}, []
 
     # clock gaps, and INVALID_COUNT read after them
-    applied = {(int(e[1]), int(e[3])) for e in events if e[0] == "gap"}
+    applied = {(int(e[1]), int(e[3])): int(e[e.index("cycle") + 1]) for e in events if e[0] == "gap"}
+    starts = symbol_starts(events)
     for port in range(PORTS):
         gaps = generator.port_config(scenario, port).get("tb_clock_gaps", []) if segment == 0 else []
         for gap in gaps:
             n, slots = int(gap["symbol"]), int(gap["slots"])
             if (port, n) not in applied:
                 errors.append(f"port {port}: the clock gap in symbol {n} was not applied")
-            must[(port, n)] = f"a clock gap of {slots} slots in its window"
-            for later in range(n + 1, min(n + 11, symbols)):
-                may.setdefault((port, later), f"within ten symbols of a clock gap in symbol {n}")
-            if n < len(valid[port]) and not valid[port][n]:
-                words = vectors.read_words(folder / f"frames{port}.txt").reshape(-1, link.SLOTS)[n]
-                count = link.parse_header(words[1])["active"]
-                if np.any(words[link.SLOTS - count:]):
-                    errors.append(f"group {port} symbol {n}: invalid with "
-                                  f"{int(np.count_nonzero(words[link.SLOTS - count:]))} words not zero")
+                must[(port, n)] = f"a clock gap of {slots} slots in its window"
+                continue
+            gap_must, gap_may, gap_errors = gap_symbols(events, starts, port, n, slots, applied[(port, n)])
+            errors += gap_errors
+            for later, reason in gap_may.items():
+                may.setdefault((port, later), reason)
+            for later, reason in gap_must.items():
+                must[(port, later)] = reason
+                if later < min(len(valid[port]), symbols) and not valid[port][later]:
+                    words = vectors.read_words(folder / f"frames{port}.txt").reshape(-1, link.SLOTS)[later]
+                    count = link.parse_header(words[1])["active"]
+                    if np.any(words[link.SLOTS - count:]):
+                        errors.append(f"group {port} symbol {later}: invalid with "
+                                      f"{int(np.count_nonzero(words[link.SLOTS - count:]))} words not zero")
+            print(f"{folder.name}: port {port} clock gap of {slots} slots in symbol {n}, symbols {sorted(gap_must)} "
+                  f"invalid and {sorted(gap_may)} either, the others valid")
         if gaps:
             errors += invalid_counts(folder, events, valid, port, max(int(g["symbol"]) for g in gaps))
 
@@ -798,6 +805,55 @@ def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):
                     must[(port, n)] = "the port locked after its first window sample"
                 elif locks[0] > start + first - 4:
                     may[(port, n)] = "the port locked about its first window sample"
+    return must, may, errors
+
+
+# a sample gap spoils every symbol whose span, from count 0 to the cycle before the decision point, it
+# overlaps (specification, Validity), give or take the flag's register and the cycle that ends the gap
+DECISION_COUNT = 4800
+GAP_MARGIN = 2
+SAMPLE_GAP_SEARCH = 64
+
+# a gap that loses the lock is followed by an acquisition of 68 to 78 us (specification, Acquisition), so the
+# first symbol whose count 0 follows the clock's return is invalid, the second either and the third valid
+PATTERN_SLOTS = 8
+CLOCK_PRESENT_CYCLES = 64
+
+
+def gap_symbols(events, starts, port, symbol, slots, stop):
+    """Symbols that a clock gap of whole slots, stopped at core cycle stop, must and may make invalid. A gap of
+    whole pattern periods shorter than clock-present passes the framing and clock checks, and only its sample
+    gap counts. Any other gap loses the lock within CLOCK_PRESENT_CYCLES of the clock's return, and the port
+    acquires again from then."""
+    must, may, errors = {}, {}, []
+    cuts = bool(slots % PATTERN_SLOTS) or 2 * slots >= CLOCK_PRESENT_CYCLES
+    observed = [(int(e[3]), int(e[5])) for e in events
+                if e[0] == "sample_gap" and int(e[1]) == port and stop <= int(e[3]) <= stop + SAMPLE_GAP_SEARCH]
+    if not observed and not cuts:
+        errors.append(f"port {port}: the clock gap of {slots} slots in symbol {symbol} left no sample gap")
+        return {symbol: f"a clock gap of {slots} slots in its window"}, may, errors
+    for first, last in observed[:1]:
+        for n, start in starts.items():
+            if first <= start + DECISION_COUNT - 1 - GAP_MARGIN and last - 1 >= start + GAP_MARGIN:
+                must[n] = f"a sample gap at cycles {first} to {last}, its count 0 at {start}"
+            elif first - GAP_MARGIN <= start + DECISION_COUNT - 1 and last + GAP_MARGIN >= start:
+                may[n] = f"a sample gap at cycles {first} to {last}, its count 0 at {start}"
+    if cuts:
+        back = stop + 2 * slots
+        for n, start in starts.items():
+            if start > back or start + DECISION_COUNT - 1 < stop:
+                continue
+            if start + DECISION_COUNT - 1 >= back + CLOCK_PRESENT_CYCLES:
+                must[n] = f"the lock lost in a clock gap of {slots} slots"
+            else:
+                may.setdefault(n, f"the lock lost in a clock gap of {slots} slots near its decision point")
+        following = sorted(n for n, start in starts.items() if start > back)
+        if following:
+            must[following[0]] = f"the first strobe after a clock gap of {slots} slots that loses the lock"
+        if len(following) > 1:
+            may.setdefault(following[1], f"the second strobe after a clock gap of {slots} slots that loses the lock")
+    for n in must:
+        may.pop(n, None)
     return must, may, errors
 
 
@@ -1082,8 +1138,44 @@ def index_order(folder, scenario, expected, symbols, quiet=False, carried=None):
     return errors
 
 
-def compare_bins(case, folder, symbols):
-    """FFT bins of every valid symbol against the model, from the reorder buffer writes."""
+def fft_frames(folder, port):
+    """Frames of bins that a port's reorder buffer received, each as the cycle of its first write, its bank,
+    its writes, the addresses it wrote and its bins in address order."""
+    frames = []
+    for line in (folder / f"fft{port}.txt").read_text().splitlines():
+        values = np.array(line.split(), dtype=np.int64)
+        if len(values) != 4 + 2 * fft.FFT_SIZE:
+            raise ValueError(f"fft{port}.txt: a frame of {len(values)} fields")
+        frames.append((int(values[0]), int(values[1]), int(values[2]), int(values[3]), values[4:].reshape(-1, 2)))
+    return frames
+
+
+def frame_symbols(frames, port, events):
+    """Symbol of every FFT frame of a port, the one whose read leads the frame's first write by the FFT latency.
+    The read of port A lies at count 2,720 of its symbol and that of port B at count 160 of the next, which a
+    relock starts early. A symbol that a relock interrupts before count 2,720 is read by neither. The latency
+    is fixed, so it is taken as the lead that most frames share."""
+    starts = symbol_starts(events)
+    reads = []
+    for n, start in starts.items():
+        following = starts.get(n + 1, start + SYMBOL_CORE)
+        if following - start <= FFT_READ_A:
+            continue
+        reads.append((start + FFT_READ_A if port % 2 == 0 else following + FFT_READ_B - SYMBOL_CORE, n))
+    leads = []
+    for first, *_ in frames:
+        before = [(first - cycle, n) for cycle, n in reads if cycle < first]
+        leads.append(min(before) if before else (None, None))
+    known = [lead for lead, _ in leads if lead is not None]
+    if not known:
+        return None, [None] * len(frames)
+    latency = max(set(known), key=known.count)
+    return latency, [n if lead == latency else None for lead, n in leads]
+
+
+def compare_bins(case, folder, symbols, events):
+    """FFT bins of every valid symbol against the model, from the reorder buffer writes. Every frame must follow
+    a scheduled read by one latency, and the frame of a valid symbol must be whole and in its symbol's bank."""
     scenario = generator.load_scenario(vectors.find_case(case))
     signals = generator.generate(scenario)
     errors = []
@@ -1092,28 +1184,45 @@ def compare_bins(case, folder, symbols):
         valid = np.array([link.parse_header(frame[1])["valid"] for frame in words], dtype=bool)
         sample0 = np.array((folder / f"sample0_{port}.txt").read_text().split(), dtype=np.int64)[:len(valid)]
         chosen = np.nonzero(valid)[0]
+        frames = fft_frames(folder, port)
+        latency, numbers = frame_symbols(frames, port, events)
         rows = {}
-        for line in (folder / f"fft{port}.txt").read_text().splitlines():
-            values = np.array(line.split(), dtype=np.int64)
-            rows[int(values[0])] = values[1:].reshape(-1, 2)
+        for (first, bank, writes, addresses, bins), n in zip(frames, numbers):
+            if n is None:
+                errors.append(f"port {port}: FFT frame first written at cycle {first} follows no read by the "
+                              f"latency of {latency} cycles")
+            elif n in rows:
+                errors.append(f"port {port} symbol {n}: two FFT frames, first written at cycles {rows[n][0]} "
+                              f"and {first}")
+            else:
+                rows[n] = (first, bank, writes, addresses, bins)
         if not len(chosen):
             continue
         config = signals[port].config
         re, im = frontend.window(signals[port].i, signals[port].q, sample0[chosen], int(config["window"]))
         bins_re, bins_im = fft.natural_order(*fft.fft2048(re, im))
         wrong = []
+        compared = 0
         for k, n in enumerate(chosen.tolist()):
             if n not in rows:
                 errors.append(f"port {port} symbol {n}: no FFT frame recorded")
                 continue
-            differ = int(np.sum((rows[n][:, 0] != bins_re[k]) | (rows[n][:, 1] != bins_im[k])))
+            first, bank, writes, addresses, bins = rows[n]
+            if bank != n % 2:
+                errors.append(f"port {port} symbol {n}: FFT frame written to bank {bank}")
+            if writes != fft.FFT_SIZE or addresses != fft.FFT_SIZE:
+                errors.append(f"port {port} symbol {n}: FFT frame of {writes} writes to {addresses} addresses")
+                continue
+            compared += 1
+            differ = int(np.sum((bins[:, 0] != bins_re[k]) | (bins[:, 1] != bins_im[k])))
             if differ:
                 wrong.append((n, differ))
         if wrong:
             errors.append(f"port {port}: FFT bins differ from the model in {len(wrong)} of {len(chosen)} valid "
                           f"symbols, first symbol {wrong[0][0]} with {wrong[0][1]} bins")
         else:
-            print(f"{folder.name}: port {port} FFT bins equal to the model in {len(chosen)} valid symbols")
+            print(f"{folder.name}: port {port} FFT bins equal to the model in {compared} of {len(chosen)} valid "
+                  f"symbols, {len(frames)} frames {latency} cycles after their reads")
     return errors
 
 

@@ -404,8 +404,8 @@ module tb_top;
               gap = k;
           if (gap >= 0) begin
             gap_done[gap] = 1'b1;
-            $fdisplay(events_fd, "gap %0d symbol %0d slots %0d stop %0.0f slot %0d level %0d", port, gap_symbol[gap],
-                      gap_slots[gap], $realtime, wire_slot[port], capture_clk[port]);
+            $fdisplay(events_fd, "gap %0d symbol %0d slots %0d stop %0.0f slot %0d level %0d cycle %0d", port,
+                      gap_symbol[gap], gap_slots[gap], $realtime, wire_slot[port], capture_clk[port], core_cycle);
             for (int k = 0; k < gap_slots[gap]; k++) begin
               ring_clean[port][wire_slot[port] % RING] = 1'b0;
               wire_slot[port]++;
@@ -495,6 +495,8 @@ module tb_top;
   longint window_symbol [PORTS];
   longint symbol_start_cycle [MAX_SYMBOLS];
   bit     locked_before [PORTS];
+  int     quiet_cycles [PORTS];
+  longint quiet_start [PORTS];
 
   function automatic longint intended_sample0(int port, longint n);
     return sample0_first[port] + longint'(SYMBOL) * n;
@@ -543,6 +545,18 @@ module tb_top;
       if (probe_locked[port] != locked_before[port])
         $fdisplay(events_fd, "port_lock %0d %0d cycle %0d", port, probe_locked[port], core_cycle);
       locked_before[port] = probe_locked[port];
+
+      // sample gap, from the eighth consecutive cycle in which a locked port delivers no
+      // sample to its next sample, or to the loss of lock
+      if (probe_locked[port] && !probe_sample_valid[port]) begin
+        quiet_cycles[port]++;
+        if (quiet_cycles[port] == 8) quiet_start[port] = core_cycle;
+      end else begin
+        if (quiet_cycles[port] >= 8)
+          $fdisplay(events_fd, "sample_gap %0d start %0d end %0d %s", port, quiet_start[port], core_cycle,
+                    probe_locked[port] ? "sample" : "unlocked");
+        quiet_cycles[port] = 0;
+      end
 
       if (probe_sample_valid[port]) begin
         logic [27:0] value;
@@ -630,30 +644,50 @@ module tb_top;
     end
   end
 
-  // FFT bins as the reorder buffers receive them, one line per port and symbol in bin order
+  // FFT bins as the reorder buffers receive them. A frame is a run of writes into one bank
+  // of a port's buffer, closed by a write to the other bank or by FRAME_IDLE cycles without
+  // a write, so a frame cut by a relock stays apart from the next. Its line gives the cycle of
+  // its first write, the bank, the writes, the addresses written and the bins in address order.
+  localparam int FRAME_IDLE = 256;
   int          bins_fd [PORTS];
   logic [35:0] bin_words [PORTS][2048];
+  bit          bin_written [PORTS][2048];
   int          bin_count [PORTS];
-  int          bin_symbol [PORTS];
+  bit          bin_bank [PORTS];
+  longint      bin_first [PORTS];
+  longint      bin_last [PORTS];
+
+  task automatic write_bins(int port);
+    int addresses;
+    addresses = 0;
+    for (int bin = 0; bin < 2048; bin++) addresses += int'(bin_written[port][bin]);
+    $fwrite(bins_fd[port], "%0d %0d %0d %0d", bin_first[port], bin_bank[port], bin_count[port], addresses);
+    for (int bin = 0; bin < 2048; bin++) begin
+      $fwrite(bins_fd[port], " %0d %0d", $signed(bin_words[port][bin][35:18]), $signed(bin_words[port][bin][17:0]));
+      bin_words[port][bin]   = '0;
+      bin_written[port][bin] = 1'b0;
+    end
+    $fwrite(bins_fd[port], "\n");
+    bin_count[port] = 0;
+  endtask
+
   always @(posedge probe_core_clk)
     if (dump_bins && flywheel_seen)
-      for (int port = 0; port < PORTS; port++)
+      for (int port = 0; port < PORTS; port++) begin
+        if (bin_count[port] > 0 && (core_cycle - bin_last[port] > FRAME_IDLE
+                                    || probe_rb_we[port] && probe_rb_addr[port][11] != bin_bank[port]))
+          write_bins(port);
         if (probe_rb_we[port]) begin
-          bin_words[port][probe_rb_addr[port][10:0]] = probe_rb_data[port];
-          bin_count[port]++;
-          if (bin_count[port] == 2048) begin
-            if (probe_rb_addr[port][11] != bin_symbol[port][0])
-              $fdisplay(events_fd, "error port %0d FFT frame %0d written to bank %0d", port, bin_symbol[port],
-                        probe_rb_addr[port][11]);
-            $fwrite(bins_fd[port], "%0d", bin_symbol[port]);
-            for (int bin = 0; bin < 2048; bin++)
-              $fwrite(bins_fd[port], " %0d %0d", $signed(bin_words[port][bin][35:18]),
-                      $signed(bin_words[port][bin][17:0]));
-            $fwrite(bins_fd[port], "\n");
-            bin_count[port] = 0;
-            bin_symbol[port]++;
+          if (bin_count[port] == 0) begin
+            bin_first[port] = core_cycle;
+            bin_bank[port]  = probe_rb_addr[port][11];
           end
+          bin_words[port][probe_rb_addr[port][10:0]]   = probe_rb_data[port];
+          bin_written[port][probe_rb_addr[port][10:0]] = 1'b1;
+          bin_count[port]++;
+          bin_last[port] = core_cycle;
         end
+      end
 
   // status flags and output FIFO high-water marks
   longint underrun_cycles = 0, hazard_cycles = 0, schedule_cycles = 0;
@@ -716,6 +750,15 @@ module tb_top;
     strobe = 1'b0;
   endtask
 
+  // A wait on the grid ends within GRID_POLL of a device reset that replaces the grid,
+  // because the next grid's first strobe can come before the old grid's next one.
+  localparam real GRID_POLL = 50000.0;
+
+  task automatic wait_grid(real at, int mine);
+    while (epoch == mine && at - $realtime > GRID_POLL) #(GRID_POLL);
+    if (epoch == mine) #(at - $realtime);
+  endtask
+
   // one grid per device reset, numbered by epoch
   initial forever begin
     int mine;
@@ -736,7 +779,7 @@ module tb_top;
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
       real pin_time;
       pin_time = strobe_time(n) + CORE * real'(strobe_move(n));
-      #((pin_time < strobe_time(n) ? pin_time : strobe_time(n)) - $realtime);
+      wait_grid(pin_time < strobe_time(n) ? pin_time : strobe_time(n), mine);
       if (!grid_known || epoch != mine) break;
       if (!missing[n])
         fork
@@ -751,7 +794,8 @@ module tb_top;
             end
           end
         join_none
-      #(strobe_time(n) - $realtime);
+      wait_grid(strobe_time(n), mine);
+      if (!grid_known || epoch != mine) break;
       strobe_cycle[n] = core_cycle;
       $fdisplay(events_fd, "strobe %0d cycle %0d time %0.0f%s wire %0d %0d %0d %0d", n, core_cycle, $realtime,
                 missing[n] ? " missing" : "", wire_slot[0], wire_slot[1], wire_slot[2], wire_slot[3]);
@@ -1272,8 +1316,7 @@ module tb_top;
     for (int port = 0; port < PORTS; port++) begin
       frames_fd[port] = $fopen($sformatf("%s/frames%0d.txt", path, port), "w");
       if (dump_bins) bins_fd[port] = $fopen($sformatf("%s/fft%0d.txt", path, port), "w");
-      bin_count[port]  = 0;
-      bin_symbol[port] = 0;
+      bin_count[port] = 0;
     end
     link_fd = $fopen({path, "/link.txt"}, "w");
   endtask
@@ -1289,6 +1332,7 @@ module tb_top;
         $fdisplay(events_fd, "window %0d symbol %0d %s", port, n,
                   !window_started[port][n] ? "none" : window_bad[port][n] ? "bad" : "good");
       $fclose(frames_fd[port]);
+      if (dump_bins && bin_count[port] > 0) write_bins(port);
       if (dump_bins) $fclose(bins_fd[port]);
     end
     $fclose(link_fd);
@@ -1318,23 +1362,36 @@ module tb_top;
     $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f", core_cycle, strobe_time0);
   endtask
 
-  // The first strobe of the grid rises while the core reset that follows a PLL unlock is
-  // asserted, and the grid runs on from it, so the flywheel must lock on the next one.
+  // The first strobe of the grid rises while the core reset is asserted, timed from the PLL
+  // lock or from the rise of reset_n, either of which starts the gearing sequence, and the grid
+  // runs on from it, so the flywheel must lock on the next one.
+  real reset_pin_rise = -1.0;
+
   task automatic place_reset_strobe();
     real lock_time;
-    if (pll_locked !== 1'b0) begin
-      $fdisplay(events_fd, "error the PLL did not unlock in the reference stop");
-      $fflush(events_fd);
-      $fatal(1, "the PLL did not unlock in the reference stop");
+    if (reset_kind < 2) begin
+      lock_time = reset_pin_rise;
+    end else begin
+      if (pll_locked !== 1'b0) begin
+        $fdisplay(events_fd, "error the PLL did not unlock in the reference stop");
+        $fflush(events_fd);
+        $fatal(1, "the PLL did not unlock in the reference stop");
+      end
+      @(posedge pll_locked);
+      lock_time = $realtime;
     end
-    @(posedge pll_locked);
-    lock_time    = $realtime;
     strobe_time0 = lock_time + real'(reset_strobe_ns) * 1.0e3;
+    if (strobe_time0 <= $realtime) begin
+      $fdisplay(events_fd, "error the strobe %0d ns after the PLL lock with reset_n high is already past",
+                reset_strobe_ns);
+      $fflush(events_fd);
+      $fatal(1, "the strobe %0d ns after the PLL lock with reset_n high is already past", reset_strobe_ns);
+    end
     grid_lead    = 1;
     epoch++;
     grid_known = 1'b1;
-    $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f, %0d ns after the PLL lock at %0.0f", core_cycle,
-              strobe_time0, reset_strobe_ns, lock_time);
+    $fdisplay(events_fd, "locked cycle %0d first strobe %0.0f, %0d ns after the PLL lock with reset_n high at %0.0f",
+              core_cycle, strobe_time0, reset_strobe_ns, lock_time);
     fork
       begin
         bit in_reset, high_at_end;
@@ -1396,6 +1453,7 @@ module tb_top;
           reset_n = 1'b0;
           #(2.0e6);
           reset_n = 1'b1;
+          reset_pin_rise = $realtime;
         end else begin
           ref_stopped = 1'b1;
           #(real'(reset_stop_ns) * 1.0e3);
