@@ -155,6 +155,14 @@ from the pin (RST tied low), so the clocks keep running through a board reset. T
 host takes the device reset as a level and synchronizes its own SCK side, because
 SCK does not run outside a transaction.
 
+The second flop of the core and lane reset synchronizers is built once per group of
+loads, and each copy is kept in synthesis. The core reset has ten copies (scheduler
+and top level, host, framer, the lanes' core side, each FFT and each port) and the
+lane reset five (each lane and the lanes' shared logic), so no copy drives more than
+about 900 flip-flops. Every copy samples the same first flop, so all of a domain
+leaves reset on the same edge. A single lane reset net of 3,270 loads over the die
+kept router1 ripping up the net's own arcs for up to an hour.
+
 Crossings
 ---------
 

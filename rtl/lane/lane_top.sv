@@ -6,7 +6,7 @@ module lane_top
   input  logic              core_clk,
   input  logic              core_rst,
   input  logic              lane_clk,
-  input  logic              lane_rst,
+  input  logic [4:0]        lane_resets,
 
   input  logic [3:0]        rb_we,
   input  logic [3:0][11:0]  rb_addr,
@@ -38,6 +38,11 @@ module lane_top
   output logic              report_busy,
   output logic [11:0]       report_sequence
 );
+
+  // reset copies, one per lane and one for the shared logic
+  logic lane_rst;
+
+  assign lane_rst = lane_resets[4];
 
   // lane start crossing; desc and params are held by the core around it
   logic start;
@@ -133,6 +138,10 @@ module lane_top
   assign symbol_done = &word_last;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
+    logic lane_reset;
+
+    assign lane_reset = lane_resets[p];
+
     logic [35:0] bin_data;
     logic        report_live, report_last, report_impaired, report_flag;
     logic [10:0] report_index;
@@ -141,20 +150,20 @@ module lane_top
     logic [4:0]  covered;
 
     // symbols of the period that the counts cover
-    always_ff @(posedge lane_clk or posedge lane_rst)
-      if (lane_rst)   covered <= '0;
+    always_ff @(posedge lane_clk or posedge lane_reset)
+      if (lane_reset)   covered <= '0;
       else if (start) covered <= !desc.valid[p] ? 5'd0 : desc.index[3:0] == 4'h0 ? 5'd1 : covered + 5'd1;
 
     lane_reorder u_reorder (
       .core_clk(core_clk), .core_rst(core_rst),
       .write_enable(rb_we[p]), .write_address(rb_addr[p]), .write_data(rb_data[p]),
-      .lane_clk(lane_clk), .lane_rst(lane_rst),
+      .lane_clk(lane_clk), .lane_rst(lane_reset),
       .read_enable(live), .read_bank(phase[0]), .read_address(index ^ 11'd1024),
       .read_data(bin_data)
     );
 
     lane_unit #(.TABLE_DIR(TABLE_DIR)) u_lane (
-      .clk(lane_clk), .rst(lane_rst),
+      .clk(lane_clk), .rst(lane_reset),
       .index(index), .live(live), .first(index == 11'd0), .last(index == 11'd2047),
       .pilot_re_neg(pilot_re_neg), .pilot_im_neg(pilot_im_neg),
       .symbol_valid(valid[p]), .symbol_phase(phase), .period_first(period_first), .params(params_q),
@@ -170,7 +179,7 @@ module lane_top
     );
 
     lane_report #(.PORT(2'(p))) u_report (
-      .lane_clk(lane_clk), .lane_rst(lane_rst),
+      .lane_clk(lane_clk), .lane_rst(lane_reset),
       .report(report), .sequence_number(report_number), .covered(covered),
       .live(report_live), .last(report_last), .index(report_index), .impaired(report_impaired),
       .count(report_count), .flag(report_flag), .power(report_power), .written(report_written[p]),
@@ -178,7 +187,7 @@ module lane_top
     );
 
     lane_fifo u_fifo (
-      .wr_clk(lane_clk), .wr_rst(lane_rst), .wr_en(word_we[p]), .wr_data(word[p]),
+      .wr_clk(lane_clk), .wr_rst(lane_reset), .wr_en(word_we[p]), .wr_data(word[p]),
       .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(word_rd[p]), .rd_data(word_data[p]),
       .rd_empty(word_empty[p]), .high_water(fifo_high_water[p])
     );

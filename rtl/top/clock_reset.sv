@@ -1,4 +1,7 @@
-module clock_reset (
+module clock_reset #(
+  parameter int CORE_RESETS = 1,
+  parameter int LANE_RESETS = 1
+) (
   input  logic ref_clk,
   input  logic reset_n,
   output logic eclk_bank2,
@@ -8,8 +11,8 @@ module clock_reset (
   output logic pll_locked,
   output logic gear_reset,
   output logic device_reset,
-  output logic core_rst,
-  output logic lane_rst
+  output logic [CORE_RESETS-1:0] core_rst,
+  output logic [LANE_RESETS-1:0] lane_rst
 );
 
   // pll, VCO 614.4 MHz from 25.6 MHz
@@ -93,7 +96,7 @@ module clock_reset (
   // domain resets
   assign device_reset = !clocks_ready;
 
-  reset_sync core_sync (.clk(core_clk), .rst_in(device_reset), .rst_out(core_rst));
-  reset_sync lane_sync (.clk(lane_clk), .rst_in(device_reset), .rst_out(lane_rst));
+  reset_sync #(.COPIES(CORE_RESETS)) core_sync (.clk(core_clk), .rst_in(device_reset), .rst_out(core_rst));
+  reset_sync #(.COPIES(LANE_RESETS)) lane_sync (.clk(lane_clk), .rst_in(device_reset), .rst_out(lane_rst));
 
 endmodule

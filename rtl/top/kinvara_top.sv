@@ -26,9 +26,16 @@ module kinvara_top
   logic eclk_bank2, eclk_bank3;
   logic core_clk, lane_clk;
   logic gear_reset, device_reset;
-  logic core_rst, lane_rst;
+  logic core_rst;
 
-  clock_reset clocks (
+  // one reset copy per group of loads: scheduler and top, host, framer, lanes, FFT 0 and 1,
+  // ports 0 to 3; lanes 0 to 3 and the lanes' shared logic
+  logic [9:0] core_resets;
+  logic [4:0] lane_resets;
+
+  assign core_rst = core_resets[0];
+
+  clock_reset #(.CORE_RESETS(10), .LANE_RESETS(5)) clocks (
     .ref_clk      (ref_clk),
     .reset_n      (reset_n),
     .eclk_bank2   (eclk_bank2),
@@ -38,8 +45,8 @@ module kinvara_top
     .pll_locked   (pll_locked),
     .gear_reset   (gear_reset),
     .device_reset (device_reset),
-    .core_rst     (core_rst),
-    .lane_rst     (lane_rst)
+    .core_rst     (core_resets),
+    .lane_rst     (lane_resets)
   );
 
   // scheduler
@@ -87,7 +94,7 @@ module kinvara_top
       .clk_capture   (capture_clk[port]),
       .pair_in       (capture_data[4*port +: 4]),
       .core_clk      (core_clk),
-      .core_rst      (core_rst),
+      .core_rst      (core_resets[6 + port]),
       .symbol_strobe (symbol_strobe),
       .window_offset (window_offset[port]),
       .buffer_raddr  (fft_raddr[port / 2]),
@@ -107,7 +114,7 @@ module kinvara_top
   for (genvar fft = 0; fft < 2; fft++) begin : g_fft
     fft_pair transform (
       .clk            (core_clk),
-      .rst            (core_rst),
+      .rst            (core_resets[4 + fft]),
       .start_a        (fft_start_a),
       .start_b        (fft_start_b),
       .bank_a         (fft_bank_a),
@@ -142,9 +149,9 @@ module kinvara_top
 
   lane_top lanes (
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_resets[3]),
     .lane_clk        (lane_clk),
-    .lane_rst        (lane_rst),
+    .lane_resets     (lane_resets),
     .rb_we           (rb_we),
     .rb_addr         (rb_addr),
     .rb_data         (rb_data),
@@ -175,7 +182,7 @@ module kinvara_top
 
   framer frames (
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_resets[2]),
     .header_start    (header_start),
     .desc            (desc),
     .flywheel_locked (flywheel_locked),
@@ -209,7 +216,7 @@ module kinvara_top
     .io_out          (io_out),
     .io_tristate     (io_tristate),
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_resets[1]),
     .lane_clk        (lane_clk),
     .map_raddr       (map_raddr),
     .map_rbank       (map_rbank),

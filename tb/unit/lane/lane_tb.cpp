@@ -170,7 +170,7 @@ int main(int argc, char** argv) {
   std::vector<long> first_write(symbols.size(), -1), last_write(symbols.size(), -1);
 
   dut->core_rst = 1;
-  dut->lane_rst = 1;
+  dut->lane_resets = 0x1f;
   dut->eval();
 
   while (core_cycle < end_cycle) {
@@ -262,12 +262,12 @@ int main(int argc, char** argv) {
       core_cycle++;
       core_time += core_period;
       if (core_cycle == 20) dut->core_rst = 0;
-      if (core_cycle == 24) dut->lane_rst = 0;
+      if (core_cycle == 24) dut->lane_resets = 0;
 
       // device reset in mid-symbol: that symbol's remaining words, state and count are lost
       if (core_cycle == reset_cycle) {
         dut->core_rst = 1;
-        dut->lane_rst = 1;
+        dut->lane_resets = 0x1f;
         for (int p = 0; p < kPorts; p++) {
           expected[p].clear();
           expected_flags[p].erase(expected_flags[p].begin() + reset_symbol);
@@ -277,7 +277,7 @@ int main(int argc, char** argv) {
         }
       }
       if (core_cycle == reset_cycle + 40) dut->core_rst = 0;
-      if (core_cycle == reset_cycle + 43) dut->lane_rst = 0;
+      if (core_cycle == reset_cycle + 43) dut->lane_resets = 0;
 
       dut->lane_start = 0;
       dut->rb_we = 0;

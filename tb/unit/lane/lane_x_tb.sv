@@ -5,7 +5,8 @@ module lane_x_tb;
   import kinvara_pkg::*;
 
   logic              core_clk = 1'b0, lane_clk = 1'b0;
-  logic              core_rst = 1'b1, lane_rst = 1'b1;
+  logic              core_rst = 1'b1;
+  logic [4:0]        lane_resets = '1;
   logic [3:0]        rb_we = '0;
   logic [3:0][11:0]  rb_addr = '0;
   logic [3:0][35:0]  rb_data = '0;
@@ -56,7 +57,7 @@ module lane_x_tb;
   initial begin
     repeat (10) @(posedge core_clk);
     core_rst = 1'b0;
-    lane_rst = 1'b0;
+    lane_resets = '0;
     repeat (2) @(posedge core_clk);
     check("after reset");
 
