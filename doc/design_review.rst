@@ -498,9 +498,9 @@ the README's known issues list it.
        counted toward the next symbol, so a relock to count 2 needed five symbols with
        a stray strobe. A relock seen at count 1 came before the check, and the symbol
        it interrupted was not counted missing.
-     - The check closes a symbol with the stray judged in its own cycle, and a relock
-       before the check counts the interrupted symbol missing itself (specification,
-       Strobe and flywheel).
+     - The check closes a symbol at count 1, in the cycle that judges the last count
+       of its window, so every stray before the window belongs to that symbol and no
+       relock can come before the check (specification, Strobe and flywheel).
      - Scheduler unit bench with the strobes moved to counts 1 and 2 (shift 3 and 4),
        which fail before the mend on the missing and stray counts and the relock
        time.

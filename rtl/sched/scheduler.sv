@@ -29,7 +29,7 @@ module scheduler
   localparam int DECISION_COUNT = DECISION_POINT - SYMBOL_CYCLES;
   localparam int HEADER_COUNT   = HEADER_TIME - SYMBOL_CYCLES;
   localparam int LANE_COUNT     = LANE_START - SYMBOL_CYCLES;
-  localparam int CHECK_COUNT    = 3;
+  localparam int CHECK_COUNT    = 1;
 
   // the host swaps map banks three cycles after the decision pulse
   localparam int CAPTURE_DELAY = 4;
@@ -58,6 +58,8 @@ module scheduler
   logic [1:0]  strays;
   logic [12:0] stray_count;
   logic [12:0] candidate;
+  logic [12:0] candidate_below;
+  logic [12:0] candidate_above;
   logic [2:0]  run;
 
   logic        strobe_late;
@@ -65,6 +67,10 @@ module scheduler
   logic        window_late;
   logic        candidate_late;
   logic        at_last;
+
+  // strays match the candidate within the one-cycle move of the first sampling edge
+  logic near_candidate;
+  assign near_candidate = count == candidate || count == candidate_below || count == candidate_above;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -76,28 +82,27 @@ module scheduler
       strobe_late    <= strobe_seen;
       count_late     <= count;
       window_late    <= count >= 13'(SYMBOL_CYCLES - 4) || count == 13'd0;
-      candidate_late <= count == candidate;
+      candidate_late <= near_candidate;
     end
 
   logic at_check, missing_now, stray_now, relock_now, first_lock, restart;
 
-  // the strays of the symbol that the check closes, a stray judged in the check's own
-  // cycle (detected at count 2) included
-  logic [1:0]  strays_closed;
-  logic [12:0] stray_count_closed;
+  // the check closes a symbol in the cycle that judges the last count of the window,
+  // so a strobe whose sampling edge moves by one cycle never straddles two checks
+  logic on_time_closed;
+  logic closed_near_candidate;
 
-  assign at_last     = count == 13'(LAST_COUNT);
-  assign at_check    = locked && count == 13'(CHECK_COUNT);
-  assign first_lock  = !locked && strobe_late;
-  assign relock_now  = locked && strobe_late && !window_late && run == 3'd4 && candidate_late;
-  assign stray_now   = locked && strobe_late && !window_late && !relock_now;
-  // a relock detected at count 1 comes before the check, and counts the symbol that it
-  // interrupts as missing itself
-  assign missing_now = locked && !on_time && (at_check || (relock_now && count < 13'(CHECK_COUNT)));
-  assign restart     = first_lock || relock_now;
+  assign at_last        = count == 13'(LAST_COUNT);
+  assign at_check       = locked && count == 13'(CHECK_COUNT);
+  assign first_lock     = !locked && strobe_late;
+  assign relock_now     = locked && strobe_late && !window_late && run == 3'd4 && candidate_late;
+  assign stray_now      = locked && strobe_late && !window_late && !relock_now;
+  assign on_time_closed = on_time || (strobe_late && window_late);
+  assign missing_now    = at_check && !on_time_closed;
+  assign restart        = first_lock || relock_now;
 
-  assign strays_closed      = stray_now ? ((strays == 2'd0) ? 2'd1 : 2'd2) : strays;
-  assign stray_count_closed = stray_now ? count_late : stray_count;
+  assign closed_near_candidate = stray_count == candidate || stray_count == candidate_below
+                                 || stray_count == candidate_above;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -109,6 +114,8 @@ module scheduler
       strays             <= '0;
       stray_count        <= '0;
       candidate          <= '0;
+      candidate_below    <= '0;
+      candidate_above    <= '0;
       run                <= '0;
     end else begin
       if (restart) begin
@@ -120,21 +127,23 @@ module scheduler
       end else if (locked) begin
         count <= at_last ? '0 : count + 1'b1;
 
-        if (strobe_late && window_late)
-          on_time <= 1'b1;
-        else if (at_check)
+        if (at_check)
           on_time <= 1'b0;
+        else if (strobe_late && window_late)
+          on_time <= 1'b1;
 
         // relock candidate, judged once per symbol after the window closes
         if (at_check) begin
           strays <= '0;
-          if (on_time || strays_closed != 2'd1)
+          if (on_time_closed || strays != 2'd1)
             run <= '0;
-          else if (run != 3'd0 && stray_count_closed == candidate)
+          else if (run != 3'd0 && closed_near_candidate)
             run <= (run == 3'd4) ? run : run + 1'b1;
           else begin
-            run       <= 3'd1;
-            candidate <= stray_count_closed;
+            run             <= 3'd1;
+            candidate       <= stray_count;
+            candidate_below <= stray_count - 1'b1;
+            candidate_above <= stray_count + 1'b1;
           end
         end else if (stray_now) begin
           strays      <= (strays == 2'd0) ? 2'd1 : 2'd2;
