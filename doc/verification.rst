@@ -774,6 +774,7 @@ Testbench                      Content
                                starts right after the last word) that eleven
                                wrong references each change, four-state run
 ``tb/unit/host``               scheduler (flywheel, strobe window, schedule, relock,
+                               relock of strobes first sampled at two adjacent counts,
                                a strobe high at the end of the core reset), framer
                                (frames for *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
                                accesses, resets in traffic, transactions cut by a
@@ -834,6 +835,50 @@ is part of ``make -C tb/unit/host all``, which CI runs. The same two copies also
 the top-level ``tb_ci`` case, whose first read returns a shifted not-ready word and
 whose host port never answers with the identity, but that run needs two builds of
 the top level and is not part of CI.
+
+Scheduler relock
+~~~~~~~~~~~~~~~~
+
+The scheduler testbench locks the flywheel, runs a missing strobe, a stray one and
+single strobes moved by up to three cycles, and from symbol 14 on delays every strobe
+by ``+shift`` cycles, so that the flywheel relocks. With ``+sides`` each delayed strobe
+is also sampled one cycle later on the ``+`` side of a repeating pattern, and the
+moves after the relock are left out. The bench counts the missing and stray strobes
+and the relocks. From the middle of symbol 13 on it expects a stray pulse three cycles
+after the first sampling edge of each of the first four delayed strobes, a relock
+pulse at the same place for the fifth, a missing pulse at count 1 to 4,603 of each
+symbol without an on-time strobe and no pulse after the relock.
+
+=============================  =================================================
+Run                            Delayed strobes detected at
+=============================  =================================================
+``+shift=1000``                count 998
+``+shift=3``, ``+shift=4``     counts 1 and 2, just after the window
+``+shift=4097`` to ``4224``    counts 4,095 to 4,222, around the header and the
+                               lane start of the interrupted count
+``+shift=4 +sides=-+``         counts 2 and 3 in turn
+``+shift=4``                   counts 2 and 3 on the sides +−−++++−−+−+
+``+shift=-4 +sides=-+``        counts 4,602 and 4,603 in turn, just before the
+                               window
+``+shift=-4``                  counts 4,602 and 4,603 on the sides +−−++++−−+−+
+``+shift=3 +sides=-+``         counts 1 and 2 in turn
+=============================  =================================================
+
+``make -C tb/unit/host relock`` runs two copies of the scheduler made by
+``tb/unit/host/plant_relock.py``, which stops with an error when the line it edits is
+not found exactly once. One copy matches a stray strobe with the relock candidate
+only at the candidate's own count, and the other closes a symbol at count 3.
+
+==============  ==================================  ======================================
+Run             Fault                               Required failure, in ``tests/cases``
+==============  ==================================  ======================================
+relock exact    copy, stray matched at one count    no relock, and every symbol from 14
+                only, ``+shift=4 +sides=-+``        on missing
+                                                    (``sched_relock_exact.expect``)
+relock check    copy, symbol closed at count 3,     the relock by the ninth delayed strobe
+                ``+shift=4`` on the sides           (``sched_relock_check.expect``)
+                +−−++++−−+−+
+==============  ==================================  ======================================
 
 Planted faults, line coverage and the gate-level smoke test are described in the
 manual Planted faults, coverage and the gate-level run, and their results are in the

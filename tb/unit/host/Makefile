@@ -1,5 +1,5 @@
 # control units: scheduler, framer and host port
-# make -C tb/unit/host [lint|sim|planted|launch|reset|select|timing|all]
+# make -C tb/unit/host [lint|sim|planted|launch|reset|select|relock|timing|all]
 
 ROOT   := $(abspath ../../..)
 BUILD  := $(ROOT)/build/host
@@ -21,8 +21,8 @@ SAMPLER     := $(ROOT)/tb/top/host_sampler.svh
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
 SIM_TIMEOUT   := timeout 600
 
-.PHONY: all lint sim planted launch reset select timing map clean
-all: lint map sim planted launch reset select
+.PHONY: all lint sim planted launch reset select relock timing map clean
+all: lint map sim planted launch reset select relock
 
 $(BUILD):
 	mkdir -p $@
@@ -69,6 +69,16 @@ sim: $(BUILD)/sched.vvp $(BUILD)/framer_obj/Vframer_tb $(BUILD)/host_obj/Vhost_t
 	grep -q "^PASS scheduler" $(BUILD)/sched_4223.log
 	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4224 > $(BUILD)/sched_4224.log
 	grep -q "^PASS scheduler" $(BUILD)/sched_4224.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4 +sides=-+ > $(BUILD)/sched_4_alternate.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_4_alternate.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=4 +sides=+--++++--+-+ > $(BUILD)/sched_4_irregular.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_4_irregular.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=-4 +sides=-+ > $(BUILD)/sched_-4_alternate.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_-4_alternate.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=-4 +sides=+--++++--+-+ > $(BUILD)/sched_-4_irregular.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_-4_irregular.log
+	$(SIM_TIMEOUT) vvp -n $(BUILD)/sched.vvp +shift=3 +sides=-+ > $(BUILD)/sched_3_alternate.log
+	grep -q "^PASS scheduler" $(BUILD)/sched_3_alternate.log
 	$(SIM_TIMEOUT) $(BUILD)/framer_obj/Vframer_tb > $(BUILD)/framer.log
 	grep -q "^PASS framer" $(BUILD)/framer.log
 	cd $(ROOT) && $(SIM_TIMEOUT) $(BUILD)/host_obj/Vhost_tb > $(BUILD)/host.log
@@ -141,6 +151,24 @@ select: $(BUILD)/select_nibble/obj/Vhost_tb $(BUILD)/select_flags/obj/Vhost_tb $
 	$(call expect_host,host_select_nibble,$(BUILD)/select_nibble/obj/Vhost_tb,)
 	$(call expect_host,host_select_flags,$(BUILD)/select_flags/obj/Vhost_tb,)
 	$(call expect_host,host_select_enable,$(BUILD)/select_enable/obj/Vhost_tb,)
+
+# Copies of the scheduler whose strays match the relock candidate only at its own count,
+# or whose missing check closes a symbol at count 3, must fail the scheduler testbench
+# with strobes that alternate between two adjacent counts.
+.PRECIOUS: $(BUILD)/relock_%/scheduler.sv
+
+$(BUILD)/relock_%/scheduler.sv: $(ROOT)/rtl/sched/scheduler.sv $(ROOT)/tb/unit/host/plant_relock.py | $(BUILD)
+	python3 $(ROOT)/tb/unit/host/plant_relock.py $* $< $@
+
+$(BUILD)/relock_%/sched.vvp: $(PKG) $(COMMON)/sync_bit.sv $(BUILD)/relock_%/scheduler.sv $(ROOT)/tb/unit/sched/scheduler_tb.sv
+	iverilog -g2012 -o $@ $^
+
+expect_sched = cd $(ROOT) && python3 flow/expect_failure.py tests/cases/$(1).expect -- sh -c \
+  "$(SIM_TIMEOUT) vvp -n $(2) $(3) > $(BUILD)/$(1).log; cat $(BUILD)/$(1).log; grep -q '^PASS scheduler' $(BUILD)/$(1).log"
+
+relock: $(BUILD)/relock_exact/sched.vvp $(BUILD)/relock_check/sched.vvp
+	$(call expect_sched,sched_relock_exact,$(BUILD)/relock_exact/sched.vvp,+shift=4 +sides=-+)
+	$(call expect_sched,sched_relock_check,$(BUILD)/relock_check/sched.vvp,+shift=4 +sides=+--++++--+-+)
 
 # out-of-context timing of the three units together, both speed grades; the pin
 # registers lose syn_useioff, because without pins nextpnr cannot place them in I/O cells

@@ -45,8 +45,25 @@ module scheduler_tb;
   // cycles either way are on time, three are stray
   int jitter [SYMBOLS];
 
+  // With +sides the first sampling edge of every shifted strobe falls on one of two
+  // adjacent counts, '-' the lower and '+' the higher, the pattern repeating. The moves
+  // after the shift are then left out, because one of them and the side together could
+  // reach three cycles from the relocked position.
+  string sides = "";
+
+  function automatic int side(int s);
+    if (sides.len() == 0 || s < shift_from) return 0;
+    return sides[(s - shift_from) % sides.len()] == "+" ? 1 : 0;
+  endfunction
+
   initial begin
     void'($value$plusargs("shift=%d", shift));
+    void'($value$plusargs("sides=%s", sides));
+    for (int k = 0; k < sides.len(); k++)
+      if (sides[k] != "+" && sides[k] != "-") begin
+        $display("FAIL scheduler, +sides=%s holds a character other than + and -", sides);
+        $finish;
+      end
     for (int s = 0; s < SYMBOLS; s++)
       jitter[s] = 0;
     jitter[1]  = -1;
@@ -55,12 +72,21 @@ module scheduler_tb;
     jitter[5]  = 1;
     jitter[9]  = -3;
     jitter[11] = 3;
-    jitter[20] = -2;
-    jitter[21] = -1;
-    jitter[23] = 2;
+    if (sides.len() == 0) begin
+      jitter[20] = -2;
+      jitter[21] = -1;
+      jitter[23] = 2;
+    end
     for (int s = 0; s < SYMBOLS; s++)
-      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift : 0) + jitter[s];
+      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift + side(s) : 0) + jitter[s];
   end
+
+  // count at which a strobe is detected, the locked position being 4,606
+  localparam int LOCKED_COUNT = SYMBOL_CYCLES - 2;
+
+  function automatic int detected_count(int s);
+    return (LOCKED_COUNT + (s >= shift_from ? shift + side(s) : 0) + jitter[s]) % SYMBOL_CYCLES;
+  endfunction
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -109,15 +135,29 @@ module scheduler_tb;
   int expected_offset;
   int relock_invalid = 0;
   int fft_before;
+  int shift_missing, relock_count;
+  longint pulses_from, pulse_count;
+  longint expected_stray [$], expected_missing [$];
+  string seen_pulses, wanted_pulses;
 
   always @(posedge core_clk) if (strobe_pin) last_pin <= cycle;
 
+  // cycles of the counter pulses
+  longint missing_at [$], stray_at [$], relock_at [$];
+
   always @(posedge core_clk) begin
     if (!core_rst) begin
-      if (strobe_missing) missings++;
-      if (strobe_stray) strays++;
+      if (strobe_missing) begin
+        missings++;
+        missing_at.push_back(cycle);
+      end
+      if (strobe_stray) begin
+        strays++;
+        stray_at.push_back(cycle);
+      end
       if (strobe_relock) begin
         relocks++;
+        relock_at.push_back(cycle);
         relock_cycle = cycle;
         relock_symbol = dut.index;
       end
@@ -218,15 +258,57 @@ module scheduler_tb;
 
     wait (cycle == 100 + 4608 * (SYMBOLS - 1) + 2000);
 
-    // one missing, one stray, two moved by three cycles, then four shifted symbols of
-    // each before the relock
-    if (missings != 1 + 2 + 5) fail($sformatf("%0d missing strobes", missings));
+    // One missing, one stray and two moved by three cycles, then the shifted symbols. A
+    // shifted strobe detected after its count wraps leaves its own symbol missing, so the
+    // shift adds five missing symbols and otherwise four, and four strays before the relock.
+    shift_missing = (LOCKED_COUNT + shift + side(shift_from) >= SYMBOL_CYCLES) ? 5 : 4;
+    if (missings != 1 + 2 + shift_missing) fail($sformatf("%0d missing strobes", missings));
     if (strays != 1 + 2 + 4) fail($sformatf("%0d stray strobes", strays));
     if (relocks != 1) fail($sformatf("%0d relocks", relocks));
     if (relock_cycle - (pin_cycle[shift_from + 4] + 1) != 3)
       fail($sformatf("relock %0d cycles after its strobe", relock_cycle - pin_cycle[shift_from + 4]));
     // the interrupted symbol is decided only if its fft read had started
-    if (relock_invalid != (shift > FFT_READ_A ? 2 : 1)) fail($sformatf("%0d symbols marked invalid by the relock", relock_invalid));
+    relock_count = detected_count(shift_from + 4) + 1;
+    if (relock_invalid != (relock_count >= FFT_READ_A ? 2 : 1))
+      fail($sformatf("%0d symbols marked invalid by the relock", relock_invalid));
+
+    // From the middle of the symbol before the shift, a stray and the relock pulse three
+    // cycles after the first sampling edge of their strobe (the cycle after the pin cycle).
+    // A missing strobe pulses in its own symbol once the last count of its window has been
+    // judged, at count 1 to 4,603. Count 0 of symbol 0 is seen five cycles after the pin
+    // cycle of the locking strobe. Nothing pulses after the relock.
+    pulses_from = 100 + 4608 * shift_from - 2304;
+    expected_stray = {};
+    for (int s = shift_from; s < shift_from + 4; s++)
+      expected_stray.push_back(pin_cycle[s] + 4);
+    expected_missing = {};
+    for (int s = shift_from; s < shift_from + shift_missing; s++)
+      expected_missing.push_back(s);
+
+    seen_pulses = "";
+    foreach (stray_at[k]) if (stray_at[k] >= pulses_from) seen_pulses = {seen_pulses, $sformatf(" %0d", stray_at[k])};
+    wanted_pulses = "";
+    foreach (expected_stray[k]) wanted_pulses = {wanted_pulses, $sformatf(" %0d", expected_stray[k])};
+    if (seen_pulses != wanted_pulses) fail($sformatf("stray pulses at%s, expected at%s", seen_pulses, wanted_pulses));
+
+    seen_pulses = "";
+    foreach (missing_at[k])
+      if (missing_at[k] >= pulses_from) begin
+        pulse_count = (missing_at[k] - (pin_cycle[0] + 5)) % SYMBOL_CYCLES;
+        seen_pulses = {seen_pulses, $sformatf(" %0d", (missing_at[k] - (pin_cycle[0] + 5)) / SYMBOL_CYCLES)};
+        if (pulse_count < 1 || pulse_count > LOCKED_COUNT - 3)
+          fail($sformatf("missing pulse at cycle %0d, count %0d", missing_at[k], pulse_count));
+      end
+    wanted_pulses = "";
+    foreach (expected_missing[k]) wanted_pulses = {wanted_pulses, $sformatf(" %0d", expected_missing[k])};
+    if (seen_pulses != wanted_pulses)
+      fail($sformatf("missing pulses in symbols%s, expected in%s", seen_pulses, wanted_pulses));
+
+    seen_pulses = "";
+    foreach (relock_at[k]) if (relock_at[k] >= pulses_from) seen_pulses = {seen_pulses, $sformatf(" %0d", relock_at[k])};
+    wanted_pulses = $sformatf(" %0d", pin_cycle[shift_from + 4] + 4);
+    if (seen_pulses != wanted_pulses) fail($sformatf("relock pulses at%s, expected at%s", seen_pulses, wanted_pulses));
+
     if (headers != lanes) fail($sformatf("%0d headers and %0d lane starts", headers, lanes));
     if (fft_as < SYMBOLS - 2) fail("too few symbols");
     $display("symbols %0d, headers %0d, lane starts %0d, missing %0d, stray %0d, relock %0d",
@@ -254,6 +336,8 @@ module scheduler_tb;
     wait (cycle == extra_pin + 1 + 4 + FFT_READ_A + 2);
     if (fft_as != fft_before + 1) fail("no schedule after the core reset");
 
+    if (sides.len() != 0) $display("shift %0d, sides %s, counts %0d to %0d", shift, sides,
+                                   (LOCKED_COUNT + shift) % SYMBOL_CYCLES, (LOCKED_COUNT + shift + 1) % SYMBOL_CYCLES);
     if (errors == 0) $display("PASS scheduler");
     else $display("FAIL scheduler, %0d errors", errors);
     $finish;
