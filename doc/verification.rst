@@ -59,7 +59,11 @@ a core cycle, 4.9 ns from the sampling edge, once
 all four ports are locked and the boot accesses are done. Missing
 strobes are left out and stray ones are added at the scenario's core cycle within
 the symbol. A strobe can be moved from its place by whole core cycles, one strobe or
-every strobe from a symbol on, and the moves add up. Moving every strobe from a
+every strobe from a symbol on, and the moves add up. A move can also give its strobes
+sides, a pattern of ``-`` and ``+`` that repeats over its symbols. A strobe on the
+``-`` side is placed 0.1 ns before the core edge that would sample it in the middle of
+its cycle, and one on the ``+`` side 0.1 ns after that edge, so the first sampling
+edge falls on one of two adjacent counts. Moving every strobe from a
 symbol on makes the flywheel relock. In a case that expects relocks the testbench
 counts the symbols by the flywheel's own count 0, records each relock with the count
 of the symbol it interrupted, and expects frames to be cut short or left out.
@@ -353,7 +357,12 @@ relocks                           as many as the case expects. A symbol whose he
                                   to 2,720). Every header leaves one count after the
                                   count 0 of the next symbol, the lock and every
                                   relock give one strobe-to-header count, and sample
-                                  0 moves by half the relock count
+                                  0 moves by half the relock count. Where the case
+                                  names the relocking strobes, each relock follows the
+                                  pin edge of its strobe by as many core cycles as the
+                                  lock follows that of the first strobe
+strobe sides                      every strobe of a move with sides within 2 ps of its
+                                  distance before or after a core edge
 clock gaps                        every gap applied, a sample gap seen within 64
                                   cycles of every stop that keeps the lock, the words
                                   of every symbol that a gap makes invalid zero, and
@@ -527,8 +536,11 @@ Key                             Meaning
 ``tb_clock_gaps``               per port, ``symbol``, ``slot`` (sample count from
                                 that symbol's strobe) and ``slots`` of a clock gap
 ``tb_strobe_moves``             strobe moves, each ``cycles`` with a ``symbol``, or
-                                with ``from`` and an optional ``to``
+                                with ``from`` and an optional ``to``, and optional
+                                ``sides`` and ``edge_ps``, the distance of a strobe
+                                with a side from the core edge (100)
 ``tb_relocks``                  relocks that the run must show (0)
+``tb_relock_strobes``           strobes that relock the flywheel, in order
 ``tb_relock_cuts_fft``          a relock cuts an FFT read, so the FFT schedule flag
                                 must be set, as DESIGN_ERROR states (false)
 ==============================  =====================================================
@@ -627,6 +639,10 @@ tb_map_reset          3 + 4        entry 100 of port 1 committed, entry 200 writ
                                    reset pin, ACTIVE_COUNT 1 and both entries read after the reset
 tb_relock_asserts     19           every strobe from symbol 4 on 1,000 cycles late, then 193 more,
                                    relocks that drop lane starts, with the RTL assertions active
+tb_relock_alternate   16           every strobe from symbol 4 on 3,143 cycles late on the sides
+                                   −+−+..., so detected at count 3,141 or 3,142, the relock by
+                                   the fifth moved strobe (symbol 8), counters read in symbols 3 to 13
+tb_relock_irregular   16           as tb_relock_alternate, on the sides +−−++++−−+−+
 ====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse two

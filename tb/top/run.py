@@ -168,6 +168,8 @@ def plan(case, folder):
         lines.append(f"stray {int(stray['symbol'])} {int(stray['cycle'])}")
     for first, last, cycles in strobe_moves(scenario):
         lines.append(f"strobe_move {first} {last} {cycles}")
+    for first, last, edge, pattern in strobe_sides(scenario):
+        lines.append(f"strobe_sides {first} {last} {edge} {pattern}")
     if int(scenario.get("tb_relocks", 0)):
         lines.append("relocks 1")
     for symbol, kind, address, data in host_plan(folder, scenario):
@@ -205,6 +207,29 @@ def strobe_moves(scenario):
             raise ValueError("the strobe of symbol 0 places the grid and cannot be moved")
         moves.append((first, last, int(move["cycles"])))
     return moves
+
+
+# A move with sides places each of its strobes EDGE_PS before ('-') or after ('+') the core edge that would
+# first sample it in the middle of its cycle, the pattern repeating over its symbols.
+EDGE_PS = 100
+CORE_PS = 9765.625
+
+
+def strobe_sides(scenario):
+    """First and last symbol (-1 for every later one), distance from the core edge in ps and pattern of every
+    move with sides."""
+    sides = []
+    for (first, last, _), move in zip(strobe_moves(scenario), scenario.get("tb_strobe_moves", [])):
+        pattern = move.get("sides")
+        if pattern is None:
+            continue
+        edge = int(move.get("edge_ps", EDGE_PS))
+        if not pattern or set(pattern) - {"+", "-"}:
+            raise ValueError(f"strobe sides {pattern!r} hold a character other than + and -")
+        if not 0 < edge < CORE_PS / 2:
+            raise ValueError(f"strobe sides {edge} ps from the core edge, not within half a core cycle")
+        sides.append((first, last, edge, pattern))
+    return sides
 
 
 def step_segment_lines(scenario):
@@ -509,7 +534,7 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
             k = turn[address] = turn.get(address, -1) + 1
             want = want[k] if k < len(want) else None
         if want is not None and value != want:
-            errors.append(f"read {address:06x} returned {value:08x}, expected {want:08x}")
+            errors.append(f"read {address:06x} in symbol {symbol} returned {value:08x}, expected {want:08x}")
     for address, want in expected_reads.items():
         if isinstance(want, list) and turn.get(address, -1) + 1 < len(want):
             errors.append(f"{turn.get(address, -1) + 1} reads of {address:06x}, {len(want)} expected")
@@ -517,6 +542,8 @@ def check_segment(case, folder, scenario, symbols, events, segment=0, images=Non
     errors += check_host_steps(folder, scenario, events, segment)
     errors += check_first_read(scenario, events)
     errors += check_strobe_moves(folder, scenario, events)
+    errors += check_strobe_sides(folder, scenario, events, symbols)
+    errors += check_relock_strobes(folder, scenario, events, relocks)
     must, may, rule_errors = valid_rules(folder, scenario, events, valid, symbols, segment, relocks)
     errors += rule_errors
     errors += check_port_reset(folder, scenario, events, valid, context)
@@ -746,6 +773,54 @@ def check_strobe_moves(folder, scenario, events):
             errors.append(f"a strobe {abs(cycle)} cycles {'early' if cycle < 0 else 'late'} is on time, stray beyond "
                           f"{ON_TIME_CYCLES} cycles")
     return errors
+
+
+# The simulator places a core edge to 1 ps, and the pin edge is recorded to 1 ps.
+SIDE_TOLERANCE_PS = 2
+
+
+def check_strobe_sides(folder, scenario, events, symbols):
+    """Every strobe of a move with sides placed at its distance before or after a core edge, as its side says."""
+    errors = []
+    pins = {int(e[1]): float(e[e.index("phase") + 1]) for e in events if e[0] == "strobe_pin"}
+    for first, last, edge, pattern in strobe_sides(scenario):
+        end = symbols - 1 if last < 0 else min(last, symbols - 1)
+        placed = []
+        for n in range(first, end + 1):
+            side = pattern[(n - first) % len(pattern)]
+            want = CORE_PS - edge if side == "-" else edge
+            if n not in pins:
+                errors.append(f"strobe {n}: no pin edge recorded")
+                continue
+            placed.append(side)
+            if abs(pins[n] - want) > SIDE_TOLERANCE_PS:
+                errors.append(f"strobe {n} ({side}): pin edge {pins[n]:.0f} ps after a core edge, {want:.0f} ps "
+                              "intended")
+        print(f"{folder.name}: strobes {first} to {end} placed {edge} ps before (-) or after (+) a core edge: "
+              f"{''.join(placed)}")
+    return errors
+
+
+def check_relock_strobes(folder, scenario, events, relocks):
+    """The strobes that relock the flywheel. Each is judged as the first strobe is, so the count 0 that a relock
+    starts comes as many core cycles after the relocking strobe's pin edge as count 0 of symbol 0 comes after the
+    first strobe's."""
+    wanted = [int(n) for n in scenario.get("tb_relock_strobes", [])]
+    if not wanted:
+        return []
+    pins = {int(e[1]): int(e[3]) for e in events if e[0] == "strobe_pin"}
+    starts = [int(e[3]) for e in events if e[0] == "flywheel"]
+    if not starts or 0 not in pins:
+        return ["no flywheel start or no pin edge of strobe 0 recorded"]
+    lock = starts[0] - pins[0]
+    found = []
+    for _, cycle, _ in relocks or []:
+        found.append(next((n for n, pin in sorted(pins.items()) if cycle - pin == lock), None))
+    print(f"{folder.name}: count 0 {lock} cycles after the pin edge of strobe 0, relocks by strobes "
+          f"{', '.join('none' if n is None else str(n) for n in found) or 'none'}")
+    if found != wanted:
+        return [f"relocks by strobes {found}, expected by strobes {wanted}"]
+    return []
 
 
 def valid_rules(folder, scenario, events, valid, symbols, segment, relocks):

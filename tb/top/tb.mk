@@ -5,7 +5,7 @@ TB_SOURCES  := $(TB_RTL) $(TB_CELLS) tb/top/tb_top.sv
 TB_CONFIG   := $(sort $(wildcard rtl/*/*.vlt))
 TB_PLANTED  := tb_ci tb_report_dense
 TB_DEFECTS  := tb_clock_gap tb_relock_header tb_strobe_early tb_strobe_reset tb_strobe_reset_pin tb_map_reset \
-               tb_relock_asserts
+               tb_relock_asserts tb_relock_alternate tb_relock_irregular
 TB_CI       := $(TB_PLANTED) $(TB_DEFECTS)
 TB_LONG     := tb_dr2 tb_dr3 tb_dr4 tb_dr6 tb_dr7 tb_dr8 tb_dr11 tb_dr12 tb_dr18 tb_reset_pin tb_reset_pll \
                tb_framing_loss tb_host_errors tb_report_periods tb_report_outage tb_report_min \

@@ -117,6 +117,10 @@ module tb_top;
   bit     gap_done [8];
   int     move_count = 0;
   int     move_first [32], move_last [32], move_cycles [32];
+  int     side_count = 0;
+  int     side_first [8], side_last [8];
+  real    side_edge [8];
+  string  side_pattern [8];
   bit     relocks_allowed = 1'b0;
   int     reset_strobe_ns = -1;
   int     reset_stop_ns = 5000;
@@ -261,6 +265,16 @@ module tb_top;
         code = $fscanf(fd, "%d %d %d", move_first[move_count], move_last[move_count], move_cycles[move_count]);
         if (code != 3 || move_first[move_count] < 1) $fatal(1, "bad strobe_move line in %s", path);
         move_count++;
+      end else if (key == "strobe_sides") begin
+        if (side_count == 8) $fatal(1, "more than 8 strobe side patterns in %s", path);
+        code = $fscanf(fd, "%d %d %d %s", side_first[side_count], side_last[side_count], value, op);
+        if (code != 4 || side_first[side_count] < 1 || value <= 0 || real'(value) >= CORE / 2.0)
+          $fatal(1, "bad strobe_sides line in %s", path);
+        for (int k = 0; k < op.len(); k++)
+          if (op.getc(k) != "+" && op.getc(k) != "-") $fatal(1, "bad strobe_sides pattern %s in %s", op, path);
+        side_edge[side_count]    = real'(value);
+        side_pattern[side_count] = op;
+        side_count++;
       end else if (key == "relocks") begin
         code = $fscanf(fd, "%d", value);
         relocks_allowed = value != 0;
@@ -743,6 +757,17 @@ module tb_top;
     return cycles;
   endfunction
 
+  // A strobe with a side is placed just before ('-') or just after ('+') the core edge that
+  // would first sample it in the middle of its cycle, so that it is first sampled by that
+  // edge or by the next one. The pattern repeats over the symbols of its move.
+  function automatic real strobe_side(int n);
+    for (int k = 0; k < side_count; k++)
+      if (n >= side_first[k] && (side_last[k] < 0 || n <= side_last[k]))
+        return CORE / 2.0 + (side_pattern[k].getc((n - side_first[k]) % side_pattern[k].len()) == "+" ?
+                             side_edge[k] : -side_edge[k]);
+    return 0.0;
+  endfunction
+
   task automatic strobe_pulse(real at);
     #(at - $realtime);
     strobe = 1'b1;
@@ -775,10 +800,11 @@ module tb_top;
           end
         end
       join_none
-    // a moved strobe leaves the pin whole core cycles from its place on the grid
+    // a moved strobe leaves the pin whole core cycles from its place on the grid, and one
+    // with a side leaves it next to a core edge
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
       real pin_time;
-      pin_time = strobe_time(n) + CORE * real'(strobe_move(n));
+      pin_time = strobe_time(n) + CORE * real'(strobe_move(n)) + strobe_side(n);
       wait_grid(pin_time < strobe_time(n) ? pin_time : strobe_time(n), mine);
       if (!grid_known || epoch != mine) break;
       if (!missing[n])
