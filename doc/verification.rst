@@ -59,7 +59,11 @@ a core cycle, 4.9 ns from the sampling edge, once
 all four ports are locked and the boot accesses are done. Missing
 strobes are left out and stray ones are added at the scenario's core cycle within
 the symbol. A strobe can be moved from its place by whole core cycles, one strobe or
-every strobe from a symbol on, and the moves add up. Moving every strobe from a
+every strobe from a symbol on, and the moves add up. A move can also give its strobes
+sides, a pattern of ``-`` and ``+`` that repeats over its symbols. A strobe on the
+``-`` side is placed 0.1 ns before the core edge that would sample it in the middle of
+its cycle, and one on the ``+`` side 0.1 ns after that edge, so the first sampling
+edge falls on one of two adjacent counts. Moving every strobe from a
 symbol on makes the flywheel relock. In a case that expects relocks the testbench
 counts the symbols by the flywheel's own count 0, records each relock with the count
 of the symbol it interrupted, and expects frames to be cut short or left out.
@@ -353,7 +357,12 @@ relocks                           as many as the case expects. A symbol whose he
                                   to 2,720). Every header leaves one count after the
                                   count 0 of the next symbol, the lock and every
                                   relock give one strobe-to-header count, and sample
-                                  0 moves by half the relock count
+                                  0 moves by half the relock count. Where the case
+                                  names the relocking strobes, each relock follows the
+                                  pin edge of its strobe by as many core cycles as the
+                                  lock follows that of the first strobe
+strobe sides                      every strobe of a move with sides within 2 ps of its
+                                  distance before or after a core edge
 clock gaps                        every gap applied, a sample gap seen within 64
                                   cycles of every stop that keeps the lock, the words
                                   of every symbol that a gap makes invalid zero, and
@@ -527,8 +536,11 @@ Key                             Meaning
 ``tb_clock_gaps``               per port, ``symbol``, ``slot`` (sample count from
                                 that symbol's strobe) and ``slots`` of a clock gap
 ``tb_strobe_moves``             strobe moves, each ``cycles`` with a ``symbol``, or
-                                with ``from`` and an optional ``to``
+                                with ``from`` and an optional ``to``, and optional
+                                ``sides`` and ``edge_ps``, the distance of a strobe
+                                with a side from the core edge (100)
 ``tb_relocks``                  relocks that the run must show (0)
+``tb_relock_strobes``           strobes that relock the flywheel, in order
 ``tb_relock_cuts_fft``          a relock cuts an FFT read, so the FFT schedule flag
                                 must be set, as DESIGN_ERROR states (false)
 ==============================  =====================================================
@@ -627,6 +639,10 @@ tb_map_reset          3 + 4        entry 100 of port 1 committed, entry 200 writ
                                    reset pin, ACTIVE_COUNT 1 and both entries read after the reset
 tb_relock_asserts     19           every strobe from symbol 4 on 1,000 cycles late, then 193 more,
                                    relocks that drop lane starts, with the RTL assertions active
+tb_relock_alternate   16           every strobe from symbol 4 on 3,143 cycles late on the sides
+                                   −+−+..., so detected at count 3,141 or 3,142, the relock by
+                                   the fifth moved strobe (symbol 8), counters read in symbols 3 to 13
+tb_relock_irregular   16           as tb_relock_alternate, on the sides +−−++++−−+−+
 ====================  ===========  ==================================================================
 
 The late variant is built with ``TB_LANE_LATE``. It forces the lane start pulse two
@@ -774,6 +790,7 @@ Testbench                      Content
                                starts right after the last word) that eleven
                                wrong references each change, four-state run
 ``tb/unit/host``               scheduler (flywheel, strobe window, schedule, relock,
+                               relock of strobes first sampled at two adjacent counts,
                                a strobe high at the end of the core reset), framer
                                (frames for *A* of 1, 1,200, 1,900 and 2,048), host port (QSPI
                                accesses, resets in traffic, transactions cut by a
@@ -834,6 +851,50 @@ is part of ``make -C tb/unit/host all``, which CI runs. The same two copies also
 the top-level ``tb_ci`` case, whose first read returns a shifted not-ready word and
 whose host port never answers with the identity, but that run needs two builds of
 the top level and is not part of CI.
+
+Scheduler relock
+~~~~~~~~~~~~~~~~
+
+The scheduler testbench locks the flywheel, runs a missing strobe, a stray one and
+single strobes moved by up to three cycles, and from symbol 14 on delays every strobe
+by ``+shift`` cycles, so that the flywheel relocks. With ``+sides`` each delayed strobe
+is also sampled one cycle later on the ``+`` side of a repeating pattern, and the
+moves after the relock are left out. The bench counts the missing and stray strobes
+and the relocks. From the middle of symbol 13 on it expects a stray pulse three cycles
+after the first sampling edge of each of the first four delayed strobes, a relock
+pulse at the same place for the fifth, a missing pulse at count 1 to 4,603 of each
+symbol without an on-time strobe and no pulse after the relock.
+
+=============================  =================================================
+Run                            Delayed strobes detected at
+=============================  =================================================
+``+shift=1000``                count 998
+``+shift=3``, ``+shift=4``     counts 1 and 2, just after the window
+``+shift=4097`` to ``4224``    counts 4,095 to 4,222, around the header and the
+                               lane start of the interrupted count
+``+shift=4 +sides=-+``         counts 2 and 3 in turn
+``+shift=4``                   counts 2 and 3 on the sides +−−++++−−+−+
+``+shift=-4 +sides=-+``        counts 4,602 and 4,603 in turn, just before the
+                               window
+``+shift=-4``                  counts 4,602 and 4,603 on the sides +−−++++−−+−+
+``+shift=3 +sides=-+``         counts 1 and 2 in turn
+=============================  =================================================
+
+``make -C tb/unit/host relock`` runs two copies of the scheduler made by
+``tb/unit/host/plant_relock.py``, which stops with an error when the line it edits is
+not found exactly once. One copy matches a stray strobe with the relock candidate
+only at the candidate's own count, and the other closes a symbol at count 3.
+
+==============  ==================================  ======================================
+Run             Fault                               Required failure, in ``tests/cases``
+==============  ==================================  ======================================
+relock exact    copy, stray matched at one count    no relock, and every symbol from 14
+                only, ``+shift=4 +sides=-+``        on missing
+                                                    (``sched_relock_exact.expect``)
+relock check    copy, symbol closed at count 3,     the relock by the ninth delayed strobe
+                ``+shift=4`` on the sides           (``sched_relock_check.expect``)
+                +−−++++−−+−+
+==============  ==================================  ======================================
 
 Planted faults, line coverage and the gate-level smoke test are described in the
 manual Planted faults, coverage and the gate-level run, and their results are in the
