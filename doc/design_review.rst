@@ -14,7 +14,7 @@ made with only the requirements and the Lane section of the specification, with 
 lane notes' account of the pipeline. Rows DR-32 and DR-33 come from a review of the
 hot-cluster tracks made with only the requirements and the Lane section of the
 specification. Rows DR-34 to DR-36 were found by working resets and routed figures
-through the host port, and rows DR-37 to DR-44 by running the top level through its
+through the host port, and rows DR-37 to DR-45 by running the top level through its
 pins, with the strobe, the forwarded clocks, the resets and the host port. Rows IR-1 to IR-7 come from a review of the ingress report plan, made
 with only the requirements and the plan. Rows LR-1 to LR-12 come from a review of a
 change to the tracker, interpolation and equalizer rules made for the operating-range
@@ -504,6 +504,20 @@ the README's known issues list it.
      - Scheduler unit bench with the strobes moved to counts 1 and 2 (shift 3 and 4),
        which fail before the mend on the missing and stray counts and the relock
        time.
+   * - DR-45
+     - serious
+     - A strobe moved to a new position and first sampled at either of two adjacent
+       counts restarted the run of four symbols whenever its count changed, because the
+       relock candidate was compared by exact count. With the sides alternating the
+       flywheel never relocked and every symbol counted a missing and a stray strobe.
+     - Strays match the first stray's count within one cycle either way, and the check
+       closes a symbol at count 1, so two adjacent counts never fall on different
+       symbols (specification, Strobe and flywheel).
+     - Top-level tb_relock_alternate and tb_relock_irregular (strobes 3,143 cycles late
+       from symbol 4, pin edges 0.1 ns either side of a core edge). Scheduler unit bench
+       with the sides alternating and irregular at counts 2 and 3, 4,602 and 4,603, and
+       alternating at 1 and 2. Planted scheduler copies sched_relock_exact and
+       sched_relock_check. Each fails on the scheduler before the mend.
    * - IR-1
      - serious
      - A host read that straddles the rewrite of its bank. Report *p* starts to
