@@ -9,8 +9,8 @@ towards the middle, the four lanes across most of the die, and the framer and li
 gearing by the right edge.
 
 Beyond the pins, the place tool is given regions through the pre-place script
-``flow/regions.py``. Rectangles hold the port front ends, the framer, the host unit
-and the block RAMs whose output registers feed those units or the FFT multipliers,
+``flow/regions.py``. Rectangles hold the port front ends, the framer, the host's QSPI
+target and the block RAMs whose output registers feed those units or the FFT multipliers,
 and groups of DSP blocks hold the multipliers of each FFT pair and each lane (DSP
 blocks). The placer arranges each held unit within its region, all but a few of its
 cells, and the rest of the lanes and FFT pairs where it likes, and the logic is
@@ -36,10 +36,17 @@ port 1     front end of port 1                      0 to 30     15 to 34  4 of 1
 port 2     front end of port 2                      0 to 30     45 to 64  4 of 12
 port 3     front end of port 3                      0 to 30     57 to 76  4 of 12
 framer     framer, link gearing, lane output FIFOs  100 to 126  20 to 75  16 of 30
-host       host unit, map RAMs, lane report units   48 to 92    28 to 56  12 of 19
+qspi       QSPI target of the host unit             60 to 90    1 to 16   none
+host       lane report units                        48 to 92    28 to 56  12 of 19
 FFT 0 ROM  twiddle ROMs of pair 0                   31 to 66    20 to 36  8 of 16
 FFT 1 ROM  twiddle ROMs of pair 1                   31 to 66    56 to 72  8 of 16
 =========  =======================================  ==========  ========  =============
+
+The rest of the host unit, its map RAMs included, is not held. Held in the host
+region at 85 % of the LUT positions it kept the static placer's strict legalisation
+busy for over 80 minutes on every seed of ``f261994``. The QSPI target is held below
+its pads, because free it was placed at the bottom edge and its CS_N pin path missed
+the limit of the interface manual (Host port, Timing) on three runs of ``75b3794``.
 
 The twiddle ROMs are ``rom12`` and ``rom34`` of each pair (``rom5`` is built from
 LUTs). Regions overlap where a site can serve either (port 0 and port 2 share the 12

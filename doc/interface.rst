@@ -170,9 +170,7 @@ loads with the two IO registers of a pin in its cell   52            11
 
 The cell counts come from ``make build/breakdown/host.json`` on each commit, counting
 the cells with an input on the ``cs_n`` port net. Every load is an LSR input. The
-routed CS_N net of ``4322be4`` had 51 loads, one fewer than ``8b806ea``, because the
-clocked flip-flop came later. Of the routed runs only 7/2 of ``4595edc`` has the net of
-``fedf7c1`` (table below).
+routed CS_N net of ``3e4f969`` has the 11 loads of ``fedf7c1``, counted on 8/2.
 
 nextpnr times the IOLOGIC registers against the rising edge, with a fixed 0.5 ns
 clock to output and 0.1 ns setup, which matches how they are clocked. It times a
@@ -198,8 +196,7 @@ The first limit is all that the shortest high time leaves. The two CS_N limits a
 design choices that keep each CS_N figure at least twice the 2 ns bar inside what the
 host is asked for, and close enough to the routed figures that a run that moves CS_N
 away from the host logic or the IO pins fails and is looked at. The budget below
-holds for every run that passes. Speed grade 7, seed 3 of ``4322be4`` fails the pin
-path limit with 5.172 ns (see the routed figures below).
+holds for every run that passes.
 
 .. list-table::
    :header-rows: 1
@@ -309,43 +306,31 @@ at the pin while SCK reaches it through the global clock tree. A mode 0 host cha
 IO only after the falling edge, at least one high time after the rise, which leaves
 4.0 ns at the shortest high time of 8 ns.
 
-The routed figures below come from ``flow/interface_timing.py``, in ns. The runs of
-commit ``4322be4`` (speed grade 8, seed 1, written 8/1, and speed grade 7, seeds 1 and
-3) have the host RTL of ``c15987f``, whose run 7/1 is given above them. The nine
-routed runs of release 1.3 (``e2c8337``) have the target of ``0ebeba9``, which ignores
-a transaction cut by a device reset, and the run of ``4595edc`` the target of
-``fedf7c1``, whose CS_N net has 11 loads. The columns are the rise into the fall, the
-CS_N pin path, the CS_N route to the set, the serializer into an IO output register,
-the IO input register into the host logic and the SCK frequency that nextpnr reports.
+The routed figures below come from ``flow/interface_timing.py``, in ns, on the routed
+runs of ``3e4f969`` (speed grade 8, seed 2, written 8/2, and so on). Its QSPI target is
+held in a region below its pads (floorplan, Regions). The columns are the rise into the
+fall, the CS_N pin path, the CS_N route to the set, the serializer into an IO output
+register, the IO input register into the host logic and the SCK frequency that
+nextpnr reports.
 
 ===================  ===========  ============  ========  ==========  ==============  =========
 Run                  Rise, fall   CS_N pin      CS_N set  Serializer  Input register  SCK, MHz
 ===================  ===========  ============  ========  ==========  ==============  =========
 limit                7.4          5.0           1.5       20          20              50
-``c15987f`` 7/1      4.670        3.779         1.067     8.405       3.615 to 4.271  107.07
-``4322be4`` 8/1      4.131        4.321         0.965     7.676       3.581 to 3.796  121.04
-``4322be4`` 7/1      5.131        4.720         1.069     8.746       3.783 to 4.801  97.45
-``4322be4`` 7/3      5.335        5.172, fails  1.069     8.113       3.556 to 4.041  93.72
-``e2c8337`` 8/2      4.074        4.094         0.965     5.690       3.007 to 3.377  122.73
-``e2c8337`` 8/3      4.228        4.161         0.912     5.803       3.080 to 3.595  118.26
-``e2c8337`` 8/4      4.642        4.526         0.769     6.454       3.593 to 4.068  107.71
-``e2c8337`` 7/2      5.279        4.862         0.807     7.161       3.219 to 4.050  94.71
-``e2c8337`` 7/3      5.583        4.225         0.843     7.855       3.822 to 4.317  89.56
-``e2c8337`` 7/4      5.282        4.683         1.324     6.853       3.397 to 3.883  94.66
-``e2c8337`` 7/6      5.034        4.635         0.845     7.179       3.408 to 4.337  99.32
-``e2c8337`` 7/7      5.380        4.642         0.775     7.056       3.164 to 3.824  92.94
-``e2c8337`` 7/8      5.419        4.942         1.069     8.318       4.336 to 4.869  92.27
-``4595edc`` 7/2      5.121        3.926         0.992     7.962       3.802 to 3.896  97.64
+``3e4f969`` 8/2      3.406        2.188         0.965     5.331       1.688 to 2.351  146.80
+``3e4f969`` 8/3      3.803        1.703         1.060     5.896       1.438 to 1.908  131.48
+``3e4f969`` 7/1      4.609        1.895         0.841     7.365       1.791 to 2.196  108.48
+``3e4f969`` 7/2      4.549        1.857         0.980     6.808       1.535 to 2.123  109.91
+``3e4f969`` 7/3      4.534        1.620         0.775     7.342       1.514 to 2.309  110.28
+``3e4f969`` 7/4      4.886        1.898         1.020     6.932       1.625 to 2.175  102.33
+``3e4f969`` 7/5      4.809        1.597         1.020     6.448       1.548 to 2.591  103.97
+``3e4f969`` 7/8      4.772        1.870         0.841     6.585       1.554 to 2.358  104.78
 ===================  ===========  ============  ========  ==========  ==============  =========
 
-On 7/3 of ``4322be4`` the CS_N pin path ends at the chip-select clear of a serializer
-flip-flop (4.816 ns of route and 0.356 ns of setup), one of the 51 loads of the CS_N
-net. At 5.172 ns the CS_N setup needed is 4.2 ns, still 5.8 ns inside the 10 ns asked
-of the host, but the run fails the check. Every routed run of ``e2c8337`` passes it,
-7/8 by 0.058 ns with the same 51 loads. Since ``fedf7c1`` the serializer is no longer a
-CS_N load, and the one routed run of its net, 7/2 of ``4595edc``, gives 3.926 ns
-against 4.862 ns on 7/2 of ``e2c8337``. Its placement differs, so one run does not
-measure the change.
+Every routed run passes the three route limits, the CS_N pin path with 2.8 ns or more
+to spare. With the host logic free of regions (``75b3794``) the placer put the QSPI
+target at the bottom edge, and three of its four routed runs missed the pin path limit
+with 5.085 to 6.266 ns.
 
 The serializer figure includes the read data held by the core, which the core clock
 launches. nextpnr takes its SCK frequency from twice the worst path from the rise into
