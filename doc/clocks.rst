@@ -194,39 +194,44 @@ Routed bounds
 ~~~~~~~~~~~~~
 
 The table gives, for every pair of domains, the longest routed path that nextpnr
-reports between them, clock to output and setup included, on the nine routed runs of
-release 1.3 (commit ``e2c8337``, speed grade 8 with seeds 2, 3 and 4 and speed grade 7
-with seeds 2, 3, 4, 6, 7 and 8). Columns name the speed grade and seed. The capture rows
-give the worst of the four ports. Because the figure is the longest path of the pair,
-it bounds every crossing of that pair, not only the path it names. The figures come
-from the ``critical_paths`` of each run's report, which ``flow/check_crossings.py``
-reads as well. The lane to edge clock row is a path to an asynchronous endpoint,
-which the check does not see.
+reports between them, clock to output and setup included, on the eight routed runs
+of ``3e4f969`` (speed grade 8 with seeds 2 and 3 and speed grade 7 with seeds 1, 2, 3,
+4, 5 and 8). The other four runs of its grid did not route within the limit. Columns
+name the speed grade and seed. The capture rows give the worst of the four
+ports. Because the figure is the longest path of the pair, it bounds every crossing of
+that pair, not only the path it names. The figures come from the ``critical_paths`` of
+each run's report, which ``flow/check_crossings.py`` reads as well. The lane to edge
+clock row is a path to an asynchronous endpoint, which the check does not see.
 
-=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
-From     To       Longest path on 8/2       8/2    8/3    8/4    7/2    7/3    7/4    7/6    7/7    7/8    Bound
-=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
-capture  core     FIFO write pointer,       1.646  1.546  1.509  1.881  2.146  1.803  1.612  1.953  1.876  9.766
-                  port 2
-core     capture  DELAYF move, port 0       2.157  2.124  2.090  2.228  2.399  2.293  2.302  2.685  2.482  4.883
-core     lane     symbol descriptor into    2.947  3.136  3.063  3.257  3.663  3.356  3.136  3.394  3.262  13.021
-                  the report number
-lane     core     device reset              4.645  4.841  4.807  4.779  5.752  5.316  4.879  4.823  5.304  9.766
-sck      core     held host address into    4.199  4.080  3.997  4.935  4.896  4.678  4.569  4.588  5.105  9.766
-                  a map RAM's register
-core     sck      read nibble into an IO    3.832  3.864  3.608  4.148  4.579  4.105  4.063  4.420  4.375  20.000
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+From     To       Longest path              8/2    8/3    7/1    7/2    7/3    7/4    7/5    7/8    Bound
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+capture  core     FIFO write pointer and    1.893  1.609  1.858  2.188  1.700  1.892  2.157  2.498  9.766
+                  divider, ports 0 to 3
+core     capture  DELAYF controls, ports    2.102  2.237  2.293  2.166  2.039  2.261  2.039  2.068  4.883
+                  0 to 3
+core     lane     symbol descriptor into    3.123  3.059  3.871  3.511  3.663  3.735  3.771  3.456  13.021
+                  a report range counter
+lane     core     device reset into a       6.655  6.617  7.449  9.342  7.608  6.033  7.008  9.310  9.766
+                  core reset synchronizer
+sck      core     held host address into    6.398  5.590  7.268  6.234  6.876  6.694  6.081  6.134  9.766
+                  a map RAM
+core     sck      read nibble into an IO    2.519  2.056  3.035  2.654  2.312  3.370  2.841  2.361  20.000
                   output register
-lane     sck      device reset              4.702  3.930  4.805  4.284  5.156  5.577  4.855  5.082  4.838  20.000
-lane     eclk     ECLKSYNCB STOP, bank 2    2.209  1.735  1.390  2.364  2.300  2.171  1.538  2.975  2.072  104.2
-=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  =====  ======
+lane     sck      device reset into the     3.705  3.991  4.203  4.317  4.574  3.498  4.207  4.525  20.000
+                  host port
+lane     edge     ECLKSYNCB STOP, bank 2    3.103  2.063  3.195  3.251  3.018  3.384  3.393  3.551  104.2
+                  or 3
+=======  =======  ========================  =====  =====  =====  =====  =====  =====  =====  =====  ======
 
-All figures are in ns. Every routed run met every clock and every bound, and the
-crossing check passed on each. The bound of the lane to edge clock row is the eight
-lane cycles between the release of the gearing reset and the fall of STOP. On 8/4 that
-row is the CLKDIVF reset, and on the other runs the STOP of bank 2 or 3. The three runs
-of the grid that did not route (8/1, 7/1 and 7/5) have no figures. The closing
-runs of release 1.2 (``d2d771b``, all twelve seeds) gave figures of the same size, the
-largest 5.635 ns from lane to core on 7/2.
+All figures are in ns. Every routed run met every bound, and the crossing check passed
+on each. The bound of the lane to edge clock row is the eight lane cycles between the
+release of the gearing reset and the fall of STOP. The device reset reaches the ten
+copies of the core reset synchronizer's last flop beside their loads, so the lane to
+core row is the longest, 9.342 ns on 7/2 against the one core period that keeps every
+copy out of reset before the edge that can carry the first flop's release to it. The
+routed runs of release 1.3 (``e2c8337``), with one copy, gave 4.645 to 5.752 ns on
+that row.
 
 Every multiplier is timed in its own clock. The placement keeps the FFT and lane
 multipliers in separate DSP blocks (floorplan, DSP blocks), and

@@ -92,72 +92,60 @@ falls back to Debian's packages when a tool is missing, but Debian's Yosys has n
 
 ## Status
 
-Release 1.3 is commit `e2c8337`. Every figure below comes from its release run
-(`runs/release-1.3.md`), made from a clean clone of that commit, unless a row names
-another commit. Release 1.2 was `efc1dd1` (`runs/release-1.2.md`), release 1.1
-`111d2a8` and release 1.0 `741fdd7`.
+Release 1.3 is commit `e2c8337` (`runs/release-1.3.md`). Release 1.2 was `efc1dd1`
+(`runs/release-1.2.md`), release 1.1 `111d2a8` and release 1.0 `741fdd7`.
 
-Release 1.3 holds the host target that launches read nibbles on the SCK rise
-(`c15987f`) and ignores a transaction cut by a device reset (`0ebeba9`), with the
-interface check holding the CS_N routes to the limits of the host budget; the DSP
-clock selects read from the bitstream; the lane rules merged at `7f0aa4c` and
-`3bbabf1` with the ceiling on *T* lowered by the members' fall (`fbf45a6`); and the
-second pass of the trimmed mean on carry chains (`e2c8337`), which took the device
-from 89 % to 84 % of its LUT positions. Nine of its twelve place and route runs
-routed and met every clock; three did not converge in router1 (known issue 23).
+Main since release 1.3 changes the design as follows, each change with its record in
+`runs/` and its row in the design review:
 
-Main after release 1.3 changes the RTL twice: the list controls take registered
-occupancy flags (`107f09d`), which brings the lane's out-of-context clock back over
-its bar, and CS_N clears only the registers that must act while SCK is stopped
-(`fedf7c1`, 11 loads against 51). The CI steps run side by side (`4595edc`). These
-commits were checked by the lane and host testbenches, `make ci`, the out-of-context
-runs and four place and route runs of `4595edc` (`runs/pnr-4595edc.md`), not by a
-release run.
+* The list controls take registered occupancy flags (`107f09d`), and CS_N clears only
+  the registers that must act while SCK is stopped (`fedf7c1`).
+* Three lane rules change (`4e9ae5e`, `000971e`, RTL at `3ba3ce9`): the floor is also
+  lifted where *R* + TRIM_BIAS lies OWN_RISE over the index's own *T*, a reload keeps
+  its fast *T* where that lies A_TRACK over *R* + TRIM_BIAS, and a rise is not shared
+  where a pair member rises alone. The equalizer weight takes the hot spread no higher
+  than *R* + A_ON, while the LLR scale keeps it (`8929ae9`).
+* Eight faults found at the top level through the pins are mended (`f261994`,
+  `02d3855`, `3e4f969`): a stop of a port's forwarded clock for whole framing periods
+  marks the symbol invalid, a lane start owed across a relock keeps its own time, the
+  on-time window takes two cycles either side of the locked position, a strobe still
+  high at the end of the core reset is no edge, a core reset keeps each port's
+  committed map in service, the buffer and reorder assertions hold across relocks, a
+  stray strobe at count 1 or 2 counts in its own symbol, and a moved strobe relocks
+  the flywheel at its fifth symbol whichever of two adjacent counts samples it. Each
+  has a case in `make tb-ci` or in the scheduler unit bench that fails before its
+  mend (design review DR-37 to DR-42, DR-44 and DR-45).
+* The host logic left its placement region (`75b3794`), the QSPI target holds a region
+  below its pads (`39e2646`), and the last flop of the core and lane reset
+  synchronizers is copied per group of loads (`a5aff29`).
 
-Main then changes three lane rules (`4e9ae5e`, `000971e`, RTL at `3ba3ce9`): the floor
-is also lifted where *R* + TRIM_BIAS lies OWN_RISE over the index's own *T*, a reload
-keeps its fast *T* where that lies A_TRACK over *R* + TRIM_BIAS, and a rise is not
-shared where a pair member rises alone (specification, Lane). They were reviewed
-before they landed (design review rows LF-14 to SR-6), and the model statistics were
-run on both seed sets. The rows below that name `000971e` or `3ba3ce9` come from
-those runs, from the lane testbench, `make ci` and the out-of-context and place and
-route runs in `runs/lane-rules3.md`, not from a release run.
+The layout of these changes is the place and route grid of `3e4f969`
+(`runs/pnr-3e4f969.md`), and the sign-off runs were made at `3e4f969` and `12b534f`.
+Later commits change tests and documents only, so the RTL of main is that of
+`3e4f969`. Every figure below comes from those runs unless a row names another
+commit.
 
-Main then mends six faults found at the top level through the pins (`f261994`,
-`runs/strobe-relock-reset-f261994.md`): a stop of a port's forwarded clock for whole
-framing periods now marks the symbol invalid, a lane start owed across a relock keeps
-its own time, the on-time strobe window takes two cycles either side of the locked
-position, a strobe still high at the end of the core reset is no edge, a core reset
-keeps each port's committed map in service, and the buffer and reorder assertions hold
-across relocks. Each has a top-level case in `make tb-ci` that fails on `caf2f8b`.
-The equalizer weight then takes the hot spread no higher than *R* + A_ON, while the LLR
-scale keeps it (`8929ae9`, specification, Equalizer and LLR scale), because a carrier
-at rest on a bin centre leaves its neighbours clean and the whole spread shrank their
-words. The host logic left its placement region (`75b3794`), which had stalled
-placement on every seed (`runs/pnr-f261994.md`). The place and route limit is
-committed at 12,600 s, and the grid's figures come from runs that the flow ran and
-judged within it.
-
-| Area | State at `e2c8337` | Source |
+| Area | State | Source |
 |---|---|---|
-| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-36, IR-1 to IR-7, LR-1 to LR-17, LF-1 to LF-15 and SR-1 to SR-6, clock crossings and host figures at the routed runs of `e2c8337` | `doc/` |
-| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise, the lowered ceiling and, since `000971e`, the own rise, the reload *T* and the member test | `model/`, `tests/model` |
+| Specification, interface manual, review table, pin and clock plans, floorplan | written, review rows up to DR-45, IR-1 to IR-7, LR-1 to LR-17, LF-1 to LF-15 and SR-1 to SR-6; clock crossing bounds and host route figures at the routed runs of `3e4f969` | `doc/` |
+| Fixed-point model, bit-exact at every unit boundary | done, with the ingress report, the trim by kind, the lifted floor, the split from eight tones, the shared rise, the lowered ceiling, the own rise, the reload *T*, the member test and the weight cap; `make model-tests-all` 228 passed and 1 expected failure at `3e4f969` (model unchanged since `75b3794`) | `model/`, `tests/model` |
 | Ingress statistics, 41 scenarios and 5 from a review | false flags below 1 % on the 38 scenarios on both seed sets (0.405 % and 0.411 % over all, islands maps 0.656 % and 0.283 %), MER loss 0.006 dB and met on all 38; flag latency (4,168 of 107,067 onsets late) and release (230 of 19,884 ends late) missed; four review scenarios miss the false-flag target (known issues 25 and 26); at `000971e`, seeds 1 to 5 and 6 to 10; with the weight cap (`14a8427`) the three scenarios of carriers at rest on and within 0.03 of a bin centre lose 0.006, 0.005 and 0.004 dB of MER (1.509, 0.670 and 0.167 dB without it, seeds 1 to 5, and the same within 0.003 dB on seeds 6 to 10), while every flag, release and LLR figure stays as it was | `runs/model-statistics.md` |
 | LLR scale against each word's own store error | clean words of the plain scenarios from symbol 96 within half a step at 20 to 40 dB (−0.367 to −0.434, and −0.373 to −0.434 on seeds 6 to 10); burst trains and the islands' released words within a step since `000971e`; over-confident classes on `stats_pair_cw*`, two review scenarios and index 1,024 of `stats_dc_offset` (known issues 5, 21 and 25) | `runs/model-statistics.md` |
-| Top-level cases, four ports at full size | all review and report cases, the late lane-start variant, `dc_offset`, `tb_wide_burst` and `tb_channel_burst` bit-exact, report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles; `tb-long` bit-exact again at `3ba3ce9` with the three lane rules; the six cases of the mends of `f261994` in `tb-ci`, and `tb-long` bit-exact at `75b3794` with the weight cap | `runs/release-1.3.md`, `runs/lane-rules3.md`, `runs/strobe-relock-reset-f261994.md`, `runs/pnr-75b3794.md` |
-| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, host reads with 10.000 ns setup and 3.000 ns hold margin; the same figures at `75b3794` | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
-| Line coverage of `rtl/` by the top-level cases | 97.5 % (2,191 of 2,248 lines, bar 90 %); 98.0 % (2,297 of 2,343) at `75b3794` | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
-| Four-state run after reset, gate-level smoke test | pass, 0 of 6,912 words per group differ on the netlist; both pass again at `75b3794` | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
+| Top-level cases, four ports at full size | `make tb-long` passes all 23 review and report cases bit-exact at `3e4f969` (674 s), report done 2,891 core cycles after every lane start, strobe-to-header 8,713 core cycles; `make tb-ci` runs its two planted cases and the nine cases of the mends made at the top level, which pass at `12b534f` | `runs/pnr-3e4f969.md`, `runs/scheduler-jitter-3e4f969.md` |
+| Full-length run, 100 symbols at 1,900 active subcarriers per port | bit-exact at `3e4f969`, its six reports equal to the model's, 5.4044 Gb/s payload and 5.4101 Gb/s with headers of the 6.5536 Gb/s link, FIFO high water 884 of 2,048, strobe-to-header 8,713 cycles | `runs/pnr-3e4f969.md` |
+| Line coverage of `rtl/` by the top-level cases | 98.1 % at `12b534f` (2,303 of 2,348 lines, bar 90 %) | `runs/pnr-3e4f969.md` |
+| Four-state run after reset, gate-level smoke test | both pass at `3e4f969`, 0 of 6,912 words per group differ on the netlist | `runs/pnr-3e4f969.md` |
 | Planted faults | 5 of 5 caught | `flow/faults/table.tsv` |
-| Lane out of context, speed 7 | both bars met on seeds 1 to 3 at `a17c11f`, with the three lane rules (lane 108.84 to 110.45 MHz, core 149.14 to 161.45 MHz); `3ba3ce9` and `c48ce07` missed on two seeds each, fixed by two lane paths; with the weight cap at `8929ae9` lane 112.30, 102.49 and 115.54 MHz and core 161.03, 147.91 and 155.59 MHz on seeds 1 to 3 (bars 102.4 and 136.5 MHz) | `runs/lane-rules3.md`, `runs/lane-weight-cap.md` |
-| Device | 70,775 TRELLIS_COMB (84 %), 58,372 TRELLIS_FF (69 %), 184 DP16KD, 112 MULT18X18D; 71,673 (85 %) and 60,225 (72 %) at `3ba3ce9`; 72,335 (86 %) and 60,652 (72 %) at `75b3794` | `runs/release-1.3.md`, `runs/pnr-3ba3ce9.md`, `runs/pnr-75b3794.md` |
-| Place and route, speed 8, seeds 1 to 4 | seeds 2 to 4 meet every clock, hold included (core 132.75 to 135.96 MHz, lane 116.10 to 122.00 MHz); seed 1 did not route; at `75b3794` seed 1 meets every clock and passes every flow check (core 127.15 MHz, lane 114.16 MHz, CS_N pin 4.446 ns), seed 4 meets every clock and misses the CS_N pin path limit (5.807 ns), seed 2 routed no arc in 1,840 s and was stopped, seed 3 was still routing | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
-| Place and route, speed 7, seeds 1 to 8 | seeds 2, 3, 4, 6, 7 and 8 meet every clock, hold included (core 111.81 to 125.88 MHz, lane 98.83 to 106.11 MHz, worst slack 0.820 ns); seeds 1 and 5 did not route; at `75b3794` seeds 4 and 5 meet every clock (core 108.70 and 112.75 MHz, lane 103.43 and 101.32 MHz) and miss the CS_N pin path limit (5.085 and 6.266 ns), seeds 1 and 2 were stopped after 39 minutes in the strict legalisation, seed 3 routed no arc in 1,660 s, seed 6 was still routing, seeds 7 and 8 were not run | `runs/release-1.3.md`, `runs/pnr-75b3794.md` |
-| DSP blocks | one clock per block and every output register's clock select read back from the bitstream on all nine routed runs | `runs/release-1.3.md` |
-| Clock crossings | listed, synchronized, and bounded in the routed delays of the nine routed runs | `doc/clocks.rst` |
-| Interface timing budgets | every external interface, assumed figures marked; host read margins 10.0 ns setup and 3.0 ns hold at 40 to 60 % duty; CS_N pin path 4.094 to 4.942 ns against its 5.0 ns limit | `doc/pins.rst`, `doc/interface.rst` |
-| Bitstream | packs, and packs back to itself from its unpacked text, on all nine routed runs | `runs/release-1.3.md` |
-| CI from a clean checkout | passes in 10 min 35 s at `25f9b86` with an empty HOME (11 min 23 s at `ad4e47c` beside place and route runs); 17 min 2 s at `41d72ff` beside ten place and route runs | `runs/ci-clean-checkout.md` |
+| Control units out of context, speed 7 | core 157.60, 158.38 and 157.63 MHz on seeds 1 to 3 at `3e4f969` (bar 136.5 MHz) | `runs/scheduler-jitter-3e4f969.md` |
+| Lane out of context, speed 7 | both bars met on seeds 1 to 3 with the weight cap at `8929ae9`: lane 112.30, 102.49 and 115.54 MHz, core 161.03, 147.91 and 155.59 MHz (bars 102.4 and 136.5 MHz) | `runs/lane-weight-cap.md` |
+| Device | 72,430 TRELLIS_COMB (86 %), 60,714 TRELLIS_FF (72 %), 184 DP16KD (88 %), 112 MULT18X18D (71 %) | `runs/pnr-3e4f969.md` |
+| Place and route, speed 8, seeds 1 to 4 | at `3e4f969` seeds 2 and 3 meet every clock, hold included, and pass every flow check (core 116.84 and 110.98 MHz, lane 116.06 and 126.74 MHz, worst slack 0.753 ns); seeds 1 and 4 reached the 12,600 s limit in router1 with 116 and 112 arcs left, so the committed seed has no routed run (known issue 23) | `runs/pnr-3e4f969.md` |
+| Place and route, speed 7, seeds 1 to 8 | at `3e4f969` seeds 1 and 3 meet every clock, hold included, and pass every flow check (core 103.46 and 102.91 MHz, lane 100.56 and 100.17 MHz, slack 0.098 and 0.047 ns); seeds 2, 4, 5 and 8 miss the core clock (91.54 to 99.65 MHz) and pass every other check (known issue 27); seeds 6 and 7 reached the limit in the static placer's strict legalisation | `runs/pnr-3e4f969.md` |
+| DSP blocks | one clock per block and every output register's clock select read back from the bitstream on all eight routed runs | `runs/pnr-3e4f969.md` |
+| Clock crossings | listed, synchronized, and bounded in the routed delays of the eight routed runs, the device reset into the core reset copies at 9.342 ns the closest to its 9.766 ns bound | `doc/clocks.rst` |
+| Interface timing budgets | every external interface, assumed figures marked; host read margins 10.0 ns setup and 3.0 ns hold at 40 to 60 % duty; CS_N pin path 1.597 to 2.188 ns against its 5.0 ns limit and CS_N set 0.775 to 1.060 ns against 1.5 ns on the eight routed runs | `doc/pins.rst`, `doc/interface.rst` |
+| Bitstream | packs, and packs back to itself from its unpacked text, on all eight routed runs | `runs/pnr-3e4f969.md` |
+| CI from a clean checkout | passes in 5 min 59 s at `43a954f` from a clean clone with an empty HOME and the PATH of the base system, beside four place and route runs | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 
@@ -225,11 +213,12 @@ judged within it.
    seeds (`runs/floorplan-35e624f.md`), and up to 10 block RAMs per run lie outside
    their region. The margin is known only from the runs listed here. A run that does
    not finish is stopped after `PNR_TIMEOUT` and fails.
-7. **LUT positions and flip-flops above the aim.** The device of `e2c8337` holds 70,775
-   TRELLIS_COMB, 84 % of the LUT positions against the aim of 70 %, 58,372 flip-flops
-   (69 %, aim 65 %), 184 DP16KD (88 %) and 112 MULT18X18D (71 %), from nextpnr's
-   packing report. Release 1.2 held 62,151 (74 %) and 52,878 (63 %), and `d69b878`
-   75,133 (89 %), where no run routed. The lanes grew by 13,061 LUT positions over
+7. **LUT positions and flip-flops above the aim.** The device of `3e4f969` holds 72,430
+   TRELLIS_COMB, 86 % of the LUT positions against the aim of 70 %, 60,714 flip-flops
+   (72 %, aim 65 %), 184 DP16KD (88 %) and 112 MULT18X18D (71 %), from nextpnr's
+   packing report (`runs/pnr-3e4f969.md`). Release 1.3 held 70,775 (84 %) and 58,372
+   (69 %), release 1.2 62,151 (74 %) and 52,878 (63 %), and `d69b878` 75,133 (89 %),
+   where no run routed. The lanes grew by 13,061 LUT positions over
    release 1.2 through the trim by kind, the lifted floor, the split's comparison of
    every candidate and the pair residual of the shared rise. Since `e2c8337` the kept
    flags, the split's comparisons and the first sums of the second pass are carry
@@ -297,7 +286,13 @@ judged within it.
     buffer's assertion cannot see a lane start more than a symbol late. A core reset
     within setup of the edge that accepts a map commit may or may not take it, and
     either way leaves one whole map in both banks
-    (`runs/strobe-relock-reset-f261994.md`).
+    (`runs/strobe-relock-reset-f261994.md`). The relock of a moved strobe sampled at
+    two adjacent counts runs at the top level at counts 3,141 and 3,142 only, and at
+    the counts beside the check and the window (1 and 2, 2 and 3, 4,602 and 4,603) in
+    the scheduler unit bench alone. No case puts the two counts across the window edge
+    (4,603 and 4,604). Those cases place the pin edge 0.1 ns from a core edge, which
+    relies on zero delay on the strobe input in simulation, and the unit bench accepts
+    the missing strobe pulse anywhere in its symbol (`runs/scheduler-jitter-3e4f969.md`).
 
 13. **Lane rules not closed.** On seeds 1 to 5 at `96707e3` the clean subcarriers
     flagged are below 1 % on every scenario, the channel step and the islands maps
@@ -389,32 +384,21 @@ judged within it.
     interpolated store, and one measurement kept only above the threshold is biased
     high, so the released words of the other scenarios lie 0.4 to 0.7 step lower than
     before (`stats_snr20` −2.18 against −1.48, design review LR-16). No bar applies.
-19. **CS_N is not registered in an I/O cell, and its pin path misses its limit on
-    some runs.** nextpnr packs an input register only when the pad drives nothing else,
-    and CS_N must set the IO registers and clear the transaction while SCK is stopped
-    (interface manual, Host port, Timing). Its pin path into SCK and its route to the
-    IO registers' set therefore follow the placement. `flow/interface_timing.py` holds
-    them to 5.0 and 1.5 ns in every routed run, and the CS_N figures of the host budget
-    are written from those limits (design review DR-36). Speed 7 seed 3 of `4322be4`
-    fails the pin path limit with 5.172 ns, into the chip-select clear of a serializer
-    flip-flop, against 4.321 ns on speed 8 seed 1 (`runs/host-check-668c1f0.md`). The
-    budget would still leave 5.8 ns of CS_N setup margin at that figure, but the limit
-    stands. Since `fedf7c1` CS_N clears only the IO registers, the cycle count, the
-    output enable and the clocked flip-flop, 11 loads of the placed net against 52
-    (15 against 56 flip-flop cells in the host synthesis). The serializer, the
-    command, the nibble count and the read flags are plain SCK flip-flops, cleared in
-    cycles 1 to 8 or loaded before a transaction reads them (`runs/host-csn-fedf7c1.md`).
-    Every routed run of release 1.3 meets the limit with the 51 loads of `0ebeba9`
-    (4.094 to 4.942 ns, 7/8 by 0.058 ns), and 7/2 of `4595edc`, the one routed run of
-    the shorter net so far, gives 3.926 ns against 4.862 ns on 7/2 of the release. One
-    run with a different placement does not measure the change, so the item stays
-    listed.
-    Since `75b3794` the host logic is out of its placement region (item 23), and the
-    placer put the QSPI target at the bottom edge, far from its pads at the top, so
-    speed 8 seed 4 and speed 7 seeds 4 and 5 miss the pin path limit with 5.807, 5.085
-    and 6.266 ns while meeting every clock, and only speed 8 seed 1 meets it (4.446 ns,
-    `runs/pnr-75b3794.md`). A region that holds the QSPI target below its pads was
-    tried and its runs had not finished routing, so it is not committed.
+19. **CS_N is not registered in an I/O cell.** nextpnr packs an input register only
+    when the pad drives nothing else, and CS_N must set the IO registers and clear the
+    transaction while SCK is stopped (interface manual, Host port, Timing). Its pin path
+    into SCK and its route to the IO registers' set therefore follow the placement.
+    `flow/interface_timing.py` holds them to 5.0 and 1.5 ns in every routed run, and the
+    CS_N figures of the host budget are written from those limits (design review DR-36).
+    Since `39e2646` the QSPI target is held in a region below its pads, and every routed
+    run of `3e4f969` meets both limits (pin path 1.597 to 2.188 ns, set 0.775 to 1.060 ns,
+    `runs/pnr-3e4f969.md`). Without the region the placer put the target at the bottom
+    edge, and three of the four routed runs of `75b3794` missed the pin path limit
+    (5.085 to 6.266 ns). Since `fedf7c1` CS_N clears only the IO registers, the cycle
+    count, the output enable and the clocked flip-flop (11 loads), while the serializer,
+    the command, the nibble count and the read flags are plain SCK flip-flops, cleared
+    in cycles 1 to 8 or loaded before a transaction reads them
+    (`runs/host-csn-fedf7c1.md`).
 20. **Block RAM output registers are checked against the project's own model only.**
     Each lane output FIFO keeps its head word in the DP16KD output register since
     `b67d703`. The cell model in `tb/primitives/DP16KD.sv` loads that register from the
@@ -448,30 +432,25 @@ judged within it.
     stays well above its figure without the ceiling. The clean words after a turn lost
     0.36 (`stats_channel_step`) and 0.55 step (`stats_channel_step45`) with it. The
     lane has one more multiplier.
-23. **The grid does not route in full.** Three of the twelve runs of release 1.3 did not route. At 84 % of the LUT
-    positions, speed 8 seed 1 and speed 7 seeds 1 and 5 of `e2c8337` were still in
-    router1 after 8,200 to 8,800 s of routing, with 194, 82,254 and 46,297 arcs left,
-    and were stopped (`runs/release-1.3.md`). Five more runs needed more than the
-    7,800 s limit of the grid, which was lifted for them, and spent 20 to 60 minutes on
-    their last arcs. The placement estimate of `flow/congestion.py` shows no hotter
-    window on the stuck runs than on those that routed at once, so the cause is read
-    only as far as router1's end phase on a full device (item 6). The release of
-    `d69b878`, at 89 %, routed no run. A smaller device fill, through further lane
-    groups on carry chains or in block RAM (item 7), or a router that converges on
-    these placements, is needed for a full grid within its limit. Of three runs of
-    `3ba3ce9` (85 %), speed 8 seed 2 and speed 7 seed 3 routed in 4,927 s and 5,353 s
-    and met every clock with every flow check passing (core 117.29 and 113.44 MHz),
-    while speed 7 seed 2 was still in router1's end phase after 6,274 s of routing
-    (`runs/pnr-3ba3ce9.md`).
-    The grid's limit is now committed at 12,600 s, above the longest routed run. The
-    grid of `f261994` stalled on all twelve seeds in the static placer's strict
-    legalisation, because the host's cells held in their region and the lane cells that
-    fill it at 86 % evicted each other (`runs/pnr-f261994.md`). With the host logic free
-    (`75b3794`) six of eight runs placed within minutes, but speed 7 seeds 1 and 2 still
-    stalled there, speed 8 seed 2 and speed 7 seed 3 routed no arc in about 1,800 s, and
-    of the four that routed only speed 8 seed 1 passed every check. The speed 7
-    committed seed (1) therefore has no routed run at this commit, and speed 8 seed 1 is
-    the only run of it that passes every flow check.
+23. **The grid does not route in full within its limit.** The grid's limit is committed
+    at 12,600 s, and its figures come from runs that the flow ran and judged within it.
+    Of the twelve runs of `3e4f969` eight routed, and speed 8 seeds 2 and 3 and speed 7
+    seeds 1 and 3 pass every check (`runs/pnr-3e4f969.md`). Speed 7 seeds 6 and 7
+    never left the static placer's strict legalisation ("Strict legalising 77369
+    cells") and reached the limit there, as speed 7 seeds 2 and 7 of `a5aff29` did.
+    Speed 8 seeds 1 and 4 reached the limit in router1's end phase with 116 and 112
+    arcs left. Router1 no longer stalls in its first phase since `a5aff29`, whose reset
+    copies split the lane reset net whose 3,270 loads it had ripped up for up to an
+    hour (`runs/pnr-02d3855.md`), but its end phase still takes hours on some seeds:
+    speed 8 seed 3 of `3e4f969` needed 5,074 s of routing and speed 8 seed 2 of
+    `a5aff29` 11,141 s, most of it for their last few hundred arcs. A rerun of speed 8
+    seed 1 with `--debug-router` showed 28 % of the arcs rerouted in that phase on the
+    two constant nets, which nextpnr drives from one LUT each over the whole die to the
+    multipliers' RST0, SOURCEA and SOURCEB pins and to 1,860 LUT and carry inputs
+    (2,299 arcs on the ground net). Constants driven locally per unit were not tried.
+    The speed 8 committed seed (1) therefore has no routed run at this commit, and the
+    target of every clock met on the committed seed is missed at speed 8. At `a5aff29`
+    that run met every clock and passed every flow check (`runs/pnr-a5aff29.md`).
 24. **The CI run rests on synthesis and fetches Python packages.** At `bb19a86` `make ci`
     passed in 13 min 0 s beside 15 to 18 place and route runs, with synthesis taking
     747 s of it against 597 s alone, while every other step finished within 429 s.
@@ -493,3 +472,13 @@ judged within it.
     loss is 6.0 dB (seeds 1 to 5, `000971e`), because the stores and *T* follow the
     drift by a quarter and an eighth per visit. The member test adds 66 late ends. It
     was not worked (design review LR-17).
+27. **The speed 7 core clock has little margin.** At `3e4f969` speed 7 seeds 1 and 3
+    meet every clock with 0.098 and 0.047 ns of slack, and seeds 2, 4, 5 and 8 miss the
+    core clock by 0.271 to 1.160 ns (91.54 to 99.65 MHz against 102.4 MHz,
+    `runs/pnr-3e4f969.md`). On every routed speed 7 run the longest core path runs from
+    the host's staged operation register through the port word read mux into its
+    register, with 7.96 to 9.22 ns of routing, because the mux LUTs lie between the
+    host and the ports at the left edge. A read mux in two stages, each port's word
+    registered first, routed no better on the grid of `a5aff29` (95.40 to 100.96 MHz
+    on seven seeds, `runs/pnr-a5aff29.md`) and was not kept. No further attempt was
+    made.
