@@ -145,7 +145,7 @@ commit.
 | Clock crossings | listed, synchronized, and bounded in the routed delays of the eight routed runs, the device reset into the core reset copies at 9.342 ns the closest to its 9.766 ns bound | `doc/clocks.rst` |
 | Interface timing budgets | every external interface, assumed figures marked; host read margins 10.0 ns setup and 3.0 ns hold at 40 to 60 % duty; CS_N pin path 1.597 to 2.188 ns against its 5.0 ns limit and CS_N set 0.775 to 1.060 ns against 1.5 ns on the eight routed runs | `doc/pins.rst`, `doc/interface.rst` |
 | Bitstream | packs, and packs back to itself from its unpacked text, on all eight routed runs | `runs/pnr-3e4f969.md` |
-| CI from a clean checkout | passes in 5 min 59 s at `43a954f` from a clean clone with an empty HOME and the PATH of the base system, beside four place and route runs | `runs/ci-clean-checkout.md` |
+| CI from a clean checkout | passes in 5 min 39 s at `f9111f3` from a clean clone with an empty HOME and the PATH of the base system, and in 5 min 59 s at `43a954f` beside six place and route runs | `runs/ci-clean-checkout.md` |
 
 ## Known issues
 

@@ -189,3 +189,10 @@ and the PATH of the base system in 1,022 s (17 min 2 s), run at `nice -n 15` bes
 full-device place and route runs. Synthesis took 909 s, the lane testbench 823 s and
 `tb-ci` 735 s. `make ci` in the working checkout of the same tree, before the place
 and route runs started, passed with synthesis taking 394 s.
+
+## f9111f3
+
+`.ci/run` passed from a clean clone of `f9111f3` (the RTL of `3e4f969`, with the relock
+cases of a moved strobe in `tb-ci` and the scheduler bench) with an empty HOME and the
+PATH of the base system in 339 s (5 min 39 s), with no place and route beside it. A run
+at `43a954f`, beside six place and route runs, took 359 s.

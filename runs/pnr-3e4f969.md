@@ -83,6 +83,7 @@ Run from clean clones beside the grid, at `nice`:
 | `model-tests-all` | `3e4f969` | 228 passed, 1 expected failure, 54 s |
 | `coverage` | `12b534f` | 2,303 of 2,348 lines of `rtl/` (98.1 %, bar 90 %), 1,532 s |
 | `.ci/run` | `43a954f` | every check passed from a clean clone with an empty HOME, 359 s |
+| `.ci/run` | `f9111f3` | every check passed from a clean clone with an empty HOME, 339 s |
 
-`12b534f` and `43a954f` add the relock cases of a moved strobe and documents to
-`3e4f969` and do not change the RTL.
+`12b534f`, `43a954f` and `f9111f3` add the relock cases of a moved strobe and
+documents to `3e4f969` and do not change the RTL.
