@@ -104,9 +104,9 @@ $(RUN)/inputs.sha256: FORCE | $(BUILD)/synth/kinvara.json
 
 # nextpnr exits with 1 when a clock misses its target but still writes its results;
 # its status is kept and judged by the timing target, so the report is always read.
-# A run that router1 cannot finish is stopped after PNR_TIMEOUT seconds and fails. The
-# limit lies above the longest routed run of the design so far (10,681 s of placement
-# and routing at a load average of 13 to 29).
+# A run that the static placer's legaliser or router1 cannot finish is stopped after
+# PNR_TIMEOUT seconds and fails. The limit lies above the longest routed run of the
+# design so far (12,176 s of placement and routing, speed 8 seed 2 of a5aff29).
 PNR_TIMEOUT ?= 12600
 
 $(RUN)/routed.json: $(RUN)/inputs.sha256
