@@ -56,6 +56,11 @@ module scheduler_tb;
     return sides[(s - shift_from) % sides.len()] == "+" ? 1 : 0;
   endfunction
 
+  // cycles from a strobe's place on the grid to its pin edge
+  function automatic int strobe_offset(int s);
+    return (s >= shift_from ? shift + side(s) : 0) + jitter[s];
+  endfunction
+
   initial begin
     void'($value$plusargs("shift=%d", shift));
     void'($value$plusargs("sides=%s", sides));
@@ -78,14 +83,14 @@ module scheduler_tb;
       jitter[23] = 2;
     end
     for (int s = 0; s < SYMBOLS; s++)
-      pin_cycle[s] = 100 + 4608 * s + (s >= shift_from ? shift + side(s) : 0) + jitter[s];
+      pin_cycle[s] = 100 + 4608 * s + strobe_offset(s);
   end
 
   // count at which a strobe is detected, the locked position being 4,606
   localparam int LOCKED_COUNT = SYMBOL_CYCLES - 2;
 
   function automatic int detected_count(int s);
-    return (LOCKED_COUNT + (s >= shift_from ? shift + side(s) : 0) + jitter[s]) % SYMBOL_CYCLES;
+    return (LOCKED_COUNT + strobe_offset(s)) % SYMBOL_CYCLES;
   endfunction
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -136,7 +141,7 @@ module scheduler_tb;
   int relock_invalid = 0;
   int fft_before;
   int shift_missing, relock_count;
-  longint pulses_from, pulse_count;
+  longint pulses_from, pulse_count, pulse_cycles;
   longint expected_stray [$], expected_missing [$];
   string seen_pulses, wanted_pulses;
 
@@ -294,8 +299,9 @@ module scheduler_tb;
     seen_pulses = "";
     foreach (missing_at[k])
       if (missing_at[k] >= pulses_from) begin
-        pulse_count = (missing_at[k] - (pin_cycle[0] + 5)) % SYMBOL_CYCLES;
-        seen_pulses = {seen_pulses, $sformatf(" %0d", (missing_at[k] - (pin_cycle[0] + 5)) / SYMBOL_CYCLES)};
+        pulse_cycles = missing_at[k] - (pin_cycle[0] + 5);
+        pulse_count = pulse_cycles % SYMBOL_CYCLES;
+        seen_pulses = {seen_pulses, $sformatf(" %0d", pulse_cycles / SYMBOL_CYCLES)};
         if (pulse_count < 1 || pulse_count > LOCKED_COUNT - 3)
           fail($sformatf("missing pulse at cycle %0d, count %0d", missing_at[k], pulse_count));
       end
